@@ -1,0 +1,541 @@
+Foremast-PRACH interface
+========================
+
+This page specifies what is seen at the ports and registers of ``prach_top`` and
+at the ports of the partition ``prach_part``. The numbers and formats here are the
+ones the testbench and the reference model check.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - reset (active low)
+     - logic
+   * - ``clk``
+     - 153.6 MHz
+     - ``rst_n``
+     - samples, partitions, occasion schedule, beam table, candidate store,
+       resolver, report queue, core-side registers, memory BIST
+   * - ``hclk``
+     - 100 MHz
+     - ``hresetn``
+     - AHB-Lite slave, ID and host status registers, ``irq``
+   * - ``tck``
+     - 10 MHz
+     - ``trst_n``
+     - TAP and the IEEE 1687 network
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released on the second rising edge of its own clock.
+``test_mode`` bypasses the release synchronizers so that scan controls the resets.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``smpK_valid``, ``smpK_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - sample stream K (K = 0 to 3), valid/ready handshake
+   * - ``smpK_i``, ``smpK_q``
+     - in
+     - 16, 16
+     - ``clk``
+     - sample, two's complement
+   * - ``smpK_beam``
+     - in
+     - 2
+     - ``clk``
+     - beam within partition K; the global beam is 4K + ``smpK_beam``
+   * - ``smpK_first``
+     - in
+     - 1
+     - ``clk``
+     - first sample of an occasion for this beam
+   * - ``rpt_valid``, ``rpt_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - report stream, valid/ready handshake
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk``
+     - report word
+   * - ``hsel`` ... ``hresp``
+     - 
+     - 
+     - ``hclk``
+     - AHB-Lite slave, 32-bit data, 16-bit address
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, level, high while any enabled status bit is set
+   * - ``tms``, ``tdi``, ``tdo``
+     - in, in, out
+     - 1
+     - ``tck``
+     - IEEE 1149.1 TAP; ``tdo`` changes on the falling edge of ``tck``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - 
+     - scan chains; bits 4K to 4K+3 belong to partition K, bits 16 to 18 to the
+       top's ``clk`` chains and bit 19 to its ``hclk`` chain
+
+A transfer on a valid/ready port takes place on a rising clock edge at which
+both signals are high. Once ``valid`` is high, data and ``valid`` hold until the
+transfer. The block does not depend on ``smpK_valid`` waiting for
+``smpK_ready``, and ``rpt_valid`` never waits for ``rpt_ready``.
+
+Samples
+-------
+
+Each stream carries the samples of the four beams of one partition, in any
+interleaving. For one beam, samples arrive in time order at 2.085 Msps,
+139 samples a preamble symbol. ``smpK_first`` marks the first sample of an
+occasion for that beam, and symbol boundaries follow from counting 139 samples
+from it.
+
+``smpK_ready`` is registered. It is low while ``rst_n`` is asserted, while memory
+BIST holds the block (from the start of BIST to the next ``rst_n``), and when the
+partition's buffers are full. At the full input rate and with the reports
+accepted, ``smpK_ready`` stays high.
+
+A sample that belongs to no open occasion is accepted and discarded, and counts
+in ``DROPPED``. A sample with ``smpK_first`` that arrives while the schedule
+still holds an occasion not yet sent to the partitions is held, with
+``smpK_ready`` low, until that occasion starts in the partition.
+
+Reports
+-------
+
+Every occasion gives zero to 32 detection reports followed by one summary
+report. The order of the detection reports within an occasion is free. Occasions
+are reported in the order in which they were scheduled.
+
+Detection report (bit 63 = 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63
+     - kind
+     - 0
+   * - 62:55
+     - occasion
+     - occasion number, modulo 256
+   * - 54:47
+     - cell
+     - cell of the beam that gave the report
+   * - 46:41
+     - preamble
+     - preamble index
+   * - 40:33
+     - timing
+     - corrected lag less the first lag of the zone, 0 to zone - 1
+   * - 32:29
+     - beam
+     - global beam, 0 to 15
+   * - 28
+     - near_tie
+     - another beam reached at least 7/8 of this power for the same cell and
+       preamble
+   * - 27:21
+     - 
+     - zero
+   * - 20:0
+     - power
+     - profile power at the peak
+
+Summary report (bit 63 = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 63
+     - kind
+     - 1
+   * - 62:55
+     - occasion
+     - occasion number, modulo 256
+   * - 54:49
+     - reports
+     - number of detection reports sent for this occasion, 0 to 32
+   * - 48:41
+     - resolver_overflow
+     - candidates that found no free resolver entry, saturating at 255
+   * - 40:33
+     - candidate_overflow
+     - candidates that the partitions counted but did not send (more than 64 in
+       one partition and occasion), summed and saturating at 255
+   * - 32
+     - 
+     - zero
+   * - 31:16
+     - incomplete
+     - beams whose occasion closed before all its repetitions arrived
+   * - 15:0
+     - active
+     - active beams of the occasion
+
+Which candidates reach the 32 resolver entries, when more than 32 cell and
+preamble keys occur in one occasion, depends on the arrival order and is free.
+``resolver_overflow`` is then nonzero. With 32 keys or fewer the reports do not
+depend on arrival order.
+
+AHB-Lite slave
+--------------
+
+The slave accepts single 32-bit transfers (``hsize`` = 2) at word addresses. A
+transfer with another size, to an unmapped address, or to a core-side address
+while ``rst_n`` is asserted or memory BIST holds the block, gets the two-cycle
+ERROR response, and a write then changes nothing. ``hburst`` and ``hprot`` are
+ignored. ``htrans`` IDLE and BUSY get a zero-wait OKAY.
+
+The ``hclk``-side registers answer without wait states. A core-side access
+crosses to ``clk`` through a request and acknowledge handshake with held data,
+with ``hreadyout`` low until the acknowledge returns (about six ``hclk`` cycles).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - side
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - ``hclk``
+     - 0x46505243
+   * - 0x0004
+     - ``HSTATUS``
+     - RO
+     - ``hclk``
+     - bit 0: the core domain is in reset; bit 1: memory BIST holds the block
+   * - 0x0100
+     - ``CTRL``
+     - RW
+     - core
+     - bit 0 ``enable``: the schedule sends occasions to the partitions
+   * - 0x0104
+     - ``STATUS``
+     - RO
+     - core
+     - bits 2:0 schedule queue level (0 to 4); bits 15:8 number of the last
+       reported occasion; bits 23:16 number the next scheduled occasion will get
+   * - 0x0108
+     - ``IRQ_STATUS``
+     - RW1C
+     - core
+     - bit 0 occasion reported; bit 1 occasion incomplete; bit 2 overflow
+       (either overflow count nonzero); bit 3 samples dropped
+   * - 0x010C
+     - ``IRQ_ENABLE``
+     - RW
+     - core
+     - bits 3:0, one per ``IRQ_STATUS`` bit
+   * - 0x0110
+     - ``SCHED``
+     - WO
+     - core
+     - queues an occasion: bits 15:0 active beams, bits 19:16 repetitions R (1
+       to 12). R outside 1 to 12, or a full queue, gives ERROR.
+   * - 0x0114
+     - ``COMMIT``
+     - WO
+     - core
+     - bits 3:0 beam: copies the four staging words into the beam table as one
+       update
+   * - 0x0118
+     - ``DROPPED``
+     - RO
+     - core
+     - samples discarded outside any occasion, 16 bits, saturating
+   * - 0x0200 + 8w + 4h
+     - ``STAGE``
+     - RW
+     - core
+     - staging word w (0 to 3), half h (0: bits 31:0, 1: bits 63:32)
+   * - 0x1000 + 32b + 8w + 4h
+     - ``TABLE``
+     - RO
+     - core
+     - beam table, beam b, word w, half h
+
+The beam table is written only through ``STAGE`` and ``COMMIT``. A push of an
+occasion's parameters reads each beam either entirely before or entirely after a
+commit to it. The table is a memory: ``rst_n`` does not clear it, but memory BIST
+overwrites it, so it must be written again after BIST.
+
+Beam parameters (one beam, four 64-bit words):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - description
+   * - 0
+     - 23:0
+     - doppler
+     - phase step per sample, signed, in units of 2^-24 turn
+   * - 0
+     - 47:32
+     - doppler_rate
+     - change of the phase step per sample, signed, in units of 2^-24 turn
+   * - 1
+     - 7:0
+     - delay
+     - lag correction, 0 to 138
+   * - 1
+     - 15:8
+     - cell
+     - cell identifier
+   * - 1
+     - 23:16
+     - scale
+     - detection threshold over the noise, unsigned, 4 integer and 4 fraction bits
+   * - 1
+     - 31:24
+     - zone
+     - cyclic-shift zone size in lags, 1 to 139
+   * - 2
+     - 7:0, 15:8
+     - root0, root1
+     - Zadoff-Chu root of slot 0 and slot 1, 1 to 138
+   * - 2
+     - 21:16, 29:24
+     - preamble0, preamble1
+     - preamble index of zone 0 in slot 0 and slot 1
+   * - 3
+     - 7:0
+     - noise_scale
+     - first threshold over the mean power, unsigned, 4 integer and 4 fraction bits
+
+Other bits are stored and read back but unused.
+
+Occasions
+---------
+
+An occasion is R repetitions of a preamble symbol on a set of active beams.
+Software writes the beam table, queues the occasion in ``SCHED`` and sets
+``CTRL.enable``. Each queued occasion gets the next occasion number (starting at
+0 after ``rst_n``). The schedule sends an occasion to the partitions, with its
+beams' parameters, once the previous occasion with the same number parity has
+been reported. A beam's samples from its ``smpK_first`` on are assigned to the
+oldest sent occasion that the beam has not yet joined.
+
+In each partition, an occasion opens with the first ``first`` flag that is
+assigned to it. A beam closes its part of the occasion when one of these
+happens:
+
+* R x 139 of its samples have arrived (complete);
+* another ``first`` flag arrives for the beam (incomplete; the flag starts the
+  beam's next occasion);
+* (R + 1) x 10,240 counted cycles have passed since the occasion opened
+  (incomplete);
+* the beam is active and its flag has not arrived within 5,120 counted cycles
+  of the occasion opening (incomplete, missing);
+* the beam is not active in the occasion (at once, not incomplete).
+
+Counted cycles are ``clk`` cycles in which the partition holds ``smp_ready``
+high, so back-pressure from the report side does not close windows.
+
+Only complete symbols are correlated. A beam whose occasion closes with r of R
+symbols (r >= 1) is searched over those r symbols and marked incomplete.
+
+Latency: when ``rpt_ready`` stays high, an occasion's summary report leaves
+within 10,240 ``clk`` cycles of the occasion's last sample.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the partitions, the schedule and its queue, the staging registers,
+       ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``DROPPED``, the candidate store,
+       the resolver and the report queue, and ends the BIST hold. Occasions in
+       progress are lost without reports. While it is asserted, ``smpK_ready``
+       and ``rpt_valid`` are low and core-side AHB-Lite transfers get ERROR; a
+       transfer waiting for the core when the reset asserts ends with ERROR. The
+       beam table keeps its contents. ``hclk``-side registers and the TAP are
+       not affected.
+   * - ``hresetn``
+     - Resets the AHB-Lite slave, ``irq`` (low during the reset) and the
+       ``hclk`` half of the crossing; the core half is cleared too. A core-side
+       write that had already been requested completes in the core once, and
+       no response is given for it. Core state and traffic are not affected.
+   * - ``trst_n``
+     - Resets the TAP (Test-Logic-Reset, IDCODE selected) and the 1687 network
+       (SIB closed, instrument registers cleared). A BIST run in progress ends and
+       the memories return to their functional ports. An established BIST hold
+       stays until ``rst_n``.
+
+The first access after any reset ends is served normally: an AHB-Lite transfer in
+the first ``hclk`` cycle after ``hresetn`` or ``rst_n`` is released (the latter
+after the reset state has crossed, reflected in ``HSTATUS`` bit 0), a sample in
+the first ``clk`` cycle after ``smpK_ready`` rises, and a TAP operation in the
+first ``tck`` cycle after ``trst_n`` is released.
+
+Test access
+-----------
+
+The TAP has a 4-bit instruction register (capture value 0b0001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0b0001 (after reset)
+     - 32 bits, 0x0F05A001
+   * - ``IJTAG``
+     - 0b1000
+     - the IEEE 1687 network: one SIB, which when open inserts the MBIST segment
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1 bit, captures 0
+
+The IJTAG data register is the SIB bit alone while the SIB is closed. When the
+SIB is open, the path is ``tdi``, the MBIST segment, the SIB bit, ``tdo``. The
+SIB opens or closes at Update-DR with the value shifted into it.
+
+The MBIST segment holds five 3-bit instrument registers, for the top (first after
+``tdi``) and partitions 3, 2, 1 and 0 (last, next to the SIB). Each captures
+{fail, done, run} (bit 2 to bit 0) at Capture-DR, and takes ``run`` from bit 0 at
+Update-DR; bits 2 and 1 are ignored on update. Setting ``run`` starts the March
+test of that group's memories at the full ``clk`` rate; ``done`` rises once the
+test has finished, after ``fail`` has settled, and both hold until ``run`` is
+cleared. Clearing ``run`` before ``done`` aborts the test. The first ``run`` of
+any group places the block in the BIST hold until ``rst_n``.
+
+The March test is March C- over every address and all 64 (or 32, 48) data bits
+with solid backgrounds: up write 0; up read 0 write 1; up read 1 write 0; down
+read 0 write 1; down read 1 write 0; down read 0. A two-port memory is tested
+through port A and read back through port B in the last element.
+
+Partition ports
+---------------
+
+``prach_part`` is hardened once and placed four times. Every port is registered
+inside the partition and again in the top, so a signal crosses the boundary from
+a flop to a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset (synchronized inside the partition)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_beam``, ``smp_first``
+     - in
+     - 1, 16, 16, 2, 1
+     - sample stream
+   * - ``smp_ready``
+     - out
+     - 1
+     - room for the sample window, see below
+   * - ``smp_dropped``
+     - out
+     - 1
+     - one pulse for each sample discarded outside any occasion
+   * - ``cfg_valid``, ``cfg_bank``, ``cfg_beam``, ``cfg_word``, ``cfg_data``
+     - in
+     - 1, 1, 2, 2, 64
+     - configuration push, one beam-table word a cycle into the given bank
+   * - ``occ_valid``, ``occ_number``, ``occ_reps``, ``occ_active``
+     - in
+     - 1, 8, 4, 4
+     - occasion start, after its parameters; bank = ``occ_number[0]``
+   * - ``occ_pending``
+     - in
+     - 1
+     - the schedule holds an occasion that is not yet sent
+   * - ``cand_grant``
+     - in
+     - 1
+     - one pulse allows one word on the candidate bus
+   * - ``cand_valid``, ``cand_end``, ``cand_data``
+     - out
+     - 1, 1, 46
+     - candidate or end-of-occasion word
+   * - ``mbist_run``
+     - in
+     - 1
+     - run memory BIST; low returns the memories to their functional ports
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1, 1
+     - BIST status, ``fail`` stable before ``done`` rises
+
+Sample window. The top sends a sample (``smp_valid`` high for one cycle) only in
+a cycle in which its own registered copy of ``smp_ready`` is high. Because of the
+flops on both sides, up to four samples can arrive after the partition lowers
+``smp_ready``. The partition lowers it while it still has room for four samples,
+so none is lost.
+
+Candidate bus. The top gives at most four grants that the partition has not yet
+answered. The partition answers each grant with exactly one word (``cand_valid``
+for one cycle) when it has one, candidates and end markers in the order of its
+output queue.
+
+Candidate word (``cand_end`` = 0): bit 45 occasion bank, 44:37 cell, 36:31
+preamble, 30:23 timing, 22:2 power, 1:0 beam within the partition.
+
+End marker (``cand_end`` = 1), sent once an occasion's beams have all closed and
+all its candidates have been sent: bit 45 bank, 44:37 occasion number, 36:33
+incomplete beams, 32:25 candidate overflow (saturating), 24:18 number of
+candidates sent (0 to 64), 17:0 zero.
+
+A partition sends at most 64 candidates for an occasion. Further candidates are
+counted in the overflow field and dropped.

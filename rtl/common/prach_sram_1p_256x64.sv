@@ -1,0 +1,38 @@
+module prach_sram_1p_256x64 (
+  input  logic        clk,
+
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] mask,
+  output logic [63:0] dout,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_din
+);
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (we),
+    .A_REN       (en & ~we),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (mask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_we),
+    .A_BIST_REN  (bist_men & ~bist_we),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule

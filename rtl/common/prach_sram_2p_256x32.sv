@@ -1,0 +1,66 @@
+module prach_sram_2p_256x32 (
+  input  logic        clk,
+
+  input  logic        a_en,
+  input  logic        a_we,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic [31:0] a_mask,
+  output logic [31:0] a_dout,
+
+  input  logic        b_en,
+  input  logic        b_we,
+  input  logic [7:0]  b_addr,
+  input  logic [31:0] b_din,
+  input  logic [31:0] b_mask,
+  output logic [31:0] b_dout,
+
+  input  logic        bist_en,
+  input  logic        bist_a_men,
+  input  logic        bist_a_we,
+  input  logic [7:0]  bist_a_addr,
+  input  logic [31:0] bist_a_din,
+  input  logic        bist_b_men,
+  input  logic        bist_b_we,
+  input  logic [7:0]  bist_b_addr,
+  input  logic [31:0] bist_b_din
+);
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_en),
+    .A_WEN       (a_we),
+    .A_REN       (a_en & ~a_we),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        (a_mask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_we),
+    .A_BIST_REN  (bist_a_men & ~bist_a_we),
+    .A_BIST_ADDR (bist_a_addr),
+    .A_BIST_DIN  (bist_a_din),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (b_en),
+    .B_WEN       (b_we),
+    .B_REN       (b_en & ~b_we),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_din),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (b_mask),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (bist_b_we),
+    .B_BIST_REN  (bist_b_men & ~bist_b_we),
+    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_DIN  (bist_b_din),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+endmodule
