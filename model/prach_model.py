@@ -1,0 +1,491 @@
+import dataclasses
+
+import numpy as np
+
+import tables
+
+LENGTH = tables.ZC_LENGTH
+SYMBOL_CYCLES = 10240
+MISSING_CYCLES = 5120
+BEAMS = 16
+PARTITION_BEAMS = 4
+CANDIDATE_CAP = 64
+RESOLVER_ENTRIES = 32
+POWER_MAX = (1 << 17) - 1
+PROFILE_MAX = (1 << 21) - 1
+COUNT_MAX = 255
+WINDOW_MARGIN = 200
+MASK24 = (1 << 24) - 1
+MASK64 = (1 << 64) - 1
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+@dataclasses.dataclass
+class BeamParams:
+    doppler: int = 0
+    rate: int = 0
+    delay: int = 0
+    cell: int = 0
+    scale: int = 0x80
+    zone: int = 13
+    root0: int = 1
+    root1: int = 2
+    preamble0: int = 0
+    preamble1: int = 0
+    noise_scale: int = 0x40
+
+    def words(self):
+        return [
+            (self.doppler & MASK24) | ((self.rate & 0xFFFF) << 32),
+            self.delay | (self.cell << 8) | (self.scale << 16) | (self.zone << 24),
+            self.root0 | (self.root1 << 8) | (self.preamble0 << 16) | (self.preamble1 << 24),
+            self.noise_scale,
+        ]
+
+    @classmethod
+    def from_words(cls, words):
+        return cls(
+            doppler=signed(words[0], 24),
+            rate=signed(words[0] >> 32, 16),
+            delay=words[1] & 0xFF,
+            cell=(words[1] >> 8) & 0xFF,
+            scale=(words[1] >> 16) & 0xFF,
+            zone=(words[1] >> 24) & 0xFF,
+            root0=words[2] & 0xFF,
+            root1=(words[2] >> 8) & 0xFF,
+            preamble0=(words[2] >> 16) & 0x3F,
+            preamble1=(words[2] >> 24) & 0x3F,
+            noise_scale=words[3] & 0xFF,
+        )
+
+    def root(self, slot):
+        return self.root1 if slot else self.root0
+
+    def preamble(self, slot):
+        return self.preamble1 if slot else self.preamble0
+
+
+@dataclasses.dataclass(frozen=True)
+class Sample:
+    cycle: int
+    beam: int
+    first: bool
+    i: int
+    q: int
+
+
+@dataclasses.dataclass(frozen=True)
+class Candidate:
+    cell: int
+    preamble: int
+    timing: int
+    power: int
+    beam: int
+
+    @property
+    def key(self):
+        return (self.cell, self.preamble)
+
+
+@dataclasses.dataclass(frozen=True)
+class Report:
+    cell: int
+    preamble: int
+    timing: int
+    power: int
+    beam: int
+    near_tie: bool
+
+
+# derotator
+
+def derotate(samples, doppler, rate):
+    """Derotate one beam's samples of one occasion, the first being its flag sample.
+
+    samples holds (i, q) pairs, and doppler and rate are the beam's parameter fields.
+    Returns an array of (y_i, y_q) rows.
+    """
+    phase = 0
+    step = doppler & MASK24
+    out = np.empty((len(samples), 2), dtype=np.int64)
+    for index, (x_i, x_q) in enumerate(samples):
+        cosine, sine = tables.sincos(phase >> 14)
+        out[index, 0] = saturate((x_i * cosine + x_q * sine + (1 << 14)) >> 15, 12)
+        out[index, 1] = saturate((x_q * cosine - x_i * sine + (1 << 14)) >> 15, 12)
+        phase = (phase + step) & MASK24
+        step = (step + rate) & MASK24
+    return out
+
+
+# correlation
+
+_LAG_INDEX = (np.arange(LENGTH)[None, :] - np.arange(LENGTH)[:, None]) % LENGTH
+_references = {}
+
+
+def theta(root):
+    values = [0] * LENGTH
+    for m in range(1, LENGTH):
+        values[m] = (values[m - 1] + root * m) % LENGTH
+    return values
+
+
+def reference(root):
+    """Quantized conjugate reference of a root, as arrays RC(m) and RS(m)."""
+    if root not in _references:
+        pairs = [tables.zc_reference(value) for value in theta(root)]
+        _references[root] = (np.array([pair[0] for pair in pairs], dtype=np.int64),
+                              np.array([pair[1] for pair in pairs], dtype=np.int64))
+    return _references[root]
+
+
+def correlate(symbol, root):
+    """I(d) and Q(d) for the 139 lags of one symbol of (y_i, y_q) rows."""
+    symbol = np.asarray(symbol, dtype=np.int64)
+    ref_cos, ref_sin = reference(root)
+    cos_matrix = ref_cos[_LAG_INDEX]
+    sin_matrix = ref_sin[_LAG_INDEX]
+    y_i = symbol[:, 0]
+    y_q = symbol[:, 1]
+    return cos_matrix @ y_i - sin_matrix @ y_q, sin_matrix @ y_i + cos_matrix @ y_q
+
+
+def power(corr_i, corr_q):
+    corr_i = np.asarray(corr_i, dtype=np.int64)
+    corr_q = np.asarray(corr_q, dtype=np.int64)
+    return np.minimum(((corr_i >> 5) ** 2 + (corr_q >> 5) ** 2) >> 12, POWER_MAX)
+
+
+def accumulate(profile, symbol_power):
+    """Profile after one more symbol; pass None for the occasion's first symbol."""
+    symbol_power = np.asarray(symbol_power, dtype=np.int64)
+    if profile is None:
+        return symbol_power.copy()
+    return np.minimum(np.asarray(profile, dtype=np.int64) + symbol_power, PROFILE_MAX)
+
+
+def profile_of(derotated, root):
+    profile = None
+    for start in range(0, len(derotated) - LENGTH + 1, LENGTH):
+        corr_i, corr_q = correlate(derotated[start:start + LENGTH], root)
+        profile = accumulate(profile, power(corr_i, corr_q))
+    return profile
+
+
+def profile_words(profile):
+    """The 47 profile words of one beam and root slot, three lags to a word."""
+    words = [0] * 47
+    for lag, value in enumerate(profile):
+        words[lag // 3] |= int(value) << (21 * (lag % 3))
+    return words
+
+
+# peak search
+
+def noise(profile, noise_scale):
+    """(total, nsum, ncount) of one profile."""
+    values = [int(value) for value in profile]
+    total = sum(values)
+    quiet = [value for value in values if 16 * LENGTH * value < total * noise_scale]
+    return total, sum(quiet), len(quiet)
+
+
+def search(profile, params, slot, beam):
+    """Candidates of one beam and root slot; beam is the global beam."""
+    values = [int(value) for value in profile]
+    _, nsum, ncount = noise(values, params.noise_scale)
+    zone = params.zone
+    found = []
+    for index in range(LENGTH // zone):
+        peak = -1
+        peak_lag = 0
+        for lag in range(index * zone, (index + 1) * zone):
+            value = values[(lag + params.delay) % LENGTH]
+            if value > peak:
+                peak = value
+                peak_lag = lag
+        if ncount and 16 * peak * ncount > params.scale * nsum:
+            found.append(Candidate(cell=params.cell,
+                                   preamble=(params.preamble(slot) + index) % 64,
+                                   timing=peak_lag - index * zone,
+                                   power=peak,
+                                   beam=beam))
+    return found
+
+
+def beam_candidates(samples, params, beam):
+    """Candidates of one beam's occasion from its raw (i, q) samples."""
+    symbols = len(samples) // LENGTH
+    if symbols == 0:
+        return []
+    derotated = derotate(samples[:symbols * LENGTH], params.doppler, params.rate)
+    found = []
+    for slot in (0, 1):
+        found += search(profile_of(derotated, params.root(slot)), params, slot, beam)
+    return found
+
+
+# resolver
+
+def resolve(candidates, entries=RESOLVER_ENTRIES):
+    """Resolver over candidates in arrival order: (reports, overflow count)."""
+    kept = {}
+    overflow = 0
+    for candidate in candidates:
+        key = candidate.key
+        if key not in kept:
+            if len(kept) == entries:
+                overflow += 1
+                continue
+            kept[key] = [candidate, 0]
+            continue
+        best, second = kept[key]
+        if candidate.power > best.power or (candidate.power == best.power and candidate.beam < best.beam):
+            kept[key] = [candidate, max(second, best.power)]
+        else:
+            kept[key][1] = max(second, candidate.power)
+    reports = [Report(cell=best.cell, preamble=best.preamble, timing=best.timing, power=best.power,
+                      beam=best.beam, near_tie=8 * second >= 7 * best.power)
+               for best, second in kept.values()]
+    return reports, overflow
+
+
+# words
+
+def candidate_word(candidate, bank):
+    return ((bank & 1) << 45 | candidate.cell << 37 | candidate.preamble << 31
+            | candidate.timing << 23 | candidate.power << 2 | candidate.beam % PARTITION_BEAMS)
+
+
+def end_marker_word(bank, number, incomplete, overflow, count):
+    return (bank & 1) << 45 | (number & 0xFF) << 37 | incomplete << 33 | min(overflow, COUNT_MAX) << 25 | count << 18
+
+
+def report_word(number, report):
+    return ((number & 0xFF) << 55 | report.cell << 47 | report.preamble << 41 | report.timing << 33
+            | report.beam << 29 | int(report.near_tie) << 28 | report.power)
+
+
+def summary_word(number, reports, resolver_overflow, candidate_overflow, incomplete, active):
+    return (1 << 63 | (number & 0xFF) << 55 | reports << 49 | min(resolver_overflow, COUNT_MAX) << 41
+            | min(candidate_overflow, COUNT_MAX) << 33 | incomplete << 16 | active)
+
+
+# occasions
+
+@dataclasses.dataclass
+class BeamTrack:
+    state: str = "pending"
+    reason: str = ""
+    join: int = None
+    close: int = None
+    samples: list = dataclasses.field(default_factory=list)
+
+
+@dataclasses.dataclass
+class PartitionOccasion:
+    opened: int = None
+    tracks: list = dataclasses.field(default_factory=lambda: [BeamTrack() for _ in range(PARTITION_BEAMS)])
+
+
+@dataclasses.dataclass
+class OccasionResult:
+    number: int
+    active: int
+    incomplete: int
+    counts: list
+    candidates: list
+    end_markers: list
+    words: list
+    summary: int
+    order_free: bool
+    detections: int
+    end: int
+    last: tuple
+    tracks: list
+
+
+@dataclasses.dataclass
+class Result:
+    occasions: list
+    dropped: list
+    margin: int
+
+
+class AmbiguousTraffic(ValueError):
+    pass
+
+
+def _partition(stream, schedule, partition):
+    occasions = [PartitionOccasion() for _ in schedule]
+    collecting = [None] * PARTITION_BEAMS
+    edges = []
+    dropped = 0
+
+    def active(number, beam):
+        return bool(schedule[number][1] >> (PARTITION_BEAMS * partition + beam) & 1)
+
+    # inactive beams are closed as soon as the occasion reaches the partition
+    for number, occasion in enumerate(occasions):
+        for beam, track in enumerate(occasion.tracks):
+            if not active(number, beam):
+                track.state = "closed"
+                track.reason = "inactive"
+
+    def close(number, beam, reason, cycle):
+        track = occasions[number].tracks[beam]
+        track.state = "closed"
+        track.reason = reason
+        track.close = cycle
+        if collecting[beam] == number:
+            collecting[beam] = None
+
+    def open_occasion(number, cycle):
+        occasions[number].opened = cycle
+        repetitions = schedule[number][0]
+        edges.append((cycle + MISSING_CYCLES, number, "missing"))
+        edges.append((cycle + (repetitions + 1) * SYMBOL_CYCLES, number, "expiry"))
+        edges.sort()
+
+    def advance(cycle):
+        while edges and edges[0][0] <= cycle:
+            edge, number, kind = edges.pop(0)
+            for beam, track in enumerate(occasions[number].tracks):
+                if kind == "missing" and track.state == "pending":
+                    close(number, beam, "missing", edge)
+                if kind == "expiry" and track.state == "collecting":
+                    close(number, beam, "expiry", edge)
+
+    for index, sample in enumerate(stream):
+        advance(sample.cycle)
+        beam = sample.beam
+        if sample.first:
+            if collecting[beam] is not None:
+                close(collecting[beam], beam, "early", sample.cycle)
+            number = next((n for n, occasion in enumerate(occasions)
+                           if occasion.tracks[beam].state == "pending"), None)
+            if number is None:
+                dropped += 1
+                continue
+            if occasions[number].opened is None:
+                open_occasion(number, sample.cycle)
+            track = occasions[number].tracks[beam]
+            track.state = "collecting"
+            track.join = sample.cycle
+            collecting[beam] = number
+        elif collecting[beam] is None:
+            dropped += 1
+            continue
+        number = collecting[beam]
+        track = occasions[number].tracks[beam]
+        track.samples.append((sample.i, sample.q, sample.cycle, index))
+        if len(track.samples) == schedule[number][0] * LENGTH:
+            close(number, beam, "complete", sample.cycle)
+    advance(float("inf"))
+
+    for number, occasion in enumerate(occasions):
+        if any(track.state != "closed" for track in occasion.tracks):
+            raise AmbiguousTraffic(f"partition {partition}: occasion {number} never opens, and never ends")
+    return occasions, dropped
+
+
+def _margin(stream, schedule, occasions):
+    margin = 1 << 30
+    for number, occasion in enumerate(occasions):
+        if occasion.opened is None:
+            continue
+        missing = occasion.opened + MISSING_CYCLES
+        expiry = occasion.opened + (schedule[number][0] + 1) * SYMBOL_CYCLES
+        for beam, track in enumerate(occasion.tracks):
+            if track.reason == "inactive":
+                continue
+            if track.join is None or track.join >= missing - WINDOW_MARGIN:
+                flags = [sample.cycle for sample in stream if sample.beam == beam and sample.first]
+                margin = min([margin] + [abs(cycle - missing) for cycle in flags])
+            if track.close is not None and track.close >= expiry - WINDOW_MARGIN:
+                cycles = [sample.cycle for sample in stream if sample.beam == beam]
+                margin = min([margin] + [abs(cycle - expiry) for cycle in cycles])
+    return margin
+
+
+def run(schedule, beam_tables, streams):
+    """Run the whole detector.
+
+    schedule holds (repetitions, active mask) per occasion, beam_tables one list of
+    16 BeamParams per occasion, streams four lists of Sample in cycle order.
+    Sample cycles are taken as arrival cycles, with every cycle counted.
+    """
+    partitions = []
+    dropped = []
+    margin = 1 << 30
+    for partition, stream in enumerate(streams):
+        occasions, count = _partition(stream, schedule, partition)
+        partitions.append(occasions)
+        dropped.append(count)
+        margin = min(margin, _margin(stream, schedule, occasions))
+
+    results = []
+    for number, (_, active) in enumerate(schedule):
+        incomplete = 0
+        counts = []
+        candidates = []
+        end_markers = []
+        tracks = []
+        end = 0
+        for partition in range(len(streams)):
+            found = []
+            for local, track in enumerate(partitions[partition][number].tracks):
+                beam = PARTITION_BEAMS * partition + local
+                tracks.append(track)
+                if track.close is not None:
+                    end = max(end, track.close)
+                if track.reason in ("missing", "early", "expiry"):
+                    incomplete |= 1 << beam
+                raw = [(i, q) for i, q, _, _ in track.samples]
+                found += beam_candidates(raw, beam_tables[number][beam], beam)
+            counts.append(len(found))
+            candidates.append(found)
+            local_incomplete = incomplete >> (PARTITION_BEAMS * partition) & 0xF
+            end_markers.append(end_marker_word(number & 1, number, local_incomplete,
+                                               max(0, len(found) - CANDIDATE_CAP), min(len(found), CANDIDATE_CAP)))
+
+        sent = sum(min(count, CANDIDATE_CAP) for count in counts)
+        candidate_overflow = min(COUNT_MAX, sum(min(COUNT_MAX, max(0, count - CANDIDATE_CAP)) for count in counts))
+        keys = [candidate.key for found in candidates for candidate in found]
+        words = []
+        if max(counts) <= CANDIDATE_CAP and len(set(keys)) <= RESOLVER_ENTRIES:
+            reports, resolver_overflow = resolve([c for found in candidates for c in found])
+            words = sorted(report_word(number, report) for report in reports)
+            order_free = True
+            detections = len(reports)
+        elif len(set(keys)) == len(keys):
+            # with every key unique the counts do not depend on which candidates were dropped
+            # or which keys took the resolver entries
+            resolver_overflow = max(0, sent - RESOLVER_ENTRIES)
+            order_free = False
+            detections = min(sent, RESOLVER_ENTRIES)
+        else:
+            raise AmbiguousTraffic(f"occasion {number}: results depend on the order of candidates")
+        summary = summary_word(number, detections, resolver_overflow, candidate_overflow, incomplete, active)
+
+        last = None
+        for partition, stream in enumerate(streams):
+            for index in range(len(stream) - 1, -1, -1):
+                if stream[index].cycle <= end:
+                    if last is None or stream[index].cycle > last[2]:
+                        last = (partition, index, stream[index].cycle)
+                    break
+        results.append(OccasionResult(number=number, active=active, incomplete=incomplete, counts=counts,
+                                      candidates=candidates, end_markers=end_markers, words=words, summary=summary,
+                                      order_free=order_free, detections=detections, end=end,
+                                      last=last, tracks=tracks))
+    return Result(occasions=results, dropped=dropped, margin=margin)
