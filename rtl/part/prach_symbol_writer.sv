@@ -1,0 +1,263 @@
+module prach_symbol_writer
+  import prach_part_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  cmd_valid,
+  input  write_cmd_t            cmd,
+  input  logic [23:0]           cmd_sample,
+
+  input  logic [3:0]            ring_alloc,
+  input  logic [3:0]            ring_rewind,
+  input  logic [6:0]            rewind_words,
+  output logic [3:0]            ring_room,
+  output logic [3:0]            marker_popped,
+  output logic [3:0]            marker_popped_bank,
+
+  output logic [3:0]            desc_valid,
+  output logic [3:0]            desc_close,
+  output logic [3:0]            desc_first,
+  output logic [3:0]            desc_bank,
+  output logic [3:0][7:0]       desc_start,
+  input  logic [3:0]            desc_pop,
+
+  input  logic [3:0]            ring_rd_en,
+  input  logic [3:0][7:0]       ring_rd_addr,
+  output logic [3:0][31:0]      ring_rd_data,
+
+  input  logic                  bist_en,
+  input  logic [3:0]            bist_a_men,
+  input  logic [3:0]            bist_a_we,
+  input  logic [3:0][7:0]       bist_a_addr,
+  input  logic [3:0][31:0]      bist_a_din,
+  input  logic [3:0]            bist_b_men,
+  input  logic [3:0]            bist_b_we,
+  input  logic [3:0][7:0]       bist_b_addr,
+  input  logic [3:0][31:0]      bist_b_din,
+  output logic [3:0][31:0]      ring_a_data
+);
+
+  // sample placement within its first word
+  logic [4:0]  offset;
+  logic [63:0] placed;
+  logic [63:0] placed_mask;
+  logic        straddle;
+
+  always_comb begin
+    unique case (cmd.phase)
+      2'd0: offset = 5'd0;
+      2'd1: offset = 5'd24;
+      2'd2: offset = 5'd16;
+      default: offset = 5'd8;
+    endcase
+  end
+
+  assign placed      = {40'd0, cmd_sample} << offset;
+  assign placed_mask = {40'd0, 24'hffffff} << offset;
+  assign straddle    = cmd.phase == 2'd1 || cmd.phase == 2'd2;
+
+  // second word of a straddling sample, written one cycle later
+  logic        second_valid;
+  logic [1:0]  second_beam;
+  logic [7:0]  second_addr;
+  logic [31:0] second_data;
+  logic [31:0] second_mask;
+  logic        second_end;
+  logic        second_first;
+  logic        second_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= cmd_valid && cmd.write && straddle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd.write) begin
+      second_beam  <= cmd.beam;
+      second_addr  <= cmd.addr + 8'd1;
+      second_data  <= placed[63:32];
+      second_mask  <= placed_mask[63:32];
+      second_end   <= cmd.symbol_end;
+      second_first <= cmd.symbol_first;
+      second_bank  <= cmd.bank;
+    end
+  end
+
+  // port A registers, shared by the four rings
+  logic [3:0]  port_en;
+  logic [7:0]  port_addr;
+  logic [31:0] port_data;
+  logic [31:0] port_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_en <= '0;
+    end else begin
+      port_en <= '0;
+      if (second_valid) begin
+        port_en[second_beam] <= 1'b1;
+      end else if (cmd_valid && cmd.write) begin
+        port_en[cmd.beam] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_valid) begin
+      port_addr <= second_addr;
+      port_data <= second_data;
+      port_mask <= second_mask;
+    end else begin
+      port_addr <= cmd.addr;
+      port_data <= placed[31:0];
+      port_mask <= placed_mask[31:0];
+    end
+  end
+
+  // A symbol is queued one cycle after its last write, so the ring holds every
+  // word of it before the correlator can see the descriptor. Close markers take
+  // the same register to stay in order behind their symbols.
+  logic [3:0]  push;
+  logic        push_close;
+  logic        push_first;
+  logic        push_bank;
+  logic [7:0]  push_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push <= '0;
+    end else begin
+      push <= '0;
+      if (second_valid) begin
+        push[second_beam] <= second_end;
+      end else begin
+        push[cmd.beam] <= cmd_valid && cmd.marker;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_close <= !second_valid;
+    push_first <= second_first;
+    push_bank  <= second_valid ? second_bank : cmd.bank;
+    push_start <= second_addr - 8'(SYMBOL_WORDS - 1);
+  end
+
+  // per-beam descriptor queue, free words and ring
+  logic [3:0] pop_r;
+  logic [3:0] pop_close_r;
+  logic [3:0] pop_bank_r;
+
+  // Space is counted one cycle late. A late allocation is harmless because
+  // the sequencer issues at most one sample every four cycles, and late
+  // releases only make the count more cautious.
+  logic [3:0] alloc_r;
+  logic [3:0] rewind_r;
+  logic [6:0] rewind_words_r;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_r  <= '0;
+      rewind_r <= '0;
+    end else begin
+      alloc_r  <= ring_alloc;
+      rewind_r <= ring_rewind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rewind_words_r <= rewind_words;
+  end
+
+  assign marker_popped      = pop_r & pop_close_r;
+  assign marker_popped_bank = pop_bank_r;
+
+  for (genvar beam = 0; beam < 4; beam++) begin : g_beam
+
+    logic [3:0][10:0] queue;
+    logic [1:0]       queue_write;
+    logic [1:0]       queue_read;
+    logic [2:0]       queue_count;
+    logic [8:0]       held;
+
+    always_ff @(posedge clk) begin
+      if (push[beam]) begin
+        queue[queue_write] <= {push_close, push_first, push_bank, push_start};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_write       <= '0;
+        queue_read        <= '0;
+        queue_count       <= '0;
+        held              <= '0;
+        pop_r[beam]       <= 1'b0;
+        pop_close_r[beam] <= 1'b0;
+        pop_bank_r[beam]  <= 1'b0;
+      end else begin
+        if (push[beam]) begin
+          queue_write <= queue_write + 2'd1;
+        end
+        if (desc_pop[beam]) begin
+          queue_read <= queue_read + 2'd1;
+        end
+        queue_count       <= queue_count + 3'(push[beam]) - 3'(desc_pop[beam]);
+        pop_r[beam]       <= desc_pop[beam];
+        pop_close_r[beam] <= desc_close[beam];
+        pop_bank_r[beam]  <= desc_bank[beam];
+        held              <= held + 9'(alloc_r[beam])
+                             - (rewind_r[beam] ? 9'(rewind_words_r) : 9'd0)
+                             - (pop_r[beam] && !pop_close_r[beam] ? 9'(SYMBOL_WORDS) : 9'd0);
+      end
+    end
+
+    assign desc_valid[beam] = queue_count != 3'd0;
+    assign {desc_close[beam], desc_first[beam], desc_bank[beam], desc_start[beam]} = queue[queue_read];
+    assign ring_room[beam]  = held != 9'd256;
+
+    logic [31:0] dout_a;
+    logic [31:0] dout_b;
+
+    prach_sram_2p_256x32 u_ring (
+      .clk         (clk),
+      .a_en        (port_en[beam]),
+      .a_we        (1'b1),
+      .a_addr      (port_addr),
+      .a_din       (port_data),
+      .a_mask      (port_mask),
+      .a_dout      (dout_a),
+      .b_en        (ring_rd_en[beam]),
+      .b_we        (1'b0),
+      .b_addr      (ring_rd_addr[beam]),
+      .b_din       (32'd0),
+      .b_mask      (32'd0),
+      .b_dout      (dout_b),
+      .bist_en     (bist_en),
+      .bist_a_men  (bist_a_men[beam]),
+      .bist_a_we   (bist_a_we[beam]),
+      .bist_a_addr (bist_a_addr[beam]),
+      .bist_a_din  (bist_a_din[beam]),
+      .bist_b_men  (bist_b_men[beam]),
+      .bist_b_we   (bist_b_we[beam]),
+      .bist_b_addr (bist_b_addr[beam]),
+      .bist_b_din  (bist_b_din[beam])
+    );
+
+    always_ff @(posedge clk) begin
+      ring_a_data[beam]  <= dout_a;
+      ring_rd_data[beam] <= dout_b;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push[beam] && queue_count == 3'd4));
+    assert property (@(posedge clk) disable iff (!rst_n) !(port_en[beam] && ring_rd_en[beam] && port_addr == ring_rd_addr[beam]));
+
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(second_valid && cmd_valid));
+
+endmodule
