@@ -1,0 +1,114 @@
+module prach_muldiv (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic        round_up,
+  input  logic [28:0] multiplicand,
+  input  logic [7:0]  multiplier,
+  input  logic [11:0] divisor,
+
+  output logic        busy,
+  output logic [21:0] quotient
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MULTIPLY,
+    ROUND,
+    CHECK,
+    DIVIDE
+  } state_t;
+
+  state_t      state;
+  logic [4:0]  count;
+  logic        rounding;
+  logic        multiplying;
+  logic        saturated;
+  logic [7:0]  factor;
+  logic [36:0] value;
+
+  logic [36:0] augend;
+  logic [36:0] addend;
+  logic [36:0] sum;
+  logic [14:0] shifted;
+  logic        fits;
+  logic [14:0] remainder;
+
+  assign busy     = (state != IDLE);
+  assign quotient = saturated ? '1 : value[21:0];
+
+  // one adder shifts and adds while multiplying and adds divisor - 1 to round up
+  assign augend = multiplying ? {value[35:0], 1'b0} : value;
+  assign addend = multiplying ? (factor[7] ? 37'(multiplicand) : '0) : 37'(divisor - 12'd1);
+  assign sum    = augend + addend;
+
+  // restoring division, remainder in the upper bits and quotient shifting in below
+  assign shifted   = {value[35:22], value[21]};
+  assign fits      = (shifted >= 15'(divisor));
+  assign remainder = fits ? shifted - 15'(divisor) : shifted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      count       <= '0;
+      rounding    <= 1'b0;
+      multiplying <= 1'b0;
+      saturated   <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state       <= MULTIPLY;
+            count       <= 5'd7;
+            rounding    <= round_up;
+            multiplying <= 1'b1;
+            saturated   <= 1'b0;
+          end
+        end
+        MULTIPLY: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state       <= rounding ? ROUND : CHECK;
+            multiplying <= 1'b0;
+          end
+        end
+        ROUND: begin
+          state <= CHECK;
+        end
+        CHECK: begin
+          count <= 5'd21;
+          if (value[36:22] >= 15'(divisor)) begin
+            saturated <= 1'b1;
+            state     <= IDLE;
+          end else begin
+            state <= DIVIDE;
+          end
+        end
+        default: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      factor <= multiplier;
+    end else if (multiplying) begin
+      factor <= {factor[6:0], 1'b0};
+    end
+
+    if (start && state == IDLE) begin
+      value <= '0;
+    end else if (multiplying || state == ROUND) begin
+      value <= sum;
+    end else if (state == DIVIDE) begin
+      value <= {remainder, value[20:0], fits};
+    end
+  end
+
+endmodule

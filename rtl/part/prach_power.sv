@@ -1,0 +1,57 @@
+module prach_power (
+  input  logic               clk,
+
+  input  logic               quadrature,
+  input  logic signed [16:0] result_i,
+  input  logic signed [16:0] result_q,
+
+  output logic [16:0]        power
+);
+
+  logic signed [16:0] operand;
+  logic [15:0]        magnitude;
+  logic [7:0]         high;
+  logic [7:0]         low;
+
+  logic [14:0]        high_square;
+  logic [15:0]        cross_term;
+  logic [15:0]        low_square;
+
+  logic [30:0]        square_sum;
+  logic [30:0]        square;
+  logic [30:0]        square_i;
+  logic [19:0]        scaled;
+
+  // I and Q share one squarer on alternate cycles, and |I >>> 5| <= 44480 keeps h^2 below 2^15
+  assign operand = quadrature ? result_q : result_i;
+
+  always_ff @(posedge clk) begin
+    magnitude <= operand[16] ? 16'(-operand) : operand[15:0];
+  end
+
+  assign high = magnitude[15:8];
+  assign low  = magnitude[7:0];
+
+  always_ff @(posedge clk) begin
+    high_square <= 15'(high * high);
+    cross_term  <= high * low;
+    low_square  <= low * low;
+  end
+
+  assign square_sum = {high_square, 16'b0} + {6'b0, cross_term, 9'b0} + {15'b0, low_square};
+
+  always_ff @(posedge clk) begin
+    square <= square_sum;
+    if (quadrature) begin
+      square_i <= square;
+    end
+  end
+
+  // scale to 17 bits and saturate
+  assign scaled = 20'(({1'b0, square_i} + {1'b0, square}) >> 12);
+
+  always_ff @(posedge clk) begin
+    power <= (scaled[19:17] != 3'd0) ? 17'h1FFFF : scaled[16:0];
+  end
+
+endmodule
