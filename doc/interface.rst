@@ -160,8 +160,8 @@ Detection report (bit 63 = 0):
      - global beam, 0 to 15
    * - 28
      - near_tie
-     - another beam reached at least 7/8 of this power for the same cell and
-       preamble
+     - another candidate of the same cell and preamble reached at least 7/8 of
+       this power
    * - 27:21
      - 
      - zero
@@ -252,7 +252,8 @@ Registers
      - RO
      - core
      - bits 2:0 schedule queue level (0 to 4); bits 15:8 number of the last
-       reported occasion; bits 23:16 number the next scheduled occasion will get
+       reported occasion (0xFF after reset); bits 23:16 number the next
+       scheduled occasion will get
    * - 0x0108
      - ``IRQ_STATUS``
      - RW1C
@@ -397,9 +398,11 @@ Reset of one domain
        not affected.
    * - ``hresetn``
      - Resets the AHB-Lite slave, ``irq`` (low during the reset) and the
-       ``hclk`` half of the crossing; the core half is cleared too. A core-side
-       write that had already been requested completes in the core once, and
-       no response is given for it. Core state and traffic are not affected.
+       ``hclk`` half of the crossing. A core-side transfer whose request had
+       already been raised (the slave had taken its write data) completes in the
+       core exactly once and its response is discarded; the first transfer after
+       the reset waits until that handshake is idle. A read after the reset
+       returns its own data. Core state and traffic are not affected.
    * - ``trst_n``
      - Resets the TAP (Test-Logic-Reset, IDCODE selected) and the 1687 network
        (SIB closed, instrument registers cleared). A BIST run in progress ends and
@@ -444,7 +447,10 @@ Update-DR; bits 2 and 1 are ignored on update. Setting ``run`` starts the March
 test of that group's memories at the full ``clk`` rate; ``done`` rises once the
 test has finished, after ``fail`` has settled, and both hold until ``run`` is
 cleared. Clearing ``run`` before ``done`` aborts the test. The first ``run`` of
-any group places the block in the BIST hold until ``rst_n``.
+any group places the block in the BIST hold until ``rst_n``. To leave BIST, the
+run bits are cleared (or the TAP is reset) and then ``rst_n`` is pulsed; a run
+bit still set when ``rst_n`` ends starts its group again. Test-Logic-Reset
+reached through ``tms`` clears the network as ``trst_n`` does.
 
 The March test is March C- over every address and all 64 (or 32, 48) data bits
 with solid backgrounds: up write 0; up read 0 write 1; up read 1 write 0; down

@@ -92,7 +92,7 @@ Peak search
 ~~~~~~~~~~~
 
 Each beam and root slot with at least one complete symbol is searched once its
-occasion closes. With S(d) the profile:
+occasion closes. A zone size of 0 gives no candidates. With S(d) the profile:
 
 .. code-block:: text
 
@@ -172,6 +172,10 @@ candidate queue, so a profile is never overwritten before its search.
 Latency
 -------
 
+The figures below follow the engine as built: a profile update takes two cycles a
+lag, and the search of one beam runs three passes over each slot's 47 words, both
+slots side by side, after the last profile write of that beam.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,11 +186,12 @@ Latency
      - 7,784
      - 8,896
    * - power and profile update of the last pass
-     - 40
-     - 40
-   * - peak search of the last beam and root, two passes over 47 words
-     - 100
-     - 100
+     - 50
+     - 50
+   * - peak search of the last beam, three passes over 47 words and the
+       threshold divisions
+     - 370
+     - 370
    * - candidates to the top, all 256 at the end
      - 256
      - 256
@@ -197,8 +202,8 @@ Latency
      - 66
      - 66
    * - total, against 10,240
-     - 8,502
-     - 9,614
+     - 8,782
+     - 9,894
 
 Back-pressure
 -------------

@@ -1,7 +1,7 @@
 module prach_part
   import prach_part_pkg::*;
 #(
-  parameter int N_LANES = 20
+  parameter int N_LANES = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,4 @@
-module prach_top #(
-  parameter int N_LANES = 20
-) (
+module prach_top (
   input  logic        smp0_valid,
   output logic        smp0_ready,
   input  logic [15:0] smp0_i,
@@ -450,9 +448,7 @@ module prach_top #(
   );
 
   // partitions: NW, NE, SW, SE
-  prach_part #(
-    .N_LANES (N_LANES)
-  ) u_part0 (
+  prach_part u_part0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -485,9 +481,7 @@ module prach_top #(
     .mbist_fail  (mbist_fail[0])
   );
 
-  prach_part #(
-    .N_LANES (N_LANES)
-  ) u_part1 (
+  prach_part u_part1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -520,9 +514,7 @@ module prach_top #(
     .mbist_fail  (mbist_fail[1])
   );
 
-  prach_part #(
-    .N_LANES (N_LANES)
-  ) u_part2 (
+  prach_part u_part2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -555,9 +547,7 @@ module prach_top #(
     .mbist_fail  (mbist_fail[2])
   );
 
-  prach_part #(
-    .N_LANES (N_LANES)
-  ) u_part3 (
+  prach_part u_part3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
