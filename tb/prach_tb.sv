@@ -1,0 +1,1615 @@
+module prach_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SampleDepth = 65536;
+  localparam int ExpectDepth = 32768;
+  localparam int OccasionDepth = 1024;
+  localparam int TableSets = 16;
+  localparam int SymbolCycles = 10240;
+  localparam int SymbolSamples = 139;
+  localparam int FailureLimit = 20;
+
+  localparam logic [15:0] AddressId = 16'h0000;
+  localparam logic [15:0] AddressHostStatus = 16'h0004;
+  localparam logic [15:0] AddressControl = 16'h0100;
+  localparam logic [15:0] AddressStatus = 16'h0104;
+  localparam logic [15:0] AddressIrqStatus = 16'h0108;
+  localparam logic [15:0] AddressIrqEnable = 16'h010C;
+  localparam logic [15:0] AddressSchedule = 16'h0110;
+  localparam logic [15:0] AddressCommit = 16'h0114;
+  localparam logic [15:0] AddressDropped = 16'h0118;
+  localparam logic [15:0] AddressStage = 16'h0200;
+  localparam logic [15:0] AddressTable = 16'h1000;
+
+  localparam logic [31:0] IdValue = 32'h4650_5243;
+  localparam logic [31:0] IdcodeValue = 32'h0F05_A001;
+  localparam logic [3:0] InstructionIdcode = 4'b0001;
+  localparam logic [3:0] InstructionIjtag = 4'b1000;
+  localparam logic [3:0] InstructionBypass = 4'b1111;
+
+  typedef enum logic [1:0] {
+    StreamIdle,
+    StreamCase,
+    StreamPark
+  } stream_mode_t;
+
+  // clocks
+  real  clk_period;
+  logic clk;
+  logic hclk;
+  logic tck;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 6.51;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // hclk and tck start off the clk grid because the three clocks are asynchronous
+  initial begin
+    hclk = 1'b0;
+    #1.3;
+    forever #5.0 hclk = ~hclk;
+  end
+
+  initial begin
+    tck = 1'b0;
+    #3.7;
+    forever #50.0 tck = ~tck;
+  end
+
+  // design
+  logic        rst_n;
+  logic        hresetn;
+  logic        trst_n;
+  logic [3:0]  smp_valid;
+  logic [3:0]  smp_ready;
+  logic [3:0]  smp_first;
+  logic [15:0] smp_i [4];
+  logic [15:0] smp_q [4];
+  logic [1:0]  smp_beam [4];
+  logic        rpt_valid;
+  logic        rpt_ready;
+  logic [63:0] rpt_data;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        irq;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  // the block is the only slave on its bus
+  assign hready = hreadyout;
+
+  prach_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .smp0_valid (smp_valid[0]),
+    .smp0_ready (smp_ready[0]),
+    .smp0_i     (smp_i[0]),
+    .smp0_q     (smp_q[0]),
+    .smp0_beam  (smp_beam[0]),
+    .smp0_first (smp_first[0]),
+    .smp1_valid (smp_valid[1]),
+    .smp1_ready (smp_ready[1]),
+    .smp1_i     (smp_i[1]),
+    .smp1_q     (smp_q[1]),
+    .smp1_beam  (smp_beam[1]),
+    .smp1_first (smp_first[1]),
+    .smp2_valid (smp_valid[2]),
+    .smp2_ready (smp_ready[2]),
+    .smp2_i     (smp_i[2]),
+    .smp2_q     (smp_q[2]),
+    .smp2_beam  (smp_beam[2]),
+    .smp2_first (smp_first[2]),
+    .smp3_valid (smp_valid[3]),
+    .smp3_ready (smp_ready[3]),
+    .smp3_i     (smp_i[3]),
+    .smp3_q     (smp_q[3]),
+    .smp3_beam  (smp_beam[3]),
+    .smp3_first (smp_first[3]),
+    .rpt_valid  (rpt_valid),
+    .rpt_ready  (rpt_ready),
+    .rpt_data   (rpt_data),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .irq        (irq)
+  );
+
+  // case files
+  string       test_name;
+  string       case_name;
+  string       cases_root;
+  logic [63:0] table_words [TableSets * 64];
+  int          table_of [OccasionDepth];
+  logic [31:0] schedule_words [OccasionDepth];
+  logic [31:0] last_words [OccasionDepth];
+  int          expect_start [OccasionDepth];
+  logic [63:0] expect_words [ExpectDepth];
+  logic [63:0] sample_words [4 * SampleDepth];
+  int          occasion_count;
+  int          stream_length [4];
+  int          latest_sample_cycle;
+  int          most_repetitions;
+
+  // run state
+  int           failures;
+  bit           judge_core;
+  bit           judge_host;
+  bit           hold_expected;
+  int unsigned  cycle;
+  int unsigned  traffic_start;
+  bit           saturate;
+  bit           pattern_ready;
+  int unsigned  closed_until;
+  int           repeats;
+  int           pass_span;
+  stream_mode_t stream_mode [4];
+  stream_mode_t presented [4];
+  int           sample_index [4];
+  int unsigned  accept_cycle [4 * SampleDepth];
+  int           park_accepted;
+  int           table_in_force;
+
+  // report checking
+  bit           checking;
+  bit           judge_latency;
+  bit           count_stalls;
+  int           number_base;
+  int           occasion_index;
+  logic [63:0]  detections [$];
+  int unsigned  worst_latency;
+  int unsigned  stall_cycles;
+  bit           expect_incomplete;
+  bit           expect_overflow;
+
+  // symbol timing
+  int           beam_samples [4][4];
+  int           beam_symbols [4][4];
+  int unsigned  beam_symbol_cycle [4][4];
+  int unsigned  worst_symbol_spacing;
+
+  int unsigned  update_cycle;
+
+  // schedule feeder
+  bit           feeding;
+  bit           feeder_busy;
+  int           schedule_next;
+  int           schedule_limit;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", failures, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= FailureLimit)
+      finish_run();
+  endtask
+
+  // case loading
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path)) begin
+      fail({"missing ", path});
+      finish_run();
+    end
+  endtask
+
+  task automatic load_tables(input string folder);
+    string path;
+
+    foreach (table_words[index])
+      table_words[index] = '1;
+    path = {folder, "/table.hex"};
+    require_file(path);
+    $readmemh(path, table_words, 0, 63);
+    table_of[0] = 0;
+    for (int occasion = 1; occasion < occasion_count; occasion++) begin
+      path = {folder, $sformatf("/table%0d.hex", occasion)};
+      table_of[occasion] = table_of[occasion - 1];
+      if (file_exists(path)) begin
+        if (occasion >= TableSets)
+          fail($sformatf("%s: only %0d beam tables fit", path, TableSets));
+        else begin
+          $readmemh(path, table_words, 64 * occasion, 64 * occasion + 63);
+          table_of[occasion] = occasion;
+        end
+      end
+    end
+    for (int occasion = 0; occasion < occasion_count && occasion < TableSets; occasion++)
+      if (table_of[occasion] == occasion)
+        for (int line = 0; line < 64; line++)
+          if (table_words[64 * occasion + line] == '1)
+            fail($sformatf("beam table of occasion %0d is short", occasion));
+  endtask
+
+  task automatic load_case();
+    string folder;
+    string path;
+    int    summaries;
+    int    lines;
+
+    folder = {cases_root, "/", case_name};
+    foreach (schedule_words[index])
+      schedule_words[index] = '1;
+    foreach (last_words[index])
+      last_words[index] = '1;
+    foreach (expect_words[index])
+      expect_words[index] = '1;
+    foreach (sample_words[index])
+      sample_words[index] = '1;
+
+    path = {folder, "/sched.hex"};
+    require_file(path);
+    $readmemh(path, schedule_words);
+    occasion_count = 0;
+    most_repetitions = 0;
+    while (occasion_count < OccasionDepth && schedule_words[occasion_count] != '1) begin
+      if (int'(schedule_words[occasion_count][19:16]) > most_repetitions)
+        most_repetitions = int'(schedule_words[occasion_count][19:16]);
+      occasion_count++;
+    end
+    if (occasion_count == 0 || occasion_count == OccasionDepth) begin
+      fail($sformatf("%s holds %0d occasions", path, occasion_count));
+      finish_run();
+    end
+
+    load_tables(folder);
+
+    path = {folder, "/last.hex"};
+    require_file(path);
+    $readmemh(path, last_words);
+    lines = 0;
+    while (lines < OccasionDepth && last_words[lines] != '1)
+      lines++;
+    if (lines != occasion_count)
+      fail($sformatf("%s holds %0d lines for %0d occasions", path, lines, occasion_count));
+
+    path = {folder, "/expect.hex"};
+    require_file(path);
+    $readmemh(path, expect_words);
+    summaries = 0;
+    lines = 0;
+    expect_start[0] = 0;
+    while (lines < ExpectDepth && expect_words[lines] != '1) begin
+      if (expect_words[lines][63]) begin
+        summaries++;
+        if (summaries < OccasionDepth)
+          expect_start[summaries] = lines + 1;
+      end
+      lines++;
+    end
+    if (summaries != occasion_count || lines == 0 || !expect_words[lines - 1][63])
+      fail($sformatf("%s holds %0d summaries for %0d occasions", path, summaries, occasion_count));
+
+    latest_sample_cycle = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      path = {folder, $sformatf("/smp%0d.hex", stream)};
+      require_file(path);
+      $readmemh(path, sample_words, stream * SampleDepth);
+      lines = 0;
+      while (lines < SampleDepth && sample_words[stream * SampleDepth + lines] != '1)
+        lines++;
+      if (lines == SampleDepth)
+        fail($sformatf("%s holds more than %0d samples", path, SampleDepth - 1));
+      stream_length[stream] = lines;
+      if (lines > 0 && int'(sample_words[stream * SampleDepth + lines - 1][63:40]) > latest_sample_cycle)
+        latest_sample_cycle = int'(sample_words[stream * SampleDepth + lines - 1][63:40]);
+    end
+
+    for (int occasion = 0; occasion < occasion_count; occasion++)
+      if (int'(last_words[occasion][23:0]) >= stream_length[last_words[occasion][31:30]])
+        fail($sformatf("last sample of occasion %0d lies beyond its stream", occasion));
+
+    $display("case %s: %0d occasions of up to %0d repetitions, %0d %0d %0d %0d samples up to cycle %0d",
+             case_name, occasion_count, most_repetitions, stream_length[0], stream_length[1],
+             stream_length[2], stream_length[3], latest_sample_cycle);
+  endtask
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic int unsigned traffic_cycle();
+    return cycle - traffic_start;
+  endfunction
+
+  // sample streams
+  task automatic note_symbol(input int stream, input int beam);
+    int unsigned spacing;
+
+    // the rings take the first symbols of a saturated phase at once, so those show no correlator time
+    if (saturate && beam_symbols[stream][beam] >= 4) begin
+      spacing = cycle - beam_symbol_cycle[stream][beam];
+      if (spacing > worst_symbol_spacing)
+        worst_symbol_spacing = spacing;
+    end
+    beam_symbols[stream][beam]++;
+    beam_symbol_cycle[stream][beam] = cycle;
+  endtask
+
+  task automatic accept_sample(input int stream);
+    int position;
+    int beam;
+
+    if (presented[stream] == StreamPark) begin
+      park_accepted++;
+      stream_mode[stream] = StreamIdle;
+      return;
+    end
+    position = stream * SampleDepth + sample_index[stream] % stream_length[stream];
+    accept_cycle[position] = cycle;
+    beam = int'(sample_words[position][39:38]);
+    if (sample_words[position][37])
+      beam_samples[stream][beam] = 0;
+    else
+      beam_samples[stream][beam]++;
+    if (beam_samples[stream][beam] % SymbolSamples == 0)
+      note_symbol(stream, beam);
+    sample_index[stream]++;
+  endtask
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+    always @(posedge clk) begin
+      logic [63:0] word;
+
+      if (smp_valid[stream] && smp_ready[stream] === 1'b1)
+        accept_sample(stream);
+
+      if (stream_mode[stream] == StreamIdle) begin
+        smp_valid[stream] <= 1'b0;
+      end else if (!smp_valid[stream] || smp_ready[stream] === 1'b1) begin
+        smp_valid[stream] <= 1'b0;
+        if (stream_mode[stream] == StreamPark) begin
+          smp_valid[stream] <= 1'b1;
+          smp_beam[stream] <= 2'd0;
+          smp_first[stream] <= 1'b0;
+          smp_i[stream] <= 16'h0000;
+          smp_q[stream] <= 16'h0000;
+          presented[stream] = StreamPark;
+        end else if (sample_index[stream] < repeats * stream_length[stream]) begin
+          word = sample_words[stream * SampleDepth + sample_index[stream] % stream_length[stream]];
+          if (saturate || traffic_cycle() >= int'(word[63:40]) + sample_index[stream] / stream_length[stream] * pass_span) begin
+            smp_valid[stream] <= 1'b1;
+            smp_beam[stream] <= word[39:38];
+            smp_first[stream] <= word[37];
+            smp_i[stream] <= word[31:16];
+            smp_q[stream] <= word[15:0];
+            presented[stream] = StreamCase;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit streams_done();
+    for (int stream = 0; stream < 4; stream++)
+      if (sample_index[stream] < repeats * stream_length[stream])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // report sink, under back-pressure closed at first, then in stretches and at random
+  always @(posedge clk)
+    if (!pattern_ready)
+      rpt_ready <= 1'b1;
+    else if (traffic_cycle() < closed_until || traffic_cycle() % 4096 < 1024)
+      rpt_ready <= 1'b0;
+    else
+      rpt_ready <= $urandom_range(1, 0) == 1;
+
+  always @(posedge clk)
+    if (count_stalls && (smp_valid & ~smp_ready) != 4'b0)
+      stall_cycles++;
+
+  // report checking
+  function automatic logic [63:0] renumbered(input logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    result[62:55] = word[62:55] + 8'(number_base + occasion_index / occasion_count * occasion_count);
+    return result;
+  endfunction
+
+  task automatic show_reports(input string title, input logic [63:0] words [$]);
+    $display("  %s (%0d):", title, words.size());
+    foreach (words[index])
+      $display("    %016h", words[index]);
+  endtask
+
+  task automatic check_unordered(input logic [63:0] expected_summary);
+    logic [13:0] keys [$];
+
+    foreach (detections[index]) begin
+      if (detections[index][62:55] != expected_summary[62:55])
+        fail($sformatf("occasion %0d report %016h has the wrong occasion", occasion_index, detections[index]));
+      foreach (keys[other])
+        if (keys[other] == detections[index][54:41])
+          fail($sformatf("occasion %0d reports cell and preamble %h twice", occasion_index, keys[other]));
+      keys.push_back(detections[index][54:41]);
+    end
+  endtask
+
+  task automatic check_latency(input logic [63:0] expected_summary);
+    int          case_occasion;
+    int          stream;
+    int          line;
+    int unsigned latency;
+
+    case_occasion = occasion_index % occasion_count;
+    stream = int'(last_words[case_occasion][31:30]);
+    line = int'(last_words[case_occasion][23:0]);
+    if (sample_index[stream] <= occasion_index / occasion_count * stream_length[stream] + line) begin
+      fail($sformatf("occasion %0d summary before its last sample", occasion_index));
+      return;
+    end
+    latency = cycle - accept_cycle[stream * SampleDepth + line];
+    if (!judge_latency)
+      return;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency > SymbolCycles)
+      fail($sformatf("occasion %0d summary %0d cycles after its last sample", occasion_index, latency));
+  endtask
+
+  task automatic close_occasion(input logic [63:0] summary);
+    logic [63:0] expected [$];
+    logic [63:0] expected_summary;
+    int          line;
+    bit          mismatch;
+
+    if (occasion_index >= repeats * occasion_count) begin
+      fail($sformatf("summary %016h after the last occasion", summary));
+      detections.delete();
+      return;
+    end
+
+    line = expect_start[occasion_index % occasion_count];
+    while (!expect_words[line][63]) begin
+      expected.push_back(renumbered(expect_words[line]));
+      line++;
+    end
+    expected_summary = renumbered(expect_words[line]);
+
+    if (summary !== expected_summary)
+      fail($sformatf("occasion %0d summary %016h, expected %016h", occasion_index, summary, expected_summary));
+    if (int'(summary[54:49]) != detections.size())
+      fail($sformatf("occasion %0d summary counts %0d reports, %0d arrived", occasion_index, summary[54:49],
+                     detections.size()));
+    if (expected_summary[31:16] != 16'b0)
+      expect_incomplete = 1'b1;
+    if (expected_summary[48:33] != 16'b0)
+      expect_overflow = 1'b1;
+
+    // a case may give an occasion's summary alone when the choice of reports is free
+    if (expected.size() == 0 && expected_summary[54:49] != 6'b0) begin
+      check_unordered(expected_summary);
+    end else begin
+      detections.sort();
+      mismatch = detections.size() != expected.size();
+      foreach (expected[index])
+        if (!mismatch && detections[index] !== expected[index])
+          mismatch = 1'b1;
+      if (mismatch) begin
+        fail($sformatf("occasion %0d detection reports differ", occasion_index));
+        show_reports("received, sorted", detections);
+        show_reports("expected", expected);
+      end
+    end
+
+    check_latency(expected_summary);
+    occasion_index++;
+    detections.delete();
+  endtask
+
+  task automatic take_report(input logic [63:0] word);
+    if (!checking) begin
+      fail($sformatf("report %016h while no occasion is open", word));
+      return;
+    end
+    if (word[63]) begin
+      if (word[32])
+        fail($sformatf("summary %016h has bit 32 set", word));
+      close_occasion(word);
+    end else begin
+      if (word[27:21] != 7'b0)
+        fail($sformatf("detection report %016h has bits 27:21 set", word));
+      detections.push_back(word);
+      if (detections.size() > 64)
+        fail("more than 64 detection reports in one occasion");
+    end
+  endtask
+
+  always @(posedge clk)
+    if (judge_core && rst_n && rpt_valid === 1'b1 && rpt_ready)
+      take_report(rpt_data);
+
+  // report port protocol
+  report_held : assert property (
+    @(posedge clk) disable iff (!judge_core || !rst_n || hold_expected)
+    rpt_valid && !rpt_ready |=> rpt_valid)
+    else $error("rpt_valid dropped before the transfer");
+
+  report_stable : assert property (
+    @(posedge clk) disable iff (!judge_core || !rst_n || hold_expected)
+    rpt_valid && !rpt_ready |=> $stable(rpt_data))
+    else $error("rpt_data changed before the transfer");
+
+  core_known : assert property (
+    @(posedge clk) disable iff (!judge_core)
+    !$isunknown(rpt_valid) && !$isunknown(smp_ready))
+    else $error("rpt_valid or smpK_ready unknown");
+
+  // quiet ports in core reset and under the memory test hold
+  core_reset_quiet : assert property (
+    @(posedge clk) disable iff (!judge_core)
+    !rst_n && $past(!rst_n) |-> smp_ready == 4'b0 && !rpt_valid)
+    else $error("smpK_ready or rpt_valid high while rst_n is asserted");
+
+  bist_hold_quiet : assert property (
+    @(posedge clk) disable iff (!judge_core)
+    hold_expected |-> smp_ready == 4'b0 && !rpt_valid)
+    else $error("smpK_ready or rpt_valid high under the memory test hold");
+
+  // AHB-Lite responses
+  error_second_cycle : assert property (
+    @(posedge hclk) disable iff (!judge_host || !hresetn)
+    hresp && !hreadyout |=> hresp && hreadyout)
+    else $error("ERROR response without its second cycle");
+
+  error_first_cycle : assert property (
+    @(posedge hclk) disable iff (!judge_host || !hresetn)
+    hresp && hreadyout |-> $past(hresp && !hreadyout))
+    else $error("ERROR response without its first cycle");
+
+  host_known : assert property (
+    @(posedge hclk) disable iff (!judge_host)
+    !$isunknown(hreadyout) && !$isunknown(hresp) && !$isunknown(irq))
+    else $error("hreadyout, hresp or irq unknown");
+
+  host_reset_quiet : assert property (
+    @(posedge hclk) disable iff (!judge_host)
+    !hresetn && $past(!hresetn) |-> !irq)
+    else $error("irq high while hresetn is asserted");
+
+  // Outputs are sampled here at the edge and read by the tasks after the event. A task that resumes on
+  // the clock itself may run after the design's registers have already taken the edge.
+  event        host_edge;
+  logic        host_ready;
+  logic        host_error;
+  logic [31:0] host_data;
+  event        tap_edge;
+  logic        tap_out;
+
+  always @(posedge hclk) begin
+    host_ready = hreadyout;
+    host_error = hresp;
+    host_data = hrdata;
+    -> host_edge;
+  end
+
+  always @(posedge tck) begin
+    tap_out = tdo;
+    -> tap_edge;
+  end
+
+  // AHB-Lite master
+  task automatic bus_start(input bit write, input logic [15:0] address, input logic [31:0] data,
+                           input logic [2:0] size);
+    int waits;
+
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= write;
+    hsize <= size;
+    hburst <= 3'b000;
+    hprot <= 4'b0011;
+    @(host_edge);
+    waits = 0;
+    while (host_ready !== 1'b1) begin
+      if (++waits > 100) begin
+        fail($sformatf("address phase to %04h never accepted", address));
+        break;
+      end
+      @(host_edge);
+    end
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    if (write)
+      hwdata <= data;
+  endtask
+
+  task automatic bus_finish(input logic [15:0] address, output logic [31:0] read_data, output bit error);
+    int waits;
+
+    waits = 0;
+    @(host_edge);
+    while (host_ready !== 1'b1) begin
+      if (++waits > 200) begin
+        fail($sformatf("transfer to %04h never completed", address));
+        break;
+      end
+      @(host_edge);
+    end
+    read_data = host_data;
+    error = host_error === 1'b1;
+    if ($isunknown(host_error))
+      fail($sformatf("unknown response from %04h", address));
+  endtask
+
+  task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    bus_start(write, address, data, size);
+    bus_finish(address, read_data, error);
+  endtask
+
+  task automatic bus_idle();
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    bit error;
+    bus_access(1'b0, address, 32'h0, 3'd2, value, error);
+    if (error)
+      fail($sformatf("read of %04h gave ERROR", address));
+    else if ($isunknown(value))
+      fail($sformatf("read of %04h gave %08h", address, value));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    bus_access(1'b1, address, value, 3'd2, unused, error);
+    if (error)
+      fail($sformatf("write of %08h to %04h gave ERROR", value, address));
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input string what);
+    logic [31:0] unused;
+    bit          error;
+    bus_access(write, address, data, size, unused, error);
+    if (!error)
+      fail($sformatf("%s: %s of %04h gave OKAY, expected ERROR", what, write ? "write" : "read", address));
+  endtask
+
+  task automatic read_status(output int level, output int reported, output int next);
+    logic [31:0] value;
+    read_register(AddressStatus, value);
+    level = int'(value[2:0]);
+    reported = int'(value[15:8]);
+    next = int'(value[23:16]);
+  endtask
+
+  task automatic read_dropped(output int dropped);
+    logic [31:0] value;
+    read_register(AddressDropped, value);
+    dropped = int'(value[15:0]);
+  endtask
+
+  // beam table
+  task automatic write_beam_table(input int set);
+    for (int beam = 0; beam < 16; beam++) begin
+      for (int word = 0; word < 4; word++) begin
+        write_register(AddressStage + 16'(8 * word), table_words[64 * set + 4 * beam + word][31:0]);
+        write_register(AddressStage + 16'(8 * word + 4), table_words[64 * set + 4 * beam + word][63:32]);
+      end
+      write_register(AddressCommit, 32'(beam));
+    end
+    table_in_force = set;
+  endtask
+
+  task automatic check_beam_table(input bit cleared, input string what);
+    logic [63:0] expected;
+    for (int beam = 0; beam < 16; beam++)
+      for (int word = 0; word < 4; word++) begin
+        expected = cleared ? 64'h0 : table_words[64 * table_in_force + 4 * beam + word];
+        check_register(AddressTable + 16'(32 * beam + 8 * word), expected[31:0], '1, what);
+        check_register(AddressTable + 16'(32 * beam + 8 * word + 4), expected[63:32], '1, what);
+      end
+  endtask
+
+  // Occasion n takes its own beam table, which may be written only once occasion n - 1 has left the
+  // queue for the partitions.
+  function automatic int table_for(input int occasion);
+    return table_of[occasion % occasion_count];
+  endfunction
+
+  task automatic feed_one(input bit enabled, output bit queued);
+    int level;
+    int reported;
+    int next;
+
+    queued = 1'b0;
+    read_status(level, reported, next);
+    if (next != (number_base + schedule_next) % 256)
+      fail($sformatf("STATUS gives %0d as the next occasion, expected %0d", next, (number_base + schedule_next) % 256));
+    if (table_for(schedule_next) != table_in_force) begin
+      if (!enabled || level != 0)
+        return;
+      write_beam_table(table_for(schedule_next));
+    end
+    if (level < 4) begin
+      write_register(AddressSchedule, schedule_words[schedule_next % occasion_count]);
+      schedule_next++;
+      queued = 1'b1;
+    end
+  endtask
+
+  initial begin
+    bit queued;
+
+    feeding = 1'b0;
+    feeder_busy = 1'b0;
+    forever begin
+      @(host_edge);
+      if (feeding && schedule_next < schedule_limit) begin
+        feeder_busy = 1'b1;
+        feed_one(1'b1, queued);
+        feeder_busy = 1'b0;
+        repeat (16)
+          @(host_edge);
+      end
+    end
+  end
+
+  task automatic stop_feeding();
+    feeding = 1'b0;
+    while (feeder_busy)
+      @(host_edge);
+  endtask
+
+  // TAP master, driving on the falling edge
+  task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(tap_edge);
+    data_out = tap_out;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction, output logic [3:0] captured);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int position = 0; position < 4; position++)
+      tap_step(position == 3, instruction[position], captured[position]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] captured);
+    bit unused;
+    captured = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int position = 0; position < length; position++)
+      tap_step(position == length - 1, value[position], captured[position]);
+    tap_step(1'b1, 1'b0, unused);
+    update_cycle = cycle;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic check_idcode(input string what);
+    logic [31:0] captured;
+    tap_data(32, 32'h0, captured);
+    if (captured !== IdcodeValue)
+      fail($sformatf("%s: IDCODE %08h, expected %08h", what, captured, IdcodeValue));
+  endtask
+
+  // The open network shifts the SIB first, then the registers of partitions 0 to 3 and the top, each
+  // {fail, done, run} with run next to tdo.
+  function automatic logic [31:0] segment_value(input logic [4:0] run);
+    logic [31:0] value;
+    value = 32'h1;
+    for (int group = 0; group < 5; group++)
+      value[3 * group + 1] = run[group];
+    return value;
+  endfunction
+
+  function automatic logic [2:0] group_status(input logic [31:0] captured, input int group);
+    return captured[3 * group + 1 +: 3];
+  endfunction
+
+  function automatic string group_name(input int group);
+    return group == 4 ? "top" : $sformatf("partition %0d", group);
+  endfunction
+
+  task automatic bist_scan(input logic [4:0] run, output logic [31:0] captured);
+    tap_data(16, segment_value(run), captured);
+    if (captured[0] !== 1'b1)
+      fail("open SIB captured 0");
+  endtask
+
+  task automatic check_bist_status(input logic [31:0] captured, input logic [2:0] expected, input string what);
+    for (int group = 0; group < 5; group++)
+      if (group_status(captured, group) !== expected)
+        fail($sformatf("%s: memory test of the %s shows %b, expected %b", what, group_name(group),
+                       group_status(captured, group), expected));
+  endtask
+
+  task automatic open_sib();
+    logic [3:0]  captured_instruction;
+    logic [31:0] captured;
+    tap_instruction(InstructionIjtag, captured_instruction);
+    if (captured_instruction !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured_instruction));
+    tap_data(1, 32'h1, captured);
+    if (captured[0] !== 1'b0)
+      fail("closed SIB captured 1");
+  endtask
+
+  task automatic bist_start_all();
+    logic [31:0] captured;
+    open_sib();
+    bist_scan(5'b11111, captured);
+    check_bist_status(captured, 3'b000, "before the start");
+  endtask
+
+  // waits
+  task automatic core_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic host_cycles(input int count);
+    repeat (count)
+      @(host_edge);
+  endtask
+
+  task automatic wait_core_state(input bit in_reset, input string what);
+    logic [31:0] value;
+    bit          error;
+    int          polls;
+
+    polls = 0;
+    do begin
+      bus_access(1'b0, AddressHostStatus, 32'h0, 3'd2, value, error);
+      if (error)
+        fail("HSTATUS read gave ERROR");
+      if (++polls > 200) begin
+        fail($sformatf("%s: HSTATUS bit 0 never became %0d", what, in_reset));
+        break;
+      end
+    end while (value[0] !== in_reset);
+  endtask
+
+  // core reset
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input string what);
+    assert_core_reset();
+    core_cycles(8);
+    wait_core_state(1'b1, what);
+    release_core_reset();
+    wait_core_state(1'b0, what);
+  endtask
+
+  // phases
+  task automatic clear_symbol_timing();
+    for (int stream = 0; stream < 4; stream++)
+      for (int beam = 0; beam < 4; beam++) begin
+        beam_samples[stream][beam] = 0;
+        beam_symbols[stream][beam] = 0;
+        beam_symbol_cycle[stream][beam] = 0;
+      end
+  endtask
+
+  task automatic stop_traffic();
+    @(negedge clk);
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = StreamIdle;
+    count_stalls = 1'b0;
+  endtask
+
+  task automatic abandon_phase();
+    checking = 1'b0;
+    detections.delete();
+  endtask
+
+  function automatic int phase_budget();
+    return repeats * latest_sample_cycle + (most_repetitions + 3) * SymbolCycles + 20000;
+  endfunction
+
+  task automatic start_phase(input bit saturated, input bit latency_judged, input int base, input int limit);
+    bit queued;
+
+    number_base = base;
+    occasion_index = 0;
+    detections.delete();
+    expect_incomplete = 1'b0;
+    expect_overflow = 1'b0;
+    judge_latency = latency_judged;
+    clear_symbol_timing();
+
+    if (table_in_force != 0)
+      write_beam_table(0);
+    write_register(AddressIrqStatus, 32'hF);
+    write_register(AddressIrqEnable, 32'hF);
+    schedule_next = 0;
+    schedule_limit = limit;
+    do
+      feed_one(1'b0, queued);
+    while (queued && schedule_next < schedule_limit);
+    write_register(AddressControl, 32'h1);
+
+    @(negedge clk);
+    traffic_start = cycle;
+    saturate = saturated;
+    for (int stream = 0; stream < 4; stream++) begin
+      sample_index[stream] = 0;
+      stream_mode[stream] = StreamCase;
+    end
+    checking = 1'b1;
+    count_stalls = !saturated;
+    feeding = 1'b1;
+  endtask
+
+  task automatic wait_phase(input string what);
+    int unsigned deadline;
+    deadline = cycle + phase_budget() * (pattern_ready ? 3 : 1);
+    while (occasion_index < repeats * occasion_count || !streams_done()) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("%s: %0d of %0d occasions reported, %0d %0d %0d %0d samples taken", what, occasion_index,
+                       repeats * occasion_count, sample_index[0], sample_index[1], sample_index[2], sample_index[3]));
+        finish_run();
+      end
+    end
+    count_stalls = 1'b0;
+    core_cycles(2000);
+  endtask
+
+  // status, interrupt and drop count once every occasion of a phase is reported
+  task automatic check_phase_end(input int dropped_before, input string what);
+    int          level;
+    int          reported;
+    int          next;
+    int          dropped;
+    int          count;
+    logic [31:0] value;
+    logic [3:0]  expected;
+
+    stop_feeding();
+    stop_traffic();
+    checking = 1'b0;
+    count = repeats * occasion_count;
+    read_status(level, reported, next);
+    if (level != 0 || reported != (number_base + count - 1) % 256 || next != (number_base + count) % 256)
+      fail($sformatf("%s: STATUS level %0d, last reported %0d, next %0d after %0d occasions from %0d", what, level,
+                     reported, next, count, number_base));
+
+    read_dropped(dropped);
+    read_register(AddressIrqStatus, value);
+    expected = {dropped != dropped_before, expect_overflow, expect_incomplete, 1'b1};
+    if (dropped == 16'hFFFF && dropped_before == 16'hFFFF)
+      expected[3] = value[3];
+    if (value[3:0] !== expected)
+      fail($sformatf("%s: IRQ_STATUS %b, expected %b", what, value[3:0], expected));
+    host_cycles(16);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low with IRQ_STATUS %b enabled", what, value[3:0]));
+    write_register(AddressIrqEnable, 32'h0);
+    host_cycles(16);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high with IRQ_STATUS %b disabled", what, value[3:0]));
+    write_register(AddressIrqEnable, 32'h1);
+    host_cycles(16);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low with IRQ_STATUS bit 0 enabled", what));
+
+    // each status bit clears alone
+    write_register(AddressIrqStatus, 32'h1);
+    check_register(AddressIrqStatus, {28'h0, value[3:1], 1'b0}, 32'hF, {what, ", after clearing bit 0"});
+    host_cycles(16);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after IRQ_STATUS bit 0 was cleared", what));
+    write_register(AddressIrqStatus, 32'hE);
+    check_register(AddressIrqStatus, 32'h0, 32'hF, {what, ", after clearing"});
+    write_register(AddressIrqEnable, 32'hF);
+  endtask
+
+  task automatic run_phase(input bit saturated, input bit latency_judged, input int base, input string what);
+    int dropped_before;
+    read_dropped(dropped_before);
+    start_phase(saturated, latency_judged, base, repeats * occasion_count);
+    wait_phase(what);
+    check_phase_end(dropped_before, what);
+  endtask
+
+  // set-up
+  task automatic check_bus_errors();
+    int          level;
+    int          reported;
+    int          next;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      hsel <= 1'b1;
+      htrans <= 2'(kind);
+      haddr <= AddressStatus;
+      hwrite <= 1'b0;
+      hsize <= 3'd2;
+      @(host_edge);
+      bus_idle();
+      @(host_edge);
+      if (host_ready !== 1'b1 || host_error !== 1'b0)
+        fail($sformatf("htrans %0d did not get a zero-wait OKAY", kind));
+    end
+
+    expect_error(1'b0, AddressId, 32'h0, 3'd0, "byte read");
+    expect_error(1'b0, AddressStatus, 32'h0, 3'd1, "halfword read");
+    write_register(AddressStage, 32'hA5A5_5A5A);
+    expect_error(1'b1, AddressStage, 32'h1234_5678, 3'd1, "halfword write");
+    expect_error(1'b1, AddressStage, 32'h1234_5678, 3'd0, "byte write");
+    check_register(AddressStage, 32'hA5A5_5A5A, '1, "staging word after refused writes");
+    expect_error(1'b0, 16'h0008, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h011C, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h0220, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h0FFC, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, 16'h1200, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, 16'hFFFC, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b1, 16'h011C, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b1, 16'h00F0, 32'h0, 3'd2, "unmapped");
+
+    expect_error(1'b1, AddressTable + 16'h0024, ~table_words[64 * table_in_force + 4][63:32], 3'd2,
+                 "beam table write");
+    check_register(AddressTable + 16'h0024, table_words[64 * table_in_force + 4][63:32], '1,
+                   "beam table after a refused write");
+
+    expect_error(1'b1, AddressSchedule, 32'h0000_FFFF, 3'd2, "SCHED with R = 0");
+    expect_error(1'b1, AddressSchedule, 32'h000D_FFFF, 3'd2, "SCHED with R = 13");
+    expect_error(1'b1, AddressSchedule, 32'h000F_0001, 3'd2, "SCHED with R = 15");
+    read_status(level, reported, next);
+    if (level != 0 || next != 0)
+      fail($sformatf("refused SCHED writes changed STATUS: level %0d, next %0d", level, next));
+
+    // four occasions fill the queue while the schedule is disabled
+    for (int occasion = 0; occasion < 4; occasion++)
+      write_register(AddressSchedule, occasion == 3 ? 32'h000C_0000 : 32'h0001_0001);
+    read_status(level, reported, next);
+    if (level != 4 || next != 4)
+      fail($sformatf("four queued occasions give STATUS level %0d, next %0d", level, next));
+    expect_error(1'b1, AddressSchedule, 32'h0001_0001, 3'd2, "SCHED into a full queue");
+    read_status(level, reported, next);
+    if (level != 4 || next != 4)
+      fail($sformatf("SCHED into a full queue changed STATUS: level %0d, next %0d", level, next));
+  endtask
+
+  task automatic bring_up();
+    int level;
+    int reported;
+    int next;
+
+    check_register(AddressId, IdValue, '1, "ID");
+    wait_core_state(1'b0, "start");
+    check_register(AddressHostStatus, 32'h0, 32'h3, "HSTATUS after reset");
+    check_register(AddressControl, 32'h0, 32'h1, "CTRL after reset");
+    check_register(AddressIrqStatus, 32'h0, 32'hF, "IRQ_STATUS after reset");
+    check_register(AddressIrqEnable, 32'h0, 32'hF, "IRQ_ENABLE after reset");
+    check_register(AddressDropped, 32'h0, 32'hFFFF, "DROPPED after reset");
+    read_status(level, reported, next);
+    if (level != 0 || next != 0)
+      fail($sformatf("STATUS after reset: level %0d, next %0d", level, next));
+
+    for (int word = 0; word < 4; word++) begin
+      write_register(AddressStage + 16'(8 * word), table_words[word][31:0]);
+      write_register(AddressStage + 16'(8 * word + 4), table_words[word][63:32]);
+    end
+    for (int word = 0; word < 4; word++) begin
+      check_register(AddressStage + 16'(8 * word), table_words[word][31:0], '1, "staging word");
+      check_register(AddressStage + 16'(8 * word + 4), table_words[word][63:32], '1, "staging word");
+    end
+    write_beam_table(0);
+    check_beam_table(1'b0, "beam table");
+    check_bus_errors();
+
+    // rst_n empties the queue and the staging words and keeps the beam table
+    pulse_core_reset("rst_n after set-up");
+    read_status(level, reported, next);
+    if (level != 0 || next != 0)
+      fail($sformatf("STATUS after rst_n: level %0d, next %0d", level, next));
+    check_register(AddressStage, 32'h0, '1, "staging word after rst_n");
+    check_beam_table(1'b0, "beam table after rst_n");
+
+    check_idcode("IDCODE after reset");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int unsigned start_ns;
+
+    start_ns = int'($realtime);
+    stall_cycles = 0;
+    worst_latency = 0;
+    run_phase(1'b0, 1'b1, 0, "workload at the input rate");
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE stall_cycles %0d", stall_cycles);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    if (stall_cycles != 0)
+      fail($sformatf("%0d stall cycles at the input rate", stall_cycles));
+
+    // The same occasions twice over, offered as fast as the partitions take them. A beam's ring then
+    // fills, and the spacing of its symbols gives the time to correlate one symbol of every beam.
+    worst_symbol_spacing = 0;
+    repeats = 2;
+    run_phase(1'b1, 1'b0, occasion_count, "workload saturated");
+    repeats = 1;
+    if (worst_symbol_spacing == 0)
+      fail("too few symbols a beam to measure the symbol time");
+    $display("FIGURE symbol_cycles %0d", worst_symbol_spacing);
+    if (worst_symbol_spacing > SymbolCycles)
+      fail($sformatf("a partition takes %0d cycles a symbol", worst_symbol_spacing));
+  endtask
+
+  // Ten back-to-back copies of the case give more reports than the queue holds while rpt_ready stays
+  // low, so the resolver, the schedule and at last the sample streams must wait.
+  task automatic run_backpressure();
+    repeats = 10;
+    pass_span = latest_sample_cycle + 1;
+    closed_until = repeats * pass_span;
+    pattern_ready = 1'b1;
+    stall_cycles = 0;
+    run_phase(1'b0, 1'b0, 0, "back-pressure");
+    $display("samples held back for %0d cycles", stall_cycles);
+    if (stall_cycles == 0)
+      fail("the full report queue never held the samples back");
+    pattern_ready = 1'b0;
+    repeats = 1;
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit          error;
+    int          level;
+    int          reported;
+    int          next;
+    int          dropped;
+    int unsigned deadline;
+
+    start_phase(1'b0, 1'b0, 0, occasion_count);
+    core_cycles(latest_sample_cycle / 2);
+
+    // a core-side read waiting in the crossing when rst_n asserts
+    stop_feeding();
+    bus_start(1'b0, AddressStatus, 32'h0, 3'd2);
+    @(host_edge);
+    if (host_ready !== 1'b0)
+      fail("core-side read finished without a wait state");
+    assert_core_reset();
+    abandon_phase();
+    stop_traffic();
+    @(negedge clk);
+    park_accepted = 0;
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = StreamPark;
+    bus_finish(AddressStatus, value, error);
+    if (!error)
+      fail("core-side read in flight at rst_n ended with OKAY");
+
+    wait_core_state(1'b1, "mid-traffic rst_n");
+    expect_error(1'b0, AddressStatus, 32'h0, 3'd2, "core-side read in core reset");
+    expect_error(1'b1, AddressControl, 32'h1, 3'd2, "core-side write in core reset");
+    check_register(AddressId, IdValue, '1, "ID in core reset");
+    core_cycles(20);
+    if (park_accepted != 0)
+      fail("a sample was taken in core reset");
+    release_core_reset();
+
+    // first core-side access in the hclk cycle after HSTATUS shows the core running
+    wait_core_state(1'b0, "mid-traffic rst_n");
+    read_status(level, reported, next);
+    if (level != 0 || next != 0)
+      fail($sformatf("STATUS after mid-traffic rst_n: level %0d, next %0d", level, next));
+    check_register(AddressControl, 32'h0, 32'h1, "CTRL after mid-traffic rst_n");
+    check_register(AddressIrqEnable, 32'h0, 32'hF, "IRQ_ENABLE after mid-traffic rst_n");
+
+    // a sample waits on each stream, is taken in the first cycle of smpK_ready and is dropped
+    deadline = cycle + 1000;
+    while (park_accepted < 4 && cycle < deadline)
+      @(posedge clk);
+    if (park_accepted != 4)
+      fail($sformatf("%0d of 4 waiting samples taken after rst_n", park_accepted));
+    stop_traffic();
+    core_cycles(20);
+    read_dropped(dropped);
+    if (dropped != 4)
+      fail($sformatf("DROPPED reads %0d after four samples outside any occasion", dropped));
+    check_register(AddressIrqStatus, 32'h8, 32'hF, "IRQ_STATUS after dropped samples");
+    check_beam_table(1'b0, "beam table after mid-traffic rst_n");
+
+    run_phase(1'b0, 1'b1, 0, "traffic after rst_n");
+  endtask
+
+  task automatic pulse_host_reset();
+    hresetn <= 1'b0;
+    bus_idle();
+    host_cycles(6);
+    if (irq !== 1'b0)
+      fail("irq high in host reset");
+    hresetn <= 1'b1;
+    host_cycles(2);
+  endtask
+
+  task automatic run_reset_host();
+    int level;
+    int reported;
+    int next;
+    int after;
+    int dropped_before;
+    int unsigned quarter;
+
+    if (occasion_count < 2)
+      fail($sformatf("case %s has one occasion, two are needed", case_name));
+    quarter = int'(sample_words[last_words[0][31:30] * SampleDepth + int'(last_words[0][23:0])][63:40]) / 4;
+    read_dropped(dropped_before);
+    start_phase(1'b0, 1'b1, 0, occasion_count - 1);
+    core_cycles(quarter);
+
+    // hresetn between transfers
+    stop_feeding();
+    @(host_edge);
+    pulse_host_reset();
+    check_register(AddressId, IdValue, '1, "ID in the first cycle after hresetn");
+    check_register(AddressIrqEnable, 32'hF, 32'hF, "IRQ_ENABLE across hresetn");
+
+    // hresetn while a SCHED waits for the core
+    core_cycles(quarter);
+    read_status(level, reported, next);
+    if (level >= 4 || schedule_next != occasion_count - 1 || table_for(schedule_next) != table_in_force)
+      fail($sformatf("no SCHED to cut: level %0d, %0d of %0d queued", level, schedule_next, occasion_count));
+    bus_start(1'b1, AddressSchedule, schedule_words[schedule_next], 3'd2);
+    @(host_edge);
+    @(host_edge);
+    if (host_ready !== 1'b0)
+      fail("core-side write finished within two wait states");
+    pulse_host_reset();
+    check_register(AddressId, IdValue, '1, "ID in the first cycle after hresetn");
+    read_status(level, reported, after);
+
+    // a write already passed to the core completes there once, else it is written again
+    if (after == (next + 1) % 256)
+      schedule_next++;
+    else if (after != next)
+      fail($sformatf("SCHED cut by hresetn moved the next occasion from %0d to %0d", next, after));
+    if (after == next)
+      $display("SCHED cut by hresetn did not reach the core");
+    else
+      $display("SCHED cut by hresetn completed in the core");
+    schedule_limit = occasion_count;
+    feeding = 1'b1;
+
+    wait_phase("traffic across hresetn");
+    check_phase_end(dropped_before, "traffic across hresetn");
+  endtask
+
+  // The run bits take effect by the end of Update-DR, then cross from tck to clk and pass the port
+  // registers. The ports must be held 40 cycles after Update-DR was entered.
+  task automatic set_hold_expected();
+    while (cycle < update_cycle + 40)
+      @(posedge clk);
+    @(negedge clk);
+    hold_expected = 1'b1;
+  endtask
+
+  task automatic check_hold_access(input string what);
+    check_register(AddressHostStatus, 32'h2, 32'h3, {what, ", HSTATUS"});
+    expect_error(1'b0, AddressStatus, 32'h0, 3'd2, {what, ", core-side read"});
+    expect_error(1'b1, AddressControl, 32'h0, 3'd2, {what, ", core-side write"});
+    check_register(AddressId, IdValue, '1, {what, ", ID"});
+  endtask
+
+  task automatic leave_hold(input string what);
+    assert_core_reset();
+    abandon_phase();
+    @(negedge clk);
+    hold_expected = 1'b0;
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = StreamIdle;
+    core_cycles(8);
+    wait_core_state(1'b1, what);
+    release_core_reset();
+    wait_core_state(1'b0, what);
+    check_register(AddressHostStatus, 32'h0, 32'h3, {what, ", HSTATUS"});
+  endtask
+
+  task automatic run_mbist();
+    logic [3:0]  captured_instruction;
+    logic [31:0] captured;
+    int unsigned started;
+    int          polls;
+    bit          done;
+
+    tap_instruction(InstructionBypass, captured_instruction);
+    if (captured_instruction !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured_instruction));
+    tap_data(8, 32'hA6, captured);
+    if (captured[7:0] !== 8'h4C)
+      fail($sformatf("BYPASS returned %02h for a6 shifted through", captured[7:0]));
+    tap_instruction(InstructionIdcode, captured_instruction);
+    check_idcode("IDCODE instruction");
+
+    // every group started in mid-traffic
+    start_phase(1'b0, 1'b0, 0, occasion_count);
+    core_cycles(latest_sample_cycle / 2);
+    stop_feeding();
+    bist_start_all();
+    started = cycle;
+    set_hold_expected();
+    check_hold_access("memory test hold");
+
+    polls = 0;
+    do begin
+      bist_scan(5'b11111, captured);
+      done = 1'b1;
+      for (int group = 0; group < 5; group++) begin
+        if (group_status(captured, group) !== 3'b001 && group_status(captured, group) !== 3'b011)
+          fail($sformatf("memory test of the %s shows %b while running", group_name(group),
+                         group_status(captured, group)));
+        if (group_status(captured, group) !== 3'b011)
+          done = 1'b0;
+      end
+      if (++polls > 400) begin
+        fail("memory test not done after 400 polls");
+        break;
+      end
+    end while (!done);
+    $display("memory test done within %0d cycles", cycle - started);
+
+    // clearing run returns the memories and the status, then the SIB closes
+    bist_scan(5'b00000, captured);
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "after run was cleared");
+    tap_data(16, 32'h0, captured);
+    tap_data(1, 32'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("SIB still open after it was closed");
+    check_hold_access("memory test hold after the test");
+
+    // rst_n ends the hold, and the test leaves every word at zero
+    leave_hold("rst_n after the memory test");
+    table_in_force = 0;
+    check_beam_table(1'b1, "beam table after the memory test");
+    write_beam_table(0);
+    check_beam_table(1'b0, "beam table written again");
+    run_phase(1'b0, 1'b1, 0, "traffic after the memory test");
+  endtask
+
+  task automatic pulse_tap_reset();
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    @(tap_edge);
+    @(tap_edge);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] captured;
+    logic [3:0]  captured_instruction;
+    int          dropped_before;
+    bit          unused;
+
+    // trst_n in mid-traffic leaves the core alone
+    read_dropped(dropped_before);
+    start_phase(1'b0, 1'b1, 0, occasion_count);
+    core_cycles(latest_sample_cycle / 3);
+    tap_instruction(InstructionIjtag, captured_instruction);
+    pulse_tap_reset();
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("IDCODE in the first cycle after trst_n");
+    wait_phase("traffic across trst_n");
+    check_phase_end(dropped_before, "traffic across trst_n");
+
+    // trst_n ends a memory test run but not the hold
+    bist_start_all();
+    set_hold_expected();
+    bist_scan(5'b11111, captured);
+    check_bist_status(captured, 3'b001, "early in the run");
+    pulse_tap_reset();
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("IDCODE in the first cycle after trst_n in a memory test");
+    open_sib();
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "after trst_n");
+    tap_data(16, 32'h0, captured);
+    check_hold_access("hold after trst_n");
+
+    leave_hold("rst_n after trst_n");
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, 0, "traffic after trst_n");
+  endtask
+
+  function automatic string case_of(input string name);
+    case (name)
+      "backpressure": return "overflow";
+      "reset_core": return "detect";
+      "reset_host": return "workload";
+      "reset_tap": return "detect";
+      "mbist": return "detect";
+      default: return name;
+    endcase
+  endfunction
+
+  initial begin : main
+    bit unused;
+
+    failures = 0;
+    judge_core = 1'b0;
+    judge_host = 1'b0;
+    hold_expected = 1'b0;
+    cycle = 0;
+    traffic_start = 0;
+    saturate = 1'b0;
+    pattern_ready = 1'b0;
+    closed_until = 0;
+    repeats = 1;
+    pass_span = 0;
+    checking = 1'b0;
+    judge_latency = 1'b0;
+    count_stalls = 1'b0;
+    stall_cycles = 0;
+    worst_latency = 0;
+    worst_symbol_spacing = 0;
+    number_base = 0;
+    occasion_index = 0;
+    park_accepted = 0;
+    schedule_next = 0;
+    schedule_limit = 0;
+    update_cycle = 0;
+    table_in_force = -1;
+    for (int stream = 0; stream < 4; stream++) begin
+      stream_mode[stream] = StreamIdle;
+      presented[stream] = StreamIdle;
+      sample_index[stream] = 0;
+      stream_length[stream] = 1;
+    end
+    clear_symbol_timing();
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    smp_valid = 4'b0;
+    smp_first = 4'b0;
+    for (int stream = 0; stream < 4; stream++) begin
+      smp_i[stream] = 16'h0;
+      smp_q[stream] = 16'h0;
+      smp_beam[stream] = 2'd0;
+    end
+    rpt_ready = 1'b0;
+    hsel = 1'b0;
+    haddr = 16'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    hwdata = 32'h0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'h0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = case_of(test_name);
+    $display("test %s on case %s, clk period %0.3f ns", test_name, case_name, clk_period);
+    load_case();
+
+    // outputs are judged once each reset has acted
+    core_cycles(4);
+    judge_core = 1'b1;
+    host_cycles(4);
+    judge_host = 1'b1;
+    @(negedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    release_core_reset();
+    tap_reset();
+    bring_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "detect", "reps12", "params", "flags", "overflow": run_phase(1'b0, 1'b1, 0, test_name);
+      "bursty": run_phase(1'b0, 1'b0, 0, test_name);
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_host": run_reset_host();
+      "reset_tap": run_reset_tap();
+      "mbist": run_mbist();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    finish_run();
+  end
+
+endmodule

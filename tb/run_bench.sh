@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# usage: tb/run_bench.sh [TEST ...]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+tests=(workload detect reps12 params flags overflow bursty backpressure reset_core reset_host reset_tap mbist)
+if [ $# -gt 0 ]; then
+  tests=("$@")
+fi
+
+build=build/bench/verilator
+mkdir -p "$build"
+
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+)
+rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# the kit's clock-gate model needs its timing checks, so the cell is modelled from its Liberty function
+cat > "$build/cells.sv" <<'END'
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+END
+
+# build
+verilator --cc --main --exe --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --top-module prach_tb --prefix Vbench -o bench --Mdir "$build/obj" \
+  "${models[@]}" "$build/cells.sv" "${rtl[@]}" tb/prach_tb.sv > "$build/build.log" 2>&1 \
+  || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
+make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/compile.log" 2>&1 \
+  || { tail -20 "$build/compile.log"; exit 1; }
+
+# runs
+status=0
+total=0
+printf '%-14s %-6s %10s %8s\n' test result cycles seconds
+for test in "${tests[@]}"; do
+  log=$build/run.$test.log
+  start=$(date +%s.%N)
+  "$build/obj/bench" +verilator+seed+1 "+test=$test" +period_ns=6.51 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -1)
+  last=$(grep -v -E '^(FIGURE |SIGNOFF |- |$)' "$log" | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+    result=pass
+  else
+    result=FAIL
+    status=1
+  fi
+  printf '%-14s %-6s %10s %8.1f\n' "$test" "$result" "${cycles:--}" "$seconds"
+done
+printf '%-14s %-6s %10s %8.1f\n' total "" "" "$total"
+exit $status
