@@ -1,0 +1,96 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+.SECONDEXPANSION:
+
+PART := prach_part
+TOP := prach_top
+PART_DIR := build/$(PART)
+TOP_DIR := build/$(TOP)
+PART_SDC := sdc/$(PART).sdc
+TOP_SDC := sdc/$(TOP).sdc
+PART_SYNTH := $(PART_DIR)/synth.v
+TOP_SYNTH := $(TOP_DIR)/synth.v
+
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# sources in the order of the design files
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call files_of,designs/$(PART).json)
+TOP_RTL := $(call files_of,design.json)
+
+# layout hooks
+# flow/layout.mk sets these as its stages come in: the views of the placed
+# partition that the top reads, the last netlist of each level (proved equal
+# to the RTL), the file that the early sign-off run judges (the placed DEF
+# once there is one), the layout targets that CI runs after synthesis, and the
+# target that holds the layout to the floorplan and scan targets.
+PART_VIEWS := $(PART_DIR)/views
+PART_VIEW_SLOW := $(PART_VIEWS)/$(PART)_slow.lib
+PART_NETLIST = $(PART_SYNTH)
+TOP_NETLIST = $(TOP_SYNTH)
+PART_EARLY = $(PART_SYNTH)
+TOP_EARLY = $(TOP_SYNTH)
+LAYOUT_CI =
+FLOORPLAN_CHECK = check-floorplan
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# synthesis
+synth: synth-part synth-top
+synth-part: $(PART_SYNTH)
+synth-top: $(TOP_SYNTH)
+
+# sign-off
+SIGNOFF_CORES ?= 4
+
+check-part:
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --only lock,design,bench
+
+check-top:
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --only lock,design,bench
+
+early-part: $(PART_EARLY)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --early $(PART_EARLY)
+
+early-top: $(TOP_EARLY)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --early $(TOP_EARLY)
+
+equiv: equiv-part equiv-top
+
+signoff-part:
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml
+
+signoff-top: signoff-part
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
+
+signoff: signoff-part signoff-top
+
+# continuous integration
+# Every step runs even after a failure, so that one run shows all that is
+# broken. A step whose inputs failed fails again quickly.
+CI_STEPS = check-part check-top synth-part synth-top $(LAYOUT_CI) early-part early-top \
+  equiv-part equiv-top $(FLOORPLAN_CHECK)
+
+ci:
+	@passed=0; failed=0; summary=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  summary+=$$(printf '%-16s %-5s %6d s' $$step $$result $$seconds)$$'\n'; \
+	done; \
+	echo "=== summary"; printf '%s' "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(PART_DIR) $(TOP_DIR) build/equiv build/signoff
+
+.PHONY: synth synth-part synth-top check-part check-top early-part early-top equiv \
+  signoff signoff-part signoff-top ci clean

@@ -1,0 +1,134 @@
+# layout stages
+# Each stage reads the checkpoint of the one before and writes its own into
+# the level's build folder, with its log in logs/ and its reports in reports/.
+PART_LAYOUT := flow/common.tcl flow/part_settings.tcl
+TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl
+PART_LEF := $(PART_VIEWS)/$(PART).lef
+PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PICTURE_WIDTH := 1200
+
+PART_NETLIST = $(PART_DIR)/place.v
+TOP_NETLIST = $(TOP_DIR)/place.v
+PART_EARLY = $(PART_DIR)/place.def
+TOP_EARLY = $(TOP_DIR)/place.def
+LAYOUT_CI = place-part place-top
+
+define layout_stage
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+	@grep -h "^pins:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max" \
+	  $(BUILD)/logs/$(2).log || true
+endef
+
+# partition
+$(PART_DIR)/%.odb: export BUILD = $(PART_DIR)
+$(PART_DIR)/%.odb: export SETTINGS = flow/part_settings.tcl
+$(PART_DIR)/%.odb: export NETLIST = $(PART_SYNTH)
+$(PART_DIR)/%.odb: export SDC = $(PART_SDC)
+$(PART_DIR)/%.odb: export SDC_MODE = func
+
+$(PART_DIR)/floorplan.odb: flow/part_floorplan.tcl $(PART_LAYOUT) $(PART_SYNTH) $(PART_SDC)
+	$(call layout_stage,$<,part_floorplan)
+
+$(PART_DIR)/scan_swap.odb: flow/scan_swap.tcl $(PART_LAYOUT) $(PART_DIR)/floorplan.odb
+	$(call layout_stage,$<,part_scan_swap)
+
+$(PART_DIR)/pdn.odb: flow/part_pdn.tcl $(PART_LAYOUT) $(PART_DIR)/scan_swap.odb
+	$(call layout_stage,$<,part_pdn)
+
+$(PART_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(PART_LAYOUT) $(PART_DIR)/pdn.odb
+	$(call layout_stage,$<,part_scan_stitch)
+
+$(PART_DIR)/place.odb: flow/part_place.tcl $(PART_LAYOUT) $(PART_DIR)/scan_stitch.odb
+	$(call layout_stage,$<,part_place)
+
+$(PART_DIR)/place.def $(PART_DIR)/place.v: $(PART_DIR)/place.odb
+	@test -f $@
+
+# One session for each corner, and the abstract with the slow one.
+$(PART_VIEWS)/$(PART)_%.lib: export BUILD = $(PART_DIR)
+$(PART_VIEWS)/$(PART)_%.lib: export SDC = $(PART_SDC)
+$(PART_VIEWS)/$(PART)_%.lib: export SDC_MODE = func
+$(PART_VIEWS)/$(PART)_%.lib: export SDC_VIEWS = 1
+$(PART_VIEWS)/$(PART)_slow.lib: export CORNER = slow_1p08V_125C
+$(PART_VIEWS)/$(PART)_slow.lib: export LEF = $(PART_LEF)
+$(PART_VIEWS)/$(PART)_typ.lib: export CORNER = typ_1p20V_25C
+$(PART_VIEWS)/$(PART)_fast.lib: export CORNER = fast_1p32V_m40C
+
+$(PART_VIEWS)/$(PART)_%.lib: flow/part_abstract.tcl $(PART_LAYOUT) $(PART_DIR)/place.odb
+	@mkdir -p $(@D)
+	$(call layout_stage,$<,part_abstract_$*)
+
+$(PART_LEF): $(PART_VIEW_SLOW)
+	@test -f $@
+
+PART_VIEW_FILES := $(PART_LEF) $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART)_$(corner).lib)
+
+# top
+$(TOP_DIR)/%.odb: export BUILD = $(TOP_DIR)
+$(TOP_DIR)/%.odb: export SETTINGS = flow/top_settings.tcl
+$(TOP_DIR)/%.odb: export NETLIST = $(TOP_SYNTH)
+$(TOP_DIR)/%.odb: export SDC = $(TOP_SDC)
+$(TOP_DIR)/%.odb: export SDC_MODE = func
+$(TOP_DIR)/%.odb: export PART_VIEWS := $(PART_VIEWS)
+
+$(TOP_DIR)/floorplan.odb: flow/top_floorplan.tcl $(TOP_LAYOUT) $(TOP_SYNTH) $(TOP_SDC) $(PART_VIEW_FILES)
+	$(call layout_stage,$<,top_floorplan)
+
+$(TOP_DIR)/scan_swap.odb: flow/scan_swap.tcl $(TOP_LAYOUT) $(TOP_DIR)/floorplan.odb
+	$(call layout_stage,$<,top_scan_swap)
+
+$(TOP_DIR)/pdn.odb: flow/top_pdn.tcl $(TOP_LAYOUT) $(TOP_DIR)/scan_swap.odb
+	$(call layout_stage,$<,top_pdn)
+
+$(TOP_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(TOP_LAYOUT) $(TOP_DIR)/pdn.odb
+	$(call layout_stage,$<,top_scan_stitch)
+
+$(TOP_DIR)/place.odb: flow/top_place.tcl $(TOP_LAYOUT) $(TOP_DIR)/scan_stitch.odb
+	$(call layout_stage,$<,top_place)
+
+$(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+	@test -f $@
+
+# static drop at the taps
+$(PART_DIR)/reports/VDD.taps: export BUILD = $(PART_DIR)
+$(PART_DIR)/reports/VDD.taps: export SETTINGS = flow/part_settings.tcl
+$(PART_DIR)/reports/VDD.taps: export SDC = $(PART_SDC)
+$(PART_DIR)/reports/VDD.taps: export SDC_MODE = func
+$(PART_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(PART_LAYOUT) $(PART_DIR)/place.odb
+	$(call layout_stage,$<,part_drop)
+	@grep -h "Percentage drop\|Worstcase IR" $(BUILD)/logs/part_drop.log
+
+$(TOP_DIR)/reports/VDD.taps: export BUILD = $(TOP_DIR)
+$(TOP_DIR)/reports/VDD.taps: export SETTINGS = flow/top_settings.tcl
+$(TOP_DIR)/reports/VDD.taps: export SDC = $(TOP_SDC)
+$(TOP_DIR)/reports/VDD.taps: export SDC_MODE = func
+$(TOP_DIR)/reports/VDD.taps: export PART_VIEWS := $(PART_VIEWS)
+$(TOP_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(TOP_LAYOUT) $(TOP_DIR)/place.odb
+	$(call layout_stage,$<,top_drop)
+	@grep -h "Percentage drop\|Worstcase IR" $(BUILD)/logs/top_drop.log
+
+# pictures
+# The placer cannot draw, so the pictures come from OpenROAD itself, read
+# from the DEF.
+build/pictures/%.png: flow/picture.tcl build/%/place.def $(PART_LEF)
+	@mkdir -p $(@D)
+	DEF=build/$*/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > build/pictures/$*.log 2>&1 \
+	  || { tail -20 build/pictures/$*.log; exit 1; }
+
+# targets
+floorplan-part: $(PART_DIR)/floorplan.odb
+place-part: $(PART_DIR)/place.def $(PART_DIR)/place.v
+views-part: $(PART_VIEW_FILES)
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.v
+pictures: build/pictures/$(PART).png build/pictures/$(TOP).png
+drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
+
+check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl
+	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def --settings flow/top_settings.tcl \
+	  --lef $(PART_LEF)
+
+.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures drop check-floorplan

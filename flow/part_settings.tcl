@@ -1,0 +1,80 @@
+set design prach_part
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# floorplan
+set part_width 1356.48
+set part_height 1304.10
+set core_margins {3.78 3.78 0.96 2.4}
+set target_utilization 0.63
+set sram_halo 5.0
+set symbol_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set profile_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set north_band 90.72
+set inner_band 170.1
+set sram_orientations {R0 MX}
+
+# pins
+set pin_layers {Metal3 Metal5}
+set pin_edge east
+set pin_pitch 0.84
+set pin_first 12.0
+set pin_group_gap 3.36
+set pin_groups {
+  {clk rst_n}
+  {smp_valid smp_first smp_beam smp_i smp_q smp_ready smp_dropped}
+  {cfg_valid cfg_bank cfg_beam cfg_word cfg_data}
+  {occ_valid occ_number occ_reps occ_active occ_pending}
+  {cand_grant cand_valid cand_end cand_data}
+  {mbist_run mbist_done mbist_fail}
+  {test_mode scan_en scan_in scan_out}
+}
+
+# power grid
+set tap_width 30.0
+set tap_pitch 40.0
+set tap_band 260.0
+set tap_strap_width 12.0
+set tap_strap_pitch 40.0
+set outer_strap_width 10.0
+set outer_strap_pitch 40.0
+set rail_width 0.44
+set rail_via_columns 4
+set metal5_width 2.0
+set metal5_pitch 22.68
+set metal5_near_width 2.0
+set metal5_near_pitch 15.12
+set metal5_near_depth 240.0
+set sram_strap_width 5.0
+set sram_strap_pitch 20.0
+set supply_pin_layer TopMetal1
+set drop_activity 0.1
+
+# scan
+set scan_clocks {clk}
+set scan_ports {0 clk 1 clk 2 clk 3 clk}
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set sync_first_stage {*.stage1*}
+set scan_enable_fanout 16
+set scan_band 40.0
+
+# placement
+set routing_layers Metal2-Metal5
+set place_density 0.72
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set wns_target -0.33
+set setup_margin 0.0
+set dont_use {
+  sg13g2_dl*
+  sg13g2_ebufn*
+  sg13g2_einvn*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_antennanp
+  sg13g2_dfrbp_2
+}

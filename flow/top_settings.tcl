@@ -1,0 +1,97 @@
+set design prach_top
+set srams {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+set partition prach_part
+
+# floorplan
+set spine_width 427.68
+set part_gap 10.0
+set channel_height 40.0
+set die_margin 10.0
+set partitions {
+  u_part0 north west R0
+  u_part1 north east MY
+  u_part2 south west MX
+  u_part3 south east R180
+}
+set sram_halo 5.0
+set beam_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set report_queue_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set candidate_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set entry_zone 150.0
+set pin_zone 240.0
+set sram_orientations {R90 R270}
+set target_utilization 0.64
+
+# pins
+set channel_pin_layers {Metal3 Metal5}
+set channel_pin_step 0.21
+set channel_pin_gap 0.84
+set edge_pin_layers {Metal2 Metal4}
+set edge_pin_step 0.96
+set pin_group_gap 3.84
+set west_pins {
+  {smp0_valid smp0_first smp0_beam smp0_i smp0_q smp0_ready}
+  {smp1_valid smp1_first smp1_beam smp1_i smp1_q smp1_ready}
+  {smp2_valid smp2_first smp2_beam smp2_i smp2_q smp2_ready}
+  {smp3_valid smp3_first smp3_beam smp3_i smp3_q smp3_ready}
+}
+set east_pins {
+  {rpt_valid rpt_ready rpt_data}
+}
+set north_pins {
+  {hclk hresetn hsel htrans hwrite hsize hburst hprot haddr hwdata hready}
+  {clk rst_n}
+  {hreadyout hresp hrdata irq}
+}
+set south_pins {
+  {tck trst_n tms tdi tdo}
+  {test_mode scan_en scan_in scan_out}
+}
+
+# power grid
+set tap_width 30.0
+set tap_pitch 40.0
+set spine_strap_width 12.0
+set spine_strap_pitch 40.0
+set spine_strap_edge 2.0
+set rail_width 0.44
+set rail_via_columns 4
+set metal5_width 2.0
+set metal5_pitch 22.68
+set margin_strap_width 2.5
+set supply_pin_layer TopMetal1
+set drop_activity 0.1
+
+# scan
+set scan_clocks {clk hclk}
+set scan_ports {16 clk 17 clk 18 clk 19 hclk}
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set sync_first_stage {*.stage1*}
+set scan_enable_fanout 16
+set scan_band 40.0
+
+# placement
+set routing_layers Metal2-Metal5
+set place_density 0.72
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+set wns_target -0.33
+set setup_margin 0.0
+set dont_use {
+  sg13g2_dl*
+  sg13g2_ebufn*
+  sg13g2_einvn*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_antennanp
+  sg13g2_dfrbp_2
+}
