@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run of a stage that decided something. Slack is at the slow
+corner with 5% OCV and 3% setup uncertainty. Before clock tree synthesis the
+clocks are ideal and the wires are estimated, so those figures are estimates.
+Hold is the worst hold slack before hold repair. Overflow is the global
+router's count of grid edges over their adjusted capacity. Area is standard
+cells plus macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow (edges)
+     - DRC
+     - area (um2)
+     - record
+   * - ``46e0612``
+     - ``prach_part``
+     - synthesis
+     - +0.01
+     - 0
+     - 
+     - 
+     - 
+     - 1,225,956
+     - ``synthesis.rst``, ``sizing.rst``
+   * - ``46e0612``
+     - ``prach_top``
+     - synthesis
+     - +0.01
+     - 0
+     - 
+     - 
+     - 
+     - 746,184
+     - ``synthesis.rst``
+   * - ``882a0f5``
+     - ``prach_part``
+     - placement and global route
+     - +0.13 (placed +0.44)
+     - 0
+     - -0.64
+     - 2,778
+     - not run
+     - 1,363,050
+     - 
+   * - ``882a0f5``
+     - ``prach_top``
+     - placement and global route
+     - +0.43 (placed)
+     - 0
+     - -0.60
+     - 7,839
+     - not run
+     - 8,050,548 with the partitions
+     - 
