@@ -64,8 +64,14 @@ proc instances_of {pattern} {
   return $sorted
 }
 
+# A name stands for the port or all bits of the bus, and a pattern with a
+# wildcard (occ_*) for every port that it matches.
 proc port_bits {name} {
-  set ports [get_ports -quiet "$name\\\[*\\\]"]
+  if {[string first * $name] >= 0} {
+    set ports [get_ports $name]
+  } else {
+    set ports [get_ports -quiet "$name\\\[*\\\]"]
+  }
   if {![llength $ports]} {
     set ports [get_ports $name]
   }
@@ -78,9 +84,15 @@ proc port_bits {name} {
 
 proc row_span {groups step gap} {
   set count 0
+  set bits {}
   foreach group $groups {
     foreach name $group {
-      incr count [llength [port_bits $name]]
+      foreach bit [port_bits $name] {
+        if {$bit ni $bits} {
+          lappend bits $bit
+          incr count
+        }
+      }
     }
   }
   expr {$count * $step + ([llength $groups] - 1) * $gap}
@@ -99,6 +111,9 @@ proc place_pin_row {groups edge start step gap layers} {
   foreach group $groups {
     foreach name $group {
       foreach bit [port_bits $name] {
+        if {$bit in $placed} {
+          continue
+        }
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set location [dict get [list east [list $right $position] west [list 0 $position] \
           north [list $position $top] south [list $position 0]] $edge]
@@ -258,6 +273,7 @@ proc report_stage {name} {
   report_tns -digits 3 > $reports/${name}_summary.txt
   report_wns -digits 3 >> $reports/${name}_summary.txt
   report_worst_slack -max -digits 3 >> $reports/${name}_summary.txt
+  report_worst_slack -min -digits 3 >> $reports/${name}_summary.txt
   report_design_area >> $reports/${name}_summary.txt
   puts "$name: [exec cat $reports/${name}_summary.txt]"
 }

@@ -3,7 +3,7 @@ source flow/common.tcl
 
 # Static drop of the placed level at the typical corner, fed at the chip's
 # taps alone. The activity is an assumption until the workload gives its own.
-set_thread_count 4
+set_thread_count 8
 read_kit typ_1p20V_25C $srams
 if {[info exists partition]} {
   read_liberty $::env(PART_VIEWS)/${partition}_typ.lib

@@ -110,12 +110,17 @@ $(TOP_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(TOP_LAYOUT) $(TOP_DIR)/place.o
 
 # pictures
 # The placer cannot draw, so the pictures come from OpenROAD itself, read
-# from the DEF.
+# from the DEF. Highlights need its window, which is drawn off screen.
 build/pictures/%.png: flow/picture.tcl build/%/place.def $(PART_LEF)
 	@mkdir -p $(@D)
 	DEF=build/$*/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $< > build/pictures/$*.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$*.log 2>&1 \
 	  || { tail -20 build/pictures/$*.log; exit 1; }
+	@test -s $@ || { tail -20 build/pictures/$*.log; exit 1; }
+
+# the README's copy, small enough to keep in the repository
+doc/$(PART).png: build/pictures/$(PART).png
+	convert $< -resize 640x -colors 48 PNG8:$@
 
 # targets
 floorplan-part: $(PART_DIR)/floorplan.odb

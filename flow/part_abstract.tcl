@@ -4,7 +4,7 @@ source flow/common.tcl
 # One corner a session, because with several corners loaded every view
 # takes the slow corner's clock-to-output and hides hold at the top.
 set corner $::env(CORNER)
-set_thread_count 4
+set_thread_count 8
 read_kit $corner $srams
 read_db $::env(BUILD)/place.odb
 read_sdc $::env(SDC)

@@ -13,7 +13,6 @@ foreach {layer adjustment} $layer_adjustments {
 
 # timing-driven placement
 global_placement -skip_io -timing_driven -routability_driven -density $place_density
-report_stage part_global
 
 # repair
 # The SRAM output registers are free again, so that legal placement may
@@ -29,6 +28,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
+report_stage part_repair
 repair_timing -setup -setup_margin $setup_margin
 
 # legal placement
@@ -45,5 +45,11 @@ write_verilog $::env(BUILD)/place.v
 
 # congestion
 # The router's first pass on the placement shows whether the bands and the
-# lane region can be wired, and is not kept.
+# lane region can be wired. Its routes are not kept.
 global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/part_congestion.rpt
+
+# timing on the global routes
+# Placement is judged here as well, since the wires follow the routes
+# around the SRAMs rather than straight lines.
+estimate_parasitics -global_routing
+report_stage part_route

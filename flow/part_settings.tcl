@@ -2,8 +2,8 @@ set design prach_part
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # floorplan
-set part_width 1356.48
-set part_height 1304.10
+set part_width 1368.96
+set part_height 1311.66
 set core_margins {3.78 3.78 0.96 2.4}
 set target_utilization 0.63
 set sram_halo 5.0
@@ -21,12 +21,12 @@ set pin_first 12.0
 set pin_group_gap 3.36
 set pin_groups {
   {clk rst_n}
-  {smp_valid smp_first smp_beam smp_i smp_q smp_ready smp_dropped}
-  {cfg_valid cfg_bank cfg_beam cfg_word cfg_data}
-  {occ_valid occ_number occ_reps occ_active occ_pending}
-  {cand_grant cand_valid cand_end cand_data}
-  {mbist_run mbist_done mbist_fail}
-  {test_mode scan_en scan_in scan_out}
+  {smp_valid smp_first smp_beam smp_i smp_q smp_*}
+  {cfg_*}
+  {occ_*}
+  {cand_*}
+  {mbist_*}
+  {test_mode scan_*}
 }
 
 # power grid

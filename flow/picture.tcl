@@ -12,9 +12,33 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF)
 
+# units by colour
+# Synthesis flattened the logic, so only the registers keep their unit's
+# name. They are coloured by unit, in the order of the highlight groups
+# (green, yellow, cyan, magenta, red, dark green).
+set units {
+  prach_part {
+    u_correlator.u_lanes.* u_derotator.* u_symbol_writer.* u_correlator.gen_search*
+    u_param_bank.* u_correlator.u_profile.*
+  }
+}
+set block [ord::get_db_block]
+if {[dict exists $units [$block getName]]} {
+  set group 0
+  foreach pattern [dict get $units [$block getName]] {
+    select -type Inst -name $pattern -highlight $group
+    incr group
+  }
+}
+
 # the supply layers would hide the cells
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+gui::fit
 save_image -width $::env(WIDTH) \
+  -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -display_option {Layers/Metal1 false} \
   -display_option {Layers/Metal5 false} \
   -display_option {Layers/TopMetal1 false} \
   $::env(PNG)
+exit
