@@ -132,8 +132,34 @@ pictures: build/pictures/$(PART).png build/pictures/$(TOP).png
 drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
-	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl
+	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl \
+	  --netlist $(PART_SYNTH)
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def --settings flow/top_settings.tcl \
 	  --lef $(PART_LEF)
 
-.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures drop check-floorplan
+# The floorplan check must pass a small good layout, name the fault in each
+# bad one, and stop on a layout that it cannot read whole.
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_CHECK = check-floorplan-selftest check-floorplan
+
+define expect_miss
+	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/$(1) \
+	  --settings $(FLOORPLAN_CASES)/$(2) 2>&1) && { echo "$(1) with $(2) passed"; exit 1; }; \
+	  grep -q "^MISS  $(3):" <<< "$$output" || { echo "$$output"; exit 1; }; \
+	  echo "$(1) with $(2): $(3) missed as expected"
+endef
+
+check-floorplan-selftest:
+	python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/good.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl > /dev/null
+	$(call expect_miss,bad_orientation.def,settings.tcl,orientation)
+	$(call expect_miss,good.def,bad_layers.tcl,routing layers)
+	@short=$$(mktemp --suffix .def); sed '/^ *- second sg13g2/d' $(FLOORPLAN_CASES)/good.def > $$short; \
+	  status=0; output=$$(python3 scripts/check_floorplan.py --level part --def $$short \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl 2>&1) || status=$$?; rm -f $$short; \
+	  test $$status -ne 0 || { echo "a layout short of one component passed"; exit 1; }; \
+	  grep -q "declares 9 components and 8 were read" <<< "$$output" || { echo "$$output"; exit 1; }; \
+	  echo "a layout short of one component stops the check"
+
+.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures drop check-floorplan \
+  check-floorplan-selftest

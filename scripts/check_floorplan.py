@@ -75,14 +75,46 @@ def read_lef_sizes(paths):
     return sizes, pins
 
 
+def section_of(text, name, path):
+    """Return a DEF section's body, failing unless it holds the count it declares."""
+    match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"check_floorplan: no {name} section in {path}")
+    return int(match[1]), match[2]
+
+
+def require(found, declared, what, path):
+    if found != declared:
+        raise SystemExit(f"check_floorplan: {path} declares {declared} {what} and {found} were read")
+
+
+def read_netlist(path, sizes):
+    """Count the synthesized netlist's instances by master."""
+    counts = defaultdict(int)
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+    for line in open(path):
+        match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+        if match and match[1] not in keywords:
+            counts[match[1]] += 1
+    if not counts:
+        raise SystemExit(f"check_floorplan: no instances read from {path}")
+    unknown = sorted(master for master in counts if master not in sizes)
+    if unknown:
+        raise SystemExit(f"check_floorplan: no LEF for {', '.join(unknown[:5])} in {path}")
+    return counts
+
+
 class Design:
     def __init__(self, path):
         text = open(path).read()
-        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not units or not die:
+            raise SystemExit(f"check_floorplan: no units or die area in {path}")
+        self.dbu = float(units[1])
         self.die = tuple(int(value) / self.dbu for value in die.groups())
         self.components = {}
-        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
+        declared, section = section_of(text, "COMPONENTS", path)
         for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
             name, master, rest = match.groups()
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
@@ -90,20 +122,26 @@ class Design:
             if place:
                 location = (int(place[2]) / self.dbu, int(place[3]) / self.dbu, place[4], place[1])
             self.components[name] = (master, location)
+        require(len(self.components), declared, "components", path)
         self.pins = {}
-        section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)[1]
+        declared, section = section_of(text, "PINS", path)
         for block in re.split(r"\n\s*- ", "\n" + section)[1:]:
             name = block.split()[0]
-            net = re.search(r"\+ NET (\S+)", block)[1]
+            net = re.search(r"\+ NET (\S+)", block)
+            if not net:
+                raise SystemExit(f"check_floorplan: pin {name} in {path} has no net")
+            net = net[1]
             layers = re.findall(r"\+ LAYER (\S+)", block)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
             location = (int(place[1]) / self.dbu, int(place[2]) / self.dbu) if place else None
             self.pins[name] = (net, layers, location, "+ SPECIAL" in block)
+        require(len(self.pins), declared, "pins", path)
         self.nets = {}
-        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1]
+        declared, section = section_of(text, "NETS", path)
         for match in re.finditer(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)", section):
             name, body = match.groups()
             self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        require(len(self.nets), declared, "nets", path)
         self.routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section))
 
     def box(self, name, sizes):
@@ -152,12 +190,21 @@ def grow(box, margin):
 
 
 def expand_groups(groups, pins):
-    ordered = []
+    """Give each group's pins in order. A name stands for a port or a whole bus,
+    a pattern with a wildcard for every pin it matches, and a pin joins only the
+    first group that names it."""
+    ordered, taken = [], set()
     for group in groups:
         names = []
         for base in tcl_list(group):
-            bits = [pin for pin in pins if pin == base or re.fullmatch(re.escape(base) + r"\[\d+\]", pin)]
-            names.extend(bits)
+            if "*" in base:
+                bits = [pin for pin in pins if fnmatch.fnmatchcase(pin, base)]
+            else:
+                bits = [pin for pin in pins if pin == base or re.fullmatch(re.escape(base) + r"\[\d+\]", pin)]
+            for bit in bits:
+                if bit not in taken:
+                    taken.add(bit)
+                    names.append(bit)
         ordered.append(names)
     return ordered
 
@@ -243,9 +290,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened partition")
+    parser.add_argument("--netlist", help="synthesized netlist, for the utilization that sized the level")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.settings] + args.lef:
+    for path in [args.def_file, args.settings] + args.lef + ([args.netlist] if args.netlist else []):
         if not os.path.isfile(path):
             raise SystemExit(f"check_floorplan: no file {path}")
     settings = read_settings(args.settings)
@@ -294,6 +342,27 @@ def main():
                  f"{100 * utilization:.1f}% of {free / 1e6:.3f} mm2 outside SRAMs and halos "
                  f"({cell_area / 1e6:.3f} mm2 of cells, limit {100 * limit:.0f}%, start target "
                  f"{100 * float(settings['target_utilization']):.0f}%)")
+
+    # size
+    # The level is sized for its synthesized cells, each register counted as
+    # its scan twin, at the target utilization.
+    if args.level == "part":
+        want = (float(settings["part_width"]), float(settings["part_height"]))
+        have = (die[2] - die[0], die[3] - die[1])
+        same = all(abs(a - b) < 1e-3 for a, b in zip(want, have))
+        check.report("outline", same, f"{have[0]:.2f} x {have[1]:.2f} um as set" if same
+                     else f"{have[0]:.2f} x {have[1]:.2f} um, settings give {want[0]:.2f} x {want[1]:.2f}")
+    if args.netlist:
+        twins = dict(zip(*[iter(tcl_list(settings["scan_twins"]))] * 2))
+        counts = read_netlist(args.netlist, sizes)
+        start_area = sum(count * sizes[twins.get(master, master)][0] * sizes[twins.get(master, master)][1]
+                         for master, count in counts.items()
+                         if master not in srams and master != settings.get("partition"))
+        start = start_area / free
+        target = float(settings["target_utilization"])
+        check.report("start utilization", abs(start - target) <= 0.01,
+                     f"{100 * start:.1f}% from {start_area / 1e6:.3f} mm2 of synthesized cells with scan "
+                     f"registers (target {100 * target:.0f}%, within 1 point)")
 
     # keep-outs
     intruders = [name for name, box in cell_boxes.items() if any(overlaps(box, keep) for keep in keepouts)]
