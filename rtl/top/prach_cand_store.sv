@@ -194,8 +194,14 @@ module prach_cand_store (
       bank_incomplete[launch_bank] <= '0;
       bank_overflow[launch_bank] <= '0;
     end
+    // constant part-selects, because a shifted write with a variable base is
+    // read back from synthesis as a negative base that some simulators drop
     if (|pop & pop_word[46]) begin
-      bank_incomplete[pop_bank][pop_part*4 +: 4] <= pop_word[36:33];
+      for (int p = 0; p < 4; p++) begin
+        if (pop_part == 2'(p)) begin
+          bank_incomplete[pop_bank][p*4 +: 4] <= pop_word[36:33];
+        end
+      end
       bank_overflow[pop_bank] <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
     end
     store_bank <= pop_bank;
