@@ -61,3 +61,13 @@ cells plus macros, in um2.
      - not run
      - 8,050,548 with the partitions
      - 
+   * - ``1a779ad``
+     - ``prach_part``
+     - placement and global route
+     - +0.13 (placed +0.44)
+     - 0
+     - -0.64
+     - 2,778
+     - not run
+     - 1,363,050
+     - ``layout_part.rst``
