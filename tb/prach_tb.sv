@@ -29,10 +29,12 @@ module prach_tb;
   localparam logic [3:0] InstructionIjtag = 4'b1000;
   localparam logic [3:0] InstructionBypass = 4'b1111;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     StreamIdle,
     StreamCase,
-    StreamPark
+    StreamPark,
+    StreamFlood,
+    StreamQuiet
   } stream_mode_t;
 
   // clocks
@@ -187,6 +189,8 @@ module prach_tb;
   int           sample_index [4];
   int unsigned  accept_cycle [4 * SampleDepth];
   int           park_accepted;
+  int           flood_accepted;
+  int           quiet_index [4];
   int           table_in_force;
 
   // report checking
@@ -200,6 +204,10 @@ module prach_tb;
   int unsigned  stall_cycles;
   bit           expect_incomplete;
   bit           expect_overflow;
+  bit           overflow_saturated;
+  bit           direct_mode;
+  bit           direct_done;
+  logic [63:0]  direct_summary;
 
   // symbol timing
   int           beam_samples [4][4];
@@ -274,6 +282,30 @@ module prach_tb;
         for (int line = 0; line < 64; line++)
           if (table_words[64 * occasion + line] == '1)
             fail($sformatf("beam table of occasion %0d is short", occasion));
+  endtask
+
+  // Roots and delays count modulo 139, so a field of value + 139 gives the same reports
+  task automatic alias_table(input int set);
+    logic [63:0] word;
+    for (int beam = 0; beam < 16; beam++) begin
+      word = table_words[64 * set + 4 * beam + 1];
+      if (beam % 3 == 0 && word[7:0] < 8'd117)
+        word[7:0] = word[7:0] + 8'd139;
+      table_words[64 * set + 4 * beam + 1] = word;
+      word = table_words[64 * set + 4 * beam + 2];
+      if (beam % 2 == 0 && word[7:0] < 8'd117)
+        word[7:0] = word[7:0] + 8'd139;
+      if (beam % 2 == 1 && word[15:8] < 8'd117)
+        word[15:8] = word[15:8] + 8'd139;
+      table_words[64 * set + 4 * beam + 2] = word;
+    end
+  endtask
+
+  // With a scale of zero every zone gives a candidate, so each partition counts far more than 64 and the
+  // summed candidate overflow saturates
+  task automatic clear_scales(input int set);
+    for (int beam = 0; beam < 16; beam++)
+      table_words[64 * set + 4 * beam + 1][23:16] = 8'h00;
   endtask
 
   task automatic load_case();
@@ -389,6 +421,16 @@ module prach_tb;
       stream_mode[stream] = StreamIdle;
       return;
     end
+    if (presented[stream] == StreamFlood) begin
+      flood_accepted++;
+      return;
+    end
+    if (presented[stream] == StreamQuiet) begin
+      quiet_index[stream]++;
+      if (quiet_index[stream] == 4 * SymbolSamples)
+        stream_mode[stream] = StreamIdle;
+      return;
+    end
     position = stream * SampleDepth + sample_index[stream] % stream_length[stream];
     accept_cycle[position] = cycle;
     beam = int'(sample_words[position][39:38]);
@@ -419,6 +461,21 @@ module prach_tb;
           smp_i[stream] <= 16'h0000;
           smp_q[stream] <= 16'h0000;
           presented[stream] = StreamPark;
+        end else if (stream_mode[stream] == StreamFlood) begin
+          smp_valid[stream] <= 1'b1;
+          smp_beam[stream] <= 2'(flood_accepted);
+          smp_first[stream] <= 1'b0;
+          smp_i[stream] <= 16'(flood_accepted);
+          smp_q[stream] <= 16'(~flood_accepted);
+          presented[stream] = StreamFlood;
+        end else if (stream_mode[stream] == StreamQuiet) begin
+          // one symbol of zero samples on each beam, which leaves every profile at zero
+          smp_valid[stream] <= 1'b1;
+          smp_beam[stream] <= 2'(quiet_index[stream]);
+          smp_first[stream] <= quiet_index[stream] < 4;
+          smp_i[stream] <= 16'h0000;
+          smp_q[stream] <= 16'h0000;
+          presented[stream] = StreamQuiet;
         end else if (sample_index[stream] < repeats * stream_length[stream]) begin
           word = sample_words[stream * SampleDepth + sample_index[stream] % stream_length[stream]];
           if (saturate || traffic_cycle() >= int'(word[63:40]) + sample_index[stream] / stream_length[stream] * pass_span) begin
@@ -521,6 +578,8 @@ module prach_tb;
       line++;
     end
     expected_summary = renumbered(expect_words[line]);
+    if (overflow_saturated)
+      expected_summary[40:33] = 8'hFF;
 
     if (summary !== expected_summary)
       fail($sformatf("occasion %0d summary %016h, expected %016h", occasion_index, summary, expected_summary));
@@ -554,6 +613,14 @@ module prach_tb;
   endtask
 
   task automatic take_report(input logic [63:0] word);
+    if (direct_mode) begin
+      if (!word[63])
+        fail($sformatf("detection report %016h where none is expected", word));
+      else if (word !== direct_summary)
+        fail($sformatf("summary %016h, expected %016h", word, direct_summary));
+      direct_done = 1'b1;
+      return;
+    end
     if (!checking) begin
       fail($sformatf("report %016h while no occasion is open", word));
       return;
@@ -1131,6 +1198,10 @@ module prach_tb;
     expect_error(1'b0, 16'hFFFC, 32'h0, 3'd2, "unmapped");
     expect_error(1'b1, 16'h011C, 32'h0, 3'd2, "unmapped");
     expect_error(1'b1, 16'h00F0, 32'h0, 3'd2, "unmapped");
+    expect_error(1'b0, AddressId + 16'h2, 32'h0, 3'd2, "misaligned");
+    expect_error(1'b0, AddressControl + 16'h1, 32'h0, 3'd2, "misaligned");
+    expect_error(1'b1, AddressStage + 16'h3, 32'h0, 3'd2, "misaligned");
+    check_register(AddressStage, 32'hA5A5_5A5A, '1, "staging word after a misaligned write");
 
     expect_error(1'b1, AddressTable + 16'h0024, ~table_words[64 * table_in_force + 4][63:32], 3'd2,
                  "beam table write");
@@ -1223,6 +1294,65 @@ module prach_tb;
       fail($sformatf("a partition takes %0d cycles a symbol", worst_symbol_spacing));
   endtask
 
+  // An occasion of zero samples leaves every profile at zero, so no lag is quiet and no zone may give a
+  // candidate.
+  task automatic run_quiet_occasion(input string what);
+    int          level;
+    int          reported;
+    int          next;
+    int unsigned deadline;
+
+    read_status(level, reported, next);
+    if (level != 0)
+      fail($sformatf("%s: schedule queue holds %0d occasions", what, level));
+    write_register(AddressIrqStatus, 32'hF);
+    write_register(AddressSchedule, 32'h0001_FFFF);
+    direct_summary = {1'b1, 8'(next), 6'd0, 8'd0, 8'd0, 1'b0, 16'h0000, 16'hFFFF};
+    direct_done = 1'b0;
+    direct_mode = 1'b1;
+    @(negedge clk);
+    for (int stream = 0; stream < 4; stream++) begin
+      quiet_index[stream] = 0;
+      stream_mode[stream] = StreamQuiet;
+    end
+    deadline = cycle + 4 * SymbolCycles;
+    while (!direct_done && cycle < deadline)
+      @(posedge clk);
+    if (!direct_done)
+      fail($sformatf("%s: no summary within %0d cycles", what, 4 * SymbolCycles));
+    for (int stream = 0; stream < 4; stream++)
+      if (quiet_index[stream] != 4 * SymbolSamples)
+        fail($sformatf("%s: stream %0d took %0d of %0d samples", what, stream, quiet_index[stream],
+                       4 * SymbolSamples));
+    core_cycles(200);
+    direct_mode = 1'b0;
+    stop_traffic();
+    check_register(AddressStatus, {8'h0, 8'(next + 1), 8'(next), 8'h0}, 32'h00FF_FF07, {what, ", STATUS"});
+    check_register(AddressIrqStatus, 32'h1, 32'hF, {what, ", IRQ_STATUS"});
+  endtask
+
+  // Samples outside any occasion on all four streams until the 16-bit count must have saturated
+  task automatic flood_dropped(input string what);
+    int          dropped;
+    int unsigned deadline;
+
+    @(negedge clk);
+    flood_accepted = 0;
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = StreamFlood;
+    deadline = cycle + 40000;
+    while (flood_accepted < 65536 + 100 && cycle < deadline)
+      @(posedge clk);
+    stop_traffic();
+    core_cycles(20);
+    if (flood_accepted < 65536 + 100)
+      fail($sformatf("%s: %0d samples taken in 40000 cycles", what, flood_accepted));
+    read_dropped(dropped);
+    if (dropped != 16'hFFFF)
+      fail($sformatf("%s: DROPPED reads %0d after %0d samples", what, dropped, flood_accepted));
+    check_register(AddressIrqStatus, 32'h8, 32'h8, {what, ", IRQ_STATUS"});
+  endtask
+
   // Ten back-to-back copies of the case give more reports than the queue holds while rpt_ready stays
   // low, so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
@@ -1300,6 +1430,35 @@ module prach_tb;
     check_beam_table(1'b0, "beam table after mid-traffic rst_n");
 
     run_phase(1'b0, 1'b1, 0, "traffic after rst_n");
+
+    flood_dropped("samples outside any occasion");
+    check_reset_release(1'b0, "rst_n release");
+    check_reset_release(1'b1, "rst_n release in test mode");
+  endtask
+
+  // rst_n is released on the second clk edge through its synchronizer, and test_mode passes it straight
+  // through. smpK_ready is registered, so it rises one edge later.
+  task automatic check_reset_release(input bit bypass, input string what);
+    int edges;
+    int dropped;
+
+    assert_core_reset();
+    test_mode = bypass;
+    core_cycles(4);
+    release_core_reset();
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+    end while (smp_ready !== 4'hF && edges < 8);
+    if (bypass ? edges != 1 : edges < 3 || edges > 4)
+      fail($sformatf("%s: smpK_ready rose %0d edges after rst_n was released", what, edges));
+    core_cycles(4);
+    test_mode = 1'b0;
+    wait_core_state(1'b0, what);
+    read_dropped(dropped);
+    if (dropped != 0)
+      fail($sformatf("%s: DROPPED reads %0d after rst_n", what, dropped));
   endtask
 
   task automatic pulse_host_reset();
@@ -1333,6 +1492,15 @@ module prach_tb;
     pulse_host_reset();
     check_register(AddressId, IdValue, '1, "ID in the first cycle after hresetn");
     check_register(AddressIrqEnable, 32'hF, 32'hF, "IRQ_ENABLE across hresetn");
+
+    // hresetn while a core-side read waits, then a read of another register returns its own data
+    bus_start(1'b0, AddressIrqEnable, 32'h0, 3'd2);
+    @(host_edge);
+    if (host_ready !== 1'b0)
+      fail("core-side read finished without a wait state");
+    pulse_host_reset();
+    check_register(AddressControl, 32'h1, '1, "CTRL read first after a read cut by hresetn");
+    check_register(AddressIrqEnable, 32'hF, '1, "IRQ_ENABLE after a read cut by hresetn");
 
     // hresetn while a SCHED waits for the core
     core_cycles(quarter);
@@ -1456,6 +1624,74 @@ module prach_tb;
     run_phase(1'b0, 1'b1, 0, "traffic after the memory test");
   endtask
 
+  // Pause-IR and Pause-DR keep the shift registers. An unassigned code selects BYPASS, and a capture with
+  // no shift loads the captured instruction.
+  task automatic check_tap_pauses();
+    logic [3:0]  instruction;
+    logic [3:0]  captured_instruction;
+    logic [31:0] captured;
+    bit          unused;
+
+    instruction = 4'b0110;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, instruction[0], captured_instruction[0]);
+    tap_step(1'b1, instruction[1], captured_instruction[1]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, instruction[2], captured_instruction[2]);
+    tap_step(1'b1, instruction[3], captured_instruction[3]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured_instruction !== 4'b0001)
+      fail($sformatf("paused instruction scan captured %b", captured_instruction));
+    tap_data(8, 32'hA6, captured);
+    if (captured[7:0] !== 8'h4C)
+      fail($sformatf("instruction %b returned %02h for a6 shifted through", instruction, captured[7:0]));
+
+    // Capture-IR straight to Update-IR
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    // IDCODE in two halves around Pause-DR
+    captured = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int position = 0; position < 16; position++)
+      tap_step(position == 15, 1'b0, captured[position]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int position = 16; position < 32; position++)
+      tap_step(position == 31, 1'b0, captured[position]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== IdcodeValue)
+      fail($sformatf("IDCODE across Pause-DR %08h, expected %08h", captured, IdcodeValue));
+
+    // Capture-DR straight to Update-DR
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("IDCODE after a capture without shift");
+  endtask
+
   task automatic pulse_tap_reset();
     @(negedge tck);
     tms = 1'b1;
@@ -1472,6 +1708,8 @@ module prach_tb;
     logic [3:0]  captured_instruction;
     int          dropped_before;
     bit          unused;
+
+    check_tap_pauses();
 
     // trst_n in mid-traffic leaves the core alone
     read_dropped(dropped_before);
@@ -1537,6 +1775,11 @@ module prach_tb;
     number_base = 0;
     occasion_index = 0;
     park_accepted = 0;
+    flood_accepted = 0;
+    overflow_saturated = 1'b0;
+    direct_mode = 1'b0;
+    direct_done = 1'b0;
+    direct_summary = '0;
     schedule_next = 0;
     schedule_limit = 0;
     update_cycle = 0;
@@ -1546,6 +1789,7 @@ module prach_tb;
       presented[stream] = StreamIdle;
       sample_index[stream] = 0;
       stream_length[stream] = 1;
+      quiet_index[stream] = 0;
     end
     clear_symbol_timing();
 
@@ -1582,6 +1826,12 @@ module prach_tb;
       case_name = case_of(test_name);
     $display("test %s on case %s, clk period %0.3f ns", test_name, case_name, clk_period);
     load_case();
+    if (test_name == "params")
+      alias_table(2);
+    if (test_name == "overflow") begin
+      clear_scales(0);
+      overflow_saturated = 1'b1;
+    end
 
     // outputs are judged once each reset has acted
     core_cycles(4);
@@ -1599,7 +1849,12 @@ module prach_tb;
 
     case (test_name)
       "workload": run_workload();
-      "detect", "reps12", "params", "flags", "overflow": run_phase(1'b0, 1'b1, 0, test_name);
+      "detect", "reps12", "params", "flags": run_phase(1'b0, 1'b1, 0, test_name);
+      "overflow": begin
+        run_phase(1'b0, 1'b1, 0, test_name);
+        overflow_saturated = 1'b0;
+        run_quiet_occasion("occasion of zero samples");
+      end
       "bursty": run_phase(1'b0, 1'b0, 0, test_name);
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
