@@ -101,12 +101,25 @@ module prach_cand_store (
     end
   end
 
+  // grant start after reset
+  // the partitions release their own reset two cycles after the top, so grants
+  // wait four cycles to avoid one being lost in a partition still in reset
+  logic [3:0] awake;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= '0;
+    end else begin
+      awake <= {awake[2:0], 1'b1};
+    end
+  end
+
   // grants and answer queues
   // a grant stays owed until its answer leaves the queue, which bounds each
   // queue at four words
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      grant_request[p] = (owed[p] != 3'd4) & ~hold;
+      grant_request[p] = (owed[p] != 3'd4) & ~hold & awake[3];
       pop_request[p] = queue_fill[p] != 3'd0;
     end
     grant_part = round_robin(grant_request, grant_turn);
