@@ -9,6 +9,11 @@ module prach_occasion_seq
   input  logic [3:0]  occ_reps,
   input  logic [3:0]  occ_active,
   input  logic        occ_pending,
+  input  logic [1:0]  occ_started,
+  output logic [1:0]  occ_opened,
+
+  input  logic        cfg_valid,
+  input  logic        cfg_bank,
 
   input  logic        head_valid,
   input  logic [1:0]  head_beam,
@@ -50,14 +55,17 @@ module prach_occasion_seq
   logic [3:0] occ_reps_r;
   logic [3:0] occ_active_r;
   logic       occ_pending_r;
+  logic [1:0] occ_started_r;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occ_valid_r   <= 1'b0;
       occ_pending_r <= 1'b0;
+      occ_started_r <= '0;
     end else begin
       occ_valid_r   <= occ_valid;
       occ_pending_r <= occ_pending;
+      occ_started_r <= occ_started;
     end
   end
 
@@ -202,6 +210,13 @@ module prach_occasion_seq
     ring_alloc[head_beam] = issue && need_word;
   end
 
+  // window cycles
+  // a flag held for the bank of the oldest occasion must not stop that
+  // occasion's windows, because only they can close it while the stream waits
+  logic count_cycle;
+
+  assign count_cycle = counting || (head_valid && head_hold && &loaded && opened[oldest] && !(&closed[oldest]));
+
   // beam state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,7 +272,7 @@ module prach_occasion_seq
       oldest     <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (opened[s] && counting && !(&closed[s])) begin
+        if (opened[s] && count_cycle && !(&closed[s])) begin
           timer[s] <= timer[s] + 18'd1;
         end
       end
@@ -273,6 +288,13 @@ module prach_occasion_seq
       if (issue && head_join) begin
         joined[found_slot][head_beam] <= 1'b1;
         opened[found_slot]            <= 1'b1;
+      end
+
+      // an occasion opened in another partition opens here too
+      for (int s = 0; s < 2; s++) begin
+        if (occ_started_r[s] && loaded[s]) begin
+          opened[s] <= 1'b1;
+        end
       end
 
       for (int b = 0; b < 4; b++) begin
@@ -305,6 +327,17 @@ module prach_occasion_seq
       number[occ_number_r[0]] <= occ_number_r;
       reps[occ_number_r[0]]   <= occ_reps_r;
       active[occ_number_r[0]] <= occ_active_r;
+    end
+  end
+
+  // opening by own flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occ_opened <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        occ_opened[s] <= issue && head_join && found_slot == 1'(s) && !opened[s];
+      end
     end
   end
 
@@ -344,5 +377,8 @@ module prach_occasion_seq
 
   assert property (@(posedge clk) disable iff (!rst_n) !(occ_valid_r && loaded[occ_number_r[0]]));
   assert property (@(posedge clk) disable iff (!rst_n) !occ_valid_r || occ_number_r[0] == (oldest ^ loaded[oldest]));
+
+  // a push never writes the parameters of an occasion that is still loaded
+  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && loaded[cfg_bank]));
 
 endmodule

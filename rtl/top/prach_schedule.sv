@@ -30,7 +30,9 @@ module prach_schedule (
   output logic [7:0]       occ_number,
   output logic [3:0]       occ_reps,
   output logic [3:0][3:0]  occ_active,
-  output logic             occ_pending
+  output logic             occ_pending,
+  input  logic [3:0][1:0]  occ_opened,
+  output logic [1:0]       occ_started
 );
 
   logic [3:0][15:0] queue_active;
@@ -139,6 +141,19 @@ module prach_schedule (
 
   always_ff @(posedge clk) begin
     cfg_data <= push_data;
+  end
+
+  // an occasion that opens in one partition opens in all
+  logic [3:0][1:0] opened_r;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opened_r    <= '0;
+      occ_started <= '0;
+    end else begin
+      opened_r    <= occ_opened;
+      occ_started <= opened_r[0] | opened_r[1] | opened_r[2] | opened_r[3];
+    end
   end
 
 endmodule

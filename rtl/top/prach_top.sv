@@ -91,6 +91,8 @@ module prach_top (
   logic [3:0]       occ_reps;
   logic [3:0][3:0]  occ_active;
   logic             occ_pending;
+  logic [3:0][1:0]  occ_opened;
+  logic [1:0]       occ_started;
 
   logic [3:0]       cand_grant;
   logic [3:0]       cand_valid;
@@ -354,7 +356,9 @@ module prach_top (
     .occ_number   (occ_number),
     .occ_reps     (occ_reps),
     .occ_active   (occ_active),
-    .occ_pending  (occ_pending)
+    .occ_pending  (occ_pending),
+    .occ_opened   (occ_opened),
+    .occ_started  (occ_started)
   );
 
   // samples
@@ -472,6 +476,8 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[0]),
     .occ_pending (occ_pending),
+    .occ_started (occ_started),
+    .occ_opened  (occ_opened[0]),
     .cand_grant  (cand_grant[0]),
     .cand_valid  (cand_valid[0]),
     .cand_end    (cand_end[0]),
@@ -505,6 +511,8 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[1]),
     .occ_pending (occ_pending),
+    .occ_started (occ_started),
+    .occ_opened  (occ_opened[1]),
     .cand_grant  (cand_grant[1]),
     .cand_valid  (cand_valid[1]),
     .cand_end    (cand_end[1]),
@@ -538,6 +546,8 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[2]),
     .occ_pending (occ_pending),
+    .occ_started (occ_started),
+    .occ_opened  (occ_opened[2]),
     .cand_grant  (cand_grant[2]),
     .cand_valid  (cand_valid[2]),
     .cand_end    (cand_end[2]),
@@ -571,6 +581,8 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[3]),
     .occ_pending (occ_pending),
+    .occ_started (occ_started),
+    .occ_opened  (occ_opened[3]),
     .cand_grant  (cand_grant[3]),
     .cand_valid  (cand_valid[3]),
     .cand_end    (cand_end[3]),
