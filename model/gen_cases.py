@@ -343,54 +343,75 @@ FLAGS_TERMINALS = [
      13: [Terminal(1, 0, 9, 100)]},
     {1: [Terminal(0, 4, 4, 150)], 3: [Terminal(1, 6, 0, 100)], 6: [Terminal(0, 1, 7, 120)],
      15: [Terminal(0, 2, 3, 150)]},
+    {2: [Terminal(1, 3, 6, 150)], 9: [Terminal(0, 7, 2, 150)], 12: [Terminal(0, 1, 5, 120)]},
 ]
+FLAGS_SCHEDULE = [(2, 0x7FFF), (1, 0xF0FF), (1, 0xFF2F)]
 
 
 def flags():
-    """Two back-to-back occasions of R = 2 with faults on the samples' flags (design review
-    DR-4). Beam 1 loses its flag in occasion 0, is closed as missing after 5,120 cycles
-    and takes part in occasion 1. Beam 6 sends its occasion 1 flag after 243 samples,
-    which closes occasion 0 with one complete symbol and opens occasion 1 in partition 1
-    about 2,500 cycles before the other beams. Beam 11 falls silent after 208 samples, so
-    occasion 0 expires for it after 3 x 10,240 cycles, and it misses occasion 1. Beam 15
-    is inactive in occasion 0. Samples without an occasion arrive before the first flags,
-    on beams 1 and 15 in occasion 0, on beam 6 after its occasion 1 and on beam 11 after
-    its window (all dropped)."""
+    """Three occasions with faults on the samples' flags (design review DR-4), R = 2, 1
+    and 1. In occasion 0, beam 1 loses its flag and is closed as missing after 5,120
+    cycles, beam 6 sends its occasion 1 flag after 243 samples, which closes occasion 0
+    with one complete symbol and opens occasion 1 everywhere about 2,500 cycles early,
+    beam 11 falls silent after 208 samples and expires after 3 x 10,240 cycles, and beam
+    15 is inactive. Partition 2 is inactive in occasion 1, so beams 8 to 10 present
+    their occasion 2 flags while occasion 0 still waits for the expiry of beam 11. The
+    flags are held, and the windows must go on counting or nothing advances. Every
+    stream then holds its occasion 2 flag until occasion 0 is reported. In occasion 2,
+    beam 11 is silent while the rest of its partition runs, and beam 5, the only active
+    beam of partition 1, loses its flag. Partition 1 opens occasion 2 only because the
+    others do, and closes beam 5 as missing. Samples without an occasion arrive before
+    the first flags on beams 12 to 15, on beam 1 in occasion 0, after occasion 1 on beam
+    6 and on beam 5 in occasion 2 (all dropped)."""
     table = workload_table(scale=0x80)
     traffic = Traffic(seed=5, base=400)
     for beam in range(12, 16):
         traffic.filler(beam, -5, 5, 8192)
-    occasion_length = 2 * LENGTH
+    symbol = LENGTH
+    starts = [0, 2 * symbol, 3 * symbol]
     for beam in range(model.BEAMS):
-        for number in range(2):
-            start = occasion_length * number
-            count = occasion_length
+        for number, (repetitions, active) in enumerate(FLAGS_SCHEDULE):
+            start = starts[number]
+            count = repetitions * symbol
             terminals = FLAGS_TERMINALS[number].get(beam, ())
+            if not active >> beam & 1:
+                if beam == 15 and number == 0:
+                    traffic.filler(beam, start, count, 8192)
+                continue
             if beam == 1 and number == 0:
                 traffic.occasion(beam, table[beam], start, count, 8192, terminals, first=False)
             elif beam == 6 and number == 0:
                 traffic.occasion(beam, table[beam], start, 243, 8192, terminals)
             elif beam == 6 and number == 1:
                 traffic.occasion(beam, table[beam], 243, count, 8192, terminals)
-                traffic.filler(beam, 243 + count, 2 * occasion_length - 243 - count, 8192)
+                traffic.filler(beam, 243 + count, starts[2] - 243 - count, 8192)
             elif beam == 11 and number == 0:
                 traffic.occasion(beam, table[beam], start, 208, 8192, terminals)
-            elif beam == 11 and number == 1:
-                traffic.filler(beam, 430, 2 * occasion_length - 430, 8192)
-            elif beam == 15 and number == 0:
-                traffic.filler(beam, start, count, 8192)
+            elif beam == 11 and number == 2:
+                continue
+            elif beam == 5 and number == 2:
+                traffic.occasion(beam, table[beam], start, count, 8192, terminals, first=False)
+            elif beam in (8, 9, 10) and number == 2:
+                traffic.occasion(beam, table[beam], starts[1], count, 8192, terminals)
             else:
                 traffic.occasion(beam, table[beam], start, count, 8192, terminals)
-    case = Case("flags", [(2, 0x7FFF), (2, 0xFFFF)], [table, table], traffic.streams())
+    case = Case("flags", list(FLAGS_SCHEDULE), [table] * 3, traffic.streams())
     case.result = model.run(case.schedule, case.beam_tables, case.streams)
-    first, second = case.result.occasions
     reasons = [[track.reason for track in occasion.tracks] for occasion in case.result.occasions]
     check(reasons[0][1] == "missing" and reasons[0][6] == "early" and reasons[0][11] == "expiry"
           and reasons[0][15] == "inactive", f"flags: occasion 0 closes {reasons[0]}")
-    check(reasons[1][11] == "missing" and reasons[1].count("complete") == 15, f"flags: occasion 1 closes {reasons[1]}")
-    check(first.incomplete == (1 << 1 | 1 << 6 | 1 << 11) and second.incomplete == 1 << 11,
-          "flags: incomplete masks")
-    for number in range(2):
+    check(reasons[1].count("complete") == 12 and reasons[1][8:12] == ["inactive"] * 4,
+          f"flags: occasion 1 closes {reasons[1]}")
+    check(reasons[2][5] == "missing" and reasons[2][11] == "missing" and reasons[2].count("complete") == 11,
+          f"flags: occasion 2 closes {reasons[2]}")
+    incomplete = [occasion.incomplete for occasion in case.result.occasions]
+    check(incomplete == [1 << 1 | 1 << 6 | 1 << 11, 0, 1 << 5 | 1 << 11], f"flags: incomplete masks {incomplete}")
+    # the flags of beams 8 to 10 wait for occasion 0, whose windows alone can close it
+    expiry = case.result.occasions[0].tracks[11].close
+    joins = [case.result.occasions[2].tracks[beam].join for beam in (8, 9, 10)]
+    check(min(joins) > expiry and case.streams[2][0].cycle + 2 * SYMBOL_CYCLES < expiry,
+          "flags: occasion 2 flags are not held across the expiry")
+    for number in range(3):
         for beam, terminals in FLAGS_TERMINALS[number].items():
             for terminal in terminals:
                 preamble = table[beam].preamble(terminal.slot) + terminal.zone
@@ -452,13 +473,6 @@ def verify(case):
             check(occasion.order_free, f"{case.name}: occasion {occasion.number} depends on candidate order")
         keys = [(candidate.beam, candidate.key) for found in occasion.candidates for candidate in found]
         check(len(set(keys)) == len(keys), f"{case.name}: one beam gives two candidates of one key")
-    # occasion n is sent only after occasion n - 2 is reported, so its flags come after the
-    # latency limit to avoid being held
-    for number in range(2, len(case.schedule)):
-        joins = [track.join for track in result.occasions[number].tracks if track.join is not None]
-        earlier = result.occasions[number - 2]
-        check(min(joins) - earlier.last[2] > SYMBOL_CYCLES,
-              f"{case.name}: occasion {number} starts before occasion {number - 2} must be reported")
 
 
 def hex_lines(values, digits):

@@ -15,6 +15,7 @@ POWER_MAX = (1 << 17) - 1
 PROFILE_MAX = (1 << 21) - 1
 COUNT_MAX = 255
 WINDOW_MARGIN = 200
+LOAD_DELAYS = (200, SYMBOL_CYCLES + 500)
 MASK24 = (1 << 24) - 1
 MASK64 = (1 << 64) - 1
 
@@ -325,82 +326,188 @@ class AmbiguousTraffic(ValueError):
     pass
 
 
-def _partition(stream, schedule, partition):
-    occasions = [PartitionOccasion() for _ in schedule]
-    collecting = [None] * PARTITION_BEAMS
-    edges = []
-    dropped = 0
+class _Partition:
+    def __init__(self, index, stream, schedule):
+        self.index = index
+        self.stream = stream
+        self.schedule = schedule
+        self.occasions = [PartitionOccasion() for _ in schedule]
+        self.collecting = [None] * PARTITION_BEAMS
+        self.edges = []
+        self.dropped = 0
+        self.position = 0
+        self.free = 0
+        self.held = False
+        self.target_held = None
+        self.arrivals = []
 
-    def active(number, beam):
-        return bool(schedule[number][1] >> (PARTITION_BEAMS * partition + beam) & 1)
+        # inactive beams are closed as soon as the occasion reaches the partition
+        for number, occasion in enumerate(self.occasions):
+            for beam, track in enumerate(occasion.tracks):
+                if not schedule[number][1] >> (PARTITION_BEAMS * index + beam) & 1:
+                    track.state = "closed"
+                    track.reason = "inactive"
 
-    # inactive beams are closed as soon as the occasion reaches the partition
-    for number, occasion in enumerate(occasions):
-        for beam, track in enumerate(occasion.tracks):
-            if not active(number, beam):
-                track.state = "closed"
-                track.reason = "inactive"
+    def ended(self, number):
+        return all(track.state == "closed" for track in self.occasions[number].tracks)
 
-    def close(number, beam, reason, cycle):
-        track = occasions[number].tracks[beam]
+    def running(self, number):
+        return self.occasions[number].opened is not None and not self.ended(number)
+
+    def close(self, number, beam, reason, cycle):
+        track = self.occasions[number].tracks[beam]
         track.state = "closed"
         track.reason = reason
         track.close = cycle
-        if collecting[beam] == number:
-            collecting[beam] = None
+        if self.collecting[beam] == number:
+            self.collecting[beam] = None
 
-    def open_occasion(number, cycle):
-        occasions[number].opened = cycle
-        repetitions = schedule[number][0]
-        edges.append((cycle + MISSING_CYCLES, number, "missing"))
-        edges.append((cycle + (repetitions + 1) * SYMBOL_CYCLES, number, "expiry"))
-        edges.sort()
+    def open(self, number, cycle):
+        self.occasions[number].opened = cycle
+        repetitions = self.schedule[number][0]
+        self.edges.append((cycle + MISSING_CYCLES, number, "missing"))
+        self.edges.append((cycle + (repetitions + 1) * SYMBOL_CYCLES, number, "expiry"))
+        self.edges.sort()
+
+    def advance(self, cycle):
+        while self.edges and self.edges[0][0] <= cycle:
+            edge, number, kind = self.edges.pop(0)
+            for beam, track in enumerate(self.occasions[number].tracks):
+                if kind == "missing" and track.state == "pending":
+                    self.close(number, beam, "missing", edge)
+                if kind == "expiry" and track.state == "collecting":
+                    self.close(number, beam, "expiry", edge)
+
+    def next_cycle(self):
+        if self.position == len(self.stream):
+            return None
+        return max(self.stream[self.position].cycle, self.free)
+
+    def target(self, beam):
+        return next((number for number, occasion in enumerate(self.occasions)
+                     if occasion.tracks[beam].state == "pending"), None)
+
+    def counting(self, number):
+        """Whether windows count while a flag for occasion number is held. The held flag
+        waits for the bank of occasion number - 2, and only its windows can free it."""
+        oldest = number - 2
+        return oldest >= 0 and self.running(oldest)
+
+    def check_hold(self, release, cycle):
+        if not self.held or (self.target_held is not None and self.counting(self.target_held)):
+            return
+        if release is not None and release <= cycle:
+            return
+        for number in range(len(self.occasions)):
+            if self.running(number):
+                raise AmbiguousTraffic(f"partition {self.index}: windows of occasion {number} stop "
+                                       "while a flag is held")
+
+
+def _simulate(streams, schedule, load_delay):
+    partitions = [_Partition(index, stream, schedule) for index, stream in enumerate(streams)]
+    loaded = [0 if number < 2 else None for number in range(len(schedule))]
+    opened = [None] * len(schedule)
+    ended = [None] * len(schedule)
 
     def advance(cycle):
-        while edges and edges[0][0] <= cycle:
-            edge, number, kind = edges.pop(0)
-            for beam, track in enumerate(occasions[number].tracks):
-                if kind == "missing" and track.state == "pending":
-                    close(number, beam, "missing", edge)
-                if kind == "expiry" and track.state == "collecting":
-                    close(number, beam, "expiry", edge)
+        for partition in partitions:
+            partition.advance(cycle)
+        for number in range(len(schedule)):
+            if ended[number] is None and all(partition.ended(number) for partition in partitions):
+                closes = [track.close for partition in partitions
+                          for track in partition.occasions[number].tracks if track.close is not None]
+                ended[number] = max(closes, default=cycle)
+                if number + 2 < len(schedule):
+                    loaded[number + 2] = ended[number] + load_delay
+        for partition in partitions:
+            partition.check_hold(release(partition.target_held), cycle)
 
-    for index, sample in enumerate(stream):
-        advance(sample.cycle)
+    def release(number):
+        # a flag with no occasion left for its beam waits while any occasion is unsent
+        if number is not None:
+            return loaded[number]
+        return None if None in loaded else max(loaded)
+
+    while True:
+        candidates = []
+        blocked = False
+        for partition in partitions:
+            cycle = partition.next_cycle()
+            if cycle is None:
+                continue
+            if partition.held:
+                until = release(partition.target_held)
+                if until is None:
+                    blocked = True
+                    continue
+                cycle = max(cycle, until)
+            candidates.append((cycle, partition.index))
+        # a window edge may send the occasion that a blocked stream waits for
+        edges = [partition.edges[0][0] for partition in partitions if partition.edges]
+        if blocked and edges and (not candidates or min(edges) < min(candidates)[0]):
+            advance(min(edges))
+            continue
+        if not candidates:
+            if blocked:
+                raise AmbiguousTraffic("a stream waits for an occasion that is never sent")
+            break
+        now, index = min(candidates)
+        advance(now)
+        partition = partitions[index]
+        sample = partition.stream[partition.position]
         beam = sample.beam
         if sample.first:
-            if collecting[beam] is not None:
-                close(collecting[beam], beam, "early", sample.cycle)
-            number = next((n for n, occasion in enumerate(occasions)
-                           if occasion.tracks[beam].state == "pending"), None)
-            if number is None:
-                dropped += 1
+            number = partition.target(beam)
+            until = release(number)
+            if until is None or until > now:
+                partition.held = True
+                partition.target_held = number
+                partition.check_hold(until, now)
                 continue
-            if occasions[number].opened is None:
-                open_occasion(number, sample.cycle)
-            track = occasions[number].tracks[beam]
+        partition.held = False
+        partition.position += 1
+        partition.arrivals.append(now)
+        partition.free = now + 1
+        if sample.first:
+            if partition.collecting[beam] is not None:
+                partition.close(partition.collecting[beam], beam, "early", now)
+            number = partition.target(beam)
+            if number is None:
+                partition.dropped += 1
+                continue
+            if opened[number] is None:
+                # an occasion opened in one partition opens in all
+                opened[number] = now
+                for other in partitions:
+                    other.open(number, now)
+            track = partition.occasions[number].tracks[beam]
             track.state = "collecting"
-            track.join = sample.cycle
-            collecting[beam] = number
-        elif collecting[beam] is None:
-            dropped += 1
+            track.join = now
+            partition.collecting[beam] = number
+        elif partition.collecting[beam] is None:
+            partition.dropped += 1
             continue
-        number = collecting[beam]
-        track = occasions[number].tracks[beam]
-        track.samples.append((sample.i, sample.q, sample.cycle, index))
+        partition.free = now + 4
+        number = partition.collecting[beam]
+        track = partition.occasions[number].tracks[beam]
+        track.samples.append((sample.i, sample.q, now, partition.position - 1))
         if len(track.samples) == schedule[number][0] * LENGTH:
-            close(number, beam, "complete", sample.cycle)
+            partition.close(number, beam, "complete", now)
     advance(float("inf"))
 
-    for number, occasion in enumerate(occasions):
-        if any(track.state != "closed" for track in occasion.tracks):
-            raise AmbiguousTraffic(f"partition {partition}: occasion {number} never opens, and never ends")
-    return occasions, dropped
+    for partition in partitions:
+        for number in range(len(schedule)):
+            if not partition.ended(number):
+                raise AmbiguousTraffic(f"partition {partition.index}: occasion {number} never opens, "
+                                       "and never ends")
+    return partitions
 
 
-def _margin(stream, schedule, occasions):
+def _margin(partition, schedule):
     margin = 1 << 30
-    for number, occasion in enumerate(occasions):
+    stream = partition.stream
+    for number, occasion in enumerate(partition.occasions):
         if occasion.opened is None:
             continue
         missing = occasion.opened + MISSING_CYCLES
@@ -409,12 +516,35 @@ def _margin(stream, schedule, occasions):
             if track.reason == "inactive":
                 continue
             if track.join is None or track.join >= missing - WINDOW_MARGIN:
-                flags = [sample.cycle for sample in stream if sample.beam == beam and sample.first]
+                flags = [arrival for sample, arrival in zip(stream, partition.arrivals)
+                         if sample.beam == beam and sample.first]
                 margin = min([margin] + [abs(cycle - missing) for cycle in flags])
             if track.close is not None and track.close >= expiry - WINDOW_MARGIN:
-                cycles = [sample.cycle for sample in stream if sample.beam == beam]
+                cycles = [arrival for sample, arrival in zip(stream, partition.arrivals) if sample.beam == beam]
                 margin = min([margin] + [abs(cycle - expiry) for cycle in cycles])
     return margin
+
+
+def _outcome(partitions, schedule):
+    return ([partition.dropped for partition in partitions],
+            [[(track.reason, [position for _, _, _, position in track.samples]) for track in occasion.tracks]
+             for partition in partitions for occasion in partition.occasions])
+
+
+def _end(partitions, number):
+    return max([track.close for partition in partitions for track in partition.occasions[number].tracks
+                if track.close is not None], default=0)
+
+
+def _last(partitions, end):
+    last = None
+    for partition in partitions:
+        for index in range(len(partition.arrivals) - 1, -1, -1):
+            if partition.arrivals[index] <= end:
+                if last is None or partition.arrivals[index] > last[2]:
+                    last = (partition.index, index, partition.arrivals[index])
+                break
+    return last
 
 
 def run(schedule, beam_tables, streams):
@@ -422,16 +552,20 @@ def run(schedule, beam_tables, streams):
 
     schedule holds (repetitions, active mask) per occasion, beam_tables one list of
     16 BeamParams per occasion, streams four lists of Sample in cycle order.
-    Sample cycles are taken as arrival cycles, with every cycle counted.
+    Sample cycles are the earliest cycles of presentation. A partition takes one
+    sample every four cycles, and a flag for an occasion not yet sent holds its
+    stream. Occasion n is sent some time after occasion n - 2 has ended in every
+    partition, so the traffic is run at both ends of that time and must give the
+    same outcome.
     """
-    partitions = []
-    dropped = []
-    margin = 1 << 30
-    for partition, stream in enumerate(streams):
-        occasions, count = _partition(stream, schedule, partition)
-        partitions.append(occasions)
-        dropped.append(count)
-        margin = min(margin, _margin(stream, schedule, occasions))
+    runs = [_simulate(streams, schedule, delay) for delay in LOAD_DELAYS]
+    outcomes = [_outcome(simulated, schedule) for simulated in runs]
+    if any(outcome != outcomes[0] for outcome in outcomes):
+        raise AmbiguousTraffic("the outcome depends on when a held occasion is sent")
+    simulated = runs[-1]
+    partitions = [partition.occasions for partition in simulated]
+    dropped = [partition.dropped for partition in simulated]
+    margin = min(_margin(partition, schedule) for simulated in runs for partition in simulated)
 
     results = []
     for number, (_, active) in enumerate(schedule):
@@ -477,13 +611,9 @@ def run(schedule, beam_tables, streams):
             raise AmbiguousTraffic(f"occasion {number}: results depend on the order of candidates")
         summary = summary_word(number, detections, resolver_overflow, candidate_overflow, incomplete, active)
 
-        last = None
-        for partition, stream in enumerate(streams):
-            for index in range(len(stream) - 1, -1, -1):
-                if stream[index].cycle <= end:
-                    if last is None or stream[index].cycle > last[2]:
-                        last = (partition, index, stream[index].cycle)
-                    break
+        last = _last(simulated, end)
+        if any(_last(other, _end(other, number))[:2] != last[:2] for other in runs):
+            raise AmbiguousTraffic(f"occasion {number}: the last sample depends on when a held occasion is sent")
         results.append(OccasionResult(number=number, active=active, incomplete=incomplete, counts=counts,
                                       candidates=candidates, end_markers=end_markers, words=words, summary=summary,
                                       order_free=order_free, detections=detections, end=end,

@@ -198,13 +198,43 @@ def test_inactive_beams():
         stream_of({1: [(index, False) for index in range(139)]}),
         stream_of({2: [(index, False) for index in range(139)]}),
     ]
+    streams[1] = stream_of({0: [(index, index == 139) for index in range(139, 278)]})
     result = model.run([(1, 0x000F), (1, 0x001F)], [[BeamParams()] * 16] * 2, streams)
     first, second = result.occasions
     assert [track.reason for track in first.tracks[:5]] == ["complete"] * 4 + ["inactive"]
-    assert second.tracks[4].reason == "complete" and second.tracks[4].join == 0
+    assert second.tracks[4].reason == "complete" and second.tracks[4].join == streams[1][0].cycle
     assert all(track.reason == "inactive" for track in second.tracks[8:])
     assert (first.incomplete, second.incomplete) == (0, 0)
     assert result.dropped == [0, 0, 139, 139]
+
+
+def test_global_opening():
+    # partition 1's only active beam loses its flag, and the occasion opens there
+    # through partition 0, so the beam closes as missing
+    one = [(index, index == 0) for index in range(139)]
+    streams = [stream_of({0: one}), stream_of({0: [(index, False) for index in range(139)]}),
+               stream_of({}), stream_of({})]
+    result = model.run([(1, 0x0011)], [[BeamParams()] * 16], streams)
+    tracks = result.occasions[0].tracks
+    assert (tracks[0].reason, tracks[4].reason) == ("complete", "missing")
+    assert tracks[4].close == streams[0][0].cycle + model.MISSING_CYCLES
+    assert result.occasions[0].incomplete == 0x0010
+    assert result.dropped == [0, 139, 0, 0]
+
+
+def test_held_flag_counts():
+    # beam 0 of partition 0 falls silent in occasion 0 while beams 1 to 3, inactive
+    # there, run occasion 1 and then hold their occasion 2 flags; the windows of
+    # occasion 0 keep counting, so it expires and occasion 2 is sent
+    streams = [stream_of({0: [(index, index == 0) for index in range(100)],
+                          **{beam: [(index, index in (0, 139)) for index in range(278)] for beam in (1, 2, 3)}}),
+               stream_of({}), stream_of({}), stream_of({})]
+    result = model.run([(2, 0x0001), (1, 0x000E), (1, 0x000E)], [[BeamParams()] * 16] * 3, streams)
+    first, second, third = result.occasions
+    assert first.tracks[0].reason == "expiry" and first.tracks[0].close == 3 * model.SYMBOL_CYCLES
+    assert [track.reason for track in second.tracks[1:4]] == ["complete"] * 3
+    assert [track.reason for track in third.tracks[1:4]] == ["complete"] * 3
+    assert min(track.join for track in third.tracks[1:4]) >= first.tracks[0].close
 
 
 def test_cases_are_current():
