@@ -357,9 +357,11 @@ beams' parameters, once the previous occasion with the same number parity has
 been reported. A beam's samples from its ``smpK_first`` on are assigned to the
 oldest sent occasion that the beam has not yet joined.
 
-In each partition, an occasion opens with the first ``first`` flag that is
-assigned to it. A beam closes its part of the occasion when one of these
-happens:
+An occasion opens with the first ``first`` flag that any partition assigns to
+it. That partition reports the opening to the top, which passes it to the other
+three, so every partition opens the occasion within eight cycles of the flag,
+whether or not its own beams have sent theirs. A beam closes its part of the
+occasion when one of these happens:
 
 * R x 139 of its samples have arrived (complete);
 * another ``first`` flag arrives for the beam (incomplete; the flag starts the
@@ -371,7 +373,16 @@ happens:
 * the beam is not active in the occasion (at once, not incomplete).
 
 Counted cycles are ``clk`` cycles in which the partition holds ``smp_ready``
-high, so back-pressure from the report side does not close windows.
+high, so back-pressure from the report side does not close windows. A cycle in
+which the partition holds a ``first`` flag back (see Samples) also counts while
+both of its occasion banks are loaded and the older occasion is open with a beam
+not yet closed. The held flag then waits for that older occasion, which only its
+windows can close, so its windows must not stop.
+
+An occasion in which no active beam of any partition receives its flag never
+opens, so it is never closed or reported. The schedule then stops advancing,
+which software sees in ``SCHED`` and in the missing summary report, and ``rst_n``
+clears it.
 
 Only complete symbols are correlated. A beam whose occasion closes with r of R
 symbols (r >= 1) is searched over those r symbols and marked incomplete.
@@ -391,7 +402,9 @@ Reset of one domain
      - Clears the partitions, the schedule and its queue, the staging registers,
        ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``DROPPED``, the candidate store,
        the resolver and the report queue, and ends the BIST hold. Occasions in
-       progress are lost without reports. While it is asserted, ``smpK_ready``
+       progress are lost without reports. The partitions leave reset two
+       ``clk`` cycles after the top, and the top sends them nothing before
+       (no candidate grant, sample or configuration word). While it is asserted, ``smpK_ready``
        and ``rpt_valid`` are low and core-side AHB-Lite transfers get ERROR; a
        transfer waiting for the core when the reset asserts ends with ERROR. The
        beam table keeps its contents. ``hclk``-side registers and the TAP are
@@ -507,6 +520,16 @@ a flop to a flop.
      - in
      - 1
      - the schedule holds an occasion that is not yet sent
+   * - ``occ_opened``
+     - out
+     - 2
+     - one pulse on bit b when a flag of the partition opens the occasion in
+       bank b
+   * - ``occ_started``
+     - in
+     - 2
+     - one pulse on bit b when any partition has opened the occasion in bank b;
+       the top registers the four ``occ_opened`` and their OR
    * - ``cand_grant``
      - in
      - 1
@@ -531,7 +554,9 @@ flops on both sides, up to four samples can arrive after the partition lowers
 so none is lost.
 
 Candidate bus. The top gives at most four grants that the partition has not yet
-answered. The partition answers each grant with exactly one word (``cand_valid``
+answered. After ``rst_n`` it gives the first grant four cycles after its own
+reset release, when the partitions, whose synchronizers release two cycles later,
+are out of reset. The partition answers each grant with exactly one word (``cand_valid``
 for one cycle) when it has one, candidates and end markers in the order of its
 output queue.
 

@@ -213,7 +213,10 @@ candidate memory is reused for the occasion after next only once the resolver ha
 put all of its reports into the queue, and the schedule sends that occasion only
 then. A partition that receives a ``first`` flag for it while ``occ_pending`` is
 high holds ``smp_ready`` low, so samples wait in the channelizer rather than
-being lost. The closing windows count only cycles with ``smp_ready`` high.
+being lost. The closing windows count only cycles with ``smp_ready`` high, and
+also the cycles in which the held flag waits for an older occasion of the same
+bank that is still open in the partition. That occasion can then close only by
+its windows, so stopping them would stall the block.
 
 Memory test
 -----------
