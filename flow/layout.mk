@@ -122,6 +122,17 @@ build/pictures/%.png: flow/picture.tcl build/%/place.def $(PART_LEF)
 doc/$(PART).png: build/pictures/$(PART).png
 	convert $< -resize 640x -colors 48 PNG8:$@
 
+# The top's picture is read from TOP_DIR, wherever that points.
+build/pictures/$(TOP).png: flow/picture.tcl $(TOP_DIR)/place.def $(PART_LEF)
+	@mkdir -p $(@D)
+	DEF=$(TOP_DIR)/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$(TOP).log 2>&1 \
+	  || { tail -20 build/pictures/$(TOP).log; exit 1; }
+	@test -s $@ || { tail -20 build/pictures/$(TOP).log; exit 1; }
+
+doc/$(TOP).png: build/pictures/$(TOP).png
+	convert $< -resize 640x -colors 48 PNG8:$@
+
 # targets
 floorplan-part: $(PART_DIR)/floorplan.odb
 place-part: $(PART_DIR)/place.def $(PART_DIR)/place.v

@@ -21,6 +21,10 @@ set units {
     u_correlator.u_lanes.* u_derotator.* u_symbol_writer.* u_correlator.gen_search*
     u_param_bank.* u_correlator.u_profile.*
   }
+  prach_top {
+    u_detect.u_resolver.* u_detect.u_store.* u_ingress.* u_detect.u_queue.*
+    u_beam_table.* u_test.*
+  }
 }
 set block [ord::get_db_block]
 if {[dict exists $units [$block getName]]} {

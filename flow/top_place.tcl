@@ -1,7 +1,7 @@
 source flow/top_settings.tcl
 source flow/common.tcl
 
-set_thread_count 8
+set_thread_count 4
 read_kit slow_1p08V_125C $srams
 read_liberty $::env(PART_VIEWS)/${partition}_slow.lib
 read_db $::env(BUILD)/scan_stitch.odb
@@ -13,7 +13,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # timing-driven placement
-global_placement -skip_io -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 report_stage top_global
 
 # repair

@@ -7,7 +7,6 @@ set srams {
 set partition prach_part
 
 # floorplan
-set spine_width 427.68
 set part_gap 10.0
 set channel_height 40.0
 set die_margin 10.0
@@ -22,6 +21,7 @@ set beam_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set report_queue_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set candidate_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set entry_zone 150.0
+set south_zone 40.0
 set pin_zone 240.0
 set sram_orientations {R90 R270}
 set target_utilization 0.64

@@ -284,6 +284,64 @@ def scan_enable_tree(design):
     return tree
 
 
+def check_top_outline(design, sizes, blocks, settings, check):
+    """Hold the top's channel, the gaps beside the spine and the aspect ratio."""
+    die = design.die
+    boxes = sorted(design.box(name, sizes) for name in blocks)
+    middle = (die[1] + die[3]) / 2
+    south = [box for box in boxes if box[3] < middle]
+    north = [box for box in boxes if box[1] > middle]
+    west = [box for box in boxes if box[2] < (die[0] + die[2]) / 2]
+    east = [box for box in boxes if box[0] > (die[0] + die[2]) / 2]
+    if len(south) != 2 or len(north) != 2 or len(west) != 2 or len(east) != 2:
+        check.report("outline", False, f"{len(boxes)} partitions not in a 2x2 grid")
+        return
+    channel = min(box[1] for box in north) - max(box[3] for box in south)
+    spine = min(box[0] for box in east) - max(box[2] for box in west)
+    limit = float(settings["channel_height"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    ok = 0 < channel <= limit + 1e-6 and 1.1 <= aspect <= 1.3
+    check.report("outline", ok,
+                 f"{width:.2f} x {height:.2f} um ({width * height / 1e6:.3f} mm2, {aspect:.3f}:1), "
+                 f"channel {channel:.2f} um (limit {limit:g}), {spine:.2f} um between the partitions across the spine")
+
+
+def check_top_srams(design, sizes, macros, settings, check):
+    """Hold the spine's SRAMs to their places: beam table north-west, report
+    queue east just north of the centre, candidate memories on both edges at
+    the south end, and none in the band of partition pins beside the channel."""
+    die = design.die
+    middle = (die[1] + die[3]) / 2
+    zone = float(settings["pin_zone"])
+    places = {}
+    for name in macros:
+        master = design.components[name][0]
+        places.setdefault(master, []).append(design.box(name, sizes))
+    beam = places.get(settings["beam_table_master"], [])
+    queue = places.get(settings["report_queue_master"], [])
+    candidates = sorted(places.get(settings["candidate_master"], []))
+    spine_left = min(box[0] for boxes in places.values() for box in boxes)
+    spine_right = max(box[2] for boxes in places.values() for box in boxes)
+    faults = []
+    if len(beam) != 1 or not (beam[0][0] == spine_left and beam[0][1] >= middle + zone):
+        faults.append("beam table not on the west edge north of the centre")
+    if len(queue) != 1 or not (queue[0][2] == spine_right and 0 <= queue[0][1] - middle - zone < 20):
+        faults.append("report queue not on the east edge at the north side of the pin band")
+    foot = die[1] + float(settings["die_margin"]) + float(settings["south_zone"]) + 1
+    if len(candidates) != 2 or not (candidates[0][0] == spine_left and candidates[1][2] == spine_right
+                                    and abs(candidates[0][1] - candidates[1][1]) < 1e-6
+                                    and candidates[0][1] <= foot):
+        faults.append("candidate memories not facing each other at the south end")
+    crowding = [box for boxes in places.values() for box in boxes
+                if box[1] < middle + zone - 1e-6 and box[3] > middle - zone + 1e-6]
+    if crowding:
+        faults.append(f"{len(crowding)} SRAMs within {zone:g} um of the channel")
+    check.report("srams", not faults, "beam table north-west, report queue east above the centre, "
+                 "candidate memories facing each other at the south end, pin band clear"
+                 if not faults else "; ".join(faults))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["part", "top"], required=True)
@@ -434,6 +492,8 @@ def main():
                      f"no cell in the centre channel ({channel[0]:.1f} to {channel[1]:.1f} um) "
                      f"outside the spine ({spine_left:.1f} to {spine_right:.1f} um)" if channel and not in_channel
                      else f"{len(in_channel) + len(outside)} cells in the channel or on a partition")
+        check_top_outline(design, sizes, blocks, settings, check)
+        check_top_srams(design, sizes, macros, settings, check)
 
     # pins
     signal_pins = {name: pin for name, pin in design.pins.items() if not pin[3]}
