@@ -218,6 +218,119 @@ also the cycles in which the held flag waits for an older occasion of the same
 bank that is still open in the partition. That occasion can then close only by
 its windows, so stopping them would stall the block.
 
+Floorplan
+---------
+
+The outline follows from the synthesized cell area, since the partitions and
+the spine start at fixed utilizations (63% and 64%). Utilization is
+standard-cell area over the area of the rows less the SRAMs and their 5 um
+halos. Registers are counted as their scan twins, which are 14.52 um2 larger.
+The figures below are from the synthesis of the RTL with ``N_LANES`` = 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - spine
+   * - standard cells with scan registers
+     - 754,547 um2
+     - 525,367 um2
+   * - rows needed at the starting utilization
+     - 1,197,694 um2
+     - 820,886 um2
+   * - SRAMs and halos
+     - 598,189 um2
+     - 317,596 um2
+   * - size
+     - 1,368.96 x 1,311.66 um
+     - 427.68 um wide
+
+The partition's height is a whole number of rows (347 of 3.78 um), and the
+spine's width is the area over the 2,662.80 um of rows, rounded up to the
+0.48 um site. The die adds two 10.08 um gaps beside the spine, a 39.48 um
+centre channel and margins of 10.08 um east and west and 10.50 um north and
+south:
+
+.. code-block:: text
+
+   width  = 2 x 1,368.96 + 427.68 + 2 x 10.08 + 2 x 10.08 = 3,205.92 um
+   height = 2 x 1,311.66 + 39.48 + 2 x 10.50             = 2,683.80 um
+   area   = 8.604 mm2, aspect ratio 1.195
+
+The channel is the largest multiple of the 0.42 um track pitch under 40 um for
+which the die is a whole number of rows, so that the pins of every partition
+copy stay on the top's tracks.
+
+The outline is 23% over the 7 mm2 limit. The partition has 0.755 mm2 of cells
+against the 0.54 mm2 that the 28,000-cell estimate gave, because its units
+around the lanes are larger than estimated (``runs/sizing.rst``). The miss is
+listed with its figure and is not hidden by the lane count or the utilization.
+
+Partition. The six SRAMs stand on the west edge as three abutted pairs (symbol
+buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of
+each pair mirrored (MX) so that both pin edges face a band of logic. The signal
+pins stand on the east edge on Metal3 and Metal5, from 12 to 198 um above the
+south-east corner, which is the corner at the centre channel for ``u_part0``.
+The partition is drawn for the north-west place, and the other copies are
+mirrored: ``u_part1`` MY, ``u_part2`` MX, ``u_part3`` R180.
+
+Spine. From north to south it holds the clock entry and the AHB-Lite logic, the
+beam table (west edge, R90) and the schedule, the report queue (east edge, R270,
+north of the pin band), the sample ingress at the channel, the resolver around
+the die centre, and the candidate store with its two SRAMs (R90 and R270) and
+the TAP at the south end. The candidate SRAMs stand at the south end rather than
+beside the resolver, because two SRAMs side by side at the centre leave only
+the gap between them for the spine's north-south wires, and the global router
+then found up to 179% of the tracks needed there. The candidate bus is
+registered on both sides, so the distance costs no cycle.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - ``mbist``
+     - sinks
+   * - ``clk``
+     - 6.51 ns
+     - 40 ns
+     - 6.51 ns
+     - partition registers and SRAMs, spine registers and SRAMs
+   * - ``hclk``
+     - 10 ns
+     - 40 ns
+     - 10 ns
+     - AHB-Lite slave and its half of the crossing
+   * - ``tck``
+     - 100 ns
+     - 100 ns
+     - 100 ns
+     - TAP and the IEEE 1687 network (not scanned)
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Timing is
+closed at the slow corner (1.08 V, 125 C) and hold also at the fast corner, with
+5% derates on cell and net delays for on-chip variation.
+
+The ``clk`` tree enters on the north edge over the spine and runs down to the
+die centre, where it splits to the four partition clock pins and the spine's
+sinks. The insertion delay from the pin is at most 5.1 ns and the skew at most
+0.8 ns, flat across the levels. The budget is about 2.3 ns in the top and 2.3 ns
+inside a partition, with the spine's sinks balanced to the partitions' total.
+SRAM clock pins may be up to 0.3 ns early against the registers that capture
+their data, within the skew limit.
+
+The SRAM read path sets the margin of the core clock. At the slow corner the
+read data of every SRAM appears 5.25 to 5.50 ns after its clock, against
+6.51 ns less 0.20 ns of uncertainty, the register's setup time and the 5% late
+derate. ``DOUT`` therefore goes straight into a register beside the macro, with
+no logic in between. At the top's placement this path was the worst, with
+0.43 ns of slack (``runs/layout_top.rst``).
+
 Memory test
 -----------
 
