@@ -48,3 +48,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+[[coverage.exclude]]
+module = "prach_march"
+text = ["if ((a_check[1] & a_mismatch) | (b_check[1] & b_mismatch)) begin"]
+reason = "no input reaches a failing compare in simulation: the SRAM models hold no faults, and the BIST hold keeps every functional port off the memories under test"
+
+[[coverage.exclude]]
+module = "prach_zc_rom"
+text = ["default: value = 6'b000_000;"]
+reason = "the lane recursion keeps theta below 139, so the codes 139 to 255 never reach the table"
