@@ -8,7 +8,11 @@ read_kit typ_1p20V_25C $srams
 if {[info exists partition]} {
   read_liberty $::env(PART_VIEWS)/${partition}_typ.lib
 }
-read_db $::env(BUILD)/place.odb
+if {[info exists ::env(DEF)]} {
+  read_def $::env(DEF)
+} else {
+  read_db $::env(BUILD)/place.odb
+}
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement

@@ -95,8 +95,13 @@ $(PART_DIR)/reports/VDD.taps: export BUILD = $(PART_DIR)
 $(PART_DIR)/reports/VDD.taps: export SETTINGS = flow/part_settings.tcl
 $(PART_DIR)/reports/VDD.taps: export SDC = $(PART_SDC)
 $(PART_DIR)/reports/VDD.taps: export SDC_MODE = func
-$(PART_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(PART_LAYOUT) $(PART_DIR)/place.odb
-	$(call layout_stage,$<,part_drop)
+# The placer's own analysis leaves the SRAMs' supply pins cut off from a grid
+# that OpenROAD's check finds whole, and so leaves out half of the current.
+# The partition's drop is therefore taken in OpenROAD, from the DEF.
+$(PART_DIR)/reports/VDD.taps: export DEF = $(PART_DIR)/place.def
+$(PART_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(PART_LAYOUT) $(PART_DIR)/place.def
+	@mkdir -p $(BUILD)/logs
+	openroad -no_init -exit $< > $(BUILD)/logs/part_drop.log 2>&1 || { tail -30 $(BUILD)/logs/part_drop.log; exit 1; }
 	@grep -h "Percentage drop\|Worstcase IR" $(BUILD)/logs/part_drop.log
 
 $(TOP_DIR)/reports/VDD.taps: export BUILD = $(TOP_DIR)

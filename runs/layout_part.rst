@@ -60,7 +60,6 @@ met setup at placement and on the global routes without any change to the RTL:
 
    part_place: wns max 0.000, worst slack max 0.443
    part_route: wns max 0.000, worst slack max 0.130
-   [INFO GRT-9010] 2778 gcell edges exceed the adjusted capacity by 3704 tracks; all have free tracks.
 
 The same netlist in the outline that had been set for the 20-lane netlist
 started over the target and placed a little denser:
@@ -171,11 +170,27 @@ its own session from the constraints without input drivers. The output
 and fast corners, so the views do not share one corner's delays.
 
 Static drop at the typical corner, fed from the partition's tap alone at an
-assumed 10% activity (91 mW, 52% of it in the SRAMs), is 1.29% on VDD and
-1.07% on VSS, against the partition's 1.0%. The drop is 6 to 9 mV across most
-of the partition and rises to 15 mV in the east half, where the lanes and the
-derotator draw most current. It stays listed in ``signoff/pending`` until the
-workload gives the activity and the grid near the tap is widened.
+assumed 10% activity, was first taken with the placer's own analysis: 1.29% on
+VDD and 1.07% on VSS at 91 mW. That analysis warned that the supply pins of all
+six SRAMs were cut off from the grid, and so left their current out,
+while OpenROAD's ``check_power_grid`` on the same DEF finds every shape of both
+nets connected. The drop target now runs in OpenROAD from the DEF, which gives
+2.04% on VDD and 1.64% on VSS at 108 mW (44% of it in the SRAMs), against the
+partition's 1.0%:
+
+::
+
+   Worstcase IR drop: 2.44e-02 V
+   Percentage drop  : 2.04 %
+   Worstcase IR drop: 1.97e-02 V
+   Percentage drop  : 1.64 %
+
+The drop grows with the distance from the tap strap along x and hardly with y,
+so the current spreads east and west on the Metal5 straps over the whole height
+rather than near the tap. It is highest in the east half, where the lanes and
+the derotator draw most current. One trial with the Metal5 straps near the tap
+twice as wide (4 um) made it worse (2.22% on VDD), so the grid is left as it
+was until the workload gives the activity. The miss stays listed.
 
 The early sign-off run on the placed DEF passed lock, sdc, constrained and
 exceptions (SIGNOFF PARTIAL, the best an early run gives; placement is not
