@@ -198,4 +198,46 @@ applicable, since the kit needs no taps). The floorplan check passed every item
 on the placed DEF, and its self-test caught a turned SRAM, signals allowed onto
 TopMetal1 and a DEF short of one component.
 
+After the occasion ports
+------------------------
+
+Commit ``bca0fdd`` added the ports ``occ_started`` and ``occ_opened``. They
+joined the ``occ_`` pin group by prefix with no change to the settings (194
+signal pins). The netlist has 40,782 cells and 6,881 registers, and its cells
+with scan registers take 754,712 um2, so the partition still starts at 63.0%
+and keeps its size. The flow was run again from synthesis, twice, with the same
+DEF both times (MD5 ``2401a205``), in 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS placed (ns)
+     - WNS global routes (ns)
+     - TNS (ns)
+     - hold (ns)
+     - edges over adjusted capacity
+     - placed utilization
+     - drop VDD / VSS
+   * - ``46e0612``
+     - +0.44
+     - +0.13
+     - 0
+     - -0.64
+     - 2,778
+     - 66.1%
+     - 2.04% / 1.64%
+   * - ``bca0fdd``
+     - +0.44
+     - +0.27
+     - 0
+     - -0.66
+     - 2,348
+     - 66.3%
+     - 2.24% / 1.82%
+
+The views, the picture, the floorplan check (no misses) and the early sign-off
+run (lock, sdc, constrained and exceptions passed, 49,068 timed endpoints) were
+repeated on this layout, and ``doc/prach_part.png`` is drawn from it.
+
 Not run: clock tree, hold repair, detailed routing and the full sign-off.

@@ -71,3 +71,13 @@ cells plus macros, in um2.
      - not run
      - 1,363,050
      - ``layout_part.rst``
+   * - ``bca0fdd``
+     - ``prach_part``
+     - placement and global route
+     - +0.27 (placed +0.44)
+     - 0
+     - -0.66
+     - 2,348
+     - not run
+     - 1,364,738
+     - ``layout_part.rst``
