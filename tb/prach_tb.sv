@@ -955,10 +955,14 @@ module prach_tb;
     return group == 4 ? "top" : $sformatf("partition %0d", group);
   endfunction
 
-  task automatic bist_scan(input logic [4:0] run, output logic [31:0] captured);
-    tap_data(16, segment_value(run), captured);
+  task automatic bist_scan_value(input logic [31:0] value, output logic [31:0] captured);
+    tap_data(16, value, captured);
     if (captured[0] !== 1'b1)
       fail("open SIB captured 0");
+  endtask
+
+  task automatic bist_scan(input logic [4:0] run, output logic [31:0] captured);
+    bist_scan_value(segment_value(run), captured);
   endtask
 
   task automatic check_bist_status(input logic [31:0] captured, input logic [2:0] expected, input string what);
@@ -1578,14 +1582,32 @@ module prach_tb;
     tap_instruction(InstructionIdcode, captured_instruction);
     check_idcode("IDCODE instruction");
 
-    // every group started in mid-traffic
+    // One partition started in mid-traffic holds the block. Update-DR takes only the run bits, and
+    // Test-Logic-Reset through tms stops the run but not the hold.
     start_phase(1'b0, 1'b0, 0, occasion_count);
     core_cycles(latest_sample_cycle / 2);
     stop_feeding();
-    bist_start_all();
-    started = cycle;
+    open_sib();
+    bist_scan_value(segment_value(5'b00100) | 32'hDB6C, captured);
+    check_bist_status(captured, 3'b000, "before the start");
     set_hold_expected();
-    check_hold_access("memory test hold");
+    check_hold_access("memory test hold of one partition");
+    bist_scan_value(segment_value(5'b00100) | 32'hDB6C, captured);
+    for (int group = 0; group < 5; group++)
+      if (group == 2 ? group_status(captured, group) !== 3'b001 && group_status(captured, group) !== 3'b011
+                     : group_status(captured, group) !== 3'b000)
+        fail($sformatf("one partition started: memory test of the %s shows %b", group_name(group),
+                       group_status(captured, group)));
+    tap_reset();
+    open_sib();
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "after Test-Logic-Reset");
+    check_hold_access("memory test hold after Test-Logic-Reset");
+
+    // every group
+    bist_scan(5'b11111, captured);
+    check_bist_status(captured, 3'b000, "before the start of every group");
+    started = cycle;
 
     polls = 0;
     do begin
