@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits and mode changes, and budgets. A second review of the
-plan added the cases RC-1 to RC-5. Each finding below was shown with a failing
+plan added the cases RC-1 to RC-5, and runs on the RTL found RT-1 to RT-3. Each finding below was shown with a failing
 case, and the design carries its fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -136,3 +136,28 @@ case, and the design carries its fix. The last column names the testbench run
        closes as missing, its next flag joins the next occasion, and banks follow
        the occasion number.
      - run ``flags``
+   * - RT-1
+     - high
+     - Found by a directed run on the RTL. An occasion closed by its window
+       while the next occasion (R = 1) already had a flag waiting. The held
+       flag lowered ``smp_ready``, the windows stopped counting and the block
+       stalled until reset.
+     - Windows also count the cycles in which a held flag waits for an older
+       occasion that is still open in the partition.
+     - run ``flags`` (window expiry followed by an R = 1 occasion)
+   * - RT-2
+     - high
+     - Found by a directed run on the RTL. The only active beam of a partition
+       lost its flag, so the occasion never opened in that partition, was never
+       ended and was never reported.
+     - Each partition reports the occasions it opens (``occ_opened``), the top
+       returns their OR (``occ_started``), and a partition opens an occasion on
+       its own flag or on that signal. An occasion in which no beam of any
+       partition gets its flag still never opens.
+     - run ``flags`` (the only active beam of partition 1 loses its flag)
+   * - RT-3
+     - low
+     - Found by reading the RTL. The candidate store gave grants two cycles
+       before the partitions left reset.
+     - The store waits four cycles after its reset is released.
+     - runs ``reset_core`` and ``workload``

@@ -41,26 +41,6 @@ cells plus macros, in um2.
      - 
      - 746,184
      - ``synthesis.rst``
-   * - ``882a0f5``
-     - ``prach_part``
-     - placement and global route
-     - +0.13 (placed +0.44)
-     - 0
-     - -0.64
-     - 2,778
-     - not run
-     - 1,363,050
-     - 
-   * - ``882a0f5``
-     - ``prach_top``
-     - placement and global route
-     - +0.43 (placed)
-     - 0
-     - -0.60
-     - 7,839
-     - not run
-     - 8,050,548 with the partitions
-     - 
    * - ``1a779ad``
      - ``prach_part``
      - placement and global route
@@ -81,3 +61,13 @@ cells plus macros, in um2.
      - not run
      - 1,364,738
      - ``layout_part.rst``
+   * - ``b8b0a61``
+     - ``prach_top``
+     - placement and global route
+     - +0.43 (placed)
+     - 0
+     - -0.60
+     - 12,558
+     - not run
+     - 3,205.92 x 2,683.80 um die
+     - ``layout_top.rst``
