@@ -38,6 +38,7 @@ FLOORPLAN_CHECK = check-floorplan
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/checks.mk
 
 # synthesis
 synth: synth-part synth-top

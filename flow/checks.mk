@@ -1,0 +1,188 @@
+# project checks on the last netlists and layouts
+# Inputs are the levels' last netlists, placed or routed DEFs, parasitics
+# and the sign-off command's current files. A SPEF name may hold % for the
+# corner (slow, typ or fast), and with none given the parasitics are
+# estimated from the DEF. The checks read these files as they stand and
+# never rebuild them, so a missing input fails the check.
+CHECKS := build/checks
+CHECK_THREADS := 4
+CHECK_PART_NETLIST ?= $(PART_NETLIST)
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
+CHECK_PART_DEF ?= $(PART_DIR)/place.def
+CHECK_TOP_DEF ?= $(TOP_DIR)/place.def
+CHECK_PART_SPEF ?=
+CHECK_TOP_SPEF ?=
+CHECK_PART_IR ?= build/signoff/$(PART)/ir
+CHECK_TOP_IR ?= build/signoff/$(TOP)/ir
+CHECK_CASES := tests/cases
+
+CELL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW_CORNER).lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(SRAMS)))
+FLAT_MODES := func shift mbist
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+include tools/checks.mk
+
+define need
+	@for file in $(1); do test -s $$file || { echo "missing input $$file"; exit 1; }; done
+endef
+
+# cell models and file lists
+$(CHECKS)/cells.v: scripts/cell_models.py scripts/liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(CELL_LIBERTY) -o $@
+
+# $(call file_list,SRAM_MODELS,NETLISTS,BENCH)
+define file_list
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CHECKS)/cells.v $(1) $(2) $(3) > $@
+endef
+
+$(CHECKS)/%.f: tb/%.sv $(CHECKS)/cells.v checks-always
+	$(call need,$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST))
+	$(call file_list,$(SRAM_MODELS),$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST),$<)
+
+# $(call bench,FILE_LIST,BENCH,LOG,PLUSARGS,VERDICT)
+define bench
+	@{ $(call simulate,$(1),$(2),$(3),$(4)); } && grep -q '^$(5) PASS' $(3) \
+	  || { grep -q '$(5) FAIL' $(3) || echo "$(5) FAIL: the run ended without a verdict, see $(3)"; exit 1; }
+endef
+
+# scan chains and shift
+$(CHECKS)/chains.txt: scripts/scan_chains.py scripts/netlist.py checks-always
+	$(call need,$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST))
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) --netlist $(CHECK_TOP_NETLIST) --top $(TOP) \
+	  --block $(CHECK_PART_NETLIST) $(PART) --expect 20 --list $@.new
+	@mv $@.new $@
+
+scan-shift: $(CHECKS)/scan_shift_tb.f $(CHECKS)/chains.txt
+	$(call bench,$<,scan_shift_tb,$(CHECKS)/scan_shift.log,+chains=$(CHECKS)/chains.txt,SCAN SHIFT)
+
+# outputs after reset
+xprop: $(CHECKS)/xprop_tb.f
+	$(call bench,$<,xprop_tb,$(CHECKS)/xprop.log,,XPROP)
+
+# memory BIST through the TAP
+mbist-gate: $(CHECKS)/bist_gate_tb.f
+	$(call bench,$<,bist_gate_tb,$(CHECKS)/bist_gate.log,,MBIST)
+
+# flat timing and clocks
+# Each level without a SPEF gets parasitics estimated from its DEF by
+# OpenROAD itself, since the router writes estimated parasitics with wrong
+# units.
+$(CHECKS)/parasitics/$(PART).spef: flow/flat_timing.tcl checks-always
+	$(call need,$(CHECK_PART_DEF))
+	@mkdir -p $(@D)
+	ESTIMATE_DEF=$(CHECK_PART_DEF) EXTRA_LEFS= ESTIMATE_SPEF=$@ \
+	  openroad -no_init -exit $< > $(@D)/$(PART).log 2>&1 || { tail -20 $(@D)/$(PART).log; exit 1; }
+
+$(CHECKS)/parasitics/$(TOP).spef: flow/flat_timing.tcl checks-always
+	$(call need,$(CHECK_TOP_DEF) $(PART_LEF))
+	@mkdir -p $(@D)
+	ESTIMATE_DEF=$(CHECK_TOP_DEF) EXTRA_LEFS=$(PART_LEF) ESTIMATE_SPEF=$@ \
+	  openroad -no_init -exit $< > $(@D)/$(TOP).log 2>&1 || { tail -20 $(@D)/$(TOP).log; exit 1; }
+
+part_spef = $(if $(CHECK_PART_SPEF),$(subst %,$(1),$(CHECK_PART_SPEF)),$(CHECKS)/parasitics/$(PART).spef)
+top_spef = $(if $(CHECK_TOP_SPEF),$(subst %,$(1),$(CHECK_TOP_SPEF)),$(CHECKS)/parasitics/$(TOP).spef)
+FLAT_SPEFS = $(sort $(foreach corner,slow typ fast,$(call part_spef,$(corner)) $(call top_spef,$(corner))))
+ESTIMATED_SPEFS = $(if $(CHECK_PART_SPEF),,$(CHECKS)/parasitics/$(PART).spef) \
+  $(if $(CHECK_TOP_SPEF),,$(CHECKS)/parasitics/$(TOP).spef)
+
+# $(call flat_session,MODE,CORNER,LOG,EXTRA) with the corner in a shell variable
+define flat_session
+short=$$(echo $(2) | cut -d_ -f1); \
+CORNER=$(2) SDC_MODE=$(1) SDC=$(TOP_SDC) PART_NETLIST=$(CHECK_PART_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  PART_SPEF=$$(echo '$(call part_spef,%)' | sed "s/%/$$short/g") \
+  TOP_SPEF=$$(echo '$(call top_spef,%)' | sed "s/%/$$short/g") PENDING=signoff/pending $(4) \
+  $(PNR) -no_init -exit flow/flat_timing.tcl > $(3) 2>&1
+endef
+
+flat-timing: flow/flat_timing.tcl $(TOP_SDC) $$(ESTIMATED_SPEFS)
+	$(call need,$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_SPEFS))
+	@mkdir -p $(CHECKS)/timing
+	@failed=0; sessions=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  sessions=$$((sessions + 1)); log=$(CHECKS)/timing/$${mode}_$$corner.log; \
+	  status=0; $(call flat_session,$$mode,$$corner,$$log,REPORTS=$(CHECKS)/timing) || status=$$?; \
+	  grep -h '^clocks: \|^flat ' $$log | sed 's/^clocks: /  clocks: /' | sort -u; \
+	  grep -q '^FLAT TIMING PASS' $$log && test $$status -eq 0 || { failed=$$((failed + 1)); \
+	    grep -h '^FLAT TIMING FAIL\|^Error' $$log || echo "  $$mode at $$corner did not finish, see $$log"; }; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: $$sessions sessions"; \
+	else echo "FLAT TIMING FAIL: $$failed of $$sessions sessions"; exit 1; fi
+
+clock-report: flow/flat_timing.tcl flow/clock_report.tcl $(TOP_SDC) $$(ESTIMATED_SPEFS)
+	$(call need,$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(FLAT_SPEFS))
+	@mkdir -p $(CHECKS)/clocks
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS)/clocks/$$corner.log; \
+	  status=0; $(call flat_session,func,$$corner,$$log,REPORTS=$(CHECKS)/clocks CLOCK_REPORT=1) || status=$$?; \
+	  grep -h '^clocks: \|^clock ' $$log; \
+	  grep -q '^CLOCK PASS' $$log && test $$status -eq 0 || { failed=$$((failed + 1)); \
+	    grep -h '^CLOCK FAIL\|^Error' $$log || echo "  $$corner did not finish, see $$log"; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CLOCK PASS: $(words $(CLOCK_CORNERS)) corners"; \
+	else echo "CLOCK FAIL: $$failed of $(words $(CLOCK_CORNERS)) corners"; exit 1; fi
+
+# current density at 1.25 times the workload's power
+current-density: scripts/current_density.py
+	@status=0; \
+	for level in part top; do \
+	  if [ $$level = part ]; then layout=$(CHECK_PART_DEF); ir=$(CHECK_PART_IR); else layout=$(CHECK_TOP_DEF); ir=$(CHECK_TOP_IR); fi; \
+	  echo "$$level: $$ir on $$layout"; \
+	  python3 scripts/current_density.py --lef $(TECH_LEF) --def $$layout \
+	    VDD=$$ir/VDD.current.csv VSS=$$ir/VSS.current.csv || status=1; \
+	done; exit $$status
+
+checks: scan-shift xprop mbist-gate flat-timing clock-report current-density
+
+# Each check must fail on its bad input in tests/cases, with the message
+# that names the fault.
+define expect_failure
+	@output=$$($(2) 2>&1) && { echo "$(1): a bad input passed"; echo "$$output"; exit 1; }; \
+	  grep -q -- '$(3)' <<< "$$output" || { echo "$(1): failed without '$(3)'"; echo "$$output"; exit 1; }; \
+	  echo "$(1): failed as expected, $(3)"
+endef
+
+SELFTEST := $(CHECKS)/selftest
+FLAT_CASE := $(CHECK_CASES)/flat_timing
+DENSITY_CASE := $(CHECK_CASES)/current_density
+flat_case = CORNER=$(SLOW_CORNER) SDC_MODE=func SDC=$(FLAT_CASE)/case.sdc PART_NETLIST=$(FLAT_CASE)/prach_part.v \
+  TOP_NETLIST=$(FLAT_CASE)/prach_top.v PART_SPEF=$(FLAT_CASE)/prach_part.spef TOP_SPEF=$(FLAT_CASE)/prach_top.spef \
+  REPORTS=$(SELFTEST)/timing $(1) $(PNR) -no_init -exit flow/flat_timing.tcl
+density_case = python3 scripts/current_density.py --lef $(TECH_LEF) --def $(DENSITY_CASE)/grid.def VDD=$(DENSITY_CASE)/$(1)
+
+checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,scan chains,python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) \
+	  --netlist $(CHECK_CASES)/scan_chains/broken.v --top $(TOP),net second_q leads to nothing)
+	@python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) --netlist $(CHECK_CASES)/scan_shift/prach_top.v \
+	  --top $(TOP) --expect 20 --list $(SELFTEST)/chains.txt > $(SELFTEST)/chains.log
+	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_CASES)/scan_shift/prach_top.v tb/scan_shift_tb.sv > $(SELFTEST)/scan.f
+	$(call expect_failure,scan shift,$(call simulate,$(SELFTEST)/scan.f,scan_shift_tb,$(SELFTEST)/scan.log,\
+	  +chains=$(SELFTEST)/chains.txt),chain 7: scan_out)
+	@printf '%s\n' $(CHECK_CASES)/xprop/prach_top.v tb/xprop_tb.sv > $(SELFTEST)/xprop.f
+	$(call expect_failure,xprop,$(call simulate,$(SELFTEST)/xprop.f,xprop_tb,$(SELFTEST)/xprop.log,),hresp unknown)
+	@sed 's|.*/RM_IHPSG13_1P_256x48_c2_bm_bist.v$$|$(CHECK_CASES)/bist_gate/stuck_sram.v|' $(CHECKS)/bist_gate_tb.f \
+	  > $(SELFTEST)/bist.f
+	@grep -q stuck_sram $(SELFTEST)/bist.f || { echo "mbist: the memory model was not replaced"; exit 1; }
+	$(call expect_failure,mbist,$(call simulate,$(SELFTEST)/bist.f,bist_gate_tb,$(SELFTEST)/bist.log,),group 4 shows 1)
+	$(call expect_failure,flat timing,$(call flat_case,PENDING=$(FLAT_CASE)/no_pending),negative slack not listed)
+	@$(call flat_case,PENDING=$(FLAT_CASE)/pending) > $(SELFTEST)/listed.log 2>&1 \
+	  && grep -q 'negative slack listed' $(SELFTEST)/listed.log \
+	  || { echo "flat timing: a listed miss did not pass"; tail -5 $(SELFTEST)/listed.log; exit 1; }
+	$(call expect_failure,clock report,$(call flat_case,PENDING=$(FLAT_CASE)/pending CLOCK_REPORT=1),: skew )
+	@$(call density_case,good.csv) > $(SELFTEST)/density.log || { cat $(SELFTEST)/density.log; exit 1; }
+	$(call expect_failure,current density,$(call density_case,over.csv),1 above 70%)
+	$(call expect_failure,current density,$(call density_case,columns.csv),unknown format)
+	$(call expect_failure,current density,$(call density_case,no_via.csv),no VDD via on TopVia1)
+	@echo "CHECKS SELFTEST PASS"
+
+checks-always:
+
+.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density checks checks-selftest checks-always
