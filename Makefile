@@ -68,13 +68,15 @@ signoff-part:
 signoff-top: signoff-part
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
 
+# the whole sign-off of both levels, then the project's own checks
 signoff: signoff-part signoff-top
+	$(MAKE) --no-print-directory -k checks
 
 # continuous integration
 # Every step runs even after a failure, so that one run shows all that is
 # broken. A step whose inputs failed fails again quickly.
 CI_STEPS = check-part check-top synth-part synth-top $(LAYOUT_CI) early-part early-top \
-  equiv-part equiv-top $(FLOORPLAN_CHECK)
+  equiv-part equiv-top $(FLOORPLAN_CHECK) checks-selftest scan-shift xprop mbist-gate
 
 ci:
 	@passed=0; failed=0; summary=""; \
