@@ -1566,12 +1566,33 @@ module prach_tb;
     check_register(AddressHostStatus, 32'h0, 32'h3, {what, ", HSTATUS"});
   endtask
 
+  task automatic wait_bist_done(input string what);
+    logic [31:0] captured;
+    int          polls;
+    bit          done;
+
+    polls = 0;
+    do begin
+      bist_scan(5'b11111, captured);
+      done = 1'b1;
+      for (int group = 0; group < 5; group++) begin
+        if (group_status(captured, group) !== 3'b001 && group_status(captured, group) !== 3'b011)
+          fail($sformatf("%s: memory test of the %s shows %b while running", what, group_name(group),
+                         group_status(captured, group)));
+        if (group_status(captured, group) !== 3'b011)
+          done = 1'b0;
+      end
+      if (++polls > 400) begin
+        fail($sformatf("%s: memory test not done after 400 polls", what));
+        break;
+      end
+    end while (!done);
+  endtask
+
   task automatic run_mbist();
     logic [3:0]  captured_instruction;
     logic [31:0] captured;
     int unsigned started;
-    int          polls;
-    bit          done;
 
     tap_instruction(InstructionBypass, captured_instruction);
     if (captured_instruction !== 4'b0001)
@@ -1609,23 +1630,25 @@ module prach_tb;
     check_bist_status(captured, 3'b000, "before the start of every group");
     started = cycle;
 
-    polls = 0;
-    do begin
-      bist_scan(5'b11111, captured);
-      done = 1'b1;
-      for (int group = 0; group < 5; group++) begin
-        if (group_status(captured, group) !== 3'b001 && group_status(captured, group) !== 3'b011)
-          fail($sformatf("memory test of the %s shows %b while running", group_name(group),
-                         group_status(captured, group)));
-        if (group_status(captured, group) !== 3'b011)
-          done = 1'b0;
-      end
-      if (++polls > 400) begin
-        fail("memory test not done after 400 polls");
-        break;
-      end
-    end while (!done);
+    wait_bist_done("every group");
     $display("memory test done within %0d cycles", cycle - started);
+
+    // rst_n with every run bit still set starts the groups again, and the hold with them
+    assert_core_reset();
+    abandon_phase();
+    @(negedge clk);
+    hold_expected = 1'b0;
+    for (int stream = 0; stream < 4; stream++)
+      stream_mode[stream] = StreamIdle;
+    core_cycles(8);
+    wait_core_state(1'b1, "rst_n with the run bits set");
+    release_core_reset();
+    wait_core_state(1'b0, "rst_n with the run bits set");
+    host_cycles(8);
+    check_hold_access("memory test hold after rst_n with the run bits set");
+    @(negedge clk);
+    hold_expected = 1'b1;
+    wait_bist_done("every group after rst_n");
 
     // clearing run returns the memories and the status, then the SIB closes
     bist_scan(5'b00000, captured);
