@@ -170,4 +170,9 @@ module prach_beam_table (
   assign read_done    = read_stage_valid[1] & ~read_stage_push[1];
   assign read_data    = read_stage_half[1] ? dout[63:32] : dout[31:0];
 
+  // a push reads its four words back to back, with no commit in between
+  assert property (@(posedge clk) disable iff (!rst_n)
+    memory_enable && memory_push && memory_addr[1:0] != 2'd0
+      |-> $past(memory_enable && memory_push && !memory_write) && memory_addr[5:2] == $past(memory_addr[5:2]));
+
 endmodule
