@@ -1497,12 +1497,17 @@ module prach_tb;
     check_register(AddressId, IdValue, '1, "ID in the first cycle after hresetn");
     check_register(AddressIrqEnable, 32'hF, 32'hF, "IRQ_ENABLE across hresetn");
 
-    // hresetn while a core-side read waits, then a read of another register returns its own data
+    // A one-cycle hresetn just after a core-side read was passed to the crossing. The next core-side read,
+    // issued as soon as the slave leaves reset, must wait for that handshake and return its own data.
     bus_start(1'b0, AddressIrqEnable, 32'h0, 3'd2);
     @(host_edge);
     if (host_ready !== 1'b0)
       fail("core-side read finished without a wait state");
-    pulse_host_reset();
+    hresetn <= 1'b0;
+    bus_idle();
+    @(host_edge);
+    hresetn <= 1'b1;
+    host_cycles(2);
     check_register(AddressControl, 32'h1, '1, "CTRL read first after a read cut by hresetn");
     check_register(AddressIrqEnable, 32'hF, '1, "IRQ_ENABLE after a read cut by hresetn");
 
