@@ -1497,9 +1497,10 @@ module prach_tb;
     check_register(AddressId, IdValue, '1, "ID in the first cycle after hresetn");
     check_register(AddressIrqEnable, 32'hF, 32'hF, "IRQ_ENABLE across hresetn");
 
-    // A one-cycle hresetn just after a core-side read was passed to the crossing. The next core-side read,
-    // issued as soon as the slave leaves reset, must wait for that handshake and return its own data.
-    bus_start(1'b0, AddressIrqEnable, 32'h0, 3'd2);
+    // A one-cycle hresetn just after a beam-table read, which the core answers late, was passed to the
+    // crossing. The next core-side read, issued as soon as the slave leaves reset, must wait for that
+    // handshake and return its own data.
+    bus_start(1'b0, AddressTable + 16'h0028, 32'h0, 3'd2);
     @(host_edge);
     if (host_ready !== 1'b0)
       fail("core-side read finished without a wait state");
