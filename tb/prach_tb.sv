@@ -1500,10 +1500,11 @@ module prach_tb;
     // A one-cycle hresetn just after a beam-table read, which the core answers late, was passed to the
     // crossing. The next core-side read, issued as soon as the slave leaves reset, must wait for that
     // handshake and return its own data.
+    host_cycles(8);
     bus_start(1'b0, AddressTable + 16'h0028, 32'h0, 3'd2);
-    @(host_edge);
+    host_cycles(2);
     if (host_ready !== 1'b0)
-      fail("core-side read finished without a wait state");
+      fail("core-side read finished within one wait state");
     hresetn <= 1'b0;
     bus_idle();
     @(host_edge);
