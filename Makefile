@@ -46,13 +46,14 @@ synth-part: $(PART_SYNTH)
 synth-top: $(TOP_SYNTH)
 
 # sign-off
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
+CHECK_GROUPS := lock,design,bench,mutants
 
 check-part:
-	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --only $(CHECK_GROUPS)
 
 check-top:
-	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --only $(CHECK_GROUPS)
 
 early-part: $(PART_EARLY)
 	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --early $(PART_EARLY)
