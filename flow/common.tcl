@@ -14,17 +14,48 @@ proc kit_file {folder name} {
   error "no $folder file $name in the platform or the kit"
 }
 
-proc read_kit {corner macros} {
+# The SRAMs' Liberty is always the kit's. The platform's copy gives the
+# output capacitance limit as "6.4e-14", which reads as almost nothing and
+# flags every DOUT pin, where the kit's view gives 0.064 pF.
+proc sram_liberty {macro corner} {
+  # the SRAMs are characterized at -55 C where the cells use -40 C
+  set sram_corner [string map {m40C m55C} $corner]
+  return $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+
+proc read_kit_lefs {macros} {
   read_lef [kit_file lef sg13g2_tech.lef]
   read_lef [kit_file lef sg13g2_stdcell.lef]
   foreach macro $macros {
     read_lef [kit_file lef $macro.lef]
   }
+}
+
+proc read_kit {corner macros} {
+  read_kit_lefs $macros
   read_liberty [kit_file lib sg13g2_stdcell_$corner.lib]
-  # the SRAMs are characterized at -55 C where the cells use -40 C
-  set sram_corner [string map {m40C m55C} $corner]
   foreach macro $macros {
-    read_liberty [kit_file lib ${macro}_$sram_corner.lib]
+    read_liberty [sram_liberty $macro $corner]
+  }
+}
+
+# Repair sees the slow and the fast corner at once, each with its own cells
+# and SRAMs.
+set corner_names {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+
+proc read_kit_corners {names macros} {
+  read_kit_lefs $macros
+  define_corners {*}$names
+  foreach name $names {
+    set corner [dict get $::corner_names $name]
+    read_liberty -corner $name [kit_file lib sg13g2_stdcell_$corner.lib]
+    foreach macro $macros {
+      read_liberty -corner $name [sram_liberty $macro $corner]
+    }
   }
 }
 
@@ -276,4 +307,303 @@ proc report_stage {name} {
   report_worst_slack -min -digits 3 >> $reports/${name}_summary.txt
   report_design_area >> $reports/${name}_summary.txt
   puts "$name: [exec cat $reports/${name}_summary.txt]"
+}
+
+# The constraints are read again once the tree stands, so that the port
+# budgets count from the registers' mean clock arrival. A name that matches
+# nothing stops the stage.
+proc read_stage_sdc {mode} {
+  set ::env(SDC_MODE) $mode
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  # A later read keeps the case analysis of an earlier one.
+  if {$mode eq "scan_free"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+}
+
+proc read_checked_sdc {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints $file: $message"
+  }
+  set unmatched [regexp -all -line {not found|does nothing} $text]
+  if {$unmatched} {
+    error "constraints $file: $unmatched lines name objects that do not exist"
+  }
+}
+
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -generated_clocks -loops
+  set text [sta::redirect_string_end]
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "timing setup: unconstrained endpoints, loops or unclocked generated clocks"
+  }
+  puts "constraints: every endpoint is constrained"
+}
+
+proc check_supplies {} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "supply $net is not connected throughout: $message"
+    }
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are on no net"
+  }
+  puts "supplies: every supply pin is on its net and both grids are whole"
+}
+
+# Every SRAM stands inside the core, on the manufacturing grid, fixed, and
+# clear of every other SRAM.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+      || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] \
+        && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] inside the core, on the grid and apart"
+}
+
+# Scan enable must reach its registers through a buffer tree, not from one
+# driver, since it switches at speed in capture.
+proc check_scan_enable {limit} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set nets 0
+  set worst 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set worst [expr {max($worst, $loads)}]
+  }
+  if {$worst > $limit} {
+    error "scan enable: a net of its tree drives $worst loads, over $limit"
+  }
+  puts "scan enable: $nets nets in its tree, at most $worst loads each"
+}
+
+proc report_corners {name} {
+  set reports $::env(BUILD)/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $reports/${name}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $reports/${name}_hold.txt
+  set summary $reports/${name}_summary.txt
+  set out [open $summary w]
+  foreach corner [sta::corners] {
+    set corner [$corner name]
+    puts $out [format "%s %s: wns max %.3f, tns max %.3f, worst slack max %.3f, worst slack min %.3f, tns min %.3f" \
+      $name $corner [worst_negative_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $out
+  report_design_area >> $summary
+  puts [exec cat $summary]
+}
+
+# Clock arrival at every register and SRAM clock pin, the latest over the
+# corners loaded, and each SRAM's lead over the registers that take its
+# read data.
+proc report_clock_arrivals {name} {
+  set file [open $::env(BUILD)/reports/${name}_clocks.txt w]
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == GCLK"]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set line [format "%s: %d register clock pins, insertion %.3f to %.3f ns, skew %.3f ns" $name \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  puts $line
+  puts $file $line
+  set leads {}
+  foreach inst [instances_of RM_IHPSG13_*] {
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match *CLK $pin_name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set port [string index $pin_name 0]
+      set captures {}
+      foreach out [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$out getMTerm] getName]] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$out getNet] getITerms] {
+          if {[$sink isInputSignal] && [[$sink getInst] findITerm CLK] ne "NULL"} {
+            lappend captures [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise]
+          }
+        }
+      }
+      set sram [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+      if {[llength $captures]} {
+        set lead [expr {[tcl::mathop::+ {*}$captures] / [llength $captures] - $sram}]
+        lappend leads $lead
+        puts $file [format "  %s/%s at %.3f ns, %.3f ns ahead of its %d read registers" [$inst getName] $pin_name \
+          $sram $lead [llength $captures]]
+      } else {
+        puts $file [format "  %s/%s at %.3f ns" [$inst getName] $pin_name $sram]
+      }
+    }
+  }
+  set leads [lsort -real $leads]
+  set line [format "%s: SRAM clocks %.3f to %.3f ns ahead of their read registers" $name [lindex $leads 0] [lindex $leads end]]
+  puts $line
+  puts $file $line
+  close $file
+}
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [instances_of RM_IHPSG13_*] {
+    lappend pins {*}[get_pins [$inst getName]/*CLK]
+  }
+  return $pins
+}
+
+# Open items stand in signoff/pending, one a line, keyed LEVEL:CHECK or
+# LEVEL:CHECK:ITEM. A miss that has no key there stops the flow.
+proc pending_listed {key} {
+  set file [open signoff/pending]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    set listed [lindex [split [string trim $line]] 0]
+    if {$listed eq $key || [string match $listed:* $key]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc check_router_drc {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  puts "router: $count violations after detailed routing"
+  if {$count && ![pending_listed $::design:routing:router_violations]} {
+    error "the router left $count violations ($report), and signoff/pending does not list them"
+  }
+}
+
+proc check_antenna_count {count} {
+  if {$count && ![pending_listed $::design:antenna]} {
+    error "$count nets break the antenna rules, and signoff/pending does not list them"
+  }
+}
+
+# Negative setup or hold slack stops the flow unless its item, such as
+# prach_part:slack:setup/func/slow, is listed.
+proc check_slack {mode corner} {
+  set failed {}
+  foreach {kind sign} {setup max hold min} {
+    set slack [worst_slack -$sign]
+    puts [format "slack: %s %s %s %.3f ns" $kind $mode $corner $slack]
+    if {$slack < 0 && ![pending_listed $::design:slack:$kind/$mode/$corner]} {
+      lappend failed [format "%s %.3f ns" $kind $slack]
+    }
+  }
+  if {[llength $failed]} {
+    error "negative slack in $mode at $corner that signoff/pending does not list: [join $failed {, }]"
+  }
+}
+
+# The kit's extraction rules are nominal, and sign-off spreads them by about
+# 11% for the slow and fast corners. Each corner's SPEF is the nominal
+# extraction scaled by its factor, and each loaded corner reads its own.
+proc write_corner_spefs {prefix} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  foreach {name factor} $::rc_spread {
+    if {$name ne "typ"} {
+      puts [exec python3 scripts/scale_spef.py ${prefix}_typ.spef ${prefix}_$name.spef --factor $factor]
+    }
+  }
+}
+
+proc read_corner_spefs {prefix} {
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    read_spef -corner $name ${prefix}_$name.spef
+  }
+}
+
+# Liberty's and the constraints' slew, capacitance and fanout limits, as
+# sign-off's electrical check holds them.
+proc check_electrical {mode corner report} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  set count [regexp -all -line {VIOLATED} $text]
+  puts "electrical: $count pins over their limits in $mode at $corner"
+  if {$count && ![pending_listed $::design:electrical:slew/$mode/$corner]} {
+    error "$count pins over their slew, capacitance or fanout limits in $mode at $corner ($report), and signoff/pending does not list them"
+  }
 }

@@ -1,9 +1,9 @@
 source $::env(SETTINGS)
 source flow/common.tcl
 
-# Static drop of the placed level at the typical corner, fed at the chip's
+# Static drop of the level at the typical corner, fed at the chip's
 # taps alone. The activity is an assumption until the workload gives its own.
-set_thread_count 8
+set_thread_count $threads
 read_kit typ_1p20V_25C $srams
 if {[info exists partition]} {
   read_liberty $::env(PART_VIEWS)/${partition}_typ.lib
@@ -14,7 +14,18 @@ if {[info exists ::env(DEF)]} {
   read_db $::env(BUILD)/place.odb
 }
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The grid's resistance must be the technology LEF's, as sign-off takes it.
+# Once set_layer_rc has given a layer a resistance, the drop analysis takes
+# that, meant for a signal wire, in place of the LEF's sheet resistance. Only
+# the platform's wire values are taken, for the switching power.
+set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+foreach line [split [read $file] "\n"] {
+  if {[string match set_wire_rc* $line]} {
+    eval $line
+  }
+}
+close $file
 estimate_parasitics -placement
 set_power_activity -input -activity $drop_activity
 set_power_activity -global -activity $drop_activity

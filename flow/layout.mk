@@ -11,12 +11,12 @@ PART_NETLIST = $(PART_DIR)/place.v
 TOP_NETLIST = $(TOP_DIR)/place.v
 PART_EARLY = $(PART_DIR)/place.def
 TOP_EARLY = $(TOP_DIR)/place.def
-LAYOUT_CI = place-part place-top
+LAYOUT_CI = timing-part place-top
 
 define layout_stage
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
-	@grep -h "^pins:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max" \
+	@grep -h "^pins:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
 	  $(BUILD)/logs/$(2).log || true
 endef
 
@@ -45,6 +45,54 @@ $(PART_DIR)/place.odb: flow/part_place.tcl $(PART_LAYOUT) $(PART_DIR)/scan_stitc
 $(PART_DIR)/place.def $(PART_DIR)/place.v: $(PART_DIR)/place.odb
 	@test -f $@
 
+$(PART_DIR)/cts.odb: flow/part_cts.tcl $(PART_LAYOUT) $(PART_DIR)/place.odb
+	$(call layout_stage,$<,part_cts)
+
+$(PART_DIR)/route.odb: flow/part_route.tcl $(PART_LAYOUT) $(PART_DIR)/cts.odb
+	$(call layout_stage,$<,part_route)
+
+# The last violations are repaired on the extracted routes.
+$(PART_DIR)/eco.odb: flow/part_eco.tcl $(PART_LAYOUT) scripts/scale_spef.py $(PART_DIR)/route.odb
+	$(call layout_stage,$<,part_eco)
+
+$(PART_DIR)/final.odb: flow/part_final.tcl $(PART_LAYOUT) scripts/scale_spef.py $(PART_DIR)/eco.odb
+	$(call layout_stage,$<,part_final)
+
+PART_SPEF := $(foreach corner,slow typ fast,$(PART_DIR)/final_$(corner).spef)
+
+$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_SPEF): $(PART_DIR)/final.odb
+	@test -f $@
+
+# timing after routing, one session for each mode and corner
+define part_timing
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export BUILD = $(PART_DIR)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export SDC = $(PART_SDC)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_MODE = $(1)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_CORNER = $(2)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: flow/part_timing.tcl $(PART_LAYOUT) $(PART_SDC) $(PART_DIR)/final.odb \
+  $(PART_DIR)/final_$(2).spef signoff/pending
+	$$(call layout_stage,$$<,part_timing_$(1)_$(2))
+	@touch $$@
+endef
+PART_TIMING :=
+$(foreach mode,func shift mbist,$(foreach corner,slow fast,$(eval $(call part_timing,$(mode),$(corner))) \
+  $(eval PART_TIMING += $(PART_DIR)/reports/timing_$(mode)_$(corner).done)))
+
+# GDS
+# Cells and SRAMs come from the kit's own GDS, streamed with the
+# platform's technology and layer map.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+PART_GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+PART_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+$(PART_DIR)/final.gds: scripts/merge_gds.py $(PART_DIR)/final.def
+	klayout -b -r scripts/merge_gds.py -rd def=$(PART_DIR)/final.def -rd out=$@ \
+	  -rd lefs="$(PART_GDS_LEFS)" -rd gds="$(PART_GDS_CELLS)" -rd map=$(PLATFORM)/sg13g2.map -rd top=$(PART) \
+	  > $(PART_DIR)/logs/part_gds.log 2>&1 || { tail -20 $(PART_DIR)/logs/part_gds.log; exit 1; }
+	@tail -1 $(PART_DIR)/logs/part_gds.log
+
 # One session for each corner, and the abstract with the slow one.
 $(PART_VIEWS)/$(PART)_%.lib: export BUILD = $(PART_DIR)
 $(PART_VIEWS)/$(PART)_%.lib: export SDC = $(PART_SDC)
@@ -55,7 +103,8 @@ $(PART_VIEWS)/$(PART)_slow.lib: export LEF = $(PART_LEF)
 $(PART_VIEWS)/$(PART)_typ.lib: export CORNER = typ_1p20V_25C
 $(PART_VIEWS)/$(PART)_fast.lib: export CORNER = fast_1p32V_m40C
 
-$(PART_VIEWS)/$(PART)_%.lib: flow/part_abstract.tcl $(PART_LAYOUT) $(PART_DIR)/place.odb
+$(PART_VIEWS)/$(PART)_%.lib: flow/part_abstract.tcl $(PART_LAYOUT) $(PART_SDC) $(PART_DIR)/final.odb \
+  $(PART_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	$(call layout_stage,$<,part_abstract_$*)
 
@@ -63,6 +112,15 @@ $(PART_LEF): $(PART_VIEW_SLOW)
 	@test -f $@
 
 PART_VIEW_FILES := $(PART_LEF) $(foreach corner,slow typ fast,$(PART_VIEWS)/$(PART)_$(corner).lib)
+
+# hand-off views of the routed partition
+PART_HANDOFF := $(PART_VIEW_FILES) $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/final.def $(PART_SPEF)
+
+$(PART_DIR)/handoff/manifest.txt: $(PART_HANDOFF) $(PART_SDC)
+	@mkdir -p $(@D)
+	cp $(PART_SDC) $(@D)/$(PART).sdc
+	sha256sum $(PART_HANDOFF) $(@D)/$(PART).sdc > $@
+	@cat $@
 
 # top
 $(TOP_DIR)/%.odb: export BUILD = $(TOP_DIR)
@@ -98,8 +156,8 @@ $(PART_DIR)/reports/VDD.taps: export SDC_MODE = func
 # The placer's own analysis leaves the SRAMs' supply pins cut off from a grid
 # that OpenROAD's check finds whole, and so leaves out half of the current.
 # The partition's drop is therefore taken in OpenROAD, from the DEF.
-$(PART_DIR)/reports/VDD.taps: export DEF = $(PART_DIR)/place.def
-$(PART_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(PART_LAYOUT) $(PART_DIR)/place.def
+$(PART_DIR)/reports/VDD.taps: export DEF = $(PART_DIR)/final.def
+$(PART_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(PART_LAYOUT) $(PART_DIR)/final.def
 	@mkdir -p $(BUILD)/logs
 	openroad -no_init -exit $< > $(BUILD)/logs/part_drop.log 2>&1 || { tail -30 $(BUILD)/logs/part_drop.log; exit 1; }
 	@grep -h "Percentage drop\|Worstcase IR" $(BUILD)/logs/part_drop.log
@@ -141,6 +199,13 @@ doc/$(TOP).png: build/pictures/$(TOP).png
 # targets
 floorplan-part: $(PART_DIR)/floorplan.odb
 place-part: $(PART_DIR)/place.def $(PART_DIR)/place.v
+cts-part: $(PART_DIR)/cts.odb
+route-part: $(PART_DIR)/route.odb
+eco-part: $(PART_DIR)/eco.odb
+final-part: $(PART_DIR)/final.odb $(PART_SPEF)
+timing-part: $(PART_TIMING)
+gds-part: $(PART_DIR)/final.gds
+handoff-part: $(PART_DIR)/handoff/manifest.txt
 views-part: $(PART_VIEW_FILES)
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.v
@@ -177,5 +242,5 @@ check-floorplan-selftest:
 	  grep -q "declares 9 components and 8 were read" <<< "$$output" || { echo "$$output"; exit 1; }; \
 	  echo "a layout short of one component stops the check"
 
-.PHONY: floorplan-part place-part views-part floorplan-top place-top pictures drop check-floorplan \
+.PHONY: floorplan-part place-part cts-part route-part eco-part final-part timing-part gds-part handoff-part views-part floorplan-top place-top pictures drop check-floorplan \
   check-floorplan-selftest

@@ -1,7 +1,7 @@
 source flow/part_settings.tcl
 source flow/common.tcl
 
-set_thread_count 8
+set_thread_count $threads
 read_kit slow_1p08V_125C $srams
 read_db $::env(BUILD)/scan_swap.odb
 connect_supplies

@@ -1,7 +1,7 @@
 source flow/part_settings.tcl
 source flow/common.tcl
 
-set_thread_count 8
+set_thread_count $threads
 read_kit slow_1p08V_125C $srams
 read_db $::env(BUILD)/scan_stitch.odb
 read_sdc $::env(SDC)
@@ -12,7 +12,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # timing-driven placement
-global_placement -skip_io -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # repair
 # The SRAM output registers are free again, so that legal placement may

@@ -1,4 +1,5 @@
 set design prach_part
+set threads 8
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # floorplan
@@ -33,12 +34,14 @@ set pin_groups {
 set tap_width 30.0
 set tap_pitch 40.0
 set tap_band 260.0
-set tap_strap_width 12.0
+set tap_strap_width 16.0
 set tap_strap_pitch 40.0
-set outer_strap_width 10.0
+set outer_strap_width 16.0
 set outer_strap_pitch 40.0
 set rail_width 0.44
-set rail_via_columns 4
+set rail_via_columns 8
+# A Metal5 strap wider than about 2.8 um meets the via stacks of the other
+# net's rails, and pdngen then leaves the whole strap out.
 set metal5_width 2.0
 set metal5_pitch 22.68
 set metal5_near_width 2.0
@@ -78,3 +81,30 @@ set dont_use {
   sg13g2_antennanp
   sg13g2_dfrbp_2
 }
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree as well as the data nets.
+# A limit on the distance between buffers, or buf_4 in the list, gave
+# chains of single-fanout buffers and 2.5 to 3.9 ns of insertion.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+
+# hold
+# The SRAMs' inputs ask for up to 0.9 ns of hold at the slow corner, so
+# they are repaired to a further margin against the routed wires.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set cts_setup_margin 0.4
+set eco_setup_margin 0.05
+set rc_spread {slow 1.11 typ 1.0 fast 0.89}
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

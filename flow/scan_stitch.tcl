@@ -1,7 +1,7 @@
 source $::env(SETTINGS)
 source flow/common.tcl
 
-set_thread_count 8
+set_thread_count $threads
 read_kit slow_1p08V_125C $srams
 if {[info exists partition]} {
   read_liberty $::env(PART_VIEWS)/${partition}_slow.lib
@@ -112,6 +112,11 @@ dict for {root ports} $chains_of {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tied
+    } elseif {$tied ne "NULL" && [$tied getName] eq [$out getName]} {
+      # Synthesis may share the tie of a low output with constant
+      # registers. That net keeps its loads but not the port's name, which
+      # a flat reading of the layout would take for the port.
+      $tied rename "scan_tie_$port"
     }
     puts "scan chain $port on $root: [llength $members] registers"
     incr stitched [llength $members]

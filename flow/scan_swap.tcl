@@ -1,7 +1,7 @@
 source $::env(SETTINGS)
 source flow/common.tcl
 
-set_thread_count 8
+set_thread_count $threads
 read_kit slow_1p08V_125C $srams
 if {[info exists partition]} {
   read_liberty $::env(PART_VIEWS)/${partition}_slow.lib

@@ -19,6 +19,21 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The partition is fed at its own tap alone: one 30 um TopMetal1 landing a
+# rail at the middle of the north edge, over the tap pair of straps, given
+# as a 4 by 4 array of points over the landing.
+[power]
+sources.VDD = [
+  ["TopMetal1", 653.23, 1285.41], ["TopMetal1", 660.73, 1285.41], ["TopMetal1", 668.23, 1285.41], ["TopMetal1", 675.73, 1285.41],
+  ["TopMetal1", 653.23, 1292.91], ["TopMetal1", 660.73, 1292.91], ["TopMetal1", 668.23, 1292.91], ["TopMetal1", 675.73, 1292.91],
+  ["TopMetal1", 653.23, 1300.41], ["TopMetal1", 660.73, 1300.41], ["TopMetal1", 668.23, 1300.41], ["TopMetal1", 675.73, 1300.41],
+  ["TopMetal1", 653.23, 1307.91], ["TopMetal1", 660.73, 1307.91], ["TopMetal1", 668.23, 1307.91], ["TopMetal1", 675.73, 1307.91]]
+sources.VSS = [
+  ["TopMetal1", 693.23, 1285.41], ["TopMetal1", 700.73, 1285.41], ["TopMetal1", 708.23, 1285.41], ["TopMetal1", 715.73, 1285.41],
+  ["TopMetal1", 693.23, 1292.91], ["TopMetal1", 700.73, 1292.91], ["TopMetal1", 708.23, 1292.91], ["TopMetal1", 715.73, 1292.91],
+  ["TopMetal1", 693.23, 1300.41], ["TopMetal1", 700.73, 1300.41], ["TopMetal1", 708.23, 1300.41], ["TopMetal1", 715.73, 1300.41],
+  ["TopMetal1", 693.23, 1307.91], ["TopMetal1", 700.73, 1307.91], ["TopMetal1", 708.23, 1307.91], ["TopMetal1", 715.73, 1307.91]]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/prach_part.sdc"]
@@ -42,6 +57,11 @@ input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[48]", "cfg_data[49]", "cfg_data[50]", "cfg_data[51]", "cfg_data[52]", "cfg_data[53]", "cfg_data[54]", "cfg_data[55]", "cfg_data[56]", "cfg_data[57]", "cfg_data[58]", "cfg_data[59]", "cfg_data[60]", "cfg_data[61]", "cfg_data[62]", "cfg_data[63]"]
+reason = "the beam parameter words have no field in bits 63 to 48; only the top's beam table keeps them"
 
 [[inserted]]
 hold = { scan_en = 0 }

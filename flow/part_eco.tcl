@@ -1,0 +1,57 @@
+source flow/part_settings.tcl
+source flow/common.tcl
+
+# The routed wires are extracted and timed, and the paths that miss are
+# repaired on them. Only the nets that the repair touches are routed again.
+set_thread_count $threads
+read_kit_corners {slow fast} $srams
+read_db $::env(BUILD)/route.odb
+read_stage_sdc func
+set_wire_values
+set_dont_use $dont_use
+foreach cell $hold_cells {
+  unset_dont_use $cell
+}
+
+# extracted timing
+remove_fillers
+write_corner_spefs $::env(BUILD)/route
+read_corner_spefs $::env(BUILD)/route
+report_corners part_eco_before
+
+# repair
+# Clock gates and the tree's own moves can leave long nets behind them, so
+# the electrical limits are repaired first.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+read_stage_sdc scan_free
+set sram_clock_pins [sram_clock_pins]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+read_stage_sdc func
+detailed_placement
+global_route -end_incremental
+
+# route the touched nets
+set drc_report $::env(BUILD)/reports/part_eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -droute_end_iter $route_iterations -verbose 1
+set antennas [check_antennas -report_file $::env(BUILD)/reports/part_eco_antennas.rpt]
+puts "antennas: $antennas nets over the ratio after the repair"
+
+# fill
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+check_macros
+check_supplies
+
+write_corner_spefs $::env(BUILD)/eco
+read_corner_spefs $::env(BUILD)/eco
+report_corners part_eco
+
+write_db $::env(BUILD)/eco.odb
+check_router_drc $drc_report
+check_antenna_count $antennas

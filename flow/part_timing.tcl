@@ -1,0 +1,23 @@
+source flow/part_settings.tcl
+source flow/common.tcl
+
+# One mode and one corner a session, with the routed parasitics, as
+# sign-off times them.
+set mode $::env(TIMING_MODE)
+set name $::env(TIMING_CORNER)
+set_thread_count $threads
+read_kit [dict get $corner_names $name] $srams
+read_db $::env(BUILD)/final.odb
+read_spef $::env(BUILD)/final_$name.spef
+read_stage_sdc $mode
+check_constrained
+
+set reports $::env(BUILD)/reports
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $reports/timing_${mode}_${name}_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $reports/timing_${mode}_${name}_hold.txt
+report_tns -digits 3
+report_clock_arrivals timing_${mode}_${name}
+check_slack $mode $name
+check_electrical $mode $name $reports/timing_${mode}_${name}_electrical.txt
