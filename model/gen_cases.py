@@ -314,23 +314,46 @@ def params_terminal(number, beam, table):
                     timing=(5 * beam + 2 * number) % table[beam].zone, ratio=150)
 
 
+PARAMS_OCCASIONS = 4
+PARAMS_SHORT_BEAM = 2
+PARAMS_SHORT_OCCASIONS = (1, 2)
+PARAMS_SHORT_SAMPLES = LENGTH - 1
+PARAMS_GAPS = (0, 0, 14, 30)
+
+
 def params():
-    """Three back-to-back occasions of R = 1 in which every beam changes its Doppler,
+    """Four back-to-back occasions of R = 1 in which every beam changes its Doppler,
     Doppler rate, delay, cell, roots and zone at every occasion (design review DR-1).
     Every beam carries one terminal per occasion, so a symbol correlated or searched
-    with the other bank's parameters loses or moves its report. table1.hex and
-    table2.hex hold the tables of occasions 1 and 2."""
-    beam_tables = [params_table(number) for number in range(3)]
+    with the other bank's parameters loses or moves its report. tableN.hex holds the
+    table of occasion N. In occasions 1 and 2, beam 2 sends one sample short of a
+    symbol before its next flag, so it closes early with no complete symbol. It must
+    give no candidate from the profile of its occasion 0, and the 104 words of each
+    partial symbol must be released, or its ring has no room for its occasion 3
+    symbol. The later flags of partition 0 come late, after their occasion is sent,
+    so that no flag is held while beam 2 still has an occasion open."""
+    beam_tables = [params_table(number) for number in range(PARAMS_OCCASIONS)]
     traffic = Traffic(seed=4)
-    for number in range(3):
+    for number in range(PARAMS_OCCASIONS):
         for beam in range(model.BEAMS):
             terminal = params_terminal(number, beam, beam_tables[number])
-            traffic.occasion(beam, beam_tables[number][beam], LENGTH * number, LENGTH, 8192, [terminal])
-    case = Case("params", [(1, 0xFFFF)] * 3, beam_tables, traffic.streams())
+            short = number in PARAMS_SHORT_OCCASIONS and beam == PARAMS_SHORT_BEAM
+            start = LENGTH * number
+            if beam < model.PARTITION_BEAMS:
+                start += PARAMS_GAPS[number]
+            traffic.occasion(beam, beam_tables[number][beam], start, PARAMS_SHORT_SAMPLES if short else LENGTH,
+                             8192, [terminal])
+    case = Case("params", [(1, 0xFFFF)] * PARAMS_OCCASIONS, beam_tables, traffic.streams())
     case.result = model.run(case.schedule, case.beam_tables, case.streams)
-    for number in range(3):
+    for number in PARAMS_SHORT_OCCASIONS:
+        occasion = case.result.occasions[number]
+        check(occasion.tracks[PARAMS_SHORT_BEAM].reason == "early" and occasion.incomplete == 1 << PARAMS_SHORT_BEAM,
+              f"params: occasion {number} incomplete mask {occasion.incomplete:04x}")
+    for number in range(PARAMS_OCCASIONS):
         table = beam_tables[number]
         for beam in range(model.BEAMS):
+            if number in PARAMS_SHORT_OCCASIONS and beam == PARAMS_SHORT_BEAM:
+                continue
             terminal = params_terminal(number, beam, table)
             preamble = (table[beam].preamble(terminal.slot) + terminal.zone) % 64
             check(reported(case.result.occasions[number], beam, table[beam].cell, preamble, terminal.timing),
