@@ -202,6 +202,7 @@ module prach_tb;
   logic [63:0]  detections [$];
   int unsigned  worst_latency;
   int unsigned  stall_cycles;
+  int unsigned  ready_low_cycles;
   bit           expect_incomplete;
   bit           expect_overflow;
   bit           overflow_saturated;
@@ -222,6 +223,9 @@ module prach_tb;
   bit           feeder_busy;
   int           schedule_next;
   int           schedule_limit;
+  bit           recommit;
+  int           recommit_beam;
+  int           recommits;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -510,6 +514,10 @@ module prach_tb;
   always @(posedge clk)
     if (count_stalls && (smp_valid & ~smp_ready) != 4'b0)
       stall_cycles++;
+
+  always @(posedge clk)
+    if (count_stalls && smp_ready != 4'hF)
+      ready_low_cycles++;
 
   // report checking
   function automatic logic [63:0] renumbered(input logic [63:0] word);
@@ -829,6 +837,31 @@ module prach_tb;
     table_in_force = set;
   endtask
 
+  // Writes one beam of the set in force again and commits it eight times over, a commit about every
+  // twelve cycles, so that commits meet the pushes of queued occasions and every occasion must still report
+  // as expected.
+  task automatic commit_again();
+    int beam;
+    beam = recommit_beam;
+    for (int word = 0; word < 4; word++) begin
+      write_register(AddressStage + 16'(8 * word), table_words[64 * table_in_force + 4 * beam + word][31:0]);
+      write_register(AddressStage + 16'(8 * word + 4), table_words[64 * table_in_force + 4 * beam + word][63:32]);
+    end
+    repeat (8) begin
+      write_register(AddressCommit, 32'(beam));
+      recommits++;
+    end
+    recommit_beam = (beam + 1) % 16;
+  endtask
+
+  task automatic report_recommits();
+    $display("beam table rewritten %0d times in traffic", recommits);
+    if (recommits < 16)
+      fail($sformatf("only %0d beams were written again in traffic", recommits));
+    check_beam_table(1'b0, "beam table after the rewrites");
+    recommits = 0;
+  endtask
+
   task automatic check_beam_table(input bit cleared, input string what);
     logic [63:0] expected;
     for (int beam = 0; beam < 16; beam++)
@@ -873,9 +906,12 @@ module prach_tb;
     feeder_busy = 1'b0;
     forever begin
       @(host_edge);
-      if (feeding && schedule_next < schedule_limit) begin
+      if (feeding && (schedule_next < schedule_limit || recommit)) begin
         feeder_busy = 1'b1;
-        feed_one(1'b1, queued);
+        if (schedule_next < schedule_limit)
+          feed_one(1'b1, queued);
+        if (recommit)
+          commit_again();
         feeder_busy = 1'b0;
         repeat (16)
           @(host_edge);
@@ -1365,7 +1401,10 @@ module prach_tb;
     closed_until = repeats * pass_span;
     pattern_ready = 1'b1;
     stall_cycles = 0;
+    recommit = 1'b1;
     run_phase(1'b0, 1'b0, 0, "back-pressure");
+    recommit = 1'b0;
+    report_recommits();
     $display("samples held back for %0d cycles", stall_cycles);
     if (stall_cycles == 0)
       fail("the full report queue never held the samples back");
@@ -1822,6 +1861,7 @@ module prach_tb;
     judge_latency = 1'b0;
     count_stalls = 1'b0;
     stall_cycles = 0;
+    ready_low_cycles = 0;
     worst_latency = 0;
     worst_symbol_spacing = 0;
     number_base = 0;
@@ -1834,6 +1874,9 @@ module prach_tb;
     direct_summary = '0;
     schedule_next = 0;
     schedule_limit = 0;
+    recommit = 1'b0;
+    recommit_beam = 0;
+    recommits = 0;
     update_cycle = 0;
     table_in_force = -1;
     for (int stream = 0; stream < 4; stream++) begin
@@ -1901,7 +1944,18 @@ module prach_tb;
 
     case (test_name)
       "workload": run_workload();
-      "detect", "reps12", "params", "flags": run_phase(1'b0, 1'b1, 0, test_name);
+      "detect", "reps12", "params": begin
+        recommit = test_name == "params";
+        run_phase(1'b0, 1'b1, 0, test_name);
+        recommit = 1'b0;
+        if (test_name == "params")
+          report_recommits();
+        // no flag of these cases waits for an occasion, so smpK_ready stays high at the input rate
+        if (stall_cycles != 0 || ready_low_cycles != 0)
+          fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                         ready_low_cycles, stall_cycles));
+      end
+      "flags": run_phase(1'b0, 1'b1, 0, test_name);
       "overflow": begin
         run_phase(1'b0, 1'b1, 0, test_name);
         overflow_saturated = 1'b0;
