@@ -148,6 +148,63 @@ $(TOP_DIR)/place.odb: flow/top_place.tcl $(TOP_LAYOUT) $(TOP_DIR)/scan_stitch.od
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
 	@test -f $@
 
+TOP_FLOW := $(TOP_LAYOUT) flow/top_common.tcl
+
+$(TOP_DIR)/cts.odb: flow/top_cts.tcl $(TOP_FLOW) $(TOP_DIR)/place.odb
+	$(call layout_stage,$<,top_cts)
+
+$(TOP_DIR)/route.odb: flow/top_route.tcl $(TOP_FLOW) scripts/scale_spef.py $(TOP_DIR)/cts.odb
+	$(call layout_stage,$<,top_route)
+
+# The last violations are repaired on the extracted routes.
+$(TOP_DIR)/eco.odb: flow/top_eco.tcl $(TOP_FLOW) $(TOP_DIR)/route.odb
+	$(call layout_stage,$<,top_eco)
+
+$(TOP_DIR)/final.odb: flow/top_final.tcl $(TOP_FLOW) $(TOP_DIR)/eco.odb
+	$(call layout_stage,$<,top_final)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_typ.spef: $(TOP_DIR)/final.odb
+	@test -f $@
+
+$(TOP_DIR)/final_slow.spef: scripts/scale_spef.py $(TOP_DIR)/final_typ.spef
+	python3 $^ $@ --factor 1.11
+
+$(TOP_DIR)/final_fast.spef: scripts/scale_spef.py $(TOP_DIR)/final_typ.spef
+	python3 $^ $@ --factor 0.89
+
+TOP_SPEF := $(foreach corner,slow typ fast,$(TOP_DIR)/final_$(corner).spef)
+
+# timing after routing, one session for each mode and corner
+define top_timing
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: export BUILD = $(TOP_DIR)
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: export SDC = $(TOP_SDC)
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: export PART_VIEWS := $(PART_VIEWS)
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: export TIMING_MODE = $(1)
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: export TIMING_CORNER = $(2)
+$(TOP_DIR)/reports/top_timing_$(1)_$(2).done: flow/top_timing.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_DIR)/final.odb \
+  $(TOP_DIR)/final_$(2).spef signoff/pending
+	$$(call layout_stage,$$<,top_timing_$(1)_$(2))
+	@touch $$@
+endef
+TOP_TIMING :=
+$(foreach mode,func shift mbist,$(foreach corner,slow fast,$(eval $(call top_timing,$(mode),$(corner))) \
+  $(eval TOP_TIMING += $(TOP_DIR)/reports/top_timing_$(mode)_$(corner).done)))
+
+# GDS
+# The routed DEF is streamed with the cells as empty cells, which the kit's
+# cell and SRAM layouts and the partition's own GDS then fill.
+TOP_GDS_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAMS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef $(KIT)/sg13g2_sram/lef/$(macro).lef))) \
+  $(abspath $(PART_LEF))
+TOP_GDS_CELLS = $(abspath $(PART_DIR)/final.gds) $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(TOP_DIR)/final.gds: scripts/merge_gds.py $(TOP_DIR)/final.def $(PART_DIR)/final.gds $(PART_LEF)
+	klayout -b -r $< -rd def=$(TOP_DIR)/final.def -rd out=$@ -rd top=$(TOP) -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_CELLS)" > $(TOP_DIR)/logs/top_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/top_gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/top_gds.log
+
 # static drop at the taps
 $(PART_DIR)/reports/VDD.taps: export BUILD = $(PART_DIR)
 $(PART_DIR)/reports/VDD.taps: export SETTINGS = flow/part_settings.tcl
@@ -209,6 +266,12 @@ handoff-part: $(PART_DIR)/handoff/manifest.txt
 views-part: $(PART_VIEW_FILES)
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.v
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_SPEF)
+timing-top: $(TOP_TIMING)
+gds-top: $(TOP_DIR)/final.gds
 pictures: build/pictures/$(PART).png build/pictures/$(TOP).png
 drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 
@@ -242,5 +305,5 @@ check-floorplan-selftest:
 	  grep -q "declares 9 components and 8 were read" <<< "$$output" || { echo "$$output"; exit 1; }; \
 	  echo "a layout short of one component stops the check"
 
-.PHONY: floorplan-part place-part cts-part route-part eco-part final-part timing-part gds-part handoff-part views-part floorplan-top place-top pictures drop check-floorplan \
+.PHONY: floorplan-part place-part cts-part route-part eco-part final-part timing-part gds-part handoff-part views-part floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top pictures drop check-floorplan \
   check-floorplan-selftest

@@ -1,7 +1,7 @@
 source flow/top_settings.tcl
 source flow/common.tcl
 
-set_thread_count 4
+set_thread_count $threads
 read_kit slow_1p08V_125C $srams
 read_lef $::env(PART_VIEWS)/$partition.lef
 read_liberty $::env(PART_VIEWS)/${partition}_slow.lib

@@ -1,4 +1,5 @@
 set design prach_top
+set threads 4
 set srams {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -95,3 +96,35 @@ set dont_use {
   sg13g2_antennanp
   sg13g2_dfrbp_2
 }
+
+# clock tree
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_uncertainty 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set removal_delay_cell sg13g2_dlygate4sd3_1
+set cts_setup_margin 0.2
+
+# routing
+set diode_cell sg13g2_antennanp
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set antenna_rounds 3
+set drc_rounds 1
+set reroute_reach 3.0
+set route_iterations 64
+set route_pass_seconds 420
+
+# repair on the routed design
+# The kit's extraction rules are nominal, and sign-off spreads them by about
+# 11% for the slow and fast corners.
+set rc_spread {slow 1.11 typ 1.0 fast 0.89}
+set eco_setup_margin 0.05
+
+# final
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,13 +1,18 @@
-Top layout to placement
-=======================
+Top layout
+==========
 
 The top was taken from its synthesized netlist through floorplan, scan swap,
-power grid, scan stitching and placement, and then through one pass of the
-global router, whose routes are not kept. ``prach_part`` is read as a hardened
-block, from the LEF and slow-corner Liberty of a placed partition built from
-the same RTL. Timing is at the slow corner with 5% OCV derates, 3% setup
-uncertainty, scan flops and ideal clocks, in the ``func`` mode. Every top stage
-runs on four threads.
+power grid, scan stitching, placement, clock tree, routing, a repair stage on
+the extracted routes and the final database, with timing in every mode at the
+slow and fast corners and a GDS merged with the partition's own.
+``prach_part`` is read as a hardened block from its LEF and its Liberty view
+for each corner. Runs 1 to 7 took it to placement against the views of a
+placed partition, with ideal clocks, at the slow corner in the ``func`` mode.
+Runs 8 to 10 went on to GDS against the views and GDS of the routed partition
+(commit ``10648de``). Run 8 routed with Metal1 allowed, run 9 with Metal2 as
+the lowest layer and a repair stage on the extracted routes, and run 10 added
+hold repair in the ``shift`` mode. Timing has 5% OCV derates and 3% setup
+uncertainty throughout. Every top stage runs on four threads.
 
 Runs 6 and 7 used the RTL of ``bca0fdd``, with the 2-bit ``occ_opened`` and
 ``occ_started`` partition ports, whose netlist has 27,296 top cells and 5,396
@@ -219,10 +224,208 @@ tree, a parallel-prefix form of that compare in ``prach_resolver`` is the first
 remedy. The report select is
 a 32-to-1 multiplexer of 68 bits that a registered index could split in two.
 
+Clock tree
+----------
+
+The clock enters on the north edge over the spine. The tree builder takes
+the partitions' own tree delay from their Liberty views (1.87 to 2.36 ns at
+the slow corner, by the slew at their ``clk`` pins), so it drives the four
+partition pins early from the trunk at the die centre and delays the
+spine's registers by as much. Liberty's fanout limit of 8 binds the tree
+(clusters of 8 sinks, ``buf_8`` and ``buf_16`` only, no limit on the
+distance between buffers).
+
+Built that way, the tree clocked the SRAMs with the partition pins, 2.5 ns
+ahead of the registers that take their read data, because the SRAM models
+carry no tree delay of their own. The SRAM clock pins are therefore taken
+off the clock before the tree is built, and each SRAM then gets a buffer of
+its own, fed from the net above the leaf buffer that clocks its ``DOUT``
+registers. Hold is repaired with ``scan_en`` and ``test_mode`` free and
+again in the ``shift`` mode, with 0.05 ns of margin everywhere and a further
+0.1 ns at the SRAM clock pins, whose inputs ask for up to 0.9 ns of hold.
+Hold repair leaves removal checks alone, so a delay cell is put in front of
+each asynchronous pin that misses the margin: in the ``shift`` mode
+``rst_n`` reaches the core reset synchronizer straight from its port buffer
+and missed removal by 5 ps at the fast corner (run 9) until two pins were
+padded. The ``scan_en`` tree is kept, at most 8 loads a net.
+
+On the routed top (run 10), with the flow's parasitics, the clock arrives
+as follows. Latency counts the partitions' internal tree delay from their
+views and includes the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - latency (ns)
+     - skew (ns)
+   * - ``clk``, slow
+     - 2.366 to 2.910
+     - 0.543
+   * - ``clk``, fast
+     - 0.960 to 1.181
+     - 0.221
+   * - ``hclk``, slow
+     - 0.394 to 0.439
+     - 0.045
+   * - ``tck``, slow
+     - 0.866 to 1.012
+     - 0.146
+
+Both limits of the specification, 5.1 ns of insertion and 0.8 ns of skew,
+hold with room. Every SRAM clock pin arrives within 0.026 ns of the mean of
+its read registers (0.015 ns early to 0.026 ns late at the slow corner), so
+the allowance of 0.3 ns early is not used. The tree has 877 buffers on
+``clk``, 16 on ``hclk`` and 34 on ``tck``.
+
+Routing
+-------
+
+Before global routing an ``sg13g2_antennanp`` is put beside each of the
+partitions' input pins, in the nearest spine row, and beside each gate that a
+partition drives: 776 diodes, since the partition's abstract carries no
+antenna values. Global routing uses adjustments of 0.65 on Metal2, 0.5 on
+Metal3 and 0.15 on Metal4 and Metal5, on tracks of 0.48 and 0.42 um. Its
+antenna repair added 69 diodes. 12,733 gcell edges exceed the adjusted
+capacity by 29,214 tracks, and every edge has free tracks.
+
+The first detailed routes (run 8, also on the views of the placed partition)
+allowed Metal1 as a routing layer. They left 3 to 10 Metal2 spacing markers between the access wires of
+neighbouring ``A_DOUT`` and ``A_BM`` pins of the turned SRAMs, whose Metal2
+pins stand 0.25 um apart and are reached across the layer's direction, and
+134 nets over the antenna ratio, most of them from ports and long spine nets.
+Rerouting the nets around the markers with other seeds, with wires off the
+tracks, with the tie cell moved or with the nets freed of ``dont_touch``
+cleared the markers at the west SRAMs but never the two at the report
+queue. With Metal2 as the lowest routing layer, as the platform sets it, the
+route closed with no marker and no antenna violation in one pass of 286 s.
+The route stage still adds diodes and routes again while antenna violations
+remain, and routes the nets around any marker again, with every pass held
+to 420 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 8 (Metal1 allowed)
+     - runs 9 and 10
+   * - router markers after the first pass
+     - 3 to 5
+     - 0
+   * - nets over the antenna ratio after the first pass
+     - 120 to 134
+     - 0
+   * - markers left at the end of the stage
+     - 2 (report queue, bits 22 and 55)
+     - 0
+   * - signal wire
+     - 
+     - 3,004,300 um, 337,883 vias
+
+Repair on the routed design
+---------------------------
+
+The route stage writes its database first and then extracts it, since the
+extraction drops the router's patches. The repair stage reads those
+parasitics, repairs setup to 0.05 ns and hold as above, and routes the
+touched nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 10, ``func``
+     - WNS slow (ns)
+     - TNS slow (ns)
+     - worst hold slow (ns)
+     - worst hold fast (ns)
+   * - after the clock tree (estimated wires)
+     - +0.364
+     - 0
+     - +0.241
+     - +0.056
+   * - on the global routes
+     - -0.485
+     - -24.9
+     - +0.218
+     - +0.047
+   * - extracted, before the repair
+     - -0.360
+     - -14.1
+     - +0.238
+     - +0.053
+   * - after the repair (final timing below)
+     - +0.028
+     - 0
+     - +0.240
+     - +0.072
+
+The misses were all in the resolver: its one-cycle loop from ``cand_word``
+to ``entry_power`` and ``entry_second`` and the report select from
+``report_index`` to ``select_power``. The repair resized 155 cells on 235
+endpoints and added 96 hold buffers, and the touched nets routed clean in
+13 s.
+
+Timing after routing
+--------------------
+
+Run 10, one session for each mode and corner, with the extracted
+parasitics scaled by 1.11 for the slow corner and 0.89 for the fast one
+(the kit's rules are nominal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow (ns)
+     - hold slow (ns)
+     - setup fast (ns)
+     - hold fast (ns)
+     - TNS (ns)
+   * - ``func``
+     - +0.028
+     - +0.240
+     - +1.858
+     - +0.072
+     - 0
+   * - ``shift``
+     - +6.466
+     - +0.240
+     - +6.773
+     - +0.072
+     - 0
+   * - ``mbist``
+     - +0.028
+     - +0.240
+     - +1.858
+     - +0.072
+     - 0
+
+The worst setup path is the resolver loop, ``cand_word[46]`` to
+``entry_second[357]``, at +0.028 ns. Eight inputs of the host bus that the
+slave never reads (``hburst``, ``hprot`` and ``htrans[0]``) are listed by
+the timer as unconstrained endpoints; the stage lets them through and stops
+on any other. Four nets exceed the fanout of 8 only by the antenna diodes
+beside the partition inputs that they drive (``occ_started`` and two repair
+buffers, at 9 and 10 with the diodes, 5 and 6 without), which sign-off sets
+aside.
+
+Layout and GDS
+--------------
+
+The final database holds 35,129 cells besides 28,930 fill cells (no decap),
+with 609,462 um2 of standard cells in 832,828 um2 of spine rows (73.2%), 882
+antenna diodes, 386 delay cells from hold repair and the four SRAMs
+(285,369 um2). With the partitions the area is 8,077,271 um2. The GDS is
+streamed from the routed DEF with the cells left empty, which the kit's cell
+and SRAM layouts and the partition's own GDS then fill. The merge stops if
+any placed cell finds no layout, and was seen to stop so when the
+partition's GDS was left out.
+
 Stage times
 -----------
 
-Run 7, four threads, on this machine:
+Run 10, which took its placement from run 9, four threads, on this machine
+with others' runs beside it:
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +434,30 @@ Run 7, four threads, on this machine:
      - wall time (s)
    * - synthesis of the top (partition as a black box)
      - 14
+   * - floorplan, scan swap, power grid and scan stitch
+     - 3
+   * - placement with the global router's pass
+     - 63
+   * - clock tree with hold and setup repair
+     - 64
+   * - global and detailed routing, with extraction
+     - 353
+   * - repair on the extracted routes
+     - 25
+   * - fill, checks and the final files
+     - 6
+   * - timing, six sessions
+     - 12
+   * - GDS merge
+     - 54
+
+Run 7, to placement only, four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
    * - floorplan
      - 0.5
    * - scan swap
@@ -241,11 +468,9 @@ Run 7, four threads, on this machine:
      - 0.8
    * - placement with the global router's pass
      - 42.8
-   * - floorplan through placement
-     - 44.9
 
-The partition's own flow ran separately in about 25 s and its three views in
-5 s. Two runs of the top from the same netlist gave the same DEF, byte for byte.
+Two runs of the top to placement from the same netlist gave the same DEF,
+byte for byte.
 
 Checks
 ------
@@ -253,7 +478,7 @@ Checks
 The floorplan check passes all 18 items on the placed DEF. Its two top items
 on the outline and the SRAM places were seen to fail on run 5's DEF, whose
 channel was 40.32 um and whose report queue and candidate memories stood
-elsewhere. The early sign-off run on the placed DEF, with the placed
+elsewhere. The early sign-off run on run 7's placed DEF, with the placed
 partition's views:
 
 ::
@@ -265,15 +490,22 @@ partition's views:
    PASS  sdc          31 of 31 items passed, 93 s
    SIGNOFF PARTIAL prach_top (not signed off): 4 passed; ...
 
+The final stage checks that every instance is placed and legal, that the
+SRAMs and partitions lie inside the core, on the grid and apart, that every
+supply pin is on its net and both grids are whole, and that every endpoint
+is constrained. The whole sign-off of the top is recorded in
+``signoff_top.rst``.
+
 Open items
 ----------
 
-- The placement report lists 224 SRAM ``DOUT`` pins over their capacitance
-  limit. The platform's SRAM Liberty gives ``max_capacitance`` as "6.4e-14",
-  which reads as 6.4e-14 pF, where the kit's own view gives 0.064 pF. The loads
-  are about 0.01 pF.
-- Hold is not repaired at this stage, and the clock tree, routing and
-  extracted timing were not run.
+- The SRAM Liberty of the platform gives ``max_capacitance`` as "6.4e-14",
+  which reads as nearly zero and flagged 224 ``DOUT`` pins at placement. The
+  flow now reads the kit's own views (0.064 pF) for every corner.
+- The resolver loop meets setup with 0.028 ns at the slow corner, by the
+  flow's scaled parasitics. Should sign-off's extraction read it worse, a
+  parallel-prefix form of its 25-bit compare is the first remedy.
+- Flat timing across the levels was not run on the routed top.
 - The candidate memories stand at the south end of the spine, where the plan
   has them at the centre. This needs the same review as other changes to the
   architecture.

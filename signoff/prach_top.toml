@@ -1,5 +1,8 @@
 include = "signoff/prach_top.limits.toml"
 design = "design.json"
+# The top holds the whole design and a die of 8.6 mm2, so every tool gets
+# three times its usual time.
+patience = 3
 
 [vars]
 part_views = "build/prach_part/views"
@@ -26,6 +29,29 @@ name = "prach_part"
 lef = "$part_views/prach_part.lef"
 gds = "build/prach_part/final.gds"
 lib = { slow = "$part_views/prach_part_slow.lib", typical = "$part_views/prach_part_typ.lib", fast = "$part_views/prach_part_fast.lib" }
+
+# The block is fed at the chip's five taps alone: a 30 um TopMetal1 landing
+# a rail on the straps over the middle of each partition at the north and
+# south die edges, and a pair over the spine at the die centre.
+[power]
+sources.VDD = [["TopMetal1", 664.56, 5.00], ["TopMetal1", 674.56, 5.00], ["TopMetal1", 684.56, 5.00],
+               ["TopMetal1", 2521.36, 5.00], ["TopMetal1", 2531.36, 5.00], ["TopMetal1", 2541.36, 5.00],
+               ["TopMetal1", 664.56, 2678.80], ["TopMetal1", 674.56, 2678.80], ["TopMetal1", 684.56, 2678.80],
+               ["TopMetal1", 2521.36, 2678.80], ["TopMetal1", 2531.36, 2678.80], ["TopMetal1", 2541.36, 2678.80],
+               ["TopMetal1", 1572.96, 1334.40], ["TopMetal1", 1582.96, 1334.40], ["TopMetal1", 1592.96, 1334.40],
+               ["TopMetal1", 1572.96, 1349.40], ["TopMetal1", 1582.96, 1349.40], ["TopMetal1", 1592.96, 1349.40]]
+sources.VSS = [["TopMetal1", 704.56, 5.00], ["TopMetal1", 714.56, 5.00], ["TopMetal1", 724.56, 5.00],
+               ["TopMetal1", 2481.36, 5.00], ["TopMetal1", 2491.36, 5.00], ["TopMetal1", 2501.36, 5.00],
+               ["TopMetal1", 704.56, 2678.80], ["TopMetal1", 714.56, 2678.80], ["TopMetal1", 724.56, 2678.80],
+               ["TopMetal1", 2481.36, 2678.80], ["TopMetal1", 2491.36, 2678.80], ["TopMetal1", 2501.36, 2678.80],
+               ["TopMetal1", 1612.96, 1334.40], ["TopMetal1", 1622.96, 1334.40], ["TopMetal1", 1632.96, 1334.40],
+               ["TopMetal1", 1612.96, 1349.40], ["TopMetal1", 1622.96, 1349.40], ["TopMetal1", 1632.96, 1349.40]]
+
+# The top is checked with the kit's main rules, as a release of a block of
+# over 10,000 cells is; the extra rules run on one core and would take
+# over an hour on this die.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

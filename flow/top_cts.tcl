@@ -1,0 +1,50 @@
+source flow/top_settings.tcl
+source flow/common.tcl
+source flow/top_common.tcl
+
+set_thread_count $threads
+read_top_views {slow fast}
+read_db $::env(BUILD)/place.odb
+read_checked_sdc $::env(SDC)
+set_wire_values
+set_dont_use $dont_use
+
+# clock tree
+# The partitions' models carry their own tree's delay, so the tree builder
+# delays the spine's registers by as much and balances them to the
+# partitions' registers. Liberty's fanout limit of 8 binds the tree too.
+set detached [detach_sram_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+attach_sram_clocks $detached
+connect_supplies
+detailed_placement
+
+# timing after the tree
+read_stage_sdc func
+estimate_parasitics -placement
+report_corners top_cts_tree
+report_clock_tree top_cts_tree
+
+# hold
+foreach cell $hold_cells {
+  unset_dont_use $cell
+}
+repair_top_hold
+detailed_placement
+
+# setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+check_placement -verbose
+check_scan_enable $clock_cluster_size
+
+estimate_parasitics -placement
+report_corners top_cts
+report_clock_tree top_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/reports/top_cts_electrical.txt
+
+write_db $::env(BUILD)/cts.odb
