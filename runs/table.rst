@@ -71,3 +71,23 @@ cells plus macros, in um2.
      - not run
      - 3,205.92 x 2,683.80 um die
      - ``layout_top.rst``
+   * - before ``fc29489``, run 8
+     - ``prach_top``
+     - detailed route, Metal1 allowed
+     - -0.595 (global route)
+     - -6.247
+     - -0.657
+     - 11,571
+     - 5, 2 after rerouting
+     - 
+     - ``layout_top.rst``
+   * - ``fc29489``, run 10
+     - ``prach_top``
+     - repair on the routed design, GDS
+     - +0.028
+     - 0
+     - -0.657
+     - 12,733
+     - 0
+     - 894,831 (8,077,271 with the partitions)
+     - ``layout_top.rst``
