@@ -11,7 +11,7 @@ PART_NETLIST = $(PART_DIR)/place.v
 TOP_NETLIST = $(TOP_DIR)/place.v
 PART_EARLY = $(PART_DIR)/place.def
 TOP_EARLY = $(TOP_DIR)/place.def
-LAYOUT_CI = timing-part place-top
+LAYOUT_CI = timing-part timing-top
 
 define layout_stage
 	@mkdir -p $(BUILD)/logs
