@@ -61,6 +61,36 @@ cells plus macros, in um2.
      - not run
      - 1,364,738
      - ``layout_part.rst``
+   * - before ``10648de``
+     - ``prach_part``
+     - detailed route, extracted
+     - -0.421
+     - -2.171
+     - -0.644
+     - 5,211 (27 over the tracks)
+     - 0
+     - 1,413,540
+     - ``layout_part.rst``
+   * - before ``10648de``
+     - ``prach_part``
+     - repair on the routed design; whole sign-off
+     - +0.286 (sign-off +0.216)
+     - 0
+     - -0.644
+     - 5,211 (27 over the tracks)
+     - 0
+     - 1,418,128
+     - ``layout_part.rst``, ``signoff_part.rst``
+   * - ``10648de``
+     - ``prach_part``
+     - repair on the routed design; whole sign-off
+     - +0.169 (sign-off +0.189)
+     - 0
+     - -0.634
+     - 5,861 (23 over the tracks)
+     - 0
+     - 1,415,604
+     - ``layout_part.rst``, ``signoff_part.rst``
    * - ``b8b0a61``
      - ``prach_top``
      - placement and global route
