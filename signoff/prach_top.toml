@@ -68,6 +68,38 @@ name = "mbist"
 sdc = ["sdc/prach_top.sdc"]
 vars = { SDC_MODE = "mbist" }
 
+[[allow]]
+what = "unread_input"
+names = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "the AHB-Lite slave accepts every burst and protection type alike, and tells a transfer from an idle or busy cycle by htrans[1] alone"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.irq_pending", "u_host_crossing.core_ack", "u_host_crossing.host_request", "u_test.bist_hold", "u_test.part_done", "u_test.part_fail", "u_test.u_ijtag.run", "u_test.u_mbist.done", "u_test.u_mbist.fail"]
+reason = "levels that hold for many cycles of the receiving clock (the interrupt, the two halves of the host handshake, the BIST start, hold and status), each taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "rst_n is asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the core's synchronized reset state is taken into the host domain by a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_crossing.held_write", "u_host_crossing.held_addr", "u_host_crossing.held_wdata"]
+reason = "held in the host domain from the request until its acknowledge, and taken in the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_crossing.core_rdata", "u_host_crossing.core_error"]
+reason = "held in the core domain from the response until the request falls, and used in the host domain only once the acknowledge has passed its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
