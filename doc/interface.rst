@@ -121,9 +121,11 @@ partition's buffers are full. At the full input rate and with the reports
 accepted, ``smpK_ready`` stays high.
 
 A sample that belongs to no open occasion is accepted and discarded, and counts
-in ``DROPPED``. A sample with ``smpK_first`` that arrives while the schedule
-still holds an occasion not yet sent to the partitions is held, with
-``smpK_ready`` low, until that occasion starts in the partition.
+in ``DROPPED``. A sample with ``smpK_first`` for which the partition holds no
+sent occasion that the beam has not yet joined is held, with ``smpK_ready``
+low, while the schedule still holds an occasion not yet sent. It is taken once
+that occasion reaches the partition. With no occasion waiting in the schedule,
+such a sample is discarded like any other.
 
 Reports
 -------

@@ -7,7 +7,7 @@ PART_LEF := $(PART_VIEWS)/$(PART).lef
 PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PICTURE_WIDTH := 1200
 
-PART_NETLIST = $(PART_DIR)/place.v
+PART_NETLIST = $(PART_DIR)/final.v
 TOP_NETLIST = $(TOP_DIR)/place.v
 PART_EARLY = $(PART_DIR)/place.def
 TOP_EARLY = $(TOP_DIR)/place.def
