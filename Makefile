@@ -4,6 +4,10 @@ SHELL := bash
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
 
+# the kit and the open flow's platform files, where the machine keeps them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 PART := prach_part
 TOP := prach_top
 PART_DIR := build/$(PART)
