@@ -505,6 +505,10 @@ Open items
 - The resolver loop meets setup with 0.028 ns at the slow corner, by the
   flow's scaled parasitics. Should sign-off's extraction read it worse, a
   parallel-prefix form of its 25-bit compare is the first remedy.
+- Sign-off finds 41 reset pins over the slew limit behind the one tie cell
+  that holds the reset pins of 4,432 registers high. The flow's timer treats
+  that constant net as untimed, so its own electrical report is silent there.
+  ``signoff_top.rst`` gives the diagnosis and the remedy tried.
 - Flat timing across the levels was not run on the routed top.
 - The candidate memories stand at the south end of the spine, where the plan
   has them at the centre. This needs the same review as other changes to the

@@ -1,0 +1,125 @@
+Sign-off of the routed top
+==========================
+
+``prach_top`` was signed off whole once, with
+``signoff run signoff/prach_top.toml -j 8 --record`` under the machine's
+sign-off lock, on run 10 of ``layout_top.rst`` (commit ``fc29489``) and the
+routed partition's views and GDS of commit ``10648de``. The run started once
+the partition's own whole run had ended. The top's configuration feeds the
+grid at the chip's five taps, gives every tool three times its usual time and
+runs the kit's main DRC rules, as a release of a block of over 10,000 cells
+does.
+
+First run
+---------
+
+The checks below had reported when this record was written. DRC, LVS,
+mutants, levels, goals, faults and record were still running, so the run has
+no verdict yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, size, placement, grid, antenna
+     - pass
+     - 
+   * - equiv, rtl
+     - pass
+     - every output and register of the final netlist proved
+   * - bench
+     - pass
+     - 17 runs
+   * - coverage
+     - pass
+     - 5 of 5 items
+   * - routing
+     - pass
+     - no marker, no open or short
+   * - macros
+     - pass
+     - 19 of 19 items
+   * - parasitics, corners
+     - pass
+     - 
+   * - slack
+     - pass
+     - 72 items; ``func`` setup +0.0096 ns slow and +1.736 ns fast, hold +0.239 ns
+       slow and +0.070 ns fast; ``shift`` setup +6.502 ns slow; ``mbist`` as ``func``
+   * - clocks
+     - pass
+     - 33 of 33 items
+   * - constrained, exceptions, sdc
+     - pass
+     - 
+   * - power
+     - pass
+     - each partition counted with the 77.74 mW of its own run
+   * - ir
+     - pass
+     - 0.44% on VDD (5.28 mV) and 0.41% on VSS, against the top's 0.6%, fed at
+       the five taps
+   * - structure
+     - fail
+     - 8 unread inputs: ``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``
+   * - crossings
+     - fail
+     - 134 crossings with no entry, in ``func`` and ``mbist``
+   * - electrical
+     - fail
+     - 41 pins over the slew limit at the slow corner in every mode, worst
+       3.700 ns against 2.507 ns at ``u_detect.u_resolver.cand_word[43]``;
+       2 pins at the typical corner
+   * - gatesim
+     - fail
+     - 12 of 24: every run on the synthesized netlist fails from the third random
+       start; every run on the final netlist passes
+
+The worst setup path at sign-off runs from ``core_error`` of the host crossing
+to ``hrdata`` of the AHB-Lite slave. The flow's own timing of the same layout
+read +0.028 ns at its worst (the resolver loop), +0.240 ns and +0.072 ns of
+hold, so it stays within 0.02 ns of sign-off.
+
+Diagnosis
+---------
+
+``structure`` and ``crossings`` failed for want of entries in the top's
+configuration. The AHB-Lite slave never reads the burst and protection inputs
+and tells a transfer by ``htrans[1]`` alone, so those inputs are now listed
+under ``[[allow]]``. The crossings are the synchronizers of the interrupt, the
+host handshake and the BIST start and status, the core's reset synchronizer
+and its reset state taken into the host domain, and the data held on each side
+of the host handshake, which is taken only on the synchronized request or
+acknowledge. With these entries (commit ``9453d49``) both checks pass in a run
+of ``--only structure,crossings`` on the same layout (7 of 7 and 9 of 9 items).
+
+``electrical``: the registers that have no reset have their reset pins tied
+high by one tie cell, which drives 4,432 pins. The placement's repair built a
+tree of small buffers behind it, and one branch, a ``buf_1`` with 0.467 pF of
+wire, reaches registers of the candidate store and the resolver from 337 um to
+1,997 um up the spine. The flow's timer treats a constant net as untimed and
+reports no slew there, so the flow's electrical report missed it, while the
+sign-off timer and OpenROAD's own on the same DEF see 3.2 to 3.7 ns. One try
+gave each load its own tie cell ahead of the repair at placement; the repair
+gathered them again behind two tie cells and 452 buffers, the slews stayed
+(42 pins over), and setup after the repair stage fell to -0.384 ns, so that
+change was not kept. The next remedy is to take the buffers off the tie net
+once the repair is done and give each reset pin its own tie cell, or to have
+synthesis keep one tie cell a register.
+
+``gatesim``: the failing runs stop at 3,000 ns on the assertion of
+``prach_symbol_writer`` that a full command queue takes no push, inside
+``u_part0``, when the synthesized top starts from the third random state. The
+same runs pass on the final netlist from all four starts, and the partition's
+own run fails ``gatesim`` and ``bench`` on its backpressure case. Both belong
+to the partition's bench and RTL, not to the top's layout.
+
+Not run or not judged
+---------------------
+
+Flat timing across the levels was not run; sign-off times the top by the
+partition's views. ``levels`` needs a passing whole run of the partition,
+whose own run of the same views ended in SIGNOFF FAIL (bench, coverage and
+gatesim), so it cannot pass yet. The outline stays over 7 mm2, as listed.
