@@ -1,11 +1,5 @@
 """Stream a routed DEF to GDS and fill its cells from their own GDS files.
 
-Run in KLayout's batch mode:
-
-    klayout -b -r scripts/merge_gds.py -rd def=final.def -rd out=final.gds \
-        -rd lefs="tech.lef cells.lef ..." -rd gds="cells.gds block.gds ..." \
-        -rd map=layers.map -rd top=prach_top
-
 Every cell that the DEF places must come from one of the GDS files, or the
 merge stops, so that no abstract reaches the output in place of a layout.
 """
