@@ -13,9 +13,9 @@ does.
 First run
 ---------
 
-The checks below had reported when this record was written. DRC, LVS,
-mutants, levels, goals, faults and record were still running, so the run has
-no verdict yet.
+The checks below had reported when this record was written. Mutants,
+levels, goals, faults and record were still running, so the run has no
+verdict yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,13 @@ no verdict yet.
      - pass
      - 0.44% on VDD (5.28 mV) and 0.41% on VSS, against the top's 0.6%, fed at
        the five taps
+   * - drc
+     - pass
+     - the kit's main rules, no marker; the partition and the SRAMs are black
+       boxes here, the partition passed in its own run; density not checked
+   * - lvs
+     - pass
+     - 13 of 13 items, with the partition and the SRAMs as black boxes
    * - structure
      - fail
      - 8 unread inputs: ``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``
