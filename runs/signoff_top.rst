@@ -64,7 +64,7 @@ verdict yet.
    * - drc
      - pass
      - the kit's main rules, no marker; the partition and the SRAMs are black
-       boxes here, the partition passed in its own run; density not checked
+       boxes here, and the partition passed DRC in its own run; density not checked
    * - lvs
      - pass
      - 13 of 13 items, with the partition and the SRAMs as black boxes
