@@ -5,7 +5,7 @@ Sign-off of the routed top
 ``signoff run signoff/prach_top.toml -j 8 --record`` under the machine's
 sign-off lock, on run 10 of ``layout_top.rst`` (commit ``fc29489``) and the
 routed partition's views and GDS of commit ``10648de``. The run started once
-the partition's own whole run had ended. The top's configuration feeds the
+the partition's own whole run had ended, and took 27 minutes. The top's configuration feeds the
 grid at the chip's five taps, gives every tool three times its usual time and
 runs the kit's main DRC rules, as a release of a block of over 10,000 cells
 does.
@@ -13,9 +13,10 @@ does.
 First run
 ---------
 
-The checks below had reported when this record was written. Mutants,
-levels, goals, faults and record were still running, so the run has no
-verdict yet.
+Its verdict was SIGNOFF FAIL, with 24 checks passed, five failed and
+``goals`` open (the outline, already listed). ``rebuilt``, ``frozen`` and
+``faults`` have nothing to judge, and ``record`` wrote the top's figures into
+``runs/signoff.csv`` for the first time.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,17 @@ verdict yet.
    * - lvs
      - pass
      - 13 of 13 items, with the partition and the SRAMs as black boxes
+   * - mutants
+     - pass
+     - 5 survivors listed, in the peak search, the BIST march, the beam table's
+       SRAM wrapper and the search control
+   * - levels
+     - fail
+     - the partition's whole run says SIGNOFF FAIL
+   * - goals
+     - open
+     - die area 8,604,050 um2 against 7,000,000; latency 9,366 cycles, a symbol in
+       8,896 cycles and no stall, within their goals
    * - structure
      - fail
      - 8 unread inputs: ``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``
@@ -123,10 +135,18 @@ same runs pass on the final netlist from all four starts, and the partition's
 own run fails ``gatesim`` and ``bench`` on its backpressure case. Both belong
 to the partition's bench and RTL, not to the top's layout.
 
+``levels`` needs a passing whole run of the partition, whose own run on the
+same views and GDS ended in SIGNOFF FAIL (bench, coverage and gatesim on its
+backpressure case), so it cannot pass before that run does.
+
+The run gave 362.6 mW at the workload with each partition counted at its own
+77.7 mW, 3,004,300 um of signal wire and 615,737 um2 of cells in the top.
+
 Not run or not judged
 ---------------------
 
 Flat timing across the levels was not run; sign-off times the top by the
-partition's views. ``levels`` needs a passing whole run of the partition,
-whose own run of the same views ended in SIGNOFF FAIL (bench, coverage and
-gatesim), so it cannot pass yet. The outline stays over 7 mm2, as listed.
+partition's views. The kit's extra DRC rules and the density rules were not
+run, and the partition and the SRAMs are black boxes in DRC and LVS. The
+configuration changes for ``structure`` and ``crossings`` were checked with
+``--only`` on the same layout, not in a second whole run.
