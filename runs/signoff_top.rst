@@ -5,10 +5,10 @@ Sign-off of the routed top
 ``signoff run signoff/prach_top.toml -j 8 --record`` under the machine's
 sign-off lock, on run 10 of ``layout_top.rst`` (commit ``fc29489``) and the
 routed partition's views and GDS of commit ``10648de``. The run started once
-the partition's own whole run had ended, and took 27 minutes. The top's configuration feeds the
-grid at the chip's five taps, gives every tool three times its usual time and
-runs the kit's main DRC rules, as a release of a block of over 10,000 cells
-does.
+the partition's own whole run had ended, and took 27 minutes. The top's
+configuration feeds the grid at the chip's five taps, gives every tool three
+times its usual time and runs the kit's main DRC rules, as a release of a
+block of over 10,000 cells does.
 
 First run
 ---------
@@ -29,7 +29,7 @@ Its verdict was SIGNOFF FAIL, with 24 checks passed, five failed and
      - 
    * - equiv, rtl
      - pass
-     - every output and register of the final netlist proved
+     - 6 of 6 items each, with ``scan_en`` at 0
    * - bench
      - pass
      - 17 runs
