@@ -275,8 +275,8 @@ views and includes the derates.
 Both limits of the specification, 5.1 ns of insertion and 0.8 ns of skew,
 hold with room. Every SRAM clock pin arrives within 0.026 ns of the mean of
 its read registers (0.015 ns early to 0.026 ns late at the slow corner), so
-the allowance of 0.3 ns early is not used. The tree has 877 buffers on
-``clk``, 16 on ``hclk`` and 34 on ``tck``.
+the allowance of 0.3 ns early is not used. The tree has 859 buffers on
+``clk``, 17 on ``hclk`` and 29 on ``tck``.
 
 Routing
 -------
