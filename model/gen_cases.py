@@ -67,6 +67,12 @@ def even_cycle(index, beam, base):
     return base + math.floor((4 * index + beam) * BEAM_SAMPLE_CYCLES / 4)
 
 
+def grouped_flags_cycle(index, beam, base, offsets=(0, 1, 5, 6)):
+    if index != LENGTH:
+        return even_cycle(index, beam, base)
+    return base + math.floor(index * BEAM_SAMPLE_CYCLES) + offsets[beam]
+
+
 def burst_cycle(index, beam, base):
     burst = 8 * BEAM_SAMPLE_CYCLES
     return base + math.floor((index // 8) * burst + beam * burst / 4) + index % 8
@@ -331,9 +337,13 @@ def params():
     give no candidate from the profile of its occasion 0, and the 104 words of each
     partial symbol must be released, or its ring has no room for its occasion 3
     symbol. The later flags of partition 0 come late, after their occasion is sent,
-    so that no flag is held while beam 2 still has an occasion open."""
+    so that no flag is held while beam 2 still has an occasion open. The occasion 1
+    flags of each stream come in a group, at cycles 0, 1, 5 and 6 of their sample
+    period, while occasion 2 waits in the schedule, so each flag reaches the partition
+    while the one before it still waits for the derotator. A flag that has an occasion
+    to join must not be held there, or smpK_ready falls."""
     beam_tables = [params_table(number) for number in range(PARAMS_OCCASIONS)]
-    traffic = Traffic(seed=4)
+    traffic = Traffic(seed=4, timing=grouped_flags_cycle)
     for number in range(PARAMS_OCCASIONS):
         for beam in range(model.BEAMS):
             terminal = params_terminal(number, beam, beam_tables[number])
