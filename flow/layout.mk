@@ -8,7 +8,7 @@ PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PICTURE_WIDTH := 1200
 
 PART_NETLIST = $(PART_DIR)/final.v
-TOP_NETLIST = $(TOP_DIR)/place.v
+TOP_NETLIST = $(TOP_DIR)/final.v
 PART_EARLY = $(PART_DIR)/place.def
 TOP_EARLY = $(TOP_DIR)/place.def
 LAYOUT_CI = timing-part timing-top
