@@ -1888,6 +1888,12 @@ module prach_tb;
     end
     clear_symbol_timing();
 
+    // Each reset falls shortly after time zero, so that its asynchronous
+    // clear acts before the first clock edge from any start state.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    #0.5;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
