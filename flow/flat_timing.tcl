@@ -69,6 +69,10 @@ foreach pin [all_registers -clock_pins] {
 }
 set clock_tree [expr {$widest <= 64}]
 if {$clock_tree} {
+  # read again once the tree stands, so that the port budgets count from
+  # the registers' mean clock arrival as at sign-off
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   puts "clocks: propagated, at most $widest pins on a clock net"
 } else {
