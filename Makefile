@@ -51,7 +51,7 @@ synth-top: $(TOP_SYNTH)
 
 # sign-off
 SIGNOFF_CORES ?= 8
-CHECK_GROUPS := lock,design,bench,mutants
+CHECK_GROUPS := lock,design,bench,coverage,mutants
 
 check-part:
 	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --only $(CHECK_GROUPS)
@@ -67,11 +67,14 @@ early-top: $(TOP_EARLY)
 
 equiv: equiv-part equiv-top
 
-signoff-part:
+signoff-part: timing-part gds-part
 	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml
 
-signoff-top: signoff-part
+signoff-top: signoff-part timing-top gds-top
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
+
+# hand-off views of both levels
+handoff: handoff-part timing-top gds-top
 
 # the whole sign-off of both levels, then the project's own checks
 signoff: signoff-part signoff-top
@@ -101,4 +104,4 @@ clean:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/equiv build/signoff
 
 .PHONY: synth synth-part synth-top check-part check-top early-part early-top equiv \
-  signoff signoff-part signoff-top ci clean
+  signoff signoff-part signoff-top handoff ci clean

@@ -88,5 +88,7 @@ in functional operation.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for each corner, the routed
-netlist, SPEF and the SDC of each mode. The built files are not committed.
+``make handoff`` builds the partition's GDS, LEF, Liberty for each corner,
+routed netlist, SPEF and SDC, and the top's GDS, routed netlist and SPEF. The
+top's own LEF and Liberty are not written yet. The built files are not
+committed.
