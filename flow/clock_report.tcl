@@ -6,11 +6,16 @@ set early_limit 0.3
 set clock clk
 
 # sinks
+# Rising edges alone: a pin's arrival_max also holds the falling edge, half
+# a period later. Skew takes the late arrival of the latest sink against the
+# early arrival of the earliest, so it includes the derates.
 set arrival {}
+set early_arrival {}
 set srams {}
 foreach pin [all_registers -clock $clock -clock_pins] {
   set name [get_full_name $pin]
-  dict set arrival $name [get_property $pin arrival_max]
+  dict set arrival $name [get_property $pin arrival_max_rise]
+  dict set early_arrival $name [get_property $pin arrival_min_rise]
   set inst [get_cells -of_objects $pin]
   if {[string match RM_IHPSG13_* [get_property $inst ref_name]]} {
     dict lappend srams $inst $name
@@ -35,6 +40,7 @@ dict for {name value} $arrival {
     set latest $value
     set latest_pin $name
   }
+  set value [dict get $early_arrival $name]
   if {$value < $earliest} {
     set earliest $value
     set earliest_pin $name
