@@ -84,7 +84,7 @@ signoff: signoff-part signoff-top
 # Every step runs even after a failure, so that one run shows all that is
 # broken. A step whose inputs failed fails again quickly.
 CI_STEPS = check-part check-top synth-part synth-top $(LAYOUT_CI) early-part early-top \
-  equiv-part equiv-top $(FLOORPLAN_CHECK) checks-selftest scan-shift xprop mbist-gate
+  equiv-part equiv-top $(FLOORPLAN_CHECK) stage-checks-selftest checks-selftest scan-shift xprop mbist-gate
 
 ci:
 	@passed=0; failed=0; summary=""; \

@@ -525,7 +525,11 @@ proc sram_clock_pins {} {
 # Open items stand in signoff/pending, one a line, keyed LEVEL:CHECK or
 # LEVEL:CHECK:ITEM. A miss that has no key there stops the flow.
 proc pending_listed {key} {
-  set file [open signoff/pending]
+  set pending signoff/pending
+  if {[info exists ::env(PENDING)]} {
+    set pending $::env(PENDING)
+  }
+  set file [open $pending]
   set lines [split [read $file] "\n"]
   close $file
   foreach line $lines {
@@ -537,17 +541,40 @@ proc pending_listed {key} {
   return 0
 }
 
+# The router writes its report even when it is empty, so a missing one
+# means that the route did not finish.
 proc check_router_drc {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
+  if {![file exists $report]} {
+    error "no router report $report"
   }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
   puts "router: $count violations after detailed routing"
   if {$count && ![pending_listed $::design:routing:router_violations]} {
     error "the router left $count violations ($report), and signoff/pending does not list them"
   }
+}
+
+# Every signal net with more than one pin carries a wire after detailed
+# routing.
+proc check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire, such as [lindex $unrouted 0]"
+  }
+  puts "routing: every signal net is routed"
 }
 
 proc check_antenna_count {count} {

@@ -305,5 +305,12 @@ check-floorplan-selftest:
 	  grep -q "declares 9 components and 8 were read" <<< "$$output" || { echo "$$output"; exit 1; }; \
 	  echo "a layout short of one component stops the check"
 
-.PHONY: floorplan-part place-part cts-part route-part eco-part final-part timing-part gds-part handoff-part views-part floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top pictures drop check-floorplan \
+# Each stage check must pass a small good layout and stop on each bad one.
+stage-checks-selftest: flow/stage_checks_selftest.tcl flow/common.tcl
+	@mkdir -p build/logs
+	$(PNR) -no_init -exit $< > build/logs/stage_checks_selftest.log 2>&1 \
+	  || { grep -h "MISS\|Error" build/logs/stage_checks_selftest.log; exit 1; }
+	@grep -h "as expected\|PASS" build/logs/stage_checks_selftest.log
+
+.PHONY: stage-checks-selftest floorplan-part place-part cts-part route-part eco-part final-part timing-part gds-part handoff-part views-part floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top pictures drop check-floorplan \
   check-floorplan-selftest

@@ -54,4 +54,5 @@ report_corners part_eco
 
 write_db $::env(BUILD)/eco.odb
 check_router_drc $drc_report
+check_routed
 check_antenna_count $antennas

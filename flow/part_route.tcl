@@ -66,4 +66,5 @@ write_db $::env(BUILD)/route.odb
 # list of open items does not name stops the flow after the database is
 # written, so that the failing layout can still be looked at.
 check_router_drc $drc_report
+check_routed
 check_antenna_count $antennas
