@@ -43,6 +43,7 @@ FLOORPLAN_CHECK = check-floorplan
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # synthesis
 synth: synth-part synth-top
@@ -74,7 +75,7 @@ signoff-top: signoff-part timing-top gds-top
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
 
 # hand-off views of both levels
-handoff: handoff-part timing-top gds-top
+handoff: timing-part timing-top handoff-views
 
 # the whole sign-off of both levels, then the project's own checks
 signoff: signoff-part signoff-top
