@@ -96,3 +96,69 @@ $(HANDOFF)/manifest.txt: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
 handoff-views: $(HANDOFF)/manifest.txt
 
 .PHONY: handoff-views
+
+# read-back
+# Each view is read once, from build/handoff alone, by a tool that uses it.
+# The timing sessions read the netlists, parasitics and constraints of
+# every mode, the top with the partition's abstract and timing model. The
+# top's model is timed in a wrapper against the top's netlist, the top's
+# abstract is placed in a scratch floorplan, and the top's floorplan is made
+# again from the partition's hand-off views.
+READBACK := $(HANDOFF_WORK)/readback
+READBACK_SESSIONS := func:slow func:typ func:fast shift:slow shift:fast mbist:slow mbist:fast
+
+# $(call readback,SCRIPT,LOG,ENVIRONMENT,PATTERN)
+define readback
+	$(3) $(PNR) -no_init -exit $(1) > $(READBACK)/$(2).log 2>&1 || { tail -20 $(READBACK)/$(2).log; exit 1; }; \
+	  grep -h '$(4)' $(READBACK)/$(2).log
+endef
+
+$(READBACK)/chip.v: scripts/block_wrapper.py $(HANDOFF_TOP)/$(TOP).v
+	@mkdir -p $(@D)
+	python3 $< $(HANDOFF_TOP)/$(TOP).v --block $(TOP) --name chip -o $@
+
+# The port constraints count from the clock ports, which the wrapper has.
+$(READBACK)/ports.sdc: $(HANDOFF_TOP)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' -e '/^current_design/d' $< > $@
+	@! grep -n reference_pin $@ || { rm -f $@; exit 1; }
+
+readback-timing: $(HANDOFF)/manifest.txt
+	@mkdir -p $(READBACK)
+	@for session in $(READBACK_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
+	  for level in part top; do \
+	    $(call readback,flow/handoff_readback.tcl,$${level}_$${mode}_$$corner,HANDOFF=$(HANDOFF) \
+	      SETTINGS=flow/$${level}_settings.tcl HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,^readback:) || exit 1; \
+	done; done
+
+readback-models: $(HANDOFF)/manifest.txt $(READBACK)/chip.v $(READBACK)/ports.sdc
+	@for corner in $(HANDOFF_CORNERS); do for view in model netlist; do \
+	  $(call readback,flow/handoff_model_readback.tcl,$${view}_$$corner,HANDOFF=$(HANDOFF) \
+	    SETTINGS=flow/top_settings.tcl HANDOFF_CORNER=$$corner READBACK_VIEW=$$view WRAPPER=$(READBACK)/chip.v \
+	    PORT_SDC=$(READBACK)/ports.sdc,^ports:) || exit 1; \
+	done; done
+
+readback-abstracts: $(HANDOFF)/manifest.txt $(READBACK)/chip.v
+	@$(call readback,flow/handoff_lef_readback.tcl,abstract,HANDOFF=$(HANDOFF) SETTINGS=flow/top_settings.tcl \
+	  WRAPPER=$(READBACK)/chip.v POWER_CONFIG=signoff/$(TOP).toml,^abstract:\|^supply:)
+	@mkdir -p $(READBACK)/floorplan
+	@$(call readback,flow/top_floorplan.tcl,floorplan,BUILD=$(READBACK)/floorplan SETTINGS=flow/top_settings.tcl \
+	  NETLIST=$(TOP_SYNTH) SDC=$(TOP_SDC) SDC_MODE=func PART_VIEWS=$(HANDOFF_PART),^die )
+	@diff <(grep '^die \|^pins:\|^u_part' $(READBACK)/floorplan.log) <(grep '^die \|^pins:\|^u_part' $(TOP_DIR)/logs/top_floorplan.log) \
+	  && echo "floorplan: the partition's hand-off abstract gives the top's floorplan again"
+
+readback-supplies: $(HANDOFF)/manifest.txt
+	@mkdir -p $(READBACK)
+	@for level in part top; do \
+	  $(call readback,flow/handoff_supplies.tcl,$${level}_supplies,HANDOFF=$(HANDOFF) \
+	    SETTINGS=flow/$${level}_settings.tcl,^supplies:) || exit 1; \
+	done
+
+readback-flat: $(HANDOFF)/manifest.txt
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(READBACK)/checks CHECK_PART_NETLIST=$(HANDOFF_PART)/$(PART).v \
+	  CHECK_TOP_NETLIST=$(HANDOFF_TOP)/$(TOP).v CHECK_PART_SPEF=$(HANDOFF_PART)/$(PART)_%.spef \
+	  CHECK_TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_%.spef
+
+handoff-readback: readback-timing readback-models readback-abstracts readback-supplies readback-flat
+
+.PHONY: readback-timing readback-models readback-abstracts readback-supplies readback-flat handoff-readback
