@@ -7,7 +7,7 @@ set_thread_count 4
 
 # The top reads the partition's views of the same corners.
 proc read_level {names} {
-  global design srams corner_names
+  global srams corner_names
   if {[info exists ::partition]} {
     read_top_views $names
   } elseif {[llength $names] > 1} {
