@@ -15,6 +15,11 @@ CORNERS = {
     "typ": "typical corner (1.20 V, 25 C)",
     "fast": "fast corner (1.32 V, -40 C)",
 }
+EXTRACTION = {
+    "slow": "the nominal extraction scaled up by the spread of the RC corners",
+    "typ": "the nominal extraction",
+    "fast": "the nominal extraction scaled down by the spread of the RC corners",
+}
 MODES = {
     "func": "functional mode",
     "shift": "scan shift mode",
@@ -31,7 +36,7 @@ def expected(level, layout, supplies):
     }
     for corner, text in CORNERS.items():
         views[f"{level}_{corner}.lib"] = f"Liberty timing model at the {text}"
-        views[f"{level}_{corner}.spef"] = f"parasitics of the routed layout at the {text}"
+        views[f"{level}_{corner}.spef"] = f"parasitics of the routed layout at the {text}, {EXTRACTION[corner]}"
     for mode, text in MODES.items():
         views[f"{level}_{mode}.sdc"] = f"constraints of the {text}, resolved on the routed layout"
     return views
