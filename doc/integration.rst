@@ -1,9 +1,130 @@
 Integration notes
 =================
 
-Foremast-PRACH is delivered as one hardened block, ``prach_top``, that contains
-four placed copies of the partition ``prach_part``. These notes list what the
-chip around it must provide.
+``prach_top`` is delivered as one hardened block. It contains four placed copies
+of the partition ``prach_part`` around a spine that holds the top's own logic and
+its four SRAMs. The chip around it provides the clocks, resets and supplies, the
+channelizer that abuts the west edge, the scheduler across the die to the east,
+the AHB-Lite fabric on the north edge and the test access on the south edge.
+Ports, registers and the effect of each reset are specified in the interface
+page, and the function, floorplan and clocking in the specification.
+
+The figures on this page come from the routed design: the partition layout of
+commit ``10648de`` and the top layout of ``fc29489`` (run 10 of
+``runs/layout_top.rst``). Every table names the run that made its figures, and
+these runs are repeated to refresh the tables after a new layout. The block is
+not signed off, and the README lists the misses that remain.
+
+Outline
+-------
+
+The outline is a rectangle with its origin at the south-west corner, and the core
+is the whole die. The coordinates below are those of the routed top of
+``fc29489``, as its floorplan log and DEF give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - orientation
+     - x (um)
+     - y (um)
+   * - die
+     - 
+     - 0 to 3,205.92
+     - 0 to 2,683.80
+   * - ``u_part0``, north-west
+     - R0
+     - 10.08 to 1,379.04
+     - 1,361.64 to 2,673.30
+   * - ``u_part1``, north-east
+     - MY
+     - 1,826.88 to 3,195.84
+     - 1,361.64 to 2,673.30
+   * - ``u_part2``, south-west
+     - MX
+     - 10.08 to 1,379.04
+     - 10.50 to 1,322.16
+   * - ``u_part3``, south-east
+     - R180
+     - 1,826.88 to 3,195.84
+     - 10.50 to 1,322.16
+   * - spine (rows of the top's own cells)
+     - 
+     - 1,389.12 to 1,816.80
+     - 10.50 to 2,673.30
+   * - centre channel
+     - 
+     - 0 to 3,205.92
+     - 1,322.16 to 1,361.64
+
+The die measures 8.604 mm2 with an aspect ratio of 1.195, which is 23% over the
+specification's 7 mm2 and listed as a miss. The specification's floorplan
+section derives these sizes.
+
+Pins
+----
+
+The 363 signal pins stand in groups at the middle of each edge. The positions
+below are pin centres along the edge, from the DEF of the routed top of
+``fc29489``. Within a bus, bit 0 is the southernmost pin on the west and east
+edges and the westernmost on the north and south edges. Pins on the west and east
+edges alternate between Metal3 and Metal5, with a pin every 0.42 um on each
+layer. Pins on the north and south edges alternate between Metal2 and Metal4
+every 0.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order along the edge
+     - from (um)
+     - to (um)
+   * - west
+     - ``smp0_valid``, ``smp0_first``, ``smp0_beam``, ``smp0_i``, ``smp0_q``,
+       ``smp0_ready``
+     - y = 1,325.10
+     - 1,332.66
+   * - west
+     - the same for stream 1
+     - y = 1,333.92
+     - 1,341.48
+   * - west
+     - the same for stream 2
+     - y = 1,342.32
+     - 1,349.88
+   * - west
+     - the same for stream 3
+     - y = 1,351.14
+     - 1,358.70
+   * - east
+     - ``rpt_valid`` and ``rpt_ready`` (one position), ``rpt_data``
+     - y = 1,335.18
+     - 1,348.62
+   * - north
+     - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``
+     - x = 1,550.40
+     - 1,611.84
+   * - north
+     - ``clk`` (Metal4), ``rst_n`` (Metal2)
+     - x = 1,616.64
+     - 1,617.60
+   * - north
+     - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - x = 1,622.40
+     - 1,655.04
+   * - south
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - x = 1,578.72
+     - 1,582.56
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x = 1,587.36
+     - 1,626.72
+
+The west and east pins lie at the mouth of the centre channel, which carries the
+samples to the spine in its west half and the reports from it in its east half.
 
 Clocks
 ------
@@ -12,83 +133,563 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - pin
+     - ``func`` and ``mbist``
+     - ``shift``
      - source
-     - notes
    * - ``clk``
+     - north, x = 1,616.64 um
      - 6.51 ns (153.6 MHz)
-     - five times the 30.72 Msps carrier clock
-     - insertion delay at most 5.1 ns from the pin, skew at most 0.8 ns,
-       to balance with the channelizer and the scheduler
+     - 40 ns
+     - five times the 30.72 Msps carrier rate
    * - ``hclk``
+     - north, x = 1,550.40 um
      - 10 ns
-     - AHB-Lite fabric
-     - asynchronous to ``clk``
+     - 40 ns
+     - AHB-Lite fabric, asynchronous to ``clk``
    * - ``tck``
+     - south, x = 1,578.72 um
      - 100 ns
-     - chip TAP
-     - asynchronous to both
+     - 100 ns
+     - chip TAP, asynchronous to both
 
-In scan shift every scanned register shifts at 25 MHz from its own clock pin
-(``clk`` or ``hclk``), so no chain mixes clocks.
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with 5% derates
+on cell and net delays. Every clock pin is timed as driven by an
+``sg13g2_buf_4``, like the other inputs. Memory BIST runs ``clk`` at its full
+rate. The ``tck`` domain is not scanned.
 
-Resets
-------
-
-``rst_n``, ``hresetn`` and ``trst_n`` are active low and may be asserted
-asynchronously. Each is released inside the block on the second rising edge of
-its own clock. They are independent: the outcome of each reset alone is
-specified in the interface page.
-
-Port timing
------------
+The ``clk`` tree starts at the pin, runs down the spine to the die centre and
+splits there to the four partition clock pins and the spine's own sinks. The
+insertion delay must stay within 5.1 ns and the skew within 0.8 ns at every
+corner. The table gives them flat across the levels, from the ``clk`` pin to
+every register and SRAM clock pin, with the latest arrival under the late derate
+and the earliest under the early derate.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - edge
-     - time outside the block
-   * - samples (``smpK_*``)
-     - west
-     - 2.6 ns in both directions, the channelizer abuts
-   * - reports (``rpt_*``)
-     - east
-     - 3.5 ns in both directions, the scheduler is across the die
-   * - AHB-Lite and ``irq``
-     - north
-     - 5.0 ns
-   * - TAP
-     - south
+   * - corner
+     - registers and SRAMs
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - run
+   * - slow, 1.08 V, 125 C
+     - 32,772
+     - 2.290
+     - 2.910
+     - 0.620
+     - ``make clock-report``, routed levels of ``fa43299``
+   * - typical, 1.20 V, 25 C
+     - 32,772
+     - 1.427
+     - 1.809
+     - 0.382
+     - ``make clock-report``, routed levels of ``fa43299``
+   * - fast, 1.32 V, -40 C
+     - 32,772
+     - 0.929
+     - 1.181
+     - 0.253
+     - ``make clock-report``, routed levels of ``fa43299``
+
+The routed levels of ``fa43299`` were built by the same layout scripts as the
+layouts of ``10648de`` and ``fc29489``.
+
+The port budgets count from the mean clock arrival at the block's registers. The
+top's sign-off measures it on the top's netlist, with the partitions as their
+timing views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - run
+   * - ``clk``
+     - 2.866
+     - 1.845
+     - 1.262
+     - top sign-off of ``fc29489``, ``clocks`` check
+   * - ``hclk``
+     - 0.424
+     - 0.269
+     - 0.185
+     - top sign-off of ``fc29489``, ``clocks`` check
+   * - ``tck``
+     - 0.951
+     - 0.605
+     - 0.416
+     - top sign-off of ``fc29489``, ``clocks`` check
+
+The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
+balanced against this arrival. Their clock must arrive later than the chip's
+clock at the ``clk`` pin by the block's mean ``clk`` arrival, and any offset from
+it is taken from their budget in the next section.
+
+Port timing
+-----------
+
+Each budget is the time outside the block, for inputs from the launching edge to
+the pin and for outputs from the pin to the capturing edge, counted from the mean
+clock arrival above. The minimum delay outside is 0 at every port, so the
+outside registers may change the inputs right at their clock edge and may ask for
+no hold time at the outputs beyond their own wires. Every input is driven by an
+``sg13g2_buf_4`` and every output loaded with 20 fF. The budgets come from
+``sdc/prach_top.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` and ``mbist``
+     - ``shift``
+   * - samples, ``smpK_*`` (west)
+     - ``clk``
+     - 2.6 ns (40% of 6.51 ns)
+     - 16 ns (40% of 40 ns)
+   * - reports, ``rpt_*`` (east)
+     - ``clk``
+     - 3.5 ns (54%)
+     - 16 ns
+   * - AHB-Lite, ``irq`` and ``hresetn`` (north)
+     - ``hclk``
+     - 5.0 ns (50% of 10 ns)
+     - 16 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 2.604 ns (40%)
+     - 16 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 4.0 ns (40%)
+     - 16 ns
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo`` (south)
+     - ``tck``
+     - 40 ns (40% of 100 ns)
      - 40 ns
-   * - scan
-     - south
-     - 40% of the shift period
+   * - ``rst_n``
+     - ``clk``
+     - no budget, see below
+     - 16 ns
 
-Every port is timed against a ``sg13g2_buf_4`` driver and a 20 fF load.
+In ``func`` and ``mbist``, ``rst_n`` reaches only the reset synchronizers, so its
+path from the pin is bounded to one ``clk`` period and has no hold check. In
+``shift``, ``test_mode`` hands it to every register and it is timed like the other
+core-clock ports.
 
-Power
------
+The worst paths through the ports:
 
-The chip's TopMetal2 trunks reach the block at five taps per rail: two on the
-north edge over the middle of the north-west and north-east partitions, two on
-the south edge at the same x, and one over the spine at the die centre. Each tap
-is a 30 um TopMetal1 landing per rail, with the two rails 40 um apart. TopMetal2
-belongs to the chip, so the block draws no TopMetal2 shapes.
+.. list-table::
+   :header-rows: 1
 
-Test
+   * - check
+     - figure
+     - run
+   * - output setup, slow corner
+     - +0.187 ns, ``rpt_data[19]``
+     - top sign-off of ``fc29489``
+   * - output hold, slow and fast corners
+     - +0.476 ns (``hrdata[1]``), +0.161 ns (``irq``)
+     - top sign-off of ``fc29489``
+   * - setup, flat across the levels, budgets counted from the mean arrival of all
+       32,772 sinks
+     - -0.041 ns, ``rpt_data[19]`` to ``rpt_data[21]``, in ``func`` and
+       ``mbist`` at the slow corner
+     - ``make flat-timing``, routed levels of ``fa43299``
+
+The two setup figures differ in their reference. The partitions' sinks arrive
+earlier than the spine's, and the report queue's output registers are clocked
+0.42 ns after the mean arrival of all sinks (``signoff/pending``), close to the
+top's own mean. A scheduler clocked at the top's own mean arrival sees the first
+figure, and one clocked at the mean of all sinks sees the second.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and independent of one
+another. Each is released inside the block on the second rising edge of its own
+clock, which must be running for the release to happen. What each does alone,
+and what happens to an access in the first cycle after it, is specified in the
+interface page (sections *Clocks and resets* and *Reset of one domain*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - logic
+     - what the chip must do
+   * - ``rst_n``
+     - ``clk``
+     - core domain, partitions (released two cycles after the top), BIST hold
+     - assert it at power-up, and pulse it to leave memory BIST before the beam
+       table is written again
+   * - ``hresetn``
+     - ``hclk``
+     - AHB-Lite slave, host registers, ``irq``, host half of the crossing
+     - assert it at power-up with the fabric's reset
+   * - ``trst_n``
+     - ``tck``
+     - TAP and the IEEE 1687 network
+     - assert it at power-up before ``rst_n`` is released, and give the first two
+       ``tck`` edges after its release with ``tms`` high
+
+The TAP's state and the run bits of the 1687 network are cleared only by
+``trst_n`` or by Test-Logic-Reset, which takes five ``tck`` edges with ``tms``
+high. A run bit left set at power-up would start memory BIST once ``rst_n`` is
+released and hold the functional ports until the next ``rst_n``, so the TAP must
+be reset before then. ``trst_n`` may be held low through functional operation,
+which keeps the TAP in Test-Logic-Reset. While ``test_mode`` is high, ``rst_n``
+and ``hresetn`` bypass their synchronizers and drive the registers directly, so
+the tester controls them and holds them high while shifting. The TAP's
+synchronizer is never bypassed.
+
+No control output is unknown during or after the three resets. The gate-level
+run found all 42 outputs known in its 416 samples (``make xprop`` in CI, commit
+``9d57181``).
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.20 V nominal, timed from
+1.08 V to 1.32 V. The chip's TopMetal2 trunks reach it only at five taps per
+rail, two on the north edge over the middle of the north-west and north-east
+partitions, two on the south edge at the same x, and one at the die centre over
+the spine. Each tap is a 30 x 30 um TopMetal1 landing per rail, and the two rails
+of a tap are 40 um apart from centre to centre. An edge landing sits on a
+partition's pair of 30 um tap straps, which run on across the margin to the die
+edge and across the centre channel to the partition facing it. The centre landing
+sits on the spine's own tap pair.
+
+The table gives the landings of the routed top of ``fc29489`` (its DEF). The
+sign-off feeds the grid at points inside them (``signoff/prach_top.toml``), and
+they are the only supply pins of the top's abstract that ``make handoff``
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - ``VDD`` x (um)
+     - ``VSS`` x (um)
+     - y (um)
+     - lands on
+   * - north-west
+     - 659.56 to 689.56
+     - 699.56 to 729.56
+     - 2,653.80 to 2,683.80
+     - tap straps of ``u_part0``
+   * - south-west
+     - 659.56 to 689.56
+     - 699.56 to 729.56
+     - 0 to 30.00
+     - tap straps of ``u_part2``
+   * - north-east
+     - 2,516.36 to 2,546.36
+     - 2,476.36 to 2,506.36
+     - 2,653.80 to 2,683.80
+     - tap straps of ``u_part1``
+   * - south-east
+     - 2,516.36 to 2,546.36
+     - 2,476.36 to 2,506.36
+     - 0 to 30.00
+     - tap straps of ``u_part3``
+   * - centre
+     - 1,567.96 to 1,597.96
+     - 1,607.96 to 1,637.96
+     - 1,326.90 to 1,356.90
+     - spine tap straps
+
+At the edge taps ``VDD`` is the landing farther from the spine, and at the
+centre tap it is the western one.
+
+The current per rail is the workload power over the 1.20 V of the IR analysis.
+The sign-off reports the drop and the largest current in any one grid segment,
+but not the current through each landing, so the split of a rail's current among
+its five taps is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at the peak workload
+     - current per rail
+     - at 1.25 times the power
+     - run
+   * - whole block, five taps together
+     - 362.6 mW (311.0 mW of it in the four partitions)
+     - 302 mA
+     - 378 mA
+     - top sign-off of ``fc29489``, bench ``workload``, typical corner
+   * - one partition, its own tap as the only source
+     - 77.7 mW
+     - 64.8 mA
+     - 81.0 mA
+     - partition sign-off of ``10648de``, bench ``workload``
+
+The static drop is counted from the landings, so the drop in the chip's trunks
+and in its vias onto the landings adds to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - top, fed at the five taps
+     - 0.6%
+     - 0.44% (5.28 mV)
+     - 0.41%
+     - top sign-off of ``fc29489``
+   * - partition, fed at its own tap
+     - 1.0%
+     - 1.023% (12.3 mV), **miss**
+     - 0.87%
+     - partition sign-off of ``10648de``
+   * - DC current density at 1.25 times the power
+     - 70% of the LEF limit
+     - top 32.0%, partition 129.1% on a Metal1 rail beside the tap, **miss**
+     - 
+     - ``make current-density`` at ``7f8a280``
+
+Layers and keep-outs
+--------------------
+
+Signals use Metal1 to Metal5. The block's grid uses Metal1, Metal5 and TopMetal1,
+and the block draws nothing on TopMetal2, which belongs to the chip's trunks. The
+top's abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+crosses the block on TopMetal2 alone and comes down to TopMetal1 only onto the ten
+landings.
+
+Supply shapes reach the outline in two places. Every TopMetal1 strap of the
+partitions runs to the north and south edges, and the two Metal5 straps of each of
+the north and south margins run the full width to the west and east edges
+(y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
+must keep the layer's spacing from the outline there.
+
+The channelizer abuts the west edge at the sample pins. The scheduler lies across
+the die, and the report wires must reach it within their 3.5 ns budget.
+
+Scan
 ----
 
-The chip's IEEE 1149.1 TAP pins (``tck``, ``tms``, ``tdi``, ``tdo``,
-``trst_n``) reach the block's own TAP. Memory BIST of all 28 SRAMs is started
-through the IJTAG instruction and the SIB of the IEEE 1687 network. The 20 scan
-chains are listed in the interface page, with ``scan_en`` and ``test_mode`` low
-in functional operation.
+The block has 20 scan chains, shifted at 25 MHz with ``scan_en`` and
+``test_mode`` high. Both must be low in functional operation and in memory BIST.
+Every chain stays within one clock, and no chain is inverted. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - clock
+     - registers
+   * - 0 to 3
+     - ``u_part0``
+     - ``clk``
+     - 1,721, 1,720, 1,720, 1,720
+   * - 4 to 7
+     - ``u_part1``
+     - ``clk``
+     - 1,721, 1,720, 1,720, 1,720
+   * - 8 to 11
+     - ``u_part2``
+     - ``clk``
+     - 1,721, 1,720, 1,720, 1,720
+   * - 12 to 15
+     - ``u_part3``
+     - ``clk``
+     - 1,721, 1,720, 1,720, 1,720
+   * - 16 to 18
+     - top
+     - ``clk``
+     - 1,737, 1,732, 1,735
+   * - 19
+     - top
+     - ``hclk``
+     - 102
+
+The chains hold 32,830 registers, and the longest has 1,737. The lengths are those
+of the chain list that ``make scan-shift`` traces in the final netlists, commit
+``9d57181``, where 256 bits passed through every chain. The layout logs of the
+scan stitch give the same counts.
+
+Memory test access
+------------------
+
+Memory BIST of all 28 SRAMs is reached through the block's own TAP, a
+controller of IEEE Std 1149.1-2013, *IEEE Standard for Test Access Port and
+Boundary-Scan Architecture*, with the state diagram of its clause 6. The
+instruction register (clause 7) is 4 bits long, shifts least significant bit
+first and captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - ``tdi`` bits in order
+     - data register
+   * - ``IDCODE``
+     - 0b0001, selected after reset
+     - 1, 0, 0, 0
+     - 32 bits, 0x0F05A001
+   * - ``IJTAG``
+     - 0b1000
+     - 0, 0, 0, 1
+     - the IEEE 1687 network
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1, 1, 1, 1
+     - 1 bit, captures 0
+
+The manufacturer field of the identification register (clause 12, bits 11 to 1)
+is zero. The TAP has no boundary-scan register, so boundary scan and the chip's
+compliance with the standard belong to the chip. ``tdo`` changes on the falling
+edge of ``tck`` and has no enable, and it holds its last value outside Shift-IR
+and Shift-DR.
+
+The ``IJTAG`` data register is a network of IEEE Std 1687-2014, *IEEE Standard for
+Access and Control of Instrumentation Embedded within a Semiconductor Device*,
+with one segment insertion bit (SIB, clause 3). Closed, the SIB is the whole
+1-bit register. Open, it inserts the MBIST segment between ``tdi`` and itself,
+and the register is 16 bits long. The SIB opens or closes at Update-DR with the
+bit shifted into it. No ICL or PDL description is delivered, so the tables here
+describe the network.
+
+The segment holds one 3-bit instrument register for each memory group. Bit k of a
+16-bit scan is the k-th bit shifted in on ``tdi`` and the k-th bit out on
+``tdo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - register
+     - captured at Capture-DR
+     - taken at Update-DR
+   * - 0
+     - SIB
+     - 1 while open
+     - 1 keeps it open, 0 closes it
+   * - 1, 2, 3
+     - ``u_part0`` (four symbol buffers, two profile SRAMs)
+     - ``run``, ``done``, ``fail``
+     - bit 1 as ``run``, bits 2 and 3 ignored
+   * - 4, 5, 6
+     - ``u_part1``
+     - the same
+     - the same
+   * - 7, 8, 9
+     - ``u_part2``
+     - the same
+     - the same
+   * - 10, 11, 12
+     - ``u_part3``
+     - the same
+     - the same
+   * - 13, 14, 15
+     - top (beam table, two candidate memories, report queue)
+     - the same
+     - the same
+
+A full run of every group takes the steps below, starting from Test-Logic-Reset.
+``tms`` and ``tdi`` are listed per rising edge of ``tck``, and a scan of n bits
+gives ``tms`` 0 for the first n - 1 shifts and 1 for the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``tms``
+     - ``tdi``
+     - ``tdo`` during the shifts
+   * - go to Run-Test/Idle
+     - 0
+     - any
+     - 
+   * - load ``IJTAG`` (10 edges)
+     - 1, 1, 0, 0, then 0, 0, 0, 1, then 1, 0
+     - 0, 0, 0, 1 in the four shifts
+     - 1, 0, 0, 0 (the capture value)
+   * - open the SIB (6 edges)
+     - 1, 0, 0, then 1, then 1, 0
+     - 1 in the shift
+     - 0 (SIB closed)
+   * - start every group (21 edges)
+     - 1, 0, 0, then 16 shifts, then 1, 0
+     - 1, then 1, 0, 0 for each group from ``u_part0`` to the top
+     - 1, then 0, 0, 0 for each group
+   * - poll, repeated (21 edges each)
+     - as the start
+     - as the start, so that every ``run`` stays set
+     - 1, then ``run``, ``done``, ``fail`` of each group
+   * - stop (21 edges)
+     - as the start
+     - 1, then 0 for every other bit
+     - the last status
+   * - close the SIB (21 edges)
+     - as the start
+     - 0 for every bit
+     - 
+
+A group has passed when it reads ``run``, ``done``, ``fail`` as 1, 1, 0 and has
+failed when it reads 1, 1, 1. Its status crosses from ``clk`` to ``tck`` through
+a synchronizer, with ``fail`` settled before ``done`` rises, so ``fail`` is read
+only once ``done`` is 1. Both hold until ``run`` is cleared, and clearing ``run``
+earlier aborts that group. Any start places the block in the BIST hold, which only
+``rst_n`` ends once the run bits are cleared, and the beam table must then be
+written again (interface page, *Test access*). Test-Logic-Reset, through
+``trst_n`` or ``tms``, clears every ``run`` bit and closes the SIB but leaves the
+hold.
+
+Every group runs March C- on all its SRAMs side by side at the ``clk`` rate. Its
+controller makes 10 accesses a word and one start cycle, so a group of 256-word
+SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
+641, and ``done`` rises a few cycles after the last read. These counts are taken
+from the RTL. The gate-level run of the final netlists saw every group done
+without a fail within 2,903 ``clk`` cycles of the end of the start scan,
+including the polls (``make mbist-gate`` in CI, commit ``9d57181``).
 
 Hand-off views
+
 --------------
 
-``make handoff`` builds the partition's GDS, LEF, Liberty for each corner,
-routed netlist, SPEF and SDC, and the top's GDS, routed netlist and SPEF. The
-top's own LEF and Liberty are not written yet. The built files are not
-committed.
+``make handoff`` builds the views of both levels into ``build/handoff``, with a
+manifest of their checksums, and ``make handoff-readback`` reads each view back
+with a tool that uses it. The built files are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``prach_top``
+     - ``prach_part``
+   * - layout
+     - GDS with the partition's layout in its four places
+     - GDS
+   * - abstract
+     - LEF, supply pins at the ten landings alone
+     - LEF, supply pins on its TopMetal1 straps
+   * - netlists
+     - routed netlist, and one with supply pins
+     - the same
+   * - timing models
+     - Liberty at the slow, typical and fast corners
+     - the same
+   * - parasitics
+     - SPEF at the three corners
+     - the same
+   * - constraints
+     - SDC for ``func``, ``shift`` and ``mbist``, resolved on the routed layout
+     - the same
+
+The slow and fast parasitics are the nominal extraction scaled by 1.11 and 0.89,
+because the kit's extraction rules are nominal.
