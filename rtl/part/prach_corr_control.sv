@@ -224,14 +224,15 @@ module prach_corr_control #(
   assign lane_load      = unpack_valid && unpack_first;
   assign compute_enable = unpack_valid || packed_valid || sample_valid;
 
+  // the lanes accumulate the sample on the broadcast, and load the chain one cycle after the last
+  assign acc_valid = sample_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid <= 1'b0;
       acc_first <= 1'b0;
       acc_last  <= 1'b0;
       lane_root <= '0;
     end else begin
-      acc_valid <= sample_valid;
       acc_first <= sample_valid && sample_first;
       acc_last  <= sample_valid && sample_last;
       if (lane_load) begin

@@ -196,14 +196,14 @@ module prach_correlator #(
     .N_LANES (N_LANES)
   ) u_lanes (
     .clk            (clk),
-    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .compute_enable (compute_enable),
     .acc_enable     (acc_valid),
     .shadow_enable  (shadow_enable),
     .chain_enable   (acc_last || chain_shift),
     .lane_load      (lane_load),
-    .acc_last       (acc_last),
+    .acc_first      (sample_first),
+    .chain_load     (acc_last),
     .root           (lane_root),
     .sample_i       (sample_i),
     .sample_q       (sample_q),

@@ -2,10 +2,10 @@ module prach_lane (
   input  logic               clk_compute,
   input  logic               clk_acc,
   input  logic               clk_chain,
-  input  logic               rst_n,
 
   input  logic               lane_load,
-  input  logic               acc_last,
+  input  logic               acc_first,
+  input  logic               chain_load,
   input  logic [7:0]         root,
 
   input  logic signed [11:0] sample_i,
@@ -43,8 +43,8 @@ module prach_lane (
   // 22 bits hold 139 x 2048 x 5, the largest |RC| + |RS| being 5
   logic signed [21:0] acc_i;
   logic signed [21:0] acc_q;
-  logic signed [21:0] sum_i;
-  logic signed [21:0] sum_q;
+  logic signed [21:0] base_i;
+  logic signed [21:0] base_q;
 
   function automatic logic [7:0] add139(input logic [7:0] augend, input logic [7:0] addend);
     logic [8:0] total;
@@ -101,31 +101,24 @@ module prach_lane (
   assign q_cos = scaled(sample_q, sample3_q, cos_select);
 
   // multiply, each negation being an inversion plus one with the second carry left to the accumulator
-  always_ff @(posedge clk_compute) begin
-    term_i  <= (i_cos ^ {15{cos_negative}}) + (q_sin ^ {15{~sin_negative}}) + 15'(cos_negative);
-    term_q  <= (i_sin ^ {15{sin_negative}}) + (q_cos ^ {15{cos_negative}}) + 15'(sin_negative);
-    carry_i <= ~sin_negative;
-    carry_q <= cos_negative;
+  assign term_i  = (i_cos ^ {15{cos_negative}}) + (q_sin ^ {15{~sin_negative}}) + 15'(cos_negative);
+  assign term_q  = (i_sin ^ {15{sin_negative}}) + (q_cos ^ {15{cos_negative}}) + 15'(sin_negative);
+  assign carry_i = ~sin_negative;
+  assign carry_q = cos_negative;
+
+  // accumulate, the first sample of a pass loading
+  assign base_i = acc_first ? '0 : acc_i;
+  assign base_q = acc_first ? '0 : acc_q;
+
+  always_ff @(posedge clk_acc) begin
+    acc_i <= base_i + 22'(term_i) + 22'(carry_i);
+    acc_q <= base_q + 22'(term_q) + 22'(carry_q);
   end
 
-  // accumulate, cleared by the last sample of a pass
-  assign sum_i = acc_i + 22'(term_i) + 22'(carry_i);
-  assign sum_q = acc_q + 22'(term_q) + 22'(carry_q);
-
-  always_ff @(posedge clk_acc or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_i <= '0;
-      acc_q <= '0;
-    end else begin
-      acc_i <= acc_last ? '0 : sum_i;
-      acc_q <= acc_last ? '0 : sum_q;
-    end
-  end
-
-  // results leave toward lane 0
+  // results leave toward lane 0 in the cycle after the last sample
   always_ff @(posedge clk_chain) begin
-    chain_i <= acc_last ? sum_i[21:5] : chain_i_in;
-    chain_q <= acc_last ? sum_q[21:5] : chain_q_in;
+    chain_i <= chain_load ? acc_i[21:5] : chain_i_in;
+    chain_q <= chain_load ? acc_q[21:5] : chain_q_in;
   end
 
 endmodule

@@ -2,7 +2,6 @@ module prach_lane_array #(
   parameter int N_LANES = 20
 ) (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic               scan_en,
 
   input  logic               compute_enable,
@@ -11,7 +10,8 @@ module prach_lane_array #(
   input  logic               chain_enable,
 
   input  logic               lane_load,
-  input  logic               acc_last,
+  input  logic               acc_first,
+  input  logic               chain_load,
   input  logic [7:0]         root,
 
   input  logic signed [11:0] sample_i,
@@ -86,9 +86,9 @@ module prach_lane_array #(
       .clk_compute         (clk_compute[l / GROUP_SIZE]),
       .clk_acc             (clk_acc[l / GROUP_SIZE]),
       .clk_chain           (clk_chain[l / GROUP_SIZE]),
-      .rst_n               (rst_n),
       .lane_load           (lane_load),
-      .acc_last            (acc_last),
+      .acc_first           (acc_first),
+      .chain_load          (chain_load),
       .root                (root),
       .sample_i            (sample_i),
       .sample_q            (sample_q),
