@@ -30,6 +30,7 @@ module prach_corr_control #(
   output logic                 init,
   output logic [7:0]           init_root,
   output logic                 shadow_enable,
+  output logic                 fill_first,
   output logic [7:0]           root,
 
   output logic                 compute_enable,
@@ -126,6 +127,7 @@ module prach_corr_control #(
 
   assign init          = (shadow == PREPARE);
   assign shadow_enable = (shadow == FILL);
+  assign fill_first    = (shadow == FILL) && (fill_count == 8'd0);
 
   // the generator fills the shadow chain one pass ahead of the reader
   always_ff @(posedge clk or negedge rst_n) begin

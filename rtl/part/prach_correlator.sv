@@ -63,6 +63,7 @@ module prach_correlator #(
   logic               init;
   logic [7:0]         init_root;
   logic               shadow_enable;
+  logic               fill_first;
   logic [7:0]         root;
   logic [7:0]         init_theta;
   logic [7:0]         init_increment;
@@ -138,6 +139,7 @@ module prach_correlator #(
     .init                (init),
     .init_root           (init_root),
     .shadow_enable       (shadow_enable),
+    .fill_first          (fill_first),
     .root                (root),
     .compute_enable      (compute_enable),
     .acc_valid           (acc_valid),
@@ -202,6 +204,7 @@ module prach_correlator #(
     .shadow_enable  (shadow_enable),
     .chain_enable   (acc_last || chain_shift),
     .lane_load      (lane_load),
+    .fill_first     (fill_first),
     .acc_first      (sample_first),
     .chain_load     (acc_last),
     .root           (lane_root),

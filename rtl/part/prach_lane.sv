@@ -3,18 +3,18 @@ module prach_lane (
   input  logic               clk_acc,
   input  logic               clk_chain,
 
-  input  logic               lane_load,
+  input  logic               ref_load,
   input  logic               acc_first,
   input  logic               chain_load,
-  input  logic [7:0]         root,
 
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
   input  logic signed [13:0] sample3_i,
   input  logic signed [13:0] sample3_q,
 
-  input  logic [7:0]         shadow_theta,
-  input  logic [7:0]         shadow_increment,
+  input  logic [5:0]         reference_in,
+  input  logic [5:0]         shadow_reference,
+  output logic [5:0]         reference,
 
   input  logic signed [16:0] chain_i_in,
   input  logic signed [16:0] chain_q_in,
@@ -22,10 +22,6 @@ module prach_lane (
   output logic signed [16:0] chain_q
 );
 
-  logic [7:0]         theta;
-  logic [7:0]         increment;
-  logic signed [2:0]  ref_cos;
-  logic signed [2:0]  ref_sin;
   logic               cos_negative;
   logic               sin_negative;
   logic [2:0]         cos_select;
@@ -46,12 +42,6 @@ module prach_lane (
   logic signed [21:0] base_i;
   logic signed [21:0] base_q;
 
-  function automatic logic [7:0] add139(input logic [7:0] augend, input logic [7:0] addend);
-    logic [8:0] total;
-    total = {1'b0, augend} + {1'b0, addend};
-    add139 = (total >= 9'd139) ? 8'(total - 9'd139) : total[7:0];
-  endfunction
-
   // one-hot select of 1, 2 or 3 times the sample
   function automatic logic signed [14:0] scaled(input logic signed [11:0] value,
                                                 input logic signed [13:0] triple,
@@ -61,39 +51,24 @@ module prach_lane (
            | ({15{select[2]}} & 15'(triple));
   endfunction
 
-  function automatic logic [2:0] one_hot(input logic signed [2:0] reference);
-    case (reference)
-      3'sd1, -3'sd1: one_hot = 3'b001;
-      3'sd2, -3'sd2: one_hot = 3'b010;
-      3'sd3, -3'sd3: one_hot = 3'b100;
-      default:       one_hot = 3'b000;
+  function automatic logic [2:0] one_hot(input logic [1:0] magnitude);
+    case (magnitude)
+      2'd1:    one_hot = 3'b001;
+      2'd2:    one_hot = 3'b010;
+      2'd3:    one_hot = 3'b100;
+      default: one_hot = 3'b000;
     endcase
   endfunction
 
-  // quadratic phase recursion
+  // the reference moves one lane per sample, and the shadow starts each pass
   always_ff @(posedge clk_compute) begin
-    if (lane_load) begin
-      theta     <= shadow_theta;
-      increment <= shadow_increment;
-    end else begin
-      theta     <= add139(theta, increment);
-      increment <= add139(increment, root);
-    end
+    reference <= ref_load ? shadow_reference : reference_in;
   end
 
-  prach_zc_rom u_rom (
-    .theta   (theta),
-    .ref_cos (ref_cos),
-    .ref_sin (ref_sin)
-  );
-
-  // reference as sign and magnitude, one cycle ahead of its sample
-  always_ff @(posedge clk_compute) begin
-    cos_negative <= ref_cos[2];
-    sin_negative <= ref_sin[2];
-    cos_select   <= one_hot(ref_cos);
-    sin_select   <= one_hot(ref_sin);
-  end
+  assign cos_negative = reference[5];
+  assign cos_select   = one_hot(reference[4:3]);
+  assign sin_negative = reference[2];
+  assign sin_select   = one_hot(reference[1:0]);
 
   assign i_cos = scaled(sample_i, sample3_i, cos_select);
   assign q_sin = scaled(sample_q, sample3_q, sin_select);

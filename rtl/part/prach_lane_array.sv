@@ -10,6 +10,7 @@ module prach_lane_array #(
   input  logic               chain_enable,
 
   input  logic               lane_load,
+  input  logic               fill_first,
   input  logic               acc_first,
   input  logic               chain_load,
   input  logic [7:0]         root,
@@ -34,10 +35,32 @@ module prach_lane_array #(
   logic [GROUPS-1:0] clk_shadow;
   logic [GROUPS-1:0] clk_chain;
 
-  logic [N_LANES:0][7:0]    shadow_theta;
-  logic [N_LANES:0][7:0]    shadow_increment;
+  logic [7:0]               capture_theta;
+  logic [7:0]               capture_increment;
+  logic [7:0]               theta;
+  logic [7:0]               increment;
+  logic signed [2:0]        ref_cos;
+  logic signed [2:0]        ref_sin;
+  logic signed [2:0]        next_cos;
+  logic signed [2:0]        next_sin;
+  logic                     ref_load;
+
+  logic [5:0]               generated;
+  logic [N_LANES:1][5:0]    shadow_reference;
+  logic [N_LANES-1:0][5:0]  reference;
   logic [N_LANES:0][16:0]   chain_i;
   logic [N_LANES:0][16:0]   chain_q;
+
+  function automatic logic [7:0] add139(input logic [7:0] augend, input logic [7:0] addend);
+    logic [8:0] total;
+    total = {1'b0, augend} + {1'b0, addend};
+    add139 = (total >= 9'd139) ? 8'(total - 9'd139) : total[7:0];
+  endfunction
+
+  // sign and magnitude of a quantized reference value
+  function automatic logic [2:0] sign_magnitude(input logic signed [2:0] value);
+    sign_magnitude = {value[2], value[2] ? 2'(-value) : value[1:0]};
+  endfunction
 
   // clock gates per group
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
@@ -70,36 +93,82 @@ module prach_lane_array #(
     );
   end
 
-  // the generator feeds the far end, results leave at lane 0
-  assign shadow_theta[N_LANES]     = init_theta;
-  assign shadow_increment[N_LANES] = init_increment;
-  assign chain_i[N_LANES]          = '0;
-  assign chain_q[N_LANES]          = '0;
+  // lane 0 runs the quadratic phase recursion from the first value of each fill
+  always_ff @(posedge clk_shadow[0]) begin
+    if (fill_first) begin
+      capture_theta     <= init_theta;
+      capture_increment <= init_increment;
+    end
+  end
+
+  always_ff @(posedge clk_compute[0]) begin
+    if (lane_load) begin
+      theta     <= capture_theta;
+      increment <= capture_increment;
+    end else begin
+      theta     <= add139(theta, increment);
+      increment <= add139(increment, root);
+    end
+  end
+
+  prach_zc_rom u_rom (
+    .theta   (theta),
+    .ref_cos (ref_cos),
+    .ref_sin (ref_sin)
+  );
+
+  assign generated = {sign_magnitude(ref_cos), sign_magnitude(ref_sin)};
+
+  // the other lanes' shadows take the rest of the fill, lane 0's value passing through
+  prach_zc_rom u_fill_rom (
+    .theta   (init_theta),
+    .ref_cos (next_cos),
+    .ref_sin (next_sin)
+  );
+
+  assign shadow_reference[N_LANES] = {sign_magnitude(next_cos), sign_magnitude(next_sin)};
+
+  always_ff @(posedge clk) begin
+    ref_load <= lane_load;
+  end
+
+  assign chain_i[N_LANES] = '0;
+  assign chain_q[N_LANES] = '0;
 
   for (genvar l = 0; l < N_LANES; l++) begin : gen_lane
-    always_ff @(posedge clk_shadow[l / GROUP_SIZE]) begin
-      shadow_theta[l]     <= shadow_theta[l + 1];
-      shadow_increment[l] <= shadow_increment[l + 1];
+    logic [5:0] reference_in;
+    logic [5:0] lane_shadow;
+
+    if (l == 0) begin : gen_first
+      assign reference_in = generated;
+      assign lane_shadow  = generated;
+    end else begin : gen_next
+      assign reference_in = reference[l - 1];
+      assign lane_shadow  = shadow_reference[l];
+
+      always_ff @(posedge clk_shadow[l / GROUP_SIZE]) begin
+        shadow_reference[l] <= shadow_reference[l + 1];
+      end
     end
 
     prach_lane u_lane (
-      .clk_compute         (clk_compute[l / GROUP_SIZE]),
-      .clk_acc             (clk_acc[l / GROUP_SIZE]),
-      .clk_chain           (clk_chain[l / GROUP_SIZE]),
-      .lane_load           (lane_load),
-      .acc_first           (acc_first),
-      .chain_load          (chain_load),
-      .root                (root),
-      .sample_i            (sample_i),
-      .sample_q            (sample_q),
-      .sample3_i           (sample3_i),
-      .sample3_q           (sample3_q),
-      .shadow_theta        (shadow_theta[l]),
-      .shadow_increment    (shadow_increment[l]),
-      .chain_i_in          (chain_i[l + 1]),
-      .chain_q_in          (chain_q[l + 1]),
-      .chain_i             (chain_i[l]),
-      .chain_q             (chain_q[l])
+      .clk_compute      (clk_compute[l / GROUP_SIZE]),
+      .clk_acc          (clk_acc[l / GROUP_SIZE]),
+      .clk_chain        (clk_chain[l / GROUP_SIZE]),
+      .ref_load         (ref_load),
+      .acc_first        (acc_first),
+      .chain_load       (chain_load),
+      .sample_i         (sample_i),
+      .sample_q         (sample_q),
+      .sample3_i        (sample3_i),
+      .sample3_q        (sample3_q),
+      .reference_in     (reference_in),
+      .shadow_reference (lane_shadow),
+      .reference        (reference[l]),
+      .chain_i_in       (chain_i[l + 1]),
+      .chain_q_in       (chain_q[l + 1]),
+      .chain_i          (chain_i[l]),
+      .chain_q          (chain_q[l])
     );
   end
 
