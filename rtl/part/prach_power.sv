@@ -18,7 +18,6 @@ module prach_power (
   logic [15:0]        low_square;
 
   logic [30:0]        square_sum;
-  logic [30:0]        square;
   logic [30:0]        square_i;
   logic [19:0]        scaled;
 
@@ -40,18 +39,20 @@ module prach_power (
 
   assign square_sum = {high_square, 16'b0} + {6'b0, cross_term, 9'b0} + {15'b0, low_square};
 
+  // the I square waits a cycle for the Q square
   always_ff @(posedge clk) begin
-    square <= square_sum;
-    if (quadrature) begin
-      square_i <= square;
+    if (!quadrature) begin
+      square_i <= square_sum;
     end
   end
 
-  // scale to 17 bits and saturate
-  assign scaled = 20'(({1'b0, square_i} + {1'b0, square}) >> 12);
+  // scale to 17 bits and saturate, held for two cycles
+  assign scaled = 20'(({1'b0, square_i} + {1'b0, square_sum}) >> 12);
 
   always_ff @(posedge clk) begin
-    power <= (scaled[19:17] != 3'd0) ? 17'h1FFFF : scaled[16:0];
+    if (quadrature) begin
+      power <= (scaled[19:17] != 3'd0) ? 17'h1FFFF : scaled[16:0];
+    end
   end
 
 endmodule
