@@ -20,9 +20,9 @@ module prach_corr_control #(
   input  logic                 reader_active,
   input  logic [1:0]           reader_current_beam,
   input  logic                 reader_last,
+  input  logic                 fetch_first,
   input  logic                 unpack_valid,
   input  logic                 unpack_first,
-  input  logic                 packed_valid,
   input  logic                 sample_valid,
   input  logic                 sample_first,
   input  logic                 sample_last,
@@ -224,7 +224,7 @@ module prach_corr_control #(
 
   // lane controls
   assign lane_load      = unpack_valid && unpack_first;
-  assign compute_enable = unpack_valid || packed_valid || sample_valid;
+  assign compute_enable = fetch_first || unpack_valid || sample_valid;
 
   // the lanes accumulate the sample on the broadcast, and load the chain one cycle after the last
   assign acc_valid = sample_valid;
@@ -237,7 +237,7 @@ module prach_corr_control #(
     end else begin
       acc_first <= sample_valid && sample_first;
       acc_last  <= sample_valid && sample_last;
-      if (lane_load) begin
+      if (fetch_first) begin
         lane_root <= root;
       end
     end

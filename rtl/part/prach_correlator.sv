@@ -49,9 +49,9 @@ module prach_correlator #(
   logic [1:0]         reader_current_beam;
   logic               reader_last;
   logic [7:0]         ring_addr;
+  logic               fetch_first;
   logic               unpack_valid;
   logic               unpack_first;
-  logic               packed_valid;
   logic               sample_valid;
   logic               sample_first;
   logic               sample_last;
@@ -130,9 +130,9 @@ module prach_correlator #(
     .reader_active       (reader_active),
     .reader_current_beam (reader_current_beam),
     .reader_last         (reader_last),
+    .fetch_first         (fetch_first),
     .unpack_valid        (unpack_valid),
     .unpack_first        (unpack_first),
-    .packed_valid        (packed_valid),
     .sample_valid        (sample_valid),
     .sample_first        (sample_first),
     .sample_last         (sample_last),
@@ -169,9 +169,9 @@ module prach_correlator #(
     .ring_rd_en   (ring_rd_en),
     .ring_rd_addr (ring_addr),
     .ring_rd_data (ring_rd_data),
+    .fetch_first  (fetch_first),
     .unpack_valid (unpack_valid),
     .unpack_first (unpack_first),
-    .packed_valid (packed_valid),
     .sample_valid (sample_valid),
     .sample_first (sample_first),
     .sample_last  (sample_last),
@@ -203,6 +203,7 @@ module prach_correlator #(
     .acc_enable     (acc_valid),
     .shadow_enable  (shadow_enable),
     .chain_enable   (acc_last || chain_shift),
+    .feed_load      (fetch_first),
     .lane_load      (lane_load),
     .fill_first     (fill_first),
     .acc_first      (sample_first),

@@ -9,6 +9,7 @@ module prach_lane_array #(
   input  logic               shadow_enable,
   input  logic               chain_enable,
 
+  input  logic               feed_load,
   input  logic               lane_load,
   input  logic               fill_first,
   input  logic               acc_first,
@@ -43,7 +44,6 @@ module prach_lane_array #(
   logic signed [2:0]        ref_sin;
   logic signed [2:0]        next_cos;
   logic signed [2:0]        next_sin;
-  logic                     ref_load;
 
   logic [5:0]               generated;
   logic [N_LANES:1][5:0]    shadow_reference;
@@ -102,7 +102,7 @@ module prach_lane_array #(
   end
 
   always_ff @(posedge clk_compute[0]) begin
-    if (lane_load) begin
+    if (feed_load) begin
       theta     <= capture_theta;
       increment <= capture_increment;
     end else begin
@@ -128,10 +128,6 @@ module prach_lane_array #(
 
   assign shadow_reference[N_LANES] = {sign_magnitude(next_cos), sign_magnitude(next_sin)};
 
-  always_ff @(posedge clk) begin
-    ref_load <= lane_load;
-  end
-
   assign chain_i[N_LANES] = '0;
   assign chain_q[N_LANES] = '0;
 
@@ -155,7 +151,7 @@ module prach_lane_array #(
       .clk_compute      (clk_compute[l / GROUP_SIZE]),
       .clk_acc          (clk_acc[l / GROUP_SIZE]),
       .clk_chain        (clk_chain[l / GROUP_SIZE]),
-      .ref_load         (ref_load),
+      .ref_load         (lane_load),
       .acc_first        (acc_first),
       .chain_load       (chain_load),
       .sample_i         (sample_i),

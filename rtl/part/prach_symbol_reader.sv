@@ -13,9 +13,9 @@ module prach_symbol_reader (
   output logic [7:0]               ring_rd_addr,
   input  logic [3:0][31:0]         ring_rd_data,
 
+  output logic                     fetch_first,
   output logic                     unpack_valid,
   output logic                     unpack_first,
-  output logic                     packed_valid,
   output logic                     sample_valid,
   output logic                     sample_first,
   output logic                     sample_last,
@@ -31,7 +31,6 @@ module prach_symbol_reader (
   logic        next_reads;
 
   logic        fetch_valid;
-  logic        fetch_first;
   logic        fetch_last;
   logic [1:0]  fetch_phase;
   logic [1:0]  fetch_beam;
@@ -39,13 +38,10 @@ module prach_symbol_reader (
   logic        unpack_last;
   logic [1:0]  unpack_phase;
   logic [1:0]  unpack_beam;
-  logic        packed_first;
-  logic        packed_last;
 
   logic [31:0] word;
   logic [23:0] upper;
   logic [23:0] unpacked;
-  logic [23:0] packed_sample;
   logic signed [11:0] value_i;
   logic signed [11:0] value_q;
 
@@ -93,9 +89,6 @@ module prach_symbol_reader (
       unpack_last  <= 1'b0;
       unpack_phase <= '0;
       unpack_beam  <= '0;
-      packed_valid <= 1'b0;
-      packed_first <= 1'b0;
-      packed_last  <= 1'b0;
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_last  <= 1'b0;
@@ -110,12 +103,9 @@ module prach_symbol_reader (
       unpack_last  <= fetch_last;
       unpack_phase <= fetch_phase;
       unpack_beam  <= fetch_beam;
-      packed_valid <= unpack_valid;
-      packed_first <= unpack_first;
-      packed_last  <= unpack_last;
-      sample_valid <= packed_valid;
-      sample_first <= packed_first;
-      sample_last  <= packed_last;
+      sample_valid <= unpack_valid;
+      sample_first <= unpack_first;
+      sample_last  <= unpack_last;
     end
   end
 
@@ -135,12 +125,11 @@ module prach_symbol_reader (
     if (unpack_phase != 2'd3) begin
       upper <= word[31:8];
     end
-    packed_sample <= unpacked;
   end
 
   // broadcast to the lanes with the triples precomputed
-  assign value_i = packed_sample[11:0];
-  assign value_q = packed_sample[23:12];
+  assign value_i = unpacked[11:0];
+  assign value_q = unpacked[23:12];
 
   always_ff @(posedge clk) begin
     sample_i  <= value_i;
