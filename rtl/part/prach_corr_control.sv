@@ -52,7 +52,7 @@ module prach_corr_control #(
 
   localparam int PASSES = (139 + N_LANES - 1) / N_LANES;
   localparam logic [4:0] LAST_PASS = 5'(PASSES - 1);
-  localparam logic [7:0] LAST_FILL = 8'(N_LANES - 1);
+  localparam logic [4:0] LAST_FILL = 5'(N_LANES - 1);
 
   typedef enum logic [2:0] {
     EMPTY,
@@ -63,7 +63,7 @@ module prach_corr_control #(
   } shadow_t;
 
   shadow_t     shadow;
-  logic [7:0]  fill_count;
+  logic [4:0]  fill_count;
 
   logic        job_valid;
   logic [1:0]  job_beam;
@@ -121,13 +121,14 @@ module prach_corr_control #(
 
   assign job_more = job_valid && !(job_slot && job_pass == LAST_PASS);
 
-  // roots are taken modulo 139
+  // roots are taken modulo 139, and the bank holds them for the whole job
   assign raw_root  = job_slot ? par_root1[job_bank][job_beam] : par_root0[job_bank][job_beam];
   assign init_root = (raw_root >= 8'd139) ? raw_root - 8'd139 : raw_root;
+  assign root      = init_root;
 
   assign init          = (shadow == PREPARE);
   assign shadow_enable = (shadow == FILL);
-  assign fill_first    = (shadow == FILL) && (fill_count == 8'd0);
+  assign fill_first    = (shadow == FILL) && (fill_count == 5'd0);
 
   // the generator fills the shadow chain one pass ahead of the reader
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +142,6 @@ module prach_corr_control #(
       job_start  <= '0;
       job_slot   <= 1'b0;
       job_pass   <= '0;
-      root       <= '0;
       taken      <= '0;
       last_beam  <= 2'd3;
     end else begin
@@ -175,10 +175,9 @@ module prach_corr_control #(
         end
         PREPARE: begin
           shadow <= FILL;
-          root   <= init_root;
         end
         FILL: begin
-          fill_count <= fill_count + 8'd1;
+          fill_count <= fill_count + 5'd1;
           if (fill_count == LAST_FILL) begin
             shadow <= FULL;
           end
