@@ -46,8 +46,6 @@ module prach_profile #(
   logic        lag_valid;
   logic        lag_step;
 
-  logic [7:0]  ahead_addr;
-  logic [1:0]  ahead_field;
   logic        ahead_valid;
   logic [7:0]  write_addr;
   logic [1:0]  write_field;
@@ -96,6 +94,8 @@ module prach_profile #(
       first_symbol <= 1'b0;
       lag_addr     <= '0;
       lag_field    <= '0;
+      write_addr   <= '0;
+      write_field  <= '0;
       ahead_valid  <= 1'b0;
       write_valid  <= 1'b0;
     end else if (drain_start) begin
@@ -108,8 +108,10 @@ module prach_profile #(
       ahead_valid  <= 1'b0;
       write_valid  <= 1'b0;
       if (start_first_pass) begin
-        lag_addr  <= 8'(start_beam) * 8'd47;
-        lag_field <= '0;
+        lag_addr    <= 8'(start_beam) * 8'd47;
+        lag_field   <= '0;
+        write_addr  <= 8'(start_beam) * 8'd47;
+        write_field <= '0;
       end
     end else if (busy) begin
       count <= count + 8'd1;
@@ -126,15 +128,13 @@ module prach_profile #(
           lag_addr <= lag_addr + 8'd1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!count[0]) begin
-      ahead_addr  <= lag_addr;
-      ahead_field <= lag_field;
-      write_addr  <= ahead_addr;
-      write_field <= ahead_field;
+      // writes take the lags in the order of the reads, so their pointer meets the read pointer at the end
+      if (drain_write) begin
+        write_field <= (write_field == 2'd2) ? 2'd0 : write_field + 2'd1;
+        if (write_field == 2'd2) begin
+          write_addr <= write_addr + 8'd1;
+        end
+      end
     end
   end
 
