@@ -119,7 +119,7 @@ module prach_lane_array #(
 
   assign generated = {sign_magnitude(ref_cos), sign_magnitude(ref_sin)};
 
-  // the other lanes' shadows take the rest of the fill, lane 0's value passing through
+  // lanes 1 and up shadow the fill, whose first value (lane 0's) drops off at lane 1
   prach_zc_rom u_fill_rom (
     .theta   (init_theta),
     .ref_cos (next_cos),
