@@ -72,12 +72,12 @@ module prach_profile #(
   logic [1:0] tag_request;
   logic [1:0] tag_access;
 
-  // lag k sits at the chain end in cycles 2k and 2k+1, is read at 2k+2 and written at 2k+5,
-  // so reads and writes take alternate cycles
+  // lag k sits at the chain end in cycles 2k+2 and 2k+3 (lag 0 from cycle 0), is read at 2k+2
+  // and written at 2k+5, so reads and writes take alternate cycles
   assign pair        = count[7:1];
   assign read_lag    = pair - 7'd1;
   assign quadrature  = count[0];
-  assign chain_shift = busy && count[0] && (pair < 7'(N_LANES - 1));
+  assign chain_shift = busy && count[0] && (pair != 7'd0) && (pair < 7'(N_LANES));
   assign lag_step    = busy && !count[0] && (pair != 7'd0) && (pair <= 7'(N_LANES));
   assign lag_valid   = !last_pass || (read_lag < 7'(LAST_LANES));
 
