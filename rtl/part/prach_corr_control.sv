@@ -51,7 +51,7 @@ module prach_corr_control #(
 );
 
   localparam int PASSES = (139 + N_LANES - 1) / N_LANES;
-  localparam logic [4:0] LAST_PASS = 5'(PASSES - 1);
+  localparam logic [3:0] LAST_PASS = 4'(PASSES - 1);
   localparam logic [4:0] LAST_FILL = 5'(N_LANES - 1);
 
   typedef enum logic [2:0] {
@@ -71,7 +71,7 @@ module prach_corr_control #(
   logic        job_first;
   logic [7:0]  job_start;
   logic        job_slot;
-  logic [4:0]  job_pass;
+  logic [3:0]  job_pass;
   logic        job_more;
 
   logic [3:0]  taken;
@@ -84,14 +84,14 @@ module prach_corr_control #(
   logic [7:0]  raw_root;
 
   logic        read_slot;
-  logic [4:0]  read_pass;
+  logic [3:0]  read_pass;
   logic        read_first;
 
   logic        acc_first;
   logic        lane_valid;
   logic [1:0]  lane_beam;
   logic        lane_slot;
-  logic [4:0]  lane_pass;
+  logic [3:0]  lane_pass;
   logic        lane_first;
 
   // round robin over beams with a symbol that is not already in progress
@@ -156,7 +156,7 @@ module prach_corr_control #(
               job_pass <= '0;
             end else begin
               shadow   <= FILL;
-              job_pass <= job_pass + 5'd1;
+              job_pass <= job_pass + 4'd1;
             end
           end else if (found_q && !taken[pick_q]) begin
             shadow        <= PREPARE;
@@ -264,7 +264,7 @@ module prach_corr_control #(
   assign drain_start        = acc_last;
   assign drain_beam         = lane_beam;
   assign drain_slot         = lane_slot;
-  assign drain_first_pass   = (lane_pass == 5'd0);
+  assign drain_first_pass   = (lane_pass == 4'd0);
   assign drain_last_pass    = (lane_pass == LAST_PASS);
   assign drain_first_symbol = lane_first;
 
