@@ -20,9 +20,9 @@ module prach_corr_control #(
   input  logic                 reader_active,
   input  logic [1:0]           reader_current_beam,
   input  logic                 reader_last,
+  input  logic                 fetch_first,
   input  logic                 unpack_valid,
   input  logic                 unpack_first,
-  input  logic                 packed_valid,
   input  logic                 sample_valid,
   input  logic                 sample_first,
   input  logic                 sample_last,
@@ -30,6 +30,7 @@ module prach_corr_control #(
   output logic                 init,
   output logic [7:0]           init_root,
   output logic                 shadow_enable,
+  output logic                 fill_first,
   output logic [7:0]           root,
 
   output logic                 compute_enable,
@@ -50,8 +51,8 @@ module prach_corr_control #(
 );
 
   localparam int PASSES = (139 + N_LANES - 1) / N_LANES;
-  localparam logic [4:0] LAST_PASS = 5'(PASSES - 1);
-  localparam logic [7:0] LAST_FILL = 8'(N_LANES - 1);
+  localparam logic [3:0] LAST_PASS = 4'(PASSES - 1);
+  localparam logic [4:0] LAST_FILL = 5'(N_LANES - 1);
 
   typedef enum logic [2:0] {
     EMPTY,
@@ -62,7 +63,7 @@ module prach_corr_control #(
   } shadow_t;
 
   shadow_t     shadow;
-  logic [7:0]  fill_count;
+  logic [4:0]  fill_count;
 
   logic        job_valid;
   logic [1:0]  job_beam;
@@ -70,7 +71,7 @@ module prach_corr_control #(
   logic        job_first;
   logic [7:0]  job_start;
   logic        job_slot;
-  logic [4:0]  job_pass;
+  logic [3:0]  job_pass;
   logic        job_more;
 
   logic [3:0]  taken;
@@ -83,14 +84,14 @@ module prach_corr_control #(
   logic [7:0]  raw_root;
 
   logic        read_slot;
-  logic [4:0]  read_pass;
+  logic [3:0]  read_pass;
   logic        read_first;
 
   logic        acc_first;
   logic        lane_valid;
   logic [1:0]  lane_beam;
   logic        lane_slot;
-  logic [4:0]  lane_pass;
+  logic [3:0]  lane_pass;
   logic        lane_first;
 
   // round robin over beams with a symbol that is not already in progress
@@ -120,12 +121,14 @@ module prach_corr_control #(
 
   assign job_more = job_valid && !(job_slot && job_pass == LAST_PASS);
 
-  // roots are taken modulo 139
+  // roots are taken modulo 139, and the bank holds them for the whole job
   assign raw_root  = job_slot ? par_root1[job_bank][job_beam] : par_root0[job_bank][job_beam];
   assign init_root = (raw_root >= 8'd139) ? raw_root - 8'd139 : raw_root;
+  assign root      = init_root;
 
   assign init          = (shadow == PREPARE);
   assign shadow_enable = (shadow == FILL);
+  assign fill_first    = (shadow == FILL) && (fill_count == 5'd0);
 
   // the generator fills the shadow chain one pass ahead of the reader
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,7 +142,6 @@ module prach_corr_control #(
       job_start  <= '0;
       job_slot   <= 1'b0;
       job_pass   <= '0;
-      root       <= '0;
       taken      <= '0;
       last_beam  <= 2'd3;
     end else begin
@@ -154,7 +156,7 @@ module prach_corr_control #(
               job_pass <= '0;
             end else begin
               shadow   <= FILL;
-              job_pass <= job_pass + 5'd1;
+              job_pass <= job_pass + 4'd1;
             end
           end else if (found_q && !taken[pick_q]) begin
             shadow        <= PREPARE;
@@ -173,10 +175,9 @@ module prach_corr_control #(
         end
         PREPARE: begin
           shadow <= FILL;
-          root   <= init_root;
         end
         FILL: begin
-          fill_count <= fill_count + 8'd1;
+          fill_count <= fill_count + 5'd1;
           if (fill_count == LAST_FILL) begin
             shadow <= FULL;
           end
@@ -222,19 +223,20 @@ module prach_corr_control #(
 
   // lane controls
   assign lane_load      = unpack_valid && unpack_first;
-  assign compute_enable = unpack_valid || packed_valid || sample_valid;
+  assign compute_enable = fetch_first || unpack_valid || sample_valid;
+
+  // the lanes accumulate the sample on the broadcast, and load the chain one cycle after the last
+  assign acc_valid = sample_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_valid <= 1'b0;
       acc_first <= 1'b0;
       acc_last  <= 1'b0;
       lane_root <= '0;
     end else begin
-      acc_valid <= sample_valid;
       acc_first <= sample_valid && sample_first;
       acc_last  <= sample_valid && sample_last;
-      if (lane_load) begin
+      if (fetch_first) begin
         lane_root <= root;
       end
     end
@@ -262,7 +264,7 @@ module prach_corr_control #(
   assign drain_start        = acc_last;
   assign drain_beam         = lane_beam;
   assign drain_slot         = lane_slot;
-  assign drain_first_pass   = (lane_pass == 5'd0);
+  assign drain_first_pass   = (lane_pass == 4'd0);
   assign drain_last_pass    = (lane_pass == LAST_PASS);
   assign drain_first_symbol = lane_first;
 

@@ -49,9 +49,9 @@ module prach_correlator #(
   logic [1:0]         reader_current_beam;
   logic               reader_last;
   logic [7:0]         ring_addr;
+  logic               fetch_first;
   logic               unpack_valid;
   logic               unpack_first;
-  logic               packed_valid;
   logic               sample_valid;
   logic               sample_first;
   logic               sample_last;
@@ -63,6 +63,7 @@ module prach_correlator #(
   logic               init;
   logic [7:0]         init_root;
   logic               shadow_enable;
+  logic               fill_first;
   logic [7:0]         root;
   logic [7:0]         init_theta;
   logic [7:0]         init_increment;
@@ -129,15 +130,16 @@ module prach_correlator #(
     .reader_active       (reader_active),
     .reader_current_beam (reader_current_beam),
     .reader_last         (reader_last),
+    .fetch_first         (fetch_first),
     .unpack_valid        (unpack_valid),
     .unpack_first        (unpack_first),
-    .packed_valid        (packed_valid),
     .sample_valid        (sample_valid),
     .sample_first        (sample_first),
     .sample_last         (sample_last),
     .init                (init),
     .init_root           (init_root),
     .shadow_enable       (shadow_enable),
+    .fill_first          (fill_first),
     .root                (root),
     .compute_enable      (compute_enable),
     .acc_valid           (acc_valid),
@@ -167,9 +169,9 @@ module prach_correlator #(
     .ring_rd_en   (ring_rd_en),
     .ring_rd_addr (ring_addr),
     .ring_rd_data (ring_rd_data),
+    .fetch_first  (fetch_first),
     .unpack_valid (unpack_valid),
     .unpack_first (unpack_first),
-    .packed_valid (packed_valid),
     .sample_valid (sample_valid),
     .sample_first (sample_first),
     .sample_last  (sample_last),
@@ -196,14 +198,16 @@ module prach_correlator #(
     .N_LANES (N_LANES)
   ) u_lanes (
     .clk            (clk),
-    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .compute_enable (compute_enable),
     .acc_enable     (acc_valid),
     .shadow_enable  (shadow_enable),
     .chain_enable   (acc_last || chain_shift),
+    .feed_load      (fetch_first),
     .lane_load      (lane_load),
-    .acc_last       (acc_last),
+    .fill_first     (fill_first),
+    .acc_first      (sample_first),
+    .chain_load     (acc_last),
     .root           (lane_root),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
