@@ -1,6 +1,7 @@
 module prach_param_bank (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  cfg_valid,
   input  logic                  cfg_bank,
@@ -43,29 +44,50 @@ module prach_param_bank (
     data_r <= cfg_data[47:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_r) begin
-      unique case (word_r)
-        2'd0: begin
-          doppler[bank_r][beam_r]      <= data_r[23:0];
-          doppler_rate[bank_r][beam_r] <= data_r[47:32];
+  // words 0 to 2 of each bank and beam load on their own gated clock; word 3
+  // is too small a group for a clock of its own and keeps an enable
+  for (genvar k = 0; k < 2; k++) begin : gen_bank
+    for (genvar b = 0; b < 4; b++) begin : gen_beam
+      logic [3:0] load;
+      logic [2:0] word_clk;
+
+      for (genvar w = 0; w < 4; w++) begin : gen_load
+        assign load[w] = valid_r && bank_r == 1'(k) && beam_r == 2'(b) && word_r == 2'(w);
+      end
+
+      for (genvar w = 0; w < 3; w++) begin : gen_gate
+        prach_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load[w]),
+          .test_enable (scan_en),
+          .gclk        (word_clk[w])
+        );
+      end
+
+      always_ff @(posedge word_clk[0]) begin
+        doppler[k][b]      <= data_r[23:0];
+        doppler_rate[k][b] <= data_r[47:32];
+      end
+
+      always_ff @(posedge word_clk[1]) begin
+        delay[k][b]   <= data_r[7:0];
+        cell_id[k][b] <= data_r[15:8];
+        scale[k][b]   <= data_r[23:16];
+        zone[k][b]    <= data_r[31:24];
+      end
+
+      always_ff @(posedge word_clk[2]) begin
+        root0[k][b]     <= data_r[7:0];
+        root1[k][b]     <= data_r[15:8];
+        preamble0[k][b] <= data_r[21:16];
+        preamble1[k][b] <= data_r[29:24];
+      end
+
+      always_ff @(posedge clk) begin
+        if (load[3]) begin
+          noise_scale[k][b] <= data_r[7:0];
         end
-        2'd1: begin
-          delay[bank_r][beam_r] <= data_r[7:0];
-          cell_id[bank_r][beam_r]  <= data_r[15:8];
-          scale[bank_r][beam_r] <= data_r[23:16];
-          zone[bank_r][beam_r]  <= data_r[31:24];
-        end
-        2'd2: begin
-          root0[bank_r][beam_r]     <= data_r[7:0];
-          root1[bank_r][beam_r]     <= data_r[15:8];
-          preamble0[bank_r][beam_r] <= data_r[21:16];
-          preamble1[bank_r][beam_r] <= data_r[29:24];
-        end
-        default: begin
-          noise_scale[bank_r][beam_r] <= data_r[7:0];
-        end
-      endcase
+      end
     end
   end
 

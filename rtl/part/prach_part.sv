@@ -115,6 +115,7 @@ module prach_part
   prach_param_bank u_param_bank (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_bank     (cfg_bank),
     .cfg_beam     (cfg_beam),
