@@ -22,10 +22,8 @@ module prach_muldiv (
 
   state_t      state;
   logic [4:0]  count;
-  logic        rounding;
   logic        multiplying;
   logic        saturated;
-  logic [7:0]  factor;
   logic [36:0] value;
 
   logic [36:0] augend;
@@ -35,12 +33,15 @@ module prach_muldiv (
   logic        fits;
   logic [14:0] remainder;
 
-  assign busy     = (state != IDLE);
+  assign busy        = (state != IDLE);
+  assign multiplying = (state == MULTIPLY);
   assign quotient = saturated ? '1 : value[21:0];
 
-  // one adder shifts and adds while multiplying and adds divisor - 1 to round up
+  // one adder shifts and adds while multiplying, from the top multiplier bit
+  // down, and adds divisor - 1 to round up; the caller holds multiplier and
+  // round_up while busy, since neither is captured
   assign augend = multiplying ? {value[35:0], 1'b0} : value;
-  assign addend = multiplying ? (factor[7] ? 37'(multiplicand) : '0) : 37'(divisor - 12'd1);
+  assign addend = multiplying ? (multiplier[count[2:0]] ? 37'(multiplicand) : '0) : 37'(divisor - 12'd1);
   assign sum    = augend + addend;
 
   // restoring division, remainder in the upper bits and quotient shifting in below
@@ -50,27 +51,22 @@ module prach_muldiv (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      count       <= '0;
-      rounding    <= 1'b0;
-      multiplying <= 1'b0;
-      saturated   <= 1'b0;
+      state     <= IDLE;
+      count     <= '0;
+      saturated <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state       <= MULTIPLY;
-            count       <= 5'd7;
-            rounding    <= round_up;
-            multiplying <= 1'b1;
-            saturated   <= 1'b0;
+            state     <= MULTIPLY;
+            count     <= 5'd7;
+            saturated <= 1'b0;
           end
         end
         MULTIPLY: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            state       <= rounding ? ROUND : CHECK;
-            multiplying <= 1'b0;
+            state <= round_up ? ROUND : CHECK;
           end
         end
         ROUND: begin
@@ -96,12 +92,6 @@ module prach_muldiv (
   end
 
   always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
-      factor <= multiplier;
-    end else if (multiplying) begin
-      factor <= {factor[6:0], 1'b0};
-    end
-
     if (start && state == IDLE) begin
       value <= '0;
     end else if (multiplying || state == ROUND) begin

@@ -41,8 +41,6 @@ module prach_peak_search (
 
   state_t      state;
   logic [5:0]  fetch_word;
-  logic [7:0]  fetch_addr;
-  logic [7:0]  next_addr;
   logic [7:0]  progress;
   logic        outstanding;
 
@@ -109,7 +107,7 @@ module prach_peak_search (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (limit_start),
-    .round_up     (state == TOTAL),
+    .round_up     (quiet_phase),
     .multiplicand (acc),
     .multiplier   (quiet_phase ? noise_scale : scale),
     .divisor      (quiet_phase ? QUIET_DIVISOR : {noise_count, 4'b0}),
@@ -138,20 +136,22 @@ module prach_peak_search (
   assign word_done     = consume && (field == (word_end ? 2'd0 : 2'd2));
   assign load          = walking && read_valid && (!word_valid || word_done);
   assign next_word     = (fetch_word == LAST_WORD) ? 6'd0 : fetch_word + 6'd1;
-  assign next_addr     = (fetch_word == LAST_WORD) ? base_addr : fetch_addr + 8'd1;
 
   // a word that arrives while the walk is stalled is dropped and read again
   assign issue = walking ? ((!outstanding || read_valid) && !walk_done)
                          : ((state == TOTAL || state == NOISE) && fetch_word != WORDS);
 
   assign read_req  = issue;
-  assign read_addr = load ? next_addr : fetch_addr;
+  assign read_addr = base_addr + 8'(load ? next_word : fetch_word);
+
+  // the walk holds at the next zone end while a candidate waits, so the zone
+  // counter has moved on by exactly one
+  assign cand_preamble = zone_preamble - 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       fetch_word    <= '0;
-      fetch_addr    <= '0;
       progress      <= '0;
       outstanding   <= 1'b0;
       word_valid    <= 1'b0;
@@ -172,7 +172,6 @@ module prach_peak_search (
           if (start) begin
             state      <= TOTAL;
             fetch_word <= '0;
-            fetch_addr <= base_addr;
             progress   <= '0;
             word_valid <= 1'b0;
           end
@@ -181,7 +180,6 @@ module prach_peak_search (
         TOTAL, NOISE: begin
           if (read_grant) begin
             fetch_word <= fetch_word + 6'd1;
-            fetch_addr <= fetch_addr + 8'd1;
           end
           word_valid <= read_valid;
           if (read_valid) begin
@@ -202,7 +200,6 @@ module prach_peak_search (
           if (!limit_busy) begin
             state      <= NOISE;
             fetch_word <= '0;
-            fetch_addr <= base_addr;
             progress   <= '0;
             word_valid <= 1'b0;
           end
@@ -212,7 +209,6 @@ module prach_peak_search (
           if (!limit_busy) begin
             state         <= WALK;
             fetch_word    <= start_word;
-            fetch_addr    <= base_addr + 8'(start_word);
             progress      <= '0;
             outstanding   <= 1'b0;
             word_valid    <= 1'b0;
@@ -226,7 +222,6 @@ module prach_peak_search (
           outstanding <= (issue && read_grant) || (outstanding && !read_valid);
           if (load) begin
             fetch_word <= next_word;
-            fetch_addr <= next_addr;
             word_valid <= 1'b1;
             word_end   <= (fetch_word == LAST_WORD);
             field      <= first_word ? start_field : 2'd0;
@@ -276,9 +271,8 @@ module prach_peak_search (
     end
 
     if (consume && zone_end && !cand_valid) begin
-      cand_preamble <= zone_preamble;
-      cand_timing   <= best_position;
-      cand_power    <= best;
+      cand_timing <= best_position;
+      cand_power  <= best;
     end
   end
 

@@ -54,7 +54,6 @@ module prach_search_control (
   logic [7:0]  delay;
   logic [7:0]  reduced_delay;
   logic [5:0]  delay_word;
-  logic [7:0]  cell_id;
 
   logic        slot1_turn;
   logic [5:0]  out_preamble;
@@ -93,7 +92,6 @@ module prach_search_control (
       base_addr     <= '0;
       reduced_delay <= '0;
       zone_last     <= '0;
-      cell_id       <= '0;
       start_word    <= '0;
       start_field   <= '0;
       engine_start  <= 1'b0;
@@ -114,7 +112,6 @@ module prach_search_control (
           state         <= RUN;
           reduced_delay <= (delay >= 8'd139) ? delay - 8'd139 : delay;
           zone_last     <= par_zone[bank][beam] - 8'd1;
-          cell_id       <= par_cell[bank][beam];
           engine_start  <= 1'b1;
         end
         default: begin
@@ -140,6 +137,7 @@ module prach_search_control (
   assign out_timing   = slot1_turn ? engine_cand_timing[1] : engine_cand_timing[0];
   assign out_power    = slot1_turn ? engine_cand_power[1] : engine_cand_power[0];
 
-  assign cand_data = {bank, cell_id, out_preamble, out_timing, out_power, beam};
+  // the bank holds its cell until the end marker of its occasion has left
+  assign cand_data = {bank, par_cell[bank][beam], out_preamble, out_timing, out_power, beam};
 
 endmodule
