@@ -290,6 +290,7 @@ module prach_correlator #(
     prach_peak_search u_engine (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .start         (engine_start),
       .base_addr     (base_addr),
       .start_word    (start_word),

@@ -1,6 +1,7 @@
 module prach_muldiv (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        round_up,
@@ -91,13 +92,26 @@ module prach_muldiv (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && state == IDLE) begin
+  // the quotient holds on a gated clock
+  logic load;
+  logic gclk;
+
+  assign load = (start && state == IDLE) || multiplying || state == ROUND || state == DIVIDE;
+
+  prach_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (state == IDLE) begin
       value <= '0;
-    end else if (multiplying || state == ROUND) begin
-      value <= sum;
     end else if (state == DIVIDE) begin
       value <= {remainder, value[20:0], fits};
+    end else begin
+      value <= sum;
     end
   end
 

@@ -1,6 +1,7 @@
 module prach_peak_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [7:0]  base_addr,
@@ -106,6 +107,7 @@ module prach_peak_search (
   prach_muldiv u_limit (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (limit_start),
     .round_up     (quiet_phase),
     .multiplicand (acc),
@@ -251,29 +253,43 @@ module prach_peak_search (
     end
   end
 
-  // datapath registers
-  always_ff @(posedge clk) begin
-    if (state == IDLE || (state == QUIET_LIMIT && !limit_busy)) begin
-      acc         <= '0;
-      noise_count <= '0;
-    end else if ((state == TOTAL || state == NOISE) && word_valid) begin
-      acc         <= acc + 29'(word_sum);
-      noise_count <= noise_count + 8'(word_count);
-    end
+  // datapath registers on gated clocks
+  logic       clear;
+  logic [3:0] enable;
+  logic [3:0] gclk;
 
-    if (load || (!walking && read_valid)) begin
-      word <= read_data;
-    end
+  assign clear     = (state == IDLE) || (state == QUIET_LIMIT && !limit_busy);
+  assign enable[0] = clear || ((state == TOTAL || state == NOISE) && word_valid);
+  assign enable[1] = load || (!walking && read_valid);
+  assign enable[2] = consume;
+  assign enable[3] = consume && zone_end && !cand_valid;
 
-    if (consume) begin
-      peak          <= best;
-      peak_position <= best_position;
-    end
+  for (genvar g = 0; g < 4; g++) begin : gen_gate
+    prach_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable[g]),
+      .test_enable (scan_en),
+      .gclk        (gclk[g])
+    );
+  end
 
-    if (consume && zone_end && !cand_valid) begin
-      cand_timing <= best_position;
-      cand_power  <= best;
-    end
+  always_ff @(posedge gclk[0]) begin
+    acc         <= clear ? '0 : acc + 29'(word_sum);
+    noise_count <= clear ? '0 : noise_count + 8'(word_count);
+  end
+
+  always_ff @(posedge gclk[1]) begin
+    word <= read_data;
+  end
+
+  always_ff @(posedge gclk[2]) begin
+    peak          <= best;
+    peak_position <= best_position;
+  end
+
+  always_ff @(posedge gclk[3]) begin
+    cand_timing <= best_position;
+    cand_power  <= best;
   end
 
 endmodule
