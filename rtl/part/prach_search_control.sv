@@ -81,6 +81,8 @@ module prach_search_control (
   assign preamble[0] = par_preamble0[bank][beam];
   assign preamble[1] = par_preamble1[bank][beam];
 
+  assign base_addr = 8'(beam) * 8'd47;
+
   // d div 3 = (d * 171) >> 9 for d < 256
   assign delay_word = 6'((15'(reduced_delay) * 15'd171) >> 9);
 
@@ -89,7 +91,6 @@ module prach_search_control (
       state         <= IDLE;
       beam          <= '0;
       bank          <= 1'b0;
-      base_addr     <= '0;
       reduced_delay <= '0;
       zone_last     <= '0;
       start_word    <= '0;
@@ -102,10 +103,9 @@ module prach_search_control (
       case (state)
         IDLE: begin
           if (found) begin
-            state     <= PREPARE;
-            beam      <= pick;
-            bank      <= desc_bank[pick];
-            base_addr <= 8'(pick) * 8'd47;
+            state <= PREPARE;
+            beam  <= pick;
+            bank  <= desc_bank[pick];
           end
         end
         PREPARE: begin
