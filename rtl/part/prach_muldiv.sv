@@ -36,7 +36,7 @@ module prach_muldiv (
 
   assign busy        = (state != IDLE);
   assign multiplying = (state == MULTIPLY);
-  assign quotient = saturated ? '1 : value[21:0];
+  assign quotient    = saturated ? '1 : value[21:0];
 
   // one adder shifts and adds while multiplying, from the top multiplier bit
   // down, and adds divisor - 1 to round up; the caller holds multiplier and
