@@ -1,6 +1,7 @@
 module prach_peak_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [7:0]  base_addr,
@@ -41,8 +42,6 @@ module prach_peak_search (
 
   state_t      state;
   logic [5:0]  fetch_word;
-  logic [7:0]  fetch_addr;
-  logic [7:0]  next_addr;
   logic [7:0]  progress;
   logic        outstanding;
 
@@ -108,8 +107,9 @@ module prach_peak_search (
   prach_muldiv u_limit (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (limit_start),
-    .round_up     (state == TOTAL),
+    .round_up     (quiet_phase),
     .multiplicand (acc),
     .multiplier   (quiet_phase ? noise_scale : scale),
     .divisor      (quiet_phase ? QUIET_DIVISOR : {noise_count, 4'b0}),
@@ -138,20 +138,22 @@ module prach_peak_search (
   assign word_done     = consume && (field == (word_end ? 2'd0 : 2'd2));
   assign load          = walking && read_valid && (!word_valid || word_done);
   assign next_word     = (fetch_word == LAST_WORD) ? 6'd0 : fetch_word + 6'd1;
-  assign next_addr     = (fetch_word == LAST_WORD) ? base_addr : fetch_addr + 8'd1;
 
   // a word that arrives while the walk is stalled is dropped and read again
   assign issue = walking ? ((!outstanding || read_valid) && !walk_done)
                          : ((state == TOTAL || state == NOISE) && fetch_word != WORDS);
 
   assign read_req  = issue;
-  assign read_addr = load ? next_addr : fetch_addr;
+  assign read_addr = base_addr + 8'(load ? next_word : fetch_word);
+
+  // the walk holds at the next zone end while a candidate waits, so the zone
+  // counter has moved on by exactly one
+  assign cand_preamble = zone_preamble - 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       fetch_word    <= '0;
-      fetch_addr    <= '0;
       progress      <= '0;
       outstanding   <= 1'b0;
       word_valid    <= 1'b0;
@@ -172,7 +174,6 @@ module prach_peak_search (
           if (start) begin
             state      <= TOTAL;
             fetch_word <= '0;
-            fetch_addr <= base_addr;
             progress   <= '0;
             word_valid <= 1'b0;
           end
@@ -181,7 +182,6 @@ module prach_peak_search (
         TOTAL, NOISE: begin
           if (read_grant) begin
             fetch_word <= fetch_word + 6'd1;
-            fetch_addr <= fetch_addr + 8'd1;
           end
           word_valid <= read_valid;
           if (read_valid) begin
@@ -202,7 +202,6 @@ module prach_peak_search (
           if (!limit_busy) begin
             state      <= NOISE;
             fetch_word <= '0;
-            fetch_addr <= base_addr;
             progress   <= '0;
             word_valid <= 1'b0;
           end
@@ -212,7 +211,6 @@ module prach_peak_search (
           if (!limit_busy) begin
             state         <= WALK;
             fetch_word    <= start_word;
-            fetch_addr    <= base_addr + 8'(start_word);
             progress      <= '0;
             outstanding   <= 1'b0;
             word_valid    <= 1'b0;
@@ -226,7 +224,6 @@ module prach_peak_search (
           outstanding <= (issue && read_grant) || (outstanding && !read_valid);
           if (load) begin
             fetch_word <= next_word;
-            fetch_addr <= next_addr;
             word_valid <= 1'b1;
             word_end   <= (fetch_word == LAST_WORD);
             field      <= first_word ? start_field : 2'd0;
@@ -256,30 +253,43 @@ module prach_peak_search (
     end
   end
 
-  // datapath registers
-  always_ff @(posedge clk) begin
-    if (state == IDLE || (state == QUIET_LIMIT && !limit_busy)) begin
-      acc         <= '0;
-      noise_count <= '0;
-    end else if ((state == TOTAL || state == NOISE) && word_valid) begin
-      acc         <= acc + 29'(word_sum);
-      noise_count <= noise_count + 8'(word_count);
-    end
+  // datapath registers on gated clocks
+  logic       clear;
+  logic [3:0] enable;
+  logic [3:0] gclk;
 
-    if (load || (!walking && read_valid)) begin
-      word <= read_data;
-    end
+  assign clear     = (state == IDLE) || (state == QUIET_LIMIT && !limit_busy);
+  assign enable[0] = clear || ((state == TOTAL || state == NOISE) && word_valid);
+  assign enable[1] = load || (!walking && read_valid);
+  assign enable[2] = consume;
+  assign enable[3] = consume && zone_end && !cand_valid;
 
-    if (consume) begin
-      peak          <= best;
-      peak_position <= best_position;
-    end
+  for (genvar g = 0; g < 4; g++) begin : gen_gate
+    prach_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable[g]),
+      .test_enable (scan_en),
+      .gclk        (gclk[g])
+    );
+  end
 
-    if (consume && zone_end && !cand_valid) begin
-      cand_preamble <= zone_preamble;
-      cand_timing   <= best_position;
-      cand_power    <= best;
-    end
+  always_ff @(posedge gclk[0]) begin
+    acc         <= clear ? '0 : acc + 29'(word_sum);
+    noise_count <= clear ? '0 : noise_count + 8'(word_count);
+  end
+
+  always_ff @(posedge gclk[1]) begin
+    word <= read_data;
+  end
+
+  always_ff @(posedge gclk[2]) begin
+    peak          <= best;
+    peak_position <= best_position;
+  end
+
+  always_ff @(posedge gclk[3]) begin
+    cand_timing <= best_position;
+    cand_power  <= best;
   end
 
 endmodule
