@@ -20,11 +20,12 @@ module prach_part_ingress (
   input  logic        head_blocked
 );
 
-  localparam int DEPTH = 8;
-
-  // up to four samples arrive after smp_ready falls, plus the one in the
-  // pin flop and the one on the pins when the decision is taken
-  localparam int SLACK = 6;
+  // smp_ready stays high while at most two samples are held or in the pin
+  // flop, and the four that the boundary flops can still deliver then find
+  // room. A limit of one lowers smp_ready at the full rate when the four
+  // flags of an occasion come close together.
+  localparam int DEPTH = 6;
+  localparam int LIMIT = 2;
 
   logic        in_valid;
   logic [15:0] in_i;
@@ -33,7 +34,7 @@ module prach_part_ingress (
   logic        in_first;
 
   logic [DEPTH-1:0][34:0] entries;
-  logic [3:0]             count;
+  logic [2:0]             count;
   logic                   bist_hold;
 
   // pin flops
@@ -53,15 +54,15 @@ module prach_part_ingress (
   end
 
   // sample buffer, shifting towards entry 0 so that the head comes from flops
-  logic [3:0]             fill;
+  logic [2:0]             fill;
   logic [DEPTH-1:0][34:0] shifted;
 
-  assign fill    = head_pop ? count - 4'd1 : count;
+  assign fill    = head_pop ? count - 3'd1 : count;
   assign shifted = entries >> 35;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (in_valid && 4'(slot) == fill) begin
+      if (in_valid && 3'(slot) == fill) begin
         entries[slot] <= {in_first, in_beam, in_q, in_i};
       end else if (head_pop) begin
         entries[slot] <= shifted[slot];
@@ -73,11 +74,11 @@ module prach_part_ingress (
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 4'(in_valid) - 4'(head_pop);
+      count <= count + 3'(in_valid) - 3'(head_pop);
     end
   end
 
-  assign head_valid = count != 4'd0;
+  assign head_valid = count != 3'd0;
   assign {head_first, head_beam, head_q, head_i} = entries[0];
 
   // window and bist hold
@@ -88,10 +89,10 @@ module prach_part_ingress (
     end else begin
       bist_hold <= bist_hold | bist_run;
       smp_ready <= !bist_hold && !bist_run && !head_blocked
-                   && (count + 4'(in_valid) <= 4'(DEPTH - SLACK));
+                   && (count + 3'(in_valid) <= 3'(LIMIT));
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && count == 4'(DEPTH) && !head_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && count == 3'(DEPTH) && !head_pop));
 
 endmodule
