@@ -23,101 +23,74 @@ module prach_derotator #(
 );
 
   // One multiplier serves the four products of a sample on consecutive
-  // cycles. The inputs must hold for four cycles after in_valid, the next
-  // sample may follow four cycles later, and the result leaves seven cycles
-  // after in_valid.
-  logic [7:1] stage;
+  // cycles. The samples must hold for four cycles from in_valid and the rest
+  // of the inputs for eight, the next sample may follow eight cycles later,
+  // and the result leaves six cycles after in_valid with in_tag beside it.
+  logic [6:1] stage;
   logic       gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[6:1], in_valid};
+      stage <= {stage[5:1], in_valid};
     end
   end
 
-  assign out_valid = stage[7];
+  assign out_valid = stage[6];
 
   prach_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid || (|stage[6:1])),
+    .enable      (in_valid || (|stage[5:1])),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
 
-  // phase accumulators, updated on the cycle after the sample from the
-  // registered parameters of its bank
+  // The accumulators of the beam move on in the last operand cycle, after all
+  // four coefficients have been looked up from the old phase.
   logic [3:0][23:0] phase;
   logic [3:0][23:0] step;
   logic [23:0]      start_step;
-  logic [15:0]      rate;
+  logic [23:0]      rate;
   logic [9:0]       angle;
 
+  assign start_step = doppler[in_bank][in_beam];
+  assign rate       = {{8{doppler_rate[in_bank][in_beam][15]}}, doppler_rate[in_bank][in_beam]};
+  assign angle      = in_restart ? 10'd0 : phase[in_beam][23:14];
+
   always_ff @(posedge gclk) begin
-    if (in_valid) begin
-      angle      <= in_restart ? 10'd0 : phase[in_beam][23:14];
-      start_step <= doppler[in_bank][in_beam];
-      rate       <= doppler_rate[in_bank][in_beam];
-    end
-    if (stage[1] && in_rotate) begin
+    if (stage[3] && in_rotate) begin
       phase[in_beam] <= in_restart ? start_step : phase[in_beam] + step[in_beam];
-      step[in_beam]  <= (in_restart ? start_step : step[in_beam]) + {{8{rate[15]}}, rate};
+      step[in_beam]  <= (in_restart ? start_step : step[in_beam]) + rate;
     end
   end
 
-  // one table serves both coefficients: C on the first cycle, S on the next
+  // one table serves both coefficients: C in cycles 0 and 2, S in 1 and 3
+  logic               cosine;
   logic               odd_quadrant;
   logic               negate;
   logic [10:0]        magnitude;
   logic signed [11:0] coefficient;
 
+  assign cosine       = in_valid || stage[2];
   assign odd_quadrant = angle[8];
-  assign negate       = stage[1] ? (angle[9] ^ angle[8]) : angle[9];
+  assign negate       = cosine ? (angle[9] ^ angle[8]) : angle[9];
 
   prach_sine_rom u_sine (
-    .index (angle[7:0] ^ {8{stage[1] ^ odd_quadrant}}),
+    .index (angle[7:0] ^ {8{cosine ^ odd_quadrant}}),
     .value (magnitude)
   );
 
   assign coefficient = negate ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
 
-  // operands are registered so that the multiplier runs from flop to flop
-  logic signed [11:0]   c1;
-  logic signed [11:0]   s1;
-  logic signed [15:0]   x_i;
-  logic signed [15:0]   factor_x;
-  logic signed [11:0]   factor_c;
-  logic [TAG_WIDTH-1:0] tag;
+  // operands in the order x_i C, x_q S, x_q C, x_i S, registered so that the
+  // multiplier runs from flop to flop
+  logic signed [15:0] factor_x;
+  logic signed [11:0] factor_c;
 
   always_ff @(posedge gclk) begin
-    if (stage[1]) begin
-      c1  <= coefficient;
-      x_i <= in_i;
-    end
-    if (stage[2]) begin
-      s1 <= coefficient;
-    end
-    if (stage[3]) begin
-      tag <= in_tag;
-    end
-  end
-
-  // products in the order x_i C, x_q S, x_q C, x_i S
-  always_ff @(posedge gclk) begin
-    if (stage[1]) begin
-      factor_x <= in_i;
-      factor_c <= coefficient;
-    end else if (stage[2]) begin
-      factor_x <= in_q;
-      factor_c <= coefficient;
-    end else if (stage[3]) begin
-      factor_x <= in_q;
-      factor_c <= c1;
-    end else begin
-      factor_x <= x_i;
-      factor_c <= s1;
-    end
+    factor_x <= (in_valid || stage[3]) ? in_i : in_q;
+    factor_c <= coefficient;
   end
 
   // the product is kept as two partial products and summed where it is used
@@ -129,7 +102,7 @@ module prach_derotator #(
   always_ff @(posedge gclk) begin
     product_low  <= $signed({1'b0, factor_x[7:0]}) * factor_c;
     product_high <= $signed(factor_x[15:8]) * factor_c;
-    if (stage[3] || stage[5]) begin
+    if (stage[2] || stage[4]) begin
       held <= product;
     end
   end
@@ -139,9 +112,8 @@ module prach_derotator #(
   // round and saturate to 12 bits, y_i after the second product and y_q after the fourth
   logic signed [13:0] wide;
   logic [11:0]        narrow;
-  logic [11:0]        y_i;
 
-  assign wide = stage[4] ? 14'((29'(held) + 29'(product) + 29'sd16384) >>> 15)
+  assign wide = stage[3] ? 14'((29'(held) + 29'(product) + 29'sd16384) >>> 15)
                          : 14'((29'(held) - 29'(product) + 29'sd16384) >>> 15);
 
   always_comb begin
@@ -154,15 +126,18 @@ module prach_derotator #(
     end
   end
 
+  // The output holds in the cycle of out_valid and the next one, until the
+  // next sample's y_i, because the symbol writer reads it again for the second
+  // word of a straddling sample.
   always_ff @(posedge gclk) begin
-    if (stage[4]) begin
-      y_i <= narrow;
+    if (stage[3]) begin
+      out_sample[11:0] <= narrow;
     end
-    if (stage[6]) begin
-      out_sample <= {narrow, y_i};
+    if (stage[5]) begin
+      out_sample[23:12] <= narrow;
     end
   end
 
-  assign out_tag = tag;
+  assign out_tag = in_tag;
 
 endmodule

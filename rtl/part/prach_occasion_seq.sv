@@ -94,7 +94,8 @@ module prach_occasion_seq
   logic [3:0][7:0] sample_index;
   logic [3:0][3:0] symbol_count;
   logic [3:0][7:0] symbol_start;
-  logic [1:0]      spacing;
+  logic [2:0]      spacing;
+  logic            taking;
 
   // window limits in units of 1,024 counted cycles, registered because one
   // cycle more or less does not matter here
@@ -113,6 +114,12 @@ module prach_occasion_seq
     end
   end
 
+  // The head stays in the ingress until the derotator has taken its four
+  // operands, and only the sample behind it counts as a new head.
+  logic head_fresh;
+
+  assign head_fresh = head_valid && !taking;
+
   // close requests
   logic [1:0][3:0] in_slot;
   logic [1:0][3:0] complete_request;
@@ -125,7 +132,7 @@ module prach_occasion_seq
         complete_request[s][b] = in_slot[s][b] && symbol_count[b] == reps[s];
         close_request[s][b]    = complete_request[s][b]
                              || (in_slot[s][b] && window_due[s])
-                             || (in_slot[s][b] && head_valid && head_first && head_beam == 2'(b))
+                             || (in_slot[s][b] && head_fresh && head_first && head_beam == 2'(b))
                              || (opened[s] && missing_due[s] && active[s][b] && !joined[s][b] && !closed[s][b]);
       end
     end
@@ -152,7 +159,7 @@ module prach_occasion_seq
   logic close_in_slot;
   logic close_marker;
 
-  assign close_go      = spacing == 2'd0 && close_any;
+  assign close_go      = spacing == 3'd0 && close_any;
   assign close_in_slot = in_slot[close_slot][close_beam];
   assign close_marker  = close_in_slot && symbol_count[close_beam] != 4'd0;
 
@@ -199,11 +206,11 @@ module prach_occasion_seq
   assign slot_now    = head_join ? found_slot : beam_slot[head_beam];
   assign word_offset = 8'(({2'b00, index_now} + {1'b0, index_now, 1'b0}) >> 2);
 
-  assign head_go      = spacing == 2'd0 && !close_any && head_valid;
+  assign head_go      = spacing == 3'd0 && !close_any && head_fresh;
   assign issue        = head_go && head_write && head_space;
   assign drop         = head_go && !head_write && !head_hold;
-  assign head_pop     = issue || drop;
-  assign head_blocked = head_valid && !close_any && ((head_write && !head_space) || head_hold);
+  assign head_pop     = drop || (taking && spacing == 3'd4);
+  assign head_blocked = head_fresh && !close_any && ((head_write && !head_space) || head_hold);
 
   always_comb begin
     ring_alloc = '0;
@@ -215,7 +222,7 @@ module prach_occasion_seq
   // occasion's windows, because only they can close it while the stream waits
   logic count_cycle;
 
-  assign count_cycle = counting || (head_valid && head_hold && &loaded && opened[oldest] && !(&closed[oldest]));
+  assign count_cycle = counting || (head_fresh && head_hold && &loaded && opened[oldest] && !(&closed[oldest]));
 
   // beam state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,12 +233,19 @@ module prach_occasion_seq
       symbol_count <= '0;
       symbol_start <= '0;
       spacing      <= '0;
+      taking       <= 1'b0;
     end else begin
-      // the derotator takes one entry every four cycles
+      // The derotator takes one entry every eight cycles, so that it can pass
+      // the command through to the symbol writer without a copy.
       if (issue || (close_go && close_marker)) begin
-        spacing <= 2'd3;
-      end else if (spacing != 2'd0) begin
-        spacing <= spacing - 2'd1;
+        spacing <= 3'd7;
+      end else if (spacing != 3'd0) begin
+        spacing <= spacing - 3'd1;
+      end
+      if (issue) begin
+        taking <= 1'b1;
+      end else if (spacing == 3'd4) begin
+        taking <= 1'b0;
       end
       if (close_go && close_in_slot) begin
         collecting[close_beam]   <= 1'b0;
@@ -352,11 +366,12 @@ module prach_occasion_seq
     end
   end
 
+  assign cmd_i = head_i;
+  assign cmd_q = head_q;
+
   always_ff @(posedge clk) begin
     if (issue) begin
       cmd_restart       <= head_join;
-      cmd_i             <= head_i;
-      cmd_q             <= head_q;
       cmd.write         <= 1'b1;
       cmd.beam          <= head_beam;
       cmd.bank          <= slot_now;

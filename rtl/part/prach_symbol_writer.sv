@@ -38,11 +38,22 @@ module prach_symbol_writer
   output logic [3:0][31:0]      ring_a_data
 );
 
-  // sample placement within its first word
+  // The derotator holds the sample and its command for one more cycle, in
+  // which the second word of a straddling sample is written.
+  logic second_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= cmd_valid && cmd.write && (cmd.phase == 2'd1 || cmd.phase == 2'd2);
+    end
+  end
+
+  // sample placement over two words, with one enable per byte
   logic [4:0]  offset;
   logic [63:0] placed;
-  logic [63:0] placed_mask;
-  logic        straddle;
+  logic [7:0]  placed_bytes;
 
   always_comb begin
     unique case (cmd.phase)
@@ -53,44 +64,14 @@ module prach_symbol_writer
     endcase
   end
 
-  assign placed      = {40'd0, cmd_sample} << offset;
-  assign placed_mask = {40'd0, 24'hffffff} << offset;
-  assign straddle    = cmd.phase == 2'd1 || cmd.phase == 2'd2;
-
-  // second word of a straddling sample, written one cycle later
-  logic        second_valid;
-  logic [1:0]  second_beam;
-  logic [7:0]  second_addr;
-  logic [31:0] second_data;
-  logic [31:0] second_mask;
-  logic        second_end;
-  logic        second_first;
-  logic        second_bank;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else begin
-      second_valid <= cmd_valid && cmd.write && straddle;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd.write) begin
-      second_beam  <= cmd.beam;
-      second_addr  <= cmd.addr + 8'd1;
-      second_data  <= placed[63:32];
-      second_mask  <= placed_mask[63:32];
-      second_end   <= cmd.symbol_end;
-      second_first <= cmd.symbol_first;
-      second_bank  <= cmd.bank;
-    end
-  end
+  assign placed       = {40'd0, cmd_sample} << offset;
+  assign placed_bytes = 8'b0000_0111 << offset[4:3];
 
   // port A registers, shared by the four rings
   logic [3:0]  port_en;
   logic [7:0]  port_addr;
   logic [31:0] port_data;
+  logic [3:0]  port_bytes;
   logic [31:0] port_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,9 +79,7 @@ module prach_symbol_writer
       port_en <= '0;
     end else begin
       port_en <= '0;
-      if (second_valid) begin
-        port_en[second_beam] <= 1'b1;
-      end else if (cmd_valid && cmd.write) begin
+      if (second_valid || (cmd_valid && cmd.write)) begin
         port_en[cmd.beam] <= 1'b1;
       end
     end
@@ -108,24 +87,27 @@ module prach_symbol_writer
 
   always_ff @(posedge clk) begin
     if (second_valid) begin
-      port_addr <= second_addr;
-      port_data <= second_data;
-      port_mask <= second_mask;
+      port_addr  <= cmd.addr + 8'd1;
+      port_data  <= placed[63:32];
+      port_bytes <= placed_bytes[7:4];
     end else begin
-      port_addr <= cmd.addr;
-      port_data <= placed[31:0];
-      port_mask <= placed_mask[31:0];
+      port_addr  <= cmd.addr;
+      port_data  <= placed[31:0];
+      port_bytes <= placed_bytes[3:0];
     end
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_mask
+    assign port_mask[8*byte_index +: 8] = {8{port_bytes[byte_index]}};
   end
 
   // A symbol is queued one cycle after its last write, so the ring holds every
   // word of it before the correlator can see the descriptor. Close markers take
   // the same register to stay in order behind their symbols.
-  logic [3:0]  push;
-  logic        push_close;
-  logic        push_first;
-  logic        push_bank;
-  logic [7:0]  push_start;
+  logic [3:0] push;
+  logic       push_close;
+  logic       push_first;
+  logic       push_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +115,7 @@ module prach_symbol_writer
     end else begin
       push <= '0;
       if (second_valid) begin
-        push[second_beam] <= second_end;
+        push[cmd.beam] <= cmd.symbol_end;
       end else begin
         push[cmd.beam] <= cmd_valid && cmd.marker;
       end
@@ -142,9 +124,8 @@ module prach_symbol_writer
 
   always_ff @(posedge clk) begin
     push_close <= !second_valid;
-    push_first <= second_first;
-    push_bank  <= second_valid ? second_bank : cmd.bank;
-    push_start <= second_addr - 8'(SYMBOL_WORDS - 1);
+    push_first <= cmd.symbol_first;
+    push_bank  <= cmd.bank;
   end
 
   // per-beam descriptor queue, free words and ring
@@ -153,7 +134,7 @@ module prach_symbol_writer
   logic [3:0] pop_bank_r;
 
   // Space is counted one cycle late. A late allocation is harmless because
-  // the sequencer issues at most one sample every four cycles, and late
+  // the sequencer issues at most one sample every eight cycles, and late
   // releases only make the count more cautious.
   logic [3:0] alloc_r;
   logic [3:0] rewind_r;
@@ -178,15 +159,16 @@ module prach_symbol_writer
 
   for (genvar beam = 0; beam < 4; beam++) begin : g_beam
 
-    logic [3:0][10:0] queue;
-    logic [1:0]       queue_write;
-    logic [1:0]       queue_read;
-    logic [2:0]       queue_count;
-    logic [8:0]       held;
+    logic [3:0][2:0] queue;
+    logic [1:0]      queue_write;
+    logic [1:0]      queue_read;
+    logic [2:0]      queue_count;
+    logic [7:0]      read_start;
+    logic [8:0]      held;
 
     always_ff @(posedge clk) begin
       if (push[beam]) begin
-        queue[queue_write] <= {push_close, push_first, push_bank, push_start};
+        queue[queue_write] <= {push_close, push_first, push_bank};
       end
     end
 
@@ -195,6 +177,7 @@ module prach_symbol_writer
         queue_write       <= '0;
         queue_read        <= '0;
         queue_count       <= '0;
+        read_start        <= '0;
         held              <= '0;
         pop_r[beam]       <= 1'b0;
         pop_close_r[beam] <= 1'b0;
@@ -205,6 +188,9 @@ module prach_symbol_writer
         end
         if (desc_pop[beam]) begin
           queue_read <= queue_read + 2'd1;
+        end
+        if (desc_pop[beam] && !desc_close[beam]) begin
+          read_start <= read_start + 8'(SYMBOL_WORDS);
         end
         queue_count       <= queue_count + 3'(push[beam]) - 3'(desc_pop[beam]);
         pop_r[beam]       <= desc_pop[beam];
@@ -217,7 +203,8 @@ module prach_symbol_writer
     end
 
     assign desc_valid[beam] = queue_count != 3'd0;
-    assign {desc_close[beam], desc_first[beam], desc_bank[beam], desc_start[beam]} = queue[queue_read];
+    assign {desc_close[beam], desc_first[beam], desc_bank[beam]} = queue[queue_read];
+    assign desc_start[beam] = read_start;
     assign ring_room[beam]  = held != 9'd256;
 
     logic [31:0] dout_a;
