@@ -230,7 +230,6 @@ module prach_part
   logic [3:0]       ring_rd_en;
   logic [3:0][7:0]  ring_rd_addr;
   logic [3:0][31:0] ring_rd_data;
-  logic [3:0][31:0] ring_a_data;
 
   logic             bist_en;
   logic [3:0]       ring_a_men;
@@ -271,8 +270,7 @@ module prach_part
     .bist_b_men         (ring_b_men),
     .bist_b_we          (ring_b_we),
     .bist_b_addr        (ring_b_addr),
-    .bist_b_din         (ring_b_din),
-    .ring_a_data        (ring_a_data)
+    .bist_b_din         (ring_b_din)
   );
 
   // correlation engine
@@ -356,7 +354,6 @@ module prach_part
     .ring_b_we   (ring_b_we),
     .ring_b_addr (ring_b_addr),
     .ring_b_din  (ring_b_din),
-    .ring_a_dout (ring_a_data),
     .ring_b_dout (ring_rd_data),
     .prof_men    (prof_men),
     .prof_we     (prof_we),

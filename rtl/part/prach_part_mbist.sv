@@ -13,7 +13,6 @@ module prach_part_mbist (
   output logic [3:0]            ring_b_we,
   output logic [3:0][7:0]       ring_b_addr,
   output logic [3:0][31:0]      ring_b_din,
-  input  logic [3:0][31:0]      ring_a_dout,
   input  logic [3:0][31:0]      ring_b_dout,
   output logic [1:0]            prof_men,
   output logic [1:0]            prof_we,
@@ -47,16 +46,17 @@ module prach_part_mbist (
     .we      (write),
     .addr    (address),
     .pattern (pattern),
-    .a_dout  ({prof_dout, ring_a_dout}),
+    .a_dout  ({prof_dout, ring_b_dout}),
     .b_dout  ({prof_dout, ring_b_dout})
   );
 
-  // symbol buffer rings
-  assign ring_a_men = {4{a_access}};
+  // Port A of a ring only writes in function, so it has no read data flops
+  // and the rings are read through port B in every element.
+  assign ring_a_men = {4{a_access & write}};
   assign ring_a_we = {4{write}};
   assign ring_a_addr = {4{address}};
   assign ring_a_din = {128{pattern}};
-  assign ring_b_men = {4{b_access}};
+  assign ring_b_men = {4{b_access | (a_access & ~write)}};
   assign ring_b_we = 4'b0000;
   assign ring_b_addr = {4{address}};
   assign ring_b_din = '0;

@@ -34,8 +34,7 @@ module prach_symbol_writer
   input  logic [3:0]            bist_b_men,
   input  logic [3:0]            bist_b_we,
   input  logic [3:0][7:0]       bist_b_addr,
-  input  logic [3:0][31:0]      bist_b_din,
-  output logic [3:0][31:0]      ring_a_data
+  input  logic [3:0][31:0]      bist_b_din
 );
 
   // The derotator holds the sample and its command for one more cycle, in
@@ -207,7 +206,6 @@ module prach_symbol_writer
     assign desc_start[beam] = read_start;
     assign ring_room[beam]  = held != 9'd256;
 
-    logic [31:0] dout_a;
     logic [31:0] dout_b;
 
     prach_sram_2p_256x32 u_ring (
@@ -217,7 +215,7 @@ module prach_symbol_writer
       .a_addr      (port_addr),
       .a_din       (port_data),
       .a_mask      (port_mask),
-      .a_dout      (dout_a),
+      .a_dout      (),
       .b_en        (ring_rd_en[beam]),
       .b_we        (1'b0),
       .b_addr      (ring_rd_addr[beam]),
@@ -236,7 +234,6 @@ module prach_symbol_writer
     );
 
     always_ff @(posedge clk) begin
-      ring_a_data[beam]  <= dout_a;
       ring_rd_data[beam] <= dout_b;
     end
 
