@@ -66,66 +66,35 @@ module prach_symbol_writer
   assign placed       = {40'd0, cmd_sample} << offset;
   assign placed_bytes = 8'b0000_0111 << offset[4:3];
 
-  // port A registers, shared by the four rings
-  logic [3:0]  port_en;
+  // port A, shared by the four rings and driven straight from the derotator's
+  // output flops
+  logic        port_write;
   logic [7:0]  port_addr;
   logic [31:0] port_data;
   logic [3:0]  port_bytes;
   logic [31:0] port_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_en <= '0;
-    end else begin
-      port_en <= '0;
-      if (second_valid || (cmd_valid && cmd.write)) begin
-        port_en[cmd.beam] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (second_valid) begin
-      port_addr  <= cmd.addr + 8'd1;
-      port_data  <= placed[63:32];
-      port_bytes <= placed_bytes[7:4];
-    end else begin
-      port_addr  <= cmd.addr;
-      port_data  <= placed[31:0];
-      port_bytes <= placed_bytes[3:0];
-    end
-  end
+  assign port_write = second_valid || (cmd_valid && cmd.write);
+  assign port_addr  = second_valid ? cmd.addr + 8'd1 : cmd.addr;
+  assign port_data  = second_valid ? placed[63:32] : placed[31:0];
+  assign port_bytes = second_valid ? placed_bytes[7:4] : placed_bytes[3:0];
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_mask
     assign port_mask[8*byte_index +: 8] = {8{port_bytes[byte_index]}};
   end
 
-  // A symbol is queued one cycle after its last write, so the ring holds every
-  // word of it before the correlator can see the descriptor. Close markers take
-  // the same register to stay in order behind their symbols.
-  logic [3:0] push;
+  // A symbol is queued at the edge of its last write, so the ring holds every
+  // word of it before the correlator can see the descriptor. Close markers
+  // take the same path to stay in order behind their symbols.
+  logic       push;
   logic       push_close;
-  logic       push_first;
-  logic       push_bank;
+  logic [3:0] push_beam;
+  logic [3:0] write_beam;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      push <= '0;
-    end else begin
-      push <= '0;
-      if (second_valid) begin
-        push[cmd.beam] <= cmd.symbol_end;
-      end else begin
-        push[cmd.beam] <= cmd_valid && cmd.marker;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    push_close <= !second_valid;
-    push_first <= cmd.symbol_first;
-    push_bank  <= cmd.bank;
-  end
+  assign push       = second_valid ? cmd.symbol_end : cmd_valid && cmd.marker;
+  assign push_close = !second_valid;
+  assign push_beam  = {3'b000, push} << cmd.beam;
+  assign write_beam = {3'b000, port_write} << cmd.beam;
 
   // per-beam descriptor queue, free words and ring
   logic [3:0] pop_r;
@@ -166,8 +135,8 @@ module prach_symbol_writer
     logic [8:0]      held;
 
     always_ff @(posedge clk) begin
-      if (push[beam]) begin
-        queue[queue_write] <= {push_close, push_first, push_bank};
+      if (push_beam[beam]) begin
+        queue[queue_write] <= {push_close, cmd.symbol_first, cmd.bank};
       end
     end
 
@@ -182,7 +151,7 @@ module prach_symbol_writer
         pop_close_r[beam] <= 1'b0;
         pop_bank_r[beam]  <= 1'b0;
       end else begin
-        if (push[beam]) begin
+        if (push_beam[beam]) begin
           queue_write <= queue_write + 2'd1;
         end
         if (desc_pop[beam]) begin
@@ -191,7 +160,7 @@ module prach_symbol_writer
         if (desc_pop[beam] && !desc_close[beam]) begin
           read_start <= read_start + 8'(SYMBOL_WORDS);
         end
-        queue_count       <= queue_count + 3'(push[beam]) - 3'(desc_pop[beam]);
+        queue_count       <= queue_count + 3'(push_beam[beam]) - 3'(desc_pop[beam]);
         pop_r[beam]       <= desc_pop[beam];
         pop_close_r[beam] <= desc_close[beam];
         pop_bank_r[beam]  <= desc_bank[beam];
@@ -210,7 +179,7 @@ module prach_symbol_writer
 
     prach_sram_2p_256x32 u_ring (
       .clk         (clk),
-      .a_en        (port_en[beam]),
+      .a_en        (write_beam[beam]),
       .a_we        (1'b1),
       .a_addr      (port_addr),
       .a_din       (port_data),
@@ -237,8 +206,8 @@ module prach_symbol_writer
       ring_rd_data[beam] <= dout_b;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[beam] && queue_count == 3'd4));
-    assert property (@(posedge clk) disable iff (!rst_n) !(port_en[beam] && ring_rd_en[beam] && port_addr == ring_rd_addr[beam]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_beam[beam] && queue_count == 3'd4));
+    assert property (@(posedge clk) disable iff (!rst_n) !(write_beam[beam] && ring_rd_en[beam] && port_addr == ring_rd_addr[beam]));
 
   end
 
