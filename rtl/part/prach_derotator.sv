@@ -10,6 +10,7 @@ module prach_derotator #(
   input  logic                  in_restart,
   input  logic [1:0]            in_beam,
   input  logic                  in_bank,
+  input  logic [10:0]           in_count,
   input  logic [15:0]           in_i,
   input  logic [15:0]           in_q,
   input  logic [TAG_WIDTH-1:0]  in_tag,
@@ -23,9 +24,10 @@ module prach_derotator #(
 );
 
   // One multiplier serves the four products of a sample on consecutive
-  // cycles. The samples must hold for four cycles from in_valid and the rest
-  // of the inputs for eight, the next sample may follow eight cycles later,
-  // and the result leaves six cycles after in_valid with in_tag beside it.
+  // cycles and then the beam's frequency offset. The samples must hold for
+  // four cycles from in_valid and the rest of the inputs for eight, the next
+  // sample may follow eight cycles later, and the result leaves six cycles
+  // after in_valid with in_tag beside it.
   logic [6:1] stage;
   logic       gclk;
 
@@ -41,27 +43,26 @@ module prach_derotator #(
 
   prach_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid || (|stage[5:1])),
+    .enable      (in_valid || (|stage[6:1])),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
 
-  // The accumulators of the beam move on in the last operand cycle, after all
-  // four coefficients have been looked up from the old phase.
+  // The phase step of sample n of an occasion is doppler + n * rate, so only
+  // the phase is kept per beam. The multiplier forms n * rate after the four
+  // sample products, and the phase moves on once all four coefficients have
+  // been looked up from the old one.
   logic [3:0][23:0] phase;
-  logic [3:0][23:0] step;
-  logic [23:0]      start_step;
-  logic [23:0]      rate;
+  logic [23:0]      base;
   logic [9:0]       angle;
+  logic [23:0]      offset;
 
-  assign start_step = doppler[in_bank][in_beam];
-  assign rate       = {{8{doppler_rate[in_bank][in_beam][15]}}, doppler_rate[in_bank][in_beam]};
-  assign angle      = in_restart ? 10'd0 : phase[in_beam][23:14];
+  assign base  = in_restart ? 24'd0 : phase[in_beam];
+  assign angle = base[23:14];
 
   always_ff @(posedge gclk) begin
-    if (stage[3] && in_rotate) begin
-      phase[in_beam] <= in_restart ? start_step : phase[in_beam] + step[in_beam];
-      step[in_beam]  <= (in_restart ? start_step : step[in_beam]) + rate;
+    if (stage[6] && in_rotate) begin
+      phase[in_beam] <= base + doppler[in_bank][in_beam] + offset;
     end
   end
 
@@ -83,14 +84,19 @@ module prach_derotator #(
 
   assign coefficient = negate ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
 
-  // operands in the order x_i C, x_q S, x_q C, x_i S, registered so that the
-  // multiplier runs from flop to flop
+  // operands in the order x_i C, x_q S, x_q C, x_i S, rate n, registered so
+  // that the multiplier runs from flop to flop
   logic signed [15:0] factor_x;
   logic signed [11:0] factor_c;
 
   always_ff @(posedge gclk) begin
-    factor_x <= (in_valid || stage[3]) ? in_i : in_q;
-    factor_c <= coefficient;
+    if (stage[4]) begin
+      factor_x <= doppler_rate[in_bank][in_beam];
+      factor_c <= {1'b0, in_count};
+    end else begin
+      factor_x <= (in_valid || stage[3]) ? in_i : in_q;
+      factor_c <= coefficient;
+    end
   end
 
   // the product is kept as two partial products and summed where it is used
@@ -108,6 +114,7 @@ module prach_derotator #(
   end
 
   assign product = 28'(product_low) + {product_high, 8'd0};
+  assign offset  = product[23:0];
 
   // round and saturate to 12 bits, y_i after the second product and y_q after the fourth
   logic signed [13:0] wide;

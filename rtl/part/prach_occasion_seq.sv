@@ -34,6 +34,7 @@ module prach_occasion_seq
 
   output logic        cmd_valid,
   output logic        cmd_restart,
+  output logic [10:0] cmd_count,
   output logic [15:0] cmd_i,
   output logic [15:0] cmd_q,
   output write_cmd_t  cmd,
@@ -206,6 +207,12 @@ module prach_occasion_seq
   assign slot_now    = head_join ? found_slot : beam_slot[head_beam];
   assign word_offset = 8'(({2'b00, index_now} + {1'b0, index_now, 1'b0}) >> 2);
 
+  // samples of the beam's occasion before this one
+  logic [10:0] count_now;
+
+  assign count_now = head_first ? 11'd0
+                                : 11'(symbol_count[head_beam]) * 11'(SYMBOL_SAMPLES) + 11'(sample_index[head_beam]);
+
   assign head_go      = spacing == 3'd0 && !close_any && head_fresh;
   assign issue        = head_go && head_write && head_space;
   assign drop         = head_go && !head_write && !head_hold;
@@ -372,6 +379,7 @@ module prach_occasion_seq
   always_ff @(posedge clk) begin
     if (issue) begin
       cmd_restart       <= head_join;
+      cmd_count         <= count_now;
       cmd.write         <= 1'b1;
       cmd.beam          <= head_beam;
       cmd.bank          <= slot_now;

@@ -142,6 +142,7 @@ module prach_part
   logic [3:0]  marker_popped_bank;
   logic        seq_valid;
   logic        seq_restart;
+  logic [10:0] seq_count;
   logic [15:0] seq_i;
   logic [15:0] seq_q;
   write_cmd_t  seq_cmd;
@@ -182,6 +183,7 @@ module prach_part
     .marker_popped_bank (marker_popped_bank),
     .cmd_valid          (seq_valid),
     .cmd_restart        (seq_restart),
+    .cmd_count          (seq_count),
     .cmd_i              (seq_i),
     .cmd_q              (seq_q),
     .cmd                (seq_cmd),
@@ -210,6 +212,7 @@ module prach_part
     .in_restart   (seq_restart),
     .in_beam      (seq_cmd.beam),
     .in_bank      (seq_cmd.bank),
+    .in_count     (seq_count),
     .in_i         (seq_i),
     .in_q         (seq_q),
     .in_tag       (seq_cmd),
