@@ -143,6 +143,7 @@ module prach_part
   logic [3:0]  marker_popped_bank;
   logic        seq_valid;
   logic        seq_restart;
+  logic [10:0] seq_count;
   logic [15:0] seq_i;
   logic [15:0] seq_q;
   write_cmd_t  seq_cmd;
@@ -183,6 +184,7 @@ module prach_part
     .marker_popped_bank (marker_popped_bank),
     .cmd_valid          (seq_valid),
     .cmd_restart        (seq_restart),
+    .cmd_count          (seq_count),
     .cmd_i              (seq_i),
     .cmd_q              (seq_q),
     .cmd                (seq_cmd),
@@ -211,6 +213,7 @@ module prach_part
     .in_restart   (seq_restart),
     .in_beam      (seq_cmd.beam),
     .in_bank      (seq_cmd.bank),
+    .in_count     (seq_count),
     .in_i         (seq_i),
     .in_q         (seq_q),
     .in_tag       (seq_cmd),
@@ -231,7 +234,6 @@ module prach_part
   logic [3:0]       ring_rd_en;
   logic [3:0][7:0]  ring_rd_addr;
   logic [3:0][31:0] ring_rd_data;
-  logic [3:0][31:0] ring_a_data;
 
   logic             bist_en;
   logic [3:0]       ring_a_men;
@@ -272,8 +274,7 @@ module prach_part
     .bist_b_men         (ring_b_men),
     .bist_b_we          (ring_b_we),
     .bist_b_addr        (ring_b_addr),
-    .bist_b_din         (ring_b_din),
-    .ring_a_data        (ring_a_data)
+    .bist_b_din         (ring_b_din)
   );
 
   // correlation engine
@@ -357,7 +358,6 @@ module prach_part
     .ring_b_we   (ring_b_we),
     .ring_b_addr (ring_b_addr),
     .ring_b_din  (ring_b_din),
-    .ring_a_dout (ring_a_data),
     .ring_b_dout (ring_rd_data),
     .prof_men    (prof_men),
     .prof_we     (prof_we),

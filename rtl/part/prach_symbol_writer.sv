@@ -34,15 +34,25 @@ module prach_symbol_writer
   input  logic [3:0]            bist_b_men,
   input  logic [3:0]            bist_b_we,
   input  logic [3:0][7:0]       bist_b_addr,
-  input  logic [3:0][31:0]      bist_b_din,
-  output logic [3:0][31:0]      ring_a_data
+  input  logic [3:0][31:0]      bist_b_din
 );
 
-  // sample placement within its first word
+  // The derotator holds the sample and its command for one more cycle, in
+  // which the second word of a straddling sample is written.
+  logic second_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= cmd_valid && cmd.write && (cmd.phase == 2'd1 || cmd.phase == 2'd2);
+    end
+  end
+
+  // sample placement over two words, with one enable per byte
   logic [4:0]  offset;
   logic [63:0] placed;
-  logic [63:0] placed_mask;
-  logic        straddle;
+  logic [7:0]  placed_bytes;
 
   always_comb begin
     unique case (cmd.phase)
@@ -53,99 +63,38 @@ module prach_symbol_writer
     endcase
   end
 
-  assign placed      = {40'd0, cmd_sample} << offset;
-  assign placed_mask = {40'd0, 24'hffffff} << offset;
-  assign straddle    = cmd.phase == 2'd1 || cmd.phase == 2'd2;
+  assign placed       = {40'd0, cmd_sample} << offset;
+  assign placed_bytes = 8'b0000_0111 << offset[4:3];
 
-  // second word of a straddling sample, written one cycle later
-  logic        second_valid;
-  logic [1:0]  second_beam;
-  logic [7:0]  second_addr;
-  logic [31:0] second_data;
-  logic [31:0] second_mask;
-  logic        second_end;
-  logic        second_first;
-  logic        second_bank;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else begin
-      second_valid <= cmd_valid && cmd.write && straddle;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd.write) begin
-      second_beam  <= cmd.beam;
-      second_addr  <= cmd.addr + 8'd1;
-      second_data  <= placed[63:32];
-      second_mask  <= placed_mask[63:32];
-      second_end   <= cmd.symbol_end;
-      second_first <= cmd.symbol_first;
-      second_bank  <= cmd.bank;
-    end
-  end
-
-  // port A registers, shared by the four rings
-  logic [3:0]  port_en;
+  // port A, shared by the four rings and driven straight from the derotator's
+  // output flops
+  logic        port_write;
   logic [7:0]  port_addr;
   logic [31:0] port_data;
+  logic [3:0]  port_bytes;
   logic [31:0] port_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_en <= '0;
-    end else begin
-      port_en <= '0;
-      if (second_valid) begin
-        port_en[second_beam] <= 1'b1;
-      end else if (cmd_valid && cmd.write) begin
-        port_en[cmd.beam] <= 1'b1;
-      end
-    end
+  assign port_write = second_valid || (cmd_valid && cmd.write);
+  assign port_addr  = second_valid ? cmd.addr + 8'd1 : cmd.addr;
+  assign port_data  = second_valid ? placed[63:32] : placed[31:0];
+  assign port_bytes = second_valid ? placed_bytes[7:4] : placed_bytes[3:0];
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_mask
+    assign port_mask[8*byte_index +: 8] = {8{port_bytes[byte_index]}};
   end
 
-  always_ff @(posedge clk) begin
-    if (second_valid) begin
-      port_addr <= second_addr;
-      port_data <= second_data;
-      port_mask <= second_mask;
-    end else begin
-      port_addr <= cmd.addr;
-      port_data <= placed[31:0];
-      port_mask <= placed_mask[31:0];
-    end
-  end
+  // A symbol is queued at the edge of its last write, so the ring holds every
+  // word of it before the correlator can see the descriptor. Close markers
+  // take the same path to stay in order behind their symbols.
+  logic       push;
+  logic       push_close;
+  logic [3:0] push_beam;
+  logic [3:0] write_beam;
 
-  // A symbol is queued one cycle after its last write, so the ring holds every
-  // word of it before the correlator can see the descriptor. Close markers take
-  // the same register to stay in order behind their symbols.
-  logic [3:0]  push;
-  logic        push_close;
-  logic        push_first;
-  logic        push_bank;
-  logic [7:0]  push_start;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      push <= '0;
-    end else begin
-      push <= '0;
-      if (second_valid) begin
-        push[second_beam] <= second_end;
-      end else begin
-        push[cmd.beam] <= cmd_valid && cmd.marker;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    push_close <= !second_valid;
-    push_first <= second_first;
-    push_bank  <= second_valid ? second_bank : cmd.bank;
-    push_start <= second_addr - 8'(SYMBOL_WORDS - 1);
-  end
+  assign push       = second_valid ? cmd.symbol_end : cmd_valid && cmd.marker;
+  assign push_close = !second_valid;
+  assign push_beam  = {3'b000, push} << cmd.beam;
+  assign write_beam = {3'b000, port_write} << cmd.beam;
 
   // per-beam descriptor queue, free words and ring
   logic [3:0] pop_r;
@@ -153,7 +102,7 @@ module prach_symbol_writer
   logic [3:0] pop_bank_r;
 
   // Space is counted one cycle late. A late allocation is harmless because
-  // the sequencer issues at most one sample every four cycles, and late
+  // the sequencer issues at most one sample every eight cycles, and late
   // releases only make the count more cautious.
   logic [3:0] alloc_r;
   logic [3:0] rewind_r;
@@ -178,15 +127,16 @@ module prach_symbol_writer
 
   for (genvar beam = 0; beam < 4; beam++) begin : g_beam
 
-    logic [3:0][10:0] queue;
-    logic [1:0]       queue_write;
-    logic [1:0]       queue_read;
-    logic [2:0]       queue_count;
-    logic [8:0]       held;
+    logic [3:0][2:0] queue;
+    logic [1:0]      queue_write;
+    logic [1:0]      queue_read;
+    logic [2:0]      queue_count;
+    logic [7:0]      read_start;
+    logic [8:0]      held;
 
     always_ff @(posedge clk) begin
-      if (push[beam]) begin
-        queue[queue_write] <= {push_close, push_first, push_bank, push_start};
+      if (push_beam[beam]) begin
+        queue[queue_write] <= {push_close, cmd.symbol_first, cmd.bank};
       end
     end
 
@@ -195,18 +145,22 @@ module prach_symbol_writer
         queue_write       <= '0;
         queue_read        <= '0;
         queue_count       <= '0;
+        read_start        <= '0;
         held              <= '0;
         pop_r[beam]       <= 1'b0;
         pop_close_r[beam] <= 1'b0;
         pop_bank_r[beam]  <= 1'b0;
       end else begin
-        if (push[beam]) begin
+        if (push_beam[beam]) begin
           queue_write <= queue_write + 2'd1;
         end
         if (desc_pop[beam]) begin
           queue_read <= queue_read + 2'd1;
         end
-        queue_count       <= queue_count + 3'(push[beam]) - 3'(desc_pop[beam]);
+        if (desc_pop[beam] && !desc_close[beam]) begin
+          read_start <= read_start + 8'(SYMBOL_WORDS);
+        end
+        queue_count       <= queue_count + 3'(push_beam[beam]) - 3'(desc_pop[beam]);
         pop_r[beam]       <= desc_pop[beam];
         pop_close_r[beam] <= desc_close[beam];
         pop_bank_r[beam]  <= desc_bank[beam];
@@ -217,20 +171,20 @@ module prach_symbol_writer
     end
 
     assign desc_valid[beam] = queue_count != 3'd0;
-    assign {desc_close[beam], desc_first[beam], desc_bank[beam], desc_start[beam]} = queue[queue_read];
+    assign {desc_close[beam], desc_first[beam], desc_bank[beam]} = queue[queue_read];
+    assign desc_start[beam] = read_start;
     assign ring_room[beam]  = held != 9'd256;
 
-    logic [31:0] dout_a;
     logic [31:0] dout_b;
 
     prach_sram_2p_256x32 u_ring (
       .clk         (clk),
-      .a_en        (port_en[beam]),
+      .a_en        (write_beam[beam]),
       .a_we        (1'b1),
       .a_addr      (port_addr),
       .a_din       (port_data),
       .a_mask      (port_mask),
-      .a_dout      (dout_a),
+      .a_dout      (),
       .b_en        (ring_rd_en[beam]),
       .b_we        (1'b0),
       .b_addr      (ring_rd_addr[beam]),
@@ -249,12 +203,11 @@ module prach_symbol_writer
     );
 
     always_ff @(posedge clk) begin
-      ring_a_data[beam]  <= dout_a;
       ring_rd_data[beam] <= dout_b;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[beam] && queue_count == 3'd4));
-    assert property (@(posedge clk) disable iff (!rst_n) !(port_en[beam] && ring_rd_en[beam] && port_addr == ring_rd_addr[beam]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_beam[beam] && queue_count == 3'd4));
+    assert property (@(posedge clk) disable iff (!rst_n) !(write_beam[beam] && ring_rd_en[beam] && port_addr == ring_rd_addr[beam]));
 
   end
 
