@@ -44,10 +44,18 @@ module prach_resolver (
   logic                        part_last;
   logic                        fetch_valid;
   logic                        loaded_valid;
+  logic                        staged_valid;
   logic                        drained;
 
   logic                        cand_valid;
   logic [46:0]                 cand_word;
+  logic [20:0]                 loaded_power;
+  logic [46:0]                 staged_word;
+  logic [21:0]                 staged_high;
+  logic [20:0]                 staged_power;
+  logic [20:0]                 cand_low;
+  logic [11:0]                 staged_low;
+  logic [21:0]                 cand_high;
   logic [13:0]                 cand_key;
   logic [20:0]                 cand_power;
   logic [3:0]                  cand_beam;
@@ -56,7 +64,7 @@ module prach_resolver (
   logic [ENTRIES-1:0]          entry_valid;
   logic [ENTRIES-1:0][13:0]    entry_key;
   logic [ENTRIES-1:0][20:0]    entry_power;
-  logic [ENTRIES-1:0][20:0]    entry_second;
+  logic [ENTRIES-1:0]          entry_near;
   logic [ENTRIES-1:0][3:0]     entry_beam;
   logic [ENTRIES-1:0][7:0]     entry_timing;
   logic [ENTRIES:0]            free_slot;
@@ -65,23 +73,16 @@ module prach_resolver (
 
   logic [ENTRIES-1:0]          match;
   logic [ENTRIES-1:0]          stronger;
-  logic [ENTRIES-1:0]          above_second;
+  logic [ENTRIES-1:0]          near_low;
+  logic [ENTRIES-1:0]          near_high;
   logic                        hit;
   logic                        allocate;
 
   logic [5:0]                  report_index;
-  logic                        select_next;
-  logic                        select_load;
-  logic                        select_valid;
-  logic                        select_summary;
-  logic [13:0]                 select_key;
-  logic [20:0]                 select_power;
-  logic [20:0]                 select_second;
-  logic [3:0]                  select_beam;
-  logic [7:0]                  select_timing;
+  logic                        report_next;
   logic                        report_load;
   logic                        report_summary;
-  logic                        near_tie;
+  logic [4:0]                  report_entry;
   logic                        summary_written;
 
   assign start = (state == IDLE) & occasion_ready;
@@ -99,13 +100,15 @@ module prach_resolver (
       read_en <= 1'b0;
       fetch_valid <= 1'b0;
       loaded_valid <= 1'b0;
+      staged_valid <= 1'b0;
       cand_valid <= 1'b0;
       report_index <= '0;
     end else begin
       read_en <= (state == READ) & ~part_empty;
       fetch_valid <= read_en;
       loaded_valid <= fetch_valid;
-      cand_valid <= loaded_valid;
+      staged_valid <= loaded_valid;
+      cand_valid <= staged_valid;
       case (state)
         IDLE: begin
           if (occasion_ready) begin
@@ -127,7 +130,7 @@ module prach_resolver (
           end
         end
         REPORT: begin
-          if (select_next) begin
+          if (report_next) begin
             if (report_index == used) begin
               state <= FINISH;
             end else begin
@@ -149,8 +152,21 @@ module prach_resolver (
   end
 
   // candidate register
+  // The near-tie limits are formed here, once per candidate and over two stages,
+  // so that each entry keeps a flag instead of the second power. floor(8c / 7) is
+  // taken as (c * 0x124924A) >> 24, which is exact for every 21-bit c, and
+  // c - floor(c / 8) is split at bit 11 to keep each stage's carry chain short.
+  assign loaded_power = read_data[occasion_bank][20:0];
+  assign staged_power = staged_word[20:0];
+
   always_ff @(posedge clk) begin
-    cand_word <= read_data[occasion_bank];
+    staged_word <= read_data[occasion_bank];
+    staged_high <= 22'((46'(loaded_power) * 46'h124924A) >> 24);
+    staged_low <= {1'b0, loaded_power[10:0]} + {1'b0, ~loaded_power[13:3]} + 12'd1;
+    cand_word <= staged_word;
+    cand_low <= {staged_power[20:11] + {3'b111, ~staged_power[20:14]} + {9'd0, staged_low[11]},
+                 staged_low[10:0]};
+    cand_high <= staged_high;
   end
 
   assign cand_power = cand_word[20:0];
@@ -161,11 +177,16 @@ module prach_resolver (
   // compare and update
   // each entry compares and updates itself, which keeps a multiplexer over
   // the 32 entries out of the one-cycle loop
+  // The flag holds 8 * second >= 7 * power. A stronger candidate c makes the old
+  // power the second, so the flag becomes power >= c - floor(c / 8). Any other
+  // candidate can only raise the second, so the flag also sets when
+  // power <= c + floor(c / 7).
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       match[e] = entry_valid[e] & (entry_key[e] == cand_key);
       stronger[e] = {cand_power, ~cand_beam} > {entry_power[e], ~entry_beam[e]};
-      above_second[e] = cand_power > entry_second[e];
+      near_low[e] = entry_power[e] >= cand_low;
+      near_high[e] = {1'b0, entry_power[e]} <= cand_high;
     end
     hit = |match;
     allocate = cand_valid & ~hit & ~free_slot[ENTRIES];
@@ -200,64 +221,45 @@ module prach_resolver (
         entry_power[e] <= cand_power;
         entry_beam[e] <= cand_beam;
         entry_timing[e] <= cand_timing;
-        entry_second[e] <= '0;
+        entry_near[e] <= cand_power == 21'd0;
       end else if (cand_valid & match[e] & stronger[e]) begin
         entry_power[e] <= cand_power;
         entry_beam[e] <= cand_beam;
         entry_timing[e] <= cand_timing;
-        entry_second[e] <= entry_power[e];
-      end else if (cand_valid & match[e] & above_second[e]) begin
-        entry_second[e] <= cand_power;
+        entry_near[e] <= near_low[e];
+      end else if (cand_valid & match[e] & near_high[e]) begin
+        entry_near[e] <= 1'b1;
       end
     end
   end
 
-  // reports: select an entry, then format it
-  assign drained = ~read_en & ~fetch_valid & ~loaded_valid & ~cand_valid;
+  // reports
+  assign drained = ~read_en & ~fetch_valid & ~loaded_valid & ~staged_valid & ~cand_valid;
   assign report_load = ~report_valid | report_ready;
-  assign select_load = ~select_valid | report_load;
-  assign select_next = select_load & drained & (state == REPORT);
+  assign report_next = report_load & drained & (state == REPORT);
+  assign report_entry = report_index[4:0];
   assign summary_written = report_valid & report_ready & report_summary;
   assign occasion_done = summary_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
-      select_summary <= 1'b0;
       report_valid <= 1'b0;
       report_summary <= 1'b0;
-    end else begin
-      if (select_load) begin
-        select_valid <= select_next;
-        select_summary <= report_index == used;
-      end
-      if (report_load) begin
-        report_valid <= select_valid;
-        report_summary <= select_summary;
-      end
+    end else if (report_load) begin
+      report_valid <= report_next;
+      report_summary <= report_index == used;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_load) begin
-      select_key <= entry_key[report_index[4:0]];
-      select_power <= entry_power[report_index[4:0]];
-      select_second <= entry_second[report_index[4:0]];
-      select_beam <= entry_beam[report_index[4:0]];
-      select_timing <= entry_timing[report_index[4:0]];
-    end
-  end
-
-  assign near_tie = {select_second, 3'b000} >= ({select_power, 3'b000} - {3'b000, select_power});
-
-  always_ff @(posedge clk) begin
-    if (report_load) begin
-      if (select_summary) begin
+    if (report_next) begin
+      if (report_index == used) begin
         report_data <= {1'b1, occasion_number, used, overflow, occasion_overflow, 1'b0,
                         occasion_incomplete, occasion_active};
       end else begin
-        report_data <= {1'b0, occasion_number, select_key, select_timing, select_beam, near_tie,
-                        7'd0, select_power};
+        report_data <= {1'b0, occasion_number, entry_key[report_entry], entry_timing[report_entry],
+                        entry_beam[report_entry], entry_near[report_entry], 7'd0,
+                        entry_power[report_entry]};
       end
     end
   end
