@@ -16,53 +16,53 @@ module prach_ingress (
   input  logic [3:0]       part_ready
 );
 
-  logic [3:0][1:0][34:0] slot;
-  logic [3:0]            write_slot;
-  logic [3:0]            read_slot;
-  logic [3:0][1:0]       fill;
-  logic [3:0][1:0]       fill_next;
-  logic [3:0]            ready_copy;
-  logic [3:0]            accept;
-  logic [3:0]            send;
+  logic [3:0][34:0] slot;
+  logic [3:0]       slot_full;
+  logic [3:0]       slot_full_next;
+  logic [3:0]       ready_copy;
+  logic [3:0]       accept;
+  logic [3:0]       pass;
+  logic [3:0]       send_slot;
+  logic [3:0]       send_direct;
 
+  // a sample goes straight to the partition register when the slot is empty
+  // and the partition has room, and waits in the slot otherwise
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       accept[k] = in_valid[k] & in_ready[k];
-      send[k] = (fill[k] != 2'd0) & ready_copy[k] & ~hold;
-      fill_next[k] = fill[k] + {1'b0, accept[k]} - {1'b0, send[k]};
+      pass[k] = ready_copy[k] & ~hold;
+      send_slot[k] = slot_full[k] & pass[k];
+      send_direct[k] = accept[k] & pass[k];
+      slot_full_next[k] = slot_full[k] ? ~pass[k] : accept[k] & ~pass[k];
     end
   end
 
-  // handshake and pointers
+  // handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= '0;
       ready_copy <= '0;
       part_valid <= '0;
-      fill <= '0;
-      write_slot <= '0;
-      read_slot <= '0;
+      slot_full <= '0;
     end else begin
       ready_copy <= part_ready;
-      part_valid <= send;
-      fill <= fill_next;
-      write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ send;
-      for (int k = 0; k < 4; k++) begin
-        in_ready[k] <= ~hold & (fill_next[k] != 2'd2);
-      end
+      part_valid <= send_slot | send_direct;
+      slot_full <= slot_full_next;
+      in_ready <= ~{4{hold}} & ~slot_full_next;
     end
   end
 
-  // the free slot takes the port data whenever in_ready is high, which keeps
-  // in_valid off the data enables
+  // in_ready high means the slot is empty, so the slot and the partition
+  // register take the port data without looking at in_valid
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (in_ready[k]) begin
-        slot[k][write_slot[k]] <= {in_first[k], in_beam[k], in_q[k], in_i[k]};
+        slot[k] <= {in_first[k], in_beam[k], in_q[k], in_i[k]};
       end
-      if (send[k]) begin
-        {part_first[k], part_beam[k], part_q[k], part_i[k]} <= slot[k][read_slot[k]];
+      if (slot_full[k] & pass[k]) begin
+        {part_first[k], part_beam[k], part_q[k], part_i[k]} <= slot[k];
+      end else if (in_ready[k] & pass[k]) begin
+        {part_first[k], part_beam[k], part_q[k], part_i[k]} <= {in_first[k], in_beam[k], in_q[k], in_i[k]};
       end
     end
   end
