@@ -33,21 +33,15 @@ module prach_cand_store (
   input  logic [1:0][47:0]     bist_din
 );
 
-  localparam int OWED_LIMIT = 4;
-  localparam int QUEUE_DEPTH = OWED_LIMIT - 1;
-
   logic [3:0]                  word_valid;
   logic [3:0][46:0]            word;
   logic [3:0]                  word_direct;
   logic [3:0]                  word_move;
 
-  logic [3:0][QUEUE_DEPTH-1:0][46:0] queue;
-  logic [3:0][1:0]             queue_head;
-  logic [3:0][1:0]             queue_tail;
-  logic [3:0][2:0]             queue_fill;
-  logic [3:0]                  queue_empty;
-  logic [3:0]                  queue_pop;
-  logic [3:0][2:0]             owed;
+  logic [3:0]                  spare_valid;
+  logic [3:0][46:0]            spare;
+  logic [3:0]                  spare_pop;
+  logic [3:0][1:0]             owed;
 
   logic [1:0]                  grant_turn;
   logic [3:0]                  grant_request;
@@ -93,14 +87,11 @@ module prach_cand_store (
     return choice;
   endfunction
 
-  function automatic logic [1:0] queue_step(input logic [1:0] pointer);
-    return (pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
-
   // partition pins
-  // The pin register is the first place of the partition's answer queue. Its
-  // word is popped straight from it when the queue is empty, and otherwise moves
-  // into the queue. Owed grants count it, so no answer arrives while it waits.
+  // The pin register and one spare register hold a partition's answers. A word
+  // is popped from the spare first, else straight from the pin register, and
+  // otherwise moves into the spare. Owed grants count both, so no answer arrives
+  // while the pin register still waits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= '0;
@@ -130,26 +121,25 @@ module prach_cand_store (
     end
   end
 
-  // grants and answer queues
-  // a grant stays owed until its answer is popped, which bounds the pin
-  // register and its queue at the owed limit
+  // grants and answers
+  // A grant stays owed until its answer is popped. Two owed grants a partition
+  // fill the pin and spare registers, and still give the store one word a cycle
+  // once three partitions send.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      grant_request[p] = (owed[p] != 3'(OWED_LIMIT)) & ~hold & awake[3];
-      queue_empty[p] = queue_fill[p] == 3'd0;
-      pop_request[p] = ~queue_empty[p] | word_valid[p];
+      grant_request[p] = (owed[p] != 2'd2) & ~hold & awake[3];
+      pop_request[p] = spare_valid[p] | word_valid[p];
     end
     grant_part = round_robin(grant_request, grant_turn);
     grant_next = (|grant_request) ? 4'b0001 << grant_part : 4'b0000;
     pop_part = round_robin(pop_request, pop_turn);
     pop = (|pop_request) ? 4'b0001 << pop_part : 4'b0000;
-    pop_word = queue_empty[pop_part] ? word[pop_part] : queue[pop_part][queue_head[pop_part]];
+    pop_word = spare_valid[pop_part] ? spare[pop_part] : word[pop_part];
     pop_bank = pop_word[45];
     for (int p = 0; p < 4; p++) begin
-      queue_pop[p] = pop[p] & ~queue_empty[p];
-      word_direct[p] = pop[p] & queue_empty[p];
-      word_move[p] = word_valid[p] & ~word_direct[p]
-                     & ((queue_fill[p] != 3'(QUEUE_DEPTH)) | queue_pop[p]);
+      spare_pop[p] = pop[p] & spare_valid[p];
+      word_direct[p] = pop[p] & ~spare_valid[p];
+      word_move[p] = word_valid[p] & ~word_direct[p] & (~spare_valid[p] | spare_pop[p]);
     end
   end
 
@@ -159,9 +149,7 @@ module prach_cand_store (
       grant_turn <= '0;
       pop_turn <= '0;
       owed <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_fill <= '0;
+      spare_valid <= '0;
     end else begin
       cand_grant <= grant_next;
       if (|grant_next) begin
@@ -171,14 +159,8 @@ module prach_cand_store (
         pop_turn <= pop_part + 2'd1;
       end
       for (int p = 0; p < 4; p++) begin
-        owed[p] <= owed[p] + {2'd0, grant_next[p]} - {2'd0, pop[p]};
-        queue_fill[p] <= queue_fill[p] + {2'd0, word_move[p]} - {2'd0, queue_pop[p]};
-        if (word_move[p]) begin
-          queue_tail[p] <= queue_step(queue_tail[p]);
-        end
-        if (queue_pop[p]) begin
-          queue_head[p] <= queue_step(queue_head[p]);
-        end
+        owed[p] <= owed[p] + {1'd0, grant_next[p]} - {1'd0, pop[p]};
+        spare_valid[p] <= word_move[p] | (spare_valid[p] & ~spare_pop[p]);
       end
     end
   end
@@ -186,7 +168,7 @@ module prach_cand_store (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (word_move[p]) begin
-        queue[p][queue_tail[p]] <= word[p];
+        spare[p] <= word[p];
       end
     end
   end
