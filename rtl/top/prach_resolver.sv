@@ -51,7 +51,6 @@ module prach_resolver (
   logic [46:0]                 cand_word;
   logic [20:0]                 loaded_power;
   logic [46:0]                 staged_word;
-  logic [21:0]                 staged_high;
   logic [20:0]                 staged_power;
   logic [20:0]                 cand_low;
   logic [11:0]                 staged_low;
@@ -161,12 +160,11 @@ module prach_resolver (
 
   always_ff @(posedge clk) begin
     staged_word <= read_data[occasion_bank];
-    staged_high <= 22'((46'(loaded_power) * 46'h124924A) >> 24);
     staged_low <= {1'b0, loaded_power[10:0]} + {1'b0, ~loaded_power[13:3]} + 12'd1;
     cand_word <= staged_word;
     cand_low <= {staged_power[20:11] + {3'b111, ~staged_power[20:14]} + {9'd0, staged_low[11]},
                  staged_low[10:0]};
-    cand_high <= staged_high;
+    cand_high <= 22'((46'(staged_power) * 46'h124924A) >> 24);
   end
 
   assign cand_power = cand_word[20:0];
