@@ -52,16 +52,17 @@ module prach_ingress (
     end
   end
 
-  // in_ready high means the slot is empty, so the slot and the partition
-  // register take the port data without looking at in_valid
+  // in_ready high means the slot is empty, so the slot takes the port data
+  // without looking at in_valid; the partition reads its data only with
+  // part_valid, so its register follows the slot or the port every cycle
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (in_ready[k]) begin
         slot[k] <= {in_first[k], in_beam[k], in_q[k], in_i[k]};
       end
-      if (slot_full[k] & pass[k]) begin
+      if (slot_full[k]) begin
         {part_first[k], part_beam[k], part_q[k], part_i[k]} <= slot[k];
-      end else if (in_ready[k] & pass[k]) begin
+      end else begin
         {part_first[k], part_beam[k], part_q[k], part_i[k]} <= {in_first[k], in_beam[k], in_q[k], in_i[k]};
       end
     end
