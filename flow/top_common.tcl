@@ -348,3 +348,154 @@ proc pad_removal_misses {mode} {
   }
   puts "removal: $count pins padded in $mode"
 }
+
+# Items {x y object} are taken in bands of rows as high as the reach, west
+# to east and back, and cut into runs of at most size items, each within
+# reach of its first item.
+proc location_groups {items size reach} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set band [expr {int($y / $reach)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set groups {}
+  set group {}
+  foreach entry $keyed {
+    set item [lindex $entry 2]
+    lassign $item x y
+    if {[llength $group] == $size || ([llength $group] && abs($x - $first_x) + abs($y - $first_y) > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      lassign $item first_x first_y
+    }
+    lappend group $item
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A constant net needs no tree, and a buffer on one goes untimed here,
+# because the timer treats the whole net as constant, while sign-off times
+# it. The ties and their nets are therefore kept from repair, which would
+# buffer them or merge them again, from timing-driven placement on.
+proc keep_tie_nets {} {
+  foreach tie [instances_of sg13g2_tie*] {
+    set net [[tie_output $tie] getNet]
+    $tie setDoNotTouch 1
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Once the loads stand, each tie cell's loads are split by place into
+# groups, each with a tie cell of its own placed among them.
+proc split_tie_nets {fanout reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($reach * $dbu)}]
+  set before 0
+  set split_count 0
+  set index 0
+  foreach tie [instances_of sg13g2_tie*] {
+    set output [tie_output $tie]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr before
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $fanout || [llength [$net getBTerms]]} {
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+      continue
+    }
+    $tie setDoNotTouch 0
+    $net setDoNotTouch 0
+    incr split_count
+    set master [$tie getMaster]
+    set terminal [[$output getMTerm] getName]
+    foreach group [location_groups $loads $fanout $span] {
+      set split [odb::dbInst_create $block $master tie_$index]
+      set split_net [odb::dbNet_create $block tie_net_$index]
+      lassign [group_centre $group] x y
+      $split setLocation [expr {round($x)}] [expr {round($y)}]
+      $split setPlacementStatus PLACED
+      [$split findITerm $terminal] connect $split_net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $split setDoNotTouch 1
+      $split_net setDoNotTouch 1
+      incr index
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "ties: $split_count of $before tie cells split by place into $index, each with at most $fanout loads within\
+    $reach um"
+}
+
+# Every tie cell drives at most the fanout limit, antenna diodes aside, and
+# no buffer or inverter.
+proc check_tie_nets {fanout} {
+  set count 0
+  foreach tie [instances_of sg13g2_tie*] {
+    set net [[tie_output $tie] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+        continue
+      }
+      incr loads
+      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] \
+        || [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+        error "tie cell [$tie getName] drives the buffer [[$iterm getInst] getName]"
+      }
+    }
+    if {$loads > $fanout} {
+      error "tie cell [$tie getName] drives $loads loads, more than $fanout"
+    }
+    incr count
+  }
+  puts "ties: $count tie cells, none with more than $fanout loads or a buffer"
+}

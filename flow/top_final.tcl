@@ -17,6 +17,7 @@ check_placement -verbose
 check_macros
 check_supplies
 check_top_constrained
+check_tie_nets $tie_fanout
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

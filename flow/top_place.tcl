@@ -1,5 +1,6 @@
 source flow/top_settings.tcl
 source flow/common.tcl
+source flow/top_common.tcl
 
 set_thread_count $threads
 read_kit slow_1p08V_125C $srams
@@ -13,8 +14,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # timing-driven placement
+keep_tie_nets
 global_placement -timing_driven -routability_driven -density $place_density
 report_stage top_global
+
+# constant nets
+split_tie_nets $tie_fanout $tie_reach
+connect_supplies
 
 # repair
 # The SRAM output registers are free again, so that legal placement may

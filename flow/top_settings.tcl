@@ -85,6 +85,8 @@ set routing_layers Metal2-Metal5
 set place_density 0.72
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set wns_target -0.33
+set tie_fanout 8
+set tie_reach 60.0
 set setup_margin 0.0
 set dont_use {
   sg13g2_dl*
