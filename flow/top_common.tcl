@@ -499,3 +499,110 @@ proc check_tie_nets {fanout} {
   }
   puts "ties: $count tie cells, none with more than $fanout loads or a buffer"
 }
+
+proc clock_net_above {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ni $::clock_buffers} {
+    return NULL
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+# The given registers are taken off their leaves and clocked by a branch of
+# their own, hung from the net that is the given number of levels above
+# their leaf buffers' own input, so that the branch is that much shorter.
+proc advance_registers {cells levels buffer} {
+  global clock_cluster_size clock_cluster_diameter
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($clock_cluster_diameter * $dbu)}]
+
+  # registers by the net that their branch hangs from
+  set sources {}
+  set leaves {}
+  set count 0
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    incr count
+    set net [$clock_pin getNet]
+    dict set leaves [$net getName] $net
+    for {set level 0} {$level <= $levels + 1 && $net ne "NULL"} {incr level} {
+      set net [clock_net_above $net]
+    }
+    if {$net eq "NULL"} {
+      error "the clock of [$inst getName] has fewer than [expr {$levels + 2}] clock buffers in line above its leaf"
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    dict lappend sources [$net getName] [list $x $y $clock_pin]
+  }
+
+  # leaf buffers of up to a cluster's registers, under branch buffers
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  dict for {name pins} $sources {
+    set source [$block findNet $name]
+    set buffers {}
+    foreach group [location_groups $pins $clock_cluster_size $span] {
+      set leaf [odb::dbInst_create $block $master port_clock_leaf_$index]
+      set leaf_net [odb::dbNet_create $block port_clock_leaf_$index]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm X] connect $leaf_net
+      foreach item $group {
+        set clock_pin [lindex $item 2]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+      }
+      lassign [group_centre $group] x y
+      $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+      $leaf setPlacementStatus PLACED
+      lappend buffers [list $x $y [$leaf findITerm A]]
+      incr index
+    }
+    set branches [expr {int(ceil([llength $buffers] / double($clock_cluster_size)))}]
+    if {[net_fanout $source] + $branches > $clock_cluster_size} {
+      error "clock net $name has no room for $branches more buffers"
+    }
+
+    # branches of equal size along the longer side of the leaves' spread
+    set size [expr {int(ceil([llength $buffers] / double($branches)))}]
+    set xs [lmap item $buffers {lindex $item 0}]
+    set ys [lmap item $buffers {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set buffers [lsort -integer -index [expr {$height > $width ? 1 : 0}] $buffers]
+    for {set first 0} {$first < [llength $buffers]} {incr first $size} {
+      set group [lrange $buffers $first [expr {$first + $size - 1}]]
+      set branch [odb::dbInst_create $block $master port_clock_branch_$index]
+      set branch_net [odb::dbNet_create $block port_clock_branch_$index]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $source
+      [$branch findITerm X] connect $branch_net
+      foreach item $group {
+        [lindex $item 2] connect $branch_net
+      }
+      lassign [group_centre $group] x y
+      $branch setLocation [expr {round($x)}] [expr {round($y)}]
+      $branch setPlacementStatus PLACED
+      incr index
+    }
+  }
+
+  # leaves left without a load
+  set removed 0
+  dict for {name net} $leaves {
+    if {![net_fanout $net]} {
+      odb::dbInst_destroy [[net_driver $net] getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "early clocks: $count registers on branches from [dict size $sources] nets, $levels levels shorter,\
+    $removed emptied leaf buffers removed"
+}

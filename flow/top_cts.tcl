@@ -18,6 +18,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
+
+# registers ahead of the tree
+# Output budgets count from the mean clock arrival of every register, the
+# partitions' included, and the spine's registers arrive later than the
+# partitions' on average, so the registers that launch the reports are
+# clocked a level earlier. So is the resolver's candidate register, which
+# launches the one-cycle compare and update into all 32 entries, because
+# the tree would otherwise clock it later than the entries it feeds.
+set early [get_fanin -to [get_ports $early_ports] -startpoints_only -only_cells]
+advance_registers [concat $early [get_cells $early_registers]] $early_levels [lindex $clock_buffers 0]
 attach_sram_clocks $detached
 connect_supplies
 detailed_placement

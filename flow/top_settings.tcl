@@ -105,6 +105,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
+set early_ports {rpt_valid rpt_data*}
+set early_registers {u_detect.u_resolver.cand_word*}
+set early_levels 1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05
 set hold_margin 0.05
