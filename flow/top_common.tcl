@@ -606,3 +606,44 @@ proc advance_registers {cells levels buffer} {
   puts "early clocks: $count registers on branches from [dict size $sources] nets, $levels levels shorter,\
     $removed emptied leaf buffers removed"
 }
+
+proc keep_port_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "ports: $count port buffers kept from repair"
+}
+
+# Every port that reaches a cell reaches a buffer or a delay cell alone,
+# antenna diodes aside.
+proc check_port_buffers {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {$name ne $::diode_cell && ![string match sg13g2_buf* $name] && ![string match sg13g2_dlygate* $name]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "[llength $bare] ports meet logic with no buffer between: [join [lrange $bare 0 9] {, }]"
+  }
+  puts "ports: every port meets a buffer"
+}

@@ -18,6 +18,7 @@ check_macros
 check_supplies
 check_top_constrained
 check_tie_nets $tie_fanout
+check_port_buffers
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -29,6 +29,9 @@ release_output_registers
 
 # Scan enable and test mode are held at 0 in the functional mode, which
 # would leave their nets unbuffered, so they are freed for the repair.
+# Sign-off wants a buffer at every port, and setup repair would take some
+# of them out, so it takes out no buffer here and the ports' buffers are
+# kept from every later repair once they are sized.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
@@ -36,7 +39,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+keep_port_buffers
 
 # legal placement
 detailed_placement
