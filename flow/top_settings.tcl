@@ -129,7 +129,7 @@ set route_pass_seconds 420
 # The kit's extraction rules are nominal, and sign-off spreads them by about
 # 11% for the slow and fast corners.
 set rc_spread {slow 1.11 typ 1.0 fast 0.89}
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 
 # final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
