@@ -27,7 +27,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # launches the one-cycle compare and update into all 32 entries, because
 # the tree would otherwise clock it later than the entries it feeds.
 set early [get_fanin -to [get_ports $early_ports] -startpoints_only -only_cells]
-advance_registers [concat $early [get_cells $early_registers]] $early_levels [lindex $clock_buffers 0]
+set candidate [get_cells -quiet $early_registers]
+if {![llength $candidate]} {
+  error "no register matches $early_registers"
+}
+advance_registers [concat $early $candidate] $early_levels [lindex $clock_buffers 0]
 attach_sram_clocks $detached
 connect_supplies
 detailed_placement
