@@ -85,6 +85,8 @@ set routing_layers Metal2-Metal5
 set place_density 0.72
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set wns_target -0.33
+set tie_fanout 8
+set tie_reach 60.0
 set setup_margin 0.0
 set dont_use {
   sg13g2_dl*
@@ -103,6 +105,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
+set early_ports {rpt_valid rpt_data*}
+set early_registers {u_detect.u_resolver.cand_word*}
+set early_levels 1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05
 set hold_margin 0.05
@@ -124,7 +129,7 @@ set route_pass_seconds 420
 # The kit's extraction rules are nominal, and sign-off spreads them by about
 # 11% for the slow and fast corners.
 set rc_spread {slow 1.11 typ 1.0 fast 0.89}
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 
 # final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
