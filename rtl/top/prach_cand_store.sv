@@ -122,9 +122,9 @@ module prach_cand_store (
   end
 
   // grants and answers
-  // A grant stays owed until its answer is popped. Two owed grants a partition
-  // fill the pin and spare registers, and still give the store one word a cycle
-  // once three partitions send.
+  // A grant stays owed until its answer is popped. Two grants owed per partition
+  // fit the pin and spare registers, and three partitions that send still keep
+  // the store's one write a cycle busy.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       grant_request[p] = (owed[p] != 2'd2) & ~hold & awake[3];

@@ -53,8 +53,8 @@ module prach_ingress (
   end
 
   // in_ready high means the slot is empty, so the slot takes the port data
-  // without looking at in_valid; the partition reads its data only with
-  // part_valid, so its register follows the slot or the port every cycle
+  // without looking at in_valid. The partition reads its data only with
+  // part_valid, and its register follows the slot or the port every cycle.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (in_ready[k]) begin
