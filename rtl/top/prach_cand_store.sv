@@ -57,7 +57,7 @@ module prach_cand_store (
   logic                        store_valid;
   logic                        store_bank;
   logic [7:0]                  store_addr;
-  logic [47:0]                 store_data;
+  logic [46:0]                 store_data;
 
   logic                        older;
   logic [1:0][7:0]             bank_number;
@@ -228,7 +228,7 @@ module prach_cand_store (
     end
     store_bank <= pop_bank;
     store_addr <= {pop_part, bank_count[pop_bank][pop_part][5:0]};
-    store_data <= {1'b0, pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
+    store_data <= {pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
   end
 
   assign occasion_ready = ~slot_free[older] & (&bank_ended[older]);
@@ -255,7 +255,7 @@ module prach_cand_store (
     .en        (memory_en[0]),
     .we        (memory_we[0]),
     .addr      (memory_addr[0]),
-    .din       (store_data),
+    .din       ({1'b0, store_data}),
     .mask      ({48{1'b1}}),
     .dout      (memory_dout[0]),
     .bist_en   (bist_en),
@@ -270,7 +270,7 @@ module prach_cand_store (
     .en        (memory_en[1]),
     .we        (memory_we[1]),
     .addr      (memory_addr[1]),
-    .din       (store_data),
+    .din       ({1'b0, store_data}),
     .mask      ({48{1'b1}}),
     .dout      (memory_dout[1]),
     .bist_en   (bist_en),
