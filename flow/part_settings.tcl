@@ -39,7 +39,9 @@ set tap_strap_pitch 40.0
 set outer_strap_width 16.0
 set outer_strap_pitch 40.0
 set rail_width 0.44
-set rail_via_columns 8
+# Four cuts a layer keep the rails from taking much of the sideways current
+# near the tap, which runs on Metal5 alongside them.
+set rail_via_columns 4
 # A Metal5 strap wider than about 2.8 um meets the via stacks of the other
 # net's rails, and pdngen then leaves the whole strap out.
 set metal5_width 2.0
@@ -49,6 +51,15 @@ set metal5_near_pitch 15.12
 set metal5_near_depth 240.0
 set sram_strap_width 5.0
 set sram_strap_pitch 20.0
+set tap_bar_height 20.0
+set tap_bar_reach 300.0
+set tap_bar_gap 2.0
+# Below the bars the tap straps leave the rails unconnected down to the
+# SRAMs, so that the current crossing under the other net's tap strap in the
+# north band runs on Metal5 rather than on the rails, and the band's wires
+# find more free tracks under the tap pair.
+set tap_clear_depth 70.0
+set metal5_clearance 0.6
 set supply_pin_layer TopMetal1
 set drop_activity 0.1
 
