@@ -76,6 +76,7 @@ pdngen
 # The bar stands back from the edge, because the top carries every strap on
 # across the margin and a shortened strap's continuation must clear it.
 set topmetal1 [$tech findLayer TopMetal1]
+set metal1 [$tech findLayer Metal1]
 set bar_top [expr {[$die yMax] - round($tap_bar_gap * $dbu)}]
 set bar_bottom [expr {$bar_top - round($tap_bar_height * $dbu)}]
 set strap_end [expr {$bar_bottom - round($tap_bar_gap * $dbu)}]
@@ -121,10 +122,12 @@ foreach {net_name other low high} $bars {
     odb::dbSBox_destroy $box
     lappend cuts($other) [list $left $right]
   }
+  # Stacks may carry patches of Metal2 to Metal4 beside their vias, and
+  # those go with them.
   set stacks {}
   foreach wire [[$block findNet $other] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] || [$box yCenter] < $strap_end} {
+      if {(![$box isVia] && [$box getTechLayer] in [list $metal1 $topmetal1]) || [$box yCenter] < $strap_end} {
         continue
       }
       foreach span $cuts($other) {
@@ -139,7 +142,8 @@ foreach {net_name other low high} $bars {
   set tap_low [expr {$net_name eq "VDD" ? $power_tap : $ground_tap - $tap_span}]
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] && [$box yCenter] < $strap_end && [$box yCenter] > $clear_bottom &&
+      if {([$box isVia] || [$box getTechLayer] ni [list $metal1 $topmetal1]) &&
+          [$box yCenter] < $strap_end && [$box yCenter] > $clear_bottom &&
           [$box xCenter] > $tap_low && [$box xCenter] < $tap_low + $tap_span} {
         lappend stacks $box
       }
