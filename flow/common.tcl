@@ -634,3 +634,302 @@ proc check_electrical {mode corner report} {
     error "$count pins over their slew, capacitance or fanout limits in $mode at $corner ($report), and signoff/pending does not list them"
   }
 }
+
+# Items {x y object} are taken in bands of rows as high as the reach, west
+# to east and back, and cut into runs of at most size items, each within
+# reach of its first item.
+proc location_groups {items size reach} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set band [expr {int($y / $reach)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set groups {}
+  set group {}
+  foreach entry $keyed {
+    set item [lindex $entry 2]
+    lassign $item x y
+    if {[llength $group] == $size || ([llength $group] && abs($x - $first_x) + abs($y - $first_y) > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      lassign $item first_x first_y
+    }
+    lappend group $item
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A constant net needs no tree, and a buffer on one goes untimed here,
+# because the timer treats the whole net as constant, while sign-off times
+# it. The ties and their nets are therefore kept from repair, which would
+# buffer them or merge them again, from timing-driven placement on.
+proc keep_tie_nets {} {
+  foreach tie [instances_of sg13g2_tie*] {
+    set net [[tie_output $tie] getNet]
+    $tie setDoNotTouch 1
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Once the loads stand, each tie cell's loads are split by place into
+# groups, each with a tie cell of its own placed among them.
+proc split_tie_nets {fanout reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($reach * $dbu)}]
+  set before 0
+  set split_count 0
+  set index 0
+  foreach tie [instances_of sg13g2_tie*] {
+    set output [tie_output $tie]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr before
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $fanout || [llength [$net getBTerms]]} {
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+      continue
+    }
+    $tie setDoNotTouch 0
+    $net setDoNotTouch 0
+    incr split_count
+    set master [$tie getMaster]
+    set terminal [[$output getMTerm] getName]
+    foreach group [location_groups $loads $fanout $span] {
+      set split [odb::dbInst_create $block $master tie_$index]
+      set split_net [odb::dbNet_create $block tie_net_$index]
+      lassign [group_centre $group] x y
+      $split setLocation [expr {round($x)}] [expr {round($y)}]
+      $split setPlacementStatus PLACED
+      [$split findITerm $terminal] connect $split_net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $split setDoNotTouch 1
+      $split_net setDoNotTouch 1
+      incr index
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "ties: $split_count of $before tie cells split by place into $index, each with at most $fanout loads within\
+    $reach um"
+}
+
+# Every tie cell drives at most the fanout limit, antenna diodes aside, and
+# no buffer or inverter.
+proc check_tie_nets {fanout} {
+  set count 0
+  foreach tie [instances_of sg13g2_tie*] {
+    set net [[tie_output $tie] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+        continue
+      }
+      incr loads
+      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] \
+        || [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+        error "tie cell [$tie getName] drives the buffer [[$iterm getInst] getName]"
+      }
+    }
+    if {$loads > $fanout} {
+      error "tie cell [$tie getName] drives $loads loads, more than $fanout"
+    }
+    incr count
+  }
+  puts "ties: $count tie cells, none with more than $fanout loads or a buffer"
+}
+
+proc clock_net_above {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ni $::clock_buffers} {
+    return NULL
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+# The given registers are taken off their leaves and clocked by a branch of
+# their own, hung from the net that is the given number of levels above
+# their leaf buffers' own input, so that the branch is that much shorter.
+proc advance_registers {cells levels buffer} {
+  global clock_cluster_size clock_cluster_diameter
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {round($clock_cluster_diameter * $dbu)}]
+
+  # registers by the net that their branch hangs from
+  set sources {}
+  set leaves {}
+  set count 0
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    incr count
+    set net [$clock_pin getNet]
+    dict set leaves [$net getName] $net
+    for {set level 0} {$level <= $levels + 1 && $net ne "NULL"} {incr level} {
+      set net [clock_net_above $net]
+    }
+    if {$net eq "NULL"} {
+      error "the clock of [$inst getName] has fewer than [expr {$levels + 2}] clock buffers in line above its leaf"
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    dict lappend sources [$net getName] [list $x $y $clock_pin]
+  }
+
+  # leaf buffers of up to a cluster's registers, under branch buffers
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  dict for {name pins} $sources {
+    set source [$block findNet $name]
+    set buffers {}
+    foreach group [location_groups $pins $clock_cluster_size $span] {
+      set leaf [odb::dbInst_create $block $master port_clock_leaf_$index]
+      set leaf_net [odb::dbNet_create $block port_clock_leaf_$index]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm X] connect $leaf_net
+      foreach item $group {
+        set clock_pin [lindex $item 2]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+      }
+      lassign [group_centre $group] x y
+      $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+      $leaf setPlacementStatus PLACED
+      lappend buffers [list $x $y [$leaf findITerm A]]
+      incr index
+    }
+    set branches [expr {int(ceil([llength $buffers] / double($clock_cluster_size)))}]
+    if {[net_fanout $source] + $branches > $clock_cluster_size} {
+      error "clock net $name has no room for $branches more buffers"
+    }
+
+    # branches of equal size along the longer side of the leaves' spread
+    set size [expr {int(ceil([llength $buffers] / double($branches)))}]
+    set xs [lmap item $buffers {lindex $item 0}]
+    set ys [lmap item $buffers {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set buffers [lsort -integer -index [expr {$height > $width ? 1 : 0}] $buffers]
+    for {set first 0} {$first < [llength $buffers]} {incr first $size} {
+      set group [lrange $buffers $first [expr {$first + $size - 1}]]
+      set branch [odb::dbInst_create $block $master port_clock_branch_$index]
+      set branch_net [odb::dbNet_create $block port_clock_branch_$index]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $source
+      [$branch findITerm X] connect $branch_net
+      foreach item $group {
+        [lindex $item 2] connect $branch_net
+      }
+      lassign [group_centre $group] x y
+      $branch setLocation [expr {round($x)}] [expr {round($y)}]
+      $branch setPlacementStatus PLACED
+      incr index
+    }
+  }
+
+  # leaves left without a load
+  set removed 0
+  dict for {name net} $leaves {
+    if {![net_fanout $net]} {
+      odb::dbInst_destroy [[net_driver $net] getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "early clocks: $count registers on branches from [dict size $sources] nets, $levels levels shorter,\
+    $removed emptied leaf buffers removed"
+}
+
+proc keep_port_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "ports: $count port buffers kept from repair"
+}
+
+# Every port that reaches a cell reaches a buffer or a delay cell alone,
+# antenna diodes aside.
+proc check_port_buffers {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {$name ne $::diode_cell && ![string match sg13g2_buf* $name] && ![string match sg13g2_dlygate* $name]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "[llength $bare] ports meet logic with no buffer between: [join [lrange $bare 0 9] {, }]"
+  }
+  puts "ports: every port meets a buffer"
+}

@@ -142,7 +142,7 @@ $(TOP_DIR)/pdn.odb: flow/top_pdn.tcl $(TOP_LAYOUT) $(TOP_DIR)/scan_swap.odb
 $(TOP_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(TOP_LAYOUT) $(TOP_DIR)/pdn.odb
 	$(call layout_stage,$<,top_scan_stitch)
 
-$(TOP_DIR)/place.odb: flow/top_place.tcl $(TOP_LAYOUT) $(TOP_DIR)/scan_stitch.odb
+$(TOP_DIR)/place.odb: flow/top_place.tcl $(TOP_LAYOUT) flow/top_common.tcl $(TOP_DIR)/scan_stitch.odb
 	$(call layout_stage,$<,top_place)
 
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb

@@ -21,9 +21,11 @@ report_corners part_eco_before
 
 # repair
 # Clock gates and the tree's own moves can leave long nets behind them, so
-# the electrical limits are repaired first.
+# the electrical limits are repaired first. Timing repair's own buffers can
+# end exactly at a limit, which sign-off's extraction may cross, so the limits
+# are repaired again with a margin once timing is done.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 read_stage_sdc scan_free
 set sram_clock_pins [sram_clock_pins]
@@ -31,6 +33,7 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clock_pins
 read_stage_sdc func
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 detailed_placement
 global_route -end_incremental
 

@@ -11,6 +11,7 @@ check_placement -verbose
 check_macros
 check_supplies
 check_constrained
+check_tie_nets $tie_fanout
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -12,7 +12,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # timing-driven placement
+keep_tie_nets
 global_placement -timing_driven -routability_driven -density $place_density
+
+# constant nets
+split_tie_nets $tie_fanout $tie_reach
+connect_supplies
 
 # repair
 # The SRAM output registers are free again, so that legal placement may

@@ -79,6 +79,8 @@ set scan_band 40.0
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.72
+set tie_fanout 8
+set tie_reach 60.0
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set wns_target -0.33
 set setup_margin 0.0
@@ -111,6 +113,7 @@ set hold_margin 0.05
 set sram_hold_margin 0.1
 set cts_setup_margin 0.4
 set eco_setup_margin 0.05
+set eco_electrical_margin 10
 set rc_spread {slow 1.11 typ 1.0 fast 0.89}
 
 # routing
