@@ -955,8 +955,14 @@ module prach_tb;
 
   task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] captured);
     bit unused;
-    captured = '0;
     tap_step(1'b1, 1'b0, unused);
+    tap_data_selected(length, value, captured);
+  endtask
+
+  // from Select-DR-Scan, so that the capture falls on the second rising edge of tck
+  task automatic tap_data_selected(input int length, input logic [31:0] value, output logic [31:0] captured);
+    bit unused;
+    captured = '0;
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int position = 0; position < length; position++)
@@ -1393,6 +1399,17 @@ module prach_tb;
     check_register(AddressIrqStatus, 32'h8, 32'h8, {what, ", IRQ_STATUS"});
   endtask
 
+  // A flag held while the older occasion of its partition has not opened stops that partition's windows,
+  // which decides whether a beam of the newer occasion completes.
+  task automatic run_held_case();
+    int base;
+    base = occasion_count;
+    case_name = "held";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b0, base, "flag held before the older occasion opens");
+  endtask
+
   // Ten back-to-back copies of the case give more reports than the queue holds while rpt_ready stays
   // low, so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
@@ -1612,20 +1629,29 @@ module prach_tb;
     check_register(AddressHostStatus, 32'h0, 32'h3, {what, ", HSTATUS"});
   endtask
 
-  task automatic wait_bist_done(input string what);
+  // The group with the stuck bit may show fail before done, and fail never falls while run stays set.
+  task automatic wait_bist_done(input int faulty, input string what);
     logic [31:0] captured;
+    logic [2:0]  status;
+    logic [2:0]  expected;
+    logic [4:0]  failed;
     int          polls;
     bit          done;
 
+    failed = '0;
     polls = 0;
     do begin
       bist_scan(5'b11111, captured);
       done = 1'b1;
       for (int group = 0; group < 5; group++) begin
-        if (group_status(captured, group) !== 3'b001 && group_status(captured, group) !== 3'b011)
-          fail($sformatf("%s: memory test of the %s shows %b while running", what, group_name(group),
-                         group_status(captured, group)));
-        if (group_status(captured, group) !== 3'b011)
+        status = group_status(captured, group);
+        if (status !== 3'b001 && status !== 3'b011
+            && !(group == faulty && (status === 3'b101 || status === 3'b111)))
+          fail($sformatf("%s: memory test of the %s shows %b while running", what, group_name(group), status));
+        if (failed[group] && status[2] !== 1'b1)
+          fail($sformatf("%s: fail of the %s fell while run was set", what, group_name(group)));
+        failed[group] = failed[group] | status[2] === 1'b1;
+        if (status[1] !== 1'b1)
           done = 1'b0;
       end
       if (++polls > 400) begin
@@ -1633,6 +1659,115 @@ module prach_tb;
         break;
       end
     end while (!done);
+
+    for (int group = 0; group < 5; group++) begin
+      expected = group == faulty ? 3'b111 : 3'b011;
+      if (group_status(captured, group) !== expected)
+        fail($sformatf("%s: memory test of the %s ended with %b, expected %b", what, group_name(group),
+                       group_status(captured, group), expected));
+    end
+  endtask
+
+  // memory faults, injected by the symbol buffer model
+  function automatic string ring_path(input int part, input int beam);
+    return $sformatf("u_part%0d.u_symbol_writer.g_beam[%0d].u_ring.u_macro", part, beam);
+  endfunction
+
+  task automatic set_memory_fault(input string target, input bit port_b, input int bit_index, input bit value);
+    prach_sram_fault::target = target;
+    prach_sram_fault::port_b = port_b;
+    prach_sram_fault::bit_index = bit_index;
+    prach_sram_fault::stuck_value = value;
+    prach_sram_fault::hits = 0;
+    prach_sram_fault::revision++;
+    core_cycles(2);
+    if (target.len() != 0 && prach_sram_fault::hits != 1)
+      fail($sformatf("%0d memories match the fault path %s", prach_sram_fault::hits, target));
+  endtask
+
+  // Every run bit stays set, so each group restarts after rst_n and must show run alone. A capture at the
+  // third tck edge after rst_n falls must already show the failed test cleared. Then rst_n is released at
+  // each clk cycle of one tck period, from four tck edges down to one before the capture.
+  task automatic check_status_after_core_reset(input int faulty, input string what);
+    logic [31:0] captured;
+    bit          unused;
+
+    @(negedge clk);
+    hold_expected = 1'b0;
+    for (int phase = 0; phase < 7; phase += 3) begin
+      @(negedge tck);
+      tms = 1'b1;
+      tdi = 1'b0;
+      repeat (phase + 1)
+        @(negedge clk);
+      rst_n = 1'b0;
+      @(tap_edge);
+      tap_data_selected(16, segment_value(5'b11111), captured);
+      if (captured[0] !== 1'b1)
+        fail("open SIB captured 0");
+      check_bist_status(captured, 3'b001, $sformatf("%s, captured at the third tck edge, %0d clk cycles late",
+                                                    what, phase));
+      release_core_reset();
+      wait_bist_done(faulty, $sformatf("%s, test run again", what));
+    end
+
+    for (int edges = 0; edges < 4; edges++)
+      for (int phase = 0; phase < 15; phase++) begin
+        assert_core_reset();
+        repeat (3)
+          tap_step(1'b0, 1'b0, unused);
+        fork
+          begin
+            repeat (edges)
+              @(tap_edge);
+            repeat (phase + 1)
+              @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join_none
+        tap_step(1'b0, 1'b0, unused);
+        bist_scan(5'b11111, captured);
+        check_bist_status(captured, 3'b001,
+                          $sformatf("%s, released %0d tck edges and %0d clk cycles before the capture", what,
+                                    4 - edges, phase));
+      end
+    wait_core_state(1'b0, what);
+    host_cycles(8);
+    check_hold_access({what, ", hold"});
+    @(negedge clk);
+    hold_expected = 1'b1;
+  endtask
+
+  // A stuck read bit fails its own group alone. After rst_n and after trst_n the status shows no fail and no
+  // done from the first capture on.
+  task automatic check_memory_faults();
+    logic [31:0] captured;
+    string       path;
+    bit          unused;
+
+    if (!$value$plusargs("fault_path=%s", path))
+      path = ring_path(0, 1);
+    set_memory_fault(path, 1'b1, 5, 1'b1);
+    bist_scan(5'b11111, captured);
+    wait_bist_done(0, "port B bit 5 of a symbol buffer stuck at 1");
+
+    check_status_after_core_reset(0, "rst_n after a failed test");
+    wait_bist_done(0, "port B fault after rst_n");
+
+    pulse_tap_reset();
+    tap_step(1'b0, 1'b0, unused);
+    open_sib();
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "first capture after trst_n");
+    check_hold_access("memory test hold after trst_n");
+
+    set_memory_fault(ring_path(3, 2), 1'b0, 30, 1'b0);
+    bist_scan(5'b11111, captured);
+    wait_bist_done(3, "port A bit 30 of a symbol buffer stuck at 0");
+    bist_scan(5'b00000, captured);
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "after run was cleared on a failed test");
+    set_memory_fault("", 1'b1, 0, 1'b0);
   endtask
 
   task automatic run_mbist();
@@ -1676,7 +1811,7 @@ module prach_tb;
     check_bist_status(captured, 3'b000, "before the start of every group");
     started = cycle;
 
-    wait_bist_done("every group");
+    wait_bist_done(-1, "every group");
     $display("memory test done within %0d cycles", cycle - started);
 
     // rst_n with every run bit still set starts the groups again, and the hold with them
@@ -1694,12 +1829,13 @@ module prach_tb;
     check_hold_access("memory test hold after rst_n with the run bits set");
     @(negedge clk);
     hold_expected = 1'b1;
-    wait_bist_done("every group after rst_n");
+    wait_bist_done(-1, "every group after rst_n");
 
     // clearing run returns the memories and the status, then the SIB closes
     bist_scan(5'b00000, captured);
     bist_scan(5'b00000, captured);
     check_bist_status(captured, 3'b000, "after run was cleared");
+    check_memory_faults();
     tap_data(16, 32'h0, captured);
     tap_data(1, 32'h0, captured);
     if (captured[0] !== 1'b0)
@@ -1961,7 +2097,10 @@ module prach_tb;
           fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
                          ready_low_cycles, stall_cycles));
       end
-      "flags": run_phase(1'b0, 1'b1, 0, test_name);
+      "flags": begin
+        run_phase(1'b0, 1'b1, 0, test_name);
+        run_held_case();
+      end
       "overflow": begin
         run_phase(1'b0, 1'b1, 0, test_name);
         overflow_saturated = 1'b0;

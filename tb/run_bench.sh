@@ -18,7 +18,7 @@ models=(
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  tb/sram_2p_256x32.sv
 )
 rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
