@@ -5,6 +5,7 @@ import random
 import numpy as np
 
 import gen_cases
+import gen_held_case
 import prach_model as model
 import tables
 from prach_model import BeamParams, Candidate, Sample
@@ -247,6 +248,14 @@ def test_cases_are_current():
         assert present == sorted(files), f"{case.name}: files differ"
         for name, text in files.items():
             assert (folder / case.name / name).read_text() == text, f"{case.name}/{name} is stale"
+
+
+def test_held_case_is_current():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "held"
+    files = gen_held_case.held_case()
+    assert sorted(path.name for path in folder.iterdir()) == sorted(files), "held: files differ"
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"held/{name} is stale"
 
 
 if __name__ == "__main__":
