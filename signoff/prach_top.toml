@@ -12,8 +12,11 @@ synth = "build/prach_top/synth.v"
 def = "build/prach_top/final.def"
 gds = "build/prach_top/final.gds"
 
+# The symbol buffers are simulated with a model of their own around the kit's
+# core, in which the testbench can hold one read-data bit stuck.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sram_2p_256x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -105,11 +108,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
-
-[[coverage.exclude]]
-module = "prach_march"
-text = ["if ((a_check[1] & a_mismatch) | (b_check[1] & b_mismatch)) begin"]
-reason = "no input reaches a failing compare in simulation: the SRAM models hold no faults, and the BIST hold keeps every functional port off the memories under test"
 
 [[coverage.exclude]]
 module = "prach_zc_rom"
