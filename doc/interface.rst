@@ -461,11 +461,38 @@ The MBIST segment holds five 3-bit instrument registers, for the top (first afte
 Update-DR; bits 2 and 1 are ignored on update. Setting ``run`` starts the March
 test of that group's memories at the full ``clk`` rate; ``done`` rises once the
 test has finished, after ``fail`` has settled, and both hold until ``run`` is
-cleared. Clearing ``run`` before ``done`` aborts the test. The first ``run`` of
-any group places the block in the BIST hold until ``rst_n``. To leave BIST, the
-run bits are cleared (or the TAP is reset) and then ``rst_n`` is pulsed; a run
-bit still set when ``rst_n`` ends starts its group again. Test-Logic-Reset
-reached through ``tms`` clears the network as ``trst_n`` does.
+cleared. Clearing ``run`` before ``done`` aborts the test. A group's register
+captures one of these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - {fail, done, run}
+     - meaning
+   * - 000
+     - no test since the last reset, or ``run`` cleared
+   * - 001
+     - test running, no fault found yet
+   * - 101
+     - test running, a fault found
+   * - 011
+     - test ended without a fault
+   * - 111
+     - test ended with a fault
+
+``fail`` can rise while the test still runs, and once set it holds until
+``run`` is cleared. The first ``run`` of any group places the block in the BIST
+hold until ``rst_n``. To leave BIST, the run bits are cleared (or the TAP is
+reset) and then ``rst_n`` is pulsed; a run bit still set when ``rst_n`` ends
+starts its group again. Test-Logic-Reset reached through ``tms`` clears the
+network as ``trst_n`` does.
+
+After ``rst_n``, ``trst_n`` or Test-Logic-Reset, ``fail`` and ``done`` read 0
+until the group's test, run again, finds a fault or ends. This holds from the
+first capture after ``trst_n`` or Test-Logic-Reset, and from the third rising
+edge of ``tck`` after ``rst_n`` is asserted. The status crosses to ``tck``
+through a two-stage synchronizer, so a capture at the first or second edge can
+still show the status from before the reset.
 
 The March test is March C- over every address and all 64 (or 32, 48) data bits
 with solid backgrounds: up write 0; up read 0 write 1; up read 1 write 0; down
