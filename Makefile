@@ -71,15 +71,21 @@ equiv: equiv-part equiv-top
 signoff-part: timing-part gds-part
 	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml
 
-signoff-top: signoff-part timing-top gds-top
+signoff-top: timing-top gds-top
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
 
 # hand-off views of both levels
 handoff: timing-part timing-top handoff-views
 
-# the whole sign-off of both levels, then the project's own checks
-signoff: signoff-part signoff-top
-	$(MAKE) --no-print-directory -k checks
+# The whole sign-off of both levels, then the project's own checks, each run
+# even after a failure of the one before. The partition runs first, because
+# the top's levels check reads the partition's last run.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # continuous integration
 # Every step runs even after a failure, so that one run shows all that is

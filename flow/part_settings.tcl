@@ -3,7 +3,7 @@ set threads 8
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # floorplan
-set part_width 1129.44
+set part_width 1190.40
 set part_height 1311.66
 set core_margins {3.78 3.78 0.96 2.4}
 set target_utilization 0.63

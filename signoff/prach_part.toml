@@ -27,15 +27,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # as a 4 by 4 array of points over the landing.
 [power]
 sources.VDD = [
-  ["TopMetal1", 653.23, 1285.41], ["TopMetal1", 660.73, 1285.41], ["TopMetal1", 668.23, 1285.41], ["TopMetal1", 675.73, 1285.41],
-  ["TopMetal1", 653.23, 1292.91], ["TopMetal1", 660.73, 1292.91], ["TopMetal1", 668.23, 1292.91], ["TopMetal1", 675.73, 1292.91],
-  ["TopMetal1", 653.23, 1300.41], ["TopMetal1", 660.73, 1300.41], ["TopMetal1", 668.23, 1300.41], ["TopMetal1", 675.73, 1300.41],
-  ["TopMetal1", 653.23, 1307.91], ["TopMetal1", 660.73, 1307.91], ["TopMetal1", 668.23, 1307.91], ["TopMetal1", 675.73, 1307.91]]
+  ["TopMetal1", 563.95, 1285.41], ["TopMetal1", 571.45, 1285.41], ["TopMetal1", 578.95, 1285.41], ["TopMetal1", 586.45, 1285.41],
+  ["TopMetal1", 563.95, 1292.91], ["TopMetal1", 571.45, 1292.91], ["TopMetal1", 578.95, 1292.91], ["TopMetal1", 586.45, 1292.91],
+  ["TopMetal1", 563.95, 1300.41], ["TopMetal1", 571.45, 1300.41], ["TopMetal1", 578.95, 1300.41], ["TopMetal1", 586.45, 1300.41],
+  ["TopMetal1", 563.95, 1307.91], ["TopMetal1", 571.45, 1307.91], ["TopMetal1", 578.95, 1307.91], ["TopMetal1", 586.45, 1307.91]]
 sources.VSS = [
-  ["TopMetal1", 693.23, 1285.41], ["TopMetal1", 700.73, 1285.41], ["TopMetal1", 708.23, 1285.41], ["TopMetal1", 715.73, 1285.41],
-  ["TopMetal1", 693.23, 1292.91], ["TopMetal1", 700.73, 1292.91], ["TopMetal1", 708.23, 1292.91], ["TopMetal1", 715.73, 1292.91],
-  ["TopMetal1", 693.23, 1300.41], ["TopMetal1", 700.73, 1300.41], ["TopMetal1", 708.23, 1300.41], ["TopMetal1", 715.73, 1300.41],
-  ["TopMetal1", 693.23, 1307.91], ["TopMetal1", 700.73, 1307.91], ["TopMetal1", 708.23, 1307.91], ["TopMetal1", 715.73, 1307.91]]
+  ["TopMetal1", 603.95, 1285.41], ["TopMetal1", 611.45, 1285.41], ["TopMetal1", 618.95, 1285.41], ["TopMetal1", 626.45, 1285.41],
+  ["TopMetal1", 603.95, 1292.91], ["TopMetal1", 611.45, 1292.91], ["TopMetal1", 618.95, 1292.91], ["TopMetal1", 626.45, 1292.91],
+  ["TopMetal1", 603.95, 1300.41], ["TopMetal1", 611.45, 1300.41], ["TopMetal1", 618.95, 1300.41], ["TopMetal1", 626.45, 1300.41],
+  ["TopMetal1", 603.95, 1307.91], ["TopMetal1", 611.45, 1307.91], ["TopMetal1", 618.95, 1307.91], ["TopMetal1", 626.45, 1307.91]]
 
 [[mode]]
 name = "func"

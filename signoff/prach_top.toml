@@ -37,18 +37,18 @@ lib = { slow = "$part_views/prach_part_slow.lib", typical = "$part_views/prach_p
 # a rail on the straps over the middle of each partition at the north and
 # south die edges, and a pair over the spine at the die centre.
 [power]
-sources.VDD = [["TopMetal1", 664.56, 5.00], ["TopMetal1", 674.56, 5.00], ["TopMetal1", 684.56, 5.00],
-               ["TopMetal1", 2521.36, 5.00], ["TopMetal1", 2531.36, 5.00], ["TopMetal1", 2541.36, 5.00],
-               ["TopMetal1", 664.56, 2678.80], ["TopMetal1", 674.56, 2678.80], ["TopMetal1", 684.56, 2678.80],
-               ["TopMetal1", 2521.36, 2678.80], ["TopMetal1", 2531.36, 2678.80], ["TopMetal1", 2541.36, 2678.80],
-               ["TopMetal1", 1572.96, 1334.40], ["TopMetal1", 1582.96, 1334.40], ["TopMetal1", 1592.96, 1334.40],
-               ["TopMetal1", 1572.96, 1349.40], ["TopMetal1", 1582.96, 1349.40], ["TopMetal1", 1592.96, 1349.40]]
-sources.VSS = [["TopMetal1", 704.56, 5.00], ["TopMetal1", 714.56, 5.00], ["TopMetal1", 724.56, 5.00],
-               ["TopMetal1", 2481.36, 5.00], ["TopMetal1", 2491.36, 5.00], ["TopMetal1", 2501.36, 5.00],
-               ["TopMetal1", 704.56, 2678.80], ["TopMetal1", 714.56, 2678.80], ["TopMetal1", 724.56, 2678.80],
-               ["TopMetal1", 2481.36, 2678.80], ["TopMetal1", 2491.36, 2678.80], ["TopMetal1", 2501.36, 2678.80],
-               ["TopMetal1", 1612.96, 1334.40], ["TopMetal1", 1622.96, 1334.40], ["TopMetal1", 1632.96, 1334.40],
-               ["TopMetal1", 1612.96, 1349.40], ["TopMetal1", 1622.96, 1349.40], ["TopMetal1", 1632.96, 1349.40]]
+sources.VDD = [["TopMetal1", 575.28, 5.00], ["TopMetal1", 585.28, 5.00], ["TopMetal1", 595.28, 5.00],
+               ["TopMetal1", 2181.52, 5.00], ["TopMetal1", 2191.52, 5.00], ["TopMetal1", 2201.52, 5.00],
+               ["TopMetal1", 575.28, 2678.80], ["TopMetal1", 585.28, 2678.80], ["TopMetal1", 595.28, 2678.80],
+               ["TopMetal1", 2181.52, 2678.80], ["TopMetal1", 2191.52, 2678.80], ["TopMetal1", 2201.52, 2678.80],
+               ["TopMetal1", 1358.40, 1334.40], ["TopMetal1", 1368.40, 1334.40], ["TopMetal1", 1378.40, 1334.40],
+               ["TopMetal1", 1358.40, 1349.40], ["TopMetal1", 1368.40, 1349.40], ["TopMetal1", 1378.40, 1349.40]]
+sources.VSS = [["TopMetal1", 615.28, 5.00], ["TopMetal1", 625.28, 5.00], ["TopMetal1", 635.28, 5.00],
+               ["TopMetal1", 2141.52, 5.00], ["TopMetal1", 2151.52, 5.00], ["TopMetal1", 2161.52, 5.00],
+               ["TopMetal1", 615.28, 2678.80], ["TopMetal1", 625.28, 2678.80], ["TopMetal1", 635.28, 2678.80],
+               ["TopMetal1", 2141.52, 2678.80], ["TopMetal1", 2151.52, 2678.80], ["TopMetal1", 2161.52, 2678.80],
+               ["TopMetal1", 1398.40, 1334.40], ["TopMetal1", 1408.40, 1334.40], ["TopMetal1", 1418.40, 1334.40],
+               ["TopMetal1", 1398.40, 1349.40], ["TopMetal1", 1408.40, 1349.40], ["TopMetal1", 1418.40, 1349.40]]
 
 # The top is checked with the kit's main rules, as a release of a block of
 # over 10,000 cells is; the extra rules run on one core and would take
