@@ -39,9 +39,9 @@ set tap_strap_pitch 40.0
 set outer_strap_width 16.0
 set outer_strap_pitch 40.0
 set rail_width 0.44
-# Four cuts a layer keep the rails from taking much of the sideways current
+# Two cuts a layer keep the rails from taking much of the sideways current
 # near the tap, which runs on Metal5 alongside them.
-set rail_via_columns 4
+set rail_via_columns 2
 # A Metal5 strap wider than about 2.8 um meets the via stacks of the other
 # net's rails, and pdngen then leaves the whole strap out.
 set metal5_width 2.0
