@@ -295,6 +295,7 @@ foreach inst [$block getInsts] {
       }
       if {$free} {
         odb::dbSBox_create $wire $metal5 $left $bottom $right $top STRIPE
+        lappend metal5_boxes($net_name) [list $left $bottom $right $top]
         incr rungs
       }
     }
