@@ -203,9 +203,10 @@ set near_count [expr {int(($core_height - $near_first) / $metal5_near_pitch)}]
 add_pdn_stripe -grid spread -layer Metal5 -width $metal5_width \
   -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -pitch $metal5_pitch \
   -offset $first_strap -number_of_straps [expr {2 * $far_count}]
-add_pdn_stripe -grid spread -layer Metal5 -width $metal5_near_width \
-  -spacing [expr {$metal5_near_pitch / 2 - $metal5_near_width}] -pitch $metal5_near_pitch \
-  -offset $near_first -number_of_straps [expr {2 * $near_count}]
+foreach net_name $metal5_near_nets offset [list $near_first [expr {$near_first + $metal5_near_pitch / 2}]] {
+  add_pdn_stripe -grid spread -layer Metal5 -nets $net_name -width $metal5_near_width -pitch $metal5_near_pitch \
+    -offset $offset -number_of_straps $near_count
+}
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # Over the SRAMs, where no rail lies below, the Metal5 straps are wide and

@@ -49,6 +49,10 @@ set metal5_pitch 22.68
 set metal5_near_width 2.0
 set metal5_near_pitch 15.12
 set metal5_near_depth 240.0
+# Both halves of the near pattern carry power. Ground crosses under the
+# power tap strap on the SRAM straps, while power crosses under the ground
+# tap strap only on Metal5, and on the rails where Metal5 is short.
+set metal5_near_nets {VDD VDD}
 set sram_strap_width 5.0
 set sram_strap_pitch 20.0
 set tap_bar_height 20.0
