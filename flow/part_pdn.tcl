@@ -28,28 +28,28 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 set tap_x [expr {$die_width / 2}]
 set tap_left [expr {$tap_x - $tap_pitch / 2 - $tap_width / 2}]
 set tap_right [expr {$tap_x + $tap_pitch / 2 + $tap_width / 2}]
-set strap_sets [list [list $tap_left $tap_width $tap_pitch]]
+set strap_sets [list [list $tap_left $tap_width $tap_width $tap_pitch]]
 set band_left [expr {$tap_x - $tap_band}]
 set band_right [expr {$tap_x + $tap_band}]
 
 set x [expr {$tap_right + $tap_strap_pitch / 2 - $tap_strap_width}]
 while {$x + $tap_strap_pitch <= $band_right} {
-  lappend strap_sets [list $x $tap_strap_width [expr {$tap_strap_pitch / 2}]]
+  lappend strap_sets [list $x $tap_strap_width $ground_strap_width [expr {$tap_strap_pitch / 2}]]
   set x [expr {$x + $tap_strap_pitch}]
 }
 while {$x + $outer_strap_pitch / 2 + 2 * $outer_strap_width <= $die_width - [lindex $core_margins 3]} {
-  lappend strap_sets [list $x $outer_strap_width [expr {$outer_strap_pitch / 2}]]
+  lappend strap_sets [list $x $outer_strap_width $ground_strap_width [expr {$outer_strap_pitch / 2}]]
   set x [expr {$x + $outer_strap_pitch}]
 }
 
 set x [expr {$tap_left - $tap_strap_pitch}]
 while {$x >= $band_left} {
-  lappend strap_sets [list $x $tap_strap_width [expr {$tap_strap_pitch / 2}]]
+  lappend strap_sets [list $x $tap_strap_width $ground_strap_width [expr {$tap_strap_pitch / 2}]]
   set x [expr {$x - $tap_strap_pitch}]
 }
 set x [expr {$x + $tap_strap_pitch - $outer_strap_pitch}]
 while {$x >= [lindex $core_margins 2]} {
-  lappend strap_sets [list $x $outer_strap_width [expr {$outer_strap_pitch / 2}]]
+  lappend strap_sets [list $x $outer_strap_width $ground_strap_width [expr {$outer_strap_pitch / 2}]]
   set x [expr {$x - $outer_strap_pitch}]
 }
 
@@ -57,9 +57,12 @@ while {$x >= [lindex $core_margins 2]} {
 # the middle of the first strap.
 lassign $core_margins core_bottom core_top core_left
 foreach set $strap_sets {
-  lassign $set x width step
-  add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing [expr {$step - $width}] \
-    -pitch [expr {2 * $step}] -offset [expr {$x + $width / 2 - $core_left}] -number_of_straps 1 -extend_to_boundary
+  lassign $set x power_width ground_width step
+  set centre [expr {$x + $power_width / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VDD -width $power_width -pitch [expr {2 * $step}] \
+    -offset $centre -number_of_straps 1 -extend_to_boundary
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VSS -width $ground_width -pitch [expr {2 * $step}] \
+    -offset [expr {$centre + $step}] -number_of_straps 1 -extend_to_boundary
 }
 puts "topmetal1: [llength $strap_sets] strap pairs, tap pair at [lindex $strap_sets 0 0] um"
 # A via stack as wide as the strap would close Metal2 to Metal4 under every

@@ -38,6 +38,9 @@ set tap_strap_width 16.0
 set tap_strap_pitch 40.0
 set outer_strap_width 16.0
 set outer_strap_pitch 40.0
+# Ground has drop to spare, so its straps are narrower, which keeps
+# TopMetal1 under the kit's 70% density limit.
+set ground_strap_width 11.0
 set rail_width 0.44
 # Two cuts a layer keep the rails from taking much of the sideways current
 # near the tap, which runs on Metal5 alongside them.
