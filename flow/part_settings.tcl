@@ -53,8 +53,9 @@ set metal5_near_width 2.0
 set metal5_near_pitch 15.12
 set metal5_near_depth 240.0
 # Both halves of the near pattern carry power. Ground crosses under the
-# power tap strap on the SRAM straps, while power crosses under the ground
-# tap strap only on Metal5, and on the rails where Metal5 is short.
+# power tap strap on its SRAM straps, but those of power end under the
+# ground tap strap, so power crosses in this band, where the rails took
+# part of that current.
 set metal5_near_nets {VDD VDD}
 set sram_strap_width 5.0
 set sram_strap_pitch 20.0
