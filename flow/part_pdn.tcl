@@ -28,28 +28,28 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 set tap_x [expr {$die_width / 2}]
 set tap_left [expr {$tap_x - $tap_pitch / 2 - $tap_width / 2}]
 set tap_right [expr {$tap_x + $tap_pitch / 2 + $tap_width / 2}]
-set strap_sets [list [list $tap_left $tap_width $tap_pitch]]
+set strap_sets [list [list $tap_left $tap_width $tap_width $tap_pitch]]
 set band_left [expr {$tap_x - $tap_band}]
 set band_right [expr {$tap_x + $tap_band}]
 
 set x [expr {$tap_right + $tap_strap_pitch / 2 - $tap_strap_width}]
 while {$x + $tap_strap_pitch <= $band_right} {
-  lappend strap_sets [list $x $tap_strap_width [expr {$tap_strap_pitch / 2}]]
+  lappend strap_sets [list $x $tap_strap_width $ground_strap_width [expr {$tap_strap_pitch / 2}]]
   set x [expr {$x + $tap_strap_pitch}]
 }
 while {$x + $outer_strap_pitch / 2 + 2 * $outer_strap_width <= $die_width - [lindex $core_margins 3]} {
-  lappend strap_sets [list $x $outer_strap_width [expr {$outer_strap_pitch / 2}]]
+  lappend strap_sets [list $x $outer_strap_width $ground_strap_width [expr {$outer_strap_pitch / 2}]]
   set x [expr {$x + $outer_strap_pitch}]
 }
 
 set x [expr {$tap_left - $tap_strap_pitch}]
 while {$x >= $band_left} {
-  lappend strap_sets [list $x $tap_strap_width [expr {$tap_strap_pitch / 2}]]
+  lappend strap_sets [list $x $tap_strap_width $ground_strap_width [expr {$tap_strap_pitch / 2}]]
   set x [expr {$x - $tap_strap_pitch}]
 }
 set x [expr {$x + $tap_strap_pitch - $outer_strap_pitch}]
 while {$x >= [lindex $core_margins 2]} {
-  lappend strap_sets [list $x $outer_strap_width [expr {$outer_strap_pitch / 2}]]
+  lappend strap_sets [list $x $outer_strap_width $ground_strap_width [expr {$outer_strap_pitch / 2}]]
   set x [expr {$x - $outer_strap_pitch}]
 }
 
@@ -57,9 +57,12 @@ while {$x >= [lindex $core_margins 2]} {
 # the middle of the first strap.
 lassign $core_margins core_bottom core_top core_left
 foreach set $strap_sets {
-  lassign $set x width step
-  add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing [expr {$step - $width}] \
-    -pitch [expr {2 * $step}] -offset [expr {$x + $width / 2 - $core_left}] -number_of_straps 1 -extend_to_boundary
+  lassign $set x power_width ground_width step
+  set centre [expr {$x + $power_width / 2 - $core_left}]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VDD -width $power_width -pitch [expr {2 * $step}] \
+    -offset $centre -number_of_straps 1 -extend_to_boundary
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VSS -width $ground_width -pitch [expr {2 * $step}] \
+    -offset [expr {$centre + $step}] -number_of_straps 1 -extend_to_boundary
 }
 puts "topmetal1: [llength $strap_sets] strap pairs, tap pair at [lindex $strap_sets 0 0] um"
 # A via stack as wide as the strap would close Metal2 to Metal4 under every
@@ -203,9 +206,10 @@ set near_count [expr {int(($core_height - $near_first) / $metal5_near_pitch)}]
 add_pdn_stripe -grid spread -layer Metal5 -width $metal5_width \
   -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -pitch $metal5_pitch \
   -offset $first_strap -number_of_straps [expr {2 * $far_count}]
-add_pdn_stripe -grid spread -layer Metal5 -width $metal5_near_width \
-  -spacing [expr {$metal5_near_pitch / 2 - $metal5_near_width}] -pitch $metal5_near_pitch \
-  -offset $near_first -number_of_straps [expr {2 * $near_count}]
+foreach net_name $metal5_near_nets offset [list $near_first [expr {$near_first + $metal5_near_pitch / 2}]] {
+  add_pdn_stripe -grid spread -layer Metal5 -nets $net_name -width $metal5_near_width -pitch $metal5_near_pitch \
+    -offset $offset -number_of_straps $near_count
+}
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # Over the SRAMs, where no rail lies below, the Metal5 straps are wide and
@@ -295,6 +299,7 @@ foreach inst [$block getInsts] {
       }
       if {$free} {
         odb::dbSBox_create $wire $metal5 $left $bottom $right $top STRIPE
+        lappend metal5_boxes($net_name) [list $left $bottom $right $top]
         incr rungs
       }
     }

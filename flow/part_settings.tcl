@@ -38,10 +38,13 @@ set tap_strap_width 16.0
 set tap_strap_pitch 40.0
 set outer_strap_width 16.0
 set outer_strap_pitch 40.0
+# Ground has drop to spare, so its straps are narrower, which keeps
+# TopMetal1 under the kit's 70% density limit.
+set ground_strap_width 11.0
 set rail_width 0.44
-# Four cuts a layer keep the rails from taking much of the sideways current
+# Two cuts a layer keep the rails from taking much of the sideways current
 # near the tap, which runs on Metal5 alongside them.
-set rail_via_columns 4
+set rail_via_columns 2
 # A Metal5 strap wider than about 2.8 um meets the via stacks of the other
 # net's rails, and pdngen then leaves the whole strap out.
 set metal5_width 2.0
@@ -49,6 +52,11 @@ set metal5_pitch 22.68
 set metal5_near_width 2.0
 set metal5_near_pitch 15.12
 set metal5_near_depth 240.0
+# Both halves of the near pattern carry power. Ground crosses under the
+# power tap strap on its SRAM straps, but those of power end under the
+# ground tap strap, so power crosses in this band, where the rails took
+# part of that current.
+set metal5_near_nets {VDD VDD}
 set sram_strap_width 5.0
 set sram_strap_pitch 20.0
 set tap_bar_height 20.0
