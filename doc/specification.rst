@@ -12,8 +12,8 @@ The block runs at 153.6 MHz in IHP SG13G2.
 
 The ports, registers and report formats are specified in the interface page. This
 page gives the function exactly enough for the reference model in ``model/`` to
-reproduce every report bit, and derives the schedule, the latency and the main
-sizes.
+reproduce every report bit, describes the units as built, and derives the
+schedule, the latency and the main sizes.
 
 Function
 --------
@@ -63,7 +63,7 @@ For root u, the conjugated and quantized Zadoff-Chu reference is
    RC(m)    = round(3 * cos(2 * pi * theta(m) / 139))
    RS(m)    = round(3 * sin(2 * pi * theta(m) / 139))
 
-with RC and RS in -3 to 3. A lane computes theta by the recursion
+with RC and RS in -3 to 3. Theta follows the recursion
 ``theta(m + 1) = theta(m) + u * (m + 1)`` modulo 139. For lag d (0 to 138), with
 m = (n - d) mod 139:
 
@@ -72,8 +72,9 @@ m = (n - d) mod 139:
    I(d) = sum over n = 0..138 of (y_i[n] * RC(m) - y_q[n] * RS(m))
    Q(d) = sum over n = 0..138 of (y_i[n] * RS(m) + y_q[n] * RC(m))
 
-Both sums fit in 24 signed bits. A terminal that sends root u with cyclic shift v
-and delay tau, x[n] = z_u(n - v - tau), peaks at lag d = v + tau modulo 139.
+Both sums fit in 22 signed bits, because the magnitudes of RC and RS add up to
+at most 5. A terminal that sends root u with cyclic shift v and delay tau,
+x[n] = z_u(n - v - tau), peaks at lag d = v + tau modulo 139.
 
 Power and profile
 ~~~~~~~~~~~~~~~~~
@@ -167,14 +168,232 @@ write side lowers ``smp_ready`` rather than overwrite a word of a symbol that is
 not yet correlated, and the read side never reads the word that the write side
 writes in the same cycle. The correlator does not start a beam's next symbol
 while the search of that beam's previous occasion is still waiting for the
-candidate queue, so a profile is never overwritten before its search.
+candidate output, so a profile is never overwritten before its search.
+
+Partition units
+---------------
+
+Samples pass through the ingress, the occasion sequencer, the derotator and the
+symbol writer into the rings. The correlator reads them back, accumulates the
+profiles and searches them, and the candidates leave through the candidate
+output. The units that need beam parameters read them straight from the
+occasion's parameter bank.
+
+Ingress
+~~~~~~~
+
+The pin flops feed a six-entry buffer that shifts towards its head, so the head
+comes from flops. ``smp_ready`` is registered. It is high while at most two
+samples are held or in the pin flops, so the four samples that the boundary
+flops can still deliver after it falls always find room. It is also low while
+the sequencer cannot take the head (its ring is full, or it is a held ``first``
+flag), and from the first BIST run until ``rst_n``.
+
+Occasion sequencer
+~~~~~~~~~~~~~~~~~~
+
+The sequencer assigns each head sample to an occasion slot, closes beams by the
+rules of the interface page, and issues at most one command every eight cycles,
+either a sample or a close marker. The command carries the beam, the bank, the
+ring address, the sample's place in its word and the count n of the sample
+within its beam's occasion. It passes through the derotator to the symbol writer
+without a copy. The head leaves the ingress at the end of the fourth cycle after
+its issue, once the derotator has captured the last of its operands. A stream at
+the full rate brings one sample every 18.4 cycles.
+
+Derotator
+~~~~~~~~~
+
+One multiplier serves a sample for five consecutive cycles: the products x_i C,
+x_q S, x_q C and x_i S, and then n x ``doppler_rate``. C and S are looked up in
+each product cycle from the beam's 24-bit phase register, through one
+quarter-wave sine table. Only the phase is kept per beam. The step of sample n
+is formed as ``doppler + n x doppler_rate`` from the occasion's bank, and the
+phase moves on by that step once all four coefficients have been looked up from
+the old phase. This gives exactly the phase and step of the recursion under
+Function. y_i is formed after the second product and y_q after the fourth. The
+result leaves six cycles after the command and holds for one more cycle for the
+symbol writer. The pipeline runs on its own clock gate.
+
+Symbol writer
+~~~~~~~~~~~~~
+
+Port A of the four rings is shared and is driven straight from the derotator's
+output flops and the command beside them. A sample in phase 1 or 2 straddles two
+words, and its second word is written in the next cycle from the same held
+output. Every write has four byte enables, because a 24-bit sample always fills
+whole bytes. Per beam, a four-entry queue holds the symbols and close markers in
+order, each with its bank and a first-symbol bit, and a symbol enters it at the
+edge of its last write. Start addresses are not stored. One read-start register
+per beam advances 105 words whenever a symbol (not a close marker) is taken,
+because every queued symbol starts 105 words after the one before it. Free
+words are counted one cycle late, which is safe because a command comes at most
+every eight cycles. Port B of each ring serves the correlator, and its read data
+goes straight into a flop beside the macro.
+
+Lanes
+~~~~~
+
+The symbol reader reads one ring through port B, three words for every four
+samples, and broadcasts each sample with its triple (3y) to the lanes, one
+sample a cycle. The passes of a job run back to back.
+
+Lane 0 runs the quadratic phase recursion and looks up the quantized reference
+as sign and magnitude of RC and RS (6 bits). Every further lane takes the
+reference that its neighbour used one sample earlier. At the start of a pass
+each lane loads its reference from a 6-bit shadow register. A generator fills
+the shadow chain one pass ahead, stepping the recursion backwards from m = 0,
+and lane 0 restarts its recursion from a capture of the fill's first theta and
+increment.
+
+A lane forms the product of the sample and its reference by selecting y, 2y or
+3y with a sign, and adds it straight into its 22-bit I and Q accumulators. The
+first sample of a pass loads the accumulators instead, so they need no reset. In
+the cycle after the last sample of the pass, the result chain loads I >>> 5 and
+Q >>> 5 (17 bits each) from the accumulators, and the results then shift towards
+lane 0 by one lane every two cycles. The lanes stand in groups of five, each
+group behind four clock gates (reference, accumulators, shadow and result
+chain).
+
+Power and profile
+~~~~~~~~~~~~~~~~~
+
+Lane 0's result is squared on one squarer that takes I and Q on alternate
+cycles, as the square of the signed high part, a cross term and the square of
+the low byte, which are summed where they are used. The I square waits one cycle
+for the Q square, and their sum, shifted right by 12 and saturated to 17 bits,
+holds for two cycles. The drain of a pass starts in the cycle after its last
+sample and takes 2 x ``N_LANES`` + 4 cycles (40 at 18 lanes). It reads lag k in
+cycle 2k + 2 and writes it back in cycle 2k + 5, so reads and writes take
+alternate cycles. The profile's read data goes into a flop beside the macro, and
+the updated field is registered before ``DIN``.
+
+Peak search
+~~~~~~~~~~~
+
+Two engines, one per root slot, search a beam side by side once its close marker
+has reached the correlator and every profile write of the beam has left the
+pipeline. Each engine reads its own profile SRAM in the cycles that the drain
+leaves free. It scans the beam's 47 words for the total, forms the quiet limit
+ceil(total x noise_scale / 2224), scans again for nsum and ncount over the quiet
+lags, forms the peak limit floor(scale x nsum / (16 x ncount)), and then walks
+the corrected lags from the beam's delay on, one lag a cycle. These limits give
+exactly the comparisons under Function.
+
+Each engine has its own limit unit. It multiplies by shift and add over 8
+cycles, adds divisor - 1 for the quiet limit, and divides by restoring division
+over 22 cycles, about 33 cycles a limit. A quotient that does not fit in 22 bits
+saturates, which also covers ncount = 0. The walk holds at the next zone end
+while a candidate waits to leave, and the candidate's preamble is the running
+zone preamble less one. Each engine's accumulator and noise count, word
+register, running peak and held candidate load on four clock gates, and the
+limit quotient on a fifth.
+
+The search control offers slot 0's candidates first and slot 1's once engine 0
+is idle. It reads the delay, zone, scales, preambles and cell straight from the
+occasion's bank, which holds them until the occasion's end marker has left.
+
+Parameter banks
+~~~~~~~~~~~~~~~
+
+Two banks hold bits 47:0 of the four words of each of the four beams. Bits 63:48
+are not used in the partition. A configuration word is registered at the pins
+and written in the next cycle. Words 0 to 2 of every bank and beam load on a
+clock gate of their own (24 gates), enabled from the registered bank, beam and
+word. Word 3 holds only ``noise_scale`` and keeps a load enable. The derotator,
+the correlator control and the search control read the banks directly.
+
+Candidate output
+~~~~~~~~~~~~~~~~
+
+The partition's output register (``cand_valid``, ``cand_end``, ``cand_data``)
+is its only candidate buffer. The search control holds each candidate and the
+sequencer the end marker until the register takes them. The register loads one
+word for each grant credit, and the credits count the registered grants not yet
+answered. Candidates beyond 64 for an occasion are counted and dropped without a
+credit. An occasion's end marker follows all its candidates, and its counts are
+cleared when its bank is loaded again.
+
+Top units
+---------
+
+Sample ingress
+~~~~~~~~~~~~~~
+
+Each stream has one slot and the partition register. A sample goes straight into
+the partition register when the slot is empty and the top's registered copy of
+the partition's ``smp_ready`` is high, and into the slot otherwise.
+``smpK_ready`` is registered and is high when the slot will be empty. The data
+multiplexers are steered by registered state only, so ``smpK_valid`` drives only
+the valid flops and the slot's full flag. The BIST hold and ``rst_n`` block both
+paths.
+
+Candidate store
+~~~~~~~~~~~~~~~
+
+Grants go round robin, at most two outstanding per partition. A grant stays
+outstanding until its word is popped. The spine-side flop at a partition's pins is the first place of that
+partition's queue, with one spare register behind it. One word a cycle is
+popped round robin, from the spare first, else straight from the pin flop.
+Candidates are written into their bank's SRAM at address {partition, count},
+and end markers update the bank's status (partitions ended, incomplete beams,
+and the overflow sum, saturating at 255). One partition sending alone gets two
+words every six cycles, so 64 candidates and the end marker take about
+195 cycles. With three or four partitions sending, the store's single write a
+cycle binds.
+
+Resolver
+~~~~~~~~
+
+Once all four partitions have ended the older occasion, the resolver reads its
+candidates partition by partition, one a cycle. Each of the 32 entries holds a
+key (cell and preamble), power, beam, timing and a near-tie flag, and compares
+and updates itself in one cycle against the registered candidate. A new key
+takes the next free entry, kept as a registered one-hot vector, and a candidate
+that finds neither its key nor a free entry is counted as a resolver overflow.
+
+The candidate's two limits, c - floor(c / 8) and c + floor(c / 7) for power c,
+are formed over two register stages behind the candidate SRAM's read flop and
+stand beside the registered candidate. With P the entry's power, an entry is
+updated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - power, beam and timing
+     - near-tie flag
+   * - new key
+     - the candidate's
+     - c = 0
+   * - same key, candidate stronger (higher power, or equal power and lower
+       beam)
+     - the candidate's
+     - P >= c - floor(c / 8)
+   * - same key, candidate not stronger
+     - kept
+     - set if P <= c + floor(c / 7), else kept
+
+The first limit is ceil(7c / 8) and the second floor(8c / 7), so the flag equals
+``8 * second >= 7 * power`` after any sequence of candidates. The reports are
+therefore order-free for 32 keys or fewer.
+
+Report path
+~~~~~~~~~~~
+
+In the report phase the resolver selects each used entry's report word, and then
+the summary, straight into the report queue, one word in every cycle that the
+queue accepts. The queue's single port gives reads priority over writes.
+``rpt_valid`` falls for one cycle after each transfer, because ``rpt_ready``
+drives only that flop, so reports leave at most one every two cycles.
 
 Latency
 -------
 
-The figures below follow the engine as built: a profile update takes two cycles a
-lag, and the search of one beam runs three passes over each slot's 47 words, both
-slots side by side, after the last profile write of that beam.
+The bound below follows the units as built. A profile update takes two cycles a
+lag. The search of one beam runs three passes over each slot's 47 words, both
+slots side by side, after the last profile write of that beam. Reports leave at
+most one every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +423,24 @@ slots side by side, after the last profile write of that beam.
    * - total, against 10,240
      - 8,782
      - 9,894
+
+The workload run measures 9,359 cycles from an occasion's last sample to its
+last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
+beam and root (``symbol_cycles``), with no stall, on the RTL of commit
+``3e1f80a`` at 18 lanes. The symbol figure is 24 cycles over the table because,
+in the saturated phase of the workload, the one-slot sample ingress and the
+eight-cycle sample slot deliver a symbol's last sample up to 24 cycles later.
+
+The rows count the walk of the last beam at one lag a cycle and leave out
+candidate stalls. A waiting candidate holds the walk at the next zone end, and
+slot 1's candidates wait until engine 0 is idle. Take zone size 1 and scale 0 on
+the last beam of all four partitions. Engine 0 gives 64 candidates at one grant
+every four cycles per partition and walks its other 75 lags at two cycles each,
+and engine 1 then walks its 139 lags at two cycles each. With the scans and the
+divisions the search takes about 854 cycles against the 370 + 256 of the table,
+and the total comes to about 10,130 cycles, within 10,240. This is an estimate
+worked through the RTL by hand (design review, AR-18). No testbench run measures
+this case.
 
 Back-pressure
 -------------
@@ -324,6 +561,12 @@ inside a partition, with the spine's sinks balanced to the partitions' total.
 SRAM clock pins may be up to 0.3 ns early against the registers that capture
 their data, within the skew limit.
 
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from ``scan_en``)
+stand only in the partition. There are four on every group of five lanes, one on
+the derotator pipeline, one on each of words 0 to 2 of every beam in the
+parameter banks (24), and five in each peak-search engine, four on its datapath
+registers and one on its limit quotient. A partition of 18 lanes has 51.
+
 The SRAM read path sets the margin of the core clock. At the slow corner the
 read data of every SRAM appears 5.25 to 5.50 ns after its clock, against
 6.51 ns less 0.20 ns of uncertainty, the register's setup time and the 5% late
@@ -338,3 +581,10 @@ Memory BIST is started from the TAP through the SIB of the IEEE 1687 network, on
 run bit for each memory group (the top and each partition). The run bit crosses
 from ``tck`` to ``clk`` through a synchronizer, and the group's status crosses
 back as {fail, done} with ``fail`` settled before ``done`` rises.
+
+In a partition one March sequencer drives the four rings and the two profile
+memories, and checks their read data as eight 32-bit words. A ring is written
+through port A and read through port B in every element. Port A's read path and
+port B's write path are not used in function and are not tested. The top runs
+one sequencer each for the beam table, the two candidate memories and the report
+queue. Single-port memories run every element on their only port.
