@@ -496,8 +496,10 @@ still show the status from before the reset.
 
 The March test is March C- over every address and all 64 (or 32, 48) data bits
 with solid backgrounds: up write 0; up read 0 write 1; up read 1 write 0; down
-read 0 write 1; down read 1 write 0; down read 0. A two-port memory is tested
-through port A and read back through port B in the last element.
+read 0 write 1; down read 1 write 0; down read 0. A two-port memory is written
+through port A and read through port B in every element, so port A's read path
+and port B's write path, which are not used in function, are not tested. A
+single-port memory runs every element on its only port.
 
 Partition ports
 ---------------
@@ -582,12 +584,14 @@ flops on both sides, up to four samples can arrive after the partition lowers
 ``smp_ready``. The partition lowers it while it still has room for four samples,
 so none is lost.
 
-Candidate bus. The top gives at most four grants that the partition has not yet
-answered. After ``rst_n`` it gives the first grant four cycles after its own
-reset release, when the partitions, whose synchronizers release two cycles later,
-are out of reset. The partition answers each grant with exactly one word (``cand_valid``
-for one cycle) when it has one, candidates and end markers in the order of its
-output queue.
+Candidate bus. The partition accepts up to four grants that it has not yet
+answered. The top keeps at most two outstanding per partition, counting a grant
+until the candidate store has taken its answer. After ``rst_n`` it gives the
+first grant four cycles after its own reset release, when the partitions, whose
+synchronizers release two cycles later, are out of reset. The partition answers
+each grant with exactly one word (``cand_valid`` for one cycle) when it has one.
+Within a beam, slot 0's candidates come before slot 1's, and an occasion's end
+marker follows all of its candidates.
 
 Candidate word (``cand_end`` = 0): bit 45 occasion bank, 44:37 cell, 36:31
 preamble, 30:23 timing, 22:2 power, 1:0 beam within the partition.
