@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits and mode changes, and budgets. A second review of the
-plan added the cases RC-1 to RC-5, and runs on the RTL found RT-1 to RT-3. Each finding below was shown with a failing
-case, and the design carries its fix. The last column names the testbench run
-(``+test=NAME``) or flow run that covers it.
+plan added the cases RC-1 to RC-5, and runs on the RTL found RT-1 to RT-3. Each
+of these was shown with a failing case, and the design carries its fix. The last
+column names the testbench run (``+test=NAME``) or flow run that covers it.
+
+The area recovery, a later change of the architecture, was reviewed the same way
+(AR-1 to AR-25). A row without a failing case gives the condition that the
+review set, and a change that was dropped says so.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +94,8 @@ case, and the design carries its fix. The last column names the testbench run
      - The latency table left out the peak search, the candidate transfer and
        the report queue.
      - Table corrected; with the engine as built, 8,782 cycles at 20 lanes and 9,894 at 18.
-     - ``FIGURE latency_cycles`` in runs ``workload`` and ``overflow``
+     - ``FIGURE latency_cycles`` in run ``workload``, and the 10,240-cycle
+       check in run ``overflow``
    * - RC-1
      - high
      - A bank switch at each beam's ``first`` flag gave occasion n's last symbol,
@@ -161,3 +166,209 @@ case, and the design carries its fix. The last column names the testbench run
        before the partitions left reset.
      - The store waits four cycles after its reset is released.
      - runs ``reset_core`` and ``workload``
+   * - AR-1
+     - high
+     - Derotator coefficients looked up from the phase register. The phase was
+       still written in the second cycle, so the lookups for x_q C and x_i S
+       used phi + f, and y_q differed from the model whenever f carried into
+       bit 14.
+     - The phase moves on only after the last lookup. The next sample of the
+       beam comes eight cycles later and reads the new phase.
+     - runs ``workload``, ``detect`` and ``params`` (Doppler steps above 2^14,
+       model comparison)
+   * - AR-2
+     - low
+     - Second word of a straddling sample built a cycle later. It relied on the
+       derotator output holding for the next cycle, with no cycle to spare at a
+       spacing of four.
+     - The derotator output holds for one more cycle, and a sample slot is now
+       eight cycles.
+     - every run with samples (every symbol straddles words), ``workload`` at
+       the full rate
+   * - AR-3
+     - condition
+     - Partition ingress of five or six entries. No failing case. The full-rate
+       workload must send four beams back to back.
+     - Six entries, ready while at most two samples are held. Five entries with
+       a limit of one failed ``params``.
+     - runs ``workload`` (``stall_cycles`` 0) and ``params``
+   * - AR-4
+     - condition
+     - One March sequencer for the rings and the profile memories. No failing
+       case. ``done`` must still follow ``fail`` by one cycle.
+     - One sequencer compares the read data as eight 32-bit words, and ``done``
+       follows the last compare by one cycle.
+     - run ``mbist``
+   * - AR-5
+     - high
+     - Ingress head popped once the derotator has it. A pop at the end of the
+       third cycle after issue made the next sample the head while the fourth
+       product still needed the first sample (any four-beam burst).
+     - The head is popped at the edge of the last operand capture. The issued
+       head no longer lowers ``smp_ready``, closes a beam or counts window
+       cycles.
+     - runs ``workload``, ``bursty`` and ``flags``
+   * - AR-6
+     - low
+     - Rings read through port B in every March element. At the turn from
+       element 2 to 3, port B reads address 255 one cycle after port A wrote
+       it. Port A's read path and port B's write path are left untested.
+     - No idle cycle was added. The macro's ports are independent, and its
+       timing model has no arc between the two port clocks, so only an access
+       to one address by both ports in one cycle is constrained, and it never
+       occurs. Not checked against silicon data. The interface states the
+       untested paths.
+     - run ``mbist`` (a port B read bit stuck), BIST on the synthesized
+       netlists
+   * - AR-7
+     - medium
+     - Result chain loaded from the accumulator. This is correct only without
+       the term register. With the term register kept, the chain loads the sums
+       one cycle early, its first shift meets the load, and every lag is wrong.
+     - The term register is gone and the product is added straight into the
+       accumulator. Both changes landed together.
+     - every testbench run (model comparison)
+   * - AR-8
+     - low
+     - Product added straight into the accumulator. No failing case. Setup and
+       hold after routing must be shown on the lane paths.
+     - The routed partition with the lane changes alone has +0.041 ns of setup
+       slack at the slow corner and +0.093 ns of hold slack at the fast corner,
+       with 5% OCV.
+     - routed timing of the partition
+   * - AR-9
+     - low
+     - Reference passed from lane to lane. No failing case, and exact except at
+       the load edge. The reference must load from the shadow one edge after
+       the lane load, hold must be repaired across the lane clock-gate groups,
+       and the documents must change.
+     - Lane 0 runs the recursion and every lane loads its 6-bit shadow at the
+       pass start on that edge. The specification describes it.
+     - run ``workload`` (passes back to back over four beams and both roots),
+       routed hold of the partition
+   * - AR-10
+     - low
+     - Power without its square register. No failing case. ``power`` must not
+       load in the cycle between, and the path through two adders and the
+       saturation must pass timing.
+     - ``power`` loads only in the Q cycle and holds for two cycles.
+     - run ``workload``, placement of the partition
+   * - AR-11
+     - low
+     - Profile staging trimmed. Without the staging registers, ``DIN`` would
+       come combinationally from the read flop and ``power`` in the write
+       cycle, on the read-modify-write path.
+     - The read flop and the register before ``DIN`` stay. Only the write
+       address pipeline became one pointer.
+     - runs ``workload`` and ``reps12``, routed timing of the partition
+   * - AR-12
+     - condition
+     - Candidate FIFO removed from the partition. No failing case. The credit
+       assertion stays, and a run must put more than 64 candidates into one
+       partition's occasion.
+     - The output register is the only buffer, and the credit assertion stays.
+     - runs ``overflow`` and ``reset_core``
+   * - AR-13
+     - medium
+     - Clock gates on the parameter banks, not marked as an architecture
+       change. The clock-gate sentence named only the lanes and the derotator.
+       The tree must stay within 2.3 ns and 0.8 ns with the added gates, and
+       equivalence must hold with them.
+     - 24 gates on words 0 to 2, listed in the specification. With the 34 gates
+       of the banks and engines the partition's tree gave 1.832 to 1.979 ns of
+       insertion and 0.147 ns of skew, and the synthesized netlist was proved
+       equal to the RTL.
+     - run ``params``, clock tree of the partition, equivalence
+   * - AR-14
+     - medium
+     - Limit unit's factor register replaced by a multiplier bit. The planned
+       bit 7 - count reversed the scale, so 0x10 acted as 0x08 and every peak
+       threshold halved.
+     - The unit selects ``multiplier[count]``.
+     - runs ``detect``, ``params`` and ``workload`` (all three fail with the
+       reversed order)
+   * - AR-15
+     - low
+     - Clock gates on each engine's datapath and limit quotient. As AR-13.
+     - Five gates per engine, measured with AR-13.
+     - as AR-13, and run ``detect``
+   * - AR-16
+     - low
+     - Engine word register dropped by reading the profile once per lag. No
+       failing case, but the scan path from the read flop grows and the walk
+       reads three times as often.
+     - Not made. The net gain was about 26 registers per engine.
+     - none
+   * - AR-17
+     - high
+     - One limit unit shared by the two engines. Both engines leave the limit
+       state on the same busy flag, so engine 1 starts its noise scan with
+       engine 0's quotient although its own division never ran. The unit's
+       inputs are not captured.
+     - Dropped. Each engine keeps its own limit unit.
+     - none
+   * - AR-18
+     - low
+     - Latency rows without candidate stalls. With zone size 1 and scale 0 on
+       the last beam of all four partitions, the search takes about 854 cycles
+       against 370 + 256, for about 10,130 in total.
+     - The specification's Latency section gives the estimate. It stays within
+       10,240.
+     - no testbench run
+   * - AR-19
+     - low
+     - Near-tie flag per resolver entry. No failing case, and the rule was
+       checked exact. The limits must be formed behind the candidate SRAM's
+       read flop, and the testbench needs cases at exactly 7/8 in both arrival
+       orders.
+     - The limits are formed over two stages behind the read flop.
+     - runs ``detect`` and ``workload``, which come no nearer the 7/8 line than
+       3,699. No testbench case at the line, and the loop's slack at placement
+       not yet measured.
+   * - AR-20
+     - low
+     - Report path without its select stage. The report handshake must keep one
+       report per two cycles under back-pressure.
+     - The report word goes from the entries straight into the report queue,
+       which still lets a report out at most every two cycles.
+     - runs ``backpressure`` and ``workload``
+   * - AR-21
+     - condition
+     - Spine-side candidate flop as the first queue place. No failing case. The
+       pop order must keep the word order, and the ``cand_*`` port timing must
+       hold.
+     - The spare register is popped before the pin flop.
+     - runs ``overflow`` and ``workload``, port timing at the top's placement
+   * - AR-22
+     - medium
+     - Sample ingress with one slot. ``smpK_valid``, arriving 2.6 ns into the
+       cycle about 1.4 mm from the spine, would have steered the data
+       multiplexers and enables, 70 loads per stream.
+     - The data selects come from registered state only. ``smpK_valid`` reaches
+       only the valid flops and the slot flag, and the hold and reset block
+       both paths.
+     - runs ``workload``, ``bursty`` and ``reset_core``, port timing of
+       ``smp*`` at placement
+   * - AR-23
+     - condition
+     - Narrower counters at the top. They must keep the interface's widths and
+       saturation.
+     - Nothing was narrowed.
+     - run ``overflow``
+   * - AR-24
+     - condition
+     - Two grants outstanding per partition. No failing case. One partition
+       alone takes about 195 cycles for 64 candidates, within the 256-cycle
+       row. The limit must stand in the interface, and runs must send 64
+       candidates from one partition and from four.
+     - The store gives two grants per partition, and the interface states it.
+     - run ``overflow`` (all four partitions over 64). One partition alone is
+       not in the testbench.
+   * - AR-25
+     - medium
+     - Clock gates on the resolver entries. The loop's endpoint becomes the
+       gate's enable, clocked early by the gated branch, which with the latch's
+       setup takes more than the loop's 0.028 ns of routed slack.
+     - Dropped after a measurement of the area, because the routed loop slack
+       at the gate enable was not shown.
+     - none
