@@ -1761,12 +1761,22 @@ module prach_tb;
     check_bist_status(captured, 3'b000, "first capture after trst_n");
     check_hold_access("memory test hold after trst_n");
 
-    set_memory_fault(ring_path(3, 2), 1'b0, 30, 1'b0);
+    // a read bit stuck at 0 shows only in the elements that read ones
+    set_memory_fault(ring_path(3, 2), 1'b1, 30, 1'b0);
     bist_scan(5'b11111, captured);
-    wait_bist_done(3, "port A bit 30 of a symbol buffer stuck at 0");
+    wait_bist_done(3, "port B bit 30 of a symbol buffer stuck at 0");
     bist_scan(5'b00000, captured);
     bist_scan(5'b00000, captured);
     check_bist_status(captured, 3'b000, "after run was cleared on a failed test");
+
+    // Port A of a ring only writes in function, and the test reads every ring through port B, so a stuck
+    // port A read bit must leave every group passing.
+    set_memory_fault(ring_path(3, 2), 1'b0, 30, 1'b0);
+    bist_scan(5'b11111, captured);
+    wait_bist_done(-1, "port A bit 30 of a symbol buffer stuck at 0");
+    bist_scan(5'b00000, captured);
+    bist_scan(5'b00000, captured);
+    check_bist_status(captured, 3'b000, "after run was cleared on a passed test");
     set_memory_fault("", 1'b1, 0, 1'b0);
   endtask
 
