@@ -9,6 +9,7 @@ import sys
 import numpy as np
 
 import prach_model as model
+import tables
 from prach_model import LENGTH, SYMBOL_CYCLES, BeamParams, Sample
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -75,7 +76,9 @@ def grouped_flags_cycle(index, beam, base, offsets=(0, 1, 5, 6)):
 
 def burst_cycle(index, beam, base):
     burst = 8 * BEAM_SAMPLE_CYCLES
-    return base + math.floor((index // 8) * burst + beam * burst / 4) + index % 8
+    if index // 8 % 2 == 0:
+        return base + math.floor((index // 8) * burst + beam * burst / 4) + index % 8
+    return base + math.floor((index // 8) * burst + beam // 2 * burst / 2) + 2 * (index % 8) + beam % 2
 
 
 class Traffic:
@@ -216,7 +219,128 @@ def detect_table():
     table[7].scale = 0xA8
     table[9] = dataclasses.replace(table[4], delay=31, cell=table[4].cell,
                                    doppler=table[9].doppler, rate=table[9].rate)
+    table[TIE_BEAMS[1]] = dataclasses.replace(table[TIE_BEAMS[0]], delay=table[TIE_BEAMS[1]].delay,
+                                              doppler=table[TIE_BEAMS[1]].doppler, rate=table[TIE_BEAMS[1]].rate)
     return table
+
+
+# Beams 8 and 11, the first and last beam of partition 2, form one cell. Each pair below is one zone of root
+# slot 0 on both beams, with the powers of beam 8 and beam 11 tuned to the near-tie boundary
+# 8 x second = 7 x power: on it, one step under it, and equal. The partition sends beam 8's candidates
+# before beam 11's, and the pairs hold the stronger power on either beam, so the resolver meets both
+# arrival orders.
+TIE_BEAMS = (8, 11)
+TIE_PAIRS = [
+    (1, "on", "first"),
+    (3, "on", "second"),
+    (5, "under", "first"),
+    (7, "under", "second"),
+    (9, "equal", "first"),
+]
+TIE_RATIO = 150
+
+
+def tie_ratios(kind, stronger):
+    weaker = TIE_RATIO * 7 / 8
+    if kind == "equal":
+        return TIE_RATIO, TIE_RATIO
+    return (TIE_RATIO, weaker) if stronger == "first" else (weaker, TIE_RATIO)
+
+
+def tie_terminals(position):
+    return [Terminal(0, zone, (3 * zone + position) % 13, tie_ratios(kind, stronger)[position])
+            for zone, kind, stronger in TIE_PAIRS]
+
+
+def beam_profiles(samples, params):
+    derotated = model.derotate([(i, q) for _, _, i, q in samples], params.doppler, params.rate)
+    return [model.profile_of(derotated, params.root(slot)) for slot in (0, 1)]
+
+
+def tune(samples, params, targets, seed):
+    """Nudge raw samples of one beam until its root slot 0 profile holds targets, a dict of lag to value.
+
+    A raw sample changes one derotated sample, so the correlations of its symbol are updated in place.
+    """
+    rng = np.random.default_rng(seed)
+    samples = [list(sample) for sample in samples]
+    count = len(samples) // LENGTH * LENGTH
+    derotated = model.derotate([(i, q) for _, _, i, q in samples], params.doppler, params.rate)
+    phases = [0] * len(samples)
+    phase, step = 0, params.doppler & model.MASK24
+    for index in range(len(samples)):
+        phases[index] = phase >> 14
+        phase = (phase + step) & model.MASK24
+        step = (step + params.rate) & model.MASK24
+    ref_cos, ref_sin = model.reference(params.root0)
+    lags = np.array(sorted(targets))
+    wanted = np.array([targets[lag] for lag in lags])
+    sums = [model.correlate(derotated[start:start + LENGTH], params.root0) for start in range(0, count, LENGTH)]
+    sums = [(np.array(corr_i[lags]), np.array(corr_q[lags])) for corr_i, corr_q in sums]
+
+    def profile():
+        return sum(model.power(corr_i, corr_q) for corr_i, corr_q in sums)
+
+    best = int(np.abs(profile() - wanted).sum())
+    trials = 0
+    while best:
+        trials += 1
+        check(trials < 400000, f"tuning stuck {best} from its targets")
+        index = int(rng.integers(count))
+        part = 2 + int(rng.integers(2))
+        step = int(rng.choice([16, 48, 160, 600])) * int(rng.choice([-1, 1]))
+        old = samples[index][part]
+        samples[index][part] = int(np.clip(old + step, -FULL_SCALE, FULL_SCALE - 1))
+        cosine, sine = tables.sincos(phases[index])
+        x_i, x_q = samples[index][2], samples[index][3]
+        y_i = model.saturate((x_i * cosine + x_q * sine + (1 << 14)) >> 15, 12)
+        y_q = model.saturate((x_q * cosine - x_i * sine + (1 << 14)) >> 15, 12)
+        delta_i = y_i - derotated[index, 0]
+        delta_q = y_q - derotated[index, 1]
+        if delta_i == 0 and delta_q == 0:
+            continue
+        symbol, position = divmod(index, LENGTH)
+        m = (position - lags) % LENGTH
+        corr_i, corr_q = sums[symbol]
+        new_i = corr_i + ref_cos[m] * delta_i - ref_sin[m] * delta_q
+        new_q = corr_q + ref_sin[m] * delta_i + ref_cos[m] * delta_q
+        sums[symbol] = (new_i, new_q)
+        trial = int(np.abs(profile() - wanted).sum())
+        if trial <= best:
+            best = trial
+            derotated[index] = (y_i, y_q)
+        else:
+            sums[symbol] = (corr_i, corr_q)
+            samples[index][part] = old
+    return [tuple(sample) for sample in samples]
+
+
+def peak_lag(params, terminal):
+    return (terminal.zone * params.zone + params.delay + terminal.timing) % LENGTH
+
+
+def tie_targets(first, second, table):
+    """Targets for both beams from their present profiles, with the first beam's powers rounded."""
+    strong, weak = TIE_BEAMS
+    profile_first = beam_profiles(first, table[strong])
+    profile_second = beam_profiles(second, table[weak])
+    targets = [{}, {}]
+    for (zone, kind, stronger), term_first, term_second in zip(TIE_PAIRS, tie_terminals(0), tie_terminals(1)):
+        lag_first = peak_lag(table[strong], term_first)
+        lag_second = peak_lag(table[weak], term_second)
+        value = int(profile_first[0][lag_first])
+        if kind == "equal":
+            pair = (value, value)
+        elif stronger == "first":
+            power = value - value % 8
+            pair = (power, 7 * power // 8 - (kind == "under"))
+        else:
+            power = int(profile_second[0][lag_second])
+            power -= power % 8
+            pair = (7 * power // 8 - (kind == "under"), power)
+        targets[0][lag_first] = pair[0]
+        targets[1][lag_second] = pair[1]
+    return targets
 
 
 DETECT_TERMINALS = {
@@ -228,7 +352,8 @@ DETECT_TERMINALS = {
     5: [Terminal(1, 1, 18, 200)],
     6: [Terminal(0, 11, 4, 35), Terminal(1, 14, 0, 110), Terminal(0, 2, 8, 75)],
     7: [Terminal(0, 1, 3, 304), Terminal(0, 6, 7, 28.5)],
-    8: [Terminal(1, 7, 12, 50)],
+    8: [Terminal(1, 7, 12, 150)] + tie_terminals(0),
+    11: tie_terminals(1),
     9: [Terminal(0, 4, 2, 1880), Terminal(1, 2, 5, 400)],
     10: [Terminal(0, 8, 1, 65), Terminal(1, 0, 9, 95)],
     12: [Terminal(1, 5, 11, 55)],
@@ -248,6 +373,10 @@ def detect():
     traffic = Traffic(seed=2)
     for beam in range(model.BEAMS):
         traffic.occasion(beam, table[beam], 0, 2 * LENGTH, 8192, DETECT_TERMINALS.get(beam, ()))
+    first_beam, second_beam = TIE_BEAMS
+    targets = tie_targets(traffic.beams[first_beam], traffic.beams[second_beam], table)
+    traffic.beams[first_beam] = tune(traffic.beams[first_beam], table[first_beam], targets[0], 1)
+    traffic.beams[second_beam] = tune(traffic.beams[second_beam], table[second_beam], targets[1], 2)
     case = Case("detect", [(2, 0xFFFF)], [table], traffic.streams())
     case.result = model.run(case.schedule, case.beam_tables, case.streams)
     occasion = case.result.occasions[0]
@@ -271,6 +400,16 @@ def detect():
         for terminal in terminals:
             preamble = table[beam].preamble(terminal.slot) + terminal.zone
             check(candidate_of(occasion, beam, preamble), f"detect: beam {beam} misses a terminal")
+    for zone, kind, stronger in TIE_PAIRS:
+        preamble = table[first_beam].preamble0 + zone
+        first = candidate_of(occasion, first_beam, preamble)
+        second = candidate_of(occasion, second_beam, preamble)
+        power, other = (first.power, second.power) if first.power >= second.power else (second.power, first.power)
+        winner = first_beam if first.power >= second.power else second_beam
+        word = reported(occasion, winner, table[first_beam].cell, preamble)
+        expected = {"on": 8 * other == 7 * power, "under": 8 * other == 7 * power - 8, "equal": other == power}
+        check(expected[kind] and word and (word >> 28) & 1 == (kind != "under"),
+              f"detect: near-tie pair in zone {zone} gives {first.power} and {second.power}")
     case.ratios = (strong.power / floor, weak.power / floor,
                    candidate_of(occasion, 9, 4).power / candidate_of(occasion, 4, 4).power,
                    candidate_of(occasion, 4, table[4].preamble1 + 2).power
@@ -284,8 +423,12 @@ REPS12_BEAMS = (0, 4, 5, 10, 15)
 def reps12():
     """One occasion of R = 12 on beams 0, 4, 5, 10 and 15. Beam 5 carries a full-scale
     preamble, so every symbol's power clamps at 2^17 - 1 and the profile peak reaches
-    1,572,852 (design review DR-6). Beams 4 and 10 carry moderate preambles."""
+    1,572,852 (design review DR-6). Beams 4 and 10 carry moderate preambles with Doppler
+    near -2^23 and +2^23 and the extreme rates +32,767 and -32,768, so the phase step wraps
+    around 2^24 many times within the occasion's 1,668 samples."""
     table = workload_table(scale=0x80)
+    table[4].doppler, table[4].rate = -(1 << 23) + 4093, (1 << 15) - 1
+    table[10].doppler, table[10].rate = (1 << 23) - 1, -(1 << 15)
     terminals = {5: [Terminal(0, 4, 6, amplitude=FULL_SCALE - 1)], 10: [Terminal(1, 2, 3, 100)],
                  4: [Terminal(0, 1, 1, 60)]}
     traffic = Traffic(seed=3)
@@ -299,6 +442,7 @@ def reps12():
     check(full and full.power == 12 * model.POWER_MAX, "reps12: full-scale peak is not 12 clamped powers")
     check(reported(occasion, 5, table[5].cell, table[5].preamble0 + 4, 6), "reps12: full-scale preamble not reported")
     check(candidate_of(occasion, 10, table[10].preamble1 + 2), "reps12: beam 10 misses its terminal")
+    check(candidate_of(occasion, 4, table[4].preamble0 + 1), "reps12: beam 4 misses its terminal")
     return case
 
 
@@ -453,26 +597,48 @@ def flags():
     return case
 
 
-def overflow():
-    """One occasion of R = 1 with full-scale random samples, zones of 5 lags and a low
-    scale, so that every partition finds more than 64 candidates and the resolver sees
-    256 keys. Every beam has its own cell and the two root slots use preambles 0 to 26
-    and 27 to 53, so no two candidates share a key. Which candidates the partitions
-    drop and which keys reach the 32 resolver entries is free. expect.hex therefore
-    holds only the summary, and the testbench checks it and the number of detection
-    reports (32) instead of the reports themselves."""
-    table = [beam_params(beam, cell=100 + beam, zone=5, roots=WORKLOAD_ROOTS[beam % 8],
-                         delay=(7 * beam + 2) % 50, scale=0x28) for beam in range(model.BEAMS)]
-    traffic = Traffic(seed=6)
+LAST_BEAMS = (3, 7, 11, 15)
+
+
+def overflow_table(crowded):
+    """Zone size 1 and scale 0 on the crowded beams, so every lag of both root slots gives a candidate, and
+    scale 15.9 elsewhere, so no other beam gives one."""
+    table = []
     for beam in range(model.BEAMS):
-        traffic.occasion(beam, table[beam], 0, LENGTH, FULL_SCALE)
-    case = Case("overflow", [(1, 0xFFFF)], [table], traffic.streams())
-    case.result = model.run(case.schedule, case.beam_tables, case.streams)
-    occasion = case.result.occasions[0]
-    check(min(occasion.counts) > model.CANDIDATE_CAP, f"overflow: candidates per partition {occasion.counts}")
-    check(sum(count - model.CANDIDATE_CAP for count in occasion.counts) < model.COUNT_MAX,
-          "overflow: candidate overflow saturates")
-    check(not occasion.order_free and occasion.detections == model.RESOLVER_ENTRIES, "overflow: not an overflow")
+        params = beam_params(beam, cell=100 + beam, zone=13, roots=WORKLOAD_ROOTS[beam % 8],
+                             delay=(7 * beam + 2) % 50, scale=0xFF)
+        if beam in crowded:
+            params.zone = 1
+            params.scale = 0
+            params.preamble1 = 32
+        table.append(params)
+    return table
+
+
+def overflow():
+    """Two occasions of R = 1 on every beam with full-scale random samples, for the worst latency
+    (design review DR-11). In occasion 0 the last beam of each partition has zone size 1 and scale 0, so
+    nearly all of its 278 lags give a candidate after the last symbol of every other beam is searched, and each
+    partition sends 64 of them as fast as the candidate store grants. In occasion 1 only beam 15 does,
+    so partition 3 alone sends 64 candidates at the end. A lag of zero power gives no candidate. Which candidates pass the cap of 64 and which
+    keys reach the 32 resolver entries is free, and the keys of one beam repeat every 64 zones, so
+    expect.hex holds only the summaries, and free.hex marks their report count and resolver overflow
+    as upper bounds."""
+    tables = [overflow_table(LAST_BEAMS), overflow_table((15,))]
+    traffic = Traffic(seed=6)
+    for number in range(2):
+        for beam in range(model.BEAMS):
+            traffic.occasion(beam, tables[number][beam], LENGTH * number, LENGTH, FULL_SCALE)
+    case = Case("overflow", [(1, 0xFFFF), (1, 0xFFFF)], tables, traffic.streams())
+    case.result = model.run(case.schedule, case.beam_tables, case.streams, free_counts=True)
+    for number, crowded in enumerate((LAST_BEAMS, (15,))):
+        occasion = case.result.occasions[number]
+        for partition, found in enumerate(occasion.candidates):
+            beams = {candidate.beam for candidate in found}
+            expected = {beam for beam in crowded if beam // model.PARTITION_BEAMS == partition}
+            check(beams == expected and len(found) >= (2 * LENGTH - 8) * len(expected),
+                  f"overflow: occasion {number} partition {partition} finds {len(found)} on beams {beams}")
+        check(occasion.free_mask and not occasion.order_free, f"overflow: occasion {number} has fixed counts")
     return case
 
 
@@ -505,7 +671,7 @@ def verify(case):
         if case.name != "overflow":
             check(occasion.order_free, f"{case.name}: occasion {occasion.number} depends on candidate order")
         keys = [(candidate.beam, candidate.key) for found in occasion.candidates for candidate in found]
-        check(len(set(keys)) == len(keys), f"{case.name}: one beam gives two candidates of one key")
+        check(occasion.free_mask or len(set(keys)) == len(keys), f"{case.name}: one beam gives two candidates of one key")
 
 
 def hex_lines(values, digits):
@@ -527,6 +693,8 @@ def case_files(case):
                 closes, the last sample presented before the close)
     expect.hex  per occasion in schedule order, its detection reports sorted as unsigned
                 values, then its summary
+    free.hex    where present, one line per occasion: the summary bits that are upper bounds
+                rather than exact values
     ==========  ==============================================================================
 
     Every file but the tables ends with a line of all ones.
@@ -548,6 +716,8 @@ def case_files(case):
     for occasion in case.result.occasions:
         expect += occasion.words + [occasion.summary]
     files["expect.hex"] = hex_lines(expect + [model.MASK64], 16)
+    if any(occasion.free_mask for occasion in case.result.occasions):
+        files["free.hex"] = hex_lines([occasion.free_mask for occasion in case.result.occasions], 16)
     return files
 
 

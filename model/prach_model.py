@@ -18,6 +18,7 @@ WINDOW_MARGIN = 200
 LOAD_DELAYS = (200, SYMBOL_CYCLES + 500)
 MASK24 = (1 << 24) - 1
 MASK64 = (1 << 64) - 1
+FREE_COUNTS = ((1 << 6) - 1) << 49 | ((1 << 8) - 1) << 41
 
 
 def saturate(value, bits):
@@ -313,6 +314,7 @@ class OccasionResult:
     end: int
     last: tuple
     tracks: list
+    free_mask: int = 0
 
 
 @dataclasses.dataclass
@@ -547,7 +549,7 @@ def _last(partitions, end):
     return last
 
 
-def run(schedule, beam_tables, streams):
+def run(schedule, beam_tables, streams, free_counts=False):
     """Run the whole detector.
 
     schedule holds (repetitions, active mask) per occasion, beam_tables one list of
@@ -556,7 +558,8 @@ def run(schedule, beam_tables, streams):
     sample every four cycles, and a flag for an occasion not yet sent holds its
     stream. Occasion n is sent some time after occasion n - 2 has ended in every
     partition, so the traffic is run at both ends of that time and must give the
-    same outcome.
+    same outcome. With free_counts, an occasion whose counts depend on the order of candidates is
+    given with its report count and resolver overflow as upper bounds, marked in free_mask.
     """
     runs = [_simulate(streams, schedule, delay) for delay in LOAD_DELAYS]
     outcomes = [_outcome(simulated, schedule) for simulated in runs]
@@ -596,6 +599,7 @@ def run(schedule, beam_tables, streams):
         candidate_overflow = min(COUNT_MAX, sum(min(COUNT_MAX, max(0, count - CANDIDATE_CAP)) for count in counts))
         keys = [candidate.key for found in candidates for candidate in found]
         words = []
+        free_mask = 0
         if max(counts) <= CANDIDATE_CAP and len(set(keys)) <= RESOLVER_ENTRIES:
             reports, resolver_overflow = resolve([c for found in candidates for c in found])
             words = sorted(report_word(number, report) for report in reports)
@@ -607,6 +611,13 @@ def run(schedule, beam_tables, streams):
             resolver_overflow = max(0, sent - RESOLVER_ENTRIES)
             order_free = False
             detections = min(sent, RESOLVER_ENTRIES)
+        elif free_counts:
+            # Which candidates pass the cap and which keys take the entries is free, so only upper bounds
+            # of the report count and the resolver overflow are given.
+            resolver_overflow = max(0, sent - RESOLVER_ENTRIES)
+            order_free = False
+            detections = min(sent, RESOLVER_ENTRIES)
+            free_mask = FREE_COUNTS
         else:
             raise AmbiguousTraffic(f"occasion {number}: results depend on the order of candidates")
         summary = summary_word(number, detections, resolver_overflow, candidate_overflow, incomplete, active)
@@ -617,5 +628,5 @@ def run(schedule, beam_tables, streams):
         results.append(OccasionResult(number=number, active=active, incomplete=incomplete, counts=counts,
                                       candidates=candidates, end_markers=end_markers, words=words, summary=summary,
                                       order_free=order_free, detections=detections, end=end,
-                                      last=last, tracks=tracks))
+                                      last=last, tracks=tracks, free_mask=free_mask))
     return Result(occasions=results, dropped=dropped, margin=margin)

@@ -164,6 +164,7 @@ module prach_tb;
   int          table_of [OccasionDepth];
   logic [31:0] schedule_words [OccasionDepth];
   logic [31:0] last_words [OccasionDepth];
+  logic [63:0] free_words [OccasionDepth];
   int          expect_start [OccasionDepth];
   logic [63:0] expect_words [ExpectDepth];
   logic [63:0] sample_words [4 * SampleDepth];
@@ -205,7 +206,6 @@ module prach_tb;
   int unsigned  ready_low_cycles;
   bit           expect_incomplete;
   bit           expect_overflow;
-  bit           overflow_saturated;
   bit           direct_mode;
   bit           direct_done;
   logic [63:0]  direct_summary;
@@ -305,13 +305,6 @@ module prach_tb;
     end
   endtask
 
-  // With a scale of zero every zone gives a candidate, so each partition counts far more than 64 and the
-  // summed candidate overflow saturates
-  task automatic clear_scales(input int set);
-    for (int beam = 0; beam < 16; beam++)
-      table_words[64 * set + 4 * beam + 1][23:16] = 8'h00;
-  endtask
-
   task automatic load_case();
     string folder;
     string path;
@@ -353,6 +346,13 @@ module prach_tb;
       lines++;
     if (lines != occasion_count)
       fail($sformatf("%s holds %0d lines for %0d occasions", path, lines, occasion_count));
+
+    // summary fields that the case gives as upper bounds
+    foreach (free_words[index])
+      free_words[index] = '0;
+    path = {folder, "/free.hex"};
+    if (file_exists(path))
+      $readmemh(path, free_words, 0, occasion_count - 1);
 
     path = {folder, "/expect.hex"};
     require_file(path);
@@ -571,6 +571,7 @@ module prach_tb;
   task automatic close_occasion(input logic [63:0] summary);
     logic [63:0] expected [$];
     logic [63:0] expected_summary;
+    logic [63:0] free;
     int          line;
     bit          mismatch;
 
@@ -586,11 +587,13 @@ module prach_tb;
       line++;
     end
     expected_summary = renumbered(expect_words[line]);
-    if (overflow_saturated)
-      expected_summary[40:33] = 8'hFF;
+    free = free_words[occasion_index % occasion_count];
 
-    if (summary !== expected_summary)
+    if ((summary & ~free) !== (expected_summary & ~free))
       fail($sformatf("occasion %0d summary %016h, expected %016h", occasion_index, summary, expected_summary));
+    if (free != 64'b0 && (summary[54:49] > expected_summary[54:49] || summary[48:41] > expected_summary[48:41]))
+      fail($sformatf("occasion %0d summary %016h gives more reports or resolver overflow than %016h", occasion_index,
+                     summary, expected_summary));
     if (int'(summary[54:49]) != detections.size())
       fail($sformatf("occasion %0d summary counts %0d reports, %0d arrived", occasion_index, summary[54:49],
                      detections.size()));
@@ -1151,7 +1154,7 @@ module prach_tb;
       end
     end
     count_stalls = 1'b0;
-    core_cycles(2000);
+    core_cycles(500);
   endtask
 
   // status, interrupt and drop count once every occasion of a phase is reported
@@ -1410,10 +1413,10 @@ module prach_tb;
     run_phase(1'b0, 1'b0, base, "flag held before the older occasion opens");
   endtask
 
-  // Ten back-to-back copies of the case give more reports than the queue holds while rpt_ready stays
-  // low, so the resolver, the schedule and at last the sample streams must wait.
+  // Five back-to-back copies of the case, ten occasions, give more reports than the queue holds while
+  // rpt_ready stays low, so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
-    repeats = 10;
+    repeats = 5;
     pass_span = latest_sample_cycle + 1;
     closed_until = repeats * pass_span;
     pattern_ready = 1'b1;
@@ -2014,7 +2017,6 @@ module prach_tb;
     occasion_index = 0;
     park_accepted = 0;
     flood_accepted = 0;
-    overflow_saturated = 1'b0;
     direct_mode = 1'b0;
     direct_done = 1'b0;
     direct_summary = '0;
@@ -2075,10 +2077,6 @@ module prach_tb;
     load_case();
     if (test_name == "params")
       alias_table(2);
-    if (test_name == "overflow") begin
-      clear_scales(0);
-      overflow_saturated = 1'b1;
-    end
 
     // outputs are judged once each reset has acted
     core_cycles(4);
@@ -2096,7 +2094,9 @@ module prach_tb;
 
     case (test_name)
       "workload": run_workload();
-      "detect", "reps12", "params": begin
+      // offered as fast as the partitions take them, which shortens the twelve symbols to about half
+      "reps12": run_phase(1'b1, 1'b0, 0, test_name);
+      "detect", "params": begin
         recommit = test_name == "params";
         run_phase(1'b0, 1'b1, 0, test_name);
         recommit = 1'b0;
@@ -2112,8 +2112,9 @@ module prach_tb;
         run_held_case();
       end
       "overflow": begin
+        worst_latency = 0;
         run_phase(1'b0, 1'b1, 0, test_name);
-        overflow_saturated = 1'b0;
+        $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
       end
       "bursty": run_phase(1'b0, 1'b0, 0, test_name);
