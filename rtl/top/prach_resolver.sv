@@ -30,7 +30,8 @@ module prach_resolver (
   typedef enum logic [1:0] {
     IDLE,
     READ,
-    REPORT
+    REPORT,
+    FINISH
   } state_t;
 
   state_t                      state;
@@ -78,6 +79,7 @@ module prach_resolver (
 
   logic [5:0]                  report_index;
   logic                        report_next;
+  logic                        report_load;
   logic                        report_summary;
   logic [4:0]                  report_entry;
   logic                        summary_written;
@@ -128,11 +130,16 @@ module prach_resolver (
         end
         REPORT: begin
           if (report_next) begin
-            if (report_summary) begin
-              state <= IDLE;
+            if (report_index == used) begin
+              state <= FINISH;
             end else begin
               report_index <= report_index + 6'd1;
             end
+          end
+        end
+        FINISH: begin
+          if (summary_written) begin
+            state <= IDLE;
           end
         end
       endcase
@@ -226,21 +233,32 @@ module prach_resolver (
 
   // reports
   assign drained = ~read_en & ~fetch_valid & ~loaded_valid & ~staged_valid & ~cand_valid;
-  assign report_valid = drained & (state == REPORT);
-  assign report_next = report_valid & report_ready;
+  assign report_load = ~report_valid | report_ready;
+  assign report_next = report_load & drained & (state == REPORT);
   assign report_entry = report_index[4:0];
-  assign report_summary = report_index == used;
-  assign summary_written = report_next & report_summary;
+  assign summary_written = report_valid & report_ready & report_summary;
   assign occasion_done = summary_written;
 
-  always_comb begin
-    if (report_summary) begin
-      report_data = {1'b1, occasion_number, used, overflow, occasion_overflow, 1'b0,
-                     occasion_incomplete, occasion_active};
-    end else begin
-      report_data = {1'b0, occasion_number, entry_key[report_entry], entry_timing[report_entry],
-                     entry_beam[report_entry], entry_near[report_entry], 7'd0,
-                     entry_power[report_entry]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_summary <= 1'b0;
+    end else if (report_load) begin
+      report_valid <= report_next;
+      report_summary <= report_index == used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_next) begin
+      if (report_index == used) begin
+        report_data <= {1'b1, occasion_number, used, overflow, occasion_overflow, 1'b0,
+                        occasion_incomplete, occasion_active};
+      end else begin
+        report_data <= {1'b0, occasion_number, entry_key[report_entry], entry_timing[report_entry],
+                        entry_beam[report_entry], entry_near[report_entry], 7'd0,
+                        entry_power[report_entry]};
+      end
     end
   end
 
