@@ -8,7 +8,7 @@ of these was shown with a failing case, and the design carries its fix. The last
 column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 The area recovery, a later change of the architecture, was reviewed the same way
-(AR-1 to AR-25). A row without a failing case gives the condition that the
+(AR-1 to AR-29). A row without a failing case gives the condition that the
 review set, and a change that was dropped says so.
 
 .. list-table::
@@ -372,3 +372,35 @@ review set, and a change that was dropped says so.
      - Dropped after a measurement of the area, because the routed loop slack
        at the gate enable was not shown.
      - none
+   * - AR-26
+     - high
+     - Peak-search parameters in spare profile words. One data and mask bus fed
+       both profile SRAMs, so a pushed word written into the free SRAM also
+       replaced a lag's field in the SRAM that a drain was writing.
+     - Each SRAM gets its own data and mask. The change as a whole was not
+       adopted, because it did not narrow the routable outline
+       (``runs/sizing.rst``).
+     - trial build only
+   * - AR-27
+     - medium
+     - The memory-test hold drops ``cfg_valid`` in mid-push, so an assertion
+       that word 0 is followed by words 1 to 3 fails on a legal push cut by the
+       hold.
+     - Assertion written backwards (a word after word 0 follows its
+       predecessor). Not adopted, as AR-26.
+     - trial build only
+   * - AR-28
+     - medium
+     - A parameter fetch whose request stayed high after its grant returned a
+       second word to an engine that had started, which counted it as profile
+       word 0.
+     - The request drops on its grant and the engines start after the last
+       answer. Not adopted, as AR-26.
+     - trial build only
+   * - AR-29
+     - low
+     - The boundary flops now reach the SRAM inputs through a multiplexer, 0.6
+       to 1.4 mm away, and the start word is formed from the SRAM read register
+       in one cycle.
+     - Placed slack of +2.08 ns and +0.67 ns. Not adopted, as AR-26.
+     - placement of the trial build

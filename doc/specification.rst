@@ -458,11 +458,12 @@ its windows, so stopping them would stall the block.
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area, since the partitions and
-the spine start at fixed utilizations (63% and 64%). Utilization is
-standard-cell area over the area of the rows less the SRAMs and their 5 um
-halos. Registers are counted as their scan twins, which are 14.52 um2 larger.
-The figures below are from the synthesis of the RTL with ``N_LANES`` = 18.
+The outline follows from the synthesized cell area and from the utilization
+at which each level still routes. Utilization is standard-cell area over the
+area of the rows less the SRAMs and their 5 um halos, with every register
+counted as its scan twin, which is 14.52 um2 larger. The figures below are
+from the synthesis of the RTL frozen after the area recovery
+(``runs/sizing.rst``), with ``N_LANES`` = 18.
 
 .. list-table::
    :header-rows: 1
@@ -471,38 +472,52 @@ The figures below are from the synthesis of the RTL with ``N_LANES`` = 18.
      - partition
      - spine
    * - standard cells with scan registers
-     - 754,547 um2
-     - 525,367 um2
-   * - rows needed at the starting utilization
-     - 1,197,694 um2
-     - 820,886 um2
+     - 556,369 um2
+     - 402,243 um2
+   * - starting utilization
+     - 60.2%
+     - 56%
    * - SRAMs and halos
      - 598,189 um2
      - 317,596 um2
    * - size
-     - 1,368.96 x 1,311.66 um
-     - 427.68 um wide
+     - 1,160.16 x 1,311.66 um
+     - 389.28 um wide
 
-The partition's height is a whole number of rows (347 of 3.78 um), and the
-spine's width is the area over the 2,662.80 um of rows, rounded up to the
-0.48 um site. The die adds two 10.08 um gaps beside the spine, a 39.48 um
-centre channel and margins of 10.08 um east and west and 10.50 um north and
-south:
+The partitions and the spine start below the 63% and 64% of the plan, because
+the layout did not route at those figures (``runs/layout_part.rst`` and
+``runs/layout_top.rst``). The partition's height is set by its column of SRAMs
+and the bands of logic that their pins face. The 785.44 um of SRAMs need a
+90.72 um band in the north, 170.10 um between the pairs and about 88 um in the
+south, or about 1,311 um in all. Narrower bands overflowed in global routing at
+their openings toward the spine edge, where the SRAM pins, the lane broadcast
+and the chain leave. The partition's width then sets its utilization. At
+1,129.44 um (63%) the north band's opening needed 356 wires across 192 tracks,
+at 1,160.16 um (60.2%) the layout routed with no violation. The spine's width
+is its area over the 2,662.80 um of rows, rounded up to the 0.48 um site. At
+64% it was 355.68 um wide and the router left over 7,000 violations on its
+north-south wires, and at 56% it routed.
+
+The die adds two 10.08 um gaps beside the spine, a 39.48 um centre channel and
+margins of 10.08 um east and west and 10.50 um north and south:
 
 .. code-block:: text
 
-   width  = 2 x 1,368.96 + 427.68 + 2 x 10.08 + 2 x 10.08 = 3,205.92 um
+   width  = 2 x 1,160.16 + 389.28 + 2 x 10.08 + 2 x 10.08 = 2,749.92 um
    height = 2 x 1,311.66 + 39.48 + 2 x 10.50             = 2,683.80 um
-   area   = 8.604 mm2, aspect ratio 1.195
+   area   = 7.380 mm2, aspect ratio 1.025
 
 The channel is the largest multiple of the 0.42 um track pitch under 40 um for
 which the die is a whole number of rows, so that the pins of every partition
 copy stay on the top's tracks.
 
-The outline is 23% over the 7 mm2 limit. The partition has 0.755 mm2 of cells
-against the 0.54 mm2 that the 28,000-cell estimate gave, because its units
-around the lanes are larger than estimated (``runs/sizing.rst``). The miss is
-listed with its figure and is not hidden by the lane count or the utilization.
+The outline is 5.4% over the 7 mm2 limit, and its aspect ratio is 1.025:1
+rather than near 1.2:1. Both misses follow from the height that the SRAM column
+sets. At 63% the partition would be 1,129.44 um wide and the die 7.215 mm2, so
+the cell area is no longer the binding term. A further change that keeps the
+peak search's parameters in spare profile words took 30,147 um2 more out of the
+partition, and its layout at 1,130.40 um overflowed in the same way
+(``runs/sizing.rst``). The misses are listed with their figures.
 
 Partition. The six SRAMs stand on the west edge as three abutted pairs (symbol
 buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of

@@ -3,10 +3,13 @@ set threads 8
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # floorplan
-set part_width 1190.40
+# The partition starts at 60% rather than 63%. At 63% the bands between the
+# SRAM pairs, which the lanes spill into, overflowed in global routing, and
+# their height is set by the SRAMs' pins (runs/layout_part.rst).
+set part_width 1160.16
 set part_height 1311.66
 set core_margins {3.78 3.78 0.96 2.4}
-set target_utilization 0.63
+set target_utilization 0.60
 set sram_halo 5.0
 set symbol_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set profile_master RM_IHPSG13_1P_256x64_c2_bm_bist

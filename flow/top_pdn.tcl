@@ -21,24 +21,36 @@ set centre_x [expr {[$die xMax] / 2.0 / $dbu}]
 # Each TopMetal1 strap of a partition runs on across the centre channel to
 # the partition facing it and across the margin to the die edge, so the two
 # partitions of a column share one grid and each reaches the chip's tap over
-# it.
+# it. A strap that stops short of a partition edge, as those under a
+# partition's tap bar do, is not continued past that edge, since the
+# partition's obstruction stands there.
 set topmetal1 [$tech findLayer TopMetal1]
 set columns {}
+set reach {}
 set edges [list [$die yMin] [$die yMax]]
+set partition_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition} {
     continue
   }
   set box [$inst getBBox]
   lappend edges [$box yMin] [$box yMax]
+  lappend partition_edges [$box yMin] [$box yMax]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach shape [$iterm getGeometries] {
       lassign $shape layer rect
-      if {$layer eq $topmetal1 && [$rect dy] > [$box getDY] / 2} {
-        dict set columns [list [$rect xMin] [$rect xMax]] [[$iterm getNet] getName]
+      if {$layer ne $topmetal1 || [$rect dy] <= [$box getDY] / 2} {
+        continue
+      }
+      set key [list [$rect xMin] [$rect xMax]]
+      dict set columns $key [[$iterm getNet] getName]
+      foreach y [list [$box yMin] [$box yMax]] {
+        if {[$rect yMin] <= $y && [$rect yMax] >= $y} {
+          dict lappend reach $key $y
+        }
       }
     }
   }
@@ -47,13 +59,27 @@ set edges [lsort -integer -unique $edges]
 foreach net_name {VDD VSS} {
   set wire($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
+set continued 0
+set stopped 0
 dict for {range net_name} $columns {
   lassign $range low high
+  set reaches [expr {[dict exists $reach $range] ? [dict get $reach $range] : {}}]
   foreach {bottom top} $edges {
-    odb::dbSBox_create $wire($net_name) $topmetal1 $low $bottom $high $top STRIPE
+    set open 1
+    foreach y [list $bottom $top] {
+      if {$y in $partition_edges && $y ni $reaches} {
+        set open 0
+      }
+    }
+    if {$open} {
+      odb::dbSBox_create $wire($net_name) $topmetal1 $low $bottom $high $top STRIPE
+      incr continued
+    } else {
+      incr stopped
+    }
   }
 }
-puts "partition straps: [dict size $columns] continued over [expr {[llength $edges] / 2}] gaps"
+puts "partition straps: [dict size $columns] columns, $continued gap crossings, $stopped left out at a strap that stops short"
 
 # spine rails and topmetal1
 # The pair at the die centre lands on the chip's centre tap. The spine's

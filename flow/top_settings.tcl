@@ -25,7 +25,10 @@ set entry_zone 150.0
 set south_zone 40.0
 set pin_zone 240.0
 set sram_orientations {R90 R270}
-set target_utilization 0.64
+# The spine starts at 56% rather than 64%. At 64% it was 355.68 um wide, and
+# its north-south wires left the router over 7,000 violations
+# (runs/layout_top.rst).
+set target_utilization 0.56
 
 # pins
 set channel_pin_layers {Metal3 Metal5}
@@ -106,7 +109,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
 set early_ports {rpt_valid rpt_data*}
-set early_registers {u_detect.u_resolver.cand_word*}
+set early_registers {u_detect.u_resolver.cand_word* u_detect.u_resolver.cand_low* u_detect.u_resolver.cand_high*}
 set early_levels 1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05

@@ -347,3 +347,44 @@ placement. The top's steps were synthesized only.
 Outline trials
 ==============
 
+The outline was fixed anew after the area recovery. Three different attempts
+were made to bring it within 7 mm2, and each was judged by the synthesized
+area, the layout of the partition through global and detailed routing, and the
+bench. Areas count every register as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - partition cells with scan
+     - result
+   * - 1
+     - register, pipeline and storage trims in every unit of both levels
+       (the area recovery above)
+     - 556,369 um2 (top 414,926 um2)
+     - 7.215 mm2 at 63% on paper; at 63% the partition (1,129.44 um wide)
+       overflowed in global routing, 356 wires across the north band's 192
+       tracks; it routes at 60.2% (1,160.16 um), which gives 7.380 mm2
+   * - 2
+     - partition shapes nearer 1.2:1 at 63%, with narrower SRAM bands:
+       1,224.96 x 1,209.60 um and 1,159.68 x 1,277.64 um
+     - 556,369 um2
+     - both overflowed in global routing at a band opening, 463 wires across
+       323 tracks between the lower ring pair and the profile pair, and 342
+       across 154 in the south band; the bands need about 1,311 um of height
+   * - 3
+     - the peak search's parameters held in spare profile words instead of
+       416 registers, and the walk on the profile read register (reviewed as
+       AR-26 to AR-29 in ``doc/design_review.rst``)
+     - 526,222 um2
+     - bench passes (workload latency 9,358), placed setup +0.446 ns on the old
+       outline; at 1,130.40 um (60%) the partition overflowed in global
+       routing, 576 wires across 403 tracks, so the smaller area does not
+       narrow the outline and the change was not adopted
+
+The partition's outline is set by its column of SRAMs and by the width that
+the lanes and the other units need beside it, not by its cell count. The
+layouts above ran the partition flow of the integration commit with only the
+outline settings changed. Attempt 3 is not in the frozen RTL, and its figures
+come from its own trial build.

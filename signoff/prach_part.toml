@@ -27,15 +27,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # as a 4 by 4 array of points over the landing.
 [power]
 sources.VDD = [
-  ["TopMetal1", 563.95, 1285.41], ["TopMetal1", 571.45, 1285.41], ["TopMetal1", 578.95, 1285.41], ["TopMetal1", 586.45, 1285.41],
-  ["TopMetal1", 563.95, 1292.91], ["TopMetal1", 571.45, 1292.91], ["TopMetal1", 578.95, 1292.91], ["TopMetal1", 586.45, 1292.91],
-  ["TopMetal1", 563.95, 1300.41], ["TopMetal1", 571.45, 1300.41], ["TopMetal1", 578.95, 1300.41], ["TopMetal1", 586.45, 1300.41],
-  ["TopMetal1", 563.95, 1307.91], ["TopMetal1", 571.45, 1307.91], ["TopMetal1", 578.95, 1307.91], ["TopMetal1", 586.45, 1307.91]]
+  ["TopMetal1", 548.83, 1285.41], ["TopMetal1", 556.33, 1285.41], ["TopMetal1", 563.83, 1285.41], ["TopMetal1", 571.33, 1285.41],
+  ["TopMetal1", 548.83, 1292.91], ["TopMetal1", 556.33, 1292.91], ["TopMetal1", 563.83, 1292.91], ["TopMetal1", 571.33, 1292.91],
+  ["TopMetal1", 548.83, 1300.41], ["TopMetal1", 556.33, 1300.41], ["TopMetal1", 563.83, 1300.41], ["TopMetal1", 571.33, 1300.41],
+  ["TopMetal1", 548.83, 1307.91], ["TopMetal1", 556.33, 1307.91], ["TopMetal1", 563.83, 1307.91], ["TopMetal1", 571.33, 1307.91]]
 sources.VSS = [
-  ["TopMetal1", 603.95, 1285.41], ["TopMetal1", 611.45, 1285.41], ["TopMetal1", 618.95, 1285.41], ["TopMetal1", 626.45, 1285.41],
-  ["TopMetal1", 603.95, 1292.91], ["TopMetal1", 611.45, 1292.91], ["TopMetal1", 618.95, 1292.91], ["TopMetal1", 626.45, 1292.91],
-  ["TopMetal1", 603.95, 1300.41], ["TopMetal1", 611.45, 1300.41], ["TopMetal1", 618.95, 1300.41], ["TopMetal1", 626.45, 1300.41],
-  ["TopMetal1", 603.95, 1307.91], ["TopMetal1", 611.45, 1307.91], ["TopMetal1", 618.95, 1307.91], ["TopMetal1", 626.45, 1307.91]]
+  ["TopMetal1", 588.83, 1285.41], ["TopMetal1", 596.33, 1285.41], ["TopMetal1", 603.83, 1285.41], ["TopMetal1", 611.33, 1285.41],
+  ["TopMetal1", 588.83, 1292.91], ["TopMetal1", 596.33, 1292.91], ["TopMetal1", 603.83, 1292.91], ["TopMetal1", 611.33, 1292.91],
+  ["TopMetal1", 588.83, 1300.41], ["TopMetal1", 596.33, 1300.41], ["TopMetal1", 603.83, 1300.41], ["TopMetal1", 611.33, 1300.41],
+  ["TopMetal1", 588.83, 1307.91], ["TopMetal1", 596.33, 1307.91], ["TopMetal1", 603.83, 1307.91], ["TopMetal1", 611.33, 1307.91]]
 
 [[mode]]
 name = "func"

@@ -37,18 +37,18 @@ lib = { slow = "$part_views/prach_part_slow.lib", typical = "$part_views/prach_p
 # a rail on the straps over the middle of each partition at the north and
 # south die edges, and a pair over the spine at the die centre.
 [power]
-sources.VDD = [["TopMetal1", 575.28, 5.00], ["TopMetal1", 585.28, 5.00], ["TopMetal1", 595.28, 5.00],
-               ["TopMetal1", 2181.52, 5.00], ["TopMetal1", 2191.52, 5.00], ["TopMetal1", 2201.52, 5.00],
-               ["TopMetal1", 575.28, 2678.80], ["TopMetal1", 585.28, 2678.80], ["TopMetal1", 595.28, 2678.80],
-               ["TopMetal1", 2181.52, 2678.80], ["TopMetal1", 2191.52, 2678.80], ["TopMetal1", 2201.52, 2678.80],
-               ["TopMetal1", 1358.40, 1334.40], ["TopMetal1", 1368.40, 1334.40], ["TopMetal1", 1378.40, 1334.40],
-               ["TopMetal1", 1358.40, 1349.40], ["TopMetal1", 1368.40, 1349.40], ["TopMetal1", 1378.40, 1349.40]]
-sources.VSS = [["TopMetal1", 615.28, 5.00], ["TopMetal1", 625.28, 5.00], ["TopMetal1", 635.28, 5.00],
-               ["TopMetal1", 2141.52, 5.00], ["TopMetal1", 2151.52, 5.00], ["TopMetal1", 2161.52, 5.00],
-               ["TopMetal1", 615.28, 2678.80], ["TopMetal1", 625.28, 2678.80], ["TopMetal1", 635.28, 2678.80],
-               ["TopMetal1", 2141.52, 2678.80], ["TopMetal1", 2151.52, 2678.80], ["TopMetal1", 2161.52, 2678.80],
-               ["TopMetal1", 1398.40, 1334.40], ["TopMetal1", 1408.40, 1334.40], ["TopMetal1", 1418.40, 1334.40],
-               ["TopMetal1", 1398.40, 1349.40], ["TopMetal1", 1408.40, 1349.40], ["TopMetal1", 1418.40, 1349.40]]
+sources.VDD = [["TopMetal1", 560.16, 5.00], ["TopMetal1", 570.16, 5.00], ["TopMetal1", 580.16, 5.00],
+               ["TopMetal1", 2169.76, 5.00], ["TopMetal1", 2179.76, 5.00], ["TopMetal1", 2189.76, 5.00],
+               ["TopMetal1", 560.16, 2678.80], ["TopMetal1", 570.16, 2678.80], ["TopMetal1", 580.16, 2678.80],
+               ["TopMetal1", 2169.76, 2678.80], ["TopMetal1", 2179.76, 2678.80], ["TopMetal1", 2189.76, 2678.80],
+               ["TopMetal1", 1344.96, 1334.40], ["TopMetal1", 1354.96, 1334.40], ["TopMetal1", 1364.96, 1334.40],
+               ["TopMetal1", 1344.96, 1349.40], ["TopMetal1", 1354.96, 1349.40], ["TopMetal1", 1364.96, 1349.40]]
+sources.VSS = [["TopMetal1", 600.16, 5.00], ["TopMetal1", 610.16, 5.00], ["TopMetal1", 620.16, 5.00],
+               ["TopMetal1", 2129.76, 5.00], ["TopMetal1", 2139.76, 5.00], ["TopMetal1", 2149.76, 5.00],
+               ["TopMetal1", 600.16, 2678.80], ["TopMetal1", 610.16, 2678.80], ["TopMetal1", 620.16, 2678.80],
+               ["TopMetal1", 2129.76, 2678.80], ["TopMetal1", 2139.76, 2678.80], ["TopMetal1", 2149.76, 2678.80],
+               ["TopMetal1", 1384.96, 1334.40], ["TopMetal1", 1394.96, 1334.40], ["TopMetal1", 1404.96, 1334.40],
+               ["TopMetal1", 1384.96, 1349.40], ["TopMetal1", 1394.96, 1349.40], ["TopMetal1", 1404.96, 1349.40]]
 
 # The top is checked with the kit's main rules, as a release of a block of
 # over 10,000 cells is; the extra rules run on one core and would take
