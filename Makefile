@@ -89,12 +89,22 @@ signoff:
 
 # continuous integration
 # Every step runs even after a failure, so that one run shows all that is
-# broken. A step whose inputs failed fails again quickly.
-CI_STEPS = check-part check-top synth-part synth-top $(LAYOUT_CI) early-part early-top \
+# broken. A step whose inputs failed fails again quickly. The sign-off
+# command's source checks of the two levels need no layout and spend most of
+# their time building and running the bench, so they run beside the other
+# steps on four cores each, each level in a log of its own.
+CI_SOURCE_STEPS = check-part check-top
+CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
   equiv-part equiv-top $(FLOORPLAN_CHECK) stage-checks-selftest checks-selftest scan-shift xprop mbist-gate
 
 ci:
-	@passed=0; failed=0; summary=""; \
+	@mkdir -p build/ci; rm -f build/ci/*.result; \
+	for step in $(CI_SOURCE_STEPS); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory SIGNOFF_CORES=4 $$step > build/ci/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) > build/ci/$$step.result ) & \
+	done; \
+	passed=0; failed=0; summary=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
@@ -102,6 +112,15 @@ ci:
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  summary+=$$(printf '%-16s %-5s %6d s' $$step $$result $$seconds)$$'\n'; \
+	done; \
+	wait; \
+	for step in $(CI_SOURCE_STEPS); do \
+	  echo "=== $$step"; \
+	  cat build/ci/$$step.log; \
+	  if [ -s build/ci/$$step.result ]; then line=$$(cat build/ci/$$step.result); \
+	  else line=$$(printf '%-16s %-5s %6s s' $$step FAIL -); fi; \
+	  case "$$line" in *" pass "*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  summary+="$$line"$$'\n'; \
 	done; \
 	echo "=== summary"; printf '%s' "$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
