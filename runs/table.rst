@@ -121,3 +121,63 @@ cells plus macros, in um2.
      - 0
      - 894,831 (8,077,271 with the partitions)
      - ``layout_top.rst``
+   * - ``22cb838``
+     - ``prach_part``
+     - repair on the routed design, GDS; sign-off ``ir``
+     - +0.154
+     - 0
+     - 
+     - 6,695 (0 over the tracks)
+     - not run
+     - 
+     - ``grid_part.rst``
+   * - ``ab583f4``
+     - ``prach_part``
+     - repair on the routed design, GDS; sign-off ``ir``, ``grid``, ``routing``
+     - +0.268
+     - 0
+     - 
+     - 6,193 (0 over the tracks)
+     - not run (routing check clean)
+     - 
+     - ``grid_part.rst``
+   * - before ``6e2f53d``, run 3
+     - ``prach_top``
+     - repair on the routed design; sign-off ``slack``, ``electrical``
+     - +0.104 (sign-off +0.077, flat +0.104)
+     - 0
+     - 
+     - 
+     - not run
+     - 
+     - ``top_ties_flat.rst``
+   * - ``dac0fe4``
+     - ``prach_top``
+     - repair on the routed design, GDS; sign-off ``slack``, ``electrical``
+     - +0.104 (sign-off +0.105, flat +0.069)
+     - 0
+     - 
+     - 
+     - not run
+     - 
+     - ``top_ties_flat.rst``
+   * - ``1704728``, views
+     - ``prach_part``
+     - hand-off views read back
+     - +0.169
+     - 0
+     - 
+     - 
+     - not run
+     - 
+     - ``handoff.rst``
+   * - ``1704728``, views
+     - ``prach_top``
+     - hand-off views read back
+     - +0.028 (flat -0.041)
+     - 0
+     - 
+     - 
+     - not run
+     - 
+     - ``handoff.rst``

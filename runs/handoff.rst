@@ -1,0 +1,408 @@
+Hand-off views
+==============
+
+``make handoff`` builds the views of both levels into ``build/handoff``, with a
+manifest of their checksums, and ``make handoff-readback`` reads every view
+back from that folder alone, in a tool or session that uses it. Both were run
+at commit ``1704728``. The views were made on the old outline, a partition of
+1,368.96 x 1,311.66 um in a die of 3,205.92 x 2,683.80 um, with the RTL of
+``4a7ba83``, before the area recovery of ``sizing.rst``. The design is being
+laid out again on a smaller outline, so the views and figures here describe the
+old layout and must be made again.
+
+The build folder held copies of the routed partition and top. Their timing logs
+give the figures of the partition of ``10648de`` and of the top's run 10
+(``layout_part.rst``, ``layout_top.rst``), so the views are of layouts older
+than the changes of ``grid_part.rst`` and ``top_ties_flat.rst``. Before anything
+ran, the copies were marked current with
+``make -t timing-part gds-part views-part timing-top gds-top``, after two
+checks. The final DEF and netlist of each level have the sha256 that its final
+stage printed (b439b975… and 8171c6b9… for the partition, 7e6f2ab5… and
+67465b81… for the top). The top's slow SPEF, whose file date was older than the
+typical one, is identical to the output of
+``scripts/scale_spef.py final_typ.spef --factor 1.11`` run again.
+
+Views
+-----
+
+``make handoff`` (``timing-part``, ``timing-top``, ``handoff-views``) wrote the
+26 views and ``build/handoff/manifest.txt`` in 60 s from an empty folder. The
+manifest's sha256 is 12add042…. Two further runs, from ``0d79d00`` and
+``99fcaa6``, gave views with the same sha256, so the sessions are
+deterministic. ``make handoff-readback`` took 95 s and passed.
+It reads only ``build/handoff``, the kit, the top's synthesized netlist for the
+floorplan step and ``signoff/prach_top.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+     - read back by
+   * - ``prach_part.gds``
+     - copy of the partition's final GDS after ``scripts/check_gds.py`` (one top
+       cell, outline within the LEF's size)
+     - KLayout in ``scripts/check_gds.py``
+   * - ``prach_top.gds``
+     - copy of the top's final GDS after ``scripts/check_gds.py``
+     - KLayout in ``scripts/check_gds.py``, against the partition's final GDS
+   * - ``prach_part.lef``
+     - copy of the partition's abstract (``write_abstract_lef``)
+     - the top's floorplan stage, every top timing session, the supply check
+   * - ``prach_top.lef``
+     - ``flow/handoff_abstract.tcl``, with the VDD and VSS pins replaced, in the
+       session only, by the 30 x 30 um tap landings found by query
+     - ``flow/handoff_lef_readback.tcl``, ``flow/handoff_model_readback.tcl``
+   * - ``prach_part_{slow,typ,fast}.lib``
+     - copies of the partition's views (``flow/part_abstract.tcl``, one corner a
+       session)
+     - every top timing session, the top's floorplan stage
+   * - ``prach_top_{slow,typ,fast}.lib``
+     - ``flow/handoff_model.tcl``, one corner a session, with the partition's
+       model of that corner and the top's SDC without ``set_driving_cell``
+     - ``flow/handoff_model_readback.tcl``, in a wrapper, against the top's
+       netlist
+   * - ``*.v``
+     - ``write_verilog`` from the final database (byte-identical to each level's
+       final netlist)
+     - ``flow/handoff_readback.tcl``, flat timing, ``scripts/block_wrapper.py``
+   * - ``*_pg.v``
+     - ``write_verilog -include_pwr_gnd`` from the final database
+     - ``flow/handoff_supplies.tcl``
+   * - ``*_{slow,typ,fast}.spef``
+     - copies of each level's extracted parasitics
+     - ``flow/handoff_readback.tcl``, flat timing
+   * - ``*_{func,shift,mbist}.sdc``
+     - ``flow/handoff_sdc.tcl``, the project's SDC read in its mode with all
+       three corners and their SPEF loaded, then written out, with
+       ``-library`` dropped from each ``set_driving_cell``
+     - ``flow/handoff_readback.tcl``
+
+Landings written into ``prach_top.lef``, lower-left corners in um, each
+30 x 30 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north, NW
+     - north, NE
+     - south, SW
+     - south, SE
+     - centre
+   * - VDD
+     - 659.56, 2653.80
+     - 2516.36, 2653.80
+     - 659.56, 0.00
+     - 2516.36, 0.00
+     - 1567.96, 1326.90
+   * - VSS
+     - 699.56, 2653.80
+     - 2476.36, 2653.80
+     - 699.56, 0.00
+     - 2476.36, 0.00
+     - 1607.96, 1326.90
+
+The edge landings are found from each partition's 30 um TopMetal1 strap at the
+die edge beside it, and the centre landings from the spine's 30 um straps
+within half the tap pitch of the die centre.
+
+Timing of the netlists, parasitics and constraints
+--------------------------------------------------
+
+``make readback-timing`` runs ``flow/handoff_readback.tcl`` once for each level,
+mode and corner, 14 sessions in all. Each reads the kit, the hand-off netlist,
+the SPEF of its corner and the resolved SDC of its mode, and the top also reads
+the partition's hand-off LEF and Liberty. A session stops on any object of the
+SDC that matches nothing, on any driver without parasitics, or on an
+unconstrained endpoint other than the top's 8 unread AHB-Lite inputs. All 14
+passed. The flow's figures come from the timing logs of the copied builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode, corner
+     - setup, read back
+     - setup, flow
+     - hold, read back
+     - hold, flow
+   * - ``prach_part``
+     - ``func``, slow
+     - 0.169
+     - 0.169
+     - 0.316
+     - 0.301
+   * - ``prach_part``
+     - ``func``, typical
+     - 1.931
+     - not run
+     - 0.181
+     - not run
+   * - ``prach_part``
+     - ``func``, fast
+     - 2.486
+     - 2.486
+     - 0.103
+     - 0.104
+   * - ``prach_part``
+     - ``shift``, slow
+     - 15.294
+     - 15.294
+     - 0.316
+     - 0.302
+   * - ``prach_part``
+     - ``shift``, fast
+     - 18.682
+     - 18.682
+     - 0.103
+     - 0.104
+   * - ``prach_top``
+     - ``func``, slow
+     - 0.028
+     - 0.028
+     - 0.240
+     - 0.240
+   * - ``prach_top``
+     - ``func``, typical
+     - 1.260
+     - not run
+     - 0.134
+     - not run
+   * - ``prach_top``
+     - ``func``, fast
+     - 1.857
+     - 1.858
+     - 0.072
+     - 0.072
+   * - ``prach_top``
+     - ``shift``, slow
+     - 6.466
+     - 6.466
+     - 0.240
+     - 0.240
+   * - ``prach_top``
+     - ``shift``, fast
+     - 6.773
+     - 6.773
+     - 0.072
+     - 0.072
+
+All figures are in ns, and ``mbist`` reads as ``func`` at both levels, since
+the project's SDC sets the same periods and case analysis in both modes. The
+partition's hold differs at the slow corner on the port path from
+``cand_valid``, which reads 0.301 ns in the flow and 0.325 ns with the hand-off
+SDC. The register-to-register worst path (0.316 ns) is the same in both. The
+port budgets count from a reference pin that the flow picks in a session of one
+corner and the hand-off SDC picks with all three corners loaded
+(``u_symbol_writer.ring_rd_data[65]`` in place of a ``gen_lane[2]`` register).
+Both pins are clocked at 1.740 ns, but their reconvergence credit against the
+launch clock differs (0.073 against 0.049 ns).
+
+``make readback-flat`` runs ``make flat-timing`` on the hand-off netlists and
+SPEF of both levels. It ended in ``FLAT TIMING PASS`` in 6 sessions, with the
+negative slack below listed in ``signoff/pending`` at the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - top with the partition's model, setup / hold
+     - flat, setup / hold
+     - flat boundary, setup / hold
+   * - ``func``, slow
+     - 0.028 / 0.240
+     - -0.041 / 0.240
+     - 0.283 / 0.861
+   * - ``func``, fast
+     - 1.857 / 0.072
+     - 1.750 / 0.072
+     - 2.492 / 0.283
+   * - ``shift``, slow
+     - 6.466 / 0.240
+     - 6.466 / 0.240
+     - 13.201 / 0.861
+   * - ``shift``, fast
+     - 6.773 / 0.072
+     - 6.773 / 0.072
+     - 19.125 / 0.283
+
+Hold agrees exactly. The setup gap is the flat miss on ``rpt_data[19]`` to
+``[21]``, whose budgets count from the mean arrival of every sink, the
+partitions' included, and whose -0.041 ns equals the flat figure of
+``fa43299``. ``top_ties_flat.rst`` records its repair.
+
+The top's timing model
+----------------------
+
+``make readback-models`` times a wrapper ``chip`` around one ``prach_top``,
+written by ``scripts/block_wrapper.py`` from the hand-off netlist's ports, with
+the tech LEF, the hand-off ``prach_top.lef`` and ``prach_top_CORNER.lib``. It
+also times the top's hand-off netlist with the partition's model and the top's
+SPEF. Both use ``prach_top_func.sdc`` with its reference pins removed, so the
+budgets count from the clock ports and the figures are not sign-off figures,
+but the model and the netlist must agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - view
+     - setup from inputs
+     - setup to outputs
+     - hold from inputs
+     - hold to outputs
+   * - slow
+     - model
+     - 2.770
+     - -2.540
+     - -2.055
+     - 0.878
+   * - slow
+     - netlist
+     - 2.769
+     - -2.532
+     - -2.060
+     - 0.875
+   * - typical
+     - model
+     - 3.513
+     - -0.453
+     - -1.299
+     - 0.526
+   * - typical
+     - netlist
+     - 3.513
+     - -0.451
+     - -1.313
+     - 0.525
+   * - fast
+     - model
+     - 3.451
+     - 0.737
+     - -0.870
+     - 0.330
+   * - fast
+     - netlist
+     - 3.473
+     - 0.738
+     - -0.889
+     - 0.329
+
+All figures are in ns. The largest gap is 22 ps, setup from the inputs at the
+fast corner, and on hold from the inputs the model is up to 19 ps optimistic.
+The model sessions warn that ``write_timing_model`` leaves out path exceptions
+given with ``-through`` or ``-to``. The top's crossing exceptions run from
+clock to clock, so no port arc should depend on them, and the table shows none
+that does.
+
+Abstracts, supplies and GDS
+---------------------------
+
+``make readback-abstracts`` places the top's abstract in a scratch floorplan
+(``flow/handoff_lef_readback.tcl``) with only the tech LEF, the cell LEF for the
+site and ``prach_top.lef``, links the wrapper, makes a die with a 75.6 um
+margin, places the abstract as a firm block and connects the supplies. Each
+landing of the placed block is then held against the ``[power]`` source points
+of ``signoff/prach_top.toml``. Every point lies on a landing of its rail, and
+every landing holds points.
+
+::
+
+   abstract: prach_top 3205.92 x 2683.80 um, 363 signal pins, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   supply: VDD has 5 landings of {30.00 x 30.00} um holding 18 source points
+   supply: VSS has 5 landings of {30.00 x 30.00} um holding 18 source points
+
+The same target runs the top's own floorplan stage (``flow/top_floorplan.tcl``)
+with the partition's hand-off LEF and slow Liberty. Its ``die``, ``pins:`` and
+``u_part`` lines are identical to those of the top's floorplan log: a die of
+3,205.92 x 2,683.80 um, the four partitions at the same places and
+orientations, and 148, 66, 102 and 47 pins on the west, east, north and south
+edges.
+
+``make readback-supplies`` links each ``*_pg.v`` with the LEF of the cells and
+SRAMs, and the partition's hand-off LEF for the top, and requires every power
+pin on VDD and every ground pin on VSS. The extra VDD pins are the SRAMs' array
+supplies, and the instance counts equal those of the netlists without supplies,
+fill cells included.
+
+::
+
+   supplies: prach_part, 89876 instances, 89882 VDD and 89876 VSS pins, none open
+   supplies: prach_top, 64059 instances, 64063 VDD and 64059 VSS pins, none open
+
+``scripts/check_gds.py`` reads both GDS files with KLayout during
+``make handoff``:
+
+::
+
+   prach_part: 1368.96 x 1311.66 um within 1368.96 x 1311.66 um
+   prach_top: 3205.92 x 2683.80 um within 3205.92 x 2683.8 um
+   prach_part: placed 4 times, 367 cells equal to build/prach_part/final.gds
+
+Checks seen to fail
+-------------------
+
+Each new check was run once by hand on a bad copy of its input, and none of
+these copies is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - message
+   * - ``scripts/check_gds.py``
+     - ``--count 3``
+     - ``prach_top places prach_part 4 times, not 3``
+   * - ``scripts/check_gds.py``
+     - top GDS with one layer of the ``prach_part`` cell cleared
+     - ``cell prach_part differs between … and build/prach_part/final.gds``
+   * - ``flow/handoff_abstract.tcl``
+     - settings with a tap width of 20 um
+     - ``found 0 tap landings of VDD, where the chip has five``
+   * - ``scripts/handoff_manifest.py``
+     - one view removed, an extra file, an empty view
+     - ``1 views missing…``, ``1 files of no known use…``, ``… is empty``
+   * - ``flow/handoff_supplies.tcl``
+     - one ``.VDD(VDD)`` of the partition's supply netlist changed to
+       ``.VDD(VSS)``
+     - ``1 supply pins of prach_part_pg.v are open or on the wrong net``
+   * - ``flow/handoff_lef_readback.tcl``
+     - the partition's sign-off configuration as the source of points
+     - ``source point VDD (653.23 1285.41) lies on no landing``
+   * - ``flow/handoff_readback.tcl``, SDC
+     - one reference pin renamed in the top's ``func`` SDC
+     - ``set_input_delay: -reference_pin names nothing``, and the session stops
+   * - ``flow/handoff_readback.tcl``, SPEF
+     - the partition's slow SPEF without its first ``*D_NET``
+     - ``1 drivers without parasitics from prach_part_slow.spef``
+
+The SPEF case first stopped at the check for unconstrained endpoints, which
+also reports missing parasitics, so the annotation check was moved ahead of it
+and now names the SPEF. It also fails when the report prints no count.
+
+What was not read or not run
+----------------------------
+
+- Neither GDS had DRC or LVS, and no sign-off was run on the views.
+- No chip router routed to the top's abstract, and no chip-level TopMetal2 grid
+  was dropped on its landings. Only its geometry was read and held to the
+  source points.
+- The typical corner was timed in ``func`` only. The ``shift`` and ``mbist``
+  SDCs were read at the slow and fast corners.
+- The partition's Liberty views were copied, not written again. They were read
+  in every top session and in the floorplan step, but no wrapper compared them
+  with the partition's own netlist, as was done for the top.
+- The SDCs were read by the timer only, not by synthesis or by sign-off.
+- No simulation read the hand-off netlists. The gate-level benches read each
+  level's final netlist, which is byte-identical to the hand-off ``.v``.
+- The views came from copied builds marked current with ``make -t``, and rest
+  on the checksum and SPEF checks above, not on a run of the flow at
+  ``1704728``.
+- The top's model is up to 19 ps optimistic on hold from its inputs, and it
+  leaves out exceptions given with ``-through`` or ``-to``.
+- The supply pins of the top's abstract are found from the 30 um tap straps
+  (``tap_width``) and the tap pitch, and ``flow/handoff_abstract.tcl`` stops
+  unless it finds five landings of each rail. A new outline with another
+  arrangement of taps needs that script changed, not only run again.
