@@ -379,7 +379,7 @@ bench. Areas count every register as its scan twin.
        AR-26 to AR-29 in ``doc/design_review.rst``)
      - 526,222 um2
      - bench passes (workload latency 9,358), placed setup +0.446 ns on the old
-       outline; at 1,130.40 um (60%) the partition overflowed in global
+       outline; at 1,130.40 um (59.5%) the partition overflowed in global
        routing, 576 wires across 403 tracks, so the smaller area does not
        narrow the outline and the change was not adopted
 

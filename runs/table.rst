@@ -181,3 +181,43 @@ cells plus macros, in um2.
      - not run
      - 
      - ``handoff.rst``
+   * - trial before ``bee7824``
+     - ``prach_part``
+     - global route at 1,129.44 x 1,311.66 um (63%)
+     - 
+     - 
+     - 
+     - 356 nets over 192 tracks at the north band
+     - not run
+     - 
+     - ``layout_outline.rst``
+   * - trial before ``bee7824``
+     - ``prach_top``
+     - detailed route, spine 355.68 um (64%)
+     - 
+     - 
+     - 
+     - up to 163% in the spine
+     - 7,416 router violations
+     - 
+     - ``layout_outline.rst``
+   * - ``bee7824``
+     - ``prach_part``
+     - repair on the routed design, timing in every mode
+     - +0.050
+     - 0
+     - +0.101 after repair
+     - 
+     - 0 router violations
+     - 
+     - ``layout_outline.rst``
+   * - ``bee7824``
+     - ``prach_top``
+     - repair on the routed design, timing in every mode
+     - +0.132
+     - 0
+     - +0.067 after repair
+     - 
+     - 0 router violations
+     - 
+     - ``layout_outline.rst``
