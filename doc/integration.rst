@@ -9,18 +9,21 @@ the AHB-Lite fabric on the north edge and the test access on the south edge.
 Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
-The figures on this page come from the routed design: the partition layout of
-commit ``10648de`` and the top layout of ``fc29489`` (run 10 of
-``runs/layout_top.rst``). Every table names the run that made its figures, and
-these runs are repeated to refresh the tables after a new layout. The block is
-not signed off, and the README lists the misses that remain.
+The figures on this page come from the layout of commit ``bee7824``, with the
+partition as ``make timing-part`` builds it and the top as ``make timing-top``
+builds it around that partition (``runs/layout_outline.rst``). Figures that
+have not been measured again on this layout come from the old outline, a die of
+3,205.92 x 2,683.80 um, and the run that made them is named beside them. Every
+table names its run, and these runs are repeated to refresh the tables after a
+new layout. The block is not signed off, and the README lists the misses that
+remain.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at the south-west corner, and the core
 is the whole die. The coordinates below are those of the routed top of
-``fc29489``, as its floorplan log and DEF give them.
+``bee7824`` (``make timing-top``), as its floorplan log and DEF give them.
 
 .. list-table::
    :header-rows: 1
@@ -31,47 +34,50 @@ is the whole die. The coordinates below are those of the routed top of
      - y (um)
    * - die
      - 
-     - 0 to 3,205.92
+     - 0 to 2,753.28
      - 0 to 2,683.80
    * - ``u_part0``, north-west
      - R0
-     - 10.08 to 1,379.04
+     - 10.08 to 1,170.24
      - 1,361.64 to 2,673.30
    * - ``u_part1``, north-east
      - MY
-     - 1,826.88 to 3,195.84
+     - 1,583.04 to 2,743.20
      - 1,361.64 to 2,673.30
    * - ``u_part2``, south-west
      - MX
-     - 10.08 to 1,379.04
+     - 10.08 to 1,170.24
      - 10.50 to 1,322.16
    * - ``u_part3``, south-east
      - R180
-     - 1,826.88 to 3,195.84
+     - 1,583.04 to 2,743.20
      - 10.50 to 1,322.16
    * - spine (rows of the top's own cells)
      - 
-     - 1,389.12 to 1,816.80
-     - 10.50 to 2,673.30
+     - 1,180.32 to 1,572.96
+     - 10.50 to 2,671.62
    * - centre channel
      - 
-     - 0 to 3,205.92
+     - 0 to 2,753.28
      - 1,322.16 to 1,361.64
 
-The die measures 8.604 mm2 with an aspect ratio of 1.195, which is 23% over the
+The die measures 7.389 mm2 with an aspect ratio of 1.026, which is 5.6% over the
 specification's 7 mm2 and listed as a miss. The specification's floorplan
-section derives these sizes.
+section derives these sizes. Note that the floorplan sizes the spine from the
+synthesized netlist at 56%. With the report register restored in ``a247b3f``
+the top's cells come to 407,282 um2 with scan registers, so the spine is 392.64
+um wide and the die 3.36 um wider than the 2,749.92 um of that derivation.
 
 Pins
 ----
 
 The 363 signal pins stand in groups at the middle of each edge. The positions
 below are pin centres along the edge, from the DEF of the routed top of
-``fc29489``. Within a bus, bit 0 is the southernmost pin on the west and east
-edges and the westernmost on the north and south edges. Pins on the west and east
-edges alternate between Metal3 and Metal5, with a pin every 0.42 um on each
-layer. Pins on the north and south edges alternate between Metal2 and Metal4
-every 0.96 um.
+``bee7824`` (``make timing-top``). Within a bus, bit 0 is the southernmost pin on
+the west and east edges and the westernmost on the north and south edges. Pins
+on the west and east edges alternate between Metal3 and Metal5, with a pin every
+0.42 um on each layer. Pins on the north and south edges alternate between
+Metal2 and Metal4 every 0.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -104,24 +110,24 @@ every 0.96 um.
    * - north
      - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
        ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``
-     - x = 1,550.40
-     - 1,611.84
+     - x = 1,323.84
+     - 1,385.28
    * - north
      - ``clk`` (Metal4), ``rst_n`` (Metal2)
-     - x = 1,616.64
-     - 1,617.60
+     - x = 1,390.08
+     - 1,391.04
    * - north
      - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
-     - x = 1,622.40
-     - 1,655.04
+     - x = 1,395.84
+     - 1,428.48
    * - south
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - x = 1,578.72
-     - 1,582.56
+     - x = 1,352.16
+     - 1,356.00
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - x = 1,587.36
-     - 1,626.72
+     - x = 1,360.80
+     - 1,400.16
 
 The west and east pins lie at the mouth of the centre channel, which carries the
 samples to the spine in its west half and the reports from it in its east half.
@@ -138,17 +144,17 @@ Clocks
      - ``shift``
      - source
    * - ``clk``
-     - north, x = 1,616.64 um
+     - north, x = 1,390.08 um
      - 6.51 ns (153.6 MHz)
      - 40 ns
      - five times the 30.72 Msps carrier rate
    * - ``hclk``
-     - north, x = 1,550.40 um
+     - north, x = 1,323.84 um
      - 10 ns
      - 40 ns
      - AHB-Lite fabric, asynchronous to ``clk``
    * - ``tck``
-     - south, x = 1,578.72 um
+     - south, x = 1,352.16 um
      - 100 ns
      - 100 ns
      - chip TAP, asynchronous to both
@@ -162,43 +168,41 @@ The ``clk`` tree starts at the pin, runs down the spine to the die centre and
 splits there to the four partition clock pins and the spine's own sinks. The
 insertion delay must stay within 5.1 ns and the skew within 0.8 ns at every
 corner. The table gives them flat across the levels, from the ``clk`` pin to
-every register and SRAM clock pin, with the latest arrival under the late derate
-and the earliest under the early derate.
+every register and SRAM clock pin, with the latest arrival under the late derate.
+They have not been measured on the layout of ``bee7824``. The figures are those
+of the old outline's last routed levels, the top of ``dac0fe4`` on the partition
+of ``10648de`` (``runs/top_ties_flat.rst``), whose tree already clocked the
+report registers a level early.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - registers and SRAMs
-     - earliest (ns)
-     - latest (ns)
+     - insertion, latest (ns)
      - skew (ns)
      - run
    * - slow, 1.08 V, 125 C
      - 32,772
-     - 2.290
-     - 2.910
-     - 0.620
-     - ``make clock-report``, routed levels of ``fa43299``
+     - 2.684
+     - 0.639
+     - ``make clock-report``, old outline, ``dac0fe4``
    * - typical, 1.20 V, 25 C
      - 32,772
-     - 1.427
-     - 1.809
-     - 0.382
-     - ``make clock-report``, routed levels of ``fa43299``
+     - 1.665
+     - 0.385
+     - ``make clock-report``, old outline, ``dac0fe4``
    * - fast, 1.32 V, -40 C
      - 32,772
-     - 0.929
-     - 1.181
-     - 0.253
-     - ``make clock-report``, routed levels of ``fa43299``
-
-The routed levels of ``fa43299`` were built by the same layout scripts as the
-layouts of ``10648de`` and ``fc29489``.
+     - 1.091
+     - 0.246
+     - ``make clock-report``, old outline, ``dac0fe4``
 
 The port budgets count from the mean clock arrival at the block's registers. The
 top's sign-off measures it on the top's netlist, with the partitions as their
-timing views:
+timing views. The figures below come from the old outline and must be taken
+again from the top's sign-off on the new layout before the chip's clocks are
+balanced against them.
 
 .. list-table::
    :header-rows: 1
@@ -212,17 +216,17 @@ timing views:
      - 2.866
      - 1.845
      - 1.262
-     - top sign-off of ``fc29489``, ``clocks`` check
+     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
    * - ``hclk``
      - 0.424
      - 0.269
      - 0.185
-     - top sign-off of ``fc29489``, ``clocks`` check
+     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
    * - ``tck``
      - 0.951
      - 0.605
      - 0.416
-     - top sign-off of ``fc29489``, ``clocks`` check
+     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -281,7 +285,10 @@ path from the pin is bounded to one ``clk`` period and has no hold check. In
 ``shift``, ``test_mode`` hands it to every register and it is timed like the other
 core-clock ports.
 
-The worst paths through the ports:
+The worst paths through the ports are taken from the timing reports of the
+routed top, which list the 20 worst paths of each clock. A port that is not
+listed has at least the slack of the last path of its clock. The top's
+sign-off, which checks every port, has not been run on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -289,23 +296,34 @@ The worst paths through the ports:
    * - check
      - figure
      - run
-   * - output setup, slow corner
-     - +0.187 ns, ``rpt_data[19]``
-     - top sign-off of ``fc29489``
+   * - output setup, slow corner, ``func`` and ``mbist``
+     - +0.320 ns or more, no output listed
+     - ``make timing-top``, ``bee7824``
+   * - output setup, fast corner
+     - +2.010 ns, ``rpt_data[2]``
+     - ``make timing-top``, ``bee7824``
+   * - input setup, slow corner
+     - +2.278 ns, ``haddr[11]``; no ``clk`` input listed (+0.320 ns or more)
+     - ``make timing-top``, ``bee7824``
    * - output hold, slow and fast corners
-     - +0.476 ns (``hrdata[1]``), +0.161 ns (``irq``)
-     - top sign-off of ``fc29489``
+     - +0.412 ns or more at the slow corner (``hrdata[14]``, +0.450 ns, is the
+       only output listed), +0.138 ns or more at the fast corner (none listed)
+     - ``make timing-top``, ``bee7824``
+   * - input hold, fast corner
+     - +0.101 ns (``scan_in[16]``), +0.134 ns (``hwdata[18]``), and +0.070 ns
+       removal on ``trst_n``
+     - ``make timing-top``, ``bee7824``
    * - setup, flat across the levels, budgets counted from the mean arrival of all
        32,772 sinks
-     - -0.041 ns, ``rpt_data[19]`` to ``rpt_data[21]``, in ``func`` and
-       ``mbist`` at the slow corner
-     - ``make flat-timing``, routed levels of ``fa43299``
+     - +0.069 ns, ``rpt_data[28]``, in ``func`` and ``mbist`` at the slow corner
+     - ``make flat-timing``, old outline, ``dac0fe4``
 
-The two setup figures differ in their reference. The partitions' sinks arrive
-earlier than the spine's, and the report queue's output registers are clocked
-0.42 ns after the mean arrival of all sinks (``signoff/pending``), close to the
-top's own mean. A scheduler clocked at the top's own mean arrival sees the first
-figure, and one clocked at the mean of all sinks sees the second.
+The top's own timing and its sign-off count the budgets from the mean arrival
+of the top's registers, and flat timing counts them from the mean of all sinks,
+the partitions' included. The report queue's output registers are clocked a
+level early so that they arrive near the mean of all sinks (2.411 ns against
+2.408 ns at the slow corner on the old outline, ``dac0fe4``). Flat timing has
+not been run on the new layout.
 
 Resets
 ------
@@ -350,7 +368,7 @@ synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
 run found all 42 outputs known in its 416 samples (``make xprop`` in CI, commit
-``9d57181``).
+``9d57181``, on the old outline's netlists).
 
 Supplies
 --------
@@ -365,10 +383,11 @@ partition's pair of 30 um tap straps, which run on across the margin to the die
 edge and across the centre channel to the partition facing it. The centre landing
 sits on the spine's own tap pair.
 
-The table gives the landings of the routed top of ``fc29489`` (its DEF). The
-sign-off feeds the grid at points inside them (``signoff/prach_top.toml``), and
-they are the only supply pins of the top's abstract that ``make handoff``
-writes.
+The table gives the landings over the tap straps of the routed top of
+``bee7824`` (its DEF and power grid log, ``make timing-top``). The sign-off
+feeds the grid at points inside them (``signoff/prach_top.toml``), and they are
+the only supply pins of the top's abstract that ``make handoff`` writes. The
+hand-off views have not yet been built from this layout.
 
 .. list-table::
    :header-rows: 1
@@ -379,28 +398,28 @@ writes.
      - y (um)
      - lands on
    * - north-west
-     - 659.56 to 689.56
-     - 699.56 to 729.56
+     - 555.16 to 585.16
+     - 595.16 to 625.16
      - 2,653.80 to 2,683.80
      - tap straps of ``u_part0``
    * - south-west
-     - 659.56 to 689.56
-     - 699.56 to 729.56
+     - 555.16 to 585.16
+     - 595.16 to 625.16
      - 0 to 30.00
      - tap straps of ``u_part2``
    * - north-east
-     - 2,516.36 to 2,546.36
-     - 2,476.36 to 2,506.36
+     - 2,168.12 to 2,198.12
+     - 2,128.12 to 2,158.12
      - 2,653.80 to 2,683.80
      - tap straps of ``u_part1``
    * - south-east
-     - 2,516.36 to 2,546.36
-     - 2,476.36 to 2,506.36
+     - 2,168.12 to 2,198.12
+     - 2,128.12 to 2,158.12
      - 0 to 30.00
      - tap straps of ``u_part3``
    * - centre
-     - 1,567.96 to 1,597.96
-     - 1,607.96 to 1,637.96
+     - 1,341.64 to 1,371.64
+     - 1,381.64 to 1,411.64
      - 1,326.90 to 1,356.90
      - spine tap straps
 
@@ -410,7 +429,9 @@ centre tap it is the western one.
 The current per rail is the workload power over the 1.20 V of the IR analysis.
 The sign-off reports the drop and the largest current in any one grid segment,
 but not the current through each landing, so the split of a rail's current among
-its five taps is not measured.
+its five taps is not measured. The power and currents below come from the old
+outline, whose netlists predate the area recovery, and have not been measured on
+the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -424,12 +445,13 @@ its five taps is not measured.
      - 362.6 mW (311.0 mW of it in the four partitions)
      - 302 mA
      - 378 mA
-     - top sign-off of ``fc29489``, bench ``workload``, typical corner
+     - top sign-off of ``fc29489`` (old outline), bench ``workload``, typical
+       corner
    * - one partition, its own tap as the only source
      - 77.7 mW
      - 64.8 mA
      - 81.0 mA
-     - partition sign-off of ``10648de``, bench ``workload``
+     - partition sign-off of ``10648de`` (old outline), bench ``workload``
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -439,24 +461,24 @@ and in its vias onto the landings adds to these figures.
 
    * - level
      - limit
-     - ``VDD``
-     - ``VSS``
+     - figure
      - run
    * - top, fed at the five taps
      - 0.6%
-     - 0.44% (5.28 mV)
-     - 0.41%
-     - top sign-off of ``fc29489``
+     - 0.44% (``VDD``, 5.28 mV), 0.41% (``VSS``)
+     - top sign-off of ``fc29489`` (old outline)
    * - partition, fed at its own tap
      - 1.0%
-     - 1.023% (12.3 mV), **miss**
-     - 0.87%
-     - partition sign-off of ``10648de``
-   * - DC current density at 1.25 times the power
+     - 0.46%
+     - ``signoff run --only ir`` on the partition of ``bee7824``
+   * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - top 32.0%, partition 129.1% on a Metal1 rail beside the tap, **miss**
-     - 
-     - ``make current-density`` at ``7f8a280``
+     - 32.1%
+     - ``make current-density`` on the partition of ``bee7824``
+   * - DC current density at 1.25 times the power, top
+     - 70% of the LEF limit
+     - 32.0%
+     - ``make current-density`` at ``7f8a280`` (old outline)
 
 Layers and keep-outs
 --------------------
@@ -467,11 +489,14 @@ top's abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
 crosses the block on TopMetal2 alone and comes down to TopMetal1 only onto the ten
 landings.
 
-Supply shapes reach the outline in two places. Every TopMetal1 strap of the
-partitions runs to the north and south edges, and the two Metal5 straps of each of
-the north and south margins run the full width to the west and east edges
+Supply shapes reach the outline in two places. TopMetal1 straps reach the north
+and south edges: the spine's 14 straps, and 40 of the 54 straps of each
+partition, the tap pair among them. The other 14 of a partition stop short under
+its tap bar and end at its outer edge. The two Metal5 straps of each of the
+north and south margins run the full width to the west and east edges
 (y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
-must keep the layer's spacing from the outline there.
+must keep the layer's spacing from the outline there. These shapes are those of
+the DEF of ``bee7824`` (``make timing-top``).
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -494,32 +519,33 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
    * - 0 to 3
      - ``u_part0``
      - ``clk``
-     - 1,721, 1,720, 1,720, 1,720
+     - 1,187, 1,186, 1,186, 1,187
    * - 4 to 7
      - ``u_part1``
      - ``clk``
-     - 1,721, 1,720, 1,720, 1,720
+     - 1,187, 1,186, 1,186, 1,187
    * - 8 to 11
      - ``u_part2``
      - ``clk``
-     - 1,721, 1,720, 1,720, 1,720
+     - 1,187, 1,186, 1,186, 1,187
    * - 12 to 15
      - ``u_part3``
      - ``clk``
-     - 1,721, 1,720, 1,720, 1,720
+     - 1,187, 1,186, 1,186, 1,187
    * - 16 to 18
      - top
      - ``clk``
-     - 1,737, 1,732, 1,735
+     - 1,286, 1,282, 1,284
    * - 19
      - top
      - ``hclk``
      - 102
 
-The chains hold 32,830 registers, and the longest has 1,737. The lengths are those
-of the chain list that ``make scan-shift`` traces in the final netlists, commit
-``9d57181``, where 256 bits passed through every chain. The layout logs of the
-scan stitch give the same counts.
+The chains hold 22,938 registers, and the longest has 1,286. The lengths are
+those of the scan stitch logs of ``bee7824`` (``make timing-part`` and
+``make timing-top``). The last shift through every chain, 256 bits by
+``make scan-shift``, was run on the old outline's netlists of ``9d57181``, whose
+chains held 32,830 registers, and has not been repeated on the new layout.
 
 Memory test access
 ------------------
@@ -656,10 +682,10 @@ SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
 641, and ``done`` rises a few cycles after the last read. These counts are taken
 from the RTL. The gate-level run of the final netlists saw every group done
 without a fail within 2,903 ``clk`` cycles of the end of the start scan,
-including the polls (``make mbist-gate`` in CI, commit ``9d57181``).
+including the polls (``make mbist-gate`` in CI, commit ``9d57181``, on the old
+outline's netlists).
 
 Hand-off views
-
 --------------
 
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
