@@ -63,10 +63,7 @@ is the whole die. The coordinates below are those of the routed top of
 
 The die measures 7.389 mm2 with an aspect ratio of 1.026, which is 5.6% over the
 specification's 7 mm2 and listed as a miss. The specification's floorplan
-section derives these sizes. Note that the floorplan sizes the spine from the
-synthesized netlist at 56%. With the report register restored in ``a247b3f``
-the top's cells come to 407,282 um2 with scan registers, so the spine is 392.64
-um wide and the die 3.36 um wider than the 2,749.92 um of that derivation.
+section derives these sizes.
 
 Pins
 ----

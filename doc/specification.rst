@@ -473,7 +473,7 @@ from the synthesis of the RTL frozen after the area recovery
      - spine
    * - standard cells with scan registers
      - 556,369 um2
-     - 402,243 um2
+     - 407,282 um2
    * - starting utilization
      - 60.2%
      - 56%
@@ -482,7 +482,7 @@ from the synthesis of the RTL frozen after the area recovery
      - 317,596 um2
    * - size
      - 1,160.16 x 1,311.66 um
-     - 389.28 um wide
+     - 392.64 um wide
 
 The partitions and the spine start below the 63% and 64% of the plan, because
 the layout did not route at those figures (``runs/layout_part.rst`` and
@@ -503,17 +503,17 @@ margins of 10.08 um east and west and 10.50 um north and south:
 
 .. code-block:: text
 
-   width  = 2 x 1,160.16 + 389.28 + 2 x 10.08 + 2 x 10.08 = 2,749.92 um
+   width  = 2 x 1,160.16 + 392.64 + 2 x 10.08 + 2 x 10.08 = 2,753.28 um
    height = 2 x 1,311.66 + 39.48 + 2 x 10.50             = 2,683.80 um
-   area   = 7.380 mm2, aspect ratio 1.025
+   area   = 7.389 mm2, aspect ratio 1.026
 
 The channel is the largest multiple of the 0.42 um track pitch under 40 um for
 which the die is a whole number of rows, so that the pins of every partition
 copy stay on the top's tracks.
 
-The outline is 5.4% over the 7 mm2 limit, and its aspect ratio is 1.025:1
+The outline is 5.6% over the 7 mm2 limit, and its aspect ratio is 1.026:1
 rather than near 1.2:1. Both misses follow from the height that the SRAM column
-sets. At 63% the partition would be 1,129.44 um wide and the die 7.215 mm2, so
+sets. At 63% the partition would be 1,129.44 um wide and the die 7.224 mm2, so
 the cell area is no longer the binding term. A further change that keeps the
 peak search's parameters in spare profile words took 30,147 um2 more out of the
 partition, and its layout at 1,130.40 um overflowed in the same way

@@ -2,7 +2,7 @@ Layout of the smaller netlist
 =============================
 
 After the area recovery (``runs/sizing.rst``) the partition synthesizes to
-556,369 um2 of cells with scan registers and the top's own logic to 402,243
+556,369 um2 of cells with scan registers and the top's own logic to 407,282
 um2 in the spine, against 754,547 and 525,367 um2 before. Each trial below ran
 the partition flow of the integration tree through global and detailed
 routing with only the outline settings changed, on eight threads (six for the
@@ -80,7 +80,7 @@ router stopped with 1,361 violations after its first pass and over 7,000 after
 the antenna rounds, most of them sample wires that found no track from the
 channel into the spine and spacing faults on the spine's north-south wires.
 The global router saw up to 163% demand at (1,324.8, 1,728.0) um in the spine.
-At 56% the spine is 389.28 um wide and the route had no violation. A further
+At 56% the spine is 389.28 um wide (392.64 um once the report register came back) and the route had no violation. A further
 56 shorts came from TopMetal1 straps that the top continued across the die
 margin at the partitions' outer edges, where the partition's own straps stop
 under its tap bar. The top now continues a partition strap across a gap only
@@ -103,7 +103,7 @@ Final layouts
      - +0.101
      - 0
    * - ``prach_top``
-     - 2,749.92 x 2,683.80
+     - 2,753.28 x 2,683.80
      - +0.132
      - +0.067
      - 0

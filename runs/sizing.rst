@@ -363,9 +363,9 @@ bench. Areas count every register as its scan twin.
      - register, pipeline and storage trims in every unit of both levels
        (the area recovery above)
      - 556,369 um2 (top 414,926 um2)
-     - 7.215 mm2 at 63% on paper; at 63% the partition (1,129.44 um wide)
+     - 7.224 mm2 at 63% on paper; at 63% the partition (1,129.44 um wide)
        overflowed in global routing, 356 wires across the north band's 192
-       tracks; it routes at 60.2% (1,160.16 um), which gives 7.380 mm2
+       tracks; it routes at 60.2% (1,160.16 um), which gives 7.389 mm2
    * - 2
      - partition shapes nearer 1.2:1 at 63%, with narrower SRAM bands:
        1,224.96 x 1,209.60 um and 1,159.68 x 1,277.64 um

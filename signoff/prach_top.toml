@@ -1,6 +1,6 @@
 include = "signoff/prach_top.limits.toml"
 design = "design.json"
-# The top holds the whole design and a die of 8.6 mm2, so every tool gets
+# The top holds the whole design and a die of 7.4 mm2, so every tool gets
 # three times its usual time.
 patience = 3
 
@@ -38,17 +38,17 @@ lib = { slow = "$part_views/prach_part_slow.lib", typical = "$part_views/prach_p
 # south die edges, and a pair over the spine at the die centre.
 [power]
 sources.VDD = [["TopMetal1", 560.16, 5.00], ["TopMetal1", 570.16, 5.00], ["TopMetal1", 580.16, 5.00],
-               ["TopMetal1", 2169.76, 5.00], ["TopMetal1", 2179.76, 5.00], ["TopMetal1", 2189.76, 5.00],
+               ["TopMetal1", 2173.12, 5.00], ["TopMetal1", 2183.12, 5.00], ["TopMetal1", 2193.12, 5.00],
                ["TopMetal1", 560.16, 2678.80], ["TopMetal1", 570.16, 2678.80], ["TopMetal1", 580.16, 2678.80],
-               ["TopMetal1", 2169.76, 2678.80], ["TopMetal1", 2179.76, 2678.80], ["TopMetal1", 2189.76, 2678.80],
-               ["TopMetal1", 1344.96, 1334.40], ["TopMetal1", 1354.96, 1334.40], ["TopMetal1", 1364.96, 1334.40],
-               ["TopMetal1", 1344.96, 1349.40], ["TopMetal1", 1354.96, 1349.40], ["TopMetal1", 1364.96, 1349.40]]
+               ["TopMetal1", 2173.12, 2678.80], ["TopMetal1", 2183.12, 2678.80], ["TopMetal1", 2193.12, 2678.80],
+               ["TopMetal1", 1346.64, 1334.40], ["TopMetal1", 1356.64, 1334.40], ["TopMetal1", 1366.64, 1334.40],
+               ["TopMetal1", 1346.64, 1349.40], ["TopMetal1", 1356.64, 1349.40], ["TopMetal1", 1366.64, 1349.40]]
 sources.VSS = [["TopMetal1", 600.16, 5.00], ["TopMetal1", 610.16, 5.00], ["TopMetal1", 620.16, 5.00],
-               ["TopMetal1", 2129.76, 5.00], ["TopMetal1", 2139.76, 5.00], ["TopMetal1", 2149.76, 5.00],
+               ["TopMetal1", 2133.12, 5.00], ["TopMetal1", 2143.12, 5.00], ["TopMetal1", 2153.12, 5.00],
                ["TopMetal1", 600.16, 2678.80], ["TopMetal1", 610.16, 2678.80], ["TopMetal1", 620.16, 2678.80],
-               ["TopMetal1", 2129.76, 2678.80], ["TopMetal1", 2139.76, 2678.80], ["TopMetal1", 2149.76, 2678.80],
-               ["TopMetal1", 1384.96, 1334.40], ["TopMetal1", 1394.96, 1334.40], ["TopMetal1", 1404.96, 1334.40],
-               ["TopMetal1", 1384.96, 1349.40], ["TopMetal1", 1394.96, 1349.40], ["TopMetal1", 1404.96, 1349.40]]
+               ["TopMetal1", 2133.12, 2678.80], ["TopMetal1", 2143.12, 2678.80], ["TopMetal1", 2153.12, 2678.80],
+               ["TopMetal1", 1386.64, 1334.40], ["TopMetal1", 1396.64, 1334.40], ["TopMetal1", 1406.64, 1334.40],
+               ["TopMetal1", 1386.64, 1349.40], ["TopMetal1", 1396.64, 1349.40], ["TopMetal1", 1406.64, 1349.40]]
 
 # The top is checked with the kit's main rules, as a release of a block of
 # over 10,000 cells is; the extra rules run on one core and would take
