@@ -277,9 +277,9 @@ drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl \
-	  --netlist $(PART_SYNTH)
+	  --netlist $(PART_SYNTH) --pending signoff/pending
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def --settings flow/top_settings.tcl \
-	  --lef $(PART_LEF)
+	  --lef $(PART_LEF) --pending signoff/pending
 
 # The floorplan check must pass a small good layout, name the fault in each
 # bad one, and stop on a layout that it cannot read whole.
@@ -298,6 +298,10 @@ check-floorplan-selftest:
 	  --settings $(FLOORPLAN_CASES)/settings.tcl > /dev/null
 	$(call expect_miss,bad_orientation.def,settings.tcl,orientation)
 	$(call expect_miss,good.def,bad_layers.tcl,routing layers)
+	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/bad_orientation.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --pending $(FLOORPLAN_CASES)/pending_orientation 2>&1 || true); \
+	  grep -q "^LISTED  orientation:" <<< "$$output" || { echo "$$output"; echo "a listed miss was not taken as listed"; exit 1; }; \
+	  echo "bad_orientation.def with its orientation listed: taken as listed"
 	@short=$$(mktemp --suffix .def); sed '/^ *- second sg13g2/d' $(FLOORPLAN_CASES)/good.def > $$short; \
 	  status=0; output=$$(python3 scripts/check_floorplan.py --level part --def $$short \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl 2>&1) || status=$$?; rm -f $$short; \

@@ -176,13 +176,32 @@ def overlaps(a, b):
 
 
 class Check:
-    def __init__(self):
+    """A miss whose key (floorplan_ and the item's name, spaces as
+    underscores) stands in the pending list is printed as listed and does
+    not fail the check."""
+
+    def __init__(self, level, pending=()):
         self.misses = 0
+        self.level = level
+        self.pending = set(pending)
 
     def report(self, name, ok, detail):
+        key = f"floorplan_{self.level}_{name.replace(' ', '_')}"
+        if not ok and key in self.pending:
+            print(f"LISTED  {name}: {detail} (signoff/pending: {key})")
+            return
         print(f"{'pass' if ok else 'MISS'}  {name}: {detail}")
         if not ok:
             self.misses += 1
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as file:
+        for line in file:
+            if line.strip():
+                keys.append(line.split()[0])
+    return keys
 
 
 def grow(box, margin):
@@ -349,9 +368,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened partition")
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization that sized the level")
+    parser.add_argument("--pending", help="list of open items, whose floorplan_ rows are listed misses")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.settings] + args.lef + ([args.netlist] if args.netlist else []):
+    for path in [args.def_file, args.settings] + args.lef + [path for path in (args.netlist, args.pending) if path]:
         if not os.path.isfile(path):
             raise SystemExit(f"check_floorplan: no file {path}")
     settings = read_settings(args.settings)
@@ -360,7 +380,7 @@ def main():
     lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")) + args.lef
     sizes, _ = read_lef_sizes(lefs)
     design = Design(args.def_file)
-    check = Check()
+    check = Check(args.level, read_pending(args.pending) if args.pending else ())
     die = design.die
     srams = set(tcl_list(settings["srams"]))
     halo = float(settings["sram_halo"])
