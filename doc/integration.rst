@@ -9,7 +9,7 @@ the AHB-Lite fabric on the north edge and the test access on the south edge.
 Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
-The figures on this page come from the layout of commit ``bee7824``, with the
+The figures on this page come from the layout of commit ``4704d14``, with the
 partition as ``make timing-part`` builds it and the top as ``make timing-top``
 builds it around that partition (``runs/layout_outline.rst``). Figures that
 have not been measured again on this layout come from the old outline, a die of
@@ -23,7 +23,7 @@ Outline
 
 The outline is a rectangle with its origin at the south-west corner, and the core
 is the whole die. The coordinates below are those of the routed top of
-``bee7824`` (``make timing-top``), as its floorplan log and DEF give them.
+``4704d14`` (``make timing-top``), as its floorplan log and DEF give them.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ Pins
 
 The 363 signal pins stand in groups at the middle of each edge. The positions
 below are pin centres along the edge, from the DEF of the routed top of
-``bee7824`` (``make timing-top``). Within a bus, bit 0 is the southernmost pin on
+``4704d14`` (``make timing-top``). Within a bus, bit 0 is the southernmost pin on
 the west and east edges and the westernmost on the north and south edges. Pins
 on the west and east edges alternate between Metal3 and Metal5, with a pin every
 0.42 um on each layer. Pins on the north and south edges alternate between
@@ -166,7 +166,7 @@ splits there to the four partition clock pins and the spine's own sinks. The
 insertion delay must stay within 5.1 ns and the skew within 0.8 ns at every
 corner. The table gives them flat across the levels, from the ``clk`` pin to
 every register and SRAM clock pin, with the latest arrival under the late derate.
-They have not been measured on the layout of ``bee7824``. The figures are those
+They have not been measured on the layout of ``4704d14``. The figures are those
 of the old outline's last routed levels, the top of ``dac0fe4`` on the partition
 of ``10648de`` (``runs/top_ties_flat.rst``), whose tree already clocked the
 report registers a level early.
@@ -295,21 +295,21 @@ sign-off, which checks every port, has not been run on this layout.
      - run
    * - output setup, slow corner, ``func`` and ``mbist``
      - +0.320 ns or more, no output listed
-     - ``make timing-top``, ``bee7824``
+     - ``make timing-top``, ``4704d14``
    * - output setup, fast corner
      - +2.010 ns, ``rpt_data[2]``
-     - ``make timing-top``, ``bee7824``
+     - ``make timing-top``, ``4704d14``
    * - input setup, slow corner
      - +2.278 ns, ``haddr[11]``; no ``clk`` input listed (+0.320 ns or more)
-     - ``make timing-top``, ``bee7824``
+     - ``make timing-top``, ``4704d14``
    * - output hold, slow and fast corners
      - +0.412 ns or more at the slow corner (``hrdata[14]``, +0.450 ns, is the
        only output listed), +0.138 ns or more at the fast corner (none listed)
-     - ``make timing-top``, ``bee7824``
+     - ``make timing-top``, ``4704d14``
    * - input hold, fast corner
      - +0.101 ns (``scan_in[16]``), +0.134 ns (``hwdata[18]``), and +0.070 ns
        removal on ``trst_n``
-     - ``make timing-top``, ``bee7824``
+     - ``make timing-top``, ``4704d14``
    * - setup, flat across the levels, budgets counted from the mean arrival of all
        32,772 sinks
      - +0.069 ns, ``rpt_data[28]``, in ``func`` and ``mbist`` at the slow corner
@@ -381,7 +381,7 @@ edge and across the centre channel to the partition facing it. The centre landin
 sits on the spine's own tap pair.
 
 The table gives the landings over the tap straps of the routed top of
-``bee7824`` (its DEF and power grid log, ``make timing-top``). The sign-off
+``4704d14`` (its DEF and power grid log, ``make timing-top``). The sign-off
 feeds the grid at points inside them (``signoff/prach_top.toml``), and they are
 the only supply pins of the top's abstract that ``make handoff`` writes. The
 hand-off views have not yet been built from this layout.
@@ -467,11 +467,11 @@ and in its vias onto the landings adds to these figures.
    * - partition, fed at its own tap
      - 1.0%
      - 0.46%
-     - ``signoff run --only ir`` on the partition of ``bee7824``
+     - ``signoff run --only ir`` on the partition of ``4704d14``
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
      - 32.1%
-     - ``make current-density`` on the partition of ``bee7824``
+     - ``make current-density`` on the partition of ``4704d14``
    * - DC current density at 1.25 times the power, top
      - 70% of the LEF limit
      - 32.0%
@@ -493,7 +493,7 @@ its tap bar and end at its outer edge. The two Metal5 straps of each of the
 north and south margins run the full width to the west and east edges
 (y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
 must keep the layer's spacing from the outline there. These shapes are those of
-the DEF of ``bee7824`` (``make timing-top``).
+the DEF of ``4704d14`` (``make timing-top``).
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -539,7 +539,7 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
      - 102
 
 The chains hold 22,938 registers, and the longest has 1,286. The lengths are
-those of the scan stitch logs of ``bee7824`` (``make timing-part`` and
+those of the scan stitch logs of ``4704d14`` (``make timing-part`` and
 ``make timing-top``). The last shift through every chain, 256 bits by
 ``make scan-shift``, was run on the old outline's netlists of ``9d57181``, whose
 chains held 32,830 registers, and has not been repeated on the new layout.

@@ -427,7 +427,7 @@ most one every two cycles.
 The workload run measures 9,359 cycles from an occasion's last sample to its
 last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
 beam and root (``symbol_cycles``), with no stall, on the RTL of commit
-``3e1f80a`` at 18 lanes. The symbol figure is 24 cycles over the table because,
+``54455f1`` at 18 lanes. The symbol figure is 24 cycles over the table because,
 in the saturated phase of the workload, the one-slot sample ingress and the
 eight-cycle sample slot deliver a symbol's last sample up to 24 cycles later.
 

@@ -306,7 +306,7 @@ What failed or went unchecked
   capacitance margin, and not from the grid. The GDS of ``22cb838`` was then
   made on its own (``make build/prach_part/final.gds``, which rebuilt an
   identical final DEF). The run of ``ab583f4`` reported no electrical item in
-  any of its six sessions. Commit ``da5e8b5`` later added a second electrical
+  any of its six sessions. Commit ``9abd19b`` later added a second electrical
   repair with a 10% margin.
 - The ``ir`` check passed both nets in both runs, but each run reads FAIL
   because the pending row ``prach_part:ir`` covers no failure. That row and the

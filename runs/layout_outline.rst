@@ -7,7 +7,7 @@ um2 in the spine, against 754,547 and 525,367 um2 before. Each trial below ran
 the partition flow of the integration tree through global and detailed
 routing with only the outline settings changed, on eight threads (six for the
 two trials that ran side by side), with the partition's grid of
-``runs/grid_part.rst``. The last two rows are the layouts of ``bee7824``.
+``runs/grid_part.rst``. The last two rows are the layouts of ``4704d14``.
 
 Partition outlines
 ------------------

@@ -56,7 +56,7 @@ above. Area is standard-cell area with every register counted as its scan twin
 of 12 runs) at its end, with ``latency_cycles`` between 9,363 and 9,365 against
 9,366 at the baseline, and ``stall_cycles`` 0.
 
-On the integrated RTL (``3e1f80a``) the workload run gives ``latency_cycles``
+On the integrated RTL (``54455f1``) the workload run gives ``latency_cycles``
 9,359, ``symbol_cycles`` 8,920 and ``stall_cycles`` 0. Eleven of the twelve runs
 pass. Run ``mbist`` fails on its case with a stuck read bit of a ring's port A,
 which the memory test no longer reads (design review, AR-6).
@@ -148,7 +148,7 @@ them.
      - 6,157
      - 696,266
    * - integrated
-     - ``3e1f80a``
+     - ``54455f1``
      - 31,167
      - 4,746
      - 556,369
@@ -200,7 +200,7 @@ Top
      - 3,978
      - 414,926
    * - integrated
-     - ``3e1f80a``
+     - ``54455f1``
      - 21,416
      - 3,978
      - 414,926

@@ -181,7 +181,7 @@ cells plus macros, in um2.
      - not run
      - 
      - ``handoff.rst``
-   * - trial before ``bee7824``
+   * - trial before ``4704d14``
      - ``prach_part``
      - global route at 1,129.44 x 1,311.66 um (63%)
      - 
@@ -191,7 +191,7 @@ cells plus macros, in um2.
      - not run
      - 
      - ``layout_outline.rst``
-   * - trial before ``bee7824``
+   * - trial before ``4704d14``
      - ``prach_top``
      - detailed route, spine 355.68 um (64%)
      - 
@@ -201,7 +201,7 @@ cells plus macros, in um2.
      - 7,416 router violations
      - 
      - ``layout_outline.rst``
-   * - ``bee7824``
+   * - ``4704d14``
      - ``prach_part``
      - repair on the routed design, timing in every mode
      - +0.050
@@ -211,7 +211,7 @@ cells plus macros, in um2.
      - 0 router violations
      - 
      - ``layout_outline.rst``
-   * - ``bee7824``
+   * - ``4704d14``
      - ``prach_top``
      - repair on the routed design, timing in every mode
      - +0.132

@@ -214,11 +214,11 @@ What failed or went unchecked
   after (``rebuffer*/X`` at 10 and 9, ``u_schedule.occ_started[0]`` and
   ``[1]`` at 9), which sign-off's electrical check passes.
 - Run 7 showed that ``place.odb`` did not depend on ``flow/top_common.tcl``.
-  Commit ``da5e8b5`` later added that dependency.
+  Commit ``9abd19b`` later added that dependency.
 - The partition carried the same single tie tree in these runs. In
   ``build/prach_part/final.v`` one ``sg13g2_tiehi`` held 5,330 loads (5,329
   ``RESET_B`` and one ``D``) behind 1,016 buffers, and the flow's timer does not
   time that tree either, although the partition's own electrical check passed
-  on ``10648de``. Commit ``da5e8b5`` later moved the tie splitting into
+  on ``10648de``. Commit ``9abd19b`` later moved the tie splitting into
   ``flow/common.tcl`` and applied it to the partition. No run of that change is
   recorded here.
