@@ -484,9 +484,10 @@ from the synthesis of the RTL frozen after the area recovery
      - 1,160.16 x 1,311.66 um
      - 392.64 um wide
 
-The partitions and the spine start below the 63% and 64% of the plan, because
-the layout did not route at those figures (``runs/layout_part.rst`` and
-``runs/layout_top.rst``). The partition's height is set by its column of SRAMs
+The partitions start below the required 63% and the spine below the 64% of
+the plan, because the layout did not route at those figures
+(``runs/layout_part.rst`` and ``runs/layout_top.rst``). The floorplan check
+holds the partition to 63% and lists the miss. The partition's height is set by its column of SRAMs
 and the bands of logic that their pins face. The 785.44 um of SRAMs need a
 90.72 um band in the north, 170.10 um between the pairs and about 88 um in the
 south, or about 1,311 um in all. Narrower bands overflowed in global routing at

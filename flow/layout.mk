@@ -275,9 +275,12 @@ gds-top: $(TOP_DIR)/final.gds
 pictures: build/pictures/$(PART).png build/pictures/$(TOP).png
 drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 
+# The specification's Floorplan section starts a partition at 63%.
+PART_START_UTILIZATION := 0.63
+
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl \
-	  --netlist $(PART_SYNTH) --pending signoff/pending
+	  --netlist $(PART_SYNTH) --start-utilization $(PART_START_UTILIZATION) --pending signoff/pending
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def --settings flow/top_settings.tcl \
 	  --lef $(PART_LEF) --pending signoff/pending
 
@@ -298,6 +301,11 @@ check-floorplan-selftest:
 	  --settings $(FLOORPLAN_CASES)/settings.tcl > /dev/null
 	$(call expect_miss,bad_orientation.def,settings.tcl,orientation)
 	$(call expect_miss,good.def,bad_layers.tcl,routing layers)
+	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/good.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --netlist $(FLOORPLAN_CASES)/tiny.v \
+	  --start-utilization $(PART_START_UTILIZATION) 2>&1) && { echo "tiny.v passed at $(PART_START_UTILIZATION)"; exit 1; }; \
+	  grep -q "^MISS  start utilization:" <<< "$$output" || { echo "$$output"; exit 1; }; \
+	  echo "good.def with tiny.v: start utilization missed as expected"
 	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/bad_orientation.def \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --pending $(FLOORPLAN_CASES)/pending_orientation 2>&1 || true); \
 	  grep -q "^LISTED  orientation:" <<< "$$output" || { echo "$$output"; echo "a listed miss was not taken as listed"; exit 1; }; \

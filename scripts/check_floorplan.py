@@ -368,8 +368,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened partition")
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization that sized the level")
+    parser.add_argument("--start-utilization", type=float,
+                        help="specified utilization at the start of placement, with --netlist")
     parser.add_argument("--pending", help="list of open items, whose floorplan_ rows are listed misses")
     args = parser.parse_args()
+    if args.netlist and args.start_utilization is None:
+        parser.error("--netlist needs --start-utilization")
 
     for path in [args.def_file, args.settings] + args.lef + [path for path in (args.netlist, args.pending) if path]:
         if not os.path.isfile(path):
@@ -422,8 +426,8 @@ def main():
                  f"{100 * float(settings['target_utilization']):.0f}%)")
 
     # size
-    # The level is sized for its synthesized cells, each register counted as
-    # its scan twin, at the target utilization.
+    # The synthesized cells, each register counted as its scan twin, must
+    # start at the specified utilization, whatever the flow's own target.
     if args.level == "part":
         want = (float(settings["part_width"]), float(settings["part_height"]))
         have = (die[2] - die[0], die[3] - die[1])
@@ -437,10 +441,11 @@ def main():
                          for master, count in counts.items()
                          if master not in srams and master != settings.get("partition"))
         start = start_area / free
-        target = float(settings["target_utilization"])
+        target = args.start_utilization
         check.report("start utilization", abs(start - target) <= 0.01,
                      f"{100 * start:.1f}% from {start_area / 1e6:.3f} mm2 of synthesized cells with scan "
-                     f"registers (target {100 * target:.0f}%, within 1 point)")
+                     f"registers (specified {100 * target:.0f}%, within 1 point; the flow sets "
+                     f"{100 * float(settings['target_utilization']):.0f}%)")
 
     # keep-outs
     intruders = [name for name, box in cell_boxes.items() if any(overlaps(box, keep) for keep in keepouts)]

@@ -23,3 +23,6 @@ set scan_enable_fanout 16
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.72
+
+# start utilization
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
