@@ -227,7 +227,12 @@ module prach_tb;
   int           recommit_beam;
   int           recommits;
 
+  // Tasks that the initial processes call are compiled out of line, because inlined at every call site they
+  // made one coroutine of 8 MB of C++. Those that only the clocked blocks call stay inline, so that the
+  // simulator still orders those blocks by the variables they share.
+  /* verilator lint_off IMPURE */
   task automatic finish_run();
+    /*verilator no_inline_task*/
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -237,6 +242,7 @@ module prach_tb;
   endtask
 
   task automatic fail(input string message);
+    /*verilator no_inline_task*/
     failures++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     if (failures >= FailureLimit)
@@ -254,6 +260,7 @@ module prach_tb;
   endfunction
 
   task automatic require_file(input string path);
+    /*verilator no_inline_task*/
     if (!file_exists(path)) begin
       fail({"missing ", path});
       finish_run();
@@ -261,6 +268,7 @@ module prach_tb;
   endtask
 
   task automatic load_tables(input string folder);
+    /*verilator no_inline_task*/
     string path;
 
     foreach (table_words[index])
@@ -290,6 +298,7 @@ module prach_tb;
 
   // Roots and delays count modulo 139, so a field of value + 139 gives the same reports
   task automatic alias_table(input int set);
+    /*verilator no_inline_task*/
     logic [63:0] word;
     for (int beam = 0; beam < 16; beam++) begin
       word = table_words[64 * set + 4 * beam + 1];
@@ -306,6 +315,7 @@ module prach_tb;
   endtask
 
   task automatic load_case();
+    /*verilator no_inline_task*/
     string folder;
     string path;
     int    summaries;
@@ -725,6 +735,7 @@ module prach_tb;
   // AHB-Lite master
   task automatic bus_start(input bit write, input logic [15:0] address, input logic [31:0] data,
                            input logic [2:0] size);
+    /*verilator no_inline_task*/
     int waits;
 
     hsel <= 1'b1;
@@ -751,6 +762,7 @@ module prach_tb;
   endtask
 
   task automatic bus_finish(input logic [15:0] address, output logic [31:0] read_data, output bit error);
+    /*verilator no_inline_task*/
     int waits;
 
     waits = 0;
@@ -770,17 +782,20 @@ module prach_tb;
 
   task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    /*verilator no_inline_task*/
     bus_start(write, address, data, size);
     bus_finish(address, read_data, error);
   endtask
 
   task automatic bus_idle();
+    /*verilator no_inline_task*/
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwrite <= 1'b0;
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    /*verilator no_inline_task*/
     bit error;
     bus_access(1'b0, address, 32'h0, 3'd2, value, error);
     if (error)
@@ -790,6 +805,7 @@ module prach_tb;
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    /*verilator no_inline_task*/
     logic [31:0] unused;
     bit          error;
     bus_access(1'b1, address, value, 3'd2, unused, error);
@@ -799,6 +815,7 @@ module prach_tb;
 
   task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
                                 input logic [31:0] mask, input string what);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     read_register(address, value);
     if ((value & mask) !== (expected & mask))
@@ -807,6 +824,7 @@ module prach_tb;
 
   task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [2:0] size, input string what);
+    /*verilator no_inline_task*/
     logic [31:0] unused;
     bit          error;
     bus_access(write, address, data, size, unused, error);
@@ -815,6 +833,7 @@ module prach_tb;
   endtask
 
   task automatic read_status(output int level, output int reported, output int next);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     read_register(AddressStatus, value);
     level = int'(value[2:0]);
@@ -823,6 +842,7 @@ module prach_tb;
   endtask
 
   task automatic read_dropped(output int dropped);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     read_register(AddressDropped, value);
     dropped = int'(value[15:0]);
@@ -830,6 +850,7 @@ module prach_tb;
 
   // beam table
   task automatic write_beam_table(input int set);
+    /*verilator no_inline_task*/
     for (int beam = 0; beam < 16; beam++) begin
       for (int word = 0; word < 4; word++) begin
         write_register(AddressStage + 16'(8 * word), table_words[64 * set + 4 * beam + word][31:0]);
@@ -844,6 +865,7 @@ module prach_tb;
   // twelve cycles, so that commits meet the pushes of queued occasions and every occasion must still report
   // as expected.
   task automatic commit_again();
+    /*verilator no_inline_task*/
     int beam;
     beam = recommit_beam;
     for (int word = 0; word < 4; word++) begin
@@ -858,6 +880,7 @@ module prach_tb;
   endtask
 
   task automatic report_recommits();
+    /*verilator no_inline_task*/
     $display("beam table rewritten %0d times in traffic", recommits);
     if (recommits < 16)
       fail($sformatf("only %0d beams were written again in traffic", recommits));
@@ -866,6 +889,7 @@ module prach_tb;
   endtask
 
   task automatic check_beam_table(input bit cleared, input string what);
+    /*verilator no_inline_task*/
     logic [63:0] expected;
     for (int beam = 0; beam < 16; beam++)
       for (int word = 0; word < 4; word++) begin
@@ -882,6 +906,7 @@ module prach_tb;
   endfunction
 
   task automatic feed_one(input bit enabled, output bit queued);
+    /*verilator no_inline_task*/
     int level;
     int reported;
     int next;
@@ -923,6 +948,7 @@ module prach_tb;
   end
 
   task automatic stop_feeding();
+    /*verilator no_inline_task*/
     feeding = 1'b0;
     while (feeder_busy)
       @(host_edge);
@@ -930,6 +956,7 @@ module prach_tb;
 
   // TAP master, driving on the falling edge
   task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
+    /*verilator no_inline_task*/
     @(negedge tck);
     tms = mode;
     tdi = data_in;
@@ -938,6 +965,7 @@ module prach_tb;
   endtask
 
   task automatic tap_reset();
+    /*verilator no_inline_task*/
     bit unused;
     repeat (5)
       tap_step(1'b1, 1'b0, unused);
@@ -945,6 +973,7 @@ module prach_tb;
   endtask
 
   task automatic tap_instruction(input logic [3:0] instruction, output logic [3:0] captured);
+    /*verilator no_inline_task*/
     bit unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
@@ -957,6 +986,7 @@ module prach_tb;
   endtask
 
   task automatic tap_data(input int length, input logic [31:0] value, output logic [31:0] captured);
+    /*verilator no_inline_task*/
     bit unused;
     tap_step(1'b1, 1'b0, unused);
     tap_data_selected(length, value, captured);
@@ -964,6 +994,7 @@ module prach_tb;
 
   // from Select-DR-Scan, so that the capture falls on the second rising edge of tck
   task automatic tap_data_selected(input int length, input logic [31:0] value, output logic [31:0] captured);
+    /*verilator no_inline_task*/
     bit unused;
     captured = '0;
     tap_step(1'b0, 1'b0, unused);
@@ -976,6 +1007,7 @@ module prach_tb;
   endtask
 
   task automatic check_idcode(input string what);
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     tap_data(32, 32'h0, captured);
     if (captured !== IdcodeValue)
@@ -1001,16 +1033,19 @@ module prach_tb;
   endfunction
 
   task automatic bist_scan_value(input logic [31:0] value, output logic [31:0] captured);
+    /*verilator no_inline_task*/
     tap_data(16, value, captured);
     if (captured[0] !== 1'b1)
       fail("open SIB captured 0");
   endtask
 
   task automatic bist_scan(input logic [4:0] run, output logic [31:0] captured);
+    /*verilator no_inline_task*/
     bist_scan_value(segment_value(run), captured);
   endtask
 
   task automatic check_bist_status(input logic [31:0] captured, input logic [2:0] expected, input string what);
+    /*verilator no_inline_task*/
     for (int group = 0; group < 5; group++)
       if (group_status(captured, group) !== expected)
         fail($sformatf("%s: memory test of the %s shows %b, expected %b", what, group_name(group),
@@ -1018,6 +1053,7 @@ module prach_tb;
   endtask
 
   task automatic open_sib();
+    /*verilator no_inline_task*/
     logic [3:0]  captured_instruction;
     logic [31:0] captured;
     tap_instruction(InstructionIjtag, captured_instruction);
@@ -1029,6 +1065,7 @@ module prach_tb;
   endtask
 
   task automatic bist_start_all();
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     open_sib();
     bist_scan(5'b11111, captured);
@@ -1037,16 +1074,19 @@ module prach_tb;
 
   // waits
   task automatic core_cycles(input int count);
+    /*verilator no_inline_task*/
     repeat (count)
       @(posedge clk);
   endtask
 
   task automatic host_cycles(input int count);
+    /*verilator no_inline_task*/
     repeat (count)
       @(host_edge);
   endtask
 
   task automatic wait_core_state(input bit in_reset, input string what);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     bit          error;
     int          polls;
@@ -1065,16 +1105,19 @@ module prach_tb;
 
   // core reset
   task automatic assert_core_reset();
+    /*verilator no_inline_task*/
     @(negedge clk);
     rst_n = 1'b0;
   endtask
 
   task automatic release_core_reset();
+    /*verilator no_inline_task*/
     @(negedge clk);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_core_reset(input string what);
+    /*verilator no_inline_task*/
     assert_core_reset();
     core_cycles(8);
     wait_core_state(1'b1, what);
@@ -1084,6 +1127,7 @@ module prach_tb;
 
   // phases
   task automatic clear_symbol_timing();
+    /*verilator no_inline_task*/
     for (int stream = 0; stream < 4; stream++)
       for (int beam = 0; beam < 4; beam++) begin
         beam_samples[stream][beam] = 0;
@@ -1093,6 +1137,7 @@ module prach_tb;
   endtask
 
   task automatic stop_traffic();
+    /*verilator no_inline_task*/
     @(negedge clk);
     for (int stream = 0; stream < 4; stream++)
       stream_mode[stream] = StreamIdle;
@@ -1100,6 +1145,7 @@ module prach_tb;
   endtask
 
   task automatic abandon_phase();
+    /*verilator no_inline_task*/
     checking = 1'b0;
     detections.delete();
   endtask
@@ -1109,6 +1155,7 @@ module prach_tb;
   endfunction
 
   task automatic start_phase(input bit saturated, input bit latency_judged, input int base, input int limit);
+    /*verilator no_inline_task*/
     bit queued;
 
     number_base = base;
@@ -1143,6 +1190,7 @@ module prach_tb;
   endtask
 
   task automatic wait_phase(input string what);
+    /*verilator no_inline_task*/
     int unsigned deadline;
     deadline = cycle + phase_budget() * (pattern_ready ? 3 : 1);
     while (occasion_index < repeats * occasion_count || !streams_done()) begin
@@ -1159,6 +1207,7 @@ module prach_tb;
 
   // status, interrupt and drop count once every occasion of a phase is reported
   task automatic check_phase_end(input int dropped_before, input string what);
+    /*verilator no_inline_task*/
     int          level;
     int          reported;
     int          next;
@@ -1207,6 +1256,7 @@ module prach_tb;
   endtask
 
   task automatic run_phase(input bit saturated, input bit latency_judged, input int base, input string what);
+    /*verilator no_inline_task*/
     int dropped_before;
     read_dropped(dropped_before);
     start_phase(saturated, latency_judged, base, repeats * occasion_count);
@@ -1216,6 +1266,7 @@ module prach_tb;
 
   // set-up
   task automatic check_bus_errors();
+    /*verilator no_inline_task*/
     int          level;
     int          reported;
     int          next;
@@ -1277,6 +1328,7 @@ module prach_tb;
   endtask
 
   task automatic bring_up();
+    /*verilator no_inline_task*/
     int level;
     int reported;
     int next;
@@ -1317,6 +1369,7 @@ module prach_tb;
 
   // runs
   task automatic run_workload();
+    /*verilator no_inline_task*/
     int unsigned start_ns;
 
     start_ns = int'($realtime);
@@ -1346,6 +1399,7 @@ module prach_tb;
   // An occasion of zero samples leaves every profile at zero, so no lag is quiet and no zone may give a
   // candidate.
   task automatic run_quiet_occasion(input string what);
+    /*verilator no_inline_task*/
     int          level;
     int          reported;
     int          next;
@@ -1382,6 +1436,7 @@ module prach_tb;
 
   // Samples outside any occasion on all four streams until the 16-bit count must have saturated
   task automatic flood_dropped(input string what);
+    /*verilator no_inline_task*/
     int          dropped;
     int unsigned deadline;
 
@@ -1405,6 +1460,7 @@ module prach_tb;
   // A flag held while the older occasion of its partition has not opened stops that partition's windows,
   // which decides whether a beam of the newer occasion completes.
   task automatic run_held_case();
+    /*verilator no_inline_task*/
     int base;
     base = occasion_count;
     case_name = "held";
@@ -1416,6 +1472,7 @@ module prach_tb;
   // Five back-to-back copies of the case, ten occasions, give more reports than the queue holds while
   // rpt_ready stays low, so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
+    /*verilator no_inline_task*/
     repeats = 5;
     pass_span = latest_sample_cycle + 1;
     closed_until = repeats * pass_span;
@@ -1433,6 +1490,7 @@ module prach_tb;
   endtask
 
   task automatic run_reset_core();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     bit          error;
     int          level;
@@ -1502,6 +1560,7 @@ module prach_tb;
   // rst_n is released on the second clk edge through its synchronizer, and test_mode passes it straight
   // through. smpK_ready is registered, so it rises one edge later.
   task automatic check_reset_release(input bit bypass, input string what);
+    /*verilator no_inline_task*/
     int edges;
     int dropped;
 
@@ -1525,6 +1584,7 @@ module prach_tb;
   endtask
 
   task automatic pulse_host_reset();
+    /*verilator no_inline_task*/
     hresetn <= 1'b0;
     bus_idle();
     host_cycles(6);
@@ -1535,6 +1595,7 @@ module prach_tb;
   endtask
 
   task automatic run_reset_host();
+    /*verilator no_inline_task*/
     int level;
     int reported;
     int next;
@@ -1605,6 +1666,7 @@ module prach_tb;
   // The run bits take effect by the end of Update-DR, then cross from tck to clk and pass the port
   // registers. The ports must be held 40 cycles after Update-DR was entered.
   task automatic set_hold_expected();
+    /*verilator no_inline_task*/
     while (cycle < update_cycle + 40)
       @(posedge clk);
     @(negedge clk);
@@ -1612,6 +1674,7 @@ module prach_tb;
   endtask
 
   task automatic check_hold_access(input string what);
+    /*verilator no_inline_task*/
     check_register(AddressHostStatus, 32'h2, 32'h3, {what, ", HSTATUS"});
     expect_error(1'b0, AddressStatus, 32'h0, 3'd2, {what, ", core-side read"});
     expect_error(1'b1, AddressControl, 32'h0, 3'd2, {what, ", core-side write"});
@@ -1619,6 +1682,7 @@ module prach_tb;
   endtask
 
   task automatic leave_hold(input string what);
+    /*verilator no_inline_task*/
     assert_core_reset();
     abandon_phase();
     @(negedge clk);
@@ -1634,6 +1698,7 @@ module prach_tb;
 
   // The group with the stuck bit may show fail before done, and fail never falls while run stays set.
   task automatic wait_bist_done(input int faulty, input string what);
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     logic [2:0]  status;
     logic [2:0]  expected;
@@ -1677,6 +1742,7 @@ module prach_tb;
   endfunction
 
   task automatic set_memory_fault(input string target, input bit port_b, input int bit_index, input bit value);
+    /*verilator no_inline_task*/
     prach_sram_fault::target = target;
     prach_sram_fault::port_b = port_b;
     prach_sram_fault::bit_index = bit_index;
@@ -1692,6 +1758,7 @@ module prach_tb;
   // third tck edge after rst_n falls must already show the failed test cleared. Then rst_n is released at
   // each clk cycle of one tck period, from four tck edges down to one before the capture.
   task automatic check_status_after_core_reset(input int faulty, input string what);
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     bit          unused;
 
@@ -1744,6 +1811,7 @@ module prach_tb;
   // A stuck read bit fails its own group alone. After rst_n and after trst_n the status shows no fail and no
   // done from the first capture on.
   task automatic check_memory_faults();
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     string       path;
     bit          unused;
@@ -1784,6 +1852,7 @@ module prach_tb;
   endtask
 
   task automatic run_mbist();
+    /*verilator no_inline_task*/
     logic [3:0]  captured_instruction;
     logic [31:0] captured;
     int unsigned started;
@@ -1867,6 +1936,7 @@ module prach_tb;
   // Pause-IR and Pause-DR keep the shift registers. An unassigned code selects BYPASS, and a capture with
   // no shift loads the captured instruction.
   task automatic check_tap_pauses();
+    /*verilator no_inline_task*/
     logic [3:0]  instruction;
     logic [3:0]  captured_instruction;
     logic [31:0] captured;
@@ -1933,6 +2003,7 @@ module prach_tb;
   endtask
 
   task automatic pulse_tap_reset();
+    /*verilator no_inline_task*/
     @(negedge tck);
     tms = 1'b1;
     trst_n = 1'b0;
@@ -1944,6 +2015,7 @@ module prach_tb;
   endtask
 
   task automatic run_reset_tap();
+    /*verilator no_inline_task*/
     logic [31:0] captured;
     logic [3:0]  captured_instruction;
     int          dropped_before;

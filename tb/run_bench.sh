@@ -39,6 +39,7 @@ endmodule
 END
 
 # build
+build_start=$(date +%s.%N)
 verilator --cc --main --exe --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
@@ -47,6 +48,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps \
   || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
 make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/compile.log" 2>&1 \
   || { tail -20 "$build/compile.log"; exit 1; }
+printf 'build %.0f s\n' "$(echo "$(date +%s.%N) - $build_start" | bc)"
 
 # runs
 status=0
