@@ -29,8 +29,9 @@ TOP_RTL := $(call files_of,design.json)
 # flow/layout.mk sets these as its stages come in: the views of the placed
 # partition that the top reads, the last netlist of each level (proved equal
 # to the RTL), the file that the early sign-off run judges (the placed DEF
-# once there is one), the layout targets that CI runs after synthesis, and the
-# target that holds the layout to the floorplan and scan targets.
+# once there is one), the layout targets that CI runs after synthesis, the
+# target that holds the layout to the floorplan and scan targets, and the
+# routed layouts and parasitics that the project's checks read.
 PART_VIEWS := $(PART_DIR)/views
 PART_VIEW_SLOW := $(PART_VIEWS)/$(PART)_slow.lib
 PART_NETLIST = $(PART_SYNTH)

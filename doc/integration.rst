@@ -714,5 +714,6 @@ with a tool that uses it. The built files are not committed.
      - SDC for ``func``, ``shift`` and ``mbist``, resolved on the routed layout
      - the same
 
-The slow and fast parasitics are the nominal extraction scaled by 1.11 and 0.89,
-because the kit's extraction rules are nominal.
+The parasitics are extracted by OpenROAD from the routed layout with the kit's
+rules, which are nominal. The slow and fast corners' SPEF is the nominal one
+with its capacitance scaled by 1.12 and 0.88 and its resistance kept.

@@ -599,12 +599,28 @@ proc check_slack {mode corner} {
   }
 }
 
-# The kit's extraction rules are nominal, and sign-off spreads them by about
-# 11% for the slow and fast corners. Each corner's SPEF is the nominal
-# extraction scaled by its factor, and each loaded corner reads its own.
-proc write_corner_spefs {prefix} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef ${prefix}_typ.spef
+# OpenROAD extracts every routed layout, because the router's own extraction
+# counts far less resistance on stepped wires than OpenROAD's, which sign-off
+# uses (780 against 2,089 ohms on one long net, 0.30 ns of slack). The kit's
+# rules are nominal, and the slow and fast corners' SPEF is the nominal one
+# with its capacitance scaled by the corner's factor.
+proc write_corner_spefs {prefix {extra_lefs {}}} {
+  write_def ${prefix}_extract.def
+  set lefs [list [kit_file lef sg13g2_tech.lef] [kit_file lef sg13g2_stdcell.lef]]
+  foreach macro $::srams {
+    lappend lefs [kit_file lef $macro.lef]
+  }
+  lappend lefs {*}$extra_lefs
+  set log ${prefix}_extract.log
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=${prefix}_extract.def EXTRACT_SPEF=${prefix}_typ.spef \
+      openroad -no_init -exit -threads $::threads flow/extract.tcl > $log 2>@1} message]} {
+    error "extraction of ${prefix}_extract.def failed ($log): $message $::errorCode"
+  }
+  if {![file size ${prefix}_typ.spef]} {
+    error "extraction of ${prefix}_extract.def wrote no parasitics ($log)"
+  }
+  puts [exec grep -h -E {^extraction:|RCX-0045} $log]
+  file delete ${prefix}_extract.def
   foreach {name factor} $::rc_spread {
     if {$name ne "typ"} {
       puts [exec python3 scripts/scale_spef.py ${prefix}_typ.spef ${prefix}_$name.spef --factor $factor]
@@ -830,6 +846,8 @@ proc advance_registers {cells levels buffer} {
   }
 
   # leaf buffers of up to a cluster's registers, under branch buffers
+  # Their nets are named apart from the buffers, since a SPEF reader takes a
+  # node of a net that shares an instance's name for a pin of that instance.
   set master [[ord::get_db] findMaster $buffer]
   set index 0
   dict for {name pins} $sources {
@@ -837,7 +855,7 @@ proc advance_registers {cells levels buffer} {
     set buffers {}
     foreach group [location_groups $pins $clock_cluster_size $span] {
       set leaf [odb::dbInst_create $block $master port_clock_leaf_$index]
-      set leaf_net [odb::dbNet_create $block port_clock_leaf_$index]
+      set leaf_net [odb::dbNet_create $block port_clock_leaf_net_$index]
       $leaf_net setSigType CLOCK
       [$leaf findITerm X] connect $leaf_net
       foreach item $group {
@@ -866,7 +884,7 @@ proc advance_registers {cells levels buffer} {
     for {set first 0} {$first < [llength $buffers]} {incr first $size} {
       set group [lrange $buffers $first [expr {$first + $size - 1}]]
       set branch [odb::dbInst_create $block $master port_clock_branch_$index]
-      set branch_net [odb::dbNet_create $block port_clock_branch_$index]
+      set branch_net [odb::dbNet_create $block port_clock_branch_net_$index]
       $branch_net setSigType CLOCK
       [$branch findITerm A] connect $source
       [$branch findITerm X] connect $branch_net

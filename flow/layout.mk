@@ -1,8 +1,8 @@
 # layout stages
 # Each stage reads the checkpoint of the one before and writes its own into
 # the level's build folder, with its log in logs/ and its reports in reports/.
-PART_LAYOUT := flow/common.tcl flow/part_settings.tcl
-TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl
+PART_LAYOUT := flow/common.tcl flow/part_settings.tcl flow/extract.tcl scripts/scale_spef.py
+TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl flow/extract.tcl scripts/scale_spef.py
 PART_LEF := $(PART_VIEWS)/$(PART).lef
 PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PICTURE_WIDTH := 1200
@@ -11,6 +11,10 @@ PART_NETLIST = $(PART_DIR)/final.v
 TOP_NETLIST = $(TOP_DIR)/final.v
 PART_EARLY = $(PART_DIR)/place.def
 TOP_EARLY = $(TOP_DIR)/place.def
+CHECK_PART_DEF = $(PART_DIR)/final.def
+CHECK_TOP_DEF = $(TOP_DIR)/final.def
+CHECK_PART_SPEF = $(PART_DIR)/final_%.spef
+CHECK_TOP_SPEF = $(TOP_DIR)/final_%.spef
 LAYOUT_CI = timing-part timing-top
 
 define layout_stage
@@ -163,14 +167,9 @@ $(TOP_DIR)/eco.odb: flow/top_eco.tcl $(TOP_FLOW) $(TOP_DIR)/route.odb
 $(TOP_DIR)/final.odb: flow/top_final.tcl $(TOP_FLOW) $(TOP_DIR)/eco.odb
 	$(call layout_stage,$<,top_final)
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_typ.spef: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_typ.spef $(TOP_DIR)/final_slow.spef \
+  $(TOP_DIR)/final_fast.spef: $(TOP_DIR)/final.odb
 	@test -f $@
-
-$(TOP_DIR)/final_slow.spef: scripts/scale_spef.py $(TOP_DIR)/final_typ.spef
-	python3 $^ $@ --factor 1.11
-
-$(TOP_DIR)/final_fast.spef: scripts/scale_spef.py $(TOP_DIR)/final_typ.spef
-	python3 $^ $@ --factor 0.89
 
 TOP_SPEF := $(foreach corner,slow typ fast,$(TOP_DIR)/final_$(corner).spef)
 

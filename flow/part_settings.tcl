@@ -125,7 +125,7 @@ set sram_hold_margin 0.1
 set cts_setup_margin 0.4
 set eco_setup_margin 0.05
 set eco_electrical_margin 10
-set rc_spread {slow 1.11 typ 1.0 fast 0.89}
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -27,6 +27,4 @@ write_def $::env(BUILD)/final.def
 write_verilog $::env(BUILD)/final.v
 
 # parasitics
-# The kit's extraction rules are nominal, so this is the typical corner's.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $::env(BUILD)/final_typ.spef
+write_corner_spefs $::env(BUILD)/final [list $::env(PART_VIEWS)/$partition.lef]

@@ -59,4 +59,4 @@ if {[catch {check_router_drc $drc_report; check_antenna_count $antennas} message
 }
 
 write_db $::env(BUILD)/route.odb
-write_corner_spefs $::env(BUILD)/route
+write_corner_spefs $::env(BUILD)/route [list $::env(PART_VIEWS)/$partition.lef]

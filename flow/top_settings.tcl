@@ -129,9 +129,9 @@ set route_iterations 64
 set route_pass_seconds 420
 
 # repair on the routed design
-# The kit's extraction rules are nominal, and sign-off spreads them by about
-# 11% for the slow and fast corners.
-set rc_spread {slow 1.11 typ 1.0 fast 0.89}
+# The kit's extraction rules are nominal, and sign-off scales their
+# capacitance by 1.12 and 0.88 for the slow and fast corners.
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 set eco_setup_margin 0.1
 
 # final

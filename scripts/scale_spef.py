@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Scale the resistance and capacitance of a SPEF file by one factor.
+"""Scale the capacitance of a SPEF file by one factor.
 
 The kit's extraction rules are nominal only, so the slow and fast corners'
-parasitics are the nominal ones scaled by the spread that sign-off assumes.
+parasitics are the nominal ones with the capacitance scaled by the spread
+that sign-off assumes (1.12 and 0.88) and the resistance kept.
 """
 
 import argparse
@@ -40,15 +41,17 @@ def main():
                 section = keyword
             elif keyword.startswith("*"):
                 section = None if keyword in ("*END", "*CONN") else section
-            elif section in ("*CAP", "*RES"):
+            elif section == "*CAP":
                 if len(fields) not in (3, 4):
                     sys.exit(f"scale_spef: unexpected {section} line: {line.strip()}")
                 fields[-1] = scale(fields[-1], args.factor)
                 line = " ".join(fields) + "\n"
+            elif section == "*RES" and len(fields) != 4:
+                sys.exit(f"scale_spef: unexpected {section} line: {line.strip()}")
             target.write(line)
     if not nets:
         sys.exit(f"scale_spef: no nets in {args.input}")
-    print(f"scale_spef: {nets} nets scaled by {args.factor} into {args.output}")
+    print(f"scale_spef: capacitance of {nets} nets scaled by {args.factor} into {args.output}")
 
 
 main()
