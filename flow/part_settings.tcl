@@ -123,7 +123,7 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set cts_setup_margin 0.4
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 set eco_electrical_margin 10
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
