@@ -69,11 +69,15 @@ early-top: $(TOP_EARLY)
 
 equiv: equiv-part equiv-top
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-part: timing-part gds-part
-	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(PART).toml
 
 signoff-top: timing-top gds-top
-	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
 
 # hand-off views of both levels
 handoff: timing-part timing-top handoff-views
