@@ -121,8 +121,9 @@ Not checked here
 ----------------
 
 The top's slack with the new extraction, and both levels' other checks, wait
-for the whole runs of the next commit. Placement and repair in the router do
-not give the same layout twice when the machine is loaded, although the
-thread count is fixed: two builds of ``f64aecf`` from the same synthesized
-netlist, floorplan and grid diverged in the first timing-driven repair of
-global placement (a buffer area of 25,238 against 31,563 um2).
+for the whole runs of the next commit. Two clean builds of ``f64aecf`` and
+``7f2f620`` gave the same partition through routing. A rebuild of the
+partition in the previous session's build folder, from the same synthesized
+netlist, floorplan and grid, diverged from them in the first timing-driven
+repair of global placement (a buffer area of 25,238 against 31,563 um2). Its
+cause was not found, so every figure here comes from a clean build.
