@@ -106,12 +106,37 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return result;
   endfunction
 
+  function automatic bit ends_with(input string text, input string tail);
+    if (tail.len() == 0 || tail.len() > text.len())
+      return 1'b0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit holds(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The target is the partition's instance and the path inside it. A flattened netlist joins the inner path
+  // into one instance name with a prefix of its own, so the partition is found anywhere in the name and the
+  // inner path only from its first underscore on.
   function automatic bit chosen();
     string target;
+    int    split;
     target = plain(prach_sram_fault::target);
-    if (target.len() == 0 || target.len() > name.len())
-      return 1'b0;
-    return name.substr(name.len() - target.len(), name.len() - 1) == target;
+    split = -1;
+    for (int index = target.len() - 1; index >= 0; index--)
+      if (target[index] == ".")
+        split = index;
+    if (split < 0)
+      return ends_with(name, target);
+    for (int index = split + 1; index < target.len(); index++)
+      if (target[index] == "_")
+        return holds(name, {".", target.substr(0, split)})
+               && ends_with(name, target.substr(index, target.len() - 1));
+    return 1'b0;
   endfunction
 
   initial begin
