@@ -1736,6 +1736,28 @@ module prach_tb;
     end
   endtask
 
+  // polls the restarted tests until the faulty group shows its fault, before any group is done
+  task automatic wait_bist_fail(input int faulty, input string what);
+    /*verilator no_inline_task*/
+    logic [31:0] captured;
+    logic [2:0]  status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      bist_scan(5'b11111, captured);
+      for (int group = 0; group < 5; group++) begin
+        status = group_status(captured, group);
+        if (status !== 3'b001 && !(group == faulty && status === 3'b101))
+          fail($sformatf("%s: memory test of the %s shows %b while running", what, group_name(group), status));
+      end
+      if (++polls > 4) begin
+        fail($sformatf("%s: no fault found after 4 polls", what));
+        break;
+      end
+    end while (group_status(captured, faulty) !== 3'b101);
+  endtask
+
   // memory faults, injected by the symbol buffer model
   function automatic string ring_path(input int part, input int beam);
     return $sformatf("u_part%0d.u_symbol_writer.g_beam[%0d].u_ring.u_macro", part, beam);
@@ -1756,7 +1778,9 @@ module prach_tb;
 
   // Every run bit stays set, so each group restarts after rst_n and must show run alone. A capture at the
   // third tck edge after rst_n falls must already show the failed test cleared. Then rst_n is released at
-  // each clk cycle of one tck period, from four tck edges down to one before the capture.
+  // each clk cycle of one tck period, from four tck edges down to one before the capture. Each of these
+  // resets falls once the faulty group has found its fault again, so that a fail bit which outlived the
+  // reset would show in the capture.
   task automatic check_status_after_core_reset(input int faulty, input string what);
     /*verilator no_inline_task*/
     logic [31:0] captured;
@@ -1783,6 +1807,8 @@ module prach_tb;
 
     for (int edges = 0; edges < 4; edges++)
       for (int phase = 0; phase < 15; phase++) begin
+        if (edges + phase > 0)
+          wait_bist_fail(faulty, $sformatf("%s, test run again", what));
         assert_core_reset();
         repeat (3)
           tap_step(1'b0, 1'b0, unused);
