@@ -1469,6 +1469,19 @@ module prach_tb;
     run_phase(1'b0, 1'b0, base, "flag held before the older occasion opens");
   endtask
 
+  // Each terminal of this case clears its threshold by less than one step of its beam's scale. The two
+  // beams with zone size 1 hold their search at every second candidate of a pair, and five roots pass 139
+  // in their increment where theta is close to 139.
+  task automatic run_boundary_case();
+    /*verilator no_inline_task*/
+    int base;
+    base = occasion_count;
+    case_name = "boundary";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, base, "terminals one scale step above their thresholds");
+  endtask
+
   // Five back-to-back copies of the case, ten occasions, give more reports than the queue holds while
   // rpt_ready stays low, so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
@@ -2200,6 +2213,8 @@ module prach_tb;
         recommit = 1'b0;
         if (test_name == "params")
           report_recommits();
+        else
+          run_boundary_case();
         // no flag of these cases waits for an occasion, so smpK_ready stays high at the input rate
         if (stall_cycles != 0 || ready_low_cycles != 0)
           fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
