@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import dataclasses
 import pathlib
 import sys
 
@@ -13,13 +14,16 @@ OCCASIONS = 2
 # roots whose increment passes 139 where theta is within 3 of 139, by global beam
 WRAP_ROOTS = {0: (9, 0), 2: (130, 1), 5: (136, 0), 10: (137, 1), 15: (138, 0)}
 
-# zone size 1 on one beam of partitions 0 and 3, with pairs of terminals on adjacent lags
-PAIR_BEAMS = (3, 12)
-PAIR_LAGS = {0: (6, 30, 52), 1: (88,)}
-PAIR_SCALE = 0xC0
-PAIR_RATIO = 40
+# zone size 1 on one beam of each partition, with terminals on adjacent lags, first lag and count by root slot
+RUN_BEAMS = (3, 6, 9, 12)
+RUNS = {0: (6, 3), 1: (30, 2)}
+RUN_SCALE = 0xC0
+RUN_RATIO = 40
 
-BOUNDARY_RATIOS = [9.0 + 0.25 * step for step in range(16)]
+BOUNDARY_RATIOS = [9.0 + 0.25 * step for step in range(32)]
+
+# noise scales by local beam, rising, so that each beam's terminal fails with the next beam's
+NOISE_SCALES = (0x30, 0x44, 0x58, 0x6C)
 
 
 def boundary_params(beam, number):
@@ -29,7 +33,7 @@ def boundary_params(beam, number):
         root, slot = WRAP_ROOTS[beam]
         roots = (root, roots[1]) if slot == 0 else (roots[0], root)
     return beam_params(beam, cell=(29 * number + 7 * beam + 60) % 256, zone=zone, roots=roots,
-                       delay=(19 * beam + 41 * number + 6) % 110)
+                       delay=(19 * beam + 41 * number + 6) % 110, noise_scale=NOISE_SCALES[beam % 4])
 
 
 def boundary_terminal(beam, number, params, ratio):
@@ -60,7 +64,8 @@ def highest_scale(samples, params, terminal):
 def boundary_beam(beam, number):
     """Samples and parameters of a beam whose terminal passes at its scale and fails one step higher.
 
-    The scale is even, so a scale with bit 0 set loses the terminal.
+    The scale is even, so a scale with bit 0 set loses the terminal. The terminal also fails with the
+    noise scale of the next beam of the partition, which counts more lags as quiet.
     """
     params = boundary_params(beam, number)
     for trial, ratio in enumerate(BOUNDARY_RATIOS):
@@ -71,6 +76,10 @@ def boundary_beam(beam, number):
         scale = highest_scale(samples, params, terminal)
         if scale is None or scale % 2 or not 32 <= scale <= 254:
             continue
+        if beam % 4 < 3:
+            stricter = dataclasses.replace(params, noise_scale=NOISE_SCALES[beam % 4 + 1])
+            if highest_scale(samples, stricter, terminal) >= scale:
+                continue
         params.scale = scale
         found = [candidate for slot, profile in enumerate(profiles(samples, params))
                  for candidate in model.search(profile, params, slot, beam)]
@@ -79,40 +88,44 @@ def boundary_beam(beam, number):
     raise AssertionError(f"boundary: no even scale for beam {beam} in occasion {number}")
 
 
-def pair_terminals():
-    return [Terminal(slot=slot, zone=lag + step, timing=0, ratio=PAIR_RATIO)
-            for slot, lags in PAIR_LAGS.items() for lag in lags for step in (0, 1)]
+def run_terminals():
+    return [Terminal(slot=slot, zone=first + step, timing=0, ratio=RUN_RATIO)
+            for slot, (first, count) in RUNS.items() for step in range(count)]
 
 
-def pair_beam(beam, number):
+def run_beam(beam, number):
     params = beam_params(beam, cell=(29 * number + 7 * beam + 60) % 256, zone=1, roots=(17 + number, 122 - number),
-                         delay=0, scale=PAIR_SCALE)
+                         delay=0, scale=RUN_SCALE, noise_scale=NOISE_SCALES[beam % 4])
     params.preamble1 = 32
     traffic = Traffic(seed=500 + 100 * number + beam)
-    traffic.occasion(beam, params, LENGTH * number, LENGTH, NOISE, pair_terminals())
+    traffic.occasion(beam, params, LENGTH * number, LENGTH, NOISE, run_terminals())
     return traffic.beams[beam], params
 
 
 def boundary():
     """Two back-to-back occasions of R = 1, on banks 0 and 1, with every beam active.
 
-    Each beam but two carries one terminal, and its scale is the largest even scale at which the
-    terminal's zone still gives a candidate, so the candidate is lost one scale step higher. Beams 0,
+    Each beam but four carries one terminal, and its scale is the largest even scale at which the
+    terminal's zone still gives a candidate, so the candidate is lost one scale step higher. The noise
+    scale rises with the beam's place in its partition, and the terminal of every beam but the last of
+    its partition is also lost with the noise scale of the next beam, so beams of one partition differ
+    in every parameter word. Beams 0,
     2, 5, 10 and 15 correlate that terminal against a root (9, 130, 136, 137 or 138) whose increment
     passes 139 in a step where theta is within 3 of 139, so a wrong reduction gives theta a value past
-    the table. Beams 3 and 12 have zone size 1 and pairs of terminals on adjacent lags: the search meets
-    the second zone's end while the first zone's candidate is still held, and waits there. With delay 0,
-    the lags where it waits are 7, 31 and 53 in root slot 0, in fields 1, 1 and 2 of their words, and
-    89 in root slot 1, field 2.
+    the table. Beams 3, 6, 9 and 12, one in each partition, have zone size 1 and delay 0, with terminals
+    on lags 6 to 8 of root slot 0 and on lags 30 and 31 of root slot 1. The search meets the end of each
+    later zone of a run while the candidate before it is still held, and waits there, at lags 7 and 8
+    (fields 1 and 2 of their word) and 31 (field 1), so the next word can arrive before the search is
+    done with this one. Each occasion gives 32 reports, which fill the resolver.
     """
     traffic = Traffic(seed=0)
     tables = [[None] * model.BEAMS for _ in range(OCCASIONS)]
     terminals = [{} for _ in range(OCCASIONS)]
     for number in range(OCCASIONS):
         for beam in range(model.BEAMS):
-            if beam in PAIR_BEAMS:
-                samples, params = pair_beam(beam, number)
-                terminals[number][beam] = pair_terminals()
+            if beam in RUN_BEAMS:
+                samples, params = run_beam(beam, number)
+                terminals[number][beam] = run_terminals()
             else:
                 samples, params, terminal = boundary_beam(beam, number)
                 terminals[number][beam] = [terminal]

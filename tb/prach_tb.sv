@@ -1469,9 +1469,9 @@ module prach_tb;
     run_phase(1'b0, 1'b0, base, "flag held before the older occasion opens");
   endtask
 
-  // Each terminal of this case clears its threshold by less than one step of its beam's scale. The two
-  // beams with zone size 1 hold their search at every second candidate of a pair, and five roots pass 139
-  // in their increment where theta is close to 139.
+  // Each terminal of this case clears its threshold by less than one step of its beam's scale. A beam with
+  // zone size 1 in each partition holds its search at each later candidate of a run of adjacent lags, and
+  // five roots pass 139 in their increment where theta is close to 139.
   task automatic run_boundary_case();
     /*verilator no_inline_task*/
     int base;
