@@ -4,6 +4,7 @@ import random
 
 import numpy as np
 
+import gen_boundary_case
 import gen_cases
 import gen_held_case
 import prach_model as model
@@ -256,6 +257,17 @@ def test_held_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "held: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"held/{name} is stale"
+
+
+
+def test_boundary_case_is_current():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "boundary"
+    case = gen_boundary_case.boundary()
+    gen_cases.verify(case)
+    files = gen_cases.case_files(case)
+    assert sorted(path.name for path in folder.iterdir()) == sorted(files), "boundary: files differ"
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"boundary/{name} is stale"
 
 
 if __name__ == "__main__":
