@@ -1,14 +1,125 @@
 Sign-off of the routed partition
 ================================
 
-``prach_part`` was signed off whole twice, with
+Each whole run below is ``make signoff`` on a clean checkout of one commit
+(``signoff run -j 8 --record signoff/prach_part.toml`` after the layout), one
+run at a time. The bench tests the partition where it stands, through
+``u_part0`` of the top, so power and static drop come from the top's workload.
+
+New outline, whole run of ``9d07c3b``
+-------------------------------------
+
+The layout is identical to that of ``7f2f620`` (the same DEF from both clean
+builds); the commit adds the bench's new cases and its fault model's fix. The
+run took 41 minutes, and its verdict is the partition's first pass:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1677 s
+   PASS  mutants      2 of 2 items passed, 2139 s
+         note: survivor 23 (all): rtl/part/prach_part.sv:62: mbist_fail is never reset
+   PASS  drc          3 of 3 items passed, 2452 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prach_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` and ``mbist`` slow
+     - +0.104 ns (the flow's timing stage: +0.101 ns)
+   * - hold slack, fast, every mode
+     - +0.109 ns (the flow: +0.109 ns)
+   * - power of ``u_part0`` on the bench run ``workload``, typical corner
+     - 47.76 mW
+   * - static drop at that power, from the partition's own tap
+     - 0.45% on VDD (5.41 mV), 0.47% on VSS (5.64 mV), limit 1%
+   * - clock latency and skew, slow corner
+     - 1.583 ns mean arrival, 0.212 ns skew
+   * - DRC (862 rules), LVS, routing, antenna
+     - no marker, 11 of 11 LVS items, no open or short, no antenna fault
+   * - gate-level runs
+     - every run passes on the synthesized and the final netlist from three
+       random starts and from all ones
+   * - mutants
+     - 27 of 30 and 17 of 20 in control logic (survivors in ``tb/survivors.rst``)
+   * - coverage
+     - 100% of lines and branches, one point excluded
+
+The worst paths are those of ``7f2f620`` below, since the layout is the same.
+``record`` wrote the run's figures into ``runs/signoff.csv``.
+
+New outline, layout of ``7f2f620``
+----------------------------------
+
+The first whole run on the new outline, with the extraction of
+``timing_correlation.rst``, took 42 minutes. Its verdict was SIGNOFF FAIL with
+27 checks passed and ``gatesim`` failed:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 1565 s
+         fail final/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 27628:
+           0 memories match the fault path u_part0.u_symbol_writer.g_beam[1].u_ring.u_macro
+   PASS  drc          ran 862 KLayout rules, 0 markers
+   SIGNOFF FAIL prach_part (not signed off): 27 passed; failed: gatesim
+
+The gate-level runs flatten the partition's netlist and give each inner
+instance a prefix of their own (``\u_u_symbol_writer.g_beam[1].u_ring.u_macro``),
+so the symbol-buffer model of the bench, which chose its memory by the end of
+its instance path, matched none, and the memory-test run failed at every
+start. The model now finds the partition anywhere in the path and the inner
+path from its first underscore on (``23e4725``). The gate-level mbist and
+detect runs of this layout's final netlist passed with it, rebuilt by hand
+from the run's own command lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` and ``mbist`` slow
+     - +0.104 ns (the flow's timing stage: +0.101 ns)
+   * - hold slack, fast
+     - +0.109 ns (the flow: +0.109 ns)
+   * - static drop at 47.76 mW, from the partition's own tap
+     - 0.45% on VDD, 0.47% on VSS (limit 1%)
+   * - DRC, LVS, routing, antenna
+     - no marker, 11 of 11 LVS items, no open or short, no antenna fault
+   * - mutants, old bench
+     - 26 of 30 and 17 of 20
+   * - coverage
+     - 100% of lines and branches, one point excluded
+
+Worst paths (``scripts/worst_paths.py``, five for each group and check in
+sign-off's reports):
+
+.. code-block:: text
+
+   setup +0.104  slow func,mbist  u_symbol_writer.ring_rd_data[3] -> u_correlator.u_reader.sample3_i[12]
+         +0.129  slow func,mbist  u_occasion_seq.cmd[3] -> u_symbol_writer.g_beam[1].u_ring.u_macro
+         +0.130  slow func,mbist  u_occasion_seq.cmd[3] -> u_symbol_writer.g_beam[2].u_ring.u_macro
+         +0.139  slow func,mbist  u_correlator.u_reader.sample_q[1] -> gen_lane[13].u_lane.acc_i[21]
+         +0.140  slow func,mbist  u_symbol_writer.ring_rd_data[3] -> u_correlator.u_reader.sample3_i[9]
+   hold  +0.109  fast all modes   gen_lane[7].u_lane.acc_q[0] -> gen_lane[8].u_lane.reference[4]
+         +0.109  fast all modes   smp_i[11] -> u_ingress.in_i[11]
+         +0.110  fast all modes   gen_lane[4].u_lane.acc_q[1] -> u_correlator.u_lanes.shadow_reference[29]
+         +0.110  fast all modes   gen_lane[9].u_lane.chain_q[9] -> gen_lane[8].u_lane.acc_q[14]
+         +0.111  fast all modes   cfg_data[10] -> u_param_bank.data_r[10]
+
+The top's whole run of the same commit was stopped after a few minutes, since
+its ``levels`` check could only fail on this partition run.
+
+Old outline
+-----------
+
+``prach_part`` was signed off whole twice on the old outline, with
 ``signoff run signoff/prach_part.toml -j 8`` under the machine's sign-off lock,
-on the routed layouts of ``layout_part.rst``. The bench tests the partition
-where it stands, through ``u_part0`` of the top, so power and static drop come
-from the top's workload.
+on the routed layouts of ``layout_part.rst``.
 
 First run
----------
+~~~~~~~~~
 
 The first run read the first routed layout and took 54 minutes. Its verdict was
 SIGNOFF FAIL, with 22 checks passed, six failed and ``ir`` open:
@@ -60,7 +171,7 @@ keeps those bits. The flow mends the other faults, as ``layout_part.rst``
 records.
 
 Second run
-----------
+~~~~~~~~~~
 
 The second run read the second routed layout of ``10648de``, with
 ``--record``, and took 53 minutes. Its verdict was SIGNOFF FAIL, with 23

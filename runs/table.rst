@@ -221,3 +221,44 @@ cells plus macros, in um2.
      - 0 router violations
      - 
      - ``layout_outline.rst``
+   * - ``f64aecf``
+     - ``prach_part``
+     - sign-off's timing groups on the previous session's build
+     - -0.248
+     - -0.476
+     - +0.010
+     - 
+     - 
+     - 
+     - ``timing_correlation.rst``
+   * - ``f64aecf``
+     - ``prach_part``
+     - repair on the routed design again with OpenROAD's extraction, then
+       sign-off's timing groups
+     - +0.066
+     - 0
+     - +0.109
+     - 
+     - 0 router violations
+     - 
+     - ``timing_correlation.rst``
+   * - ``7f2f620``
+     - ``prach_part``
+     - whole sign-off, FAIL (gate-level memory test)
+     - +0.104
+     - 0
+     - +0.109
+     - 
+     - no marker
+     - 1,207,491
+     - ``signoff_part.rst``
+   * - ``9d07c3b``
+     - ``prach_part``
+     - whole sign-off, PASS
+     - +0.104
+     - 0
+     - +0.109
+     - 
+     - no marker
+     - 1,207,491
+     - ``signoff_part.rst``
