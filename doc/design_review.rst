@@ -218,8 +218,8 @@ review set, and a change that was dropped says so.
        to one address by both ports in one cycle is constrained, and it never
        occurs. Not checked against silicon data. The interface states the
        untested paths.
-     - run ``mbist`` (a port B read bit stuck), BIST on the synthesized
-       netlists
+     - run ``mbist`` (a port B read bit stuck) on the RTL and, in the partition's whole sign-off run of ``9d07c3b``,
+       on the synthesized and final netlists
    * - AR-7
      - medium
      - Result chain loaded from the accumulator. This is correct only without
@@ -235,7 +235,7 @@ review set, and a change that was dropped says so.
      - The routed partition with the lane changes alone has +0.041 ns of setup
        slack at the slow corner and +0.093 ns of hold slack at the fast corner,
        with 5% OCV.
-     - routed timing of the partition
+     - setup +0.104 ns and hold +0.109 ns in the partition's whole sign-off run of ``9d07c3b``
    * - AR-9
      - low
      - Reference passed from lane to lane. No failing case, and exact except at
@@ -245,14 +245,14 @@ review set, and a change that was dropped says so.
      - Lane 0 runs the recursion and every lane loads its 6-bit shadow at the
        pass start on that edge. The specification describes it.
      - run ``workload`` (passes back to back over four beams and both roots),
-       routed hold of the partition
+       hold in the partition's whole sign-off run of ``9d07c3b``
    * - AR-10
      - low
      - Power without its square register. No failing case. ``power`` must not
        load in the cycle between, and the path through two adders and the
        saturation must pass timing.
      - ``power`` loads only in the Q cycle and holds for two cycles.
-     - run ``workload``, placement of the partition
+     - run ``workload``, setup in the partition's whole sign-off run of ``9d07c3b``
    * - AR-11
      - low
      - Profile staging trimmed. Without the staging registers, ``DIN`` would
@@ -260,7 +260,7 @@ review set, and a change that was dropped says so.
        cycle, on the read-modify-write path.
      - The read flop and the register before ``DIN`` stay. Only the write
        address pipeline became one pointer.
-     - runs ``workload`` and ``reps12``, routed timing of the partition
+     - runs ``workload`` and ``reps12``, setup in the partition's whole sign-off run of ``9d07c3b``
    * - AR-12
      - condition
      - Candidate FIFO removed from the partition. No failing case. The credit
@@ -278,7 +278,8 @@ review set, and a change that was dropped says so.
        of the banks and engines the partition's tree gave 1.832 to 1.979 ns of
        insertion and 0.147 ns of skew, and the synthesized netlist was proved
        equal to the RTL.
-     - run ``params``, clock tree of the partition, equivalence
+     - run ``params``, clock latency (1.583 ns) and skew (0.212 ns) and the
+       equivalence and RTL checks in the partition's whole sign-off run of ``9d07c3b``
    * - AR-14
      - medium
      - Limit unit's factor register replaced by a multiplier bit. The planned
@@ -314,7 +315,8 @@ review set, and a change that was dropped says so.
        against 370 + 256, for about 10,130 in total.
      - The specification's Latency section gives the estimate. It stays within
        10,240.
-     - no testbench run
+     - run ``overflow``, whose worst latency with a candidate in every zone of
+       the last beam of all four partitions is 10,121 cycles
    * - AR-19
      - low
      - Near-tie flag per resolver entry. No failing case, and the rule was
@@ -322,9 +324,8 @@ review set, and a change that was dropped says so.
        read flop, and the testbench needs cases at exactly 7/8 in both arrival
        orders.
      - The limits are formed over two stages behind the read flop.
-     - runs ``detect`` and ``workload``, which come no nearer the 7/8 line than
-       3,699. No testbench case at the line, and the loop's slack at placement
-       not yet measured.
+     - run ``detect`` (pairs at exactly 7/8 and one step under it, in both
+       arrival orders), and the top's slack in the whole sign-off run of ``9d07c3b``
    * - AR-20
      - low
      - Report path without its select stage. The report handshake must keep one
@@ -338,7 +339,7 @@ review set, and a change that was dropped says so.
        pop order must keep the word order, and the ``cand_*`` port timing must
        hold.
      - The spare register is popped before the pin flop.
-     - runs ``overflow`` and ``workload``, port timing at the top's placement
+     - runs ``overflow`` and ``workload``, the top's slack in the whole sign-off run of ``9d07c3b``
    * - AR-22
      - medium
      - Sample ingress with one slot. ``smpK_valid``, arriving 2.6 ns into the
@@ -347,8 +348,8 @@ review set, and a change that was dropped says so.
      - The data selects come from registered state only. ``smpK_valid`` reaches
        only the valid flops and the slot flag, and the hold and reset block
        both paths.
-     - runs ``workload``, ``bursty`` and ``reset_core``, port timing of
-       ``smp*`` at placement
+     - runs ``workload``, ``bursty`` and ``reset_core``, the top's slack in
+       the whole sign-off run of ``9d07c3b``
    * - AR-23
      - condition
      - Narrower counters at the top. They must keep the interface's widths and
@@ -362,8 +363,8 @@ review set, and a change that was dropped says so.
        row. The limit must stand in the interface, and runs must send 64
        candidates from one partition and from four.
      - The store gives two grants per partition, and the interface states it.
-     - run ``overflow`` (all four partitions over 64). One partition alone is
-       not in the testbench.
+     - run ``overflow`` (all four partitions over 64, and partition 3 alone
+       sending 64 candidates at the end)
    * - AR-25
      - medium
      - Clock gates on the resolver entries. The loop's endpoint becomes the
