@@ -2148,7 +2148,12 @@ module prach_tb;
     clear_symbol_timing();
 
     // Each reset falls shortly after time zero, so that its asynchronous
-    // clear acts before the first clock edge from any start state.
+    // clear acts before the first clock edge from any start state. A
+    // simulated clear acts on the falling edge alone, and a synchronizer that
+    // starts at 0 passes no edge on to the partitions, so test_mode holds the
+    // synchronizers' bypass until the resets have fallen.
+    test_mode = 1'b1;
+    scan_en = 1'b0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     trst_n = 1'b1;
@@ -2156,6 +2161,8 @@ module prach_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
+    #0.2;
+    test_mode = 1'b0;
     smp_valid = 4'b0;
     smp_first = 4'b0;
     for (int stream = 0; stream < 4; stream++) begin

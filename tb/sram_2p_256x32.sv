@@ -119,9 +119,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  // The target is the partition's instance and the path inside it. A flattened netlist joins the inner path
-  // into one instance name with a prefix of its own, so the partition is found anywhere in the name and the
-  // inner path only from its first underscore on.
+  // The target is the partition's instance and the path inside it. A flattened netlist gives an instance name
+  // a prefix of its own and may join the inner path into one name, so the partition and the inner path are
+  // each matched from their first underscore on.
   function automatic bit chosen();
     string target;
     int    split;
@@ -132,10 +132,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         split = index;
     if (split < 0)
       return ends_with(name, target);
-    for (int index = split + 1; index < target.len(); index++)
-      if (target[index] == "_")
-        return holds(name, {".", target.substr(0, split)})
-               && ends_with(name, target.substr(index, target.len() - 1));
+    for (int first = 0; first < split; first++)
+      if (target[first] == "_")
+        for (int index = split + 1; index < target.len(); index++)
+          if (target[index] == "_")
+            return holds(name, target.substr(first, split))
+                   && ends_with(name, target.substr(index, target.len() - 1));
     return 1'b0;
   endfunction
 
