@@ -1,6 +1,88 @@
 Sign-off of the routed top
 ==========================
 
+Each whole run below is ``make signoff`` on a clean checkout of one commit:
+the partition's whole run first, then ``signoff run -j 8 --record
+signoff/prach_top.toml``, one run at a time. The top's configuration feeds the
+grid at the chip's five taps, gives every tool three times its usual time and
+runs the kit's main DRC rules.
+
+New outline, whole run of ``9d07c3b``
+-------------------------------------
+
+The top's run followed the partition's pass and took 23 minutes. Its verdict
+was SIGNOFF FAIL, with 28 checks passed, ``gatesim`` failed and ``goals`` open:
+
+.. code-block:: text
+
+   FAIL  gatesim      11 of 24 items passed, 741 s
+         fail synth/test=params: fails from seed1: %Error: prach_cand_queue.sv:94: Assertion failed
+           in prach_tb.dut.u_u_part3.u_cand_queue: 'assert' failed.
+         fail synth/test=mbist: fails from seed1, seed2, seed3, ones: ... 0 memories match the fault path
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL prach_top (not signed off): 28 passed; failed: gatesim; open: goals
+
+Both failures lie in the bench's start-up and its fault model, not in the
+design. In the top's synthesized netlist the partitions run from their RTL. A
+reset synchronizer of the top that starts at 0 passes no falling edge to the
+partition's ``rst_n``, and a simulated asynchronous clear acts on the edge
+alone, so from one random start the partition kept its random state until the
+first clock edge, where its candidate queue's assertion fired. In silicon the
+clear is level-sensitive. The bench now holds ``test_mode`` high, which selects
+the synchronizers' bypass, until the resets have fallen (``814564b``). The
+flattened top also names the partitions ``u_u_partN``, which the fault model's
+partition match missed. With both fixes the top's synthesized netlist passes
+the ``params`` and ``mbist`` runs from seeds 1 and 3, rebuilt by hand from the
+run's own command lines, and the RTL bench passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` and ``mbist`` slow
+     - +0.217 ns, timed with the partition's Liberty views (the flow: +0.217 ns)
+   * - hold slack, fast
+     - +0.053 ns (the flow: +0.053 ns)
+   * - power on the bench run ``workload``, typical corner
+     - 231.1 mW
+   * - static drop, fed at the five taps
+     - 0.48% on VDD (5.72 mV), 0.47% on VSS (5.61 mV), limit 0.6%
+   * - clock latency and skew, slow corner
+     - 2.397 ns mean arrival, 0.346 ns skew, 0.263 ns port skew
+   * - DRC (590 rules), LVS, routing, antenna
+     - no marker, 13 of 13 LVS items, no open or short, no antenna fault
+   * - mutants
+     - 28 of 30 and 18 of 20 in control logic
+   * - levels
+     - the partition's run of the same commit says PASS
+   * - goals
+     - die area 7,389,253 um2 against 7,000,000, open and listed; latency
+       9,360, symbol 8,920 and stall 0 cycles within their bounds
+
+Worst paths (``scripts/worst_paths.py``):
+
+.. code-block:: text
+
+   setup +0.217  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_timing[230]
+         +0.241  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_timing[228]
+         +0.242  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_timing[224]
+         +0.260  slow func,mbist  u_detect.u_resolver.cand_low[2] -> entry_near[29]
+         +0.268  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_power[596]
+   hold  +0.053  fast shift       rst_n -> u_core_reset.stage1 (removal)
+         +0.055  fast shift       rst_n -> u_core_reset.stage2 (removal)
+         +0.068  fast all modes   u_test.u_tap.u_reset_sync.stage1 -> stage2
+         +0.074  fast all modes   u_test.u_ijtag.u_status_sync.stage1[4] -> q[4]
+         +0.081  fast all modes   hresetn -> u_host_reset.stage1 (removal)
+
+The layout of ``7f2f620`` is the same, and sign-off's parasitics, slack,
+electrical, clocks, routing, antenna, LVS and DRC checks passed on it
+(``signoff run --only``) after the whole partition run of that commit.
+
+Old outline
+-----------
+
 ``prach_top`` was signed off whole once, with
 ``signoff run signoff/prach_top.toml -j 8 --record`` under the machine's
 sign-off lock, on run 10 of ``layout_top.rst`` (commit ``fc29489``) and the
@@ -11,7 +93,7 @@ times its usual time and runs the kit's main DRC rules, as a release of a
 block of over 10,000 cells does.
 
 First run
----------
+~~~~~~~~~
 
 Its verdict was SIGNOFF FAIL, with 24 checks passed, five failed and
 ``goals`` open (the outline, already listed). ``rebuilt``, ``frozen`` and
@@ -102,7 +184,7 @@ read +0.028 ns at its worst (the resolver loop), +0.240 ns and +0.072 ns of
 hold, so it stays within 0.02 ns of sign-off.
 
 Diagnosis
----------
+~~~~~~~~~
 
 ``structure`` and ``crossings`` failed for want of entries in the top's
 configuration. The AHB-Lite slave never reads the burst and protection inputs
@@ -143,7 +225,7 @@ The run gave 362.6 mW at the workload with each partition counted at its own
 77.7 mW, 3,004,300 um of signal wire and 615,737 um2 of cells in the top.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing across the levels was not run; sign-off times the top by the
 partition's views. The kit's extra DRC rules and the density rules were not

@@ -262,3 +262,13 @@ cells plus macros, in um2.
      - no marker
      - 1,207,491
      - ``signoff_part.rst``
+   * - ``9d07c3b``
+     - ``prach_top``
+     - whole sign-off, FAIL (gate-level start-up of the bench), goals open
+     - +0.217
+     - 0
+     - +0.053
+     - 
+     - no marker
+     - 
+     - ``signoff_top.rst``
