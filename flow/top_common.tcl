@@ -330,11 +330,11 @@ proc repair_top_hold {} {
 
 # Hold repair leaves removal checks alone, and in the shift mode rst_n
 # reaches the reset synchronizers straight from its port buffer. A delay
-# cell goes in front of each asynchronous pin that misses the margin.
+# cell goes in front of each asynchronous pin that misses the removal margin.
 proc pad_removal_misses {mode} {
-  global hold_margin removal_delay_cell
+  global removal_margin removal_delay_cell
   set misses {}
-  foreach end [find_timing_paths -path_delay min -path_group asynchronous -slack_max $hold_margin \
+  foreach end [find_timing_paths -path_delay min -path_group asynchronous -slack_max $removal_margin \
     -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     set net [get_nets -of_objects $pin]
