@@ -538,6 +538,301 @@ the gap between them for the spine's north-south wires, and the global router
 then found up to 179% of the tracks needed there. The candidate bus is
 registered on both sides, so the distance costs no cycle.
 
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.20 V. Both levels draw
+their grid on Metal1 rails, Metal5 straps running east to west and TopMetal1
+straps running north to south. Signals stay on Metal1 to Metal5, and the block
+draws nothing on TopMetal2, which carries the chip's trunks. The trunks reach
+the block only at five taps per rail, and each tap is a 30 x 30 um TopMetal1
+landing for each rail, with the two landings 40 um apart from centre to centre.
+Each partition is hardened with its own grid and is fed at the tap over the
+middle of its outer edge. The top draws its own grid in the spine, the centre
+channel and the margins, and carries the partitions' TopMetal1 straps on across
+them.
+
+Taps
+~~~~
+
+The landings below are in die coordinates, except the partition's own, which
+is in the coordinates of the partition as drawn (``u_part0``). Sign-off feeds
+each level at points inside the landings, listed under ``[power]`` in its
+configuration: 16 points on a 7.5 um grid over each partition landing, three
+points 5 um in from the die edge over each edge landing of the top, and six
+over each centre landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - ``VDD`` x (um)
+     - ``VSS`` x (um)
+     - y (um)
+     - lands on
+   * - north-west
+     - 555.16 to 585.16
+     - 595.16 to 625.16
+     - 2,653.80 to 2,683.80
+     - tap pair of ``u_part0``
+   * - north-east
+     - 2,168.12 to 2,198.12
+     - 2,128.12 to 2,158.12
+     - 2,653.80 to 2,683.80
+     - tap pair of ``u_part1``
+   * - south-west
+     - 555.16 to 585.16
+     - 595.16 to 625.16
+     - 0 to 30.00
+     - tap pair of ``u_part2``
+   * - south-east
+     - 2,168.12 to 2,198.12
+     - 2,128.12 to 2,158.12
+     - 0 to 30.00
+     - tap pair of ``u_part3``
+   * - centre
+     - 1,341.64 to 1,371.64
+     - 1,381.64 to 1,411.64
+     - 1,326.90 to 1,356.90
+     - tap pair of the spine
+   * - partition's own, in its coordinates
+     - 545.08 to 575.08
+     - 585.08 to 615.08
+     - 1,281.66 to 1,311.66
+     - its tap pair
+
+The edge landings stand at the die edge, over the 10.50 um margin and the outer
+19.5 um of the partition. The partition is checked with its own landing as its
+only source, and the mirrored copies put ``VDD`` on the side away from the
+spine at every edge tap.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - net
+     - width
+     - place
+   * - Metal1
+     - both
+     - 0.44 um
+     - rails along every row of cells
+   * - Metal5
+     - both
+     - 2 um
+     - a ``VDD`` strap every 22.68 um (six rows), ``VSS`` 11.34 um above it,
+       each midway between two rails, east of the SRAMs and in the bands
+       between and above them
+   * - Metal5
+     - ``VDD``
+     - 2 um
+     - a strap every 7.56 um in the north 255 um of the core, in addition to
+       the ``VSS`` straps of the pattern above
+   * - Metal5
+     - both
+     - 5 um
+     - a pair every 20 um over each SRAM, 10 um apart, tied to its Metal4
+       supply pins
+   * - Metal5
+     - both
+     - 2 um
+     - rungs across the east edge of an SRAM, in every row free of the other
+       net (73 in the layout)
+   * - TopMetal1
+     - ``VDD``
+     - 16 um
+     - 13 straps on each side of the tap pair at a 40 um pitch, their west
+       edges from x = 25.08 to 505.08 um and from 619.08 to 1,099.08 um
+   * - TopMetal1
+     - ``VSS``
+     - 11 um
+     - 26 straps, each centred 20 um east of a ``VDD`` strap
+   * - TopMetal1
+     - both
+     - 30 um
+     - the tap pair under the landing, running the full height
+   * - TopMetal1
+     - ``VDD``, ``VSS``
+     - 20 um
+     - tap bars along the north edge, 2 um in from it, ``VDD`` from
+       x = 265.08 to 575.08 um and ``VSS`` from 585.08 to 892.58 um
+
+Every bar joins its landing to the seven nearest straps of its own net on its
+own side of the tap, within 300 um. The seven straps of the other net under a
+bar stop 2 um below it, at y = 1,287.66 um, and so do their pin shapes. A rail
+crossing a TopMetal1 strap of its net is joined to it by a via stack of two
+cuts a layer. The tap pair has no rail stacks for 70 um below the bars. The
+rungs get their TopVia1 in a last pass of the grid generator. The supply pins
+of the partition are its TopMetal1 straps.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width
+     - place
+   * - Metal1
+     - spine
+     - 0.44 um
+     - rails along every row, with via stacks of four cuts a layer
+   * - Metal5
+     - spine
+     - 2 um
+     - the partition's 22.68 um pattern, left out in the centre channel
+   * - Metal5
+     - north and south margins
+     - 2.5 um (the north ``VSS`` strap is drawn 2 um wide)
+     - one pair in each margin, 2 um apart, across the full width of the die
+   * - TopMetal1
+     - spine
+     - 12 um
+     - three pairs at a 40 um pitch on each side of the centre tap pair,
+       ``VDD`` outermost, 2 um inside each spine edge
+   * - TopMetal1
+     - spine
+     - 30 um
+     - the centre tap pair, running the full height
+   * - TopMetal1
+     - centre channel and margins
+     - as the partition's strap
+     - each partition strap carried on to the partition facing it and to the
+       die edge (268 pieces)
+
+A partition strap that stops short under a tap bar is not carried past that
+partition edge (56 pieces are left out), because the partition's obstruction
+stands there. The spine's SRAMs are turned, so their Metal4 supply pins run
+east to west and are tied straight to the TopMetal1 straps above them. The
+centre channel carries no Metal5 supply strap, because its west half holds the
+148 sample wires on Metal3 and Metal5.
+
+Sizes
+~~~~~
+
+Static drop at 1.25 times the peak workload's power must stay within 2% per
+rail. The drop of a resistive grid scales with its current, so this is 1.6% at
+the workload's own power. It is shared out as 1.0% (12 mV) in a partition, fed
+at its own tap alone, and 0.6% (7.2 mV) in the top, fed at the five taps with
+each partition drawing its current at its supply pins. The two add, because a
+partition's current passes through the top's grid and then through its own.
+DC current density at 1.25 times the power must stay under 70% of the LEF
+limit on every supply wire and via. The kit's technology LEF gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - DC limit
+     - 70% of the limit on the grid's shapes
+   * - Metal1
+     - 0.135 ohm a square
+     - 1 mA/um
+     - 0.31 mA on a rail
+   * - Via1 to Via4
+     - 20 ohm a cut
+     - 0.4 mA a cut
+     - 0.56 mA on a stack of two cuts a layer
+   * - Metal5
+     - 0.103 ohm a square
+     - 2 mA/um
+     - 2.8 mA on a 2 um strap, 7.0 mA on a 5 um strap
+   * - TopVia1
+     - 4 ohm a cut
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - TopMetal1
+     - 0.021 ohm a square
+     - 15 mA/um
+     - 168 mA on a 16 um strap, 116 mA on 11 um, 315 mA on the tap strap
+
+Current density therefore never sets the TopMetal1 widths, since one 16 um
+strap could carry a partition's whole rail. The widths come from the drop and
+from the layer's maximum density of 70%. Power straps of 16 um and ground
+straps of 11 um in every 40 um cover 67.5% of the layer. Ground is the
+narrower one because its drop had room to spare. The pitch matches the 40 um
+between the chip's two landings, so the tap pair, widened to the landing's
+30 um, keeps the pattern's spacing. TopMetal1 carries no signals, so the straps
+cost no routing tracks.
+
+A 16 um strap over the partition's 1,311.66 um height has 1.72 ohm. Fed at its
+north end with its load spread evenly along it, it drops half of its current
+times that. With a partition's 39.8 mA shared evenly among a net's 27 straps,
+that is about 1.3 mV, so most of the 12 mV goes on bringing the current from
+the one landing to the 27 straps. The bars hand it to eight straps of
+each net at almost the landing's potential, and the other nineteen take theirs
+sideways on Metal5. A taller bar lowered the drop but loaded the rails under
+it, which it feeds from both ends, so the bars stay 20 um high
+(``runs/grid_part.rst``).
+
+A Metal5 strap lies midway between two rails, 1.89 um from each, where the
+rails' via stacks of the other net stand. A strap wider than about 2.8 um meets
+them and the grid generator leaves it out, so the straps are 2 um wide, and the
+pitch of six rows keeps every one midway. Each strap, with the 0.24 um spacing
+that a wide wire asks, takes about 6 of the 54 Metal5 tracks in a 22.68 um
+pitch. The pattern therefore takes 12 tracks (22%), and 24 (44%) in the north
+band. Over the SRAMs, which block Metal1 to Metal4, the 5 um straps take 28 of
+the 48 tracks in every 20 um (59%).
+
+The extra power straps of the north band date from a wider partition, on which
+the tap pair stood east of the symbol buffers and power could cross under the
+ground tap strap only on Metal5 (``runs/grid_part.rst``). On this outline the
+tap pair stands over the symbol buffers, whose 5 um straps of both nets pass
+under it. The band's 32 power straps carry 90 mA together at 70% of the limit.
+The rail stacks are kept to
+two cuts so that the rails near the tap take little of the sideways current,
+and the tap pair has none for 70 um below the bars, so that the current
+crossing there runs on Metal5 (``runs/grid_part.rst``).
+
+In the top, each column of two partitions shares one set of TopMetal1 straps,
+so each partition is fed at its own edge tap and, through the straps across
+the centre channel, from the other partition's. The spine's straps are 12 um
+wide in every 40 um, 60% of the layer, and the centre tap feeds them together
+with the margin straps, which tie every column of straps to the spine at both
+die edges.
+
+Figures at the peak workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the whole run of ``9d07c3b`` (``make signoff`` on a
+clean checkout), from the sign-off reports of each level (checks ``power`` and
+``ir``) and from ``make current-density`` on their current files. The analysis
+runs at the typical corner (1.20 V, 25 C) with ideal supplies at the feed
+points. The partition's power is that of its bench running inside the top as
+``u_part0``, so it is one partition's share of the top's workload. A static
+analysis is linear, so the figures at 1.25 times the power are the measured
+drops and currents scaled by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - limit
+     - run
+   * - power at the workload
+     - 47.76 mW
+     - 
+     - whole run of ``9d07c3b``, partition report, ``power``
+   * - current per rail, all of it through the one tap
+     - 39.8 mA, 49.8 mA at 1.25 times the power
+     - 
+     - the same power over 1.20 V
+   * - static drop, ``VDD``
+     - 0.451% (5.41 mV), 0.563% at 1.25 times the power
+     - 1.0%
+     - whole run of ``9d07c3b``, partition report, ``ir``
+   * - static drop, ``VSS``
+     - 0.470% (5.64 mV), 0.588% at 1.25 times the power
+     - 1.0%
+     - whole run of ``9d07c3b``, partition report, ``ir``
+
 Clocking
 --------
 
