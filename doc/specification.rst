@@ -805,33 +805,98 @@ clean checkout), from the sign-off reports of each level (checks ``power`` and
 ``ir``) and from ``make current-density`` on their current files. The analysis
 runs at the typical corner (1.20 V, 25 C) with ideal supplies at the feed
 points. The partition's power is that of its bench running inside the top as
-``u_part0``, so it is one partition's share of the top's workload. A static
-analysis is linear, so the figures at 1.25 times the power are the measured
-drops and currents scaled by 1.25.
+``u_part0``, so it is one partition's share of the top's workload. The top
+counts each partition as its abstract, drawing the 47.76 mW of the partition's
+own run at its supply pins, so the top's figures are estimates. The figures at
+1.25 times the power are the measured drops and currents scaled by 1.25.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - partition
+   * - level
+     - power
+     - current per rail
+     - ``VDD`` drop
+     - ``VSS`` drop
      - limit
      - run
-   * - power at the workload
+   * - partition, at the workload
      - 47.76 mW
-     - 
-     - whole run of ``9d07c3b``, partition report, ``power``
-   * - current per rail, all of it through the one tap
-     - 39.8 mA, 49.8 mA at 1.25 times the power
-     - 
-     - the same power over 1.20 V
-   * - static drop, ``VDD``
-     - 0.451% (5.41 mV), 0.563% at 1.25 times the power
+     - 39.8 mA, all through its one tap
+     - 0.451% (5.41 mV)
+     - 0.470% (5.64 mV)
      - 1.0%
-     - whole run of ``9d07c3b``, partition report, ``ir``
-   * - static drop, ``VSS``
-     - 0.470% (5.64 mV), 0.588% at 1.25 times the power
-     - 1.0%
-     - whole run of ``9d07c3b``, partition report, ``ir``
+     - whole run of ``9d07c3b``, partition report
+   * - partition, at 1.25 times the power
+     - 59.70 mW
+     - 49.8 mA
+     - 0.563% (6.76 mV)
+     - 0.588% (7.05 mV)
+     - 
+     - the same, scaled
+   * - top, at the workload (estimate)
+     - 231.1 mW, 40.1 mW of it outside the partitions
+     - 192.6 mA through the five taps together
+     - 0.477% (5.72 mV)
+     - 0.468% (5.61 mV)
+     - 0.6%
+     - whole run of ``9d07c3b``, top report
+   * - top, at 1.25 times the power (estimate)
+     - 288.9 mW
+     - 240.8 mA
+     - 0.596% (7.15 mV)
+     - 0.585% (7.01 mV)
+     - 
+     - the same, scaled
+   * - both levels added, at 1.25 times the power (estimate)
+     - 
+     - 
+     - 1.159% (13.9 mV)
+     - 1.172% (14.1 mV)
+     - 2%
+     - both reports, scaled
+
+The worst points lie in the partition's south-east corner, the farthest from
+its tap, and in the south half of the spine. The reports give no current per
+landing, so the split of the top's current among its five taps is not
+measured.
+
+Current density is judged on every resistor of the current files at 1.25 times
+the power. At the top the resistors inside the partitions' supply pins are
+left out, because the partition's own run covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition, worst
+     - top, worst (estimate)
+     - limit
+   * - Metal1
+     - 39.3%, ``VSS`` rail at the west edge of the ground tap strap, under
+       the bar
+     - 30.2%, ``VDD`` rail under the centre tap strap
+     - 70%
+   * - Via1 to Via4
+     - 13.1%, ``VSS`` rail stack of two cuts under the ground landing
+     - 8.5%, ``VDD`` rail stack of four cuts under the centre tap strap
+     - 70%
+   * - Metal5
+     - 17.9%, ``VDD`` 5 um strap over a symbol buffer
+     - 22.2%, the north margin's ``VSS`` strap
+     - 70%
+   * - TopVia1
+     - 24.8%, ``VDD`` under its landing
+     - 5.3%, ``VSS`` on the centre tap strap
+     - 70%
+   * - TopMetal1
+     - 7.5%, ``VSS`` tap bar at the landing
+     - 3.7%, ``VDD`` centre tap strap
+     - 70%
+
+Both levels pass with no resistor above 70% (``make current-density`` in the
+whole run of ``9d07c3b``, 501,335 resistors in the partition and 383,926 in the
+top).
 
 Clocking
 --------
