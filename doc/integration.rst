@@ -381,7 +381,7 @@ edge and across the centre channel to the partition facing it. The centre landin
 sits on the spine's own tap pair.
 
 The table gives the landings over the tap straps of the routed top of
-``4704d14`` (its DEF and power grid log, ``make timing-top``). The sign-off
+``9d07c3b`` (its DEF and power grid log, ``make signoff``). The sign-off
 feeds the grid at points inside them (``signoff/prach_top.toml``), and they are
 the only supply pins of the top's abstract that ``make handoff`` writes. The
 hand-off views have not yet been built from this layout.
@@ -424,11 +424,14 @@ At the edge taps ``VDD`` is the landing farther from the spine, and at the
 centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
-The sign-off reports the drop and the largest current in any one grid segment,
-but not the current through each landing, so the split of a rail's current among
-its five taps is not measured. The power and currents below come from the old
-outline, whose netlists predate the area recovery, and have not been measured on
-the new layout.
+The figures below come from the whole run of ``9d07c3b`` (``make signoff`` on a
+clean checkout) at the typical corner. The top counts each partition with the
+power of the partition's own run, drawn at its supply pins, so the figures of
+the whole block and of the top are estimates. The sign-off reports the drop and the largest current in
+any one grid segment, but not the current through each landing, so the split of
+a rail's current among its five taps is not measured. The grid itself and the
+current density on each layer are given in the specification's *Power grid*
+section.
 
 .. list-table::
    :header-rows: 1
@@ -438,17 +441,16 @@ the new layout.
      - current per rail
      - at 1.25 times the power
      - run
-   * - whole block, five taps together
-     - 362.6 mW (311.0 mW of it in the four partitions)
-     - 302 mA
-     - 378 mA
-     - top sign-off of ``fc29489`` (old outline), bench ``workload``, typical
-       corner
+   * - whole block, five taps together (estimate)
+     - 231.1 mW (191.0 mW of it in the four partitions)
+     - 192.6 mA
+     - 240.8 mA
+     - whole run of ``9d07c3b``, top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 77.7 mW
-     - 64.8 mA
-     - 81.0 mA
-     - partition sign-off of ``10648de`` (old outline), bench ``workload``
+     - 47.76 mW
+     - 39.8 mA
+     - 49.8 mA
+     - whole run of ``9d07c3b``, partition report, bench ``workload``
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -460,22 +462,26 @@ and in its vias onto the landings adds to these figures.
      - limit
      - figure
      - run
-   * - top, fed at the five taps
+   * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.44% (``VDD``, 5.28 mV), 0.41% (``VSS``)
-     - top sign-off of ``fc29489`` (old outline)
+     - 0.477% (``VDD``, 5.72 mV), 0.468% (``VSS``, 5.61 mV)
+     - whole run of ``9d07c3b``, top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.46%
-     - ``signoff run --only ir`` on the partition of ``4704d14``
+     - 0.451% (``VDD``, 5.41 mV), 0.470% (``VSS``, 5.64 mV)
+     - whole run of ``9d07c3b``, partition report
+   * - both levels added, at 1.25 times the power (estimate)
+     - 2%
+     - 1.159% (``VDD``), 1.172% (``VSS``)
+     - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 32.1%
-     - ``make current-density`` on the partition of ``4704d14``
-   * - DC current density at 1.25 times the power, top
+     - 39.3% (Metal1)
+     - ``make current-density``, whole run of ``9d07c3b``
+   * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 32.0%
-     - ``make current-density`` at ``7f8a280`` (old outline)
+     - 30.2% (Metal1)
+     - ``make current-density``, whole run of ``9d07c3b``
 
 Layers and keep-outs
 --------------------
