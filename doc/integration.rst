@@ -427,11 +427,11 @@ The current per rail is the workload power over the 1.20 V of the IR analysis.
 The figures below come from the whole run of ``9d07c3b`` (``make signoff`` on a
 clean checkout) at the typical corner. The top counts each partition with the
 power of the partition's own run, drawn at its supply pins, so the figures of
-the whole block and of the top are estimates. The sign-off reports the drop and the largest current in
-any one grid segment, but not the current through each landing, so the split of
-a rail's current among its five taps is not measured. The grid itself and the
-current density on each layer are given in the specification's *Power grid*
-section.
+the whole block and of the top are estimates. The sign-off reports the drop and
+the largest current in any one grid segment, but not the current through each
+landing, so the split of a rail's current among its five taps is not measured.
+The grid itself and the current density on each layer are given in the
+specification's *Power grid* section.
 
 .. list-table::
    :header-rows: 1
