@@ -664,8 +664,8 @@ Every bar joins its landing to the seven nearest straps of its own net on its
 own side of the tap, within 300 um. The seven straps of the other net under a
 bar stop 2 um below it, at y = 1,287.66 um, and so do their pin shapes. A rail
 crossing a TopMetal1 strap of its net is joined to it by a via stack of two
-cuts a layer. The tap pair has no rail stacks for 70 um below the bars. The
-rungs get their TopVia1 in a last pass of the grid generator. The supply pins
+cuts a layer. The rungs get their TopVia1 in a last pass of the grid
+generator. The supply pins
 of the partition are its TopMetal1 straps.
 
 Top grid
@@ -765,11 +765,10 @@ A 16 um strap over the partition's 1,311.66 um height has 1.72 ohm. Fed at its
 north end with its load spread evenly along it, it drops half of its current
 times that. With a partition's 39.8 mA shared evenly among a net's 27 straps,
 that is about 1.3 mV, so most of the 12 mV goes on bringing the current from
-the one landing to the 27 straps. The bars hand it to eight straps of
-each net at almost the landing's potential, and the other nineteen take theirs
-sideways on Metal5. A taller bar lowered the drop but loaded the rails under
-it, which it feeds from both ends, so the bars stay 20 um high
-(``runs/grid_part.rst``).
+the one landing to the 27 straps. The bars hand it to eight straps of each net
+at almost the landing's potential, and the other nineteen take theirs sideways
+on Metal5. A taller bar lowered the drop but loaded the rails under it, which
+it feeds from both ends, so the bars stay 20 um high (``runs/grid_part.rst``).
 
 A Metal5 strap lies midway between two rails, 1.89 um from each, where the
 rails' via stacks of the other net stand. A strap wider than about 2.8 um meets
@@ -785,10 +784,9 @@ the tap pair stood east of the symbol buffers and power could cross under the
 ground tap strap only on Metal5 (``runs/grid_part.rst``). On this outline the
 tap pair stands over the symbol buffers, whose 5 um straps of both nets pass
 under it. The band's 32 power straps carry 90 mA together at 70% of the limit.
-The rail stacks are kept to
-two cuts so that the rails near the tap take little of the sideways current,
-and the tap pair has none for 70 um below the bars, so that the current
-crossing there runs on Metal5 (``runs/grid_part.rst``).
+The rail stacks are kept to two cuts so that the rails near the tap take little
+of the sideways current, and the tap pair has none for 70 um below the bars, so
+that the current crossing there runs on Metal5.
 
 In the top, each column of two partitions shares one set of TopMetal1 straps,
 so each partition is fed at its own edge tap and, through the straps across
