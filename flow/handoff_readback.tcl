@@ -15,22 +15,48 @@ link_design $design
 read_spef $views/$design/${design}_$name.spef
 read_checked_sdc $views/$design/${design}_$mode.sdc
 
-# every driver annotated
+# every loaded driver annotated
+# The extraction writes no net for a driver without loads (the unread
+# cfg_data bits, the SRAMs' unused read ports), so those are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
-set counts [regexp -all -inline {Found (\d+) [a-z ]*unannotated drivers} $text]
-if {![llength $counts]} {
+if {![regexp {Found \d+ unannotated drivers} $text]} {
   error "parasitics: the annotation report has no count of drivers"
 }
-set unannotated 0
-foreach {all count} $counts {
-  incr unannotated $count
+set missing {}
+set unloaded 0
+foreach line [split $text "\n"] {
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    continue
+  }
+  set object [get_pins -quiet $driver]
+  if {![llength $object]} {
+    set object [get_ports -quiet $driver]
+  }
+  if {![llength $object]} {
+    error "parasitics: driver $driver of the annotation report not found"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  set loads 0
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads} {
+    lappend missing $driver
+  } else {
+    incr unloaded
+  }
 }
-if {$unannotated} {
-  puts $text
-  error "parasitics: $unannotated drivers without parasitics from ${design}_$name.spef"
+if {[regexp {Found (\d+) partially unannotated drivers} $text -> partial] && $partial} {
+  error "parasitics: $partial drivers with partial parasitics from ${design}_$name.spef"
 }
+if {[llength $missing]} {
+  error "parasitics: [llength $missing] loaded drivers without parasitics from ${design}_$name.spef,\
+    first [lindex $missing 0]"
+}
+puts "readback: parasitics on every loaded driver, $unloaded drivers without loads"
 
 if {[info exists partition]} {
   check_top_constrained
@@ -38,5 +64,5 @@ if {[info exists partition]} {
   check_constrained
 }
 
-puts [format "readback: %s %s %s setup %.3f ns hold %.3f ns, every driver annotated" $design $mode $name \
+puts [format "readback: %s %s %s setup %.3f ns hold %.3f ns, every loaded driver annotated" $design $mode $name \
   [worst_slack -max] [worst_slack -min]]
