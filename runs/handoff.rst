@@ -3,8 +3,66 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
 manifest of their checksums, and ``make handoff-readback`` reads every view
-back from that folder alone, in a tool or session that uses it. Both were run
-at commit ``1704728``. The views were made on the old outline, a partition of
+back from that folder alone, in a tool or session that uses it.
+
+Final layout, ``456b3ed``
+-------------------------
+
+Both targets ran in the clean checkout of the whole run of ``456b3ed``, on its
+layouts, while its sign-off ran. ``make handoff`` wrote the 26 views and the
+manifest (sha256 cd8d79c5…) in 66 s. The first read-back stopped at once:
+
+.. code-block:: text
+
+   Found 144 unannotated drivers.
+   Error: handoff_readback.tcl, 33 parasitics: 144 drivers without parasitics from prach_part_slow.spef
+
+The drivers are the partition's unread ``cfg_data[63:48]`` inputs and the
+symbol buffers' port A read data, which nothing loads. OpenROAD's extraction,
+which the flow has used since ``e600dab`` (``timing_correlation.rst``), writes
+no net for them, where the router's extraction had written empty ones. The
+read-back now counts only loaded drivers without parasitics, and still stops
+on a copy of the partition's slow SPEF with one loaded net removed:
+
+.. code-block:: text
+
+   Error: handoff_readback.tcl, 58 parasitics: 1 loaded drivers without parasitics from
+     prach_part_slow.spef, first u_correlator.u_control.last_beam\[0\]$_DFFE_PP1P_/Q
+
+With the read-back of ``d5ef29b`` on the views of ``456b3ed``,
+``make handoff-readback`` passed in 79 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (144 unloaded in the partition, 8 in the
+       top); partition setup +0.101 ns and hold +0.109 ns, top setup
+       +0.292 ns and hold +0.068 ns, the top timed with the partition's
+       Liberty views
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.014 ns of each other at every corner
+   * - abstracts
+     - ``prach_top`` 2,753.28 x 2,683.80 um, 363 signal pins; five 30 x 30 um
+       landings a rail; the partition's abstract gives the top's floorplan again
+   * - supplies of the power netlists
+     - no open supply pin at either level
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.101 ns and hold +0.057 ns
+
+The top timed against the partition's Liberty views reads +0.292 ns of setup
+and +0.068 ns of hold. Flat timing of both netlists reads +0.101 ns and
++0.057 ns: its worst setup path lies inside a partition, where the views hide
+it, and its worst hold is 0.011 ns below the top's own. The GDS views were read
+by ``scripts/check_gds.py`` when ``make handoff`` copied them. The views were
+not built a second time to compare checksums on this layout.
+
+Old outline
+-----------
+
+Both targets were run at commit ``1704728``. The views were made on the old outline, a partition of
 1,368.96 x 1,311.66 um in a die of 3,205.92 x 2,683.80 um, with the RTL of
 ``4a7ba83``, before the area recovery of ``sizing.rst``. The design is being
 laid out again on a smaller outline, so the views and figures here describe the
@@ -23,7 +81,7 @@ typical one, is identical to the output of
 ``scripts/scale_spef.py final_typ.spef --factor 1.11`` run again.
 
 Views
------
+~~~~~
 
 ``make handoff`` (``timing-part``, ``timing-top``, ``handoff-views``) wrote the
 26 views and ``build/handoff/manifest.txt`` in 60 s from an empty folder. The
@@ -108,7 +166,7 @@ die edge beside it, and the centre landings from the spine's 30 um straps
 within half the tap pitch of the die centre.
 
 Timing of the netlists, parasitics and constraints
---------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make readback-timing`` runs ``flow/handoff_readback.tcl`` once for each level,
 mode and corner, 14 sessions in all. Each reads the kit, the hand-off netlist,
@@ -233,7 +291,7 @@ partitions' included, and whose -0.041 ns equals the flat figure of
 ``fa43299``. ``top_ties_flat.rst`` records its repair.
 
 The top's timing model
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make readback-models`` times a wrapper ``chip`` around one ``prach_top``,
 written by ``scripts/block_wrapper.py`` from the hand-off netlist's ports, with
@@ -297,7 +355,7 @@ clock to clock, so no port arc should depend on them, and the table shows none
 that does.
 
 Abstracts, supplies and GDS
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make readback-abstracts`` places the top's abstract in a scratch floorplan
 (``flow/handoff_lef_readback.tcl``) with only the tech LEF, the cell LEF for the
@@ -341,7 +399,7 @@ fill cells included.
    prach_part: placed 4 times, 367 cells equal to build/prach_part/final.gds
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each new check was run once by hand on a bad copy of its input, and none of
 these copies is kept.
@@ -383,7 +441,7 @@ also reports missing parasitics, so the annotation check was moved ahead of it
 and now names the SPEF. It also fails when the report prints no count.
 
 What was not read or not run
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Neither GDS had DRC or LVS, and no sign-off was run on the views.
 - No chip router routed to the top's abstract, and no chip-level TopMetal2 grid
