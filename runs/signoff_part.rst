@@ -6,6 +6,27 @@ Each whole run below is ``make signoff`` on a clean checkout of one commit
 run at a time. The bench tests the partition where it stands, through
 ``u_part0`` of the top, so power and static drop come from the top's workload.
 
+Final layout, whole run of ``456b3ed``
+--------------------------------------
+
+The commit adds the bench's start-up fix for the top's gate-level runs and
+the top's wider removal padding (``signoff_top.rst``). The partition's
+layout is the same DEF as that of ``9d07c3b``. The run took 53 minutes on a
+loaded machine:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1853 s
+   PASS  mutants      2 of 2 items passed
+         note: survivor 12 (all), 22 (all), 23 (all); 92, 94, 97 (control)
+   PASS  drc          3 of 3 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prach_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every figure of the run of ``9d07c3b`` below came out the same: setup
++0.104 ns, hold +0.109 ns, 47.76 mW, drops of 0.45% and 0.47%, clock latency
+1.583 ns and skew 0.212 ns, mutants 27 of 30 and 17 of 20, coverage 100%.
+
 New outline, whole run of ``9d07c3b``
 -------------------------------------
 

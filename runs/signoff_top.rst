@@ -7,6 +7,78 @@ signoff/prach_top.toml``, one run at a time. The top's configuration feeds the
 grid at the chip's five taps, gives every tool three times its usual time and
 runs the kit's main DRC rules.
 
+Final layout, whole run of ``456b3ed``
+--------------------------------------
+
+The commit carries the two bench fixes below and pads removal from ``rst_n``
+to 0.15 ns, after flat timing of ``9d07c3b`` missed it by 0.020 ns. The top's
+layout therefore differs from that of ``9d07c3b`` from the clock tree on. The
+run took 27 minutes after the partition's pass:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 648 s
+   PASS  drc          3 of 3 items passed, 1056 s
+   PASS  mutants      2 of 2 items passed, 1323 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 7.3893e+06 (at most 7e+06) [open: ...]
+   SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals
+
+The outline is the only open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func`` and ``mbist`` slow
+     - +0.292 ns, with the partition's Liberty views (the flow: +0.292 ns)
+   * - hold slack, fast
+     - +0.068 ns (the flow: +0.068 ns)
+   * - power on the bench run ``workload``, typical corner
+     - 231.1 mW
+   * - static drop, fed at the five taps
+     - 0.48% on VDD (5.72 mV), 0.46% on VSS (5.53 mV), limit 0.6%
+   * - clock latency and skew, slow corner
+     - 2.464 ns mean arrival, 0.350 ns skew, 0.259 ns port skew
+   * - DRC (590 rules), LVS, routing, antenna
+     - no marker, 13 of 13 LVS items, no open or short, no antenna fault
+   * - gate-level runs
+     - every run passes on both netlists from every start
+   * - mutants
+     - 28 of 30 and 18 of 20 (survivors 10, 29, 92 and 108)
+
+Worst paths (``scripts/worst_paths.py``):
+
+.. code-block:: text
+
+   setup +0.292  slow func,mbist  u_detect.u_resolver.entry_power[64] -> entry_near[3]
+         +0.346  slow func,mbist  u_detect.u_resolver.entry_beam[73] -> entry_timing[148]
+         +0.348  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_timing[230]
+         +0.352  slow func,mbist  u_detect.u_resolver.entry_beam[73] -> entry_timing[149]
+         +0.357  slow func,mbist  u_detect.u_resolver.entry_beam[113] -> entry_timing[224]
+   hold  +0.068  fast all modes   u_test.u_tap.u_reset_sync.stage1 -> stage2 (tck)
+         +0.074  fast all modes   u_test.u_ijtag.u_status_sync.stage1[4] -> q[4] (tck)
+         +0.095  fast all modes   u_detect.u_resolver.cand_word[0] -> report_data[47]
+         +0.096  fast all modes   u_detect.u_resolver.cand_word[35] -> u_test.u_run_sync.stage1[4]
+         +0.100  fast all modes   u_detect.u_resolver.cand_word[30] -> staged_word[40]
+
+The project's checks on the same layouts, from the end of the run:
+
+.. code-block:: text
+
+   SCAN CHAINS PASS: 20 chains, 22938 registers, longest 1286
+   SCAN SHIFT PASS: 20 chains, 22938 registers, 256 bits through each
+   XPROP PASS: 42 outputs known in 416 samples, during and after the three resets
+   MBIST PASS: IDCODE 0f05a001, 5 groups done without fail within 2903 core cycles
+   FLAT TIMING PASS: 6 sessions (setup +0.101 ns, hold +0.057 ns)
+   CLOCK PASS: 3 corners (insertion 2.676, 1.738 and 1.206 ns; skew 0.713, 0.448 and 0.308 ns)
+   CURRENT DENSITY PASS: partition, worst 39.3% of the LEF limit, 0 above 70%
+   CURRENT DENSITY PASS: top, worst 30.1% of the LEF limit, 0 above 70%
+
+``make signoff`` ended with exit 0.
+
 New outline, whole run of ``9d07c3b``
 -------------------------------------
 

@@ -272,3 +272,23 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``signoff_top.rst``
+   * - ``456b3ed``
+     - ``prach_part``
+     - whole sign-off, PASS
+     - +0.104
+     - 0
+     - +0.109
+     - 
+     - no marker
+     - 1,207,491
+     - ``signoff_part.rst``
+   * - ``456b3ed``
+     - ``prach_top``
+     - whole sign-off, OPEN (outline only)
+     - +0.292
+     - 0
+     - +0.068
+     - 
+     - no marker
+     - 
+     - ``signoff_top.rst``
