@@ -9,21 +9,20 @@ the AHB-Lite fabric on the north edge and the test access on the south edge.
 Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
-The figures on this page come from the layout of commit ``4704d14``, with the
-partition as ``make timing-part`` builds it and the top as ``make timing-top``
-builds it around that partition (``runs/layout_outline.rst``). Figures that
-have not been measured again on this layout come from the old outline, a die of
-3,205.92 x 2,683.80 um, and the run that made them is named beside them. Every
-table names its run, and these runs are repeated to refresh the tables after a
-new layout. The block is not signed off, and the README lists the misses that
-remain.
+The page describes the layout of commit ``456b3ed``. Its figures come from the
+whole run of ``9d07c3b`` (``make signoff`` on a clean checkout), whose partition
+is the delivered one. The delivered top differs from that run's top only by
+delay cells on ``rst_n``, which pad its removal check, so the outline, pins and
+supply shapes are the same. The timing and clock figures of the top will be
+taken again from the whole run of ``456b3ed``. Every table names its run. The
+block is not signed off, and the README lists the misses that remain.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at the south-west corner, and the core
-is the whole die. The coordinates below are those of the routed top of
-``4704d14`` (``make timing-top``), as its floorplan log and DEF give them.
+is the whole die. The coordinates below are those of the final DEF of the top
+in the whole run of ``9d07c3b``.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +61,18 @@ is the whole die. The coordinates below are those of the routed top of
      - 1,322.16 to 1,361.64
 
 The die measures 7.389 mm2 with an aspect ratio of 1.026, which is 5.6% over the
-specification's 7 mm2 and listed as a miss. The specification's floorplan
-section derives these sizes.
+specification's 7 mm2. The top's sign-off reports it as an open goal, and it is
+listed as a miss. The specification's floorplan section derives these sizes.
 
 Pins
 ----
 
 The 363 signal pins stand in groups at the middle of each edge. The positions
-below are pin centres along the edge, from the DEF of the routed top of
-``4704d14`` (``make timing-top``). Within a bus, bit 0 is the southernmost pin on
-the west and east edges and the westernmost on the north and south edges. Pins
-on the west and east edges alternate between Metal3 and Metal5, with a pin every
-0.42 um on each layer. Pins on the north and south edges alternate between
-Metal2 and Metal4 every 0.96 um.
+below are pin centres along the edge, from the same DEF. Within a bus, bit 0 is
+the southernmost pin on the west and east edges and the westernmost on the north
+and south edges. Pins on the west and east edges alternate between Metal3 and
+Metal5, with a pin every 0.42 um on each layer. Pins on the north and south
+edges alternate between Metal2 and Metal4 every 0.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +162,11 @@ rate. The ``tck`` domain is not scanned.
 The ``clk`` tree starts at the pin, runs down the spine to the die centre and
 splits there to the four partition clock pins and the spine's own sinks. The
 insertion delay must stay within 5.1 ns and the skew within 0.8 ns at every
-corner. The table gives them flat across the levels, from the ``clk`` pin to
-every register and SRAM clock pin, with the latest arrival under the late derate.
-They have not been measured on the layout of ``4704d14``. The figures are those
-of the old outline's last routed levels, the top of ``dac0fe4`` on the partition
-of ``10648de`` (``runs/top_ties_flat.rst``), whose tree already clocked the
-report registers a level early.
+corner, and an SRAM clock may arrive at most 0.3 ns before the registers that
+capture its read data. The table gives these flat across the levels, from the
+``clk`` pin to every register and SRAM clock pin, with the latest arrival under
+the late derate. They come from ``make clock-report`` in the whole run of
+``9d07c3b``, which passed at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -178,52 +175,54 @@ report registers a level early.
      - registers and SRAMs
      - insertion, latest (ns)
      - skew (ns)
-     - run
+     - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 32,772
-     - 2.684
-     - 0.639
-     - ``make clock-report``, old outline, ``dac0fe4``
+     - 22,880
+     - 2.596
+     - 0.689
+     - 0.298
    * - typical, 1.20 V, 25 C
-     - 32,772
-     - 1.665
-     - 0.385
-     - ``make clock-report``, old outline, ``dac0fe4``
+     - 22,880
+     - 1.671
+     - 0.428
+     - 0.215
    * - fast, 1.32 V, -40 C
-     - 32,772
-     - 1.091
-     - 0.246
-     - ``make clock-report``, old outline, ``dac0fe4``
+     - 22,880
+     - 1.153
+     - 0.294
+     - 0.159
 
 The port budgets count from the mean clock arrival at the block's registers. The
-top's sign-off measures it on the top's netlist, with the partitions as their
-timing views. The figures below come from the old outline and must be taken
-again from the top's sign-off on the new layout before the chip's clocks are
-balanced against them.
+top's sign-off measures it in its ``clocks`` check on the top's netlist, with
+the partitions as their timing views, and it is the same in all three modes.
+The check also gives the largest offset of a port register's clock from that
+mean, which must stay within 0.5 ns for ``clk`` and ``hclk`` in ``func`` and
+``mbist`` and within 3 ns for ``tck``. The figures below are from the top's
+sign-off in the whole run of ``9d07c3b``.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow (ns)
+     - mean arrival, slow (ns)
      - typical (ns)
      - fast (ns)
-     - run
+     - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.866
-     - 1.845
-     - 1.262
-     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
+     - 2.397
+     - 1.547
+     - 1.069
+     - 0.263 (``rpt_data[19]``, early), of 363 port registers
    * - ``hclk``
-     - 0.424
-     - 0.269
-     - 0.185
-     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
+     - 0.414
+     - 0.264
+     - 0.182
+     - 0.003, of 81 port registers
    * - ``tck``
-     - 0.951
-     - 0.605
-     - 0.416
-     - top sign-off of ``fc29489`` (old outline), ``clocks`` check
+     - 0.552
+     - 0.349
+     - 0.234
+     - 0.008, of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -282,45 +281,108 @@ path from the pin is bounded to one ``clk`` period and has no hold check. In
 ``shift``, ``test_mode`` hands it to every register and it is timed like the other
 core-clock ports.
 
-The worst paths through the ports are taken from the timing reports of the
-routed top, which list the 20 worst paths of each clock. A port that is not
-listed has at least the slack of the last path of its clock. The top's
-sign-off, which checks every port, has not been run on this layout.
+The top's sign-off times every port in every mode at the three corners. The
+table gives the worst slack of each group of ports, from the timing reports of
+the top's sign-off in the whole run of ``9d07c3b``. Setup is at the slow corner
+in ``func`` and ``mbist``, where it is least, and hold is at the fast corner in
+all three modes. In ``shift`` every setup slack but that of ``tdo`` is above
+16 ns. Paths into and out of ``scan_in[15:0]`` and ``scan_out[15:0]`` end in
+the partitions, which the top's sign-off times with their timing views, so
+these figures rest on those views. Flat timing covers them on the partition's
+own netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - figure
-     - run
-   * - output setup, slow corner, ``func`` and ``mbist``
-     - +0.320 ns or more, no output listed
-     - ``make timing-top``, ``4704d14``
-   * - output setup, fast corner
-     - +2.010 ns, ``rpt_data[2]``
-     - ``make timing-top``, ``4704d14``
-   * - input setup, slow corner
-     - +2.278 ns, ``haddr[11]``; no ``clk`` input listed (+0.320 ns or more)
-     - ``make timing-top``, ``4704d14``
-   * - output hold, slow and fast corners
-     - +0.412 ns or more at the slow corner (``hrdata[14]``, +0.450 ns, is the
-       only output listed), +0.138 ns or more at the fast corner (none listed)
-     - ``make timing-top``, ``4704d14``
-   * - input hold, fast corner
-     - +0.101 ns (``scan_in[16]``), +0.134 ns (``hwdata[18]``), and +0.070 ns
-       removal on ``trst_n``
-     - ``make timing-top``, ``4704d14``
-   * - setup, flat across the levels, budgets counted from the mean arrival of all
-       32,772 sinks
-     - +0.069 ns, ``rpt_data[28]``, in ``func`` and ``mbist`` at the slow corner
-     - ``make flat-timing``, old outline, ``dac0fe4``
+   * - ports
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
+     - +1.159 (``smp0_valid``)
+     - +0.201 (``smp3_i[3]``)
+   * - ``smpK_ready``
+     - +0.684 (``smp1_ready``)
+     - +0.715 (``smp3_ready``)
+   * - ``rpt_ready``
+     - +1.349
+     - +0.244
+   * - ``rpt_valid``, ``rpt_data``
+     - +0.575 (``rpt_data[26]``)
+     - +0.316 (``rpt_valid``)
+   * - AHB-Lite inputs
+     - +2.304 (``haddr[3]``)
+     - +0.130 (``hwdata[18]``)
+   * - AHB-Lite outputs and ``irq``
+     - +4.013 (``hreadyout``)
+     - +0.163 (``irq``)
+   * - ``hresetn``, recovery and removal
+     - +4.217
+     - +0.081
+   * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
+     - +0.882 (``scan_in[4]``)
+     - +0.135 (``scan_in[16]``)
+   * - ``scan_out[18:0]``
+     - +0.669 (``scan_out[7]``)
+     - +0.465 (``scan_out[9]``)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - +3.106 (``scan_out[19]``)
+     - +0.751 (``scan_in[19]``)
+   * - ``tms``, ``tdi``
+     - +55.367 (``tms``)
+     - +0.131 (``tdi``)
+   * - ``trst_n``, recovery and removal
+     - +56.444
+     - +0.103
+   * - ``tdo``
+     - +6.294
+     - +50.207
+   * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
+     - +5.887
+     - no check
+   * - ``rst_n`` in ``shift``, recovery and removal
+     - +17.618
+     - +0.053
 
-The top's own timing and its sign-off count the budgets from the mean arrival
-of the top's registers, and flat timing counts them from the mean of all sinks,
-the partitions' included. The report queue's output registers are clocked a
-level early so that they arrive near the mean of all sinks (2.411 ns against
-2.408 ns at the slow corner on the old outline, ``dac0fe4``). Flat timing has
-not been run on the new layout.
+Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
+both levels in one session for each mode at the slow and fast corners, and
+lists the 20 worst paths of each clock. It counts the port budgets from the
+mean ``clk`` arrival of all sinks, the partitions' included, which is 2.101 ns
+at the slow corner and 0.942 ns at the fast one, against the top's own 2.397 ns
+and 1.069 ns above. The outputs on ``clk`` therefore have less setup slack flat
+than at sign-off and the inputs less hold slack. A port that is not listed has
+at least the slack of the last path of its clock. The table gives the sessions
+of the whole run of ``9d07c3b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup, worst
+     - hold, worst
+     - ports among the listed paths
+   * - ``func`` and ``mbist``, slow
+     - +0.101 ns, inside ``u_part0`` (symbol buffer read)
+     - +0.229 ns, TAP reset synchronizer
+     - no ``clk`` port (+0.137 ns or more), ``scan_in[16]`` hold +0.236 ns
+   * - ``func`` and ``mbist``, fast
+     - +1.855 ns, ``rpt_data[26]``
+     - +0.062 ns, ``scan_in[16]``
+     - ``hresetn`` removal +0.081 ns
+   * - ``shift``, slow
+     - +6.263 ns, ``tdo``
+     - +0.110 ns, ``rst_n`` removal
+     - ``rst_n`` recovery +14.099 ns
+   * - ``shift``, fast
+     - +6.697 ns, ``tdo``
+     - -0.020 ns, ``rst_n`` removal
+     - ``rst_n`` recovery +19.395 ns
+
+The ``shift`` session at the fast corner failed. The removal check of ``rst_n``
+at the core reset synchronizer reads 0.073 ns less slack flat than at the top's
+sign-off (+0.053 ns). Commit ``456b3ed`` pads ``rst_n`` with delay cells to a
+0.15 ns margin in the top's own timing. The report registers are clocked a
+level early (specification, *Clock tree*), and at the slow corner flat timing
+puts ``rpt_data[26]`` at 2.294 ns against the mean of 2.101 ns.
 
 Resets
 ------
@@ -364,8 +426,8 @@ the tester controls them and holds them high while shifting. The TAP's
 synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
-run found all 42 outputs known in its 416 samples (``make xprop`` in CI, commit
-``9d57181``, on the old outline's netlists).
+run on the routed netlists found all 42 outputs known in its 416 samples
+(``make xprop`` in the whole run of ``9d07c3b``).
 
 Supplies
 --------
@@ -380,11 +442,11 @@ partition's pair of 30 um tap straps, which run on across the margin to the die
 edge and across the centre channel to the partition facing it. The centre landing
 sits on the spine's own tap pair.
 
-The table gives the landings over the tap straps of the routed top of
-``9d07c3b`` (its DEF and power grid log, ``make signoff``). The sign-off
-feeds the grid at points inside them (``signoff/prach_top.toml``), and they are
-the only supply pins of the top's abstract that ``make handoff`` writes. The
-hand-off views have not yet been built from this layout.
+The table gives the landings over the tap straps of the top in the whole run of
+``9d07c3b`` (its final DEF and power grid log). The sign-off feeds the grid at
+points inside them (``signoff/prach_top.toml``), and they are the only supply
+pins of the top's abstract that ``make handoff`` writes. The hand-off views
+have not yet been built from this layout.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +489,8 @@ The current per rail is the workload power over the 1.20 V of the IR analysis.
 The figures below come from the whole run of ``9d07c3b`` (``make signoff`` on a
 clean checkout) at the typical corner. The top counts each partition with the
 power of the partition's own run, drawn at its supply pins, so the figures of
-the whole block and of the top are estimates. The sign-off reports the drop and
-the largest current in any one grid segment, but not the current through each
-landing, so the split of a rail's current among its five taps is not measured.
-The grid itself and the current density on each layer are given in the
-specification's *Power grid* section.
+the whole block and of the top are estimates. The grid itself and the current
+density on each layer are given in the specification's *Power grid* section.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +510,11 @@ specification's *Power grid* section.
      - 39.8 mA
      - 49.8 mA
      - whole run of ``9d07c3b``, partition report, bench ``workload``
+
+No run measures the current through each tap. The sign-off reports the drop,
+and the current density check gives the current of every grid segment, but
+neither gives the current through a landing. The split of a rail's current
+among the five taps is therefore unknown, and only their total is given.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -499,7 +563,7 @@ its tap bar and end at its outer edge. The two Metal5 straps of each of the
 north and south margins run the full width to the west and east edges
 (y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
 must keep the layer's spacing from the outline there. These shapes are those of
-the DEF of ``4704d14`` (``make timing-top``).
+the top's final DEF in the whole run of ``9d07c3b``.
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -545,10 +609,13 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
      - 102
 
 The chains hold 22,938 registers, and the longest has 1,286. The lengths are
-those of the scan stitch logs of ``4704d14`` (``make timing-part`` and
-``make timing-top``). The last shift through every chain, 256 bits by
-``make scan-shift``, was run on the old outline's netlists of ``9d57181``, whose
-chains held 32,830 registers, and has not been repeated on the new layout.
+those that the chain trace of ``make scan-shift`` found in the routed netlists
+of both levels in the whole run of ``9d07c3b``, where the simulation then
+shifted 256 bits through every chain and passed. The trace also found that no
+chain inverts. The clock of each chain is the one that the scan stitch of that
+run logged for it. No check confirms it afterwards, because the simulation
+runs ``clk`` and ``hclk`` in phase and the sign-off does not search the
+``shift`` mode for crossings.
 
 Memory test access
 ------------------
@@ -685,8 +752,8 @@ SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
 641, and ``done`` rises a few cycles after the last read. These counts are taken
 from the RTL. The gate-level run of the final netlists saw every group done
 without a fail within 2,903 ``clk`` cycles of the end of the start scan,
-including the polls (``make mbist-gate`` in CI, commit ``9d57181``, on the old
-outline's netlists).
+including the polls, and read the identification code 0x0F05A001
+(``make mbist-gate`` on the routed netlists in the whole run of ``9d07c3b``).
 
 Hand-off views
 --------------
