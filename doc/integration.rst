@@ -10,19 +10,17 @@ Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
 The page describes the layout of commit ``456b3ed``. Its figures come from the
-whole run of ``9d07c3b`` (``make signoff`` on a clean checkout), whose partition
-is the delivered one. The delivered top differs from that run's top only by
-delay cells on ``rst_n``, which pad its removal check, so the outline, pins and
-supply shapes are the same. The timing and clock figures of the top will be
-taken again from the whole run of ``456b3ed``. Every table names its run. The
-block is not signed off, and the README lists the misses that remain.
+whole run of that commit (``make signoff`` on a clean checkout), in which the
+partition signed off and the top passed every sign-off check but the outline
+goal, which stays open. The project's own checks of that run passed. The block
+is therefore not signed off, and the README lists the misses that remain.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at the south-west corner, and the core
 is the whole die. The coordinates below are those of the final DEF of the top
-in the whole run of ``9d07c3b``.
+in the whole run of ``456b3ed``.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +164,7 @@ corner, and an SRAM clock may arrive at most 0.3 ns before the registers that
 capture its read data. The table gives these flat across the levels, from the
 ``clk`` pin to every register and SRAM clock pin, with the latest arrival under
 the late derate. They come from ``make clock-report`` in the whole run of
-``9d07c3b``, which passed at all three corners.
+``456b3ed``, which passed at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -178,18 +176,18 @@ the late derate. They come from ``make clock-report`` in the whole run of
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
      - 22,880
-     - 2.596
-     - 0.689
+     - 2.676
+     - 0.713
      - 0.298
    * - typical, 1.20 V, 25 C
      - 22,880
-     - 1.671
-     - 0.428
+     - 1.738
+     - 0.448
      - 0.215
    * - fast, 1.32 V, -40 C
      - 22,880
-     - 1.153
-     - 0.294
+     - 1.206
+     - 0.308
      - 0.159
 
 The port budgets count from the mean clock arrival at the block's registers. The
@@ -198,7 +196,7 @@ the partitions as their timing views, and it is the same in all three modes.
 The check also gives the largest offset of a port register's clock from that
 mean, which must stay within 0.5 ns for ``clk`` and ``hclk`` in ``func`` and
 ``mbist`` and within 3 ns for ``tck``. The figures below are from the top's
-sign-off in the whole run of ``9d07c3b``.
+sign-off in the whole run of ``456b3ed``.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +207,20 @@ sign-off in the whole run of ``9d07c3b``.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.397
-     - 1.547
-     - 1.069
-     - 0.263 (``rpt_data[19]``, early), of 363 port registers
+     - 2.464
+     - 1.604
+     - 1.117
+     - 0.259 (``rpt_data[19]``, early), of 363 port registers
    * - ``hclk``
      - 0.414
      - 0.264
      - 0.182
      - 0.003, of 81 port registers
    * - ``tck``
-     - 0.552
-     - 0.349
-     - 0.234
-     - 0.008, of 12 port registers
+     - 0.567
+     - 0.363
+     - 0.247
+     - 0.012, of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -283,13 +281,13 @@ core-clock ports.
 
 The top's sign-off times every port in every mode at the three corners. The
 table gives the worst slack of each group of ports, from the timing reports of
-the top's sign-off in the whole run of ``9d07c3b``. Setup is at the slow corner
-in ``func`` and ``mbist``, where it is least, and hold is at the fast corner in
-all three modes. In ``shift`` every setup slack but that of ``tdo`` is above
-16 ns. Paths into and out of ``scan_in[15:0]`` and ``scan_out[15:0]`` end in
-the partitions, which the top's sign-off times with their timing views, so
-these figures rest on those views. Flat timing covers them on the partition's
-own netlist.
+the top's sign-off in the whole run of ``456b3ed``. Setup is at the slow corner
+in ``func`` and ``mbist``, where it is least, and hold is the least of the
+three modes at the fast corner. In ``shift`` every setup slack but that of
+``tdo`` is above 16 ns. Paths into and out of ``scan_in[15:0]`` and
+``scan_out[15:0]`` end in the partitions, which the top's sign-off times with
+their timing views, so these figures rest on those views. Flat timing covers
+them on the partition's own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -298,60 +296,60 @@ own netlist.
      - setup, slow (ns)
      - hold, fast (ns)
    * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
-     - +1.159 (``smp0_valid``)
-     - +0.201 (``smp3_i[3]``)
+     - +0.902 (``smp0_valid``)
+     - +0.180 (``smp2_q[5]``)
    * - ``smpK_ready``
-     - +0.684 (``smp1_ready``)
-     - +0.715 (``smp3_ready``)
+     - +0.690 (``smp1_ready``)
+     - +0.714 (``smp3_ready``)
    * - ``rpt_ready``
-     - +1.349
-     - +0.244
+     - +1.274
+     - +0.252
    * - ``rpt_valid``, ``rpt_data``
-     - +0.575 (``rpt_data[26]``)
-     - +0.316 (``rpt_valid``)
+     - +0.631 (``rpt_data[42]``)
+     - +0.370 (``rpt_data[2]``)
    * - AHB-Lite inputs
-     - +2.304 (``haddr[3]``)
-     - +0.130 (``hwdata[18]``)
+     - +2.278 (``haddr[5]``)
+     - +0.132 (``hwdata[18]``)
    * - AHB-Lite outputs and ``irq``
-     - +4.013 (``hreadyout``)
+     - +4.015 (``hrdata[28]``)
      - +0.163 (``irq``)
    * - ``hresetn``, recovery and removal
-     - +4.217
-     - +0.081
+     - +3.607
+     - +0.232 (``shift``), +0.318 (``func`` and ``mbist``)
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
-     - +0.882 (``scan_in[4]``)
+     - +0.884 (``scan_in[1]``)
      - +0.135 (``scan_in[16]``)
    * - ``scan_out[18:0]``
-     - +0.669 (``scan_out[7]``)
-     - +0.465 (``scan_out[9]``)
+     - +0.875 (``scan_out[3]``)
+     - +0.472 (``scan_out[9]``)
    * - ``scan_in[19]``, ``scan_out[19]``
-     - +3.106 (``scan_out[19]``)
-     - +0.751 (``scan_in[19]``)
+     - +2.666 (``scan_out[19]``)
+     - +0.705 (``scan_in[19]``)
    * - ``tms``, ``tdi``
-     - +55.367 (``tms``)
-     - +0.131 (``tdi``)
+     - +55.268 (``tms``)
+     - +0.140 (``tdi``)
    * - ``trst_n``, recovery and removal
-     - +56.444
-     - +0.103
+     - +55.936
+     - +0.301
    * - ``tdo``
-     - +6.294
-     - +50.207
+     - +6.226
+     - +50.224
    * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
-     - +5.887
+     - +5.265
      - no check
    * - ``rst_n`` in ``shift``, recovery and removal
-     - +17.618
-     - +0.053
+     - +16.812
+     - +0.273
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
 lists the 20 worst paths of each clock. It counts the port budgets from the
-mean ``clk`` arrival of all sinks, the partitions' included, which is 2.101 ns
-at the slow corner and 0.942 ns at the fast one, against the top's own 2.397 ns
-and 1.069 ns above. The outputs on ``clk`` therefore have less setup slack flat
+mean ``clk`` arrival of all sinks, the partitions' included, which is 2.159 ns
+at the slow corner and 0.983 ns at the fast one, against the top's own 2.464 ns
+and 1.117 ns above. The outputs on ``clk`` therefore have less setup slack flat
 than at sign-off and the inputs less hold slack. A port that is not listed has
-at least the slack of the last path of its clock. The table gives the sessions
-of the whole run of ``9d07c3b``.
+at least the slack of the last path of its clock. All six sessions of the whole
+run of ``456b3ed`` passed.
 
 .. list-table::
    :header-rows: 1
@@ -359,30 +357,29 @@ of the whole run of ``9d07c3b``.
    * - session
      - setup, worst
      - hold, worst
-     - ports among the listed paths
+     - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
      - +0.101 ns, inside ``u_part0`` (symbol buffer read)
-     - +0.229 ns, TAP reset synchronizer
-     - no ``clk`` port (+0.137 ns or more), ``scan_in[16]`` hold +0.236 ns
+     - +0.227 ns, ``scan_in[16]``
+     - no ``clk`` port in setup (+0.137 ns or more), ``haddr[5]`` +2.279 ns
    * - ``func`` and ``mbist``, fast
-     - +1.855 ns, ``rpt_data[26]``
-     - +0.062 ns, ``scan_in[16]``
-     - ``hresetn`` removal +0.081 ns
+     - +1.877 ns, ``rpt_data[42]``
+     - +0.057 ns, ``scan_in[16]``
+     - ``smp2_q[5]`` hold +0.102 ns, ``hwdata[18]`` hold +0.132 ns
    * - ``shift``, slow
-     - +6.263 ns, ``tdo``
-     - +0.110 ns, ``rst_n`` removal
-     - ``rst_n`` recovery +14.099 ns
+     - +6.194 ns, ``tdo``
+     - +0.227 ns, ``scan_in[16]``
+     - ``rst_n`` removal +0.655 ns, recovery +13.457 ns
    * - ``shift``, fast
-     - +6.697 ns, ``tdo``
-     - -0.020 ns, ``rst_n`` removal
-     - ``rst_n`` recovery +19.395 ns
+     - +6.673 ns, ``tdo``
+     - +0.057 ns, ``scan_in[16]``
+     - ``rst_n`` removal +0.196 ns, recovery +19.202 ns
 
-The ``shift`` session at the fast corner failed. The removal check of ``rst_n``
-at the core reset synchronizer reads 0.073 ns less slack flat than at the top's
-sign-off (+0.053 ns). Commit ``456b3ed`` pads ``rst_n`` with delay cells to a
-0.15 ns margin in the top's own timing. The report registers are clocked a
-level early (specification, *Clock tree*), and at the slow corner flat timing
-puts ``rpt_data[26]`` at 2.294 ns against the mean of 2.101 ns.
+Delay cells on ``rst_n`` hold its removal slack in ``shift`` to 0.15 ns or more
+in the top's own timing, because flat timing reads that path with less slack
+(+0.196 ns flat against +0.273 ns at the top's sign-off). The report registers
+are clocked a level early (specification, *Clock tree*), and at the fast corner
+flat timing clocks ``rpt_data[42]`` at 1.118 ns against the mean of 0.983 ns.
 
 Resets
 ------
@@ -427,7 +424,7 @@ synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
 run on the routed netlists found all 42 outputs known in its 416 samples
-(``make xprop`` in the whole run of ``9d07c3b``).
+(``make xprop`` in the whole run of ``456b3ed``).
 
 Supplies
 --------
@@ -443,7 +440,7 @@ edge and across the centre channel to the partition facing it. The centre landin
 sits on the spine's own tap pair.
 
 The table gives the landings over the tap straps of the top in the whole run of
-``9d07c3b`` (its final DEF and power grid log). The sign-off feeds the grid at
+``456b3ed`` (its final DEF and power grid log). The sign-off feeds the grid at
 points inside them (``signoff/prach_top.toml``), and they are the only supply
 pins of the top's abstract that ``make handoff`` writes. The hand-off views
 have not yet been built from this layout.
@@ -486,8 +483,7 @@ At the edge taps ``VDD`` is the landing farther from the spine, and at the
 centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
-The figures below come from the whole run of ``9d07c3b`` (``make signoff`` on a
-clean checkout) at the typical corner. The top counts each partition with the
+The figures below come from the whole run of ``456b3ed`` at the typical corner. The top counts each partition with the
 power of the partition's own run, drawn at its supply pins, so the figures of
 the whole block and of the top are estimates. The grid itself and the current
 density on each layer are given in the specification's *Power grid* section.
@@ -504,12 +500,12 @@ density on each layer are given in the specification's *Power grid* section.
      - 231.1 mW (191.0 mW of it in the four partitions)
      - 192.6 mA
      - 240.8 mA
-     - whole run of ``9d07c3b``, top report, bench ``workload``
+     - whole run of ``456b3ed``, top report, bench ``workload``
    * - one partition, its own tap as the only source
      - 47.76 mW
      - 39.8 mA
      - 49.8 mA
-     - whole run of ``9d07c3b``, partition report, bench ``workload``
+     - whole run of ``456b3ed``, partition report, bench ``workload``
 
 No run measures the current through each tap. The sign-off reports the drop,
 and the current density check gives the current of every grid segment, but
@@ -528,24 +524,24 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.477% (``VDD``, 5.72 mV), 0.468% (``VSS``, 5.61 mV)
-     - whole run of ``9d07c3b``, top report
+     - 0.476% (``VDD``, 5.72 mV), 0.461% (``VSS``, 5.53 mV)
+     - whole run of ``456b3ed``, top report
    * - partition, fed at its own tap
      - 1.0%
      - 0.451% (``VDD``, 5.41 mV), 0.470% (``VSS``, 5.64 mV)
-     - whole run of ``9d07c3b``, partition report
+     - whole run of ``456b3ed``, partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.159% (``VDD``), 1.172% (``VSS``)
+     - 1.159% (``VDD``), 1.164% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
      - 39.3% (Metal1)
-     - ``make current-density``, whole run of ``9d07c3b``
+     - ``make current-density``, whole run of ``456b3ed``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 30.2% (Metal1)
-     - ``make current-density``, whole run of ``9d07c3b``
+     - 30.1% (Metal1)
+     - ``make current-density``, whole run of ``456b3ed``
 
 Layers and keep-outs
 --------------------
@@ -563,7 +559,7 @@ its tap bar and end at its outer edge. The two Metal5 straps of each of the
 north and south margins run the full width to the west and east edges
 (y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
 must keep the layer's spacing from the outline there. These shapes are those of
-the top's final DEF in the whole run of ``9d07c3b``.
+the top's final DEF in the whole run of ``456b3ed``.
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -610,7 +606,7 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
 
 The chains hold 22,938 registers, and the longest has 1,286. The lengths are
 those that the chain trace of ``make scan-shift`` found in the routed netlists
-of both levels in the whole run of ``9d07c3b``, where the simulation then
+of both levels in the whole run of ``456b3ed``, where the simulation then
 shifted 256 bits through every chain and passed. The trace also found that no
 chain inverts. The clock of each chain is the one that the scan stitch of that
 run logged for it. No check confirms it afterwards, because the simulation
@@ -753,7 +749,7 @@ SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
 from the RTL. The gate-level run of the final netlists saw every group done
 without a fail within 2,903 ``clk`` cycles of the end of the start scan,
 including the polls, and read the identification code 0x0F05A001
-(``make mbist-gate`` on the routed netlists in the whole run of ``9d07c3b``).
+(``make mbist-gate`` on the routed netlists in the whole run of ``456b3ed``).
 
 Hand-off views
 --------------
