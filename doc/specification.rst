@@ -798,7 +798,7 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``9d07c3b`` (``make signoff`` on a
+The figures come from the whole run of ``456b3ed`` (``make signoff`` on a
 clean checkout), from the sign-off reports of each level (checks ``power`` and
 ``ir``) and from ``make current-density`` on their current files. The analysis
 runs at the typical corner (1.20 V, 25 C) with ideal supplies at the feed
@@ -824,7 +824,7 @@ own run at its supply pins, so the top's figures are estimates. The figures at
      - 0.451% (5.41 mV)
      - 0.470% (5.64 mV)
      - 1.0%
-     - whole run of ``9d07c3b``, partition report
+     - whole run of ``456b3ed``, partition report
    * - partition, at 1.25 times the power
      - 59.70 mW
      - 49.8 mA
@@ -835,22 +835,22 @@ own run at its supply pins, so the top's figures are estimates. The figures at
    * - top, at the workload (estimate)
      - 231.1 mW, 40.1 mW of it outside the partitions
      - 192.6 mA through the five taps together
-     - 0.477% (5.72 mV)
-     - 0.468% (5.61 mV)
+     - 0.476% (5.72 mV)
+     - 0.461% (5.53 mV)
      - 0.6%
-     - whole run of ``9d07c3b``, top report
+     - whole run of ``456b3ed``, top report
    * - top, at 1.25 times the power (estimate)
      - 288.9 mW
      - 240.8 mA
      - 0.596% (7.15 mV)
-     - 0.585% (7.01 mV)
+     - 0.576% (6.91 mV)
      - 
      - the same, scaled
    * - both levels added, at 1.25 times the power (estimate)
      - 
      - 
      - 1.159% (13.9 mV)
-     - 1.172% (14.1 mV)
+     - 1.164% (14.0 mV)
      - 2%
      - both reports, scaled
 
@@ -873,11 +873,11 @@ left out, because the partition's own run covers them.
    * - Metal1
      - 39.3%, ``VSS`` rail at the west edge of the ground tap strap, under
        the bar
-     - 30.2%, ``VDD`` rail under the centre tap strap
+     - 30.1%, ``VDD`` rail under the centre tap strap
      - 70%
    * - Via1 to Via4
      - 13.1%, ``VSS`` rail stack of two cuts under the ground landing
-     - 8.5%, ``VDD`` rail stack of four cuts under the centre tap strap
+     - 8.4%, ``VDD`` rail stack of four cuts under the centre tap strap
      - 70%
    * - Metal5
      - 17.9%, ``VDD`` 5 um strap over a symbol buffer
@@ -885,7 +885,8 @@ left out, because the partition's own run covers them.
      - 70%
    * - TopVia1
      - 24.8%, ``VDD`` under its landing
-     - 5.3%, ``VSS`` on the centre tap strap
+     - 5.4%, ``VSS`` on the spine's ground strap nearest the centre tap pair,
+       east of it
      - 70%
    * - TopMetal1
      - 7.5%, ``VSS`` tap bar at the landing
@@ -893,7 +894,7 @@ left out, because the partition's own run covers them.
      - 70%
 
 Both levels pass with no resistor above 70% (``make current-density`` in the
-whole run of ``9d07c3b``, 501,335 resistors in the partition and 383,926 in the
+whole run of ``456b3ed``, 501,335 resistors in the partition and 383,988 in the
 top).
 
 Clocking
