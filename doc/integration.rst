@@ -442,8 +442,7 @@ sits on the spine's own tap pair.
 The table gives the landings over the tap straps of the top in the whole run of
 ``456b3ed`` (its final DEF and power grid log). The sign-off feeds the grid at
 points inside them (``signoff/prach_top.toml``), and they are the only supply
-pins of the top's abstract that ``make handoff`` writes. The hand-off views
-have not yet been built from this layout.
+pins of the top's abstract that ``make handoff`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +755,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
 manifest of their checksums, and ``make handoff-readback`` reads each view back
-with a tool that uses it. The built files are not committed.
+with a tool that uses it. The built files are not committed. The views of
+the whole run of ``456b3ed`` were built and read back in its checkout
+(``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
