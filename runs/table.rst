@@ -292,3 +292,23 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``signoff_top.rst``
+   * - ``456b3ed``
+     - ``prach_part``
+     - release run, PASS
+     - +0.104
+     - 0
+     - +0.109
+     - 
+     - no marker
+     - 1,207,491
+     - ``release.rst``
+   * - ``456b3ed``
+     - ``prach_top``
+     - release run, FAIL on the die area alone
+     - +0.292
+     - 0
+     - +0.068
+     - 
+     - no marker
+     - 
+     - ``release.rst``

@@ -1,0 +1,49 @@
+Release runs
+============
+
+``signoff run --release`` holds a level to the release bars, under which
+nothing may be open. Both runs read the build of the whole run of
+``456b3ed`` in its clean checkout, after that run had ended, with the figures
+that it recorded in ``runs/signoff.csv``. Each run wrote its reports to a
+folder of its own (``--out``), so the top's ``levels`` check read the
+partition's whole run of the same commit.
+
+Partition
+---------
+
+``signoff run -j 8 --release signoff/prach_part.toml`` took 30 minutes beside
+a CI run and passed, with the recorded figures compared this time:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1801 s
+         note: survivor 23 (all): rtl/part/prach_part.sv:62: mbist_fail is never reset
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prach_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every check passed: lock, design, size, structure, antenna, equiv, placement,
+bench, coverage, grid, crossings, parasitics, electrical, corners, slack,
+exceptions, constrained, clocks, sdc, macros, routing, lvs, rtl, drc, power,
+ir, gatesim, mutants and record.
+
+Top
+---
+
+``signoff run -j 8 --release signoff/prach_top.toml`` followed and took 24
+minutes. Under the release bars the open die area fails the run, as expected:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1432 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 7.3893e+06 (at most 7e+06) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL prach_top (not signed off): 30 passed; failed: goals
+
+The die area is the only item that keeps the top from passing. The partition's
+height is set by its column of six SRAMs and the bands of logic that their
+pins face, and at the specified 63% utilization the bands overflowed in global
+routing (``sizing.rst``, ``layout_outline.rst``). The other 30 checks passed,
+the recorded figures among them.
+
