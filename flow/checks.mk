@@ -139,7 +139,56 @@ current-density: scripts/current_density.py
 	    VDD=$$ir/VDD.current.csv VSS=$$ir/VSS.current.csv || status=1; \
 	done; exit $$status
 
-checks: scan-shift xprop mbist-gate flat-timing clock-report current-density
+# the chip's supply grid in one piece, and the current of each tap
+# The partition's grid and cells are written out of its final layout and put
+# into the top's in place of each copy's abstract, every cell draws the power
+# that the sign-off's workload report gives it, and the rails are fed at the
+# taps of the top's sign-off configuration. The drop analysis solves each
+# rail and writes its network, which scripts/tap_currents.py solves again to
+# share the current among the taps. It fails where a rail's drop at 1.25
+# times the power exceeds the specification's 2% for both levels together.
+# The partition alone is then solved with the same model, for comparison
+# with the sign-off's drop of the same layout.
+VENV := build/venv
+VENV_PYTHON := $(VENV)/bin/python
+GRID := $(CHECKS)/grid
+GRID_SCALE := 1.25
+GRID_LIMIT := 2.0
+CHECK_PART_ODB ?= $(PART_DIR)/final.odb
+CHECK_TOP_ODB ?= $(TOP_DIR)/final.odb
+CHECK_PART_POWER ?= build/signoff/$(PART)/power/instances.tsv
+CHECK_TOP_POWER ?= build/signoff/$(TOP)/power/instances.tsv
+
+# the packages that the project's scripts import, beside the machine's own
+$(VENV)/ready: requirements.txt
+	rm -rf $(VENV)
+	python3 -m venv --system-site-packages $(VENV)
+	$(VENV)/bin/pip install --quiet --disable-pip-version-check --no-cache-dir -r requirements.txt
+	$(VENV_PYTHON) -c 'import numpy, scipy'
+	touch $@
+
+flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_currents.py $(VENV)/ready checks-always
+	$(call need,$(CHECK_PART_ODB) $(CHECK_TOP_ODB) $(CHECK_PART_POWER) $(CHECK_TOP_POWER) $(PART_VIEWS)/$(PART)_typ.lib)
+	@rm -rf $(GRID); mkdir -p $(GRID)
+	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(TOP).toml $(GRID)
+	@ODB=$(CHECK_PART_ODB) OUT=$(GRID)/part_grid.tcl $(PNR) -no_init -exit flow/grid_dump.tcl > $(GRID)/dump.log 2>&1 \
+	  || { tail -20 $(GRID)/dump.log; exit 1; }
+	@grep -h '^grid dump' $(GRID)/dump.log
+	@TOP_ODB=$(CHECK_TOP_ODB) PART_VIEWS=$(PART_VIEWS) PART_GRID=$(GRID)/part_grid.tcl TOP_POWER=$(CHECK_TOP_POWER) \
+	  PART_POWER=$(CHECK_PART_POWER) OUT=$(GRID) $(PNR) -no_init -exit flow/flat_grid.tcl > $(GRID)/flat.log 2>&1 \
+	  || { tail -20 $(GRID)/flat.log; exit 1; }
+	@grep -h '^flat grid' $(GRID)/flat.log
+	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(TOP).toml $(GRID)/VDD.sp $(GRID)/VSS.sp \
+	  --drop-log $(GRID)/flat.log --scale $(GRID_SCALE) --limit $(GRID_LIMIT) | tee $(GRID)/taps.txt
+	@echo "the partition alone, fed at its sign-off points, for comparison with the sign-off's drop:"
+	@mkdir -p $(GRID)/part
+	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(PART).toml $(GRID)/part
+	@ODB=$(CHECK_PART_ODB) PART_POWER=$(CHECK_PART_POWER) OUT=$(GRID)/part $(PNR) -no_init -exit flow/part_grid.tcl \
+	  > $(GRID)/part/drop.log 2>&1 || { tail -20 $(GRID)/part/drop.log; exit 1; }
+	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
+	  --drop-log $(GRID)/part/drop.log | tee $(GRID)/part/taps.txt
+
+checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid
 
 # Each check must fail on its bad input in tests/cases, with the message
 # that names the fault.
@@ -155,9 +204,12 @@ DENSITY_CASE := $(CHECK_CASES)/current_density
 flat_case = CORNER=$(SLOW_CORNER) SDC_MODE=func SDC=$(FLAT_CASE)/case.sdc PART_NETLIST=$(FLAT_CASE)/prach_part.v \
   TOP_NETLIST=$(FLAT_CASE)/prach_top.v PART_SPEF=$(FLAT_CASE)/prach_part.spef TOP_SPEF=$(FLAT_CASE)/prach_top.spef \
   REPORTS=$(SELFTEST)/timing $(1) $(PNR) -no_init -exit flow/flat_timing.tcl
+TAPS_CASE := $(CHECK_CASES)/tap_currents
+taps_case = mkdir -p $(SELFTEST)/taps && cp $(TAPS_CASE)/$(1) $(SELFTEST)/taps/VDD.sp \
+  && $(VENV_PYTHON) scripts/tap_currents.py solve $(TAPS_CASE)/config.toml $(SELFTEST)/taps/VDD.sp $(2)
 density_case = python3 scripts/current_density.py --lef $(TECH_LEF) --def $(DENSITY_CASE)/grid.def VDD=$(DENSITY_CASE)/$(1)
 
-checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f
+checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,scan chains,python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) \
 	  --netlist $(CHECK_CASES)/scan_chains/broken.v --top $(TOP),net second_q leads to nothing)
@@ -181,8 +233,17 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f
 	$(call expect_failure,current density,$(call density_case,over.csv),1 above 70%)
 	$(call expect_failure,current density,$(call density_case,columns.csv),unknown format)
 	$(call expect_failure,current density,$(call density_case,no_via.csv),no VDD via on TopVia1)
+	@$(call taps_case,good.sp,--drop-log $(TAPS_CASE)/good.log --scale 1.25 --limit 2.0) > $(SELFTEST)/taps.log \
+	  || { cat $(SELFTEST)/taps.log; exit 1; }
+	@grep -q 'VDD tap south-west *9.00 mA' $(SELFTEST)/taps.log && grep -q 'VDD tap south-east *5.00 mA' $(SELFTEST)/taps.log \
+	  || { echo "tap currents: the good network does not give 9 and 5 mA"; cat $(SELFTEST)/taps.log; exit 1; }
+	$(call expect_failure,tap currents,$(call taps_case,good.sp,--scale 1.25 --limit 0.01),FLAT GRID FAIL)
+	$(call expect_failure,tap currents,$(call taps_case,good.sp,--drop-log $(TAPS_CASE)/wrong.log),mV reported)
+	$(call expect_failure,tap currents,$(call taps_case,unparsed.sp,),line not understood)
+	$(call expect_failure,tap currents,$(call taps_case,floating.sp,),join nothing)
+	$(call expect_failure,tap currents,$(call taps_case,no_tap.sp,),has no source node)
 	@echo "CHECKS SELFTEST PASS"
 
 checks-always:
 
-.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density checks checks-selftest checks-always
+.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid checks checks-selftest checks-always

@@ -951,3 +951,46 @@ proc check_port_buffers {} {
   }
   puts "ports: every port meets a buffer"
 }
+
+# The drop analysis of the router takes a layer's resistance from
+# set_layer_rc where one is given, and the router gives each layer the
+# platform's signal-wire values unasked: Metal1 at ten times the technology
+# LEF's sheet resistance, vias at a tenth of its cut resistance. A grid is
+# therefore analysed with the LEF's own values, given per micron of each
+# layer's minimum width (in the session's kilohms) and per cut.
+proc set_grid_resistance {} {
+  foreach {layer ohms_per_square width} {
+    Metal1 0.135 0.16 Metal2 0.103 0.20 Metal3 0.103 0.20 Metal4 0.103 0.20 Metal5 0.103 0.20
+    TopMetal1 0.021 1.64 TopMetal2 0.0145 2.0
+  } {
+    set tech [ord::get_db_tech]
+    set lef_width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+    if {abs($lef_width - $width) > 1e-6} {
+      error "grid resistance: $layer is $lef_width um wide at least, not $width"
+    }
+    set_layer_rc -layer $layer -resistance [expr {$ohms_per_square / $width / 1000.0}] -capacitance 1e-10
+  }
+  foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# instance powers from a report of the sign-off, a tab-separated table with
+# the instance first and the total in watts last
+proc read_powers {file} {
+  set powers {}
+  set in [open $file]
+  set header [split [gets $in] "\t"]
+  if {[lindex $header 0] ne "instance" || [lindex $header end] ne "total_w"} {
+    error "grid powers: $file is not a table of instance powers"
+  }
+  while {[gets $in line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != [llength $header] || ![string is double -strict [lindex $fields end]]} {
+      error "grid powers: $file: line not understood: $line"
+    }
+    dict set powers [lindex $fields 0] [lindex $fields end]
+  }
+  close $in
+  return $powers
+}

@@ -1,0 +1,6 @@
+* The good network with the east tap's source taken out.
+V0 Node_TopMetal1_0_0 0 DC 1.2
+R0 Node_TopMetal1_0_0 Node_TopMetal1_500000_0 R=0.05
+R1 Node_TopMetal1_1000000_0 Node_TopMetal1_500000_0 R=0.09
+I0 Node_TopMetal1_500000_0 0 DC 0.014
+.end
