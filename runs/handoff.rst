@@ -5,6 +5,51 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+Final layout, ``1f50ba0``
+-------------------------
+
+Both targets ran in the clean checkout of the whole run of ``1f50ba0``, on its
+layouts, after that run had ended. ``make handoff`` wrote the 26 views and the
+manifest (sha256 ac9559b6…) in 21 s. The manifest names the commit as
+``1f50ba0-dirty``, because the run's ``--record`` had rewritten
+``runs/signoff.csv`` in the checkout, a file that no view reads. Both GDS
+views were read by ``scripts/check_gds.py`` as they were copied: the top's
+holds the partition's layout four times, and its 375 cells equal those of
+the partition's GDS. ``make handoff-readback`` passed in 37 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (144 unloaded in the partition, 8 in the
+       top); partition setup +0.098 ns and hold +0.108 ns, top setup
+       +0.116 ns and hold +0.072 ns, the top timed with the partition's
+       Liberty views
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.019 ns of each other at every corner
+   * - abstracts
+     - ``prach_top`` 2,753.28 x 2,683.80 um, 363 signal pins; five 30 x 30 um
+       landings a rail holding the 18 sign-off points of each; the
+       partition's abstract gives the top's floorplan again
+   * - supplies of the power netlists
+     - no open supply pin at either level (70,420 and 56,797 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.085 ns and hold +0.017 ns
+
+The top timed against the partition's Liberty views reads +0.116 ns of setup
+and +0.072 ns of hold, the figures of its sign-off. Flat timing of both
+netlists reads +0.085 ns and +0.017 ns. Both of its worst paths are port
+paths (``smp0_ready`` out, ``scan_in[16]`` in), whose budgets flat timing
+counts from the mean ``clk`` arrival of every sink, the partitions' included
+(2.167 ns slow and 0.963 ns fast, against the top's own 2.511 ns and
+1.116 ns), so they are not the same paths as the top's worst. The worst path
+inside a partition reads +0.098 ns flat, as the partition's read-back does.
+The partition's read-back reads 0.002 ns less setup than its sign-off. The
+views were built once on this layout; a run of ``6ccf27f`` before it gave the
+same final DEF of each level, but its views were not built.
+
 Final layout, ``456b3ed``
 -------------------------
 

@@ -6,6 +6,68 @@ Each whole run below is ``make signoff`` on a clean checkout of one commit
 run at a time. The bench tests the partition where it stands, through
 ``u_part0`` of the top, so power and static drop come from the top's workload.
 
+Final layout, whole run of ``1f50ba0``
+--------------------------------------
+
+This run was made on a machine that replaced the one of the runs below, with
+the same tools, versions and thread counts. The commit adds documents, the
+hand-off read-back's change and the flat grid check to ``456b3ed``, none of
+which the layout reads, yet its layout differs from global placement on: the placement's repair read a TNS of -25.974 ns where the run
+of ``456b3ed`` read 0, and every stage after it differs. A first run of
+``6ccf27f``, whose flow is that of ``456b3ed``, gave the same layout as this
+one, byte for byte (final DEF sha256 af24b0a5…), so each machine repeats its
+own result. The whole run took 49 minutes, 23 of them in the partition's
+sign-off:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1038 s
+   PASS  mutants      2 of 2 items passed, 1340 s
+   PASS  drc          3 of 3 items passed, 1396 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prach_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``456b3ed``, earlier machine
+     - ``1f50ba0``, this machine
+   * - setup slack, ``func`` and ``mbist`` slow
+     - +0.104 ns
+     - +0.100 ns
+   * - hold slack, fast, every mode
+     - +0.109 ns
+     - +0.108 ns
+   * - cell area
+     - 636,063 um2
+     - 634,897 um2
+   * - wire length
+     - 2.175 m
+     - 2.168 m
+   * - power of ``u_part0`` on the bench run ``workload``, typical corner
+     - 47.76 mW
+     - 47.41 mW
+   * - static drop at that power, from the partition's own tap
+     - 0.45% on VDD, 0.47% on VSS
+     - 0.447% on VDD (5.37 mV), 0.465% on VSS (5.58 mV), limit 1%
+   * - clock latency and skew, slow corner
+     - 1.583 ns mean arrival, 0.212 ns skew
+     - 1.585 ns mean arrival, 0.373 ns skew
+   * - mutants, coverage
+     - 27 of 30 and 17 of 20, 100%
+     - the same survivors, 100%
+
+Worst paths (``scripts/worst_paths.py``):
+
+.. code-block:: text
+
+   setup +0.100  slow func,mbist  u_correlator.u_reader.sample3_q[1] -> gen_lane[9].u_lane.acc_i[21]
+         +0.102  slow func,mbist  u_correlator.u_reader.sample_first -> gen_lane[8].u_lane.acc_q[21]
+         +0.104  slow func,mbist  u_symbol_writer.ring_rd_data[25] -> u_mbist.u_march.fail
+   hold  +0.108  fast all modes   gen_lane[3].u_lane.chain_i[3] -> gen_lane[2].u_lane.acc_q[7]
+         +0.110  fast all modes   gen_lane[11].u_lane.chain_q[14] -> gen_lane[10].u_lane.acc_q[19]
+
 Final layout, whole run of ``456b3ed``
 --------------------------------------
 

@@ -7,6 +7,88 @@ signoff/prach_top.toml``, one run at a time. The top's configuration feeds the
 grid at the chip's five taps, gives every tool three times its usual time and
 runs the kit's main DRC rules.
 
+Final layout, whole run of ``1f50ba0``
+--------------------------------------
+
+The run was made on the machine that replaced the earlier one, from the same
+flow as ``456b3ed``, and its layout differs from global placement on
+(``signoff_part.rst``). A first run of ``6ccf27f`` gave the same final DEF
+(sha256 4598e636…). The top's run took 17 minutes after the partition's pass:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 637 s
+   PASS  drc          3 of 3 items passed, 732 s
+   PASS  mutants      2 of 2 items passed, 992 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 7.3893e+06 (at most 7e+06) [open: ...]
+   SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals
+
+The outline is again the only open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``456b3ed``, earlier machine
+     - ``1f50ba0``, this machine
+   * - setup slack, ``func`` and ``mbist`` slow, with the partition's
+       Liberty views
+     - +0.292 ns
+     - +0.116 ns
+   * - hold slack, fast
+     - +0.068 ns
+     - +0.072 ns
+   * - cell area, wire length
+     - 476,962 um2, 2.223 m
+     - 484,857 um2, 2.317 m
+   * - power on the bench run ``workload``, typical corner
+     - 231.1 mW
+     - 234.1 mW
+   * - static drop, fed at the five taps
+     - 0.48% on VDD, 0.46% on VSS
+     - 0.529% on VDD (6.34 mV), 0.548% on VSS (6.58 mV), limit 0.6%
+   * - clock latency and skew, slow corner
+     - 2.464 ns, 0.350 ns, port skew 0.259 ns
+     - 2.511 ns, 0.334 ns, port skew 0.283 ns
+   * - DRC, LVS, routing, antenna
+     - no fault
+     - no fault
+   * - mutants
+     - 28 of 30 and 18 of 20
+     - the same survivors (10, 29, 92 and 108)
+
+The top's setup slack fell by 0.176 ns. Its worst paths are still those of the
+resolver, from a candidate word into the entry table.
+
+.. code-block:: text
+
+   setup +0.116  slow func,mbist  u_detect.u_resolver.cand_word[45] -> entry_timing[114]
+         +0.128  slow func,mbist  u_detect.u_resolver.cand_word[45] -> entry_timing[112]
+         +0.134  slow func,mbist  u_detect.u_resolver.cand_word[45] -> entry_timing[113]
+   hold  +0.072  fast all modes   u_test.u_tap.u_reset_sync.stage1 -> stage2 (tck)
+         +0.098  fast all modes   u_test.u_ijtag.u_status_sync.stage1[4] -> q[4] (tck)
+         +0.100  fast all modes   u_detect.u_resolver.cand_low[3] -> staged_word[0]
+
+The project's checks on the same layouts, from the end of the run:
+
+.. code-block:: text
+
+   SCAN CHAINS PASS: 20 chains, 22938 registers, longest 1286
+   SCAN SHIFT PASS: 20 chains, 22938 registers, 256 bits through each
+   XPROP PASS: 42 outputs known in 416 samples, during and after the three resets
+   MBIST PASS: IDCODE 0f05a001, 5 groups done without fail within 2903 core cycles
+   FLAT TIMING PASS: 6 sessions
+   CLOCK PASS: 3 corners
+   CURRENT DENSITY PASS: 498459 resistors at 1.25 times the files' power, worst 32.1% of the LEF limit, 0 above 70%
+   CURRENT DENSITY PASS: 390789 resistors at 1.25 times the files' power, worst 32.4% of the LEF limit, 0 above 70%
+   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power
+
+Flat timing read setup +0.085 ns (``smp0_ready``, slow) and hold +0.017 ns
+(``scan_in[16]``, fast), against +0.101 ns and +0.057 ns in the run of
+``456b3ed``. The flat grid is recorded in ``grid_flat.rst``.
+
 Final layout, whole run of ``456b3ed``
 --------------------------------------
 
