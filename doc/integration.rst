@@ -9,18 +9,19 @@ the AHB-Lite fabric on the north edge and the test access on the south edge.
 Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
-The page describes the layout of commit ``456b3ed``. Its figures come from the
-whole run of that commit (``make signoff`` on a clean checkout), in which the
-partition signed off and the top passed every sign-off check but the outline
-goal, which stays open. The project's own checks of that run passed. The block
-is therefore not signed off, and the README lists the misses that remain.
+The page describes the layout of commit ``1f50ba0``. Its figures come from the
+whole run of that commit (``make signoff`` on a clean checkout on this
+machine), in which the partition signed off and the top passed every sign-off
+check but the outline goal, which stays open. The project's own checks of that
+run passed. The block is therefore not signed off, and the README lists the
+misses that remain.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at the south-west corner, and the core
 is the whole die. The coordinates below are those of the final DEF of the top
-in the whole run of ``456b3ed``.
+in the whole run of ``1f50ba0``.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,7 @@ corner, and an SRAM clock may arrive at most 0.3 ns before the registers that
 capture its read data. The table gives these flat across the levels, from the
 ``clk`` pin to every register and SRAM clock pin, with the latest arrival under
 the late derate. They come from ``make clock-report`` in the whole run of
-``456b3ed``, which passed at all three corners.
+``1f50ba0``, which passed at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -176,19 +177,19 @@ the late derate. They come from ``make clock-report`` in the whole run of
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
      - 22,880
-     - 2.676
-     - 0.713
-     - 0.298
+     - 2.690
+     - 0.719
+     - 0.214
    * - typical, 1.20 V, 25 C
      - 22,880
-     - 1.738
-     - 0.448
-     - 0.215
+     - 1.787
+     - 0.520
+     - 0.160
    * - fast, 1.32 V, -40 C
      - 22,880
-     - 1.206
-     - 0.308
-     - 0.159
+     - 1.269
+     - 0.394
+     - 0.127
 
 The port budgets count from the mean clock arrival at the block's registers. The
 top's sign-off measures it in its ``clocks`` check on the top's netlist, with
@@ -196,7 +197,7 @@ the partitions as their timing views, and it is the same in all three modes.
 The check also gives the largest offset of a port register's clock from that
 mean, which must stay within 0.5 ns for ``clk`` and ``hclk`` in ``func`` and
 ``mbist`` and within 3 ns for ``tck``. The figures below are from the top's
-sign-off in the whole run of ``456b3ed``.
+sign-off in the whole run of ``1f50ba0``.
 
 .. list-table::
    :header-rows: 1
@@ -207,20 +208,20 @@ sign-off in the whole run of ``456b3ed``.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.464
-     - 1.604
-     - 1.117
-     - 0.259 (``rpt_data[19]``, early), of 363 port registers
+     - 2.511
+     - 1.615
+     - 1.116
+     - 0.283 (``rpt_valid``, early), of 363 port registers
    * - ``hclk``
-     - 0.414
-     - 0.264
-     - 0.182
-     - 0.003, of 81 port registers
+     - 0.392
+     - 0.251
+     - 0.174
+     - 0.140 (``hresetn``, early), of 81 port registers
    * - ``tck``
-     - 0.567
-     - 0.363
-     - 0.247
-     - 0.012, of 12 port registers
+     - 0.507
+     - 0.323
+     - 0.221
+     - 0.051, of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -281,7 +282,7 @@ core-clock ports.
 
 The top's sign-off times every port in every mode at the three corners. The
 table gives the worst slack of each group of ports, from the timing reports of
-the top's sign-off in the whole run of ``456b3ed``. Setup is at the slow corner
+the top's sign-off in the whole run of ``1f50ba0``. Setup is at the slow corner
 in ``func`` and ``mbist``, where it is least, and hold is the least of the
 three modes at the fast corner. In ``shift`` every setup slack but that of
 ``tdo`` is above 16 ns. Paths into and out of ``scan_in[15:0]`` and
@@ -296,60 +297,60 @@ them on the partition's own netlist.
      - setup, slow (ns)
      - hold, fast (ns)
    * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
-     - +0.902 (``smp0_valid``)
-     - +0.180 (``smp2_q[5]``)
+     - +0.804 (``smp0_valid``)
+     - +0.212 (``smp3_first``)
    * - ``smpK_ready``
-     - +0.690 (``smp1_ready``)
-     - +0.714 (``smp3_ready``)
+     - +0.501 (``smp0_ready``)
+     - +0.735 (``smp3_ready``)
    * - ``rpt_ready``
-     - +1.274
-     - +0.252
+     - +1.316
+     - +0.261
    * - ``rpt_valid``, ``rpt_data``
-     - +0.631 (``rpt_data[42]``)
-     - +0.370 (``rpt_data[2]``)
+     - +0.564 (``rpt_data[40]``)
+     - +0.375 (``rpt_data[27]``)
    * - AHB-Lite inputs
-     - +2.278 (``haddr[5]``)
-     - +0.132 (``hwdata[18]``)
+     - +2.325 (``haddr[9]``)
+     - +0.130 (``hwdata[15]``)
    * - AHB-Lite outputs and ``irq``
-     - +4.015 (``hrdata[28]``)
-     - +0.163 (``irq``)
+     - +3.987 (``hreadyout``)
+     - +0.164 (``hrdata[14]``)
    * - ``hresetn``, recovery and removal
-     - +3.607
-     - +0.232 (``shift``), +0.318 (``func`` and ``mbist``)
+     - +3.491
+     - +0.190 (``shift``), +0.381 (``func`` and ``mbist``)
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
-     - +0.884 (``scan_in[1]``)
-     - +0.135 (``scan_in[16]``)
+     - +0.808 (``scan_in[15]``)
+     - +0.115 (``scan_in[16]``)
    * - ``scan_out[18:0]``
-     - +0.875 (``scan_out[3]``)
-     - +0.472 (``scan_out[9]``)
+     - +0.617 (``scan_out[18]``)
+     - +0.483 (``scan_out[12]``)
    * - ``scan_in[19]``, ``scan_out[19]``
-     - +2.666 (``scan_out[19]``)
-     - +0.705 (``scan_in[19]``)
+     - +2.733 (``scan_out[19]``)
+     - +0.847 (``scan_in[19]``)
    * - ``tms``, ``tdi``
-     - +55.268 (``tms``)
-     - +0.140 (``tdi``)
+     - +55.369 (``tms``)
+     - +0.142 (``tdi``)
    * - ``trst_n``, recovery and removal
-     - +55.936
+     - +55.951
      - +0.301
    * - ``tdo``
-     - +6.226
-     - +50.224
+     - +6.379
+     - +50.183
    * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
-     - +5.265
+     - +5.202
      - no check
-   * - ``rst_n`` in ``shift``, recovery and removal
-     - +16.812
-     - +0.273
+   * - ``rst_n`` in ``shift``, setup, recovery and removal
+     - +16.993
+     - +0.310
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
 lists the 20 worst paths of each clock. It counts the port budgets from the
-mean ``clk`` arrival of all sinks, the partitions' included, which is 2.159 ns
-at the slow corner and 0.983 ns at the fast one, against the top's own 2.464 ns
-and 1.117 ns above. The outputs on ``clk`` therefore have less setup slack flat
+mean ``clk`` arrival of all sinks, the partitions' included, which is 2.167 ns
+at the slow corner and 0.963 ns at the fast one, against the top's own 2.511 ns
+and 1.116 ns above. The outputs on ``clk`` therefore have less setup slack flat
 than at sign-off and the inputs less hold slack. A port that is not listed has
 at least the slack of the last path of its clock. All six sessions of the whole
-run of ``456b3ed`` passed.
+run of ``1f50ba0`` passed.
 
 .. list-table::
    :header-rows: 1
@@ -359,27 +360,27 @@ run of ``456b3ed`` passed.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.101 ns, inside ``u_part0`` (symbol buffer read)
-     - +0.227 ns, ``scan_in[16]``
-     - no ``clk`` port in setup (+0.137 ns or more), ``haddr[5]`` +2.279 ns
+     - +0.085 ns, ``smp0_ready``
+     - +0.190 ns, ``scan_in[16]``
+     - no other ``clk`` port in setup (+0.106 ns or more), ``haddr[9]`` +2.325 ns
    * - ``func`` and ``mbist``, fast
-     - +1.877 ns, ``rpt_data[42]``
-     - +0.057 ns, ``scan_in[16]``
-     - ``smp2_q[5]`` hold +0.102 ns, ``hwdata[18]`` hold +0.132 ns
+     - +1.814 ns, ``rpt_data[40]``
+     - +0.017 ns, ``scan_in[16]``
+     - ``scan_in[17]`` hold +0.064 ns, ``hwdata[15]`` hold +0.129 ns
    * - ``shift``, slow
-     - +6.194 ns, ``tdo``
-     - +0.227 ns, ``scan_in[16]``
-     - ``rst_n`` removal +0.655 ns, recovery +13.457 ns
+     - +6.348 ns, ``tdo``
+     - +0.190 ns, ``scan_in[16]``
+     - ``rst_n`` removal +0.671 ns, recovery +14.388 ns
    * - ``shift``, fast
-     - +6.673 ns, ``tdo``
-     - +0.057 ns, ``scan_in[16]``
-     - ``rst_n`` removal +0.196 ns, recovery +19.202 ns
+     - +6.728 ns, ``tdo``
+     - +0.017 ns, ``scan_in[16]``
+     - ``rst_n`` removal +0.212 ns, recovery +19.567 ns
 
 Delay cells on ``rst_n`` hold its removal slack in ``shift`` to 0.15 ns or more
 in the top's own timing, because flat timing reads that path with less slack
-(+0.196 ns flat against +0.273 ns at the top's sign-off). The report registers
+(+0.212 ns flat against +0.310 ns at the top's sign-off). The report registers
 are clocked a level early (specification, *Clock tree*), and at the fast corner
-flat timing clocks ``rpt_data[42]`` at 1.118 ns against the mean of 0.983 ns.
+flat timing clocks ``rpt_data[40]`` at 1.122 ns against the mean of 0.963 ns.
 
 Resets
 ------
@@ -424,7 +425,7 @@ synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
 run on the routed netlists found all 42 outputs known in its 416 samples
-(``make xprop`` in the whole run of ``456b3ed``).
+(``make xprop`` in the whole run of ``1f50ba0``).
 
 Supplies
 --------
@@ -440,7 +441,7 @@ edge and across the centre channel to the partition facing it. The centre landin
 sits on the spine's own tap pair.
 
 The table gives the landings over the tap straps of the top in the whole run of
-``456b3ed`` (its final DEF and power grid log). The sign-off feeds the grid at
+``1f50ba0`` (its final DEF and power grid log). The sign-off feeds the grid at
 points inside them (``signoff/prach_top.toml``), and they are the only supply
 pins of the top's abstract that ``make handoff`` writes.
 
@@ -482,10 +483,11 @@ At the edge taps ``VDD`` is the landing farther from the spine, and at the
 centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
-The figures below come from the whole run of ``456b3ed`` at the typical corner. The top counts each partition with the
-power of the partition's own run, drawn at its supply pins, so the figures of
-the whole block and of the top are estimates. The grid itself and the current
-density on each layer are given in the specification's *Power grid* section.
+The figures below come from the whole run of ``1f50ba0`` at the typical
+corner. The top counts each partition with the 47.41 mW of the partition's own
+run, drawn at its supply pins, so the figures of the whole block and of the top
+are estimates. The grid itself and the current density on each layer are given
+in the specification's *Power grid* section.
 
 .. list-table::
    :header-rows: 1
@@ -496,20 +498,72 @@ density on each layer are given in the specification's *Power grid* section.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 231.1 mW (191.0 mW of it in the four partitions)
-     - 192.6 mA
-     - 240.8 mA
-     - whole run of ``456b3ed``, top report, bench ``workload``
+     - 234.09 mW (189.63 mW of it in the four partitions, 44.47 mW outside them)
+     - 195.1 mA
+     - 243.9 mA
+     - whole run of ``1f50ba0``, top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 47.76 mW
-     - 39.8 mA
-     - 49.8 mA
-     - whole run of ``456b3ed``, partition report, bench ``workload``
+     - 47.41 mW
+     - 39.5 mA
+     - 49.4 mA
+     - whole run of ``1f50ba0``, partition report, bench ``workload``
 
-No run measures the current through each tap. The sign-off reports the drop,
-and the current density check gives the current of every grid segment, but
-neither gives the current through a landing. The split of a rail's current
-among the five taps is therefore unknown, and only their total is given.
+The current through each tap comes from the project's flat grid check
+(``make flat-grid``). The check puts each partition's own grid and cells into
+the routed top in place of its abstract, gives every cell the power of the
+sign-off's workload report and feeds the rails at the top's sign-off points.
+It then solves the grid with the technology LEF's resistances and shares the
+current among the taps. In the whole run of ``1f50ba0`` each rail carries
+195.08 mA (234.09 mW). The centre tap carries the most, 22.9% of ``VDD`` and
+21.3% of ``VSS``, and the four edge taps share the rest almost evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - ``VDD`` (mA)
+     - ``VSS`` (mA)
+     - ``VDD`` at 1.25 times the power (mA)
+     - ``VSS`` at 1.25 times the power (mA)
+   * - north-west
+     - 38.11
+     - 38.67
+     - 47.63
+     - 48.34
+   * - south-west
+     - 36.88
+     - 38.28
+     - 46.10
+     - 47.85
+   * - north-east
+     - 37.35
+     - 38.06
+     - 46.69
+     - 47.58
+   * - south-east
+     - 38.12
+     - 38.46
+     - 47.65
+     - 48.07
+   * - centre
+     - 44.62
+     - 41.60
+     - 55.77
+     - 52.00
+   * - all five
+     - 195.08
+     - 195.08
+     - 243.85
+     - 243.85
+
+The same check finds a worst drop of 7.27 mV (0.606%) on ``VDD`` and 7.55 mV
+(0.629%) on ``VSS`` at the workload, and 9.09 mV (0.758%) and 9.44 mV (0.787%)
+at 1.25 times the power, against the 2% for both levels together. These figures
+come from the project's own model, which reads somewhat above the sign-off.
+Solved the same way alone and fed at its own tap, the partition reads 7.03 mV
+on ``VDD`` and 7.05 mV on ``VSS``, where its sign-off reads 5.37 mV and
+5.58 mV. The specification's *Power grid* section and ``runs/grid_flat.rst``
+give the details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -523,24 +577,24 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.476% (``VDD``, 5.72 mV), 0.461% (``VSS``, 5.53 mV)
-     - whole run of ``456b3ed``, top report
+     - 0.529% (``VDD``, 6.34 mV), 0.548% (``VSS``, 6.58 mV)
+     - whole run of ``1f50ba0``, top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.451% (``VDD``, 5.41 mV), 0.470% (``VSS``, 5.64 mV)
-     - whole run of ``456b3ed``, partition report
+     - 0.447% (``VDD``, 5.37 mV), 0.465% (``VSS``, 5.58 mV)
+     - whole run of ``1f50ba0``, partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.159% (``VDD``), 1.164% (``VSS``)
+     - 1.220% (``VDD``), 1.266% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 39.3% (Metal1)
-     - ``make current-density``, whole run of ``456b3ed``
+     - 32.1% (Metal1)
+     - ``make current-density``, whole run of ``1f50ba0``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 30.1% (Metal1)
-     - ``make current-density``, whole run of ``456b3ed``
+     - 32.4% (Metal1)
+     - ``make current-density``, whole run of ``1f50ba0``
 
 Layers and keep-outs
 --------------------
@@ -558,7 +612,7 @@ its tap bar and end at its outer edge. The two Metal5 straps of each of the
 north and south margins run the full width to the west and east edges
 (y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
 must keep the layer's spacing from the outline there. These shapes are those of
-the top's final DEF in the whole run of ``456b3ed``.
+the top's final DEF in the whole run of ``1f50ba0``.
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -605,7 +659,7 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
 
 The chains hold 22,938 registers, and the longest has 1,286. The lengths are
 those that the chain trace of ``make scan-shift`` found in the routed netlists
-of both levels in the whole run of ``456b3ed``, where the simulation then
+of both levels in the whole run of ``1f50ba0``, where the simulation then
 shifted 256 bits through every chain and passed. The trace also found that no
 chain inverts. The clock of each chain is the one that the scan stitch of that
 run logged for it. No check confirms it afterwards, because the simulation
@@ -748,7 +802,7 @@ SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
 from the RTL. The gate-level run of the final netlists saw every group done
 without a fail within 2,903 ``clk`` cycles of the end of the start scan,
 including the polls, and read the identification code 0x0F05A001
-(``make mbist-gate`` on the routed netlists in the whole run of ``456b3ed``).
+(``make mbist-gate`` on the routed netlists in the whole run of ``1f50ba0``).
 
 Hand-off views
 --------------
@@ -756,7 +810,7 @@ Hand-off views
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
 manifest of their checksums, and ``make handoff-readback`` reads each view back
 with a tool that uses it. The built files are not committed. The views of
-the whole run of ``456b3ed`` were built and read back in its checkout
+the whole run of ``1f50ba0`` were built and read back in its checkout
 (``runs/handoff.rst``).
 
 .. list-table::

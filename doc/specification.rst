@@ -763,7 +763,7 @@ cost no routing tracks.
 
 A 16 um strap over the partition's 1,311.66 um height has 1.72 ohm. Fed at its
 north end with its load spread evenly along it, it drops half of its current
-times that. With a partition's 39.8 mA shared evenly among a net's 27 straps,
+times that. With a partition's 39.5 mA shared evenly among a net's 27 straps,
 that is about 1.3 mV, so most of the 12 mV goes on bringing the current from
 the one landing to the 27 straps. The bars hand it to eight straps of each net
 at almost the landing's potential, and the other nineteen take theirs sideways
@@ -798,15 +798,16 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``456b3ed`` (``make signoff`` on a
+The figures come from the whole run of ``1f50ba0`` (``make signoff`` on a
 clean checkout), from the sign-off reports of each level (checks ``power`` and
-``ir``) and from ``make current-density`` on their current files. The analysis
-runs at the typical corner (1.20 V, 25 C) with ideal supplies at the feed
-points. The partition's power is that of its bench running inside the top as
-``u_part0``, so it is one partition's share of the top's workload. The top
-counts each partition as its abstract, drawing the 47.76 mW of the partition's
-own run at its supply pins, so the top's figures are estimates. The figures at
-1.25 times the power are the measured drops and currents scaled by 1.25.
+``ir``), from ``make current-density`` on their current files and from
+``make flat-grid``. The analysis runs at the typical corner (1.20 V, 25 C) with
+ideal supplies at the feed points. The partition's power is that of its bench
+running inside the top as ``u_part0``, so it is one partition's share of the
+top's workload. The top's sign-off counts each partition as its abstract,
+drawing the 47.41 mW of the partition's own run at its supply pins, so the
+top's figures are estimates. The figures at 1.25 times the power are the
+measured drops and currents scaled by 1.25, which holds for a resistive grid.
 
 .. list-table::
    :header-rows: 1
@@ -819,49 +820,113 @@ own run at its supply pins, so the top's figures are estimates. The figures at
      - limit
      - run
    * - partition, at the workload
-     - 47.76 mW
-     - 39.8 mA, all through its one tap
-     - 0.451% (5.41 mV)
-     - 0.470% (5.64 mV)
+     - 47.41 mW
+     - 39.5 mA, all through its one tap
+     - 0.447% (5.37 mV)
+     - 0.465% (5.58 mV)
      - 1.0%
-     - whole run of ``456b3ed``, partition report
+     - whole run of ``1f50ba0``, partition report
    * - partition, at 1.25 times the power
-     - 59.70 mW
-     - 49.8 mA
-     - 0.563% (6.76 mV)
-     - 0.588% (7.05 mV)
+     - 59.26 mW
+     - 49.4 mA
+     - 0.559% (6.71 mV)
+     - 0.581% (6.97 mV)
      - 
      - the same, scaled
    * - top, at the workload (estimate)
-     - 231.1 mW, 40.1 mW of it outside the partitions
-     - 192.6 mA through the five taps together
-     - 0.476% (5.72 mV)
-     - 0.461% (5.53 mV)
+     - 234.1 mW, 44.5 mW of it outside the partitions
+     - 195.1 mA through the five taps together
+     - 0.529% (6.34 mV)
+     - 0.548% (6.58 mV)
      - 0.6%
-     - whole run of ``456b3ed``, top report
+     - whole run of ``1f50ba0``, top report
    * - top, at 1.25 times the power (estimate)
-     - 288.9 mW
-     - 240.8 mA
-     - 0.596% (7.15 mV)
-     - 0.576% (6.91 mV)
+     - 292.6 mW
+     - 243.9 mA
+     - 0.661% (7.93 mV)
+     - 0.685% (8.22 mV)
      - 
      - the same, scaled
    * - both levels added, at 1.25 times the power (estimate)
      - 
      - 
-     - 1.159% (13.9 mV)
-     - 1.164% (14.0 mV)
+     - 1.220% (14.6 mV)
+     - 1.266% (15.2 mV)
      - 2%
      - both reports, scaled
 
-The worst points lie in the partition's south-east corner, the farthest from
-its tap, and in the south half of the spine. The reports give no current per
-landing, so the split of the top's current among its five taps is not
-measured.
+The worst points lie in the partition's south-east
+corner, the farthest from its tap, and in the south half of the spine.
 
-Current density is judged on every resistor of the current files at 1.25 times
-the power. At the top the resistors inside the partitions' supply pins are
-left out, because the partition's own run covers them.
+Flat grid and tap currents
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off reports give the drop per rail but no current per landing, and
+the top's abstract joins the partitions' straps nowhere, so the split of the
+current among the five taps cannot come from them. ``make flat-grid`` builds
+the whole grid in one piece instead: each partition's own grid and cells,
+written out of its final layout, take the place of its abstract in the routed
+top, every cell draws the power that the sign-off's workload report gives it,
+and the rails are fed at the top's sign-off points. The router's drop analysis
+solves each rail with the technology LEF's resistances and writes its network,
+and ``scripts/tap_currents.py`` solves that network again and sums the current
+at each tap's feed points. Both solutions agree on the worst drop, and the taps
+together carry the cells' whole current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - ``VDD`` (mA)
+     - ``VSS`` (mA)
+     - ``VDD`` and ``VSS`` at 1.25 times the power (mA)
+   * - centre
+     - 44.62 (22.9%)
+     - 41.60 (21.3%)
+     - 55.77, 52.00
+   * - north-west
+     - 38.11 (19.5%)
+     - 38.67 (19.8%)
+     - 47.63, 48.34
+   * - north-east
+     - 37.35 (19.1%)
+     - 38.06 (19.5%)
+     - 46.69, 47.58
+   * - south-west
+     - 36.88 (18.9%)
+     - 38.28 (19.6%)
+     - 46.10, 47.85
+   * - south-east
+     - 38.12 (19.5%)
+     - 38.46 (19.7%)
+     - 47.65, 48.07
+   * - all five
+     - 195.08
+     - 195.08
+     - 243.85
+
+The centre tap carries a little more than a fifth of each rail's current, and
+the four edge taps share the rest almost evenly. The flat drop, with both levels solved together, is 7.27 mV (0.606%) on
+``VDD`` and 7.55 mV (0.629%) on ``VSS`` at the workload, and 9.09 mV (0.758%)
+and 9.44 mV (0.787%) at 1.25 times the power, within the 2% for both levels
+together.
+
+The flat figures are the project's own model, not the sign-off's. Solved the
+same way alone, fed at its own tap, the partition reads 7.03 mV on ``VDD`` and
+7.05 mV on ``VSS``, where the partition's sign-off reads 5.37 mV and 5.58 mV on
+the same layout. The own model therefore reads 26% to 31% above the sign-off
+on the partition, and the cause of the difference is not known. The flat drop
+still lies below the sum of the two levels' sign-off drops, because in the
+flat grid each partition is fed through the shared straps from two taps, where
+the level-by-level figures feed it from one and add the top's drop to it. The
+run is recorded in ``runs/grid_flat.rst``.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Current density is judged on every resistor of the sign-off's current files at
+1.25 times the power. At the top the resistors inside the partitions' supply
+pins are left out, because the partition's own run covers them.
 
 .. list-table::
    :header-rows: 1
@@ -871,30 +936,30 @@ left out, because the partition's own run covers them.
      - top, worst (estimate)
      - limit
    * - Metal1
-     - 39.3%, ``VSS`` rail at the west edge of the ground tap strap, under
+     - 32.1%, ``VSS`` rail at the west edge of the ground tap strap, under
        the bar
-     - 30.1%, ``VDD`` rail under the centre tap strap
+     - 32.4%, ``VDD`` rail under the centre tap strap
      - 70%
    * - Via1 to Via4
-     - 13.1%, ``VSS`` rail stack of two cuts under the ground landing
-     - 8.4%, ``VDD`` rail stack of four cuts under the centre tap strap
+     - 12.3%, ``VDD`` rail stack of two cuts under the first power strap east
+       of the tap pair
+     - 10.4%, ``VDD`` rail stack of four cuts under the centre tap strap
      - 70%
    * - Metal5
-     - 17.9%, ``VDD`` 5 um strap over a symbol buffer
-     - 22.2%, the north margin's ``VSS`` strap
+     - 17.5%, ``VDD`` 5 um strap over a symbol buffer
+     - 24.5%, the north margin's ``VSS`` strap
      - 70%
    * - TopVia1
-     - 24.8%, ``VDD`` under its landing
-     - 5.4%, ``VSS`` on the spine's ground strap nearest the centre tap pair,
-       east of it
+     - 24.3%, ``VDD`` under its landing
+     - 6.1%, ``VSS`` on the centre ground tap strap
      - 70%
    * - TopMetal1
-     - 7.5%, ``VSS`` tap bar at the landing
-     - 3.7%, ``VDD`` centre tap strap
+     - 7.4%, ``VSS`` tap bar at the landing
+     - 4.1%, ``VDD`` centre tap strap
      - 70%
 
 Both levels pass with no resistor above 70% (``make current-density`` in the
-whole run of ``456b3ed``, 501,335 resistors in the partition and 383,988 in the
+whole run of ``1f50ba0``, 498,459 resistors in the partition and 390,789 in the
 top).
 
 Clocking
