@@ -50,6 +50,19 @@ The partition's read-back reads 0.002 ns less setup than its sign-off. The
 views were built once on this layout; a run of ``6ccf27f`` before it gave the
 same final DEF of each level, but its views were not built.
 
+Not read back on this layout:
+
+- The GDS views are byte-identical to the files that the whole run's sign-off
+  checked for DRC and LVS, and were not checked again as views.
+- No chip router routed to the top's abstract, and no chip grid was dropped on
+  its landings.
+- The typical corner was timed in ``func`` only.
+- The partition's Liberty views were read in every top session and in the
+  floorplan step, but not compared with the partition's netlist in a wrapper.
+- The SDCs were read by the timer only.
+- No simulation read the hand-off netlists. The gate-level benches read each
+  level's final netlist, which is byte-identical to the hand-off ``.v``.
+
 Final layout, ``456b3ed``
 -------------------------
 

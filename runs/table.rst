@@ -312,3 +312,43 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``release.rst``
+   * - ``1f50ba0``
+     - ``prach_part``
+     - whole sign-off, PASS (this machine, layout differs from ``456b3ed``)
+     - +0.100
+     - 0
+     - +0.108
+     - 
+     - no marker
+     - 1,206,324
+     - ``signoff_part.rst``
+   * - ``1f50ba0``
+     - ``prach_top``
+     - whole sign-off, OPEN (outline only)
+     - +0.116
+     - 0
+     - +0.072
+     - 
+     - no marker
+     - 
+     - ``signoff_top.rst``
+   * - ``1f50ba0``
+     - ``prach_part``
+     - release run, PASS
+     - +0.100
+     - 0
+     - +0.108
+     - 
+     - no marker
+     - 1,206,324
+     - ``release.rst``
+   * - ``1f50ba0``
+     - ``prach_top``
+     - release run, FAIL on the die area alone
+     - +0.116
+     - 0
+     - +0.072
+     - 
+     - no marker
+     - 
+     - ``release.rst``
