@@ -8,22 +8,34 @@ SHELL := bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# VARIANT=sp builds the single-port derivative, Foremast-PRACH-SP, from its
+# own design files, settings and build folders; its modules keep 1.0's names.
+VARIANT ?=
+export VARIANT
+SUFFIX := $(if $(VARIANT),_$(VARIANT))
+
 PART := prach_part
 TOP := prach_top
-PART_DIR := build/$(PART)
-TOP_DIR := build/$(TOP)
+PART_LEVEL := $(PART)$(SUFFIX)
+TOP_LEVEL := $(TOP)$(SUFFIX)
+PART_DIR := build/$(PART_LEVEL)
+TOP_DIR := build/$(TOP_LEVEL)
 PART_SDC := sdc/$(PART).sdc
 TOP_SDC := sdc/$(TOP).sdc
 PART_SYNTH := $(PART_DIR)/synth.v
 TOP_SYNTH := $(TOP_DIR)/synth.v
+PART_DESIGN := designs/$(PART_LEVEL).json
+TOP_DESIGN := $(if $(VARIANT),designs/$(TOP_LEVEL).json,design.json)
 
-SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+SYMBOL_BUFFER := $(if $(VARIANT),RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist)
+SRAMS := $(SYMBOL_BUFFER) RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export SRAMS
 
 # sources in the order of the design files
 files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-PART_RTL := $(call files_of,designs/$(PART).json)
-TOP_RTL := $(call files_of,design.json)
+PART_RTL := $(call files_of,$(PART_DESIGN))
+TOP_RTL := $(call files_of,$(TOP_DESIGN))
 
 # layout hooks
 # flow/layout.mk sets these as its stages come in: the views of the placed
@@ -56,16 +68,16 @@ SIGNOFF_CORES ?= 8
 CHECK_GROUPS := lock,design,bench,coverage,mutants
 
 check-part:
-	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --only $(CHECK_GROUPS)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART_LEVEL).toml --only $(CHECK_GROUPS)
 
 check-top:
-	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --only $(CHECK_GROUPS)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP_LEVEL).toml --only $(CHECK_GROUPS)
 
 early-part: $(PART_EARLY)
-	signoff run -j $(SIGNOFF_CORES) signoff/$(PART).toml --early $(PART_EARLY)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(PART_LEVEL).toml --early $(PART_EARLY)
 
 early-top: $(TOP_EARLY)
-	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --early $(TOP_EARLY)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP_LEVEL).toml --early $(TOP_EARLY)
 
 equiv: equiv-part equiv-top
 
@@ -74,10 +86,10 @@ equiv: equiv-part equiv-top
 SIGNOFF_FLAGS ?=
 
 signoff-part: timing-part gds-part
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(PART).toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(PART_LEVEL).toml
 
 signoff-top: timing-top gds-top
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP).toml
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(TOP_LEVEL).toml
 
 # hand-off views of both levels
 handoff: timing-part timing-top handoff-views
@@ -132,7 +144,8 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(PART_DIR) $(TOP_DIR) build/equiv build/signoff
+	rm -rf $(PART_DIR) $(TOP_DIR) build/equiv/$(PART_LEVEL) build/equiv/$(TOP_LEVEL) \
+	  build/signoff/$(PART_LEVEL) build/signoff/$(TOP_LEVEL)
 
 .PHONY: synth synth-part synth-top check-part check-top early-part early-top equiv \
   signoff signoff-part signoff-top handoff ci clean

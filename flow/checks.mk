@@ -4,7 +4,7 @@
 # corner (slow, typ or fast), and with none given the parasitics are
 # estimated from the DEF. The checks read these files as they stand and
 # never rebuild them, so a missing input fails the check.
-CHECKS := build/checks
+CHECKS := build/checks$(SUFFIX)
 CHECK_THREADS := 4
 CHECK_PART_NETLIST ?= $(PART_NETLIST)
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
@@ -12,8 +12,8 @@ CHECK_PART_DEF ?= $(PART_DIR)/place.def
 CHECK_TOP_DEF ?= $(TOP_DIR)/place.def
 CHECK_PART_SPEF ?=
 CHECK_TOP_SPEF ?=
-CHECK_PART_IR ?= build/signoff/$(PART)/ir
-CHECK_TOP_IR ?= build/signoff/$(TOP)/ir
+CHECK_PART_IR ?= build/signoff/$(PART_LEVEL)/ir
+CHECK_TOP_IR ?= build/signoff/$(TOP_LEVEL)/ir
 CHECK_CASES := tests/cases
 
 CELL_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW_CORNER).lib
@@ -156,8 +156,8 @@ GRID_SCALE := 1.25
 GRID_LIMIT := 2.0
 CHECK_PART_ODB ?= $(PART_DIR)/final.odb
 CHECK_TOP_ODB ?= $(TOP_DIR)/final.odb
-CHECK_PART_POWER ?= build/signoff/$(PART)/power/instances.tsv
-CHECK_TOP_POWER ?= build/signoff/$(TOP)/power/instances.tsv
+CHECK_PART_POWER ?= build/signoff/$(PART_LEVEL)/power/instances.tsv
+CHECK_TOP_POWER ?= build/signoff/$(TOP_LEVEL)/power/instances.tsv
 
 # the packages that the project's scripts import, beside the machine's own
 $(VENV)/ready: requirements.txt
@@ -170,7 +170,7 @@ $(VENV)/ready: requirements.txt
 flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_currents.py $(VENV)/ready checks-always
 	$(call need,$(CHECK_PART_ODB) $(CHECK_TOP_ODB) $(CHECK_PART_POWER) $(CHECK_TOP_POWER) $(PART_VIEWS)/$(PART)_typ.lib)
 	@rm -rf $(GRID); mkdir -p $(GRID)
-	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(TOP).toml $(GRID)
+	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(TOP_LEVEL).toml $(GRID)
 	@ODB=$(CHECK_PART_ODB) OUT=$(GRID)/part_grid.tcl $(PNR) -no_init -exit flow/grid_dump.tcl > $(GRID)/dump.log 2>&1 \
 	  || { tail -20 $(GRID)/dump.log; exit 1; }
 	@grep -h '^grid dump' $(GRID)/dump.log
@@ -178,14 +178,14 @@ flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_
 	  PART_POWER=$(CHECK_PART_POWER) OUT=$(GRID) $(PNR) -no_init -exit flow/flat_grid.tcl > $(GRID)/flat.log 2>&1 \
 	  || { tail -20 $(GRID)/flat.log; exit 1; }
 	@grep -h '^flat grid' $(GRID)/flat.log
-	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(TOP).toml $(GRID)/VDD.sp $(GRID)/VSS.sp \
+	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(TOP_LEVEL).toml $(GRID)/VDD.sp $(GRID)/VSS.sp \
 	  --drop-log $(GRID)/flat.log --scale $(GRID_SCALE) --limit $(GRID_LIMIT) | tee $(GRID)/taps.txt
 	@echo "the partition alone, fed at its sign-off points, for comparison with the sign-off's drop:"
 	@mkdir -p $(GRID)/part
-	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(PART).toml $(GRID)/part
+	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(PART_LEVEL).toml $(GRID)/part
 	@ODB=$(CHECK_PART_ODB) PART_POWER=$(CHECK_PART_POWER) OUT=$(GRID)/part $(PNR) -no_init -exit flow/part_grid.tcl \
 	  > $(GRID)/part/drop.log 2>&1 || { tail -20 $(GRID)/part/drop.log; exit 1; }
-	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
+	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART_LEVEL).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
 	  --drop-log $(GRID)/part/drop.log | tee $(GRID)/part/taps.txt
 
 checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid

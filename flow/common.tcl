@@ -551,7 +551,7 @@ proc check_router_drc {report} {
   set count [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   puts "router: $count violations after detailed routing"
-  if {$count && ![pending_listed $::design:routing:router_violations]} {
+  if {$count && ![pending_listed $::level:routing:router_violations]} {
     error "the router left $count violations ($report), and signoff/pending does not list them"
   }
 }
@@ -578,7 +578,7 @@ proc check_routed {} {
 }
 
 proc check_antenna_count {count} {
-  if {$count && ![pending_listed $::design:antenna]} {
+  if {$count && ![pending_listed $::level:antenna]} {
     error "$count nets break the antenna rules, and signoff/pending does not list them"
   }
 }
@@ -590,7 +590,7 @@ proc check_slack {mode corner} {
   foreach {kind sign} {setup max hold min} {
     set slack [worst_slack -$sign]
     puts [format "slack: %s %s %s %.3f ns" $kind $mode $corner $slack]
-    if {$slack < 0 && ![pending_listed $::design:slack:$kind/$mode/$corner]} {
+    if {$slack < 0 && ![pending_listed $::level:slack:$kind/$mode/$corner]} {
       lappend failed [format "%s %.3f ns" $kind $slack]
     }
   }
@@ -646,7 +646,7 @@ proc check_electrical {mode corner report} {
   close $file
   set count [regexp -all -line {VIOLATED} $text]
   puts "electrical: $count pins over their limits in $mode at $corner"
-  if {$count && ![pending_listed $::design:electrical:slew/$mode/$corner]} {
+  if {$count && ![pending_listed $::level:electrical:slew/$mode/$corner]} {
     error "$count pins over their slew, capacitance or fanout limits in $mode at $corner ($report), and signoff/pending does not list them"
   }
 }

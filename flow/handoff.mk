@@ -1,8 +1,8 @@
 # hand-off views of both levels
 # Each level's views go to its own folder under build/handoff, with one
 # manifest for both. Logs and the top's model constraints stay outside it.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := build/handoff$(SUFFIX)
+HANDOFF_WORK := build/handoff_work$(SUFFIX)
 HANDOFF_PART := $(HANDOFF)/$(PART)
 HANDOFF_TOP := $(HANDOFF)/$(TOP)
 HANDOFF_CORNERS := slow typ fast
@@ -140,7 +140,7 @@ readback-models: $(HANDOFF)/manifest.txt $(READBACK)/chip.v $(READBACK)/ports.sd
 
 readback-abstracts: $(HANDOFF)/manifest.txt $(READBACK)/chip.v
 	@$(call readback,flow/handoff_lef_readback.tcl,abstract,HANDOFF=$(HANDOFF) SETTINGS=flow/top_settings.tcl \
-	  WRAPPER=$(READBACK)/chip.v POWER_CONFIG=signoff/$(TOP).toml,^abstract:\|^supply:)
+	  WRAPPER=$(READBACK)/chip.v POWER_CONFIG=signoff/$(TOP_LEVEL).toml,^abstract:\|^supply:)
 	@mkdir -p $(READBACK)/floorplan
 	@$(call readback,flow/top_floorplan.tcl,floorplan,BUILD=$(READBACK)/floorplan SETTINGS=flow/top_settings.tcl \
 	  NETLIST=$(TOP_SYNTH) SDC=$(TOP_SDC) SDC_MODE=func PART_VIEWS=$(HANDOFF_PART),^die )

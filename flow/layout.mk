@@ -87,9 +87,9 @@ $(foreach mode,func shift mbist,$(foreach corner,slow fast,$(eval $(call part_ti
 # platform's technology and layer map.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PART_GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+  $(KIT)/sg13g2_sram/lef/$(SYMBOL_BUFFER).lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 PART_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+  $(KIT)/sg13g2_sram/gds/$(SYMBOL_BUFFER).gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 $(PART_DIR)/final.gds: scripts/merge_gds.py $(PART_DIR)/final.def
 	klayout -b -r scripts/merge_gds.py -rd def=$(PART_DIR)/final.def -rd out=$@ \
@@ -230,26 +230,26 @@ $(TOP_DIR)/reports/VDD.taps: flow/grid_drop.tcl $(TOP_LAYOUT) $(TOP_DIR)/place.o
 # pictures
 # The placer cannot draw, so the pictures come from OpenROAD itself, read
 # from the DEF. Highlights need its window, which is drawn off screen.
-build/pictures/%.png: flow/picture.tcl build/%/place.def $(PART_LEF)
+build/pictures/$(PART_LEVEL).png: flow/picture.tcl $(PART_DIR)/place.def $(PART_LEF)
 	@mkdir -p $(@D)
-	DEF=build/$*/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$*.log 2>&1 \
-	  || { tail -20 build/pictures/$*.log; exit 1; }
-	@test -s $@ || { tail -20 build/pictures/$*.log; exit 1; }
+	DEF=$(PART_DIR)/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$(PART_LEVEL).log 2>&1 \
+	  || { tail -20 build/pictures/$(PART_LEVEL).log; exit 1; }
+	@test -s $@ || { tail -20 build/pictures/$(PART_LEVEL).log; exit 1; }
 
 # the README's copy, small enough to keep in the repository
-doc/$(PART).png: build/pictures/$(PART).png
+doc/$(PART_LEVEL).png: build/pictures/$(PART_LEVEL).png
 	convert $< -resize 640x -colors 48 PNG8:$@
 
 # The top's picture is read from TOP_DIR, wherever that points.
-build/pictures/$(TOP).png: flow/picture.tcl $(TOP_DIR)/place.def $(PART_LEF)
+build/pictures/$(TOP_LEVEL).png: flow/picture.tcl $(TOP_DIR)/place.def $(PART_LEF)
 	@mkdir -p $(@D)
 	DEF=$(TOP_DIR)/place.def EXTRA_LEFS="$(PART_LEF)" WIDTH=$(PICTURE_WIDTH) PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$(TOP).log 2>&1 \
-	  || { tail -20 build/pictures/$(TOP).log; exit 1; }
-	@test -s $@ || { tail -20 build/pictures/$(TOP).log; exit 1; }
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init $< > build/pictures/$(TOP_LEVEL).log 2>&1 \
+	  || { tail -20 build/pictures/$(TOP_LEVEL).log; exit 1; }
+	@test -s $@ || { tail -20 build/pictures/$(TOP_LEVEL).log; exit 1; }
 
-doc/$(TOP).png: build/pictures/$(TOP).png
+doc/$(TOP_LEVEL).png: build/pictures/$(TOP_LEVEL).png
 	convert $< -resize 640x -colors 48 PNG8:$@
 
 # targets
@@ -271,17 +271,18 @@ eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_SPEF)
 timing-top: $(TOP_TIMING)
 gds-top: $(TOP_DIR)/final.gds
-pictures: build/pictures/$(PART).png build/pictures/$(TOP).png
+pictures: build/pictures/$(PART_LEVEL).png build/pictures/$(TOP_LEVEL).png
 drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 
 # The specification's Floorplan section starts a partition at 63%.
 PART_START_UTILIZATION := 0.63
 
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
-	python3 scripts/check_floorplan.py --level part --def $(PART_DIR)/place.def --settings flow/part_settings.tcl \
-	  --netlist $(PART_SYNTH) --start-utilization $(PART_START_UTILIZATION) --pending signoff/pending
-	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/place.def --settings flow/top_settings.tcl \
-	  --lef $(PART_LEF) --pending signoff/pending
+	python3 scripts/check_floorplan.py --level part --key part$(SUFFIX) --def $(PART_DIR)/place.def \
+	  --settings flow/part_settings.tcl --netlist $(PART_SYNTH) --start-utilization $(PART_START_UTILIZATION) \
+	  --pending signoff/pending
+	python3 scripts/check_floorplan.py --level top --key top$(SUFFIX) --def $(TOP_DIR)/place.def \
+	  --settings flow/top_settings.tcl --lef $(PART_LEF) --pending signoff/pending
 
 # The floorplan check must pass a small good layout, name the fault in each
 # bad one, and stop on a layout that it cannot read whole.

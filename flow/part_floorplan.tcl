@@ -31,18 +31,29 @@ set profiles [instances_of $profile_master]
 if {[llength $symbol_buffers] != 4 || [llength $profiles] != 2} {
   error "expected four symbol buffers and two profile SRAMs, found [llength $symbol_buffers] and [llength $profiles]"
 }
-set pairs [list \
-  [lrange $symbol_buffers 0 1] \
-  [lrange $symbol_buffers 2 3] \
-  $profiles]
+# Where symbol buffers are narrow enough to stand two abreast, each row of
+# a pair holds two of them, two halos apart.
+set abreast [expr {[info exists symbol_buffers_abreast] ? $symbol_buffers_abreast : 1}]
+set pairs {}
+for {set index 0} {$index < 4} {incr index [expr {2 * $abreast}]} {
+  lappend pairs [list [lrange $symbol_buffers $index [expr {$index + $abreast - 1}]] \
+    [lrange $symbol_buffers [expr {$index + $abreast}] [expr {$index + 2 * $abreast - 1}]]]
+}
+lappend pairs [list [lindex $profiles 0] [lindex $profiles 1]]
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set top [expr {$part_height - $top - $north_band}]
 foreach pair $pairs {
   lassign $pair upper lower
-  set height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
-  place_macro -macro_name [$upper getName] -location [list $left [expr {$top - $height}]] -orientation MX -exact
-  place_macro -macro_name [$lower getName] -location [list $left [expr {$top - 2 * $height}]] -orientation R0 -exact
+  set height [expr {[[[lindex $upper 0] getMaster] getHeight] / double($dbu)}]
+  foreach row [list $upper $lower] bottom [list [expr {$top - $height}] [expr {$top - 2 * $height}]] \
+    orientation {MX R0} {
+    set x $left
+    foreach inst $row {
+      place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
+      set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + 2 * $sram_halo}]
+    }
+  }
   set top [expr {$top - 2 * $height - $inner_band}]
 }
 foreach inst [concat $symbol_buffers $profiles] {

@@ -1,4 +1,5 @@
 set design prach_part
+set level prach_part
 set threads 8
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
@@ -133,3 +134,10 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 30
 set route_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# variant
+# A variant such as the single-port derivative takes these settings and
+# changes only what differs, from a file of its own.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(VARIANT)/part_settings.tcl
+}

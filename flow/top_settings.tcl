@@ -1,4 +1,5 @@
 set design prach_top
+set level prach_top
 set threads 4
 set srams {
   RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -139,3 +140,10 @@ set eco_setup_margin 0.1
 
 # final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# variant
+# A variant such as the single-port derivative takes these settings and
+# changes only what differs, from a file of its own.
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(VARIANT)/top_settings.tcl
+}

@@ -371,6 +371,7 @@ def main():
     parser.add_argument("--start-utilization", type=float,
                         help="specified utilization at the start of placement, with --netlist")
     parser.add_argument("--pending", help="list of open items, whose floorplan_ rows are listed misses")
+    parser.add_argument("--key", help="the level's name in the pending list's keys (default: --level)")
     args = parser.parse_args()
     if args.netlist and args.start_utilization is None:
         parser.error("--netlist needs --start-utilization")
@@ -384,7 +385,7 @@ def main():
     lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")) + args.lef
     sizes, _ = read_lef_sizes(lefs)
     design = Design(args.def_file)
-    check = Check(args.level, read_pending(args.pending) if args.pending else ())
+    check = Check(args.key or args.level, read_pending(args.pending) if args.pending else ())
     die = design.die
     srams = set(tcl_list(settings["srams"]))
     halo = float(settings["sram_halo"])
@@ -460,20 +461,26 @@ def main():
                  if ORIENT[design.components[name][1][2]] not in allowed]
         check.report("orientation", not wrong, f"{len(macros)} SRAMs in {'/'.join(sorted(allowed))}"
                      if not wrong else f"{', '.join(wrong)}")
+        # SRAMs stand in rows that start at the west edge, and the rows pair
+        # back to back, the upper of each pair mirrored.
         boxes = sorted((design.box(name, sizes), name) for name in macros)
+        rows = {}
+        for box, name in boxes:
+            rows.setdefault((round(box[1], 3), round(box[3], 3)), []).append((box, name))
         west = min(box[0] for box, _ in boxes)
-        corner = all(abs(box[0] - west) < 1e-3 for box, _ in boxes) and west - die[0] < 5.0
-        pairs = sorted(boxes, key=lambda item: -item[0][3])
+        corner = all(abs(row[0][0][0] - west) < 1e-3 for row in rows.values()) and west - die[0] < 5.0
+        stacked = sorted(rows.items(), key=lambda item: -item[0][1])
         facing = []
-        for index, (box, name) in enumerate(pairs):
+        for index, ((bottom, top), row) in enumerate(stacked):
             want = "MX" if index % 2 == 0 else "R0"
-            if ORIENT[design.components[name][1][2]] != want:
-                facing.append(name)
-            if index % 2 == 1 and abs(pairs[index - 1][0][1] - box[3]) > 1e-3:
-                facing.append(f"{name} apart from its pair")
-        top_gap = die[3] - pairs[0][0][3]
-        check.report("srams", corner and not facing and len(macros) == 6,
-                     f"{len(macros)} SRAMs on the west edge in back-to-back pairs, "
+            facing += [name for _, name in row if ORIENT[design.components[name][1][2]] != want]
+            if index % 2 == 1 and abs(stacked[index - 1][0][0] - top) > 1e-3:
+                facing.append(f"{row[0][1]} apart from its pair")
+            overlapping = [name for (box, name), (next_box, _) in zip(row, row[1:]) if next_box[0] < box[2] + 2 * halo - 1e-3]
+            facing += [f"{name} closer than two halos to its neighbour" for name in overlapping]
+        top_gap = die[3] - stacked[0][0][1]
+        check.report("srams", corner and not facing and len(macros) == 6 and len(rows) % 2 == 0,
+                     f"{len(macros)} SRAMs in {len(rows)} rows from the west edge, back to back in pairs, "
                      f"{top_gap:.1f} um below the north edge" if corner and not facing
                      else f"misplaced: {', '.join(facing) or 'not on the west edge'}")
     else:
