@@ -19,10 +19,10 @@ define synthesize
 	  END{printf "$(1): %s cells, %s flops, %.0f um2 with macros, %s s\n", cells, flops, area, cpu}' $(@D)/results.txt
 endef
 
-$(PART_SYNTH): tools/synth.tcl $(PART_SDC) $(PART_RTL)
+$(PART_SYNTH): tools/synth.tcl $(PART_SDC) $(PART_RTL) $(PART_DESIGN)
 	$(call synthesize,$(PART),$(PART_SDC),$(PART_RTL))
 
-$(TOP_SYNTH): tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
+$(TOP_SYNTH): tools/synth.tcl $(TOP_SDC) $(TOP_RTL) $(TOP_DESIGN)
 	$(call synthesize,$(TOP),$(TOP_SDC),-blackbox $(PART) $(TOP_RTL))
 
 # equivalence
@@ -30,22 +30,22 @@ $(TOP_SYNTH): tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
 # folder, so it runs in the resolved build folder with its inputs one below.
 define prove
 	@mkdir -p build/equiv
-	rm -rf build/equiv/$(1)
-	mkdir -p build/equiv/$(1)/in
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(4) --remove-port scan_out \
-	  -o build/equiv/$(1)/in/ref.v --findings build/equiv/$(1)/in/ref.findings $(3) \
-	  > build/equiv/$(1)/ref.log 2>&1 || { cat build/equiv/$(1)/ref.log; exit 1; }
-	python3 tools/drop_ports.py $(2) $(1) build/equiv/$(1)/in/net.v scan_out
-	cp -r build/$(1)/stages build/equiv/$(1)/in/stages
-	sed 's|@KIT@|$(KIT)|g' tools/equiv/$(1).yaml > build/equiv/$(1)/job.yaml
-	cd $$(realpath build/equiv/$(1)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	rm -rf build/equiv/$(2)
+	mkdir -p build/equiv/$(2)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(5) --remove-port scan_out \
+	  -o build/equiv/$(2)/in/ref.v --findings build/equiv/$(2)/in/ref.findings $(4) \
+	  > build/equiv/$(2)/ref.log 2>&1 || { cat build/equiv/$(2)/ref.log; exit 1; }
+	python3 tools/drop_ports.py $(3) $(1) build/equiv/$(2)/in/net.v scan_out
+	cp -r build/$(2)/stages build/equiv/$(2)/in/stages
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@SYMBOL_BUFFER@|$(SYMBOL_BUFFER)|g' tools/equiv/$(1).yaml > build/equiv/$(2)/job.yaml
+	cd $$(realpath build/equiv/$(2)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 endef
 
 equiv-part: $$(PART_NETLIST)
-	$(call prove,$(PART),$(PART_NETLIST),$(PART_RTL))
+	$(call prove,$(PART),$(PART_LEVEL),$(PART_NETLIST),$(PART_RTL))
 
 equiv-top: $$(TOP_NETLIST)
-	$(call prove,$(TOP),$(TOP_NETLIST),$(TOP_RTL),--blackbox $(PART))
+	$(call prove,$(TOP),$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_RTL),--blackbox $(PART))
 
 .PHONY: equiv-part equiv-top
