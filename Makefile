@@ -41,9 +41,8 @@ TOP_RTL := $(call files_of,$(TOP_DESIGN))
 # flow/layout.mk sets these as its stages come in: the views of the placed
 # partition that the top reads, the last netlist of each level (proved equal
 # to the RTL), the file that the early sign-off run judges (the placed DEF
-# once there is one), the layout targets that CI runs after synthesis, the
-# target that holds the layout to the floorplan and scan targets, and the
-# routed layouts and parasitics that the project's checks read.
+# once there is one), the layout targets that CI runs after synthesis, and
+# the routed layouts and parasitics that the project's checks read.
 PART_VIEWS := $(PART_DIR)/views
 PART_VIEW_SLOW := $(PART_VIEWS)/$(PART)_slow.lib
 PART_NETLIST = $(PART_SYNTH)
@@ -51,7 +50,6 @@ TOP_NETLIST = $(TOP_SYNTH)
 PART_EARLY = $(PART_SYNTH)
 TOP_EARLY = $(TOP_SYNTH)
 LAYOUT_CI =
-FLOORPLAN_CHECK = check-floorplan
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -105,40 +103,47 @@ signoff:
 	exit $$status
 
 # continuous integration
-# Every step runs even after a failure, so that one run shows all that is
-# broken. A step whose inputs failed fails again quickly. The sign-off
-# command's source checks of the two levels need no layout and spend most of
-# their time building and running the bench, so they run beside the other
-# steps on four cores each, each level in a log of its own.
-CI_SOURCE_STEPS = check-part check-top
+# Both designs run, 1.0 first and then the single-port derivative (sp:),
+# and every step runs even after a failure, so that one run shows all that
+# is broken. A step whose inputs failed fails again quickly. The sign-off
+# command's source checks need no layout and spend most of their time
+# building and running the bench, so they run beside the other steps on
+# four cores each, one line of levels at a time, each in a log of its own.
+CI_VARIANTS := base sp
+CI_SOURCE_LINES := part top
+CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest
 CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
-  equiv-part equiv-top $(FLOORPLAN_CHECK) stage-checks-selftest checks-selftest scan-shift xprop mbist-gate
+  equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
 
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.result; \
-	for step in $(CI_SOURCE_STEPS); do \
-	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory SIGNOFF_CORES=4 $$step > build/ci/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) > build/ci/$$step.result ) & \
+	for line in $(CI_SOURCE_LINES); do \
+	  ( for variant in $(CI_VARIANTS); do \
+	      name=$${variant/base/}; name=$${name:+$$name:}check-$$line; log=build/ci/$${name/:/_}; \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory VARIANT=$${variant/base/} SIGNOFF_CORES=4 check-$$line > $$log.log 2>&1; \
+	      then result=pass; else result=FAIL; fi; \
+	      printf '%-20s %-5s %6d s\n' $$name $$result $$(( $$(date +%s) - start )) > $$log.result; \
+	    done ) & \
 	done; \
 	passed=0; failed=0; summary=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	run() { echo "=== $$1"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory VARIANT=$$2 $$3; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  summary+=$$(printf '%-16s %-5s %6d s' $$step $$result $$seconds)$$'\n'; \
-	done; \
+	  summary+=$$(printf '%-20s %-5s %6d s' $$1 $$result $$(( $$(date +%s) - start )))$$'\n'; }; \
+	for step in $(CI_SHARED_STEPS); do run $$step "" $$step; done; \
+	for variant in $(CI_VARIANTS); do for step in $(CI_STEPS); do \
+	  name=$${variant/base/}; run $${name:+$$name:}$$step "$${variant/base/}" $$step; \
+	done; done; \
 	wait; \
-	for step in $(CI_SOURCE_STEPS); do \
-	  echo "=== $$step"; \
-	  cat build/ci/$$step.log; \
-	  if [ -s build/ci/$$step.result ]; then line=$$(cat build/ci/$$step.result); \
-	  else line=$$(printf '%-16s %-5s %6s s' $$step FAIL -); fi; \
-	  case "$$line" in *" pass "*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
-	  summary+="$$line"$$'\n'; \
-	done; \
+	for variant in $(CI_VARIANTS); do for line in $(CI_SOURCE_LINES); do \
+	  name=$${variant/base/}; name=$${name:+$$name:}check-$$line; log=build/ci/$${name/:/_}; \
+	  echo "=== $$name"; cat $$log.log; \
+	  if [ -s $$log.result ]; then result=$$(cat $$log.result); \
+	  else result=$$(printf '%-20s %-5s %6s s' $$name FAIL -); fi; \
+	  case "$$result" in *" pass "*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	  summary+="$$result"$$'\n'; \
+	done; done; \
 	echo "=== summary"; printf '%s' "$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

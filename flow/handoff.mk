@@ -7,8 +7,10 @@ HANDOFF_PART := $(HANDOFF)/$(PART)
 HANDOFF_TOP := $(HANDOFF)/$(TOP)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
-HANDOFF_PART_FLOW := flow/handoff_common.tcl flow/common.tcl flow/part_settings.tcl
-HANDOFF_TOP_FLOW := flow/handoff_common.tcl flow/common.tcl flow/top_common.tcl flow/top_settings.tcl
+HANDOFF_PART_FLOW := flow/handoff_common.tcl flow/common.tcl flow/part_settings.tcl \
+  $(if $(VARIANT),flow/$(VARIANT)/part_settings.tcl)
+HANDOFF_TOP_FLOW := flow/handoff_common.tcl flow/common.tcl flow/top_common.tcl flow/top_settings.tcl \
+  $(if $(VARIANT),flow/$(VARIANT)/top_settings.tcl)
 
 level_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
   _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))

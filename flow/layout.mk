@@ -1,8 +1,10 @@
 # layout stages
 # Each stage reads the checkpoint of the one before and writes its own into
 # the level's build folder, with its log in logs/ and its reports in reports/.
-PART_LAYOUT := flow/common.tcl flow/part_settings.tcl flow/extract.tcl scripts/scale_spef.py
-TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl flow/extract.tcl scripts/scale_spef.py
+PART_LAYOUT := flow/common.tcl flow/part_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/part_settings.tcl) \
+  flow/extract.tcl scripts/scale_spef.py
+TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/top_settings.tcl) \
+  flow/extract.tcl scripts/scale_spef.py
 PART_LEF := $(PART_VIEWS)/$(PART).lef
 PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PICTURE_WIDTH := 1200
@@ -287,7 +289,6 @@ check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 # The floorplan check must pass a small good layout, name the fault in each
 # bad one, and stop on a layout that it cannot read whole.
 FLOORPLAN_CASES := tests/cases/floorplan
-FLOORPLAN_CHECK = check-floorplan-selftest check-floorplan
 
 define expect_miss
 	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/$(1) \
