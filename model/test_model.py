@@ -7,6 +7,7 @@ import numpy as np
 import gen_boundary_case
 import gen_cases
 import gen_held_case
+import gen_ring_fill_case
 import prach_model as model
 import tables
 from prach_model import BeamParams, Candidate, Sample
@@ -268,6 +269,16 @@ def test_boundary_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "boundary: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"boundary/{name} is stale"
+
+
+def test_ring_fill_case_is_current():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "ring_fill"
+    case = gen_ring_fill_case.ring_fill()
+    gen_cases.verify(case)
+    files = gen_cases.case_files(case)
+    assert sorted(path.name for path in folder.iterdir()) == sorted(files), "ring_fill: files differ"
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"ring_fill/{name} is stale"
 
 
 if __name__ == "__main__":

@@ -114,3 +114,12 @@ reason = "the chains are stitched after placement; the RTL declares the ports an
 module = "prach_zc_rom"
 text = ["default: value = 6'b000_000;"]
 reason = "the lane recursion keeps theta below 139, so the codes 139 to 255 never reach the table"
+
+# Samples come every four cycles on ring 0's beam of each partition, faster
+# than the correlator takes its symbols, so ring 0 fills while its older
+# symbol is read and samples wait at its last free word
+# (tests/cases/ring_fill).
+[[extra_bench]]
+top = "prach_tb"
+files = ["tb/prach_tb.sv"]
+plusargs = ["+test=backpressure +case=ring_fill"]
