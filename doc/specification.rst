@@ -458,12 +458,12 @@ its windows, so stopping them would stall the block.
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area and from the utilization
-at which each level still routes. Utilization is standard-cell area over the
-area of the rows less the SRAMs and their 5 um halos, with every register
-counted as its scan twin, which is 14.52 um2 larger. The figures below are
-from the synthesis of the RTL frozen after the area recovery
-(``runs/sizing.rst``), with ``N_LANES`` = 18.
+The outline follows from the SRAMs, from the synthesized cell area and from
+the utilization at which each level still routes. Utilization is
+standard-cell area over the area of the rows less the SRAMs and their 5 um
+halos, with every register counted as its scan twin, which is 14.52 um2
+larger. The figures below are from the synthesis of the RTL frozen after the
+area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,7 @@ from the synthesis of the RTL frozen after the area recovery
      - 556,369 um2
      - 407,282 um2
    * - starting utilization
-     - 60.2%
+     - 60.3%
      - 56%
    * - SRAMs and halos
      - 598,189 um2
@@ -483,6 +483,12 @@ from the synthesis of the RTL frozen after the area recovery
    * - size
      - 1,160.16 x 1,311.66 um
      - 392.64 um wide
+
+The partition's starting utilization is the floorplan check's figure on the
+release layout. The check sizes each cell from the kit's LEF and reads
+556,750 um2 from the release's synthesized netlist, over the 923,546 um2 of
+the partition's outline outside the SRAMs and their halos. The 556,369 um2 of
+the synthesis report give 60.2% over the same area.
 
 The partitions start below the required 63% and the spine below the 64% of
 the plan, because the layout did not route at those figures
@@ -494,7 +500,7 @@ south, or about 1,311 um in all. Narrower bands overflowed in global routing at
 their openings toward the spine edge, where the SRAM pins, the lane broadcast
 and the chain leave. The partition's width then sets its utilization. At
 1,129.44 um (63%) the north band's opening needed 356 wires across 192 tracks,
-at 1,160.16 um (60.2%) the layout routed with no violation. The spine's width
+at 1,160.16 um (60.3%) the layout routed with no violation. The spine's width
 is its area over the 2,662.80 um of rows, rounded up to the 0.48 um site. At
 64% it was 355.68 um wide and the router left over 7,000 violations on its
 north-south wires, and at 56% it routed.
@@ -513,12 +519,72 @@ which the die is a whole number of rows, so that the pins of every partition
 copy stay on the top's tracks.
 
 The outline is 5.6% over the 7 mm2 limit, and its aspect ratio is 1.026:1
-rather than near 1.2:1. Both misses follow from the height that the SRAM column
-sets. At 63% the partition would be 1,129.44 um wide and the die 7.224 mm2, so
-the cell area is no longer the binding term. A further change that keeps the
-peak search's parameters in spare profile words took 30,147 um2 more out of the
-partition, and its layout at 1,130.40 um overflowed in the same way
-(``runs/sizing.rst``). The misses are listed with their figures.
+rather than near 1.2:1. The SRAMs cause both misses. The kit's macros are
+larger than the estimates in the requirements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - area
+     - estimate
+     - count
+   * - symbol buffers
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 0.0963 mm2
+     - about 0.07 mm2
+     - 16
+   * - profiles and report queue
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 0.0932 mm2
+     - 0.08 mm2
+     - 9
+   * - candidates
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 0.0708 mm2
+     - 0.065 mm2
+     - 2
+   * - beam table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 0.0505 mm2
+     - 0.03 mm2
+     - 1
+
+The 28 SRAMs take 2.571 mm2 against the 2.0 mm2 of the estimates. A
+partition's six cover 571,428 um2 against 0.44 mm2, and 598,189 um2 with
+their 5 um halos as placed, where each abutted pair shares the halo between
+its macros and the west edge cuts off most of the halo on that side. With the
+frozen netlist at the required 63% and the spine that routed, the outline on
+paper is:
+
+.. code-block:: text
+
+   partition = 556,369 / 0.63 + 598,189 = 1,481,314 um2 (1,129.44 x 1,311.66 um)
+   width     = 2 x 1,129.44 + 392.64 + 2 x 10.08 + 2 x 10.08 = 2,691.84 um
+   area      = 2,691.84 x 2,683.80 um = 7.224 mm2
+
+This is before any routing margin, and it still misses 7 mm2 by 0.224 mm2,
+while the SRAMs alone exceed their estimates by 0.571 mm2. The cell area is
+therefore no longer the binding term. The SRAM column also sets the aspect
+ratio, because at its height of 1,311.66 um a die of 1.1:1, the least that the
+floorplan check accepts, needs partitions about 1,260 um wide and 7.9 mm2.
+
+A deeper two-port macro shared by beams would take less area for each word
+but does not help, because it reads too slowly. The kit's 2P 512x32
+(685.49 x 219.77 um) and 2P 1024x32 (685.49 x 385.37 um) give their read
+data 6.56 ns and 7.41 ns after the clock at the slow corner, the fastest
+entries of their timing tables, beyond the 6.51 ns period. A further change
+that keeps the peak search's parameters in spare profile words took
+30,147 um2 more out of the partition, and its layout at 1,130.40 um overflowed
+in the same way (``runs/sizing.rst``). The misses are listed with their
+figures. The single-port derivative, described below, replaces the symbol
+buffers to bring the outline within 7 mm2.
 
 Partition. The six SRAMs stand on the west edge as three abutted pairs (symbol
 buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of
@@ -1028,3 +1094,320 @@ through port A and read through port B in every element. Port A's read path and
 port B's write path are not used in function and are not tested. The top runs
 one sequencer each for the beam table, the two candidate memories and the report
 queue. Single-port memories run every element on their only port.
+
+Single-port derivative
+----------------------
+
+Foremast-PRACH-SP is a derivative of release 1.0 made to bring the outline
+within 7 mm2. Its symbol buffers are single-port 256x32 SRAMs, where the
+requirements name two-port ones, and this is SP's one deviation from the
+requirements. Every other unit, port, clock, mode, budget and limit is that of
+1.0, and 1.0 remains the design to the requirements and builds unchanged. SP
+replaces two of 1.0's RTL files, the symbol writer and the ring's SRAM
+wrapper, and has its own sign-off levels, ``prach_part_sp`` and
+``prach_top_sp``, with 1.0's limits. Module and instance names are those of
+1.0, so each ring's SRAM stays at ``u_symbol_writer.g_beam[B].u_ring.u_macro``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0
+     - SP
+   * - symbol buffer of a beam
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um (0.0963 mm2),
+       port A writes and port B reads
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um (0.0495 mm2),
+       one port for writes and reads
+   * - read data after the clock, slow corner
+     - 5.25 ns
+     - 5.13 ns
+   * - a partition's six SRAMs
+     - 571,428 um2, and 598,189 um2 with halos as placed
+     - 384,315 um2, and 424,397 um2 with every halo whole
+   * - the block's 28 SRAMs
+     - 2.571 mm2
+     - 1.823 mm2
+
+The read times are the fastest entries of the macros' tables at the slow
+corner. As in 1.0, ``DOUT`` goes straight into a register beside the macro.
+
+Ring port
+~~~~~~~~~
+
+A ring's one port makes one access a cycle, and the correlator's read has
+priority. The wrapper takes the read address while the read enable, a
+registered output of the symbol reader, is high, and the write address
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - access at the ring's port
+   * - the symbol reader reads the ring
+     - that read
+   * - the ring is not read and the write buffer holds an entry of the ring
+     - the head entry's write, if the head belongs to the ring and has a byte
+       enabled
+   * - the ring is not read and the buffer holds no entry of the ring
+     - the writer's word for the ring, if any, straight from the derotator's
+       output as in 1.0
+   * - memory BIST
+     - the March sequencer's write or read
+
+Write buffer
+~~~~~~~~~~~~
+
+One buffer of four entries in the symbol writer is shared by the four rings.
+An entry holds one word write and the descriptor push that rides with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - ring
+     - 2
+   * - word address
+     - 8
+   * - data
+     - 32
+   * - byte enables
+     - 4
+   * - descriptor push, close marker, first symbol, bank
+     - 4
+
+A write to ring r enters the buffer in a cycle in which ring r is read. It
+also enters while the buffer holds an entry of ring r, so that a ring's words
+reach it in order. Otherwise it goes straight into the ring. The head entry
+goes into its ring in any cycle in which that ring is not read, and entries
+leave in the order in which they came, so an entry of one ring can wait behind
+the head entry of another. A close marker for a ring with entries in the
+buffer enters as an entry with no byte enabled, and its push is made when it
+leaves. Only one ring is read at a time, so a write to any other ring goes
+straight through unless that ring still has entries. Nothing is forwarded from
+the buffer to the read path.
+
+The RTL asserts that the buffer is never written when full, that no ring
+holds more than 256 reserved words, that no read addresses a word that an
+entry in the buffer will still write, and that a ring's port never takes a
+write and a read in the same cycle.
+
+Buffer depth
+~~~~~~~~~~~~
+
+The buffer holds at most three entries, counting one that enters in the
+current cycle, so the fourth entry is spare. The bound follows from the read
+pattern and from the phases of the samples.
+
+Count the cycles of a pass by the sample whose word is fetched, c = 0 to 138.
+The ring is read in every cycle except c = 4g + 3, because sample 4g + 3 takes
+no new word, which gives 105 reads and 34 idle cycles in a 139-cycle pass.
+Passes of a job run back to back, so c = 136 to 138 of one pass and c = 0 to 2
+of the next are six reads in a row. An idle cycle therefore comes at least
+every seven cycles, also across a pass end. A pass on a ring that follows a
+pass on another ring starts with only three reads.
+
+The sequencer issues at most one command every eight cycles. Sample n of a
+symbol fills bits 24n to 24n + 23, so a sample of phase n mod 4 = 0 or 3 writes
+one word and a sample of phase 1 or 2 writes two, in the cycle of its command
+and the next. A close marker writes nothing. A symbol starts again at phase 0
+after sample 138, which is of phase 2, and an occasion starts with a new
+symbol, so no beam gives more than two two-word samples in a row. This rule
+bounds the buffer, and the eight-cycle slot alone would not. Two writes in
+every eight cycles are 0.25 a cycle, more than the 34 idle cycles of a pass
+can take out (0.245 a cycle).
+
+Take the number of entries at each command of the ring's beam, before its
+first write. Eight cycles within a pass hold two idle cycles of the ring, so
+after a two-word sample the number is no higher at the next command, and after
+a one-word sample or a marker it is one lower, down to zero. The pass end
+puts seven cycles between the idle cycles c = 135 and c = 3, so a command at
+c = 132 to 134 or 136 to 138 has only one idle cycle in its eight, and there
+the number can rise by one. The commands
+before and after it have two idle cycles each, so this happens once in each
+pass end. The beam's next one-word sample, at most two commands later, takes
+the number back to zero long before the next pass end. The number at a
+command is therefore at most one, and with the two words of a sample the
+buffer holds at most three entries. A ring that is no longer read takes its
+entries one a cycle once they reach the head, so entries of other rings never
+raise the count above that of the ring being read.
+
+The worst case has a beam's samples of phase 1 and 2 across a pass end, on the
+ring being read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - ring
+     - write or drain
+     - entries after the cycle
+   * - 132
+     - read
+     - sample of phase 1, first word enters
+     - 1
+   * - 133
+     - read
+     - second word enters
+     - 2
+   * - 135
+     - idle
+     - head written
+     - 1
+   * - 136 to 138, 0
+     - read
+     - none
+     - 1
+   * - 1
+     - read
+     - sample of phase 2, first word enters
+     - 2
+   * - 2
+     - read
+     - second word enters
+     - 3
+   * - 3
+     - idle
+     - head written
+     - 2
+   * - 7
+     - idle
+     - head written
+     - 1
+   * - 9
+     - read
+     - sample of phase 3, its word enters behind the last entry
+     - 2
+   * - 11
+     - idle
+     - head written
+     - 1
+   * - 15
+     - idle
+     - head written
+     - 0
+
+A word waits at most nine cycles in the buffer, as the words of c = 133 and
+c = 2 do here.
+
+Ring space
+~~~~~~~~~~
+
+A ring's space is reserved when the sequencer issues the sample, exactly as in
+1.0. The writer counts the words reserved in each ring (``held``), the ring
+has room while ``held < 256``, ``held <= 256`` is asserted, and ``smp_ready``
+does not depend on the buffer. Counting the space when a word leaves the
+buffer fails (design review, SP-1). With ``rpt_ready`` low, ring 0 fills. A
+sample issued at 255 words reaches the writer seven to eight cycles later, so
+the next issue slot still sees 255 and ``held`` reaches 257. A test for
+``held != 256`` then reads as room again, and new samples overwrite a symbol
+that is not yet correlated. The rewind of an early ``first`` would subtract
+words not yet counted in the same way.
+
+Symbol queue
+~~~~~~~~~~~~
+
+A symbol's descriptor, like a close marker, is pushed into its beam's queue
+only when the symbol's last word has gone into the ring, straight or from the
+buffer. The correlator therefore never reads a word that is still in the
+buffer, and the buffer needs no forwarding (design review, SP-5). A forwarded
+word would also be wrong, because an entry holds only its own sample's bytes
+(word 103 takes bytes from samples 137 and 138), and a symbol is read over
+150 cycles after its last write, so the forwarding would be dead logic beside
+the read path. The read data still goes straight from the macro's output to
+the read register. A symbol is queued at most nine cycles later than in 1.0.
+Correlation takes the cycles of 1.0, and the latency, symbol and stall
+figures of 1.0's workload run are also SP's targets.
+
+Memory test
+~~~~~~~~~~~
+
+Memory BIST keeps 1.0's five groups, its run bits and status crossings and its
+IEEE 1687 network. The partition's March sequencer drives each ring's single
+BIST port as it drives a profile SRAM's port, running the write element and
+the read elements on the one port and never both in a cycle (design review,
+SP-2). Scan, clock gating and every other unit are those of 1.0.
+
+The testbench and its cases are those of 1.0. Its memory-fault cases name a
+ring at its 1.0 instance path, which SP keeps, and SP's configurations map the
+single-port macro to a fault model of its own, in which a case's read-port
+fault holds a bit of the single port's read data. A stuck-at-1 or
+stuck-at-0 read bit must fail its partition's group alone. The 1.0 case that
+holds a bit of the write-only port A, and expects every group to pass, has no
+counterpart in a single-port ring. It stays in, and SP's run records say
+whether it fails there or passes without testing anything.
+
+Floorplan
+~~~~~~~~~
+
+SP's outline is derived as 1.0's is, from 1.0's synthesized cells, SP's SRAMs
+and the utilizations at which 1.0 routed. The partition is drawn anew for its
+smaller SRAMs, and the spine is sized anew over the shorter die. Every size
+below is an estimate, which the layout of SP replaces.
+
+The rings fit two abreast (2 x 426.64 um with halos), so a partition holds
+its SRAMs in four rows instead of six. The SRAM block is 475.12 um high
+against 785.44 um in 1.0, and about 827 um with 1.0's bands of logic, so the
+SRAMs no longer set the partition's height.
+
+Each SRAM with a whole 5 um halo takes 426.64 x 128.78 um (a ring) or
+794.48 x 128.78 um (a profile SRAM). Halos that abut or meet the partition's
+edge are shared or cut off, which in 1.0 took 623,685 um2 down to
+598,189 um2, so the figure below is an upper bound. The cells are 1.0's
+556,369 um2 and the write buffer's. The buffer has 220 registers (four
+entries of 50 bits, four valid bits, two 2-bit pointers and four 3-bit
+counts), 13,970 um2 as scan registers, and multiplexers that load the
+entries, select the head and steer each ring's port, taken as about
+10,000 um2. Until SP is synthesized the buffer is taken as 24,000 um2 in all:
+
+.. code-block:: text
+
+   SRAMs and halos    = 4 x 54,942.7 + 2 x 102,313.1           = 424,397 um2
+   partition at 63%   = (556,369 + 24,000) / 0.63  + 424,397   = 1,345,618 um2
+   partition at 60.3% = (556,369 + 24,000) / 0.603 + 424,397   = 1,386,866 um2
+   spine at 56%       = 407,282 / 0.56 + 317,596               = 1,044,885 um2
+
+Without the buffer the partition would take 1,307,522 um2 at 63%, and every
+10,000 um2 of buffer cells adds 15,873 um2 to it. The spine's width is its
+area over its rows, the die height less the two 10.50 um margins, rounded up
+to the 0.48 um site. As in 1.0, the die is two partitions, the spine, two
+10.08 um gaps and two 10.08 um margins wide, and two partitions, the 39.48 um
+channel and two 10.50 um margins high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start utilization, die height
+     - partition (um)
+     - spine (um)
+     - die (um)
+     - area, aspect ratio
+   * - 63%, 2,310 um
+     - 1,196 x 1,125
+     - 456.96
+     - 2,890 x 2,310
+     - 6.68 mm2, 1.25:1
+   * - 63%, at 1.2:1
+     - 1,171 x 1,149
+     - 447.36
+     - 2,830 x 2,358
+     - 6.67 mm2, 1.20:1
+   * - 60.3%, 2,310 um
+     - 1,233 x 1,125
+     - 456.96
+     - 2,963 x 2,310
+     - 6.85 mm2, 1.28:1
+   * - 60.3%, at 1.2:1
+     - 1,192 x 1,164
+     - 441.60
+     - 2,865 x 2,388
+     - 6.84 mm2, 1.20:1
+
+Even at 1.0's routed start of 60.3% the outline stays within 7 mm2, by about
+2%. The partition starts at 63%, or the layout record shows why it cannot.
+The outline is frozen only after trial routes of both levels. The channels (at
+most 40 um), the pin edges, the five taps per rail (two north, two south and
+one over the spine), the tap in the middle of each partition's outer edge and
+the grid's layers and pattern are those of 1.0, at the new coordinates.

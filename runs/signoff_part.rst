@@ -15,8 +15,10 @@ hand-off read-back's change and the flat grid check to ``456b3ed``, none of
 which the layout reads, yet its layout differs from global placement on: the placement's repair read a TNS of -25.974 ns where the run
 of ``456b3ed`` read 0, and every stage after it differs. A first run of
 ``6ccf27f``, whose flow is that of ``456b3ed``, gave the same layout as this
-one, byte for byte (final DEF sha256 af24b0a5…), so each machine repeats its
-own result. The whole run took 49 minutes, 23 of them in the partition's
+one, byte for byte (final DEF sha256 4598e636…), so each machine repeats its
+own result. After the flow learned to build the single-port derivative
+(``7591c3d``), a rebuild of 1.0 in the integration tree gave both final DEFs
+again byte for byte (partition 4598e636…, top af24b0a5…). The whole run took 49 minutes, 23 of them in the partition's
 sign-off:
 
 .. code-block:: text

@@ -13,7 +13,7 @@ Final layout, whole run of ``1f50ba0``
 The run was made on the machine that replaced the earlier one, from the same
 flow as ``456b3ed``, and its layout differs from global placement on
 (``signoff_part.rst``). A first run of ``6ccf27f`` gave the same final DEF
-(sha256 4598e636…). The top's run took 17 minutes after the partition's pass:
+(sha256 af24b0a5…). The top's run took 17 minutes after the partition's pass:
 
 .. code-block:: text
 
