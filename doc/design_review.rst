@@ -9,7 +9,10 @@ column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 The area recovery, a later change of the architecture, was reviewed the same way
 (AR-1 to AR-29). A row without a failing case gives the condition that the
-review set, and a change that was dropped says so.
+review set, and a change that was dropped says so. The single-port derivative
+(SP-1 to SP-5) was reviewed against the 1.0 RTL, testbench and the kit's
+views; its rows name the runs of the SP levels ``prach_part_sp`` and
+``prach_top_sp``.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +408,61 @@ review set, and a change that was dropped says so.
        in one cycle.
      - Placed slack of +2.08 ns and +0.67 ns. Not adopted, as AR-26.
      - placement of the trial build
+   * - SP-1
+     - high
+     - Ring space counted when a word left the write buffer. With the ring
+       full, a sample issued at 255 words reaches the writer 7 to 8 cycles
+       later, the next issue still sees 255, ``held`` reaches 257, reads as
+       room again and new samples overwrite a symbol not yet correlated. An
+       early ``first`` rewind subtracts words not yet counted in the same way.
+     - Space is reserved at issue, as in 1.0, with room while ``held < 256``
+       and ``held <= 256`` asserted; ``smp_ready`` does not depend on the
+       buffer.
+     - runs ``backpressure`` and ``bursty`` and the extra run
+       ``test=backpressure,case=ring_fill`` (ring 0 full while read, 18
+       samples issued at 255 words) at both SP levels; two broken writers
+       (space counted at the ring's write, room while ``held <= 256``) fail
+       the extra run on the assertion
+   * - SP-2
+     - high
+     - A BIST group per ring would not match 1.0's five groups, the two-port
+       fault model matches no single-port macro, so the first memory-fault case
+       fails with "0 memories match the fault path", and the port A case
+       expects a pass where the single port is read.
+     - Five groups kept; each ring's single BIST port is driven as the profile
+       SRAMs' ports; SP maps the single-port macro to a fault model of its own
+       at the 1.0 instance path, in which stuck-at-1 and stuck-at-0 read bits
+       fail their partition's group. The port A case stays and passes without
+       testing anything on SP, since the model holds no bit for it.
+     - run ``mbist`` at both SP levels, RTL and final netlists, and
+       ``make mbist-gate VARIANT=sp``
+   * - SP-3
+     - high
+     - A 6.40 mm2 die with 1.0's 392 um spine leaves the spine's cells near
+       70% on the shorter rows, where 1.0's top routed only at 56%.
+     - The spine is sized at 56% over SP's rows (456.00 um); the outline was
+       frozen after trial routes of both levels.
+     - trial routes in ``runs/layout_sp.rst``; the floorplan check and the
+       die-area goal of ``prach_top_sp``
+   * - SP-4
+     - high
+     - The requirements name two-port 256x32 symbol buffers, and SP claimed
+       every other requirement of 1.0 while changing them.
+     - The single-port buffers are stated as SP's one deviation from the
+       requirements wherever its figures are stated; 1.0 remains the design to
+       the requirements.
+     - README and the specification's Single-port derivative section
+   * - SP-5
+     - medium
+     - A read served from the write buffer would return zeros in the bytes that
+       only the SRAM holds (word 103 takes bytes from samples 137 and 138),
+       and the case never arises, since a symbol is read over 150 cycles after
+       its last write.
+     - A symbol is queued when its last word has left the buffer; no
+       forwarding; a read that meets a buffered word of its ring is asserted
+       against.
+     - assertions live in every bench run at both SP levels. A writer that
+       queues the descriptor before its buffered last word drains passes every
+       run, since that word is read at least 161 cycles after it is written;
+       no run covers that fault (listed in the README)
+

@@ -1,0 +1,88 @@
+Layout of the single-port derivative
+====================================
+
+The single-port derivative (``make ... VARIANT=sp``) keeps 1.0's flow and
+settings and changes only the partition's outline, its SRAM rows and the
+top's beam table (``flow/sp/part_settings.tcl``, ``flow/sp/top_settings.tcl``).
+Its partition synthesizes to 32,374 cells (1.0: 31,167), of which 4,966 are
+registers (1.0: 4,746), and 578,906 um2 of cells with each register counted as
+its scan twin (1.0: 556,750). The extra 22,156 um2 are the shared write
+buffer, its per-ring counts and the per-beam descriptor data. The top's
+synthesized netlist is byte-identical to 1.0's, since it holds the
+partitions as black boxes.
+
+Each trial below ran the whole layout flow of a level from synthesis through
+detailed routing and the timing sessions, on eight threads for the partition
+and four for the top, in the integration tree at ``7591c3d`` with the SP RTL
+of ``2bcef19``.
+
+Partition
+---------
+
+The four single-port rings (416.64 x 118.78 um) stand two abreast, two halos
+apart, in one back-to-back pair of rows under the 90.72 um north band, and the
+profile pair follows below the 170.10 um inner band, as in 1.0. Four rows
+instead of six make the partition 1,126.44 um high (298 rows), and the width
+follows from the specified start utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline (um)
+     - start utilization
+     - global route after placement
+     - result
+   * - 1,176.00 x 1,126.44
+     - 63.0%
+     - 1,941 edges over their adjusted capacity by 2,713 tracks, all with
+       free tracks (1.0 at 60.2%: 2,157 edges, 7,486 tracks); setup -0.452 ns
+       estimated
+     - routed with no violation; setup +0.119 ns, hold +0.099 ns after the ECO
+       stage
+
+The estimate after placement misses by 0.452 ns on the path from the write
+buffer's head pointer through the entry multiplexer to a ring's ``A_DIN``,
+whose last gate drove 0.295 pF over the ring block. The repair after global
+routing buffered it (-0.100 ns), and the extracted routes closed with the ECO
+stage. The floorplan check passed every item at the first trial::
+
+   pass  start utilization: 63.0% from 0.579 mm2 of synthesized cells with scan registers
+   pass  srams: 6 SRAMs in 4 rows from the west edge, back to back in pairs, 94.5 um below the north edge
+
+Top
+---
+
+The top's floorplan script derives the die from the partition's abstract:
+the spine at 56% over the shorter rows is 456.00 um wide, and the die is
+2,848.32 x 2,313.36 um (6.589 mm2, 1.231:1) with a 39.48 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - 1
+     - 1.0's top settings
+     - routed with no violation, setup +0.276 ns, hold +0.071 ns; the
+       floorplan check missed ``srams``: the beam table, hung 150 um below
+       the north edge, reached 192 um from the channel, inside the 240 um band
+       of partition pins
+   * - 2
+     - beam table 110 um below the north edge (``entry_zone``)
+     - routed with no violation, setup +0.180 ns, hold +0.072 ns; floorplan
+       check passed every item
+
+The beam table's limit follows from the band: its 784.48 um must end at
+least 240 um above the die centre (1,156.68 um), so it may start at most
+121.7 um below the north edge's 10.5 um margin.
+
+The outline was frozen after these trials. The sign-off figures of the frozen
+layouts come from the whole run recorded in ``runs/signoff_sp.rst``.
+
+What was not run
+----------------
+
+No partition outline other than the one at 63% was tried, since it routed
+with margin. The trials ran in the integration tree; the layouts that were
+signed off come from a clean checkout.
