@@ -55,6 +55,30 @@ write_corner_spefs $::env(BUILD)/eco
 read_corner_spefs $::env(BUILD)/eco
 report_corners part_eco
 
+# second round
+# Where the rerouted nets still miss setup once extracted, the repair runs
+# again on the extracted wires, which the first round only estimated.
+if {[worst_slack -max] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter $route_iterations -verbose 1
+  set antennas [check_antennas -report_file $::env(BUILD)/reports/part_eco_antennas.rpt]
+  puts "antennas: $antennas nets over the ratio after the second repair"
+  filler_placement $fill_cells
+  connect_supplies
+  check_placement -verbose
+  check_macros
+  check_supplies
+  write_corner_spefs $::env(BUILD)/eco
+  read_corner_spefs $::env(BUILD)/eco
+  report_corners part_eco_second
+}
+
 write_db $::env(BUILD)/eco.odb
 check_router_drc $drc_report
 check_routed
