@@ -126,6 +126,7 @@ set sram_hold_margin 0.1
 set cts_setup_margin 0.4
 set eco_setup_margin 0.1
 set eco_electrical_margin 10
+set slew_buffer sg13g2_buf_2
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
 # routing
