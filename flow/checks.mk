@@ -108,7 +108,7 @@ flat-timing: flow/flat_timing.tcl $(TOP_SDC) $$(ESTIMATED_SPEFS)
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  sessions=$$((sessions + 1)); log=$(CHECKS)/timing/$${mode}_$$corner.log; \
 	  status=0; $(call flat_session,$$mode,$$corner,$$log,REPORTS=$(CHECKS)/timing) || status=$$?; \
-	  grep -h '^clocks: \|^flat ' $$log | sed 's/^clocks: /  clocks: /' | sort -u; \
+	  { grep -h '^clocks: \|^flat ' $$log || true; } | sed 's/^clocks: /  clocks: /' | sort -u; \
 	  grep -q '^FLAT TIMING PASS' $$log && test $$status -eq 0 || { failed=$$((failed + 1)); \
 	    grep -h '^FLAT TIMING FAIL\|^Error' $$log || echo "  $$mode at $$corner did not finish, see $$log"; }; \
 	done; done; \
@@ -122,7 +122,7 @@ clock-report: flow/flat_timing.tcl flow/clock_report.tcl $(TOP_SDC) $$(ESTIMATED
 	for corner in $(CLOCK_CORNERS); do \
 	  log=$(CHECKS)/clocks/$$corner.log; \
 	  status=0; $(call flat_session,func,$$corner,$$log,REPORTS=$(CHECKS)/clocks CLOCK_REPORT=1) || status=$$?; \
-	  grep -h '^clocks: \|^clock ' $$log; \
+	  grep -h '^clocks: \|^clock ' $$log || true; \
 	  grep -q '^CLOCK PASS' $$log && test $$status -eq 0 || { failed=$$((failed + 1)); \
 	    grep -h '^CLOCK FAIL\|^Error' $$log || echo "  $$corner did not finish, see $$log"; }; \
 	done; \

@@ -6,6 +6,10 @@ set srams {
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x48_c2_bm_bist
 }
+# the single-port derivative names its own symbol buffer
+if {[info exists ::env(SRAMS)]} {
+  set srams $::env(SRAMS)
+}
 set_thread_count 4
 
 # estimated parasitics of one placed level
