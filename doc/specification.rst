@@ -1411,3 +1411,39 @@ The outline is frozen only after trial routes of both levels. The channels (at
 most 40 um), the pin edges, the five taps per rail (two north, two south and
 one over the spine), the tap in the middle of each partition's outer edge and
 the grid's layers and pattern are those of 1.0, at the new coordinates.
+
+The layout replaced these estimates as follows. SP's partition synthesizes to
+578,906 um2 of cells with each register counted as its scan twin, 22,156 um2
+more than 1.0's, and its SRAMs stand in four rows from the west edge: the
+rings two abreast, two halos apart, in one back-to-back pair under the
+90.72 um north band, and the profile pair under the 170.10 um inner band. With
+the halos clipped at the edge and shared between the rows of a pair, the
+SRAMs and halos take 405,919 um2 of the partition. Four rows make the
+partition 1,126.44 um high (298 rows), and 63% then gives a width of
+1,176.00 um. The top's spine at 56% is 456.00 um wide, and the die is
+2,848.32 x 2,313.36 um (6.589 mm2, 1.231:1) with a 39.48 um channel. Both
+levels routed at these sizes in their trial layouts, and the outline was
+frozen after them (``runs/layout_sp.rst``). The die is lower than 1.0's, so
+the beam table stands 110 um below the north edge instead of 150 um, which
+keeps it 240 um clear of the centre channel's pin band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate at 63%
+     - layout, whole run of ``88f3ce1``
+   * - partition
+     - 1,196 x 1,125 um
+     - 1,176.00 x 1,126.44 um (1.325 mm2), 63.0% by the floorplan check
+   * - spine
+     - 456.96 um
+     - 456.00 um
+   * - die
+     - 2,890 x 2,310 um, 6.68 mm2, 1.25:1
+     - 2,848.32 x 2,313.36 um, 6.589 mm2, 1.231:1
+
+The partition's own tap lands at the middle of its north edge, VDD from 553.00
+to 583.00 um and VSS from 593.00 to 623.00 um, and the top's five taps stand
+at the partitions' tap straps and over the spine as in 1.0
+(``doc/integration_sp.rst``).

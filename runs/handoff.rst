@@ -5,6 +5,42 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+Single-port derivative, ``88f3ce1``
+-----------------------------------
+
+``make handoff VARIANT=sp`` and ``make handoff-readback VARIANT=sp`` ran in the
+clean checkout of the whole run of ``88f3ce1``, on its layouts, after that run
+had ended. They wrote the 26 views of both SP levels and the manifest
+(sha256 28c55493…) into ``build/handoff_sp``. The manifest names the commit as
+``88f3ce1-dirty``, because the run's ``--record`` had rewritten
+``runs/signoff.csv`` and the checkout carried the fix of the flat timing
+check (``bc795f7``), which no view reads. The top's GDS holds the
+partition's layout four times, with its 253 cells equal to those of the
+partition's GDS. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (16 unloaded in the partition, 8 in the
+       top); partition setup +0.105 ns and hold +0.078 ns, top setup
+       +0.368 ns and hold +0.072 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.043 ns of each other at every corner
+   * - abstracts
+     - ``prach_top`` 2,848.32 x 2,313.36 um, 363 signal pins; five 30 x 30 um
+       landings a rail holding the 18 sign-off points of each; the
+       partition's abstract gives the top's floorplan again
+   * - supplies of the power netlists
+     - no open supply pin at either level (69,604 and 56,441 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.105 ns and hold +0.039 ns
+
+The read-back's partition hold (+0.078 ns) is 0.001 ns under the sign-off's.
+What was not read back is as for 1.0 below.
+
 Final layout, ``1f50ba0``
 -------------------------
 

@@ -80,6 +80,58 @@ least 240 um above the die centre (1,156.68 um), so it may start at most
 The outline was frozen after these trials. The sign-off figures of the frozen
 layouts come from the whole run recorded in ``runs/signoff_sp.rst``.
 
+Clean runs and the partition's ECO
+----------------------------------
+
+The first whole run from a clean checkout (``7615238``) synthesized the same
+partition netlist and placed it identically to the trial (the same
+``place.odb``), but its clock tree came out differently: 1,464 buffers and a
+skew of 218.7 ps, against 1,456 and 188.7 ps in the trial. Three later runs
+of that stage on the same placed database, under different loads, all gave
+the clean run's tree, so the trial's tree is the one that was not repeated;
+its cause is not found. From that tree the ECO stage ended at -0.013 ns at the
+slow corner, on the memory test's compare path::
+
+   u_symbol_writer.ring_rd_data[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   0.145 pF  0.865 ns
+   _54868_/Y (sg13g2_nor2_2)                                         0.199 pF  1.018 ns
+   u_mbist.u_march.fail$_DFFE_PP0P_/D                                -0.013   slack (VIOLATED)
+
+The partition's timing stage stopped the flow, so the partition was not
+signed off and the top's ``min_period`` check failed on the partition's timing
+view (-0.013 ns at ``u_part0/clk``). The ECO stage then gained further rounds
+that repair on the extracted wires while setup or an electrical limit still
+misses (``12f0bbd``). On the same routed database the second round met setup
+(+0.104 ns) but left ``u_symbol_writer.g_beam[1].u_ring.u_macro/A_ADDR[3]``
+0.01 ns over the macro's 0.60 ns slew limit. Its driver is an
+``sg13g2_o21ai_1``, of which the kit has no larger size, behind a slow edge
+from a ``nand2_1`` at 0.869 ns, so no repair of the short net helps. Each
+further round now first buffers such an input pin (``sg13g2_buf_2``,
+``88f3ce1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on the clean run's routed partition
+     - setup, slow (ns)
+     - hold, fast (ns)
+     - pins over a limit
+   * - first round (``7615238``)
+     - -0.013
+     - 
+     - 
+   * - second round, no buffer (``12f0bbd``)
+     - +0.104
+     - +0.079
+     - 1 (slew, func slow)
+   * - second round with the buffer (``88f3ce1``)
+     - +0.105
+     - +0.079
+     - 0 in every mode and corner
+
+1.0's partition ends its first round at +0.098 ns with no pin over a limit,
+so the further rounds do not run there, and a rebuild of 1.0 with
+``12f0bbd`` gave its final DEF of ``1f50ba0`` again (4598e636…).
+
 What was not run
 ----------------
 

@@ -352,3 +352,63 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``release.rst``
+   * - ``2bcef19``
+     - ``prach_part_sp``
+     - trial layout at 63% through routing
+     - +0.119
+     - 0
+     - +0.099
+     - 1,941 after placement
+     - 0
+     - 
+     - ``layout_sp.rst``
+   * - ``f18e98e``
+     - ``prach_top_sp``
+     - trial layouts 1 and 2 through routing
+     - +0.180
+     - 0
+     - +0.072
+     - 2,157 after placement
+     - 0
+     - 
+     - ``layout_sp.rst``
+   * - ``7615238``
+     - ``prach_part_sp``
+     - whole run, stopped at the timing stage after the ECO
+     - -0.013
+     - -0.013
+     - +0.237
+     - 
+     - 0
+     - 
+     - ``signoff_sp.rst``
+   * - ``12f0bbd``
+     - ``prach_part_sp``
+     - whole run, stopped at the timing stage on one slew
+     - +0.105
+     - 0
+     - +0.079
+     - 
+     - 0
+     - 
+     - ``layout_sp.rst``
+   * - ``88f3ce1``
+     - ``prach_part_sp``
+     - whole sign-off, PASS
+     - +0.105
+     - 0
+     - +0.079
+     - 
+     - no marker
+     - 1,037,815
+     - ``signoff_sp.rst``
+   * - ``88f3ce1``
+     - ``prach_top_sp``
+     - whole sign-off, PASS
+     - +0.368
+     - 0
+     - +0.072
+     - 
+     - no marker
+     - 
+     - ``signoff_sp.rst``
