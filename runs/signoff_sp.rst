@@ -46,7 +46,7 @@ partition's sign-off and 16 in the top's:
      - 0.397% on VDD (4.76 mV), 0.463% on VSS (5.55 mV)
      - 0.345% on VDD (4.14 mV), 0.317% on VSS (3.80 mV)
    * - both levels added at 1.25 times the power, limit 2%
-     - 0.927% on VDD, 0.975% on VSS
+     - 0.927% on VDD, 0.974% on VSS
      - 
    * - DRC, LVS, routing, antenna
      - no fault
