@@ -8,6 +8,7 @@ import gen_boundary_case
 import gen_cases
 import gen_held_case
 import gen_ring_fill_case
+import gen_slot_order_case
 import prach_model as model
 import tables
 from prach_model import BeamParams, Candidate, Sample
@@ -279,6 +280,14 @@ def test_ring_fill_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "ring_fill: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"ring_fill/{name} is stale"
+
+
+def test_slot_order_case_is_current():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "slot_order"
+    files = gen_cases.case_files(gen_slot_order_case.slot_order())
+    assert sorted(path.name for path in folder.iterdir()) == sorted(files), "slot_order: files differ"
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"slot_order/{name} is stale"
 
 
 if __name__ == "__main__":

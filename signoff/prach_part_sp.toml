@@ -78,6 +78,10 @@ module = "prach_zc_rom"
 text = ["default: value = 6'b000_000;"]
 reason = "the lane recursion keeps theta below 139, so the codes 139 to 255 never reach the table"
 
+# Two beams of partition 0 give 108 candidates on 27 keys, so the cap of 64
+# keeps only the first 10 of the second beam's slot 0 candidates, which hold
+# its strongest peaks, and slot 1's must follow slot 0's
+# (tests/cases/slot_order).
 # Samples come every four cycles on ring 0's beam of each partition, faster
 # than the correlator takes its symbols, so ring 0 fills while its older
 # symbol is read and samples wait at its last free word
@@ -86,4 +90,4 @@ reason = "the lane recursion keeps theta below 139, so the codes 139 to 255 neve
 [[extra_bench]]
 top = "prach_tb"
 files = ["rtl/top/*.sv", "tb/prach_tb.sv"]
-plusargs = ["+test=backpressure +case=ring_fill"]
+plusargs = ["+test=backpressure +case=ring_fill", "+test=bursty +case=slot_order"]
