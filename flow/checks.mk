@@ -145,8 +145,10 @@ current-density: scripts/current_density.py
 # that the sign-off's workload report gives it, and the rails are fed at the
 # taps of the top's sign-off configuration. The drop analysis solves each
 # rail and writes its network, which scripts/tap_currents.py solves again to
-# share the current among the taps. It fails where a rail's drop at 1.25
-# times the power exceeds the specification's 2% for both levels together.
+# share the current among the taps, without the via resistors that the
+# analysis misplaces under the tap straps (tools/README.rst). It fails where a
+# rail's drop at 1.25 times the power exceeds the specification's 2% for both
+# levels together.
 # The partition alone is then solved with the same model, for comparison
 # with the sign-off's drop of the same layout.
 VENV := build/venv
@@ -237,6 +239,12 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	  || { cat $(SELFTEST)/taps.log; exit 1; }
 	@grep -q 'VDD tap south-west *9.00 mA' $(SELFTEST)/taps.log && grep -q 'VDD tap south-east *5.00 mA' $(SELFTEST)/taps.log \
 	  || { echo "tap currents: the good network does not give 9 and 5 mA"; cat $(SELFTEST)/taps.log; exit 1; }
+	@$(call taps_case,misplaced.sp,--drop-log $(TAPS_CASE)/misplaced.log) > $(SELFTEST)/taps_misplaced.log \
+	  || { cat $(SELFTEST)/taps_misplaced.log; exit 1; }
+	@grep -q 'VDD tap south-west *9.00 mA' $(SELFTEST)/taps_misplaced.log \
+	  && grep -q 'VDD tap south-east *5.00 mA' $(SELFTEST)/taps_misplaced.log \
+	  || { echo "tap currents: the misplaced via resistor was not left out"; cat $(SELFTEST)/taps_misplaced.log; exit 1; }
+	$(call expect_failure,tap currents,$(call taps_case,stray.sp,),um apart)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--scale 1.25 --limit 0.01),FLAT GRID FAIL)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--drop-log $(TAPS_CASE)/wrong.log),mV reported)
 	$(call expect_failure,tap currents,$(call taps_case,unparsed.sp,),line not understood)

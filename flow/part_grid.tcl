@@ -6,7 +6,7 @@ source flow/common.tcl
 # LEF's resistances and every cell drawing the power of the sign-off's
 # workload report. Its drop, set beside the sign-off's own for the same
 # layout, shows how far the flat model reads from the sign-off's.
-set_thread_count $threads
+set_thread_count 4
 read_kit typ_1p20V_25C $srams
 read_db $::env(ODB)
 set_grid_resistance

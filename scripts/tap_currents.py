@@ -12,11 +12,18 @@ and every cell's current), solves the node voltages, and sums the current
 that leaves (VDD) or enters (VSS) the network at each tap's source nodes.
 The points of a tap are those within TAP_REACH um of one another.
 
+A resistor between two layers joins a node under a strap to the strap's
+middle, so its ends lie within VIA_REACH um, half the widest strap. The drop
+analysis also ties some nodes under a via of one row and many cuts to the
+strap at a height equal to the node's x (tools/README.rst). Such a resistor,
+reaching further with its upper end at the lower end's x, is left out.
+
 It fails when a line of a deck is not understood, when a tap has no source
-node, when a node floats, when the taps' currents do not add up to the cells'
-current to within 0.1%, or when the worst drop differs from the one that
-OpenROAD reports in LOG by more than 0.5 mV. With --limit it also fails when
-a rail's worst drop at S times the power exceeds PERCENT of 1.2 V.
+node, when a node floats, when a via resistor reaches further, when the taps'
+currents do not add up to the cells' current to within 0.1%, or when the worst
+drop of the network as written differs from the one that OpenROAD reports in
+LOG by more than 0.5 mV. With --limit it also fails when a rail's worst drop
+at S times the power exceeds PERCENT of 1.2 V.
 """
 import collections
 import re
@@ -29,6 +36,8 @@ import scipy.sparse.linalg as sla
 
 POINT_SIZE = 10.0
 TAP_REACH = 50.0
+VIA_REACH = 15.0
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SUPPLY = {"VDD": 1.2, "VSS": 0.0}
 
 
@@ -138,8 +147,33 @@ def read_deck(path):
     return names, np.array(ra), np.array(rb), np.array(g), fixed, loads
 
 
-def solve(path, taps, dbu):
-    names, ra, rb, g, fixed, loads = read_deck(path)
+def misplaced_vias(path, names, ra, rb, dbu):
+    """Resistors between two layers that reach over VIA_REACH with their upper
+    end at the lower end's x, in place of the lower end's y."""
+    level = np.zeros(len(names), int)
+    x = np.zeros(len(names), np.int64)
+    y = np.zeros(len(names), np.int64)
+    for k, name in enumerate(names):
+        match = NODE.match(name)
+        if not match or match.group(1) not in LAYERS:
+            fail(f"{path}: node {name} has no place on a known layer")
+        level[k] = LAYERS.index(match.group(1))
+        x[k], y[k] = int(match.group(2)), int(match.group(3))
+    upward = level[ra] < level[rb]
+    lower = np.where(upward, ra, rb)
+    upper = np.where(upward, rb, ra)
+    reach = np.maximum(abs(x[upper] - x[lower]), abs(y[upper] - y[lower]))
+    far = (level[ra] != level[rb]) & (reach > VIA_REACH * dbu)
+    misplaced = far & (y[upper] == x[lower])
+    stray = np.flatnonzero(far & ~misplaced)
+    if len(stray):
+        k = stray[0]
+        fail(f"{path}: {len(stray)} via resistors reach over {VIA_REACH:g} um, first "
+             f"{names[ra[k]]} to {names[rb[k]]}, {reach[k] / dbu:.2f} um apart")
+    return misplaced
+
+
+def node_voltages(path, names, ra, rb, g, fixed, loads):
     n = len(names)
     G = sp.coo_matrix((np.concatenate([g, g, -g, -g]),
                        (np.concatenate([ra, rb, ra, rb]), np.concatenate([ra, rb, rb, ra]))),
@@ -163,6 +197,21 @@ def solve(path, taps, dbu):
     v[free] = sla.spsolve(A, rhs, permc_spec="MMD_AT_PLUS_A")
     if not np.all(np.isfinite(v)):
         fail(f"{path}: the network has parts that no tap feeds")
+    return v, drawn, known
+
+
+def solve(path, taps, dbu):
+    names, ra, rb, g, fixed, loads = read_deck(path)
+    supply = next(iter(fixed.values()))
+    misplaced = misplaced_vias(path, names, ra, rb, dbu)
+    worst_written = None
+    if misplaced.any():
+        v, _, _ = node_voltages(path, names, ra, rb, g, fixed, loads)
+        worst_written = np.max(np.abs(v - supply))
+    keep = ~misplaced
+    ra, rb, g = ra[keep], rb[keep], g[keep]
+    v, drawn, known = node_voltages(path, names, ra, rb, g, fixed, loads)
+    n = len(names)
     current = g * (v[ra] - v[rb])
     out = np.bincount(ra, current, n) - np.bincount(rb, current, n)
     total_drawn = drawn.sum()
@@ -183,9 +232,10 @@ def solve(path, taps, dbu):
     supplied = sum(per_tap.values())
     if abs(abs(supplied) - abs(total_drawn)) > 1e-3 * abs(total_drawn):
         fail(f"{path}: the taps give {supplied:.6g} A, the cells draw {total_drawn:.6g} A")
-    supply = next(iter(fixed.values()))
     worst = np.max(np.abs(v - supply))
-    return per_tap, abs(total_drawn), worst, supply
+    if worst_written is None:
+        worst_written = worst
+    return per_tap, abs(total_drawn), worst, worst_written, int(misplaced.sum())
 
 
 def reported_drops(log):
@@ -232,14 +282,20 @@ def main(argv):
         if net not in points:
             fail(f"{deck}: no rail {net} in {config}")
         taps = group_taps(points[net])
-        per_tap, total, worst, supply = solve(deck, taps, dbu)
+        per_tap, total, worst, worst_written, misplaced = solve(deck, taps, dbu)
         if log:
             if net not in drops:
                 fail(f"{log} reports no drop for {net}")
-            if abs(drops[net] - worst) > 0.5e-3:
-                fail(f"{net}: worst drop {worst * 1e3:.2f} mV solved, {drops[net] * 1e3:.2f} mV reported")
-        print(f"{net}: {total * 1e3:.2f} mA drawn, worst drop {worst * 1e3:.2f} mV "
-              f"({100 * worst / 1.2:.3f}% of 1.2 V)" + (f", reported {drops[net] * 1e3:.2f} mV" if log else ""))
+            if abs(drops[net] - worst_written) > 0.5e-3:
+                fail(f"{net}: worst drop {worst_written * 1e3:.2f} mV solved on the network as written, "
+                     f"{drops[net] * 1e3:.2f} mV reported")
+        line = f"{net}: {total * 1e3:.2f} mA drawn, worst drop {worst * 1e3:.2f} mV ({100 * worst / 1.2:.3f}% of 1.2 V)"
+        if misplaced:
+            line += (f", {worst_written * 1e3:.2f} mV as written with {misplaced} misplaced via "
+                     + ("resistor" if misplaced == 1 else "resistors"))
+        if log:
+            line += f", reported {drops[net] * 1e3:.2f} mV"
+        print(line)
         for name in sorted(per_tap, key=lambda name: -abs(per_tap[name])):
             amps = abs(per_tap[name])
             line = f"  {net} tap {name:10s} {amps * 1e3:8.2f} mA  {100 * amps / total:5.1f}%"
