@@ -513,9 +513,12 @@ The current through each tap comes from the project's flat grid check
 the routed top in place of its abstract, gives every cell the power of the
 sign-off's workload report and feeds the rails at the top's sign-off points.
 It then solves the grid with the technology LEF's resistances and shares the
-current among the taps. In the whole run of ``1f50ba0`` each rail carries
-195.08 mA (234.09 mW). The centre tap carries the most, 22.9% of ``VDD`` and
-21.3% of ``VSS``, and the four edge taps share the rest almost evenly.
+current among the taps, leaving out the via resistors that the router's drop
+analysis misplaces under the tap straps. The figures below come from the
+flat-grid check of ``f4acb36`` on the layouts of the whole run of ``1f50ba0``,
+where each rail carries 195.08 mA (234.09 mW). The centre tap carries the
+most, 21.1% of ``VDD`` and 20.3% of ``VSS``, and the four edge taps share the
+rest almost evenly.
 
 .. list-table::
    :header-rows: 1
@@ -526,44 +529,44 @@ current among the taps. In the whole run of ``1f50ba0`` each rail carries
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 38.11
-     - 38.67
-     - 47.63
-     - 48.34
-   * - south-west
-     - 36.88
-     - 38.28
-     - 46.10
-     - 47.85
-   * - north-east
-     - 37.35
-     - 38.06
-     - 46.69
-     - 47.58
-   * - south-east
-     - 38.12
      - 38.46
-     - 47.65
-     - 48.07
+     - 38.92
+     - 48.08
+     - 48.65
+   * - south-west
+     - 38.43
+     - 38.98
+     - 48.04
+     - 48.73
+   * - north-east
+     - 38.56
+     - 38.78
+     - 48.19
+     - 48.47
+   * - south-east
+     - 38.53
+     - 38.85
+     - 48.16
+     - 48.56
    * - centre
-     - 44.62
-     - 41.60
-     - 55.77
-     - 52.00
+     - 41.10
+     - 39.55
+     - 51.37
+     - 49.44
    * - all five
      - 195.08
      - 195.08
      - 243.85
      - 243.85
 
-The same check finds a worst drop of 7.27 mV (0.606%) on ``VDD`` and 7.55 mV
-(0.629%) on ``VSS`` at the workload, and 9.09 mV (0.758%) and 9.44 mV (0.787%)
-at 1.25 times the power, against the 2% for both levels together. These figures
-come from the project's own model, which reads somewhat above the sign-off.
-Solved the same way alone and fed at its own tap, the partition reads 7.03 mV
-on ``VDD`` and 7.05 mV on ``VSS``, where its sign-off reads 5.37 mV and
-5.58 mV. The specification's *Power grid* section and ``runs/grid_flat.rst``
-give the details.
+The same check finds a worst drop of 8.32 mV (0.693%) on ``VDD`` and 7.90 mV
+(0.658%) on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV
+(0.823%) at 1.25 times the power, against the 2% for both levels together.
+These figures come from the project's own model, which reads above the
+sign-off. Solved the same way alone and fed at its own tap, the partition
+reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS``, where its sign-off reads
+5.37 mV and 5.58 mV. The specification's *Power grid* section and
+``runs/grid_flat.rst`` give the details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.

@@ -353,8 +353,9 @@ block and of the top are estimates.
      - whole run of ``88f3ce1``, partition report, bench ``workload``
 
 The current through each tap comes from the project's flat grid check (``make
-flat-grid VARIANT=sp``), which works as described in 1.0's page. In the whole
-run of ``88f3ce1`` each rail carries 189.92 mA (227.90 mW).
+flat-grid VARIANT=sp``), which works as described in 1.0's page. The figures
+below come from the flat-grid check of ``f4acb36`` on the layouts of the whole
+run of ``88f3ce1``, where each rail carries 189.92 mA (227.90 mW).
 
 .. list-table::
    :header-rows: 1
@@ -365,50 +366,45 @@ run of ``88f3ce1`` each rail carries 189.92 mA (227.90 mW).
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 38.54 (20.3%)
-     - 38.55 (20.3%)
-     - 48.18
-     - 48.18
+     - 38.23 (20.1%)
+     - 38.47 (20.3%)
+     - 47.79
+     - 48.08
    * - south-west
-     - 37.58 (19.8%)
-     - 37.97 (20.0%)
-     - 46.97
-     - 47.46
+     - 38.34 (20.2%)
+     - 38.45 (20.2%)
+     - 47.92
+     - 48.06
    * - north-east
-     - 49.35 (26.0%)
-     - 37.83 (19.9%)
-     - 61.68
-     - 47.28
+     - 38.25 (20.1%)
+     - 38.24 (20.1%)
+     - 47.81
+     - 47.80
    * - south-east
-     - 27.12 (14.3%)
-     - 37.83 (19.9%)
-     - 33.90
-     - 47.29
+     - 38.36 (20.2%)
+     - 38.23 (20.1%)
+     - 47.95
+     - 47.78
    * - centre
-     - 37.33 (19.7%)
-     - 37.75 (19.9%)
-     - 46.66
-     - 47.18
+     - 36.74 (19.3%)
+     - 36.54 (19.2%)
+     - 45.92
+     - 45.67
    * - all five
      - 189.92
      - 189.92
      - 237.40
      - 237.40
 
-The ``VSS`` current shares evenly, 19.9% to 20.3% a tap. The ``VDD`` current
-does not in this model, where the north-east tap carries 26.0% and the
-south-east tap 14.3%. The asymmetry is the project's own model's, and its cause
-is not found in the layout. The landings and the top's tap straps of the two
-east taps are alike in the top's DEF, the two partitions are copies of one
-layout, and the sign-off's own drop at the top is 0.345% on ``VDD`` and 0.317%
-on ``VSS``.
+Both rails share evenly, 19.2% to 20.3% a tap, with the centre tap carrying a
+little less than each edge tap.
 
-The same check finds a worst drop of 7.70 mV (0.642%) on ``VDD`` and 8.51 mV
-(0.709%) on ``VSS`` at the workload, and 9.62 mV (0.802%) and 10.64 mV (0.887%)
-at 1.25 times the power, against the 2% for both levels together. Solved the
-same way alone and fed at its own tap, the partition reads 7.13 mV on ``VDD``
-and 7.33 mV on ``VSS``, where its sign-off reads 4.76 mV and 5.55 mV, so the
-model reads above the sign-off as it does for 1.0.
+The same check finds a worst drop of 8.43 mV (0.702%) on ``VDD`` and 8.56 mV
+(0.713%) on ``VSS`` at the workload, and 10.53 mV (0.878%) and 10.70 mV
+(0.892%) at 1.25 times the power, against the 2% for both levels together.
+Solved the same way alone and fed at its own tap, the partition reads 8.18 mV
+on ``VDD`` and 8.12 mV on ``VSS``, where its sign-off reads 4.76 mV and
+5.55 mV, so the model reads above the sign-off as it does for 1.0.
 
 .. list-table::
    :header-rows: 1

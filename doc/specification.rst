@@ -866,8 +866,9 @@ Figures at the peak workload
 
 The figures come from the whole run of ``1f50ba0`` (``make signoff`` on a
 clean checkout), from the sign-off reports of each level (checks ``power`` and
-``ir``), from ``make current-density`` on their current files and from
-``make flat-grid``. The analysis runs at the typical corner (1.20 V, 25 C) with
+``ir``) and from ``make current-density`` on their current files. The flat
+grid's figures come from the flat-grid check of ``f4acb36`` on the layouts of
+that run. The analysis runs at the typical corner (1.20 V, 25 C) with
 ideal supplies at the feed points. The partition's power is that of its bench
 running inside the top as ``u_part0``, so it is one partition's share of the
 top's workload. The top's sign-off counts each partition as its abstract,
@@ -936,8 +937,13 @@ top, every cell draws the power that the sign-off's workload report gives it,
 and the rails are fed at the top's sign-off points. The router's drop analysis
 solves each rail with the technology LEF's resistances and writes its network,
 and ``scripts/tap_currents.py`` solves that network again and sums the current
-at each tap's feed points. Both solutions agree on the worst drop, and the taps
-together carry the cells' whole current.
+at each tap's feed points. The network as written must give the router's worst
+drop, and the taps together must carry the cells' whole current. The drop
+analysis adds misplaced resistors under TopVia1 arrays of one row and 32 cuts
+or more, which tie Metal5 nodes under the tap straps to points of the strap
+hundreds of microns away, so the check leaves them out before it shares the
+current (``tools/README.rst``). The figures below come from the flat-grid
+check of ``f4acb36`` on the layouts of the whole run of ``1f50ba0``.
 
 .. list-table::
    :header-rows: 1
@@ -947,45 +953,45 @@ together carry the cells' whole current.
      - ``VSS`` (mA)
      - ``VDD`` and ``VSS`` at 1.25 times the power (mA)
    * - centre
-     - 44.62 (22.9%)
-     - 41.60 (21.3%)
-     - 55.77, 52.00
+     - 41.10 (21.1%)
+     - 39.55 (20.3%)
+     - 51.37, 49.44
    * - north-west
-     - 38.11 (19.5%)
-     - 38.67 (19.8%)
-     - 47.63, 48.34
-   * - north-east
-     - 37.35 (19.1%)
-     - 38.06 (19.5%)
-     - 46.69, 47.58
-   * - south-west
-     - 36.88 (18.9%)
-     - 38.28 (19.6%)
-     - 46.10, 47.85
-   * - south-east
-     - 38.12 (19.5%)
      - 38.46 (19.7%)
-     - 47.65, 48.07
+     - 38.92 (20.0%)
+     - 48.08, 48.65
+   * - north-east
+     - 38.56 (19.8%)
+     - 38.78 (19.9%)
+     - 48.19, 48.47
+   * - south-west
+     - 38.43 (19.7%)
+     - 38.98 (20.0%)
+     - 48.04, 48.73
+   * - south-east
+     - 38.53 (19.8%)
+     - 38.85 (19.9%)
+     - 48.16, 48.56
    * - all five
      - 195.08
      - 195.08
      - 243.85
 
 The centre tap carries a little more than a fifth of each rail's current, and
-the four edge taps share the rest almost evenly. The flat drop, with both levels solved together, is 7.27 mV (0.606%) on
-``VDD`` and 7.55 mV (0.629%) on ``VSS`` at the workload, and 9.09 mV (0.758%)
-and 9.44 mV (0.787%) at 1.25 times the power, within the 2% for both levels
-together.
+the four edge taps share the rest almost evenly. The flat drop, with both
+levels solved together, is 8.32 mV (0.693%) on ``VDD`` and 7.90 mV (0.658%)
+on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV (0.823%) at
+1.25 times the power, within the 2% for both levels together.
 
 The flat figures are the project's own model, not the sign-off's. Solved the
-same way alone, fed at its own tap, the partition reads 7.03 mV on ``VDD`` and
-7.05 mV on ``VSS``, where the partition's sign-off reads 5.37 mV and 5.58 mV on
-the same layout. The own model therefore reads 26% to 31% above the sign-off
-on the partition, and the cause of the difference is not known. The flat drop
-still lies below the sum of the two levels' sign-off drops, because in the
-flat grid each partition is fed through the shared straps from two taps, where
-the level-by-level figures feed it from one and add the top's drop to it. The
-run is recorded in ``runs/grid_flat.rst``.
+same way alone, fed at its own tap, the partition reads 8.10 mV on ``VDD`` and
+7.39 mV on ``VSS``, where the partition's sign-off reads 5.37 mV and 5.58 mV on
+the same layout. The own model therefore reads about 32% to 51% above the
+sign-off on the partition, and the cause of the difference is not known. The
+flat drop still lies below the sum of the two levels' sign-off drops, because
+in the flat grid each partition is fed through the shared straps from two
+taps, where the level-by-level figures feed it from one and add the top's drop
+to it. The run is recorded in ``runs/grid_flat.rst``.
 
 Current density
 ~~~~~~~~~~~~~~~

@@ -109,15 +109,17 @@ netlists and parasitics:
    clock clk at fast_1p32V_m40C: 23744 sinks, insertion 1.147 ns (limit 5.1), skew 0.293 ns (limit 0.8), SRAM early by 0.109 ns (limit 0.3)
    CLOCK PASS: 3 corners
 
-The flat grid check gives 189.92 mA a rail. On ``VSS`` the five taps share it
-within 19.9% and 20.3%, but on ``VDD`` the north-east tap carries 49.35 mA
-(26.0%) and the south-east one 27.12 mA (14.3%), the others 19.7% to 20.3%.
-The flat drop is 0.802% on ``VDD`` and 0.887% on ``VSS`` at 1.25 times the
-power. The sign-off's own drop at the top is even on both rails, so the
-uneven ``VDD`` share is the project's model's, and its cause is not found.
-That model reads the partition alone at 7.13 and 7.33 mV, against the
-sign-off's 4.76 and 5.55 mV, as it read 1.0's partition too high
-(``grid_flat.rst``).
+The flat grid check of that run gave 189.92 mA a rail, with 49.35 mA (26.0%)
+of ``VDD`` on the north-east tap and 27.12 mA (14.3%) on the south-east one,
+while the sign-off's own drop at the top was even on both rails. The check had
+counted via resistors that the router's drop analysis misplaces under the tap
+straps (``tools/README.rst``). The flat-grid check of ``f4acb36`` on the
+layouts of the whole run of ``88f3ce1`` leaves out 604 of them on ``VDD`` and
+689 on ``VSS``, and gives every tap 19.2% to 20.3% of a rail. Its flat drop at
+1.25 times the power is 0.878% on ``VDD`` and 0.892% on ``VSS`` (0.802% and
+0.887% in the run). The same model reads the partition alone at 8.18 and
+8.12 mV, against the sign-off's 4.76 and 5.55 mV, and that gap is still open,
+as for 1.0 (``grid_flat.rst``).
 
 Earlier clean runs
 ------------------
