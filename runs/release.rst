@@ -4,6 +4,38 @@ Release runs
 ``signoff run --release`` holds a level to the release bars, under which
 nothing may be open.
 
+Release 1.1, Foremast-PRACH-SP, ``88f3ce1``
+-------------------------------------------
+
+Both runs read the build of the whole run of ``88f3ce1`` in its clean
+checkout, after that run and the hand-off build had ended, with the figures
+that the run recorded in ``runs/signoff.csv``. Each wrote its reports to a
+folder of its own (``--out build/release/LEVEL``), so the top's ``levels``
+check read the partition's whole run of the same commit. The checkout carried
+the fix of the flat timing check (``bc795f7``), which no sign-off check reads.
+Under the release bars the extra benches do not count, and the design's own
+bench still met them (mutants 86.7% and 85.0% at the partition).
+
+``signoff run -j 8 --release --out build/release/prach_part_sp
+signoff/prach_part_sp.toml`` took 18 minutes and passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1046 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prach_part_sp: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top's run followed and took 16 minutes. It passed, the die area among
+its goals:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 940 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS prach_top_sp: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.0, ``1f50ba0``
 ------------------------
 

@@ -412,3 +412,23 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``signoff_sp.rst``
+   * - ``88f3ce1``
+     - ``prach_part_sp``
+     - release run, PASS
+     - +0.105
+     - 0
+     - +0.079
+     - 
+     - no marker
+     - 1,037,815
+     - ``release.rst``
+   * - ``88f3ce1``
+     - ``prach_top_sp``
+     - release run, PASS
+     - +0.368
+     - 0
+     - +0.072
+     - 
+     - no marker
+     - 
+     - ``release.rst``
