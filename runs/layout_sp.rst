@@ -40,6 +40,13 @@ follows from the specified start utilization.
      - routed with no violation; setup +0.119 ns, hold +0.099 ns after the ECO
        stage
 
+The placer puts the units around the SRAMs as the plan has them
+(``doc/prach_part_sp.png``, units by colour): the symbol writer and the
+derotator fill the north band and the corner east of the rings, the lanes
+fill the inner band between the rings and the profile pair and the field
+south of it, and the search engines and the parameter bank stand east of
+the profile pair, toward the pins in the south-east corner.
+
 The estimate after placement misses by 0.452 ns on the path from the write
 buffer's head pointer through the entry multiplexer to a ring's ``A_DIN``,
 whose last gate drove 0.295 pF over the ring block. The repair after global
