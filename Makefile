@@ -105,7 +105,8 @@ signoff:
 # continuous integration
 # Both designs run, 1.0 first and then the single-port derivative (sp:),
 # and every step runs even after a failure, so that one run shows all that
-# is broken. A step whose inputs failed fails again quickly. The sign-off
+# is broken. The self-tests run once, after 1.0's steps, since one of them
+# simulates 1.0's netlists. A step whose inputs failed fails again quickly. The sign-off
 # command's source checks need no layout and spend most of their time
 # building and running the bench, so they run beside the other steps on
 # four cores each, one line of levels at a time, each in a log of its own.
@@ -131,10 +132,11 @@ ci:
 	  if $(MAKE) --no-print-directory VARIANT=$$2 $$3; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  summary+=$$(printf '%-20s %-5s %6d s' $$1 $$result $$(( $$(date +%s) - start )))$$'\n'; }; \
-	for step in $(CI_SHARED_STEPS); do run $$step "" $$step; done; \
 	for variant in $(CI_VARIANTS); do for step in $(CI_STEPS); do \
 	  name=$${variant/base/}; run $${name:+$$name:}$$step "$${variant/base/}" $$step; \
-	done; done; \
+	done; \
+	if [ $$variant = base ]; then for step in $(CI_SHARED_STEPS); do run $$step "" $$step; done; fi; \
+	done; \
 	wait; \
 	for variant in $(CI_VARIANTS); do for line in $(CI_SOURCE_LINES); do \
 	  name=$${variant/base/}; name=$${name:+$$name:}check-$$line; log=build/ci/$${name/:/_}; \

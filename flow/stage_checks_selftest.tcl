@@ -3,6 +3,7 @@ source flow/common.tcl
 # Each stage check must pass a small good layout and stop on each bad one.
 set cases tests/cases/flow_checks
 set design small
+set level small
 set macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set failures 0
 
