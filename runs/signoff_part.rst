@@ -18,7 +18,8 @@ of ``456b3ed`` read 0, and every stage after it differs. A first run of
 one, byte for byte (final DEF sha256 4598e636…), so each machine repeats its
 own result. After the flow learned to build the single-port derivative
 (``7591c3d``), a rebuild of 1.0 in the integration tree gave both final DEFs
-again byte for byte (partition 4598e636…, top af24b0a5…). The whole run took 49 minutes, 23 of them in the partition's
+again byte for byte (partition 4598e636…, top af24b0a5…), and so did the CI
+run of ``1f06d62`` on a clean clone. The whole run took 49 minutes, 23 of them in the partition's
 sign-off:
 
 .. code-block:: text

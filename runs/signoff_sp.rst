@@ -121,6 +121,14 @@ layouts of the whole run of ``88f3ce1`` leaves out 604 of them on ``VDD`` and
 8.12 mV, against the sign-off's 4.76 and 5.55 mV, and that gap is still open,
 as for 1.0 (``grid_flat.rst``).
 
+Rebuilt in CI
+-------------
+
+The CI run of ``1f06d62`` (``.ci/run`` on a clean clone, 24 minutes) built both
+SP levels from synthesis again and gave the final DEFs of this run byte for
+byte (partition 88788f14…, top 854559bb…), and those of release 1.0 as well
+(4598e636… and af24b0a5…).
+
 Earlier clean runs
 ------------------
 
