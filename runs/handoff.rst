@@ -8,6 +8,8 @@ back from that folder alone, in a tool or session that uses it.
 Single-port derivative, ``88f3ce1``
 -----------------------------------
 
+Foremast-PRACH-SP's symbol buffers are single-port 256x32 SRAMs where the
+requirements name two-port ones, its one deviation from the requirements.
 ``make handoff VARIANT=sp`` and ``make handoff-readback VARIANT=sp`` ran in the
 clean checkout of the whole run of ``88f3ce1``, on its layouts, after that run
 had ended. They wrote the 26 views of both SP levels and the manifest

@@ -1,6 +1,8 @@
 Layout of the single-port derivative
 ====================================
 
+Foremast-PRACH-SP's symbol buffers are single-port 256x32 SRAMs where the
+requirements name two-port ones, its one deviation from the requirements.
 The single-port derivative (``make ... VARIANT=sp``) keeps 1.0's flow and
 settings and changes only the partition's outline, its SRAM rows and the
 top's beam table (``flow/sp/part_settings.tcl``, ``flow/sp/top_settings.tcl``).

@@ -7,6 +7,8 @@ nothing may be open.
 Release 1.1, Foremast-PRACH-SP, ``88f3ce1``
 -------------------------------------------
 
+Foremast-PRACH-SP's symbol buffers are single-port 256x32 SRAMs where the
+requirements name two-port ones, its one deviation from the requirements.
 Both runs read the build of the whole run of ``88f3ce1`` in its clean
 checkout, after that run and the hand-off build had ended, with the figures
 that the run recorded in ``runs/signoff.csv``. Each wrote its reports to a

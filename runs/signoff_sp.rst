@@ -1,6 +1,8 @@
 Sign-off of the single-port derivative
 ======================================
 
+Foremast-PRACH-SP's symbol buffers are single-port 256x32 SRAMs where the
+requirements name two-port ones, its one deviation from the requirements.
 The whole run is ``make signoff VARIANT=sp SIGNOFF_FLAGS=--record`` on a clean
 checkout of one commit: both SP levels' layouts, ``signoff run -j 8 --record
 signoff/prach_part_sp.toml``, then the same for ``prach_top_sp``, then the
