@@ -19,7 +19,19 @@ one, byte for byte (final DEF sha256 4598e636…), so each machine repeats its
 own result. After the flow learned to build the single-port derivative
 (``7591c3d``), a rebuild of 1.0 in the integration tree gave both final DEFs
 again byte for byte (partition 4598e636…, top af24b0a5…), and so did the CI
-run of ``1f06d62`` on a clean clone. The whole run took 49 minutes, 23 of them in the partition's
+run of ``1f06d62`` on a clean clone. The whole run of ``a287cc2`` (``make
+signoff`` on a clean checkout, without ``--record``, 36 minutes) gave the same
+final DEFs and verdicts, with every recorded figure within the record's bounds
+and every project check passing:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prach_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   OPEN  goals        3 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN prach_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power The whole run took 49 minutes, 23 of them in the partition's
 sign-off:
 
 .. code-block:: text
