@@ -123,6 +123,30 @@ layouts of the whole run of ``88f3ce1`` leaves out 604 of them on ``VDD`` and
 8.12 mV, against the sign-off's 4.76 and 5.55 mV, and that gap is still open,
 as for 1.0 (``grid_flat.rst``).
 
+Whole run of ``ddc6113``
+------------------------
+
+With the fixes of the checks and the ``slot_order`` case in place, a whole
+run of ``ddc6113`` (``make signoff VARIANT=sp`` on a clean checkout, without
+``--record``, 38 minutes) passed in one piece and ended without error. It
+gave the final DEFs of ``88f3ce1`` byte for byte (88788f14… and 854559bb…),
+every recorded figure within the record's bounds, and the flat timing, clock
+and grid figures above. The partition's control survivor 95 is now caught
+(18 of 20):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prach_part_sp: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS prach_top_sp: 31 passed; not applicable: frozen, rebuilt, faults
+   SCAN CHAINS PASS: 20 chains, 23818 registers, longest 1286
+   SCAN SHIFT PASS: 20 chains, 23818 registers, 256 bits through each
+   XPROP PASS: 42 outputs known in 416 samples, during and after the three resets
+   MBIST PASS: IDCODE 0f05a001, 5 groups done without fail within 2903 core cycles
+   FLAT TIMING PASS: 6 sessions
+   CLOCK PASS: 3 corners
+   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power
+
 Rebuilt in CI
 -------------
 
