@@ -32,6 +32,13 @@ $(PART_DIR)/%.odb: export SETTINGS = flow/part_settings.tcl
 $(PART_DIR)/%.odb: export NETLIST = $(PART_SYNTH)
 $(PART_DIR)/%.odb: export SDC = $(PART_SDC)
 $(PART_DIR)/%.odb: export SDC_MODE = func
+# Make hands a target's variables on to the prerequisites that it builds, so
+# a partition built for the top's floorplan was once placed and routed with
+# the timing views' constraints and came out unlike one built alone. The
+# views' variables are therefore cleared for every stage.
+$(PART_DIR)/%.odb: export SDC_VIEWS =
+$(PART_DIR)/%.odb: export CORNER =
+$(PART_DIR)/%.odb: export LEF =
 
 $(PART_DIR)/floorplan.odb: flow/part_floorplan.tcl $(PART_LAYOUT) $(PART_SYNTH) $(PART_SDC)
 	$(call layout_stage,$<,part_floorplan)
