@@ -56,7 +56,7 @@ $(CHECKS)/chains.txt: scripts/scan_chains.py scripts/netlist.py checks-always
 	$(call need,$(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST))
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) --netlist $(CHECK_TOP_NETLIST) --top $(TOP) \
-	  --block $(CHECK_PART_NETLIST) $(PART) --expect 20 --list $@.new
+	  --block $(CHECK_PART_NETLIST) $(PART) --expect 20 --spare '$(SPARE_PATTERN)' --list $@.new
 	@mv $@.new $@
 
 scan-shift: $(CHECKS)/scan_shift_tb.f $(CHECKS)/chains.txt
@@ -190,7 +190,24 @@ flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_
 	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART_LEVEL).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
 	  --drop-log $(GRID)/part/drop.log | tee $(GRID)/part/taps.txt
 
-checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid
+# spare cells
+# Complete clusters of the level's spare cells, and the farthest logic cell
+# from one, which the pitch keeps within about 150 um.
+SPARE_REACH := 150
+SPARE_CLUSTERS_part := 54
+SPARE_CLUSTERS_top := 0
+
+check-spares: scripts/check_spares.py flow/spares.tcl checks-always
+	$(call need,$(CHECK_PART_DEF) $(CHECK_TOP_DEF))
+	@status=0; \
+	for level in part top; do \
+	  if [ $$level = part ]; then layout=$(CHECK_PART_DEF); clusters=$(SPARE_CLUSTERS_part); \
+	  else layout=$(CHECK_TOP_DEF); clusters=$(SPARE_CLUSTERS_top); fi; \
+	  echo "$$level: $$layout"; \
+	  python3 scripts/check_spares.py --def $$layout --reach $(SPARE_REACH) --clusters $$clusters || status=1; \
+	done; exit $$status
+
+checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid $(if $(VARIANT),check-spares)
 
 # Each check must fail on its bad input in tests/cases, with the message
 # that names the fault.
@@ -217,6 +234,15 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	  --netlist $(CHECK_CASES)/scan_chains/broken.v --top $(TOP),net second_q leads to nothing)
 	@python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) --netlist $(CHECK_CASES)/scan_shift/prach_top.v \
 	  --top $(TOP) --expect 20 --list $(SELFTEST)/chains.txt > $(SELFTEST)/chains.log
+	@sed 's/^endmodule/ sg13g2_sdfrbp_1 stray_flop (.CLK(clk), .D(1'"'"'b0), .RESET_B(high), .SCD(1'"'"'b0), .SCE(1'"'"'b0));\nendmodule/' \
+	  $(CHECK_CASES)/scan_shift/prach_top.v > $(SELFTEST)/stray.v
+	$(call expect_failure,scan chains,python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) \
+	  --netlist $(SELFTEST)/stray.v --top $(TOP) --spare '$(SPARE_PATTERN)',1 registers on no chain)
+	@sed 's/^endmodule/ sg13g2_sdfrbp_1 spare_c00_sdfrbp_1_0 (.CLK(clk), .D(1'"'"'b0), .RESET_B(high), .SCD(1'"'"'b0), .SCE(1'"'"'b0));\nendmodule/' \
+	  $(CHECK_CASES)/scan_shift/prach_top.v > $(SELFTEST)/spare.v
+	@python3 scripts/scan_chains.py --liberty $(CELL_LIBERTY) --netlist $(SELFTEST)/spare.v --top $(TOP) \
+	  --spare '$(SPARE_PATTERN)' | grep -q "1 spare registers outside the chains" \
+	  || { echo "scan chains: a spare register was not left out"; exit 1; }
 	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_CASES)/scan_shift/prach_top.v tb/scan_shift_tb.sv > $(SELFTEST)/scan.f
 	$(call expect_failure,scan shift,$(call simulate,$(SELFTEST)/scan.f,scan_shift_tb,$(SELFTEST)/scan.log,\
 	  +chains=$(SELFTEST)/chains.txt),chain 7: scan_out)
@@ -250,8 +276,15 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	$(call expect_failure,tap currents,$(call taps_case,unparsed.sp,),line not understood)
 	$(call expect_failure,tap currents,$(call taps_case,floating.sp,),join nothing)
 	$(call expect_failure,tap currents,$(call taps_case,no_tap.sp,),has no source node)
+	@python3 scripts/check_spares.py --def $(CHECK_CASES)/spares/good.def --reach 150 --clusters 2 \
+	  > $(SELFTEST)/spares.log || { cat $(SELFTEST)/spares.log; exit 1; }
+	$(call expect_failure,spares,python3 scripts/check_spares.py --def $(CHECK_CASES)/spares/no_cluster.def \
+	  --reach 150 --clusters 2,SPARES FAIL: 1 clusters)
+	$(call expect_failure,spares,python3 scripts/check_spares.py --def $(CHECK_CASES)/spares/broken_cluster.def \
+	  --reach 150 --clusters 1,1 incomplete c01)
 	@echo "CHECKS SELFTEST PASS"
 
 checks-always:
 
-.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid checks checks-selftest checks-always
+.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid check-spares checks checks-selftest \
+  checks-always

@@ -772,9 +772,13 @@ proc split_tie_nets {fanout reach} {
 }
 
 # Every tie cell drives at most the fanout limit, antenna diodes aside, and
-# no buffer or inverter.
+# no buffer or inverter. Spare inverters and buffers are the exception,
+# since their outputs are open.
+set spare_tied {spare_c*_inv_2_* spare_c*_buf_4}
+
 proc check_tie_nets {fanout} {
   set count 0
+  set exempt 0
   foreach tie [instances_of sg13g2_tie*] {
     set net [[tie_output $tie] getNet]
     if {$net eq "NULL"} {
@@ -789,8 +793,15 @@ proc check_tie_nets {fanout} {
         continue
       }
       incr loads
-      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] \
-        || [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+      set spare 0
+      foreach pattern $::spare_tied {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          set spare 1
+        }
+      }
+      incr exempt $spare
+      if {!$spare && ([string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] \
+        || [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]])} {
         error "tie cell [$tie getName] drives the buffer [[$iterm getInst] getName]"
       }
     }
@@ -799,7 +810,7 @@ proc check_tie_nets {fanout} {
     }
     incr count
   }
-  puts "ties: $count tie cells, none with more than $fanout loads or a buffer"
+  puts "ties: $count tie cells, none with more than $fanout loads or a buffer but $exempt spare inverters and buffers"
 }
 
 proc clock_net_above {net} {
@@ -926,6 +937,36 @@ proc keep_port_buffers {} {
     }
   }
   puts "ports: $count port buffers kept from repair"
+  hold_port_nets 1
+}
+
+# Where the settings ask for it, the nets from the ports to their kept
+# buffers are kept from timing repair too, which can otherwise put an
+# inverter pair between a port and its buffer. They are released for
+# antenna repair, which must put diodes on them.
+proc hold_port_nets {flag} {
+  if {![info exists ::keep_port_nets] || !$::keep_port_nets} {
+    return
+  }
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set buffered [llength [$net getITerms]]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf* $master] && $master ne $::diode_cell} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      $net setDoNotTouch $flag
+      incr count
+    }
+  }
+  puts "ports: $count nets to port buffers [expr {$flag ? "kept from" : "released for"}] repair"
 }
 
 # Every port that reaches a cell reaches a buffer or a delay cell alone,

@@ -1,9 +1,9 @@
 # layout stages
 # Each stage reads the checkpoint of the one before and writes its own into
 # the level's build folder, with its log in logs/ and its reports in reports/.
-PART_LAYOUT := flow/common.tcl flow/part_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/part_settings.tcl) \
+PART_LAYOUT := flow/common.tcl flow/part_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/part_settings.tcl flow/spares.tcl) \
   flow/extract.tcl scripts/scale_spef.py
-TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/top_settings.tcl) \
+TOP_LAYOUT := flow/common.tcl flow/top_settings.tcl $(if $(VARIANT),flow/$(VARIANT)/top_settings.tcl flow/spares.tcl) \
   flow/extract.tcl scripts/scale_spef.py
 PART_LEF := $(PART_VIEWS)/$(PART).lef
 PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -22,7 +22,7 @@ LAYOUT_CI = timing-part timing-top
 define layout_stage
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
-	@grep -h "^pins:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
+	@grep -h "^pins:\|^spares:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
 	  $(BUILD)/logs/$(2).log || true
 endef
 
@@ -286,12 +286,15 @@ drop: $(PART_DIR)/reports/VDD.taps $(TOP_DIR)/reports/VDD.taps
 # The specification's Floorplan section starts a partition at 63%.
 PART_START_UTILIZATION := 0.63
 
+# Spare cells are named by cluster, and their flops join no chain.
+SPARE_PATTERN := spare_c*
+
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 	python3 scripts/check_floorplan.py --level part --key part$(SUFFIX) --def $(PART_DIR)/place.def \
 	  --settings flow/part_settings.tcl --netlist $(PART_SYNTH) --start-utilization $(PART_START_UTILIZATION) \
-	  --pending signoff/pending
+	  --pending signoff/pending --spare '$(SPARE_PATTERN)'
 	python3 scripts/check_floorplan.py --level top --key top$(SUFFIX) --def $(TOP_DIR)/place.def \
-	  --settings flow/top_settings.tcl --lef $(PART_LEF) --pending signoff/pending
+	  --settings flow/top_settings.tcl --lef $(PART_LEF) --pending signoff/pending --spare '$(SPARE_PATTERN)'
 
 # The floorplan check must pass a small good layout, name the fault in each
 # bad one, and stop on a layout that it cannot read whole.
@@ -318,6 +321,13 @@ check-floorplan-selftest:
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --pending $(FLOORPLAN_CASES)/pending_orientation 2>&1 || true); \
 	  grep -q "^LISTED  orientation:" <<< "$$output" || { echo "$$output"; echo "a listed miss was not taken as listed"; exit 1; }; \
 	  echo "bad_orientation.def with its orientation listed: taken as listed"
+	python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/spare_flop.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --spare '$(SPARE_PATTERN)' | grep "1 spare registers join no chain"
+	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/stray_flop.def \
+	  --settings $(FLOORPLAN_CASES)/settings.tcl --spare '$(SPARE_PATTERN)' 2>&1) \
+	  && { echo "a register outside the spare pattern passed"; exit 1; }; \
+	  grep -q "^MISS  scan chains:.* 2 of 3 covered" <<< "$$output" || { echo "$$output"; exit 1; }; \
+	  echo "stray_flop.def: a register outside the chains and the spare pattern missed as expected"
 	@short=$$(mktemp --suffix .def); sed '/^ *- second sg13g2/d' $(FLOORPLAN_CASES)/good.def > $$short; \
 	  status=0; output=$$(python3 scripts/check_floorplan.py --level part --def $$short \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl 2>&1) || status=$$?; rm -f $$short; \

@@ -127,6 +127,20 @@ expect_stop "negative slack" {negative slack in func} {check_slack func slow}
 set ::env(PENDING) $cases/pending_listed
 expect_pass "listed negative slack" {check_slack func slow}
 
+# ties
+# A spare inverter or buffer may hang on a tie cell, since its output is
+# open, and any other may not.
+set diode_cell sg13g2_antennanp
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] tie_case]
+set tie_net [odb::dbNet_create $block tie_case_net]
+[$tie findITerm L_LO] connect $tie_net
+set spare [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] spare_c00_inv_2_0]
+[$spare findITerm A] connect $tie_net
+expect_pass "spare inverter on a tie" {check_tie_nets 8}
+set stray [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] stray_inv]
+[$stray findITerm A] connect $tie_net
+expect_stop "inverter on a tie" {drives the buffer stray_inv} {check_tie_nets 8}
+
 if {$failures} {
   error "$failures stage checks did not behave as expected"
 }

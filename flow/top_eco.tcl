@@ -22,8 +22,10 @@ report_corners top_eco_before
 
 # repair
 global_route -start_incremental
+hold_port_nets 1
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_top_hold
+hold_port_nets 0
 detailed_placement
 global_route -end_incremental
 

@@ -13,6 +13,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# spare cells
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+  place_spare_clusters $spare_pitch $spare_reach $spare_clearance clk $spare_domains
+}
+
 # timing-driven placement
 keep_tie_nets
 global_placement -timing_driven -routability_driven -density $place_density

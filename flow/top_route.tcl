@@ -10,6 +10,7 @@ set_wire_values
 set_dont_use $dont_use
 
 # partition antennas
+hold_port_nets 0
 place_partition_diodes $diode_cell
 connect_supplies
 detailed_placement

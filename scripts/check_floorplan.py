@@ -372,6 +372,8 @@ def main():
                         help="specified utilization at the start of placement, with --netlist")
     parser.add_argument("--pending", help="list of open items, whose floorplan_ rows are listed misses")
     parser.add_argument("--key", help="the level's name in the pending list's keys (default: --level)")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="names of spare cells, which no chain takes and no utilization starts with")
     args = parser.parse_args()
     if args.netlist and args.start_utilization is None:
         parser.error("--netlist needs --start-utilization")
@@ -385,6 +387,10 @@ def main():
     lefs += glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")) + args.lef
     sizes, _ = read_lef_sizes(lefs)
     design = Design(args.def_file)
+
+    def is_spare(name):
+        return any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in args.spare)
+
     check = Check(args.key or args.level, read_pending(args.pending) if args.pending else ())
     die = design.die
     srams = set(tcl_list(settings["srams"]))
@@ -443,10 +449,13 @@ def main():
                          if master not in srams and master != settings.get("partition"))
         start = start_area / free
         target = args.start_utilization
+        spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in cell_boxes.items() if is_spare(name))
+        spares = (f"; with {spare_area / 1e6:.3f} mm2 of spare cells {100 * (start_area + spare_area) / free:.1f}%"
+                  if spare_area else "")
         check.report("start utilization", abs(start - target) <= 0.01,
                      f"{100 * start:.1f}% from {start_area / 1e6:.3f} mm2 of synthesized cells with scan "
                      f"registers (specified {100 * target:.0f}%, within 1 point; the flow sets "
-                     f"{100 * float(settings['target_utilization']):.0f}%)")
+                     f"{100 * float(settings['target_utilization']):.0f}%){spares}")
 
     # keep-outs
     intruders = [name for name, box in cell_boxes.items() if any(overlaps(box, keep) for keep in keepouts)]
@@ -585,6 +594,8 @@ def main():
     # scan chains
     ports = [int(port) for port in tcl_list(settings["scan_ports"])[0::2]]
     scanned = {inst for connections in design.nets.values() for inst, pin in connections if pin == "SCD"}
+    spare_flops = {inst for inst in scanned if is_spare(inst)}
+    scanned -= spare_flops
     chains = trace_chains(design, settings["sync_first_stage"], ports)
     covered = [inst for members, _ in chains.values() for inst in members]
     lengths = [len(members) for members, _ in chains.values()]
@@ -601,7 +612,8 @@ def main():
           and not bad_ends and all(lengths) and balanced)
     check.report("scan chains", ok,
                  f"{len(chains)} chains of {min(lengths)} to {max(lengths)} registers cover all "
-                 f"{len(scanned)} scan registers, none ends on a synchronizer's first stage" if ok else
+                 f"{len(scanned)} scan registers, none ends on a synchronizer's first stage; "
+                 f"{len(spare_flops)} spare registers join no chain" if ok else
                  f"{len(chains)} chains, lengths {lengths}, all reach scan_out {ended}, "
                  f"{len(set(covered))} of {len(scanned)} covered, ending on a first stage {bad_ends}")
     tree = scan_enable_tree(design)

@@ -9,6 +9,7 @@ the port index, the register count and whether the chain inverts (marked
 ~ in the printed counts).
 """
 import argparse
+import fnmatch
 import sys
 from collections import defaultdict
 
@@ -83,8 +84,10 @@ class Level:
             self.parent[left] = right
 
 
-def trace(level, library, blocks, start, end):
-    """Registers, inversion and hardened-block segments from start to end."""
+def trace(level, library, blocks, start, end, members):
+    """Registers, inversion and hardened-block segments from start to end.
+
+    The level's own registers on the chain are added to members."""
     module = level.module
     net = level.find(start)
     registers = 0
@@ -124,6 +127,7 @@ def trace(level, library, blocks, start, end):
             return registers, inverted, segments
         if kind == "register":
             registers += 1
+            members.add(item)
             cell = module.instances[item][0]
             net = level.pins.get((item, library.scan[cell][1]))
         else:
@@ -148,12 +152,15 @@ def chains_of(path, name, library, blocks):
     if "scan_in" not in module.widths:
         raise ValueError(f"{name} has no scan_in bus")
     chains = {}
+    members = set()
     for bit in module.port_bits("scan_in"):
         index = int(bit[len("scan_in["):-1])
         chains[index] = trace(level, library,
                               {cell: block["chains"] for cell, block in blocks.items()},
-                              bit, f"scan_out[{index}]")
-    return module, chains
+                              bit, f"scan_out[{index}]", members)
+    unchained = sorted(inst for inst, (cell, _) in module.instances.items()
+                       if cell in library.scan and inst not in members)
+    return module, chains, unchained
 
 
 def main():
@@ -165,6 +172,8 @@ def main():
                         help="a hardened block, traced first")
     parser.add_argument("--expect", type=int, help="number of chains the level must have")
     parser.add_argument("--list", help="chain list to write")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="names of spare registers, which join no chain")
     options = parser.parse_args()
 
     try:
@@ -172,12 +181,13 @@ def main():
         if not library.scan:
             raise ValueError(f"{options.liberty} has no scan register")
         blocks = {}
+        unchained = {}
         for path, name in options.block:
-            module, chains = chains_of(path, name, library, {})
+            module, chains, unchained[name] = chains_of(path, name, library, {})
             blocks[name] = {"module": module, "chains": {index: chain[:2] for index, chain in chains.items()}}
             print(f"{name} chains: " + " ".join(f"{index}:{count}{'~' if inverted else ''}"
                                                 for index, (count, inverted, _) in sorted(chains.items())))
-        module, chains = chains_of(options.netlist, options.top, library, blocks)
+        module, chains, unchained[options.top] = chains_of(options.netlist, options.top, library, blocks)
     except (OSError, ValueError) as error:
         print(f"scan chains: {error}")
         print("SCAN CHAINS FAIL")
@@ -193,6 +203,15 @@ def main():
     if empty:
         print(f"chains without a register: {empty}")
         failed = True
+    # Spare registers are the only ones outside the chains.
+    for name, registers in unchained.items():
+        spares = [inst for inst in registers
+                  if any(fnmatch.fnmatchcase(inst.replace("\\", ""), pattern) for pattern in options.spare)]
+        others = [inst for inst in registers if inst not in spares]
+        print(f"{name}: {len(spares)} spare registers outside the chains")
+        if others:
+            print(f"{name}: {len(others)} registers on no chain, first {others[0]}")
+            failed = True
     if options.expect is not None and len(chains) != options.expect:
         print(f"{len(chains)} chains where {options.expect} are expected")
         failed = True

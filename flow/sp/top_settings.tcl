@@ -4,3 +4,18 @@ set level prach_top_sp
 # The die is lower than 1.0's, so the beam table moves 40 um closer to the
 # north edge to stay clear of the partitions' pin band beside the channel.
 set entry_zone 110.0
+
+# spare cells
+# The spine is 456 um wide, so a pitch of 152 um gives it three columns of
+# clusters rather than four. The clusters nearest the AHB-Lite slave and the
+# TAP take their flops' clock from hclk and tck, the rest from clk.
+set spare_pitch 152.0
+set spare_reach 150.0
+set spare_clearance 10.0
+set spare_domains {hclk u_ahb_slave.* tck u_test.u_tap.*}
+
+# placement
+# The nets between the ports and their buffers are kept from repair as
+# well, since setup repair after the tree once drove a scan input port's
+# buffer through an inverter pair.
+set keep_port_nets 1
