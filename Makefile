@@ -55,6 +55,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # synthesis
 synth: synth-part synth-top
@@ -112,9 +113,10 @@ signoff:
 # four cores each, one line of levels at a time, each in a log of its own.
 CI_VARIANTS := base sp
 CI_SOURCE_LINES := part top
-CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest
+CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest metal-eco-selftest
 CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
   equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
+CI_STEPS_sp = check-spares
 
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.result; \
@@ -132,7 +134,9 @@ ci:
 	  if $(MAKE) --no-print-directory VARIANT=$$2 $$3; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  summary+=$$(printf '%-20s %-5s %6d s' $$1 $$result $$(( $$(date +%s) - start )))$$'\n'; }; \
-	for variant in $(CI_VARIANTS); do for step in $(CI_STEPS); do \
+	for variant in $(CI_VARIANTS); do \
+	  steps="$(CI_STEPS)"; if [ $$variant = sp ]; then steps="$$steps $(CI_STEPS_sp)"; fi; \
+	  for step in $$steps; do \
 	  name=$${variant/base/}; run $${name:+$$name:}$$step "$${variant/base/}" $$step; \
 	done; \
 	if [ $$variant = base ]; then for step in $(CI_SHARED_STEPS); do run $$step "" $$step; done; fi; \
