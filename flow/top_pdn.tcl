@@ -131,13 +131,24 @@ set row_height 3.78
 set channel_bottom [expr {[lindex $edges 2] / double($dbu)}]
 set channel_top [expr {[lindex $edges 3] / double($dbu)}]
 set first_strap [expr {$first_row + 1.5 * $row_height}]
-set south_count [expr {int(($channel_bottom - $first_strap) / $metal5_pitch)}]
 set north_first [expr {$first_strap + ceil(($channel_top - $first_strap) / $metal5_pitch) * $metal5_pitch}]
-set north_count [expr {int(([lindex $edges end-1] / double($dbu) - $north_first) / $metal5_pitch)}]
+set north_edge [expr {[lindex $edges end-1] / double($dbu)}]
+
+# pdngen counts a power and ground pair as one strap. Asked for twice the
+# pairs, the south series runs on over the centre channel to the die top,
+# and 1.0 keeps that count so that its layout stays as released.
+if {[info exists metal5_clear_channel] && $metal5_clear_channel} {
+  set pair_span [expr {$metal5_pitch / 2 + $metal5_width / 2}]
+  set south_count [expr {int(($channel_bottom - $first_strap - $pair_span) / $metal5_pitch) + 1}]
+  set north_count [expr {int(($north_edge - $north_first - $pair_span) / $metal5_pitch) + 1}]
+} else {
+  set south_count [expr {2 * int(($channel_bottom - $first_strap) / $metal5_pitch)}]
+  set north_count [expr {2 * int(($north_edge - $north_first) / $metal5_pitch)}]
+}
 foreach {first count} [list $first_strap $south_count $north_first $north_count] {
   add_pdn_stripe -grid spread -layer Metal5 -width $metal5_width \
     -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -pitch $metal5_pitch \
-    -offset $first -number_of_straps [expr {2 * $count}]
+    -offset $first -number_of_straps $count
 }
 set margin [expr {[lindex $edges 1] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
