@@ -150,7 +150,9 @@ current-density: scripts/current_density.py
 # rail's drop at 1.25 times the power exceeds the specification's 2% for both
 # levels together.
 # The partition alone is then solved with the same model, for comparison
-# with the sign-off's drop of the same layout.
+# with the sign-off's drop of the same layout, and again with its rails tied
+# under the cells' supply pins as the sign-off's analysis ties them, which
+# must give the sign-off's drop to within 0.5 mV.
 VENV := build/venv
 VENV_PYTHON := $(VENV)/bin/python
 GRID := $(CHECKS)/grid
@@ -170,7 +172,8 @@ $(VENV)/ready: requirements.txt
 	touch $@
 
 flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_currents.py $(VENV)/ready checks-always
-	$(call need,$(CHECK_PART_ODB) $(CHECK_TOP_ODB) $(CHECK_PART_POWER) $(CHECK_TOP_POWER) $(PART_VIEWS)/$(PART)_typ.lib)
+	$(call need,$(CHECK_PART_ODB) $(CHECK_TOP_ODB) $(CHECK_PART_POWER) $(CHECK_TOP_POWER) $(PART_VIEWS)/$(PART)_typ.lib \
+	  $(CHECK_PART_IR)/VDD.log $(CHECK_PART_IR)/VSS.log)
 	@rm -rf $(GRID); mkdir -p $(GRID)
 	@$(VENV_PYTHON) scripts/tap_currents.py sources signoff/$(TOP_LEVEL).toml $(GRID)
 	@ODB=$(CHECK_PART_ODB) OUT=$(GRID)/part_grid.tcl $(PNR) -no_init -exit flow/grid_dump.tcl > $(GRID)/dump.log 2>&1 \
@@ -188,7 +191,8 @@ flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_
 	@ODB=$(CHECK_PART_ODB) PART_POWER=$(CHECK_PART_POWER) OUT=$(GRID)/part $(PNR) -no_init -exit flow/part_grid.tcl \
 	  > $(GRID)/part/drop.log 2>&1 || { tail -20 $(GRID)/part/drop.log; exit 1; }
 	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART_LEVEL).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
-	  --drop-log $(GRID)/part/drop.log | tee $(GRID)/part/taps.txt
+	  --drop-log $(GRID)/part/drop.log --tie-pins $(GRID)/part/pins.txt --signoff-ir $(CHECK_PART_IR) \
+	  | tee $(GRID)/part/taps.txt
 
 checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid
 
@@ -244,6 +248,13 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	@grep -q 'VDD tap south-west *9.00 mA' $(SELFTEST)/taps_misplaced.log \
 	  && grep -q 'VDD tap south-east *5.00 mA' $(SELFTEST)/taps_misplaced.log \
 	  || { echo "tap currents: the misplaced via resistor was not left out"; cat $(SELFTEST)/taps_misplaced.log; exit 1; }
+	@$(call taps_case,rail.sp,--tie-pins $(TAPS_CASE)/rail_pins.txt --signoff-ir $(TAPS_CASE)/rail_signoff) \
+	  > $(SELFTEST)/taps_tied.log || { cat $(SELFTEST)/taps_tied.log; exit 1; }
+	@grep -q 'VDD with the rails tied under the cells.*: 0.65 mV, sign-off 0.65 mV' $(SELFTEST)/taps_tied.log \
+	  || { echo "tap currents: the rail tied under two touching pins does not give 0.65 mV"; \
+	  cat $(SELFTEST)/taps_tied.log; exit 1; }
+	$(call expect_failure,tap currents,$(call taps_case,rail.sp,--tie-pins $(TAPS_CASE)/rail_pins.txt \
+	  --signoff-ir $(TAPS_CASE)/rail_untied),where the sign-off reads 3.28 mV)
 	$(call expect_failure,tap currents,$(call taps_case,stray.sp,),um apart)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--scale 1.25 --limit 0.01),FLAT GRID FAIL)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--drop-log $(TAPS_CASE)/wrong.log),mV reported)

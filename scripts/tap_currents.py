@@ -3,6 +3,7 @@
 
   tap_currents.py sources CONFIG OUT        writes OUT/VDD.vsrc, OUT/VSS.vsrc
   tap_currents.py solve CONFIG DECK... [--drop-log LOG] [--scale S] [--limit PERCENT]
+                        [--tie-pins PINS --signoff-ir DIR]
 
 'sources' reads the [power] sources of a sign-off configuration (points on a
 layer) and writes them as source files for OpenROAD's drop analysis, each
@@ -18,13 +19,27 @@ analysis also ties some nodes under a via of one row and many cuts to the
 strap at a height equal to the node's x (tools/README.rst). Such a resistor,
 reaching further with its upper end at the lower end's x, is left out.
 
+The drop so solved is the flat-grid model's. It counts each Metal1 rail's
+resistance along its whole length, as the metal runs. The sign-off's drop
+analysis instead joins a cell's supply pin to every rail node under the pin,
+and the pin is a strip over the rail as wide as the cell, so the rail under a
+run of abutting cells carries no resistance there. --tie-pins reads the cells'
+pins on Metal1 (net and box in database units, a line each), ties the rail
+nodes under each run of touching pins together as that analysis does, and
+solves again. The result must lie within SIGNOFF_MATCH of the drop in the
+sign-off's report DIR/NET.log, which shows that the two differ in nothing
+else.
+
 It fails when a line of a deck is not understood, when a tap has no source
 node, when a node floats, when a via resistor reaches further, when the taps'
 currents do not add up to the cells' current to within 0.1%, or when the worst
 drop of the network as written differs from the one that OpenROAD reports in
 LOG by more than 0.5 mV. With --limit it also fails when a rail's worst drop
-at S times the power exceeds PERCENT of 1.2 V.
+at S times the power exceeds PERCENT of 1.2 V, and with --tie-pins when no
+two rail nodes lie under one run of pins or the tied drop misses the
+sign-off's.
 """
+import bisect
 import collections
 import re
 import sys
@@ -37,6 +52,8 @@ import scipy.sparse.linalg as sla
 POINT_SIZE = 10.0
 TAP_REACH = 50.0
 VIA_REACH = 15.0
+TIE_OHMS = 1e-3
+SIGNOFF_MATCH = 0.5e-3
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SUPPLY = {"VDD": 1.2, "VSS": 0.0}
 
@@ -173,6 +190,55 @@ def misplaced_vias(path, names, ra, rb, dbu):
     return misplaced
 
 
+def read_pins(path, net):
+    """Boxes of the cells' supply pins of one net, with those that touch on
+    one rail merged into runs."""
+    rails = collections.defaultdict(list)
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if len(fields) != 5 or not all(re.fullmatch(r"-?\d+", f) for f in fields[1:]):
+                fail(f"{path}:{number}: line not understood: {line.strip()}")
+            if fields[0] == net:
+                x1, y1, x2, y2 = map(int, fields[1:])
+                rails[(y1, y2)].append((x1, x2))
+    runs = []
+    for (y1, y2), spans in rails.items():
+        spans.sort()
+        low, high = spans[0]
+        for x1, x2 in spans[1:]:
+            if x1 > high:
+                runs.append((low, y1, high, y2))
+                low = x1
+            high = max(high, x2)
+        runs.append((low, y1, high, y2))
+    return runs
+
+
+def pin_ties(path, pins, net, names):
+    """Resistors of TIE_OHMS from the first Metal1 node under each run of pins
+    to every other node under it."""
+    rows = collections.defaultdict(list)
+    for k, name in enumerate(names):
+        match = NODE.match(name)
+        if match and match.group(1) == "Metal1":
+            rows[int(match.group(3))].append((int(match.group(2)), k))
+    for row in rows.values():
+        row.sort()
+    ys = sorted(rows)
+    ta, tb = [], []
+    for x1, y1, x2, y2 in read_pins(pins, net):
+        under = []
+        for y in ys[bisect.bisect_left(ys, y1):bisect.bisect_right(ys, y2)]:
+            row = rows[y]
+            under += [k for _, k in row[bisect.bisect_left(row, (x1, -1)):bisect.bisect_right(row, (x2, len(names)))]]
+        ta += under[:1] * (len(under) - 1)
+        tb += under[1:]
+    if not ta:
+        fail(f"{path}: no two rail nodes lie under one run of pins of {net} in {pins}")
+    return np.array(ta, int), np.array(tb, int)
+
+
 def node_voltages(path, names, ra, rb, g, fixed, loads):
     n = len(names)
     G = sp.coo_matrix((np.concatenate([g, g, -g, -g]),
@@ -200,7 +266,7 @@ def node_voltages(path, names, ra, rb, g, fixed, loads):
     return v, drawn, known
 
 
-def solve(path, taps, dbu):
+def solve(path, taps, dbu, pins=None, net=None):
     names, ra, rb, g, fixed, loads = read_deck(path)
     supply = next(iter(fixed.values()))
     misplaced = misplaced_vias(path, names, ra, rb, dbu)
@@ -210,6 +276,12 @@ def solve(path, taps, dbu):
         worst_written = np.max(np.abs(v - supply))
     keep = ~misplaced
     ra, rb, g = ra[keep], rb[keep], g[keep]
+    worst_tied = None
+    if pins:
+        ta, tb = pin_ties(path, pins, net, names)
+        v, _, _ = node_voltages(path, names, np.concatenate([ra, ta]), np.concatenate([rb, tb]),
+                                np.concatenate([g, np.full(len(ta), 1.0 / TIE_OHMS)]), fixed, loads)
+        worst_tied = np.max(np.abs(v - supply))
     v, drawn, known = node_voltages(path, names, ra, rb, g, fixed, loads)
     n = len(names)
     current = g * (v[ra] - v[rb])
@@ -235,7 +307,7 @@ def solve(path, taps, dbu):
     worst = np.max(np.abs(v - supply))
     if worst_written is None:
         worst_written = worst
-    return per_tap, abs(total_drawn), worst, worst_written, int(misplaced.sum())
+    return per_tap, abs(total_drawn), worst, worst_written, int(misplaced.sum()), worst_tied
 
 
 def reported_drops(log):
@@ -261,11 +333,16 @@ def main(argv):
         fail(__doc__)
     config = argv[1]
     decks, log, scale, limit, dbu = [], None, 1.0, None, 1000
+    pins, signoff = None, None
     rest = argv[2:]
     while rest:
         arg = rest.pop(0)
         if arg == "--drop-log":
             log = rest.pop(0)
+        elif arg == "--tie-pins":
+            pins = rest.pop(0)
+        elif arg == "--signoff-ir":
+            signoff = rest.pop(0)
         elif arg == "--scale":
             scale = float(rest.pop(0))
         elif arg == "--limit":
@@ -274,6 +351,8 @@ def main(argv):
             decks.append(arg)
     if not decks:
         fail("no network given")
+    if bool(pins) != bool(signoff):
+        fail("--tie-pins and --signoff-ir go together")
     points = read_points(config)
     drops = reported_drops(log) if log else {}
     over = []
@@ -282,14 +361,15 @@ def main(argv):
         if net not in points:
             fail(f"{deck}: no rail {net} in {config}")
         taps = group_taps(points[net])
-        per_tap, total, worst, worst_written, misplaced = solve(deck, taps, dbu)
+        per_tap, total, worst, worst_written, misplaced, worst_tied = solve(deck, taps, dbu, pins, net)
         if log:
             if net not in drops:
                 fail(f"{log} reports no drop for {net}")
             if abs(drops[net] - worst_written) > 0.5e-3:
                 fail(f"{net}: worst drop {worst_written * 1e3:.2f} mV solved on the network as written, "
                      f"{drops[net] * 1e3:.2f} mV reported")
-        line = f"{net}: {total * 1e3:.2f} mA drawn, worst drop {worst * 1e3:.2f} mV ({100 * worst / 1.2:.3f}% of 1.2 V)"
+        line = (f"{net}: {total * 1e3:.2f} mA drawn, worst drop {worst * 1e3:.2f} mV "
+                f"({100 * worst / 1.2:.3f}% of 1.2 V) in the flat-grid model")
         if misplaced:
             line += (f", {worst_written * 1e3:.2f} mV as written with {misplaced} misplaced via "
                      + ("resistor" if misplaced == 1 else "resistors"))
@@ -302,6 +382,15 @@ def main(argv):
             if scale != 1.0:
                 line += f"  {amps * scale * 1e3:8.2f} mA at {scale:g} times"
             print(line)
+        if pins:
+            signed_off = reported_drops(f"{signoff}/{net}.log")
+            if net not in signed_off:
+                fail(f"{signoff}/{net}.log reports no drop for {net}")
+            print(f"  {net} with the rails tied under the cells, as the sign-off's analysis ties them: "
+                  f"{worst_tied * 1e3:.2f} mV, sign-off {signed_off[net] * 1e3:.2f} mV")
+            if abs(worst_tied - signed_off[net]) > SIGNOFF_MATCH:
+                fail(f"{net}: {worst_tied * 1e3:.2f} mV with the rails tied under the cells, "
+                     f"where the sign-off reads {signed_off[net] * 1e3:.2f} mV")
         percent = 100 * worst * scale / 1.2
         if scale != 1.0:
             print(f"  {net} worst drop at {scale:g} times the power: {worst * scale * 1e3:.2f} mV ({percent:.3f}%)")
