@@ -754,7 +754,7 @@ Top grid
      - the partition's 22.68 um pattern, left out in the centre channel
    * - Metal5
      - north and south margins
-     - 2.5 um (the north ``VSS`` strap is drawn 2 um wide)
+     - 2.5 um
      - one pair in each margin, 2 um apart, across the full width of the die
    * - TopMetal1
      - spine
@@ -777,6 +777,14 @@ stands there. The spine's SRAMs are turned, so their Metal4 supply pins run
 east to west and are tied straight to the TopMetal1 straps above them. The
 centre channel carries no Metal5 supply strap, because its west half holds the
 148 sample wires on Metal3 and Metal5.
+
+The released layouts of 1.0 and 1.1 differ from this. The grid generator
+counts a power and ground pair as one strap, and their grid script asked it
+for twice the pairs, so the spine's pattern ran on over the centre channel to
+the north margin. Three straps in 1.0 and four in 1.1 cross the channel over
+the width of the die, and one strap of the north margin (``VSS`` in 1.0,
+``VDD`` in 1.1) is a 2 um strap of the pattern. SP's grid from release 1.2 on
+is as the table gives it, and 1.0 keeps its released layout.
 
 Sizes
 ~~~~~
