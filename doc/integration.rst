@@ -508,17 +508,17 @@ in the specification's *Power grid* section.
      - 49.4 mA
      - whole run of ``1f50ba0``, partition report, bench ``workload``
 
-The current through each tap comes from the project's flat grid check
-(``make flat-grid``). The check puts each partition's own grid and cells into
-the routed top in place of its abstract, gives every cell the power of the
-sign-off's workload report and feeds the rails at the top's sign-off points.
-It then solves the grid with the technology LEF's resistances and shares the
+The current through each tap comes from the flat-grid model of the project's
+check (``make flat-grid``). The check puts each partition's own grid and cells
+into the routed top in place of its abstract, gives every cell the power of the
+sign-off's workload report and feeds the rails at the top's sign-off points. It
+then solves the grid with the technology LEF's resistances and shares the
 current among the taps, leaving out the via resistors that the router's drop
-analysis misplaces under the tap straps. The figures below come from the
-flat-grid check of ``f4acb36`` on the layouts of the whole run of ``1f50ba0``,
-where each rail carries 195.08 mA (234.09 mW). The centre tap carries the
-most, 21.1% of ``VDD`` and 20.3% of ``VSS``, and the four edge taps share the
-rest almost evenly.
+analysis misplaces under the tap straps. The figures below are the model's,
+from the flat-grid check of ``f4acb36`` on the layouts of the whole run of
+``1f50ba0``, where each rail carries 195.08 mA (234.09 mW). The centre tap
+carries the most, 21.1% of ``VDD`` and 20.3% of ``VSS``, and the four edge taps
+share the rest almost evenly.
 
 .. list-table::
    :header-rows: 1
@@ -559,14 +559,16 @@ rest almost evenly.
      - 243.85
      - 243.85
 
-The same check finds a worst drop of 8.32 mV (0.693%) on ``VDD`` and 7.90 mV
-(0.658%) on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV
-(0.823%) at 1.25 times the power, against the 2% for both levels together.
-These figures come from the project's own model, which reads above the
-sign-off. Solved the same way alone and fed at its own tap, the partition
-reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS``, where its sign-off reads
-5.37 mV and 5.58 mV. The specification's *Power grid* section and
-``runs/grid_flat.rst`` give the details.
+In the flat-grid model the same check finds a worst drop of 8.32 mV (0.693%)
+on ``VDD`` and 7.90 mV (0.658%) on ``VSS`` at the workload, and 10.40 mV
+(0.867%) and 9.88 mV (0.823%) at 1.25 times the power, against the 2% for both
+levels together. The model counts the resistance of the Metal1 rails under the
+cells, where the sign-off's analysis ties each rail to the cells' supply pins
+along it, so the model reads above the sign-off. Solved alone and fed at its
+own tap, the partition reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS`` in the
+model, 5.25 mV and 5.58 mV with its rails tied as the sign-off ties them, and
+5.37 mV and 5.58 mV at its sign-off. The specification's *Power grid* section
+gives the details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.

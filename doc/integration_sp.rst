@@ -352,10 +352,11 @@ block and of the top are estimates.
      - 48.9 mA
      - whole run of ``88f3ce1``, partition report, bench ``workload``
 
-The current through each tap comes from the project's flat grid check (``make
-flat-grid VARIANT=sp``), which works as described in 1.0's page. The figures
-below come from the flat-grid check of ``f4acb36`` on the layouts of the whole
-run of ``88f3ce1``, where each rail carries 189.92 mA (227.90 mW).
+The current through each tap comes from the flat-grid model of the project's
+check (``make flat-grid VARIANT=sp``), which works as described in 1.0's page.
+The figures below are the model's, from the flat-grid check of ``f4acb36`` on
+the layouts of the whole run of ``88f3ce1``, where each rail carries 189.92 mA
+(227.90 mW).
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +400,22 @@ run of ``88f3ce1``, where each rail carries 189.92 mA (227.90 mW).
 Both rails share evenly, 19.2% to 20.3% a tap, with the centre tap carrying a
 little less than each edge tap.
 
-The same check finds a worst drop of 8.43 mV (0.702%) on ``VDD`` and 8.56 mV
-(0.713%) on ``VSS`` at the workload, and 10.53 mV (0.878%) and 10.70 mV
-(0.892%) at 1.25 times the power, against the 2% for both levels together.
-Solved the same way alone and fed at its own tap, the partition reads 8.18 mV
-on ``VDD`` and 8.12 mV on ``VSS``, where its sign-off reads 4.76 mV and
-5.55 mV, so the model reads above the sign-off as it does for 1.0.
+In the flat-grid model the same check finds a worst drop of 8.43 mV (0.702%)
+on ``VDD`` and 8.56 mV (0.713%) on ``VSS`` at the workload, and 10.53 mV
+(0.878%) and 10.70 mV (0.892%) at 1.25 times the power, against the 2% for
+both levels together. Solved alone and fed at its own tap, the partition
+reads 8.18 mV on ``VDD`` and 8.12 mV on ``VSS`` in the model, 4.87 mV and
+5.55 mV with its rails tied under the cells as the sign-off ties them, and
+4.76 mV and 5.55 mV at its sign-off. The model reads above the sign-off for
+the reason given in 1.0's page.
+
+The top of release 1.1 has four Metal5 supply straps across the centre
+channel, which the specification's *Power grid* section leaves free. From
+release 1.2 on SP's top draws none there. In the flat-grid model the layouts
+of the whole run of ``88f3ce1`` with those straps and the one beside the
+channel on each side taken out read 8.65 mV on ``VDD`` and 8.61 mV on ``VSS``
+(0.901% and 0.897% at 1.25 times the power), and the centre tap's share falls
+from 19.3% to 18.4% (``runs/grid_channel_model.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -872,17 +872,17 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``1f50ba0`` (``make signoff`` on a
-clean checkout), from the sign-off reports of each level (checks ``power`` and
-``ir``) and from ``make current-density`` on their current files. The flat
-grid's figures come from the flat-grid check of ``f4acb36`` on the layouts of
-that run. The analysis runs at the typical corner (1.20 V, 25 C) with
-ideal supplies at the feed points. The partition's power is that of its bench
-running inside the top as ``u_part0``, so it is one partition's share of the
-top's workload. The top's sign-off counts each partition as its abstract,
-drawing the 47.41 mW of the partition's own run at its supply pins, so the
-top's figures are estimates. The figures at 1.25 times the power are the
-measured drops and currents scaled by 1.25, which holds for a resistive grid.
+The figures come from the whole run of ``1f50ba0`` (``make signoff`` on a clean
+checkout), from the sign-off reports of each level (checks ``power`` and
+``ir``) and from ``make current-density`` on their current files. The flat-grid
+model's figures come from the flat-grid check of ``f4acb36`` on the layouts of
+that run. The analysis runs at the typical corner (1.20 V, 25 C) with ideal
+supplies at the feed points. The partition's power is that of its bench running
+inside the top as ``u_part0``, so it is one partition's share of the top's
+workload. The top's sign-off counts each partition as its abstract, drawing the
+47.41 mW of the partition's own run at its supply pins, so the top's figures
+are estimates. The figures at 1.25 times the power are the measured drops and
+currents scaled by 1.25, which holds for a resistive grid.
 
 .. list-table::
    :header-rows: 1
@@ -950,8 +950,9 @@ drop, and the taps together must carry the cells' whole current. The drop
 analysis adds misplaced resistors under TopVia1 arrays of one row and 32 cuts
 or more, which tie Metal5 nodes under the tap straps to points of the strap
 hundreds of microns away, so the check leaves them out before it shares the
-current (``tools/README.rst``). The figures below come from the flat-grid
-check of ``f4acb36`` on the layouts of the whole run of ``1f50ba0``.
+current (``tools/README.rst``). This is the flat-grid model, and the figures
+below are its own, from the flat-grid check of ``f4acb36`` on the layouts of
+the whole run of ``1f50ba0``.
 
 .. list-table::
    :header-rows: 1
@@ -986,20 +987,28 @@ check of ``f4acb36`` on the layouts of the whole run of ``1f50ba0``.
      - 243.85
 
 The centre tap carries a little more than a fifth of each rail's current, and
-the four edge taps share the rest almost evenly. The flat drop, with both
-levels solved together, is 8.32 mV (0.693%) on ``VDD`` and 7.90 mV (0.658%)
-on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV (0.823%) at
-1.25 times the power, within the 2% for both levels together.
+the four edge taps share the rest almost evenly. The flat-grid model's drop,
+with both levels solved together, is 8.32 mV (0.693%) on ``VDD`` and 7.90 mV
+(0.658%) on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV
+(0.823%) at 1.25 times the power, within the 2% for both levels together.
 
-The flat figures are the project's own model, not the sign-off's. Solved the
-same way alone, fed at its own tap, the partition reads 8.10 mV on ``VDD`` and
-7.39 mV on ``VSS``, where the partition's sign-off reads 5.37 mV and 5.58 mV on
-the same layout. The own model therefore reads about 32% to 51% above the
-sign-off on the partition, and the cause of the difference is not known. The
-flat drop still lies below the sum of the two levels' sign-off drops, because
-in the flat grid each partition is fed through the shared straps from two
-taps, where the level-by-level figures feed it from one and add the top's drop
-to it. The run is recorded in ``runs/grid_flat.rst``.
+The flat-grid model and the sign-off's analysis differ in the Metal1 rails
+alone. The model counts each rail's resistance along its whole length. The
+sign-off's analysis ties a cell's supply pin to every rail node under it, and
+the pin is a strip over the rail as wide as the cell, so under a run of
+abutting cells its rail has no resistance. Solved alone and fed at its own
+tap, the partition reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS`` in the
+model, 51% and 32% above the sign-off's 5.37 mV and 5.58 mV on the same
+layout. With the rails tied under the cells as the sign-off ties them, the
+same network reads 5.25 mV and 5.58 mV. ``make flat-grid`` repeats this
+comparison and fails when the tied figure misses the sign-off's by more than
+0.5 mV. The pin is drawn over the rail and adds no metal beside it, so the
+model's figure is the nearer to the layout, and the sign-off's lies low by
+the rails' share. The flat-grid model's drop still lies below the sum of the
+two levels' sign-off drops, because in the flat grid each partition is fed
+through the shared straps from two taps, where the level-by-level figures
+feed it from one and add the top's drop to it. The runs are recorded in
+``runs/grid_flat.rst`` and ``runs/grid_channel_model.rst``.
 
 Current density
 ~~~~~~~~~~~~~~~
