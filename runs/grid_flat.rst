@@ -246,7 +246,9 @@ and the uneven ``VDD`` share of SP is gone. The current drawn is unchanged.
 Every drop is higher than before, by 0.05 to 1.07 mV, and the flat drop stays
 within the 2% for both levels together. The partition alone now reads 32% to
 51% above its sign-off in 1.0 and 46% to 72% in SP, so the misplaced
-resistors do not explain that gap, and its cause is still not found.
+resistors do not explain that gap, and its cause is still not found. It was
+traced later to the rails under the cells, which the flat-grid model counts
+and the sign-off's analysis ties away (``grid_channel_model.rst``).
 
 The check's self-test gained two networks in ``tests/cases/tap_currents``. The
 first draws the two-tap network of known split as a strap with one via, and

@@ -121,7 +121,8 @@ layouts of the whole run of ``88f3ce1`` leaves out 604 of them on ``VDD`` and
 1.25 times the power is 0.878% on ``VDD`` and 0.892% on ``VSS`` (0.802% and
 0.887% in the run). The same model reads the partition alone at 8.18 and
 8.12 mV, against the sign-off's 4.76 and 5.55 mV, and that gap is still open,
-as for 1.0 (``grid_flat.rst``).
+as for 1.0 (``grid_flat.rst``). It was traced later to the rails under the
+cells (``grid_channel_model.rst``).
 
 Whole run of ``ddc6113``
 ------------------------
