@@ -28,16 +28,17 @@ two ``add_pdn_stripe`` calls on Metal5 give a series south of the channel
 from 16.17 um and one north of it from 1,195.53 um, and the spine's 2 um
 straps lie on one 11.34 um lattice from 16.17 to 2,306.85 um with no gap at
 the channel. The south call asked for ``2 * 49`` straps. pdngen counts a
-power and ground pair at one pitch as one strap, so it drew 98 pairs, which
-reach the die top, and the north series fell on the same places. Where a
+power and ground pair at one pitch as one strap, so it drew 98 pairs, up to
+2,227.47 um, and the north call's 96 pairs fell on the same lattice and ran
+on to the north margin. Where a
 partition's obstruction stands the straps are cut to the spine, and in the
 channel nothing cuts them. 1.0's top has three such straps for the same
 reason.
 
 ``metal5_clear_channel``, set in ``flow/sp/top_settings.tcl``, makes the
-counts those of the pairs whose ground strap still clears the channel (49
-south, 49 north). Without it the script asks for the doubled counts as
-before. The top's pdn stage was run on copies of the released
+counts those of the pairs that fit whole between the first row and the
+channel and between the channel and the north margin, 49 on each side.
+Without it the script asks for the doubled counts as before. The top's pdn stage was run on copies of the released
 ``scan_swap.odb`` of both designs:
 
 .. list-table::
@@ -139,8 +140,9 @@ the metal as it is, and the sign-off reads low by the rails' share.
 
 ``scripts/tap_currents.py --tie-pins`` ties the rail nodes under each run of
 touching pins as OpenROAD does, with the pins written by
-``flow/part_grid.tcl``, and solves again (``8dabbb9``). ``make flat-grid
-VARIANT=sp`` on the layouts and reports of ``88f3ce1`` printed:
+``flow/part_grid.tcl``, and solves again (``8dabbb9``). ``make flat-grid`` ran
+on the layouts and reports of both whole runs and passed, and for SP
+(``VARIANT=sp``, ``88f3ce1``) it printed:
 
 .. code-block:: text
 
