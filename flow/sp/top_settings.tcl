@@ -5,6 +5,11 @@ set level prach_top_sp
 # north edge to stay clear of the partitions' pin band beside the channel.
 set entry_zone 110.0
 
+# power grid
+# The spine's Metal5 pairs stop short of the centre channel, where 1.0's
+# run on across it.
+set metal5_clear_channel 1
+
 # spare cells
 # The spine is 456 um wide, so a pitch of 152 um gives it three columns of
 # clusters rather than four. The clusters nearest the AHB-Lite slave and the
