@@ -199,7 +199,7 @@ flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_
 # from one, which the pitch keeps within about 150 um.
 SPARE_REACH := 150
 SPARE_CLUSTERS_part := 54
-SPARE_CLUSTERS_top := 0
+SPARE_CLUSTERS_top := 50
 
 check-spares: scripts/check_spares.py flow/spares.tcl checks-always
 	$(call need,$(CHECK_PART_DEF) $(CHECK_TOP_DEF))
