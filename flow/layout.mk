@@ -32,6 +32,12 @@ $(PART_DIR)/%.odb: export SETTINGS = flow/part_settings.tcl
 $(PART_DIR)/%.odb: export NETLIST = $(PART_SYNTH)
 $(PART_DIR)/%.odb: export SDC = $(PART_SDC)
 $(PART_DIR)/%.odb: export SDC_MODE = func
+# Make hands a target's exported variables down to the prerequisites that it
+# builds, so a view that is the first to ask for a stage (views-part,
+# check-floorplan or any target of the top) would run it with SDC_VIEWS=1,
+# and the constraints would then leave out the input drivers. The stages
+# and the timing sessions therefore clear it, whoever asks.
+$(PART_DIR)/%.odb: export SDC_VIEWS =
 
 $(PART_DIR)/floorplan.odb: flow/part_floorplan.tcl $(PART_LAYOUT) $(PART_SYNTH) $(PART_SDC)
 	$(call layout_stage,$<,part_floorplan)
@@ -75,6 +81,7 @@ $(PART_DIR)/reports/timing_$(1)_$(2).done: export BUILD = $(PART_DIR)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export SDC = $(PART_SDC)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_MODE = $(1)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_CORNER = $(2)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export SDC_VIEWS =
 $(PART_DIR)/reports/timing_$(1)_$(2).done: flow/part_timing.tcl $(PART_LAYOUT) $(PART_SDC) $(PART_DIR)/final.odb \
   $(PART_DIR)/final_$(2).spef signoff/pending
 	$$(call layout_stage,$$<,part_timing_$(1)_$(2))
