@@ -28,6 +28,12 @@ PART_DESIGN := designs/$(PART_LEVEL).json
 TOP_DESIGN := $(if $(VARIANT),designs/$(TOP_LEVEL).json,design.json)
 
 SYMBOL_BUFFER := $(if $(VARIANT),RM_IHPSG13_1P_256x32_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist)
+# the processor, which every layout log and whole run names
+MACHINE := $(shell awk -F': ' '/^model name/ && !name {name = $$2} /^cpu family/ && !family {family = $$2} \
+  /^model[[:space:]]*:/ && model == "" {model = $$2} /^flags/ && !flags {flags = $$2} \
+  END {count = split(flags, flag, " "); for (i = 1; i <= count; i++) if (flag[i] ~ /^(avx2|fma|avx512f)$$/) vector = vector " " flag[i]; \
+  printf "%s, family %s model %s,%s", name, family, model, vector}' /proc/cpuinfo), $(shell nproc) processors
+
 SRAMS := $(SYMBOL_BUFFER) RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export SRAMS
@@ -96,6 +102,7 @@ handoff: timing-part timing-top handoff-views
 # even after a failure of the one before. The partition runs first, because
 # the top's levels check reads the partition's last run.
 signoff:
+	@echo "machine: $(MACHINE)"
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
@@ -117,6 +124,7 @@ CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
   equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
 
 ci:
+	@echo "machine: $(MACHINE)"
 	@mkdir -p build/ci; rm -f build/ci/*.result; \
 	for line in $(CI_SOURCE_LINES); do \
 	  ( for variant in $(CI_VARIANTS); do \

@@ -21,7 +21,8 @@ LAYOUT_CI = timing-part timing-top
 
 define layout_stage
 	@mkdir -p $(BUILD)/logs
-	$(PNR) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+	{ echo "machine: $(MACHINE)"; $(PNR) -no_init -exit $(1); } > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 	@grep -h "^pins:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
 	  $(BUILD)/logs/$(2).log || true
 endef
