@@ -7,6 +7,18 @@ read_db $::env(BUILD)/cts.odb
 read_stage_sdc func
 set_wire_values
 set_dont_use $dont_use
+
+# A variant may give the estimates on the global routes layer values matched
+# to the extraction. They hold for every corner, because values that differ
+# between corners make the router build a coarser estimate (tools/README.rst).
+if {[info exists route_layer_rc]} {
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $route_via_rc {
+    set_layer_rc -via $via -resistance $resistance
+  }
+}
 foreach cell $hold_cells {
   unset_dont_use $cell
 }

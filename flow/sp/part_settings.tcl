@@ -10,3 +10,18 @@ set part_height 1126.44
 set target_utilization 0.63
 set symbol_buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set symbol_buffers_abreast 2
+
+# routing
+# The estimates on the global routes take the extraction's resistance (0.44
+# ohm/um on every signal layer, 20 ohm a via) and a capacitance fitted to the
+# extracted routes of this partition, in kilohms and picofarads per micron.
+# The platform's values give Metal5 about half the extracted capacitance and a
+# via a tenth of its resistance, and the slow corner read 0.5 ns better than
+# the extracted routes (runs/estimate.rst).
+set route_layer_rc {
+  Metal2 4.4e-4 1.72e-4
+  Metal3 4.4e-4 1.61e-4
+  Metal4 4.4e-4 1.37e-4
+  Metal5 4.4e-4 1.50e-4
+}
+set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
