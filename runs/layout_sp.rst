@@ -97,8 +97,9 @@ partition netlist and placed it identically to the trial (the same
 ``place.odb``), but its clock tree came out differently: 1,464 buffers and a
 skew of 218.7 ps, against 1,456 and 188.7 ps in the trial. Three later runs
 of that stage on the same placed database, under different loads, all gave
-the clean run's tree, so the trial's tree is the one that was not repeated;
-its cause is not found. From that tree the ECO stage ended at -0.013 ns at the
+the clean run's tree, so the trial's tree is the one that was not repeated.
+Its cause was found later: the trial's stages ran with the views'
+``SDC_VIEWS=1``, which make had handed down to them (``determinism.rst``). From that tree the ECO stage ended at -0.013 ns at the
 slow corner, on the memory test's compare path::
 
    u_symbol_writer.ring_rd_data[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   0.145 pF  0.865 ns

@@ -16,7 +16,10 @@ which the layout reads, yet its layout differs from global placement on: the pla
 of ``456b3ed`` read 0, and every stage after it differs. A first run of
 ``6ccf27f``, whose flow is that of ``456b3ed``, gave the same layout as this
 one, byte for byte (final DEF sha256 4598e636…), so each machine repeats its
-own result. After the flow learned to build the single-port derivative
+own result. The difference was later traced to the constraints rather than
+the machine: the earlier layouts were built with the views' ``SDC_VIEWS=1`` handed down to the layout
+stages, which gives their placement's TNS of 0 and their area of 1,207,491 um2
+(``determinism.rst``). After the flow learned to build the single-port derivative
 (``7591c3d``), a rebuild of 1.0 in the integration tree gave both final DEFs
 again byte for byte (partition 4598e636…, top af24b0a5…), and so did the CI
 run of ``1f06d62`` on a clean clone. The whole run of ``a287cc2`` (``make

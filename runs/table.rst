@@ -8,6 +8,11 @@ Hold is the worst hold slack before hold repair. Overflow is the global
 router's count of grid edges over their adjusted capacity. Area is standard
 cells plus macros, in um2.
 
+The runs from the whole run of ``1f50ba0`` on were made on one machine, with an
+AMD EPYC processor of family 25, model 1 (AVX2 and FMA, no AVX-512) and 15
+processors. The earlier machine's processor is not recorded. From ``1b3fff6``
+on, every layout log names its machine's processor in its first line.
+
 .. list-table::
    :header-rows: 1
 
@@ -432,3 +437,23 @@ cells plus macros, in um2.
      - no marker
      - 
      - ``release.rst``
+   * - ``5cc186a``
+     - ``prach_part``
+     - layout rebuilt through the final stage, final DEF 4598e636… as released
+     - +0.098
+     - 0
+     - -0.640
+     - 3,680
+     - 0
+     - 1,206,324
+     - ``determinism.rst``
+   * - ``5cc186a``
+     - ``prach_part_sp``
+     - layout rebuilt through the final stage, final DEF 88788f14… as released
+     - +0.105
+     - 0
+     - -0.462
+     - 3,693
+     - 0
+     - 1,037,815
+     - ``determinism.rst``
