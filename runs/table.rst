@@ -457,3 +457,13 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 1,037,815
      - ``determinism.rst``
+   * - ``920aee4``
+     - ``prach_part_sp``
+     - layout and timing sessions, estimate matched to the extraction
+     - +0.352
+     - 0
+     - -0.462
+     - 3,869
+     - 0
+     - 1,036,245
+     - ``estimate.rst``
