@@ -21,7 +21,8 @@ LAYOUT_CI = timing-part timing-top
 
 define layout_stage
 	@mkdir -p $(BUILD)/logs
-	$(PNR) -no_init -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+	{ echo "machine: $(MACHINE)"; $(PNR) -no_init -exit $(1); } > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
 	@grep -h "^pins:\|^spares:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
 	  $(BUILD)/logs/$(2).log || true
 endef
@@ -32,13 +33,12 @@ $(PART_DIR)/%.odb: export SETTINGS = flow/part_settings.tcl
 $(PART_DIR)/%.odb: export NETLIST = $(PART_SYNTH)
 $(PART_DIR)/%.odb: export SDC = $(PART_SDC)
 $(PART_DIR)/%.odb: export SDC_MODE = func
-# Make hands a target's variables on to the prerequisites that it builds, so
-# a partition built for the top's floorplan was once placed and routed with
-# the timing views' constraints and came out unlike one built alone. The
-# views' variables are therefore cleared for every stage.
+# Make hands a target's exported variables down to the prerequisites that it
+# builds, so a view that is the first to ask for a stage (views-part,
+# check-floorplan or any target of the top) would run it with SDC_VIEWS=1,
+# and the constraints would then leave out the input drivers. The stages
+# and the timing sessions therefore clear it, whoever asks.
 $(PART_DIR)/%.odb: export SDC_VIEWS =
-$(PART_DIR)/%.odb: export CORNER =
-$(PART_DIR)/%.odb: export LEF =
 
 $(PART_DIR)/floorplan.odb: flow/part_floorplan.tcl $(PART_LAYOUT) $(PART_SYNTH) $(PART_SDC)
 	$(call layout_stage,$<,part_floorplan)
@@ -82,6 +82,7 @@ $(PART_DIR)/reports/timing_$(1)_$(2).done: export BUILD = $(PART_DIR)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export SDC = $(PART_SDC)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_MODE = $(1)
 $(PART_DIR)/reports/timing_$(1)_$(2).done: export TIMING_CORNER = $(2)
+$(PART_DIR)/reports/timing_$(1)_$(2).done: export SDC_VIEWS =
 $(PART_DIR)/reports/timing_$(1)_$(2).done: flow/part_timing.tcl $(PART_LAYOUT) $(PART_SDC) $(PART_DIR)/final.odb \
   $(PART_DIR)/final_$(2).spef signoff/pending
 	$$(call layout_stage,$$<,part_timing_$(1)_$(2))
