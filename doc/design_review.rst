@@ -12,7 +12,9 @@ The area recovery, a later change of the architecture, was reviewed the same way
 review set, and a change that was dropped says so. The single-port derivative
 (SP-1 to SP-5) was reviewed against the 1.0 RTL, testbench and the kit's
 views; its rows name the runs of the SP levels ``prach_part_sp`` and
-``prach_top_sp``.
+``prach_top_sp``. The spare cells and the metal-only ECO stage of release 1.2
+(SC-1 to SC-5) were reviewed against the flow's scripts and checks, the
+sign-off configurations, the kit's slow Liberty and the sign-off manual.
 
 .. list-table::
    :header-rows: 1
@@ -465,4 +467,53 @@ views; its rows name the runs of the SP levels ``prach_part_sp`` and
        queues the descriptor before its buffered last word drains passes every
        run, since that word is read at least 161 cycles after it is written;
        no run covers that fault (listed in the README)
-
+   * - SC-1
+     - high
+     - One tie-low cell a cluster drove 28 inputs, a spare inverter and buffer
+       among them. The tie check stops on a tie cell with more than 8 loads or
+       a buffer or inverter load, and the slow Liberty's fanout limit is 8.
+     - Four tie-low cells a cluster, at most 8 loads each; the tie check
+       exempts the spare inverters and buffers by name, since their outputs
+       are open.
+     - the final stage's tie check of both SP levels, its self-test case
+       (``stage-checks-selftest``), and the sign-off's electrical check
+   * - SC-2
+     - high
+     - The floorplan check counts every cell with a net on its scan input as
+       a scan register and fails unless the chains cover them all, and spares
+       created before stitching would join the chains.
+     - Spares are created after stitching; the floorplan check and the chain
+       trace leave out ``spare_c*`` and report their number.
+     - ``check-floorplan`` and ``scan-shift`` with the chains' lengths
+       unchanged; both checks fail on a register outside the pattern
+       (``check-floorplan-selftest``, ``checks-selftest``)
+   * - SC-3
+     - medium
+     - Keeping 63% with the spares counted would have moved SP's frozen
+       outline, and with it the taps, the configurations and the integration
+       notes.
+     - The outline, pins and taps stay; the start utilization from the
+       synthesized netlist stays 63.0%, and the density with spares is given
+       beside it.
+     - ``check-floorplan`` on both levels (63.0%, and 64.7% with spares)
+   * - SC-4
+     - high
+     - The sign-off's ``[frozen]`` check compares an ECO with whatever base
+       ``make`` has just rebuilt; with a base that once differed between runs,
+       an ECO could pass against a base that was never released.
+     - The release commits the digests of both levels' final DEF and GDS, the
+       stage stops unless the base matches, and the determinism finding is
+       closed first (``runs/determinism.rst``).
+     - ``metal-eco-selftest`` (a base with one changed byte stops the stage),
+       and the proof ECO's sign-off runs (``runs/eco_sp.rst``)
+   * - SC-5
+     - high
+     - The base clears antennas only by adding diodes, and a metal-only change
+       adds no cell, so a rerouted long net, or a spare gate on a net from a
+       partition pin, would end over the antenna ratio.
+     - Two unconnected diodes in every cluster; the stage connects the nearest
+       to any net that the antenna check flags and beside any spare gate that
+       a partition pin reaches.
+     - the proof ECO on a long net of each level, with a diode connected at
+       the top, and the antenna, DRC and LVS checks of its sign-off runs
+       (``runs/eco_sp.rst``)

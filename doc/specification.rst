@@ -1470,3 +1470,177 @@ The partition's own tap lands at the middle of its north edge, VDD from 553.00
 to 583.00 um and VSS from 593.00 to 623.00 um, and the top's five taps stand
 at the partitions' tap straps and over the spine as in 1.0
 (``doc/integration_sp.rst``).
+
+Spare cells
+-----------
+
+From release 1.2, both levels of SP carry clusters of spare cells, so that a
+change after tape-out can be made in the metal layers alone. A cluster holds
+20 cells, 77.76 um of row in all (293.9 um2), in four rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity, or a second stage
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a gate in a next-state or enable path
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a masked or forced term
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a register's hold, or a read-back bit
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a parity term
+   * - ``sg13g2_buf_4``
+     - 1
+     - a net whose slew or load grows with the change
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new status or pipeline bit, scan-ready
+   * - ``sg13g2_antennanp``
+     - 2
+     - a diode for a rerouted net, since a metal-only change adds no cell
+   * - ``sg13g2_tielo``
+     - 4
+     - the 28 gate and flop inputs, at most 8 on each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flops' ``RESET_B``
+
+Instances are named ``spare_cNN_<cell>``, with ``_0`` and ``_1`` where a
+cluster holds two of a kind (``spare_c07_nand2_1_0``), and the tie nets
+``spare_cNN_tielo_net_K`` and ``spare_cNN_tiehi_net``. The four tie-low cells
+take the inputs in the order of the table, eight each, so the fourth drives
+four. Every gate output is left open and the diodes are placed unconnected.
+Each flop's ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high, so
+its output is 0 from its first clock edge in every mode.
+
+Placement
+~~~~~~~~~
+
+A square grid of pitch p leaves no point farther than p (Manhattan) from a
+grid point when the points stand half a step in from the edges. The grid
+spans each level's rows in the fewest steps of at most p each way, and each
+grid point takes the nearest place within half a step where the cluster's
+four rows are free and 10 um clear of every macro, so no cluster stands in an
+SRAM's halo or a channel. A row point left more than 145 um from every
+cluster, beside an SRAM whose grid point found no place, gets a cluster of
+its own. The area alone would give 0.90 mm2 / (0.15 mm)2 = 40 clusters in the
+partition and 0.74 mm2 / (0.152 mm)2 = 32 in the spine. The clusters moved
+beside the SRAMs and those added at their edges take the counts higher:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - p
+     - grid
+     - clusters
+     - spare cells
+     - farthest logic cell
+   * - ``prach_part_sp``
+     - 150 um
+     - 8 x 8
+     - 54, all on the grid
+     - 1,080
+     - 143.6 um
+   * - ``prach_top_sp`` (spine)
+     - 152 um
+     - 3 x 16
+     - 50, 10 of them in gaps
+     - 1,000
+     - 147.5 um
+
+The spine is 456 um wide, and a pitch of 152 um gives it three columns where
+150 um would give four. Clusters are created after the chains are stitched
+and before global placement, which places the logic around them. The spare
+gates and ties are dont_touch, so no repair step removes or resizes them. The
+flops are left free, since the tree builder must connect their clock pins.
+
+The start utilization is taken from the synthesized netlist, which holds no
+spare cell, and stays 63.0% in the partition. The spare cells add
+0.016 mm2, 64.7% counted with them, below the placer's density target of
+72%. The floorplan check gives both figures.
+
+Clocks, ties and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is a sink of its level's ``clk`` tree, built and
+balanced with the other sinks, so an ECO that uses it moves no clock. In the
+top, the two clusters nearest the centre of the AHB-Lite slave's registers
+clock their flops from ``hclk`` and the two nearest the TAP's from ``tck``.
+
+The flow's tie check stops on a tie cell with more than 8 loads or with a
+buffer or inverter load. It exempts ``spare_c*_inv_2_*`` and
+``spare_c*_buf_4``, whose outputs are open. Spare flops join no chain, and the
+20 chains keep the members and lengths of release 1.1. The floorplan check
+and the chain trace of the project's scan checks leave out registers named
+``spare_c*`` and report their number, and fail on any other register outside
+the chains. The spare flops are the only non-scan registers.
+
+Metal-only ECO
+--------------
+
+The frozen design's RTL and scripts stay as they are, so ``make`` rebuilds the
+released database, and an ECO is a script on that database. An RTL or test
+change goes into ``eco/`` as a patch that ``make`` applies to a copy. The
+release commits the sha256 digests of both levels' final DEF and GDS in
+``eco/base_sp.sha256``, and the stage stops unless the base it reads matches
+them. No script or setting that builds a released base changes after the
+release.
+
+The change list names nets to create and pins of existing instances, spare
+cells among them, to connect or disconnect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - effect
+   * - ``net NAME``
+     - creates an empty net
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE PIN NET``
+     - puts an unconnected pin on the net
+
+Any other line, or a line with the wrong number of names, is refused before
+the database is read. A name is given as the database writes it, with
+brackets escaped (``u_core_regs.dropped\[3\]$_DFF_PP0_``).
+
+The stage, ``make VARIANT=sp metal-eco-part`` and then ``metal-eco-top``
+(``PART_CHANGES`` and ``TOP_CHANGES`` name the lists), works on a copy in
+``build/prach_part_sp_eco`` and ``build/prach_top_sp_eco``:
+
+1. It checks the base's digests and reads its final database.
+2. It applies the list, lifting a pin's dont_touch for the edit alone.
+3. At the top, where a partition pin reaches a spare gate, it connects the
+   nearest free spare diode to that net, as the base puts a diode beside every
+   gate that a partition pin reaches.
+4. It removes the wires of the touched nets alone and routes them again,
+   globally and in detail, with the base's settings.
+5. It connects the nearest free spare diode to any net over the antenna ratio
+   and routes that net again, up to three times.
+6. It fills as the base did, and stops if any instance was added, removed,
+   moved or resized, fill included.
+7. It writes the netlist, DEF and parasitics, and ``make`` streams the GDS,
+   times every mode and corner, and writes the partition's views, which the
+   top's ECO reads.
+
+Each level's ECO has a sign-off configuration of its own,
+``signoff/prach_part_sp_eco.toml`` and ``signoff/prach_top_sp_eco.toml``. It
+shares every setting but its files with SP's configuration through
+``signoff/prach_*_sp_common.toml``, so it holds the same locked limits, and its
+``[frozen]`` table starts from the base's final DEF and keeps the base layers,
+placement, pins, pin order and outline. The sign-off itself thus proves the
+change metal-only. An ECO in a partition is signed off at the partition and
+then at the top with the partition's new views and layout
+(``make VARIANT=sp signoff-eco``).

@@ -35,6 +35,14 @@ if {[dict exists $units [$block getName]]} {
   }
 }
 
+# spare clusters, where the level has them
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    select -type Inst -name spare_c* -highlight 7
+    break
+  }
+}
+
 # the supply layers would hide the cells
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
