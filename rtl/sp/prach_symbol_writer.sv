@@ -294,6 +294,29 @@ module prach_symbol_writer
     assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 3'd4));
     assert property (@(posedge clk) disable iff (!rst_n) held <= 9'd256);
 
+    // A symbol is queued only once every word of it has left the buffer, so
+    // no entry that stays in the buffer after this cycle addresses it. The
+    // symbol follows those already in the queue, the oldest of which starts at
+    // read_start.
+    logic [7:0] queued_start;
+
+    assign queued_start = read_start
+                          + ({8{queue_count > 3'd0 && !queue[queue_read][2]}} & 8'(SYMBOL_WORDS))
+                          + ({8{queue_count > 3'd1 && !queue[queue_read + 2'd1][2]}} & 8'(SYMBOL_WORDS))
+                          + ({8{queue_count > 3'd2 && !queue[queue_read + 2'd2][2]}} & 8'(SYMBOL_WORDS));
+
+    for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : g_queued
+      queued_buffered: assert property (@(posedge clk) disable iff (!rst_n)
+        !(push && !push_descriptor[2]
+          && entry_valid[slot] && entry_ring[slot] == 2'(beam) && entry_bytes[slot] != 4'b0000
+          && !(drain && head == INDEX_WIDTH'(slot))
+          && 8'(entry_addr[slot] - queued_start) < 8'(SYMBOL_WORDS)));
+    end
+
+    queued_entering: assert property (@(posedge clk) disable iff (!rst_n)
+      !(push && !push_descriptor[2] && enter && word_write && cmd.beam == 2'(beam)
+        && 8'(word_addr - queued_start) < 8'(SYMBOL_WORDS)));
+
   end
 
   // A read must never meet a word that is still to be written, since nothing
