@@ -325,6 +325,14 @@ module prach_symbol_writer
     assert property (@(posedge clk) disable iff (!rst_n)
       !(entry_valid[slot] && entry_bytes[slot] != 4'b0000
         && ring_rd_en[entry_ring[slot]] && ring_rd_addr[entry_ring[slot]] == entry_addr[slot]));
+
+    // A word is written at most nine cycles after it reaches the writer, so
+    // no entry stays for ten cycles.
+    buffer_wait: assert property (@(posedge clk) disable iff (!rst_n)
+      !(entry_valid[slot] && $past(entry_valid[slot], 1) && $past(entry_valid[slot], 2)
+        && $past(entry_valid[slot], 3) && $past(entry_valid[slot], 4) && $past(entry_valid[slot], 5)
+        && $past(entry_valid[slot], 6) && $past(entry_valid[slot], 7) && $past(entry_valid[slot], 8)
+        && $past(entry_valid[slot], 9)));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(word_write && ring_rd_en[cmd.beam] && ring_rd_addr[cmd.beam] == word_addr));
