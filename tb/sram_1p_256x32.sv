@@ -1,6 +1,7 @@
 // The single-port symbol buffer, with the testbench's stuck read-data bit on its only port. A fault that the
 // testbench places on port A of a two-port ring, which only writes, has no counterpart here: the instance is
-// matched and counted, and nothing is held.
+// matched and counted, and nothing is held. A stuck write-data bit of the single port is chosen on the command
+// line instead (+write_fault=PATH +write_fault_bit=N +write_fault_value=V), for the memory test's own check.
 package prach_sram_fault;
   string       target = "";
   bit          port_b = 1'b1;
@@ -32,6 +33,13 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 
   wire [31:0] data;
 
+  // stuck write bit
+  string       write_target;
+  int unsigned write_bit;
+  int unsigned write_value;
+  reg   [31:0] write_mask;
+  reg   [31:0] write_stuck;
+
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (32),
     .P_ADDR_WIDTH (8)
@@ -40,14 +48,14 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     .A_DLY       (A_DLY),
     .A_MEN       (A_MEN),
     .A_ADDR      (A_ADDR),
-    .A_DIN       (A_DIN),
+    .A_DIN       ((A_DIN & ~write_mask) | (write_stuck & write_mask)),
     .A_BM        (A_BM),
     .A_WEN       (A_WEN),
     .A_REN       (A_REN),
     .A_DOUT      (data),
     .A_BIST_EN   (A_BIST_EN),
     .A_BIST_ADDR (A_BIST_ADDR),
-    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_DIN  ((A_BIST_DIN & ~write_mask) | (write_stuck & write_mask)),
     .A_BIST_BM   (A_BIST_BM),
     .A_BIST_MEN  (A_BIST_MEN),
     .A_BIST_WEN  (A_BIST_WEN),
@@ -87,10 +95,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // The target is the partition's instance and the path inside it. A flattened netlist gives an instance name
   // a prefix of its own and may join the inner path into one name, so the partition and the inner path are
   // each matched from their first underscore on.
-  function automatic bit chosen();
+  function automatic bit chosen(input string path);
     string target;
     int    split;
-    target = plain(prach_sram_fault::target);
+    target = plain(path);
     split = -1;
     for (int index = target.len() - 1; index >= 0; index--)
       if (target[index] == ".")
@@ -111,6 +119,17 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     seen = 0;
     mask = 32'h0;
     stuck = 32'h0;
+    write_mask = 32'h0;
+    write_stuck = 32'h0;
+    if ($value$plusargs("write_fault=%s", write_target) && chosen(write_target)) begin
+      if (!$value$plusargs("write_fault_bit=%d", write_bit))
+        write_bit = 0;
+      if (!$value$plusargs("write_fault_value=%d", write_value))
+        write_value = 0;
+      write_mask = 32'd1 << write_bit;
+      write_stuck = {32{write_value[0]}};
+      $display("write-data bit %0d of %s stuck at %0d", write_bit, name, write_value[0]);
+    end
   end
 
   always @(posedge A_CLK)
@@ -118,7 +137,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
       seen = prach_sram_fault::revision;
       mask = 32'h0;
       stuck = {32{prach_sram_fault::stuck_value}};
-      if (chosen()) begin
+      if (chosen(prach_sram_fault::target)) begin
         prach_sram_fault::hits++;
         if (prach_sram_fault::port_b)
           mask = 32'd1 << prach_sram_fault::bit_index;
