@@ -252,6 +252,53 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	$(call expect_failure,tap currents,$(call taps_case,no_tap.sp,),has no source node)
 	@echo "CHECKS SELFTEST PASS"
 
+# single-port rings
+# The writer's assertions must fail on a writer that queues a symbol while
+# words of it wait in the buffer, and on partition mutant 8, with which a word
+# of ring 2 waits ten cycles in the reps12 run. The memory test must fail the
+# group of a ring whose port has a stuck write-data bit, and no other group.
+WRITER := rtl/sp/prach_symbol_writer.sv
+WRITER_CASES := $(CHECK_CASES)/symbol_writer
+RING_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+WRITE_HIGH := '+write_fault=u_part2.u_symbol_writer.g_beam[1].u_ring.u_macro' +write_fault_bit=13 +write_fault_value=1
+WRITE_LOW := '+write_fault=u_part1.u_symbol_writer.g_beam[3].u_ring.u_macro' +write_fault_bit=30 +write_fault_value=0
+
+# $(call writer_bench,CASE) lists the testbench on the RTL, with the writer patched by CASE
+define writer_bench
+	@patch -s -o - $(WRITER) $(WRITER_CASES)/$(1).patch > $(SELFTEST)/$(1).sv
+	@printf '%s\n' +define+FUNCTIONAL $(CHECKS)/cells.v $(filter-out %/$(RING_SRAM).v,$(SRAM_MODELS)) \
+	  tb/sram_1p_256x32.sv $(patsubst $(WRITER),$(SELFTEST)/$(1).sv,$(TOP_RTL)) tb/prach_tb.sv > $(SELFTEST)/$(1).f
+endef
+
+# $(call expect_assertion,NAME,CASE,PLUSARGS,LABELS)
+define expect_assertion
+	@{ $(call simulate,$(SELFTEST)/$(2).f,prach_tb,$(SELFTEST)/$(2).log,$(3)); } > /dev/null \
+	  && { echo "$(1): a bad input passed, see $(SELFTEST)/$(2).log"; exit 1; }; \
+	  grep -q '$(4)' $(SELFTEST)/$(2).log || { echo "$(1): failed without assertion $(4), see $(SELFTEST)/$(2).log"; exit 1; }; \
+	  echo "$(1): failed as expected, assertion $(4)"
+endef
+
+# $(call expect_group,NAME,LOG,GROUP,PLUSARGS)
+define expect_group
+	$(call expect_failure,$(1),$(call simulate,$(SELFTEST)/ring_bist.f,bist_gate_tb,$(2),$(4)),group $(3) shows 1)
+	@test "$$(grep -c '^write-data bit' $(2))" = 1 || { echo "$(1): not exactly one memory holds the fault"; exit 1; }
+	@if grep 'shows' $(2) | grep -v 'group $(3) shows 1'; then echo "$(1): another group failed"; exit 1; fi
+endef
+
+ring-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f
+	@test "$(VARIANT)" = sp || { echo "ring-selftest: the single-port rings are built with VARIANT=sp"; exit 1; }
+	@mkdir -p $(SELFTEST)
+	$(call writer_bench,early_queue)
+	$(call expect_assertion,early queue,early_queue,+test=backpressure +case=ring_fill,queued_buffered\|queued_entering)
+	$(call writer_bench,ring2_buffered)
+	$(call expect_assertion,ring 2 buffered,ring2_buffered,+test=reps12,buffer_wait)
+	@sed 's|.*/$(RING_SRAM).v$$|tb/sram_1p_256x32.sv|' $(CHECKS)/bist_gate_tb.f > $(SELFTEST)/ring_bist.f
+	@grep -q '^tb/sram_1p_256x32.sv$$' $(SELFTEST)/ring_bist.f || { echo "stuck write bit: the ring's memory model was not replaced"; exit 1; }
+	$(call expect_group,stuck write bit,$(SELFTEST)/write_high.log,2,$(WRITE_HIGH))
+	$(call expect_group,stuck write bit,$(SELFTEST)/write_low.log,1,$(WRITE_LOW))
+	@echo "RING SELFTEST PASS"
+
 checks-always:
 
-.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid checks checks-selftest checks-always
+.PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid checks checks-selftest \
+  ring-selftest checks-always
