@@ -103,16 +103,19 @@ signoff:
 	exit $$status
 
 # continuous integration
-# Both designs run, 1.0 first and then the single-port derivative (sp:),
-# and every step runs even after a failure, so that one run shows all that
-# is broken. The self-tests run once, after 1.0's steps, since one of them
-# simulates 1.0's netlists. A step whose inputs failed fails again quickly. The sign-off
-# command's source checks need no layout and spend most of their time
-# building and running the bench, so they run beside the other steps on
-# four cores each, one line of levels at a time, each in a log of its own.
+# Both designs run, 1.0 first and then the single-port derivative (sp:), and
+# every step runs even after a failure, so that one run shows all that is
+# broken. The self-tests run once, after 1.0's steps, since one of them
+# simulates 1.0's netlists, and the single-port rings' own self-test runs
+# after the derivative's steps. A step whose inputs failed fails again
+# quickly. The sign-off command's source checks need no layout and spend most
+# of their time building and running the bench, so they run beside the other
+# steps on four cores each, one line of levels at a time, each in a log of its
+# own.
 CI_VARIANTS := base sp
 CI_SOURCE_LINES := part top
 CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest
+CI_SP_STEPS = ring-selftest
 CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
   equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
 
@@ -136,6 +139,7 @@ ci:
 	  name=$${variant/base/}; run $${name:+$$name:}$$step "$${variant/base/}" $$step; \
 	done; \
 	if [ $$variant = base ]; then for step in $(CI_SHARED_STEPS); do run $$step "" $$step; done; fi; \
+	if [ $$variant = sp ]; then for step in $(CI_SP_STEPS); do run sp:$$step sp $$step; done; fi; \
 	done; \
 	wait; \
 	for variant in $(CI_VARIANTS); do for line in $(CI_SOURCE_LINES); do \
