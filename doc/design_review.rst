@@ -435,7 +435,8 @@ views; its rows name the runs of the SP levels ``prach_part_sp`` and
        fail their partition's group. The port A case stays and passes without
        testing anything on SP, since the model holds no bit for it.
      - run ``mbist`` at both SP levels, RTL and final netlists, and
-       ``make mbist-gate VARIANT=sp``
+       ``make mbist-gate VARIANT=sp``; a stuck write-data bit of one ring fails
+       its group alone in ``make ring-selftest VARIANT=sp``
    * - SP-3
      - high
      - A 6.40 mm2 die with 1.0's 392 um spine leaves the spine's cells near
@@ -461,8 +462,11 @@ views; its rows name the runs of the SP levels ``prach_part_sp`` and
      - A symbol is queued when its last word has left the buffer; no
        forwarding; a read that meets a buffered word of its ring is asserted
        against.
-     - assertions live in every bench run at both SP levels. A writer that
-       queues the descriptor before its buffered last word drains passes every
-       run, since that word is read at least 161 cycles after it is written;
-       no run covers that fault (listed in the README)
+     - assertions live in every bench run at both SP levels, among them one
+       at each queued symbol that no entry left in the buffer addresses a word
+       of it. A writer that queues the descriptor as the symbol's last word
+       arrives, buffered or not, still gives the right reports, since that
+       word is read at least 161 cycles after it is written, and fails runs
+       ``workload`` and ``reps12`` on that assertion;
+       ``make ring-selftest VARIANT=sp`` runs it (``tests/cases/symbol_writer``)
 

@@ -1197,8 +1197,10 @@ the buffer to the read path.
 
 The RTL asserts that the buffer is never written when full, that no ring
 holds more than 256 reserved words, that no read addresses a word that an
-entry in the buffer will still write, and that a ring's port never takes a
-write and a read in the same cycle.
+entry in the buffer will still write, that no entry left in the buffer
+addresses a word of a symbol when the symbol is queued, that no word waits
+more than nine cycles (below), and that a ring's port never takes a write and
+a read in the same cycle.
 
 Buffer depth
 ~~~~~~~~~~~~
@@ -1343,7 +1345,10 @@ fault holds a bit of the single port's read data. A stuck-at-1 or
 stuck-at-0 read bit must fail its partition's group alone. The 1.0 case that
 holds a bit of the write-only port A, and expects every group to pass, has no
 counterpart in a single-port ring. It stays in, and SP's run records say
-whether it fails there or passes without testing anything.
+whether it fails there or passes without testing anything. A stuck bit of the
+single port's write data must fail its partition's group alone as well. The
+testbench has no such case, so the rings' self-test runs the memory test with
+one (``make ring-selftest VARIANT=sp``).
 
 Floorplan
 ~~~~~~~~~
