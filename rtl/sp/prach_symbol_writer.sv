@@ -294,6 +294,29 @@ module prach_symbol_writer
     assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 3'd4));
     assert property (@(posedge clk) disable iff (!rst_n) held <= 9'd256);
 
+    // A symbol is queued only once every word of it has left the buffer, so
+    // no entry that stays in the buffer after this cycle addresses it. The
+    // symbol follows those already in the queue, the oldest of which starts at
+    // read_start.
+    logic [7:0] queued_start;
+
+    assign queued_start = read_start
+                          + ({8{queue_count > 3'd0 && !queue[queue_read][2]}} & 8'(SYMBOL_WORDS))
+                          + ({8{queue_count > 3'd1 && !queue[queue_read + 2'd1][2]}} & 8'(SYMBOL_WORDS))
+                          + ({8{queue_count > 3'd2 && !queue[queue_read + 2'd2][2]}} & 8'(SYMBOL_WORDS));
+
+    for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : g_queued
+      queued_buffered: assert property (@(posedge clk) disable iff (!rst_n)
+        !(push && !push_descriptor[2]
+          && entry_valid[slot] && entry_ring[slot] == 2'(beam) && entry_bytes[slot] != 4'b0000
+          && !(drain && head == INDEX_WIDTH'(slot))
+          && 8'(entry_addr[slot] - queued_start) < 8'(SYMBOL_WORDS)));
+    end
+
+    queued_entering: assert property (@(posedge clk) disable iff (!rst_n)
+      !(push && !push_descriptor[2] && enter && word_write && cmd.beam == 2'(beam)
+        && 8'(word_addr - queued_start) < 8'(SYMBOL_WORDS)));
+
   end
 
   // A read must never meet a word that is still to be written, since nothing
@@ -302,6 +325,14 @@ module prach_symbol_writer
     assert property (@(posedge clk) disable iff (!rst_n)
       !(entry_valid[slot] && entry_bytes[slot] != 4'b0000
         && ring_rd_en[entry_ring[slot]] && ring_rd_addr[entry_ring[slot]] == entry_addr[slot]));
+
+    // A word is written at most nine cycles after it reaches the writer, so
+    // no entry stays for ten cycles.
+    buffer_wait: assert property (@(posedge clk) disable iff (!rst_n)
+      !(entry_valid[slot] && $past(entry_valid[slot], 1) && $past(entry_valid[slot], 2)
+        && $past(entry_valid[slot], 3) && $past(entry_valid[slot], 4) && $past(entry_valid[slot], 5)
+        && $past(entry_valid[slot], 6) && $past(entry_valid[slot], 7) && $past(entry_valid[slot], 8)
+        && $past(entry_valid[slot], 9)));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(word_write && ring_rd_en[cmd.beam] && ring_rd_addr[cmd.beam] == word_addr));
