@@ -83,7 +83,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    layout.write(out_file)
+    # GDS carries the time of writing unless told not to, and a released
+    # layout's digest must come out the same whenever it is streamed again.
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out_file, options)
     print(f"merge_gds: {len(found)} placed cells from {len(gds_files)} files into {out_file}")
 
 
