@@ -505,6 +505,47 @@ netlists saw all five groups done without a fail within 2,903 ``clk`` cycles of
 the end of the start scan and read the identification code 0x0F05A001
 (``make mbist-gate VARIANT=sp`` in the whole run of ``88f3ce1``).
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 both levels carry clusters of 20 spare cells (specification,
+*Spare cells*): 54 in each partition and 50 in the spine, 5,320 cells in the
+block. The outline, pins, taps and chains are those of release 1.1. Every
+spare gate input is tied low, every spare flop's reset high, and every spare
+output is open, so the spares draw leakage alone. Spare instances are named
+``spare_cNN_<cell>`` within their level, so a partition's spares are
+``u_partK/spare_cNN_<cell>`` at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare flops
+     - clock
+   * - ``prach_part_sp``
+     - 108 in each copy
+     - ``clk``, sinks of the partition's tree
+   * - ``prach_top_sp``
+     - 92
+     - ``clk``, sinks of the spine's tree
+   * - ``prach_top_sp``, clusters ``c38`` and ``c39``
+     - 4
+     - ``hclk``, beside the AHB-Lite slave
+   * - ``prach_top_sp``, clusters ``c03`` and ``c05``
+     - 4
+     - ``tck``, beside the TAP
+
+The spare flops join no scan chain. A flow that traces the chains or counts
+non-scan registers must leave out ``spare_c*``, which are the block's only
+non-scan registers.
+
+A change after tape-out is made as a metal-only ECO on the released databases
+(specification, *Metal-only ECO*). The release's digests of both levels'
+final DEF and GDS stand in ``eco/base_sp.sha256``, and the stage stops on any
+other base. A change in a partition changes all four copies, since they share
+one layout, and is signed off at the partition and then at the top with the
+partition's new views.
+
 Hand-off views
 --------------
 
