@@ -813,6 +813,35 @@ proc check_tie_nets {fanout} {
   puts "ties: $count tie cells, none with more than $fanout loads or a buffer but $exempt spare inverters and buffers"
 }
 
+# A clock buffer of the smaller size whose net spans more than the given
+# length takes the larger size, since a long branch behind a weak driver
+# arrives late once routed.
+proc upsize_wide_clock_branches {span small large} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $large]
+  set count 0
+  foreach inst [instances_of $small] {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length > $span} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "clock tree: $count $small buffers on branches over $span um take $large"
+}
+
 proc clock_net_above {net} {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {

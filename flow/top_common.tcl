@@ -320,6 +320,7 @@ proc repair_top_hold {} {
     repair_timing -hold -hold_margin $hold_margin
     unset_clock_uncertainty -hold $pins
     pad_removal_misses $mode
+    pad_port_hold_misses $mode
   }
 
   # Only the shift mode gives rst_n an input delay, and a later read of the
@@ -331,6 +332,33 @@ proc repair_top_hold {} {
 # Hold repair leaves removal checks alone, and in the shift mode rst_n
 # reaches the reset synchronizers straight from its port buffer. A delay
 # cell goes in front of each asynchronous pin that misses the removal margin.
+# Where the settings give a hold margin for paths from the input ports, a
+# delay cell goes ahead of each register input under it whose setup has
+# room, because flat timing puts the ports' clock reference earlier than the
+# top alone does.
+proc pad_port_hold_misses {mode} {
+  global removal_delay_cell
+  if {![info exists ::port_hold_margin]} {
+    return
+  }
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $::port_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < $::port_hold_setup_room} {
+      continue
+    }
+    dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net pins} $misses {
+    insert_buffer -buffer_cell $removal_delay_cell -load_pins $pins -buffer_name port_hold_delay \
+      -net_name port_hold_delay
+    incr count [llength $pins]
+  }
+  puts "port hold: $count pins padded in $mode"
+}
+
 proc pad_removal_misses {mode} {
   global removal_margin removal_delay_cell
   set misses {}

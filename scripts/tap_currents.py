@@ -63,10 +63,21 @@ def fail(message):
     sys.exit(1)
 
 
-def read_points(config):
+def read_power(config):
+    """The [power] table of a configuration or of the files it includes."""
     with open(config, "rb") as file:
-        power = tomllib.load(file).get("power", {})
-    sources = power.get("sources", {})
+        table = tomllib.load(file)
+    power = table.get("power", {})
+    if "sources" not in power and table.get("include"):
+        for included in ([table["include"]] if isinstance(table["include"], str) else table["include"]):
+            found = read_power(included)
+            if "sources" in found:
+                return found
+    return power
+
+
+def read_points(config):
+    sources = read_power(config).get("sources", {})
     points = {}
     for net in SUPPLY:
         if net not in sources or not sources[net]:

@@ -19,6 +19,21 @@ set spare_reach 150.0
 set spare_clearance 10.0
 set spare_domains {hclk u_ahb_slave.* tck u_test.u_tap.*}
 
+# hold
+# Flat timing of both levels found a scan input 4 ps short of hold at the
+# fast corner where the top alone had 0.07 ns, so paths from the input ports
+# are padded to 0.12 ns where their setup has 1 ns of room.
+set port_hold_margin 0.12
+set port_hold_setup_room 1.0
+
+# setup
+# The budgets of the top's ports count from the mean clock arrival of every
+# register, and the partition's views put it later than flat timing of both
+# levels does, so a sample ready output with +0.25 ns at the top alone had
+# -0.08 ns flat. The top repairs setup to a wider margin.
+set cts_setup_margin 0.45
+set eco_setup_margin 0.4
+
 # placement
 # The nets between the ports and their buffers are kept from repair as
 # well, since setup repair after the tree once drove a scan input port's
