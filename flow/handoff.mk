@@ -142,7 +142,7 @@ readback-models: $(HANDOFF)/manifest.txt $(READBACK)/chip.v $(READBACK)/ports.sd
 
 readback-abstracts: $(HANDOFF)/manifest.txt $(READBACK)/chip.v
 	@$(call readback,flow/handoff_lef_readback.tcl,abstract,HANDOFF=$(HANDOFF) SETTINGS=flow/top_settings.tcl \
-	  WRAPPER=$(READBACK)/chip.v POWER_CONFIG=signoff/$(TOP_LEVEL).toml,^abstract:\|^supply:)
+	  WRAPPER=$(READBACK)/chip.v POWER_CONFIG=$(firstword $(wildcard signoff/$(TOP_LEVEL)_common.toml) signoff/$(TOP_LEVEL).toml),^abstract:\|^supply:)
 	@mkdir -p $(READBACK)/floorplan
 	@$(call readback,flow/top_floorplan.tcl,floorplan,BUILD=$(READBACK)/floorplan SETTINGS=flow/top_settings.tcl \
 	  NETLIST=$(TOP_SYNTH) SDC=$(TOP_SDC) SDC_MODE=func PART_VIEWS=$(HANDOFF_PART),^die )
