@@ -1562,7 +1562,7 @@ beside the SRAMs and those added at their edges take the counts higher:
      - 3 x 16
      - 50, 10 of them in gaps
      - 1,000
-     - 147.5 um
+     - 149.3 um
 
 The spine is 456 um wide, and a pitch of 152 um gives it three columns where
 150 um would give four. Clusters are created after the chains are stitched

@@ -4,8 +4,8 @@ Channel straps and the flat-grid model against the sign-off
 Two grid findings of release 1.1 were traced for release 1.2 on the layouts
 of the whole run of ``88f3ce1`` (SP) and, for the model, of ``1f50ba0``
 (1.0). The runs below took single stages and project scripts on copies of
-those layouts, on a machine with an AMD EPYC processor, under laypnr 0.25.0
-and OpenROAD 26Q2. No whole flow and no sign-off run was made.
+those layouts, on a machine with an AMD EPYC processor, with the router and
+OpenROAD 26Q2 (versions in ``tools/README.rst``). No whole flow and no sign-off run was made.
 
 Metal5 straps across the centre channel
 ---------------------------------------

@@ -560,3 +560,30 @@ What was not read or not run
   (``tap_width``) and the tap pitch, and ``flow/handoff_abstract.tcl`` stops
   unless it finds five landings of each rail. A new outline with another
   arrangement of taps needs that script changed, not only run again.
+
+Release 1.2
+-----------
+
+The views of release 1.2 were built with ``make VARIANT=sp handoff`` and read
+back with ``make VARIANT=sp handoff-readback`` in the working tree at
+``cdfd800`` (its manifest says ``cdfd800-dirty``, since run records stood
+uncommitted there), on layouts whose final DEFs and GDS are those of the
+whole run of ``cdfd800`` byte for byte. The two GDS views carry the
+release's digests (``eco/base_sp.sha256``). The first readback stopped on
+the top's supply pins, because the SP top's taps had moved into
+``signoff/prach_top_sp_common.toml``. The readback now reads them there
+(``f38b904``), and its second run passed:
+
+.. code-block:: text
+
+   readback: prach_part func slow setup 0.183 ns hold 0.299 ns, every loaded driver annotated
+   readback: prach_part func fast setup 2.646 ns hold 0.093 ns, every loaded driver annotated
+   readback: prach_top func slow setup 0.369 ns hold 0.243 ns, every loaded driver annotated
+   readback: prach_top func fast setup 2.038 ns hold 0.073 ns, every loaded driver annotated
+   abstract: prach_top 2848.32 x 2313.36 um, 363 signal pins, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   supply: VDD has 5 landings of {30.00 x 30.00} um holding 18 source points
+   supply: VSS has 5 landings of {30.00 x 30.00} um holding 18 source points
+   FLAT TIMING PASS: 6 sessions
+
+The manifest's own digest is ``219d2049442d7a5a``. What was not read or not
+run is as listed for 1.0 above.

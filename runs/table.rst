@@ -467,3 +467,43 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 1,036,245
      - ``estimate.rst``
+   * - ``c507cf4``
+     - ``prach_part_sp``
+     - whole run with spares, SIGNOFF PASS
+     - +0.117
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 
+     - ``layout_sp12.rst``
+   * - ``c507cf4``
+     - ``prach_top_sp``
+     - whole run with spares, SIGNOFF PASS; flat hold -0.004 and an SRAM lead of 0.345 ns failed the project's checks
+     - +0.292
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 
+     - ``layout_sp12.rst``
+   * - ``cdfd800``
+     - ``prach_part_sp``
+     - release 1.2 whole run, SIGNOFF PASS
+     - +0.183
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 
+     - ``signoff_sp12.rst``
+   * - ``cdfd800``
+     - ``prach_top_sp``
+     - release 1.2 whole run, SIGNOFF PASS, every project check passed
+     - +0.369
+     - 0
+     - +0.073
+     - 
+     - 0
+     - 
+     - ``signoff_sp12.rst``

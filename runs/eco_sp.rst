@@ -1,0 +1,61 @@
+Proof of the metal-only ECO stage
+=================================
+
+The stage was proved on a change that keeps the function: a spare
+``sg13g2_buf_4`` put on a long net of each level of release 1.2. This
+demonstrates the stage and its sign-off; the layouts it writes are not a
+release. The change lists are ``eco/proof_part_sp.txt`` and
+``eco/proof_top_sp.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - change
+   * - ``prach_part_sp``
+     - ``u_ingress.in_valid``, from the register at (1145, 101) um to four
+       gates about 530 um north, and a scan neighbour beside it
+     - cluster ``c15``'s buffer at (1092, 219) um takes the four far loads; the
+       scan neighbour stays on the register
+   * - ``prach_top_sp``
+     - ``_00304_``, 930 um from ``u_part3``'s ``smp_dropped`` pin to
+       ``u_core_regs.dropped[3]``
+     - cluster ``c25``'s buffer at (1569, 1379) um drives the register; a
+       partition pin then reaches a spare gate, so the stage connects
+       ``spare_c25_antennanp_0`` to the partition's net
+
+The stage's own lines from the run on the base of ``cdfd800``:
+
+.. code-block:: text
+
+   DIGEST pass build/prach_part_sp/final.def: 1b3c07dd8a80d1e8, released 1b3c07dd8a80d1e8
+   DIGEST pass build/prach_part_sp/final.gds: d0824608f50291f8, released d0824608f50291f8
+   metal-only ECO: 12 changes, 3 nets rerouted, 0 spare diodes connected, no instance added, removed, moved or resized
+   router: 0 violations after detailed routing
+   DIGEST pass build/prach_top_sp/final.def: df32d949c6448791, released df32d949c6448791
+   DIGEST pass build/prach_top_sp/final.gds: 4b3a9b5499da4571, released 4b3a9b5499da4571
+   diode: spare_c25_antennanp_0 on _00304_ (a partition pin reaches spare_c25_buf_4)
+   metal-only ECO: 6 changes, 3 nets rerouted, 1 spare diodes connected, no instance added, removed, moved or resized
+   router: 0 violations after detailed routing
+
+Three nets were rerouted at each level: the changed net, the new net and the
+spare buffer's old tie net. Against the base's DEF the partition's ECO
+changed the wires of two further nets that the router moved aside, and no
+component or special net.
+
+Stops
+-----
+
+With one byte of the partition's base DEF changed by hand, the stage
+stopped before it read the database:
+
+.. code-block:: text
+
+   DIGEST MISS build/prach_part_sp/final.def: db3e743a1d37d338, released 1b3c07dd8a80d1e8
+   DIGEST pass build/prach_part_sp/final.gds: d0824608f50291f8, released d0824608f50291f8
+   check_digests: 1 files are not the released base; the ECO stage stops
+
+``make metal-eco-selftest``, in CI, shows the same on a small file, and
+shows a change list with a ``resize`` line and one with a short ``connect``
+line refused before any database is read.
