@@ -40,9 +40,70 @@ The stage's own lines from the run on the base of ``cdfd800``:
    router: 0 violations after detailed routing
 
 Three nets were rerouted at each level: the changed net, the new net and the
-spare buffer's old tie net. Against the base's DEF the partition's ECO
-changed the wires of two further nets that the router moved aside, and no
-component or special net.
+spare buffer's old tie net.
+
+Sign-off
+--------
+
+``make VARIANT=sp signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in the
+checkout of the whole run of ``cdfd800`` ran the stage on that run's base and
+then the sign-off of ``signoff/prach_part_sp_eco.toml`` and
+``signoff/prach_top_sp_eco.toml``, the top with the partition's ECO views and
+layout. The run took 30 minutes on 14 cores:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 146 s
+   SIGNOFF PASS prach_part_sp_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   PASS  frozen       5 of 5 items passed, 171 s
+   SIGNOFF PASS prach_top_sp_eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, base
+     - partition, ECO
+     - top, base
+     - top, ECO
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+     - 
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 3
+     - 
+     - 3
+   * - base layers, placement, pins, pin order, outline
+     - 
+     - unchanged
+     - 
+     - unchanged
+   * - setup slack, slow
+     - +0.183 ns
+     - +0.183 ns
+     - +0.369 ns
+     - +0.369 ns
+   * - hold slack, fast
+     - +0.093 ns
+     - +0.093 ns
+     - +0.073 ns
+     - +0.073 ns
+   * - antenna, DRC, LVS
+     - no fault
+     - no fault
+     - no fault
+     - no fault; LVS compared 57,325 instances
+   * - power at the workload
+     - 48.83 mW
+     - 48.83 mW
+     - 235.68 mW
+     - 235.68 mW
+
+The ECO's figures were recorded in ``runs/signoff.csv`` under the names of
+the ECO configurations.
 
 Stops
 -----
@@ -59,3 +120,7 @@ stopped before it read the database:
 ``make metal-eco-selftest``, in CI, shows the same on a small file, and
 shows a change list with a ``resize`` line and one with a short ``connect``
 line refused before any database is read.
+
+The buffer changes no slack that the sign-off reports at either level: the
+nets it took had more than 3 ns of setup slack before the change, and the
+worst paths lie elsewhere.

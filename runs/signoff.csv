@@ -23,18 +23,36 @@ prach_part_sp,bench_stall_cycles,0
 prach_part_sp,bench_symbol_cycles,8920
 prach_part_sp,bench_workload_end_ns,383776
 prach_part_sp,bench_workload_start_ns,50554
-prach_part_sp,cell_area_um2,653500
+prach_part_sp,cell_area_um2,667541
 prach_part_sp,core_area_um2,1.31204e+06
 prach_part_sp,die_area_um2,1.32469e+06
 prach_part_sp,excepted_endpoints,0
 prach_part_sp,exceptions,4
-prach_part_sp,hold_slack_ns,0.079193
+prach_part_sp,hold_slack_ns,0.093392
 prach_part_sp,period_ns,6.51
-prach_part_sp,power_mw,46.9918
-prach_part_sp,setup_slack_ns,0.105365
+prach_part_sp,power_mw,48.8264
+prach_part_sp,setup_slack_ns,0.183245
 prach_part_sp,synth_cells,32368
 prach_part_sp,timed_endpoints,34989
-prach_part_sp,wire_length_um,2.07e+06
+prach_part_sp,wire_length_um,2.0968e+06
+prach_part_sp_eco,bench_cycles,135901
+prach_part_sp_eco,bench_latency_cycles,9360
+prach_part_sp_eco,bench_stall_cycles,0
+prach_part_sp_eco,bench_symbol_cycles,8920
+prach_part_sp_eco,bench_workload_end_ns,383776
+prach_part_sp_eco,bench_workload_start_ns,50554
+prach_part_sp_eco,cell_area_um2,667541
+prach_part_sp_eco,core_area_um2,1.31204e+06
+prach_part_sp_eco,die_area_um2,1.32469e+06
+prach_part_sp_eco,excepted_endpoints,0
+prach_part_sp_eco,exceptions,4
+prach_part_sp_eco,hold_slack_ns,0.093398
+prach_part_sp_eco,period_ns,6.51
+prach_part_sp_eco,power_mw,48.8263
+prach_part_sp_eco,setup_slack_ns,0.183245
+prach_part_sp_eco,synth_cells,32368
+prach_part_sp_eco,timed_endpoints,34989
+prach_part_sp_eco,wire_length_um,2.09679e+06
 prach_top,bench_cycles,135901
 prach_top,bench_latency_cycles,9360
 prach_top,bench_stall_cycles,0
@@ -60,16 +78,35 @@ prach_top_sp,bench_stall_cycles,0
 prach_top_sp,bench_symbol_cycles,8920
 prach_top_sp,bench_workload_end_ns,383776
 prach_top_sp,bench_workload_start_ns,50554
-prach_top_sp,cell_area_um2,474339
+prach_top_sp,cell_area_um2,493698
 prach_top_sp,core_area_um2,1.04455e+06
 prach_top_sp,die_area_um2,6.58919e+06
 prach_top_sp,excepted_endpoints,742
 prach_top_sp,exceptions,8
-prach_top_sp,hold_slack_ns,0.07238
+prach_top_sp,hold_slack_ns,0.073359
 prach_top_sp,max_delays_ns,46.51
 prach_top_sp,period_ns,6.51
-prach_top_sp,power_mw,227.899
-prach_top_sp,setup_slack_ns,0.368149
+prach_top_sp,power_mw,235.683
+prach_top_sp,setup_slack_ns,0.368781
 prach_top_sp,synth_cells,21674
 prach_top_sp,timed_endpoints,30150
-prach_top_sp,wire_length_um,2.0958e+06
+prach_top_sp,wire_length_um,2.11255e+06
+prach_top_sp_eco,bench_cycles,135901
+prach_top_sp_eco,bench_latency_cycles,9360
+prach_top_sp_eco,bench_stall_cycles,0
+prach_top_sp_eco,bench_symbol_cycles,8920
+prach_top_sp_eco,bench_workload_end_ns,383776
+prach_top_sp_eco,bench_workload_start_ns,50554
+prach_top_sp_eco,cell_area_um2,493698
+prach_top_sp_eco,core_area_um2,1.04455e+06
+prach_top_sp_eco,die_area_um2,6.58919e+06
+prach_top_sp_eco,excepted_endpoints,742
+prach_top_sp_eco,exceptions,8
+prach_top_sp_eco,hold_slack_ns,0.073359
+prach_top_sp_eco,max_delays_ns,46.51
+prach_top_sp_eco,period_ns,6.51
+prach_top_sp_eco,power_mw,235.683
+prach_top_sp_eco,setup_slack_ns,0.368781
+prach_top_sp_eco,synth_cells,21674
+prach_top_sp_eco,timed_endpoints,30150
+prach_top_sp_eco,wire_length_um,2.11305e+06
