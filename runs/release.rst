@@ -4,6 +4,36 @@ Release runs
 ``signoff run --release`` holds a level to the release bars, under which
 nothing may be open.
 
+Release 1.2, Foremast-PRACH-SP with spare cells, ``cdfd800``
+------------------------------------------------------------
+
+Both runs read the build of the whole run of ``cdfd800`` in its clean
+checkout, after that run and the proof ECO's sign-off had ended, with the
+figures that the whole run recorded in ``runs/signoff.csv``. Each wrote its
+reports to a folder of its own (``--out build/release/LEVEL``), on 14 cores,
+so the top's ``levels`` check read the partition's whole run of the same
+commit.
+
+``signoff run -j 14 --release --out build/release/prach_part_sp
+signoff/prach_part_sp.toml`` took 10 minutes and passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 586 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS prach_part_sp: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top's run followed and took 10 minutes. It passed, the die area among
+its goals:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 618 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS prach_top_sp: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.1, Foremast-PRACH-SP, ``88f3ce1``
 -------------------------------------------
 
