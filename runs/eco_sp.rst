@@ -49,7 +49,8 @@ Sign-off
 checkout of the whole run of ``cdfd800`` ran the stage on that run's base and
 then the sign-off of ``signoff/prach_part_sp_eco.toml`` and
 ``signoff/prach_top_sp_eco.toml``, the top with the partition's ECO views and
-layout. The run took 30 minutes on 14 cores:
+layout. The run took 30 minutes on 14 cores of the machine named in
+``runs/table.rst`` (AMD EPYC, family 25 model 1, 15 processors):
 
 .. code-block:: text
 

@@ -10,9 +10,9 @@ Release 1.2, Foremast-PRACH-SP with spare cells, ``cdfd800``
 Both runs read the build of the whole run of ``cdfd800`` in its clean
 checkout, after that run and the proof ECO's sign-off had ended, with the
 figures that the whole run recorded in ``runs/signoff.csv``. Each wrote its
-reports to a folder of its own (``--out build/release/LEVEL``), on 14 cores,
-so the top's ``levels`` check read the partition's whole run of the same
-commit.
+reports to a folder of its own (``--out build/release/LEVEL``), on 14 cores
+of an AMD EPYC processor (family 25 model 1, 15 processors), so the top's
+``levels`` check read the partition's whole run of the same commit.
 
 ``signoff run -j 14 --release --out build/release/prach_part_sp
 signoff/prach_part_sp.toml`` took 10 minutes and passed:
