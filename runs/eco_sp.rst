@@ -40,7 +40,9 @@ The stage's own lines from the run on the base of ``cdfd800``:
    router: 0 violations after detailed routing
 
 Three nets were rerouted at each level: the changed net, the new net and the
-spare buffer's old tie net.
+spare buffer's old tie net. No rerouted net broke the antenna rule, so the
+stage's step that connects a diode to a flagged net did not act in this
+proof; only the diode beside the top's spare gate was connected.
 
 Sign-off
 --------
