@@ -34,7 +34,16 @@ and every project check passing:
    OPEN  goals        3 of 4 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF OPEN prach_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
-   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power The whole run took 49 minutes, 23 of them in the partition's
+   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power
+
+A whole run of ``e76af2d``, after release 1.2's changes to the flow, all of
+them taken only where the SP settings ask for them, gave the same again in
+31 minutes on 14 cores (``make signoff SIGNOFF_CORES=14``): the same final
+DEFs, SIGNOFF PASS at the partition, SIGNOFF OPEN at the top with the die
+area alone open, both ``record`` checks passing and every project check
+passing.
+
+The whole run of ``1f50ba0`` took 49 minutes, 23 of them in the partition's
 sign-off:
 
 .. code-block:: text

@@ -507,3 +507,13 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``signoff_sp12.rst``
+   * - ``e76af2d``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run after release 1.2's flow changes, final DEFs 4598e636… and af24b0a5… as released; PASS and OPEN (die area)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``signoff_part.rst``
