@@ -1,6 +1,6 @@
 module prach_host_crossing (
   input  logic        hclk,
-  input  logic        host_cross_rst_n,
+  input  logic        core_up,
   input  logic        host_start,
   input  logic        host_write,
   input  logic [8:0]  host_addr,
@@ -30,20 +30,20 @@ module prach_host_crossing (
   logic        core_request;
   logic        core_ack;
   logic        core_busy;
+  logic        core_armed;
   logic        core_take;
   logic        core_error;
   logic [31:0] core_rdata;
 
   // hclk half
-  // hresetn does not clear this half. A request already raised runs to its
-  // acknowledge, so a write is never cut off in the synchronizer or repeated
-  always_ff @(posedge hclk or negedge host_cross_rst_n) begin
-    if (!host_cross_rst_n) begin
+  // No reset reaches this half. hresetn leaves a raised request to run to its
+  // acknowledge, and a core reset drops it through core_up at the same edge at
+  // which the slave ends the transfer with ERROR
+  always_ff @(posedge hclk) begin
+    if (!core_up) begin
       host_request <= 1'b0;
-      held_write   <= 1'b0;
     end else if (host_start) begin
       host_request <= 1'b1;
-      held_write   <= host_write;
     end else if (host_ack) begin
       host_request <= 1'b0;
     end
@@ -51,6 +51,7 @@ module prach_host_crossing (
 
   always_ff @(posedge hclk) begin
     if (host_start) begin
+      held_write <= host_write;
       held_addr  <= host_addr;
       held_wdata <= host_wdata;
     end
@@ -58,7 +59,7 @@ module prach_host_crossing (
 
   prach_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (host_cross_rst_n),
+    .rst_n (1'b1),
     .d     (core_ack),
     .q     (host_ack)
   );
@@ -77,24 +78,29 @@ module prach_host_crossing (
     .q     (core_request)
   );
 
-  assign core_take = core_request & ~core_ack & ~core_busy;
+  // A request still high when the core leaves reset was raised before the
+  // reset and has already ended with ERROR, so the half arms only once it has
+  // seen the request low. A response counts only for a request it took
+  assign core_take = core_request & core_armed & ~core_ack & ~core_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_busy     <= 1'b0;
       core_ack      <= 1'b0;
-      core_error    <= 1'b0;
+      core_armed    <= 1'b0;
       request_valid <= 1'b0;
       request_write <= 1'b0;
     end else begin
       request_valid <= core_take;
+      if (!core_request) begin
+        core_armed <= 1'b1;
+      end
       if (core_take) begin
         request_write <= held_write;
       end
-      if (response_valid) begin
-        core_busy  <= 1'b0;
-        core_ack   <= 1'b1;
-        core_error <= response_error;
+      if (response_valid && core_busy) begin
+        core_busy <= 1'b0;
+        core_ack  <= 1'b1;
       end else if (core_take) begin
         core_busy <= 1'b1;
       end else if (!core_request) begin
@@ -103,12 +109,15 @@ module prach_host_crossing (
     end
   end
 
+  // the response is not reset, because the hclk half may be reading it when
+  // rst_n asserts
   always_ff @(posedge clk) begin
     if (core_take) begin
       request_addr  <= held_addr;
       request_wdata <= held_wdata;
     end
-    if (response_valid) begin
+    if (response_valid && core_busy) begin
+      core_error <= response_error;
       core_rdata <= response_rdata;
     end
   end

@@ -61,7 +61,8 @@ module prach_top (
 
   logic             core_rst_n;
   logic             host_rst_n;
-  logic             host_cross_rst_n;
+  logic             core_state_rst_n;
+  logic             hold_seen;
   logic             core_up;
   logic             core_hold;
   logic             bist_hold;
@@ -182,29 +183,35 @@ module prach_top (
   );
 
   // core reset state in hclk
-  // the first pair clears the crossing's hclk half and the slave learns of it two
-  // edges later, so it never issues into a half still in reset. hresetn reaches
-  // neither pair because the state must be right in the first cycle after it
+  // The reset synchronizer catches a pulse of any length. Its output asserts
+  // asynchronously, so the slave and the crossing see the core's state only
+  // through the pair behind it, which no reset clears
   prach_reset_sync u_core_state_reset (
     .clk       (hclk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (host_cross_rst_n)
+    .rst_n_out (core_state_rst_n)
   );
 
-  prach_reset_sync u_core_up_sync (
-    .clk       (hclk),
-    .rst_n_in  (host_cross_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_up)
+  prach_sync u_core_up_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_state_rst_n),
+    .q     (core_up)
   );
 
   prach_sync u_hold_sync (
     .clk   (hclk),
-    .rst_n (host_cross_rst_n),
+    .rst_n (1'b1),
     .d     (bist_hold),
-    .q     (core_hold)
+    .q     (hold_seen)
   );
+
+  // an edge behind core_up, so the rst_n that ends the hold never shows a
+  // running core in between
+  always_ff @(posedge hclk) begin
+    core_hold <= hold_seen;
+  end
 
   prach_sync u_irq_sync (
     .clk   (hclk),
@@ -241,7 +248,7 @@ module prach_top (
 
   prach_host_crossing u_host_crossing (
     .hclk             (hclk),
-    .host_cross_rst_n (host_cross_rst_n),
+    .core_up          (core_up),
     .host_start       (cross_start),
     .host_write       (cross_write),
     .host_addr        (cross_addr),
