@@ -1,6 +1,7 @@
 module prach_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        host_up,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -39,6 +40,10 @@ module prach_ahb_slave (
   logic        host_access;
   logic        core_access;
   logic [31:0] host_value;
+  logic        core_fail;
+  logic        core_end;
+  logic        core_begin;
+  logic        refuse;
 
   logic        error_second;
   logic        core_wait;
@@ -85,49 +90,68 @@ module prach_ahb_slave (
   assign cross_wdata = hwdata;
 
   // transfer sequence
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      hreadyout    <= 1'b1;
-      hresp        <= 1'b0;
-      hrdata       <= 32'd0;
+  assign core_fail  = core_wait & (~core_up | (core_hold & ~core_issued) | (core_issued & cross_done & cross_error));
+  assign core_end   = core_wait & ~core_fail & core_issued & cross_done;
+  assign core_begin = address_valid & ~host_access & core_access & core_up & ~core_hold;
+  assign refuse     = address_valid & ~host_access & ~(core_access & core_up & ~core_hold);
+
+  // The crossing's unreset half reads this state at the edge that raises a
+  // request, so hresetn reaches it only through host_up, two edges late. The
+  // bus outputs take hresetn at once so that hreadyout is high in reset
+  always_ff @(posedge hclk) begin
+    if (!host_up) begin
       error_second <= 1'b0;
       core_wait    <= 1'b0;
       core_issued  <= 1'b0;
-      core_write   <= 1'b0;
-      core_addr    <= 9'd0;
     end else if (error_second) begin
-      hreadyout    <= 1'b1;
       error_second <= 1'b0;
     end else if (core_wait) begin
-      if (!core_up || (core_hold && !core_issued) || (core_issued && cross_done && cross_error)) begin
-        hresp        <= 1'b1;
+      if (core_fail) begin
         error_second <= 1'b1;
         core_wait    <= 1'b0;
         core_issued  <= 1'b0;
-      end else if (core_issued && cross_done) begin
-        hreadyout   <= 1'b1;
-        hrdata      <= cross_rdata;
+      end else if (core_end) begin
         core_wait   <= 1'b0;
         core_issued <= 1'b0;
       end else if (cross_start) begin
         core_issued <= 1'b1;
       end
-    end else begin
+    end else if (core_begin) begin
+      core_wait <= 1'b1;
+    end else if (refuse) begin
+      error_second <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!error_second && !core_wait && core_begin) begin
+      core_write <= hwrite;
+      core_addr  <= {select_table, select_stage, haddr[8:2]};
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
-      if (address_valid) begin
-        if (host_access) begin
-          hrdata <= host_value;
-        end else if (core_access && core_up && !core_hold) begin
-          hreadyout  <= 1'b0;
-          core_wait  <= 1'b1;
-          core_write <= hwrite;
-          core_addr  <= {select_table, select_stage, haddr[8:2]};
-        end else begin
-          hreadyout    <= 1'b0;
-          hresp        <= 1'b1;
-          error_second <= 1'b1;
-        end
+      hrdata    <= 32'd0;
+    end else if (!host_up) begin
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+    end else if (error_second) begin
+      hreadyout <= 1'b1;
+    end else if (core_wait) begin
+      if (core_fail) begin
+        hresp <= 1'b1;
+      end else if (core_end) begin
+        hreadyout <= 1'b1;
+        hrdata    <= cross_rdata;
+      end
+    end else begin
+      hreadyout <= ~(core_begin | refuse);
+      hresp     <= refuse;
+      if (address_valid && host_access) begin
+        hrdata <= host_value;
       end
     end
   end

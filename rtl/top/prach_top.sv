@@ -61,6 +61,7 @@ module prach_top (
 
   logic             core_rst_n;
   logic             host_rst_n;
+  logic             host_up;
   logic             core_state_rst_n;
   logic             hold_seen;
   logic             core_up;
@@ -182,6 +183,14 @@ module prach_top (
     .rst_n_out (host_rst_n)
   );
 
+  // hresetn as a level in hclk, for the state that the crossing reads
+  prach_sync u_host_state_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (host_up)
+  );
+
   // core reset state in hclk
   // The reset synchronizer catches a pulse of any length. Its output asserts
   // asynchronously, so the slave and the crossing see the core's state only
@@ -224,6 +233,7 @@ module prach_top (
   prach_ahb_slave u_ahb_slave (
     .hclk        (hclk),
     .rst_n       (host_rst_n),
+    .host_up     (host_up),
     .hsel        (hsel),
     .haddr       (haddr),
     .htrans      (htrans),
