@@ -31,6 +31,8 @@ module prach_beam_table (
 );
 
   logic [3:0][63:0] stage;
+  logic             stage_stale;
+  logic             running;
 
   logic             commit_pending;
   logic [3:0]       commit_target;
@@ -53,9 +55,31 @@ module prach_beam_table (
   logic [1:0]       read_stage_half;
   logic [1:0][5:0]  read_stage_addr;
 
+  // core reset state as a level in clk
+  prach_sync u_state_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (running)
+  );
+
+  // The table keeps its contents over rst_n, so nothing that drives the macro
+  // or that a burst copies is reset asynchronously. A commit that has started
+  // writes all four words before the reset acts on the staging words, and no
+  // burst starts once running is low
+
   // staging words
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the clear waits for a commit that is writing, even past a short reset
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      stage_stale <= 1'b1;
+    end else if (!memory_write) begin
+      stage_stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_stale && !memory_write) begin
       stage <= '0;
     end else if (stage_write) begin
       if (stage_select[0]) begin
@@ -69,45 +93,41 @@ module prach_beam_table (
   assign stage_rdata = stage_select[0] ? stage[stage_select[2:1]][63:32] : stage[stage_select[2:1]][31:0];
 
   // host requests wait here for the port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // a target loads while nothing waits, so it is whole when its flag rises
+  always_ff @(posedge clk) begin
+    if (!running) begin
       commit_pending <= 1'b0;
-      commit_target  <= 4'd0;
       read_pending   <= 1'b0;
-      read_target    <= 7'd0;
     end else begin
       if (commit_valid) begin
         commit_pending <= 1'b1;
-        commit_target  <= commit_beam;
       end else if (start_commit) begin
         commit_pending <= 1'b0;
       end
       if (read_valid) begin
         read_pending <= 1'b1;
-        read_target  <= read_select;
       end else if (start_read) begin
         read_pending <= 1'b0;
       end
+    end
+    if (!commit_pending) begin
+      commit_target <= commit_beam;
+    end
+    if (!read_pending) begin
+      read_target <= read_select;
     end
   end
 
   // port sequencer
   // a commit and a push each hold the port for the four words of one beam,
   // so a push reads a beam entirely before or entirely after a commit to it
-  assign start_commit = ~burst & commit_pending;
-  assign start_read   = ~burst & ~commit_pending & read_pending;
-  assign start_push   = ~burst & ~commit_pending & ~read_pending & push_request;
+  assign start_commit = running & ~burst & commit_pending;
+  assign start_read   = running & ~burst & ~commit_pending & read_pending;
+  assign start_push   = running & ~burst & ~commit_pending & ~read_pending & push_request;
   assign push_grant   = start_push;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      burst         <= 1'b0;
-      memory_enable <= 1'b0;
-      memory_write  <= 1'b0;
-      memory_push   <= 1'b0;
-      memory_half   <= 1'b0;
-      memory_addr   <= 6'd0;
-    end else if (burst) begin
+  always_ff @(posedge clk) begin
+    if (burst) begin
       burst            <= (memory_addr[1:0] != 2'd2);
       memory_addr[1:0] <= memory_addr[1:0] + 2'd1;
     end else begin
