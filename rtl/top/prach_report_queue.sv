@@ -72,8 +72,10 @@ module prach_report_queue (
       read_pending <= read_now;
       word_waiting <= read_pending | (word_waiting & ~move);
       // rpt_ready drives only this flop to keep the east port path short, and
-      // rpt_valid stays low for a cycle after each transfer as a result
-      rpt_valid <= move | (rpt_valid & ~rpt_ready & ~hold);
+      // rpt_valid stays low for a cycle after each transfer as a result. A
+      // word already offered stays through the BIST hold, since move waits for
+      // the hold to end
+      rpt_valid <= move | (rpt_valid & ~rpt_ready);
     end
   end
 
