@@ -103,7 +103,11 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_tap",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=reset_core_skew",
+      "+test=reset_host_capture",
+      "+test=commit_reset",
+      "+test=bist_report"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,8 @@ module prach_tb;
   bit           saturate;
   bit           pattern_ready;
   int unsigned  closed_until;
+  bit           sink_closed;
+  bit           reports_unjudged;
   int           repeats;
   int           pass_span;
   stream_mode_t stream_mode [4];
@@ -514,7 +516,9 @@ module prach_tb;
 
   // report sink, under back-pressure closed at first, then in stretches and at random
   always @(posedge clk)
-    if (!pattern_ready)
+    if (sink_closed)
+      rpt_ready <= 1'b0;
+    else if (!pattern_ready)
       rpt_ready <= 1'b1;
     else if (traffic_cycle() < closed_until || traffic_cycle() % 4096 < 1024)
       rpt_ready <= 1'b0;
@@ -660,7 +664,7 @@ module prach_tb;
   endtask
 
   always @(posedge clk)
-    if (judge_core && rst_n && rpt_valid === 1'b1 && rpt_ready)
+    if (judge_core && rst_n && rpt_valid === 1'b1 && rpt_ready && !reports_unjudged)
       take_report(rpt_data);
 
   // report port protocol
@@ -2092,6 +2096,433 @@ module prach_tb;
     run_phase(1'b0, 1'b1, 0, "traffic after trst_n");
   endtask
 
+  // Reset arrival skew. In the simulation every asynchronous clear acts at the instant of its reset, so the
+  // registers that take its effects all see them at the same edge. The cases below give those effects a
+  // spread of arrival times, as the reset tree and the paths behind it do in silicon, and move the
+  // assertion over the edges where that spread decides the outcome.
+  localparam real HostPeriod = 10.0;
+  localparam real StartDelay = 1.0;
+  localparam real WriteDelay = 0.95;
+  localparam real AddressDelay [9] = '{0.4, 0.5, 0.3, 0.6, 0.7, 0.8, 0.9, 0.1, 0.2};
+  localparam real EnableDelay = 0.9;
+
+  realtime reset_fall_time;
+
+  // core reset state at the slave
+  // The slave's registers take core_up, core_hold and the crossing's idle and done over paths of different
+  // delay. A change between hclk edges can reach some of them one edge later than others, so every change
+  // must come with an hclk edge.
+  bit         watch_slave;
+  realtime    host_edge_time;
+  logic [3:0] slave_inputs;
+
+  always @(posedge hclk)
+    host_edge_time = $realtime;
+
+  always @(dut.u_ahb_slave.core_up or dut.u_ahb_slave.core_hold or dut.u_ahb_slave.cross_idle
+           or dut.u_ahb_slave.cross_done) begin
+    logic [3:0] now;
+    string      names;
+    now = {dut.u_ahb_slave.cross_done, dut.u_ahb_slave.cross_idle, dut.u_ahb_slave.core_hold,
+           dut.u_ahb_slave.core_up};
+    if (watch_slave && hresetn === 1'b1 && $realtime - host_edge_time > 0.001) begin
+      names = "";
+      for (int index = 0; index < 4; index++)
+        if (now[index] !== slave_inputs[index])
+          names = {names, index == 0 ? "core_up " : index == 1 ? "core_hold " : index == 2 ? "cross_idle " : "cross_done "};
+      fail($sformatf("%schanged at the AHB-Lite slave %0.3f ns before an hclk edge, not on one", names,
+                     host_edge_time + HostPeriod - $realtime));
+    end
+    slave_inputs = now;
+  end
+
+  // slave to crossing
+  // hresetn clears the slave's registers through a reset tree, and their outputs reach the crossing's
+  // capture flops over paths of their own, so each net gets its own delay, all below one nanosecond.
+  logic       crossing_start;
+  logic       crossing_write;
+  logic [8:0] crossing_addr;
+
+  always @(dut.u_ahb_slave.cross_start)
+    crossing_start <= #(StartDelay) dut.u_ahb_slave.cross_start;
+
+  always @(dut.u_ahb_slave.cross_write)
+    crossing_write <= #(WriteDelay) dut.u_ahb_slave.cross_write;
+
+  for (genvar index = 0; index < 9; index++) begin : g_crossing_addr
+    always @(dut.u_ahb_slave.cross_addr[index])
+      crossing_addr[index] <= #(AddressDelay[index]) dut.u_ahb_slave.cross_addr[index];
+  end
+
+  // a force with a variable on its right is taken again at every change, which the simulator needs
+  bit crossing_skewed;
+
+  always @(crossing_start or crossing_write or crossing_addr or crossing_skewed)
+    if (crossing_skewed) begin
+      force dut.u_host_crossing.host_start = crossing_start;
+      force dut.u_host_crossing.host_write = crossing_write;
+      force dut.u_host_crossing.host_addr = crossing_addr;
+    end
+
+  task automatic skew_crossing(input bit on);
+    /*verilator no_inline_task*/
+    if (on) begin
+      crossing_start = dut.u_ahb_slave.cross_start;
+      crossing_write = dut.u_ahb_slave.cross_write;
+      crossing_addr = dut.u_ahb_slave.cross_addr;
+      crossing_skewed = 1'b1;
+    end else begin
+      crossing_skewed = 1'b0;
+      release dut.u_host_crossing.host_start;
+      release dut.u_host_crossing.host_write;
+      release dut.u_host_crossing.host_addr;
+    end
+  endtask
+
+  // beam table macro pins
+  // rst_n reaches the port sequencer and the staging words through a reset tree, and their paths to the
+  // macro differ. Each pin gets its own delay within the macro's 1 ns setup window, with the enables last.
+  logic        macro_enable;
+  logic        macro_write;
+  logic [5:0]  macro_addr;
+  logic [63:0] macro_din;
+
+  always @(dut.u_beam_table.u_sram.en)
+    macro_enable <= #(EnableDelay) dut.u_beam_table.u_sram.en;
+
+  always @(dut.u_beam_table.u_sram.we)
+    macro_write <= #(EnableDelay) dut.u_beam_table.u_sram.we;
+
+  for (genvar index = 0; index < 6; index++) begin : g_macro_addr
+    always @(dut.u_beam_table.u_sram.addr[index])
+      macro_addr[index] <= #(0.1 + 0.1 * index) dut.u_beam_table.u_sram.addr[index];
+  end
+
+  for (genvar index = 0; index < 64; index++) begin : g_macro_din
+    always @(dut.u_beam_table.u_sram.din[index])
+      macro_din[index] <= #(0.05 + 0.01 * index) dut.u_beam_table.u_sram.din[index];
+  end
+
+  bit table_macro_skewed;
+
+  always @(macro_enable or macro_write or macro_addr or macro_din or table_macro_skewed)
+    if (table_macro_skewed) begin
+      force dut.u_beam_table.u_sram.u_macro.A_MEN = macro_enable;
+      force dut.u_beam_table.u_sram.u_macro.A_WEN = macro_write;
+      force dut.u_beam_table.u_sram.u_macro.A_REN = macro_enable & ~macro_write;
+      force dut.u_beam_table.u_sram.u_macro.A_ADDR = macro_addr;
+      force dut.u_beam_table.u_sram.u_macro.A_DIN = macro_din;
+    end
+
+  task automatic skew_table_macro(input bit on);
+    /*verilator no_inline_task*/
+    if (on) begin
+      macro_enable = dut.u_beam_table.u_sram.en;
+      macro_write = dut.u_beam_table.u_sram.we;
+      macro_addr = dut.u_beam_table.u_sram.addr;
+      macro_din = dut.u_beam_table.u_sram.din;
+      table_macro_skewed = 1'b1;
+    end else begin
+      table_macro_skewed = 1'b0;
+      release dut.u_beam_table.u_sram.u_macro.A_MEN;
+      release dut.u_beam_table.u_sram.u_macro.A_WEN;
+      release dut.u_beam_table.u_sram.u_macro.A_REN;
+      release dut.u_beam_table.u_sram.u_macro.A_ADDR;
+      release dut.u_beam_table.u_sram.u_macro.A_DIN;
+    end
+  endtask
+
+  // waits out a transfer, noting whether an ERROR had its first cycle
+  task automatic bus_finish_error(input logic [15:0] address, output bit error, output bit first_cycle);
+    /*verilator no_inline_task*/
+    int waits;
+
+    waits = 0;
+    first_cycle = 1'b0;
+    @(host_edge);
+    while (host_ready !== 1'b1) begin
+      first_cycle = host_error === 1'b1;
+      if (++waits > 200) begin
+        fail($sformatf("transfer to %04h never completed", address));
+        break;
+      end
+      @(host_edge);
+    end
+    error = host_error === 1'b1;
+  endtask
+
+  // rst_n falls a fraction of a nanosecond before each hclk edge of a waiting STATUS read, from its address
+  // phase on. The read ends with the two-cycle ERROR unless it had already ended, and the HSTATUS read
+  // that follows it at once ends OKAY.
+  task automatic run_reset_core_skew();
+    /*verilator no_inline_task*/
+    logic [31:0] value;
+    bit          error;
+    bit          first_cycle;
+    real         lead;
+    string       what;
+
+    watch_slave = 1'b1;
+    for (int edges = 0; edges < 6; edges++)
+      for (int step = 0; step < 3; step++) begin
+        lead = 0.2 + 0.3 * step;
+        what = $sformatf("rst_n %0.1f ns before hclk edge %0d of a STATUS read", lead, edges);
+        reset_fall_time = 0;
+        @(host_edge);
+        hsel <= 1'b1;
+        htrans <= 2'b10;
+        haddr <= AddressStatus;
+        hwrite <= 1'b0;
+        hsize <= 3'd2;
+        fork
+          begin
+            repeat (edges)
+              @(host_edge);
+            #(HostPeriod - lead);
+            rst_n = 1'b0;
+            reset_fall_time = $realtime;
+          end
+        join_none
+        @(host_edge);
+        if (host_ready !== 1'b1)
+          fail({what, ": address phase not taken"});
+        bus_idle();
+        bus_finish_error(AddressStatus, error, first_cycle);
+        if (reset_fall_time != 0 && !error)
+          fail({what, ": the read ended OKAY"});
+        else if (error && !first_cycle)
+          fail({what, ": ERROR without its first cycle"});
+        bus_access(1'b0, AddressHostStatus, 32'h0, 3'd2, value, error);
+        if (error)
+          fail({what, ": the HSTATUS read that followed gave ERROR"});
+        wait (rst_n === 1'b0);
+        core_cycles(8);
+        wait_core_state(1'b1, what);
+        release_core_reset();
+        wait_core_state(1'b0, what);
+      end
+    watch_slave = 1'b0;
+  endtask
+
+  // hresetn falls a fraction of a nanosecond before the hclk edge at which the crossing takes a STAGE write
+  // from the slave. The write completes once at its own address or not at all, and nothing else changes.
+  // A STAGE write that loses address bit 7 becomes a COMMIT (0x0214) or a SCHED (0x0210) of its data.
+  task automatic run_reset_host_capture();
+    /*verilator no_inline_task*/
+    localparam int Beam = 5;
+    localparam logic [31:0] Written = 32'h0003_0005;
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [63:0] entry;
+    int          level;
+    int          reported;
+    int          next;
+    int          failures_before;
+    real         lead;
+    string       what;
+
+    skew_crossing(1'b1);
+    for (int kind = 0; kind < 2; kind++)
+      for (int step = 0; step < 11; step++) begin
+        target = kind == 0 ? 16'h0214 : 16'h0210;
+        lead = 0.05 + 0.1 * step;
+        what = $sformatf("hresetn %0.2f ns before the crossing takes a write of %04h", lead, target);
+        failures_before = failures;
+        for (int half = 0; half < 8; half++)
+          write_register(AddressStage + 16'(4 * half), 32'h6B00_0000 + 32'(half));
+
+        // address phase, then hresetn before the next edge
+        @(host_edge);
+        hsel <= 1'b1;
+        htrans <= 2'b10;
+        haddr <= target;
+        hwrite <= 1'b1;
+        hsize <= 3'd2;
+        @(host_edge);
+        if (host_ready !== 1'b1)
+          fail({what, ": address phase not taken"});
+        bus_idle();
+        hwdata <= Written;
+        #(HostPeriod - lead);
+        hresetn = 1'b0;
+        host_cycles(3);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        host_cycles(2);
+
+        // the first read waits for the handshake
+        for (int half = 0; half < 8; half++) begin
+          read_register(AddressStage + 16'(4 * half), value);
+          expected = 32'h6B00_0000 + 32'(half);
+          if (AddressStage + 16'(4 * half) == target ? value !== expected && value !== Written : value !== expected)
+            fail($sformatf("%s: STAGE %04h reads %08h", what, AddressStage + 16'(4 * half), value));
+        end
+        check_register(AddressControl, 32'h0, '1, {what, ", CTRL"});
+        read_status(level, reported, next);
+        if (level != 0 || next != 0)
+          fail($sformatf("%s: STATUS level %0d, next %0d", what, level, next));
+        for (int word = 0; word < 4; word++) begin
+          read_register(AddressTable + 16'(32 * Beam + 8 * word), entry[31:0]);
+          read_register(AddressTable + 16'(32 * Beam + 8 * word + 4), entry[63:32]);
+          if (entry !== table_words[4 * Beam + word]) begin
+            fail($sformatf("%s: beam %0d word %0d reads %016h, was %016h", what, Beam, word, entry,
+                           table_words[4 * Beam + word]));
+            break;
+          end
+        end
+
+        // a wrong write is undone before the next step
+        if (failures != failures_before) begin
+          pulse_core_reset(what);
+          for (int word = 0; word < 4; word++) begin
+            write_register(AddressStage + 16'(8 * word), table_words[4 * Beam + word][31:0]);
+            write_register(AddressStage + 16'(8 * word + 4), table_words[4 * Beam + word][63:32]);
+          end
+          write_register(AddressCommit, 32'(Beam));
+        end
+      end
+    skew_crossing(1'b0);
+  endtask
+
+  // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
+  // of a COMMIT. Afterwards the beam reads entirely as before or entirely as staged (as staged if the COMMIT
+  // ended OKAY), and no other row of the table has changed.
+  task automatic run_commit_reset();
+    /*verilator no_inline_task*/
+    localparam int Beam = 9;
+    logic [63:0] contents [64];
+    logic [63:0] staged [4];
+    logic [63:0] word;
+    logic [31:0] unused;
+    bit          error;
+    bit          as_before;
+    bit          as_staged;
+    real         lead;
+    string       what;
+
+    for (int row = 0; row < 64; row++)
+      contents[row] = table_words[row];
+    skew_table_macro(1'b1);
+    for (int edges = 4; edges < 14; edges++)
+      for (int step = 0; step < 2; step++) begin
+        lead = 0.3 + 0.4 * step;
+        what = $sformatf("rst_n %0.1f ns before clk edge %0d after a COMMIT", lead, edges);
+        for (int index = 0; index < 4; index++) begin
+          staged[index] = ~contents[4 * Beam + index];
+          write_register(AddressStage + 16'(8 * index), staged[index][31:0]);
+          write_register(AddressStage + 16'(8 * index + 4), staged[index][63:32]);
+        end
+
+        bus_start(1'b1, AddressCommit, 32'(Beam), 3'd2);
+        fork
+          begin
+            repeat (edges)
+              @(posedge clk);
+            #(clk_period - lead);
+            rst_n = 1'b0;
+          end
+        join_none
+        bus_finish(AddressCommit, unused, error);
+        wait (rst_n === 1'b0);
+        core_cycles(8);
+        wait_core_state(1'b1, what);
+        release_core_reset();
+        wait_core_state(1'b0, what);
+
+        // the beam, then every other row
+        as_before = 1'b1;
+        as_staged = 1'b1;
+        for (int index = 0; index < 4; index++) begin
+          read_register(AddressTable + 16'(32 * Beam + 8 * index), word[31:0]);
+          read_register(AddressTable + 16'(32 * Beam + 8 * index + 4), word[63:32]);
+          as_before &= word === contents[4 * Beam + index];
+          as_staged &= word === staged[index];
+          contents[4 * Beam + index] = word;
+        end
+        if (!as_before && !as_staged)
+          fail($sformatf("%s: beam %0d reads a mix of its old and staged words", what, Beam));
+        else if (!error && !as_staged)
+          fail($sformatf("%s: the COMMIT ended OKAY and beam %0d reads as before", what, Beam));
+        for (int row = 0; row < 64; row++)
+          if (row / 4 != Beam) begin
+            read_register(AddressTable + 16'(8 * row), word[31:0]);
+            read_register(AddressTable + 16'(8 * row + 4), word[63:32]);
+            if (word !== contents[row])
+              fail($sformatf("%s: beam %0d word %0d reads %016h, was %016h", what, row / 4, row % 4, word,
+                             contents[row]));
+            contents[row] = word;
+          end
+      end
+    skew_table_macro(1'b0);
+  endtask
+
+  // An occasion's reports wait with rpt_ready low when the start scan places the block in the memory test
+  // hold. The waiting word stays offered, unchanged, until rpt_ready takes it, and no other word follows
+  // under the hold.
+  bit          watch_report;
+  logic [63:0] report_waiting;
+  int          reports_taken;
+
+  // judged between edges, ahead of the protocol assertions
+  always @(negedge clk)
+    if (watch_report) begin
+      if (rpt_valid !== 1'b1 || rpt_data !== report_waiting) begin
+        fail($sformatf("rpt_valid %b, rpt_data %016h while %016h waited, %0d cycles after Update-DR", rpt_valid,
+                       rpt_data, report_waiting, cycle - update_cycle));
+        watch_report = 1'b0;
+      end
+    end
+
+  always @(posedge clk)
+    if (reports_unjudged && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      if (reports_taken == 0 && rpt_data !== report_waiting)
+        fail($sformatf("%016h taken where %016h waited", rpt_data, report_waiting));
+      reports_taken++;
+      watch_report = 1'b0;
+    end
+
+  task automatic run_bist_report();
+    /*verilator no_inline_task*/
+    logic [31:0] captured;
+    int unsigned deadline;
+
+    sink_closed = 1'b1;
+    start_phase(1'b0, 1'b0, 0, occasion_count);
+    deadline = cycle + phase_budget();
+    while (rpt_valid !== 1'b1 && cycle < deadline)
+      @(posedge clk);
+    if (rpt_valid !== 1'b1) begin
+      fail("no report waited");
+      finish_run();
+    end
+
+    // the rest of the occasion queues behind the waiting word
+    core_cycles(200);
+    stop_feeding();
+    @(negedge clk);
+    report_waiting = rpt_data;
+    watch_report = 1'b1;
+    reports_unjudged = 1'b1;
+    reports_taken = 0;
+    bist_start_all();
+    while (cycle < update_cycle + 40)
+      @(posedge clk);
+    check_register(AddressHostStatus, 32'h2, 32'h3, "memory test hold with a report waiting, HSTATUS");
+    core_cycles(500);
+
+    // rpt_ready opens and stays high under the hold
+    @(negedge clk);
+    sink_closed = 1'b0;
+    core_cycles(2000);
+    if (reports_taken != 1)
+      fail($sformatf("%0d reports taken under the memory test hold, the waiting one alone expected", reports_taken));
+
+    bist_scan(5'b00000, captured);
+    leave_hold("rst_n after a report waited into the memory test");
+    reports_unjudged = 1'b0;
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2099,6 +2530,10 @@ module prach_tb;
       "reset_host": return "workload";
       "reset_tap": return "detect";
       "mbist": return "detect";
+      "reset_core_skew": return "detect";
+      "reset_host_capture": return "detect";
+      "commit_reset": return "detect";
+      "bist_report": return "detect";
       default: return name;
     endcase
   endfunction
@@ -2115,6 +2550,13 @@ module prach_tb;
     saturate = 1'b0;
     pattern_ready = 1'b0;
     closed_until = 0;
+    sink_closed = 1'b0;
+    reports_unjudged = 1'b0;
+    watch_slave = 1'b0;
+    watch_report = 1'b0;
+    reports_taken = 0;
+    crossing_skewed = 1'b0;
+    table_macro_skewed = 1'b0;
     repeats = 1;
     pass_span = 0;
     checking = 1'b0;
@@ -2243,6 +2685,10 @@ module prach_tb;
       "reset_host": run_reset_host();
       "reset_tap": run_reset_tap();
       "mbist": run_mbist();
+      "reset_core_skew": run_reset_core_skew();
+      "reset_host_capture": run_reset_host_capture();
+      "commit_reset": run_commit_reset();
+      "bist_report": run_bist_report();
       default: fail({"unknown test ", test_name});
     endcase
 
