@@ -2252,8 +2252,9 @@ module prach_tb;
   endtask
 
   // rst_n falls a fraction of a nanosecond before each hclk edge of a waiting STATUS read, from its address
-  // phase on. The read ends with the two-cycle ERROR unless it had already ended, and the HSTATUS read
-  // that follows it at once ends OKAY.
+  // phase on. The reset state takes two hclk edges to cross, so a read that the core has answered may still
+  // end OKAY, with its own data, up to the third edge after the fall. Later it ends with the two-cycle ERROR,
+  // and the HSTATUS read that follows at once ends OKAY.
   task automatic run_reset_core_skew();
     /*verilator no_inline_task*/
     logic [31:0] value;
@@ -2288,8 +2289,10 @@ module prach_tb;
           fail({what, ": address phase not taken"});
         bus_idle();
         bus_finish_error(AddressStatus, error, first_cycle);
-        if (reset_fall_time != 0 && !error)
-          fail({what, ": the read ended OKAY"});
+        if (reset_fall_time != 0 && !error && $realtime - reset_fall_time > 3 * HostPeriod)
+          fail($sformatf("%s: the read ended OKAY %0.1f ns after rst_n fell", what, $realtime - reset_fall_time));
+        else if (!error && (host_data & 32'h00FF_FF07) !== 32'h0000_FF00)
+          fail($sformatf("%s: the read ended OKAY with %08h", what, host_data));
         else if (error && !first_cycle)
           fail({what, ": ERROR without its first cycle"});
         bus_access(1'b0, AddressHostStatus, 32'h0, 3'd2, value, error);
