@@ -2258,6 +2258,7 @@ module prach_tb;
   task automatic run_reset_core_skew();
     /*verilator no_inline_task*/
     logic [31:0] value;
+    logic [31:0] captured;
     bit          error;
     bit          first_cycle;
     real         lead;
@@ -2304,6 +2305,40 @@ module prach_tb;
         release_core_reset();
         wait_core_state(1'b0, what);
       end
+
+    // the rst_n pulse that ends the memory test hold drops core_hold and core_up together
+    open_sib();
+    for (int step = 0; step < 3; step++) begin
+      lead = 0.2 + 0.3 * step;
+      what = $sformatf("rst_n %0.1f ns before the address phase of a STATUS read under the memory test hold", lead);
+      bist_scan(5'b11111, captured);
+      while (cycle < update_cycle + 40)
+        @(posedge clk);
+      bist_scan(5'b00000, captured);
+      check_register(AddressHostStatus, 32'h2, 32'h3, {what, ", HSTATUS"});
+      @(host_edge);
+      hsel <= 1'b1;
+      htrans <= 2'b10;
+      haddr <= AddressStatus;
+      hwrite <= 1'b0;
+      hsize <= 3'd2;
+      #(HostPeriod - lead);
+      rst_n = 1'b0;
+      @(host_edge);
+      bus_idle();
+      bus_finish_error(AddressStatus, error, first_cycle);
+      if (!error || !first_cycle)
+        fail($sformatf("%s: %s", what, error ? "ERROR without its first cycle" : "the read ended OKAY"));
+      bus_access(1'b0, AddressHostStatus, 32'h0, 3'd2, value, error);
+      if (error)
+        fail({what, ": the HSTATUS read that followed gave ERROR"});
+      core_cycles(8);
+      wait_core_state(1'b1, what);
+      release_core_reset();
+      wait_core_state(1'b0, what);
+      check_register(AddressHostStatus, 32'h0, 32'h3, {what, ", HSTATUS after rst_n"});
+    end
+    tap_data(16, 32'h0, captured);
     watch_slave = 1'b0;
   endtask
 
