@@ -123,8 +123,9 @@ sign-off configurations, the kit's slow Liberty and the sign-off manual.
      - Samples launched while the partition's ``smp_ready`` was crossing the two
        boundary flops were counted as sent and lost, so later symbols were
        misaligned.
-     - The partition lowers ``smp_ready`` while it still has room for four
-       samples, and the top sends only while its registered copy is high;
+     - The partition keeps room for the two samples that can follow the fall
+       of ``smp_ready`` at its ports, and the top sends only while its
+       registered copy is high;
        candidates move one word per grant pulse.
      - run ``bursty``
    * - RC-4

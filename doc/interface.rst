@@ -578,11 +578,11 @@ a flop to a flop.
      - 1, 1
      - BIST status, ``fail`` stable before ``done`` rises
 
-Sample window. The top sends a sample (``smp_valid`` high for one cycle) only in
-a cycle in which its own registered copy of ``smp_ready`` is high. Because of the
-flops on both sides, up to four samples can arrive after the partition lowers
-``smp_ready``. The partition lowers it while it still has room for four samples,
-so none is lost.
+Sample window. The top drives ``smp_valid`` high for one cycle for each sample,
+and only in the cycle after its own registered copy of ``smp_ready`` was high.
+At the ports, ``smp_valid`` can therefore be high in at most the two cycles after
+``smp_ready`` falls. The partition keeps room for those two samples, so none is
+lost.
 
 Candidate bus. The partition accepts up to four grants that it has not yet
 answered. The top keeps at most two outstanding per partition, counting a grant

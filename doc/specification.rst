@@ -183,9 +183,10 @@ Ingress
 ~~~~~~~
 
 The pin flops feed a six-entry buffer that shifts towards its head, so the head
-comes from flops. ``smp_ready`` is registered. It is high while at most two
-samples are held or in the pin flops, so the four samples that the boundary
-flops can still deliver after it falls always find room. It is also low while
+comes from flops. ``smp_ready`` is registered. It is high only after a cycle in
+which at most two samples were held or in the pin flops, so the four samples that
+can reach the pin flops after that cycle, the last two of them after
+``smp_ready`` has fallen, always find room. It is also low while
 the sequencer cannot take the head (its ring is full, or it is a held ``first``
 flag), and from the first BIST run until ``rst_n``.
 
