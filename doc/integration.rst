@@ -400,12 +400,14 @@ interface page (sections *Clocks and resets* and *Reset of one domain*).
      - what the chip must do
    * - ``rst_n``
      - ``clk``
-     - core domain, partitions (released two cycles after the top), BIST hold
+     - core domain, partitions (released two cycles after the top), BIST hold,
+       and, through a copy synchronized to ``hclk``, the crossing's ``hclk``
+       half
      - assert it at power-up, and pulse it to leave memory BIST before the beam
        table is written again
    * - ``hresetn``
      - ``hclk``
-     - AHB-Lite slave, host registers, ``irq``, host half of the crossing
+     - AHB-Lite slave, ``irq``
      - assert it at power-up with the fabric's reset
    * - ``trst_n``
      - ``tck``

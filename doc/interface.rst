@@ -412,12 +412,14 @@ Reset of one domain
        beam table keeps its contents. ``hclk``-side registers and the TAP are
        not affected.
    * - ``hresetn``
-     - Resets the AHB-Lite slave, ``irq`` (low during the reset) and the
-       ``hclk`` half of the crossing. A core-side transfer whose request had
-       already been raised (the slave had taken its write data) completes in the
-       core exactly once and its response is discarded; the first transfer after
-       the reset waits until that handshake is idle. A read after the reset
-       returns its own data. Core state and traffic are not affected.
+     - Resets the AHB-Lite slave and ``irq`` (low during the reset). The
+       ``hclk`` half of the crossing is not reset by ``hresetn``. It is cleared
+       only by the core domain's reset state, synchronized to ``hclk``. A
+       core-side transfer whose request had already been raised (the slave had
+       taken its write data) completes in the core exactly once and its
+       response is discarded; the first transfer after the reset waits until
+       that handshake is idle. A read after the reset returns its own data.
+       Core state and traffic are not affected.
    * - ``trst_n``
      - Resets the TAP (Test-Logic-Reset, IDCODE selected) and the 1687 network
        (SIB closed, instrument registers cleared). A BIST run in progress ends and
