@@ -113,12 +113,15 @@ Each stream carries the samples of the four beams of one partition, in any
 interleaving. For one beam, samples arrive in time order at 2.085 Msps,
 139 samples a preamble symbol. ``smpK_first`` marks the first sample of an
 occasion for that beam, and symbol boundaries follow from counting 139 samples
-from it.
+from it. ``smpK_first`` is given only at the start of an occasion in which the
+beam is active.
 
 ``smpK_ready`` is registered. It is low while ``rst_n`` is asserted, while memory
 BIST holds the block (from the start of BIST to the next ``rst_n``), and when the
-partition's buffers are full. At the full input rate and with the reports
-accepted, ``smpK_ready`` stays high.
+partition's buffers are full. A beam's samples may come faster than 2.085 Msps
+(after a stall, for example), and ``smpK_ready`` then falls while the beam's ring
+is full. At the full input rate and with the reports accepted, ``smpK_ready``
+stays high.
 
 A sample that belongs to no open occasion is accepted and discarded, and counts
 in ``DROPPED``. A sample with ``smpK_first`` for which the partition holds no
