@@ -217,10 +217,11 @@ AHB-Lite slave
 --------------
 
 The slave accepts single 32-bit transfers (``hsize`` = 2) at word addresses. A
-transfer with another size, to an unmapped address, or to a core-side address
-while ``rst_n`` is asserted or memory BIST holds the block, gets the two-cycle
-ERROR response, and a write then changes nothing. ``hburst`` and ``hprot`` are
-ignored. ``htrans`` IDLE and BUSY get a zero-wait OKAY.
+transfer with another size, to an unmapped address, in a direction that the
+register does not allow (a write of an RO register or a read of a WO one), or to
+a core-side address while ``rst_n`` is asserted or memory BIST holds the block,
+gets the two-cycle ERROR response, and a write then changes nothing. ``hburst``
+and ``hprot`` are ignored. ``htrans`` IDLE and BUSY get a zero-wait OKAY.
 
 The ``hclk``-side registers answer without wait states. A core-side access
 crosses to ``clk`` through a request and acknowledge handshake with held data,
@@ -256,9 +257,9 @@ Registers
      - ``STATUS``
      - RO
      - core
-     - bits 2:0 schedule queue level (0 to 4); bits 15:8 number of the last
-       reported occasion (0xFF after reset); bits 23:16 number the next
-       scheduled occasion will get
+     - bits 2:0 queued occasions not yet sent to the partitions (0 to 4);
+       bits 15:8 number of the last reported occasion (0xFF after reset);
+       bits 23:16 number the next scheduled occasion will get
    * - 0x0108
      - ``IRQ_STATUS``
      - RW1C
@@ -297,6 +298,13 @@ Registers
      - RO
      - core
      - beam table, beam b, word w, half h
+
+Bits that the table does not name read as zero and are ignored on writes.
+``STAGE`` and ``TABLE`` carry every bit of the beam-table words.
+
+An occasion counts as reported in ``STATUS`` and ``IRQ_STATUS`` once its summary
+report is written into the report queue, whether or not it has left on
+``rpt_data``.
 
 The beam table is written only through ``STAGE`` and ``COMMIT``. A push of an
 occasion's parameters reads each beam either entirely before or entirely after a
