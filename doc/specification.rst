@@ -118,10 +118,12 @@ Resolver
 Once every partition has ended an occasion, the resolver reads all of its
 candidates. For each key (cell, preamble) it keeps the candidate with the highest
 power, the lower global beam winning a tie, and the second-highest power among
-the key's other candidates (zero if none). Each key gives a detection report with
-the kept candidate's fields and ``near_tie = (8 * second >= 7 * power)``. These
-are order-free, so the reports do not depend on the arrival order as long as
-there are at most 32 keys. The summary report follows.
+the key's other candidates (zero if none). Within one beam, on equal power the
+candidate of slot 0, then of the lower zone, is kept. Each key gives a detection
+report with the kept candidate's fields and
+``near_tie = (8 * second >= 7 * power)``. These are order-free, so the reports
+do not depend on the arrival order as long as there are at most 32 keys. The
+summary report follows.
 
 Processing schedule
 -------------------
@@ -377,7 +379,9 @@ updated as follows:
 
 The first limit is ceil(7c / 8) and the second floor(8c / 7), so the flag equals
 ``8 * second >= 7 * power`` after any sequence of candidates. The reports are
-therefore order-free for 32 keys or fewer.
+therefore order-free for 32 keys or fewer. A beam's candidates arrive with slot 0
+first and each slot's zones in ascending order, and an equal candidate of the
+same beam is not stronger, so the first of them is kept.
 
 Report path
 ~~~~~~~~~~~
