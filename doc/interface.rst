@@ -213,6 +213,10 @@ preamble keys occur in one occasion, depends on the arrival order and is free.
 ``resolver_overflow`` is then nonzero. With 32 keys or fewer the reports do not
 depend on arrival order.
 
+No report starts while memory BIST holds the block. A report already on
+``rpt_data`` when the hold begins stays there, with ``rpt_valid`` high, until
+``rpt_ready`` takes it.
+
 AHB-Lite slave
 --------------
 
