@@ -535,7 +535,8 @@ a flop to a flop.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock and reset (synchronized inside the partition)
+     - core clock and reset (the partition leaves reset on the second rising
+       edge of ``clk`` after ``rst_n`` rises)
    * - ``test_mode``, ``scan_en``
      - in
      - 1
