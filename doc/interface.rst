@@ -421,11 +421,15 @@ Reset of one domain
        the resolver and the report queue, and ends the BIST hold. Occasions in
        progress are lost without reports. The partitions leave reset two
        ``clk`` cycles after the top, and the top sends them nothing before
-       (no candidate grant, sample or configuration word). While it is asserted, ``smpK_ready``
-       and ``rpt_valid`` are low and core-side AHB-Lite transfers get ERROR; a
-       transfer waiting for the core when the reset asserts ends with ERROR. The
-       beam table keeps its contents. ``hclk``-side registers and the TAP are
-       not affected.
+       (no candidate grant, sample or configuration word). While it is
+       asserted, ``smpK_ready`` and ``rpt_valid`` are low and core-side AHB-Lite
+       transfers get ERROR. A transfer waiting for the core when the reset
+       asserts ends with ERROR, or with OKAY if its acknowledge reaches the
+       ``hclk`` side ahead of the reset. A write that ends with ERROR this way
+       may still have been carried out. The beam table keeps its contents, and
+       a ``COMMIT`` cut by the reset leaves its beam entirely as before or
+       entirely as staged. ``hclk``-side registers and the TAP are not
+       affected.
    * - ``hresetn``
      - Resets the AHB-Lite slave and ``irq`` (low during the reset). The
        ``hclk`` half of the crossing is not reset by ``hresetn``. It is cleared
