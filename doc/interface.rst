@@ -405,7 +405,10 @@ Only complete symbols are correlated. A beam whose occasion closes with r of R
 symbols (r >= 1) is searched over those r symbols and marked incomplete.
 
 Latency: when ``rpt_ready`` stays high, an occasion's summary report leaves
-within 10,240 ``clk`` cycles of the occasion's last sample.
+within 10,240 ``clk`` cycles of the occasion's last sample if every beam closes
+complete, missing, by a flag or as not active. An occasion that its
+(R + 1) x 10,240-cycle window closes reports within 10,240 cycles of the
+window's end, because only then does the block know that no more samples come.
 
 Reset of one domain
 -------------------
