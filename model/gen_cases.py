@@ -118,7 +118,7 @@ class Traffic:
                     samples.append(Sample(self.timing(index, local, self.base), local, first, i, q))
             samples.sort(key=lambda sample: sample.cycle)
             cycles = [sample.cycle for sample in samples]
-            check(cycles[0] >= 0 and all(later > earlier for earlier, later in zip(cycles, cycles[1:])),
+            check(not cycles or cycles[0] >= 0 and all(later > earlier for earlier, later in zip(cycles, cycles[1:])),
                   f"stream {partition}: cycles must increase")
             streams.append(samples)
         return streams
@@ -516,13 +516,14 @@ def params():
 
 
 FLAGS_TERMINALS = [
-    {0: [Terminal(0, 3, 2, 100)], 6: [Terminal(1, 2, 5, 150)], 11: [Terminal(0, 5, 1, 150)],
+    {0: [Terminal(0, 3, 2, 100)], 6: [Terminal(1, 2, 5, 150)], 10: [Terminal(0, 5, 1, 150)],
      13: [Terminal(1, 0, 9, 100)]},
     {1: [Terminal(0, 4, 4, 150)], 3: [Terminal(1, 6, 0, 100)], 6: [Terminal(0, 1, 7, 120)],
      15: [Terminal(0, 2, 3, 150)]},
     {2: [Terminal(1, 3, 6, 150)], 9: [Terminal(0, 7, 2, 150)], 12: [Terminal(0, 1, 5, 120)]},
 ]
-FLAGS_SCHEDULE = [(2, 0x7FFF), (1, 0xF0FF), (1, 0xFF2F)]
+FLAGS_SCHEDULE = [(2, 0x7FFF), (1, 0xF8FF), (1, 0xFF2F)]
+FLAGS_SILENT_AFTER = 100
 
 
 def flags():
@@ -530,16 +531,17 @@ def flags():
     and 1. In occasion 0, beam 1 loses its flag and is closed as missing after 5,120
     cycles, beam 6 sends its occasion 1 flag after 243 samples, which closes occasion 0
     with one complete symbol and opens occasion 1 everywhere about 2,500 cycles early,
-    beam 11 falls silent after 208 samples and expires after 3 x 10,240 cycles, and beam
-    15 is inactive. Partition 2 is inactive in occasion 1, so beams 8 to 10 present
-    their occasion 2 flags while occasion 0 still waits for the expiry of beam 11. The
-    flags are held, and the windows must go on counting or nothing advances. Every
-    stream then holds its occasion 2 flag until occasion 0 is reported. In occasion 2,
-    beam 11 is silent while the rest of its partition runs, and beam 5, the only active
-    beam of partition 1, loses its flag. Partition 1 opens occasion 2 only because the
-    others do, and closes beam 5 as missing. Samples without an occasion arrive before
-    the first flags on beams 12 to 15, on beam 1 in occasion 0, after occasion 1 on beam
-    6 and on beam 5 in occasion 2 (all dropped)."""
+    beam 11 falls silent after 100 samples and expires after 3 x 10,240 cycles, and beam
+    15 is inactive. Beam 11 is active in all three occasions and silent in the last two,
+    so occasion 2 takes its bank of occasion 0, which is free only at that expiry, since
+    no whole symbol was stored. Beams 8 to 10, inactive in occasion 1, present their
+    occasion 2 flags about 10,000 cycles before then. The flags are held, and the
+    windows must go on counting or nothing advances. In occasion 2, beam 11 is silent
+    while the rest of its partition runs, and beam 5, the only active beam of partition
+    1, loses its flag. Partition 1 opens occasion 2 only because the others do, and
+    closes beam 5 as missing. Samples without an occasion arrive before the first flags
+    on beams 12 to 15, on beam 1 in occasion 0, after occasion 1 on beam 6 and on beam 5
+    in occasion 2 (all dropped)."""
     table = workload_table(scale=0x80)
     traffic = Traffic(seed=5, base=400)
     for beam in range(12, 16):
@@ -563,8 +565,8 @@ def flags():
                 traffic.occasion(beam, table[beam], 243, count, 8192, terminals)
                 traffic.filler(beam, 243 + count, starts[2] - 243 - count, 8192)
             elif beam == 11 and number == 0:
-                traffic.occasion(beam, table[beam], start, 208, 8192, terminals)
-            elif beam == 11 and number == 2:
+                traffic.occasion(beam, table[beam], start, FLAGS_SILENT_AFTER, 8192, terminals)
+            elif beam == 11:
                 continue
             elif beam == 5 and number == 2:
                 traffic.occasion(beam, table[beam], start, count, 8192, terminals, first=False)
@@ -577,16 +579,16 @@ def flags():
     reasons = [[track.reason for track in occasion.tracks] for occasion in case.result.occasions]
     check(reasons[0][1] == "missing" and reasons[0][6] == "early" and reasons[0][11] == "expiry"
           and reasons[0][15] == "inactive", f"flags: occasion 0 closes {reasons[0]}")
-    check(reasons[1].count("complete") == 12 and reasons[1][8:12] == ["inactive"] * 4,
+    check(reasons[1].count("complete") == 12 and reasons[1][8:11] == ["inactive"] * 3 and reasons[1][11] == "missing",
           f"flags: occasion 1 closes {reasons[1]}")
     check(reasons[2][5] == "missing" and reasons[2][11] == "missing" and reasons[2].count("complete") == 11,
           f"flags: occasion 2 closes {reasons[2]}")
     incomplete = [occasion.incomplete for occasion in case.result.occasions]
-    check(incomplete == [1 << 1 | 1 << 6 | 1 << 11, 0, 1 << 5 | 1 << 11], f"flags: incomplete masks {incomplete}")
-    # the flags of beams 8 to 10 wait for occasion 0, whose windows alone can close it
+    check(incomplete == [1 << 1 | 1 << 6 | 1 << 11, 1 << 11, 1 << 5 | 1 << 11], f"flags: incomplete masks {incomplete}")
+    # the flags of beams 8 to 10 wait for beam 11's bank, which only a window of occasion 0 frees
     expiry = case.result.occasions[0].tracks[11].close
     joins = [case.result.occasions[2].tracks[beam].join for beam in (8, 9, 10)]
-    check(min(joins) > expiry and case.streams[2][0].cycle + 2 * SYMBOL_CYCLES < expiry,
+    check(min(joins) >= expiry and case.streams[2][0].cycle + 2 * SYMBOL_CYCLES < expiry,
           "flags: occasion 2 flags are not held across the expiry")
     for number in range(3):
         for beam, terminals in FLAGS_TERMINALS[number].items():
@@ -733,7 +735,7 @@ def write(case, root):
 
 
 def describe(case, size):
-    cycles = max(stream[-1].cycle for stream in case.streams) + 1
+    cycles = max(stream[-1].cycle for stream in case.streams if stream) + 1
     detections = sum(occasion.detections for occasion in case.result.occasions)
     incomplete = sum(bin(occasion.incomplete).count("1") for occasion in case.result.occasions)
     line = (f"{case.name:9} {len(case.schedule)} occasions  {detections:3} detection reports  "

@@ -15,7 +15,14 @@ POWER_MAX = (1 << 17) - 1
 PROFILE_MAX = (1 << 21) - 1
 COUNT_MAX = 255
 WINDOW_MARGIN = 200
-LOAD_DELAYS = (200, SYMBOL_CYCLES + 500)
+OCCASION_SLOTS = 4
+# bank release after a beam's close (search of its last symbol), report after an occasion's end and
+# parameter push, at the two ends of their ranges
+RELEASE_DELAYS = (0, 9500)
+REPORT_DELAYS = (0, SYMBOL_CYCLES)
+SEND_DELAYS = (20, 200)
+# one profile at 20 lanes
+PROFILE_CYCLES = 973
 MASK24 = (1 << 24) - 1
 MASK64 = (1 << 64) - 1
 FREE_COUNTS = ((1 << 6) - 1) << 49 | ((1 << 8) - 1) << 41
@@ -315,6 +322,7 @@ class OccasionResult:
     last: tuple
     tracks: list
     free_mask: int = 0
+    sent: int = None
 
 
 @dataclasses.dataclass
@@ -322,6 +330,7 @@ class Result:
     occasions: list
     dropped: list
     margin: int
+    order: list = None
 
 
 class AmbiguousTraffic(ValueError):
@@ -340,7 +349,7 @@ class _Partition:
         self.position = 0
         self.free = 0
         self.held = False
-        self.target_held = None
+        self.waiting = None
         self.arrivals = []
 
         # inactive beams are closed as soon as the occasion reaches the partition
@@ -352,9 +361,6 @@ class _Partition:
 
     def ended(self, number):
         return all(track.state == "closed" for track in self.occasions[number].tracks)
-
-    def running(self, number):
-        return self.occasions[number].opened is not None and not self.ended(number)
 
     def close(self, number, beam, reason, cycle):
         track = self.occasions[number].tracks[beam]
@@ -385,52 +391,79 @@ class _Partition:
             return None
         return max(self.stream[self.position].cycle, self.free)
 
-    def target(self, beam):
-        return next((number for number, occasion in enumerate(self.occasions)
-                     if occasion.tracks[beam].state == "pending"), None)
-
-    def counting(self, number):
-        """Whether windows count while a flag for occasion number is held. The held flag
-        waits for the bank of occasion number - 2, and only its windows can free it."""
-        oldest = number - 2
-        return oldest >= 0 and self.running(oldest)
-
-    def check_hold(self, release, cycle):
-        if not self.held or (self.target_held is not None and self.counting(self.target_held)):
-            return
-        if release is not None and release <= cycle:
-            return
-        for number in range(len(self.occasions)):
-            if self.running(number):
-                raise AmbiguousTraffic(f"partition {self.index}: windows of occasion {number} stop "
-                                       "while a flag is held")
+    def target(self, beam, sent):
+        """Oldest of the first sent occasions in which the beam is active and has not joined."""
+        return next((number for number in range(sent) if self.occasions[number].tracks[beam].state == "pending"),
+                    None)
 
 
-def _simulate(streams, schedule, load_delay):
+def _bank_owners(schedule):
+    """For each occasion, the older occasion whose bank each active beam takes over, by global beam."""
+    uses = [[] for _ in range(BEAMS)]
+    owners = []
+    for _, active in schedule:
+        owner = {}
+        for beam in range(BEAMS):
+            if active >> beam & 1:
+                if len(uses[beam]) >= 2:
+                    owner[beam] = uses[beam][-2]
+                uses[beam].append(len(owners))
+        owners.append(owner)
+    return owners
+
+
+def _simulate(streams, schedule, release_delay, report_delay, send_delay):
     partitions = [_Partition(index, stream, schedule) for index, stream in enumerate(streams)]
-    loaded = [0 if number < 2 else None for number in range(len(schedule))]
-    opened = [None] * len(schedule)
-    ended = [None] * len(schedule)
+    count = len(schedule)
+    owners = _bank_owners(schedule)
+    opened = [None] * count
+    ended = [None] * count
+    sent = [None] * count
+
+    def track_of(number, beam):
+        return partitions[beam // PARTITION_BEAMS].occasions[number].tracks[beam % PARTITION_BEAMS]
+
+    def released(number, beam):
+        track = track_of(number, beam)
+        if track.state != "closed":
+            return None
+        # a beam with a whole symbol stored keeps its bank until its search ends
+        return track.close + (release_delay if len(track.samples) >= LENGTH else 0)
+
+    def send():
+        for number in range(count):
+            if sent[number] is not None:
+                continue
+            times = [sent[number - 1] if number else 0]
+            reports = [None if ended[older] is None else ended[older] + report_delay for older in range(number)]
+            unknown = reports.count(None)
+            if unknown >= OCCASION_SLOTS:
+                return
+            known = sorted((time for time in reports if time is not None), reverse=True)
+            if len(known) > OCCASION_SLOTS - 1 - unknown:
+                times.append(known[OCCASION_SLOTS - 1 - unknown])
+            for beam, older in owners[number].items():
+                release = released(older, beam)
+                if release is None:
+                    return
+                times.append(release)
+            # occasions that can go at once are sent before the traffic starts
+            sent[number] = max(times) + send_delay if max(times) else 0
+
+    def unsent(cycle):
+        return next((number for number in range(count) if sent[number] is None or sent[number] > cycle), None)
 
     def advance(cycle):
         for partition in partitions:
             partition.advance(cycle)
-        for number in range(len(schedule)):
+        for number in range(count):
             if ended[number] is None and all(partition.ended(number) for partition in partitions):
                 closes = [track.close for partition in partitions
                           for track in partition.occasions[number].tracks if track.close is not None]
                 ended[number] = max(closes, default=cycle)
-                if number + 2 < len(schedule):
-                    loaded[number + 2] = ended[number] + load_delay
-        for partition in partitions:
-            partition.check_hold(release(partition.target_held), cycle)
+        send()
 
-    def release(number):
-        # a flag with no occasion left for its beam waits while any occasion is unsent
-        if number is not None:
-            return loaded[number]
-        return None if None in loaded else max(loaded)
-
+    send()
     while True:
         candidates = []
         blocked = False
@@ -439,13 +472,13 @@ def _simulate(streams, schedule, load_delay):
             if cycle is None:
                 continue
             if partition.held:
-                until = release(partition.target_held)
+                until = sent[partition.waiting]
                 if until is None:
                     blocked = True
                     continue
                 cycle = max(cycle, until)
             candidates.append((cycle, partition.index))
-        # a window edge may send the occasion that a blocked stream waits for
+        # a window edge may release the bank or the slot that a held flag waits for
         edges = [partition.edges[0][0] for partition in partitions if partition.edges]
         if blocked and edges and (not candidates or min(edges) < min(candidates)[0]):
             advance(min(edges))
@@ -459,14 +492,11 @@ def _simulate(streams, schedule, load_delay):
         partition = partitions[index]
         sample = partition.stream[partition.position]
         beam = sample.beam
-        if sample.first:
-            number = partition.target(beam)
-            until = release(number)
-            if until is None or until > now:
-                partition.held = True
-                partition.target_held = number
-                partition.check_hold(until, now)
-                continue
+        ready = unsent(now)
+        if sample.first and partition.target(beam, count if ready is None else ready) is None and ready is not None:
+            partition.held = True
+            partition.waiting = ready
+            continue
         partition.held = False
         partition.position += 1
         partition.arrivals.append(now)
@@ -474,7 +504,7 @@ def _simulate(streams, schedule, load_delay):
         if sample.first:
             if partition.collecting[beam] is not None:
                 partition.close(partition.collecting[beam], beam, "early", now)
-            number = partition.target(beam)
+            number = partition.target(beam, count if ready is None else ready)
             if number is None:
                 partition.dropped += 1
                 continue
@@ -499,11 +529,28 @@ def _simulate(streams, schedule, load_delay):
     advance(float("inf"))
 
     for partition in partitions:
-        for number in range(len(schedule)):
+        for number in range(count):
             if not partition.ended(number):
                 raise AmbiguousTraffic(f"partition {partition.index}: occasion {number} never opens, "
                                        "and never ends")
-    return partitions
+    return partitions, sent
+
+
+def _check_regions(simulated, counts):
+    """Fails when a partition may hold the candidates of three occasions at once, since it has two regions.
+
+    A region is taken at the first candidate, no sooner than one profile after the close of a beam with a
+    whole symbol, and is free once the occasion is reported, at most a symbol after its end.
+    """
+    for partition in simulated:
+        spans = []
+        for number, occasion in enumerate(partition.occasions):
+            closes = [track.close for track in occasion.tracks if len(track.samples) >= LENGTH]
+            if closes and counts[number][partition.index]:
+                spans.append((min(closes) + PROFILE_CYCLES, _end([partition], number) + SYMBOL_CYCLES))
+        for start, _ in spans:
+            if sum(begin <= start < stop for begin, stop in spans) > 2:
+                raise AmbiguousTraffic(f"partition {partition.index}: three occasions may hold candidates at once")
 
 
 def _margin(partition, schedule):
@@ -555,20 +602,25 @@ def run(schedule, beam_tables, streams, free_counts=False):
     schedule holds (repetitions, active mask) per occasion, beam_tables one list of
     16 BeamParams per occasion, streams four lists of Sample in cycle order.
     Sample cycles are the earliest cycles of presentation. A partition takes one
-    sample every four cycles, and a flag for an occasion not yet sent holds its
-    stream. Occasion n is sent some time after occasion n - 2 has ended in every
-    partition, so the traffic is run at both ends of that time and must give the
-    same outcome. With free_counts, an occasion whose counts depend on the order of candidates is
-    given with its report count and resolver overflow as upper bounds, marked in free_mask.
+    sample every four cycles, and a flag with no sent occasion to join holds its
+    stream while an occasion waits to be sent. Occasions are sent in order, each
+    once fewer than four sent ones are unreported and every active beam's next bank
+    is free. A bank is free between its beam's close and the end of the beam's
+    search, and an occasion is reported within a symbol of its end, so the traffic
+    is run at both ends of those times and must give the same outcome. Report
+    groups leave in the order of the occasions' ends, given in order. With
+    free_counts, an occasion whose counts depend on the order of candidates is
+    given with its report count and resolver overflow as upper bounds, marked in
+    free_mask.
     """
-    runs = [_simulate(streams, schedule, delay) for delay in LOAD_DELAYS]
-    outcomes = [_outcome(simulated, schedule) for simulated in runs]
+    runs = [_simulate(streams, schedule, *delays) for delays in zip(RELEASE_DELAYS, REPORT_DELAYS, SEND_DELAYS)]
+    outcomes = [_outcome(simulated, schedule) for simulated, _ in runs]
     if any(outcome != outcomes[0] for outcome in outcomes):
-        raise AmbiguousTraffic("the outcome depends on when a held occasion is sent")
-    simulated = runs[-1]
+        raise AmbiguousTraffic("the outcome depends on when a bank is released or an occasion reported")
+    simulated, sent_cycles = runs[-1]
     partitions = [partition.occasions for partition in simulated]
     dropped = [partition.dropped for partition in simulated]
-    margin = min(_margin(partition, schedule) for simulated in runs for partition in simulated)
+    margin = min(_margin(partition, schedule) for simulated, _ in runs for partition in simulated)
 
     results = []
     for number, (_, active) in enumerate(schedule):
@@ -623,10 +675,14 @@ def run(schedule, beam_tables, streams, free_counts=False):
         summary = summary_word(number, detections, resolver_overflow, candidate_overflow, incomplete, active)
 
         last = _last(simulated, end)
-        if any(_last(other, _end(other, number))[:2] != last[:2] for other in runs):
-            raise AmbiguousTraffic(f"occasion {number}: the last sample depends on when a held occasion is sent")
+        if any(_last(other, _end(other, number))[:2] != last[:2] for other, _ in runs):
+            raise AmbiguousTraffic(f"occasion {number}: the last sample depends on when an occasion is sent")
         results.append(OccasionResult(number=number, active=active, incomplete=incomplete, counts=counts,
                                       candidates=candidates, end_markers=end_markers, words=words, summary=summary,
                                       order_free=order_free, detections=detections, end=end,
-                                      last=last, tracks=tracks, free_mask=free_mask))
-    return Result(occasions=results, dropped=dropped, margin=margin)
+                                      last=last, tracks=tracks, free_mask=free_mask, sent=sent_cycles[number]))
+    all_counts = [occasion.counts for occasion in results]
+    for other, _ in runs:
+        _check_regions(other, all_counts)
+    order = sorted(range(len(schedule)), key=lambda number: (results[number].end, number))
+    return Result(occasions=results, dropped=dropped, margin=margin, order=order)

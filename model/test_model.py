@@ -227,18 +227,45 @@ def test_global_opening():
 
 
 def test_held_flag_counts():
-    # beam 0 of partition 0 falls silent in occasion 0 while beams 1 to 3, inactive
-    # there, run occasion 1 and then hold their occasion 2 flags; the windows of
-    # occasion 0 keep counting, so it expires and occasion 2 is sent
-    streams = [stream_of({0: [(index, index == 0) for index in range(100)],
-                          **{beam: [(index, index in (0, 139)) for index in range(278)] for beam in (1, 2, 3)}}),
+    # beam 0 flags occasion 2 while beam 1, silent after 50 samples of occasion 0, still holds its bank 0;
+    # the flag is held until occasion 0's window closes beam 1, which takes counted held cycles
+    streams = [stream_of({1: [(index, index == 0) for index in range(50)],
+                          2: [(index, index == 0) for index in range(139)],
+                          0: [(index, index == 160) for index in range(160, 299)]}),
                stream_of({}), stream_of({}), stream_of({})]
-    result = model.run([(2, 0x0001), (1, 0x000E), (1, 0x000E)], [[BeamParams()] * 16] * 3, streams)
+    result = model.run([(1, 0x0002), (1, 0x0006), (1, 0x0003)], [[BeamParams()] * 16] * 3, streams)
     first, second, third = result.occasions
-    assert first.tracks[0].reason == "expiry" and first.tracks[0].close == 3 * model.SYMBOL_CYCLES
-    assert [track.reason for track in second.tracks[1:4]] == ["complete"] * 3
-    assert [track.reason for track in third.tracks[1:4]] == ["complete"] * 3
-    assert min(track.join for track in third.tracks[1:4]) >= first.tracks[0].close
+    opened = streams[0][0].cycle
+    assert first.tracks[1].reason == "expiry" and first.tracks[1].close == opened + 2 * model.SYMBOL_CYCLES
+    assert [track.reason for track in second.tracks[1:3]] == ["missing", "complete"]
+    assert [track.reason for track in third.tracks[:2]] == ["complete", "missing"]
+    assert third.sent == third.tracks[0].join == first.tracks[1].close + model.SEND_DELAYS[-1]
+    assert result.dropped == [0, 0, 0, 0]
+
+
+def test_reports_in_completion_order():
+    # occasion 0 takes four symbols on beams 2 and 3, and beams 0 and 1 run occasions 1 and 2 meanwhile on
+    # their own banks, so every occasion is sent at once and none waits
+    long = [(index, index == 0) for index in range(556)]
+    short = [(index, index in (0, 139)) for index in range(278)]
+    streams = [stream_of({0: short, 1: short, 2: long, 3: long}), stream_of({}), stream_of({}), stream_of({})]
+    result = model.run([(4, 0x000C), (1, 0x0003), (1, 0x0003)], [[BeamParams()] * 16] * 3, streams)
+    assert [occasion.sent for occasion in result.occasions] == [0, 0, 0]
+    assert [occasion.incomplete for occasion in result.occasions] == [0, 0, 0]
+    assert result.order == [1, 2, 0]
+    assert result.occasions[2].tracks[0].join == streams[0][4 * 139].cycle
+
+
+def test_four_slots():
+    # five occasions of one symbol on beams 0 and 1 alternately; occasion 4 waits for a report
+    beams = {0: [(index, index % 139 == 0) for index in range(3 * 139)],
+             1: [(index, index % 139 == 0) for index in range(2 * 139)]}
+    streams = [stream_of(beams), stream_of({}), stream_of({}), stream_of({})]
+    schedule = [(1, 0x0001), (1, 0x0002), (1, 0x0001), (1, 0x0002), (1, 0x0001)]
+    result = model.run(schedule, [[BeamParams()] * 16] * 5, streams)
+    assert [occasion.sent for occasion in result.occasions[:4]] == [0, 0, 0, 0]
+    assert result.occasions[4].sent == result.occasions[0].end + model.REPORT_DELAYS[-1] + model.SEND_DELAYS[-1]
+    assert all(occasion.incomplete == 0 for occasion in result.occasions)
 
 
 def test_cases_are_current():
@@ -255,11 +282,12 @@ def test_cases_are_current():
 
 def test_held_case_is_current():
     folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "held"
-    files = gen_held_case.held_case()
+    case = gen_held_case.held()
+    gen_cases.verify(case)
+    files = gen_cases.case_files(case)
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "held: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"held/{name} is stale"
-
 
 
 def test_boundary_case_is_current():

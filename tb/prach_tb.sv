@@ -201,7 +201,10 @@ module prach_tb;
   bit           judge_latency;
   bit           count_stalls;
   int           number_base;
-  int           occasion_index;
+  int           reported_count;
+  int           oldest_open;
+  bit           occasion_reported [int];
+  logic [7:0]   last_reported;
   logic [63:0]  detections [$];
   int unsigned  worst_latency;
   int unsigned  stall_cycles;
@@ -534,10 +537,20 @@ module prach_tb;
       ready_low_cycles++;
 
   // report checking
-  function automatic logic [63:0] renumbered(input logic [63:0] word);
+  // Groups of different occasions may leave in any order, so each summary is matched to its occasion by
+  // number, counted from the oldest occasion of the phase not yet reported.
+  function automatic int occasion_of(input logic [7:0] number);
+    int occasion;
+    occasion = oldest_open + int'(8'(number - 8'(number_base + oldest_open)));
+    if (occasion >= schedule_next || occasion >= repeats * occasion_count || occasion_reported.exists(occasion))
+      return -1;
+    return occasion;
+  endfunction
+
+  function automatic logic [63:0] renumbered(input logic [63:0] word, input int occasion);
     logic [63:0] result;
     result = word;
-    result[62:55] = word[62:55] + 8'(number_base + occasion_index / occasion_count * occasion_count);
+    result[62:55] = word[62:55] + 8'(number_base + occasion / occasion_count * occasion_count);
     return result;
   endfunction
 
@@ -547,30 +560,30 @@ module prach_tb;
       $display("    %016h", words[index]);
   endtask
 
-  task automatic check_unordered(input logic [63:0] expected_summary);
+  task automatic check_unordered(input logic [63:0] expected_summary, input int occasion);
     logic [13:0] keys [$];
 
     foreach (detections[index]) begin
       if (detections[index][62:55] != expected_summary[62:55])
-        fail($sformatf("occasion %0d report %016h has the wrong occasion", occasion_index, detections[index]));
+        fail($sformatf("occasion %0d report %016h has the wrong occasion", occasion, detections[index]));
       foreach (keys[other])
         if (keys[other] == detections[index][54:41])
-          fail($sformatf("occasion %0d reports cell and preamble %h twice", occasion_index, keys[other]));
+          fail($sformatf("occasion %0d reports cell and preamble %h twice", occasion, keys[other]));
       keys.push_back(detections[index][54:41]);
     end
   endtask
 
-  task automatic check_latency(input logic [63:0] expected_summary);
+  task automatic check_latency(input int occasion);
     int          case_occasion;
     int          stream;
     int          line;
     int unsigned latency;
 
-    case_occasion = occasion_index % occasion_count;
+    case_occasion = occasion % occasion_count;
     stream = int'(last_words[case_occasion][31:30]);
     line = int'(last_words[case_occasion][23:0]);
-    if (sample_index[stream] <= occasion_index / occasion_count * stream_length[stream] + line) begin
-      fail($sformatf("occasion %0d summary before its last sample", occasion_index));
+    if (sample_index[stream] <= occasion / occasion_count * stream_length[stream] + line) begin
+      fail($sformatf("occasion %0d summary before its last sample", occasion));
       return;
     end
     latency = cycle - accept_cycle[stream * SampleDepth + line];
@@ -579,37 +592,40 @@ module prach_tb;
     if (latency > worst_latency)
       worst_latency = latency;
     if (latency > SymbolCycles)
-      fail($sformatf("occasion %0d summary %0d cycles after its last sample", occasion_index, latency));
+      fail($sformatf("occasion %0d summary %0d cycles after its last sample", occasion, latency));
   endtask
 
   task automatic close_occasion(input logic [63:0] summary);
     logic [63:0] expected [$];
     logic [63:0] expected_summary;
     logic [63:0] free;
+    int          occasion;
     int          line;
     bit          mismatch;
 
-    if (occasion_index >= repeats * occasion_count) begin
-      fail($sformatf("summary %016h after the last occasion", summary));
+    occasion = occasion_of(summary[62:55]);
+    if (occasion < 0) begin
+      fail($sformatf("summary %016h of an occasion that is not outstanding (oldest %0d, %0d queued)", summary,
+                     oldest_open, schedule_next));
       detections.delete();
       return;
     end
 
-    line = expect_start[occasion_index % occasion_count];
+    line = expect_start[occasion % occasion_count];
     while (!expect_words[line][63]) begin
-      expected.push_back(renumbered(expect_words[line]));
+      expected.push_back(renumbered(expect_words[line], occasion));
       line++;
     end
-    expected_summary = renumbered(expect_words[line]);
-    free = free_words[occasion_index % occasion_count];
+    expected_summary = renumbered(expect_words[line], occasion);
+    free = free_words[occasion % occasion_count];
 
     if ((summary & ~free) !== (expected_summary & ~free))
-      fail($sformatf("occasion %0d summary %016h, expected %016h", occasion_index, summary, expected_summary));
+      fail($sformatf("occasion %0d summary %016h, expected %016h", occasion, summary, expected_summary));
     if (free != 64'b0 && (summary[54:49] > expected_summary[54:49] || summary[48:41] > expected_summary[48:41]))
-      fail($sformatf("occasion %0d summary %016h gives more reports or resolver overflow than %016h", occasion_index,
+      fail($sformatf("occasion %0d summary %016h gives more reports or resolver overflow than %016h", occasion,
                      summary, expected_summary));
     if (int'(summary[54:49]) != detections.size())
-      fail($sformatf("occasion %0d summary counts %0d reports, %0d arrived", occasion_index, summary[54:49],
+      fail($sformatf("occasion %0d summary counts %0d reports, %0d arrived", occasion, summary[54:49],
                      detections.size()));
     if (expected_summary[31:16] != 16'b0)
       expect_incomplete = 1'b1;
@@ -618,7 +634,7 @@ module prach_tb;
 
     // a case may give an occasion's summary alone when the choice of reports is free
     if (expected.size() == 0 && expected_summary[54:49] != 6'b0) begin
-      check_unordered(expected_summary);
+      check_unordered(expected_summary, occasion);
     end else begin
       detections.sort();
       mismatch = detections.size() != expected.size();
@@ -626,14 +642,18 @@ module prach_tb;
         if (!mismatch && detections[index] !== expected[index])
           mismatch = 1'b1;
       if (mismatch) begin
-        fail($sformatf("occasion %0d detection reports differ", occasion_index));
+        fail($sformatf("occasion %0d detection reports differ", occasion));
         show_reports("received, sorted", detections);
         show_reports("expected", expected);
       end
     end
 
-    check_latency(expected_summary);
-    occasion_index++;
+    check_latency(occasion);
+    occasion_reported[occasion] = 1'b1;
+    while (occasion_reported.exists(oldest_open))
+      oldest_open++;
+    last_reported = summary[62:55];
+    reported_count++;
     detections.delete();
   endtask
 
@@ -1163,7 +1183,9 @@ module prach_tb;
     bit queued;
 
     number_base = base;
-    occasion_index = 0;
+    reported_count = 0;
+    oldest_open = 0;
+    occasion_reported.delete();
     detections.delete();
     expect_incomplete = 1'b0;
     expect_overflow = 1'b0;
@@ -1197,10 +1219,10 @@ module prach_tb;
     /*verilator no_inline_task*/
     int unsigned deadline;
     deadline = cycle + phase_budget() * (pattern_ready ? 3 : 1);
-    while (occasion_index < repeats * occasion_count || !streams_done()) begin
+    while (reported_count < repeats * occasion_count || !streams_done()) begin
       @(posedge clk);
       if (cycle > deadline) begin
-        fail($sformatf("%s: %0d of %0d occasions reported, %0d %0d %0d %0d samples taken", what, occasion_index,
+        fail($sformatf("%s: %0d of %0d occasions reported, %0d %0d %0d %0d samples taken", what, reported_count,
                        repeats * occasion_count, sample_index[0], sample_index[1], sample_index[2], sample_index[3]));
         finish_run();
       end
@@ -1225,9 +1247,9 @@ module prach_tb;
     checking = 1'b0;
     count = repeats * occasion_count;
     read_status(level, reported, next);
-    if (level != 0 || reported != (number_base + count - 1) % 256 || next != (number_base + count) % 256)
-      fail($sformatf("%s: STATUS level %0d, last reported %0d, next %0d after %0d occasions from %0d", what, level,
-                     reported, next, count, number_base));
+    if (level != 0 || reported != int'(last_reported) || next != (number_base + count) % 256)
+      fail($sformatf("%s: STATUS level %0d, last reported %0d, next %0d after %0d occasions from %0d, the last summary %0d",
+                     what, level, reported, next, count, number_base, last_reported));
 
     read_dropped(dropped);
     read_register(AddressIrqStatus, value);
@@ -1461,8 +1483,8 @@ module prach_tb;
     check_register(AddressIrqStatus, 32'h8, 32'h8, {what, ", IRQ_STATUS"});
   endtask
 
-  // A flag held while the older occasion of its partition has not opened stops that partition's windows,
-  // which decides whether a beam of the newer occasion completes.
+  // A flag is held until another beam's window frees the bank that its occasion needs, and the held cycles
+  // must count for that window.
   task automatic run_held_case();
     /*verilator no_inline_task*/
     int base;
@@ -1470,7 +1492,7 @@ module prach_tb;
     case_name = "held";
     load_case();
     table_in_force = -1;
-    run_phase(1'b0, 1'b0, base, "flag held before the older occasion opens");
+    run_phase(1'b0, 1'b0, base, "flag held until a window frees a bank");
   endtask
 
   // Each terminal of this case clears its threshold by less than one step of its beam's scale. A beam with
@@ -2605,7 +2627,9 @@ module prach_tb;
     worst_latency = 0;
     worst_symbol_spacing = 0;
     number_base = 0;
-    occasion_index = 0;
+    reported_count = 0;
+    oldest_open = 0;
+    last_reported = 8'hFF;
     park_accepted = 0;
     flood_accepted = 0;
     direct_mode = 1'b0;
