@@ -99,6 +99,7 @@
       "+test=flags",
       "+test=overflow",
       "+test=bursty",
+      "+test=overlap",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_host",

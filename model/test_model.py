@@ -7,6 +7,7 @@ import numpy as np
 import gen_boundary_case
 import gen_cases
 import gen_held_case
+import gen_overlap_case
 import gen_ring_fill_case
 import gen_slot_order_case
 import prach_model as model
@@ -288,6 +289,18 @@ def test_held_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "held: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"held/{name} is stale"
+
+
+def test_overlap_cases_are_current():
+    root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for builder in gen_overlap_case.CASES:
+        case = builder()
+        gen_cases.verify(case)
+        files = gen_cases.case_files(case)
+        folder = root / case.name
+        assert sorted(path.name for path in folder.iterdir()) == sorted(files), f"{case.name}: files differ"
+        for name, text in files.items():
+            assert (folder / name).read_text() == text, f"{case.name}/{name} is stale"
 
 
 def test_boundary_case_is_current():

@@ -1495,6 +1495,18 @@ module prach_tb;
     run_phase(1'b0, 1'b0, base, "flag held until a window frees a bank");
   endtask
 
+  // Occasion 0 of the partition, four symbols on all four beams, is still open when beams 0 and 1 flag
+  // occasion 2, whose banks their searches of occasion 0 have just freed.
+  task automatic run_overlap_part_case();
+    /*verilator no_inline_task*/
+    int base;
+    base = occasion_count;
+    case_name = "overlap_part";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, base, "occasions overlapping in one partition");
+  endtask
+
   // Each terminal of this case clears its threshold by less than one step of its beam's scale. A beam with
   // zone size 1 in each partition holds its search at each later candidate of a run of adjacent lags, and
   // five roots pass 139 in their increment where theta is close to 139.
@@ -2742,6 +2754,16 @@ module prach_tb;
         run_quiet_occasion("occasion of zero samples");
       end
       "bursty": run_phase(1'b0, 1'b0, 0, test_name);
+      "overlap": begin
+        worst_latency = 0;
+        run_phase(1'b0, 1'b1, 0, "occasions of two beam groups overlapping");
+        run_overlap_part_case();
+        $display("FIGURE latency_cycles %0d", worst_latency);
+        // every flag finds its occasion sent, so smpK_ready stays high at the input rate
+        if (stall_cycles != 0 || ready_low_cycles != 0)
+          fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                         ready_low_cycles, stall_cycles));
+      end
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();
