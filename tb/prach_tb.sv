@@ -1520,11 +1520,12 @@ module prach_tb;
     run_phase(1'b0, 1'b1, base, "terminals one scale step above their thresholds");
   endtask
 
-  // Five back-to-back copies of the case, ten occasions, give more reports than the queue holds while
-  // rpt_ready stays low, so the resolver, the schedule and at last the sample streams must wait.
+  // Seven back-to-back copies of the case, fourteen occasions, give more reports than the queue holds while
+  // rpt_ready stays low. The queue takes seven occasions of 33 reports, and four more may be sent unreported,
+  // so the resolver, the schedule and at last the sample streams must wait.
   task automatic run_backpressure();
     /*verilator no_inline_task*/
-    repeats = 5;
+    repeats = 7;
     pass_span = latest_sample_cycle + 1;
     closed_until = repeats * pass_span;
     pattern_ready = 1'b1;
