@@ -1,62 +1,66 @@
 module prach_occasion_seq
   import prach_part_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  input  logic        occ_valid,
-  input  logic [7:0]  occ_number,
-  input  logic [3:0]  occ_reps,
-  input  logic [3:0]  occ_active,
-  input  logic        occ_pending,
-  input  logic [1:0]  occ_started,
-  output logic [1:0]  occ_opened,
+  input  logic             occ_valid,
+  input  logic [2:0]       occ_slot,
+  input  logic [3:0]       occ_reps,
+  input  logic [3:0]       occ_active,
+  input  logic             occ_pending,
+  input  logic [7:0]       occ_started,
+  output logic [7:0]       occ_opened,
+  output logic [7:0]       occ_freed,
 
-  input  logic        cfg_valid,
-  input  logic        cfg_bank,
+  input  logic             cfg_valid,
+  input  logic             cfg_bank,
+  input  logic [1:0]       cfg_beam,
 
-  input  logic        head_valid,
-  input  logic [1:0]  head_beam,
-  input  logic        head_first,
-  input  logic [15:0] head_i,
-  input  logic [15:0] head_q,
-  output logic        head_pop,
-  output logic        head_blocked,
-  input  logic        counting,
-  output logic        smp_dropped,
+  input  logic             head_valid,
+  input  logic [1:0]       head_beam,
+  input  logic             head_first,
+  input  logic [15:0]      head_i,
+  input  logic [15:0]      head_q,
+  output logic             head_pop,
+  output logic             head_blocked,
+  input  logic             counting,
+  output logic             smp_dropped,
 
-  input  logic [3:0]  ring_room,
-  output logic [3:0]  ring_alloc,
-  output logic [3:0]  ring_rewind,
-  output logic [6:0]  rewind_words,
-  input  logic [3:0]  marker_popped,
-  input  logic [3:0]  marker_popped_bank,
+  input  logic [3:0]       ring_room,
+  output logic [3:0]       ring_alloc,
+  output logic [3:0]       ring_rewind,
+  output logic [6:0]       rewind_words,
+  input  logic [3:0]       marker_popped,
+  input  logic [3:0]       marker_popped_bank,
 
-  output logic        cmd_valid,
-  output logic        cmd_restart,
-  output logic [10:0] cmd_count,
-  output logic [15:0] cmd_i,
-  output logic [15:0] cmd_q,
-  output write_cmd_t  cmd,
+  output logic             cmd_valid,
+  output logic             cmd_restart,
+  output logic [10:0]      cmd_count,
+  output logic [15:0]      cmd_i,
+  output logic [15:0]      cmd_q,
+  output write_cmd_t       cmd,
 
-  output logic        load_valid,
-  output logic        load_bank,
-  output logic        end_valid,
-  output logic        end_bank,
-  output logic [7:0]  end_number,
-  output logic [3:0]  end_incomplete,
-  input  logic        end_accept
+  output logic [3:0][1:0][1:0] bank_slot,
+  output logic [3:0][2:0]  slot_global,
+
+  output logic             load_valid,
+  output logic [1:0]       load_slot,
+  output logic             end_valid,
+  output logic [1:0]       end_slot,
+  output logic [3:0]       end_incomplete,
+  input  logic             end_accept
 );
 
   localparam logic [7:0] LAST_SAMPLE = 8'(SYMBOL_SAMPLES - 1);
 
   // registered occasion pins
   logic       occ_valid_r;
-  logic [7:0] occ_number_r;
+  logic [2:0] occ_slot_r;
   logic [3:0] occ_reps_r;
   logic [3:0] occ_active_r;
   logic       occ_pending_r;
-  logic [1:0] occ_started_r;
+  logic [7:0] occ_started_r;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,27 +75,45 @@ module prach_occasion_seq
   end
 
   always_ff @(posedge clk) begin
-    occ_number_r <= occ_number;
+    occ_slot_r   <= occ_slot;
     occ_reps_r   <= occ_reps;
     occ_active_r <= occ_active;
   end
 
-  // occasion slots, indexed by bank
-  logic [1:0]       loaded;
-  logic [1:0]       opened;
-  logic [1:0][7:0]  number;
-  logic [1:0][3:0]  reps;
-  logic [1:0][3:0]  active;
-  logic [1:0][3:0]  joined;
-  logic [1:0][3:0]  closed;
-  logic [1:0][3:0]  incomplete;
-  logic [1:0][3:0]  marker_due;
-  logic [1:0][17:0] timer;
-  logic             oldest;
+  // occasion slots
+  // The top numbers eight slots. The partition keeps four of its own for the
+  // occasions in which it has an active beam, each with the top's number,
+  // and the top sends no occasion that would need a fifth.
+  logic [3:0]       loaded;
+  logic [3:0]       opened;
+  logic [3:0][3:0]  reps;
+  logic [3:0][3:0]  joined;
+  logic [3:0][3:0]  closed;
+  logic [3:0][3:0]  incomplete;
+  logic [3:0][3:0]  marker_due;
+  logic [3:0][17:0] timer;
+  logic             load;
+  logic [1:0]       load_local;
+
+  assign load = occ_valid_r && |occ_active_r;
+
+  always_comb begin
+    load_local = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (!loaded[s]) begin
+        load_local = 2'(s);
+      end
+    end
+  end
+
+  // parameter banks of each beam, used in turn by the beam's occasions
+  logic [3:0]      next_bank;
+  logic [3:0][1:0] in_use;
 
   // beam collection state
   logic [3:0]      collecting;
-  logic [3:0]      beam_slot;
+  logic [3:0][1:0] beam_slot;
+  logic [3:0]      beam_bank;
   logic [3:0][7:0] sample_index;
   logic [3:0][3:0] symbol_count;
   logic [3:0][7:0] symbol_start;
@@ -100,15 +122,15 @@ module prach_occasion_seq
 
   // window limits in units of 1,024 counted cycles, registered because one
   // cycle more or less does not matter here
-  logic [1:0] missing_due;
-  logic [1:0] window_due;
+  logic [3:0] missing_due;
+  logic [3:0] window_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       missing_due <= '0;
       window_due  <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < 4; s++) begin
         missing_due[s] <= timer[s][17:10] >= 8'd5;
         window_due[s]  <= timer[s][17:10] >= {1'b0, reps[s], 3'b000} + {3'b000, reps[s], 1'b0} + 8'd10;
       end
@@ -122,35 +144,37 @@ module prach_occasion_seq
   assign head_fresh = head_valid && !taking;
 
   // close requests
-  logic [1:0][3:0] in_slot;
-  logic [1:0][3:0] complete_request;
-  logic [1:0][3:0] close_request;
+  // An inactive beam is closed at the load, so a beam not yet closed or
+  // joined is an active one still missing.
+  logic [3:0][3:0] in_slot;
+  logic [3:0][3:0] complete_request;
+  logic [3:0][3:0] close_request;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 4; b++) begin
-        in_slot[s][b]      = collecting[b] && beam_slot[b] == 1'(s);
+        in_slot[s][b]          = collecting[b] && beam_slot[b] == 2'(s);
         complete_request[s][b] = in_slot[s][b] && symbol_count[b] == reps[s];
         close_request[s][b]    = complete_request[s][b]
-                             || (in_slot[s][b] && window_due[s])
-                             || (in_slot[s][b] && head_fresh && head_first && head_beam == 2'(b))
-                             || (opened[s] && missing_due[s] && active[s][b] && !joined[s][b] && !closed[s][b]);
+                                 || (in_slot[s][b] && window_due[s])
+                                 || (in_slot[s][b] && head_fresh && head_first && head_beam == 2'(b))
+                                 || (opened[s] && missing_due[s] && !joined[s][b] && !closed[s][b]);
       end
     end
   end
 
   logic       close_any;
-  logic       close_slot;
+  logic [1:0] close_slot;
   logic [1:0] close_beam;
 
   always_comb begin
     close_any  = 1'b0;
-    close_slot = 1'b0;
+    close_slot = 2'd0;
     close_beam = 2'd0;
-    for (int index = 7; index >= 0; index--) begin
+    for (int index = 15; index >= 0; index--) begin
       if (close_request[index / 4][index % 4]) begin
         close_any  = 1'b1;
-        close_slot = 1'(index / 4);
+        close_slot = 2'(index / 4);
         close_beam = 2'(index % 4);
       end
     end
@@ -172,10 +196,27 @@ module prach_occasion_seq
     ring_rewind[close_beam] = close_go && close_in_slot;
   end
 
-  // head sample
-  logic [1:0] avail;
+  // target of a flag
+  // A beam's pending occasions sit in its banks. With both pending, the
+  // older is the bank that the beam's next occasion would take.
+  logic [1:0] pending;
   logic       found;
-  logic       found_slot;
+  logic       found_bank;
+  logic [1:0] found_slot;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pending[k] = in_use[head_beam][k]
+                   && !joined[bank_slot[head_beam][k]][head_beam]
+                   && !closed[bank_slot[head_beam][k]][head_beam];
+    end
+  end
+
+  assign found      = |pending;
+  assign found_bank = &pending ? next_bank[head_beam] : pending[1];
+  assign found_slot = bank_slot[head_beam][found_bank];
+
+  // head sample
   logic       head_join;
   logic       head_write;
   logic       head_hold;
@@ -186,17 +227,9 @@ module prach_occasion_seq
   logic [7:0] index_now;
   logic       last;
   logic       need_word;
-  logic       slot_now;
+  logic       bank_now;
   logic [7:0] word_offset;
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      avail[s] = loaded[s] && !joined[s][head_beam] && !closed[s][head_beam];
-    end
-  end
-
-  assign found       = |avail;
-  assign found_slot  = avail[oldest] ? oldest : !oldest;
   assign head_join   = head_first && found;
   assign head_write  = head_join || (!head_first && collecting[head_beam]);
   assign head_hold   = head_first && !found && (occ_pending_r || occ_valid_r);
@@ -204,7 +237,7 @@ module prach_occasion_seq
   assign last        = index_now == LAST_SAMPLE;
   assign need_word   = index_now[1:0] != 2'd3;
   assign head_space  = ring_room[head_beam] || !need_word;
-  assign slot_now    = head_join ? found_slot : beam_slot[head_beam];
+  assign bank_now    = head_join ? found_bank : beam_bank[head_beam];
   assign word_offset = 8'(({2'b00, index_now} + {1'b0, index_now, 1'b0}) >> 2);
 
   // samples of the beam's occasion before this one
@@ -225,17 +258,18 @@ module prach_occasion_seq
   end
 
   // window cycles
-  // a flag held for the bank of the oldest occasion must not stop that
-  // occasion's windows, because only they can close it while the stream waits
+  // Windows also count while a flag is held, because an occasion that waits
+  // for samples behind the flag can then only be closed by them.
   logic count_cycle;
 
-  assign count_cycle = counting || (head_fresh && head_hold && &loaded && opened[oldest] && !(&closed[oldest]));
+  assign count_cycle = counting || (head_fresh && head_hold);
 
   // beam state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collecting   <= '0;
       beam_slot    <= '0;
+      beam_bank    <= '0;
       sample_index <= '0;
       symbol_count <= '0;
       symbol_start <= '0;
@@ -267,19 +301,67 @@ module prach_occasion_seq
         if (head_join) begin
           collecting[head_beam]   <= 1'b1;
           beam_slot[head_beam]    <= found_slot;
+          beam_bank[head_beam]    <= found_bank;
           symbol_count[head_beam] <= 4'd0;
         end
       end
     end
   end
 
+  // bank release
+  // A beam's bank is free once the beam is closed in the bank's occasion and
+  // the search of its last symbols has ended.
+  logic [3:0][1:0] release_bank;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        release_bank[b][k] = in_use[b][k]
+                             && closed[bank_slot[b][k]][b]
+                             && !marker_due[bank_slot[b][k]][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank <= '0;
+      in_use    <= '0;
+      bank_slot <= '0;
+      occ_freed <= '0;
+    end else begin
+      occ_freed <= release_bank;
+      in_use    <= in_use & ~release_bank;
+      if (load) begin
+        for (int b = 0; b < 4; b++) begin
+          if (occ_active_r[b]) begin
+            in_use[b][next_bank[b]]    <= 1'b1;
+            bank_slot[b][next_bank[b]] <= load_local;
+            next_bank[b]               <= !next_bank[b];
+          end
+        end
+      end
+    end
+  end
+
   // slot state
-  assign end_bank       = oldest;
-  assign end_number     = number[oldest];
-  assign end_incomplete = incomplete[oldest];
-  assign end_valid      = loaded[oldest] && &closed[oldest] && !(|marker_due[oldest]);
-  assign load_valid     = occ_valid_r;
-  assign load_bank      = occ_number_r[0];
+  logic [3:0] end_ready;
+
+  always_comb begin
+    end_valid = 1'b0;
+    end_slot  = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      end_ready[s] = loaded[s] && &closed[s] && !(|marker_due[s]);
+      if (end_ready[s]) begin
+        end_valid = 1'b1;
+        end_slot  = 2'(s);
+      end
+    end
+  end
+
+  assign end_incomplete = incomplete[end_slot];
+  assign load_valid     = load;
+  assign load_slot      = load_local;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,9 +372,8 @@ module prach_occasion_seq
       incomplete <= '0;
       marker_due <= '0;
       timer      <= '0;
-      oldest     <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < 4; s++) begin
         if (opened[s] && count_cycle && !(&closed[s])) begin
           timer[s] <= timer[s] + 18'd1;
         end
@@ -312,42 +393,40 @@ module prach_occasion_seq
       end
 
       // an occasion opened in another partition opens here too
-      for (int s = 0; s < 2; s++) begin
-        if (occ_started_r[s] && loaded[s]) begin
+      for (int s = 0; s < 4; s++) begin
+        if (occ_started_r[slot_global[s]] && loaded[s]) begin
           opened[s] <= 1'b1;
         end
       end
 
       for (int b = 0; b < 4; b++) begin
         if (marker_popped[b]) begin
-          marker_due[marker_popped_bank[b]][b] <= 1'b0;
+          marker_due[bank_slot[b][marker_popped_bank[b]]][b] <= 1'b0;
         end
       end
 
       if (end_accept) begin
-        loaded[oldest] <= 1'b0;
-        opened[oldest] <= 1'b0;
-        oldest         <= !oldest;
+        loaded[end_slot] <= 1'b0;
+        opened[end_slot] <= 1'b0;
       end
 
       // inactive beams are closed from the start
-      if (occ_valid_r) begin
-        loaded[occ_number_r[0]]     <= 1'b1;
-        opened[occ_number_r[0]]     <= 1'b0;
-        joined[occ_number_r[0]]     <= '0;
-        closed[occ_number_r[0]]     <= ~occ_active_r;
-        incomplete[occ_number_r[0]] <= '0;
-        marker_due[occ_number_r[0]] <= '0;
-        timer[occ_number_r[0]]      <= '0;
+      if (load) begin
+        loaded[load_local]     <= 1'b1;
+        opened[load_local]     <= 1'b0;
+        joined[load_local]     <= '0;
+        closed[load_local]     <= ~occ_active_r;
+        incomplete[load_local] <= '0;
+        marker_due[load_local] <= '0;
+        timer[load_local]      <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (occ_valid_r) begin
-      number[occ_number_r[0]] <= occ_number_r;
-      reps[occ_number_r[0]]   <= occ_reps_r;
-      active[occ_number_r[0]] <= occ_active_r;
+    if (load) begin
+      reps[load_local]        <= occ_reps_r;
+      slot_global[load_local] <= occ_slot_r;
     end
   end
 
@@ -356,8 +435,8 @@ module prach_occasion_seq
     if (!rst_n) begin
       occ_opened <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        occ_opened[s] <= issue && head_join && found_slot == 1'(s) && !opened[s];
+      for (int g = 0; g < 8; g++) begin
+        occ_opened[g] <= issue && head_join && slot_global[found_slot] == 3'(g) && !opened[found_slot];
       end
     end
   end
@@ -382,7 +461,7 @@ module prach_occasion_seq
       cmd_count         <= count_now;
       cmd.write         <= 1'b1;
       cmd.beam          <= head_beam;
-      cmd.bank          <= slot_now;
+      cmd.bank          <= bank_now;
       cmd.addr          <= symbol_start[head_beam] + word_offset;
       cmd.phase         <= index_now[1:0];
       cmd.symbol_end    <= last;
@@ -392,16 +471,21 @@ module prach_occasion_seq
       cmd_restart       <= 1'b0;
       cmd.write         <= 1'b0;
       cmd.beam          <= close_beam;
-      cmd.bank          <= close_slot;
+      cmd.bank          <= beam_bank[close_beam];
       cmd.symbol_end    <= 1'b0;
       cmd.marker        <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(occ_valid_r && loaded[occ_number_r[0]]));
-  assert property (@(posedge clk) disable iff (!rst_n) !occ_valid_r || occ_number_r[0] == (oldest ^ loaded[oldest]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(load && &loaded));
 
-  // a push never writes the parameters of an occasion that is still loaded
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && loaded[cfg_bank]));
+  // an occasion never takes a bank that a beam still uses
+  for (genvar b = 0; b < 4; b++) begin : gen_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(load && occ_active_r[b] && in_use[b][next_bank[b]]));
+  end
+
+  // a push never writes the parameters of a bank in use
+  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && in_use[cfg_beam][cfg_bank]));
 
 endmodule

@@ -25,17 +25,18 @@ module prach_part
   input  logic [63:0] cfg_data,
 
   input  logic        occ_valid,
-  input  logic [7:0]  occ_number,
+  input  logic [2:0]  occ_slot,
   input  logic [3:0]  occ_reps,
   input  logic [3:0]  occ_active,
   input  logic        occ_pending,
-  input  logic [1:0]  occ_started,
-  output logic [1:0]  occ_opened,
+  input  logic [7:0]  occ_started,
+  output logic [7:0]  occ_opened,
+  output logic [7:0]  occ_freed,
 
   input  logic        cand_grant,
   output logic        cand_valid,
   output logic        cand_end,
-  output logic [45:0] cand_data,
+  output logic [47:0] cand_data,
 
   input  logic        mbist_run,
   output logic        mbist_done,
@@ -147,11 +148,12 @@ module prach_part
   logic [15:0] seq_i;
   logic [15:0] seq_q;
   write_cmd_t  seq_cmd;
+  logic [3:0][1:0][1:0] bank_slot;
+  logic [3:0][2:0]      slot_global;
   logic        load_valid;
-  logic        load_bank;
+  logic [1:0]  load_slot;
   logic        end_valid;
-  logic        end_bank;
-  logic [7:0]  end_number;
+  logic [1:0]  end_slot;
   logic [3:0]  end_incomplete;
   logic        end_accept;
 
@@ -159,14 +161,16 @@ module prach_part
     .clk                (clk),
     .rst_n              (reset_n),
     .occ_valid          (occ_valid),
-    .occ_number         (occ_number),
+    .occ_slot           (occ_slot),
     .occ_reps           (occ_reps),
     .occ_active         (occ_active),
     .occ_pending        (occ_pending),
     .occ_started        (occ_started),
     .occ_opened         (occ_opened),
+    .occ_freed          (occ_freed),
     .cfg_valid          (cfg_valid),
     .cfg_bank           (cfg_bank),
+    .cfg_beam           (cfg_beam),
     .head_valid         (head_valid),
     .head_beam          (head_beam),
     .head_first         (head_first),
@@ -188,11 +192,12 @@ module prach_part
     .cmd_i              (seq_i),
     .cmd_q              (seq_q),
     .cmd                (seq_cmd),
+    .bank_slot          (bank_slot),
+    .slot_global        (slot_global),
     .load_valid         (load_valid),
-    .load_bank          (load_bank),
+    .load_slot          (load_slot),
     .end_valid          (end_valid),
-    .end_bank           (end_bank),
-    .end_number         (end_number),
+    .end_slot           (end_slot),
     .end_incomplete     (end_incomplete),
     .end_accept         (end_accept)
   );
@@ -329,11 +334,12 @@ module prach_part
     .in_valid       (corr_valid),
     .in_ready       (corr_ready),
     .in_data        (corr_data),
+    .bank_slot      (bank_slot),
+    .slot_global    (slot_global),
     .load_valid     (load_valid),
-    .load_bank      (load_bank),
+    .load_slot      (load_slot),
     .end_valid      (end_valid),
-    .end_bank       (end_bank),
-    .end_number     (end_number),
+    .end_slot       (end_slot),
     .end_incomplete (end_incomplete),
     .end_accept     (end_accept),
     .cand_grant     (cand_grant),

@@ -6,15 +6,17 @@ module prach_cand_store (
   output logic [3:0]           cand_grant,
   input  logic [3:0]           cand_valid,
   input  logic [3:0]           cand_end,
-  input  logic [3:0][45:0]     cand_data,
+  input  logic [3:0][47:0]     cand_data,
 
   input  logic                 launch_valid,
+  input  logic [2:0]           launch_slot,
   input  logic [7:0]           launch_number,
   input  logic [15:0]          launch_active,
-  output logic [1:0]           slot_free,
+  output logic                 release_valid,
+  output logic [2:0]           release_slot,
+  output logic [3:0]           part_ended,
 
   output logic                 occasion_ready,
-  output logic                 occasion_bank,
   output logic [7:0]           occasion_number,
   output logic [15:0]          occasion_active,
   output logic [15:0]          occasion_incomplete,
@@ -22,9 +24,12 @@ module prach_cand_store (
   output logic [3:0][6:0]      occasion_count,
   input  logic                 occasion_done,
 
+  input  logic                 read_next,
+  input  logic [1:0]           read_next_part,
   input  logic                 read_en,
   input  logic [7:0]           read_addr,
   output logic [1:0][47:0]     read_data,
+  output logic                 read_select,
 
   input  logic                 bist_en,
   input  logic [1:0]           bist_men,
@@ -34,12 +39,12 @@ module prach_cand_store (
 );
 
   logic [3:0]                  word_valid;
-  logic [3:0][46:0]            word;
+  logic [3:0][48:0]            word;
   logic [3:0]                  word_direct;
   logic [3:0]                  word_move;
 
   logic [3:0]                  spare_valid;
-  logic [3:0][46:0]            spare;
+  logic [3:0][48:0]            spare;
   logic [3:0]                  spare_pop;
   logic [3:0][1:0]             owed;
 
@@ -51,28 +56,61 @@ module prach_cand_store (
   logic [3:0]                  pop_request;
   logic [3:0]                  pop;
   logic [1:0]                  pop_part;
-  logic [46:0]                 pop_word;
-  logic                        pop_bank;
+  logic [48:0]                 pop_word;
+  logic [2:0]                  pop_slot;
+  logic                        pop_end;
+
+  logic [3:0][48:0]            head_word;
+  logic [3:0][2:0]             head_slot;
+  logic [3:0]                  head_has;
+  logic [3:0][2:0]             head_region;
+  logic [3:0]                  head_memory;
+  logic [3:0]                  head_room;
+  logic [3:0]                  head_full;
+  logic [3:0]                  head_wait;
+  logic                        read_memory_next;
 
   logic                        store_valid;
-  logic                        store_bank;
+  logic                        store_memory;
+  logic [2:0]                  free_region;
+  logic                        region_free;
+  logic                        owner_ready;
   logic [7:0]                  store_addr;
   logic [46:0]                 store_data;
 
-  logic                        older;
-  logic [1:0][7:0]             bank_number;
-  logic [1:0][15:0]            bank_active;
-  logic [1:0][3:0]             bank_ended;
-  logic [1:0][15:0]            bank_incomplete;
-  logic [1:0][7:0]             bank_overflow;
-  logic [1:0][3:0][6:0]        bank_count;
+  logic [7:0]                  loaded;
+  logic [7:0][7:0]             slot_number;
+  logic [7:0][15:0]            slot_active;
+  logic [7:0][3:0]             slot_ended;
+  logic [7:0][15:0]            slot_incomplete;
+  logic [7:0][7:0]             slot_overflow;
+  logic [7:0][6:0]             region_count;
+  logic [7:0][3:0]             region_valid;
+  logic [7:0][3:0][2:0]        region_index;
+  logic [7:0]                  region_used;
+  logic [7:0][2:0]             region_owner;
+  logic [7:0]                  ready;
+  logic [7:0][3:0]             age;
+  logic [3:0]                  pick_age;
+  logic [7:0]                  next_number;
+  logic [2:0]                  pick;
+  logic                        current_valid;
+  logic [2:0]                  current;
+  logic [3:0][2:0]             current_region;
+  logic [3:0]                  current_has;
   logic [8:0]                  overflow_sum;
-  logic                        launch_bank;
+  logic                        pop_stored;
+  logic                        pop_dropped;
+  logic [2:0]                  pop_region;
 
   logic [1:0]                  memory_en;
   logic [1:0]                  memory_we;
+  logic [1:0]                  memory_read;
   logic [1:0][7:0]             memory_addr;
   logic [1:0][47:0]            memory_dout;
+  logic [2:0]                  read_region;
+  logic                        read_memory;
+  logic                        read_memory_r;
 
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] turn);
     logic [1:0] choice;
@@ -121,6 +159,45 @@ module prach_cand_store (
     end
   end
 
+  // regions for the words at the pins
+  // The two memories hold eight regions of 64 words. An occasion takes one for
+  // each partition at its first candidate from it, and frees them once
+  // reported. A word waits while the resolver reads the memory that it would
+  // go to, and, with every region taken, while one of them belongs to an
+  // occasion that waits only for the resolver, which keeps back-pressure from
+  // the reports lossless. With every region held by occasions that still wait
+  // for partitions, the candidate is counted as overflow instead, since waiting
+  // could then close a loop between partitions.
+  assign read_memory_next = current_region[read_next_part][2];
+
+  always_comb begin
+    free_region = 3'd0;
+    for (int r = 7; r >= 0; r--) begin
+      if (!region_used[r]) begin
+        free_region = 3'(r);
+      end
+    end
+    region_free = ~(&region_used);
+    owner_ready = 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      owner_ready = owner_ready | ready[region_owner[r]];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_word[p]   = spare_valid[p] ? spare[p] : word[p];
+      head_slot[p]   = head_word[p][47:45];
+      head_has[p]    = region_valid[head_slot[p]][p];
+      head_region[p] = head_has[p] ? region_index[head_slot[p]][p] : free_region;
+      head_memory[p] = head_region[p][2];
+      head_room[p]   = head_has[p] | region_free;
+      head_full[p]   = ~head_room[p] & owner_ready;
+      head_wait[p]   = ~head_word[p][48]
+                       & ((head_room[p] & read_next & (head_memory[p] == read_memory_next)) | head_full[p]);
+    end
+  end
+
   // grants and answers
   // A grant stays owed until its answer is popped. Two grants owed per partition
   // fit the pin and spare registers, and three partitions that send still keep
@@ -128,14 +205,18 @@ module prach_cand_store (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       grant_request[p] = (owed[p] != 2'd2) & ~hold & awake[3];
-      pop_request[p] = spare_valid[p] | word_valid[p];
+      pop_request[p] = (spare_valid[p] | word_valid[p]) & ~head_wait[p];
     end
     grant_part = round_robin(grant_request, grant_turn);
     grant_next = (|grant_request) ? 4'b0001 << grant_part : 4'b0000;
     pop_part = round_robin(pop_request, pop_turn);
     pop = (|pop_request) ? 4'b0001 << pop_part : 4'b0000;
-    pop_word = spare_valid[pop_part] ? spare[pop_part] : word[pop_part];
-    pop_bank = pop_word[45];
+    pop_word = head_word[pop_part];
+    pop_slot = head_slot[pop_part];
+    pop_end = pop_word[48];
+    pop_region = head_region[pop_part];
+    pop_stored = |pop & ~pop_end & head_room[pop_part];
+    pop_dropped = |pop & ~pop_end & ~head_room[pop_part];
     for (int p = 0; p < 4; p++) begin
       spare_pop[p] = pop[p] & spare_valid[p];
       word_direct[p] = pop[p] & ~spare_valid[p];
@@ -173,80 +254,139 @@ module prach_cand_store (
     end
   end
 
-  // occasion status per bank
-  assign launch_bank = launch_number[0];
-
+  // occasion status per slot
   always_comb begin
-    overflow_sum = {1'b0, bank_overflow[pop_bank]} + {1'b0, pop_word[32:25]};
+    overflow_sum = {1'b0, slot_overflow[pop_slot]} + (pop_end ? {1'b0, pop_word[32:25]} : 9'd1);
+  end
+
+  // the oldest ready occasion is resolved first
+  // At most eight occasions are unreported, so an occasion's age counted
+  // back from the next number to launch fits in four bits.
+  always_comb begin
+    pick = 3'd0;
+    pick_age = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      ready[s] = loaded[s] & (&slot_ended[s]);
+      age[s] = 4'(next_number - slot_number[s]);
+      if (ready[s] && age[s] > pick_age) begin
+        pick = 3'(s);
+        pick_age = age[s];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_free <= 2'b11;
-      older <= 1'b0;
-      bank_ended <= '0;
-      bank_count <= '0;
+      loaded <= '0;
+      slot_ended <= '0;
+      region_count <= '0;
+      region_valid <= '0;
+      region_used <= '0;
+      current_valid <= 1'b0;
+      current <= 3'd0;
+      current_region <= '0;
+      current_has <= '0;
+      release_valid <= 1'b0;
+      release_slot <= 3'd0;
+      part_ended <= '0;
       store_valid <= 1'b0;
     end else begin
-      store_valid <= |pop & ~pop_word[46];
-      if (launch_valid) begin
-        slot_free[launch_bank] <= 1'b0;
-        bank_ended[launch_bank] <= '0;
-        bank_count[launch_bank] <= '0;
-      end
+      store_valid <= pop_stored;
+      release_valid <= occasion_done;
+      part_ended <= pop & {4{pop_end}};
       if (occasion_done) begin
-        slot_free[older] <= 1'b1;
-        older <= ~older;
-      end else if (launch_valid & slot_free[~launch_bank]) begin
-        older <= launch_bank;
+        release_slot <= current;
+        current_valid <= 1'b0;
+        loaded[current] <= 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          if (region_valid[current][p]) begin
+            region_used[region_index[current][p]] <= 1'b0;
+          end
+        end
+      end else if (!current_valid && (|ready)) begin
+        current_valid <= 1'b1;
+        current <= pick;
       end
-      if (|pop & pop_word[46]) begin
-        bank_ended[pop_bank][pop_part] <= 1'b1;
+      // An occasion being resolved has ended everywhere, so its regions no
+      // longer change and are kept beside it to shorten the store's paths.
+      if (!current_valid) begin
+        current_region <= region_index[pick];
+        current_has <= region_valid[pick];
       end
-      if (|pop & ~pop_word[46]) begin
-        bank_count[pop_bank][pop_part] <= bank_count[pop_bank][pop_part] + 7'd1;
+      if (pop_stored) begin
+        region_count[pop_region] <= head_has[pop_part] ? region_count[pop_region] + 7'd1 : 7'd1;
+        if (!head_has[pop_part]) begin
+          region_valid[pop_slot][pop_part] <= 1'b1;
+          region_used[pop_region] <= 1'b1;
+        end
+      end
+      if (|pop & pop_end) begin
+        slot_ended[pop_slot][pop_part] <= 1'b1;
+      end
+      if (launch_valid) begin
+        loaded[launch_slot] <= 1'b1;
+        // a partition without an active beam has nothing to end
+        for (int p = 0; p < 4; p++) begin
+          slot_ended[launch_slot][p] <= ~|launch_active[4 * p +: 4];
+        end
+        region_valid[launch_slot] <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (pop_stored && !head_has[pop_part]) begin
+      region_index[pop_slot][pop_part] <= pop_region;
+      region_owner[pop_region] <= pop_slot;
+    end
     if (launch_valid) begin
-      bank_number[launch_bank] <= launch_number;
-      bank_active[launch_bank] <= launch_active;
-      bank_incomplete[launch_bank] <= '0;
-      bank_overflow[launch_bank] <= '0;
+      next_number <= launch_number + 8'd1;
+      slot_number[launch_slot] <= launch_number;
+      slot_active[launch_slot] <= launch_active;
+      slot_incomplete[launch_slot] <= '0;
+      slot_overflow[launch_slot] <= '0;
     end
     // constant part-selects, because a shifted write with a variable base is
     // read back from synthesis as a negative base that some simulators drop
-    if (|pop & pop_word[46]) begin
+    if (|pop & pop_end) begin
       for (int p = 0; p < 4; p++) begin
         if (pop_part == 2'(p)) begin
-          bank_incomplete[pop_bank][p*4 +: 4] <= pop_word[36:33];
+          slot_incomplete[pop_slot][p*4 +: 4] <= pop_word[36:33];
         end
       end
-      bank_overflow[pop_bank] <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
     end
-    store_bank <= pop_bank;
-    store_addr <= {pop_part, bank_count[pop_bank][pop_part][5:0]};
+    if ((|pop & pop_end) | pop_dropped) begin
+      slot_overflow[pop_slot] <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
+    end
+    store_memory <= pop_region[2];
+    store_addr <= {pop_region[1:0], head_has[pop_part] ? region_count[pop_region][5:0] : 6'd0};
     store_data <= {pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
   end
 
-  assign occasion_ready = ~slot_free[older] & (&bank_ended[older]);
-  assign occasion_bank = older;
-  assign occasion_number = bank_number[older];
-  assign occasion_active = bank_active[older];
-  assign occasion_incomplete = bank_incomplete[older];
-  assign occasion_overflow = bank_overflow[older];
-  assign occasion_count = bank_count[older];
+  assign occasion_ready = current_valid;
+  assign occasion_number = slot_number[current];
+  assign occasion_active = slot_active[current];
+  assign occasion_incomplete = slot_incomplete[current];
+  assign occasion_overflow = slot_overflow[current];
+  // a partition's count stands with its region
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      occasion_count[p] = current_has[p] ? region_count[current_region[p]] : 7'd0;
+    end
+  end
 
   // candidate memories
-  // a write and a read never meet in one memory, because the bank being
-  // resolved takes no words until it is launched again
+  // the resolver counts in partitions, and each partition's words stand in
+  // the occasion's region for it
+  assign read_region = current_region[read_addr[7:6]];
+  assign read_memory = read_region[2];
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      memory_we[b] = store_valid & (store_bank == 1'(b));
-      memory_en[b] = memory_we[b] | (read_en & (older == 1'(b)));
-      memory_addr[b] = memory_we[b] ? store_addr : read_addr;
+    for (int m = 0; m < 2; m++) begin
+      memory_we[m] = store_valid & (store_memory == 1'(m));
+      memory_read[m] = read_en & (read_memory == 1'(m));
+      memory_en[m] = memory_we[m] | memory_read[m];
+      memory_addr[m] = memory_we[m] ? store_addr : {read_region[1:0], read_addr[5:0]};
     end
   end
 
@@ -280,8 +420,15 @@ module prach_cand_store (
     .bist_din  (bist_din[1])
   );
 
+  // the memory read is selected after the data register beside the macros
   always_ff @(posedge clk) begin
+    read_memory_r <= read_memory;
+    read_select <= read_memory_r;
     read_data <= memory_dout;
   end
+
+  // a write never meets a read in one memory
+  assert property (@(posedge clk) disable iff (!rst_n) !(memory_we[0] && memory_read[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(memory_we[1] && memory_read[1]));
 
 endmodule

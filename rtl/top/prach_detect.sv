@@ -5,11 +5,14 @@ module prach_detect (
   output logic [3:0]       cand_grant,
   input  logic [3:0]       cand_valid,
   input  logic [3:0]       cand_end,
-  input  logic [3:0][45:0] cand_data,
+  input  logic [3:0][47:0] cand_data,
   input  logic             launch_valid,
+  input  logic [2:0]       launch_slot,
   input  logic [7:0]       launch_number,
   input  logic [15:0]      launch_active,
-  output logic [1:0]       slot_free,
+  output logic             release_valid,
+  output logic [2:0]       release_slot,
+  output logic [3:0]       part_ended,
   output logic             done_valid,
   output logic [7:0]       done_number,
   output logic             done_incomplete,
@@ -31,14 +34,16 @@ module prach_detect (
 );
 
   logic                    occasion_ready;
-  logic                    occasion_bank;
   logic [7:0]              occasion_number;
   logic [15:0]             occasion_active;
   logic [15:0]             occasion_incomplete;
   logic [7:0]              occasion_overflow;
   logic [3:0][6:0]         occasion_count;
   logic                    occasion_done;
+  logic                    read_next;
+  logic [1:0]              read_next_part;
   logic                    read_en;
+  logic                    read_select;
   logic [7:0]              read_addr;
   logic [1:0][46:0]        read_candidate;
   logic                    report_valid;
@@ -54,20 +59,25 @@ module prach_detect (
     .cand_end            (cand_end),
     .cand_data           (cand_data),
     .launch_valid        (launch_valid),
+    .launch_slot         (launch_slot),
     .launch_number       (launch_number),
     .launch_active       (launch_active),
-    .slot_free           (slot_free),
+    .release_valid       (release_valid),
+    .release_slot        (release_slot),
+    .part_ended          (part_ended),
     .occasion_ready      (occasion_ready),
-    .occasion_bank       (occasion_bank),
     .occasion_number     (occasion_number),
     .occasion_active     (occasion_active),
     .occasion_incomplete (occasion_incomplete),
     .occasion_overflow   (occasion_overflow),
     .occasion_count      (occasion_count),
     .occasion_done       (occasion_done),
+    .read_next           (read_next),
+    .read_next_part      (read_next_part),
     .read_en             (read_en),
     .read_addr           (read_addr),
     .read_data           (cand_bist_dout),
+    .read_select         (read_select),
     .bist_en             (bist_en),
     .bist_men            (cand_bist_men),
     .bist_we             (cand_bist_we),
@@ -83,16 +93,18 @@ module prach_detect (
     .clk                 (clk),
     .rst_n               (rst_n),
     .occasion_ready      (occasion_ready),
-    .occasion_bank       (occasion_bank),
     .occasion_number     (occasion_number),
     .occasion_active     (occasion_active),
     .occasion_incomplete (occasion_incomplete),
     .occasion_overflow   (occasion_overflow),
     .occasion_count      (occasion_count),
     .occasion_done       (occasion_done),
+    .read_next           (read_next),
+    .read_next_part      (read_next_part),
     .read_en             (read_en),
     .read_addr           (read_addr),
     .read_data           (read_candidate),
+    .read_select         (read_select),
     .report_valid        (report_valid),
     .report_data         (report_data),
     .report_ready        (report_ready),

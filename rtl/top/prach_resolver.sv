@@ -3,7 +3,6 @@ module prach_resolver (
   input  logic                 rst_n,
 
   input  logic                 occasion_ready,
-  input  logic                 occasion_bank,
   input  logic [7:0]           occasion_number,
   input  logic [15:0]          occasion_active,
   input  logic [15:0]          occasion_incomplete,
@@ -11,9 +10,12 @@ module prach_resolver (
   input  logic [3:0][6:0]      occasion_count,
   output logic                 occasion_done,
 
+  output logic                 read_next,
+  output logic [1:0]           read_next_part,
   output logic                 read_en,
   output logic [7:0]           read_addr,
   input  logic [1:0][46:0]     read_data,
+  input  logic                 read_select,
 
   output logic                 report_valid,
   output logic [63:0]          report_data,
@@ -90,6 +92,8 @@ module prach_resolver (
   assign part_count = occasion_count[read_part];
   assign part_empty = part_count == 7'd0;
   assign part_last = (read_index + 7'd1) == part_count;
+  assign read_next = (state == READ) & ~part_empty;
+  assign read_next_part = read_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +107,7 @@ module prach_resolver (
       cand_valid <= 1'b0;
       report_index <= '0;
     end else begin
-      read_en <= (state == READ) & ~part_empty;
+      read_en <= read_next;
       fetch_valid <= read_en;
       loaded_valid <= fetch_valid;
       staged_valid <= loaded_valid;
@@ -155,11 +159,11 @@ module prach_resolver (
   // so that each entry keeps a flag instead of the second power. floor(8c / 7) is
   // taken as (c * 0x124924A) >> 24, which is exact for every 21-bit c, and
   // c - floor(c / 8) is split at bit 11 to keep each stage's carry chain short.
-  assign loaded_power = read_data[occasion_bank][20:0];
+  assign loaded_power = read_data[read_select][20:0];
   assign staged_power = staged_word[20:0];
 
   always_ff @(posedge clk) begin
-    staged_word <= read_data[occasion_bank];
+    staged_word <= read_data[read_select];
     staged_low <= {1'b0, loaded_power[10:0]} + {1'b0, ~loaded_power[13:3]} + 12'd1;
     cand_word <= staged_word;
     cand_low <= {staged_power[20:11] + {3'b111, ~staged_power[20:14]} + {9'd0, staged_low[11]},

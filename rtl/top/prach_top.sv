@@ -89,18 +89,22 @@ module prach_top (
   logic [1:0]       cfg_word;
   logic [63:0]      cfg_data;
   logic             occ_valid;
+  logic [2:0]       occ_slot;
   logic [7:0]       occ_number;
   logic [3:0]       occ_reps;
   logic [3:0][3:0]  occ_active;
   logic             occ_pending;
-  logic [3:0][1:0]  occ_opened;
-  logic [1:0]       occ_started;
+  logic [3:0][7:0]  occ_opened;
+  logic [7:0]       occ_started;
+  logic [3:0][7:0]  occ_freed;
 
   logic [3:0]       cand_grant;
   logic [3:0]       cand_valid;
   logic [3:0]       cand_end;
-  logic [3:0][45:0] cand_data;
-  logic [1:0]       slot_free;
+  logic [3:0][47:0] cand_data;
+  logic             release_valid;
+  logic [2:0]       release_slot;
+  logic [3:0]       part_ended;
   logic             done_valid;
   logic [7:0]       done_number;
   logic             done_incomplete;
@@ -356,7 +360,9 @@ module prach_top (
     .sched_full   (sched_full),
     .sched_level  (sched_level),
     .next_number  (next_number),
-    .slot_free    (slot_free),
+    .release_valid (release_valid),
+    .release_slot (release_slot),
+    .part_ended   (part_ended),
     .push_request (push_request),
     .push_beam    (push_beam),
     .push_grant   (push_grant),
@@ -370,12 +376,14 @@ module prach_top (
     .cfg_word     (cfg_word),
     .cfg_data     (cfg_data),
     .occ_valid    (occ_valid),
+    .occ_slot     (occ_slot),
     .occ_number   (occ_number),
     .occ_reps     (occ_reps),
     .occ_active   (occ_active),
     .occ_pending  (occ_pending),
     .occ_opened   (occ_opened),
-    .occ_started  (occ_started)
+    .occ_started  (occ_started),
+    .occ_freed    (occ_freed)
   );
 
   // samples
@@ -414,9 +422,12 @@ module prach_top (
     .cand_end        (cand_end),
     .cand_data       (cand_data),
     .launch_valid    (occ_valid),
+    .launch_slot     (occ_slot),
     .launch_number   (occ_number),
     .launch_active   (occ_active),
-    .slot_free       (slot_free),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
+    .part_ended      (part_ended),
     .done_valid      (done_valid),
     .done_number     (done_number),
     .done_incomplete (done_incomplete),
@@ -489,12 +500,13 @@ module prach_top (
     .cfg_word    (cfg_word),
     .cfg_data    (cfg_data),
     .occ_valid   (occ_valid),
-    .occ_number  (occ_number),
+    .occ_slot    (occ_slot),
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[0]),
     .occ_pending (occ_pending),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[0]),
+    .occ_freed   (occ_freed[0]),
     .cand_grant  (cand_grant[0]),
     .cand_valid  (cand_valid[0]),
     .cand_end    (cand_end[0]),
@@ -524,12 +536,13 @@ module prach_top (
     .cfg_word    (cfg_word),
     .cfg_data    (cfg_data),
     .occ_valid   (occ_valid),
-    .occ_number  (occ_number),
+    .occ_slot    (occ_slot),
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[1]),
     .occ_pending (occ_pending),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[1]),
+    .occ_freed   (occ_freed[1]),
     .cand_grant  (cand_grant[1]),
     .cand_valid  (cand_valid[1]),
     .cand_end    (cand_end[1]),
@@ -559,12 +572,13 @@ module prach_top (
     .cfg_word    (cfg_word),
     .cfg_data    (cfg_data),
     .occ_valid   (occ_valid),
-    .occ_number  (occ_number),
+    .occ_slot    (occ_slot),
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[2]),
     .occ_pending (occ_pending),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[2]),
+    .occ_freed   (occ_freed[2]),
     .cand_grant  (cand_grant[2]),
     .cand_valid  (cand_valid[2]),
     .cand_end    (cand_end[2]),
@@ -594,12 +608,13 @@ module prach_top (
     .cfg_word    (cfg_word),
     .cfg_data    (cfg_data),
     .occ_valid   (occ_valid),
-    .occ_number  (occ_number),
+    .occ_slot    (occ_slot),
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[3]),
     .occ_pending (occ_pending),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[3]),
+    .occ_freed   (occ_freed[3]),
     .cand_grant  (cand_grant[3]),
     .cand_valid  (cand_valid[3]),
     .cand_end    (cand_end[3]),
