@@ -25,11 +25,13 @@ foreach cell $hold_cells {
 
 # global route
 # The adjustments leave Metal2 mostly to pin access and keep Metal5 open
-# for the lane broadcast across the bands.
+# for the lane broadcast across the bands. Overflow left at the mouth of the
+# north band is taken up by the incremental routes of the repair and by the
+# detailed router, whose result the stage checks.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $::env(BUILD)/reports/part_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/part_route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners part_global_route
 

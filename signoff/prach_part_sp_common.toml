@@ -23,15 +23,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # as a 4 by 4 array of points over the landing.
 [power]
 sources.VDD = [
-  ["TopMetal1", 556.75, 1100.19], ["TopMetal1", 564.25, 1100.19], ["TopMetal1", 571.75, 1100.19], ["TopMetal1", 579.25, 1100.19],
-  ["TopMetal1", 556.75, 1107.69], ["TopMetal1", 564.25, 1107.69], ["TopMetal1", 571.75, 1107.69], ["TopMetal1", 579.25, 1107.69],
-  ["TopMetal1", 556.75, 1115.19], ["TopMetal1", 564.25, 1115.19], ["TopMetal1", 571.75, 1115.19], ["TopMetal1", 579.25, 1115.19],
-  ["TopMetal1", 556.75, 1122.69], ["TopMetal1", 564.25, 1122.69], ["TopMetal1", 571.75, 1122.69], ["TopMetal1", 579.25, 1122.69]]
+  ["TopMetal1", 556.75, 1126.65], ["TopMetal1", 564.25, 1126.65], ["TopMetal1", 571.75, 1126.65], ["TopMetal1", 579.25, 1126.65],
+  ["TopMetal1", 556.75, 1134.15], ["TopMetal1", 564.25, 1134.15], ["TopMetal1", 571.75, 1134.15], ["TopMetal1", 579.25, 1134.15],
+  ["TopMetal1", 556.75, 1141.65], ["TopMetal1", 564.25, 1141.65], ["TopMetal1", 571.75, 1141.65], ["TopMetal1", 579.25, 1141.65],
+  ["TopMetal1", 556.75, 1149.15], ["TopMetal1", 564.25, 1149.15], ["TopMetal1", 571.75, 1149.15], ["TopMetal1", 579.25, 1149.15]]
 sources.VSS = [
-  ["TopMetal1", 596.75, 1100.19], ["TopMetal1", 604.25, 1100.19], ["TopMetal1", 611.75, 1100.19], ["TopMetal1", 619.25, 1100.19],
-  ["TopMetal1", 596.75, 1107.69], ["TopMetal1", 604.25, 1107.69], ["TopMetal1", 611.75, 1107.69], ["TopMetal1", 619.25, 1107.69],
-  ["TopMetal1", 596.75, 1115.19], ["TopMetal1", 604.25, 1115.19], ["TopMetal1", 611.75, 1115.19], ["TopMetal1", 619.25, 1115.19],
-  ["TopMetal1", 596.75, 1122.69], ["TopMetal1", 604.25, 1122.69], ["TopMetal1", 611.75, 1122.69], ["TopMetal1", 619.25, 1122.69]]
+  ["TopMetal1", 596.75, 1126.65], ["TopMetal1", 604.25, 1126.65], ["TopMetal1", 611.75, 1126.65], ["TopMetal1", 619.25, 1126.65],
+  ["TopMetal1", 596.75, 1134.15], ["TopMetal1", 604.25, 1134.15], ["TopMetal1", 611.75, 1134.15], ["TopMetal1", 619.25, 1134.15],
+  ["TopMetal1", 596.75, 1141.65], ["TopMetal1", 604.25, 1141.65], ["TopMetal1", 611.75, 1141.65], ["TopMetal1", 619.25, 1141.65],
+  ["TopMetal1", 596.75, 1149.15], ["TopMetal1", 604.25, 1149.15], ["TopMetal1", 611.75, 1149.15], ["TopMetal1", 619.25, 1149.15]]
 
 [[mode]]
 name = "func"

@@ -25,17 +25,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # south die edges, and a pair over the spine at the die centre.
 [power]
 sources.VDD = [["TopMetal1", 568.08, 5.00], ["TopMetal1", 578.08, 5.00], ["TopMetal1", 588.08, 5.00],
-               ["TopMetal1", 2260.24, 5.00], ["TopMetal1", 2270.24, 5.00], ["TopMetal1", 2280.24, 5.00],
-               ["TopMetal1", 568.08, 2308.36], ["TopMetal1", 578.08, 2308.36], ["TopMetal1", 588.08, 2308.36],
-               ["TopMetal1", 2260.24, 2308.36], ["TopMetal1", 2270.24, 2308.36], ["TopMetal1", 2280.24, 2308.36],
-               ["TopMetal1", 1394.16, 1149.18], ["TopMetal1", 1404.16, 1149.18], ["TopMetal1", 1414.16, 1149.18],
-               ["TopMetal1", 1394.16, 1164.18], ["TopMetal1", 1404.16, 1164.18], ["TopMetal1", 1414.16, 1164.18]]
+               ["TopMetal1", 2311.60, 5.00], ["TopMetal1", 2321.60, 5.00], ["TopMetal1", 2331.60, 5.00],
+               ["TopMetal1", 568.08, 2361.28], ["TopMetal1", 578.08, 2361.28], ["TopMetal1", 588.08, 2361.28],
+               ["TopMetal1", 2311.60, 2361.28], ["TopMetal1", 2321.60, 2361.28], ["TopMetal1", 2331.60, 2361.28],
+               ["TopMetal1", 1419.84, 1175.64], ["TopMetal1", 1429.84, 1175.64], ["TopMetal1", 1439.84, 1175.64],
+               ["TopMetal1", 1419.84, 1190.64], ["TopMetal1", 1429.84, 1190.64], ["TopMetal1", 1439.84, 1190.64]]
 sources.VSS = [["TopMetal1", 608.08, 5.00], ["TopMetal1", 618.08, 5.00], ["TopMetal1", 628.08, 5.00],
-               ["TopMetal1", 2220.24, 5.00], ["TopMetal1", 2230.24, 5.00], ["TopMetal1", 2240.24, 5.00],
-               ["TopMetal1", 608.08, 2308.36], ["TopMetal1", 618.08, 2308.36], ["TopMetal1", 628.08, 2308.36],
-               ["TopMetal1", 2220.24, 2308.36], ["TopMetal1", 2230.24, 2308.36], ["TopMetal1", 2240.24, 2308.36],
-               ["TopMetal1", 1434.16, 1149.18], ["TopMetal1", 1444.16, 1149.18], ["TopMetal1", 1454.16, 1149.18],
-               ["TopMetal1", 1434.16, 1164.18], ["TopMetal1", 1444.16, 1164.18], ["TopMetal1", 1454.16, 1164.18]]
+               ["TopMetal1", 2271.60, 5.00], ["TopMetal1", 2281.60, 5.00], ["TopMetal1", 2291.60, 5.00],
+               ["TopMetal1", 608.08, 2361.28], ["TopMetal1", 618.08, 2361.28], ["TopMetal1", 628.08, 2361.28],
+               ["TopMetal1", 2271.60, 2361.28], ["TopMetal1", 2281.60, 2361.28], ["TopMetal1", 2291.60, 2361.28],
+               ["TopMetal1", 1459.84, 1175.64], ["TopMetal1", 1469.84, 1175.64], ["TopMetal1", 1479.84, 1175.64],
+               ["TopMetal1", 1459.84, 1190.64], ["TopMetal1", 1469.84, 1190.64], ["TopMetal1", 1479.84, 1190.64]]
 
 # The top is checked with the kit's main rules, as a release of a block of
 # over 10,000 cells is; the extra rules run on one core and would take

@@ -6,7 +6,11 @@ set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 # the profile pair, so the partition is lower than 1.0's and starts at the
 # specified 63%.
 set part_width 1176.00
-set part_height 1126.44
+set part_height 1152.90
+# The band between the ring pair and the profile pair takes the lanes' spill
+# and the search, and it is where global routing crowds, so the rows that
+# keep the start at 63% go there.
+set inner_band 196.56
 set target_utilization 0.63
 set symbol_buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set symbol_buffers_abreast 2
