@@ -14,7 +14,11 @@ review set, and a change that was dropped says so. The single-port derivative
 views; its rows name the runs of the SP levels ``prach_part_sp`` and
 ``prach_top_sp``. The spare cells and the metal-only ECO stage of release 1.2
 (SC-1 to SC-5) were reviewed against the flow's scripts and checks, the
-sign-off configurations, the kit's slow Liberty and the sign-off manual.
+sign-off configurations, the kit's slow Liberty and the sign-off manual. Runs
+of the testbench with skewed reset arrivals found RT-4 to RT-7 and a run of
+overlapping occasions found OC-1. The occasion handling that mends OC-1, a
+change of the architecture, was reviewed the same way against the requirements,
+the plan and the documents (OC-2 to OC-7).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +34,8 @@ sign-off configurations, the kit's slow Liberty and the sign-off manual.
      - Back-to-back occasions shared one parameter set, so the push for occasion
        n+1, which lands within 74 cycles of n's last sample, gave n's late
        candidates n+1's delay.
-     - Two parameter banks per partition, selected by occasion number; whole-beam
-       commits of the beam table; candidates carry their cell.
+     - Two parameter banks for each beam, taken in turn by its occasions (OC-1);
+       whole-beam commits of the beam table; candidates carry their cell.
      - run ``params``
    * - DR-2
      - high
@@ -106,9 +110,9 @@ sign-off configurations, the kit's slow Liberty and the sign-off manual.
      - A bank switch at each beam's ``first`` flag gave occasion n's last symbol,
        still queued for the correlator, the parameters of n+1, and let the push
        for n+2 overwrite a bank that n's search still needed.
-     - The bank travels with each buffered symbol and close marker, and is
-       chosen by occasion number; a bank takes a push only after the end marker
-       of the occasion that used it.
+     - The bank travels with each buffered symbol and close marker; a bank
+       takes a push only after the partition reports it free, once the beam's
+       search in the occasion that used it has ended (OC-1).
      - run ``params``
    * - RC-2
      - high
@@ -522,3 +526,95 @@ sign-off configurations, the kit's slow Liberty and the sign-off manual.
      - the proof ECO on a long net of each level, with a diode connected at
        the top, and the antenna, DRC and LVS checks of its sign-off runs
        (``runs/eco_sp.rst``)
+   * - RT-4
+     - high
+     - ``rst_n`` falling a few hundred picoseconds before an ``hclk`` edge
+       cleared the core's reset state at the AHB-Lite slave's inputs
+       asynchronously, so a read waiting for the core could end OKAY with old
+       data, or an ERROR land on the next transfer.
+     - The slave and the crossing's ``hclk`` half see the core's state only
+       through synchronizers that no reset clears.
+     - run ``reset_core_skew``
+   * - RT-5
+     - high
+     - ``hresetn`` falling just before the edge that raises a request cleared
+       the address that the crossing's unreset half captured, so a STAGE write
+       became a COMMIT, a SCHED write or a CTRL write.
+     - The slave's handshake state takes ``hresetn`` through a synchronizer;
+       a request is raised whole or not at all.
+     - run ``reset_host_capture``
+   * - RT-6
+     - high
+     - ``rst_n`` during a COMMIT's four table writes left the beam half old and
+       half new, and its asynchronous clear of the SRAM's controls could write
+       another row.
+     - A started COMMIT burst completes across ``rst_n``; the SRAM's controls
+       and the staging words have no asynchronous reset.
+     - run ``commit_reset``
+   * - RT-7
+     - medium
+     - Starting memory BIST while a report waited withdrew ``rpt_valid``
+       without a transfer.
+     - A waiting report holds until taken; no report starts in the hold.
+     - run ``bist_report``
+   * - OC-1
+     - high
+     - Occasion 0 (R = 4, beams 10 and 11) beside occasions 1 and 2 (R = 1,
+       beams 8 and 9) on one stream: occasion 2 waited for occasion 0's bank,
+       its held flag stalled the stream for 43,742 cycles, occasion 0 closed
+       with one repetition, and occasion 1 reported 41,883 cycles after its
+       last sample.
+     - Two banks for each beam taken in turn by its own occasions, occasion
+       slots, bank release per beam, reports in the order occasions end.
+     - run ``overlap``
+   * - OC-2
+     - high
+     - With four slots, three groups of beams with back-to-back occasions of
+       R = 1 needed six, so two streams stalled about half of each symbol; five
+       occasions of R = 12 on single beams stalled a stream for about 132,000
+       cycles and closed an open occasion by its window.
+     - Eight slots at the top, four in each partition for the occasions with
+       an active beam in it; the admission rule and the stall condition are
+       stated in the interface page.
+     - run ``groups``
+   * - OC-3
+     - high
+     - With two candidate regions per partition, three ordinary occasions
+       with aligned flags lost a partition's candidates of the third to
+       ``candidate_overflow``.
+     - Eight regions shared by the partitions; a word waits while a region
+       belongs to an occasion that has ended everywhere, and is counted only
+       when all eight belong to occasions that still wait for partitions.
+     - run ``regions``
+   * - OC-4
+     - medium
+     - Two occasions that end together are resolved one after the other; the
+       second's reports leave up to 322 cycles later, about 10,216 cycles
+       after its last sample at 18 lanes with 256 candidates each, and over
+       10,240 with the candidate stalls of AR-18.
+     - None. The resolver was serial before the change as well; the case is
+       listed as open.
+     - not covered
+   * - OC-5
+     - medium
+     - With ``rpt_ready`` low long enough for eight occasions to stay
+       unreported, a held flag's cycles count in the windows, so an open
+       occasion of R = 12 whose samples wait behind the flag closes by its
+       window.
+     - None. The windows must count held cycles so that a held flag cannot
+       stop the occasions that it waits for; the case is listed as open.
+     - not covered
+   * - OC-6
+     - low
+     - Occasions queued out of the order of their flags can fill every slot
+       with occasions whose samples wait behind a flag of a later one, which
+       stops the block until ``rst_n``.
+     - The interface requires occasions to be queued in the order of their
+       first flags.
+     - not covered (a rule for software)
+   * - OC-7
+     - low
+     - A flag whose beam no queued occasion has is held while the queue holds
+       any occasion, because the partitions see only whether one waits.
+     - Stated in the interface page; the behaviour predates the change.
+     - not covered

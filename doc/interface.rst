@@ -121,21 +121,36 @@ BIST holds the block (from the start of BIST to the next ``rst_n``), and when th
 partition's buffers are full. A beam's samples may come faster than 2.085 Msps
 (after a stall, for example), and ``smpK_ready`` then falls while the beam's ring
 is full. At the full input rate and with the reports accepted, ``smpK_ready``
-stays high.
+stays high as long as every occasion is sent before its first flag arrives (see
+Occasions). That holds when the flags of each occasion arrive within 100 cycles
+of its first flag and the occasions in flight stay within the limits of eight in
+the block and four in a partition, counting an occasion from one symbol before
+its first flag until its summary report, about 9,400 cycles after its last
+sample. Back-to-back occasions of R = 1 on four groups of beams, at most two
+groups in one partition, keep within them. With larger offsets between the
+flags of one occasion (the windows allow up to 5,120 cycles), or with more
+occasions in flight, a flag can arrive before its occasion is sent, and the
+stream then waits as described below.
 
 A sample that belongs to no open occasion is accepted and discarded, and counts
 in ``DROPPED``. A sample with ``smpK_first`` for which the partition holds no
 sent occasion that the beam has not yet joined is held, with ``smpK_ready``
-low, while the schedule still holds an occasion not yet sent. It is taken once
-that occasion reaches the partition. With no occasion waiting in the schedule,
-such a sample is discarded like any other.
+low, while the schedule still holds an occasion not yet sent. The whole stream
+waits behind it. It is taken once an occasion for the beam reaches the
+partition. With no occasion waiting in the schedule, such a sample is discarded
+like any other. The flag waits whichever beams the queued occasions have, so a
+flag that none of them has is held until the queue is empty.
 
 Reports
 -------
 
 Every occasion gives zero to 32 detection reports followed by one summary
-report. The order of the detection reports within an occasion is free. Occasions
-are reported in the order in which they were scheduled.
+report, with no report of another occasion in between. The order of the
+detection reports within an occasion is free. An occasion is reported once every
+partition has ended it, that is, closed all of its beams and searched them.
+Occasions that end in another order than they were scheduled are reported in the
+order in which they end, and occasions that wait for the resolver together are
+reported oldest first.
 
 Detection report (bit 63 = 0):
 
@@ -197,7 +212,8 @@ Summary report (bit 63 = 1):
    * - 40:33
      - candidate_overflow
      - candidates that the partitions counted but did not send (more than 64 in
-       one partition and occasion), summed and saturating at 255
+       one partition and occasion), and candidates that the top could not store
+       (see below), summed and saturating at 255
    * - 32
      - 
      - zero
@@ -212,6 +228,16 @@ Which candidates reach the 32 resolver entries, when more than 32 cell and
 preamble keys occur in one occasion, depends on the arrival order and is free.
 ``resolver_overflow`` is then nonzero. With 32 keys or fewer the reports do not
 depend on arrival order.
+
+The top stores the candidates of unreported occasions in eight regions, one for
+each occasion and partition that has sent a candidate. A candidate that finds
+all eight taken waits while one of them belongs to an occasion that every
+partition has ended, so back-pressure from the reports loses nothing. While all
+eight belong to occasions that still wait for a partition, the candidate is not
+stored and counts in ``candidate_overflow``. This needs more than eight
+occasion parts (the candidates of one occasion from one partition) outstanding
+at once, none of them of an occasion that has ended everywhere, such as three
+occasions with beams in every partition that end together.
 
 No report starts while memory BIST holds the block. A report already on
 ``rpt_data`` when the hold begins stays there, with ``rpt_valid`` high, until
@@ -369,10 +395,26 @@ Occasions
 An occasion is R repetitions of a preamble symbol on a set of active beams.
 Software writes the beam table, queues the occasion in ``SCHED`` and sets
 ``CTRL.enable``. Each queued occasion gets the next occasion number (starting at
-0 after ``rst_n``). The schedule sends an occasion to the partitions, with its
-beams' parameters, once the previous occasion with the same number parity has
-been reported. A beam's samples from its ``smpK_first`` on are assigned to the
-oldest sent occasion that the beam has not yet joined.
+0 after ``rst_n``). The schedule sends the occasions to the partitions in that
+order, each with its beams' parameters. Every beam has two parameter banks, which
+the occasions in which it is active take in turn. An occasion is sent once all
+of these hold:
+
+* fewer than eight sent occasions are unreported;
+* each partition in which it has an active beam holds fewer than four occasions
+  with an active beam there that the partition has not yet ended;
+* for each of its active beams, the bank that it takes is free.
+
+A beam's bank is free again once the beam's part of
+the occasion that used it has closed and, if the beam stored a complete symbol,
+its search has ended. A beam's samples from its ``smpK_first`` on are assigned to
+the oldest sent occasion in which the beam is active and which it has not yet
+joined. A beam that was closed in an occasion as missing counts as having joined
+it, so its next flag goes to the next sent occasion in which it is active.
+Occasions must be queued in the order in which their first flags arrive.
+Otherwise the flag of an occasion that cannot yet be sent can hold a stream
+whose samples the occasions ahead of it wait for, and with every slot taken the
+block stops until ``rst_n``.
 
 An occasion opens with the first ``first`` flag that any partition assigns to
 it. That partition reports the opening to the top, which passes it to the other
@@ -390,16 +432,14 @@ occasion when one of these happens:
 * the beam is not active in the occasion (at once, not incomplete).
 
 Counted cycles are ``clk`` cycles in which the partition holds ``smp_ready``
-high, so back-pressure from the report side does not close windows. A cycle in
-which the partition holds a ``first`` flag back (see Samples) also counts while
-both of its occasion banks are loaded and the older occasion is open with a beam
-not yet closed. The held flag then waits for that older occasion, which only its
-windows can close, so its windows must not stop.
+high, so back-pressure from the report side does not close windows, and cycles
+in which it holds a ``first`` flag back (see Samples). An occasion whose beams
+wait behind the held flag can then still be closed by its windows.
 
 An occasion in which no active beam of any partition receives its flag never
-opens, so it is never closed or reported. The schedule then stops advancing,
-which software sees in ``SCHED`` and in the missing summary report, and ``rst_n``
-clears it.
+opens, so it is never closed or reported. It keeps its slot and its beams' banks,
+so the schedule stops once an occasion needs one of them, which software sees in
+``STATUS`` and in the missing summary report, and ``rst_n`` clears it.
 
 Only complete symbols are correlated. A beam whose occasion closes with r of R
 symbols (r >= 1) is searched over those r symbols and marked incomplete.
@@ -568,31 +608,38 @@ a flop to a flop.
      - in
      - 1, 1, 2, 2, 64
      - configuration push, one beam-table word a cycle into the given bank
-   * - ``occ_valid``, ``occ_number``, ``occ_reps``, ``occ_active``
+   * - ``occ_valid``, ``occ_slot``, ``occ_reps``, ``occ_active``
      - in
-     - 1, 8, 4, 4
-     - occasion start, after its parameters; bank = ``occ_number[0]``
+     - 1, 2, 4, 4
+     - occasion start, after its parameters, with the top's slot (0 to 7); a
+       partition takes only occasions with an active beam in it
    * - ``occ_pending``
      - in
      - 1
-     - the schedule holds an occasion that is not yet sent
+     - the schedule holds an occasion that is not yet sent; an occasion counts
+       until its ``occ_valid``, so ``occ_pending`` stays high while its
+       parameters are pushed
    * - ``occ_opened``
      - out
-     - 2
-     - one pulse on bit b when a flag of the partition opens the occasion in
-       bank b
+     - 8
+     - one pulse on bit s when a flag of the partition opens the occasion in
+       slot s
    * - ``occ_started``
      - in
-     - 2
-     - one pulse on bit b when any partition has opened the occasion in bank b;
+     - 8
+     - one pulse on bit s when any partition has opened the occasion in slot s;
        the top registers the four ``occ_opened`` and their OR
+   * - ``occ_freed``
+     - out
+     - 8
+     - one pulse on bit 2b + k when bank k of beam b is free again
    * - ``cand_grant``
      - in
      - 1
      - one pulse allows one word on the candidate bus
    * - ``cand_valid``, ``cand_end``, ``cand_data``
      - out
-     - 1, 1, 46
+     - 1, 1, 48
      - candidate or end-of-occasion word
    * - ``mbist_run``
      - in
@@ -618,11 +665,12 @@ each grant with exactly one word (``cand_valid`` for one cycle) when it has one.
 Within a beam, slot 0's candidates come before slot 1's, and an occasion's end
 marker follows all of its candidates.
 
-Candidate word (``cand_end`` = 0): bit 45 occasion bank, 44:37 cell, 36:31
+Candidate word (``cand_end`` = 0): bits 47:45 occasion slot, 44:37 cell, 36:31
 preamble, 30:23 timing, 22:2 power, 1:0 beam within the partition.
 
-End marker (``cand_end`` = 1), sent once an occasion's beams have all closed and
-all its candidates have been sent: bit 45 bank, 44:37 occasion number, 36:33
+End marker (``cand_end`` = 1), sent for an occasion with an active beam in the
+partition once those beams have all closed and all its candidates have been
+sent: bits 47:45 slot, 44:37 zero, 36:33
 incomplete beams, 32:25 candidate overflow (saturating), 24:18 number of
 candidates sent (0 to 64), 17:0 zero.
 

@@ -167,8 +167,10 @@ takes ceil(139 / N_LANES) passes of 139 cycles:
 
 Each symbol carries the bank of the occasion it belongs to, so correlation, search
 and candidate output use that occasion's parameters even when the beam's next
-occasion has already started. A bank takes the next occasion's push only after
-the partition has sent the end marker of the occasion that used it.
+occasion has already started. A beam's occasions take its two banks in turn, and
+a bank takes the next occasion's push only after the partition has reported it
+free, once the beam has closed in the occasion that used it and the search of
+its last symbols has ended.
 
 The 256-word ring of a beam holds two complete symbols and part of a third. The
 write side lowers ``smp_ready`` rather than overwrite a word of a symbol that is
@@ -299,7 +301,7 @@ limit quotient on a fifth.
 
 The search control offers slot 0's candidates first and slot 1's once engine 0
 is idle. It reads the delay, zone, scales, preambles and cell straight from the
-occasion's bank, which holds them until the occasion's end marker has left.
+beam's bank, which stays in use until the search has ended.
 
 Parameter banks
 ~~~~~~~~~~~~~~~
@@ -311,6 +313,17 @@ clock gate of their own (24 gates), enabled from the registered bank, beam and
 word. Word 3 holds only ``noise_scale`` and keeps a load enable. The derotator,
 the correlator control and the search control read the banks directly.
 
+The sequencer keeps four occasion slots for the occasions in which the partition
+has an active beam, each with the number of the top's slot, and for each beam
+the slot of the occasion in each of its banks. An occasion without an active
+beam in the partition takes no slot there and gets no end marker. An occasion takes, for each of
+its active beams, the bank after the one that the beam's last occasion took. A
+bank is in use from the occasion's ``occ_valid`` until the beam has closed in
+that occasion and, if it stored a complete symbol, the close marker has been
+searched. The partition then pulses the bank's bit of ``occ_freed``. A beam's
+flag joins the occasion in its one bank that it has neither joined nor closed,
+or, with both banks in that state, the older of the two.
+
 Candidate output
 ~~~~~~~~~~~~~~~~
 
@@ -319,8 +332,9 @@ is its only candidate buffer. The search control holds each candidate and the
 sequencer the end marker until the register takes them. The register loads one
 word for each grant credit, and the credits count the registered grants not yet
 answered. Candidates beyond 64 for an occasion are counted and dropped without a
-credit. An occasion's end marker follows all its candidates, and its counts are
-cleared when its bank is loaded again.
+credit. A candidate leaves with the top's slot of its beam's bank. An occasion's
+end marker follows all its candidates, and its counts are cleared when its slot
+is loaded again.
 
 Top units
 ---------
@@ -336,6 +350,21 @@ multiplexers are steered by registered state only, so ``smpK_valid`` drives only
 the valid flops and the slot's full flag. The BIST hold and ``rst_n`` block both
 paths.
 
+Occasion schedule
+~~~~~~~~~~~~~~~~~
+
+The schedule queues up to four occasion descriptors and sends them in order. It
+keeps which of its eight occasion slots are taken, how many occasions each
+partition holds in its four slots, and, for each of the 16 beams, which bank
+the beam's next occasion takes and whether each of its two banks is busy. The
+head occasion starts once a slot is free, each partition with an active beam in
+it holds fewer than four, and the next bank of each of its active beams is
+free. Its parameters are then pushed beam by beam into those banks, and
+``occ_valid`` carries the slot, the repetitions and the active beams. A slot is
+free again once the occasion's summary report is written, a partition's count
+drops with each end marker that the candidate store takes from it, and a bank is
+free once its partition pulses ``occ_freed``.
+
 Candidate store
 ~~~~~~~~~~~~~~~
 
@@ -343,18 +372,27 @@ Grants go round robin, at most two outstanding per partition. A grant stays
 outstanding until its word is popped. The spine-side flop at a partition's pins is the first place of that
 partition's queue, with one spare register behind it. One word a cycle is
 popped round robin, from the spare first, else straight from the pin flop.
-Candidates are written into their bank's SRAM at address {partition, count},
-and end markers update the bank's status (partitions ended, incomplete beams,
-and the overflow sum, saturating at 255). One partition sending alone gets two
-words every six cycles, so 64 candidates and the end marker take about
-195 cycles. With three or four partitions sending, the store's single write a
-cycle binds.
+The two SRAMs hold eight regions of 64 words. An occasion takes a free region
+with its first candidate from a partition, keeps the partition's count with it,
+and frees its regions once it has been reported. Candidates are written at the
+region's next address, and end markers update the slot's status (partitions
+ended, incomplete beams, and the overflow sum, saturating at 255). At the
+launch, a partition without an active beam counts as ended. A word waits at the
+pins while the resolver reads the SRAM that it would be written to, and, with
+every region taken, while one of them belongs to an occasion that every
+partition has ended. With every region held by occasions that still wait for a
+partition, the candidate is counted as overflow instead, because waiting for
+those occasions could close a loop between two partitions. One
+partition sending alone gets two words every six cycles, so 64 candidates and
+the end marker take about 195 cycles. With three or four partitions sending, the
+store's single write a cycle binds.
 
 Resolver
 ~~~~~~~~
 
-Once all four partitions have ended the older occasion, the resolver reads its
-candidates partition by partition, one a cycle. Each of the 32 entries holds a
+Once all four partitions have ended an occasion, the resolver reads its
+candidates partition by partition, one a cycle, from the partition's region.
+Among occasions that are ready when the resolver is free, the oldest goes first. Each of the 32 entries holds a
 key (cell and preamble), power, beam, timing and a near-tie flag, and compares
 and updates itself in one cycle against the registered candidate. A new key
 takes the next free entry, kept as a registered one-hot vector, and a candidate
@@ -455,15 +493,17 @@ this case.
 Back-pressure
 -------------
 
-When ``rpt_ready`` stays low, the report queue fills and the resolver waits. A
-candidate memory is reused for the occasion after next only once the resolver has
-put all of its reports into the queue, and the schedule sends that occasion only
-then. A partition that receives a ``first`` flag for it while ``occ_pending`` is
-high holds ``smp_ready`` low, so samples wait in the channelizer rather than
-being lost. The closing windows count only cycles with ``smp_ready`` high, and
-also the cycles in which the held flag waits for an older occasion of the same
-bank that is still open in the partition. That occasion can then close only by
-its windows, so stopping them would stall the block.
+When ``rpt_ready`` stays low, the report queue fills and the resolver waits.
+Occasions that end meanwhile keep their slots and candidate regions. Once the
+eight regions are taken and one belongs to an occasion that waits only for the
+resolver, further candidates wait at the pins, the partitions' searches and
+correlators stop, and their rings fill. Once eight occasions are unreported, the
+schedule sends no further occasion, and a partition that receives a ``first`` flag for one while
+``occ_pending`` is high holds ``smp_ready`` low. Either way samples wait in the
+channelizer rather than being lost. The closing windows count only cycles with
+``smp_ready`` high and the cycles in which a held flag waits, because an occasion
+whose beams wait behind that flag can then close only by its windows, and
+stopping them would stall the block.
 
 Floorplan
 ---------
