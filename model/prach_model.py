@@ -15,7 +15,9 @@ POWER_MAX = (1 << 17) - 1
 PROFILE_MAX = (1 << 21) - 1
 COUNT_MAX = 255
 WINDOW_MARGIN = 200
-OCCASION_SLOTS = 4
+OCCASION_SLOTS = 8
+PARTITION_SLOTS = 4
+CANDIDATE_REGIONS = 8
 # bank release after a beam's close (search of its last symbol), report after an occasion's end and
 # parameter push, at the two ends of their ranges
 RELEASE_DELAYS = (0, 9500)
@@ -430,23 +432,37 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
         # a beam with a whole symbol stored keeps its bank until its search ends
         return track.close + (release_delay if len(track.samples) >= LENGTH else 0)
 
+    def partition_end(number, partition):
+        """When the partition ends the occasion, or None while one of its active beams is open."""
+        beams = range(PARTITION_BEAMS * partition, PARTITION_BEAMS * (partition + 1))
+        times = [released(number, beam) for beam in beams if schedule[number][1] >> beam & 1]
+        return None if None in times else max(times)
+
+    def room(frees, slots):
+        """The earliest time at which fewer than slots of the frees (None while unknown) are still taken."""
+        unknown = frees.count(None)
+        if unknown >= slots:
+            return None
+        known = sorted((time for time in frees if time is not None), reverse=True)
+        return known[slots - 1 - unknown] if len(known) > slots - 1 - unknown else 0
+
     def send():
         for number in range(count):
             if sent[number] is not None:
                 continue
             times = [sent[number - 1] if number else 0]
             reports = [None if ended[older] is None else ended[older] + report_delay for older in range(number)]
-            unknown = reports.count(None)
-            if unknown >= OCCASION_SLOTS:
-                return
-            known = sorted((time for time in reports if time is not None), reverse=True)
-            if len(known) > OCCASION_SLOTS - 1 - unknown:
-                times.append(known[OCCASION_SLOTS - 1 - unknown])
+            times.append(room(reports, OCCASION_SLOTS))
+            # a partition takes part only in the occasions with an active beam in it
+            for partition in range(len(streams)):
+                mask = ((1 << PARTITION_BEAMS) - 1) << (PARTITION_BEAMS * partition)
+                if schedule[number][1] & mask:
+                    ends = [partition_end(older, partition) for older in range(number) if schedule[older][1] & mask]
+                    times.append(room(ends, PARTITION_SLOTS))
             for beam, older in owners[number].items():
-                release = released(older, beam)
-                if release is None:
-                    return
-                times.append(release)
+                times.append(released(older, beam))
+            if None in times:
+                return
             # occasions that can go at once are sent before the traffic starts
             sent[number] = max(times) + send_delay if max(times) else 0
 
@@ -537,20 +553,21 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
 
 
 def _check_regions(simulated, counts):
-    """Fails when a partition may hold the candidates of three occasions at once, since it has two regions.
+    """Fails when more than eight occasion parts may hold candidates at once, since the top has eight regions.
 
-    A region is taken at the first candidate, no sooner than one profile after the close of a beam with a
-    whole symbol, and is free once the occasion is reported, at most a symbol after its end.
+    A part (the candidates of one occasion from one partition) takes a region at its first candidate, no
+    sooner than one profile after the close of a beam with a whole symbol, and frees it once the occasion
+    is reported, at most a symbol after its end.
     """
+    spans = []
     for partition in simulated:
-        spans = []
         for number, occasion in enumerate(partition.occasions):
             closes = [track.close for track in occasion.tracks if len(track.samples) >= LENGTH]
             if closes and counts[number][partition.index]:
-                spans.append((min(closes) + PROFILE_CYCLES, _end([partition], number) + SYMBOL_CYCLES))
-        for start, _ in spans:
-            if sum(begin <= start < stop for begin, stop in spans) > 2:
-                raise AmbiguousTraffic(f"partition {partition.index}: three occasions may hold candidates at once")
+                spans.append((min(closes) + PROFILE_CYCLES, _end(simulated, number) + SYMBOL_CYCLES))
+    for start, _ in spans:
+        if sum(begin <= start < stop for begin, stop in spans) > CANDIDATE_REGIONS:
+            raise AmbiguousTraffic(f"more than {CANDIDATE_REGIONS} occasion parts may hold candidates at once")
 
 
 def _margin(partition, schedule):
@@ -604,10 +621,13 @@ def run(schedule, beam_tables, streams, free_counts=False):
     Sample cycles are the earliest cycles of presentation. A partition takes one
     sample every four cycles, and a flag with no sent occasion to join holds its
     stream while an occasion waits to be sent. Occasions are sent in order, each
-    once fewer than four sent ones are unreported and every active beam's next bank
-    is free. A bank is free between its beam's close and the end of the beam's
-    search, and an occasion is reported within a symbol of its end, so the traffic
-    is run at both ends of those times and must give the same outcome. Report
+    once fewer than eight sent ones are unreported, every partition in which it has
+    an active beam has not yet ended fewer than four of the occasions with an active
+    beam there, and every active beam's next bank is free. A bank is free between
+    its beam's close and the end of the beam's search, a partition ends an occasion
+    when the last bank of its beams there is free, and an occasion is reported
+    within a symbol of its end, so the traffic is run at both ends of those times
+    and must give the same outcome. Report
     groups leave in the order of the occasions' ends, given in order. With
     free_counts, an occasion whose counts depend on the order of candidates is
     given with its report count and resolver overflow as upper bounds, marked in

@@ -1,6 +1,7 @@
 import math
 import pathlib
 import random
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -257,16 +258,59 @@ def test_reports_in_completion_order():
     assert result.occasions[2].tracks[0].join == streams[0][4 * 139].cycle
 
 
-def test_four_slots():
-    # five occasions of one symbol on beams 0 and 1 alternately; occasion 4 waits for a report
-    beams = {0: [(index, index % 139 == 0) for index in range(3 * 139)],
-             1: [(index, index % 139 == 0) for index in range(2 * 139)]}
-    streams = [stream_of(beams), stream_of({}), stream_of({}), stream_of({})]
-    schedule = [(1, 0x0001), (1, 0x0002), (1, 0x0001), (1, 0x0002), (1, 0x0001)]
-    result = model.run(schedule, [[BeamParams()] * 16] * 5, streams)
-    assert [occasion.sent for occasion in result.occasions[:4]] == [0, 0, 0, 0]
-    assert result.occasions[4].sent == result.occasions[0].end + model.REPORT_DELAYS[-1] + model.SEND_DELAYS[-1]
-    assert all(occasion.incomplete == 0 for occasion in result.occasions)
+def test_eight_slots():
+    # occasions 0 to 7 on two beams of each partition take every slot, and occasion 8, on a fresh beam of
+    # partition 0, waits for the first report
+    one = [(index, index == 0) for index in range(139)]
+    streams = [stream_of({0: one, 1: one, 2: [(index, index == 139) for index in range(139, 278)]}),
+               stream_of({0: one, 1: one}), stream_of({0: one, 1: one}), stream_of({0: one, 1: one})]
+    beams = (0, 4, 8, 12, 1, 5, 9, 13, 2)
+    schedule = [(1, 1 << beam) for beam in beams]
+    result = model.run(schedule, [[BeamParams()] * 16] * len(beams), streams)
+    occasions = result.occasions
+    assert [occasion.sent for occasion in occasions[:8]] == [0] * 8
+    first_report = min(occasion.end for occasion in occasions[:8]) + model.REPORT_DELAYS[-1]
+    assert occasions[8].sent == first_report + model.SEND_DELAYS[-1] == occasions[8].tracks[2].join
+    assert all(occasion.incomplete == 0 for occasion in occasions)
+
+
+def test_partition_slots():
+    # Occasions 0, 1, 2 and 4 hold the four places of partition 0, and occasion 3, with a beam in partition 1
+    # alone, takes none there. Occasion 5 waits for partition 0 to end occasion 0, at the release of beam 1,
+    # which closes after beam 0.
+    late = [(index, index % 139 == 40) for index in range(40, 318)]
+    third = [(index, index == 100) for index in range(100, 239)]
+    streams = [stream_of({0: [(index, index % 139 == 0) for index in range(278)], 1: late,
+                          2: third + [(index, index == 300) for index in range(300, 439)], 3: third}),
+               stream_of({0: [(index, index == 0) for index in range(139)]}), stream_of({}), stream_of({})]
+    schedule = [(1, 0x0003), (1, 0x0004), (1, 0x0008), (1, 0x0010), (1, 0x0003), (1, 0x0004)]
+    result = model.run(schedule, [[BeamParams()] * 16] * len(schedule), streams)
+    occasions = result.occasions
+    assert [occasion.sent for occasion in occasions[:5]] == [0] * 5
+    close = occasions[0].tracks[1].close
+    assert close > occasions[0].tracks[0].close
+    assert occasions[5].sent == close + model.RELEASE_DELAYS[-1] + model.SEND_DELAYS[-1]
+    assert occasions[5].tracks[2].join == occasions[5].sent
+    assert all(occasion.incomplete == 0 for occasion in occasions)
+
+
+def test_candidate_regions():
+    # three occasions ending together with candidates from three partitions each need nine regions
+    def partitions(closes):
+        tracks = [[SimpleNamespace(close=close, samples=[None] * model.LENGTH)] for close in closes]
+        return [SimpleNamespace(index=index, occasions=[SimpleNamespace(tracks=occasion) for occasion in tracks])
+                for index in range(4)]
+
+    simulated = partitions([10000, 10010, 10020])
+    model._check_regions(simulated, [[1, 1, 1, 0], [1, 1, 1, 0], [0, 1, 1, 0]])
+    try:
+        model._check_regions(simulated, [[1, 1, 1, 0], [1, 1, 1, 0], [1, 1, 1, 0]])
+    except model.AmbiguousTraffic:
+        pass
+    else:
+        raise AssertionError("nine occasion parts fit eight regions")
+    model._check_regions(partitions([10000, 10010, 10000 + model.SYMBOL_CYCLES + model.PROFILE_CYCLES]),
+                         [[1, 1, 1, 0]] * 3)
 
 
 def test_cases_are_current():
