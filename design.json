@@ -100,6 +100,8 @@
       "+test=overflow",
       "+test=bursty",
       "+test=overlap",
+      "+test=groups",
+      "+test=regions",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_host",

@@ -7,6 +7,7 @@ import numpy as np
 
 import gen_boundary_case
 import gen_cases
+import gen_groups_case
 import gen_held_case
 import gen_overlap_case
 import gen_ring_fill_case
@@ -338,6 +339,18 @@ def test_held_case_is_current():
 def test_overlap_cases_are_current():
     root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     for builder in gen_overlap_case.CASES:
+        case = builder()
+        gen_cases.verify(case)
+        files = gen_cases.case_files(case)
+        folder = root / case.name
+        assert sorted(path.name for path in folder.iterdir()) == sorted(files), f"{case.name}: files differ"
+        for name, text in files.items():
+            assert (folder / name).read_text() == text, f"{case.name}/{name} is stale"
+
+
+def test_groups_cases_are_current():
+    root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for builder in gen_groups_case.CASES:
         case = builder()
         gen_cases.verify(case)
         files = gen_cases.case_files(case)

@@ -2765,6 +2765,22 @@ module prach_tb;
           fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
                          ready_low_cycles, stall_cycles));
       end
+      "groups": begin
+        worst_latency = 0;
+        stall_cycles = 0;
+        run_phase(1'b0, 1'b1, 0, "back-to-back occasions of four beam groups");
+        $display("FIGURE latency_cycles %0d", worst_latency);
+        $display("FIGURE stall_cycles %0d", stall_cycles);
+        // four groups stay within the slots, so every flag finds its occasion sent
+        if (stall_cycles != 0 || ready_low_cycles != 0)
+          fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                         ready_low_cycles, stall_cycles));
+      end
+      "regions": begin
+        worst_latency = 0;
+        run_phase(1'b0, 1'b1, 0, "six occasion parts holding candidates at once");
+        $display("FIGURE latency_cycles %0d", worst_latency);
+      end
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests=(workload detect reps12 params flags overflow bursty overlap backpressure reset_core reset_host reset_tap mbist
+tests=(workload detect reps12 params flags overflow bursty overlap groups regions backpressure reset_core reset_host reset_tap mbist
   reset_core_skew reset_host_capture commit_reset bist_report)
 if [ $# -gt 0 ]; then
   tests=("$@")
