@@ -110,6 +110,12 @@ signoff:
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# reset arrival skew
+# These runs delay nets inside the design, which the sign-off's bench may not
+# reach, so a bench of their own wraps the testbench (tb/prach_skew_tb.sv).
+reset-skew:
+	tb/run_bench.sh reset_core_skew reset_host_capture commit_reset
+
 # continuous integration
 # Both designs run, 1.0 first and then the single-port derivative (sp:), and
 # every step runs even after a failure, so that one run shows all that is
@@ -122,7 +128,7 @@ signoff:
 # own.
 CI_VARIANTS := base sp
 CI_SOURCE_LINES := part top
-CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest metal-eco-selftest
+CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest metal-eco-selftest reset-skew
 CI_SP_STEPS = check-spares ring-selftest
 CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
   equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
@@ -167,5 +173,5 @@ clean:
 	rm -rf $(PART_DIR) $(TOP_DIR) build/equiv/$(PART_LEVEL) build/equiv/$(TOP_LEVEL) \
 	  build/signoff/$(PART_LEVEL) build/signoff/$(TOP_LEVEL)
 
-.PHONY: synth synth-part synth-top check-part check-top early-part early-top equiv \
+.PHONY: reset-skew synth synth-part synth-top check-part check-top early-part early-top equiv \
   signoff signoff-part signoff-top handoff ci clean

@@ -99,18 +99,11 @@
       "+test=flags",
       "+test=overflow",
       "+test=bursty",
-      "+test=overlap",
-      "+test=groups",
-      "+test=regions",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_tap",
-      "+test=mbist",
-      "+test=reset_core_skew",
-      "+test=reset_host_capture",
-      "+test=commit_reset",
-      "+test=bist_report"
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

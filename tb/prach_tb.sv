@@ -1500,7 +1500,7 @@ module prach_tb;
   task automatic run_overlap_part_case();
     /*verilator no_inline_task*/
     int base;
-    base = occasion_count;
+    base = number_base + occasion_count;
     case_name = "overlap_part";
     load_case();
     table_in_force = -1;
@@ -2136,136 +2136,13 @@ module prach_tb;
   // spread of arrival times, as the reset tree and the paths behind it do in silicon, and move the
   // assertion over the edges where that spread decides the outcome.
   localparam real HostPeriod = 10.0;
-  localparam real StartDelay = 1.0;
-  localparam real WriteDelay = 0.95;
-  localparam real AddressDelay [9] = '{0.4, 0.5, 0.3, 0.6, 0.7, 0.8, 0.9, 0.1, 0.2};
-  localparam real EnableDelay = 0.9;
 
   realtime reset_fall_time;
 
-  // core reset state at the slave
-  // The slave's registers take core_up, core_hold and the crossing's idle and done over paths of different
-  // delay. A change between hclk edges can reach some of them one edge later than others, so every change
-  // must come with an hclk edge.
-  bit         watch_slave;
-  realtime    host_edge_time;
-  logic [3:0] slave_inputs;
-
-  always @(posedge hclk)
-    host_edge_time = $realtime;
-
-  always @(dut.u_ahb_slave.core_up or dut.u_ahb_slave.core_hold or dut.u_ahb_slave.cross_idle
-           or dut.u_ahb_slave.cross_done) begin
-    logic [3:0] now;
-    string      names;
-    now = {dut.u_ahb_slave.cross_done, dut.u_ahb_slave.cross_idle, dut.u_ahb_slave.core_hold,
-           dut.u_ahb_slave.core_up};
-    if (watch_slave && hresetn === 1'b1 && $realtime - host_edge_time > 0.001) begin
-      names = "";
-      for (int index = 0; index < 4; index++)
-        if (now[index] !== slave_inputs[index])
-          names = {names, index == 0 ? "core_up " : index == 1 ? "core_hold " : index == 2 ? "cross_idle " : "cross_done "};
-      fail($sformatf("%schanged at the AHB-Lite slave %0.3f ns before an hclk edge, not on one", names,
-                     host_edge_time + HostPeriod - $realtime));
-    end
-    slave_inputs = now;
-  end
-
-  // slave to crossing
-  // hresetn clears the slave's registers through a reset tree, and their outputs reach the crossing's
-  // capture flops over paths of their own, so each net gets its own delay, all below one nanosecond.
-  logic       crossing_start;
-  logic       crossing_write;
-  logic [8:0] crossing_addr;
-
-  always @(dut.u_ahb_slave.cross_start)
-    crossing_start <= #(StartDelay) dut.u_ahb_slave.cross_start;
-
-  always @(dut.u_ahb_slave.cross_write)
-    crossing_write <= #(WriteDelay) dut.u_ahb_slave.cross_write;
-
-  for (genvar index = 0; index < 9; index++) begin : g_crossing_addr
-    always @(dut.u_ahb_slave.cross_addr[index])
-      crossing_addr[index] <= #(AddressDelay[index]) dut.u_ahb_slave.cross_addr[index];
-  end
-
-  // a force with a variable on its right is taken again at every change, which the simulator needs
-  bit crossing_skewed;
-
-  always @(crossing_start or crossing_write or crossing_addr or crossing_skewed)
-    if (crossing_skewed) begin
-      force dut.u_host_crossing.host_start = crossing_start;
-      force dut.u_host_crossing.host_write = crossing_write;
-      force dut.u_host_crossing.host_addr = crossing_addr;
-    end
-
-  task automatic skew_crossing(input bit on);
-    /*verilator no_inline_task*/
-    if (on) begin
-      crossing_start = dut.u_ahb_slave.cross_start;
-      crossing_write = dut.u_ahb_slave.cross_write;
-      crossing_addr = dut.u_ahb_slave.cross_addr;
-      crossing_skewed = 1'b1;
-    end else begin
-      crossing_skewed = 1'b0;
-      release dut.u_host_crossing.host_start;
-      release dut.u_host_crossing.host_write;
-      release dut.u_host_crossing.host_addr;
-    end
-  endtask
-
-  // beam table macro pins
-  // rst_n reaches the port sequencer and the staging words through a reset tree, and their paths to the
-  // macro differ. Each pin gets its own delay within the macro's 1 ns setup window, with the enables last.
-  logic        macro_enable;
-  logic        macro_write;
-  logic [5:0]  macro_addr;
-  logic [63:0] macro_din;
-
-  always @(dut.u_beam_table.u_sram.en)
-    macro_enable <= #(EnableDelay) dut.u_beam_table.u_sram.en;
-
-  always @(dut.u_beam_table.u_sram.we)
-    macro_write <= #(EnableDelay) dut.u_beam_table.u_sram.we;
-
-  for (genvar index = 0; index < 6; index++) begin : g_macro_addr
-    always @(dut.u_beam_table.u_sram.addr[index])
-      macro_addr[index] <= #(0.1 + 0.1 * index) dut.u_beam_table.u_sram.addr[index];
-  end
-
-  for (genvar index = 0; index < 64; index++) begin : g_macro_din
-    always @(dut.u_beam_table.u_sram.din[index])
-      macro_din[index] <= #(0.05 + 0.01 * index) dut.u_beam_table.u_sram.din[index];
-  end
-
-  bit table_macro_skewed;
-
-  always @(macro_enable or macro_write or macro_addr or macro_din or table_macro_skewed)
-    if (table_macro_skewed) begin
-      force dut.u_beam_table.u_sram.u_macro.A_MEN = macro_enable;
-      force dut.u_beam_table.u_sram.u_macro.A_WEN = macro_write;
-      force dut.u_beam_table.u_sram.u_macro.A_REN = macro_enable & ~macro_write;
-      force dut.u_beam_table.u_sram.u_macro.A_ADDR = macro_addr;
-      force dut.u_beam_table.u_sram.u_macro.A_DIN = macro_din;
-    end
-
-  task automatic skew_table_macro(input bit on);
-    /*verilator no_inline_task*/
-    if (on) begin
-      macro_enable = dut.u_beam_table.u_sram.en;
-      macro_write = dut.u_beam_table.u_sram.we;
-      macro_addr = dut.u_beam_table.u_sram.addr;
-      macro_din = dut.u_beam_table.u_sram.din;
-      table_macro_skewed = 1'b1;
-    end else begin
-      table_macro_skewed = 1'b0;
-      release dut.u_beam_table.u_sram.u_macro.A_MEN;
-      release dut.u_beam_table.u_sram.u_macro.A_WEN;
-      release dut.u_beam_table.u_sram.u_macro.A_REN;
-      release dut.u_beam_table.u_sram.u_macro.A_ADDR;
-      release dut.u_beam_table.u_sram.u_macro.A_DIN;
-    end
-  endtask
+  // The skew bench (tb/prach_skew_tb.sv), which wraps this one, delays the nets inside the design for
+  // the cases below, and while watch_slave is set checks that the core's reset state reaches the slave
+  // on hclk edges.
+  bit watch_slave;
 
   // waits out a transfer, noting whether an ERROR had its first cycle
   task automatic bus_finish_error(input logic [15:0] address, output bit error, output bit first_cycle);
@@ -2395,7 +2272,6 @@ module prach_tb;
     real         lead;
     string       what;
 
-    skew_crossing(1'b1);
     for (int kind = 0; kind < 2; kind++)
       for (int step = 0; step < 11; step++) begin
         target = kind == 0 ? 16'h0214 : 16'h0210;
@@ -2455,7 +2331,6 @@ module prach_tb;
           write_register(AddressCommit, 32'(Beam));
         end
       end
-    skew_crossing(1'b0);
   endtask
 
   // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
@@ -2476,7 +2351,6 @@ module prach_tb;
 
     for (int row = 0; row < 64; row++)
       contents[row] = table_words[row];
-    skew_table_macro(1'b1);
     for (int edges = 4; edges < 14; edges++)
       for (int step = 0; step < 2; step++) begin
         lead = 0.3 + 0.4 * step;
@@ -2527,7 +2401,6 @@ module prach_tb;
             contents[row] = word;
           end
       end
-    skew_table_macro(1'b0);
   endtask
 
   // An occasion's reports wait with rpt_ready low when the start scan places the block in the memory test
@@ -2555,13 +2428,13 @@ module prach_tb;
       watch_report = 1'b0;
     end
 
-  task automatic run_bist_report();
+  task automatic run_bist_report(input int base);
     /*verilator no_inline_task*/
     logic [31:0] captured;
     int unsigned deadline;
 
     sink_closed = 1'b1;
-    start_phase(1'b0, 1'b0, 0, occasion_count);
+    start_phase(1'b0, 1'b0, base, occasion_count);
     deadline = cycle + phase_budget();
     while (rpt_valid !== 1'b1 && cycle < deadline)
       @(posedge clk);
@@ -2596,6 +2469,50 @@ module prach_tb;
     reports_unjudged = 1'b0;
   endtask
 
+  // the cases of overlapping occasions, on one stream and in one partition
+  task automatic run_overlap_cases();
+    /*verilator no_inline_task*/
+    int base;
+    base = number_base + occasion_count;
+    case_name = "overlap";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    run_phase(1'b0, 1'b1, base, "occasions of two beam groups overlapping");
+    run_overlap_part_case();
+    $display("FIGURE overlap_latency_cycles %0d", worst_latency);
+    // every flag finds its occasion sent, so smpK_ready stays high at the input rate
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("overlap: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+  endtask
+
+  // four beam groups back to back, and six occasion parts holding candidates at once
+  task automatic run_group_cases();
+    /*verilator no_inline_task*/
+    int base;
+    base = number_base + occasion_count;
+    case_name = "groups";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    run_phase(1'b0, 1'b1, base, "back-to-back occasions of four beam groups");
+    $display("FIGURE groups_latency_cycles %0d", worst_latency);
+    // four groups stay within the slots, so every flag finds its occasion sent
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("groups: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+    base = number_base + occasion_count;
+    case_name = "regions";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, base, "six occasion parts holding candidates at once");
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2606,7 +2523,6 @@ module prach_tb;
       "reset_core_skew": return "detect";
       "reset_host_capture": return "detect";
       "commit_reset": return "detect";
-      "bist_report": return "detect";
       default: return name;
     endcase
   endfunction
@@ -2628,8 +2544,6 @@ module prach_tb;
     watch_slave = 1'b0;
     watch_report = 1'b0;
     reports_taken = 0;
-    crossing_skewed = 1'b0;
-    table_macro_skewed = 1'b0;
     repeats = 1;
     pass_span = 0;
     checking = 1'b0;
@@ -2747,6 +2661,7 @@ module prach_tb;
       "flags": begin
         run_phase(1'b0, 1'b1, 0, test_name);
         run_held_case();
+        run_overlap_cases();
       end
       "overflow": begin
         worst_latency = 0;
@@ -2754,42 +2669,21 @@ module prach_tb;
         $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
       end
-      "bursty": run_phase(1'b0, 1'b0, 0, test_name);
-      "overlap": begin
-        worst_latency = 0;
-        run_phase(1'b0, 1'b1, 0, "occasions of two beam groups overlapping");
-        run_overlap_part_case();
-        $display("FIGURE latency_cycles %0d", worst_latency);
-        // every flag finds its occasion sent, so smpK_ready stays high at the input rate
-        if (stall_cycles != 0 || ready_low_cycles != 0)
-          fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
-                         ready_low_cycles, stall_cycles));
-      end
-      "groups": begin
-        worst_latency = 0;
-        stall_cycles = 0;
-        run_phase(1'b0, 1'b1, 0, "back-to-back occasions of four beam groups");
-        $display("FIGURE latency_cycles %0d", worst_latency);
-        $display("FIGURE stall_cycles %0d", stall_cycles);
-        // four groups stay within the slots, so every flag finds its occasion sent
-        if (stall_cycles != 0 || ready_low_cycles != 0)
-          fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
-                         ready_low_cycles, stall_cycles));
-      end
-      "regions": begin
-        worst_latency = 0;
-        run_phase(1'b0, 1'b1, 0, "six occasion parts holding candidates at once");
-        $display("FIGURE latency_cycles %0d", worst_latency);
+      "bursty": begin
+        run_phase(1'b0, 1'b0, 0, test_name);
+        run_group_cases();
       end
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();
       "reset_tap": run_reset_tap();
-      "mbist": run_mbist();
+      "mbist": begin
+        run_mbist();
+        run_bist_report(number_base + occasion_count);
+      end
       "reset_core_skew": run_reset_core_skew();
       "reset_host_capture": run_reset_host_capture();
       "commit_reset": run_commit_reset();
-      "bist_report": run_bist_report();
       default: fail({"unknown test ", test_name});
     endcase
 
