@@ -34,7 +34,7 @@ Outline
 -------
 
 The coordinates are those of the final DEF of the top in the whole run of
-``88f3ce1``, with the origin at the south-west corner. The core is the whole
+WHOLE_RUN, with the origin at the south-west corner. The core is the whole
 die.
 
 .. list-table::
@@ -46,37 +46,37 @@ die.
      - y (um)
    * - die
      - 
-     - 0 to 2,848.32
-     - 0 to 2,313.36
+     - 0 to 2,899.68
+     - 0 to 2,366.28
    * - ``u_part0``, north-west
      - R0
      - 10.08 to 1,186.08
-     - 1,176.42 to 2,302.86
+     - 1,202.88 to 2,355.78
    * - ``u_part1``, north-east
      - MY
-     - 1,662.24 to 2,838.24
-     - 1,176.42 to 2,302.86
+     - 1,713.60 to 2,889.60
+     - 1,202.88 to 2,355.78
    * - ``u_part2``, south-west
      - MX
      - 10.08 to 1,186.08
-     - 10.50 to 1,136.94
+     - 10.50 to 1,163.40
    * - ``u_part3``, south-east
      - R180
-     - 1,662.24 to 2,838.24
-     - 10.50 to 1,136.94
+     - 1,713.60 to 2,889.60
+     - 10.50 to 1,163.40
    * - spine (rows of the top's own cells)
      - 
-     - 1,196.16 to 1,652.16
-     - 10.50 to 2,301.18
+     - 1,196.16 to 1,703.52
+     - 10.50 to 2,355.78
    * - centre channel
      - 
-     - 0 to 2,848.32
-     - 1,136.94 to 1,176.42
+     - 0 to 2,899.68
+     - 1,163.40 to 1,202.88
 
-The die measures 6.589 mm2 with an aspect ratio of 1.231, within the
-specification's 7 mm2, and the top's sign-off passes its die-area goal. The
-partition is 1,176.00 x 1,126.44 um (1.0: 1,160.16 x 1,311.66 um), because its
-four single-port rings stand two abreast. The spine is 456.00 um wide. The
+The die measures 6.861 mm2 with an aspect ratio of 1.225, within the
+specification's 7 mm2. The partition is 1,176.00 x 1,152.90 um (1.0:
+1,160.16 x 1,311.66 um), because its four single-port rings stand two
+abreast. The spine is 507.36 um wide. The
 gaps, margins and channel have 1.0's sizes.
 
 Pins
@@ -95,45 +95,45 @@ below are pin centres along the edge, from the same DEF.
    * - west
      - ``smp0_valid``, ``smp0_first``, ``smp0_beam``, ``smp0_i``, ``smp0_q``,
        ``smp0_ready``
-     - y = 1,139.88
-     - 1,147.44
+     - y = 1,166.34
+     - 1,173.90
    * - west
      - the same for stream 1
-     - y = 1,148.70
-     - 1,156.26
+     - y = 1,175.16
+     - 1,182.72
    * - west
      - the same for stream 2
-     - y = 1,157.10
-     - 1,164.66
+     - y = 1,183.56
+     - 1,191.12
    * - west
      - the same for stream 3
-     - y = 1,165.92
-     - 1,173.48
+     - y = 1,192.38
+     - 1,199.94
    * - east
      - ``rpt_valid`` and ``rpt_ready`` (one position), ``rpt_data``
-     - y = 1,149.96
-     - 1,163.40
+     - y = 1,176.42
+     - 1,189.86
    * - north
      - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
        ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``
-     - x = 1,371.36
-     - 1,432.80
+     - x = 1,397.28
+     - 1,458.72
    * - north
      - ``clk`` (Metal4), ``rst_n`` (Metal2)
-     - x = 1,437.60
-     - 1,438.56
+     - x = 1,463.52
+     - 1,464.48
    * - north
      - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
-     - x = 1,443.36
-     - 1,476.00
+     - x = 1,469.28
+     - 1,501.92
    * - south
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - x = 1,399.68
-     - 1,403.52
+     - x = 1,425.60
+     - 1,429.44
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - x = 1,408.32
-     - 1,447.68
+     - x = 1,434.24
+     - 1,473.60
 
 The west and east pins lie at the mouth of the centre channel.
 
@@ -150,13 +150,13 @@ uncertainties and derates are those of 1.0.
      - pin
      - layer
    * - ``clk``
-     - north, x = 1,437.60 um
+     - north, x = 1,463.52 um
      - Metal4
    * - ``hclk``
-     - north, x = 1,371.36 um
+     - north, x = 1,397.28 um
      - Metal2
    * - ``tck``
-     - south, x = 1,399.68 um
+     - south, x = 1,425.60 um
      - Metal2
 
 The ``clk`` tree is built as in 1.0 and has the same limits: insertion delay
@@ -289,8 +289,8 @@ Supplies
 The taps are placed as in 1.0, two on the north edge over the middle of the
 north-west and north-east partitions, two on the south edge at the same x, and
 one at the die centre over the spine. The table gives the landings over the tap
-straps of the top in the whole run of ``88f3ce1`` (its final DEF and power grid
-log). The sign-off feeds the grid at 18 points a rail inside them
+straps of the top in the whole run of WHOLE_RUN (its final DEF and power
+grid log). The sign-off feeds the grid at 18 points a rail inside them
 (``signoff/prach_top_sp.toml``). At the edge taps ``VDD`` is the landing farther
 from the spine, and at the centre tap it is the western one.
 
@@ -305,7 +305,7 @@ from the spine, and at the centre tap it is the western one.
    * - north-west
      - 563.08 to 593.08
      - 603.08 to 633.08
-     - 2,283.36 to 2,313.36
+     - 2,336.28 to 2,366.28
      - tap straps of ``u_part0``
    * - south-west
      - 563.08 to 593.08
@@ -313,19 +313,19 @@ from the spine, and at the centre tap it is the western one.
      - 0 to 30.00
      - tap straps of ``u_part2``
    * - north-east
-     - 2,255.24 to 2,285.24
-     - 2,215.24 to 2,245.24
-     - 2,283.36 to 2,313.36
+     - 2,306.60 to 2,336.60
+     - 2,266.60 to 2,296.60
+     - 2,336.28 to 2,366.28
      - tap straps of ``u_part1``
    * - south-east
-     - 2,255.24 to 2,285.24
-     - 2,215.24 to 2,245.24
+     - 2,306.60 to 2,336.60
+     - 2,266.60 to 2,296.60
      - 0 to 30.00
      - tap straps of ``u_part3``
    * - centre
-     - 1,389.16 to 1,419.16
-     - 1,429.16 to 1,459.16
-     - 1,141.68 to 1,171.68
+     - 1,414.84 to 1,444.84
+     - 1,454.84 to 1,484.84
+     - 1,168.14 to 1,198.14
      - spine tap straps
 
 The current per rail is the workload power over the 1.20 V of the IR analysis,

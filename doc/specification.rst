@@ -513,7 +513,10 @@ the utilization at which each level still routes. Utilization is
 standard-cell area over the area of the rows less the SRAMs and their 5 um
 halos, with every register counted as its scan twin, which is 14.52 um2
 larger. The figures below are from the synthesis of the RTL frozen after the
-area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18.
+area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18. The occasion
+handling (design review, OC-1) later added about 17,000 um2 to the partition,
+which now starts at 62.1% on the same outline, and widened the spine, which
+the floorplan sizes from its cells, to 446.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -555,14 +558,17 @@ is its area over the 2,662.80 um of rows, rounded up to the 0.48 um site. At
 64% it was 355.68 um wide and the router left over 7,000 violations on its
 north-south wires, and at 56% it routed.
 
-The die adds two 10.08 um gaps beside the spine, a 39.48 um centre channel and
-margins of 10.08 um east and west and 10.50 um north and south:
+The spine holds 420,834 um2 of cells after the occasion handling (design
+review, OC-1), 67,118 um2 more with scan, and 317,596 um2 of SRAMs with halos,
+which give it 446.88 um at 56%. The die adds two 10.08 um gaps beside the
+spine, a 39.48 um centre channel and margins of 10.08 um east and west and
+10.50 um north and south:
 
 .. code-block:: text
 
-   width  = 2 x 1,160.16 + 392.64 + 2 x 10.08 + 2 x 10.08 = 2,753.28 um
+   width  = 2 x 1,160.16 + 446.88 + 2 x 10.08 + 2 x 10.08 = 2,807.52 um
    height = 2 x 1,311.66 + 39.48 + 2 x 10.50             = 2,683.80 um
-   area   = 7.389 mm2, aspect ratio 1.026
+   area   = 7.535 mm2, aspect ratio 1.046
 
 The channel is the largest multiple of the 0.42 um track pitch under 40 um for
 which the die is a whole number of rows, so that the pins of every partition
@@ -1491,35 +1497,37 @@ one over the spine), the tap in the middle of each partition's outer edge and
 the grid's layers and pattern are those of 1.0, at the new coordinates.
 
 The layout replaced these estimates as follows. SP's partition synthesizes to
-578,906 um2 of cells with each register counted as its scan twin, 22,156 um2
-more than 1.0's, and its SRAMs stand in four rows from the west edge: the
-rings two abreast, two halos apart, in one back-to-back pair under the
-90.72 um north band, and the profile pair under the 170.10 um inner band. With
+about 600,000 um2 of cells with each register counted as its scan twin, and
+its SRAMs stand in four rows from the west edge: the rings two abreast, two
+halos apart, in one back-to-back pair under the 90.72 um north band, and the
+profile pair under the 196.56 um inner band, where global routing crowds. With
 the halos clipped at the edge and shared between the rows of a pair, the
-SRAMs and halos take 405,919 um2 of the partition. Four rows make the
-partition 1,126.44 um high (298 rows), and 63% then gives a width of
-1,176.00 um. The top's spine at 56% is 456.00 um wide, and the die is
-2,848.32 x 2,313.36 um (6.589 mm2, 1.231:1) with a 39.48 um channel. Both
-levels routed at these sizes in their trial layouts, and the outline was
-frozen after them (``runs/layout_sp.rst``). The die is lower than 1.0's, so
-the beam table stands 110 um below the north edge instead of 150 um, which
-keeps it 240 um clear of the centre channel's pin band.
+SRAMs and halos take 405,919 um2 of the partition. The partition is
+1,152.90 um high (305 rows), and 63% then gives a width of 1,176.00 um. The
+top's spine at 56% is 507.36 um wide, and the die is 2,899.68 x 2,366.28 um
+(6.861 mm2, 1.225:1) with a 39.48 um channel. The outline was first frozen at
+1,176.00 x 1,126.44 um after trial layouts of both levels
+(``runs/layout_sp.rst``), and grew by seven rows of the inner band when the
+occasion handling (design review, OC-1) added about 21,000 um2 of cells to
+the partition (``runs/repairs.rst``). The die is lower than 1.0's, so the
+beam table stands 110 um below the north edge instead of 150 um, which keeps
+it clear of the centre channel's pin band.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - estimate at 63%
-     - layout, whole run of ``88f3ce1``
+     - layout
    * - partition
      - 1,196 x 1,125 um
-     - 1,176.00 x 1,126.44 um (1.325 mm2), 63.0% by the floorplan check
+     - 1,176.00 x 1,152.90 um (1.356 mm2), 63.0% by the floorplan check
    * - spine
      - 456.96 um
-     - 456.00 um
+     - 507.36 um
    * - die
      - 2,890 x 2,310 um, 6.68 mm2, 1.25:1
-     - 2,848.32 x 2,313.36 um, 6.589 mm2, 1.231:1
+     - 2,899.68 x 2,366.28 um, 6.861 mm2, 1.225:1
 
 The partition's own tap lands at the middle of its north edge, VDD from 553.00
 to 583.00 um and VSS from 593.00 to 623.00 um, and the top's five taps stand
@@ -1614,8 +1622,9 @@ beside the SRAMs and those added at their edges take the counts higher:
      - 1,000
      - 149.3 um
 
-The spine is 456 um wide, and a pitch of 152 um gives it three columns where
-150 um would give four. Clusters are created after the chains are stitched
+The spine was 456 um wide when the clusters were laid out, and a pitch of
+152 um gives it three columns where 150 um would give four (507.36 um wide
+since the occasion handling). Clusters are created after the chains are stitched
 and before global placement, which places the logic around them. The spare
 gates and ties are dont_touch, so no repair step removes or resizes them. The
 flops are left free, since the tree builder must connect their clock pins.
