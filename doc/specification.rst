@@ -1521,7 +1521,7 @@ it clear of the centre channel's pin band.
      - layout
    * - partition
      - 1,196 x 1,125 um
-     - 1,176.00 x 1,152.90 um (1.356 mm2), 63.0% by the floorplan check
+     - 1,176.00 x 1,152.90 um (1.356 mm2), 63.2% by the floorplan check
    * - spine
      - 456.96 um
      - 507.36 um
@@ -1630,8 +1630,8 @@ gates and ties are dont_touch, so no repair step removes or resizes them. The
 flops are left free, since the tree builder must connect their clock pins.
 
 The start utilization is taken from the synthesized netlist, which holds no
-spare cell, and stays 63.0% in the partition. The spare cells add
-0.016 mm2, 64.7% counted with them, below the placer's density target of
+spare cell, and is 63.2% in the partition. The spare cells add
+0.017 mm2, 64.9% counted with them, below the placer's density target of
 72%. The floorplan check gives both figures.
 
 Clocks, ties and scan

@@ -517,3 +517,63 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``signoff_part.rst``
+   * - (working tree)
+     - ``prach_part``
+     - route after the occasion repair: the first global route stopped with congestion at the north band's mouth (GRT-0116)
+     - 
+     - 
+     - 
+     - 137% near (676.8, 1224.0) um
+     - 
+     - 
+     - ``repairs.rst``
+   * - (working tree)
+     - ``prach_part_sp``
+     - timing on the frozen outline, 65.3% start: setup missed after three ECO rounds
+     - -0.156
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - (working tree)
+     - ``prach_part_sp``
+     - six rows at the partition's foot: route
+     - 
+     - 
+     - 
+     - 189% near (748.8, 619.2) um
+     - 2,337
+     - 
+     - ``repairs.rst``
+   * - (working tree)
+     - ``prach_top``
+     - timing with eight slots: setup missed in the candidate store
+     - -0.029
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``b254821``
+     - ``prach_part_sp``
+     - whole run after the repairs, SIGNOFF OPEN (mutants 25 of 30)
+     - +0.184
+     - 0
+     - +0.075
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``b254821``
+     - ``prach_top_sp``
+     - whole run after the repairs, SIGNOFF OPEN (levels); flat clock skew 0.837 ns
+     - +0.324
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
