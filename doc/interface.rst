@@ -476,11 +476,14 @@ Reset of one domain
    * - ``hresetn``
      - Resets the AHB-Lite slave and ``irq`` (low during the reset). The
        ``hclk`` half of the crossing is not reset by ``hresetn``. It is cleared
-       only by the core domain's reset state, synchronized to ``hclk``. A
-       core-side transfer whose request had already been raised (the slave had
-       taken its write data) completes in the core exactly once and its
-       response is discarded; the first transfer after the reset waits until
-       that handshake is idle. A read after the reset returns its own data.
+       only by the core domain's reset state, synchronized to ``hclk``. The
+       slave's own handshake state takes ``hresetn`` through a two-stage
+       synchronizer, so a transfer waiting for the core can still raise its
+       request at the two ``hclk`` edges after ``hresetn`` falls. A request is
+       raised whole, at its own address and with its own data, or not at all.
+       A core-side transfer whose request has been raised completes in the
+       core exactly once and its response is discarded; the first transfer
+       after the reset waits until that handshake is idle. A read after the reset returns its own data.
        Core state and traffic are not affected.
    * - ``trst_n``
      - Resets the TAP (Test-Logic-Reset, IDCODE selected) and the 1687 network
