@@ -19,8 +19,11 @@ and their periods, the supply and the test access are those of 1.0. The bench's 
 cycles a symbol, 9,360 cycles from an occasion's last sample to its last report,
 no stall cycles).
 
-The figures below come from the whole run of commit ``88f3ce1`` (``make signoff
-VARIANT=sp SIGNOFF_FLAGS=--record`` on a clean checkout). In that run the
+The outline, pin and tap coordinates below are those of the layout after the
+RTL repairs, from the whole run of commit ``b254821``. The timing, power and
+current figures come from the whole run of commit ``88f3ce1`` (``make signoff
+VARIANT=sp SIGNOFF_FLAGS=--record`` on a clean checkout) and are not renewed
+here; the README gives those of ``b254821``. In that run the
 sign-off command gave SIGNOFF PASS at both levels, and the project's checks of
 scan shift, unknown outputs, memory BIST, current density and the flat grid
 passed. The flat timing and clock checks failed there without a message,
@@ -34,7 +37,7 @@ Outline
 -------
 
 The coordinates are those of the final DEF of the top in the whole run of
-WHOLE_RUN, with the origin at the south-west corner. The core is the whole
+``b254821``, with the origin at the south-west corner. The core is the whole
 die.
 
 .. list-table::
@@ -289,7 +292,7 @@ Supplies
 The taps are placed as in 1.0, two on the north edge over the middle of the
 north-west and north-east partitions, two on the south edge at the same x, and
 one at the die centre over the spine. The table gives the landings over the tap
-straps of the top in the whole run of WHOLE_RUN (its final DEF and power
+straps of the top in the whole run of ``b254821`` (its final DEF and power
 grid log). The sign-off feeds the grid at 18 points a rail inside them
 (``signoff/prach_top_sp.toml``). At the edge taps ``VDD`` is the landing farther
 from the spine, and at the centre tap it is the western one.

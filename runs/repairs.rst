@@ -173,4 +173,7 @@ the top's tree is balanced to the partition's mean. This is open.
      - 0.405% and 0.497%
      - 0.414% and 0.511%
 
-BASE_RUN
+1.0's whole run of the same commit followed on the same checkout. Its
+partition gave SIGNOFF PASS (28 passed; setup +0.103 ns, hold +0.088 ns,
+drop 0.573% and 0.505%, 48.08 mW, mutants 26 of 30 and 17 of 20). Its top
+had not finished when this record was written.
