@@ -173,7 +173,23 @@ the top's tree is balanced to the partition's mean. This is open.
      - 0.405% and 0.497%
      - 0.414% and 0.511%
 
-1.0's whole run of the same commit followed on the same checkout. Its
-partition gave SIGNOFF PASS (28 passed; setup +0.103 ns, hold +0.088 ns,
-drop 0.573% and 0.505%, 48.08 mW, mutants 26 of 30 and 17 of 20). Its top
-had not finished when this record was written.
+1.0's whole run of the same commit followed on the same checkout (1,913 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_part: 28 passed
+   SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals
+   FLAT TIMING PASS: 6 sessions
+   clock clk at slow_1p08V_125C: 24163 sinks, insertion 2.796 ns (limit 5.1),
+     skew 0.796 ns (limit 0.8), SRAM early by 0.345 ns (limit 0.3)
+   CLOCK FAIL at slow_1p08V_125C: u_part1/u_symbol_writer.g_beam[2].u_ring.u_macro early by 0.345 ns
+   FLAT GRID PASS: 2 rails within 2% at 1.25 times the power
+
+The top is open on its die area alone (7.5348e+06 um2), as 1.0 was. The
+partition's figures: setup +0.103 ns, hold +0.088 ns, drop 0.573% and
+0.505%, 48.08 mW, mutants 26 of 30 and 17 of 20. The top's: setup +0.350 ns,
+hold +0.072 ns, drop 0.379% and 0.369%, 238.74 mW for the block, mutants 26
+of 30 and 19 of 20. The clock check fails on ring 2 of ``u_part1``, whose
+SRAM is clocked 0.345 ns before its read registers at the slow corner. This
+is the lead that release 1.2 mended in SP with 16x buffers on clock branches
+over 380 um, a setting that 1.0's flow does not take. It is open.

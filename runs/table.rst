@@ -577,3 +577,13 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``repairs.rst``
+   * - ``b254821``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run after the repairs: PASS and OPEN (die area); an SRAM clock 0.345 ns early in the flat clock check
+     - +0.103, +0.350
+     - 0
+     - +0.088, +0.072
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
