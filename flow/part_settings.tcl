@@ -116,6 +116,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+# A ring's read registers took their clock through an 8x buffer whose branch
+# spans about 500 um, up to 0.35 ns after the ring's own clock, over the
+# specification's 0.3 ns. Such branches get a 16x buffer.
+set clock_wide_branch 380.0
 
 # hold
 # The SRAMs' inputs ask for up to 0.9 ns of hold at the slow corner, so

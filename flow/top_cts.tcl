@@ -33,6 +33,23 @@ if {![llength $candidate]} {
 }
 advance_registers [concat $early $candidate] $early_levels [lindex $clock_buffers 0]
 attach_sram_clocks $detached
+
+# partition clocks
+# The tree builder balances the spine's registers to the latest register in
+# each partition's model, not to the bulk of them, so the spine ends about
+# 0.2 ns later than the partitions' registers and the flat skew grows by as
+# much. Buffers ahead of each partition's clock pin delay the partitions.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {copy row side orientation} $partitions {
+  set iterm [[[ord::get_db_block] findInst $copy] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $partition_clock_buffers} {incr index} {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $copy/clk] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name ${copy}_clock_delay -net_name ${copy}_clock_delay_net
+  }
+}
+puts "partition clocks: $partition_clock_buffers [lindex $clock_buffers 0] ahead of each partition"
 connect_supplies
 detailed_placement
 

@@ -112,6 +112,7 @@ set clock_max_skew 0.3
 set early_ports {rpt_valid rpt_data*}
 set early_registers {u_detect.u_resolver.cand_word* u_detect.u_resolver.cand_low* u_detect.u_resolver.cand_high*}
 set early_levels 1
+set partition_clock_buffers 2
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_uncertainty 0.05
 set hold_margin 0.05

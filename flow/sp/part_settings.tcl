@@ -37,9 +37,3 @@ set route_layer_rc {
   Metal5 4.4e-4 1.50e-4
 }
 set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
-
-# clock tree
-# A ring's read registers once took their clock through an 8x buffer whose
-# branch spans 500 um, 0.35 ns after the ring's own clock, over the
-# specification's 0.3 ns.
-set clock_wide_branch 380.0
