@@ -1143,8 +1143,13 @@ die centre, where it splits to the four partition clock pins and the spine's
 sinks. The insertion delay from the pin is at most 5.1 ns and the skew at most
 0.8 ns, flat across the levels. The budget is about 2.3 ns in the top and 2.3 ns
 inside a partition, with the spine's sinks balanced to the partitions' total.
-SRAM clock pins may be up to 0.3 ns early against the registers that capture
-their data, within the skew limit.
+The tree builder balances them to the latest register in a partition's timing
+view, not to the bulk of its registers, so each partition clock pin is driven
+through two 8x buffers of its own, which delay the partitions' registers by
+about 0.2 ns at the slow corner. Inside a partition an 8x clock buffer whose
+branch spans more than 380 um is replaced by a 16x one. SRAM clock pins may be
+up to 0.3 ns early against the registers that capture their data, within the
+skew limit.
 
 Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from ``scan_en``)
 stand only in the partition. There are four on every group of five lanes, one on
