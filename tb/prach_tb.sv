@@ -57,10 +57,12 @@ module prach_tb;
     forever #5.0 hclk = ~hclk;
   end
 
+  localparam real TckHalf = 50.0;
+
   initial begin
     tck = 1'b0;
     #3.7;
-    forever #50.0 tck = ~tck;
+    forever #TckHalf tck = ~tck;
   end
 
   // design
@@ -1886,6 +1888,59 @@ module prach_tb;
     hold_expected = 1'b1;
   endtask
 
+  // In test mode rst_n reaches every register directly, so a pulse between two clk edges must clear the
+  // status without a clock. The first clk edge after the pulse comes before the Select-DR edge of tck and
+  // the next one after it, so a fail bit that only a clock edge clears would be at the synchronizer then.
+  task automatic check_status_after_reset_pulse(input int faulty, input string what);
+    /*verilator no_inline_task*/
+    logic [31:0] captured;
+    realtime     reference;
+    realtime     select_edge;
+    realtime     last_rise;
+    realtime     start;
+
+    @(negedge clk);
+    hold_expected = 1'b0;
+    test_mode = 1'b1;
+
+    // last clk edge before the Select-DR edge
+    @(posedge clk);
+    reference = $realtime;
+    do begin
+      @(tap_edge);
+      select_edge = $realtime + 2.0 * TckHalf;
+      last_rise = reference + clk_period * ($ceil((select_edge - reference) / clk_period) - 1.0);
+    end while (last_rise <= $realtime);
+    start = last_rise - clk_period > $realtime ? last_rise - clk_period : $realtime;
+
+    fork
+      begin
+        @(negedge tck);
+        tms = 1'b1;
+        tdi = 1'b0;
+      end
+      begin
+        #(start + (last_rise - start) / 4.0 - $realtime);
+        rst_n = 1'b0;
+        #((last_rise - start) / 2.0);
+        rst_n = 1'b1;
+      end
+    join
+    @(tap_edge);
+    tap_data_selected(16, segment_value(5'b11111), captured);
+    if (captured[0] !== 1'b1)
+      fail("open SIB captured 0");
+    check_bist_status(captured, 3'b001, {what, ", captured at the third tck edge"});
+    wait_bist_done(faulty, {what, ", test run again"});
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    host_cycles(8);
+    check_hold_access({what, ", hold"});
+    @(negedge clk);
+    hold_expected = 1'b1;
+  endtask
+
   // A stuck read bit fails its own group alone. After rst_n and after trst_n the status shows no fail and no
   // done from the first capture on.
   task automatic check_memory_faults();
@@ -1902,6 +1957,7 @@ module prach_tb;
 
     check_status_after_core_reset(0, "rst_n after a failed test");
     wait_bist_done(0, "port B fault after rst_n");
+    check_status_after_reset_pulse(0, "rst_n pulse in test mode after a failed test");
 
     pulse_tap_reset();
     tap_step(1'b0, 1'b0, unused);
