@@ -12,6 +12,7 @@ import gen_held_case
 import gen_overlap_case
 import gen_ring_fill_case
 import gen_slot_order_case
+import gen_slots_case
 import prach_model as model
 import tables
 from prach_model import BeamParams, Candidate, Sample
@@ -351,6 +352,18 @@ def test_overlap_cases_are_current():
 def test_groups_cases_are_current():
     root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     for builder in gen_groups_case.CASES:
+        case = builder()
+        gen_cases.verify(case)
+        files = gen_cases.case_files(case)
+        folder = root / case.name
+        assert sorted(path.name for path in folder.iterdir()) == sorted(files), f"{case.name}: files differ"
+        for name, text in files.items():
+            assert (folder / name).read_text() == text, f"{case.name}/{name} is stale"
+
+
+def test_slots_cases_are_current():
+    root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for builder in gen_slots_case.CASES:
         case = builder()
         gen_cases.verify(case)
         files = gen_cases.case_files(case)

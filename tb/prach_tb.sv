@@ -2545,7 +2545,8 @@ module prach_tb;
                      ready_low_cycles, stall_cycles));
   endtask
 
-  // four beam groups back to back, and six occasion parts holding candidates at once
+  // four beam groups back to back, six occasion parts holding candidates at once, and five occasions in one
+  // partition
   task automatic run_group_cases();
     /*verilator no_inline_task*/
     int base;
@@ -2567,6 +2568,28 @@ module prach_tb;
     load_case();
     table_in_force = -1;
     run_phase(1'b0, 1'b1, base, "six occasion parts holding candidates at once");
+    base = number_base + occasion_count;
+    case_name = "part_slots";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, base, "a fifth occasion waiting for a place in its partition");
+  endtask
+
+  // each beam's flags join occasions that alternate between its two banks
+  task automatic run_bank_slots_case();
+    /*verilator no_inline_task*/
+    int base;
+    base = number_base + occasion_count;
+    case_name = "bank_slots";
+    load_case();
+    table_in_force = -1;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    run_phase(1'b0, 1'b1, base, "flags while the other bank holds a joined occasion");
+    // every occasion is sent before its first flag, so smpK_ready stays high at the input rate
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("bank_slots: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
   endtask
 
   function automatic string case_of(input string name);
@@ -2718,6 +2741,7 @@ module prach_tb;
         run_phase(1'b0, 1'b1, 0, test_name);
         run_held_case();
         run_overlap_cases();
+        run_bank_slots_case();
       end
       "overflow": begin
         worst_latency = 0;
