@@ -15,30 +15,23 @@ derivative* section describes the change.
 
 Everything that this page does not state is as in 1.0's *Integration notes*.
 The ports, registers and resets, the port budgets and constraints, the clocks
-and their periods, the supply and the test access are those of 1.0. The bench's workload gives 1.0's figures in SP's top report (8,920
-cycles a symbol, 9,360 cycles from an occasion's last sample to its last report,
-no stall cycles).
+and their periods, the supply and the test access are those of 1.0. The
+bench's workload gives 1.0's figures in SP's top report (8,920 cycles a symbol,
+9,361 cycles from an occasion's last sample to its last report, no stall
+cycles).
 
-The outline, pin and tap coordinates below are those of the layout after the
-RTL repairs, from the whole run of commit ``b254821``. The timing, power and
-current figures come from the whole run of commit ``88f3ce1`` (``make signoff
-VARIANT=sp SIGNOFF_FLAGS=--record`` on a clean checkout) and are not renewed
-here; the README gives those of ``b254821``. In that run the
-sign-off command gave SIGNOFF PASS at both levels, and the project's checks of
-scan shift, unknown outputs, memory BIST, current density and the flat grid
-passed. The flat timing and clock checks failed there without a message,
-because the flat session read 1.0's SRAM list and stopped when it linked the
-design. Commit ``bc795f7`` fixed the two checks, and they were rerun on the same
-run's routed netlists and parasitics, where both passed. The whole run itself
-therefore exited with an error, and its flat timing and clock figures are those
-of the rerun.
+The coordinates and figures below are those of the whole run of commit
+``9449769`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=14``
+on a clean checkout), unless a section names another run. The sign-off command
+gave SIGNOFF PASS at both levels, and every project check passed: scan chains
+and scan shift, unknown outputs, memory BIST, flat timing, the clock tree,
+current density, the flat grid and the spare cells.
 
 Outline
 -------
 
-The coordinates are those of the final DEF of the top in the whole run of
-``b254821``, with the origin at the south-west corner. The core is the whole
-die.
+The coordinates are those of the top's final DEF, with the origin at the
+south-west corner. The core is the whole die.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +63,7 @@ die.
    * - spine (rows of the top's own cells)
      - 
      - 1,196.16 to 1,703.52
-     - 10.50 to 2,355.78
+     - 10.50 to 2,354.10
    * - centre channel
      - 
      - 0 to 2,899.68
@@ -164,14 +157,15 @@ uncertainties and derates are those of 1.0.
 
 The ``clk`` tree is built as in 1.0 and has the same limits: insertion delay
 within 5.1 ns and skew within 0.8 ns at every corner, and an SRAM clock at most
-0.3 ns ahead of the registers that capture its read data. The table gives these
-flat across the levels, from the ``clk`` pin to every register and SRAM clock
-pin, with the latest arrival under the late derate. They come from ``make
-clock-report VARIANT=sp``, rerun with the checks of ``bc795f7`` on the routed
-netlists and parasitics of the whole run of ``88f3ce1``, and it passed at all
-three corners. At every corner the SRAM furthest ahead of its capture registers
-is a symbol buffer (``u_part3/u_symbol_writer.g_beam[1].u_ring.u_macro`` at the
-slow corner).
+0.3 ns ahead of the registers that capture its read data. Each partition's
+clock pin is driven through two 8x buffers of its own in the spine
+(specification, *Clocking*). The table gives the figures flat across the
+levels, from the ``clk`` pin to every register and SRAM clock pin, the spare
+flops included, with the latest arrival under the late derate. They come from
+``make clock-report VARIANT=sp``, which passed at all three corners. The SRAM
+furthest ahead of its capture registers is a profile SRAM at the slow corner
+(``u_part1/u_correlator.u_profile.gen_slot[1].u_sram.u_macro``) and a symbol
+buffer at the other two (``u_part0/u_symbol_writer.g_beam[1].u_ring.u_macro``).
 
 .. list-table::
    :header-rows: 1
@@ -182,27 +176,26 @@ slow corner).
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 23,744
-     - 2.684
-     - 0.667
-     - 0.256
+     - 25,581
+     - 2.871
+     - 0.707
+     - 0.097
    * - typical, 1.20 V, 25 C
-     - 23,744
-     - 1.691
-     - 0.421
-     - 0.157
+     - 25,581
+     - 1.897
+     - 0.522
+     - 0.058
    * - fast, 1.32 V, -40 C
-     - 23,744
-     - 1.147
-     - 0.293
-     - 0.109
+     - 25,581
+     - 1.326
+     - 0.397
+     - 0.035
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the top's sign-off measures in its ``clocks`` check, the same in all three
 modes. The largest offset of a port register's clock from that mean must stay
 within 0.5 ns for ``clk`` and ``hclk`` in ``func`` and ``mbist`` and within 3 ns
-for ``tck``. The figures are from the top's sign-off in the whole run of
-``88f3ce1``.
+for ``tck``. The figures are from the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -213,20 +206,20 @@ for ``tck``. The figures are from the top's sign-off in the whole run of
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.513
-     - 1.587
-     - 1.072
-     - 0.247 (``rpt_data[57]``, early), of 363 port registers
+     - 2.612
+     - 1.646
+     - 1.107
+     - 0.184 (``rpt_data[13]``, early), of 363 port registers
    * - ``hclk``
-     - 0.405
-     - 0.259
-     - 0.179
-     - 0.005 (``hresp``, late), of 82 port registers
+     - 0.412
+     - 0.264
+     - 0.183
+     - 0.005 (``hwdata[30]``, late), of 83 port registers
    * - ``tck``
-     - 0.768
-     - 0.485
-     - 0.329
-     - 0.024 (``tdo``, late), of 12 port registers
+     - 1.004
+     - 0.641
+     - 0.429
+     - 0.032 (``trst_n``, early), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against SP's own mean ``clk`` arrival, which is not 1.0's.
@@ -235,20 +228,20 @@ Timing
 ------
 
 The top's sign-off times every port in every mode at the three corners with the
-budgets of 1.0, and it passed in the whole run of ``88f3ce1``. Its worst slacks
-over the whole top are +0.368 ns in setup (slow corner, ``func`` and ``mbist``)
-and +0.072 ns in hold (fast corner, every mode). The slack of each group of
-ports is not given for SP.
+budgets of 1.0, and it passed. Its worst slacks over the whole top are
++0.315 ns in setup (slow corner, ``func`` and ``mbist``) and +0.064 ns in hold
+(fast corner, every mode). The slack of each group of ports is not given for SP.
 
 Flat timing (``make flat-timing VARIANT=sp``) reads the routed netlists and
 parasitics of both levels in one session for each mode at the slow and fast
-corners and lists the 20 worst paths of each clock. It was rerun with the checks
-of ``bc795f7`` on the netlists and parasitics of the whole run of ``88f3ce1``,
-and all six sessions passed. It counts the port budgets from the mean ``clk``
-arrival of all sinks, the partitions' included, which is 2.198 ns at the slow
-corner and 0.944 ns at the fast one, against the top's own 2.513 ns and
-1.072 ns above. A port that is not listed has at least the slack of the last
-path of its clock.
+corners and lists the 20 worst paths of each clock, and all six sessions
+passed. It counts the port budgets from the mean ``clk`` arrival of all sinks,
+the partitions' included, against the top's own 2.612 ns and 1.107 ns above.
+The session does not print that mean. The register that it takes as the
+reference for the port budgets arrives at about 2.42 ns at the slow corner and
+1.04 ns at the fast one, midway between the early and late arrivals in its port
+paths. A port that is not listed has at least the slack of the last path of
+its clock.
 
 .. list-table::
    :header-rows: 1
@@ -258,33 +251,35 @@ path of its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.105 ns, the peak search inside a partition
-       (``u_correlator.u_profile.mem_dout[24]`` to
-       ``gen_search[0].u_engine.field_mask[1]``)
-     - +0.226 ns, ``scan_in[16]``
-     - no ``clk`` port in setup (+0.120 ns or more), ``haddr[12]`` +2.302 ns
+     - +0.183 ns, a ring's memory enable inside a partition
+       (``u_symbol_writer.head[1]`` to ``g_beam[3].u_ring.u_macro``)
+     - +0.221 ns, the TAP's reset synchronizer
+       (``u_test.u_tap.u_reset_sync``)
+     - no ``clk`` port in setup (+0.322 ns or more), ``haddr[10]`` +2.206 ns,
+       ``hwdata[8]`` hold +0.399 ns
    * - ``func`` and ``mbist``, fast
-     - +1.891 ns, ``rpt_data[9]``
-     - +0.039 ns, ``scan_in[17]``
-     - ``scan_in[16]`` hold +0.056 ns, ``hwdata[7]`` hold +0.130 ns
+     - +2.182 ns, ``rpt_data[27]``
+     - +0.064 ns, the TAP's reset synchronizer
+     - ``scan_in[17]`` hold +0.103 ns, ``hwdata[8]`` hold +0.128 ns
    * - ``shift``, slow
-     - +6.371 ns, ``tdo``
-     - +0.226 ns, ``scan_in[16]``
-     - ``rst_n`` removal +0.545 ns, recovery +14.473 ns
+     - +6.068 ns, ``tdo``
+     - +0.221 ns, the TAP's reset synchronizer
+     - ``rst_n`` removal +0.656 ns, recovery +12.762 ns
    * - ``shift``, fast
-     - +6.745 ns, ``tdo``
-     - +0.039 ns, ``scan_in[17]``
-     - ``rst_n`` removal +0.154 ns, recovery +19.607 ns
+     - +6.579 ns, ``tdo``
+     - +0.064 ns, the TAP's reset synchronizer
+     - ``scan_in[17]`` hold +0.103 ns, ``rst_n`` removal +0.231 ns, recovery
+       +18.896 ns
 
-At the fast corner flat timing clocks ``rpt_data[9]`` at 1.051 ns against the
-mean of 0.944 ns.
+At the fast corner flat timing clocks ``rpt_data[27]`` at 1.086 ns against the
+reference at about 1.04 ns.
 
 Resets
 ------
 
 The resets are those of 1.0. The gate-level run on SP's routed netlists found
 all 42 control outputs known in its 416 samples, during and after the three
-resets (``make xprop VARIANT=sp`` in the whole run of ``88f3ce1``).
+resets (``make xprop VARIANT=sp``).
 
 Supplies
 --------
@@ -292,10 +287,10 @@ Supplies
 The taps are placed as in 1.0, two on the north edge over the middle of the
 north-west and north-east partitions, two on the south edge at the same x, and
 one at the die centre over the spine. The table gives the landings over the tap
-straps of the top in the whole run of ``b254821`` (its final DEF and power
-grid log). The sign-off feeds the grid at 18 points a rail inside them
-(``signoff/prach_top_sp.toml``). At the edge taps ``VDD`` is the landing farther
-from the spine, and at the centre tap it is the western one.
+straps, from the final DEFs of both levels and the top's power grid log. The
+sign-off feeds the grid at 18 points a rail inside them
+(``signoff/prach_top_sp_common.toml``). At the edge taps ``VDD`` is the landing
+farther from the spine, and at the centre tap it is the western one.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +327,7 @@ from the spine, and at the centre tap it is the western one.
      - spine tap straps
 
 The current per rail is the workload power over the 1.20 V of the IR analysis,
-at the typical corner. The top counts each partition with the 46.99 mW of the
+at the typical corner. The top counts each partition with the 50.99 mW of the
 partition's own run, drawn at its supply pins, so the figures of the whole
 block and of the top are estimates.
 
@@ -345,21 +340,20 @@ block and of the top are estimates.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 227.90 mW (187.97 mW of it in the four partitions, 39.93 mW outside them)
-     - 189.9 mA
-     - 237.4 mA
-     - whole run of ``88f3ce1``, top report, bench ``workload``
+     - 251.23 mW (203.95 mW of it in the four partitions, 47.28 mW outside them)
+     - 209.4 mA
+     - 261.7 mA
+     - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 46.99 mW
-     - 39.2 mA
-     - 48.9 mA
-     - whole run of ``88f3ce1``, partition report, bench ``workload``
+     - 50.99 mW
+     - 42.5 mA
+     - 53.1 mA
+     - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
 check (``make flat-grid VARIANT=sp``), which works as described in 1.0's page.
-The figures below are the model's, from the flat-grid check of ``f4acb36`` on
-the layouts of the whole run of ``88f3ce1``, where each rail carries 189.92 mA
-(227.90 mW).
+The figures below are the model's, where each rail carries 209.35 mA
+(251.23 mW).
 
 .. list-table::
    :header-rows: 1
@@ -370,55 +364,51 @@ the layouts of the whole run of ``88f3ce1``, where each rail carries 189.92 mA
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 38.23 (20.1%)
-     - 38.47 (20.3%)
-     - 47.79
-     - 48.08
+     - 42.05 (20.1%)
+     - 42.17 (20.1%)
+     - 52.57
+     - 52.72
    * - south-west
-     - 38.34 (20.2%)
-     - 38.45 (20.2%)
-     - 47.92
-     - 48.06
+     - 42.04 (20.1%)
+     - 42.15 (20.1%)
+     - 52.55
+     - 52.69
    * - north-east
-     - 38.25 (20.1%)
-     - 38.24 (20.1%)
-     - 47.81
-     - 47.80
+     - 42.08 (20.1%)
+     - 42.07 (20.1%)
+     - 52.59
+     - 52.58
    * - south-east
-     - 38.36 (20.2%)
-     - 38.23 (20.1%)
-     - 47.95
-     - 47.78
+     - 42.08 (20.1%)
+     - 42.06 (20.1%)
+     - 52.59
+     - 52.57
    * - centre
-     - 36.74 (19.3%)
-     - 36.54 (19.2%)
-     - 45.92
-     - 45.67
+     - 41.11 (19.6%)
+     - 40.90 (19.5%)
+     - 51.38
+     - 51.13
    * - all five
-     - 189.92
-     - 189.92
-     - 237.40
-     - 237.40
+     - 209.35
+     - 209.35
+     - 261.69
+     - 261.69
 
-Both rails share evenly, 19.2% to 20.3% a tap, with the centre tap carrying a
+Both rails share evenly, 19.5% to 20.1% a tap, with the centre tap carrying a
 little less than each edge tap.
 
-In the flat-grid model the same check finds a worst drop of 8.43 mV (0.702%)
-on ``VDD`` and 8.56 mV (0.713%) on ``VSS`` at the workload, and 10.53 mV
-(0.878%) and 10.70 mV (0.892%) at 1.25 times the power, against the 2% for
+In the flat-grid model the same check finds a worst drop of 9.01 mV (0.751%)
+on ``VDD`` and 9.33 mV (0.777%) on ``VSS`` at the workload, and 11.26 mV
+(0.939%) and 11.66 mV (0.971%) at 1.25 times the power, against the 2% for
 both levels together. Solved alone and fed at its own tap, the partition
-reads 8.18 mV on ``VDD`` and 8.12 mV on ``VSS`` in the model, 4.87 mV and
-5.55 mV with its rails tied under the cells as the sign-off ties them, and
-4.76 mV and 5.55 mV at its sign-off. The model reads above the sign-off for
+reads 8.50 mV on ``VDD`` and 8.79 mV on ``VSS`` in the model, 5.19 mV and
+5.98 mV with its rails tied under the cells as the sign-off ties them, and
+4.97 mV and 6.13 mV at its sign-off. The model reads above the sign-off for
 the reason given in 1.0's page.
 
-The top of release 1.1 has four Metal5 supply straps across the centre
-channel, which the specification's *Power grid* section leaves free. From
-release 1.2 on SP's top draws none there. In the flat-grid model the layouts
-of the whole run of ``88f3ce1`` with those straps and the one beside the
-channel on each side taken out read 8.65 mV on ``VDD`` and 8.61 mV on ``VSS``
-(0.901% and 0.897% at 1.25 times the power), and the centre tap's share falls
-from 19.3% to 18.4% (``runs/grid_channel_model.rst``).
+The top draws no Metal5 supply strap in the centre channel, which the
+specification's *Power grid* section leaves free. Only the partitions'
+TopMetal1 straps cross it.
 
 .. list-table::
    :header-rows: 1
@@ -429,34 +419,34 @@ from 19.3% to 18.4% (``runs/grid_channel_model.rst``).
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.345% (``VDD``, 4.14 mV), 0.317% (``VSS``, 3.80 mV)
-     - whole run of ``88f3ce1``, top report
+     - 0.404% (``VDD``, 4.85 mV), 0.341% (``VSS``, 4.09 mV)
+     - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.397% (``VDD``, 4.76 mV), 0.463% (``VSS``, 5.55 mV)
-     - whole run of ``88f3ce1``, partition report
+     - 0.414% (``VDD``, 4.97 mV), 0.511% (``VSS``, 6.13 mV)
+     - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 0.927% (``VDD``), 0.974% (``VSS``)
+     - 1.023% (``VDD``), 1.066% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 31.1% (Metal1)
-     - ``make current-density VARIANT=sp``, whole run of ``88f3ce1``
+     - 28.9% (Metal1)
+     - ``make current-density VARIANT=sp``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 29.6% (Metal1)
-     - ``make current-density VARIANT=sp``, whole run of ``88f3ce1``
+     - 37.3% (Metal1)
+     - ``make current-density VARIANT=sp``
 
 Layers and keep-outs
 --------------------
 
 The layers and the abstract's obstruction are those of 1.0. TopMetal1 straps
-reach the north and south edges: the spine's 18 straps, and 40 of the 54 straps
+reach the north and south edges: the spine's 22 straps, and 40 of the 54 straps
 of each partition, the tap pair among them. The Metal5 straps in the north and
 south margins run the full width to the west and east edges, at y = 1.75 to
-8.75 um and 2,305.85 to 2,311.61 um. These shapes are those of the top's final
-DEF in the whole run of ``88f3ce1``.
+8.75 um and 2,357.53 to 2,364.53 um. These shapes are those of the final DEFs
+of both levels.
 
 Test
 ----
@@ -475,47 +465,46 @@ buffer.
    * - 0 to 3
      - ``u_part0``
      - ``clk``
-     - 1,242, 1,241, 1,241, 1,242
+     - 1,280 each
    * - 4 to 7
      - ``u_part1``
      - ``clk``
-     - 1,242, 1,241, 1,241, 1,242
+     - 1,280 each
    * - 8 to 11
      - ``u_part2``
      - ``clk``
-     - 1,242, 1,241, 1,241, 1,242
+     - 1,280 each
    * - 12 to 15
      - ``u_part3``
      - ``clk``
-     - 1,242, 1,241, 1,241, 1,242
+     - 1,280 each
    * - 16 to 18
      - top
      - ``clk``
-     - 1,286, 1,282, 1,284
+     - 1,503, 1,509, 1,507
    * - 19
      - top
      - ``hclk``
-     - 102
+     - 105
 
-The chains hold 23,818 registers, and the longest has 1,286. The lengths are
+The chains hold 25,104 registers, and the longest has 1,509. The lengths are
 those that the chain trace of ``make scan-shift VARIANT=sp`` found in the routed
-netlists of both levels in the whole run of ``88f3ce1``, where the simulation
-then shifted 256 bits through every chain and passed. The clocks are those that
-the scan stitch of that run logged.
+netlists of both levels, where the simulation then shifted 256 bits through
+every chain and passed. The clocks are those that the scan stitch logged.
 
 Memory test access is that of 1.0. The gate-level simulation of the final
 netlists saw all five groups done without a fail within 2,903 ``clk`` cycles of
 the end of the start scan and read the identification code 0x0F05A001
-(``make mbist-gate VARIANT=sp`` in the whole run of ``88f3ce1``).
+(``make mbist-gate VARIANT=sp``).
 
 Spare cells and metal-only ECOs
 -------------------------------
 
 From release 1.2 both levels carry clusters of 20 spare cells (specification,
-*Spare cells*): 54 in each partition and 50 in the spine, 5,320 cells in the
-block. The outline, pins, taps and chains are those of release 1.1. Every
-spare gate input is tied low, every spare flop's reset high, and every spare
-output is open, so the spares draw leakage alone. Spare instances are named
+*Spare cells*): 57 in each partition and 53 in the spine, 5,620 cells in the
+block, as ``make check-spares VARIANT=sp`` counts them. Every spare gate input
+is tied low, every spare flop's reset high, and every spare output is open, so
+the spares draw leakage alone. Spare instances are named
 ``spare_cNN_<cell>`` within their level, so a partition's spares are
 ``u_partK/spare_cNN_<cell>`` at the top.
 
@@ -526,34 +515,39 @@ output is open, so the spares draw leakage alone. Spare instances are named
      - spare flops
      - clock
    * - ``prach_part_sp``
-     - 108 in each copy
+     - 114 in each copy
      - ``clk``, sinks of the partition's tree
    * - ``prach_top_sp``
-     - 92
+     - 98
      - ``clk``, sinks of the spine's tree
-   * - ``prach_top_sp``, clusters ``c38`` and ``c39``
+   * - ``prach_top_sp``, clusters ``c50`` and ``c51``
      - 4
      - ``hclk``, beside the AHB-Lite slave
-   * - ``prach_top_sp``, clusters ``c03`` and ``c05``
+   * - ``prach_top_sp``, clusters ``c26`` and ``c27``
      - 4
      - ``tck``, beside the TAP
 
 The spare flops join no scan chain. A flow that traces the chains or counts
 non-scan registers must leave out ``spare_c*``, which are the block's only
-non-scan registers.
+non-scan registers besides the 90 ``tck`` registers of the TAP and its IEEE
+1687 network.
 
 A change after tape-out is made as a metal-only ECO on the released databases
 (specification, *Metal-only ECO*). The release's digests of both levels'
 final DEF and GDS stand in ``eco/base_sp.sha256``, and the stage stops on any
-other base. A change in a partition changes all four copies, since they share
-one layout, and is signed off at the partition and then at the top with the
-partition's new views.
+other base. These are the digests of release 1.2, and the current layout has
+other final DEFs and GDS, so the stage stops on it. A change in a partition
+changes all four copies, since they share one layout, and is signed off at the
+partition and then at the top with the partition's new views.
 
 Hand-off views
 --------------
 
 ``make handoff VARIANT=sp`` builds the views of 1.0's page for both SP levels
 into ``build/handoff_sp``, with a manifest of their checksums, and ``make
-handoff-readback VARIANT=sp`` reads each of them back. The views of the whole
-run of ``88f3ce1`` were built and read back in its checkout after the run had
-ended. The top's abstract has the ten landings above as its only supply pins.
+handoff-readback VARIANT=sp`` reads each of them back. The views were last
+built and read back for release 1.2, at ``cdfd800``, on that release's layout
+(die 2,848.32 x 2,313.36 um). They have not been built or read back for the
+current layout, whose coordinates are given on this page. In the views of
+release 1.2 the top's abstract has five landings of each rail, at the taps of
+that layout, as its only supply pins.
