@@ -1617,19 +1617,18 @@ beside the SRAMs and those added at their edges take the counts higher:
    * - ``prach_part_sp``
      - 150 um
      - 8 x 8
-     - 54, all on the grid
-     - 1,080
-     - 143.6 um
+     - 57, 3 of them in gaps
+     - 1,140
+     - 145.3 um
    * - ``prach_top_sp`` (spine)
      - 152 um
-     - 3 x 16
-     - 50, 10 of them in gaps
-     - 1,000
-     - 149.3 um
+     - 4 x 16
+     - 53, all on the grid
+     - 1,060
+     - 141.4 um
 
-The spine was 456 um wide when the clusters were laid out, and a pitch of
-152 um gives it three columns where 150 um would give four (507.36 um wide
-since the occasion handling). Clusters are created after the chains are stitched
+The figures are those of the layout after the RTL repairs, whose spine is
+507.36 um wide. Clusters are created after the chains are stitched
 and before global placement, which places the logic around them. The spare
 gates and ties are dont_touch, so no repair step removes or resizes them. The
 flops are left free, since the tree builder must connect their clock pins.
@@ -1653,7 +1652,8 @@ buffer or inverter load. It exempts ``spare_c*_inv_2_*`` and
 20 chains keep the members and lengths of release 1.1. The floorplan check
 and the chain trace of the project's scan checks leave out registers named
 ``spare_c*`` and report their number, and fail on any other register outside
-the chains. The spare flops are the only non-scan registers.
+the chains. Besides the spare flops, only the ``tck`` domain's registers (the
+TAP and its IEEE 1687 network) stand outside the chains.
 
 Metal-only ECO
 --------------
