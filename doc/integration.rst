@@ -9,19 +9,23 @@ the AHB-Lite fabric on the north edge and the test access on the south edge.
 Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
-The page describes the layout of commit ``1f50ba0``. Its figures come from the
-whole run of that commit (``make signoff`` on a clean checkout on this
-machine), in which the partition signed off and the top passed every sign-off
-check but the outline goal, which stays open. The project's own checks of that
-run passed. The block is therefore not signed off, and the README lists the
+The page describes the layout that the head builds for release 1.0 with the
+RTL repairs (README, *After the RTL repairs*). Its coordinates and figures
+come from the whole run of ``9449769`` (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=14`` on a clean checkout), unless a section names another run.
+In that run the partition signed off, and the top passed every sign-off check
+but the outline goal, which stays open. Of the project's own checks, the flat
+grid failed in its last step, where the partition solved alone is compared
+with its sign-off (*Supplies*). Every other check passed: scan chains and scan
+shift, unknown outputs, memory BIST, flat timing, the clock tree and current
+density. The block is therefore not signed off, and the README lists the
 misses that remain.
 
 Outline
 -------
 
 The outline is a rectangle with its origin at the south-west corner, and the core
-is the whole die. The coordinates below are those of the final DEF of the top
-in the whole run of ``1f50ba0``.
+is the whole die. The coordinates below are those of the top's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,7 @@ in the whole run of ``1f50ba0``.
      - y (um)
    * - die
      - 
-     - 0 to 2,753.28
+     - 0 to 2,807.52
      - 0 to 2,683.80
    * - ``u_part0``, north-west
      - R0
@@ -40,7 +44,7 @@ in the whole run of ``1f50ba0``.
      - 1,361.64 to 2,673.30
    * - ``u_part1``, north-east
      - MY
-     - 1,583.04 to 2,743.20
+     - 1,637.28 to 2,797.44
      - 1,361.64 to 2,673.30
    * - ``u_part2``, south-west
      - MX
@@ -48,18 +52,18 @@ in the whole run of ``1f50ba0``.
      - 10.50 to 1,322.16
    * - ``u_part3``, south-east
      - R180
-     - 1,583.04 to 2,743.20
+     - 1,637.28 to 2,797.44
      - 10.50 to 1,322.16
    * - spine (rows of the top's own cells)
      - 
-     - 1,180.32 to 1,572.96
+     - 1,180.32 to 1,627.20
      - 10.50 to 2,671.62
    * - centre channel
      - 
-     - 0 to 2,753.28
+     - 0 to 2,807.52
      - 1,322.16 to 1,361.64
 
-The die measures 7.389 mm2 with an aspect ratio of 1.026, which is 5.6% over the
+The die measures 7.535 mm2 with an aspect ratio of 1.046, which is 7.6% over the
 specification's 7 mm2. The top's sign-off reports it as an open goal, and it is
 listed as a miss. The specification's floorplan section derives these sizes.
 
@@ -104,24 +108,24 @@ edges alternate between Metal2 and Metal4 every 0.96 um.
    * - north
      - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
        ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``
-     - x = 1,323.84
-     - 1,385.28
+     - x = 1,351.20
+     - 1,412.64
    * - north
      - ``clk`` (Metal4), ``rst_n`` (Metal2)
-     - x = 1,390.08
-     - 1,391.04
+     - x = 1,417.44
+     - 1,418.40
    * - north
      - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
-     - x = 1,395.84
-     - 1,428.48
+     - x = 1,423.20
+     - 1,455.84
    * - south
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - x = 1,352.16
-     - 1,356.00
+     - x = 1,379.52
+     - 1,383.36
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - x = 1,360.80
-     - 1,400.16
+     - x = 1,388.16
+     - 1,427.52
 
 The west and east pins lie at the mouth of the centre channel, which carries the
 samples to the spine in its west half and the reports from it in its east half.
@@ -138,17 +142,17 @@ Clocks
      - ``shift``
      - source
    * - ``clk``
-     - north, x = 1,390.08 um
+     - north, x = 1,417.44 um
      - 6.51 ns (153.6 MHz)
      - 40 ns
      - five times the 30.72 Msps carrier rate
    * - ``hclk``
-     - north, x = 1,323.84 um
+     - north, x = 1,351.20 um
      - 10 ns
      - 40 ns
      - AHB-Lite fabric, asynchronous to ``clk``
    * - ``tck``
-     - south, x = 1,352.16 um
+     - south, x = 1,379.52 um
      - 100 ns
      - 100 ns
      - chip TAP, asynchronous to both
@@ -159,13 +163,19 @@ on cell and net delays. Every clock pin is timed as driven by an
 rate. The ``tck`` domain is not scanned.
 
 The ``clk`` tree starts at the pin, runs down the spine to the die centre and
-splits there to the four partition clock pins and the spine's own sinks. The
-insertion delay must stay within 5.1 ns and the skew within 0.8 ns at every
-corner, and an SRAM clock may arrive at most 0.3 ns before the registers that
-capture its read data. The table gives these flat across the levels, from the
-``clk`` pin to every register and SRAM clock pin, with the latest arrival under
-the late derate. They come from ``make clock-report`` in the whole run of
-``1f50ba0``, which passed at all three corners.
+splits there to the four partition clock pins and the spine's own sinks. Each
+partition clock pin is driven through two 8x buffers of its own in the spine,
+and inside the partition an 8x clock buffer whose branch spans more than
+380 um is a 16x one, eight of them in this layout (specification,
+*Clocking*). The insertion delay must stay within 5.1 ns and the skew within
+0.8 ns at every corner, and an SRAM clock may arrive at most 0.3 ns before the
+registers that capture its read data. The table gives these flat across the
+levels, from the ``clk`` pin to every register and SRAM clock pin, with the
+latest arrival under the late derate. They come from ``make clock-report``,
+which passed at all three corners. The SRAM furthest ahead of its capture
+registers is a symbol buffer at the slow and typical corners
+(``u_part0/u_symbol_writer.g_beam[2].u_ring.u_macro`` at the slow corner) and
+a profile SRAM at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +186,20 @@ the late derate. They come from ``make clock-report`` in the whole run of
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 22,880
-     - 2.690
-     - 0.719
-     - 0.214
+     - 24,163
+     - 2.781
+     - 0.585
+     - 0.248
    * - typical, 1.20 V, 25 C
-     - 22,880
-     - 1.787
-     - 0.520
-     - 0.160
+     - 24,163
+     - 1.842
+     - 0.439
+     - 0.156
    * - fast, 1.32 V, -40 C
-     - 22,880
-     - 1.269
-     - 0.394
-     - 0.127
+     - 24,163
+     - 1.306
+     - 0.339
+     - 0.113
 
 The port budgets count from the mean clock arrival at the block's registers. The
 top's sign-off measures it in its ``clocks`` check on the top's netlist, with
@@ -197,7 +207,7 @@ the partitions as their timing views, and it is the same in all three modes.
 The check also gives the largest offset of a port register's clock from that
 mean, which must stay within 0.5 ns for ``clk`` and ``hclk`` in ``func`` and
 ``mbist`` and within 3 ns for ``tck``. The figures below are from the top's
-sign-off in the whole run of ``1f50ba0``.
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -208,20 +218,20 @@ sign-off in the whole run of ``1f50ba0``.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.511
-     - 1.615
-     - 1.116
-     - 0.283 (``rpt_valid``, early), of 363 port registers
+     - 2.493
+     - 1.594
+     - 1.099
+     - 0.178 (``rpt_data[9]``, early), of 363 port registers
    * - ``hclk``
-     - 0.392
-     - 0.251
-     - 0.174
-     - 0.140 (``hresetn``, early), of 81 port registers
+     - 0.414
+     - 0.263
+     - 0.181
+     - 0.002 (``hrdata[21]``, late), of 82 port registers
    * - ``tck``
-     - 0.507
-     - 0.323
-     - 0.221
-     - 0.051, of 12 port registers
+     - 0.947
+     - 0.607
+     - 0.417
+     - 0.016 (``trst_n``, early), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -282,13 +292,13 @@ core-clock ports.
 
 The top's sign-off times every port in every mode at the three corners. The
 table gives the worst slack of each group of ports, from the timing reports of
-the top's sign-off in the whole run of ``1f50ba0``. Setup is at the slow corner
-in ``func`` and ``mbist``, where it is least, and hold is the least of the
-three modes at the fast corner. In ``shift`` every setup slack but that of
-``tdo`` is above 16 ns. Paths into and out of ``scan_in[15:0]`` and
-``scan_out[15:0]`` end in the partitions, which the top's sign-off times with
-their timing views, so these figures rest on those views. Flat timing covers
-them on the partition's own netlist.
+the top's sign-off. Setup is at the slow corner in ``func`` and ``mbist``,
+where it is least, and hold is the least of the three modes at the fast
+corner. In ``shift`` every setup slack but that of ``tdo`` is above 16 ns.
+Paths into and out of ``scan_in[15:0]`` and ``scan_out[15:0]`` end in the
+partitions, which the top's sign-off times with their timing views, so these
+figures rest on those views. Flat timing covers them on the partition's own
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -297,60 +307,64 @@ them on the partition's own netlist.
      - setup, slow (ns)
      - hold, fast (ns)
    * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
-     - +0.804 (``smp0_valid``)
-     - +0.212 (``smp3_first``)
+     - +1.458 (``smp3_valid``)
+     - +0.183 (``smp0_i[1]``)
    * - ``smpK_ready``
-     - +0.501 (``smp0_ready``)
-     - +0.735 (``smp3_ready``)
+     - +0.887 (``smp1_ready``)
+     - +0.669 (``smp3_ready``)
    * - ``rpt_ready``
-     - +1.316
-     - +0.261
+     - +1.389
+     - +0.234
    * - ``rpt_valid``, ``rpt_data``
-     - +0.564 (``rpt_data[40]``)
-     - +0.375 (``rpt_data[27]``)
+     - +0.963 (``rpt_data[1]``)
+     - +0.202 (``rpt_data[51]``)
    * - AHB-Lite inputs
-     - +2.325 (``haddr[9]``)
-     - +0.130 (``hwdata[15]``)
+     - +2.312 (``haddr[12]``)
+     - +0.135 (``hwdata[7]``)
    * - AHB-Lite outputs and ``irq``
-     - +3.987 (``hreadyout``)
-     - +0.164 (``hrdata[14]``)
+     - +4.014 (``hreadyout``)
+     - +0.157 (``irq``)
    * - ``hresetn``, recovery and removal
-     - +3.491
-     - +0.190 (``shift``), +0.381 (``func`` and ``mbist``)
+     - +3.386
+     - +0.360 (``shift``), +0.386 (``func`` and ``mbist``)
+   * - ``hresetn`` as a level, into its ``hclk`` synchronizer
+     - +4.152
+     - +0.086
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
-     - +0.808 (``scan_in[15]``)
-     - +0.115 (``scan_in[16]``)
+     - +0.913 (``scan_in[11]``)
+     - +0.110 (``scan_in[16]``)
    * - ``scan_out[18:0]``
-     - +0.617 (``scan_out[18]``)
-     - +0.483 (``scan_out[12]``)
+     - +0.515 (``scan_out[7]``)
+     - +0.520 (``scan_out[16]``)
    * - ``scan_in[19]``, ``scan_out[19]``
-     - +2.733 (``scan_out[19]``)
-     - +0.847 (``scan_in[19]``)
+     - +2.952 (``scan_out[19]``)
+     - +0.628 (``scan_in[19]``)
    * - ``tms``, ``tdi``
-     - +55.369 (``tms``)
-     - +0.142 (``tdi``)
+     - +54.224 (``tdi``)
+     - +0.085 (``tms``)
    * - ``trst_n``, recovery and removal
-     - +55.951
-     - +0.301
+     - +55.790
+     - +0.315
    * - ``tdo``
-     - +6.379
-     - +50.183
+     - +6.484
+     - +50.151
    * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
-     - +5.202
+     - +5.163
      - no check
    * - ``rst_n`` in ``shift``, setup, recovery and removal
-     - +16.993
-     - +0.310
+     - +17.653
+     - +0.286
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
-lists the 20 worst paths of each clock. It counts the port budgets from the
-mean ``clk`` arrival of all sinks, the partitions' included, which is 2.167 ns
-at the slow corner and 0.963 ns at the fast one, against the top's own 2.511 ns
-and 1.116 ns above. The outputs on ``clk`` therefore have less setup slack flat
-than at sign-off and the inputs less hold slack. A port that is not listed has
-at least the slack of the last path of its clock. All six sessions of the whole
-run of ``1f50ba0`` passed.
+lists the 20 worst paths of each clock. All six sessions passed. It counts the
+port budgets from the mean ``clk`` arrival of all sinks, the partitions'
+included, against the top's own 2.493 ns and 1.099 ns above. The session does
+not print that mean. The register that it takes as the reference for the port
+budgets (``u_part0/u_ingress.entries[191]``) arrives at about 2.48 ns at the
+slow corner and 1.13 ns at the fast one, midway between the early and late
+arrivals in its port paths. A port that is not listed has at least the slack
+of the last path of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -360,27 +374,34 @@ run of ``1f50ba0`` passed.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.085 ns, ``smp0_ready``
-     - +0.190 ns, ``scan_in[16]``
-     - no other ``clk`` port in setup (+0.106 ns or more), ``haddr[9]`` +2.325 ns
+     - +0.148 ns, the resolver's compare-and-update in the top
+       (``u_detect.u_resolver.cand_word[34]`` to ``entry_near[15]``)
+     - +0.243 ns, the TAP's reset synchronizer (``u_test.u_tap.u_reset_sync``)
+     - no ``clk`` port in setup (+0.188 ns or more), ``haddr[12]`` +2.312 ns,
+       ``hresetn`` hold +0.292 ns
    * - ``func`` and ``mbist``, fast
-     - +1.814 ns, ``rpt_data[40]``
-     - +0.017 ns, ``scan_in[16]``
-     - ``scan_in[17]`` hold +0.064 ns, ``hwdata[15]`` hold +0.129 ns
+     - +2.084 ns, ``rpt_data[0]``
+     - +0.074 ns, the TAP's reset synchronizer
+     - ``tms`` hold +0.085 ns, ``rpt_data[51]`` and ``hresetn`` hold
+       +0.086 ns, ``hwdata[7]`` hold +0.135 ns
    * - ``shift``, slow
-     - +6.348 ns, ``tdo``
-     - +0.190 ns, ``scan_in[16]``
-     - ``rst_n`` removal +0.671 ns, recovery +14.388 ns
+     - +6.426 ns, ``tdo``
+     - +0.243 ns, the TAP's reset synchronizer
+     - ``rst_n`` removal +0.849 ns, recovery +14.015 ns
    * - ``shift``, fast
-     - +6.728 ns, ``tdo``
-     - +0.017 ns, ``scan_in[16]``
-     - ``rst_n`` removal +0.212 ns, recovery +19.567 ns
+     - +6.756 ns, ``tdo``
+     - +0.074 ns, the TAP's reset synchronizer
+     - ``tms`` hold +0.085 ns, ``rst_n`` removal +0.315 ns, recovery
+       +19.375 ns
 
 Delay cells on ``rst_n`` hold its removal slack in ``shift`` to 0.15 ns or more
-in the top's own timing, because flat timing reads that path with less slack
-(+0.212 ns flat against +0.310 ns at the top's sign-off). The report registers
-are clocked a level early (specification, *Clock tree*), and at the fast corner
-flat timing clocks ``rpt_data[40]`` at 1.122 ns against the mean of 0.963 ns.
+in the top's own timing, to leave room for flat timing, which can read that
+path with less slack than the top alone. In this layout flat timing reads it
+at +0.315 ns against +0.286 ns at the top's sign-off. The report registers are
+clocked one level of the tree early. At the fast corner flat timing clocks
+``rpt_data[0]`` at 1.077 ns against the reference at about 1.13 ns, and
+``rpt_data[51]`` keeps +0.086 ns of hold slack flat against +0.202 ns at the
+top's sign-off.
 
 Resets
 ------
@@ -427,7 +448,7 @@ synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
 run on the routed netlists found all 42 outputs known in its 416 samples
-(``make xprop`` in the whole run of ``1f50ba0``).
+(``make xprop``).
 
 Supplies
 --------
@@ -442,10 +463,10 @@ partition's pair of 30 um tap straps, which run on across the margin to the die
 edge and across the centre channel to the partition facing it. The centre landing
 sits on the spine's own tap pair.
 
-The table gives the landings over the tap straps of the top in the whole run of
-``1f50ba0`` (its final DEF and power grid log). The sign-off feeds the grid at
-points inside them (``signoff/prach_top.toml``), and they are the only supply
-pins of the top's abstract that ``make handoff`` writes.
+The table gives the landings over the tap straps, from the top's final DEF and
+power grid log. The sign-off feeds the grid at points inside them
+(``signoff/prach_top.toml``), and they are the only supply pins of the top's
+abstract that ``make handoff`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -466,18 +487,18 @@ pins of the top's abstract that ``make handoff`` writes.
      - 0 to 30.00
      - tap straps of ``u_part2``
    * - north-east
-     - 2,168.12 to 2,198.12
-     - 2,128.12 to 2,158.12
+     - 2,222.36 to 2,252.36
+     - 2,182.36 to 2,212.36
      - 2,653.80 to 2,683.80
      - tap straps of ``u_part1``
    * - south-east
-     - 2,168.12 to 2,198.12
-     - 2,128.12 to 2,158.12
+     - 2,222.36 to 2,252.36
+     - 2,182.36 to 2,212.36
      - 0 to 30.00
      - tap straps of ``u_part3``
    * - centre
-     - 1,341.64 to 1,371.64
-     - 1,381.64 to 1,411.64
+     - 1,368.76 to 1,398.76
+     - 1,408.76 to 1,438.76
      - 1,326.90 to 1,356.90
      - spine tap straps
 
@@ -485,11 +506,11 @@ At the edge taps ``VDD`` is the landing farther from the spine, and at the
 centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
-The figures below come from the whole run of ``1f50ba0`` at the typical
-corner. The top counts each partition with the 47.41 mW of the partition's own
-run, drawn at its supply pins, so the figures of the whole block and of the top
-are estimates. The grid itself and the current density on each layer are given
-in the specification's *Power grid* section.
+The figures below are at the typical corner. The top counts each partition
+with the 48.29 mW of the partition's own run, drawn at its supply pins, so the
+figures of the whole block and of the top are estimates. The grid itself and
+the current density on each layer are given in the specification's *Power
+grid* section.
 
 .. list-table::
    :header-rows: 1
@@ -500,15 +521,15 @@ in the specification's *Power grid* section.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 234.09 mW (189.63 mW of it in the four partitions, 44.47 mW outside them)
-     - 195.1 mA
-     - 243.9 mA
-     - whole run of ``1f50ba0``, top report, bench ``workload``
+     - 239.37 mW (193.17 mW of it in the four partitions, 46.20 mW outside them)
+     - 199.5 mA
+     - 249.3 mA
+     - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 47.41 mW
-     - 39.5 mA
-     - 49.4 mA
-     - whole run of ``1f50ba0``, partition report, bench ``workload``
+     - 48.29 mW
+     - 40.2 mA
+     - 50.3 mA
+     - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
 check (``make flat-grid``). The check puts each partition's own grid and cells
@@ -517,10 +538,11 @@ sign-off's workload report and feeds the rails at the top's sign-off points. It
 then solves the grid with the technology LEF's resistances and shares the
 current among the taps, leaving out the via resistors that the router's drop
 analysis misplaces under the tap straps. The figures below are the model's,
-from the flat-grid check of ``f4acb36`` on the layouts of the whole run of
-``1f50ba0``, where each rail carries 195.08 mA (234.09 mW). The centre tap
-carries the most, 21.1% of ``VDD`` and 20.3% of ``VSS``, and the four edge taps
-share the rest almost evenly.
+where each rail carries 199.48 mA (239.37 mW). The centre tap carries the
+most, 21.8% of ``VDD`` and 20.9% of ``VSS``, and the four edge taps share the
+rest almost evenly, 19.5% to 19.8% each. The same run of the check failed its
+comparison with the partition's sign-off (below), so these currents rest on a
+model that this layout has not confirmed.
 
 .. list-table::
    :header-rows: 1
@@ -531,46 +553,49 @@ share the rest almost evenly.
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 38.46
-     - 38.92
-     - 48.08
-     - 48.65
+     - 38.96
+     - 39.46
+     - 48.71
+     - 49.32
    * - south-west
-     - 38.43
-     - 38.98
-     - 48.04
-     - 48.73
+     - 38.94
+     - 39.53
+     - 48.68
+     - 49.41
    * - north-east
-     - 38.56
-     - 38.78
-     - 48.19
-     - 48.47
+     - 39.08
+     - 39.34
+     - 48.85
+     - 49.18
    * - south-east
-     - 38.53
-     - 38.85
-     - 48.16
-     - 48.56
+     - 39.07
+     - 39.42
+     - 48.84
+     - 49.27
    * - centre
-     - 41.10
-     - 39.55
-     - 51.37
-     - 49.44
+     - 43.42
+     - 41.73
+     - 54.27
+     - 52.16
    * - all five
-     - 195.08
-     - 195.08
-     - 243.85
-     - 243.85
+     - 199.48
+     - 199.48
+     - 249.35
+     - 249.35
 
-In the flat-grid model the same check finds a worst drop of 8.32 mV (0.693%)
-on ``VDD`` and 7.90 mV (0.658%) on ``VSS`` at the workload, and 10.40 mV
-(0.867%) and 9.88 mV (0.823%) at 1.25 times the power, against the 2% for both
+In the flat-grid model the same check finds a worst drop of 9.38 mV (0.781%)
+on ``VDD`` and 8.05 mV (0.671%) on ``VSS`` at the workload, and 11.72 mV
+(0.977%) and 10.06 mV (0.838%) at 1.25 times the power, within the 2% for both
 levels together. The model counts the resistance of the Metal1 rails under the
 cells, where the sign-off's analysis ties each rail to the cells' supply pins
-along it, so the model reads above the sign-off. Solved alone and fed at its
-own tap, the partition reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS`` in the
-model, 5.25 mV and 5.58 mV with its rails tied as the sign-off ties them, and
-5.37 mV and 5.58 mV at its sign-off. The specification's *Power grid* section
-gives the details.
+along it, so the model reads above the sign-off. To check the model, the
+partition is solved alone and fed at its own tap. It reads 9.21 mV on ``VDD``
+in the model and 5.30 mV with its rails tied as the sign-off ties them, where
+its sign-off reads 6.90 mV. The tied figure is 1.60 mV below the sign-off's,
+beyond the 0.5 mV that the check allows, so ``make flat-grid`` failed in this
+run. The check stopped at that rail, and the partition's ``VSS`` figures in the
+model are not given. The specification's *Power grid* section gives the
+details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -584,24 +609,24 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.529% (``VDD``, 6.34 mV), 0.548% (``VSS``, 6.58 mV)
-     - whole run of ``1f50ba0``, top report
+     - 0.383% (``VDD``, 4.60 mV), 0.375% (``VSS``, 4.50 mV)
+     - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.447% (``VDD``, 5.37 mV), 0.465% (``VSS``, 5.58 mV)
-     - whole run of ``1f50ba0``, partition report
+     - 0.575% (``VDD``, 6.90 mV), 0.481% (``VSS``, 5.78 mV)
+     - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.220% (``VDD``), 1.266% (``VSS``)
+     - 1.198% (``VDD``), 1.071% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 32.1% (Metal1)
-     - ``make current-density``, whole run of ``1f50ba0``
+     - 34.1% (Metal1)
+     - ``make current-density``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 32.4% (Metal1)
-     - ``make current-density``, whole run of ``1f50ba0``
+     - 35.2% (Metal1)
+     - ``make current-density``
 
 Layers and keep-outs
 --------------------
@@ -612,14 +637,17 @@ top's abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip
 crosses the block on TopMetal2 alone and comes down to TopMetal1 only onto the ten
 landings.
 
-Supply shapes reach the outline in two places. TopMetal1 straps reach the north
-and south edges: the spine's 14 straps, and 40 of the 54 straps of each
+Supply shapes reach the outline in three places. TopMetal1 straps reach the
+north and south edges: the spine's 18 straps, and 40 of the 54 straps of each
 partition, the tap pair among them. The other 14 of a partition stop short under
 its tap bar and end at its outer edge. The two Metal5 straps of each of the
 north and south margins run the full width to the west and east edges
-(y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Chip wiring on those layers
-must keep the layer's spacing from the outline there. These shapes are those of
-the top's final DEF in the whole run of ``1f50ba0``.
+(y = 1.75 to 8.75 um and 2,675.05 to 2,682.07 um). Two ``VDD`` Metal5 straps
+of the three that cross the centre channel (specification, *Top grid*) reach
+the east edge on either side of the report pins (y = 1,330.61 to 1,332.61 um
+and 1,353.29 to 1,355.29 um). Chip wiring on those layers must keep the
+layer's spacing from the outline there. These shapes are those of the top's
+final DEF.
 
 The channelizer abuts the west edge at the sample pins. The scheduler lies across
 the die, and the report wires must reach it within their 3.5 ns budget.
@@ -642,36 +670,35 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
    * - 0 to 3
      - ``u_part0``
      - ``clk``
-     - 1,187, 1,186, 1,186, 1,187
+     - 1,225 each
    * - 4 to 7
      - ``u_part1``
      - ``clk``
-     - 1,187, 1,186, 1,186, 1,187
+     - 1,225 each
    * - 8 to 11
      - ``u_part2``
      - ``clk``
-     - 1,187, 1,186, 1,186, 1,187
+     - 1,225 each
    * - 12 to 15
      - ``u_part3``
      - ``clk``
-     - 1,187, 1,186, 1,186, 1,187
+     - 1,225 each
    * - 16 to 18
      - top
      - ``clk``
-     - 1,286, 1,282, 1,284
+     - 1,503, 1,509, 1,507
    * - 19
      - top
      - ``hclk``
-     - 102
+     - 105
 
-The chains hold 22,938 registers, and the longest has 1,286. The lengths are
+The chains hold 24,224 registers, and the longest has 1,509. The lengths are
 those that the chain trace of ``make scan-shift`` found in the routed netlists
-of both levels in the whole run of ``1f50ba0``, where the simulation then
-shifted 256 bits through every chain and passed. The trace also found that no
-chain inverts. The clock of each chain is the one that the scan stitch of that
-run logged for it. No check confirms it afterwards, because the simulation
-runs ``clk`` and ``hclk`` in phase and the sign-off does not search the
-``shift`` mode for crossings.
+of both levels, where the simulation then shifted 256 bits through every chain
+and passed. The trace also found that no chain inverts. The clock of each chain
+is the one that the scan stitch logged for it. No check confirms it
+afterwards, because the simulation runs ``clk`` and ``hclk`` in phase and the
+sign-off does not search the ``shift`` mode for crossings.
 
 Memory test access
 ------------------
@@ -809,16 +836,18 @@ SRAMs takes 2,561 ``clk`` cycles (16.7 us) of accesses, the 64-word beam table
 from the RTL. The gate-level run of the final netlists saw every group done
 without a fail within 2,903 ``clk`` cycles of the end of the start scan,
 including the polls, and read the identification code 0x0F05A001
-(``make mbist-gate`` on the routed netlists in the whole run of ``1f50ba0``).
+(``make mbist-gate`` on the routed netlists).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
 manifest of their checksums, and ``make handoff-readback`` reads each view back
-with a tool that uses it. The built files are not committed. The views of
-the whole run of ``1f50ba0`` were built and read back in its checkout
-(``runs/handoff.rst``).
+with a tool that uses it. The built files are not committed. The views were
+last built and read back for release 1.0, at ``1f50ba0``, on that release's
+layout (die 2,753.28 x 2,683.80 um, ``runs/handoff.rst``). They have not been
+built or read back for the current layout, whose coordinates are given on this
+page, and the whole run of ``9449769`` built no views.
 
 .. list-table::
    :header-rows: 1
