@@ -118,8 +118,9 @@ set hold_uncertainty 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set removal_delay_cell sg13g2_dlygate4sd3_1
-# Flat timing of both levels puts the ports' clock reference 0.073 ns earlier
-# than the top alone, so removal from rst_n is padded to a wider margin.
+# Flat timing of both levels takes the ports' clock reference from every
+# register, the partitions' included, so it differs from the top's own, and
+# removal from rst_n is padded to a wider margin.
 set removal_margin 0.15
 set cts_setup_margin 0.2
 
