@@ -472,12 +472,13 @@ most one every two cycles.
      - 8,782
      - 9,894
 
-The workload run measures 9,359 cycles from an occasion's last sample to its
+The workload run measures 9,361 cycles from an occasion's last sample to its
 last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
-beam and root (``symbol_cycles``), with no stall, on the RTL of commit
-``54455f1`` at 18 lanes. The symbol figure is 24 cycles over the table because,
-in the saturated phase of the workload, the one-slot sample ingress and the
-eight-cycle sample slot deliver a symbol's last sample up to 24 cycles later.
+beam and root (``symbol_cycles``), with no stall, at 18 lanes in the sign-off's
+bench of the whole run of ``9449769``. The symbol figure is 24 cycles over the
+table because, in the saturated phase of the workload, the one-slot sample
+ingress and the eight-cycle sample slot deliver a symbol's last sample up to
+24 cycles later.
 
 The rows count the walk of the last beam at one lag a cycle and leave out
 candidate stalls. A waiting candidate holds the walk at the next zone end, and
@@ -515,8 +516,9 @@ halos, with every register counted as its scan twin, which is 14.52 um2
 larger. The figures below are from the synthesis of the RTL frozen after the
 area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18. The occasion
 handling (design review, OC-1) later added about 17,000 um2 to the partition,
-which now starts at 62.1% on the same outline, and widened the spine, which
-the floorplan sizes from its cells, to 446.88 um.
+which now starts at 62.1% on the same outline by the floorplan check of the
+layout of the whole run of ``9449769``, and widened the spine, which the
+floorplan sizes from its cells, to 446.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +548,13 @@ the synthesis report give 60.2% over the same area.
 The partitions start below the required 63% and the spine below the 64% of
 the plan, because the layout did not route at those figures
 (``runs/layout_part.rst`` and ``runs/layout_top.rst``). The floorplan check
-holds the partition to 63% and lists the miss. The partition's height is set by its column of SRAMs
-and the bands of logic that their pins face. The 785.44 um of SRAMs need a
-90.72 um band in the north, 170.10 um between the pairs and about 88 um in the
-south, or about 1,311 um in all. Narrower bands overflowed in global routing at
-their openings toward the spine edge, where the SRAM pins, the lane broadcast
-and the chain leave. The partition's width then sets its utilization. At
+holds the partition's start to within one point of 63%, which the 62.1% of the
+current netlist meets, so no miss is listed for it. The partition's height is
+set by its column of SRAMs and the bands of logic that their pins face. The
+785.44 um of SRAMs need a 90.72 um band in the north, 170.10 um between the
+pairs and about 88 um in the south, or about 1,311 um in all. Narrower bands
+overflowed in global routing at their openings toward the spine edge, where
+the SRAM pins, the lane broadcast and the chain leave. The partition's width then sets its utilization. At
 1,129.44 um (63%) the north band's opening needed 356 wires across 192 tracks,
 at 1,160.16 um (60.3%) the layout routed with no violation. The spine's width
 is its area over the 2,662.80 um of rows, rounded up to the 0.48 um site. At
@@ -574,7 +577,7 @@ The channel is the largest multiple of the 0.42 um track pitch under 40 um for
 which the die is a whole number of rows, so that the pins of every partition
 copy stay on the top's tracks.
 
-The outline is 5.6% over the 7 mm2 limit, and its aspect ratio is 1.026:1
+The outline is 7.6% over the 7 mm2 limit, and its aspect ratio is 1.046:1
 rather than near 1.2:1. The SRAMs cause both misses. The kit's macros are
 larger than the estimates in the requirements:
 
@@ -644,9 +647,10 @@ buffers to bring the outline within 7 mm2.
 
 Partition. The six SRAMs stand on the west edge as three abutted pairs (symbol
 buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of
-each pair mirrored (MX) so that both pin edges face a band of logic. The signal
-pins stand on the east edge on Metal3 and Metal5, from 12 to 198 um above the
-south-east corner, which is the corner at the centre channel for ``u_part0``.
+each pair mirrored (MX) so that both pin edges face a band of logic. The 211
+signal pins stand on the east edge on Metal3 and Metal5, with their centres
+from 12.18 to 208.74 um above the south-east corner, which is the corner at the
+centre channel for ``u_part0`` (the layout of the whole run of ``9449769``).
 The partition is drawn for the north-west place, and the other copies are
 mirrored: ``u_part1`` MY, ``u_part2`` MX, ``u_part3`` R180.
 
@@ -677,12 +681,12 @@ them.
 Taps
 ~~~~
 
-The landings below are in die coordinates, except the partition's own, which
-is in the coordinates of the partition as drawn (``u_part0``). Sign-off feeds
-each level at points inside the landings, listed under ``[power]`` in its
-configuration: 16 points on a 7.5 um grid over each partition landing, three
-points 5 um in from the die edge over each edge landing of the top, and six
-over each centre landing.
+The landings below are those of the layout of the whole run of ``9449769``,
+in die coordinates, except the partition's own, which is in the coordinates of
+the partition as drawn (``u_part0``). Sign-off feeds each level at points
+inside the landings, listed under ``[power]`` in its configuration: 16 points
+on a 7.5 um grid over each partition landing, three points 5 um in from the
+die edge over each edge landing of the top, and six over each centre landing.
 
 .. list-table::
    :header-rows: 1
@@ -698,8 +702,8 @@ over each centre landing.
      - 2,653.80 to 2,683.80
      - tap pair of ``u_part0``
    * - north-east
-     - 2,168.12 to 2,198.12
-     - 2,128.12 to 2,158.12
+     - 2,222.36 to 2,252.36
+     - 2,182.36 to 2,212.36
      - 2,653.80 to 2,683.80
      - tap pair of ``u_part1``
    * - south-west
@@ -708,13 +712,13 @@ over each centre landing.
      - 0 to 30.00
      - tap pair of ``u_part2``
    * - south-east
-     - 2,168.12 to 2,198.12
-     - 2,128.12 to 2,158.12
+     - 2,222.36 to 2,252.36
+     - 2,182.36 to 2,212.36
      - 0 to 30.00
      - tap pair of ``u_part3``
    * - centre
-     - 1,341.64 to 1,371.64
-     - 1,381.64 to 1,411.64
+     - 1,368.76 to 1,398.76
+     - 1,408.76 to 1,438.76
      - 1,326.90 to 1,356.90
      - tap pair of the spine
    * - partition's own, in its coordinates
@@ -815,8 +819,9 @@ Top grid
    * - TopMetal1
      - spine
      - 12 um
-     - three pairs at a 40 um pitch on each side of the centre tap pair,
-       ``VDD`` outermost, 2 um inside each spine edge
+     - four pairs at a 40 um pitch on each side of the centre tap pair
+       (five in SP, whose spine is wider), ``VDD`` outermost, 2 um inside
+       each spine edge
    * - TopMetal1
      - spine
      - 30 um
@@ -834,13 +839,13 @@ east to west and are tied straight to the TopMetal1 straps above them. The
 centre channel carries no Metal5 supply strap, because its west half holds the
 148 sample wires on Metal3 and Metal5.
 
-The released layouts of 1.0 and 1.1 differ from this. The grid generator
+The layouts of 1.0 and of release 1.1 differ from this. The grid generator
 counts a power and ground pair as one strap, and their grid script asked it
 for twice the pairs, so the spine's pattern ran on over the centre channel to
 the north margin. Three straps in 1.0 and four in 1.1 cross the channel over
 the width of the die, and one strap of the north margin (``VSS`` in 1.0,
 ``VDD`` in 1.1) is a 2 um strap of the pattern. SP's grid from release 1.2 on
-is as the table gives it, and 1.0 keeps its released layout.
+is as the table gives it, and 1.0 keeps the grid script of its release.
 
 Sizes
 ~~~~~
@@ -893,7 +898,7 @@ cost no routing tracks.
 
 A 16 um strap over the partition's 1,311.66 um height has 1.72 ohm. Fed at its
 north end with its load spread evenly along it, it drops half of its current
-times that. With a partition's 39.5 mA shared evenly among a net's 27 straps,
+times that. With a partition's 40.2 mA shared evenly among a net's 27 straps,
 that is about 1.3 mV, so most of the 12 mV goes on bringing the current from
 the one landing to the 27 straps. The bars hand it to eight straps of each net
 at almost the landing's potential, and the other nineteen take theirs sideways
@@ -928,17 +933,17 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``1f50ba0`` (``make signoff`` on a clean
+The figures come from the whole run of ``9449769`` (``make signoff`` on a clean
 checkout), from the sign-off reports of each level (checks ``power`` and
-``ir``) and from ``make current-density`` on their current files. The flat-grid
-model's figures come from the flat-grid check of ``f4acb36`` on the layouts of
-that run. The analysis runs at the typical corner (1.20 V, 25 C) with ideal
-supplies at the feed points. The partition's power is that of its bench running
-inside the top as ``u_part0``, so it is one partition's share of the top's
-workload. The top's sign-off counts each partition as its abstract, drawing the
-47.41 mW of the partition's own run at its supply pins, so the top's figures
-are estimates. The figures at 1.25 times the power are the measured drops and
-currents scaled by 1.25, which holds for a resistive grid.
+``ir``) and from ``make current-density`` and ``make flat-grid`` on the
+layouts and current files of that run. The analysis runs at the typical corner
+(1.20 V, 25 C) with ideal supplies at the feed points. The partition's power is
+that of its bench running inside the top as ``u_part0``, so it is one
+partition's share of the top's workload. The top's sign-off counts each
+partition as its abstract, drawing the 48.29 mW of the partition's own run at
+its supply pins, so the top's figures are estimates. The figures at 1.25 times
+the power are the measured drops and currents scaled by 1.25, which holds for
+a resistive grid.
 
 .. list-table::
    :header-rows: 1
@@ -951,38 +956,38 @@ currents scaled by 1.25, which holds for a resistive grid.
      - limit
      - run
    * - partition, at the workload
-     - 47.41 mW
-     - 39.5 mA, all through its one tap
-     - 0.447% (5.37 mV)
-     - 0.465% (5.58 mV)
+     - 48.29 mW
+     - 40.2 mA, all through its one tap
+     - 0.575% (6.90 mV)
+     - 0.481% (5.78 mV)
      - 1.0%
-     - whole run of ``1f50ba0``, partition report
+     - whole run of ``9449769``, partition report
    * - partition, at 1.25 times the power
-     - 59.26 mW
-     - 49.4 mA
-     - 0.559% (6.71 mV)
-     - 0.581% (6.97 mV)
+     - 60.37 mW
+     - 50.3 mA
+     - 0.718% (8.62 mV)
+     - 0.602% (7.22 mV)
      - 
      - the same, scaled
    * - top, at the workload (estimate)
-     - 234.1 mW, 44.5 mW of it outside the partitions
-     - 195.1 mA through the five taps together
-     - 0.529% (6.34 mV)
-     - 0.548% (6.58 mV)
+     - 239.37 mW, 46.20 mW of it outside the partitions
+     - 199.5 mA through the five taps together
+     - 0.383% (4.60 mV)
+     - 0.375% (4.50 mV)
      - 0.6%
-     - whole run of ``1f50ba0``, top report
+     - whole run of ``9449769``, top report
    * - top, at 1.25 times the power (estimate)
-     - 292.6 mW
-     - 243.9 mA
-     - 0.661% (7.93 mV)
-     - 0.685% (8.22 mV)
+     - 299.2 mW
+     - 249.3 mA
+     - 0.479% (5.75 mV)
+     - 0.469% (5.63 mV)
      - 
      - the same, scaled
    * - both levels added, at 1.25 times the power (estimate)
      - 
      - 
-     - 1.220% (14.6 mV)
-     - 1.266% (15.2 mV)
+     - 1.198% (14.4 mV)
+     - 1.071% (12.8 mV)
      - 2%
      - both reports, scaled
 
@@ -1007,8 +1012,7 @@ analysis adds misplaced resistors under TopVia1 arrays of one row and 32 cuts
 or more, which tie Metal5 nodes under the tap straps to points of the strap
 hundreds of microns away, so the check leaves them out before it shares the
 current (``tools/README.rst``). This is the flat-grid model, and the figures
-below are its own, from the flat-grid check of ``f4acb36`` on the layouts of
-the whole run of ``1f50ba0``.
+below are its own, from ``make flat-grid`` in the whole run of ``9449769``.
 
 .. list-table::
    :header-rows: 1
@@ -1018,52 +1022,53 @@ the whole run of ``1f50ba0``.
      - ``VSS`` (mA)
      - ``VDD`` and ``VSS`` at 1.25 times the power (mA)
    * - centre
-     - 41.10 (21.1%)
-     - 39.55 (20.3%)
-     - 51.37, 49.44
+     - 43.42 (21.8%)
+     - 41.73 (20.9%)
+     - 54.27, 52.16
    * - north-west
-     - 38.46 (19.7%)
-     - 38.92 (20.0%)
-     - 48.08, 48.65
+     - 38.96 (19.5%)
+     - 39.46 (19.8%)
+     - 48.71, 49.32
    * - north-east
-     - 38.56 (19.8%)
-     - 38.78 (19.9%)
-     - 48.19, 48.47
+     - 39.08 (19.6%)
+     - 39.34 (19.7%)
+     - 48.85, 49.18
    * - south-west
-     - 38.43 (19.7%)
-     - 38.98 (20.0%)
-     - 48.04, 48.73
+     - 38.94 (19.5%)
+     - 39.53 (19.8%)
+     - 48.68, 49.41
    * - south-east
-     - 38.53 (19.8%)
-     - 38.85 (19.9%)
-     - 48.16, 48.56
+     - 39.07 (19.6%)
+     - 39.42 (19.8%)
+     - 48.84, 49.27
    * - all five
-     - 195.08
-     - 195.08
-     - 243.85
+     - 199.48
+     - 199.48
+     - 249.35
 
 The centre tap carries a little more than a fifth of each rail's current, and
 the four edge taps share the rest almost evenly. The flat-grid model's drop,
-with both levels solved together, is 8.32 mV (0.693%) on ``VDD`` and 7.90 mV
-(0.658%) on ``VSS`` at the workload, and 10.40 mV (0.867%) and 9.88 mV
-(0.823%) at 1.25 times the power, within the 2% for both levels together.
+with both levels solved together, is 9.38 mV (0.781%) on ``VDD`` and 8.05 mV
+(0.671%) on ``VSS`` at the workload, and 11.72 mV (0.977%) and 10.06 mV
+(0.838%) at 1.25 times the power, within the 2% for both levels together.
 
-The flat-grid model and the sign-off's analysis differ in the Metal1 rails
-alone. The model counts each rail's resistance along its whole length. The
+The model counts each Metal1 rail's resistance along its whole length. The
 sign-off's analysis ties a cell's supply pin to every rail node under it, and
 the pin is a strip over the rail as wide as the cell, so under a run of
-abutting cells its rail has no resistance. Solved alone and fed at its own
-tap, the partition reads 8.10 mV on ``VDD`` and 7.39 mV on ``VSS`` in the
-model, 51% and 32% above the sign-off's 5.37 mV and 5.58 mV on the same
-layout. With the rails tied under the cells as the sign-off ties them, the
-same network reads 5.25 mV and 5.58 mV. ``make flat-grid`` repeats this
-comparison and fails when the tied figure misses the sign-off's by more than
-0.5 mV. The pin is drawn over the rail and adds no metal beside it, so the
-model's figure is the nearer to the layout, and the sign-off's lies low by
-the rails' share. The flat-grid model's drop still lies below the sum of the
-two levels' sign-off drops, because in the flat grid each partition is fed
-through the shared straps from two taps, where the level-by-level figures
-feed it from one and add the top's drop to it. The runs are recorded in
+abutting cells its rail has no resistance. The model therefore reads above the
+sign-off. To check the model, ``make flat-grid`` solves the partition alone,
+fed at its own tap, once as the model and once with its rails tied under the
+cells as the sign-off ties them, and fails when the tied figure misses the
+sign-off's by more than 0.5 mV. In the whole run of ``9449769`` the partition
+reads 9.21 mV on ``VDD`` in the model and 5.30 mV with its rails tied, where
+its sign-off reads 6.90 mV. The tied figure lies 1.60 mV below the sign-off's,
+so on this layout the two analyses differ in more than the rails. The check
+failed at ``VDD`` and stopped before ``VSS``, and the cause is open. The tap
+currents and flat drops above therefore rest on a model that this layout has
+not confirmed. The flat-grid model's drop lies below the sum of the two
+levels' sign-off drops, because in the flat grid each partition is fed through
+the shared straps from two taps, where the level-by-level figures feed it from
+one and add the top's drop to it. The runs are recorded in
 ``runs/grid_flat.rst`` and ``runs/grid_channel_model.rst``.
 
 Current density
@@ -1081,30 +1086,30 @@ pins are left out, because the partition's own run covers them.
      - top, worst (estimate)
      - limit
    * - Metal1
-     - 32.1%, ``VSS`` rail at the west edge of the ground tap strap, under
-       the bar
-     - 32.4%, ``VDD`` rail under the centre tap strap
+     - 34.1%, ``VSS`` rail in the south band, east of the profile SRAMs
+     - 35.2%, ``VSS`` rail under the centre ground tap strap
      - 70%
    * - Via1 to Via4
-     - 12.3%, ``VDD`` rail stack of two cuts under the first power strap east
-       of the tap pair
-     - 10.4%, ``VDD`` rail stack of four cuts under the centre tap strap
+     - 8.6%, ``VSS`` rail stack of two cuts under the first ground strap east
+       of the tap pair, in the north band
+     - 10.0%, ``VSS`` rail stack of four cuts under the centre ground tap
+       strap
      - 70%
    * - Metal5
-     - 17.5%, ``VDD`` 5 um strap over a symbol buffer
-     - 24.5%, the north margin's ``VSS`` strap
+     - 18.6%, ``VDD`` 5 um strap over a symbol buffer
+     - 23.4%, the north margin's ``VSS`` strap
      - 70%
    * - TopVia1
-     - 24.3%, ``VDD`` under its landing
-     - 6.1%, ``VSS`` on the centre ground tap strap
+     - 24.5%, ``VDD`` under its landing
+     - 6.8%, ``VSS`` on the centre ground tap strap
      - 70%
    * - TopMetal1
-     - 7.4%, ``VSS`` tap bar at the landing
-     - 4.1%, ``VDD`` centre tap strap
+     - 7.6%, ``VSS`` tap bar at the landing
+     - 4.2%, ``VDD`` centre tap strap
      - 70%
 
 Both levels pass with no resistor above 70% (``make current-density`` in the
-whole run of ``1f50ba0``, 498,459 resistors in the partition and 390,789 in the
+whole run of ``9449769``, 509,992 resistors in the partition and 450,767 in the
 top).
 
 Clocking
@@ -1536,8 +1541,8 @@ it clear of the centre channel's pin band.
 
 The partition's own tap lands at the middle of its north edge, VDD from 553.00
 to 583.00 um and VSS from 593.00 to 623.00 um, and the top's five taps stand
-at the partitions' tap straps and over the spine as in 1.0
-(``doc/integration_sp.rst``).
+at the partitions' tap straps and over the spine as in 1.0 (integration
+notes of the single-port derivative, *Supplies*).
 
 Spare cells
 -----------
