@@ -7,18 +7,18 @@ prach_part,bench_stall_cycles,0
 prach_part,bench_symbol_cycles,8920
 prach_part,bench_workload_end_ns,383776
 prach_part,bench_workload_start_ns,50554
-prach_part,cell_area_um2,654401
+prach_part,cell_area_um2,656717
 prach_part,core_area_um2,1.50858e+06
 prach_part,die_area_um2,1.52174e+06
 prach_part,excepted_endpoints,0
 prach_part,exceptions,4
-prach_part,hold_slack_ns,0.087872
+prach_part,hold_slack_ns,0.103454
 prach_part,period_ns,6.51
-prach_part,power_mw,48.0801
-prach_part,setup_slack_ns,0.102902
+prach_part,power_mw,48.2936
+prach_part,setup_slack_ns,0.237271
 prach_part,synth_cells,32176
 prach_part,timed_endpoints,35274
-prach_part,wire_length_um,2.19867e+06
+prach_part,wire_length_um,2.18933e+06
 prach_part_sp,bench_cycles,135901
 prach_part_sp,bench_groups_latency_cycles,9337
 prach_part_sp,bench_latency_cycles,9361
@@ -65,19 +65,19 @@ prach_top,bench_stall_cycles,0
 prach_top,bench_symbol_cycles,8920
 prach_top,bench_workload_end_ns,383776
 prach_top,bench_workload_start_ns,50554
-prach_top,cell_area_um2,567755
+prach_top,cell_area_um2,559443
 prach_top,core_area_um2,1.1892e+06
 prach_top,die_area_um2,7.53482e+06
 prach_top,excepted_endpoints,618
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.072031
+prach_top,hold_slack_ns,0.073552
 prach_top,max_delays_ns,46.51
 prach_top,period_ns,6.51
-prach_top,power_mw,238.735
-prach_top,setup_slack_ns,0.35047
+prach_top,power_mw,239.371
+prach_top,setup_slack_ns,0.149336
 prach_top,synth_cells,26474
 prach_top,timed_endpoints,33979
-prach_top,wire_length_um,2.38413e+06
+prach_top,wire_length_um,2.35371e+06
 prach_top_sp,bench_cycles,135901
 prach_top_sp,bench_groups_latency_cycles,9337
 prach_top_sp,bench_latency_cycles,9361
@@ -86,19 +86,19 @@ prach_top_sp,bench_stall_cycles,0
 prach_top_sp,bench_symbol_cycles,8920
 prach_top_sp,bench_workload_end_ns,383776
 prach_top_sp,bench_workload_start_ns,50554
-prach_top_sp,cell_area_um2,583252
+prach_top_sp,cell_area_um2,583881
 prach_top_sp,core_area_um2,1.18905e+06
 prach_top_sp,die_area_um2,6.86145e+06
 prach_top_sp,excepted_endpoints,618
 prach_top_sp,exceptions,8
-prach_top_sp,hold_slack_ns,0.07219
+prach_top_sp,hold_slack_ns,0.063712
 prach_top_sp,max_delays_ns,46.51
 prach_top_sp,period_ns,6.51
-prach_top_sp,power_mw,251.133
-prach_top_sp,setup_slack_ns,0.324119
+prach_top_sp,power_mw,251.225
+prach_top_sp,setup_slack_ns,0.31461
 prach_top_sp,synth_cells,26474
 prach_top_sp,timed_endpoints,33979
-prach_top_sp,wire_length_um,2.30471e+06
+prach_top_sp,wire_length_um,2.30929e+06
 prach_top_sp_eco,bench_cycles,135901
 prach_top_sp_eco,bench_latency_cycles,9360
 prach_top_sp_eco,bench_stall_cycles,0

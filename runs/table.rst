@@ -587,3 +587,63 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``repairs.rst``
+   * - (working tree)
+     - ``prach_top_sp``
+     - tree with two buffers ahead of each partition's clock pin, on the routed partition of ``b254821``: flat clock skew 0.707 ns
+     - +0.315
+     - 0
+     - +0.064
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - (working tree)
+     - ``prach_part``, ``prach_top``
+     - 16x buffers on wide clock branches in the partition and the same tree at the top: skew 0.585 ns, SRAM lead 0.248 ns
+     - +0.148 (top)
+     - 0
+     - +0.074 (top)
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``5eac4e1``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run with the clock delay and the ``mbist`` case: PASS and PASS, every project check passed
+     - +0.184, +0.315
+     - 0
+     - +0.075, +0.064
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``9548cec``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run with the clock buffers: PASS and OPEN (die area); clock check passed, flat grid failed its partition comparison
+     - +0.237, +0.149
+     - 0
+     - +0.103, +0.074
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``9449769``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run: PASS and OPEN (die area); mutants 27 and 28 of 30; flat grid failed its partition comparison
+     - +0.237, +0.149
+     - 0
+     - +0.103, +0.074
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
+   * - ``9449769``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run: PASS and PASS; mutants 26 and 28 of 30; every project check passed
+     - +0.184, +0.315
+     - 0
+     - +0.075, +0.064
+     - 
+     - 0
+     - 
+     - ``repairs.rst``
