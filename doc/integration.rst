@@ -843,11 +843,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff``, with a
 manifest of their checksums, and ``make handoff-readback`` reads each view back
-with a tool that uses it. The built files are not committed. The views were
-last built and read back for release 1.0, at ``1f50ba0``, on that release's
-layout (die 2,753.28 x 2,683.80 um, ``runs/handoff.rst``). They have not been
-built or read back for the current layout, whose coordinates are given on this
-page, and the whole run of ``9449769`` built no views.
+with a tool that uses it. The built files are not committed. The views of the
+current layout were built and read back in the checkout of the whole run of
+``9449769`` after the run, and every read-back passed (``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -545,9 +545,8 @@ Hand-off views
 
 ``make handoff VARIANT=sp`` builds the views of 1.0's page for both SP levels
 into ``build/handoff_sp``, with a manifest of their checksums, and ``make
-handoff-readback VARIANT=sp`` reads each of them back. The views were last
-built and read back for release 1.2, at ``cdfd800``, on that release's layout
-(die 2,848.32 x 2,313.36 um). They have not been built or read back for the
-current layout, whose coordinates are given on this page. In the views of
-release 1.2 the top's abstract has five landings of each rail, at the taps of
-that layout, as its only supply pins.
+handoff-readback VARIANT=sp`` reads each of them back. The views of the
+current layout were built and read back in the checkout of the whole run of
+``9449769`` after the run, and every read-back passed (``runs/handoff.rst``).
+The top's abstract has five landings of each rail, at the taps given on this
+page, as its only supply pins.

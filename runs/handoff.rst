@@ -5,6 +5,45 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+After the RTL repairs, ``9449769``
+----------------------------------
+
+Both designs' targets ran in the clean checkouts of the whole runs of
+``9449769``, on their layouts, after the runs had ended. Each manifest names
+the commit as ``9449769-dirty``, because the run's ``--record`` had rewritten
+``runs/signoff.csv``, which no view reads. 1.0's manifest has sha256
+917b0bea…, SP's 4428b005…, each listing 26 views. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - 1.0
+     - SP
+   * - GDS
+     - the top holds the partition four times, its 380 cells equal to the
+       partition's GDS
+     - the same, 254 cells
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated; partition setup +0.237 ns and hold
+       +0.103 ns, top +0.148 and +0.074 ns
+     - every loaded driver annotated; partition +0.183 and +0.076 ns, top
+       +0.315 and +0.064 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.024 ns of each other at every corner
+     - within 0.012 ns
+   * - abstracts
+     - 2,807.52 x 2,683.80 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+     - 2,899.68 x 2,366.28 um, otherwise the same
+   * - supplies of the power netlists
+     - none open (70,503 and 68,093 instances)
+     - none open (72,528 and 68,751 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.148 ns and hold +0.074 ns
+     - pass in 6 sessions, setup +0.183 ns and hold +0.064 ns
+
 Single-port derivative, ``88f3ce1``
 -----------------------------------
 
