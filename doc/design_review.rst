@@ -167,8 +167,8 @@ the plan and the documents (OC-2 to OC-7).
        ended and was never reported.
      - Each partition reports the occasions it opens (``occ_opened``), the top
        returns their OR (``occ_started``), and a partition opens an occasion on
-       its own flag or on that signal. An occasion in which no beam of any
-       partition gets its flag still never opens.
+       its own flag or on that signal. An occasion with active beams none of
+       which gets its flag still never opens.
      - run ``flags`` (the only active beam of partition 1 loses its flag)
    * - RT-3
      - low

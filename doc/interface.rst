@@ -436,8 +436,11 @@ high, so back-pressure from the report side does not close windows, and cycles
 in which it holds a ``first`` flag back (see Samples). An occasion whose beams
 wait behind the held flag can then still be closed by its windows.
 
-An occasion in which no active beam of any partition receives its flag never
-opens, so it is never closed or reported. It keeps its slot and its beams' banks,
+An occasion with no active beam ends when it is sent and is reported with an
+empty summary (no detections, active 0, incomplete 0), in the order in which
+occasions end, which frees its slot. An occasion with active beams none of which
+receives its flag never opens, so it is never closed or reported. It keeps its
+slot and its beams' banks,
 so the schedule stops once an occasion needs one of them, which software sees in
 ``STATUS`` and in the missing summary report, and ``rst_n`` clears it.
 
@@ -613,7 +616,7 @@ a flop to a flop.
      - configuration push, one beam-table word a cycle into the given bank
    * - ``occ_valid``, ``occ_slot``, ``occ_reps``, ``occ_active``
      - in
-     - 1, 2, 4, 4
+     - 1, 3, 4, 4
      - occasion start, after its parameters, with the top's slot (0 to 7); a
        partition takes only occasions with an active beam in it
    * - ``occ_pending``

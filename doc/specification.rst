@@ -75,8 +75,8 @@ m = (n - d) mod 139:
 Both sums fit in 22 signed bits, because the magnitudes of RC and RS add up to
 at most 5. Terminals are taken to send root u with cyclic shift v (in lags) and
 delay tau as x[n] = z_u(n - v - tau), which peaks at lag d = v + tau modulo 139.
-This is not the cyclic shift of 3GPP TS 38.211, "NR; Physical channels and
-modulation", section 6.3.3.1 (Sequence generation), where a preamble is
+This is not the cyclic shift of "NR; Physical channels and modulation",
+section 6.3.3.1 (Sequence generation), where a preamble is
 x_u((n + C_v) mod 139) and peaks at lag tau - C_v. With C_v a multiple of the
 zone size N_CS, the zones of such terminals come in reverse order and, because
 139 is prime, are offset by 139 mod N_CS lags.
