@@ -151,8 +151,9 @@ current-density: scripts/current_density.py
 # levels together.
 # The partition alone is then solved with the same model, for comparison
 # with the sign-off's drop of the same layout, and again with its rails tied
-# under the cells' supply pins as the sign-off's analysis ties them, which
-# must give the sign-off's drop to within 0.5 mV.
+# under runs of the cells' supply pins in place of the sign-off's own Metal1
+# network, which must give the sign-off's drop to within 0.5 mV unless
+# signoff/pending lists the miss.
 VENV := build/venv
 VENV_PYTHON := $(VENV)/bin/python
 GRID := $(CHECKS)/grid
@@ -192,7 +193,7 @@ flat-grid: flow/grid_dump.tcl flow/flat_grid.tcl flow/part_grid.tcl scripts/tap_
 	  > $(GRID)/part/drop.log 2>&1 || { tail -20 $(GRID)/part/drop.log; exit 1; }
 	@$(VENV_PYTHON) scripts/tap_currents.py solve signoff/$(PART_LEVEL).toml $(GRID)/part/VDD.sp $(GRID)/part/VSS.sp \
 	  --drop-log $(GRID)/part/drop.log --tie-pins $(GRID)/part/pins.txt --signoff-ir $(CHECK_PART_IR) \
-	  | tee $(GRID)/part/taps.txt
+	  --pending signoff/pending --key part$(SUFFIX) | tee $(GRID)/part/taps.txt
 
 # spare cells
 # Complete clusters of the level's spare cells, and the farthest logic cell
@@ -281,6 +282,12 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	  cat $(SELFTEST)/taps_tied.log; exit 1; }
 	$(call expect_failure,tap currents,$(call taps_case,rail.sp,--tie-pins $(TAPS_CASE)/rail_pins.txt \
 	  --signoff-ir $(TAPS_CASE)/rail_untied),where the sign-off reads 3.28 mV)
+	$(call expect_failure,tap currents,$(call taps_case,rail.sp,--tie-pins $(TAPS_CASE)/rail_pins.txt \
+	  --signoff-ir $(TAPS_CASE)/rail_untied --pending $(TAPS_CASE)/pending --key other),where the sign-off reads 3.28 mV)
+	@$(call taps_case,rail.sp,--tie-pins $(TAPS_CASE)/rail_pins.txt --signoff-ir $(TAPS_CASE)/rail_untied \
+	  --pending $(TAPS_CASE)/pending --key case) > $(SELFTEST)/taps_listed.log \
+	  && grep -q 'LISTED VDD' $(SELFTEST)/taps_listed.log \
+	  || { echo "tap currents: a listed miss of the sign-off's drop did not pass"; cat $(SELFTEST)/taps_listed.log; exit 1; }
 	$(call expect_failure,tap currents,$(call taps_case,stray.sp,),um apart)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--scale 1.25 --limit 0.01),FLAT GRID FAIL)
 	$(call expect_failure,tap currents,$(call taps_case,good.sp,--drop-log $(TAPS_CASE)/wrong.log),mV reported)
