@@ -90,9 +90,11 @@ module prach_cand_store (
   logic [7:0]                  region_used;
   logic [7:0][2:0]             region_owner;
   logic [7:0]                  ready;
-  logic [7:0][3:0]             age;
-  logic [3:0]                  pick_age;
-  logic [7:0]                  next_number;
+  logic [7:0]                  waiting;
+  logic [7:0]                  arrived;
+  logic [7:0]                  launched;
+  logic [7:0][7:0]             earlier;
+  logic [7:0]                  first;
   logic [2:0]                  pick;
   logic                        current_valid;
   logic [2:0]                  current;
@@ -259,18 +261,50 @@ module prach_cand_store (
     overflow_sum = {1'b0, slot_overflow[pop_slot]} + (pop_end ? {1'b0, pop_word[32:25]} : 9'd1);
   end
 
-  // the oldest ready occasion is resolved first
-  // At most eight occasions are unreported, so an occasion's age counted
-  // back from the next number to launch fits in four bits.
+  // resolver order
+  // Occasions are resolved in the order in which they became ready, kept as
+  // earlier[s][t] for s < t. Two slots become ready in one cycle only when one
+  // of them was launched in the cycle before without an active partition, and
+  // that one is taken as the younger.
   always_comb begin
-    pick = 3'd0;
-    pick_age = 4'd0;
     for (int s = 0; s < 8; s++) begin
       ready[s] = loaded[s] & (&slot_ended[s]);
-      age[s] = 4'(next_number - slot_number[s]);
-      if (ready[s] && age[s] > pick_age) begin
+      arrived[s] = ready[s] & ~waiting[s];
+    end
+    for (int s = 0; s < 8; s++) begin
+      first[s] = waiting[s];
+      for (int t = 0; t < 8; t++) begin
+        if (t < s) begin
+          first[s] = first[s] & ~(waiting[t] & earlier[t][s]);
+        end else if (t > s) begin
+          first[s] = first[s] & ~(waiting[t] & ~earlier[s][t]);
+        end
+      end
+    end
+    pick = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (first[s]) begin
         pick = 3'(s);
-        pick_age = age[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      launched <= '0;
+      earlier <= '0;
+    end else begin
+      waiting <= ready & ~({7'd0, occasion_done} << current);
+      launched <= {7'd0, launch_valid} << launch_slot;
+      for (int s = 0; s < 8; s++) begin
+        for (int t = s + 1; t < 8; t++) begin
+          if (arrived[s] && arrived[t]) begin
+            earlier[s][t] <= ~launched[s];
+          end else if (arrived[s] || arrived[t]) begin
+            earlier[s][t] <= arrived[t];
+          end
+        end
       end
     end
   end
@@ -303,7 +337,7 @@ module prach_cand_store (
             region_used[region_index[current][p]] <= 1'b0;
           end
         end
-      end else if (!current_valid && (|ready)) begin
+      end else if (!current_valid && (|waiting)) begin
         current_valid <= 1'b1;
         current <= pick;
       end
@@ -340,7 +374,6 @@ module prach_cand_store (
       region_owner[pop_region] <= pop_slot;
     end
     if (launch_valid) begin
-      next_number <= launch_number + 8'd1;
       slot_number[launch_slot] <= launch_number;
       slot_active[launch_slot] <= launch_active;
       slot_incomplete[launch_slot] <= '0;
