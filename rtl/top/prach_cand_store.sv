@@ -25,11 +25,9 @@ module prach_cand_store (
   input  logic                 occasion_done,
 
   input  logic                 read_next,
-  input  logic [1:0]           read_next_part,
   input  logic                 read_en,
-  input  logic [7:0]           read_addr,
+  input  logic [6:0]           read_addr,
   output logic [1:0][47:0]     read_data,
-  output logic                 read_select,
 
   input  logic                 bist_en,
   input  logic [1:0]           bist_men,
@@ -64,11 +62,9 @@ module prach_cand_store (
   logic [3:0][2:0]             head_slot;
   logic [3:0]                  head_has;
   logic [3:0][2:0]             head_region;
-  logic [3:0]                  head_memory;
   logic [3:0]                  head_room;
   logic [3:0]                  head_full;
   logic [3:0]                  head_wait;
-  logic                        read_memory_next;
 
   logic                        store_valid;
   logic                        store_memory;
@@ -111,8 +107,6 @@ module prach_cand_store (
   logic [1:0][7:0]             memory_addr;
   logic [1:0][47:0]            memory_dout;
   logic [2:0]                  read_region;
-  logic                        read_memory;
-  logic                        read_memory_r;
 
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] turn);
     logic [1:0] choice;
@@ -162,16 +156,15 @@ module prach_cand_store (
   end
 
   // regions for the words at the pins
-  // The two memories hold eight regions of 64 words. An occasion takes one for
-  // each partition at its first candidate from it, and frees them once
-  // reported. A word waits while the resolver reads the memory that it would
-  // go to, and, with every region taken, while one of them belongs to an
-  // occasion that waits only for the resolver, which keeps back-pressure from
-  // the reports lossless. With every region held by occasions that still wait
-  // for partitions, the candidate is counted as overflow instead, since waiting
+  // The two memories hold eight regions of 64 words, even words in memory 0
+  // and odd words in memory 1, so the resolver reads two words a cycle. An
+  // occasion takes a region for each partition at its first candidate from
+  // it, and frees them once reported. A word waits while the resolver reads,
+  // and, with every region taken, while one of them belongs to an occasion
+  // that waits only for the resolver, which keeps back-pressure from the
+  // reports lossless. With every region held by occasions that still wait for
+  // partitions, the candidate is counted as overflow instead, since waiting
   // could then close a loop between partitions.
-  assign read_memory_next = current_region[read_next_part][2];
-
   always_comb begin
     free_region = 3'd0;
     for (int r = 7; r >= 0; r--) begin
@@ -192,11 +185,9 @@ module prach_cand_store (
       head_slot[p]   = head_word[p][47:45];
       head_has[p]    = region_valid[head_slot[p]][p];
       head_region[p] = head_has[p] ? region_index[head_slot[p]][p] : free_region;
-      head_memory[p] = head_region[p][2];
       head_room[p]   = head_has[p] | region_free;
       head_full[p]   = ~head_room[p] & owner_ready;
-      head_wait[p]   = ~head_word[p][48]
-                       & ((head_room[p] & read_next & (head_memory[p] == read_memory_next)) | head_full[p]);
+      head_wait[p]   = ~head_word[p][48] & ((head_room[p] & read_next) | head_full[p]);
     end
   end
 
@@ -391,8 +382,8 @@ module prach_cand_store (
     if ((|pop & pop_end) | pop_dropped) begin
       slot_overflow[pop_slot] <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
     end
-    store_memory <= pop_region[2];
-    store_addr <= {pop_region[1:0], head_has[pop_part] ? region_count[pop_region][5:0] : 6'd0};
+    store_memory <= head_has[pop_part] & region_count[pop_region][0];
+    store_addr <= {pop_region, head_has[pop_part] ? region_count[pop_region][5:1] : 5'd0};
     store_data <= {pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
   end
 
@@ -409,17 +400,16 @@ module prach_cand_store (
   end
 
   // candidate memories
-  // the resolver counts in partitions, and each partition's words stand in
-  // the occasion's region for it
-  assign read_region = current_region[read_addr[7:6]];
-  assign read_memory = read_region[2];
+  // the resolver counts pairs of words in partitions, and each partition's
+  // words stand in the occasion's region for it
+  assign read_region = current_region[read_addr[6:5]];
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       memory_we[m] = store_valid & (store_memory == 1'(m));
-      memory_read[m] = read_en & (read_memory == 1'(m));
+      memory_read[m] = read_en;
       memory_en[m] = memory_we[m] | memory_read[m];
-      memory_addr[m] = memory_we[m] ? store_addr : {read_region[1:0], read_addr[5:0]};
+      memory_addr[m] = memory_we[m] ? store_addr : {read_region, read_addr[4:0]};
     end
   end
 
@@ -453,10 +443,7 @@ module prach_cand_store (
     .bist_din  (bist_din[1])
   );
 
-  // the memory read is selected after the data register beside the macros
   always_ff @(posedge clk) begin
-    read_memory_r <= read_memory;
-    read_select <= read_memory_r;
     read_data <= memory_dout;
   end
 

@@ -41,10 +41,8 @@ module prach_detect (
   logic [3:0][6:0]         occasion_count;
   logic                    occasion_done;
   logic                    read_next;
-  logic [1:0]              read_next_part;
   logic                    read_en;
-  logic                    read_select;
-  logic [7:0]              read_addr;
+  logic [6:0]              read_addr;
   logic [1:0][46:0]        read_candidate;
   logic                    report_valid;
   logic [63:0]             report_data;
@@ -73,11 +71,9 @@ module prach_detect (
     .occasion_count      (occasion_count),
     .occasion_done       (occasion_done),
     .read_next           (read_next),
-    .read_next_part      (read_next_part),
     .read_en             (read_en),
     .read_addr           (read_addr),
     .read_data           (cand_bist_dout),
-    .read_select         (read_select),
     .bist_en             (bist_en),
     .bist_men            (cand_bist_men),
     .bist_we             (cand_bist_we),
@@ -100,11 +96,9 @@ module prach_detect (
     .occasion_count      (occasion_count),
     .occasion_done       (occasion_done),
     .read_next           (read_next),
-    .read_next_part      (read_next_part),
     .read_en             (read_en),
     .read_addr           (read_addr),
     .read_data           (read_candidate),
-    .read_select         (read_select),
     .report_valid        (report_valid),
     .report_data         (report_data),
     .report_ready        (report_ready),
