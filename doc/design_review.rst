@@ -592,9 +592,12 @@ the plan and the documents (OC-2 to OC-7).
        second's reports leave up to 322 cycles later, about 10,216 cycles
        after its last sample at 18 lanes with 256 candidates each, and over
        10,240 with the candidate stalls of AR-18.
-     - None. The resolver was serial before the change as well; the case is
-       listed as open.
-     - not covered
+     - The two candidate SRAMs hold alternate words of each region and the
+       resolver takes two candidates a cycle, so the second summary leaves
+       10,191 cycles after its last sample at 18 lanes. Three or more
+       occasions that end together at that load stay outside the bound.
+     - bench case of two occasions with 256 candidates each that end
+       together
    * - OC-5
      - medium
      - With ``rpt_ready`` low long enough for eight occasions to stay

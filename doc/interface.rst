@@ -148,9 +148,9 @@ Every occasion gives zero to 32 detection reports followed by one summary
 report, with no report of another occasion in between. The order of the
 detection reports within an occasion is free. An occasion is reported once every
 partition has ended it, that is, closed all of its beams and searched them.
-Occasions that end in another order than they were scheduled are reported in the
-order in which they end, and occasions that wait for the resolver together are
-reported oldest first.
+Occasions are reported in the order in which they end, whatever the order in
+which they were scheduled. Of two occasions that end in the same cycle, the
+older is reported first.
 
 Detection report (bit 63 = 0):
 
@@ -449,6 +449,9 @@ within 10,240 ``clk`` cycles of the occasion's last sample if every beam closes
 complete, missing, by a flag or as not active. An occasion that its
 (R + 1) x 10,240-cycle window closes reports within 10,240 cycles of the
 window's end, because only then does the block know that no more samples come.
+The bound holds for up to two occasions that end together, with any candidate
+load. Each further occasion that ends with them can add about 200 cycles to the
+later ones at 256 candidates an occasion.
 
 Reset of one domain
 -------------------

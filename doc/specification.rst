@@ -372,13 +372,15 @@ Grants go round robin, at most two outstanding per partition. A grant stays
 outstanding until its word is popped. The spine-side flop at a partition's pins is the first place of that
 partition's queue, with one spare register behind it. One word a cycle is
 popped round robin, from the spare first, else straight from the pin flop.
-The two SRAMs hold eight regions of 64 words. An occasion takes a free region
+The two SRAMs hold eight regions of 64 words, the even words of each region in
+SRAM 0 and the odd words in SRAM 1 at the same address, so that the resolver
+reads two words a cycle. An occasion takes a free region
 with its first candidate from a partition, keeps the partition's count with it,
 and frees its regions once it has been reported. Candidates are written at the
-region's next address, and end markers update the slot's status (partitions
+region's next word, and end markers update the slot's status (partitions
 ended, incomplete beams, and the overflow sum, saturating at 255). At the
-launch, a partition without an active beam counts as ended. A word waits at the
-pins while the resolver reads the SRAM that it would be written to, and, with
+launch, a partition without an active beam counts as ended. A candidate waits at the
+pins while the resolver reads, and, with
 every region taken, while one of them belongs to an occasion that every
 partition has ended. With every region held by occasions that still wait for a
 partition, the candidate is counted as overflow instead, because waiting for
@@ -391,17 +393,27 @@ Resolver
 ~~~~~~~~
 
 Once all four partitions have ended an occasion, the resolver reads its
-candidates partition by partition, one a cycle, from the partition's region.
-Among occasions that are ready when the resolver is free, the oldest goes first. Each of the 32 entries holds a
-key (cell and preamble), power, beam, timing and a near-tie flag, and compares
-and updates itself in one cycle against the registered candidate. A new key
-takes the next free entry, kept as a registered one-hot vector, and a candidate
-that finds neither its key nor a free entry is counted as a resolver overflow.
+candidates partition by partition, two a cycle (words 2k and 2k + 1 of the
+partition's region). Occasions are resolved in the order in which the store
+took their last end markers. The store keeps that order as a relative-order
+matrix of the eight slots, so it does not depend on the occasion numbers. Two
+slots that become ready in one cycle (possible only when one was launched with
+no active beam) are taken oldest first.
+
+Each of the 32 entries holds a key (cell and preamble), power, beam, timing and
+a near-tie flag. Two words of one key in a pair go on as one candidate, the
+stronger one, with the other's power standing as its second. Every entry
+compares its key with both registered candidates, and the power and beam of
+the matching entry are compared with each candidate's, so both are taken in one
+cycle. A new key takes the next free entry, kept as a registered one-hot
+vector, a new key of the second candidate the entry after the first's, and a
+candidate that finds neither its key nor a free entry is counted as a resolver
+overflow.
 
 The candidate's two limits, c - floor(c / 8) and c + floor(c / 7) for power c,
 are formed over two register stages behind the candidate SRAM's read flop and
-stand beside the registered candidate. With P the entry's power, an entry is
-updated as follows:
+stand beside the registered candidate. With P the entry's power and S the power
+of the other word of a merged pair, an entry is updated as follows:
 
 .. list-table::
    :header-rows: 1
@@ -411,11 +423,11 @@ updated as follows:
      - near-tie flag
    * - new key
      - the candidate's
-     - c = 0
+     - c = 0 or S >= c - floor(c / 8)
    * - same key, candidate stronger (higher power, or equal power and lower
        beam)
      - the candidate's
-     - P >= c - floor(c / 8)
+     - P >= c - floor(c / 8) or S >= c - floor(c / 8)
    * - same key, candidate not stronger
      - kept
      - set if P <= c + floor(c / 7), else kept
@@ -424,7 +436,8 @@ The first limit is ceil(7c / 8) and the second floor(8c / 7), so the flag equals
 ``8 * second >= 7 * power`` after any sequence of candidates. The reports are
 therefore order-free for 32 keys or fewer. A beam's candidates arrive with slot 0
 first and each slot's zones in ascending order, and an equal candidate of the
-same beam is not stronger, so the first of them is kept.
+same beam is not stronger, in a pair as against an entry, so the first of them
+is kept.
 
 Report path
 ~~~~~~~~~~~
@@ -462,15 +475,15 @@ most one every two cycles.
    * - candidates to the top, all 256 at the end
      - 256
      - 256
-   * - resolver, at most 256 candidates
-     - 256
-     - 256
+   * - resolver, at most 256 candidates, two a cycle
+     - 128
+     - 128
    * - 33 reports through the single-port queue
      - 66
      - 66
    * - total, against 10,240
-     - 8,782
-     - 9,894
+     - 8,654
+     - 9,766
 
 The workload run measures 9,361 cycles from an occasion's last sample to its
 last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
@@ -487,9 +500,19 @@ the last beam of all four partitions. Engine 0 gives 64 candidates at one grant
 every four cycles per partition and walks its other 75 lags at two cycles each,
 and engine 1 then walks its 139 lags at two cycles each. With the scans and the
 divisions the search takes about 854 cycles against the 370 + 256 of the table,
-and the total comes to about 10,130 cycles, within 10,240. This is an estimate
-worked through the RTL by hand (design review, AR-18). No testbench run measures
-this case.
+and the total comes to about 10,000 cycles, within 10,240. The testbench's
+``overflow`` run has this load in its first occasion and measures 9,995 cycles
+(``latency_cycles``) on the RTL at 18 lanes.
+
+Occasions that end together are resolved one after the other. One with 256
+candidates takes about 200 cycles of the resolver (128 pairs, the pipeline, and
+33 reports at two cycles each), and the next cannot start before its reports
+are written. Two occasions with 256 candidates each that end together, on beams
+at zone size 1 and scale 0, give the second summary 10,191 cycles after its last
+sample at 18 lanes, 49 cycles within the bound, in a directed testbench run on
+the RTL. A third occasion with that load ending with them would leave about
+10,390 cycles after its last sample, so the bound holds for at most two
+occasions that end together at the heaviest candidate load.
 
 Back-pressure
 -------------
