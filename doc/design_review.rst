@@ -541,7 +541,9 @@ the plan and the documents (OC-2 to OC-7).
        the address that the crossing's unreset half captured, so a STAGE write
        became a COMMIT, a SCHED write or a CTRL write.
      - The slave's handshake state takes ``hresetn`` through a synchronizer;
-       a request is raised whole or not at all.
+       a request is raised whole or not at all. A write's data is held in the
+       crossing three edges before its request, which rises only if
+       ``hresetn`` was still high at the edge after the data was taken.
      - run ``reset_host_capture``
    * - RT-6
      - high

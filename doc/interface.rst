@@ -255,7 +255,8 @@ and ``hprot`` are ignored. ``htrans`` IDLE and BUSY get a zero-wait OKAY.
 
 The ``hclk``-side registers answer without wait states. A core-side access
 crosses to ``clk`` through a request and acknowledge handshake with held data,
-with ``hreadyout`` low until the acknowledge returns (about six ``hclk`` cycles).
+with ``hreadyout`` low until the acknowledge returns (about six ``hclk`` cycles,
+and up to three more for a write).
 
 Registers
 ---------
@@ -481,6 +482,10 @@ Reset of one domain
        synchronizer, so a transfer waiting for the core can still raise its
        request at the two ``hclk`` edges after ``hresetn`` falls. A request is
        raised whole, at its own address and with its own data, or not at all.
+       A write's ``hwdata`` is taken in its data phase, and its request rises
+       three ``hclk`` edges later only if ``hresetn`` was still high at the
+       edge after the data was taken, so a write whose data phase the reset
+       cuts before that edge is dropped.
        A core-side transfer whose request has been raised completes in the
        core exactly once and its response is discarded; the first transfer
        after the reset waits until that handshake is idle. A read after the reset returns its own data.

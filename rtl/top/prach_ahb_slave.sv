@@ -16,6 +16,7 @@ module prach_ahb_slave (
   input  logic        core_up,
   input  logic        core_hold,
 
+  output logic        cross_load,
   output logic        cross_start,
   output logic        cross_write,
   output logic [8:0]  cross_addr,
@@ -48,6 +49,7 @@ module prach_ahb_slave (
   logic        error_second;
   logic        core_wait;
   logic        core_issued;
+  logic [1:0]  core_age;
   logic        core_write;
   logic [8:0]  core_addr;
 
@@ -84,7 +86,12 @@ module prach_ahb_slave (
   assign core_access = size_ok & (hwrite ? core_writable : core_readable);
   assign host_value  = select_id ? ID_VALUE : {30'd0, core_hold, ~core_up};
 
-  assign cross_start = core_wait & ~core_issued & core_up & ~core_hold & cross_idle;
+  // A write's data is loaded into the crossing three edges before its request
+  // rises, and the request rises only if host_up saw hresetn high at the edge
+  // after the load, because the master drives other data once it is in reset
+  assign cross_load  = core_wait & ~core_issued & (core_age == 2'd0) & cross_idle;
+  assign cross_start = core_wait & ~core_issued & core_up & ~core_hold & cross_idle
+                       & (~core_write | (host_up & (core_age == 2'd3)));
   assign cross_write = core_write;
   assign cross_addr  = core_addr;
   assign cross_wdata = hwdata;
@@ -103,6 +110,7 @@ module prach_ahb_slave (
       error_second <= 1'b0;
       core_wait    <= 1'b0;
       core_issued  <= 1'b0;
+      core_age     <= 2'd0;
     end else if (error_second) begin
       error_second <= 1'b0;
     end else if (core_wait) begin
@@ -110,11 +118,18 @@ module prach_ahb_slave (
         error_second <= 1'b1;
         core_wait    <= 1'b0;
         core_issued  <= 1'b0;
+        core_age     <= 2'd0;
       end else if (core_end) begin
         core_wait   <= 1'b0;
         core_issued <= 1'b0;
-      end else if (cross_start) begin
-        core_issued <= 1'b1;
+        core_age    <= 2'd0;
+      end else begin
+        if (cross_start) begin
+          core_issued <= 1'b1;
+        end
+        if (cross_load || (core_age != 2'd0 && core_age != 2'd3)) begin
+          core_age <= core_age + 2'd1;
+        end
       end
     end else if (core_begin) begin
       core_wait <= 1'b1;

@@ -1,6 +1,7 @@
 module prach_host_crossing (
   input  logic        hclk,
   input  logic        core_up,
+  input  logic        host_load,
   input  logic        host_start,
   input  logic        host_write,
   input  logic [8:0]  host_addr,
@@ -49,8 +50,9 @@ module prach_host_crossing (
     end
   end
 
+  // loaded only while idle, so never while the clk half may take them
   always_ff @(posedge hclk) begin
-    if (host_start) begin
+    if (host_load) begin
       held_write <= host_write;
       held_addr  <= host_addr;
       held_wdata <= host_wdata;

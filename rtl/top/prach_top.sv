@@ -131,6 +131,7 @@ module prach_top (
   logic [63:0]      queue_dout;
 
   logic             cross_start;
+  logic             cross_load;
   logic             cross_write;
   logic [8:0]       cross_addr;
   logic [31:0]      cross_wdata;
@@ -250,6 +251,7 @@ module prach_top (
     .hresp       (hresp),
     .core_up     (core_up),
     .core_hold   (core_hold),
+    .cross_load  (cross_load),
     .cross_start (cross_start),
     .cross_write (cross_write),
     .cross_addr  (cross_addr),
@@ -263,6 +265,7 @@ module prach_top (
   prach_host_crossing u_host_crossing (
     .hclk             (hclk),
     .core_up          (core_up),
+    .host_load        (cross_load),
     .host_start       (cross_start),
     .host_write       (cross_write),
     .host_addr        (cross_addr),
