@@ -9,6 +9,7 @@ module prach_occasion_seq
   input  logic [3:0]       occ_reps,
   input  logic [3:0]       occ_active,
   input  logic             occ_pending,
+  input  logic             occ_full,
   input  logic [7:0]       occ_started,
   output logic [7:0]       occ_opened,
   output logic [7:0]       occ_freed,
@@ -60,16 +61,19 @@ module prach_occasion_seq
   logic [3:0] occ_reps_r;
   logic [3:0] occ_active_r;
   logic       occ_pending_r;
+  logic       occ_full_r;
   logic [7:0] occ_started_r;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occ_valid_r   <= 1'b0;
       occ_pending_r <= 1'b0;
+      occ_full_r    <= 1'b0;
       occ_started_r <= '0;
     end else begin
       occ_valid_r   <= occ_valid;
       occ_pending_r <= occ_pending;
+      occ_full_r    <= occ_full;
       occ_started_r <= occ_started;
     end
   end
@@ -258,11 +262,32 @@ module prach_occasion_seq
   end
 
   // window cycles
-  // Windows also count while a flag is held, because an occasion that waits
-  // for samples behind the flag can then only be closed by them.
-  logic count_cycle;
+  // A held flag's cycles count only while the schedule's next occasion needs
+  // a top slot, a slot here or a bank here that only the close of an open
+  // occasion can free, because the samples that would close it wait behind
+  // the flag. Whatever else the flag waits for frees by itself, so the
+  // windows wait with it.
+  logic [3:0] slot_done;
+  logic       slot_wait;
+  logic       bank_wait;
+  logic       hold_count;
+  logic       count_cycle;
 
-  assign count_cycle = counting || (head_fresh && head_hold);
+  always_comb begin
+    bank_wait = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slot_done[s] = &closed[s];
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (occ_active_r[b] && in_use[b][next_bank[b]] && !closed[bank_slot[b][next_bank[b]]][b]) begin
+        bank_wait = 1'b1;
+      end
+    end
+  end
+
+  assign slot_wait   = |occ_active_r && &loaded && !(|slot_done);
+  assign hold_count  = occ_full_r || (occ_pending_r && (slot_wait || bank_wait));
+  assign count_cycle = counting || (head_fresh && head_hold && hold_count);
 
   // beam state
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,7 @@ module prach_detect (
   output logic             release_valid,
   output logic [2:0]       release_slot,
   output logic [3:0]       part_ended,
+  output logic             resolving,
   output logic             done_valid,
   output logic [7:0]       done_number,
   output logic             done_incomplete,
@@ -49,6 +50,8 @@ module prach_detect (
   logic                    report_valid;
   logic [63:0]             report_data;
   logic                    report_ready;
+
+  assign resolving = occasion_ready;
 
   prach_cand_store u_store (
     .clk                 (clk),

@@ -14,6 +14,7 @@ module prach_schedule (
   input  logic             release_valid,
   input  logic [2:0]       release_slot,
   input  logic [3:0]       part_ended,
+  input  logic             resolving,
 
   output logic             push_request,
   output logic [3:0]       push_beam,
@@ -34,6 +35,7 @@ module prach_schedule (
   output logic [3:0]       occ_reps,
   output logic [3:0][3:0]  occ_active,
   output logic             occ_pending,
+  output logic             occ_full,
   input  logic [3:0][7:0]  occ_opened,
   output logic [7:0]       occ_started,
   input  logic [3:0][7:0]  occ_freed
@@ -207,6 +209,7 @@ module prach_schedule (
       occ_reps    <= 4'd0;
       occ_active  <= '0;
       occ_pending <= 1'b0;
+      occ_full    <= 1'b0;
     end else begin
       for (int part = 0; part < 4; part++) begin
         cfg_valid[part] <= push_valid & ~hold & (push_address[5:4] == 2'(part));
@@ -216,10 +219,15 @@ module prach_schedule (
       cfg_word    <= push_address[1:0];
       occ_valid   <= launch;
       occ_pending <= (level != 3'd0);
+      occ_full    <= (level != 3'd0) & ~pushing & (&slot_used) & ~resolving & ~release_valid;
       if (launch) begin
         occ_slot   <= launch_slot;
         occ_number <= head_number;
         occ_reps   <= queue_reps[read_pointer];
+      end
+      // the head's beams between launches, so that a partition can tell what
+      // a held flag waits for
+      if (level != 3'd0) begin
         occ_active <= queue_active[read_pointer];
       end
     end

@@ -94,6 +94,7 @@ module prach_top (
   logic [3:0]       occ_reps;
   logic [3:0][3:0]  occ_active;
   logic             occ_pending;
+  logic             occ_full;
   logic [3:0][7:0]  occ_opened;
   logic [7:0]       occ_started;
   logic [3:0][7:0]  occ_freed;
@@ -103,6 +104,7 @@ module prach_top (
   logic [3:0]       cand_end;
   logic [3:0][47:0] cand_data;
   logic             release_valid;
+  logic             resolving;
   logic [2:0]       release_slot;
   logic [3:0]       part_ended;
   logic             done_valid;
@@ -366,6 +368,7 @@ module prach_top (
     .release_valid (release_valid),
     .release_slot (release_slot),
     .part_ended   (part_ended),
+    .resolving    (resolving),
     .push_request (push_request),
     .push_beam    (push_beam),
     .push_grant   (push_grant),
@@ -384,6 +387,7 @@ module prach_top (
     .occ_reps     (occ_reps),
     .occ_active   (occ_active),
     .occ_pending  (occ_pending),
+    .occ_full     (occ_full),
     .occ_opened   (occ_opened),
     .occ_started  (occ_started),
     .occ_freed    (occ_freed)
@@ -431,6 +435,7 @@ module prach_top (
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .part_ended      (part_ended),
+    .resolving       (resolving),
     .done_valid      (done_valid),
     .done_number     (done_number),
     .done_incomplete (done_incomplete),
@@ -507,6 +512,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[0]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[0]),
     .occ_freed   (occ_freed[0]),
@@ -543,6 +549,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[1]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[1]),
     .occ_freed   (occ_freed[1]),
@@ -579,6 +586,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[2]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[2]),
     .occ_freed   (occ_freed[2]),
@@ -615,6 +623,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[3]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[3]),
     .occ_freed   (occ_freed[3]),
