@@ -305,6 +305,8 @@ class BeamTrack:
 @dataclasses.dataclass
 class PartitionOccasion:
     opened: int = None
+    missing: int = None
+    expiry: int = None
     tracks: list = dataclasses.field(default_factory=lambda: [BeamTrack() for _ in range(PARTITION_BEAMS)])
 
 
@@ -352,6 +354,7 @@ class _Partition:
         self.free = 0
         self.held = False
         self.waiting = None
+        self.stopped = None
         self.arrivals = []
 
         # inactive beams are closed as soon as the occasion reaches the partition
@@ -373,14 +376,36 @@ class _Partition:
             self.collecting[beam] = None
 
     def open(self, number, cycle):
-        self.occasions[number].opened = cycle
-        repetitions = self.schedule[number][0]
-        self.edges.append((cycle + MISSING_CYCLES, number, "missing"))
-        self.edges.append((cycle + (repetitions + 1) * SYMBOL_CYCLES, number, "expiry"))
+        occasion = self.occasions[number]
+        occasion.opened = cycle
+        occasion.missing = cycle + MISSING_CYCLES
+        occasion.expiry = cycle + (self.schedule[number][0] + 1) * SYMBOL_CYCLES
+        # an occasion that opens while the windows stand still starts counting when they go on
+        if self.stopped is not None:
+            occasion.missing -= cycle - self.stopped
+            occasion.expiry -= cycle - self.stopped
+        self.edges.append((occasion.missing, number, "missing"))
+        self.edges.append((occasion.expiry, number, "expiry"))
         self.edges.sort()
 
+    def stop_windows(self, cycle):
+        if self.stopped is None:
+            self.stopped = cycle
+
+    def start_windows(self, cycle):
+        """Moves every window edge on by the cycles since the windows stopped."""
+        if self.stopped is None:
+            return
+        shift = cycle - self.stopped
+        self.stopped = None
+        self.edges = [(edge + shift, number, kind) for edge, number, kind in self.edges]
+        for occasion in self.occasions:
+            if occasion.opened is not None:
+                occasion.missing += shift
+                occasion.expiry += shift
+
     def advance(self, cycle):
-        while self.edges and self.edges[0][0] <= cycle:
+        while self.stopped is None and self.edges and self.edges[0][0] <= cycle:
             edge, number, kind = self.edges.pop(0)
             for beam, track in enumerate(self.occasions[number].tracks):
                 if kind == "missing" and track.state == "pending":
@@ -469,6 +494,31 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
     def unsent(cycle):
         return next((number for number in range(count) if sent[number] is None or sent[number] > cycle), None)
 
+    def waits_for_open(partition, cycle):
+        """Whether the next occasion to send needs a top slot, or a slot or bank of the partition, that only
+        the close of an open occasion frees."""
+        head = unsent(cycle)
+        if head is None:
+            return False
+        if sum(ended[older] is None for older in range(head)) >= OCCASION_SLOTS:
+            return True
+        mask = ((1 << PARTITION_BEAMS) - 1) << (PARTITION_BEAMS * partition.index)
+        if schedule[head][1] & mask:
+            ends = {older: partition_end(older, partition.index) for older in range(head) if schedule[older][1] & mask}
+            taken = [older for older, end in ends.items() if end is None or end > cycle]
+            if len(taken) >= PARTITION_SLOTS and not any(partition.ended(older) for older in taken):
+                return True
+        return any(beam // PARTITION_BEAMS == partition.index and track_of(older, beam).state != "closed"
+                   for beam, older in owners[head].items())
+
+    def count_held(cycle):
+        # A held flag's cycles count for the windows only while it waits for an open occasion to close.
+        for partition in partitions:
+            if partition.held and not waits_for_open(partition, cycle):
+                partition.stop_windows(cycle)
+            else:
+                partition.start_windows(cycle)
+
     def advance(cycle):
         for partition in partitions:
             partition.advance(cycle)
@@ -478,6 +528,7 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
                           for track in partition.occasions[number].tracks if track.close is not None]
                 ended[number] = max(closes, default=cycle)
         send()
+        count_held(cycle)
 
     send()
     while True:
@@ -495,7 +546,7 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
                 cycle = max(cycle, until)
             candidates.append((cycle, partition.index))
         # a window edge may release the bank or the slot that a held flag waits for
-        edges = [partition.edges[0][0] for partition in partitions if partition.edges]
+        edges = [partition.edges[0][0] for partition in partitions if partition.edges and partition.stopped is None]
         if blocked and edges and (not candidates or min(edges) < min(candidates)[0]):
             advance(min(edges))
             continue
@@ -512,8 +563,10 @@ def _simulate(streams, schedule, release_delay, report_delay, send_delay):
         if sample.first and partition.target(beam, count if ready is None else ready) is None and ready is not None:
             partition.held = True
             partition.waiting = ready
+            count_held(now)
             continue
         partition.held = False
+        partition.start_windows(now)
         partition.position += 1
         partition.arrivals.append(now)
         partition.free = now + 1
@@ -576,8 +629,8 @@ def _margin(partition, schedule):
     for number, occasion in enumerate(partition.occasions):
         if occasion.opened is None:
             continue
-        missing = occasion.opened + MISSING_CYCLES
-        expiry = occasion.opened + (schedule[number][0] + 1) * SYMBOL_CYCLES
+        missing = occasion.missing
+        expiry = occasion.expiry
         for beam, track in enumerate(occasion.tracks):
             if track.reason == "inactive":
                 continue
@@ -620,7 +673,10 @@ def run(schedule, beam_tables, streams, free_counts=False):
     16 BeamParams per occasion, streams four lists of Sample in cycle order.
     Sample cycles are the earliest cycles of presentation. A partition takes one
     sample every four cycles, and a flag with no sent occasion to join holds its
-    stream while an occasion waits to be sent. Occasions are sent in order, each
+    stream while an occasion waits to be sent. The held cycles count for the
+    partition's windows only while the next occasion to send needs a top slot, or a
+    slot or bank of the partition, that only the close of an open occasion frees.
+    Occasions are sent in order, each
     once fewer than eight sent ones are unreported, every partition in which it has
     an active beam has not yet ended fewer than four of the occasions with an active
     beam there, and every active beam's next bank is free. A bank is free between

@@ -247,6 +247,25 @@ def test_held_flag_counts():
     assert result.dropped == [0, 0, 0, 0]
 
 
+def test_held_flag_waits():
+    # Beam 0 sends occasions 0, 1 and 3 at eight cycles a sample, so its flag of occasion 3 waits for its
+    # bank of occasion 0, which frees once that search ends. Occasion 2 opens on beam 4 of partition 1,
+    # and beam 1's flag of it waits behind the held flag. The bank frees without any open occasion closing,
+    # so the held cycles do not count and beam 1 is not closed as missing, whatever the release delay.
+    def burst(beam, start, spacing):
+        return [Sample(start + spacing * index, beam, index == 0, 0, 0) for index in range(139)]
+
+    own = burst(0, 0, 8) + burst(0, 1200, 8) + burst(0, 2400, 8) + burst(1, 2450, 74)
+    streams = [sorted(own, key=lambda sample: sample.cycle), burst(0, 2350, 74), [], []]
+    schedule = [(1, 0x0001), (1, 0x0001), (1, 0x0012), (1, 0x0001)]
+    result = model.run(schedule, [[BeamParams()] * 16] * len(schedule), streams)
+    first, _, third, fourth = result.occasions
+    assert fourth.sent == first.tracks[0].close + model.RELEASE_DELAYS[-1] + model.SEND_DELAYS[-1]
+    assert fourth.sent - streams[0][278].cycle > model.MISSING_CYCLES
+    assert [third.tracks[beam].reason for beam in (1, 4)] == ["complete", "complete"]
+    assert all(occasion.incomplete == 0 for occasion in result.occasions)
+
+
 def test_reports_in_completion_order():
     # occasion 0 takes four symbols on beams 2 and 3, and beams 0 and 1 run occasions 1 and 2 meanwhile on
     # their own banks, so every occasion is sent at once and none waits
