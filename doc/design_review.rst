@@ -603,9 +603,13 @@ the plan and the documents (OC-2 to OC-7).
        unreported, a held flag's cycles count in the windows, so an open
        occasion of R = 12 whose samples wait behind the flag closes by its
        window.
-     - None. The windows must count held cycles so that a held flag cannot
-       stop the occasions that it waits for; the case is listed as open.
-     - not covered
+     - A held flag's cycles count only while the next occasion needs a top
+       slot, room in a partition or a bank that only the close of a beam can
+       free, which report back-pressure alone does not cause. Otherwise the
+       windows stand still, and the occasion completes once the reports
+       drain.
+     - model test ``test_held_flag_waits``; testbench case of report
+       back-pressure behind a held flag
    * - OC-6
      - low
      - Occasions queued out of the order of their flags can fill every slot

@@ -433,9 +433,23 @@ occasion when one of these happens:
 * the beam is not active in the occasion (at once, not incomplete).
 
 Counted cycles are ``clk`` cycles in which the partition holds ``smp_ready``
-high, so back-pressure from the report side does not close windows, and cycles
-in which it holds a ``first`` flag back (see Samples). An occasion whose beams
-wait behind the held flag can then still be closed by its windows.
+high, and cycles in which it holds a ``first`` flag back (see Samples) while
+the next occasion to be sent needs one of these:
+
+* a slot of the top, while each of the eight slots holds an occasion that some
+  partition has not yet ended;
+* room in the partition, while each of the four occasions that it holds has a
+  beam there that has not yet closed;
+* a bank of one of the partition's beams, while that beam has not yet closed
+  in the occasion that holds the bank.
+
+Only the close of a beam frees these, and the samples that would close it can
+wait behind the flag, so the windows run. Whatever else a flag waits for frees
+without any beam closing: a slot whose occasion every partition has ended (it
+waits only for its reports), room or a bank whose beams have closed (it waits
+only for their searches), the parameter push and ``CTRL.enable``. The windows
+then stand still, so back-pressure from the report side closes no occasion and
+the samples behind the flag are kept.
 
 An occasion in which no active beam of any partition receives its flag never
 opens, so it is never closed or reported. It keeps its slot and its beams' banks,
@@ -618,15 +632,22 @@ a flop to a flop.
      - configuration push, one beam-table word a cycle into the given bank
    * - ``occ_valid``, ``occ_slot``, ``occ_reps``, ``occ_active``
      - in
-     - 1, 2, 4, 4
+     - 1, 3, 4, 4
      - occasion start, after its parameters, with the top's slot (0 to 7); a
-       partition takes only occasions with an active beam in it
+       partition takes only occasions with an active beam in it. While
+       ``occ_pending`` is high, ``occ_active`` carries the active beams of the
+       next occasion to be sent, except in the cycle of ``occ_valid``
    * - ``occ_pending``
      - in
      - 1
      - the schedule holds an occasion that is not yet sent; an occasion counts
        until its ``occ_valid``, so ``occ_pending`` stays high while its
        parameters are pushed
+   * - ``occ_full``
+     - in
+     - 1
+     - the next occasion waits for a slot, and each of the eight slots holds an
+       occasion that some partition has not yet ended
    * - ``occ_opened``
      - out
      - 8

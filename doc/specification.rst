@@ -363,7 +363,10 @@ free. Its parameters are then pushed beam by beam into those banks, and
 ``occ_valid`` carries the slot, the repetitions and the active beams. A slot is
 free again once the occasion's summary report is written, a partition's count
 drops with each end marker that the candidate store takes from it, and a bank is
-free once its partition pulses ``occ_freed``.
+free once its partition pulses ``occ_freed``. Between launches ``occ_active``
+carries the head occasion's beams. ``occ_full`` is high while every slot is
+taken, no push is under way and the resolver holds no occasion, because the
+resolver takes any occasion that every partition has ended.
 
 Candidate store
 ~~~~~~~~~~~~~~~
@@ -501,10 +504,37 @@ resolver, further candidates wait at the pins, the partitions' searches and
 correlators stop, and their rings fill. Once eight occasions are unreported, the
 schedule sends no further occasion, and a partition that receives a ``first`` flag for one while
 ``occ_pending`` is high holds ``smp_ready`` low. Either way samples wait in the
-channelizer rather than being lost. The closing windows count only cycles with
-``smp_ready`` high and the cycles in which a held flag waits, because an occasion
-whose beams wait behind that flag can then close only by its windows, and
-stopping them would stall the block.
+channelizer rather than being lost.
+
+A held flag waits for the schedule's next occasion to be sent, and so for what
+that occasion needs. The windows count a held cycle only where waiting could
+stop the block, that is where the need frees only when a beam closes and the
+beam's samples may wait behind the flag. The needs are taken one by one:
+
+* A top slot frees when its occasion's summary is written. An occasion that
+  every partition has ended needs only the resolver and the report queue, so
+  its slot frees once the reports drain. Only while all eight slots hold
+  occasions that still wait for a partition does the slot depend on a beam.
+  The schedule then raises ``occ_full``, which every partition counts.
+* Room in a partition frees with an end marker, which needs only the searches
+  of the occasion's closed beams and the candidate store. The store keeps a
+  candidate waiting only for a region of an occasion that every partition has
+  ended, and otherwise counts it as overflow, so regions never wait for a
+  beam. The partition counts only while each of the four occasions that it
+  holds has a beam there not yet closed.
+* A bank frees once its beam has closed in the occasion that holds it and the
+  last search has ended. The partition counts while the next occasion needs a
+  bank of one of its beams whose beam has not yet closed there. The
+  partition reads the next occasion's beams from ``occ_active``.
+* Room or a bank in another partition frees by that partition's own
+  samples, or, where a flag holds that partition too, by its own windows under
+  the same rule, so it counts nothing here.
+* The parameter push, ``CTRL.enable`` and the BIST hold free without any beam.
+
+While the report queue is full, the resolver holds an occasion that every
+partition has ended, so ``occ_full`` stays low. The windows of occasions whose
+beams wait behind the flag then stand still, and those occasions complete
+once the reports drain.
 
 Floorplan
 ---------
