@@ -541,7 +541,9 @@ the plan and the documents (OC-2 to OC-7).
        the address that the crossing's unreset half captured, so a STAGE write
        became a COMMIT, a SCHED write or a CTRL write.
      - The slave's handshake state takes ``hresetn`` through a synchronizer;
-       a request is raised whole or not at all.
+       a request is raised whole or not at all. A write's data is held in the
+       crossing three edges before its request, which rises only if
+       ``hresetn`` was still high at the edge after the data was taken.
      - run ``reset_host_capture``
    * - RT-6
      - high
@@ -604,9 +606,13 @@ the plan and the documents (OC-2 to OC-7).
        unreported, a held flag's cycles count in the windows, so an open
        occasion of R = 12 whose samples wait behind the flag closes by its
        window.
-     - None. The windows must count held cycles so that a held flag cannot
-       stop the occasions that it waits for; the case is listed as open.
-     - not covered
+     - A held flag's cycles count only while the next occasion needs a top
+       slot, room in a partition or a bank that only the close of a beam can
+       free, which report back-pressure alone does not cause. Otherwise the
+       windows stand still, and the occasion completes once the reports
+       drain.
+     - model test ``test_held_flag_waits``; testbench case of report
+       back-pressure behind a held flag
    * - OC-6
      - low
      - Occasions queued out of the order of their flags can fill every slot

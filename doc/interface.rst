@@ -255,7 +255,8 @@ and ``hprot`` are ignored. ``htrans`` IDLE and BUSY get a zero-wait OKAY.
 
 The ``hclk``-side registers answer without wait states. A core-side access
 crosses to ``clk`` through a request and acknowledge handshake with held data,
-with ``hreadyout`` low until the acknowledge returns (about six ``hclk`` cycles).
+with ``hreadyout`` low until the acknowledge returns (about six ``hclk`` cycles,
+and up to three more for a write).
 
 Registers
 ---------
@@ -432,9 +433,23 @@ occasion when one of these happens:
 * the beam is not active in the occasion (at once, not incomplete).
 
 Counted cycles are ``clk`` cycles in which the partition holds ``smp_ready``
-high, so back-pressure from the report side does not close windows, and cycles
-in which it holds a ``first`` flag back (see Samples). An occasion whose beams
-wait behind the held flag can then still be closed by its windows.
+high, and cycles in which it holds a ``first`` flag back (see Samples) while
+the next occasion to be sent needs one of these:
+
+* a slot of the top, while each of the eight slots holds an occasion that some
+  partition has not yet ended;
+* room in the partition, while each of the four occasions that it holds has a
+  beam there that has not yet closed;
+* a bank of one of the partition's beams, while that beam has not yet closed
+  in the occasion that holds the bank.
+
+Only the close of a beam frees these, and the samples that would close it can
+wait behind the flag, so the windows run. Whatever else a flag waits for frees
+without any beam closing: a slot whose occasion every partition has ended (it
+waits only for its reports), room or a bank whose beams have closed (it waits
+only for their searches), the parameter push and ``CTRL.enable``. The windows
+then stand still, so back-pressure from the report side closes no occasion and
+the samples behind the flag are kept.
 
 An occasion with no active beam ends when it is sent and is reported with an
 empty summary (no detections, active 0, incomplete 0), in the order in which
@@ -487,6 +502,10 @@ Reset of one domain
        synchronizer, so a transfer waiting for the core can still raise its
        request at the two ``hclk`` edges after ``hresetn`` falls. A request is
        raised whole, at its own address and with its own data, or not at all.
+       A write's ``hwdata`` is taken in its data phase, and its request rises
+       three ``hclk`` edges later only if ``hresetn`` was still high at the
+       edge after the data was taken, so a write whose data phase the reset
+       cuts before that edge is dropped.
        A core-side transfer whose request has been raised completes in the
        core exactly once and its response is discarded; the first transfer
        after the reset waits until that handshake is idle. A read after the reset returns its own data.
@@ -621,13 +640,20 @@ a flop to a flop.
      - in
      - 1, 3, 4, 4
      - occasion start, after its parameters, with the top's slot (0 to 7); a
-       partition takes only occasions with an active beam in it
+       partition takes only occasions with an active beam in it. While
+       ``occ_pending`` is high, ``occ_active`` carries the active beams of the
+       next occasion to be sent, except in the cycle of ``occ_valid``
    * - ``occ_pending``
      - in
      - 1
      - the schedule holds an occasion that is not yet sent; an occasion counts
        until its ``occ_valid``, so ``occ_pending`` stays high while its
        parameters are pushed
+   * - ``occ_full``
+     - in
+     - 1
+     - the next occasion waits for a slot, and each of the eight slots holds an
+       occasion that some partition has not yet ended
    * - ``occ_opened``
      - out
      - 8

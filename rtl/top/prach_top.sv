@@ -94,6 +94,7 @@ module prach_top (
   logic [3:0]       occ_reps;
   logic [3:0][3:0]  occ_active;
   logic             occ_pending;
+  logic             occ_full;
   logic [3:0][7:0]  occ_opened;
   logic [7:0]       occ_started;
   logic [3:0][7:0]  occ_freed;
@@ -103,6 +104,7 @@ module prach_top (
   logic [3:0]       cand_end;
   logic [3:0][47:0] cand_data;
   logic             release_valid;
+  logic             resolving;
   logic [2:0]       release_slot;
   logic [3:0]       part_ended;
   logic             done_valid;
@@ -131,6 +133,7 @@ module prach_top (
   logic [63:0]      queue_dout;
 
   logic             cross_start;
+  logic             cross_load;
   logic             cross_write;
   logic [8:0]       cross_addr;
   logic [31:0]      cross_wdata;
@@ -250,6 +253,7 @@ module prach_top (
     .hresp       (hresp),
     .core_up     (core_up),
     .core_hold   (core_hold),
+    .cross_load  (cross_load),
     .cross_start (cross_start),
     .cross_write (cross_write),
     .cross_addr  (cross_addr),
@@ -263,6 +267,7 @@ module prach_top (
   prach_host_crossing u_host_crossing (
     .hclk             (hclk),
     .core_up          (core_up),
+    .host_load        (cross_load),
     .host_start       (cross_start),
     .host_write       (cross_write),
     .host_addr        (cross_addr),
@@ -363,6 +368,7 @@ module prach_top (
     .release_valid (release_valid),
     .release_slot (release_slot),
     .part_ended   (part_ended),
+    .resolving    (resolving),
     .push_request (push_request),
     .push_beam    (push_beam),
     .push_grant   (push_grant),
@@ -381,6 +387,7 @@ module prach_top (
     .occ_reps     (occ_reps),
     .occ_active   (occ_active),
     .occ_pending  (occ_pending),
+    .occ_full     (occ_full),
     .occ_opened   (occ_opened),
     .occ_started  (occ_started),
     .occ_freed    (occ_freed)
@@ -428,6 +435,7 @@ module prach_top (
     .release_valid   (release_valid),
     .release_slot    (release_slot),
     .part_ended      (part_ended),
+    .resolving       (resolving),
     .done_valid      (done_valid),
     .done_number     (done_number),
     .done_incomplete (done_incomplete),
@@ -504,6 +512,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[0]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[0]),
     .occ_freed   (occ_freed[0]),
@@ -540,6 +549,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[1]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[1]),
     .occ_freed   (occ_freed[1]),
@@ -576,6 +586,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[2]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[2]),
     .occ_freed   (occ_freed[2]),
@@ -612,6 +623,7 @@ module prach_top (
     .occ_reps    (occ_reps),
     .occ_active  (occ_active[3]),
     .occ_pending (occ_pending),
+    .occ_full    (occ_full),
     .occ_started (occ_started),
     .occ_opened  (occ_opened[3]),
     .occ_freed   (occ_freed[3]),
