@@ -77,10 +77,11 @@ module xprop_tb;
     `define PARTITION(index) \
       list.push_back('{`"u_part``index.cand_valid`", 64'(dut.u_part``index.cand_valid), 1, 1'b1}); \
       list.push_back('{`"u_part``index.cand_end`", 64'(dut.u_part``index.cand_end), 1, 1'b1}); \
-      list.push_back('{`"u_part``index.cand_data`", 64'(dut.u_part``index.cand_data), 46, dut.u_part``index.cand_valid}); \
+      list.push_back('{`"u_part``index.cand_data`", 64'(dut.u_part``index.cand_data), 48, dut.u_part``index.cand_valid}); \
       list.push_back('{`"u_part``index.smp_ready`", 64'(dut.u_part``index.smp_ready), 1, 1'b1}); \
       list.push_back('{`"u_part``index.smp_dropped`", 64'(dut.u_part``index.smp_dropped), 1, 1'b1}); \
-      list.push_back('{`"u_part``index.occ_opened`", 64'(dut.u_part``index.occ_opened), 2, 1'b1}); \
+      list.push_back('{`"u_part``index.occ_opened`", 64'(dut.u_part``index.occ_opened), 8, 1'b1}); \
+      list.push_back('{`"u_part``index.occ_freed`", 64'(dut.u_part``index.occ_freed), 8, 1'b1}); \
       list.push_back('{`"u_part``index.mbist_done`", 64'(dut.u_part``index.mbist_done), 1, 1'b1}); \
       list.push_back('{`"u_part``index.mbist_fail`", 64'(dut.u_part``index.mbist_fail), 1, 1'b1});
 

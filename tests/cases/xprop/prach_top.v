@@ -56,12 +56,14 @@ module prach_top (smp0_valid, smp0_ready, smp0_i, smp0_q, smp0_beam, smp0_first,
  prach_part u_part3 ();
 endmodule
 
-module prach_part (cand_valid, cand_end, cand_data, smp_ready, smp_dropped, occ_opened, mbist_done, mbist_fail);
+module prach_part (cand_valid, cand_end, cand_data, smp_ready, smp_dropped, occ_opened, occ_freed, mbist_done,
+    mbist_fail);
  output cand_valid, cand_end;
- output [45:0] cand_data;
+ output [47:0] cand_data;
  output smp_ready, smp_dropped;
- output [1:0] occ_opened;
+ output [7:0] occ_opened;
+ output [7:0] occ_freed;
  output mbist_done, mbist_fail;
 
- assign {cand_valid, cand_end, cand_data, smp_ready, smp_dropped, occ_opened, mbist_done, mbist_fail} = '0;
+ assign {cand_valid, cand_end, cand_data, smp_ready, smp_dropped, occ_opened, occ_freed, mbist_done, mbist_fail} = '0;
 endmodule
