@@ -10,6 +10,7 @@ import gen_cases
 import gen_groups_case
 import gen_held_case
 import gen_overlap_case
+import gen_report_cases
 import gen_ring_fill_case
 import gen_slot_order_case
 import gen_slots_case
@@ -399,6 +400,19 @@ def test_slot_order_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "slot_order: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"slot_order/{name} is stale"
+
+
+
+def test_report_cases_are_current():
+    root = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for builder in gen_report_cases.CASES:
+        case = builder()
+        gen_report_cases.verify(case)
+        files = gen_report_cases.files_of(builder, case)
+        folder = root / case.name
+        assert sorted(path.name for path in folder.iterdir()) == sorted(files), f"{case.name}: files differ"
+        for name, text in files.items():
+            assert (folder / name).read_text() == text, f"{case.name}/{name} is stale"
 
 
 if __name__ == "__main__":
