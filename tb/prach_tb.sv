@@ -2592,6 +2592,79 @@ module prach_tb;
                      ready_low_cycles, stall_cycles));
   endtask
 
+  // Occasion 1 of R = 12 ends once fifteen occasions opened after it have been reported. It must be reported
+  // with its own number and reports, within the latency, and nothing may follow it.
+  task automatic run_overtaken_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "overtaken";
+    load_case();
+    table_in_force = -1;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    run_phase(1'b0, 1'b1, next, "a long occasion ending after fifteen later ones");
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("overtaken: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+    core_cycles(SymbolCycles);
+  endtask
+
+  // The report queue stays closed while occasion 8's beams wait on stream 0 behind a flag that waits for a
+  // slot, and only the reports free one. Occasion 8 must still be reported complete once the reports drain,
+  // and no sample may be dropped.
+  localparam int ReportStallOpen = 235000;
+
+  task automatic run_report_stall_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+    int dropped_before;
+    int dropped;
+
+    read_status(level, reported, next);
+    case_name = "report_stall";
+    load_case();
+    table_in_force = -1;
+    read_dropped(dropped_before);
+    stall_cycles = 0;
+    sink_closed = 1'b1;
+    start_phase(1'b0, 1'b0, next, occasion_count);
+    while (traffic_cycle() < ReportStallOpen)
+      @(posedge clk);
+    @(negedge clk);
+    sink_closed = 1'b0;
+    $display("samples held back for %0d cycles while rpt_ready was low", stall_cycles);
+    if (stall_cycles == 0)
+      fail("report_stall: no flag waited while the reports were held back");
+    wait_phase("a long occasion behind a flag held by the reports");
+    check_phase_end(dropped_before, "a long occasion behind a flag held by the reports");
+    read_dropped(dropped);
+    if (dropped != dropped_before)
+      fail($sformatf("report_stall: %0d samples dropped", dropped - dropped_before));
+  endtask
+
+  // Occasions 1 and 2 end in the same cycles, each partition with 64 candidates of each, and both must be
+  // reported within the latency.
+  task automatic run_end_together_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "end_together";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    run_phase(1'b0, 1'b1, next, "two occasions ending together with full candidate loads");
+    $display("FIGURE end_together_latency_cycles %0d", worst_latency);
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2723,7 +2796,10 @@ module prach_tb;
     case (test_name)
       "workload": run_workload();
       // offered as fast as the partitions take them, which shortens the twelve symbols to about half
-      "reps12": run_phase(1'b1, 1'b0, 0, test_name);
+      "reps12": begin
+        run_phase(1'b1, 1'b0, 0, test_name);
+        run_overtaken_case();
+      end
       "detect", "params": begin
         recommit = test_name == "params";
         run_phase(1'b0, 1'b1, 0, test_name);
@@ -2748,12 +2824,16 @@ module prach_tb;
         run_phase(1'b0, 1'b1, 0, test_name);
         $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
+        run_end_together_case();
       end
       "bursty": begin
         run_phase(1'b0, 1'b0, 0, test_name);
         run_group_cases();
       end
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_report_stall_case();
+      end
       "reset_core": run_reset_core();
       "reset_host": run_reset_host();
       "reset_tap": run_reset_tap();
