@@ -2389,6 +2389,114 @@ module prach_tb;
       end
   endtask
 
+  // hresetn falls in the first cycle of a core-side write's data phase, and the master, reset too, drives
+  // other data on hwdata from then on. The write completes with its own data or not at all.
+  task automatic cut_write(input logic [15:0] address, input logic [31:0] written, input logic [31:0] driven,
+                           input real lead);
+    /*verilator no_inline_task*/
+    @(host_edge);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 1'b1;
+    hsize <= 3'd2;
+    @(host_edge);
+    if (host_ready !== 1'b1)
+      fail($sformatf("address phase of a write to %04h not taken", address));
+    bus_idle();
+    hwdata <= written;
+    #(HostPeriod - lead);
+    hresetn = 1'b0;
+    hwdata = driven;
+    host_cycles(3);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    host_cycles(2);
+  endtask
+
+  task automatic run_reset_host_data();
+    /*verilator no_inline_task*/
+    localparam logic [15:0] StageHigh = AddressStage + 16'h001C;
+    localparam logic [31:0] StageOld = 32'h6753_ADA7;
+    localparam logic [31:0] StageWritten = 32'hCD10_5C4D;
+    localparam logic [31:0] StageDriven = 32'hECC7_9CA2;
+    localparam int Beam = 5;
+    localparam int OtherBeam = 9;
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [63:0] staged [4];
+    bit          as_before;
+    bit          as_staged;
+    int          beam;
+    int          level;
+    int          reported;
+    int          next;
+    int          after;
+    real         lead;
+    string       what;
+
+    for (int step = 0; step < 5; step++) begin
+      lead = 0.5 + 2.3 * step;
+      what = $sformatf("hresetn %0.1f ns before the end of the first data cycle", lead);
+
+      // STAGE word 3, high half
+      write_register(StageHigh, StageOld);
+      cut_write(StageHigh, StageWritten, StageDriven, lead);
+      read_register(StageHigh, value);
+      if (value !== StageOld && value !== StageWritten)
+        fail($sformatf("%s of STAGE %04h: reads %08h, written %08h over %08h", what, StageHigh, value,
+                       StageWritten, StageOld));
+
+      // IRQ_ENABLE and CTRL
+      write_register(AddressIrqEnable, 32'h3);
+      cut_write(AddressIrqEnable, 32'h5, 32'hA, lead);
+      read_register(AddressIrqEnable, value);
+      if (value[3:0] !== 4'h3 && value[3:0] !== 4'h5)
+        fail($sformatf("%s of IRQ_ENABLE: reads %08h, written 5 over 3", what, value));
+      write_register(AddressControl, 32'h0);
+      cut_write(AddressControl, 32'h0, 32'h1, lead);
+      check_register(AddressControl, 32'h0, 32'h1, {what, " of CTRL, written 0 over 0"});
+
+      // COMMIT of one beam while the bus drives another beam's number
+      for (int index = 0; index < 4; index++) begin
+        staged[index] = ~table_words[64 * table_in_force + 4 * Beam + index] ^ 64'(step);
+        write_register(AddressStage + 16'(8 * index), staged[index][31:0]);
+        write_register(AddressStage + 16'(8 * index + 4), staged[index][63:32]);
+      end
+      cut_write(AddressCommit, 32'(Beam), 32'(OtherBeam), lead);
+      as_before = 1'b1;
+      as_staged = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        read_register(AddressTable + 16'(32 * Beam + 8 * index), word[31:0]);
+        read_register(AddressTable + 16'(32 * Beam + 8 * index + 4), word[63:32]);
+        as_before &= word === table_words[64 * table_in_force + 4 * Beam + index];
+        as_staged &= word === staged[index];
+        read_register(AddressTable + 16'(32 * OtherBeam + 8 * index), word[31:0]);
+        read_register(AddressTable + 16'(32 * OtherBeam + 8 * index + 4), word[63:32]);
+        if (word !== table_words[64 * table_in_force + 4 * OtherBeam + index])
+          fail($sformatf("%s of a COMMIT of beam %0d: beam %0d word %0d reads %016h", what, Beam, OtherBeam,
+                         index, word));
+      end
+      if (!as_before && !as_staged)
+        fail($sformatf("%s of a COMMIT: beam %0d reads a mix of its old and staged words", what, Beam));
+      for (int pass = 0; pass < 2; pass++) begin
+        beam = pass == 0 ? Beam : OtherBeam;
+        for (int index = 0; index < 4; index++) begin
+          write_register(AddressStage + 16'(8 * index), table_words[64 * table_in_force + 4 * beam + index][31:0]);
+          write_register(AddressStage + 16'(8 * index + 4), table_words[64 * table_in_force + 4 * beam + index][63:32]);
+        end
+        write_register(AddressCommit, 32'(beam));
+      end
+
+      // A SCHED of R = 13 never queues, so only the data driven in reset could queue one.
+      read_status(level, reported, next);
+      cut_write(AddressSchedule, 32'h000D_0001, 32'h0001_0001, lead);
+      read_status(level, reported, after);
+      if (after != next)
+        fail($sformatf("%s of a SCHED of R = 13: the next occasion moved from %0d to %0d", what, next, after));
+    end
+  endtask
+
   // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
   // of a COMMIT. Afterwards the beam reads entirely as before or entirely as staged (as staged if the COMMIT
   // ended OKAY), and no other row of the table has changed.
@@ -2835,7 +2943,10 @@ module prach_tb;
         run_report_stall_case();
       end
       "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
+      "reset_host": begin
+        run_reset_host();
+        run_reset_host_data();
+      end
       "reset_tap": run_reset_tap();
       "mbist": begin
         run_mbist();
