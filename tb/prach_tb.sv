@@ -2434,7 +2434,9 @@ module prach_tb;
     int          after;
     real         lead;
     string       what;
+    int          completed;
 
+    completed = 0;
     for (int step = 0; step < 5; step++) begin
       lead = 0.5 + 2.3 * step;
       what = $sformatf("hresetn %0.1f ns before the end of the first data cycle", lead);
@@ -2446,6 +2448,7 @@ module prach_tb;
       if (value !== StageOld && value !== StageWritten)
         fail($sformatf("%s of STAGE %04h: reads %08h, written %08h over %08h", what, StageHigh, value,
                        StageWritten, StageOld));
+      completed += value === StageWritten;
 
       // IRQ_ENABLE and CTRL
       write_register(AddressIrqEnable, 32'h3);
@@ -2479,6 +2482,7 @@ module prach_tb;
       end
       if (!as_before && !as_staged)
         fail($sformatf("%s of a COMMIT: beam %0d reads a mix of its old and staged words", what, Beam));
+      completed += as_staged;
       for (int pass = 0; pass < 2; pass++) begin
         beam = pass == 0 ? Beam : OtherBeam;
         for (int index = 0; index < 4; index++) begin
@@ -2495,6 +2499,7 @@ module prach_tb;
       if (after != next)
         fail($sformatf("%s of a SCHED of R = 13: the next occasion moved from %0d to %0d", what, next, after));
     end
+    $display("%0d of 10 STAGE and COMMIT writes cut in their data phase completed", completed);
   endtask
 
   // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
