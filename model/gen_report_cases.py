@@ -2,6 +2,7 @@
 # writes tests/cases/overtaken, tests/cases/report_stall and tests/cases/end_together from the reference model
 import pathlib
 import sys
+import textwrap
 
 import prach_model as model
 from gen_cases import (FULL_SCALE, Case, Terminal, Traffic, beam_params, candidate_of, case_files, check, describe,
@@ -71,9 +72,9 @@ def overtaken():
     """Occasion 1 (R = 12 on beams 0 to 3) stays open while fifteen occasions of R = 1 opened after it are
     reported. Occasion 0 (beams 4, 5, 8, 9, 12 and 13) flags at the start and occasion 1 one sample later.
     Occasions 2 to 16 alternate between beams 6, 7, 10, 11, 14 and 15, from half a symbol on, and beams 4,
-    5, 8, 9, 12 and 13, from the second symbol on, each group back to back. Each group keeps two occasions
-    unreported and each partition at most three that it has not ended, so every occasion is sent before
-    its flags and no stream waits. Occasion 1 ends last, when the next occasion number is 17, and its
+    5, 8, 9, 12 and 13, from the second symbol on, each group back to back. Every occasion is sent before
+    its first flag, once the searches of its beams' occasion before last have freed their banks, so
+    no stream waits. Occasion 1 ends last, when the next occasion number is 17, and its
     terminals must come from all twelve symbols."""
     table = report_table()
     traffic = Traffic(seed=31)
@@ -222,7 +223,7 @@ def verify(case):
 def readme(builder):
     text = builder.__doc__.split("\n\n")[0]
     lines = " ".join(line.strip() for line in text.splitlines())
-    return f"Written by model/gen_report_cases.py from the reference model. {lines}\n"
+    return textwrap.fill(f"Written by model/gen_report_cases.py from the reference model. {lines}", 100) + "\n"
 
 
 def files_of(builder, case):
