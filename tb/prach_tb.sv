@@ -2389,10 +2389,11 @@ module prach_tb;
       end
   endtask
 
-  // hresetn falls in the first cycle of a core-side write's data phase, and the master, reset too, drives
-  // other data on hwdata from then on. The write completes with its own data or not at all.
+  // hresetn falls in a core-side write's data phase, fall ns after the edge that ends its address phase, and
+  // the master, reset too, drives other data on hwdata from then on. The write completes with its own data
+  // or not at all.
   task automatic cut_write(input logic [15:0] address, input logic [31:0] written, input logic [31:0] driven,
-                           input real lead);
+                           input real fall);
     /*verilator no_inline_task*/
     @(host_edge);
     hsel <= 1'b1;
@@ -2405,7 +2406,7 @@ module prach_tb;
       fail($sformatf("address phase of a write to %04h not taken", address));
     bus_idle();
     hwdata <= written;
-    #(HostPeriod - lead);
+    #(fall);
     hresetn = 1'b0;
     hwdata = driven;
     host_cycles(3);
@@ -2432,18 +2433,19 @@ module prach_tb;
     int          reported;
     int          next;
     int          after;
-    real         lead;
+    real         fall;
     string       what;
     int          completed;
 
+    // five points in the first cycle of the data phase, two in each of the next two
     completed = 0;
-    for (int step = 0; step < 5; step++) begin
-      lead = 0.5 + 2.3 * step;
-      what = $sformatf("hresetn %0.1f ns before the end of the first data cycle", lead);
+    for (int step = 0; step < 9; step++) begin
+      fall = step < 5 ? 0.3 + 2.3 * step : HostPeriod * (step - 3) / 2 + 2.5;
+      what = $sformatf("hresetn %0.1f ns into the data phase", fall);
 
       // STAGE word 3, high half
       write_register(StageHigh, StageOld);
-      cut_write(StageHigh, StageWritten, StageDriven, lead);
+      cut_write(StageHigh, StageWritten, StageDriven, fall);
       read_register(StageHigh, value);
       if (value !== StageOld && value !== StageWritten)
         fail($sformatf("%s of STAGE %04h: reads %08h, written %08h over %08h", what, StageHigh, value,
@@ -2452,12 +2454,12 @@ module prach_tb;
 
       // IRQ_ENABLE and CTRL
       write_register(AddressIrqEnable, 32'h3);
-      cut_write(AddressIrqEnable, 32'h5, 32'hA, lead);
+      cut_write(AddressIrqEnable, 32'h5, 32'hA, fall);
       read_register(AddressIrqEnable, value);
       if (value[3:0] !== 4'h3 && value[3:0] !== 4'h5)
         fail($sformatf("%s of IRQ_ENABLE: reads %08h, written 5 over 3", what, value));
       write_register(AddressControl, 32'h0);
-      cut_write(AddressControl, 32'h0, 32'h1, lead);
+      cut_write(AddressControl, 32'h0, 32'h1, fall);
       check_register(AddressControl, 32'h0, 32'h1, {what, " of CTRL, written 0 over 0"});
 
       // COMMIT of one beam while the bus drives another beam's number
@@ -2466,7 +2468,7 @@ module prach_tb;
         write_register(AddressStage + 16'(8 * index), staged[index][31:0]);
         write_register(AddressStage + 16'(8 * index + 4), staged[index][63:32]);
       end
-      cut_write(AddressCommit, 32'(Beam), 32'(OtherBeam), lead);
+      cut_write(AddressCommit, 32'(Beam), 32'(OtherBeam), fall);
       as_before = 1'b1;
       as_staged = 1'b1;
       for (int index = 0; index < 4; index++) begin
@@ -2494,12 +2496,12 @@ module prach_tb;
 
       // A SCHED of R = 13 never queues, so only the data driven in reset could queue one.
       read_status(level, reported, next);
-      cut_write(AddressSchedule, 32'h000D_0001, 32'h0001_0001, lead);
+      cut_write(AddressSchedule, 32'h000D_0001, 32'h0001_0001, fall);
       read_status(level, reported, after);
       if (after != next)
         fail($sformatf("%s of a SCHED of R = 13: the next occasion moved from %0d to %0d", what, next, after));
     end
-    $display("%0d of 10 STAGE and COMMIT writes cut in their data phase completed", completed);
+    $display("%0d of 18 STAGE and COMMIT writes cut in their data phase completed", completed);
   endtask
 
   // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
