@@ -2389,6 +2389,121 @@ module prach_tb;
       end
   endtask
 
+  // hresetn falls in a core-side write's data phase, fall ns after the edge that ends its address phase, and
+  // the master, reset too, drives other data on hwdata from then on. The write completes with its own data
+  // or not at all.
+  task automatic cut_write(input logic [15:0] address, input logic [31:0] written, input logic [31:0] driven,
+                           input real fall);
+    /*verilator no_inline_task*/
+    @(host_edge);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 1'b1;
+    hsize <= 3'd2;
+    @(host_edge);
+    if (host_ready !== 1'b1)
+      fail($sformatf("address phase of a write to %04h not taken", address));
+    bus_idle();
+    hwdata <= written;
+    #(fall);
+    hresetn = 1'b0;
+    hwdata = driven;
+    host_cycles(3);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    host_cycles(2);
+  endtask
+
+  task automatic run_reset_host_data();
+    /*verilator no_inline_task*/
+    localparam logic [15:0] StageHigh = AddressStage + 16'h001C;
+    localparam logic [31:0] StageOld = 32'h6753_ADA7;
+    localparam logic [31:0] StageWritten = 32'hCD10_5C4D;
+    localparam logic [31:0] StageDriven = 32'hECC7_9CA2;
+    localparam int Beam = 5;
+    localparam int OtherBeam = 9;
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [63:0] staged [4];
+    bit          as_before;
+    bit          as_staged;
+    int          beam;
+    int          level;
+    int          reported;
+    int          next;
+    int          after;
+    real         fall;
+    string       what;
+    int          completed;
+
+    // five points in the first cycle of the data phase, two in each of the next two
+    completed = 0;
+    for (int step = 0; step < 9; step++) begin
+      fall = step < 5 ? 0.3 + 2.3 * step : HostPeriod * (step - 3) / 2 + 2.5;
+      what = $sformatf("hresetn %0.1f ns into the data phase", fall);
+
+      // STAGE word 3, high half
+      write_register(StageHigh, StageOld);
+      cut_write(StageHigh, StageWritten, StageDriven, fall);
+      read_register(StageHigh, value);
+      if (value !== StageOld && value !== StageWritten)
+        fail($sformatf("%s of STAGE %04h: reads %08h, written %08h over %08h", what, StageHigh, value,
+                       StageWritten, StageOld));
+      completed += value === StageWritten;
+
+      // IRQ_ENABLE and CTRL
+      write_register(AddressIrqEnable, 32'h3);
+      cut_write(AddressIrqEnable, 32'h5, 32'hA, fall);
+      read_register(AddressIrqEnable, value);
+      if (value[3:0] !== 4'h3 && value[3:0] !== 4'h5)
+        fail($sformatf("%s of IRQ_ENABLE: reads %08h, written 5 over 3", what, value));
+      write_register(AddressControl, 32'h0);
+      cut_write(AddressControl, 32'h0, 32'h1, fall);
+      check_register(AddressControl, 32'h0, 32'h1, {what, " of CTRL, written 0 over 0"});
+
+      // COMMIT of one beam while the bus drives another beam's number
+      for (int index = 0; index < 4; index++) begin
+        staged[index] = ~table_words[64 * table_in_force + 4 * Beam + index] ^ 64'(step);
+        write_register(AddressStage + 16'(8 * index), staged[index][31:0]);
+        write_register(AddressStage + 16'(8 * index + 4), staged[index][63:32]);
+      end
+      cut_write(AddressCommit, 32'(Beam), 32'(OtherBeam), fall);
+      as_before = 1'b1;
+      as_staged = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        read_register(AddressTable + 16'(32 * Beam + 8 * index), word[31:0]);
+        read_register(AddressTable + 16'(32 * Beam + 8 * index + 4), word[63:32]);
+        as_before &= word === table_words[64 * table_in_force + 4 * Beam + index];
+        as_staged &= word === staged[index];
+        read_register(AddressTable + 16'(32 * OtherBeam + 8 * index), word[31:0]);
+        read_register(AddressTable + 16'(32 * OtherBeam + 8 * index + 4), word[63:32]);
+        if (word !== table_words[64 * table_in_force + 4 * OtherBeam + index])
+          fail($sformatf("%s of a COMMIT of beam %0d: beam %0d word %0d reads %016h", what, Beam, OtherBeam,
+                         index, word));
+      end
+      if (!as_before && !as_staged)
+        fail($sformatf("%s of a COMMIT: beam %0d reads a mix of its old and staged words", what, Beam));
+      completed += as_staged;
+      for (int pass = 0; pass < 2; pass++) begin
+        beam = pass == 0 ? Beam : OtherBeam;
+        for (int index = 0; index < 4; index++) begin
+          write_register(AddressStage + 16'(8 * index), table_words[64 * table_in_force + 4 * beam + index][31:0]);
+          write_register(AddressStage + 16'(8 * index + 4), table_words[64 * table_in_force + 4 * beam + index][63:32]);
+        end
+        write_register(AddressCommit, 32'(beam));
+      end
+
+      // A SCHED of R = 13 never queues, so only the data driven in reset could queue one.
+      read_status(level, reported, next);
+      cut_write(AddressSchedule, 32'h000D_0001, 32'h0001_0001, fall);
+      read_status(level, reported, after);
+      if (after != next)
+        fail($sformatf("%s of a SCHED of R = 13: the next occasion moved from %0d to %0d", what, next, after));
+    end
+    $display("%0d of 18 STAGE and COMMIT writes cut in their data phase completed", completed);
+  endtask
+
   // rst_n falls a fraction of a nanosecond before each clk edge from 4 to 13 cycles after the address phase
   // of a COMMIT. Afterwards the beam reads entirely as before or entirely as staged (as staged if the COMMIT
   // ended OKAY), and no other row of the table has changed.
@@ -2592,6 +2707,79 @@ module prach_tb;
                      ready_low_cycles, stall_cycles));
   endtask
 
+  // Occasion 1 of R = 12 ends once fifteen occasions opened after it have been reported. It must be reported
+  // with its own number and reports, within the latency, and nothing may follow it.
+  task automatic run_overtaken_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "overtaken";
+    load_case();
+    table_in_force = -1;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    run_phase(1'b0, 1'b1, next, "a long occasion ending after fifteen later ones");
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("overtaken: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+    core_cycles(SymbolCycles);
+  endtask
+
+  // The report queue stays closed while occasion 8's beams wait on stream 0 behind a flag that waits for a
+  // slot, and only the reports free one. Occasion 8 must still be reported complete once the reports drain,
+  // and no sample may be dropped.
+  localparam int ReportStallOpen = 235000;
+
+  task automatic run_report_stall_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+    int dropped_before;
+    int dropped;
+
+    read_status(level, reported, next);
+    case_name = "report_stall";
+    load_case();
+    table_in_force = -1;
+    read_dropped(dropped_before);
+    stall_cycles = 0;
+    sink_closed = 1'b1;
+    start_phase(1'b0, 1'b0, next, occasion_count);
+    while (traffic_cycle() < ReportStallOpen)
+      @(posedge clk);
+    @(negedge clk);
+    sink_closed = 1'b0;
+    $display("samples held back for %0d cycles while rpt_ready was low", stall_cycles);
+    if (stall_cycles == 0)
+      fail("report_stall: no flag waited while the reports were held back");
+    wait_phase("a long occasion behind a flag held by the reports");
+    check_phase_end(dropped_before, "a long occasion behind a flag held by the reports");
+    read_dropped(dropped);
+    if (dropped != dropped_before)
+      fail($sformatf("report_stall: %0d samples dropped", dropped - dropped_before));
+  endtask
+
+  // Occasions 1 and 2 end in the same cycles, each partition with 64 candidates of each, and both must be
+  // reported within the latency.
+  task automatic run_end_together_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "end_together";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    run_phase(1'b0, 1'b1, next, "two occasions ending together with full candidate loads");
+    $display("FIGURE end_together_latency_cycles %0d", worst_latency);
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2723,7 +2911,10 @@ module prach_tb;
     case (test_name)
       "workload": run_workload();
       // offered as fast as the partitions take them, which shortens the twelve symbols to about half
-      "reps12": run_phase(1'b1, 1'b0, 0, test_name);
+      "reps12": begin
+        run_phase(1'b1, 1'b0, 0, test_name);
+        run_overtaken_case();
+      end
       "detect", "params": begin
         recommit = test_name == "params";
         run_phase(1'b0, 1'b1, 0, test_name);
@@ -2748,14 +2939,21 @@ module prach_tb;
         run_phase(1'b0, 1'b1, 0, test_name);
         $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
+        run_end_together_case();
       end
       "bursty": begin
         run_phase(1'b0, 1'b0, 0, test_name);
         run_group_cases();
       end
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_report_stall_case();
+      end
       "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
+      "reset_host": begin
+        run_reset_host();
+        run_reset_host_data();
+      end
       "reset_tap": run_reset_tap();
       "mbist": begin
         run_mbist();
