@@ -65,12 +65,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set scan_growth [expr {$scan_growth + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
   }
 }
+# Each SRAM is turned and stands against a spine edge, so its halo on the
+# gap side takes no row and counts as gap_side_halo.
 set keepout_area 0.0
 foreach name $srams {
   set cell [$db findMaster $name]
   set count [llength [instances_of $name]]
-  set keepout_area [expr {$keepout_area + $count * ([$cell getWidth] / double($dbu) + 2 * $sram_halo) \
-    * ([$cell getHeight] / double($dbu) + 2 * $sram_halo)}]
+  set keepout_area [expr {$keepout_area + $count * ([$cell getHeight] / double($dbu) + $sram_halo + $gap_side_halo) \
+    * ([$cell getWidth] / double($dbu) + 2 * $sram_halo)}]
 }
 set spine_area [expr {($cell_area + $scan_growth) / $target_utilization + $keepout_area}]
 set spine [snap [expr {$spine_area / $row_span}] 0.48]

@@ -19,6 +19,7 @@ set partitions {
   u_part3 south east R180
 }
 set sram_halo 5.0
+set gap_side_halo 0.0
 set beam_table_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set report_queue_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set candidate_master RM_IHPSG13_1P_256x48_c2_bm_bist

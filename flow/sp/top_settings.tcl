@@ -5,6 +5,9 @@ set level prach_top_sp
 # north edge to stay clear of the partitions' pin band beside the channel.
 set entry_zone 110.0
 
+# SP's released spine counts the SRAMs' halos on every side.
+set gap_side_halo 5.0
+
 # power grid
 # The spine's Metal5 pairs stop short of the centre channel, where 1.0's
 # run on across it.
