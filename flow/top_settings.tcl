@@ -63,7 +63,9 @@ set tap_width 30.0
 set tap_pitch 40.0
 set spine_strap_width 12.0
 set spine_strap_pitch 40.0
-set spine_strap_edge 2.0
+# At 0.84 um from the spine's edges a fourth strap pair fits on each side
+# of the tap pair, over the logic between the SRAMs.
+set spine_strap_edge 0.84
 set rail_width 0.44
 set rail_via_columns 4
 set metal5_width 2.0

@@ -10,8 +10,9 @@ set gap_side_halo 5.0
 
 # power grid
 # The spine's Metal5 pairs stop short of the centre channel, where 1.0's
-# run on across it.
+# run on across it, and its TopMetal1 straps keep their released places.
 set metal5_clear_channel 1
+set spine_strap_edge 2.0
 
 # spare cells
 # The spine is 456 um wide, so a pitch of 152 um gives it three columns of
