@@ -74,10 +74,24 @@ foreach name $srams {
   set keepout_area [expr {$keepout_area + $count * ([$cell getHeight] / double($dbu) + $sram_halo + $gap_side_halo) \
     * ([$cell getWidth] / double($dbu) + 2 * $sram_halo)}]
 }
-set spine_area [expr {($cell_area + $scan_growth) / $target_utilization + $keepout_area}]
-set spine [snap [expr {$spine_area / $row_span}] 0.48]
-puts [format "spine: %.0f um2 of cells, %.0f more after the scan swap, %.0f um2 of SRAMs with halos, %.2f um wide at %.0f%%" \
-  $cell_area $scan_growth $keepout_area $spine [expr {100 * $target_utilization}]]
+
+# A spine_width fixes the spine, so that the die and the taps stay put while
+# the top's cells change, and the floorplan stops if the cells would start
+# beyond the utilization at which such a spine was seen to route. Without it
+# the spine is sized from the cells at the target utilization.
+set start_area [expr {$cell_area + $scan_growth}]
+if {[info exists spine_width]} {
+  set spine $spine_width
+} else {
+  set spine [snap [expr {($start_area / $target_utilization + $keepout_area) / $row_span}] 0.48]
+}
+set start [expr {$start_area / ($spine * $row_span - $keepout_area)}]
+puts [format "spine: %.0f um2 of cells, %.0f more after the scan swap, %.0f um2 of SRAMs with halos, %.2f um wide at %.1f%%" \
+  $cell_area $scan_growth $keepout_area $spine [expr {100 * $start}]]
+if {[info exists spine_width] && $start > $spine_utilization_limit} {
+  error [format "the spine's cells would start at %.1f%%, beyond %.0f%%" [expr {100 * $start}] \
+    [expr {100 * $spine_utilization_limit}]]
+}
 
 set spine_left [expr {$margin_x + $part_width + $gap}]
 set spine_right [expr {$spine_left + $spine}]

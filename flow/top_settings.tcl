@@ -27,10 +27,13 @@ set entry_zone 150.0
 set south_zone 40.0
 set pin_zone 240.0
 set sram_orientations {R90 R270}
-# The spine starts at 56% rather than 64%. At 64% it was 355.68 um wide, and
-# its north-south wires left the router over 7,000 violations
-# (runs/layout_top.rst).
-set target_utilization 0.56
+# The spine is fixed at the width where the top's cells of 9449769 start at
+# 66%. Spines that started at 64% to 68% routed with no violation, but one of
+# two at 68% missed setup by 0.029 ns, so the floorplan stops beyond 67%
+# (runs/outline_repairs.rst).
+set target_utilization 0.66
+set spine_width 391.68
+set spine_utilization_limit 0.67
 
 # pins
 set channel_pin_layers {Metal3 Metal5}
@@ -89,7 +92,10 @@ set scan_band 40.0
 
 # placement
 set routing_layers Metal2-Metal5
-set place_density 0.72
+# Repair adds 11 to 18% to the synthesized cells, so a spine that starts at
+# 66% is 73% to 75% full once placed, and the floorplan check holds it to
+# this density too.
+set place_density 0.80
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set wns_target -0.33
 set tie_fanout 8

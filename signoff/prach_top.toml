@@ -38,17 +38,17 @@ lib = { slow = "$part_views/prach_part_slow.lib", typical = "$part_views/prach_p
 # south die edges, and a pair over the spine at the die centre.
 [power]
 sources.VDD = [["TopMetal1", 560.16, 5.00], ["TopMetal1", 570.16, 5.00], ["TopMetal1", 580.16, 5.00],
-               ["TopMetal1", 2227.36, 5.00], ["TopMetal1", 2237.36, 5.00], ["TopMetal1", 2247.36, 5.00],
+               ["TopMetal1", 2172.16, 5.00], ["TopMetal1", 2182.16, 5.00], ["TopMetal1", 2192.16, 5.00],
                ["TopMetal1", 560.16, 2678.80], ["TopMetal1", 570.16, 2678.80], ["TopMetal1", 580.16, 2678.80],
-               ["TopMetal1", 2227.36, 2678.80], ["TopMetal1", 2237.36, 2678.80], ["TopMetal1", 2247.36, 2678.80],
-               ["TopMetal1", 1373.76, 1334.40], ["TopMetal1", 1383.76, 1334.40], ["TopMetal1", 1393.76, 1334.40],
-               ["TopMetal1", 1373.76, 1349.40], ["TopMetal1", 1383.76, 1349.40], ["TopMetal1", 1393.76, 1349.40]]
+               ["TopMetal1", 2172.16, 2678.80], ["TopMetal1", 2182.16, 2678.80], ["TopMetal1", 2192.16, 2678.80],
+               ["TopMetal1", 1346.16, 1334.40], ["TopMetal1", 1356.16, 1334.40], ["TopMetal1", 1366.16, 1334.40],
+               ["TopMetal1", 1346.16, 1349.40], ["TopMetal1", 1356.16, 1349.40], ["TopMetal1", 1366.16, 1349.40]]
 sources.VSS = [["TopMetal1", 600.16, 5.00], ["TopMetal1", 610.16, 5.00], ["TopMetal1", 620.16, 5.00],
-               ["TopMetal1", 2187.36, 5.00], ["TopMetal1", 2197.36, 5.00], ["TopMetal1", 2207.36, 5.00],
+               ["TopMetal1", 2132.16, 5.00], ["TopMetal1", 2142.16, 5.00], ["TopMetal1", 2152.16, 5.00],
                ["TopMetal1", 600.16, 2678.80], ["TopMetal1", 610.16, 2678.80], ["TopMetal1", 620.16, 2678.80],
-               ["TopMetal1", 2187.36, 2678.80], ["TopMetal1", 2197.36, 2678.80], ["TopMetal1", 2207.36, 2678.80],
-               ["TopMetal1", 1413.76, 1334.40], ["TopMetal1", 1423.76, 1334.40], ["TopMetal1", 1433.76, 1334.40],
-               ["TopMetal1", 1413.76, 1349.40], ["TopMetal1", 1423.76, 1349.40], ["TopMetal1", 1433.76, 1349.40]]
+               ["TopMetal1", 2132.16, 2678.80], ["TopMetal1", 2142.16, 2678.80], ["TopMetal1", 2152.16, 2678.80],
+               ["TopMetal1", 1386.16, 1334.40], ["TopMetal1", 1396.16, 1334.40], ["TopMetal1", 1406.16, 1334.40],
+               ["TopMetal1", 1386.16, 1349.40], ["TopMetal1", 1396.16, 1349.40], ["TopMetal1", 1406.16, 1349.40]]
 
 # The top is checked with the kit's main rules, as a release of a block of
 # over 10,000 cells is; the extra rules run on one core and would take

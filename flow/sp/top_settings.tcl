@@ -5,7 +5,10 @@ set level prach_top_sp
 # north edge to stay clear of the partitions' pin band beside the channel.
 set entry_zone 110.0
 
-# SP's released spine counts the SRAMs' halos on every side.
+# SP's released spine is sized from its cells at 56% and counts the SRAMs'
+# halos on every side.
+unset spine_width
+set target_utilization 0.56
 set gap_side_halo 5.0
 
 # power grid
@@ -43,3 +46,6 @@ set eco_setup_margin 0.4
 # well, since setup repair after the tree once drove a scan input port's
 # buffer through an inverter pair.
 set keep_port_nets 1
+
+# SP's released layout was placed at this density.
+set place_density 0.72
