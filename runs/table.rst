@@ -647,3 +647,13 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``repairs.rst``
+   * - ``30a7807``
+     - ``prach_top``
+     - timing after routing, spine fixed at 391.68 um (trial 10); die 7.387 mm2
+     - +0.155
+     - 0
+     - +0.071
+     - 5,066
+     - 0
+     - 857,838
+     - ``outline_repairs.rst``
