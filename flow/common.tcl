@@ -854,6 +854,14 @@ proc clock_net_above {net} {
   return [[$inst findITerm A] getNet]
 }
 
+proc clock_depth {net} {
+  set depth 0
+  while {[set net [clock_net_above $net]] ne "NULL"} {
+    incr depth
+  }
+  return $depth
+}
+
 # The given registers are taken off their leaves and clocked by a branch of
 # their own, hung from the net that is the given number of levels above
 # their leaf buffers' own input, so that the branch is that much shorter.
@@ -910,8 +918,30 @@ proc advance_registers {cells levels buffer} {
       incr index
     }
     set branches [expr {int(ceil([llength $buffers] / double($clock_cluster_size)))}]
-    if {[net_fanout $source] + $branches > $clock_cluster_size} {
-      error "clock net $name has no room for $branches more buffers"
+
+    # Branches that the net has no room for hang from the nearest other nets
+    # at the same depth of the tree, so that they are advanced by as much.
+    set depth [clock_depth $source]
+    set room [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"} {
+        continue
+      }
+      if {[[[$driver getInst] getMaster] getName] ni $::clock_buffers || [clock_depth $net] != $depth} {
+        continue
+      }
+      set free [expr {$clock_cluster_size - [net_fanout $net]}]
+      if {$free > 0} {
+        lassign [$driver getAvgXY] found x y
+        dict set room $net [list $free $x $y]
+      }
+    }
+    set capacity 0
+    dict for {net entry} $room {
+      incr capacity [lindex $entry 0]
+    }
+    if {$capacity < $branches} {
+      error "clock nets at the depth of $name have no room for $branches more buffers"
     }
 
     # branches of equal size along the longer side of the leaves' spread
@@ -926,7 +956,25 @@ proc advance_registers {cells levels buffer} {
       set branch [odb::dbInst_create $block $master port_clock_branch_$index]
       set branch_net [odb::dbNet_create $block port_clock_branch_net_$index]
       $branch_net setSigType CLOCK
-      [$branch findITerm A] connect $source
+      lassign [group_centre $group] x y
+      set chosen [expr {[dict exists $room $source] ? $source : ""}]
+      if {$chosen eq ""} {
+        set best {}
+        dict for {net entry} $room {
+          set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+          if {$best eq {} || $distance < $best} {
+            set best $distance
+            set chosen $net
+          }
+        }
+      }
+      [$branch findITerm A] connect $chosen
+      set free [expr {[lindex [dict get $room $chosen] 0] - 1}]
+      if {$free > 0} {
+        dict set room $chosen [lreplace [dict get $room $chosen] 0 0 $free]
+      } else {
+        dict unset room $chosen
+      }
       [$branch findITerm X] connect $branch_net
       foreach item $group {
         [lindex $item 2] connect $branch_net
