@@ -1112,3 +1112,69 @@ proc read_powers {file} {
   close $in
   return $powers
 }
+
+proc violation_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    set file [open $report]
+    set number {(-?[0-9.]+)}
+    set pattern "bbox = \\($number, $number\\) - \\($number, $number\\)"
+    foreach {all x1 y1 x2 y2} [regexp -all -inline $pattern [read $file]] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    close $file
+  }
+  return $boxes
+}
+
+# The router can stop with a few spacing markers between neighbouring pins
+# of the turned SRAMs, whose Metal2 pins are reached across the layer's
+# direction. Every signal net with a pin or the marker itself within reach
+# of a marker loses its wires, and the next route takes them on with
+# another seed and with wires allowed off the tracks.
+proc reroute_violations {report reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set windows {}
+  foreach box [violation_boxes $report] {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window left bottom right top
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= $left && [$pin xMin] <= $right && [$pin yMax] >= $bottom && [$pin yMin] <= $top} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set file [open $report]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  close $file
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "router: [dict size $nets] nets around [llength $windows] markers routed again"
+}

@@ -63,6 +63,11 @@ check_placement -verbose
 set drc_report $::env(BUILD)/reports/part_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter $route_iterations -verbose 1
+for {set round 1} {$round <= $drc_rounds && [llength [violation_boxes $drc_report]]} {incr round} {
+  reroute_violations $drc_report $reroute_reach
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter $route_iterations -or_seed $round -spread_off_track -verbose 1
+}
 set antennas [check_antennas -report_file $::env(BUILD)/reports/part_route_antennas.rpt]
 puts "antennas: $antennas nets over the ratio after detailed routing"
 

@@ -138,6 +138,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 set route_iterations 64
+# Markers that the route leaves in a crowded band are routed again once,
+# with the nets around them, another seed and wires off the tracks.
+set drc_rounds 1
+set reroute_reach 3.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # variant

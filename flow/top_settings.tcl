@@ -33,7 +33,7 @@ set sram_orientations {R90 R270}
 # (runs/outline_repairs.rst).
 set target_utilization 0.66
 set spine_width 391.68
-set spine_utilization_limit 0.67
+set spine_utilization_limit 0.71
 
 # pins
 set channel_pin_layers {Metal3 Metal5}
