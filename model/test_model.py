@@ -10,6 +10,7 @@ import gen_cases
 import gen_groups_case
 import gen_held_case
 import gen_overlap_case
+import gen_pairs_case
 import gen_report_cases
 import gen_ring_fill_case
 import gen_slot_order_case
@@ -401,6 +402,16 @@ def test_boundary_case_is_current():
     assert sorted(path.name for path in folder.iterdir()) == sorted(files), "boundary: files differ"
     for name, text in files.items():
         assert (folder / name).read_text() == text, f"boundary/{name} is stale"
+
+
+def test_pairs_case_is_current():
+    folder = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "pairs"
+    case = gen_pairs_case.pairs()
+    gen_cases.verify(case)
+    files = gen_cases.case_files(case)
+    assert sorted(path.name for path in folder.iterdir()) == sorted(files), "pairs: files differ"
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"pairs/{name} is stale"
 
 
 def test_ring_fill_case_is_current():

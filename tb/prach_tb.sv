@@ -1522,6 +1522,22 @@ module prach_tb;
     run_phase(1'b0, 1'b1, base, "terminals one scale step above their thresholds");
   endtask
 
+  // Beams 4p and 4p + 1, and 4p + 2 and 4p + 3, give adjacent candidates, so they reach the resolver as one
+  // pair. Pairs of one key, and pairs that meet a key of partition 0, sit on either side of 7/8 and 8/7. The
+  // last occasion fills all 32 entries and updates the last one from the second candidate of a pair.
+  task automatic run_pairs_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "pairs";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, next, "candidate pairs of one key and pairs meeting a kept key");
+  endtask
+
   // Seven back-to-back copies of the case, fourteen occasions, give more reports than the queue holds while
   // rpt_ready stays low. The queue takes seven occasions of 33 reports, and four more may be sent unreported,
   // so the resolver, the schedule and at last the sample streams must wait.
@@ -2921,8 +2937,10 @@ module prach_tb;
         recommit = 1'b0;
         if (test_name == "params")
           report_recommits();
-        else
+        else begin
           run_boundary_case();
+          run_pairs_case();
+        end
         // no flag of these cases waits for an occasion, so smpK_ready stays high at the input rate
         if (stall_cycles != 0 || ready_low_cycles != 0)
           fail($sformatf("smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
