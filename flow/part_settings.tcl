@@ -90,7 +90,13 @@ set scan_band 40.0
 
 # placement
 set routing_layers Metal2-Metal5
-set place_density 0.72
+# The placer spreads the cells to 66%, about the placed utilization, because
+# at 72% it packed the power unit's and the sample reader's repair buffers
+# into the north band, and their wires across the SRAM column left the
+# router 51 shorts on Metal5 (runs/report_repairs.rst). The placed design is
+# held to the 72% at which the partition was first seen to route.
+set place_density 0.66
+set placed_utilization_limit 0.72
 set tie_fanout 8
 set tie_reach 60.0
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}

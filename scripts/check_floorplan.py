@@ -426,7 +426,7 @@ def main():
         free = (right - left) * (die[3] - die[1]) - union_area(
             [(max(box[0], left), box[1], min(box[2], right), box[3]) for box in clipped if box[2] > left and box[0] < right])
     utilization = cell_area / free
-    limit = float(settings["place_density"])
+    limit = float(settings.get("placed_utilization_limit", settings["place_density"]))
     check.report("utilization", utilization <= limit,
                  f"{100 * utilization:.1f}% of {free / 1e6:.3f} mm2 outside SRAMs and halos "
                  f"({cell_area / 1e6:.3f} mm2 of cells, limit {100 * limit:.0f}%, start target "

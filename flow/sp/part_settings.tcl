@@ -37,3 +37,7 @@ set route_layer_rc {
   Metal5 4.4e-4 1.50e-4
 }
 set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
+
+# placement
+# SP's partition keeps the density at which it was placed and routed.
+set place_density 0.72
