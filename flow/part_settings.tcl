@@ -139,6 +139,13 @@ set eco_electrical_margin 10
 set slew_buffer sg13g2_buf_2
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
+# ports
+# A chain that ends in a lane far from the pins gave scan_out[3] 4.47 ns from
+# the clock at the partition's pin, and the spine's 1.05 ns to the top's south
+# edge then missed the top's 40% budget by 0.025 ns, so the partition keeps
+# 55% of the period outside for its scan outputs.
+set scan_output_share 0.55
+
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp

@@ -147,7 +147,10 @@ set route_pass_seconds 420
 # The kit's extraction rules are nominal, and sign-off scales their
 # capacitance by 1.12 and 0.88 for the slow and fast corners.
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
-set eco_setup_margin 0.1
+# At 0.1 ns the repaired paths missed by up to 0.026 ns once the spine at
+# 70% was extracted, in the resolver's one-cycle loop and on a scan output
+# that crosses the spine, so the repair on the routes keeps 0.3 ns in hand.
+set eco_setup_margin 0.3
 
 # final
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

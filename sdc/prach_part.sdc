@@ -50,3 +50,10 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# The scan outputs run on across the spine to the top's south edge, where the
+# top's own budget gives them 40% of the period. Where the layout settings
+# ask for it, they keep a larger share outside the partition.
+if {[info exists ::scan_output_share]} {
+  set_output_delay {*}$outside -max [expr {$::scan_output_share * $period}] [get_ports scan_out*]
+}

@@ -41,3 +41,7 @@ set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
 # placement
 # SP's partition keeps the density at which it was placed and routed.
 set place_density 0.72
+
+# ports
+# SP's scan outputs meet the top's budget with the shared 45%.
+unset scan_output_share
