@@ -18,7 +18,8 @@ sign-off configurations, the kit's slow Liberty and the sign-off manual. Runs
 of the testbench with skewed reset arrivals found RT-4 to RT-7 and a run of
 overlapping occasions found OC-1. The occasion handling that mends OC-1, a
 change of the architecture, was reviewed the same way against the requirements,
-the plan and the documents (OC-2 to OC-7).
+the plan and the documents (OC-2 to OC-7). A run of a long occasion
+overtaken by sixteen shorter ones found OC-8.
 
 .. list-table::
    :header-rows: 1
@@ -539,12 +540,14 @@ the plan and the documents (OC-2 to OC-7).
      - high
      - ``hresetn`` falling just before the edge that raises a request cleared
        the address that the crossing's unreset half captured, so a STAGE write
-       became a COMMIT, a SCHED write or a CTRL write.
+       became a COMMIT, a SCHED write or a CTRL write. A write whose data
+       phase ``hresetn`` cut could still raise its request and take the data
+       that the bus drove in reset.
      - The slave's handshake state takes ``hresetn`` through a synchronizer;
        a request is raised whole or not at all. A write's data is held in the
        crossing three edges before its request, which rises only if
        ``hresetn`` was still high at the edge after the data was taken.
-     - run ``reset_host_capture``
+     - runs ``reset_host_capture`` and ``reset_host``
    * - RT-6
      - high
      - ``rst_n`` during a COMMIT's four table writes left the beam half old and
@@ -598,8 +601,7 @@ the plan and the documents (OC-2 to OC-7).
        resolver takes two candidates a cycle, so the second summary leaves
        10,191 cycles after its last sample at 18 lanes. Three or more
        occasions that end together at that load stay outside the bound.
-     - bench case of two occasions with 256 candidates each that end
-       together
+     - run ``overflow`` (case ``end_together``)
    * - OC-5
      - medium
      - With ``rpt_ready`` low long enough for eight occasions to stay
@@ -611,8 +613,8 @@ the plan and the documents (OC-2 to OC-7).
        free, which report back-pressure alone does not cause. Otherwise the
        windows stand still, and the occasion completes once the reports
        drain.
-     - model test ``test_held_flag_waits``; testbench case of report
-       back-pressure behind a held flag
+     - model test ``test_held_flag_waits``; run ``backpressure`` (case
+       ``report_stall``)
    * - OC-6
      - low
      - Occasions queued out of the order of their flags can fill every slot
@@ -627,3 +629,12 @@ the plan and the documents (OC-2 to OC-7).
        any occasion, because the partitions see only whether one waits.
      - Stated in the interface page; the behaviour predates the change.
      - not covered
+   * - OC-8
+     - high
+     - The store took the oldest ready occasion by the distance of its number
+       from the next number to launch, in four bits. An occasion that
+       sixteen later ones overtook was never reported, and the resolver took
+       a slot that was not ready again and again.
+     - Ready occasions are taken in the order in which they became ready,
+       kept as a matrix of slot pairs, and only a slot that is ready.
+     - run ``reps12`` (case ``overtaken``)

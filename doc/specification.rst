@@ -569,9 +569,8 @@ halos, with every register counted as its scan twin, which is 14.52 um2
 larger. The figures below are from the synthesis of the RTL frozen after the
 area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18. The occasion
 handling (design review, OC-1) later added about 17,000 um2 to the partition,
-which now starts at 62.1% on the same outline by the floorplan check of the
-layout of the whole run of ``9449769``, and widened the spine, which the
-floorplan sizes from its cells, to 446.88 um.
+which starts at 62.2% on the same outline by the floorplan check, and the
+top's later units fill the spine, whose width is now fixed.
 
 .. list-table::
    :header-rows: 1
@@ -598,39 +597,43 @@ release layout. The check sizes each cell from the kit's LEF and reads
 the partition's outline outside the SRAMs and their halos. The 556,369 um2 of
 the synthesis report give 60.2% over the same area.
 
-The partitions start below the required 63% and the spine below the 64% of
-the plan, because the layout did not route at those figures
-(``runs/layout_part.rst`` and ``runs/layout_top.rst``). The floorplan check
-holds the partition's start to within one point of 63%, which the 62.1% of the
-current netlist meets, so no miss is listed for it. The partition's height is
+The partitions start below the required 63%, because the layout did not
+route at that figure (``runs/layout_part.rst``). The floorplan check holds the
+partition's start to within one point of 63%, which the 62.2% of the current
+netlist meets, so no miss is listed for it. The partition's height is
 set by its column of SRAMs and the bands of logic that their pins face. The
 785.44 um of SRAMs need a 90.72 um band in the north, 170.10 um between the
 pairs and about 88 um in the south, or about 1,311 um in all. Narrower bands
 overflowed in global routing at their openings toward the spine edge, where
 the SRAM pins, the lane broadcast and the chain leave. The partition's width then sets its utilization. At
 1,129.44 um (63%) the north band's opening needed 356 wires across 192 tracks,
-at 1,160.16 um (60.3%) the layout routed with no violation. The spine's width
-is its area over the 2,662.80 um of rows, rounded up to the 0.48 um site. At
-64% it was 355.68 um wide and the router left over 7,000 violations on its
-north-south wires, and at 56% it routed.
+at 1,160.16 um (60.3%) the layout routed with no violation. The spine was
+first sized from its cells at 56%, because an earlier grid and route stage
+left over 7,000 violations on its north-south wires at 64%
+(``runs/layout_top.rst``).
 
-The spine holds 420,834 um2 of cells after the occasion handling (design
-review, OC-1), 67,118 um2 more with scan, and 317,596 um2 of SRAMs with halos,
-which give it 446.88 um at 56%. The die adds two 10.08 um gaps beside the
-spine, a 39.48 um centre channel and margins of 10.08 um east and west and
-10.50 um north and south:
+The spine is now fixed at 391.68 um, so that the die stays within the
+7.389 mm2 of the outline before the occasion handling while the top's cells
+change. It holds 448,801 um2 of cells, 70,529 um2 more with scan, and
+303,586 um2 of SRAMs with halos. An SRAM stands against a spine edge, so its
+halo on that side lies in the gap and takes no row. The cells start at
+70.2%, and the floorplan stops beyond 71%. On the current grid and route
+stage spines from 64% to 70% routed with no violation
+(``runs/outline_repairs.rst``, ``runs/report_repairs.rst``). The die adds
+two 10.08 um gaps beside the spine, a 39.48 um centre channel and margins of
+10.08 um east and west and 10.50 um north and south:
 
 .. code-block:: text
 
-   width  = 2 x 1,160.16 + 446.88 + 2 x 10.08 + 2 x 10.08 = 2,807.52 um
+   width  = 2 x 1,160.16 + 391.68 + 2 x 10.08 + 2 x 10.08 = 2,752.32 um
    height = 2 x 1,311.66 + 39.48 + 2 x 10.50             = 2,683.80 um
-   area   = 7.535 mm2, aspect ratio 1.046
+   area   = 7.387 mm2, aspect ratio 1.026
 
 The channel is the largest multiple of the 0.42 um track pitch under 40 um for
 which the die is a whole number of rows, so that the pins of every partition
 copy stay on the top's tracks.
 
-The outline is 7.6% over the 7 mm2 limit, and its aspect ratio is 1.046:1
+The outline is 5.5% over the 7 mm2 limit, and its aspect ratio is 1.026:1
 rather than near 1.2:1. The SRAMs cause both misses. The kit's macros are
 larger than the estimates in the requirements:
 
