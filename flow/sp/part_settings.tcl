@@ -39,8 +39,11 @@ set route_layer_rc {
 set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
 
 # placement
-# SP's partition keeps the density at which it was placed and routed.
-set place_density 0.72
+# As in 1.0, the placer spreads the cells to about their placed utilization,
+# since at 72% the band between the ring pair and the profile pair crowded
+# to 134% in global routing, eleven clock nets lost their rule, and the
+# routed clock tree spread by 0.89 ns (runs/report_repairs.rst).
+set place_density 0.68
 
 # ports
 # SP's scan outputs meet the top's budget with the shared 45%.

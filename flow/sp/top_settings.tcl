@@ -5,10 +5,11 @@ set level prach_top_sp
 # north edge to stay clear of the partitions' pin band beside the channel.
 set entry_zone 110.0
 
-# SP's released spine is sized from its cells at 56% and counts the SRAMs'
-# halos on every side.
-unset spine_width
-set target_utilization 0.56
+# SP's spine stays at its released 507.36 um, so that the die and the taps
+# of its sign-off configuration stay where the release put them. Its start
+# counts the SRAMs' halos on every side.
+set spine_width 507.36
+set spine_utilization_limit 0.62
 set gap_side_halo 5.0
 
 # power grid
