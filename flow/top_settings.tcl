@@ -27,10 +27,12 @@ set entry_zone 150.0
 set south_zone 40.0
 set pin_zone 240.0
 set sram_orientations {R90 R270}
-# The spine is fixed at the width where the top's cells of 9449769 start at
-# 66%. Spines that started at 64% to 68% routed with no violation, but one of
-# two at 68% missed setup by 0.029 ns, so the floorplan stops beyond 67%
-# (runs/outline_repairs.rst).
+# The spine is fixed at 391.68 um, which keeps the die within the outline
+# before the occasion handling. The current cells start there at 70.2%, and
+# spines that started at 64% to 70.2% routed with no violation, so the
+# floorplan stops beyond 71% (runs/outline_repairs.rst,
+# runs/report_repairs.rst). The target is the start at which the spine
+# routed with margin.
 set target_utilization 0.66
 set spine_width 391.68
 set spine_utilization_limit 0.71
