@@ -118,3 +118,83 @@ its request, up to two ``hclk`` edges after ``hresetn`` fell. The crossing
 now loads the write's address and data while idle, in the data phase, and the
 request rises three edges later only if ``hresetn`` was high at the edge after
 the load. A core-side write takes up to three more ``hclk`` cycles.
+
+Partition of 1.0
+----------------
+
+The repaired partition's first route stopped with 51 shorts on Metal5 over
+the north end of the SRAM column (x 3 to 620 um, y 1,150 to 1,217 um), after
+64 passes that had levelled off between 51 and 65:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill,
+     up to 204% near (662.4, 1180.8) um.
+   Error: part_route.tcl, 82 the router left 51 violations
+
+The shorted nets ran from the north band, above the SRAM column, to the
+sample reader at about (600, 920) um, for example ``rebuffer10018/X`` at
+(293, 1228) um to ``u_correlator.u_reader.sample3_i[8]``. Placement at a
+density of 72% had put 48 of the reader's registers, 12 of the power unit's
+and 404 repair buffers (208 before) in the north band. A round of rerouting
+around the markers restarted at 3,536 violations and ended at 74. The
+placer's routing-driven mode with the global router's demand gave the same
+placement. The placer now spreads the cells to 66%, about their placed
+utilization, and the partition routed clean in 15 passes. Of the settings
+tried on the way, 67% left 3,513 violations after six passes and was
+stopped, and 68% routed clean but the repair on the routes left setup at
+-0.230 ns on the memory test's compare and a lane's accumulator. The
+floorplan check holds the placed partition to 72%, the density at which it
+was first seen to route (``placed_utilization_limit``), where it had held it
+to the placer's own target.
+
+The top then missed setup by 0.026 ns on ``scan_out[3]``. Chain 3 ends in
+lane 0, far from the partition's pins, so the partition's view gave 4.47 ns
+from the clock to that pin, 0.47 ns more than the layout before, and the
+spine's buffers to the south edge took another 1.05 ns against the top's 40%
+budget. The partition's layout settings give its scan outputs 55% of the
+period outside (``scan_output_share``, read by the partition's SDC), and the
+partition's repair brought the path in. SP's partition keeps the shared 45%.
+
+Top of 1.0
+----------
+
+The resolver's second candidate register doubled the registers that the tree
+clocks a level early, and the net above them had no room for five more
+branches under the fanout limit of 8. The branches that a net has no room for
+now hang from the nearest nets at the same depth of the tree. With the spine
+fixed at 391.68 um the top's cells start at 70.2%:
+
+.. code-block:: text
+
+   spine: 448801 um2 of cells, 70529 more after the scan swap, 303586 um2 of
+     SRAMs with halos, 391.68 um wide at 70.2%
+
+The route ended with no violation. The repair on the routes, with 0.1 ns in
+hand, left the resolver's one-cycle loop at -0.026 ns once extracted, and
+with 0.3 ns it met: setup +0.226 ns and hold +0.066 ns at the stage's timing.
+The floorplan stops beyond 71%.
+
+SP
+--
+
+At the sizing of 56% the top's new cells widened SP's spine and its die to
+6.917 mm2, away from the taps of its sign-off configuration, and the sign-off
+failed its drop check. In the same whole run (``2898157``) the partition's
+routed clock spread by 0.893 ns (0.462 ns before), because global routing
+crowded the band between the ring pair and the profile pair to 134% and took
+the non-default rule off eleven clock nets, and the flat clock check read
+1.140 ns of skew against 0.8 ns:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prach_top_sp (not signed off): 29 passed; failed: ir
+   clock clk at slow_1p08V_125C: 25826 sinks, insertion 3.305 ns (limit 5.1),
+     skew 1.140 ns (limit 0.8), SRAM early by 0.202 ns (limit 0.3)
+   FLAT TIMING FAIL: 5 of 6 sessions
+
+SP's spine now stays at its released 507.36 um (the cells start at 59.5%), and
+its partition is placed at 68%, about its placed utilization, as 1.0's is.
+The partition routed clean, the top met setup by +0.264 ns and hold by +0.074
+ns at the stage's timing, and the flat clock check read 0.765 ns of skew at
+the slow corner.

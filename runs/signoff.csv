@@ -1,24 +1,25 @@
 name,figure,value
-prach_part,bench_cycles,135901
+prach_part,bench_cycles,136752
+prach_part,bench_end_together_latency_cycles,10193
 prach_part,bench_groups_latency_cycles,9337
-prach_part,bench_latency_cycles,9361
+prach_part,bench_latency_cycles,9360
 prach_part,bench_overlap_latency_cycles,5067
 prach_part,bench_stall_cycles,0
 prach_part,bench_symbol_cycles,8920
-prach_part,bench_workload_end_ns,383776
-prach_part,bench_workload_start_ns,50554
-prach_part,cell_area_um2,656717
+prach_part,bench_workload_end_ns,388976
+prach_part,bench_workload_start_ns,55454
+prach_part,cell_area_um2,662162
 prach_part,core_area_um2,1.50858e+06
 prach_part,die_area_um2,1.52174e+06
 prach_part,excepted_endpoints,0
 prach_part,exceptions,4
-prach_part,hold_slack_ns,0.103454
+prach_part,hold_slack_ns,0.085344
 prach_part,period_ns,6.51
-prach_part,power_mw,48.2936
-prach_part,setup_slack_ns,0.237271
-prach_part,synth_cells,32176
-prach_part,timed_endpoints,35274
-prach_part,wire_length_um,2.18933e+06
+prach_part,power_mw,50.7035
+prach_part,setup_slack_ns,0.075134
+prach_part,synth_cells,32270
+prach_part,timed_endpoints,35283
+prach_part,wire_length_um,2.35439e+06
 prach_part_sp,bench_cycles,135901
 prach_part_sp,bench_groups_latency_cycles,9337
 prach_part_sp,bench_latency_cycles,9361
@@ -57,27 +58,28 @@ prach_part_sp_eco,setup_slack_ns,0.183245
 prach_part_sp_eco,synth_cells,32368
 prach_part_sp_eco,timed_endpoints,34989
 prach_part_sp_eco,wire_length_um,2.09679e+06
-prach_top,bench_cycles,135901
+prach_top,bench_cycles,136752
+prach_top,bench_end_together_latency_cycles,10193
 prach_top,bench_groups_latency_cycles,9337
-prach_top,bench_latency_cycles,9361
+prach_top,bench_latency_cycles,9360
 prach_top,bench_overlap_latency_cycles,5067
 prach_top,bench_stall_cycles,0
 prach_top,bench_symbol_cycles,8920
-prach_top,bench_workload_end_ns,383776
-prach_top,bench_workload_start_ns,50554
-prach_top,cell_area_um2,559443
-prach_top,core_area_um2,1.1892e+06
-prach_top,die_area_um2,7.53482e+06
-prach_top,excepted_endpoints,618
+prach_top,bench_workload_end_ns,388976
+prach_top,bench_workload_start_ns,55454
+prach_top,cell_area_um2,596618
+prach_top,core_area_um2,1.04231e+06
+prach_top,die_area_um2,7.38668e+06
+prach_top,excepted_endpoints,606
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.073552
+prach_top,hold_slack_ns,0.065616
 prach_top,max_delays_ns,46.51
 prach_top,period_ns,6.51
-prach_top,power_mw,239.371
-prach_top,setup_slack_ns,0.149336
-prach_top,synth_cells,26474
-prach_top,timed_endpoints,33979
-prach_top,wire_length_um,2.35371e+06
+prach_top,power_mw,250.606
+prach_top,setup_slack_ns,0.226196
+prach_top,synth_cells,28324
+prach_top,timed_endpoints,35542
+prach_top,wire_length_um,2.82192e+06
 prach_top_sp,bench_cycles,135901
 prach_top_sp,bench_groups_latency_cycles,9337
 prach_top_sp,bench_latency_cycles,9361

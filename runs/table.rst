@@ -657,3 +657,83 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 857,838
      - ``outline_repairs.rst``
+   * - ``b5edd6c``
+     - ``prach_part``
+     - detailed route, placed at 72%: 51 shorts on Metal5 over the SRAM column, after a round of rerouting 74
+     - -0.134
+     - 
+     - 
+     - 
+     - 51
+     - 
+     - ``report_repairs.rst``
+   * - ``b5edd6c``
+     - ``prach_part``
+     - placed at 67%: 3,513 violations after six passes, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``report_repairs.rst``
+   * - ``b5edd6c``
+     - ``prach_part``
+     - placed at 68%: routed, setup after the repair rounds -0.230
+     - -0.230
+     - -8.65
+     - +0.094
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
+   * - ``b5edd6c``
+     - ``prach_part``
+     - placed at 66%: routed in 15 passes
+     - +0.100
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
+   * - ``2178bd6``
+     - ``prach_top``
+     - timing after routing, spine at 70.2%, repair margin 0.1 ns
+     - -0.026
+     - 
+     - +0.066
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
+   * - ``b341a4c``
+     - ``prach_part``, ``prach_top``
+     - timing after routing, scan outputs at 55% in the partition, top's repair margin 0.3 ns
+     - +0.074, +0.226
+     - 0
+     - +0.085, +0.066
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
+   * - ``2898157``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run: PASS and FAIL (drop, die 6.917 mm2 off its taps); flat clock skew 1.140 ns, flat timing failed
+     - +0.080 (top)
+     - 
+     - +0.066 (top)
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
+   * - ``9e14c9a``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - timing after routing, released spine, partition placed at 68%; flat clock skew 0.765 ns
+     - +0.264 (top)
+     - 0
+     - +0.074 (top)
+     - 
+     - 0
+     - 
+     - ``report_repairs.rst``
