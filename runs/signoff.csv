@@ -20,26 +20,49 @@ prach_part,setup_slack_ns,0.075134
 prach_part,synth_cells,32270
 prach_part,timed_endpoints,35283
 prach_part,wire_length_um,2.35439e+06
-prach_part_sp,bench_cycles,135901
+prach_part_sp,bench_cycles,136752
+prach_part_sp,bench_end_together_latency_cycles,10193
 prach_part_sp,bench_groups_latency_cycles,9337
-prach_part_sp,bench_latency_cycles,9361
+prach_part_sp,bench_latency_cycles,9360
 prach_part_sp,bench_overlap_latency_cycles,5067
 prach_part_sp,bench_stall_cycles,0
 prach_part_sp,bench_symbol_cycles,8920
-prach_part_sp,bench_workload_end_ns,383776
-prach_part_sp,bench_workload_start_ns,50554
-prach_part_sp,cell_area_um2,693876
+prach_part_sp,bench_workload_end_ns,388976
+prach_part_sp,bench_workload_start_ns,55454
+prach_part_sp,cell_area_um2,705910
 prach_part_sp,core_area_um2,1.34307e+06
 prach_part_sp,die_area_um2,1.35581e+06
 prach_part_sp,excepted_endpoints,0
 prach_part_sp,exceptions,4
-prach_part_sp,hold_slack_ns,0.07477
+prach_part_sp,hold_slack_ns,0.103194
 prach_part_sp,period_ns,6.51
-prach_part_sp,power_mw,50.9873
-prach_part_sp,setup_slack_ns,0.183611
-prach_part_sp,synth_cells,33824
-prach_part_sp,timed_endpoints,36450
-prach_part_sp,wire_length_um,2.23354e+06
+prach_part_sp,power_mw,53.1089
+prach_part_sp,setup_slack_ns,0.105421
+prach_part_sp,synth_cells,33783
+prach_part_sp,timed_endpoints,36459
+prach_part_sp,wire_length_um,2.38966e+06
+prach_top_sp,bench_cycles,136752
+prach_top_sp,bench_end_together_latency_cycles,10193
+prach_top_sp,bench_groups_latency_cycles,9337
+prach_top_sp,bench_latency_cycles,9360
+prach_top_sp,bench_overlap_latency_cycles,5067
+prach_top_sp,bench_stall_cycles,0
+prach_top_sp,bench_symbol_cycles,8920
+prach_top_sp,bench_workload_end_ns,388976
+prach_top_sp,bench_workload_start_ns,55454
+prach_top_sp,cell_area_um2,618674
+prach_top_sp,core_area_um2,1.18905e+06
+prach_top_sp,die_area_um2,6.86145e+06
+prach_top_sp,excepted_endpoints,606
+prach_top_sp,exceptions,8
+prach_top_sp,hold_slack_ns,0.074009
+prach_top_sp,max_delays_ns,46.51
+prach_top_sp,period_ns,6.51
+prach_top_sp,power_mw,262.11
+prach_top_sp,setup_slack_ns,0.288545
+prach_top_sp,synth_cells,28324
+prach_top_sp,timed_endpoints,35542
+prach_top_sp,wire_length_um,2.88831e+06
 prach_part_sp_eco,bench_cycles,135901
 prach_part_sp_eco,bench_latency_cycles,9360
 prach_part_sp_eco,bench_stall_cycles,0
@@ -80,27 +103,6 @@ prach_top,setup_slack_ns,0.226196
 prach_top,synth_cells,28324
 prach_top,timed_endpoints,35542
 prach_top,wire_length_um,2.82192e+06
-prach_top_sp,bench_cycles,135901
-prach_top_sp,bench_groups_latency_cycles,9337
-prach_top_sp,bench_latency_cycles,9361
-prach_top_sp,bench_overlap_latency_cycles,5067
-prach_top_sp,bench_stall_cycles,0
-prach_top_sp,bench_symbol_cycles,8920
-prach_top_sp,bench_workload_end_ns,383776
-prach_top_sp,bench_workload_start_ns,50554
-prach_top_sp,cell_area_um2,583881
-prach_top_sp,core_area_um2,1.18905e+06
-prach_top_sp,die_area_um2,6.86145e+06
-prach_top_sp,excepted_endpoints,618
-prach_top_sp,exceptions,8
-prach_top_sp,hold_slack_ns,0.063712
-prach_top_sp,max_delays_ns,46.51
-prach_top_sp,period_ns,6.51
-prach_top_sp,power_mw,251.225
-prach_top_sp,setup_slack_ns,0.31461
-prach_top_sp,synth_cells,26474
-prach_top_sp,timed_endpoints,33979
-prach_top_sp,wire_length_um,2.30929e+06
 prach_top_sp_eco,bench_cycles,135901
 prach_top_sp_eco,bench_latency_cycles,9360
 prach_top_sp_eco,bench_stall_cycles,0
