@@ -10,16 +10,17 @@ Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
 The page describes the layout that the head builds for release 1.0 with the
-RTL repairs (README, *After the RTL repairs*). Its coordinates and figures
-come from the whole run of ``9449769`` (``make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_CORES=14`` on a clean checkout), unless a section names another run.
-In that run the partition signed off, and the top passed every sign-off check
-but the outline goal, which stays open. Of the project's own checks, the flat
-grid failed in its last step, where the partition solved alone is compared
-with its sign-off (*Supplies*). Every other check passed: scan chains and scan
-shift, unknown outputs, memory BIST, flat timing, the clock tree and current
-density. The block is therefore not signed off, and the README lists the
-misses that remain.
+RTL repairs (README, *After the RTL repairs*) and the spine fixed at
+391.68 um. Its coordinates and figures come from the whole run of commit
+``b341a4c`` (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on a
+clean checkout), unless a section names another run. In that run the
+partition signed off, and the top passed every sign-off check but the outline
+goal, which stays open. Every one of the project's own checks passed: scan
+chains and scan shift, unknown outputs, memory BIST, flat timing, the clock
+tree, current density and the flat grid. The flat grid passed its last step,
+where the partition solved alone is compared with its sign-off, only because
+``signoff/pending`` lists the miss on ``VDD`` (*Supplies*). The block is
+therefore not signed off, and the README lists the misses that remain.
 
 Outline
 -------
@@ -36,7 +37,7 @@ is the whole die. The coordinates below are those of the top's final DEF.
      - y (um)
    * - die
      - 
-     - 0 to 2,807.52
+     - 0 to 2,752.32
      - 0 to 2,683.80
    * - ``u_part0``, north-west
      - R0
@@ -44,7 +45,7 @@ is the whole die. The coordinates below are those of the top's final DEF.
      - 1,361.64 to 2,673.30
    * - ``u_part1``, north-east
      - MY
-     - 1,637.28 to 2,797.44
+     - 1,582.08 to 2,742.24
      - 1,361.64 to 2,673.30
    * - ``u_part2``, south-west
      - MX
@@ -52,18 +53,18 @@ is the whole die. The coordinates below are those of the top's final DEF.
      - 10.50 to 1,322.16
    * - ``u_part3``, south-east
      - R180
-     - 1,637.28 to 2,797.44
+     - 1,582.08 to 2,742.24
      - 10.50 to 1,322.16
    * - spine (rows of the top's own cells)
      - 
-     - 1,180.32 to 1,627.20
+     - 1,180.32 to 1,572.00
      - 10.50 to 2,671.62
    * - centre channel
      - 
-     - 0 to 2,807.52
+     - 0 to 2,752.32
      - 1,322.16 to 1,361.64
 
-The die measures 7.535 mm2 with an aspect ratio of 1.046, which is 7.6% over the
+The die measures 7.387 mm2 with an aspect ratio of 1.026, which is 5.5% over the
 specification's 7 mm2. The top's sign-off reports it as an open goal, and it is
 listed as a miss. The specification's floorplan section derives these sizes.
 
@@ -108,24 +109,24 @@ edges alternate between Metal2 and Metal4 every 0.96 um.
    * - north
      - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
        ``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hready``
-     - x = 1,351.20
-     - 1,412.64
+     - x = 1,323.36
+     - 1,384.80
    * - north
      - ``clk`` (Metal4), ``rst_n`` (Metal2)
-     - x = 1,417.44
-     - 1,418.40
+     - x = 1,389.60
+     - 1,390.56
    * - north
      - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
-     - x = 1,423.20
-     - 1,455.84
+     - x = 1,395.36
+     - 1,428.00
    * - south
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - x = 1,379.52
-     - 1,383.36
+     - x = 1,351.68
+     - 1,355.52
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - x = 1,388.16
-     - 1,427.52
+     - x = 1,360.32
+     - 1,399.68
 
 The west and east pins lie at the mouth of the centre channel, which carries the
 samples to the spine in its west half and the reports from it in its east half.
@@ -142,17 +143,17 @@ Clocks
      - ``shift``
      - source
    * - ``clk``
-     - north, x = 1,417.44 um
+     - north, x = 1,389.60 um
      - 6.51 ns (153.6 MHz)
      - 40 ns
      - five times the 30.72 Msps carrier rate
    * - ``hclk``
-     - north, x = 1,351.20 um
+     - north, x = 1,323.36 um
      - 10 ns
      - 40 ns
      - AHB-Lite fabric, asynchronous to ``clk``
    * - ``tck``
-     - south, x = 1,379.52 um
+     - south, x = 1,351.68 um
      - 100 ns
      - 100 ns
      - chip TAP, asynchronous to both
@@ -166,16 +167,17 @@ The ``clk`` tree starts at the pin, runs down the spine to the die centre and
 splits there to the four partition clock pins and the spine's own sinks. Each
 partition clock pin is driven through two 8x buffers of its own in the spine,
 and inside the partition an 8x clock buffer whose branch spans more than
-380 um is a 16x one, eight of them in this layout (specification,
+380 um is a 16x one, twelve of them in this layout (specification,
 *Clocking*). The insertion delay must stay within 5.1 ns and the skew within
 0.8 ns at every corner, and an SRAM clock may arrive at most 0.3 ns before the
 registers that capture its read data. The table gives these flat across the
 levels, from the ``clk`` pin to every register and SRAM clock pin, with the
 latest arrival under the late derate. They come from ``make clock-report``,
 which passed at all three corners. The SRAM furthest ahead of its capture
-registers is a symbol buffer at the slow and typical corners
-(``u_part0/u_symbol_writer.g_beam[2].u_ring.u_macro`` at the slow corner) and
-a profile SRAM at the fast corner.
+registers is a symbol buffer at the slow corner
+(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``) and a profile SRAM at
+the typical and fast corners
+(``u_part0/u_correlator.u_profile.gen_slot[1].u_sram.u_macro``).
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +188,20 @@ a profile SRAM at the fast corner.
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 24,163
-     - 2.781
-     - 0.585
-     - 0.248
+     - 24,400
+     - 2.944
+     - 0.692
+     - 0.192
    * - typical, 1.20 V, 25 C
-     - 24,163
-     - 1.842
-     - 0.439
-     - 0.156
+     - 24,400
+     - 1.936
+     - 0.475
+     - 0.136
    * - fast, 1.32 V, -40 C
-     - 24,163
-     - 1.306
-     - 0.339
-     - 0.113
+     - 24,400
+     - 1.364
+     - 0.346
+     - 0.114
 
 The port budgets count from the mean clock arrival at the block's registers. The
 top's sign-off measures it in its ``clocks`` check on the top's netlist, with
@@ -218,20 +220,20 @@ sign-off.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.493
-     - 1.594
-     - 1.099
-     - 0.178 (``rpt_data[9]``, early), of 363 port registers
+     - 2.654
+     - 1.688
+     - 1.153
+     - 0.205 (``rpt_data[52]``, early), of 363 port registers
    * - ``hclk``
-     - 0.414
-     - 0.263
-     - 0.181
-     - 0.002 (``hrdata[21]``, late), of 82 port registers
+     - 0.429
+     - 0.273
+     - 0.187
+     - 0.005 (``u_ahb_slave.core_addr[7]``, early), of 83 port registers
    * - ``tck``
-     - 0.947
-     - 0.607
-     - 0.417
-     - 0.016 (``trst_n``, early), of 12 port registers
+     - 0.931
+     - 0.604
+     - 0.419
+     - 0.021 (``tdo``, late), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -307,64 +309,66 @@ netlist.
      - setup, slow (ns)
      - hold, fast (ns)
    * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
-     - +1.458 (``smp3_valid``)
-     - +0.183 (``smp0_i[1]``)
+     - +0.721 (``smp0_q[13]``)
+     - +0.169 (``smp0_i[0]``)
    * - ``smpK_ready``
-     - +0.887 (``smp1_ready``)
-     - +0.669 (``smp3_ready``)
+     - +1.082 (``smp3_ready``)
+     - +0.557 (``smp2_ready``)
    * - ``rpt_ready``
-     - +1.389
-     - +0.234
+     - +1.046
+     - +0.326
    * - ``rpt_valid``, ``rpt_data``
-     - +0.963 (``rpt_data[1]``)
-     - +0.202 (``rpt_data[51]``)
+     - +1.260 (``rpt_data[4]``)
+     - +0.266 (``rpt_data[21]``)
    * - AHB-Lite inputs
-     - +2.312 (``haddr[12]``)
-     - +0.135 (``hwdata[7]``)
+     - +2.312 (``haddr[11]``)
+     - +0.132 (``hwdata[23]``)
    * - AHB-Lite outputs and ``irq``
-     - +4.014 (``hreadyout``)
-     - +0.157 (``irq``)
+     - +3.908 (``hreadyout``)
+     - +0.152 (``irq``)
    * - ``hresetn``, recovery and removal
-     - +3.386
-     - +0.360 (``shift``), +0.386 (``func`` and ``mbist``)
+     - +3.485
+     - +0.348 (``shift``), +0.362 (``func`` and ``mbist``)
    * - ``hresetn`` as a level, into its ``hclk`` synchronizer
-     - +4.152
-     - +0.086
+     - +4.055
+     - +0.122
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
-     - +0.913 (``scan_in[11]``)
-     - +0.110 (``scan_in[16]``)
+     - +0.457 (``scan_in[3]``)
+     - +0.166 (``scan_in[16]``)
    * - ``scan_out[18:0]``
-     - +0.515 (``scan_out[7]``)
-     - +0.520 (``scan_out[16]``)
+     - +0.512 (``scan_out[17]``)
+     - +0.659 (``scan_out[16]``)
    * - ``scan_in[19]``, ``scan_out[19]``
-     - +2.952 (``scan_out[19]``)
-     - +0.628 (``scan_in[19]``)
+     - +2.618 (``scan_out[19]``)
+     - +0.837 (``scan_in[19]``)
    * - ``tms``, ``tdi``
-     - +54.224 (``tdi``)
-     - +0.085 (``tms``)
+     - +53.914 (``tdi``)
+     - +0.096 (``tms``)
    * - ``trst_n``, recovery and removal
-     - +55.790
-     - +0.315
+     - +55.892
+     - +0.283
    * - ``tdo``
-     - +6.484
-     - +50.151
+     - +6.485
+     - +50.140
    * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
-     - +5.163
+     - +5.266
      - no check
    * - ``rst_n`` in ``shift``, setup, recovery and removal
-     - +17.653
-     - +0.286
+     - +17.789
+     - +0.277
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
 lists the 20 worst paths of each clock. All six sessions passed. It counts the
 port budgets from the mean ``clk`` arrival of all sinks, the partitions'
-included, against the top's own 2.493 ns and 1.099 ns above. The session does
+included, against the top's own 2.654 ns and 1.153 ns above. The session does
 not print that mean. The register that it takes as the reference for the port
-budgets (``u_part0/u_ingress.entries[191]``) arrives at about 2.48 ns at the
-slow corner and 1.13 ns at the fast one, midway between the early and late
-arrivals in its port paths. A port that is not listed has at least the slack
-of the last path of its clock.
+budgets is ``u_part3/u_correlator.gen_search[1].u_engine.peak_position[4]``
+at the slow corner, as seen in ``shift``, and
+``u_part3/u_correlator.u_lanes.gen_lane[17].u_lane.chain_i[4]`` at the fast
+one. As the capturing clock of the listed port paths, under the early derate,
+it arrives at 2.437 ns and 1.089 ns. A port that is not listed has at least
+the slack of the last path of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -374,33 +378,36 @@ of the last path of its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.148 ns, the resolver's compare-and-update in the top
-       (``u_detect.u_resolver.cand_word[34]`` to ``entry_near[15]``)
-     - +0.243 ns, the TAP's reset synchronizer (``u_test.u_tap.u_reset_sync``)
-     - no ``clk`` port in setup (+0.188 ns or more), ``haddr[12]`` +2.312 ns,
-       ``hresetn`` hold +0.292 ns
+     - +0.074 ns, a lane's result into the power unit inside a partition
+       (``u_part0/u_correlator.u_lanes.gen_lane[0].u_lane.chain_q[3]`` to
+       ``u_part0/u_correlator.u_power.cross_term[16]``)
+     - +0.230 ns, the status synchronizer of the IEEE 1687 network
+       (``u_test.u_ijtag.u_status_sync``)
+     - no ``clk`` port in setup (+0.110 ns or more), ``haddr[11]`` +2.312 ns,
+       ``hresetn`` hold +0.377 ns
    * - ``func`` and ``mbist``, fast
-     - +2.084 ns, ``rpt_data[0]``
-     - +0.074 ns, the TAP's reset synchronizer
-     - ``tms`` hold +0.085 ns, ``rpt_data[51]`` and ``hresetn`` hold
-       +0.086 ns, ``hwdata[7]`` hold +0.135 ns
+     - +2.084 ns, ``scan_out[3]``
+     - +0.066 ns, the same synchronizer
+     - ``tms`` hold +0.096 ns, ``hresetn`` hold +0.122 ns, ``hwdata[23]``
+       hold +0.132 ns, no ``clk`` port in hold (+0.106 ns or more)
    * - ``shift``, slow
-     - +6.426 ns, ``tdo``
-     - +0.243 ns, the TAP's reset synchronizer
-     - ``rst_n`` removal +0.849 ns, recovery +14.015 ns
+     - +6.459 ns, ``tdo``
+     - +0.230 ns, the same synchronizer
+     - ``rst_n`` removal +0.673 ns, recovery +14.405 ns
    * - ``shift``, fast
-     - +6.756 ns, ``tdo``
-     - +0.074 ns, the TAP's reset synchronizer
-     - ``tms`` hold +0.085 ns, ``rst_n`` removal +0.315 ns, recovery
-       +19.375 ns
+     - +6.762 ns, ``tdo``
+     - +0.066 ns, the same synchronizer
+     - ``tms`` hold +0.096 ns, ``rst_n`` removal +0.267 ns, recovery
+       +19.528 ns
 
 Delay cells on ``rst_n`` hold its removal slack in ``shift`` to 0.15 ns or more
 in the top's own timing, to leave room for flat timing, which can read that
 path with less slack than the top alone. In this layout flat timing reads it
-at +0.315 ns against +0.286 ns at the top's sign-off. The report registers are
-clocked one level of the tree early. At the fast corner flat timing clocks
-``rpt_data[0]`` at 1.077 ns against the reference at about 1.13 ns, and
-``rpt_data[51]`` keeps +0.086 ns of hold slack flat against +0.202 ns at the
+at +0.267 ns against +0.277 ns at the top's sign-off. The report registers are
+clocked one level of the tree early, ``rpt_data[52]`` 0.205 ns ahead of the
+mean at the slow corner. Flat timing lists no report output among the 20
+worst hold paths of ``clk`` at the fast corner, so each keeps at least
++0.106 ns of hold slack flat, against +0.266 ns (``rpt_data[21]``) at the
 top's sign-off.
 
 Resets
@@ -447,7 +454,7 @@ the tester controls them and holds them high while shifting. The TAP's
 synchronizer is never bypassed.
 
 No control output is unknown during or after the three resets. The gate-level
-run on the routed netlists found all 42 outputs known in its 416 samples
+run on the routed netlists found all 46 outputs known in its 416 samples
 (``make xprop``).
 
 Supplies
@@ -487,18 +494,18 @@ abstract that ``make handoff`` writes.
      - 0 to 30.00
      - tap straps of ``u_part2``
    * - north-east
-     - 2,222.36 to 2,252.36
-     - 2,182.36 to 2,212.36
+     - 2,167.16 to 2,197.16
+     - 2,127.16 to 2,157.16
      - 2,653.80 to 2,683.80
      - tap straps of ``u_part1``
    * - south-east
-     - 2,222.36 to 2,252.36
-     - 2,182.36 to 2,212.36
+     - 2,167.16 to 2,197.16
+     - 2,127.16 to 2,157.16
      - 0 to 30.00
      - tap straps of ``u_part3``
    * - centre
-     - 1,368.76 to 1,398.76
-     - 1,408.76 to 1,438.76
+     - 1,341.16 to 1,371.16
+     - 1,381.16 to 1,411.16
      - 1,326.90 to 1,356.90
      - spine tap straps
 
@@ -507,7 +514,7 @@ centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
 The figures below are at the typical corner. The top counts each partition
-with the 48.29 mW of the partition's own run, drawn at its supply pins, so the
+with the 50.70 mW of the partition's own run, drawn at its supply pins, so the
 figures of the whole block and of the top are estimates. The grid itself and
 the current density on each layer are given in the specification's *Power
 grid* section.
@@ -521,14 +528,14 @@ grid* section.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 239.37 mW (193.17 mW of it in the four partitions, 46.20 mW outside them)
-     - 199.5 mA
-     - 249.3 mA
+     - 250.61 mW (202.82 mW of it in the four partitions, 47.79 mW outside them)
+     - 208.8 mA
+     - 261.1 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 48.29 mW
-     - 40.2 mA
-     - 50.3 mA
+     - 50.70 mW
+     - 42.3 mA
+     - 52.8 mA
      - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
@@ -538,11 +545,11 @@ sign-off's workload report and feeds the rails at the top's sign-off points. It
 then solves the grid with the technology LEF's resistances and shares the
 current among the taps, leaving out the via resistors that the router's drop
 analysis misplaces under the tap straps. The figures below are the model's,
-where each rail carries 199.48 mA (239.37 mW). The centre tap carries the
-most, 21.8% of ``VDD`` and 20.9% of ``VSS``, and the four edge taps share the
-rest almost evenly, 19.5% to 19.8% each. The same run of the check failed its
-comparison with the partition's sign-off (below), so these currents rest on a
-model that this layout has not confirmed.
+where each rail carries 208.84 mA (250.61 mW). The centre tap carries the
+most, 21.6% of ``VDD`` and 20.8% of ``VSS``, and the four edge taps share the
+rest almost evenly, 19.6% to 19.8% each. On ``VDD`` the same run of the check
+misses its comparison with the partition's sign-off (below), so these
+currents rest on a model that this layout confirms on ``VSS`` only.
 
 .. list-table::
    :header-rows: 1
@@ -553,49 +560,52 @@ model that this layout has not confirmed.
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 38.96
-     - 39.46
-     - 48.71
-     - 49.32
+     - 40.87
+     - 41.37
+     - 51.09
+     - 51.72
    * - south-west
-     - 38.94
-     - 39.53
-     - 48.68
-     - 49.41
+     - 40.83
+     - 41.43
+     - 51.04
+     - 51.78
    * - north-east
-     - 39.08
-     - 39.34
-     - 48.85
-     - 49.18
+     - 41.02
+     - 41.27
+     - 51.28
+     - 51.59
    * - south-east
-     - 39.07
-     - 39.42
-     - 48.84
-     - 49.27
+     - 40.99
+     - 41.31
+     - 51.23
+     - 51.64
    * - centre
-     - 43.42
-     - 41.73
-     - 54.27
-     - 52.16
+     - 45.13
+     - 43.46
+     - 56.41
+     - 54.32
    * - all five
-     - 199.48
-     - 199.48
-     - 249.35
-     - 249.35
+     - 208.84
+     - 208.84
+     - 261.05
+     - 261.05
 
-In the flat-grid model the same check finds a worst drop of 9.38 mV (0.781%)
-on ``VDD`` and 8.05 mV (0.671%) on ``VSS`` at the workload, and 11.72 mV
-(0.977%) and 10.06 mV (0.838%) at 1.25 times the power, within the 2% for both
+In the flat-grid model the same check finds a worst drop of 9.01 mV (0.751%)
+on ``VDD`` and 8.00 mV (0.667%) on ``VSS`` at the workload, and 11.26 mV
+(0.939%) and 10.00 mV (0.834%) at 1.25 times the power, within the 2% for both
 levels together. The model counts the resistance of the Metal1 rails under the
-cells, where the sign-off's analysis ties each rail to the cells' supply pins
-along it, so the model reads above the sign-off. To check the model, the
-partition is solved alone and fed at its own tap. It reads 9.21 mV on ``VDD``
-in the model and 5.30 mV with its rails tied as the sign-off ties them, where
-its sign-off reads 6.90 mV. The tied figure is 1.60 mV below the sign-off's,
-beyond the 0.5 mV that the check allows, so ``make flat-grid`` failed in this
-run. The check stopped at that rail, and the partition's ``VSS`` figures in the
-model are not given. The specification's *Power grid* section gives the
-details.
+cells, where the sign-off's analysis ties the rails to the cells' supply pins,
+so the model reads above the sign-off. To check the model, the partition is
+solved alone and fed at its own tap, as modelled and again with its rails tied
+under runs of the cells' supply pins. On ``VSS`` it reads 7.66 mV in the model
+and 5.79 mV tied, where its sign-off reads 5.87 mV. On ``VDD`` it reads
+8.83 mV and 5.30 mV, where its sign-off reads 5.88 mV. The tied ``VDD`` figure
+is 0.58 mV below the sign-off's, beyond the 0.5 mV that the check allows, and
+``make flat-grid`` passed only because ``signoff/pending`` lists that miss
+(``flat_grid_part_vdd``). The list puts it down to the sign-off's Metal1
+network, from a study of the layout of ``9449769`` (``runs/grid_tied.rst``),
+and the cause was not checked again on this layout. The specification's
+*Power grid* section gives the details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -609,23 +619,23 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.383% (``VDD``, 4.60 mV), 0.375% (``VSS``, 4.50 mV)
+     - 0.361% (``VDD``, 4.33 mV), 0.343% (``VSS``, 4.11 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.575% (``VDD``, 6.90 mV), 0.481% (``VSS``, 5.78 mV)
+     - 0.490% (``VDD``, 5.88 mV), 0.489% (``VSS``, 5.87 mV)
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.198% (``VDD``), 1.071% (``VSS``)
+     - 1.063% (``VDD``), 1.040% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 34.1% (Metal1)
+     - 42.2% (Metal1)
      - ``make current-density``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 35.2% (Metal1)
+     - 31.2% (Metal5)
      - ``make current-density``
 
 Layers and keep-outs
@@ -670,29 +680,29 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
    * - 0 to 3
      - ``u_part0``
      - ``clk``
-     - 1,225 each
+     - 1,226, 1,225, 1,225, 1,225
    * - 4 to 7
      - ``u_part1``
      - ``clk``
-     - 1,225 each
+     - the same
    * - 8 to 11
      - ``u_part2``
      - ``clk``
-     - 1,225 each
+     - the same
    * - 12 to 15
      - ``u_part3``
      - ``clk``
-     - 1,225 each
+     - the same
    * - 16 to 18
      - top
      - ``clk``
-     - 1,503, 1,509, 1,507
+     - 1,581, 1,586, 1,585
    * - 19
      - top
      - ``hclk``
-     - 105
+     - 107
 
-The chains hold 24,224 registers, and the longest has 1,509. The lengths are
+The chains hold 24,463 registers, and the longest has 1,586. The lengths are
 those that the chain trace of ``make scan-shift`` found in the routed netlists
 of both levels, where the simulation then shifted 256 bits through every chain
 and passed. The trace also found that no chain inverts. The clock of each chain
@@ -845,7 +855,11 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads each view back
 with a tool that uses it. The built files are not committed. The views of the
 current layout were built and read back in the checkout of the whole run of
-``9449769`` after the run, and every read-back passed (``runs/handoff.rst``).
+``b341a4c`` after the run, and every read-back passed (``runs/handoff.rst``).
+The top's timing model, timed in a wrapper, reads the port slacks of the
+top's netlist within 0.008 ns at the slow corner, but up to 0.178 ns less at
+the typical corner and 0.033 ns less at the fast one. The read-back checks no
+tolerance there, and the difference was not traced.
 
 .. list-table::
    :header-rows: 1
