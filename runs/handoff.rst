@@ -5,6 +5,49 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+Fixed spine, ``b341a4c``
+------------------------
+
+``make handoff handoff-readback`` ran in the clean checkout of the whole run
+of ``b341a4c``, on its layouts, after the run had ended, and took 48 s. The
+sessions keep the flow's four threads. The manifest names the commit as
+``b341a4c-dirty``, because the run's ``--record`` had rewritten
+``runs/signoff.csv``, which no view reads. It has sha256 e323bcc3… and lists
+26 views. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 378 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (144 unloaded in the partition, 8 in the
+       top); partition setup +0.074 ns and hold +0.085 ns, top +0.226 and
+       +0.066 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.008 ns of each other at the slow corner; input
+       setup 3.288 against 3.466 ns at the typical corner and 3.326 against
+       3.359 ns at the fast corner
+   * - abstracts
+     - 2,752.32 x 2,683.80 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (72,433 and 55,369 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.074 ns and hold +0.066 ns
+
+The timing read-backs give the sign-off's slacks of both levels to within
+0.001 ns. The top's model reads less input setup slack than the netlist at
+the typical and fast corners, by 0.178 ns and 0.033 ns, where the views of
+``9449769`` agreed within 0.024 ns. The read-back prints both and checks no
+tolerance between them, so it passed, and the model is pessimistic there by
+that much. Which input path differs was not traced. What was not read back
+is as listed for the final layout of ``1f50ba0`` below.
+
 After the RTL repairs, ``9449769``
 ----------------------------------
 
