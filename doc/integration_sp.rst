@@ -17,11 +17,11 @@ Everything that this page does not state is as in 1.0's *Integration notes*.
 The ports, registers and resets, the port budgets and constraints, the clocks
 and their periods, the supply and the test access are those of 1.0. The
 bench's workload gives 1.0's figures in SP's top report (8,920 cycles a symbol,
-9,361 cycles from an occasion's last sample to its last report, no stall
+9,360 cycles from an occasion's last sample to its last report, no stall
 cycles).
 
 The coordinates and figures below are those of the whole run of commit
-``9449769`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=14``
+``bd12ddf`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``
 on a clean checkout), unless a section names another run. The sign-off command
 gave SIGNOFF PASS at both levels, and every project check passed: scan chains
 and scan shift, unknown outputs, memory BIST, flat timing, the clock tree,
@@ -163,9 +163,9 @@ clock pin is driven through two 8x buffers of its own in the spine
 levels, from the ``clk`` pin to every register and SRAM clock pin, the spare
 flops included, with the latest arrival under the late derate. They come from
 ``make clock-report VARIANT=sp``, which passed at all three corners. The SRAM
-furthest ahead of its capture registers is a profile SRAM at the slow corner
-(``u_part1/u_correlator.u_profile.gen_slot[1].u_sram.u_macro``) and a symbol
-buffer at the other two (``u_part0/u_symbol_writer.g_beam[1].u_ring.u_macro``).
+furthest ahead of its capture registers is a profile SRAM of root slot 1 at
+every corner (``u_part3/u_correlator.u_profile.gen_slot[1].u_sram.u_macro`` at
+the slow corner). The skew at the slow corner is 0.035 ns within its limit.
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +176,20 @@ buffer at the other two (``u_part0/u_symbol_writer.g_beam[1].u_ring.u_macro``).
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 25,581
-     - 2.871
-     - 0.707
-     - 0.097
+     - 25,818
+     - 2.893
+     - 0.765
+     - 0.250
    * - typical, 1.20 V, 25 C
-     - 25,581
-     - 1.897
-     - 0.522
-     - 0.058
+     - 25,818
+     - 1.911
+     - 0.567
+     - 0.194
    * - fast, 1.32 V, -40 C
-     - 25,581
-     - 1.326
-     - 0.397
-     - 0.035
+     - 25,818
+     - 1.339
+     - 0.438
+     - 0.146
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the top's sign-off measures in its ``clocks`` check, the same in all three
@@ -206,20 +206,20 @@ for ``tck``. The figures are from the top's sign-off.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.612
-     - 1.646
-     - 1.107
-     - 0.184 (``rpt_data[13]``, early), of 363 port registers
+     - 2.599
+     - 1.644
+     - 1.109
+     - 0.213 (``rpt_data[60]``, early), of 363 port registers
    * - ``hclk``
-     - 0.412
-     - 0.264
-     - 0.183
-     - 0.005 (``hwdata[30]``, late), of 83 port registers
+     - 0.425
+     - 0.271
+     - 0.187
+     - 0.004 (``u_ahb_slave.core_addr[0]``, late), of 82 port registers
    * - ``tck``
-     - 1.004
-     - 0.641
-     - 0.429
-     - 0.032 (``trst_n``, early), of 12 port registers
+     - 0.904
+     - 0.599
+     - 0.423
+     - 0.019 (``u_test.u_ijtag.segment[14]``, late), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against SP's own mean ``clk`` arrival, which is not 1.0's.
@@ -229,19 +229,21 @@ Timing
 
 The top's sign-off times every port in every mode at the three corners with the
 budgets of 1.0, and it passed. Its worst slacks over the whole top are
-+0.315 ns in setup (slow corner, ``func`` and ``mbist``) and +0.064 ns in hold
++0.289 ns in setup (slow corner, ``func`` and ``mbist``) and +0.074 ns in hold
 (fast corner, every mode). The slack of each group of ports is not given for SP.
 
 Flat timing (``make flat-timing VARIANT=sp``) reads the routed netlists and
 parasitics of both levels in one session for each mode at the slow and fast
 corners and lists the 20 worst paths of each clock, and all six sessions
 passed. It counts the port budgets from the mean ``clk`` arrival of all sinks,
-the partitions' included, against the top's own 2.612 ns and 1.107 ns above.
+the partitions' included, against the top's own 2.599 ns and 1.109 ns above.
 The session does not print that mean. The register that it takes as the
-reference for the port budgets arrives at about 2.42 ns at the slow corner and
-1.04 ns at the fast one, midway between the early and late arrivals in its port
-paths. A port that is not listed has at least the slack of the last path of
-its clock.
+reference for the port budgets is
+``u_part2/u_correlator.u_lanes.gen_lane[7].u_lane.chain_q[0]`` at the slow
+corner and ``u_part1/u_correlator.gen_search[1].u_engine.cand_power[3]`` at
+the fast one. As the capturing clock of the listed port paths, under the
+early derate, it arrives at 2.296 ns and 0.995 ns. A port that is not listed
+has at least the slack of the last path of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -251,34 +253,36 @@ its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.183 ns, a ring's memory enable inside a partition
-       (``u_symbol_writer.head[1]`` to ``g_beam[3].u_ring.u_macro``)
-     - +0.221 ns, the TAP's reset synchronizer
+     - +0.099 ns, ``scan_out[7]``, from the end of a chain in a lane of
+       ``u_part1`` (``u_correlator.u_lanes.gen_lane[15].u_lane.chain_q[16]``)
+     - +0.245 ns, the TAP's reset synchronizer
        (``u_test.u_tap.u_reset_sync``)
-     - no ``clk`` port in setup (+0.322 ns or more), ``haddr[10]`` +2.206 ns,
-       ``hwdata[8]`` hold +0.399 ns
+     - ``scan_out[3]`` +0.110 ns, ``haddr[9]`` +2.126 ns, ``hresetn`` hold
+       +0.401 ns
    * - ``func`` and ``mbist``, fast
-     - +2.182 ns, ``rpt_data[27]``
-     - +0.064 ns, the TAP's reset synchronizer
-     - ``scan_in[17]`` hold +0.103 ns, ``hwdata[8]`` hold +0.128 ns
+     - +1.995 ns, ``rpt_data[15]``
+     - +0.074 ns, the TAP's reset synchronizer
+     - ``hresetn`` hold +0.128 ns, ``hwdata[1]`` hold +0.132 ns, ``tms`` hold
+       +0.133 ns, no ``clk`` port in hold (+0.105 ns or more)
    * - ``shift``, slow
-     - +6.068 ns, ``tdo``
-     - +0.221 ns, the TAP's reset synchronizer
-     - ``rst_n`` removal +0.656 ns, recovery +12.762 ns
+     - +6.381 ns, ``tdo``
+     - +0.245 ns, the TAP's reset synchronizer
+     - ``rst_n`` removal +0.541 ns, recovery +14.117 ns
    * - ``shift``, fast
-     - +6.579 ns, ``tdo``
-     - +0.064 ns, the TAP's reset synchronizer
-     - ``scan_in[17]`` hold +0.103 ns, ``rst_n`` removal +0.231 ns, recovery
-       +18.896 ns
+     - +6.752 ns, ``tdo``
+     - +0.074 ns, the TAP's reset synchronizer
+     - ``tms`` hold +0.133 ns, ``rst_n`` removal +0.182 ns, recovery
+       +19.428 ns
 
-At the fast corner flat timing clocks ``rpt_data[27]`` at 1.086 ns against the
-reference at about 1.04 ns.
+The scan outputs of ``func`` are the ports with the least setup slack flat,
++0.099 ns on ``scan_out[7]``. At the fast corner flat timing launches
+``rpt_data[15]`` at 1.094 ns, against 0.995 ns at the reference.
 
 Resets
 ------
 
 The resets are those of 1.0. The gate-level run on SP's routed netlists found
-all 42 control outputs known in its 416 samples, during and after the three
+all 46 control outputs known in its 416 samples, during and after the three
 resets (``make xprop VARIANT=sp``).
 
 Supplies
@@ -327,7 +331,7 @@ farther from the spine, and at the centre tap it is the western one.
      - spine tap straps
 
 The current per rail is the workload power over the 1.20 V of the IR analysis,
-at the typical corner. The top counts each partition with the 50.99 mW of the
+at the typical corner. The top counts each partition with the 53.11 mW of the
 partition's own run, drawn at its supply pins, so the figures of the whole
 block and of the top are estimates.
 
@@ -340,20 +344,20 @@ block and of the top are estimates.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 251.23 mW (203.95 mW of it in the four partitions, 47.28 mW outside them)
-     - 209.4 mA
-     - 261.7 mA
+     - 262.11 mW (212.44 mW of it in the four partitions, 49.67 mW outside them)
+     - 218.4 mA
+     - 273.0 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 50.99 mW
-     - 42.5 mA
-     - 53.1 mA
+     - 53.11 mW
+     - 44.3 mA
+     - 55.3 mA
      - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
 check (``make flat-grid VARIANT=sp``), which works as described in 1.0's page.
-The figures below are the model's, where each rail carries 209.35 mA
-(251.23 mW).
+The figures below are the model's, where each rail carries 218.42 mA
+(262.11 mW).
 
 .. list-table::
    :header-rows: 1
@@ -364,46 +368,46 @@ The figures below are the model's, where each rail carries 209.35 mA
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 42.05 (20.1%)
-     - 42.17 (20.1%)
-     - 52.57
-     - 52.72
+     - 43.82 (20.1%)
+     - 43.95 (20.1%)
+     - 54.78
+     - 54.94
    * - south-west
-     - 42.04 (20.1%)
-     - 42.15 (20.1%)
-     - 52.55
-     - 52.69
+     - 43.80 (20.1%)
+     - 43.91 (20.1%)
+     - 54.75
+     - 54.89
    * - north-east
-     - 42.08 (20.1%)
-     - 42.07 (20.1%)
-     - 52.59
-     - 52.58
+     - 43.86 (20.1%)
+     - 43.85 (20.1%)
+     - 54.83
+     - 54.81
    * - south-east
-     - 42.08 (20.1%)
-     - 42.06 (20.1%)
-     - 52.59
-     - 52.57
+     - 43.85 (20.1%)
+     - 43.82 (20.1%)
+     - 54.81
+     - 54.78
    * - centre
-     - 41.11 (19.6%)
-     - 40.90 (19.5%)
-     - 51.38
-     - 51.13
+     - 43.09 (19.7%)
+     - 42.89 (19.6%)
+     - 53.86
+     - 53.61
    * - all five
-     - 209.35
-     - 209.35
-     - 261.69
-     - 261.69
+     - 218.42
+     - 218.42
+     - 273.03
+     - 273.03
 
-Both rails share evenly, 19.5% to 20.1% a tap, with the centre tap carrying a
+Both rails share evenly, 19.6% to 20.1% a tap, with the centre tap carrying a
 little less than each edge tap.
 
-In the flat-grid model the same check finds a worst drop of 9.01 mV (0.751%)
-on ``VDD`` and 9.33 mV (0.777%) on ``VSS`` at the workload, and 11.26 mV
-(0.939%) and 11.66 mV (0.971%) at 1.25 times the power, against the 2% for
-both levels together. Solved alone and fed at its own tap, the partition
-reads 8.50 mV on ``VDD`` and 8.79 mV on ``VSS`` in the model, 5.19 mV and
-5.98 mV with its rails tied under the cells as the sign-off ties them, and
-4.97 mV and 6.13 mV at its sign-off. The model reads above the sign-off for
+In the flat-grid model the same check finds a worst drop of 9.00 mV (0.750%) on
+``VDD`` and 9.62 mV (0.802%) on ``VSS`` at the workload, and 11.26 mV (0.938%)
+and 12.03 mV (1.002%) at 1.25 times the power, against the 2% for both levels
+together. Solved alone and fed at its own tap, the partition reads 8.47 mV on
+``VDD`` and 9.06 mV on ``VSS`` in the model, 5.37 mV and 6.34 mV with its rails
+tied under the cells' supply pins, and 5.03 mV and 6.59 mV at its sign-off,
+within the 0.5 mV that the check allows. The model reads above the sign-off for
 the reason given in 1.0's page.
 
 The top draws no Metal5 supply strap in the centre channel, which the
@@ -419,23 +423,23 @@ TopMetal1 straps cross it.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.404% (``VDD``, 4.85 mV), 0.341% (``VSS``, 4.09 mV)
+     - 0.426% (``VDD``, 5.11 mV), 0.368% (``VSS``, 4.41 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.414% (``VDD``, 4.97 mV), 0.511% (``VSS``, 6.13 mV)
+     - 0.419% (``VDD``, 5.03 mV), 0.549% (``VSS``, 6.59 mV)
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.023% (``VDD``), 1.066% (``VSS``)
+     - 1.056% (``VDD``), 1.146% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 28.9% (Metal1)
+     - 49.7% (Metal1)
      - ``make current-density VARIANT=sp``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 37.3% (Metal1)
+     - 39.9% (Metal1)
      - ``make current-density VARIANT=sp``
 
 Layers and keep-outs
@@ -465,29 +469,29 @@ buffer.
    * - 0 to 3
      - ``u_part0``
      - ``clk``
-     - 1,280 each
+     - 1,281, 1,280, 1,280, 1,280
    * - 4 to 7
      - ``u_part1``
      - ``clk``
-     - 1,280 each
+     - the same
    * - 8 to 11
      - ``u_part2``
      - ``clk``
-     - 1,280 each
+     - the same
    * - 12 to 15
      - ``u_part3``
      - ``clk``
-     - 1,280 each
+     - the same
    * - 16 to 18
      - top
      - ``clk``
-     - 1,503, 1,509, 1,507
+     - 1,581, 1,586, 1,585
    * - 19
      - top
      - ``hclk``
-     - 105
+     - 107
 
-The chains hold 25,104 registers, and the longest has 1,509. The lengths are
+The chains hold 25,343 registers, and the longest has 1,586. The lengths are
 those that the chain trace of ``make scan-shift VARIANT=sp`` found in the routed
 netlists of both levels, where the simulation then shifted 256 bits through
 every chain and passed. The clocks are those that the scan stitch logged.
@@ -523,7 +527,7 @@ the spares draw leakage alone. Spare instances are named
    * - ``prach_top_sp``, clusters ``c50`` and ``c51``
      - 4
      - ``hclk``, beside the AHB-Lite slave
-   * - ``prach_top_sp``, clusters ``c26`` and ``c27``
+   * - ``prach_top_sp``, clusters ``c02`` and ``c05``
      - 4
      - ``tck``, beside the TAP
 
@@ -547,6 +551,9 @@ Hand-off views
 into ``build/handoff_sp``, with a manifest of their checksums, and ``make
 handoff-readback VARIANT=sp`` reads each of them back. The views of the
 current layout were built and read back in the checkout of the whole run of
-``9449769`` after the run, and every read-back passed (``runs/handoff.rst``).
+``bd12ddf`` after the run, and every read-back passed (``runs/handoff.rst``).
+The top's read-back, timed with the partition's Liberty views, reads
++0.259 ns of setup against +0.289 ns at its sign-off, and the cause of the
+difference was not traced.
 The top's abstract has five landings of each rail, at the taps given on this
 page, as its only supply pins.
