@@ -5,8 +5,8 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
-Fixed spine, ``b341a4c``
-------------------------
+Fixed spine, ``b341a4c`` and ``bd12ddf``
+----------------------------------------
 
 ``make handoff handoff-readback`` ran in the clean checkout of the whole run
 of ``b341a4c``, on its layouts, after the run had ended, and took 48 s. The
@@ -47,6 +47,41 @@ the typical and fast corners, by 0.178 ns and 0.033 ns, where the views of
 tolerance between them, so it passed, and the model is pessimistic there by
 that much. Which input path differs was not traced. What was not read back
 is as listed for the final layout of ``1f50ba0`` below.
+
+SP's targets (``make handoff handoff-readback VARIANT=sp``) ran the same way
+in the clean checkout of the whole run of ``bd12ddf``, after that run had
+ended, and took 52 s. Its manifest names ``bd12ddf-dirty`` for the same
+reason, has sha256 3055a51d… and lists 26 views. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 255 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (871 unloaded in the partition, 803 in
+       the top); partition setup +0.102 ns and hold +0.103 ns, top +0.259
+       and +0.074 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.012 ns of each other at the slow and typical
+       corners; input setup 3.271 against 3.304 ns at the fast corner
+   * - abstracts
+     - 2,899.68 x 2,366.28 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (74,133 and 70,151 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.099 ns and hold +0.074 ns
+
+The partition's read-back gives its sign-off's setup (+0.105 ns) less
+0.003 ns and the same hold. The top's read-back, timed with the partition's
+Liberty views, reads +0.259 ns of setup against +0.289 ns at its sign-off, a
+difference that the views of ``9449769`` did not show. Its cause was not
+traced. Flat timing of the hand-off views gives the run's own figures.
 
 After the RTL repairs, ``9449769``
 ----------------------------------
