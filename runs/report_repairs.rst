@@ -198,3 +198,81 @@ its partition is placed at 68%, about its placed utilization, as 1.0's is.
 The partition routed clean, the top met setup by +0.264 ns and hold by +0.074
 ns at the stage's timing, and the flat clock check read 0.765 ns of skew at
 the slow corner.
+
+Whole runs
+----------
+
+1.0's whole run of ``b341a4c`` and SP's of ``bd12ddf`` (``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on clean checkouts, 43 and 46
+minutes, each with other work beside it):
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_part: 28 passed
+   SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals
+   FLAT TIMING PASS: 6 sessions
+   clock clk at slow_1p08V_125C: 24400 sinks, insertion 2.944 ns (limit 5.1),
+     skew 0.692 ns (limit 0.8), SRAM early by 0.192 ns (limit 0.3)
+   LISTED VDD: 5.30 mV with the rails tied, the sign-off 5.88 mV
+     (signoff/pending: flat_grid_part_vdd)
+
+   SIGNOFF PASS prach_part_sp: 28 passed
+   SIGNOFF PASS prach_top_sp: 30 passed
+   FLAT TIMING PASS: 6 sessions
+   clock clk at slow_1p08V_125C: 25818 sinks, insertion 2.893 ns (limit 5.1),
+     skew 0.765 ns (limit 0.8), SRAM early by 0.250 ns (limit 0.3)
+   SPARES PASS: 57 clusters (at least 54), reach 146.0 um (at most 150)
+
+Every other project check passed in both. The open goal of 1.0's top is its
+die area of 7.387 mm2. The partition's tied drop on ``VDD`` misses the
+sign-off's by 0.58 mV, where the layout of ``9449769`` missed it by 1.60 mV
+(``runs/grid_tied.rst``); the gap on the new layout was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0, ``9449769``
+     - 1.0, ``b341a4c``
+     - SP, ``9449769``
+     - SP, ``bd12ddf``
+   * - die
+     - 7.535 mm2
+     - 7.387 mm2
+     - 6.861 mm2
+     - 6.861 mm2
+   * - top's cells (sign-off's ``size``)
+     - 26,474
+     - 28,324
+     - 26,474
+     - 28,324
+   * - partition setup and hold
+     - +0.237 and +0.103 ns
+     - +0.075 and +0.085 ns
+     - +0.184 and +0.075 ns
+     - +0.105 and +0.103 ns
+   * - top setup and hold
+     - +0.149 and +0.074 ns
+     - +0.226 and +0.066 ns
+     - +0.315 and +0.064 ns
+     - +0.289 and +0.074 ns
+   * - flat clock skew and SRAM lead, slow
+     - 0.585 and 0.248 ns
+     - 0.692 and 0.192 ns
+     - 0.707 and 0.097 ns
+     - 0.765 and 0.250 ns
+   * - mutants, partition and top
+     - 27 and 28 of 30
+     - 27 and 28 of 30
+     - 26 and 28 of 30
+     - 26 and 28 of 30
+   * - power of the block
+     - 239.37 mW
+     - 250.61 mW
+     - 251.23 mW
+     - 262.11 mW
+
+CI (``.ci/run`` with an empty HOME on a clean clone of ``320a030``) passed 35
+of 35 steps in 29 minutes, with SP's whole run beside it. The check of the
+top's testbench, coverage and mutants took 851 s, against about 580 s before
+the new cases.
