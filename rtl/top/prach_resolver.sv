@@ -242,8 +242,9 @@ module prach_resolver (
     allocate[1] = fresh[1] & ~second_slot[ENTRIES];
   end
 
-  // the overflow count needs no saturation because 256 candidates and 32
-  // entries leave at most 224 overflows
+  // The overflow count needs no saturation because 256 candidates and 32
+  // entries leave at most 224 overflows. A merged pair that finds no entry
+  // counts as two candidates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -260,7 +261,8 @@ module prach_resolver (
                      | (allocate[1] ? second_slot[ENTRIES-1:0] : '0);
       free_slot <= allocate[1] ? second_slot << 1 : second_slot;
       used <= used + 6'(allocate[0]) + 6'(allocate[1]);
-      overflow <= overflow + 8'(fresh[0] & ~allocate[0]) + 8'(fresh[1] & ~allocate[1]);
+      overflow <= overflow + 8'(fresh[0] & ~allocate[0]) + 8'(fresh[0] & ~allocate[0] & cand_same)
+                  + 8'(fresh[1] & ~allocate[1]);
     end
   end
 
