@@ -17,6 +17,7 @@ module prach_cand_store (
   output logic [3:0]           part_ended,
 
   output logic                 occasion_ready,
+  output logic                 occasion_queued,
   output logic [7:0]           occasion_number,
   output logic [15:0]          occasion_active,
   output logic [15:0]          occasion_incomplete,
@@ -388,6 +389,7 @@ module prach_cand_store (
   end
 
   assign occasion_ready = current_valid;
+  assign occasion_queued = current_valid & |(waiting & ~(8'd1 << current));
   assign occasion_number = slot_number[current];
   assign occasion_active = slot_active[current];
   assign occasion_incomplete = slot_incomplete[current];

@@ -35,6 +35,7 @@ module prach_detect (
 );
 
   logic                    occasion_ready;
+  logic                    occasion_queued;
   logic [7:0]              occasion_number;
   logic [15:0]             occasion_active;
   logic [15:0]             occasion_incomplete;
@@ -67,6 +68,7 @@ module prach_detect (
     .release_slot        (release_slot),
     .part_ended          (part_ended),
     .occasion_ready      (occasion_ready),
+    .occasion_queued     (occasion_queued),
     .occasion_number     (occasion_number),
     .occasion_active     (occasion_active),
     .occasion_incomplete (occasion_incomplete),
@@ -117,6 +119,7 @@ module prach_detect (
     .hold                (hold),
     .write_valid         (report_valid),
     .write_data          (report_data),
+    .write_first         (occasion_queued),
     .write_ready         (report_ready),
     .rpt_valid           (rpt_valid),
     .rpt_ready           (rpt_ready),

@@ -5,6 +5,7 @@ module prach_report_queue (
 
   input  logic        write_valid,
   input  logic [63:0] write_data,
+  input  logic        write_first,
   output logic        write_ready,
 
   output logic        rpt_valid,
@@ -32,10 +33,12 @@ module prach_report_queue (
   logic [63:0] memory_dout;
   logic [63:0] read_word;
 
-  // a read is issued only when its word can go on to the output register, and
-  // reads win over writes because the two share the single port
+  // A read is issued only when its word can go on to the output register.
+  // Reads and writes share the single port, and reads win unless another
+  // occasion waits for the resolver, whose reports then go in one a cycle.
   assign move = word_waiting & ~rpt_valid & ~hold;
-  assign read_now = ~hold & (level != 9'd0) & ~read_pending & (~word_waiting | move);
+  assign read_now = ~hold & (level != 9'd0) & ~read_pending & (~word_waiting | move)
+                    & ~(write_first & write_valid & ~level[8]);
   assign write_ready = ~read_now & ~level[8];
   assign write_now = write_valid & write_ready;
 
