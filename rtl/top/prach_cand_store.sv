@@ -50,6 +50,7 @@ module prach_cand_store (
   logic [1:0]                  grant_turn;
   logic [3:0]                  grant_request;
   logic [1:0]                  grant_part;
+  logic [1:0]                  grant_other;
   logic [3:0]                  grant_next;
   logic [1:0]                  pop_turn;
   logic [3:0]                  pop_request;
@@ -58,6 +59,15 @@ module prach_cand_store (
   logic [48:0]                 pop_word;
   logic [2:0]                  pop_slot;
   logic                        pop_end;
+  logic [3:0]                  head_memory;
+  logic [3:0]                  odd_store;
+  logic [1:0]                  second_turn;
+  logic [3:0]                  second_request;
+  logic [3:0]                  second;
+  logic [1:0]                  second_part;
+  logic [48:0]                 second_word;
+  logic [2:0]                  second_region;
+  logic [3:0]                  popped;
 
   logic [3:0][48:0]            head_word;
   logic [3:0][2:0]             head_slot;
@@ -67,13 +77,12 @@ module prach_cand_store (
   logic [3:0]                  head_full;
   logic [3:0]                  head_wait;
 
-  logic                        store_valid;
-  logic                        store_memory;
+  logic [1:0]                  store_valid;
   logic [2:0]                  free_region;
   logic                        region_free;
   logic                        owner_ready;
-  logic [7:0]                  store_addr;
-  logic [46:0]                 store_data;
+  logic [1:0][7:0]             store_addr;
+  logic [1:0][46:0]            store_data;
 
   logic [7:0]                  loaded;
   logic [7:0][7:0]             slot_number;
@@ -189,31 +198,44 @@ module prach_cand_store (
       head_room[p]   = head_has[p] | region_free;
       head_full[p]   = ~head_room[p] & owner_ready;
       head_wait[p]   = ~head_word[p][48] & ((head_room[p] & read_next) | head_full[p]);
+      head_memory[p] = head_has[p] & region_count[head_region[p]][0];
     end
   end
 
   // grants and answers
   // A grant stays owed until its answer is popped. Two grants owed per partition
-  // fit the pin and spare registers, and three partitions that send still keep
-  // the store's one write a cycle busy.
+  // fit the pin and spare registers. Two partitions are granted a cycle, and
+  // each memory has a pop of its own, so that four partitions that send at the
+  // end of an occasion are not held to one candidate every four cycles each.
+  // Candidates for odd words go by the second pop, and everything else by the
+  // first: even words, region starts, end markers and drops.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       grant_request[p] = (owed[p] != 2'd2) & ~hold & awake[3];
       pop_request[p] = (spare_valid[p] | word_valid[p]) & ~head_wait[p];
+      odd_store[p] = head_has[p] & ~head_word[p][48] & head_memory[p];
     end
     grant_part = round_robin(grant_request, grant_turn);
-    grant_next = (|grant_request) ? 4'b0001 << grant_part : 4'b0000;
-    pop_part = round_robin(pop_request, pop_turn);
-    pop = (|pop_request) ? 4'b0001 << pop_part : 4'b0000;
+    grant_other = round_robin(grant_request & ~(4'b0001 << grant_part), grant_part + 2'd1);
+    grant_next = (|grant_request) ? (4'b0001 << grant_part) | (grant_request & (4'b0001 << grant_other))
+                                  : 4'b0000;
+    pop_part = round_robin(pop_request & ~odd_store, pop_turn);
+    pop = (|(pop_request & ~odd_store)) ? 4'b0001 << pop_part : 4'b0000;
     pop_word = head_word[pop_part];
     pop_slot = head_slot[pop_part];
     pop_end = pop_word[48];
     pop_region = head_region[pop_part];
     pop_stored = |pop & ~pop_end & head_room[pop_part];
     pop_dropped = |pop & ~pop_end & ~head_room[pop_part];
+    second_request = pop_request & odd_store;
+    second_part = round_robin(second_request, second_turn);
+    second = (|second_request) ? 4'b0001 << second_part : 4'b0000;
+    second_word = head_word[second_part];
+    second_region = head_region[second_part];
+    popped = pop | second;
     for (int p = 0; p < 4; p++) begin
-      spare_pop[p] = pop[p] & spare_valid[p];
-      word_direct[p] = pop[p] & ~spare_valid[p];
+      spare_pop[p] = popped[p] & spare_valid[p];
+      word_direct[p] = popped[p] & ~spare_valid[p];
       word_move[p] = word_valid[p] & ~word_direct[p] & (~spare_valid[p] | spare_pop[p]);
     end
   end
@@ -223,18 +245,22 @@ module prach_cand_store (
       cand_grant <= '0;
       grant_turn <= '0;
       pop_turn <= '0;
+      second_turn <= '0;
       owed <= '0;
       spare_valid <= '0;
     end else begin
       cand_grant <= grant_next;
       if (|grant_next) begin
-        grant_turn <= grant_part + 2'd1;
+        grant_turn <= (grant_request[grant_other] ? grant_other : grant_part) + 2'd1;
       end
       if (|pop) begin
         pop_turn <= pop_part + 2'd1;
       end
+      if (|second) begin
+        second_turn <= second_part + 2'd1;
+      end
       for (int p = 0; p < 4; p++) begin
-        owed[p] <= owed[p] + {1'd0, grant_next[p]} - {1'd0, pop[p]};
+        owed[p] <= owed[p] + {1'd0, grant_next[p]} - {1'd0, popped[p]};
         spare_valid[p] <= word_move[p] | (spare_valid[p] & ~spare_pop[p]);
       end
     end
@@ -315,9 +341,9 @@ module prach_cand_store (
       release_valid <= 1'b0;
       release_slot <= 3'd0;
       part_ended <= '0;
-      store_valid <= 1'b0;
+      store_valid <= '0;
     end else begin
-      store_valid <= pop_stored;
+      store_valid <= {|second, pop_stored};
       release_valid <= occasion_done;
       part_ended <= pop & {4{pop_end}};
       if (occasion_done) begin
@@ -338,6 +364,9 @@ module prach_cand_store (
       if (!current_valid) begin
         current_region <= region_index[pick];
         current_has <= region_valid[pick];
+      end
+      if (|second) begin
+        region_count[second_region] <= region_count[second_region] + 7'd1;
       end
       if (pop_stored) begin
         region_count[pop_region] <= head_has[pop_part] ? region_count[pop_region] + 7'd1 : 7'd1;
@@ -383,9 +412,10 @@ module prach_cand_store (
     if ((|pop & pop_end) | pop_dropped) begin
       slot_overflow[pop_slot] <= overflow_sum[8] ? 8'hFF : overflow_sum[7:0];
     end
-    store_memory <= head_has[pop_part] & region_count[pop_region][0];
-    store_addr <= {pop_region, head_has[pop_part] ? region_count[pop_region][5:1] : 5'd0};
-    store_data <= {pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
+    store_addr[0] <= {pop_region, head_has[pop_part] ? region_count[pop_region][5:1] : 5'd0};
+    store_data[0] <= {pop_part, pop_word[1:0], pop_word[44:23], pop_word[22:2]};
+    store_addr[1] <= {second_region, region_count[second_region][5:1]};
+    store_data[1] <= {second_part, second_word[1:0], second_word[44:23], second_word[22:2]};
   end
 
   assign occasion_ready = current_valid;
@@ -408,10 +438,10 @@ module prach_cand_store (
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      memory_we[m] = store_valid & (store_memory == 1'(m));
+      memory_we[m] = store_valid[m];
       memory_read[m] = read_en;
       memory_en[m] = memory_we[m] | memory_read[m];
-      memory_addr[m] = memory_we[m] ? store_addr : {read_region, read_addr[4:0]};
+      memory_addr[m] = memory_we[m] ? store_addr[m] : {read_region, read_addr[4:0]};
     end
   end
 
@@ -420,7 +450,7 @@ module prach_cand_store (
     .en        (memory_en[0]),
     .we        (memory_we[0]),
     .addr      (memory_addr[0]),
-    .din       ({1'b0, store_data}),
+    .din       ({1'b0, store_data[0]}),
     .mask      ({48{1'b1}}),
     .dout      (memory_dout[0]),
     .bist_en   (bist_en),
@@ -435,7 +465,7 @@ module prach_cand_store (
     .en        (memory_en[1]),
     .we        (memory_we[1]),
     .addr      (memory_addr[1]),
-    .din       ({1'b0, store_data}),
+    .din       ({1'b0, store_data[1]}),
     .mask      ({48{1'b1}}),
     .dout      (memory_dout[1]),
     .bist_en   (bist_en),
