@@ -19,7 +19,9 @@ of the testbench with skewed reset arrivals found RT-4 to RT-7 and a run of
 overlapping occasions found OC-1. The occasion handling that mends OC-1, a
 change of the architecture, was reviewed the same way against the requirements,
 the plan and the documents (OC-2 to OC-7). A run of a long occasion
-overtaken by sixteen shorter ones found OC-8.
+overtaken by sixteen shorter ones found OC-8, and runs of four occasions that
+end together and of random tables with more than 32 keys found OC-9 and
+OC-10.
 
 .. list-table::
    :header-rows: 1
@@ -598,9 +600,8 @@ overtaken by sixteen shorter ones found OC-8.
        after its last sample at 18 lanes with 256 candidates each, and over
        10,240 with the candidate stalls of AR-18.
      - The two candidate SRAMs hold alternate words of each region and the
-       resolver takes two candidates a cycle, so the second summary leaves
-       10,191 cycles after its last sample at 18 lanes. Three or more
-       occasions that end together at that load stay outside the bound.
+       resolver takes two candidates a cycle. With OC-9's fix the second
+       summary leaves 10,098 cycles after its last sample at 18 lanes.
      - run ``overflow`` (case ``end_together``)
    * - OC-5
      - medium
@@ -638,3 +639,25 @@ overtaken by sixteen shorter ones found OC-8.
      - Ready occasions are taken in the order in which they became ready,
        kept as a matrix of slot pairs, and only a slot that is ready.
      - run ``reps12`` (case ``overtaken``)
+   * - OC-9
+     - high
+     - Four occasions whose last beams, one in each partition, find a
+       candidate in every zone end together with two parts of 64 candidates
+       each. The store took one candidate a cycle from the four partitions,
+       and the resolver wrote each occasion's 33 reports at one every two
+       cycles before it took the next, so the last summary left 10,330
+       cycles after its last sample.
+     - The store writes two candidates a cycle, one into each SRAM, and
+       while another occasion waits for the resolver the report queue takes
+       its writes first. The last summary leaves 10,174 cycles after its last
+       sample. At most four occasions end within one beam's search, so this
+       group is the worst.
+     - run ``overflow`` (case ``end_four``)
+   * - OC-10
+     - medium
+     - Two candidates of one key at words 2k and 2k + 1 of a region go on as
+       one candidate. When that key found no resolver entry,
+       ``resolver_overflow`` counted the pair once (25 where 27 candidates
+       found no entry).
+     - A merged pair without an entry counts as two.
+     - run ``detect`` (case ``pair_overflow``)

@@ -467,9 +467,10 @@ within 10,240 ``clk`` cycles of the occasion's last sample if every beam closes
 complete, missing, by a flag or as not active. An occasion that its
 (R + 1) x 10,240-cycle window closes reports within 10,240 cycles of the
 window's end, because only then does the block know that no more samples come.
-The bound holds for up to two occasions that end together, with any candidate
-load. Each further occasion that ends with them can add about 200 cycles to the
-later ones at 256 candidates an occasion.
+The bound also holds for occasions that end together, with any candidate load.
+While another occasion waits for the resolver, reports go into the queue ahead
+of those that leave, so ``rpt_valid`` can stay low for up to 33 cycles with
+reports queued.
 
 Reset of one domain
 -------------------

@@ -371,13 +371,16 @@ resolver takes any occasion that every partition has ended.
 Candidate store
 ~~~~~~~~~~~~~~~
 
-Grants go round robin, at most two outstanding per partition. A grant stays
-outstanding until its word is popped. The spine-side flop at a partition's pins is the first place of that
-partition's queue, with one spare register behind it. One word a cycle is
-popped round robin, from the spare first, else straight from the pin flop.
-The two SRAMs hold eight regions of 64 words, the even words of each region in
-SRAM 0 and the odd words in SRAM 1 at the same address, so that the resolver
-reads two words a cycle. An occasion takes a free region
+Grants go round robin to up to two partitions a cycle, at most two outstanding
+per partition. A grant stays outstanding until its word is popped. The
+spine-side flop at a partition's pins is the first place of that partition's
+queue, with one spare register behind it. A partition's word is popped from the
+spare first, else straight from the pin flop. The two SRAMs hold eight regions
+of 64 words, the even words of each region in SRAM 0 and the odd words in SRAM
+1 at the same address, so that the resolver reads two words a cycle. Each SRAM
+has a pop of its own, round robin over the partitions whose next word goes
+there, so two candidates can be written in one cycle. Region starts, end
+markers and drops take SRAM 0's pop, since a region starts at word 0. An occasion takes a free region
 with its first candidate from a partition, keeps the partition's count with it,
 and frees its regions once it has been reported. Candidates are written at the
 region's next word, and end markers update the slot's status (partitions
@@ -387,10 +390,10 @@ pins while the resolver reads, and, with
 every region taken, while one of them belongs to an occasion that every
 partition has ended. With every region held by occasions that still wait for a
 partition, the candidate is counted as overflow instead, because waiting for
-those occasions could close a loop between two partitions. One
-partition sending alone gets two words every six cycles, so 64 candidates and
-the end marker take about 195 cycles. With three or four partitions sending, the
-store's single write a cycle binds.
+those occasions could close a loop between two partitions. A partition gets
+at most two words every six cycles, the round trip of its two outstanding
+grants, so 64 candidates and the end marker take about 195 cycles, also with
+all four partitions sending.
 
 Resolver
 ~~~~~~~~
@@ -411,7 +414,8 @@ the matching entry are compared with each candidate's, so both are taken in one
 cycle. A new key takes the next free entry, kept as a registered one-hot
 vector, a new key of the second candidate the entry after the first's, and a
 candidate that finds neither its key nor a free entry is counted as a resolver
-overflow.
+overflow. A merged pair without an entry counts as two, so the count does not
+depend on where words stand in a region.
 
 The candidate's two limits, c - floor(c / 8) and c + floor(c / 7) for power c,
 are formed over two register stages behind the candidate SRAM's read flop and
@@ -447,9 +451,13 @@ Report path
 
 In the report phase the resolver selects each used entry's report word, and then
 the summary, straight into the report queue, one word in every cycle that the
-queue accepts. The queue's single port gives reads priority over writes.
-``rpt_valid`` falls for one cycle after each transfer, because ``rpt_ready``
-drives only that flop, so reports leave at most one every two cycles.
+queue accepts. The queue's single port gives reads priority over writes, except
+while another ready occasion waits for the resolver. Writes then go first, so
+the resolver writes its reports one a cycle and frees its entries for the next
+occasion sooner, and ``rpt_valid`` can stay low for up to 33 cycles while
+reports wait. ``rpt_valid`` falls for one cycle after each transfer, because
+``rpt_ready`` drives only that flop, so reports leave at most one every two
+cycles.
 
 Latency
 -------
@@ -499,23 +507,28 @@ ingress and the eight-cycle sample slot deliver a symbol's last sample up to
 The rows count the walk of the last beam at one lag a cycle and leave out
 candidate stalls. A waiting candidate holds the walk at the next zone end, and
 slot 1's candidates wait until engine 0 is idle. Take zone size 1 and scale 0 on
-the last beam of all four partitions. Engine 0 gives 64 candidates at one grant
-every four cycles per partition and walks its other 75 lags at two cycles each,
-and engine 1 then walks its 139 lags at two cycles each. With the scans and the
-divisions the search takes about 854 cycles against the 370 + 256 of the table,
-and the total comes to about 10,000 cycles, within 10,240. The testbench's
-``overflow`` run has this load in its first occasion and measures 9,995 cycles
-(``latency_cycles``) on the RTL at 18 lanes.
+the last beam of all four partitions. Engine 0 gives 64 candidates at one every
+three cycles, the round trip of the partition's two outstanding grants, and
+walks its other 75 lags at two cycles each, and engine 1 then walks its 139
+lags at two cycles each. The testbench's ``overflow`` run has this load in its
+first occasion and measures 9,954 cycles (``latency_cycles``) on the RTL at 18
+lanes.
 
-Occasions that end together are resolved one after the other. One with 256
-candidates takes about 200 cycles of the resolver (128 pairs, the pipeline, and
-33 reports at two cycles each), and the next cannot start before its reports
-are written. Two occasions with 256 candidates each that end together, on beams
-at zone size 1 and scale 0, give the second summary 10,191 cycles after its last
-sample at 18 lanes, 49 cycles within the bound, in a directed testbench run on
-the RTL. A third occasion with that load ending with them would leave about
-10,390 cycles after its last sample, so the bound holds for at most two
-occasions that end together at the heaviest candidate load.
+Occasions that end together are resolved one after the other, in the order in
+which they became ready. Each takes the resolver its pairs of candidates, five
+cycles of pipeline, its reports and the summary at one a cycle (writes go first
+while another occasion waits), and about four cycles to take the next, so an
+occasion with two parts of 64 candidates and 33 reports takes about 105 cycles.
+The last occasion of such a group keeps the queue's reads first, and its 33
+reports leave at one every two cycles. Each partition ends one beam's search at
+a time and an occasion ends with its last part, so at most four occasions end
+within one search, and their parts fit the eight candidate regions. The worst
+such group is four occasions with two parts of 64 candidates each, on beams at
+zone size 1 and scale 0. The testbench's ``end_four`` case has that group, and
+its last summary leaves 10,174 cycles after its last sample, 66 cycles within
+the bound, on the RTL at 18 lanes. With three of those occasions the last leaves
+at 10,061 cycles, and two occasions with 256 candidates each (``end_together``)
+at 10,098 cycles.
 
 Back-pressure
 -------------
