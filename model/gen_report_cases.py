@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# writes tests/cases/overtaken, tests/cases/report_stall and tests/cases/end_together from the reference model
+# writes tests/cases/overtaken, report_stall, end_together and end_four from the reference model
+import dataclasses
 import pathlib
 import sys
 import textwrap
@@ -208,7 +209,89 @@ def end_together():
     return case
 
 
-CASES = [overtaken, report_stall, end_together]
+# heavy occasion k takes beam 3 of partition k and beam 2 of the next partition
+HEAVY_ORDER = (3, 0, 1, 2)
+HEAVY_QUIET = 2
+STREAM_STAGGER = 4
+QUIET_RATIO = 3
+SECOND_GROUP = 3 * LENGTH
+
+
+def heavy_beams(k):
+    return (4 * k + 3, 4 * ((k + 1) % 4) + 2)
+
+
+def staggered(streams):
+    """Stream q presented 4q cycles later than beam timing alone gives."""
+    return [[dataclasses.replace(sample, cycle=sample.cycle + STREAM_STAGGER * partition) for sample in stream]
+            for partition, stream in enumerate(streams)]
+
+
+def end_four():
+    """Four occasions that end together, each with 128 candidates. Beams 2 and 3 of every partition have
+    zone size 1 and scale 0, beams 0 and 1 scale 15.9. Every beam carries noise and one terminal, at 120
+    times the noise on beams 2 and 3 and at 3 times on beams 0 and 1, which stays under their threshold.
+    Beam x of stream q presents its flag at cycle 4q + 18.4x. Occasions 0 to 4 (R = 1) are queued in the
+    order of their first flags: occasion 0 on beams 0 and 1 of every partition, then for k = 3, 0, 1 and 2
+    an occasion on beam 3 of partition k and beam 2 of partition k + 1 (modulo 4), active 0x8004, 0x0048,
+    0x0480 and 0x4800. Each partition holds three occasions and sends 64 candidates of each heavy one at
+    the end, so the eight parts of the four heavy occasions fill the eight regions, and the four end within
+    a few cycles of each other. Occasions 5 to 9 repeat the traffic three symbols later with the table of
+    table5.hex, in which the last heavy occasion's beams 11 and 14 scale 15.9, so that three heavy
+    occasions end together. Which candidates pass the cap and reach the resolver is free, so expect.hex
+    holds the summaries of the heavy occasions alone, and free.hex marks their counts as upper bounds."""
+    crowded = [beam for beam in range(model.BEAMS) if beam % 4 in (2, 3)]
+    light = [beam for beam in range(model.BEAMS) if beam not in crowded]
+    four = report_table(crowded=crowded, quiet=light)
+    calmed = heavy_beams(HEAVY_QUIET)
+    three = report_table(crowded=[beam for beam in crowded if beam not in calmed], quiet=light + list(calmed))
+    group = [(1, mask(light))] + [(1, mask(heavy_beams(k))) for k in HEAVY_ORDER]
+    schedule = group + group
+    tables = [four] * len(group) + [three] * len(group)
+    traffic = Traffic(seed=34)
+    for start in (0, SECOND_GROUP):
+        for beam in range(model.BEAMS):
+            terminal = terminal_of(four, start // LENGTH, beam)
+            if beam in light:
+                terminal = dataclasses.replace(terminal, ratio=QUIET_RATIO)
+            traffic.occasion(beam, four[beam], start, LENGTH, NOISE, [terminal])
+    case = Case("end_four", schedule, tables, staggered(traffic.streams()))
+    case.result = model.run(case.schedule, case.beam_tables, case.streams, free_counts=True)
+
+    occasions = case.result.occasions
+    count = len(schedule)
+    check(sum(case.result.dropped) == 0, "end_four: samples dropped")
+    check(all(occasion.incomplete == 0 for occasion in occasions), "end_four: an occasion is incomplete")
+    check([first_flag(case, number) for number in range(count)]
+          == sorted(first_flag(case, number) for number in range(count)),
+          "end_four: occasions are not queued in the order of their first flags")
+    for base in (0, len(group)):
+        firsts = [first_flag(case, base + number) for number in range(len(group))]
+        check(max(firsts) - min(firsts) < 100, f"end_four: flags of occasions {base} on spread over {firsts}")
+        check(all(occasions[base + number].sent is not None and occasions[base + number].sent <= firsts[number]
+                  for number in range(len(group))), f"end_four: an occasion from {base} is sent after its flag")
+        check(all(count == 0 for count in occasions[base].counts), f"end_four: occasion {base} finds candidates")
+    for number in range(count):
+        occasion = occasions[number]
+        heavy = number % len(group) != 0 and not (number >= len(group) and number % len(group) == len(group) - 1)
+        if heavy:
+            check([count >= model.CANDIDATE_CAP for count in occasion.counts].count(True) == 2,
+                  f"end_four: occasion {number} finds {occasion.counts} candidates")
+            check(occasion.detections == model.RESOLVER_ENTRIES,
+                  f"end_four: occasion {number} gives {occasion.detections} reports")
+        elif number % len(group):
+            check(occasion.counts.count(0) == 2 and not occasion.free_mask,
+                  f"end_four: calmed occasion {number} finds {occasion.counts} candidates")
+    for base in (1, len(group) + 1):
+        ends = [occasions[base + number].end for number in range(len(HEAVY_ORDER))]
+        check(max(ends) - min(ends) < 100, f"end_four: heavy occasions from {base} end at {ends}")
+    case.notes = "heavy occasions end at cycles {} and {}".format(
+        ", ".join(f"{occasions[number].end:,}" for number in range(1, 5)),
+        ", ".join(f"{occasions[number].end:,}" for number in range(6, 10)))
+    return case
+
+
+CASES = [overtaken, report_stall, end_together, end_four]
 
 
 def verify(case):
