@@ -209,6 +209,8 @@ module prach_tb;
   logic [7:0]   last_reported;
   logic [63:0]  detections [$];
   int unsigned  worst_latency;
+  bit           show_latency;
+  int unsigned  occasion_latency [OccasionDepth];
   int unsigned  stall_cycles;
   int unsigned  ready_low_cycles;
   bit           expect_incomplete;
@@ -591,6 +593,10 @@ module prach_tb;
     latency = cycle - accept_cycle[stream * SampleDepth + line];
     if (!judge_latency)
       return;
+    if (show_latency)
+      $display("occasion %0d reported %0d cycles after its last sample", occasion, latency);
+    if (occasion < OccasionDepth)
+      occasion_latency[occasion] = latency;
     if (latency > worst_latency)
       worst_latency = latency;
     if (latency > SymbolCycles)
@@ -2796,6 +2802,40 @@ module prach_tb;
     $display("FIGURE end_together_latency_cycles %0d", worst_latency);
   endtask
 
+  // Four occasions end within a few cycles of each other, each with 64 candidates from each of two
+  // partitions, so their eight parts take every region. Each must be reported within the latency. Occasions
+  // 5 to 9 repeat the traffic with the last heavy occasion's beams at a high threshold, so three end together.
+  localparam int EndFourGroup = 5;
+
+  task automatic run_end_four_case();
+    /*verilator no_inline_task*/
+    int          level;
+    int          reported;
+    int          next;
+    int unsigned worst [2];
+
+    read_status(level, reported, next);
+    case_name = "end_four";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    show_latency = 1'b1;
+    run_phase(1'b0, 1'b1, next, "four occasions ending together with full candidate loads");
+    show_latency = 1'b0;
+    // every occasion is sent before its first flag, so no sample waits and the latency counts from the input
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("end_four: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+    worst = '{0, 0};
+    for (int occasion = 0; occasion < occasion_count; occasion++)
+      if (occasion_latency[occasion] > worst[occasion / EndFourGroup])
+        worst[occasion / EndFourGroup] = occasion_latency[occasion];
+    $display("FIGURE end_four_latency_cycles %0d", worst[0]);
+    $display("FIGURE end_three_latency_cycles %0d", worst[1]);
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2835,6 +2875,7 @@ module prach_tb;
     stall_cycles = 0;
     ready_low_cycles = 0;
     worst_latency = 0;
+    show_latency = 1'b0;
     worst_symbol_spacing = 0;
     number_base = 0;
     reported_count = 0;
@@ -2958,7 +2999,9 @@ module prach_tb;
         $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
         run_end_together_case();
+        run_end_four_case();
       end
+      "end_four": run_end_four_case();
       "bursty": begin
         run_phase(1'b0, 1'b0, 0, test_name);
         run_group_cases();
