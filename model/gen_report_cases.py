@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# writes tests/cases/overtaken, report_stall, end_together and end_four from the reference model
+# writes tests/cases/overtaken, report_stall, end_together, end_four and pair_overflow from the reference model
 import dataclasses
 import pathlib
 import sys
@@ -291,16 +291,117 @@ def end_four():
     return case
 
 
-CASES = [overtaken, report_stall, end_together, end_four]
+# By occasion, the beams of one partition with cell, zone size, scale, preamble0, preamble1 and whether the
+# beam carries a terminal. A scale of 0 gives a candidate in every zone of both slots, and a zone of 139
+# gives one zone a slot, so each beam's run of candidates and its keys are fixed.
+PAIR_PLANS = [
+    {0: (60, 5, 0x00, 0, 27, False), 1: (60, 139, 0x00, 40, 40, False),
+     2: (61, 139, 0xC0, 3, 3, True), 3: (61, 139, 0x00, 3, 9, False)},
+    {8: (70, 7, 0x00, 0, 18, False), 9: (70, 12, 0x00, 45, 55, False),
+     10: (71, 139, 0xC0, 5, 5, True), 11: (71, 139, 0x00, 5, 12, False)},
+]
+PAIR_WORDS = [59, 63]
+
+
+def pair_table():
+    table = report_table()
+    for plan in PAIR_PLANS:
+        for beam, (cell, zone, scale, preamble0, preamble1, _) in plan.items():
+            table[beam] = dataclasses.replace(table[beam], cell=cell, zone=zone, scale=scale, preamble0=preamble0,
+                                              preamble1=preamble1)
+    return table
+
+
+def pair_misses(found):
+    """Pairs of one key at words 2k and 2k + 1 of a partition's candidates that find no entry."""
+    kept = set()
+    misses = 0
+    for first, second in zip(found[0::2], found[1::2] + [None]):
+        if second and first.key == second.key and first.key not in kept and len(kept) == model.RESOLVER_ENTRIES:
+            misses += 1
+        for candidate in (first, second):
+            if candidate and len(kept) < model.RESOLVER_ENTRIES:
+                kept.add(candidate.key)
+    return misses
+
+
+def resolve_in_arrival_order(case):
+    """Reports and summaries of a case whose candidates reach the resolver in a known order: partition by
+    partition, each partition's in the order in which its beams were searched, slot 0 before slot 1 and
+    zones in ascending order, as the model lists them. The counts are then exact."""
+    for occasion in case.result.occasions:
+        check(max(occasion.counts) <= model.CANDIDATE_CAP, f"{case.name}: occasion {occasion.number} is capped")
+        reports, overflow = model.resolve([candidate for found in occasion.candidates for candidate in found])
+        occasion.words = sorted(model.report_word(occasion.number, report) for report in reports)
+        occasion.detections = len(reports)
+        occasion.summary = model.summary_word(occasion.number, len(reports), overflow, 0, occasion.incomplete,
+                                              occasion.active)
+        occasion.free_mask = 0
+
+
+def pair_overflow():
+    """Pairs of one key that find no resolver entry. Two occasions of R = 1, occasion 0 on beams 0 to 3 and
+    occasion 1 on beams 8 to 11, one sample later, with noise and, on beams 2 and 10, one terminal. Each
+    occasion's candidates come from one partition (59 and 63 of them), so the order in which they reach the
+    resolver is fixed, with more than 32 keys. In occasion 0, beam 0 (zone size 5) gives 54 keys, beam 1
+    (zone size 139) gives one key in both slots at words 54 and 55, and beams 2 and 3, of one cell, give
+    one key at words 56 and 57. In occasion 1, beam 8 (zone size 7) fills the 32 entries, its slot 1
+    starting on the key of slot 0's last zone, beam 9 (zone size 12) gives one key in the last zone of
+    slot 0 and the first of slot 1 at words 48 and 49, and beams 10 and 11, of one cell, give one key at
+    words 60 and 61. None of these keys has an entry, so both candidates of each such pair count in
+    resolver_overflow, and expect.hex holds every report and the exact summaries."""
+    table = pair_table()
+    traffic = Traffic(seed=35)
+    schedule = []
+    for number, plan in enumerate(PAIR_PLANS):
+        schedule.append((1, mask(plan)))
+        for beam, (*_, loud) in plan.items():
+            terminals = [Terminal(slot=0, zone=0, timing=(7 * beam + 4) % LENGTH, ratio=150)] if loud else []
+            traffic.occasion(beam, table[beam], number, LENGTH, NOISE, terminals)
+    case = Case("pair_overflow", schedule, [table] * len(schedule), traffic.streams())
+    case.result = model.run(case.schedule, case.beam_tables, case.streams, free_counts=True)
+
+    occasions = case.result.occasions
+    check(sum(case.result.dropped) == 0, "pair_overflow: samples dropped")
+    check(all(occasion.incomplete == 0 and occasion.sent == 0 for occasion in occasions),
+          "pair_overflow: an occasion is incomplete or waits to be sent")
+    check(first_flag(case, 0) < first_flag(case, 1), "pair_overflow: occasions are not queued in flag order")
+    misses = []
+    for number, plan in enumerate(PAIR_PLANS):
+        occasion = occasions[number]
+        partition = min(plan) // model.PARTITION_BEAMS
+        found = occasion.candidates[partition]
+        check(sum(occasion.counts) == len(found) == PAIR_WORDS[number],
+              f"pair_overflow: occasion {number} finds {occasion.counts} candidates")
+        check([candidate.beam for candidate in found] == sorted(candidate.beam for candidate in found),
+              f"pair_overflow: occasion {number} candidates are not in beam order")
+        check(len({candidate.key for candidate in found}) > model.RESOLVER_ENTRIES,
+              f"pair_overflow: occasion {number} has 32 keys or fewer")
+        misses.append(pair_misses(found))
+        check(misses[-1] == 2, f"pair_overflow: occasion {number} has {misses[-1]} pairs of one key without entry")
+    resolve_in_arrival_order(case)
+    overflows = [occasion.summary >> 41 & 0xFF for occasion in occasions]
+    check(all(occasion.detections == model.RESOLVER_ENTRIES for occasion in occasions),
+          "pair_overflow: an occasion has entries left")
+    case.notes = "resolver overflow {}, of which {} pairs of one key without entry".format(
+        " and ".join(str(overflow) for overflow in overflows), " and ".join(str(miss) for miss in misses))
+    return case
+
+
+CASES = [overtaken, report_stall, end_together, end_four, pair_overflow]
+ORDERED = ("pair_overflow",)
 
 
 def verify(case):
     result = case.result
     check(result.margin >= model.WINDOW_MARGIN, f"{case.name}: a sample is {result.margin} cycles from a window edge")
+    ordered = case.name in ORDERED
     for occasion in result.occasions:
-        check(occasion.order_free or occasion.free_mask, f"{case.name}: occasion {occasion.number} depends on order")
+        check(ordered or occasion.order_free or occasion.free_mask,
+              f"{case.name}: occasion {occasion.number} depends on order")
         keys = [(candidate.beam, candidate.key) for found in occasion.candidates for candidate in found]
-        check(occasion.free_mask or len(set(keys)) == len(keys), f"{case.name}: one beam gives two candidates of one key")
+        check(ordered or occasion.free_mask or len(set(keys)) == len(keys),
+              f"{case.name}: one beam gives two candidates of one key")
 
 
 def readme(builder):
