@@ -627,8 +627,12 @@ module prach_tb;
     expected_summary = renumbered(expect_words[line], occasion);
     free = free_words[occasion % occasion_count];
 
-    if ((summary & ~free) !== (expected_summary & ~free))
+    if ((summary & ~free) !== (expected_summary & ~free)) begin
       fail($sformatf("occasion %0d summary %016h, expected %016h", occasion, summary, expected_summary));
+      $display("  reports %0d, resolver_overflow %0d, candidate_overflow %0d; expected %0d, %0d, %0d",
+               summary[54:49], summary[48:41], summary[40:33], expected_summary[54:49], expected_summary[48:41],
+               expected_summary[40:33]);
+    end
     if (free != 64'b0 && (summary[54:49] > expected_summary[54:49] || summary[48:41] > expected_summary[48:41]))
       fail($sformatf("occasion %0d summary %016h gives more reports or resolver overflow than %016h", occasion,
                      summary, expected_summary));
@@ -2836,6 +2840,22 @@ module prach_tb;
     $display("FIGURE end_three_latency_cycles %0d", worst[1]);
   endtask
 
+  // Pairs of one key at words 2k and 2k + 1 of a region that find no resolver entry. The candidates of each
+  // occasion come from one partition in a fixed order, so the summary's resolver_overflow is exact and
+  // must count both candidates of every such pair.
+  task automatic run_pair_overflow_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "pair_overflow";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, next, "pairs of one key without a resolver entry");
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2981,6 +3001,7 @@ module prach_tb;
         else begin
           run_boundary_case();
           run_pairs_case();
+          run_pair_overflow_case();
         end
         // no flag of these cases waits for an occasion, so smpK_ready stays high at the input rate
         if (stall_cycles != 0 || ready_low_cycles != 0)
@@ -3002,6 +3023,7 @@ module prach_tb;
         run_end_four_case();
       end
       "end_four": run_end_four_case();
+      "pair_overflow": run_pair_overflow_case();
       "bursty": begin
         run_phase(1'b0, 1'b0, 0, test_name);
         run_group_cases();
