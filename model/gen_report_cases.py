@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# writes tests/cases/overtaken, tests/cases/report_stall and tests/cases/end_together from the reference model
+# writes tests/cases/overtaken, report_stall, end_together, end_four and pair_overflow from the reference model
+import dataclasses
 import pathlib
 import sys
 import textwrap
@@ -208,16 +209,199 @@ def end_together():
     return case
 
 
-CASES = [overtaken, report_stall, end_together]
+# heavy occasion k takes beam 3 of partition k and beam 2 of the next partition
+HEAVY_ORDER = (3, 0, 1, 2)
+HEAVY_QUIET = 2
+STREAM_STAGGER = 4
+QUIET_RATIO = 3
+SECOND_GROUP = 3 * LENGTH
+
+
+def heavy_beams(k):
+    return (4 * k + 3, 4 * ((k + 1) % 4) + 2)
+
+
+def staggered(streams):
+    """Stream q presented 4q cycles later than beam timing alone gives."""
+    return [[dataclasses.replace(sample, cycle=sample.cycle + STREAM_STAGGER * partition) for sample in stream]
+            for partition, stream in enumerate(streams)]
+
+
+def end_four():
+    """Four occasions that end together, each with 128 candidates. Beams 2 and 3 of every partition have
+    zone size 1 and scale 0, beams 0 and 1 scale 15.9. Every beam carries noise and one terminal, at 120
+    times the noise on beams 2 and 3 and at 3 times on beams 0 and 1, which stays under their threshold.
+    Beam x of stream q presents its flag at cycle 4q + 18.4x. Occasions 0 to 4 (R = 1) are queued in the
+    order of their first flags: occasion 0 on beams 0 and 1 of every partition, then for k = 3, 0, 1 and 2
+    an occasion on beam 3 of partition k and beam 2 of partition k + 1 (modulo 4), active 0x8004, 0x0048,
+    0x0480 and 0x4800. Each partition holds three occasions and sends 64 candidates of each heavy one at
+    the end, so the eight parts of the four heavy occasions fill the eight regions, and the four end within
+    a few cycles of each other. Occasions 5 to 9 repeat the traffic three symbols later with the table of
+    table5.hex, in which the last heavy occasion's beams 11 and 14 scale 15.9, so that three heavy
+    occasions end together. Which candidates pass the cap and reach the resolver is free, so expect.hex
+    holds the summaries of the heavy occasions alone, and free.hex marks their counts as upper bounds."""
+    crowded = [beam for beam in range(model.BEAMS) if beam % 4 in (2, 3)]
+    light = [beam for beam in range(model.BEAMS) if beam not in crowded]
+    four = report_table(crowded=crowded, quiet=light)
+    calmed = heavy_beams(HEAVY_QUIET)
+    three = report_table(crowded=[beam for beam in crowded if beam not in calmed], quiet=light + list(calmed))
+    group = [(1, mask(light))] + [(1, mask(heavy_beams(k))) for k in HEAVY_ORDER]
+    schedule = group + group
+    tables = [four] * len(group) + [three] * len(group)
+    traffic = Traffic(seed=34)
+    for start in (0, SECOND_GROUP):
+        for beam in range(model.BEAMS):
+            terminal = terminal_of(four, start // LENGTH, beam)
+            if beam in light:
+                terminal = dataclasses.replace(terminal, ratio=QUIET_RATIO)
+            traffic.occasion(beam, four[beam], start, LENGTH, NOISE, [terminal])
+    case = Case("end_four", schedule, tables, staggered(traffic.streams()))
+    case.result = model.run(case.schedule, case.beam_tables, case.streams, free_counts=True)
+
+    occasions = case.result.occasions
+    count = len(schedule)
+    check(sum(case.result.dropped) == 0, "end_four: samples dropped")
+    check(all(occasion.incomplete == 0 for occasion in occasions), "end_four: an occasion is incomplete")
+    check([first_flag(case, number) for number in range(count)]
+          == sorted(first_flag(case, number) for number in range(count)),
+          "end_four: occasions are not queued in the order of their first flags")
+    for base in (0, len(group)):
+        firsts = [first_flag(case, base + number) for number in range(len(group))]
+        check(max(firsts) - min(firsts) < 100, f"end_four: flags of occasions {base} on spread over {firsts}")
+        check(all(occasions[base + number].sent is not None and occasions[base + number].sent <= firsts[number]
+                  for number in range(len(group))), f"end_four: an occasion from {base} is sent after its flag")
+        check(all(count == 0 for count in occasions[base].counts), f"end_four: occasion {base} finds candidates")
+    for number in range(count):
+        occasion = occasions[number]
+        heavy = number % len(group) != 0 and not (number >= len(group) and number % len(group) == len(group) - 1)
+        if heavy:
+            check([count >= model.CANDIDATE_CAP for count in occasion.counts].count(True) == 2,
+                  f"end_four: occasion {number} finds {occasion.counts} candidates")
+            check(occasion.detections == model.RESOLVER_ENTRIES,
+                  f"end_four: occasion {number} gives {occasion.detections} reports")
+        elif number % len(group):
+            check(occasion.counts.count(0) == 2 and not occasion.free_mask,
+                  f"end_four: calmed occasion {number} finds {occasion.counts} candidates")
+    for base in (1, len(group) + 1):
+        ends = [occasions[base + number].end for number in range(len(HEAVY_ORDER))]
+        check(max(ends) - min(ends) < 100, f"end_four: heavy occasions from {base} end at {ends}")
+    case.notes = "heavy occasions end at cycles {} and {}".format(
+        ", ".join(f"{occasions[number].end:,}" for number in range(1, 5)),
+        ", ".join(f"{occasions[number].end:,}" for number in range(6, 10)))
+    return case
+
+
+# By occasion, the beams of one partition with cell, zone size, scale, preamble0, preamble1 and whether the
+# beam carries a terminal. A scale of 0 gives a candidate in every zone of both slots, and a zone of 139
+# gives one zone a slot, so each beam's run of candidates and its keys are fixed.
+PAIR_PLANS = [
+    {0: (60, 5, 0x00, 0, 27, False), 1: (60, 139, 0x00, 40, 40, False),
+     2: (61, 139, 0xC0, 3, 3, True), 3: (61, 139, 0x00, 3, 9, False)},
+    {8: (70, 7, 0x00, 0, 18, False), 9: (70, 12, 0x00, 45, 55, False),
+     10: (71, 139, 0xC0, 5, 5, True), 11: (71, 139, 0x00, 5, 12, False)},
+]
+PAIR_WORDS = [59, 63]
+
+
+def pair_table():
+    table = report_table()
+    for plan in PAIR_PLANS:
+        for beam, (cell, zone, scale, preamble0, preamble1, _) in plan.items():
+            table[beam] = dataclasses.replace(table[beam], cell=cell, zone=zone, scale=scale, preamble0=preamble0,
+                                              preamble1=preamble1)
+    return table
+
+
+def pair_misses(found):
+    """Pairs of one key at words 2k and 2k + 1 of a partition's candidates that find no entry."""
+    kept = set()
+    misses = 0
+    for first, second in zip(found[0::2], found[1::2] + [None]):
+        if second and first.key == second.key and first.key not in kept and len(kept) == model.RESOLVER_ENTRIES:
+            misses += 1
+        for candidate in (first, second):
+            if candidate and len(kept) < model.RESOLVER_ENTRIES:
+                kept.add(candidate.key)
+    return misses
+
+
+def resolve_in_arrival_order(case):
+    """Reports and summaries of a case whose candidates reach the resolver in a known order: partition by
+    partition, each partition's in the order in which its beams were searched, slot 0 before slot 1 and
+    zones in ascending order, as the model lists them. The counts are then exact."""
+    for occasion in case.result.occasions:
+        check(max(occasion.counts) <= model.CANDIDATE_CAP, f"{case.name}: occasion {occasion.number} is capped")
+        reports, overflow = model.resolve([candidate for found in occasion.candidates for candidate in found])
+        occasion.words = sorted(model.report_word(occasion.number, report) for report in reports)
+        occasion.detections = len(reports)
+        occasion.summary = model.summary_word(occasion.number, len(reports), overflow, 0, occasion.incomplete,
+                                              occasion.active)
+        occasion.free_mask = 0
+
+
+def pair_overflow():
+    """Pairs of one key that find no resolver entry. Two occasions of R = 1, occasion 0 on beams 0 to 3 and
+    occasion 1 on beams 8 to 11, one sample later, with noise and, on beams 2 and 10, one terminal. Each
+    occasion's candidates come from one partition (59 and 63 of them), so the order in which they reach the
+    resolver is fixed, with more than 32 keys. In occasion 0, beam 0 (zone size 5) gives 54 keys, beam 1
+    (zone size 139) gives one key in both slots at words 54 and 55, and beams 2 and 3, of one cell, give
+    one key at words 56 and 57. In occasion 1, beam 8 (zone size 7) fills the 32 entries, its slot 1
+    starting on the key of slot 0's last zone, beam 9 (zone size 12) gives one key in the last zone of
+    slot 0 and the first of slot 1 at words 48 and 49, and beams 10 and 11, of one cell, give one key at
+    words 60 and 61. None of these keys has an entry, so both candidates of each such pair count in
+    resolver_overflow, and expect.hex holds every report and the exact summaries."""
+    table = pair_table()
+    traffic = Traffic(seed=35)
+    schedule = []
+    for number, plan in enumerate(PAIR_PLANS):
+        schedule.append((1, mask(plan)))
+        for beam, (*_, loud) in plan.items():
+            terminals = [Terminal(slot=0, zone=0, timing=(7 * beam + 4) % LENGTH, ratio=150)] if loud else []
+            traffic.occasion(beam, table[beam], number, LENGTH, NOISE, terminals)
+    case = Case("pair_overflow", schedule, [table] * len(schedule), traffic.streams())
+    case.result = model.run(case.schedule, case.beam_tables, case.streams, free_counts=True)
+
+    occasions = case.result.occasions
+    check(sum(case.result.dropped) == 0, "pair_overflow: samples dropped")
+    check(all(occasion.incomplete == 0 and occasion.sent == 0 for occasion in occasions),
+          "pair_overflow: an occasion is incomplete or waits to be sent")
+    check(first_flag(case, 0) < first_flag(case, 1), "pair_overflow: occasions are not queued in flag order")
+    misses = []
+    for number, plan in enumerate(PAIR_PLANS):
+        occasion = occasions[number]
+        partition = min(plan) // model.PARTITION_BEAMS
+        found = occasion.candidates[partition]
+        check(sum(occasion.counts) == len(found) == PAIR_WORDS[number],
+              f"pair_overflow: occasion {number} finds {occasion.counts} candidates")
+        check([candidate.beam for candidate in found] == sorted(candidate.beam for candidate in found),
+              f"pair_overflow: occasion {number} candidates are not in beam order")
+        check(len({candidate.key for candidate in found}) > model.RESOLVER_ENTRIES,
+              f"pair_overflow: occasion {number} has 32 keys or fewer")
+        misses.append(pair_misses(found))
+        check(misses[-1] == 2, f"pair_overflow: occasion {number} has {misses[-1]} pairs of one key without entry")
+    resolve_in_arrival_order(case)
+    overflows = [occasion.summary >> 41 & 0xFF for occasion in occasions]
+    check(all(occasion.detections == model.RESOLVER_ENTRIES for occasion in occasions),
+          "pair_overflow: an occasion has entries left")
+    case.notes = "resolver overflow {}, of which {} pairs of one key without entry".format(
+        " and ".join(str(overflow) for overflow in overflows), " and ".join(str(miss) for miss in misses))
+    return case
+
+
+CASES = [overtaken, report_stall, end_together, end_four, pair_overflow]
+ORDERED = ("pair_overflow",)
 
 
 def verify(case):
     result = case.result
     check(result.margin >= model.WINDOW_MARGIN, f"{case.name}: a sample is {result.margin} cycles from a window edge")
+    ordered = case.name in ORDERED
     for occasion in result.occasions:
-        check(occasion.order_free or occasion.free_mask, f"{case.name}: occasion {occasion.number} depends on order")
+        check(ordered or occasion.order_free or occasion.free_mask,
+              f"{case.name}: occasion {occasion.number} depends on order")
         keys = [(candidate.beam, candidate.key) for found in occasion.candidates for candidate in found]
-        check(occasion.free_mask or len(set(keys)) == len(keys), f"{case.name}: one beam gives two candidates of one key")
+        check(ordered or occasion.free_mask or len(set(keys)) == len(keys),
+              f"{case.name}: one beam gives two candidates of one key")
 
 
 def readme(builder):

@@ -209,6 +209,8 @@ module prach_tb;
   logic [7:0]   last_reported;
   logic [63:0]  detections [$];
   int unsigned  worst_latency;
+  bit           show_latency;
+  int unsigned  occasion_latency [OccasionDepth];
   int unsigned  stall_cycles;
   int unsigned  ready_low_cycles;
   bit           expect_incomplete;
@@ -591,6 +593,10 @@ module prach_tb;
     latency = cycle - accept_cycle[stream * SampleDepth + line];
     if (!judge_latency)
       return;
+    if (show_latency)
+      $display("occasion %0d reported %0d cycles after its last sample", occasion, latency);
+    if (occasion < OccasionDepth)
+      occasion_latency[occasion] = latency;
     if (latency > worst_latency)
       worst_latency = latency;
     if (latency > SymbolCycles)
@@ -621,8 +627,12 @@ module prach_tb;
     expected_summary = renumbered(expect_words[line], occasion);
     free = free_words[occasion % occasion_count];
 
-    if ((summary & ~free) !== (expected_summary & ~free))
+    if ((summary & ~free) !== (expected_summary & ~free)) begin
       fail($sformatf("occasion %0d summary %016h, expected %016h", occasion, summary, expected_summary));
+      $display("  reports %0d, resolver_overflow %0d, candidate_overflow %0d; expected %0d, %0d, %0d",
+               summary[54:49], summary[48:41], summary[40:33], expected_summary[54:49], expected_summary[48:41],
+               expected_summary[40:33]);
+    end
     if (free != 64'b0 && (summary[54:49] > expected_summary[54:49] || summary[48:41] > expected_summary[48:41]))
       fail($sformatf("occasion %0d summary %016h gives more reports or resolver overflow than %016h", occasion,
                      summary, expected_summary));
@@ -2796,6 +2806,56 @@ module prach_tb;
     $display("FIGURE end_together_latency_cycles %0d", worst_latency);
   endtask
 
+  // Four occasions end within a few cycles of each other, each with 64 candidates from each of two
+  // partitions, so their eight parts take every region. Each must be reported within the latency. Occasions
+  // 5 to 9 repeat the traffic with the last heavy occasion's beams at a high threshold, so three end together.
+  localparam int EndFourGroup = 5;
+
+  task automatic run_end_four_case();
+    /*verilator no_inline_task*/
+    int          level;
+    int          reported;
+    int          next;
+    int unsigned worst [2];
+
+    read_status(level, reported, next);
+    case_name = "end_four";
+    load_case();
+    table_in_force = -1;
+    worst_latency = 0;
+    stall_cycles = 0;
+    ready_low_cycles = 0;
+    show_latency = 1'b1;
+    run_phase(1'b0, 1'b1, next, "four occasions ending together with full candidate loads");
+    show_latency = 1'b0;
+    // every occasion is sent before its first flag, so no sample waits and the latency counts from the input
+    if (stall_cycles != 0 || ready_low_cycles != 0)
+      fail($sformatf("end_four: smpK_ready low in %0d cycles at the input rate, %0d of them with a sample waiting",
+                     ready_low_cycles, stall_cycles));
+    worst = '{0, 0};
+    for (int occasion = 0; occasion < occasion_count; occasion++)
+      if (occasion_latency[occasion] > worst[occasion / EndFourGroup])
+        worst[occasion / EndFourGroup] = occasion_latency[occasion];
+    $display("FIGURE end_four_latency_cycles %0d", worst[0]);
+    $display("FIGURE end_three_latency_cycles %0d", worst[1]);
+  endtask
+
+  // Pairs of one key at words 2k and 2k + 1 of a region that find no resolver entry. The candidates of each
+  // occasion come from one partition in a fixed order, so the summary's resolver_overflow is exact and
+  // must count both candidates of every such pair.
+  task automatic run_pair_overflow_case();
+    /*verilator no_inline_task*/
+    int level;
+    int reported;
+    int next;
+
+    read_status(level, reported, next);
+    case_name = "pair_overflow";
+    load_case();
+    table_in_force = -1;
+    run_phase(1'b0, 1'b1, next, "pairs of one key without a resolver entry");
+  endtask
+
   function automatic string case_of(input string name);
     case (name)
       "backpressure": return "overflow";
@@ -2835,6 +2895,7 @@ module prach_tb;
     stall_cycles = 0;
     ready_low_cycles = 0;
     worst_latency = 0;
+    show_latency = 1'b0;
     worst_symbol_spacing = 0;
     number_base = 0;
     reported_count = 0;
@@ -2940,6 +3001,7 @@ module prach_tb;
         else begin
           run_boundary_case();
           run_pairs_case();
+          run_pair_overflow_case();
         end
         // no flag of these cases waits for an occasion, so smpK_ready stays high at the input rate
         if (stall_cycles != 0 || ready_low_cycles != 0)
@@ -2958,7 +3020,10 @@ module prach_tb;
         $display("FIGURE latency_cycles %0d", worst_latency);
         run_quiet_occasion("occasion of zero samples");
         run_end_together_case();
+        run_end_four_case();
       end
+      "end_four": run_end_four_case();
+      "pair_overflow": run_pair_overflow_case();
       "bursty": begin
         run_phase(1'b0, 1'b0, 0, test_name);
         run_group_cases();
