@@ -28,14 +28,14 @@ set south_zone 40.0
 set pin_zone 240.0
 set sram_orientations {R90 R270}
 # The spine is fixed at 391.68 um, which keeps the die within the outline
-# before the occasion handling. The current cells start there at 70.2%, and
-# spines that started at 64% to 70.2% routed with no violation, so the
-# floorplan stops beyond 71% (runs/outline_repairs.rst,
-# runs/report_repairs.rst). The target is the start at which the spine
+# before the occasion handling. The current cells start there at 71.9%, and
+# spines that started at 64% to 72.9% routed with no violation, so the
+# floorplan stops beyond 72% (runs/outline_repairs.rst,
+# runs/latency_repairs.rst). The target is the start at which the spine
 # routed with margin.
 set target_utilization 0.66
 set spine_width 391.68
-set spine_utilization_limit 0.71
+set spine_utilization_limit 0.72
 
 # pins
 set channel_pin_layers {Metal3 Metal5}
@@ -95,9 +95,13 @@ set scan_band 40.0
 # placement
 set routing_layers Metal2-Metal5
 # Repair adds 11 to 18% to the synthesized cells, so a spine that starts at
-# 66% is 73% to 75% full once placed, and the floorplan check holds it to
-# this density too.
-set place_density 0.80
+# 66% is 73% to 75% full once placed. The placer spreads the cells to 76%,
+# below what they fill once repaired, because at 80% the resolver's entries
+# crowded and its compare paths missed setup after the repair on the routes
+# (runs/latency_repairs.rst). The floorplan check holds the placed spine to
+# 80% as before.
+set place_density 0.76
+set placed_utilization_limit 0.80
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 set wns_target -0.33
 set tie_fanout 8

@@ -50,3 +50,4 @@ set keep_port_nets 1
 
 # SP's released layout was placed at this density.
 set place_density 0.72
+unset placed_utilization_limit
