@@ -44,7 +44,3 @@ set route_via_rc {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020}
 # to 134% in global routing, eleven clock nets lost their rule, and the
 # routed clock tree spread by 0.89 ns (runs/report_repairs.rst).
 set place_density 0.68
-
-# ports
-# SP's scan outputs meet the top's budget with the shared 45%.
-unset scan_output_share
