@@ -5,6 +5,96 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+Two candidate writes a cycle, ``339e801`` and ``d100342``
+---------------------------------------------------------
+
+``make handoff handoff-readback`` ran in the clean checkout of the whole run
+of ``339e801``, on its layouts, after the run had ended, and took 79 s. The
+sessions keep the flow's four threads. The manifest names the commit as
+``339e801-dirty``, because the run's ``--record`` had rewritten
+``runs/signoff.csv``, which no view reads. It has sha256 0edb9624… and lists
+26 views. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 378 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (144 unloaded in the partition, 8 in the
+       top); partition setup +0.074 ns and hold +0.085 ns, top +0.229 and
+       +0.066 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.007 ns of each other at the slow corner and
+       0.004 ns at the typical corner; input setup 3.327 against 3.375 ns at
+       the fast corner, the other port slacks within 0.003 ns
+   * - abstracts
+     - 2,752.32 x 2,683.80 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (72,433 and 55,929 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.074 ns and hold +0.066 ns
+
+The timing read-backs give the sign-off's worst slacks of both levels to
+within 0.002 ns. The top's model now agrees with the netlist at the typical
+corner, where the views of ``b341a4c`` read 0.178 ns less input setup slack,
+and reads 0.048 ns less input setup slack at the fast corner. The read-back
+prints both and checks no tolerance between them, so it passed, and the model
+is pessimistic there by that much. Which input path differs was not traced.
+What was not read back is as listed for the final layout of ``1f50ba0``
+below.
+
+SP's whole run of ``339e801`` failed flat timing, so its views were not
+built on that layout. After ``d100342`` gave the SP partition's scan outputs
+55% of the period outside, SP's targets (``make handoff handoff-readback
+VARIANT=sp``) ran in the clean checkout of the whole run of ``d100342``, on its
+layouts, after the run had ended. The manifest names ``d100342-dirty`` for the
+same reason as above, has sha256 f8c5e206… and lists 26 views. Every
+read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 253 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (871 unloaded in the partition, 803 in
+       the top); partition setup +0.016 ns and hold +0.092 ns, top +0.215
+       and +0.075 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - port slacks within 0.024 ns of each other at the slow corner and
+       0.012 ns at the fast corner; input setup 3.143 against 3.274 ns at
+       the typical corner, the other port slacks within 0.020 ns
+   * - abstracts
+     - 2,899.68 x 2,366.28 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (73,998 and 70,270 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.016 ns and hold +0.075 ns
+
+The partition's read-back gives its sign-off's setup (+0.019 ns) and hold
+(+0.094 ns) less 0.003 ns and 0.002 ns, and the top's read-back, timed with
+the partition's Liberty views, gives its sign-off's +0.216 ns and +0.075 ns
+to within 0.001 ns. At the typical corner, which the sign-off times but the
+flow does not, the read-back gives 1.389 ns of partition setup against the
+sign-off's 2.267 ns, and 1.581 ns against 1.655 ns at the top. The cause of
+that gap was not traced. The top's model reads 0.131 ns less input setup slack
+than the netlist at the typical corner. The read-back prints both and checks
+no tolerance between them, so it passed, and the model is pessimistic there
+by that much. Which input path differs was not traced. Flat timing of the
+hand-off views gives the run's own figures. What was not read back is as
+listed for the final layout of ``1f50ba0`` below.
+
 Fixed spine, ``b341a4c`` and ``bd12ddf``
 ----------------------------------------
 

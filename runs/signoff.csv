@@ -1,6 +1,8 @@
 name,figure,value
 prach_part,bench_cycles,136752
-prach_part,bench_end_together_latency_cycles,10193
+prach_part,bench_end_four_latency_cycles,10174
+prach_part,bench_end_three_latency_cycles,10061
+prach_part,bench_end_together_latency_cycles,10098
 prach_part,bench_groups_latency_cycles,9337
 prach_part,bench_latency_cycles,9360
 prach_part,bench_overlap_latency_cycles,5067
@@ -21,7 +23,9 @@ prach_part,synth_cells,32270
 prach_part,timed_endpoints,35283
 prach_part,wire_length_um,2.35439e+06
 prach_part_sp,bench_cycles,136752
-prach_part_sp,bench_end_together_latency_cycles,10193
+prach_part_sp,bench_end_four_latency_cycles,10174
+prach_part_sp,bench_end_three_latency_cycles,10061
+prach_part_sp,bench_end_together_latency_cycles,10098
 prach_part_sp,bench_groups_latency_cycles,9337
 prach_part_sp,bench_latency_cycles,9360
 prach_part_sp,bench_overlap_latency_cycles,5067
@@ -29,40 +33,18 @@ prach_part_sp,bench_stall_cycles,0
 prach_part_sp,bench_symbol_cycles,8920
 prach_part_sp,bench_workload_end_ns,388976
 prach_part_sp,bench_workload_start_ns,55454
-prach_part_sp,cell_area_um2,705910
+prach_part_sp,cell_area_um2,707115
 prach_part_sp,core_area_um2,1.34307e+06
 prach_part_sp,die_area_um2,1.35581e+06
 prach_part_sp,excepted_endpoints,0
 prach_part_sp,exceptions,4
-prach_part_sp,hold_slack_ns,0.103194
+prach_part_sp,hold_slack_ns,0.094242
 prach_part_sp,period_ns,6.51
-prach_part_sp,power_mw,53.1089
-prach_part_sp,setup_slack_ns,0.105421
+prach_part_sp,power_mw,52.9314
+prach_part_sp,setup_slack_ns,0.018997
 prach_part_sp,synth_cells,33783
 prach_part_sp,timed_endpoints,36459
-prach_part_sp,wire_length_um,2.38966e+06
-prach_top_sp,bench_cycles,136752
-prach_top_sp,bench_end_together_latency_cycles,10193
-prach_top_sp,bench_groups_latency_cycles,9337
-prach_top_sp,bench_latency_cycles,9360
-prach_top_sp,bench_overlap_latency_cycles,5067
-prach_top_sp,bench_stall_cycles,0
-prach_top_sp,bench_symbol_cycles,8920
-prach_top_sp,bench_workload_end_ns,388976
-prach_top_sp,bench_workload_start_ns,55454
-prach_top_sp,cell_area_um2,618674
-prach_top_sp,core_area_um2,1.18905e+06
-prach_top_sp,die_area_um2,6.86145e+06
-prach_top_sp,excepted_endpoints,606
-prach_top_sp,exceptions,8
-prach_top_sp,hold_slack_ns,0.074009
-prach_top_sp,max_delays_ns,46.51
-prach_top_sp,period_ns,6.51
-prach_top_sp,power_mw,262.11
-prach_top_sp,setup_slack_ns,0.288545
-prach_top_sp,synth_cells,28324
-prach_top_sp,timed_endpoints,35542
-prach_top_sp,wire_length_um,2.88831e+06
+prach_part_sp,wire_length_um,2.39963e+06
 prach_part_sp_eco,bench_cycles,135901
 prach_part_sp_eco,bench_latency_cycles,9360
 prach_part_sp_eco,bench_stall_cycles,0
@@ -82,7 +64,9 @@ prach_part_sp_eco,synth_cells,32368
 prach_part_sp_eco,timed_endpoints,34989
 prach_part_sp_eco,wire_length_um,2.09679e+06
 prach_top,bench_cycles,136752
-prach_top,bench_end_together_latency_cycles,10193
+prach_top,bench_end_four_latency_cycles,10174
+prach_top,bench_end_three_latency_cycles,10061
+prach_top,bench_end_together_latency_cycles,10098
 prach_top,bench_groups_latency_cycles,9337
 prach_top,bench_latency_cycles,9360
 prach_top,bench_overlap_latency_cycles,5067
@@ -90,19 +74,43 @@ prach_top,bench_stall_cycles,0
 prach_top,bench_symbol_cycles,8920
 prach_top,bench_workload_end_ns,388976
 prach_top,bench_workload_start_ns,55454
-prach_top,cell_area_um2,596618
+prach_top,cell_area_um2,618188
 prach_top,core_area_um2,1.04231e+06
 prach_top,die_area_um2,7.38668e+06
-prach_top,excepted_endpoints,606
+prach_top,excepted_endpoints,630
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.065616
+prach_top,hold_slack_ns,0.066485
 prach_top,max_delays_ns,46.51
 prach_top,period_ns,6.51
-prach_top,power_mw,250.606
-prach_top,setup_slack_ns,0.226196
-prach_top,synth_cells,28324
-prach_top,timed_endpoints,35542
-prach_top,wire_length_um,2.82192e+06
+prach_top,power_mw,251.525
+prach_top,setup_slack_ns,0.22971
+prach_top,synth_cells,29309
+prach_top,timed_endpoints,35893
+prach_top,wire_length_um,2.99005e+06
+prach_top_sp,bench_cycles,136752
+prach_top_sp,bench_end_four_latency_cycles,10174
+prach_top_sp,bench_end_three_latency_cycles,10061
+prach_top_sp,bench_end_together_latency_cycles,10098
+prach_top_sp,bench_groups_latency_cycles,9337
+prach_top_sp,bench_latency_cycles,9360
+prach_top_sp,bench_overlap_latency_cycles,5067
+prach_top_sp,bench_stall_cycles,0
+prach_top_sp,bench_symbol_cycles,8920
+prach_top_sp,bench_workload_end_ns,388976
+prach_top_sp,bench_workload_start_ns,55454
+prach_top_sp,cell_area_um2,646422
+prach_top_sp,core_area_um2,1.18905e+06
+prach_top_sp,die_area_um2,6.86145e+06
+prach_top_sp,excepted_endpoints,630
+prach_top_sp,exceptions,8
+prach_top_sp,hold_slack_ns,0.074797
+prach_top_sp,max_delays_ns,46.51
+prach_top_sp,period_ns,6.51
+prach_top_sp,power_mw,262.602
+prach_top_sp,setup_slack_ns,0.215868
+prach_top_sp,synth_cells,29309
+prach_top_sp,timed_endpoints,35893
+prach_top_sp,wire_length_um,3.09644e+06
 prach_top_sp_eco,bench_cycles,135901
 prach_top_sp_eco,bench_latency_cycles,9360
 prach_top_sp_eco,bench_stall_cycles,0

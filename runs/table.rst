@@ -737,3 +737,93 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``report_repairs.rst``
+   * - ``7968cc8``
+     - ``prach_top``
+     - timing after routing, report queue writes first, spine at 70.0%
+     - +0.061
+     - 
+     - +0.062
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``60e111a``
+     - ``prach_top``
+     - timing after routing, second candidate write chosen after the first, spine at 72.9%; not kept
+     - -0.893
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``a86a559``
+     - ``prach_top``
+     - timing after routing, a pop for each candidate SRAM, spine at 71.9%, placed at 80%
+     - -0.048
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``a86a559``
+     - ``prach_top``
+     - as above, placed at 76% (committed as ``339e801``)
+     - +0.229
+     - 0
+     - +0.066
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``a86a559``
+     - ``prach_top_sp``
+     - timing after routing, spine at 60.9%
+     - +0.172
+     - 0
+     - +0.067
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``339e801``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run: PASS and OPEN (die area); flat timing +0.074 and +0.066 ns, flat clock skew 0.690 ns
+     - +0.075, +0.230
+     - 0
+     - +0.085, +0.066
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``339e801``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run: PASS and PASS; flat timing failed, scan_out[3] -0.015 ns
+     - +0.105, +0.246
+     - 0
+     - +0.103, +0.067
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``339e801``
+     - ``prach_top_sp``
+     - ECO with more area for slack; flat +0.051 ns by a moved reference only; not kept
+     - +0.173
+     - 0
+     - +0.067
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
+   * - ``d100342``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run: PASS and PASS, scan outputs at 55% in the partition; flat timing +0.016 and +0.075 ns, flat clock skew 0.595 ns
+     - +0.019, +0.216
+     - 0
+     - +0.094, +0.075
+     - 
+     - 0
+     - 
+     - ``latency_repairs.rst``
