@@ -10,9 +10,10 @@ Ports, registers and the effect of each reset are specified in the interface
 page, and the function, floorplan and clocking in the specification.
 
 The page describes the layout that the head builds for release 1.0 with the
-RTL repairs (README, *After the RTL repairs*) and the spine fixed at
+RTL repairs (README, *After the RTL repairs*), the later repairs of the
+candidate store, the report queue and the resolver, and the spine fixed at
 391.68 um. Its coordinates and figures come from the whole run of commit
-``b341a4c`` (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on a
+``339e801`` (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on a
 clean checkout), unless a section names another run. In that run the
 partition signed off, and the top passed every sign-off check but the outline
 goal, which stays open. Every one of the project's own checks passed: scan
@@ -175,9 +176,10 @@ levels, from the ``clk`` pin to every register and SRAM clock pin, with the
 latest arrival under the late derate. They come from ``make clock-report``,
 which passed at all three corners. The SRAM furthest ahead of its capture
 registers is a symbol buffer at the slow corner
-(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``) and a profile SRAM at
-the typical and fast corners
-(``u_part0/u_correlator.u_profile.gen_slot[1].u_sram.u_macro``).
+(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``) and a profile SRAM of
+root slot 1 at the typical and fast corners
+(``u_part1/u_correlator.u_profile.gen_slot[1].u_sram.u_macro`` at the
+typical corner, the same SRAM of ``u_part2`` at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -188,19 +190,19 @@ the typical and fast corners
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 24,400
-     - 2.944
-     - 0.692
+     - 24,457
+     - 2.960
+     - 0.690
      - 0.192
    * - typical, 1.20 V, 25 C
-     - 24,400
-     - 1.936
-     - 0.475
+     - 24,457
+     - 1.942
+     - 0.471
      - 0.136
    * - fast, 1.32 V, -40 C
-     - 24,400
-     - 1.364
-     - 0.346
+     - 24,457
+     - 1.365
+     - 0.342
      - 0.114
 
 The port budgets count from the mean clock arrival at the block's registers. The
@@ -220,20 +222,21 @@ sign-off.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.654
-     - 1.688
-     - 1.153
-     - 0.205 (``rpt_data[52]``, early), of 363 port registers
+     - 2.739
+     - 1.755
+     - 1.211
+     - 0.218 (``rpt_data[51]``, early), of 363 port registers
    * - ``hclk``
-     - 0.429
-     - 0.273
-     - 0.187
-     - 0.005 (``u_ahb_slave.core_addr[7]``, early), of 83 port registers
+     - 0.411
+     - 0.263
+     - 0.181
+     - 0.005 (``u_ahb_slave.hrdata[22]``, early), of 84 port registers
    * - ``tck``
-     - 0.931
-     - 0.604
-     - 0.419
-     - 0.021 (``tdo``, late), of 12 port registers
+     - 1.242
+     - 0.799
+     - 0.547
+     - 0.019 (``u_test.u_tap.idcode_shift[31]``, late), of 12 port
+       registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against this arrival. Their clock must arrive later than the chip's
@@ -309,65 +312,65 @@ netlist.
      - setup, slow (ns)
      - hold, fast (ns)
    * - ``smpK_valid``, ``smpK_first``, ``smpK_beam``, ``smpK_i``, ``smpK_q``
-     - +0.721 (``smp0_q[13]``)
-     - +0.169 (``smp0_i[0]``)
+     - +1.027 (``smp1_i[8]``)
+     - +0.184 (``smp2_q[14]``)
    * - ``smpK_ready``
-     - +1.082 (``smp3_ready``)
-     - +0.557 (``smp2_ready``)
+     - +0.587 (``smp3_ready``)
+     - +0.661 (``smp2_ready``)
    * - ``rpt_ready``
-     - +1.046
-     - +0.326
+     - +1.028
+     - +0.342
    * - ``rpt_valid``, ``rpt_data``
-     - +1.260 (``rpt_data[4]``)
-     - +0.266 (``rpt_data[21]``)
+     - +0.846 (``rpt_data[25]``)
+     - +0.287 (``rpt_data[58]``)
    * - AHB-Lite inputs
-     - +2.312 (``haddr[11]``)
-     - +0.132 (``hwdata[23]``)
+     - +2.264 (``haddr[5]``)
+     - +0.126 (``hwdata[27]``)
    * - AHB-Lite outputs and ``irq``
-     - +3.908 (``hreadyout``)
-     - +0.152 (``irq``)
+     - +3.953 (``hrdata[5]``)
+     - +0.156 (``hrdata[25]``)
    * - ``hresetn``, recovery and removal
-     - +3.485
-     - +0.348 (``shift``), +0.362 (``func`` and ``mbist``)
+     - +3.370
+     - +0.355 (``shift``), +0.394 (``func`` and ``mbist``)
    * - ``hresetn`` as a level, into its ``hclk`` synchronizer
-     - +4.055
-     - +0.122
+     - +3.975
+     - +0.142
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``
-     - +0.457 (``scan_in[3]``)
-     - +0.166 (``scan_in[16]``)
+     - +0.292 (``scan_in[2]``)
+     - +0.118 (``scan_in[16]``)
    * - ``scan_out[18:0]``
-     - +0.512 (``scan_out[17]``)
-     - +0.659 (``scan_out[16]``)
+     - +0.733 (``scan_out[16]``)
+     - +0.599 (``scan_out[12]``)
    * - ``scan_in[19]``, ``scan_out[19]``
-     - +2.618 (``scan_out[19]``)
-     - +0.837 (``scan_in[19]``)
+     - +1.683 (``scan_out[19]``)
+     - +0.833 (``scan_in[19]``)
    * - ``tms``, ``tdi``
-     - +53.914 (``tdi``)
-     - +0.096 (``tms``)
+     - +52.934 (``tdi``)
+     - +0.110 (``tms``)
    * - ``trst_n``, recovery and removal
-     - +55.892
-     - +0.283
+     - +55.853
+     - +0.274
    * - ``tdo``
-     - +6.485
-     - +50.140
+     - +6.447
+     - +50.149
    * - ``rst_n`` in ``func`` and ``mbist``, setup and recovery
-     - +5.266
+     - +5.271
      - no check
    * - ``rst_n`` in ``shift``, setup, recovery and removal
-     - +17.789
-     - +0.277
+     - +16.673
+     - +0.266
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
 lists the 20 worst paths of each clock. All six sessions passed. It counts the
 port budgets from the mean ``clk`` arrival of all sinks, the partitions'
-included, against the top's own 2.654 ns and 1.153 ns above. The session does
+included, against the top's own 2.739 ns and 1.211 ns above. The session does
 not print that mean. The register that it takes as the reference for the port
-budgets is ``u_part3/u_correlator.gen_search[1].u_engine.peak_position[4]``
-at the slow corner, as seen in ``shift``, and
-``u_part3/u_correlator.u_lanes.gen_lane[17].u_lane.chain_i[4]`` at the fast
+budgets is ``u_part1/u_correlator.u_lanes.shadow_reference[77]`` at the slow
+corner, as seen in ``shift``, and
+``u_part2/u_correlator.gen_search[1].u_engine.cand_power[7]`` at the fast
 one. As the capturing clock of the listed port paths, under the early derate,
-it arrives at 2.437 ns and 1.089 ns. A port that is not listed has at least
+it arrives at 2.467 ns and 1.102 ns. A port that is not listed has at least
 the slack of the last path of its clock.
 
 .. list-table::
@@ -381,34 +384,35 @@ the slack of the last path of its clock.
      - +0.074 ns, a lane's result into the power unit inside a partition
        (``u_part0/u_correlator.u_lanes.gen_lane[0].u_lane.chain_q[3]`` to
        ``u_part0/u_correlator.u_power.cross_term[16]``)
-     - +0.230 ns, the status synchronizer of the IEEE 1687 network
+     - +0.225 ns, the status synchronizer of the IEEE 1687 network
        (``u_test.u_ijtag.u_status_sync``)
-     - no ``clk`` port in setup (+0.110 ns or more), ``haddr[11]`` +2.312 ns,
-       ``hresetn`` hold +0.377 ns
+     - no ``clk`` port in setup (+0.110 ns or more), ``haddr[5]`` +2.264 ns,
+       ``scan_in[16]`` hold +0.262 ns, ``hresetn`` hold +0.446 ns
    * - ``func`` and ``mbist``, fast
-     - +2.084 ns, ``scan_out[3]``
+     - +1.945 ns, ``rpt_data[25]``
      - +0.066 ns, the same synchronizer
-     - ``tms`` hold +0.096 ns, ``hresetn`` hold +0.122 ns, ``hwdata[23]``
-       hold +0.132 ns, no ``clk`` port in hold (+0.106 ns or more)
+     - ``scan_in[16]`` hold +0.070 ns, ``tms`` hold +0.110 ns, ``hwdata[27]``
+       hold +0.126 ns, ``hresetn`` hold +0.142 ns
    * - ``shift``, slow
-     - +6.459 ns, ``tdo``
-     - +0.230 ns, the same synchronizer
-     - ``rst_n`` removal +0.673 ns, recovery +14.405 ns
+     - +6.434 ns, ``tdo``
+     - +0.225 ns, the same synchronizer
+     - ``rst_n`` removal +0.681 ns, recovery +13.341 ns
    * - ``shift``, fast
-     - +6.762 ns, ``tdo``
+     - +6.741 ns, ``tdo``
      - +0.066 ns, the same synchronizer
-     - ``tms`` hold +0.096 ns, ``rst_n`` removal +0.267 ns, recovery
-       +19.528 ns
+     - ``tms`` hold +0.110 ns, ``rst_n`` removal +0.218 ns, recovery
+       +19.142 ns
 
 Delay cells on ``rst_n`` hold its removal slack in ``shift`` to 0.15 ns or more
 in the top's own timing, to leave room for flat timing, which can read that
 path with less slack than the top alone. In this layout flat timing reads it
-at +0.267 ns against +0.277 ns at the top's sign-off. The report registers are
-clocked one level of the tree early, ``rpt_data[52]`` 0.205 ns ahead of the
+at +0.218 ns against +0.266 ns at the top's sign-off. The report registers are
+clocked one level of the tree early, ``rpt_data[51]`` 0.218 ns ahead of the
 mean at the slow corner. Flat timing lists no report output among the 20
 worst hold paths of ``clk`` at the fast corner, so each keeps at least
-+0.106 ns of hold slack flat, against +0.266 ns (``rpt_data[21]``) at the
-top's sign-off.
++0.106 ns of hold slack flat, against +0.287 ns (``rpt_data[58]``) at the
+top's sign-off. The scan input ``scan_in[16]`` keeps +0.070 ns of hold flat
+at the fast corner, against +0.118 ns at the top's sign-off.
 
 Resets
 ------
@@ -471,7 +475,8 @@ edge and across the centre channel to the partition facing it. The centre landin
 sits on the spine's own tap pair.
 
 The table gives the landings over the tap straps, from the top's final DEF and
-power grid log. The sign-off feeds the grid at points inside them
+power grid log and the abstract that ``make handoff`` wrote in the same
+checkout. The sign-off feeds the grid at points inside them
 (``signoff/prach_top.toml``), and they are the only supply pins of the top's
 abstract that ``make handoff`` writes.
 
@@ -528,9 +533,9 @@ grid* section.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 250.61 mW (202.82 mW of it in the four partitions, 47.79 mW outside them)
-     - 208.8 mA
-     - 261.1 mA
+     - 251.52 mW (202.82 mW of it in the four partitions, 48.71 mW outside them)
+     - 209.6 mA
+     - 262.0 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
      - 50.70 mW
@@ -545,9 +550,9 @@ sign-off's workload report and feeds the rails at the top's sign-off points. It
 then solves the grid with the technology LEF's resistances and shares the
 current among the taps, leaving out the via resistors that the router's drop
 analysis misplaces under the tap straps. The figures below are the model's,
-where each rail carries 208.84 mA (250.61 mW). The centre tap carries the
-most, 21.6% of ``VDD`` and 20.8% of ``VSS``, and the four edge taps share the
-rest almost evenly, 19.6% to 19.8% each. On ``VDD`` the same run of the check
+where ``VDD`` carries 209.60 mA and ``VSS`` 209.61 mA (251.52 mW). The
+centre tap carries the most, 21.8% of ``VDD`` and 21.0% of ``VSS``, and the
+four edge taps share the rest almost evenly, 19.5% to 19.8% each. On ``VDD`` the same run of the check
 misses its comparison with the partition's sign-off (below), so these
 currents rest on a model that this layout confirms on ``VSS`` only.
 
@@ -560,39 +565,39 @@ currents rest on a model that this layout confirms on ``VSS`` only.
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 40.87
-     - 41.37
-     - 51.09
-     - 51.72
+     - 40.92
+     - 41.41
+     - 51.15
+     - 51.77
    * - south-west
-     - 40.83
-     - 41.43
-     - 51.04
-     - 51.78
+     - 40.87
+     - 41.46
+     - 51.09
+     - 51.82
    * - north-east
-     - 41.02
-     - 41.27
-     - 51.28
-     - 51.59
-   * - south-east
-     - 40.99
+     - 41.09
      - 41.31
-     - 51.23
+     - 51.36
      - 51.64
+   * - south-east
+     - 41.04
+     - 41.35
+     - 51.30
+     - 51.68
    * - centre
-     - 45.13
-     - 43.46
-     - 56.41
-     - 54.32
+     - 45.69
+     - 44.08
+     - 57.11
+     - 55.09
    * - all five
-     - 208.84
-     - 208.84
-     - 261.05
-     - 261.05
+     - 209.60
+     - 209.61
+     - 262.01
+     - 262.00
 
-In the flat-grid model the same check finds a worst drop of 9.01 mV (0.751%)
-on ``VDD`` and 8.00 mV (0.667%) on ``VSS`` at the workload, and 11.26 mV
-(0.939%) and 10.00 mV (0.834%) at 1.25 times the power, within the 2% for both
+In the flat-grid model the same check finds a worst drop of 9.03 mV (0.752%)
+on ``VDD`` and 8.01 mV (0.668%) on ``VSS`` at the workload, and 11.28 mV
+(0.940%) and 10.01 mV (0.835%) at 1.25 times the power, within the 2% for both
 levels together. The model counts the resistance of the Metal1 rails under the
 cells, where the sign-off's analysis ties the rails to the cells' supply pins,
 so the model reads above the sign-off. To check the model, the partition is
@@ -619,7 +624,7 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.361% (``VDD``, 4.33 mV), 0.343% (``VSS``, 4.11 mV)
+     - 0.387% (``VDD``, 4.64 mV), 0.355% (``VSS``, 4.25 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
@@ -627,7 +632,7 @@ and in its vias onto the landings adds to these figures.
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.063% (``VDD``), 1.040% (``VSS``)
+     - 1.095% (``VDD``), 1.055% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
@@ -635,7 +640,7 @@ and in its vias onto the landings adds to these figures.
      - ``make current-density``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 31.2% (Metal5)
+     - 31.8% (Metal5)
      - ``make current-density``
 
 Layers and keep-outs
@@ -696,13 +701,13 @@ Every chain stays within one clock, and no chain is inverted. Chain k runs from
    * - 16 to 18
      - top
      - ``clk``
-     - 1,581, 1,586, 1,585
+     - 1,600, 1,600, 1,609
    * - 19
      - top
      - ``hclk``
      - 107
 
-The chains hold 24,463 registers, and the longest has 1,586. The lengths are
+The chains hold 24,520 registers, and the longest has 1,609. The lengths are
 those that the chain trace of ``make scan-shift`` found in the routed netlists
 of both levels, where the simulation then shifted 256 bits through every chain
 and passed. The trace also found that no chain inverts. The clock of each chain
@@ -855,11 +860,12 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads each view back
 with a tool that uses it. The built files are not committed. The views of the
 current layout were built and read back in the checkout of the whole run of
-``b341a4c`` after the run, and every read-back passed (``runs/handoff.rst``).
+``339e801`` after the run, and every read-back passed (``runs/handoff.rst``).
 The top's timing model, timed in a wrapper, reads the port slacks of the
-top's netlist within 0.008 ns at the slow corner, but up to 0.178 ns less at
-the typical corner and 0.033 ns less at the fast one. The read-back checks no
-tolerance there, and the difference was not traced.
+top's netlist within 0.007 ns at the slow corner and within 0.004 ns at the
+typical corner. At the fast corner it reads 0.048 ns less input setup slack
+(3.327 ns against 3.375 ns) and its other port slacks within 0.003 ns. The
+read-back checks no tolerance there, and the difference was not traced.
 
 .. list-table::
    :header-rows: 1

@@ -21,11 +21,12 @@ bench's workload gives 1.0's figures in SP's top report (8,920 cycles a symbol,
 cycles).
 
 The coordinates and figures below are those of the whole run of commit
-``bd12ddf`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``
+``d100342`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``
 on a clean checkout), unless a section names another run. The sign-off command
 gave SIGNOFF PASS at both levels, and every project check passed: scan chains
-and scan shift, unknown outputs, memory BIST, flat timing, the clock tree,
-current density, the flat grid and the spare cells.
+and scan shift, unknown outputs, memory BIST, flat timing in all six sessions,
+the clock tree, current density, the flat grid and the spare cells. SP is
+signed off on this layout.
 
 Outline
 -------
@@ -162,10 +163,11 @@ clock pin is driven through two 8x buffers of its own in the spine
 (specification, *Clocking*). The table gives the figures flat across the
 levels, from the ``clk`` pin to every register and SRAM clock pin, the spare
 flops included, with the latest arrival under the late derate. They come from
-``make clock-report VARIANT=sp``, which passed at all three corners. The SRAM
-furthest ahead of its capture registers is a profile SRAM of root slot 1 at
-every corner (``u_part3/u_correlator.u_profile.gen_slot[1].u_sram.u_macro`` at
-the slow corner). The skew at the slow corner is 0.035 ns within its limit.
+the run's clock check (``make clock-report VARIANT=sp``), which passed at all
+three corners. The SRAM furthest ahead of its capture registers is the ring of
+beam 3 at every corner, in ``u_part0`` at the slow corner
+(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``). That SRAM is the
+figure closest to its limit, 0.022 ns within it at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +178,20 @@ the slow corner). The skew at the slow corner is 0.035 ns within its limit.
      - skew (ns)
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
-     - 25,818
-     - 2.893
-     - 0.765
-     - 0.250
+     - 25,875
+     - 2.738
+     - 0.595
+     - 0.278
    * - typical, 1.20 V, 25 C
-     - 25,818
-     - 1.911
-     - 0.567
-     - 0.194
+     - 25,875
+     - 1.795
+     - 0.419
+     - 0.223
    * - fast, 1.32 V, -40 C
-     - 25,818
-     - 1.339
-     - 0.438
-     - 0.146
+     - 25,875
+     - 1.249
+     - 0.313
+     - 0.181
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the top's sign-off measures in its ``clocks`` check, the same in all three
@@ -206,20 +208,21 @@ for ``tck``. The figures are from the top's sign-off.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.599
-     - 1.644
-     - 1.109
-     - 0.213 (``rpt_data[60]``, early), of 363 port registers
+     - 2.435
+     - 1.542
+     - 1.047
+     - 0.149 (``rpt_data[17]``, early), of 363 port registers
    * - ``hclk``
-     - 0.425
-     - 0.271
-     - 0.187
-     - 0.004 (``u_ahb_slave.core_addr[0]``, late), of 82 port registers
+     - 0.434
+     - 0.276
+     - 0.189
+     - 0.003 (``u_host_crossing.held_wdata[26]``, late), of 83 port
+       registers
    * - ``tck``
-     - 0.904
-     - 0.599
-     - 0.423
-     - 0.019 (``u_test.u_ijtag.segment[14]``, late), of 12 port registers
+     - 1.000
+     - 0.674
+     - 0.482
+     - 0.009 (``u_test.u_tap.tdo``, late), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against SP's own mean ``clk`` arrival, which is not 1.0's.
@@ -229,21 +232,21 @@ Timing
 
 The top's sign-off times every port in every mode at the three corners with the
 budgets of 1.0, and it passed. Its worst slacks over the whole top are
-+0.289 ns in setup (slow corner, ``func`` and ``mbist``) and +0.074 ns in hold
++0.216 ns in setup (slow corner, ``func`` and ``mbist``) and +0.075 ns in hold
 (fast corner, every mode). The slack of each group of ports is not given for SP.
 
 Flat timing (``make flat-timing VARIANT=sp``) reads the routed netlists and
 parasitics of both levels in one session for each mode at the slow and fast
-corners and lists the 20 worst paths of each clock, and all six sessions
-passed. It counts the port budgets from the mean ``clk`` arrival of all sinks,
-the partitions' included, against the top's own 2.599 ns and 1.109 ns above.
-The session does not print that mean. The register that it takes as the
-reference for the port budgets is
-``u_part2/u_correlator.u_lanes.gen_lane[7].u_lane.chain_q[0]`` at the slow
-corner and ``u_part1/u_correlator.gen_search[1].u_engine.cand_power[3]`` at
-the fast one. As the capturing clock of the listed port paths, under the
-early derate, it arrives at 2.296 ns and 0.995 ns. A port that is not listed
-has at least the slack of the last path of its clock.
+corners and lists the 20 worst paths of each clock. All six sessions passed.
+It counts the port budgets from the mean ``clk`` arrival of all sinks, the
+partitions' included, against the top's own 2.435 ns and 1.047 ns above. The
+session does not print that mean. The register that it takes as the reference
+for the port budgets is
+``u_part1/u_correlator.u_lanes.gen_lane[5].u_lane.reference[1]`` at the slow
+corner and ``u_part1/u_correlator.u_reader.sample_i[2]`` at the fast one. As
+the capturing clock of the port paths, under the early derate, it arrives at
+2.275 ns and 0.997 ns. A port that is not listed has at least the slack of the
+last path of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -253,30 +256,36 @@ has at least the slack of the last path of its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.099 ns, ``scan_out[7]``, from the end of a chain in a lane of
-       ``u_part1`` (``u_correlator.u_lanes.gen_lane[15].u_lane.chain_q[16]``)
-     - +0.245 ns, the TAP's reset synchronizer
-       (``u_test.u_tap.u_reset_sync``)
-     - ``scan_out[3]`` +0.110 ns, ``haddr[9]`` +2.126 ns, ``hresetn`` hold
-       +0.401 ns
+     - +0.016 ns, inside ``u_part2``, from a ring's read register to the
+       symbol reader (``u_symbol_writer.ring_rd_data[5]`` to
+       ``u_correlator.u_reader.sample3_i[12]``)
+     - +0.249 ns, the IJTAG status synchronizer
+       (``u_test.u_ijtag.u_status_sync``)
+     - no ``clk`` port in setup (+0.242 ns or more), ``haddr[3]`` +2.036 ns,
+       ``hwdata[30]`` hold +0.400 ns, ``hresetn`` hold +0.418 ns
    * - ``func`` and ``mbist``, fast
-     - +1.995 ns, ``rpt_data[15]``
-     - +0.074 ns, the TAP's reset synchronizer
-     - ``hresetn`` hold +0.128 ns, ``hwdata[1]`` hold +0.132 ns, ``tms`` hold
-       +0.133 ns, no ``clk`` port in hold (+0.105 ns or more)
+     - +2.127 ns, ``rpt_valid``
+     - +0.075 ns, the IJTAG status synchronizer
+     - ``rpt_data[22]`` +2.149 ns, ``rpt_ready`` +2.192 ns, ``hwdata[30]``
+       hold +0.130 ns, ``hresetn`` hold +0.133 ns, no ``clk`` port in hold
+       (+0.109 ns or more)
    * - ``shift``, slow
-     - +6.381 ns, ``tdo``
-     - +0.245 ns, the TAP's reset synchronizer
-     - ``rst_n`` removal +0.541 ns, recovery +14.117 ns
+     - +5.259 ns, ``tdo``
+     - +0.249 ns, the IJTAG status synchronizer
+     - ``rst_n`` removal +0.812 ns, recovery +13.435 ns
    * - ``shift``, fast
-     - +6.752 ns, ``tdo``
-     - +0.074 ns, the TAP's reset synchronizer
-     - ``tms`` hold +0.133 ns, ``rst_n`` removal +0.182 ns, recovery
-       +19.428 ns
+     - +6.218 ns, ``tdo``
+     - +0.075 ns, the IJTAG status synchronizer
+     - ``rst_n`` removal +0.309 ns, recovery +19.197 ns
 
-The scan outputs of ``func`` are the ports with the least setup slack flat,
-+0.099 ns on ``scan_out[7]``. At the fast corner flat timing launches
-``rpt_data[15]`` at 1.094 ns, against 0.995 ns at the reference.
+The worst flat setup path at the slow corner lies inside a partition and is
+the partition's own worst path, which its sign-off gives +0.019 ns. The scan
+outputs keep 55% of the period outside the partition, as in 1.0, and are the
+worst paths across the partition's boundary. Flat timing gives ``scan_out[6]``
++0.394 ns and ``scan_out[3]`` +0.421 ns at the slow corner, where
+``scan_out[3]`` is launched from ``u_part0`` at 2.695 ns against 2.275 ns at
+the reference. The top's sign-off, which times the partition by its Liberty
+views, gives ``scan_out[6]`` +0.556 ns.
 
 Resets
 ------
@@ -331,7 +340,7 @@ farther from the spine, and at the centre tap it is the western one.
      - spine tap straps
 
 The current per rail is the workload power over the 1.20 V of the IR analysis,
-at the typical corner. The top counts each partition with the 53.11 mW of the
+at the typical corner. The top counts each partition with the 52.93 mW of the
 partition's own run, drawn at its supply pins, so the figures of the whole
 block and of the top are estimates.
 
@@ -344,20 +353,20 @@ block and of the top are estimates.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 262.11 mW (212.44 mW of it in the four partitions, 49.67 mW outside them)
-     - 218.4 mA
-     - 273.0 mA
+     - 262.60 mW (211.72 mW of it in the four partitions, 50.88 mW outside them)
+     - 218.8 mA
+     - 273.5 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 53.11 mW
-     - 44.3 mA
-     - 55.3 mA
+     - 52.93 mW
+     - 44.1 mA
+     - 55.1 mA
      - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
 check (``make flat-grid VARIANT=sp``), which works as described in 1.0's page.
-The figures below are the model's, where each rail carries 218.42 mA
-(262.11 mW).
+The figures below are the model's, where each rail carries 218.83 mA
+(262.60 mW).
 
 .. list-table::
    :header-rows: 1
@@ -368,45 +377,46 @@ The figures below are the model's, where each rail carries 218.42 mA
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 43.82 (20.1%)
-     - 43.95 (20.1%)
-     - 54.78
-     - 54.94
+     - 43.71 (20.0%)
+     - 43.83 (20.0%)
+     - 54.63
+     - 54.79
    * - south-west
-     - 43.80 (20.1%)
-     - 43.91 (20.1%)
-     - 54.75
-     - 54.89
+     - 43.69 (20.0%)
+     - 43.79 (20.0%)
+     - 54.61
+     - 54.74
    * - north-east
-     - 43.86 (20.1%)
-     - 43.85 (20.1%)
-     - 54.83
-     - 54.81
+     - 43.74 (20.0%)
+     - 43.72 (20.0%)
+     - 54.68
+     - 54.66
    * - south-east
-     - 43.85 (20.1%)
-     - 43.82 (20.1%)
-     - 54.81
-     - 54.78
+     - 43.74 (20.0%)
+     - 43.70 (20.0%)
+     - 54.67
+     - 54.63
    * - centre
-     - 43.09 (19.7%)
-     - 42.89 (19.6%)
-     - 53.86
-     - 53.61
+     - 43.96 (20.1%)
+     - 43.78 (20.0%)
+     - 54.96
+     - 54.73
    * - all five
-     - 218.42
-     - 218.42
-     - 273.03
-     - 273.03
+     - 218.83
+     - 218.83
+     - 273.54
+     - 273.54
 
-Both rails share evenly, 19.6% to 20.1% a tap, with the centre tap carrying a
-little less than each edge tap.
+Both rails share evenly, 20.0% to 20.1% a tap. On ``VDD`` the centre tap
+carries a little more than each edge tap, and on ``VSS`` it lies within the
+spread of the edge taps.
 
-In the flat-grid model the same check finds a worst drop of 9.00 mV (0.750%) on
-``VDD`` and 9.62 mV (0.802%) on ``VSS`` at the workload, and 11.26 mV (0.938%)
-and 12.03 mV (1.002%) at 1.25 times the power, against the 2% for both levels
-together. Solved alone and fed at its own tap, the partition reads 8.47 mV on
-``VDD`` and 9.06 mV on ``VSS`` in the model, 5.37 mV and 6.34 mV with its rails
-tied under the cells' supply pins, and 5.03 mV and 6.59 mV at its sign-off,
+In the flat-grid model the same check finds a worst drop of 9.22 mV (0.768%) on
+``VDD`` and 9.44 mV (0.787%) on ``VSS`` at the workload, and 11.52 mV (0.960%)
+and 11.80 mV (0.984%) at 1.25 times the power, against the 2% for both levels
+together. Solved alone and fed at its own tap, the partition reads 8.68 mV on
+``VDD`` and 8.88 mV on ``VSS`` in the model, 5.58 mV and 6.24 mV with its rails
+tied under the cells' supply pins, and 5.48 mV and 6.39 mV at its sign-off,
 within the 0.5 mV that the check allows. The model reads above the sign-off for
 the reason given in 1.0's page.
 
@@ -423,23 +433,23 @@ TopMetal1 straps cross it.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.426% (``VDD``, 5.11 mV), 0.368% (``VSS``, 4.41 mV)
+     - 0.457% (``VDD``, 5.48 mV), 0.379% (``VSS``, 4.55 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.419% (``VDD``, 5.03 mV), 0.549% (``VSS``, 6.59 mV)
+     - 0.457% (``VDD``, 5.48 mV), 0.533% (``VSS``, 6.39 mV)
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.056% (``VDD``), 1.146% (``VSS``)
+     - 1.142% (``VDD``), 1.139% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 49.7% (Metal1)
+     - 42.8% (Metal1)
      - ``make current-density VARIANT=sp``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 39.9% (Metal1)
+     - 41.1% (Metal1)
      - ``make current-density VARIANT=sp``
 
 Layers and keep-outs
@@ -485,13 +495,13 @@ buffer.
    * - 16 to 18
      - top
      - ``clk``
-     - 1,581, 1,586, 1,585
+     - 1,600, 1,600, 1,609
    * - 19
      - top
      - ``hclk``
      - 107
 
-The chains hold 25,343 registers, and the longest has 1,586. The lengths are
+The chains hold 25,400 registers, and the longest has 1,609. The lengths are
 those that the chain trace of ``make scan-shift VARIANT=sp`` found in the routed
 netlists of both levels, where the simulation then shifted 256 bits through
 every chain and passed. The clocks are those that the scan stitch logged.
@@ -527,7 +537,7 @@ the spares draw leakage alone. Spare instances are named
    * - ``prach_top_sp``, clusters ``c50`` and ``c51``
      - 4
      - ``hclk``, beside the AHB-Lite slave
-   * - ``prach_top_sp``, clusters ``c02`` and ``c05``
+   * - ``prach_top_sp``, clusters ``c42`` and ``c45``
      - 4
      - ``tck``, beside the TAP
 
@@ -549,11 +559,8 @@ Hand-off views
 
 ``make handoff VARIANT=sp`` builds the views of 1.0's page for both SP levels
 into ``build/handoff_sp``, with a manifest of their checksums, and ``make
-handoff-readback VARIANT=sp`` reads each of them back. The views of the
-current layout were built and read back in the checkout of the whole run of
-``bd12ddf`` after the run, and every read-back passed (``runs/handoff.rst``).
-The top's read-back, timed with the partition's Liberty views, reads
-+0.259 ns of setup against +0.289 ns at its sign-off, and the cause of the
-difference was not traced.
-The top's abstract has five landings of each rail, at the taps given on this
-page, as its only supply pins.
+handoff-readback VARIANT=sp`` reads each of them back. Both ran on the layout
+of the whole run of ``d100342``, in its checkout after the run had ended, and
+every read-back passed (``runs/handoff.rst``). The top's abstract has five
+landings of each rail, at the taps given on this page, as its only supply
+pins.

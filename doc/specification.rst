@@ -499,7 +499,7 @@ most one every two cycles.
 The workload run measures 9,360 cycles from an occasion's last sample to its
 last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
 beam and root (``symbol_cycles``), with no stall, at 18 lanes in the sign-off's
-bench of the whole run of ``b341a4c``. The symbol figure is 24 cycles over the
+bench of the whole run of ``339e801``. The symbol figure is 24 cycles over the
 table because, in the saturated phase of the workload, the one-slot sample
 ingress and the eight-cycle sample slot deliver a symbol's last sample up to
 24 cycles later.
@@ -627,12 +627,14 @@ left over 7,000 violations on its north-south wires at 64%
 
 The spine is now fixed at 391.68 um, so that the die stays within the
 7.389 mm2 of the outline before the occasion handling while the top's cells
-change. It holds 448,801 um2 of cells, 70,529 um2 more with scan, and
-303,586 um2 of SRAMs with halos. An SRAM stands against a spine edge, so its
-halo on that side lies in the gap and takes no row. The cells start at
-70.2%, and the floorplan stops beyond 71%. On the current grid and route
-stage spines from 64% to 70% routed with no violation
-(``runs/outline_repairs.rst``, ``runs/report_repairs.rst``). The die adds
+change. In the whole run of ``339e801`` it holds 459,940 um2 of cells,
+71,357 um2 more with scan, and 303,586 um2 of SRAMs with halos. An SRAM
+stands against a spine edge, so its halo on that side lies in the gap and
+takes no row. The cells start at 71.9%, and the floorplan stops beyond 72%.
+On the current grid and route stage spines from 64% to 72.9% routed with no
+violation (``runs/outline_repairs.rst``, ``runs/latency_repairs.rst``). The
+top is placed at a density of 76%, because placed at 80% the resolver's
+compare paths missed setup after the repair on the routes. The die adds
 two 10.08 um gaps beside the spine, a 39.48 um centre channel and margins of
 10.08 um east and west and 10.50 um north and south:
 
@@ -719,7 +721,7 @@ buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of
 each pair mirrored (MX) so that both pin edges face a band of logic. The 212
 signal pins stand on the east edge on Metal3 and Metal5, with their centres
 from 12.18 to 209.58 um above the south-east corner, which is the corner at the
-centre channel for ``u_part0`` (the layout of the whole run of ``b341a4c``).
+centre channel for ``u_part0`` (the layout of the whole run of ``339e801``).
 The partition is drawn for the north-west place, and the other copies are
 mirrored: ``u_part1`` MY, ``u_part2`` MX, ``u_part3`` R180.
 
@@ -750,7 +752,7 @@ them.
 Taps
 ~~~~
 
-The landings below are those of the layout of the whole run of ``b341a4c``,
+The landings below are those of the layout of the whole run of ``339e801``,
 in die coordinates, except the partition's own, which is in the coordinates of
 the partition as drawn (``u_part0``). Sign-off feeds each level at points
 inside the landings, listed under ``[power]`` in its configuration: 16 points
@@ -1002,7 +1004,7 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``b341a4c`` (``make signoff`` on a clean
+The figures come from the whole run of ``339e801`` (``make signoff`` on a clean
 checkout), from the sign-off reports of each level (checks ``power`` and
 ``ir``) and from ``make current-density`` and ``make flat-grid`` on the
 layouts and current files of that run. The analysis runs at the typical corner
@@ -1030,7 +1032,7 @@ a resistive grid.
      - 0.490% (5.88 mV)
      - 0.489% (5.87 mV)
      - 1.0%
-     - whole run of ``b341a4c``, partition report
+     - whole run of ``339e801``, partition report
    * - partition, at 1.25 times the power
      - 63.38 mW
      - 52.8 mA
@@ -1039,24 +1041,24 @@ a resistive grid.
      - 
      - the same, scaled
    * - top, at the workload (estimate)
-     - 250.61 mW, 47.79 mW of it outside the partitions
-     - 208.8 mA through the five taps together
-     - 0.361% (4.33 mV)
-     - 0.343% (4.11 mV)
+     - 251.52 mW, 48.71 mW of it outside the partitions
+     - 209.6 mA through the five taps together
+     - 0.387% (4.64 mV)
+     - 0.355% (4.25 mV)
      - 0.6%
-     - whole run of ``b341a4c``, top report
+     - whole run of ``339e801``, top report
    * - top, at 1.25 times the power (estimate)
-     - 313.3 mW
-     - 261.0 mA
-     - 0.451% (5.41 mV)
-     - 0.428% (5.14 mV)
+     - 314.4 mW
+     - 262.0 mA
+     - 0.483% (5.80 mV)
+     - 0.443% (5.32 mV)
      - 
      - the same, scaled
    * - both levels added, at 1.25 times the power (estimate)
      - 
      - 
-     - 1.063% (12.8 mV)
-     - 1.040% (12.5 mV)
+     - 1.095% (13.1 mV)
+     - 1.055% (12.7 mV)
      - 2%
      - both reports, scaled
 
@@ -1081,7 +1083,7 @@ analysis adds misplaced resistors under TopVia1 arrays of one row and 32 cuts
 or more, which tie Metal5 nodes under the tap straps to points of the strap
 hundreds of microns away, so the check leaves them out before it shares the
 current (``tools/README.rst``). This is the flat-grid model, and the figures
-below are its own, from ``make flat-grid`` in the whole run of ``b341a4c``.
+below are its own, from ``make flat-grid`` in the whole run of ``339e801``.
 
 .. list-table::
    :header-rows: 1
@@ -1091,35 +1093,35 @@ below are its own, from ``make flat-grid`` in the whole run of ``b341a4c``.
      - ``VSS`` (mA)
      - ``VDD`` and ``VSS`` at 1.25 times the power (mA)
    * - centre
-     - 45.13 (21.6%)
-     - 43.46 (20.8%)
-     - 56.41, 54.32
+     - 45.69 (21.8%)
+     - 44.08 (21.0%)
+     - 57.11, 55.09
    * - north-west
-     - 40.87 (19.6%)
-     - 41.37 (19.8%)
-     - 51.09, 51.72
+     - 40.92 (19.5%)
+     - 41.41 (19.8%)
+     - 51.15, 51.77
    * - north-east
-     - 41.02 (19.6%)
-     - 41.27 (19.8%)
-     - 51.28, 51.59
+     - 41.09 (19.6%)
+     - 41.31 (19.7%)
+     - 51.36, 51.64
    * - south-west
-     - 40.83 (19.6%)
-     - 41.43 (19.8%)
-     - 51.04, 51.78
+     - 40.87 (19.5%)
+     - 41.46 (19.8%)
+     - 51.09, 51.82
    * - south-east
-     - 40.99 (19.6%)
-     - 41.31 (19.8%)
-     - 51.23, 51.64
+     - 41.04 (19.6%)
+     - 41.35 (19.7%)
+     - 51.30, 51.68
    * - all five
-     - 208.84
-     - 208.84
-     - 261.05
+     - 209.60
+     - 209.61
+     - 262.01, 262.00
 
 The centre tap carries a little more than a fifth of each rail's current, and
 the four edge taps share the rest almost evenly. The flat-grid model's drop,
-with both levels solved together, is 9.01 mV (0.751%) on ``VDD`` and 8.00 mV
-(0.667%) on ``VSS`` at the workload, and 11.26 mV (0.939%) and 10.00 mV
-(0.834%) at 1.25 times the power, within the 2% for both levels together.
+with both levels solved together, is 9.03 mV (0.752%) on ``VDD`` and 8.01 mV
+(0.668%) on ``VSS`` at the workload, and 11.28 mV (0.940%) and 10.01 mV
+(0.835%) at 1.25 times the power, within the 2% for both levels together.
 
 The model counts each Metal1 rail's resistance along its whole length. The
 sign-off's analysis ties a cell's supply pin to every rail node under it, and
@@ -1129,7 +1131,7 @@ sign-off. To check the model, ``make flat-grid`` solves the partition alone,
 fed at its own tap, once as the model and once with its rails tied under the
 cells as the sign-off ties them, and fails when the tied figure misses the
 sign-off's by more than 0.5 mV, unless the miss is listed in
-``signoff/pending``. In the whole run of ``b341a4c`` the partition reads
+``signoff/pending``. In the whole run of ``339e801`` the partition reads
 8.83 mV on ``VDD`` in the model and 5.30 mV with its rails tied, where its
 sign-off reads 5.88 mV. On ``VSS`` it reads 7.66 mV and 5.79 mV against the
 sign-off's 5.87 mV, which agrees. The ``VDD`` figure lies 0.58 mV below the
@@ -1161,30 +1163,28 @@ pins are left out, because the partition's own run covers them.
      - limit
    * - Metal1
      - 42.2%, ``VSS`` rail in the north band, east of the tap pair
-     - 30.3%, ``VSS`` rail between the centre tap straps, north of their
-       landings
+     - 31.6%, ``VDD`` rail under the centre power landing
      - 70%
    * - Via1 to Via4
      - 12.5%, ``VSS`` stack of two cuts under the ground landing
-     - 8.7%, ``VDD`` rail stack of four cuts under the centre power tap strap,
-       south of its landing
+     - 9.4%, ``VDD`` rail stack of four cuts under the centre power landing
      - 70%
    * - Metal5
      - 18.9%, ``VDD`` 5 um strap at the east edge of symbol buffer 0
-     - 31.2%, ``VSS`` 2 um strap across the die centre, at the east edge of
+     - 31.8%, ``VSS`` 2 um strap across the die centre, at the east edge of
        the centre ground tap strap
      - 70%
    * - TopVia1
      - 26.0%, ``VDD`` under its landing
-     - 10.0%, ``VSS`` on the spine strap east of the centre ground tap strap
+     - 10.2%, ``VSS`` on the spine strap east of the centre ground tap strap
      - 70%
    * - TopMetal1
      - 8.0%, ``VSS`` tap bar at the landing
-     - 4.5%, ``VDD`` centre tap strap
+     - 4.6%, ``VDD`` centre tap strap
      - 70%
 
 Both levels pass with no resistor above 70% (``make current-density`` in the
-whole run of ``b341a4c``, 512,547 resistors in the partition and 468,923 in the
+whole run of ``339e801``, 512,547 resistors in the partition and 483,326 in the
 top).
 
 Clocking
@@ -1596,7 +1596,10 @@ top's spine at 56% is 507.36 um wide, and the die is 2,899.68 x 2,366.28 um
 occasion handling (design review, OC-1) added about 21,000 um2 of cells to
 the partition (``runs/repairs.rst``). The die is lower than 1.0's, so the
 beam table stands 110 um below the north edge instead of 150 um, which keeps
-it clear of the centre channel's pin band.
+it clear of the centre channel's pin band. The spine keeps its 507.36 um as
+the top's cells change. In the whole run of ``d100342`` its cells start at
+60.9%, with the SRAMs' halos counted on every side, against the floorplan's
+limit of 62%, and the top is placed at a density of 72%.
 
 .. list-table::
    :header-rows: 1
@@ -1699,19 +1702,20 @@ beside the SRAMs and those added at their edges take the counts higher:
      - 8 x 8
      - 57, 3 of them in gaps
      - 1,140
-     - 145.3 um
+     - 143.8 um
    * - ``prach_top_sp`` (spine)
      - 152 um
      - 4 x 16
      - 53, all on the grid
      - 1,060
-     - 141.4 um
+     - 138.3 um
 
-The figures are those of the layout after the RTL repairs, whose spine is
-507.36 um wide. Clusters are created after the chains are stitched
-and before global placement, which places the logic around them. The spare
-gates and ties are dont_touch, so no repair step removes or resizes them. The
-flops are left free, since the tree builder must connect their clock pins.
+The figures are those of the whole run of ``d100342`` (``make check-spares
+VARIANT=sp``), whose spine is 507.36 um wide. Clusters are created after the
+chains are stitched and before global placement, which places the logic
+around them. The spare gates and ties are dont_touch, so no repair step
+removes or resizes them. The flops are left free, since the tree builder
+must connect their clock pins.
 
 The start utilization is taken from the synthesized netlist, which holds no
 spare cell, and is 63.2% in the partition. The spare cells add
