@@ -688,8 +688,9 @@ larger than the estimates in the requirements:
 
 The 28 SRAMs take 2.571 mm2 against the 2.0 mm2 of the estimates. A
 partition's six cover 571,428 um2 against 0.44 mm2, and 598,189 um2 with
-their 5 um halos as placed, where each abutted pair shares the halo between
-its macros and the west edge cuts off most of the halo on that side. With the
+their 5 um halos as placed before the pairs were parted, where each pair
+shares the halo between its macros and the west edge cuts off most of the
+halo on that side. With the
 frozen netlist at the required 63% and the spine that routed, the outline on
 paper is:
 
@@ -716,9 +717,14 @@ in the same way (``runs/sizing.rst``). The misses are listed with their
 figures. The single-port derivative, described below, replaces the symbol
 buffers to bring the outline within 7 mm2.
 
-Partition. The six SRAMs stand on the west edge as three abutted pairs (symbol
-buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper SRAM of
-each pair mirrored (MX) so that both pin edges face a band of logic. The 212
+Partition. The six SRAMs stand on the west edge as three back-to-back pairs
+(symbol buffers 0 and 1, symbol buffers 2 and 3, profile 0 and 1), the upper
+SRAM of each pair mirrored (MX) so that both pin edges face a band of logic.
+The two SRAMs of a pair stand one row (3.78 um) apart, the lower one taking
+the row from the band below it: the SRAMs' wells reach their north edges
+and their Metal2 comes within 0.03 um of it, so abutted they break the kit's
+NW.b and M2.b, which the sign-off's rule check does not see across a
+macro's edge (the README, *Building and testing*). The 212
 signal pins stand on the east edge on Metal3 and Metal5, with their centres
 from 12.18 to 209.58 um above the south-east corner, which is the corner at the
 centre channel for ``u_part0`` (the layout of the whole run of ``339e801``).

@@ -313,6 +313,7 @@ check-floorplan-selftest:
 	  --settings $(FLOORPLAN_CASES)/settings.tcl > /dev/null
 	$(call expect_miss,bad_orientation.def,settings.tcl,orientation)
 	$(call expect_miss,good.def,bad_layers.tcl,routing layers)
+	$(call expect_miss,abutted_pair.def,settings.tcl,srams)
 	@output=$$(python3 scripts/check_floorplan.py --level part --def $(FLOORPLAN_CASES)/good.def \
 	  --settings $(FLOORPLAN_CASES)/settings.tcl --netlist $(FLOORPLAN_CASES)/tiny.v \
 	  --start-utilization $(PART_START_UTILIZATION) 2>&1) && { echo "tiny.v passed at $(PART_START_UTILIZATION)"; exit 1; }; \

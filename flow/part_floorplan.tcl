@@ -26,6 +26,10 @@ set_wire_values
 # The six SRAMs stand in the outer corner as three back-to-back pairs. The
 # upper SRAM of each pair is mirrored so that its pin edge faces north, and
 # every pin edge faces a band of logic that opens toward the spine edge.
+# The two SRAMs of a pair stand sram_pair_gap apart: their wells and Metal2
+# reach their north edges, and abutted they break the kit's rules. The lower
+# SRAM takes the gap from the band below it, so the upper SRAMs and the
+# bands above them keep their places.
 set symbol_buffers [instances_of $symbol_buffer_master]
 set profiles [instances_of $profile_master]
 if {[llength $symbol_buffers] != 4 || [llength $profiles] != 2} {
@@ -46,7 +50,7 @@ set top [expr {$part_height - $top - $north_band}]
 foreach pair $pairs {
   lassign $pair upper lower
   set height [expr {[[[lindex $upper 0] getMaster] getHeight] / double($dbu)}]
-  foreach row [list $upper $lower] bottom [list [expr {$top - $height}] [expr {$top - 2 * $height}]] \
+  foreach row [list $upper $lower] bottom [list [expr {$top - $height}] [expr {$top - 2 * $height - $sram_pair_gap}]] \
     orientation {MX R0} {
     set x $left
     foreach inst $row {

@@ -17,6 +17,13 @@ set profile_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set north_band 90.72
 set inner_band 170.1
 set sram_orientations {R0 MX}
+# The two SRAMs of a back-to-back pair stand this far apart. Their wells
+# reach their north edges and their Metal2 comes within 0.03 um of it, so
+# abutted they break the kit's NW.b and M2.b. The gap is one row, well clear
+# of NW.b1's 1.8 um between wells of different nets, so that the rows below
+# the lower SRAM stand to it as they did; the layouts of other gaps are in
+# runs/macro_edges.rst.
+set sram_pair_gap 3.78
 
 # pins
 set pin_layers {Metal3 Metal5}

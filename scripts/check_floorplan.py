@@ -471,7 +471,8 @@ def main():
         check.report("orientation", not wrong, f"{len(macros)} SRAMs in {'/'.join(sorted(allowed))}"
                      if not wrong else f"{', '.join(wrong)}")
         # SRAMs stand in rows that start at the west edge, and the rows pair
-        # back to back, the upper of each pair mirrored.
+        # back to back, the upper of each pair mirrored, the pair's gap apart.
+        pair_gap = float(settings["sram_pair_gap"])
         boxes = sorted((design.box(name, sizes), name) for name in macros)
         rows = {}
         for box, name in boxes:
@@ -483,13 +484,15 @@ def main():
         for index, ((bottom, top), row) in enumerate(stacked):
             want = "MX" if index % 2 == 0 else "R0"
             facing += [name for _, name in row if ORIENT[design.components[name][1][2]] != want]
-            if index % 2 == 1 and abs(stacked[index - 1][0][0] - top) > 1e-3:
-                facing.append(f"{row[0][1]} apart from its pair")
+            if index % 2 == 1 and abs(stacked[index - 1][0][0] - top - pair_gap) > 1e-3:
+                facing.append(f"{row[0][1]} {stacked[index - 1][0][0] - top:.3f} um from its pair, "
+                              f"not {pair_gap:g}")
             overlapping = [name for (box, name), (next_box, _) in zip(row, row[1:]) if next_box[0] < box[2] + 2 * halo - 1e-3]
             facing += [f"{name} closer than two halos to its neighbour" for name in overlapping]
         top_gap = die[3] - stacked[0][0][1]
         check.report("srams", corner and not facing and len(macros) == 6 and len(rows) % 2 == 0,
-                     f"{len(macros)} SRAMs in {len(rows)} rows from the west edge, back to back in pairs, "
+                     f"{len(macros)} SRAMs in {len(rows)} rows from the west edge, back to back in pairs "
+                     f"{pair_gap:g} um apart, "
                      f"{top_gap:.1f} um below the north edge" if corner and not facing
                      else f"misplaced: {', '.join(facing) or 'not on the west edge'}")
     else:

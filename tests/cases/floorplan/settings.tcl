@@ -26,3 +26,6 @@ set place_density 0.72
 
 # start utilization
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+
+# the two SRAMs of a back-to-back pair stand this far apart
+set sram_pair_gap 2.0

@@ -6,11 +6,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 900000 1100000 ) ;
 COMPONENTS 11 ;
     - beam0 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 896970 ) FS ;
-    - beam1 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 760000 ) N ;
+    - beam1 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 758000 ) N ;
     - beam2 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 556970 ) FS ;
-    - beam3 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 420000 ) N ;
+    - beam3 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 960 418000 ) N ;
     - slot0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 960 138780 ) FS ;
-    - slot1 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 960 20000 ) N ;
+    - slot1 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 960 18000 ) N ;
     - first sg13g2_sdfrbpq_1 + PLACED ( 820000 100000 ) N ;
     - second sg13g2_sdfrbpq_1 + PLACED ( 820000 103780 ) FS ;
     - enable sg13g2_buf_1 + PLACED ( 840000 100000 ) N ;
