@@ -128,10 +128,11 @@ reset-skew:
 # own.
 CI_VARIANTS := base sp
 CI_SOURCE_LINES := part top
-CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest metal-eco-selftest reset-skew
+CI_SHARED_STEPS = check-floorplan-selftest stage-checks-selftest checks-selftest macro-edges-selftest metal-eco-selftest \
+  reset-skew
 CI_SP_STEPS = check-spares ring-selftest
 CI_STEPS = synth-part synth-top $(LAYOUT_CI) early-part early-top \
-  equiv-part equiv-top check-floorplan scan-shift xprop mbist-gate
+  equiv-part equiv-top check-floorplan macro-edges scan-shift xprop mbist-gate
 
 ci:
 	@echo "machine: $(MACHINE)"

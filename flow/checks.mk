@@ -212,7 +212,36 @@ check-spares: scripts/check_spares.py flow/spares.tcl checks-always
 	  python3 scripts/check_spares.py --def $$layout --reach $(SPARE_REACH) --clusters $$clusters || status=1; \
 	done; exit $$status
 
-checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid $(if $(VARIANT),check-spares)
+# the kit's rules across the macros' edges
+# The sign-off's rule check reads the kit's SRAMs, and at the top the
+# partitions, as black boxes, so what a macro's own shapes do beside a
+# neighbour's goes unjudged there. scripts/macro_edges.py runs the kit's main
+# deck and its extra rules on bands along each macro's edges, cut from the
+# final GDS. The top's search stops at a partition, whose SRAMs the
+# partition's own run answers for.
+CHECK_PART_GDS ?= $(PART_DIR)/final.gds
+CHECK_TOP_GDS ?= $(TOP_DIR)/final.gds
+MACRO_EDGES := $(CHECKS)/macro_edges
+SRAM_CELLS := RM_IHPSG13_.*
+
+# $(call macro_edges,GDS,TOP,PATTERN,OUT)
+macro_edges = klayout -b -r scripts/macro_edges.py -rd gds=$(1) -rd top=$(2) -rd macros='$(3)' -rd out=$(4) \
+  -rd threads=$(CHECK_THREADS)
+
+macro-edges: scripts/macro_edges.py checks-always
+	$(call need,$(CHECK_PART_GDS) $(CHECK_TOP_GDS))
+	@rm -rf $(MACRO_EDGES); mkdir -p $(MACRO_EDGES)
+	@$(call macro_edges,$(CHECK_PART_GDS),$(PART),$(SRAM_CELLS),$(MACRO_EDGES)/part) > $(MACRO_EDGES)/part.log 2>&1 & \
+	$(call macro_edges,$(CHECK_TOP_GDS),$(TOP),$(SRAM_CELLS)|$(PART),$(MACRO_EDGES)/top) > $(MACRO_EDGES)/top.log 2>&1 || true; \
+	wait $$! || true; status=0; \
+	for level in part top; do \
+	  echo "$$level: $$(if [ $$level = part ]; then echo $(CHECK_PART_GDS); else echo $(CHECK_TOP_GDS); fi)"; \
+	  grep -v '^  ' $(MACRO_EDGES)/$$level.log | grep -v '^note: .* markers reach the margin' || true; \
+	  grep -q '^MACRO EDGES PASS' $(MACRO_EDGES)/$$level.log || status=1; \
+	done; exit $$status
+
+checks: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid macro-edges \
+  $(if $(VARIANT),check-spares)
 
 # Each check must fail on its bad input in tests/cases, with the message
 # that names the fault.
@@ -302,6 +331,27 @@ checks-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f $(VENV)/ready
 	  --reach 150 --clusters 1,1 incomplete c01)
 	@echo "CHECKS SELFTEST PASS"
 
+# The macro-edge check must find the kit's rules broken where two of the
+# symbol buffers stand back to back with no gap, as the partition stood them
+# once, and pass the same pair at the floorplan's gap. The pair is built from
+# the kit's GDS as the test runs.
+PAIR_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+PAIR_GAP = $(shell tclsh <<< 'source flow/part_settings.tcl; puts $$sram_pair_gap')
+pair_case = klayout -b -r scripts/sram_pair.py -rd sram=$(KIT)/sg13g2_sram/gds/$(PAIR_SRAM).gds -rd cell=$(PAIR_SRAM) \
+  -rd gap=$(1) -rd out=$(SELFTEST)/pair_$(1).gds > /dev/null
+
+macro-edges-selftest: scripts/macro_edges.py scripts/sram_pair.py flow/part_settings.tcl
+	@rm -rf $(SELFTEST)/pair*; mkdir -p $(SELFTEST)
+	@test -n "$(PAIR_GAP)" || { echo "macro edges: no sram_pair_gap in flow/part_settings.tcl"; exit 1; }
+	@$(call pair_case,0)
+	$(call expect_failure,macro edges,$(call macro_edges,$(SELFTEST)/pair_0.gds,SRAM_PAIR,$(SRAM_CELLS),$(SELFTEST)/pair_0),main NW.b: )
+	@$(call pair_case,$(PAIR_GAP))
+	@$(call macro_edges,$(SELFTEST)/pair_$(PAIR_GAP).gds,SRAM_PAIR,$(SRAM_CELLS),$(SELFTEST)/pair_$(PAIR_GAP)) \
+	  > $(SELFTEST)/pair_$(PAIR_GAP).log 2>&1 || { grep -v '^  ' $(SELFTEST)/pair_$(PAIR_GAP).log; exit 1; }
+	@grep -h '^MACRO EDGES PASS' $(SELFTEST)/pair_$(PAIR_GAP).log
+	$(call expect_failure,macro edges,$(call macro_edges,$(SELFTEST)/pair_0.gds,SRAM_PAIR,NO_SUCH_CELL,$(SELFTEST)/pair_none),no macro in SRAM_PAIR matches)
+	@echo "MACRO EDGES SELFTEST PASS: back to back at 0 um fails, at $(PAIR_GAP) um passes"
+
 # single-port rings
 # The writer's assertions must fail on a writer that queues a symbol while
 # words of it wait in the buffer, and on partition mutant 8, with which a word
@@ -351,4 +401,4 @@ ring-selftest: $(CHECKS)/cells.v $(CHECKS)/bist_gate_tb.f
 checks-always:
 
 .PHONY: scan-shift xprop mbist-gate flat-timing clock-report current-density flat-grid check-spares checks checks-selftest \
-  ring-selftest checks-always
+  ring-selftest checks-always macro-edges macro-edges-selftest

@@ -17,7 +17,7 @@ CHECK_PART_DEF = $(PART_DIR)/final.def
 CHECK_TOP_DEF = $(TOP_DIR)/final.def
 CHECK_PART_SPEF = $(PART_DIR)/final_%.spef
 CHECK_TOP_SPEF = $(TOP_DIR)/final_%.spef
-LAYOUT_CI = timing-part timing-top
+LAYOUT_CI = timing-part timing-top gds-part gds-top
 
 define layout_stage
 	@mkdir -p $(BUILD)/logs
