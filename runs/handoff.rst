@@ -5,6 +5,46 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+SRAM pairs one row apart, ``90e5c39``
+-------------------------------------
+
+``make handoff handoff-readback`` ran in the clean checkout of 1.0's whole
+run of ``90e5c39``, on its layouts, after the run had ended, and took 99 s.
+The manifest names ``90e5c39-dirty`` (the run's ``--record`` had rewritten
+``runs/signoff.csv``), has sha256 5833f4e6… and lists 26 views. Every
+read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 376 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (144 unloaded in the partition, 8 in the
+       top); partition setup +0.098 ns and hold +0.101 ns, top +0.106 and
+       +0.066 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - input setup 2.654 against 2.653 ns at the slow corner, 3.323 against
+       3.432 ns at the typical corner and 3.187 against 3.259 ns at the fast
+       corner; the other port slacks within 0.007 ns
+   * - abstracts
+     - 2,752.32 x 2,683.80 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (71,903 and 56,513 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.098 ns and hold +0.066 ns
+
+The top's model reads 0.109 ns less input setup slack than its netlist at
+the typical corner and 0.072 ns less at the fast corner. The read-back
+prints both and checks no tolerance between them, so it passed, and the
+model is pessimistic there by that much; which input path differs was not
+traced. SP's views were not rebuilt on its layout of ``90e5c39``.
+
 Two candidate writes a cycle, ``339e801`` and ``d100342``
 ---------------------------------------------------------
 

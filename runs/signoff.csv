@@ -10,18 +10,18 @@ prach_part,bench_stall_cycles,0
 prach_part,bench_symbol_cycles,8920
 prach_part,bench_workload_end_ns,388976
 prach_part,bench_workload_start_ns,55454
-prach_part,cell_area_um2,662162
+prach_part,cell_area_um2,664785
 prach_part,core_area_um2,1.50858e+06
 prach_part,die_area_um2,1.52174e+06
 prach_part,excepted_endpoints,0
 prach_part,exceptions,4
-prach_part,hold_slack_ns,0.085344
+prach_part,hold_slack_ns,0.101429
 prach_part,period_ns,6.51
-prach_part,power_mw,50.7035
-prach_part,setup_slack_ns,0.075134
+prach_part,power_mw,50.2441
+prach_part,setup_slack_ns,0.098336
 prach_part,synth_cells,32270
 prach_part,timed_endpoints,35283
-prach_part,wire_length_um,2.35439e+06
+prach_part,wire_length_um,2.34008e+06
 prach_part_sp,bench_cycles,136752
 prach_part_sp,bench_end_four_latency_cycles,10174
 prach_part_sp,bench_end_three_latency_cycles,10061
@@ -74,19 +74,19 @@ prach_top,bench_stall_cycles,0
 prach_top,bench_symbol_cycles,8920
 prach_top,bench_workload_end_ns,388976
 prach_top,bench_workload_start_ns,55454
-prach_top,cell_area_um2,618188
+prach_top,cell_area_um2,621871
 prach_top,core_area_um2,1.04231e+06
 prach_top,die_area_um2,7.38668e+06
 prach_top,excepted_endpoints,630
 prach_top,exceptions,8
-prach_top,hold_slack_ns,0.066485
+prach_top,hold_slack_ns,0.065907
 prach_top,max_delays_ns,46.51
 prach_top,period_ns,6.51
-prach_top,power_mw,251.525
-prach_top,setup_slack_ns,0.22971
+prach_top,power_mw,249.577
+prach_top,setup_slack_ns,0.106603
 prach_top,synth_cells,29309
 prach_top,timed_endpoints,35893
-prach_top,wire_length_um,2.99005e+06
+prach_top,wire_length_um,2.99608e+06
 prach_top_sp,bench_cycles,136752
 prach_top_sp,bench_end_four_latency_cycles,10174
 prach_top_sp,bench_end_three_latency_cycles,10061

@@ -827,3 +827,53 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``latency_repairs.rst``
+   * - ``34b6ccb``, pairs 2 um apart, stack moved down
+     - ``prach_part``
+     - repair stage, three rounds; not kept
+     - -0.438
+     - -14.715
+     - +0.103
+     - 
+     - 0
+     - 
+     - ``macro_edges.rst``
+   * - ``34b6ccb``, pairs 3.78 um apart, stack moved down
+     - ``prach_part``
+     - repair stage, two rounds; not kept
+     - -0.786
+     - -42.899
+     - 
+     - 
+     - 0
+     - 
+     - ``macro_edges.rst``
+   * - ``34b6ccb``, pairs 2 um apart, upper SRAMs moved up
+     - ``prach_part``
+     - detailed routing: 16 violations; not kept
+     - -0.005 (global routes)
+     - 
+     - 
+     - 
+     - 16
+     - 
+     - ``macro_edges.rst``
+   * - ``34b6ccb``, pairs 2 um apart, lower SRAMs moved down
+     - ``prach_part``
+     - repair stage; not kept
+     - +0.044
+     - 0
+     - +0.106
+     - 
+     - 0
+     - 
+     - ``macro_edges.rst``
+   * - ``90e5c39``
+     - ``prach_part``, ``prach_top``
+     - 1.0 whole run, pairs one row apart: PASS and OPEN (die area); flat timing +0.098 and +0.066 ns, flat clock skew 0.683 ns; macro edges pass
+     - +0.098, +0.107
+     - 0
+     - +0.101, +0.066
+     - 
+     - 0
+     - 
+     - ``macro_edges.rst``
