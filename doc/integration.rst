@@ -12,15 +12,19 @@ page, and the function, floorplan and clocking in the specification.
 The page describes the layout that the head builds for release 1.0 with the
 RTL repairs (README, *After the RTL repairs*), the later repairs of the
 candidate store, the report queue and the resolver, and the spine fixed at
-391.68 um. Its coordinates and figures come from the whole run of commit
-``339e801`` (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on a
-clean checkout), unless a section names another run. In that run the
-partition signed off, and the top passed every sign-off check but the outline
-goal, which stays open. Every one of the project's own checks passed: scan
-chains and scan shift, unknown outputs, memory BIST, flat timing, the clock
-tree, current density and the flat grid. The flat grid passed its last step,
-where the partition solved alone is compared with its sign-off, only because
-``signoff/pending`` lists the miss on ``VDD`` (*Supplies*). The block is
+391.68 um, with the two SRAMs of each pair in the partition one row apart
+(README, *Rules across the SRAMs' edges*). Its coordinates and figures come
+from the whole run of commit ``339e801`` (``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` on a clean checkout), before the
+pairs were parted, unless a section names another run. The outline, pins,
+landings and grid did not change. The clock tree, flat timing's worst paths,
+power, drop, current density and hand-off views are those of the whole run
+of ``90e5c39``, which has the parted pairs; the top's clock means, port budgets and port slacks were not
+renewed. In both runs the partition signed off, and the top passed every
+sign-off check but the outline goal, which stays open. Every one of the
+project's own checks passed: scan chains and scan shift, unknown outputs,
+memory BIST, flat timing, the clock tree, current density, the flat grid
+and, in ``90e5c39``, the macro-edge check. The block is
 therefore not signed off, and the README lists the misses that remain.
 
 Outline
@@ -168,18 +172,17 @@ The ``clk`` tree starts at the pin, runs down the spine to the die centre and
 splits there to the four partition clock pins and the spine's own sinks. Each
 partition clock pin is driven through two 8x buffers of its own in the spine,
 and inside the partition an 8x clock buffer whose branch spans more than
-380 um is a 16x one, twelve of them in this layout (specification,
+380 um is a 16x one, fifteen of them in this layout (specification,
 *Clocking*). The insertion delay must stay within 5.1 ns and the skew within
 0.8 ns at every corner, and an SRAM clock may arrive at most 0.3 ns before the
 registers that capture its read data. The table gives these flat across the
 levels, from the ``clk`` pin to every register and SRAM clock pin, with the
 latest arrival under the late derate. They come from ``make clock-report``,
 which passed at all three corners. The SRAM furthest ahead of its capture
-registers is a symbol buffer at the slow corner
-(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``) and a profile SRAM of
-root slot 1 at the typical and fast corners
-(``u_part1/u_correlator.u_profile.gen_slot[1].u_sram.u_macro`` at the
-typical corner, the same SRAM of ``u_part2`` at the fast one).
+registers is the symbol buffer of beam 1 at every corner
+(``u_part3/u_symbol_writer.g_beam[1].u_ring.u_macro`` at the slow corner,
+the same SRAM of ``u_part1`` at the typical corner and of ``u_part2`` at the
+fast one).
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +194,19 @@ typical corner, the same SRAM of ``u_part2`` at the fast one).
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
      - 24,457
-     - 2.960
-     - 0.690
-     - 0.192
+     - 2.929
+     - 0.683
+     - 0.122
    * - typical, 1.20 V, 25 C
      - 24,457
-     - 1.942
-     - 0.471
-     - 0.136
+     - 1.920
+     - 0.497
+     - 0.082
    * - fast, 1.32 V, -40 C
      - 24,457
-     - 1.365
-     - 0.342
-     - 0.114
+     - 1.335
+     - 0.365
+     - 0.057
 
 The port budgets count from the mean clock arrival at the block's registers. The
 top's sign-off measures it in its ``clocks`` check on the top's netlist, with
@@ -362,7 +365,10 @@ netlist.
 
 Flat timing (``make flat-timing``) reads the routed netlists and parasitics of
 both levels in one session for each mode at the slow and fast corners, and
-lists the 20 worst paths of each clock. All six sessions passed. It counts the
+lists the 20 worst paths of each clock. All six sessions passed in the whole
+run of ``90e5c39``, whose worst paths the table gives; the reference registers
+below and the port figures of the table's last column are those of the run of
+``339e801`` and were not renewed. It counts the
 port budgets from the mean ``clk`` arrival of all sinks, the partitions'
 included, against the top's own 2.739 ns and 1.211 ns above. The session does
 not print that mean. The register that it takes as the reference for the port
@@ -381,24 +387,24 @@ the slack of the last path of its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.074 ns, a lane's result into the power unit inside a partition
-       (``u_part0/u_correlator.u_lanes.gen_lane[0].u_lane.chain_q[3]`` to
-       ``u_part0/u_correlator.u_power.cross_term[16]``)
-     - +0.225 ns, the status synchronizer of the IEEE 1687 network
+     - +0.098 ns, a sample into a lane's accumulator inside a partition
+       (``u_part2/u_correlator.u_reader.sample_i[11]`` to
+       ``u_part2/u_correlator.u_lanes.gen_lane[3].u_lane.acc_i[20]``)
+     - +0.228 ns, the status synchronizer of the IEEE 1687 network
        (``u_test.u_ijtag.u_status_sync``)
      - no ``clk`` port in setup (+0.110 ns or more), ``haddr[5]`` +2.264 ns,
        ``scan_in[16]`` hold +0.262 ns, ``hresetn`` hold +0.446 ns
    * - ``func`` and ``mbist``, fast
-     - +1.945 ns, ``rpt_data[25]``
+     - +2.053 ns, ``rpt_ready``
      - +0.066 ns, the same synchronizer
      - ``scan_in[16]`` hold +0.070 ns, ``tms`` hold +0.110 ns, ``hwdata[27]``
        hold +0.126 ns, ``hresetn`` hold +0.142 ns
    * - ``shift``, slow
-     - +6.434 ns, ``tdo``
-     - +0.225 ns, the same synchronizer
+     - +6.419 ns, ``tdo``
+     - +0.228 ns, the same synchronizer
      - ``rst_n`` removal +0.681 ns, recovery +13.341 ns
    * - ``shift``, fast
-     - +6.741 ns, ``tdo``
+     - +6.764 ns, ``tdo``
      - +0.066 ns, the same synchronizer
      - ``tms`` hold +0.110 ns, ``rst_n`` removal +0.218 ns, recovery
        +19.142 ns
@@ -519,7 +525,7 @@ centre tap it is the western one.
 
 The current per rail is the workload power over the 1.20 V of the IR analysis.
 The figures below are at the typical corner. The top counts each partition
-with the 50.70 mW of the partition's own run, drawn at its supply pins, so the
+with the 50.24 mW of the partition's own run, drawn at its supply pins, so the
 figures of the whole block and of the top are estimates. The grid itself and
 the current density on each layer are given in the specification's *Power
 grid* section.
@@ -533,14 +539,14 @@ grid* section.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 251.52 mW (202.82 mW of it in the four partitions, 48.71 mW outside them)
-     - 209.6 mA
-     - 262.0 mA
+     - 249.58 mW (200.98 mW of it in the four partitions, 48.60 mW outside them)
+     - 208.0 mA
+     - 260.0 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 50.70 mW
-     - 42.3 mA
-     - 52.8 mA
+     - 50.24 mW
+     - 41.9 mA
+     - 52.3 mA
      - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
@@ -550,11 +556,11 @@ sign-off's workload report and feeds the rails at the top's sign-off points. It
 then solves the grid with the technology LEF's resistances and shares the
 current among the taps, leaving out the via resistors that the router's drop
 analysis misplaces under the tap straps. The figures below are the model's,
-where ``VDD`` carries 209.60 mA and ``VSS`` 209.61 mA (251.52 mW). The
-centre tap carries the most, 21.8% of ``VDD`` and 21.0% of ``VSS``, and the
-four edge taps share the rest almost evenly, 19.5% to 19.8% each. On ``VDD`` the same run of the check
-misses its comparison with the partition's sign-off (below), so these
-currents rest on a model that this layout confirms on ``VSS`` only.
+where ``VDD`` and ``VSS`` each carry 207.98 mA (249.58 mW). The centre tap
+carries the most, 22.0% of ``VDD`` and 21.2% of ``VSS``, and the four edge
+taps share the rest almost evenly, 19.5% to 19.7% each. The same run of the
+check confirms the model against the partition's sign-off on both rails to
+0.5 mV (below).
 
 .. list-table::
    :header-rows: 1
@@ -565,52 +571,50 @@ currents rest on a model that this layout confirms on ``VSS`` only.
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 40.92
-     - 41.41
-     - 51.15
-     - 51.77
+     - 40.52
+     - 41.01
+     - 50.65
+     - 51.26
    * - south-west
-     - 40.87
-     - 41.46
-     - 51.09
-     - 51.82
+     - 40.48
+     - 41.05
+     - 50.60
+     - 51.31
    * - north-east
-     - 41.09
-     - 41.31
-     - 51.36
-     - 51.64
+     - 40.69
+     - 40.90
+     - 50.86
+     - 51.13
    * - south-east
-     - 41.04
-     - 41.35
-     - 51.30
-     - 51.68
+     - 40.64
+     - 40.94
+     - 50.80
+     - 51.17
    * - centre
-     - 45.69
-     - 44.08
-     - 57.11
-     - 55.09
+     - 45.65
+     - 44.09
+     - 57.07
+     - 55.11
    * - all five
-     - 209.60
-     - 209.61
-     - 262.01
-     - 262.00
+     - 207.98
+     - 207.98
+     - 259.98
+     - 259.98
 
-In the flat-grid model the same check finds a worst drop of 9.03 mV (0.752%)
-on ``VDD`` and 8.01 mV (0.668%) on ``VSS`` at the workload, and 11.28 mV
-(0.940%) and 10.01 mV (0.835%) at 1.25 times the power, within the 2% for both
+In the flat-grid model the same check finds a worst drop of 8.62 mV (0.719%)
+on ``VDD`` and 9.49 mV (0.791%) on ``VSS`` at the workload, and 10.78 mV
+(0.898%) and 11.86 mV (0.988%) at 1.25 times the power, within the 2% for both
 levels together. The model counts the resistance of the Metal1 rails under the
 cells, where the sign-off's analysis ties the rails to the cells' supply pins,
 so the model reads above the sign-off. To check the model, the partition is
 solved alone and fed at its own tap, as modelled and again with its rails tied
-under runs of the cells' supply pins. On ``VSS`` it reads 7.66 mV in the model
-and 5.79 mV tied, where its sign-off reads 5.87 mV. On ``VDD`` it reads
-8.83 mV and 5.30 mV, where its sign-off reads 5.88 mV. The tied ``VDD`` figure
-is 0.58 mV below the sign-off's, beyond the 0.5 mV that the check allows, and
-``make flat-grid`` passed only because ``signoff/pending`` lists that miss
-(``flat_grid_part_vdd``). The list puts it down to the sign-off's Metal1
-network, from a study of the layout of ``9449769`` (``runs/grid_tied.rst``),
-and the cause was not checked again on this layout. The specification's
-*Power grid* section gives the details.
+under runs of the cells' supply pins. On ``VSS`` it reads 8.97 mV in the model
+and 5.69 mV tied, where its sign-off reads 5.76 mV. On ``VDD`` it reads
+8.37 mV and 5.49 mV, where its sign-off reads 5.92 mV. Both tied figures lie
+within the 0.5 mV that the check allows. On the layout of ``9449769`` the
+``VDD`` figure lay 1.6 mV below the sign-off's, a gap traced to the sign-off's
+Metal1 network (``runs/grid_tied.rst``), and the miss was listed until this
+run. The specification's *Power grid* section gives the details.
 
 The static drop is counted from the landings, so the drop in the chip's trunks
 and in its vias onto the landings adds to these figures.
@@ -624,23 +628,23 @@ and in its vias onto the landings adds to these figures.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.387% (``VDD``, 4.64 mV), 0.355% (``VSS``, 4.25 mV)
+     - 0.369% (``VDD``, 4.43 mV), 0.356% (``VSS``, 4.27 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.490% (``VDD``, 5.88 mV), 0.489% (``VSS``, 5.87 mV)
+     - 0.494% (``VDD``, 5.92 mV), 0.480% (``VSS``, 5.76 mV)
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.095% (``VDD``), 1.055% (``VSS``)
+     - 1.078% (``VDD``), 1.045% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 42.2% (Metal1)
+     - 40.4% (Metal1)
      - ``make current-density``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 31.8% (Metal5)
+     - 32.2% (Metal1)
      - ``make current-density``
 
 Layers and keep-outs
@@ -860,12 +864,13 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads each view back
 with a tool that uses it. The built files are not committed. The views of the
 current layout were built and read back in the checkout of the whole run of
-``339e801`` after the run, and every read-back passed (``runs/handoff.rst``).
+``90e5c39`` after the run, and every read-back passed (``runs/handoff.rst``).
 The top's timing model, timed in a wrapper, reads the port slacks of the
-top's netlist within 0.007 ns at the slow corner and within 0.004 ns at the
-typical corner. At the fast corner it reads 0.048 ns less input setup slack
-(3.327 ns against 3.375 ns) and its other port slacks within 0.003 ns. The
-read-back checks no tolerance there, and the difference was not traced.
+top's netlist within 0.007 ns at the slow corner. It reads 0.109 ns less
+input setup slack at the typical corner (3.323 ns against 3.432 ns) and
+0.072 ns less at the fast corner (3.187 ns against 3.259 ns), and its other
+port slacks within 0.007 ns. The read-back checks no tolerance there, and
+the difference was not traced.
 
 .. list-table::
    :header-rows: 1

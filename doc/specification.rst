@@ -499,7 +499,7 @@ most one every two cycles.
 The workload run measures 9,360 cycles from an occasion's last sample to its
 last report (``latency_cycles``) and 8,920 cycles to correlate a symbol of every
 beam and root (``symbol_cycles``), with no stall, at 18 lanes in the sign-off's
-bench of the whole run of ``339e801``. The symbol figure is 24 cycles over the
+bench of the whole runs of ``339e801`` and ``90e5c39``. The symbol figure is 24 cycles over the
 table because, in the saturated phase of the workload, the one-slot sample
 ingress and the eight-cycle sample slot deliver a symbol's last sample up to
 24 cycles later.
@@ -1010,14 +1010,14 @@ die edges.
 Figures at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole run of ``339e801`` (``make signoff`` on a clean
+The figures come from the whole run of ``90e5c39`` (``make signoff`` on a clean
 checkout), from the sign-off reports of each level (checks ``power`` and
 ``ir``) and from ``make current-density`` and ``make flat-grid`` on the
 layouts and current files of that run. The analysis runs at the typical corner
 (1.20 V, 25 C) with ideal supplies at the feed points. The partition's power is
 that of its bench running inside the top as ``u_part0``, so it is one
 partition's share of the top's workload. The top's sign-off counts each
-partition as its abstract, drawing the 50.70 mW of the partition's own run at
+partition as its abstract, drawing the 50.24 mW of the partition's own run at
 its supply pins, so the top's figures are estimates. The figures at 1.25 times
 the power are the measured drops and currents scaled by 1.25, which holds for
 a resistive grid.
@@ -1033,43 +1033,44 @@ a resistive grid.
      - limit
      - run
    * - partition, at the workload
-     - 50.70 mW
-     - 42.3 mA, all through its one tap
-     - 0.490% (5.88 mV)
-     - 0.489% (5.87 mV)
+     - 50.24 mW
+     - 41.9 mA, all through its one tap
+     - 0.494% (5.92 mV)
+     - 0.480% (5.76 mV)
      - 1.0%
-     - whole run of ``339e801``, partition report
+     - whole run of ``90e5c39``, partition report
    * - partition, at 1.25 times the power
-     - 63.38 mW
-     - 52.8 mA
-     - 0.612% (7.35 mV)
-     - 0.612% (7.34 mV)
+     - 62.81 mW
+     - 52.3 mA
+     - 0.617% (7.40 mV)
+     - 0.600% (7.20 mV)
      - 
      - the same, scaled
    * - top, at the workload (estimate)
-     - 251.52 mW, 48.71 mW of it outside the partitions
-     - 209.6 mA through the five taps together
-     - 0.387% (4.64 mV)
-     - 0.355% (4.25 mV)
+     - 249.58 mW, 48.60 mW of it outside the partitions
+     - 208.0 mA through the five taps together
+     - 0.369% (4.43 mV)
+     - 0.356% (4.27 mV)
      - 0.6%
-     - whole run of ``339e801``, top report
+     - whole run of ``90e5c39``, top report
    * - top, at 1.25 times the power (estimate)
-     - 314.4 mW
-     - 262.0 mA
-     - 0.483% (5.80 mV)
-     - 0.443% (5.32 mV)
+     - 311.98 mW
+     - 260.0 mA
+     - 0.461% (5.54 mV)
+     - 0.445% (5.34 mV)
      - 
      - the same, scaled
    * - both levels added, at 1.25 times the power (estimate)
      - 
      - 
-     - 1.095% (13.1 mV)
-     - 1.055% (12.7 mV)
+     - 1.078% (12.9 mV)
+     - 1.045% (12.5 mV)
      - 2%
      - both reports, scaled
 
-The worst points lie in the partition's south-east
-corner, the farthest from its tap, and in the north half of the spine.
+The worst points lie near the partition's north edge east of its tap
+(``VDD``) and in its south-east corner (``VSS``), and in the north half of
+the spine.
 
 Flat grid and tap currents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1089,7 +1090,7 @@ analysis adds misplaced resistors under TopVia1 arrays of one row and 32 cuts
 or more, which tie Metal5 nodes under the tap straps to points of the strap
 hundreds of microns away, so the check leaves them out before it shares the
 current (``tools/README.rst``). This is the flat-grid model, and the figures
-below are its own, from ``make flat-grid`` in the whole run of ``339e801``.
+below are its own, from ``make flat-grid`` in the whole run of ``90e5c39``.
 
 .. list-table::
    :header-rows: 1
@@ -1099,35 +1100,35 @@ below are its own, from ``make flat-grid`` in the whole run of ``339e801``.
      - ``VSS`` (mA)
      - ``VDD`` and ``VSS`` at 1.25 times the power (mA)
    * - centre
-     - 45.69 (21.8%)
-     - 44.08 (21.0%)
-     - 57.11, 55.09
+     - 45.65 (22.0%)
+     - 44.09 (21.2%)
+     - 57.07, 55.11
    * - north-west
-     - 40.92 (19.5%)
-     - 41.41 (19.8%)
-     - 51.15, 51.77
+     - 40.52 (19.5%)
+     - 41.01 (19.7%)
+     - 50.65, 51.26
    * - north-east
-     - 41.09 (19.6%)
-     - 41.31 (19.7%)
-     - 51.36, 51.64
+     - 40.69 (19.6%)
+     - 40.90 (19.7%)
+     - 50.86, 51.13
    * - south-west
-     - 40.87 (19.5%)
-     - 41.46 (19.8%)
-     - 51.09, 51.82
+     - 40.48 (19.5%)
+     - 41.05 (19.7%)
+     - 50.60, 51.31
    * - south-east
-     - 41.04 (19.6%)
-     - 41.35 (19.7%)
-     - 51.30, 51.68
+     - 40.64 (19.5%)
+     - 40.94 (19.7%)
+     - 50.80, 51.17
    * - all five
-     - 209.60
-     - 209.61
-     - 262.01, 262.00
+     - 207.98
+     - 207.98
+     - 259.98, 259.98
 
 The centre tap carries a little more than a fifth of each rail's current, and
 the four edge taps share the rest almost evenly. The flat-grid model's drop,
-with both levels solved together, is 9.03 mV (0.752%) on ``VDD`` and 8.01 mV
-(0.668%) on ``VSS`` at the workload, and 11.28 mV (0.940%) and 10.01 mV
-(0.835%) at 1.25 times the power, within the 2% for both levels together.
+with both levels solved together, is 8.62 mV (0.719%) on ``VDD`` and 9.49 mV
+(0.791%) on ``VSS`` at the workload, and 10.78 mV (0.898%) and 11.86 mV
+(0.988%) at 1.25 times the power, within the 2% for both levels together.
 
 The model counts each Metal1 rail's resistance along its whole length. The
 sign-off's analysis ties a cell's supply pin to every rail node under it, and
@@ -1137,16 +1138,17 @@ sign-off. To check the model, ``make flat-grid`` solves the partition alone,
 fed at its own tap, once as the model and once with its rails tied under the
 cells as the sign-off ties them, and fails when the tied figure misses the
 sign-off's by more than 0.5 mV, unless the miss is listed in
-``signoff/pending``. In the whole run of ``339e801`` the partition reads
-8.83 mV on ``VDD`` in the model and 5.30 mV with its rails tied, where its
-sign-off reads 5.88 mV. On ``VSS`` it reads 7.66 mV and 5.79 mV against the
-sign-off's 5.87 mV, which agrees. The ``VDD`` figure lies 0.58 mV below the
-sign-off's and is listed (``flat_grid_part_vdd``). On an earlier layout a gap
-of this kind was traced to the sign-off's drop analysis, which passes a rail's
-current through Metal1 rectangles a few nanometres wide where the pin tabs of
-two cells nearly meet (``runs/grid_tied.rst``). The gap of this layout was not
-traced again. The tap currents and flat drops above therefore rest on a model
-that this layout confirms on ``VSS`` and on ``VDD`` only to 0.58 mV. The
+``signoff/pending``. In the whole run of ``90e5c39`` the partition reads
+8.37 mV on ``VDD`` in the model and 5.49 mV with its rails tied, where its
+sign-off reads 5.92 mV, and 8.97 mV and 5.69 mV on ``VSS`` against the
+sign-off's 5.76 mV: both within 0.5 mV. On earlier layouts the ``VDD``
+figure lay up to 1.6 mV below the sign-off's; on the layout of ``9449769``
+that gap was traced to the sign-off's drop analysis, which passes a rail's
+current through Metal1 rectangles a few nanometres wide where the pin tabs
+of two cells nearly meet (``runs/grid_tied.rst``), and the miss was listed
+until the run of ``90e5c39``. The tap currents and flat drops above
+therefore rest on a model that this layout confirms on both rails to
+0.5 mV. The
 flat-grid model's drop lies below the sum of the two levels' sign-off drops,
 because in the flat grid each partition is fed through the shared straps
 from two taps, where the level-by-level figures feed it from one and add the
@@ -1168,21 +1170,21 @@ pins are left out, because the partition's own run covers them.
      - top, worst (estimate)
      - limit
    * - Metal1
-     - 42.2%, ``VSS`` rail in the north band, east of the tap pair
-     - 31.6%, ``VDD`` rail under the centre power landing
+     - 40.4%, ``VDD`` rail at the north edge, beside the power landing
+     - 32.2%, ``VSS`` rail near the die centre, north of the centre landings
      - 70%
    * - Via1 to Via4
-     - 12.5%, ``VSS`` stack of two cuts under the ground landing
-     - 9.4%, ``VDD`` rail stack of four cuts under the centre power landing
+     - 13.8%, ``VSS`` stack of two cuts under the ground landing
+     - 9.0%, ``VDD`` rail stack of four cuts under the centre power landing
      - 70%
    * - Metal5
-     - 18.9%, ``VDD`` 5 um strap at the east edge of symbol buffer 0
-     - 31.8%, ``VSS`` 2 um strap across the die centre, at the east edge of
+     - 19.1%, ``VDD`` 5 um strap at the east edge of symbol buffer 0
+     - 31.7%, ``VSS`` 2 um strap across the die centre, at the east edge of
        the centre ground tap strap
      - 70%
    * - TopVia1
-     - 26.0%, ``VDD`` under its landing
-     - 10.2%, ``VSS`` on the spine strap east of the centre ground tap strap
+     - 26.6%, ``VDD`` under its landing
+     - 10.1%, ``VSS`` on the spine strap east of the centre ground tap strap
      - 70%
    * - TopMetal1
      - 8.0%, ``VSS`` tap bar at the landing
@@ -1190,7 +1192,7 @@ pins are left out, because the partition's own run covers them.
      - 70%
 
 Both levels pass with no resistor above 70% (``make current-density`` in the
-whole run of ``339e801``, 512,547 resistors in the partition and 483,326 in the
+whole run of ``90e5c39``, 513,819 resistors in the partition and 485,852 in the
 top).
 
 Clocking
