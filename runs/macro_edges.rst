@@ -177,3 +177,27 @@ levels with the markers above. The partition alone with its rails tied read
 sign-off's rule check again took the kit's SRAMs as black boxes ("black
 boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
 RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)").
+
+SP, ``90e5c39`` (the same script with ``VARIANT=sp``, 60 minutes, CI running
+beside it): SIGNOFF PASS at ``prach_part_sp`` and at ``prach_top_sp``.
+Partition setup +0.137 ns and hold +0.089 ns, top +0.272 ns and +0.071 ns;
+flat timing +0.064 ns and +0.071 ns; the macro-edge check and the spare-cell
+check passed. ``make clock-report`` failed at the slow corner: the flat
+``clk`` skew was 0.914 ns against 0.8 ns, from a profile SRAM of
+``u_part3`` (2.179 ns) to
+``u_part2/u_correlator.u_lanes.gen_lane[14].u_lane.chain_q[7]`` (3.094
+ns), whose clock passes a lane group's clock gate and six buffer levels
+below it. After the tree the partition's registers spread 1.554 to 1.726
+ns; on the routed layout, 1.689 to 2.266 ns. The typical and fast corners
+passed (0.661 and 0.486 ns). SP's layout of ``d100342`` had 0.595 ns. No fix
+was tried.
+
+The kit's extra rules on a whole partition
+------------------------------------------
+
+``sg13g2_maximal.drc`` on the whole final GDS of 1.0's partition of
+``b7161a4`` (the same final DEF as the whole run of ``90e5c39``), on one
+core, took 73 minutes and gave 6 markers, all M2.c1 (Metal2 endcap
+enclosure of Via1) inside the kit's cell ``RM_IHPSG13_2P_ROWDEC6`` of the
+two-port SRAMs: the kit's own layout, none in the project's shapes. It was
+run once by hand, not by a make target; the top and SP were not run.

@@ -877,3 +877,13 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``macro_edges.rst``
+   * - ``90e5c39``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run, pairs one row apart: PASS and PASS; flat timing +0.064 and +0.071 ns; flat clock skew 0.914 ns at the slow corner, **miss**
+     - +0.137, +0.272
+     - 0
+     - +0.089, +0.071
+     - 
+     - 0
+     - 
+     - ``macro_edges.rst``
