@@ -25,8 +25,14 @@ The coordinates and figures below are those of the whole run of commit
 on a clean checkout), unless a section names another run. The sign-off command
 gave SIGNOFF PASS at both levels, and every project check passed: scan chains
 and scan shift, unknown outputs, memory BIST, flat timing in all six sessions,
-the clock tree, current density, the flat grid and the spare cells. SP is
-signed off on this layout.
+the clock tree, current density, the flat grid and the spare cells. That
+layout stood the two SRAMs of each pair in
+the partition back to back with no gap, which breaks the kit's NW.b and
+M2.b (README, *Rules across the SRAMs' edges*). The head parts them by one
+row, with the same outline, pins, landings and grid; its whole run of
+``90e5c39`` passed the sign-off at both levels but missed the flat clock
+skew at the slow corner (0.914 ns against 0.8 ns), and this page was not
+renewed for it. The README gives that run's figures.
 
 Outline
 -------

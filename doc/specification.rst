@@ -582,7 +582,7 @@ halos, with every register counted as its scan twin, which is 14.52 um2
 larger. The figures below are from the synthesis of the RTL frozen after the
 area recovery (``runs/sizing.rst``), with ``N_LANES`` = 18. The occasion
 handling (design review, OC-1) later added about 17,000 um2 to the partition,
-which starts at 62.2% on the same outline by the floorplan check, and the
+which starts at 62.8% on the same outline by the floorplan check (the pairs one row apart), and the
 top's later units fill the spine, whose width is now fixed.
 
 .. list-table::
@@ -612,7 +612,7 @@ the synthesis report give 60.2% over the same area.
 
 The partitions start below the required 63%, because the layout did not
 route at that figure (``runs/layout_part.rst``). The floorplan check holds the
-partition's start to within one point of 63%, which the 62.2% of the current
+partition's start to within one point of 63%, which the 62.8% of the current
 netlist meets, so no miss is listed for it. The partition's height is
 set by its column of SRAMs and the bands of logic that their pins face. The
 785.44 um of SRAMs need a 90.72 um band in the north, 170.10 um between the
