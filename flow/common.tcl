@@ -842,6 +842,190 @@ proc upsize_wide_clock_branches {span small large} {
   puts "clock tree: $count $small buffers on branches over $span um take $large"
 }
 
+# Boxes of the macros, in database units. Over a macro the router has
+# Metal5 alone, which runs across; a run along the other axis goes round.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The length that a wire from one point to another must go round the macros
+# in its way: nothing when some upright run between the two points' x is
+# clear of them, else twice the distance to the nearest clear run outside.
+# A gap between macros, or between a macro and the core's edge, narrower
+# than the given channel (um) is crowded with the signals that cross there,
+# so it counts as blocked. A macro that holds either point (the pin of an
+# SRAM) and one that the wire would cross by less than a micron do not count.
+proc macro_detour {boxes channel x1 y1 x2 y2 {own {}}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {round($channel * $dbu)}]
+  set core [$block getCoreArea]
+  set low [expr {min($y1, $y2) + $dbu}]
+  set high [expr {max($y1, $y2) - $dbu}]
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set spans {}
+  foreach box $boxes {
+    lassign $box inst bx1 by1 bx2 by2
+    if {$inst in $own || $by1 >= $high || $by2 <= $low} {
+      continue
+    }
+    if {$bx1 - [$core xMin] < $gap} {
+      set bx1 [$block getDieArea]
+      set bx1 [expr {[$bx1 xMin] - 1000 * $gap}]
+    }
+    if {[$core xMax] - $bx2 < $gap} {
+      set bx2 [$block getDieArea]
+      set bx2 [expr {[$bx2 xMax] + 1000 * $gap}]
+    }
+    lappend spans [list $bx1 $bx2]
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $merged end 1] + $gap > [lindex $span 0]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span bx1 bx2
+    if {$bx1 <= $left && $bx2 >= $right} {
+      return [expr {2 * min($left - $bx1, $bx2 - $right)}]
+    }
+  }
+  return 0
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The net at the head of a net's branch (a clock gate's output or the clock
+# port's net) and the number of tree buffers between the two.
+proc clock_branch {net} {
+  set depth 0
+  while {[set driver [clock_net_driver $net]] ne "NULL"
+         && [[[$driver getInst] getMaster] getName] in $::clock_buffers} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  return [list [$net getName] $depth]
+}
+
+# The tree builder takes straight wires, so a tree net whose loads lie on
+# both sides of an SRAM stack is routed round it and arrives later than the
+# tree was balanced for. A load that a net reaches only round the macros
+# moves to the nearest net of the same branch and depth that reaches it
+# straight and has room, so that the number of buffers on its path stays the
+# same; a driver left without a load goes. Loads with no such net (a gated
+# branch's first net, whose registers stand on both sides) are counted.
+proc rehang_detoured_clock_loads {reach channel} {
+  global clock_cluster_size
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes [macro_boxes]
+  set limit [expr {round($reach * $dbu)}]
+  set groups {}
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [clock_net_driver $net]] eq "NULL"} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+      continue
+    }
+    dict lappend groups [clock_branch $net] $net
+    dict set drivers $net $driver
+  }
+  set moved 0
+  set left 0
+  set left_length 0
+  dict for {key nets} $groups {
+    foreach net $nets {
+      lassign [[dict get $drivers $net] getAvgXY] found dx dy
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found sx sy
+        set own [list [$iterm getInst]]
+        set detour [macro_detour $boxes $channel $dx $dy $sx $sy $own]
+        if {$detour <= $limit} {
+          continue
+        }
+        set best NULL
+        set best_length [expr {abs($sx - $dx) + abs($sy - $dy) + $detour}]
+        foreach other $nets {
+          if {$other eq $net || [clock_net_fanout $other] >= $clock_cluster_size} {
+            continue
+          }
+          lassign [[dict get $drivers $other] getAvgXY] found ox oy
+          if {[macro_detour $boxes $channel $ox $oy $sx $sy $own] > 0} {
+            continue
+          }
+          set length [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$length < $best_length} {
+            set best $other
+            set best_length $length
+          }
+        }
+        if {$best eq "NULL"} {
+          incr left
+          incr left_length $detour
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  # drivers left without a load, up the tree
+  set removed 0
+  set emptied 1
+  while {$emptied} {
+    set emptied 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [clock_net_fanout $net]} {
+        continue
+      }
+      set driver [clock_net_driver $net]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+        continue
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+      set emptied 1
+    }
+  }
+  puts [format "clock detours: %d loads moved to a net on their side of the macros, %d buffers left without a load removed, %d loads still reached round the macros (%.0f um)" \
+    $moved $removed $left [expr {$left_length / double($dbu)}]]
+}
+
+proc clock_net_fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc clock_net_above {net} {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {

@@ -23,7 +23,7 @@ define layout_stage
 	@mkdir -p $(BUILD)/logs
 	{ echo "machine: $(MACHINE)"; $(PNR) -no_init -exit $(1); } > $(BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
-	@grep -h "^pins:\|^spares:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
+	@grep -h "^pins:\|^clock detours:\|^spares:\|^cells \|^die \|^scan\|^topmetal1\|^spine\|^partition straps\|wns max\|tns max\|insertion\|ahead of\|^constraints:\|^supplies:\|^macros:\|^router\|^antennas:\|^slack\|^electrical" \
 	  $(BUILD)/logs/$(2).log || true
 endef
 

@@ -14,6 +14,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 upsize_wide_clock_branches $clock_wide_branch [lindex $clock_buffers 0] [lindex $clock_buffers end]
+rehang_detoured_clock_loads $clock_detour_reach $clock_channel
 connect_supplies
 detailed_placement
 

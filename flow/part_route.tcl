@@ -34,6 +34,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/part_route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners part_global_route
+report_clock_arrivals part_global_route
 
 # repair on the global routes
 # Hold with scan enable free, as after the tree, and setup in the

@@ -133,6 +133,14 @@ set clock_max_skew 0.15
 # spans about 500 um, up to 0.35 ns after the ring's own clock, over the
 # specification's 0.3 ns. Such branches get a 16x buffer.
 set clock_wide_branch 380.0
+# A tree net's load that the router must reach round an SRAM stack by more
+# than this length (um) moves to a net on its own side of the stack
+# (rehang_detoured_clock_loads). Gaps between SRAMs, or between an SRAM and
+# the core's edge, narrower than the channel (um) count as blocked: SP's
+# clock nets went round its ring stack rather than through the 10 um gap
+# between its two columns, which the signals that cross there fill.
+set clock_detour_reach 50.0
+set clock_channel 20.0
 
 # hold
 # The SRAMs' inputs ask for up to 0.9 ns of hold at the slow corner, so

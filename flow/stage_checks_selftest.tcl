@@ -73,6 +73,27 @@ expect_stop "macro not fixed" {not fixed} {check_macros}
 $memory1 setPlacementStatus FIRM
 expect_pass "macros restored" {check_macros}
 
+# detours round the macros, for the clock tree's loads
+# memory0 stands 10 um from the core's left edge, a gap narrower than a
+# 20 um channel, so a wire across it goes round its right edge.
+proc expect_detour {name expected args} {
+  set found [macro_detour [macro_boxes] 20.0 {*}$args]
+  if {$found != $expected} {
+    puts "MISS  $name: detour $found, expected $expected"
+    incr ::failures
+  } else {
+    puts "passed as expected: $name ($found)"
+  }
+}
+set box [$memory0 getBBox]
+set mid [expr {[$box xMin] + 100 * $dbu}]
+set below [expr {[$box yMin] - 5 * $dbu}]
+set above [expr {[$box yMax] + 5 * $dbu}]
+expect_detour "wire beside the macros" 0 [expr {[$box xMax] + 5 * $dbu}] $below [expr {[$box xMax] + 5 * $dbu}] $above
+expect_detour "wire across a macro" [expr {2 * ([$box xMax] - $mid)}] $mid $below $mid $above
+expect_detour "wire to the macro's own pin" 0 $mid $below $mid [$box yMin] [list $memory0]
+expect_detour "wire along a macro's foot" 0 $mid $below [expr {$mid + 50 * $dbu}] $below
+
 # the supply and routing cases use the standard cells alone
 odb::dbInst_destroy $memory0
 odb::dbInst_destroy $memory1
