@@ -21,18 +21,13 @@ bench's workload gives 1.0's figures in SP's top report (8,920 cycles a symbol,
 cycles).
 
 The coordinates and figures below are those of the whole run of commit
-``d100342`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``
+``1eae8be`` (``make signoff VARIANT=sp SIGNOFF_FLAGS=--record SIGNOFF_CORES=10``
 on a clean checkout), unless a section names another run. The sign-off command
 gave SIGNOFF PASS at both levels, and every project check passed: scan chains
 and scan shift, unknown outputs, memory BIST, flat timing in all six sessions,
-the clock tree, current density, the flat grid and the spare cells. That
-layout stood the two SRAMs of each pair in
-the partition back to back with no gap, which breaks the kit's NW.b and
-M2.b (README, *Rules across the SRAMs' edges*). The head parts them by one
-row, with the same outline, pins, landings and grid; its whole run of
-``90e5c39`` passed the sign-off at both levels but missed the flat clock
-skew at the slow corner (0.914 ns against 0.8 ns), and this page was not
-renewed for it. The README gives that run's figures.
+the clock tree, current density, the flat grid, the macros' edges and the
+spare cells. The two SRAMs of each back-to-back pair in the partition stand
+one row apart (specification, *Floorplan*).
 
 Outline
 -------
@@ -170,10 +165,13 @@ clock pin is driven through two 8x buffers of its own in the spine
 levels, from the ``clk`` pin to every register and SRAM clock pin, the spare
 flops included, with the latest arrival under the late derate. They come from
 the run's clock check (``make clock-report VARIANT=sp``), which passed at all
-three corners. The SRAM furthest ahead of its capture registers is the ring of
-beam 3 at every corner, in ``u_part0`` at the slow corner
-(``u_part0/u_symbol_writer.g_beam[3].u_ring.u_macro``). That SRAM is the
-figure closest to its limit, 0.022 ns within it at the slow corner.
+three corners. The SRAM furthest ahead of its capture registers is the profile
+SRAM of slot 1 at every corner, in ``u_part1`` at the slow corner
+(``u_part1/u_correlator.u_profile.gen_slot[1].u_sram.u_macro``). That SRAM is
+the figure closest to its limit, 0.141 ns within it at the slow corner; the
+skew is 0.148 ns within its limit there. The latest register at the slow
+corner is ``u_part0/u_correlator.u_lanes.gen_lane[14].u_lane.reference[4]``,
+and the earliest sink a profile SRAM of ``u_part2``.
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +183,19 @@ figure closest to its limit, 0.022 ns within it at the slow corner.
      - SRAM ahead of its capture registers (ns)
    * - slow, 1.08 V, 125 C
      - 25,875
-     - 2.738
-     - 0.595
-     - 0.278
+     - 2.835
+     - 0.652
+     - 0.159
    * - typical, 1.20 V, 25 C
      - 25,875
-     - 1.795
-     - 0.419
-     - 0.223
+     - 1.859
+     - 0.450
+     - 0.102
    * - fast, 1.32 V, -40 C
      - 25,875
-     - 1.249
-     - 0.313
-     - 0.181
+     - 1.297
+     - 0.334
+     - 0.071
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the top's sign-off measures in its ``clocks`` check, the same in all three
@@ -214,21 +212,21 @@ for ``tck``. The figures are from the top's sign-off.
      - fast (ns)
      - largest port register offset, slow (ns)
    * - ``clk``
-     - 2.435
-     - 1.542
-     - 1.047
-     - 0.149 (``rpt_data[17]``, early), of 363 port registers
-   * - ``hclk``
-     - 0.434
-     - 0.276
-     - 0.189
-     - 0.003 (``u_host_crossing.held_wdata[26]``, late), of 83 port
+     - 2.568
+     - 1.643
+     - 1.118
+     - 0.250 (``u_detect.u_queue.rpt_data[30]``, early), of 363 port
        registers
+   * - ``hclk``
+     - 0.411
+     - 0.261
+     - 0.179
+     - 0.004 (``u_ahb_slave.hrdata[13]``, late), of 83 port registers
    * - ``tck``
-     - 1.000
-     - 0.674
-     - 0.482
-     - 0.009 (``u_test.u_tap.tdo``, late), of 12 port registers
+     - 0.991
+     - 0.658
+     - 0.464
+     - 0.008 (``u_test.u_tap.tdo``, late), of 12 port registers
 
 The channelizer and scheduler registers that face ``smpK_*`` and ``rpt_*`` are
 balanced against SP's own mean ``clk`` arrival, which is not 1.0's.
@@ -238,21 +236,18 @@ Timing
 
 The top's sign-off times every port in every mode at the three corners with the
 budgets of 1.0, and it passed. Its worst slacks over the whole top are
-+0.216 ns in setup (slow corner, ``func`` and ``mbist``) and +0.075 ns in hold
-(fast corner, every mode). The slack of each group of ports is not given for SP.
++0.269 ns in setup (slow corner, ``func`` and ``mbist``, an SRAM's read into
+the candidate store) and +0.068 ns in hold (fast corner, every mode, the TAP's
+reset synchronizer). The slack of each group of ports is not given for SP.
 
 Flat timing (``make flat-timing VARIANT=sp``) reads the routed netlists and
 parasitics of both levels in one session for each mode at the slow and fast
 corners and lists the 20 worst paths of each clock. All six sessions passed.
 It counts the port budgets from the mean ``clk`` arrival of all sinks, the
-partitions' included, against the top's own 2.435 ns and 1.047 ns above. The
-session does not print that mean. The register that it takes as the reference
-for the port budgets is
-``u_part1/u_correlator.u_lanes.gen_lane[5].u_lane.reference[1]`` at the slow
-corner and ``u_part1/u_correlator.u_reader.sample_i[2]`` at the fast one. As
-the capturing clock of the port paths, under the early derate, it arrives at
-2.275 ns and 0.997 ns. A port that is not listed has at least the slack of the
-last path of its clock.
+partitions' included, against the top's own 2.568 ns and 1.118 ns above. The
+session prints neither that mean nor the register that it takes as the
+reference. A port that is not listed has at least the slack of the last path
+of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -262,36 +257,34 @@ last path of its clock.
      - hold, worst
      - other ports among the listed paths
    * - ``func`` and ``mbist``, slow
-     - +0.016 ns, inside ``u_part2``, from a ring's read register to the
-       symbol reader (``u_symbol_writer.ring_rd_data[5]`` to
-       ``u_correlator.u_reader.sample3_i[12]``)
-     - +0.249 ns, the IJTAG status synchronizer
-       (``u_test.u_ijtag.u_status_sync``)
-     - no ``clk`` port in setup (+0.242 ns or more), ``haddr[3]`` +2.036 ns,
-       ``hwdata[30]`` hold +0.400 ns, ``hresetn`` hold +0.418 ns
+     - +0.124 ns, inside ``u_part0``, from the correlator's control to a
+       lane (``u_correlator.u_control.acc_last`` to
+       ``u_correlator.u_lanes.gen_lane[13].u_lane.chain_q[14]``)
+     - +0.231 ns, the TAP's reset synchronizer
+       (``u_test.u_tap.u_reset_sync``)
+     - no ``clk`` port in setup (+0.154 ns or more), ``haddr[8]`` +2.177 ns,
+       ``hwdata[30]`` hold +0.413 ns, ``hresetn`` hold +0.434 ns
    * - ``func`` and ``mbist``, fast
-     - +2.127 ns, ``rpt_valid``
-     - +0.075 ns, the IJTAG status synchronizer
-     - ``rpt_data[22]`` +2.149 ns, ``rpt_ready`` +2.192 ns, ``hwdata[30]``
-       hold +0.130 ns, ``hresetn`` hold +0.133 ns, no ``clk`` port in hold
-       (+0.109 ns or more)
+     - +2.119 ns, ``rpt_ready``
+     - +0.068 ns, the TAP's reset synchronizer
+     - ``rpt_valid`` +2.225 ns, ``rpt_data[20]`` +2.264 ns, ``hwdata[30]``
+       hold +0.136 ns, ``hresetn`` hold +0.139 ns, no ``clk`` port in hold
+       (+0.107 ns or more)
    * - ``shift``, slow
-     - +5.259 ns, ``tdo``
-     - +0.249 ns, the IJTAG status synchronizer
-     - ``rst_n`` removal +0.812 ns, recovery +13.435 ns
+     - +5.572 ns, ``tdo``
+     - +0.231 ns, the TAP's reset synchronizer
+     - ``rst_n`` removal +0.687 ns, recovery +14.420 ns
    * - ``shift``, fast
-     - +6.218 ns, ``tdo``
-     - +0.075 ns, the IJTAG status synchronizer
-     - ``rst_n`` removal +0.309 ns, recovery +19.197 ns
+     - +6.319 ns, ``tdo``
+     - +0.068 ns, the TAP's reset synchronizer
+     - ``rst_n`` removal +0.272 ns, recovery +19.601 ns
 
 The worst flat setup path at the slow corner lies inside a partition and is
-the partition's own worst path, which its sign-off gives +0.019 ns. The scan
+the partition's own worst path, which its sign-off gives +0.126 ns. The scan
 outputs keep 55% of the period outside the partition, as in 1.0, and are the
-worst paths across the partition's boundary. Flat timing gives ``scan_out[6]``
-+0.394 ns and ``scan_out[3]`` +0.421 ns at the slow corner, where
-``scan_out[3]`` is launched from ``u_part0`` at 2.695 ns against 2.275 ns at
-the reference. The top's sign-off, which times the partition by its Liberty
-views, gives ``scan_out[6]`` +0.556 ns.
+worst paths across the partition's boundary. Flat timing gives ``scan_out[5]``
+(from ``u_part1``) +0.458 ns and ``scan_out[15]`` (from ``u_part3``)
++0.558 ns at the slow corner.
 
 Resets
 ------
@@ -346,7 +339,7 @@ farther from the spine, and at the centre tap it is the western one.
      - spine tap straps
 
 The current per rail is the workload power over the 1.20 V of the IR analysis,
-at the typical corner. The top counts each partition with the 52.93 mW of the
+at the typical corner. The top counts each partition with the 51.95 mW of the
 partition's own run, drawn at its supply pins, so the figures of the whole
 block and of the top are estimates.
 
@@ -359,20 +352,20 @@ block and of the top are estimates.
      - at 1.25 times the power
      - run
    * - whole block, five taps together (estimate)
-     - 262.60 mW (211.72 mW of it in the four partitions, 50.88 mW outside them)
-     - 218.8 mA
-     - 273.5 mA
+     - 258.24 mW (207.80 mW of it in the four partitions, 50.44 mW outside them)
+     - 215.2 mA
+     - 269.0 mA
      - top report, bench ``workload``
    * - one partition, its own tap as the only source
-     - 52.93 mW
-     - 44.1 mA
-     - 55.1 mA
+     - 51.95 mW
+     - 43.3 mA
+     - 54.1 mA
      - partition report, bench ``workload``
 
 The current through each tap comes from the flat-grid model of the project's
 check (``make flat-grid VARIANT=sp``), which works as described in 1.0's page.
-The figures below are the model's, where each rail carries 218.83 mA
-(262.60 mW).
+The figures below are the model's, where each rail carries 215.20 mA
+(258.24 mW).
 
 .. list-table::
    :header-rows: 1
@@ -383,46 +376,45 @@ The figures below are the model's, where each rail carries 218.83 mA
      - ``VDD`` at 1.25 times the power (mA)
      - ``VSS`` at 1.25 times the power (mA)
    * - north-west
-     - 43.71 (20.0%)
-     - 43.83 (20.0%)
-     - 54.63
-     - 54.79
+     - 42.90 (19.9%)
+     - 43.02 (20.0%)
+     - 53.62
+     - 53.77
    * - south-west
-     - 43.69 (20.0%)
-     - 43.79 (20.0%)
-     - 54.61
-     - 54.74
+     - 42.88 (19.9%)
+     - 42.98 (20.0%)
+     - 53.59
+     - 53.73
    * - north-east
-     - 43.74 (20.0%)
-     - 43.72 (20.0%)
-     - 54.68
-     - 54.66
+     - 42.93 (19.9%)
+     - 42.91 (19.9%)
+     - 53.66
+     - 53.64
    * - south-east
-     - 43.74 (20.0%)
-     - 43.70 (20.0%)
-     - 54.67
-     - 54.63
+     - 42.92 (19.9%)
+     - 42.89 (19.9%)
+     - 53.66
+     - 53.61
    * - centre
-     - 43.96 (20.1%)
-     - 43.78 (20.0%)
-     - 54.96
-     - 54.73
+     - 43.57 (20.2%)
+     - 43.40 (20.2%)
+     - 54.46
+     - 54.25
    * - all five
-     - 218.83
-     - 218.83
-     - 273.54
-     - 273.54
+     - 215.20
+     - 215.20
+     - 269.00
+     - 269.00
 
-Both rails share evenly, 20.0% to 20.1% a tap. On ``VDD`` the centre tap
-carries a little more than each edge tap, and on ``VSS`` it lies within the
-spread of the edge taps.
+Both rails share evenly, 19.9% to 20.2% a tap. On both rails the centre tap
+carries a little more than each edge tap.
 
-In the flat-grid model the same check finds a worst drop of 9.22 mV (0.768%) on
-``VDD`` and 9.44 mV (0.787%) on ``VSS`` at the workload, and 11.52 mV (0.960%)
-and 11.80 mV (0.984%) at 1.25 times the power, against the 2% for both levels
-together. Solved alone and fed at its own tap, the partition reads 8.68 mV on
-``VDD`` and 8.88 mV on ``VSS`` in the model, 5.58 mV and 6.24 mV with its rails
-tied under the cells' supply pins, and 5.48 mV and 6.39 mV at its sign-off,
+In the flat-grid model the same check finds a worst drop of 8.71 mV (0.726%) on
+``VDD`` and 9.45 mV (0.787%) on ``VSS`` at the workload, and 10.89 mV (0.907%)
+and 11.81 mV (0.984%) at 1.25 times the power, against the 2% for both levels
+together. Solved alone and fed at its own tap, the partition reads 8.18 mV on
+``VDD`` and 8.93 mV on ``VSS`` in the model, 5.32 mV and 6.15 mV with its rails
+tied under the cells' supply pins, and 5.06 mV and 6.55 mV at its sign-off,
 within the 0.5 mV that the check allows. The model reads above the sign-off for
 the reason given in 1.0's page.
 
@@ -439,23 +431,23 @@ TopMetal1 straps cross it.
      - run
    * - top, fed at the five taps (estimate)
      - 0.6%
-     - 0.457% (``VDD``, 5.48 mV), 0.379% (``VSS``, 4.55 mV)
+     - 0.445% (``VDD``, 5.34 mV), 0.376% (``VSS``, 4.51 mV)
      - top report
    * - partition, fed at its own tap
      - 1.0%
-     - 0.457% (``VDD``, 5.48 mV), 0.533% (``VSS``, 6.39 mV)
+     - 0.422% (``VDD``, 5.06 mV), 0.546% (``VSS``, 6.55 mV)
      - partition report
    * - both levels added, at 1.25 times the power (estimate)
      - 2%
-     - 1.142% (``VDD``), 1.139% (``VSS``)
+     - 1.084% (``VDD``), 1.153% (``VSS``)
      - both reports, scaled by 1.25
    * - DC current density at 1.25 times the power, partition
      - 70% of the LEF limit
-     - 42.8% (Metal1)
+     - 45.8% (Metal1)
      - ``make current-density VARIANT=sp``
    * - DC current density at 1.25 times the power, top (estimate)
      - 70% of the LEF limit
-     - 41.1% (Metal1)
+     - 47.5% (Metal1)
      - ``make current-density VARIANT=sp``
 
 Layers and keep-outs
@@ -566,7 +558,7 @@ Hand-off views
 ``make handoff VARIANT=sp`` builds the views of 1.0's page for both SP levels
 into ``build/handoff_sp``, with a manifest of their checksums, and ``make
 handoff-readback VARIANT=sp`` reads each of them back. Both ran on the layout
-of the whole run of ``d100342``, in its checkout after the run had ended, and
+of the whole run of ``1eae8be``, in its checkout after the run had ended, and
 every read-back passed (``runs/handoff.rst``). The top's abstract has five
 landings of each rail, at the taps given on this page, as its only supply
 pins.

@@ -1235,7 +1235,15 @@ The tree builder balances them to the latest register in a partition's timing
 view, not to the bulk of its registers, so each partition clock pin is driven
 through two 8x buffers of its own, which delay the partitions' registers by
 about 0.2 ns at the slow corner. Inside a partition an 8x clock buffer whose
-branch spans more than 380 um is replaced by a 16x one. SRAM clock pins may be
+branch spans more than 380 um is replaced by a 16x one. Over an SRAM the
+router has Metal5 alone, so a tree net whose loads stand on both sides of an
+SRAM stack is routed round it and arrives later than the tree builder, which
+takes straight wires, balanced it for. After the tree, each load of a tree
+net that is reached only round the SRAMs (gaps under 20 um between them, or
+beside the core's edge, count as blocked) moves to the nearest net of the
+same branch and depth that reaches it straight and has room for it. A load
+with no such net, as on a gated branch's first net, stays and is counted in
+the layout's log. SRAM clock pins may be
 up to 0.3 ns early against the registers that capture their data, within the
 skew limit.
 

@@ -5,6 +5,44 @@ Hand-off views
 manifest of their checksums, and ``make handoff-readback`` reads every view
 back from that folder alone, in a tool or session that uses it.
 
+SP with the clock tree's detours mended, ``1eae8be``
+----------------------------------------------------
+
+``make handoff handoff-readback VARIANT=sp`` ran in the clean checkout of
+SP's whole run of ``1eae8be``, on its layouts, after the run had ended, and
+took 75 s. The manifest names ``1eae8be-dirty`` (the run's ``--record`` had
+rewritten ``runs/signoff.csv``, and the pictures had been drawn), has sha256
+95c13c76… and lists 26 views. Every read-back passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - GDS
+     - the top holds the partition four times, its 253 cells equal to the
+       partition's GDS
+   * - each level's netlist, SPEF and SDC, every mode and corner
+     - every loaded driver annotated (871 unloaded in the partition, 803 in
+       the top); partition setup +0.124 ns at the slow corner and hold
+       +0.092 ns at the fast corner, top +0.269 and +0.068 ns
+   * - the top's Liberty model against its netlist, in a chip wrapper
+     - input setup 2.610 against 2.609 ns at the slow corner, 3.394 against
+       3.413 ns at the typical corner and 3.263 against 3.291 ns at the fast
+       corner; output setup and both holds within 0.037 ns
+   * - abstracts
+     - 2,899.68 x 2,366.28 um, 363 signal pins, five 30 x 30 um landings a
+       rail holding its 18 sign-off points; the partition's abstract gives
+       the top's floorplan again
+   * - supplies of the power netlists
+     - none open (73,247 and 70,385 instances)
+   * - flat timing of the hand-off netlists and SPEF
+     - pass in 6 sessions, setup +0.124 ns and hold +0.068 ns
+
+The top's model reads up to 0.028 ns less input setup slack than its netlist
+(fast corner); the read-back prints both and checks no tolerance between
+them.
+
 SRAM pairs one row apart, ``90e5c39``
 -------------------------------------
 
@@ -43,7 +81,8 @@ The top's model reads 0.109 ns less input setup slack than its netlist at
 the typical corner and 0.072 ns less at the fast corner. The read-back
 prints both and checks no tolerance between them, so it passed, and the
 model is pessimistic there by that much; which input path differs was not
-traced. SP's views were not rebuilt on its layout of ``90e5c39``.
+traced. SP's views were not rebuilt on its layout of ``90e5c39``; they
+were on that of ``1eae8be`` (above).
 
 Two candidate writes a cycle, ``339e801`` and ``d100342``
 ---------------------------------------------------------

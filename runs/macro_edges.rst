@@ -189,8 +189,8 @@ check passed. ``make clock-report`` failed at the slow corner: the flat
 ns), whose clock passes a lane group's clock gate and six buffer levels
 below it. After the tree the partition's registers spread 1.554 to 1.726
 ns; on the routed layout, 1.689 to 2.266 ns. The typical and fast corners
-passed (0.661 and 0.486 ns). SP's layout of ``d100342`` had 0.595 ns. No fix
-was tried.
+passed (0.661 and 0.486 ns). SP's layout of ``d100342`` had 0.595 ns. The
+cause and its mend are recorded in ``runs/clock_detours.rst``.
 
 The kit's extra rules on a whole partition
 ------------------------------------------

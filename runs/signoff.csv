@@ -33,18 +33,18 @@ prach_part_sp,bench_stall_cycles,0
 prach_part_sp,bench_symbol_cycles,8920
 prach_part_sp,bench_workload_end_ns,388976
 prach_part_sp,bench_workload_start_ns,55454
-prach_part_sp,cell_area_um2,701999
+prach_part_sp,cell_area_um2,698225
 prach_part_sp,core_area_um2,1.34307e+06
 prach_part_sp,die_area_um2,1.35581e+06
 prach_part_sp,excepted_endpoints,0
 prach_part_sp,exceptions,4
-prach_part_sp,hold_slack_ns,0.088736
+prach_part_sp,hold_slack_ns,0.090479
 prach_part_sp,period_ns,6.51
-prach_part_sp,power_mw,52.1187
-prach_part_sp,setup_slack_ns,0.137288
+prach_part_sp,power_mw,51.9503
+prach_part_sp,setup_slack_ns,0.126454
 prach_part_sp,synth_cells,33783
 prach_part_sp,timed_endpoints,36459
-prach_part_sp,wire_length_um,2.32558e+06
+prach_part_sp,wire_length_um,2.30976e+06
 prach_part_sp_eco,bench_cycles,135901
 prach_part_sp_eco,bench_latency_cycles,9360
 prach_part_sp_eco,bench_stall_cycles,0
@@ -98,19 +98,19 @@ prach_top_sp,bench_stall_cycles,0
 prach_top_sp,bench_symbol_cycles,8920
 prach_top_sp,bench_workload_end_ns,388976
 prach_top_sp,bench_workload_start_ns,55454
-prach_top_sp,cell_area_um2,635958
+prach_top_sp,cell_area_um2,634292
 prach_top_sp,core_area_um2,1.18905e+06
 prach_top_sp,die_area_um2,6.86145e+06
 prach_top_sp,excepted_endpoints,630
 prach_top_sp,exceptions,8
-prach_top_sp,hold_slack_ns,0.071467
+prach_top_sp,hold_slack_ns,0.067772
 prach_top_sp,max_delays_ns,46.51
 prach_top_sp,period_ns,6.51
-prach_top_sp,power_mw,258.804
-prach_top_sp,setup_slack_ns,0.272126
+prach_top_sp,power_mw,258.24
+prach_top_sp,setup_slack_ns,0.268524
 prach_top_sp,synth_cells,29309
 prach_top_sp,timed_endpoints,35893
-prach_top_sp,wire_length_um,2.96669e+06
+prach_top_sp,wire_length_um,2.97129e+06
 prach_top_sp_eco,bench_cycles,135901
 prach_top_sp_eco,bench_latency_cycles,9360
 prach_top_sp_eco,bench_stall_cycles,0

@@ -887,3 +887,23 @@ on, every layout log names its machine's processor in its first line.
      - 0
      - 
      - ``macro_edges.rst``
+   * - ``5f5461a`` with loads rehung, clear gaps of any width
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP, trial in a working build: 5 clock loads moved; routed partition skew 0.431 ns; flat clock skew 0.687, 0.487 and 0.353 ns; not kept
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``clock_detours.rst``
+   * - ``1eae8be``
+     - ``prach_part_sp``, ``prach_top_sp``
+     - SP whole run, clock loads reached round the SRAMs rehung (6 moved): PASS and PASS; flat timing +0.124 and +0.068 ns; flat clock skew 0.652, 0.450 and 0.334 ns
+     - +0.126, +0.269
+     - 0
+     - +0.090, +0.068
+     - 
+     - 0
+     - 
+     - ``clock_detours.rst``
